@@ -1,5 +1,7 @@
 #!/bin/bash
 # Place and route of the whole design: pnr.sh GRADE SEED [PLACER] [ROUTER]
+# PNR_ARGS adds nextpnr options and PNR_TAG names the run folder for them;
+# PNR_JSON picks another netlist.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -9,14 +11,17 @@ placer=${3:-static}
 router=${4:-router1}
 out=build/pnr/g${grade}_s${seed}
 [ "$placer/$router" = static/router1 ] || out=${out}_${placer}_${router}
+extra=${PNR_ARGS:-}
+[ -z "${PNR_TAG:-}" ] || out=${out}_${PNR_TAG}
+netlist=${PNR_JSON:-build/synth/lnic_top.json}
 mkdir -p "$out"
 
 # place and route
 echo "pnr: grade $grade seed $seed, $placer placer, $router, into $out"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA756 --speed "$grade" \
-  --json build/synth/lnic_top.json --lpf constr/lnic.lpf \
-  --seed "$seed" --placer "$placer" --router "$router" \
+  --json "$netlist" --lpf constr/lnic.lpf \
+  --seed "$seed" --placer "$placer" --router "$router" $extra \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/lnic.config" \
   --write "$out/routed.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || {
