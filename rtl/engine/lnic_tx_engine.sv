@@ -81,6 +81,7 @@ module lnic_tx_engine
   // Frame fields, each array written from one place
   typedef struct packed {
     logic                 failed;
+    logic [2:0]           set;
     logic [ADDR_BITS-1:0] address;
     logic [10:0]          length;
   } issue_info_t;
@@ -169,7 +170,11 @@ module lnic_tx_engine
   logic [4:0] stream_point;
   logic [4:0] issue_point;
   logic [4:0] tail;
+
+  // Not used by the engine, but the top-level testbench traces it
+  /* verilator lint_off UNUSEDSIGNAL */
   logic       order_empty;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign order_empty = head == tail;
 
@@ -179,8 +184,17 @@ module lnic_tx_engine
   logic   [SETS-1:0] park_waiting;
   logic   [SETS-1:0] resend_due;
   logic   [SETS-1:0] resend_mark;
+  logic   [SETS-1:0] drain_ready;
+  logic   [SETS-1:0] fetched_early;
 
-  assign resend_due = park_waiting & (gate_open | {SETS{flushing}});
+  // Frames of each set in the order ring, and the ring position of the newest one
+  logic   [SETS-1:0] set_live;
+  logic   [4:0]      set_last [SETS];
+
+  // Move a list back once none of its set's frames is left in the order ring. A closed set's list is
+  // fetched early once per closed period, so its data is ready when the set opens.
+  assign resend_due  = park_waiting & (gate_open | {SETS{flushing}});
+  assign drain_ready = park_waiting & ~set_live & (gate_open | ~fetched_early | {SETS{flushing}});
 
   // Grant intake
   logic        fetch_busy;
@@ -203,7 +217,7 @@ module lnic_tx_engine
                              || (scan_overlap && fetch_req_queue == grant.queue && fetch_set != grant.set);
 
   assign grant_ready = running && link_active && !cold_restart && !flushing && !fetch_busy && !draining
-                    && !(|resend_due) && free_count >= 5'd4 && scan_done;
+                    && !(|(resend_due | drain_ready)) && free_count >= 5'd4 && scan_done;
   assign grant_take  = grant_valid && grant_ready && !same_queue_other_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -292,6 +306,7 @@ module lnic_tx_engine
   always_ff @(posedge clk) begin
     if (new_entry) begin
       issue_info[new_slot]  <= '{failed:  descriptor_status != ST_OK,
+                                 set:     fetch_set,
                                  address: descriptor.buffer_address[ADDR_BITS-1:0],
                                  length:  descriptor.length[10:0]};
       stream_info[new_slot] <= '{failed:      descriptor_status != ST_OK,
@@ -309,19 +324,20 @@ module lnic_tx_engine
     end
   end
 
-  // Resend: move a whole parking list back to the tail once the order is empty
+  // Resend: move a whole parking list back to the tail
   entry_t     drain_entry;
   entry_t     drain_final;
+  logic [2:0] drain_set;
   logic       drain_start;
   logic [2:0] drain_pick;
 
   always_comb begin
     drain_pick = '0;
     for (int s = SETS - 1; s >= 0; s--)
-      if (resend_due[s]) drain_pick = 3'(s);
+      if (drain_ready[s]) drain_pick = 3'(s);
   end
 
-  assign drain_start = running && !draining && !fetch_busy && !fetch_req_valid && order_empty && |resend_due;
+  assign drain_start = running && !draining && !fetch_busy && !fetch_req_valid && |drain_ready;
 
   // Issue stage in four steps, because the EBR output is too slow to feed the space arithmetic: pick the
   // entry, size the frame, plan its space, then start the read once the space is free
@@ -352,7 +368,9 @@ module lnic_tx_engine
   end
 
   assign issue_wraps = 10'(alloc_unit) + 10'(issue_units) > 10'(REGION_UNITS);
-  assign issue_skip  = (issue_step == ISSUE_PLAN && (issue_frame.failed || read_failed[issue_entry]))
+  // Frames behind a parked frame of their set will be parked too, so they are not read
+  assign issue_skip  = (issue_step == ISSUE_PLAN && (issue_frame.failed || read_failed[issue_entry]
+                                                     || park_waiting[issue_frame.set]))
                     || (issue_step != ISSUE_PICK && flushing);
   assign issue_go    = issue_step == ISSUE_START && !flushing && link_active && 10'(plan_span) <= free_units
                     && (!dma_req_valid || dma_req_ready);
@@ -429,9 +447,10 @@ module lnic_tx_engine
   assign stream_space   = space[stream_entry];
   assign stream_pending = stream_point != issue_point;
   assign stream_issued  = issued_at[stream_point[3:0]];
+  // A frame that was not issued is always skipped: it failed, was flushed or waits behind parked frames
   assign stream_skip    = feed_state == FEED_PICK && stream_pending && stream_fresh
-                       && (!stream_issued || finished[stream_entry])
-                       && (stream_frame.failed || read_failed[stream_entry] || flushing);
+                       && (!stream_issued || (finished[stream_entry]
+                                              && (stream_frame.failed || read_failed[stream_entry] || flushing)));
   assign stream_start   = feed_state == FEED_PICK && stream_pending && stream_fresh && !stream_skip
                        && finished[stream_entry] && stream_ready;
   assign stream_release = (stream_skip && stream_issued) || stream_done;
@@ -556,11 +575,22 @@ module lnic_tx_engine
   end
 
   // Entry flags
-  entry_t arrive_slot;
-  logic   arrive;
+  entry_t     arrive_slot;
+  logic [2:0] arrive_set;
+  logic       arrive;
+  logic       head_leaves_set;
 
   assign arrive      = new_entry || draining;
   assign arrive_slot = new_entry ? new_slot : drain_entry;
+  assign arrive_set  = new_entry ? fetch_set : drain_set;
+
+  // Note the newest ring position of each set, so the head can tell when a set's last frame leaves
+  assign head_leaves_set = (head_retire || head_park) && set_last[head_frame.set] == head;
+
+  always_ff @(posedge clk) begin
+    if (arrive)
+      set_last[arrive_set] <= tail;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -568,6 +598,7 @@ module lnic_tx_engine
       finished     <= '0;
       read_failed  <= '0;
       free_count   <= 5'(ENTRIES);
+      set_live     <= '0;
       report_write <= '0;
       report_read  <= '0;
       report_write_seen <= '0;
@@ -596,6 +627,11 @@ module lnic_tx_engine
       if (head_retire)
         used[head_entry] <= 1'b0;
 
+      if (head_leaves_set)
+        set_live[head_frame.set] <= 1'b0;
+      if (arrive)
+        set_live[arrive_set] <= 1'b1;
+
       free_count <= free_count - 5'(new_entry) + 5'(head_retire);
 
       if (txd_valid)
@@ -621,6 +657,8 @@ module lnic_tx_engine
       draining      <= 1'b0;
       drain_entry   <= '0;
       drain_final   <= '0;
+      drain_set     <= '0;
+      fetched_early <= '0;
       flushing      <= 1'b0;
       dma_req_valid <= 1'b0;
       dma_req       <= '0;
@@ -630,12 +668,16 @@ module lnic_tx_engine
 
       // Move one parked frame per cycle back into the order; the first frame of the set streamed after
       // this carries the resend mark
+      fetched_early <= fetched_early & ~gate_open;
       if (drain_start) begin
         draining                 <= 1'b1;
         drain_entry              <= park_first[drain_pick];
         drain_final              <= park_last[drain_pick];
+        drain_set                <= drain_pick;
         park_waiting[drain_pick] <= 1'b0;
         resend_mark[drain_pick]  <= 1'b1;
+        if (!gate_open[drain_pick])
+          fetched_early[drain_pick] <= 1'b1;
       end else if (draining) begin
         drain_entry <= next[drain_entry];
         if (drain_entry == drain_final)

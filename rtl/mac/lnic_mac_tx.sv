@@ -30,6 +30,9 @@ module lnic_mac_tx (
   localparam logic [1:0] GATED = 2'd1;
   localparam logic [1:0] ERROR = 2'd2;
 
+  // A resend frame waits this long for its gate, one maximum frame time at 8 ns
+  localparam logic [10:0] WAIT_LIMIT = 11'd1536;
+
   typedef enum logic [2:0] {IDLE, DISCARD, PREAMBLE, DATA, PAD, FCS, GAP, REPORT} state_e;
 
   state_e      state;
@@ -52,10 +55,16 @@ module lnic_mac_tx (
   logic        word_last;
   logic [1:0]  word_bytes;
   logic        word_end;
+  logic [10:0] wait_count;
+  logic        frame_waits;
 
   assign frame_resend = info_word[11];
   assign frame_set    = info_word[10:8];
   assign frame_gated  = (held[frame_set] && !frame_resend) || !gate_open[frame_set];
+
+  // Keep a resend frame of a closed set at the head until its set opens, for at most WAIT_LIMIT cycles, so
+  // that a parked list fetched ahead of its slot starts at the opening. Frames behind it wait too.
+  assign frame_waits  = frame_resend && !gate_open[frame_set] && wait_count != WAIT_LIMIT;
 
   assign word_last  = data_word[34];
   assign word_bytes = data_word[33:32];
@@ -64,7 +73,7 @@ module lnic_mac_tx (
 
   lnic_mac_crc32 crc_step (.crc_in(crc), .data(gmii_data), .crc_out(crc_next));
 
-  assign info_ready = rst_n && state == IDLE && enable;
+  assign info_ready = rst_n && state == IDLE && enable && !(info_valid && frame_waits);
   assign data_ready = rst_n && ((state == DISCARD) || (state == DATA && word_end));
   assign done_valid = rst_n && state == REPORT;
   assign done_word  = {status, timestamp};
@@ -82,6 +91,7 @@ module lnic_mac_tx (
       crc        <= '1;
       crc_byte   <= 1'b0;
       stamp_due  <= 1'b0;
+      wait_count <= '0;
       gmii_en    <= 1'b0;
       gmii_er    <= 1'b0;
       gmii_data  <= '0;
@@ -98,8 +108,11 @@ module lnic_mac_tx (
       case (state)
         // Check the gate and the hold of the frame's set
         IDLE: begin
-          gmii_en <= 1'b0;
-          if (info_valid && enable) begin
+          gmii_en    <= 1'b0;
+          wait_count <= '0;
+          if (info_valid && enable && frame_waits) begin
+            wait_count <= wait_count + 1'b1;
+          end else if (info_valid && enable) begin
             tag       <= info_word[7:0];
             timestamp <= '0;
             count     <= '0;

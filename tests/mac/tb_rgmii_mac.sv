@@ -197,9 +197,12 @@ module tb_rgmii_mac;
     rise_ctl    = rgmii_tx_ctl;
   end
 
+  real        wire_starts[$];
+
   always @(negedge eth_tx_clk) begin
     #2;
     if (rise_ctl) begin
+      if (wire_length == 0) wire_starts.push_back($realtime);
       if (wire_length < MAX_BYTES) wire_bytes[wire_length] = {rgmii_txd, rise_nibble};
       if (wire_length == 7) wire_sfd_time = $realtime - 6.0;
       wire_length++;
@@ -505,6 +508,52 @@ module tb_rgmii_mac;
     offer_to_wire(make_frame(100, 2, 0, 1));
     offer_to_wire(make_frame(100, 2, 1, 0));
     offer_to_wire(make_frame(100, 2, 0, 0));
+    settle(50);
+
+    // Keep a resend frame of a closed set, and the frame behind it, until the set opens
+    $display("tb_rgmii_mac: resend frame waits for its gate");
+    gate_open = 8'b1111_1011;
+    offer_to_wire(make_frame(100, 2, 0, 1));
+    settle(50);
+    wire_starts.delete();
+    offer_to_wire(make_frame(100, 2, 1, 0));
+    offer_to_wire(make_frame(200, 1, 0, 0));
+    #8000;
+    if (wire_starts.size() != 0) fail("frame started while a resend frame waited for a closed set");
+    if (result_queue.size() != 2) fail($sformatf("%0d results while a resend frame waited", 2 - result_queue.size()));
+    begin
+      automatic real opened = $realtime;
+      gate_open = 8'hFF;
+      settle(50);
+      if (wire_starts.size() != 2) fail($sformatf("%0d frames started after the gate opened, expected 2", wire_starts.size()));
+      else if (wire_starts[0] < opened || wire_starts[0] > opened + 200.0)
+        fail($sformatf("resend frame started %.1f ns after its gate opened", wire_starts[0] - opened));
+      else
+        $display("tb_rgmii_mac: resend frame started %.1f ns after its gate opened", wire_starts[0] - opened);
+    end
+
+    // Return a resend frame whose set stays closed after one maximum frame time, then hold its set
+    $display("tb_rgmii_mac: resend wait runs out");
+    gate_open = 8'b1111_1011;
+    offer_to_wire(make_frame(100, 2, 0, 1));
+    settle(50);
+    wire_starts.delete();
+    begin
+      automatic real offered = $realtime;
+      offer_to_wire(make_frame(100, 2, 1, 1));
+      offer_to_wire(make_frame(100, 2, 0, 1));
+      offer_to_wire(make_frame(100, 1, 0, 0));
+      settle(50);
+      // The wait is 1,536 eth_tx cycles from the moment the whole frame is in the FIFO
+      if (wire_starts.size() != 1) fail($sformatf("%0d frames started, expected 1", wire_starts.size()));
+      else if (wire_starts[0] < offered + 12288.0 || wire_starts[0] > offered + 14000.0)
+        fail($sformatf("frame behind an expired resend started %.1f ns after the offer", wire_starts[0] - offered));
+      else
+        $display("tb_rgmii_mac: frame behind an expired resend started %.1f ns after the offer", wire_starts[0] - offered);
+    end
+    gate_open = 8'hFF;
+    offer_to_wire(make_frame(100, 2, 0, 1));
+    offer_to_wire(make_frame(100, 2, 1, 0));
     settle(50);
     gap_percent = 20;
 

@@ -10,6 +10,7 @@ module tb_tx_engine;
   localparam int REGION_BASE = PORT * 5120;
   localparam int BUF_LATENCY = 3;
   localparam int MAC_GATE_LAG = 6;
+  localparam int MAC_WAIT     = 860;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -328,17 +329,21 @@ module tb_tx_engine;
   // Gates: set 0 stays open, sets 1 and 2 open and close; the MAC sees them late
   logic [7:0] mac_gate [MAC_GATE_LAG];
   int gate_changes = 0;
+  longint closed_at [8];
+  initial for (int s = 0; s < 8; s++) closed_at[s] = 0;
   always @(posedge clk) begin
     if (rst_n && $urandom_range(2999) == 0) begin
       automatic int s = 1 + $urandom_range(1);
       gate_open[s] <= !gate_open[s];
+      if (gate_open[s]) closed_at[s] = cycle;
       gate_changes++;
     end
     mac_gate[0] <= gate_open;
     for (int s = 1; s < MAC_GATE_LAG; s++) mac_gate[s] <= mac_gate[s-1];
   end
 
-  // MAC stand-in: collect frames, then send or return them gated in order
+  // MAC stand-in: collect frames, then send or return them gated in order. A resend frame of a closed set
+  // waits at the head for up to MAC_WAIT cycles.
   typedef struct {
     logic [7:0] bytes[$];
     int         set;
@@ -352,8 +357,20 @@ module tb_tx_engine;
   int         gated_returns = 0;
   int         resends = 0;
   int         frames_sent = 0;
+  int         head_waited = 0;
+  int         resend_waits = 0;
+  int         wait_expired = 0;
+  int         early_resends = 0;
+  longint     returned_at [QUEUES][PER_QUEUE];
 
   initial for (int s = 0; s < 8; s++) sticky[s] = 0;
+
+  // Count resend frames held by the MAC per set
+  function automatic int resends_held(int set);
+    int count = 0;
+    foreach (mac_fifo[i]) if (mac_fifo[i].resend && mac_fifo[i].set == set) count++;
+    return count;
+  endfunction
 
   always @(posedge clk) begin
     txd_valid <= 1'b0;
@@ -370,15 +387,31 @@ module tb_tx_engine;
       for (int i = 0; i < 4; i++)
         if (!tx_last || i <= int'(tx_bytes)) building.bytes.push_back(tx_data[8*i +: 8]);
       if (tx_last) begin
+        automatic int queue = building.bytes[0];
+        automatic int index = building.bytes[1];
         lines_expected += (building.bytes.size() + 15) / 16;
         building.due = int'(cycle) + building.bytes.size() / 8 + $urandom_range(30, 5);
+        if (building.resend) begin
+          check(resends_held(building.set) == 0,
+                $sformatf("second resend frame of set %0d while the MAC holds one", building.set));
+          // A list fetched again while its set stayed closed since the frame came back
+          if (queue < QUEUES && index < PER_QUEUE && returned_at[queue][index] != 0 && !gate_open[building.set]
+              && closed_at[building.set] <= returned_at[queue][index])
+            early_resends++;
+        end
         mac_fifo.push_back(building);
       end
     end
 
-    if (mac_fifo.size() > 0 && mac_fifo[0].due <= cycle) begin
+    if (mac_fifo.size() > 0 && mac_fifo[0].due <= cycle && mac_fifo[0].resend
+        && !mac_gate[MAC_GATE_LAG-1][mac_fifo[0].set] && head_waited < MAC_WAIT) begin
+      if (head_waited == 0) resend_waits++;
+      head_waited++;
+    end else if (mac_fifo.size() > 0 && mac_fifo[0].due <= cycle) begin
       automatic mac_frame_t frame = mac_fifo.pop_front();
       automatic bit gated;
+      if (head_waited == MAC_WAIT) wait_expired++;
+      head_waited = 0;
       if (frame.resend) begin
         sticky[frame.set] = 0;
         resends++;
@@ -387,6 +420,8 @@ module tb_tx_engine;
       if (gated) begin
         sticky[frame.set] = 1;
         gated_returns++;
+        if (frame.bytes[0] < QUEUES && frame.bytes[1] < PER_QUEUE)
+          returned_at[frame.bytes[0]][frame.bytes[1]] = cycle;
       end else begin
         automatic int queue = frame.bytes[0];
         automatic int index = frame.bytes[1];
@@ -489,8 +524,11 @@ module tb_tx_engine;
           $sformatf("%0d buffer reads for %0d lines sent to the MAC", buffer_reads, lines_expected));
     check(gated_returns > 0, "no frame was ever returned gated");
     check(resends > 0, "no frame was ever resent");
+    check(early_resends > 0, "no parked list was read again before its set opened");
     $display("tb_tx_engine: %0d frames sent, %0d gated returns, %0d resends, %0d gate changes, %0d grants offered, %0d taken",
              frames_sent, gated_returns, resends, gate_changes, grants_offered, grants_taken);
+    $display("tb_tx_engine: %0d resends reached the MAC before their set opened, %0d waited at the head, %0d waits ran out",
+             early_resends, resend_waits, wait_expired);
     $display("tb_tx_engine: %0d descriptors failed at fetch, %0d frame reads failed", link_down_descriptors, dma_link_down);
     $display("tb_tx_engine: %0d buffer reads for %0d lines sent to the MAC", buffer_reads, lines_expected);
     $display("%0d passed, %0d failed", passed, failed);
