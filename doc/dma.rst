@@ -145,9 +145,9 @@ Reads are issued in the order in which requests are accepted, and the host may a
 Link down
 ---------
 
-A ``link_down`` pulse ends every host read outstanding at the transaction layer at once. In the cycle of the pulse the engine accepts no request and issues no read. Completion beats presented in that cycle, and beats still in the engine's first pipeline stage, are dropped. Every request still in the request table, including one being checked or cut into reads, reports done with ``ST_LINK_DOWN`` unless it already carries an error. These dones start three cycles after the pulse, one per cycle, so 16 requests take 16 cycles. Every tag becomes free at once.
+A ``link_down`` pulse ends every host read outstanding at the transaction layer at once. The port is registered before it reaches the request table and the tags, so the engine acts on the pulse one cycle later. In that cycle it accepts no request and issues no read. A request accepted in the cycle of the pulse is therefore ended with the others. Completion beats presented in the cycle of the pulse, and beats still in the engine's first pipeline stage, are dropped. Every request still in the request table, including one being checked or cut into reads, reports done with ``ST_LINK_DOWN`` unless it already carries an error. These dones start four cycles after the pulse, one per cycle, so 16 requests take 16 cycles. Every tag becomes free at once.
 
-A read that is offered on ``rd_req_*`` but not accepted in the cycle of the pulse stays offered, because a valid may not be withdrawn. Its tag stays in use, and its completion, when it arrives, is dropped and frees the tag. If the transaction layer never answers it, the tag is freed by the next ``link_down``, and 63 tags remain in the meantime. A read accepted in the cycle of the pulse counts as outstanding at the pulse.
+Host reads leave through a slice of two registers, the ``rd_req_*`` port register and one skid entry, so ``rd_req_ready`` only loads registers. A read that is offered on ``rd_req_*`` but not accepted in the cycle of the pulse stays offered, because a valid may not be withdrawn. Its tag stays in use, and its completion, when it arrives, is dropped and frees the tag. If the transaction layer never answers it, the tag is freed by the next ``link_down``, and 63 tags remain in the meantime. The skid entry and a read issued in the cycle of the pulse never reach the port and are dropped. A read accepted in the cycle of the pulse counts as outstanding at the pulse.
 
 Requests accepted after the pulse are served as usual. The transaction layer holds their reads until the link is up, and adds the new epoch bit.
 
@@ -156,7 +156,7 @@ Write channel
 
 The six write clients are served round-robin, one request at a time, with the same length and range checks as the read channel (``ST_BAD_LENGTH``). A valid request is cut into write packets with the same rule as reads: the first ends at a 64-byte host boundary at most 256 bytes away or at the end of the request, and later packets start on 64-byte boundaries and carry at most 256 bytes. Each packet is sent as ``ceil(length / 16)`` beats with the payload packed from byte 0, and ``wr_address`` and ``wr_length`` are valid on the first beat.
 
-The channel reads the receive buffer 16 bytes at a time at any offset and keeps up to 16 beats in a FIFO in LUT RAM, counting the beats still in the buffer pipeline against its depth, so ``wr_ready`` may stall for any time. A packet is sent one beat per cycle. Each packet costs one extra cycle to size, and each request two more (accept and check).
+The channel reads the receive buffer 16 bytes at a time at any offset and keeps up to 16 beats in a FIFO in LUT RAM, counting the beats still in the buffer pipeline against its depth, so ``wr_ready`` may stall for any time. The FIFO feeds a slice of two registers, the ``wr_*`` port register and one skid entry. The skid entry is filled only while ``wr_ready`` is low, so the slice adds no latency, and ``wr_ready`` only loads registers and the done. A packet is sent one beat per cycle. Each packet costs one extra cycle to size, and each request two more (accept and check).
 
 The done reports ``ST_OK`` one cycle after the transaction layer accepts the final beat. A rejected request reports ``ST_BAD_LENGTH`` through the same FIFO, so the dones of one client come in the order of its requests. DMA writes are posted and the transaction layer keeps them across a link loss, so the write channel ignores ``link_down``.
 
@@ -408,6 +408,38 @@ The DMA engine without the buffers therefore takes about 3,000 LUT4 and no EBR. 
      - not run
 
 Every run meets 93 MHz at both grades. The default mapping, with wide-LUT muxes, is the better one for both modules and is kept. The slowest run of ``lnic_dma`` (grade 7, seed 2, 10.05 ns) starts at the registered set of finished requests in ``lnic_dma_read``, runs through the lowest-set-bit carry chain and the slot index, reads the client number from LUT RAM and ends at ``tx_read_done_valid``. At grade 8 the critical path of seeds 1 and 2 is the same done pick, ending at the done register, and that of seed 3 runs from a returning tag into the tag-candidate carry chain. In ``lnic_pkt_buffer`` the critical path of every run goes from a segment block's output to the register beside it, so the steering logic itself has more slack.
+
+The read and write slices toward the transaction layer and the registered ``link_down`` were
+added later. ``lnic_dma`` was synthesized again and placed at grade 8 with ``--placer static``,
+seeds 1 and 2. Grade 7 and the ``-nowidelut`` variant were not rerun.
+
+.. list-table:: lnic_dma before and after the slices
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - FF
+     - CCU2C
+     - DPR16X4
+     - DP16KD
+     - Seed 1
+     - Seed 2
+   * - before
+     - 7,709
+     - 5,730
+     - 326
+     - 82
+     - 32
+     - 124.36 MHz
+     - 119.80 MHz
+   * - after
+     - 8,000
+     - 5,994
+     - 326
+     - 82
+     - 32
+     - 123.72 MHz
+     - 122.06 MHz
 
 These runs time setup on ``clk`` alone. They report no hold figure and include neither I/O nor the placement pressure of the rest of the design.
 

@@ -722,14 +722,54 @@ order status, nak, ack, credit update.
 Records of each class wait in a ring of 16. A grant takes every record present, and records
 keep arriving while that packet is sent, so records share a header under load and wait for
 nothing at light load. A DMA write is offered only once the posted records taken before it have
-been granted, and no posted record is taken while a DMA write waits at the input, so the three
+been granted, and no posted record is taken while a DMA write waits in the intake, so the three
 posted sources reach the link in the order their transfers were accepted. A read request is
-taken at most every second cycle, because its tag is checked against the outstanding and
-quarantined tags in the cycle before.
+pushed at most every second cycle, because the tag at the head of the read intake is checked
+against the outstanding and quarantined tags in the cycle before.
 
 The grant itself uses registered figures: the credit left per class, the window and the
 replay-buffer room are each a cycle old, which is safe because the intake is busy in the cycle
 after every grant.
+
+Ports toward other units
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DMA engine, the event writer and the schedulers are placed far from the host link, so every
+output of ``lnic_host_link`` toward them comes straight from a register, and every input is
+registered before it reaches any wider logic. A ready never depends on a valid of the same
+cycle. Each input has a small intake instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Intake
+     - Ready
+     - Added latency
+   * - ``rd_req_*``
+     - two entries, the head is checked against the tags and then pushed
+     - high while the intake will not be full
+     - 1 cycle
+   * - ``wr_*``
+     - two beats
+     - high while the intake will not be full, low at a packet boundary while a record waits
+     - 1 cycle
+   * - ``sw``, ``irq_vector``
+     - one record for both sources
+     - raised the cycle after a valid is seen, for one source at a time, never while a record
+       or a first write beat waits
+     - 1 cycle
+
+A read accepted into the intake is outstanding for the DMA engine. If the link goes down before
+it is pushed, it is dropped without a sequence number, so it is not quarantined, and the DMA
+engine errors it together with every other read accepted up to the pulse. A read whose tag is
+still quarantined waits at the head of the intake. A memory write's first beat and a record
+taken in the same cycle go to the link in that order.
+
+``cpl_valid`` is a register. A beat delivered in the cycle before a link down is still presented
+in the cycle of the ``link_down`` pulse, and the DMA engine drops every beat presented with
+``link_down``. ``cold_restart`` has its own register at the boundary and follows ``link_down``
+by one cycle.
 
 Choices not fixed by the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,12 +785,12 @@ Choices not fixed by the specification
 * Before it sends training, the transmitter lets its own output FIFO and the physical layer's
   FIFO empty (32 cycles), so no flit from before a retrain is sent after it.
 * A CRC error received in STATUS starts a retrain, as the state table says.
-* A cold restart pulses ``cold_restart`` and also ``link_down``, because the DMA engine ends
-  outstanding reads only on ``link_down``. The reads therefore complete with ST_LINK_DOWN rather
+* A cold restart pulses ``link_down`` and, a cycle later, ``cold_restart``, because the DMA
+  engine ends outstanding reads only on ``link_down``. The reads therefore complete with ST_LINK_DOWN rather
   than ST_CANCELLED. The epoch flips only on a real link down.
 * ``link_active`` is high in ACTIVE while ``sweep_done`` is high.
-* ``posted_idle`` is high when no record is waiting, no DMA write is being sent, and none of the
-  three posted inputs is valid. It is registered.
+* ``posted_idle`` is high when no record is waiting, no DMA write is being sent, both posted
+  intakes are empty and none of the three posted inputs is valid. It is registered.
 * A read completes in exactly one completion (a packet, or a short completion of records).
 
 Tests
@@ -847,6 +887,39 @@ path into the intake. The paths that followed, and their fixes, were:
      - replay buffer and packet table written from the CRC input register, header selected by
        the one-hot grant, numbered tags moved a cycle after the grant
      - 95.6 MHz
+
+The intakes and output registers toward the DMA engine and the event writer cost about 450
+LUT4 and 700 flip-flops. The figures below come from ``read_slang`` and ``synth_ecp5`` of
+``lnic_host_link`` alone and nextpnr-ecp5 0.11.1 at grade 8 with ``--placer static --freq 93``,
+seeds 1 and 2. Grade 7 was not rerun.
+
+.. list-table:: lnic_host_link before and after the boundary registers
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - TRELLIS_FF
+     - CCU2C
+     - TRELLIS_DPR16X4
+     - DP16KD
+     - Seed 1
+     - Seed 2
+   * - before
+     - 6,878
+     - 3,175
+     - 403
+     - 260
+     - 8
+     - 91.95 MHz
+     - 94.89 MHz
+   * - after
+     - 7,334
+     - 3,884
+     - 400
+     - 260
+     - 8
+     - 93.56 MHz
+     - 102.29 MHz
 
 At grade 7 the worst path is the record count update in ``lnic_transaction_records``
 (count, packet end compare, next count, pair count, length register), 11.8 ns against

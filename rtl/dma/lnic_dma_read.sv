@@ -105,6 +105,14 @@ module lnic_dma_read
   logic [BUF_ADDR_BITS-1:0] split_buffer;
   logic                     split_desc;
 
+  // Register link_down before it reaches the request table and the tags. Only the beat stages
+  // and the read slice use the port itself, each through one gate.
+  logic down;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) down <= 1'b0;
+    else        down <= link_down;
+
   // Client arbitration
   logic [CLIENTS-1:0]     grant;
   logic [CLIENT_BITS-1:0] grant_index;
@@ -114,7 +122,7 @@ module lnic_dma_read
   slot_t                  free_slot;
   logic                   free_slot_ok;
 
-  assign accept_open = rst_n && split_state == SPLIT_IDLE && free_slot_ok && !link_down;
+  assign accept_open = rst_n && split_state == SPLIT_IDLE && free_slot_ok && !down;
   assign accept      = accept_open && (grant & req_valid) != '0;
   assign req_ready   = accept_open ? grant : '0;
   assign chosen      = req[grant_index];
@@ -154,19 +162,20 @@ module lnic_dma_read
   logic [10:0] after_chunk;
   logic        out_free;
   logic        issue;
+  logic        read_skid_valid;
   tag_t        alloc_tag;
   logic        tag_ok;
 
   assign length_bad    = split_remaining == '0 || split_remaining > MAX_LENGTH;
   assign range_bad     = {1'b0, split_buffer} + 16'(split_remaining) > 16'h8000;
   assign align_bad     = split_desc && (split_host[3:0] | split_buffer[3:0] | split_remaining[3:0]) != '0;
-  assign reject        = split_state == SPLIT_CHECK && !link_down && (length_bad || range_bad || align_bad);
+  assign reject        = split_state == SPLIT_CHECK && !down && (length_bad || range_bad || align_bad);
   assign reject_status = (length_bad || range_bad) ? ST_BAD_LENGTH : ST_BAD_OFFSET;
 
   assign room        = 9'd256 - 9'(split_host[5:0]);
   assign after_chunk = split_remaining - chunk;
-  assign out_free    = !rd_req_valid || rd_req_ready;
-  assign issue       = split_state == SPLIT_ISSUE && out_free && tag_ok && !link_down;
+  assign out_free    = !read_skid_valid;
+  assign issue       = split_state == SPLIT_ISSUE && out_free && tag_ok && !down;
 
   // Size each read a cycle ahead; reads after the first are 64-byte aligned, so only the first is short
   always_ff @(posedge clk)
@@ -181,7 +190,7 @@ module lnic_dma_read
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       split_state <= SPLIT_IDLE;
-    else if (link_down)
+    else if (down)
       split_state <= SPLIT_IDLE;
     else if (accept)
       split_state <= SPLIT_CHECK;
@@ -203,21 +212,42 @@ module lnic_dma_read
       split_buffer    <= split_buffer + BUF_ADDR_BITS'(chunk);
     end
 
-  // Host read request register
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      rd_req_valid <= 1'b0;
-    else if (issue)
-      rd_req_valid <= 1'b1;
-    else if (rd_req_ready)
-      rd_req_valid <= 1'b0;
+  // Host read slice: the port register and one skid entry, so rd_req_ready only loads registers.
+  // At link_down the skid entry and a read issued in that cycle are dropped, because the request
+  // table errors them a cycle later; the port entry stays offered and is kept as the orphan.
+  logic                      read_move;
+  logic [TAG_INDEX_BITS-1:0] skid_tag;
+  logic [ADDR_BITS-1:0]      skid_address;
+  logic [7:0]                skid_length_m1;
 
-  always_ff @(posedge clk)
-    if (issue) begin
-      rd_req_tag       <= alloc_tag;
-      rd_req_address   <= split_host;
-      rd_req_length_m1 <= 8'(chunk - 1'b1);
+  assign read_move = !rd_req_valid || rd_req_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rd_req_valid    <= 1'b0;
+      read_skid_valid <= 1'b0;
+    end else if (link_down) begin
+      rd_req_valid    <= rd_req_valid && !rd_req_ready;
+      read_skid_valid <= 1'b0;
+    end else if (read_move) begin
+      rd_req_valid    <= read_skid_valid || issue;
+      read_skid_valid <= 1'b0;
+    end else if (issue) begin
+      read_skid_valid <= 1'b1;
     end
+
+  always_ff @(posedge clk) begin
+    if (read_move) begin
+      rd_req_tag       <= read_skid_valid ? skid_tag : alloc_tag;
+      rd_req_address   <= read_skid_valid ? skid_address : split_host;
+      rd_req_length_m1 <= read_skid_valid ? skid_length_m1 : 8'(chunk - 1'b1);
+    end
+    if (!read_skid_valid) begin
+      skid_tag       <= alloc_tag;
+      skid_address   <= split_host;
+      skid_length_m1 <= 8'(chunk - 1'b1);
+    end
+  end
 
   // Tag table in LUT RAM, because the block RAM clock-to-output is too slow for the check below
   (* ram_style = "distributed" *)
@@ -355,14 +385,15 @@ module lnic_dma_read
   logic [TAGS-1:0] alloc_one_hot;
   logic            keep_offered;
 
-  assign keep_offered = rd_req_valid && !rd_req_ready;
+  // A cycle after link_down the port register holds exactly the read left offered at the pulse
+  assign keep_offered = rd_req_valid;
   assign down_free    = keep_offered ? ~(TAGS'(1) << rd_req_tag) : '1;
   assign alloc_mask   = issue ? alloc_one_hot : '0;
   assign release_mask = release_tag ? TAGS'(1) << place_tag : '0;
 
   // Pick a candidate one cycle and encode it the next. Both tags in the pipe are skipped
   // whether or not they are used, so the read-ready input stays off the carry chain.
-  assign tag_open = (link_down ? down_free : tag_free) & ~candidate & ~alloc_one_hot;
+  assign tag_open = (down ? down_free : tag_free) & ~candidate & ~alloc_one_hot;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -383,7 +414,7 @@ module lnic_dma_read
       orphan_valid <= 1'b0;
       orphan_tag   <= '0;
     end else begin
-      if (link_down) begin
+      if (down) begin
         tag_free     <= down_free;
         orphan_valid <= keep_offered;
         orphan_tag   <= rd_req_tag;
@@ -437,7 +468,7 @@ module lnic_dma_read
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (link_down) begin
+        if (down) begin
           slot_issuing[s]     <= 1'b0;
           slot_outstanding[s] <= '0;
           if (slot_status[s] == ST_OK)

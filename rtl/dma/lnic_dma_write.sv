@@ -212,15 +212,21 @@ module lnic_dma_write
   assign fifo_empty = write_ptr == read_ptr;
   assign head_meta  = fifo_meta[read_ptr[PTR_BITS-1:0]];
 
-  // Output register toward the transaction layer
-  logic       out_valid;
-  beat_meta_t out_meta;
-  logic       load_beat;
-  logic       take_marker;
-  logic       sent_final;
+  // Output slice toward the transaction layer: the port register and one skid entry. The FIFO
+  // fills the slice while the skid entry is free, so wr_ready only loads registers.
+  logic         out_valid;
+  beat_meta_t   out_meta;
+  logic         skid_valid;
+  beat_meta_t   skid_meta;
+  logic [127:0] skid_data;
+  logic         out_move;
+  logic         load_beat;
+  logic         take_marker;
+  logic         sent_final;
 
-  assign load_beat   = !fifo_empty && !head_meta.marker && (!out_valid || wr_ready);
-  assign take_marker = !fifo_empty && head_meta.marker && !out_valid;
+  assign out_move    = !out_valid || wr_ready;
+  assign load_beat   = !fifo_empty && !head_meta.marker && !skid_valid;
+  assign take_marker = !fifo_empty && head_meta.marker && !out_valid && !skid_valid;
   assign pop         = load_beat || take_marker;
   assign sent_final  = out_valid && wr_ready && out_meta.final_beat;
 
@@ -230,23 +236,31 @@ module lnic_dma_write
       read_ptr     <= '0;
       credits_used <= '0;
       out_valid    <= 1'b0;
+      skid_valid   <= 1'b0;
     end else begin
       if (pipe_valid[READ_LATENCY])
         write_ptr <= write_ptr + 1'b1;
       if (pop)
         read_ptr <= read_ptr + 1'b1;
       credits_used <= credits_used + (PTR_BITS+1)'(issue || reject) - (PTR_BITS+1)'(pop);
-      if (load_beat)
-        out_valid <= 1'b1;
-      else if (wr_ready)
-        out_valid <= 1'b0;
+      if (out_move) begin
+        out_valid  <= skid_valid || load_beat;
+        skid_valid <= 1'b0;
+      end else if (load_beat) begin
+        skid_valid <= 1'b1;
+      end
     end
 
-  always_ff @(posedge clk)
-    if (load_beat) begin
-      out_meta <= head_meta;
-      wr_data  <= fifo_data[read_ptr[PTR_BITS-1:0]];
+  always_ff @(posedge clk) begin
+    if (out_move) begin
+      out_meta <= skid_valid ? skid_meta : head_meta;
+      wr_data  <= skid_valid ? skid_data : fifo_data[read_ptr[PTR_BITS-1:0]];
     end
+    if (!skid_valid) begin
+      skid_meta <= head_meta;
+      skid_data <= fifo_data[read_ptr[PTR_BITS-1:0]];
+    end
+  end
 
   assign wr_valid   = out_valid;
   assign wr_address = out_meta.address;

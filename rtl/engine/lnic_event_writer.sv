@@ -61,6 +61,7 @@ module lnic_event_writer
     EV_ENQUEUE,
     EV_WAIT,
     EV_WRITE,
+    EV_DRAIN,
     EV_INTERRUPT
   } state_e;
 
@@ -86,13 +87,77 @@ module lnic_event_writer
   assign aev_ready  = take_arm;
   assign cev_ready  = take_event;
 
-  // Share the short-write port, alternating when both wait
-  logic select_own;
+  // Take the completion writer's short writes through a skid pair, so its ready is a register
+  logic         cpl_held_valid;
+  short_write_t cpl_held;
+  logic         cpl_skid_valid;
+  short_write_t cpl_skid;
+  logic         cpl_held_take;
+  logic         cpl_move;
+  logic         cpl_accept;
 
-  assign select_own   = own_valid && (prefer_own || !cpl_sw_valid);
-  assign sw_valid     = own_valid || cpl_sw_valid;
-  assign sw           = select_own ? own_sw : cpl_sw;
-  assign cpl_sw_ready = sw_ready && !select_own;
+  assign cpl_move   = !cpl_held_valid || cpl_held_take;
+  assign cpl_accept = cpl_sw_valid && cpl_sw_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cpl_held_valid <= 1'b0;
+      cpl_skid_valid <= 1'b0;
+      cpl_sw_ready   <= 1'b0;
+    end else begin
+      if (cpl_move) begin
+        cpl_held_valid <= cpl_skid_valid || cpl_accept;
+        cpl_skid_valid <= 1'b0;
+        cpl_sw_ready   <= 1'b1;
+      end else begin
+        cpl_skid_valid <= cpl_skid_valid || cpl_accept;
+        cpl_sw_ready   <= !(cpl_skid_valid || cpl_accept);
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (cpl_move)
+      cpl_held <= cpl_skid_valid ? cpl_skid : cpl_sw;
+    if (!cpl_skid_valid)
+      cpl_skid <= cpl_sw;
+  end
+
+  // Share the short-write port, alternating when both wait
+  logic         select_own;
+  logic         out_room;
+  logic         out_take;
+  logic         out_skid_valid;
+  short_write_t out_skid;
+  short_write_t out_next;
+  logic         out_move;
+
+  // Hold back the completion writer while an event write drains ahead of its interrupt
+  assign out_room      = !out_skid_valid && state != EV_DRAIN;
+  assign select_own    = own_valid && (prefer_own || !cpl_held_valid);
+  assign out_take      = (own_valid || cpl_held_valid) && out_room;
+  assign out_next      = select_own ? own_sw : cpl_held;
+  assign cpl_held_take = out_take && !select_own;
+
+  // Drive the short-write port from a register and a skid entry
+  assign out_move = !sw_valid || sw_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sw_valid       <= 1'b0;
+      out_skid_valid <= 1'b0;
+    end else if (out_move) begin
+      sw_valid       <= out_skid_valid || out_take;
+      out_skid_valid <= 1'b0;
+    end else if (out_take) begin
+      out_skid_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (out_move)
+      sw <= out_skid_valid ? out_skid : out_next;
+    if (!out_skid_valid)
+      out_skid <= out_next;
+  end
 
   // Place the event in its ring
   logic [15:0] ring_mask;
@@ -130,7 +195,7 @@ module lnic_event_writer
       running  <= 1'b1;
       overflow <= 1'b0;
 
-      if (sw_valid && sw_ready)
+      if (out_take)
         prefer_own <= !select_own;
 
       case (state)
@@ -179,16 +244,18 @@ module lnic_event_writer
           end
         end
 
-        // Send the interrupt only after its event write is accepted
+        // Send the interrupt only after its event write has left the port
         EV_WRITE: begin
-          if (sw_ready && select_own) begin
+          if (out_take && select_own) begin
             own_valid <= 1'b0;
-            if (raise) begin
-              irq_valid <= 1'b1;
-              state     <= EV_INTERRUPT;
-            end else begin
-              state <= EV_IDLE;
-            end
+            state     <= raise ? EV_DRAIN : EV_IDLE;
+          end
+        end
+
+        EV_DRAIN: begin
+          if (!out_skid_valid && (!sw_valid || sw_ready)) begin
+            irq_valid <= 1'b1;
+            state     <= EV_INTERRUPT;
           end
         end
 

@@ -91,6 +91,7 @@ module lnic_host_link
   logic                      link_up;
   logic                      link_lost;
   logic                      link_cold;
+  logic                      cold_pulse;
 
   lnic_link_layer #(.TRAIN_HOLD(TRAIN_HOLD)) link (
     .clk            (clk),
@@ -190,8 +191,15 @@ module lnic_host_link
     .irq_vector       (irq_vector),
     .link_active      (link_active),
     .link_down        (link_down),
-    .cold_restart     (cold_restart),
+    .cold_restart     (cold_pulse),
     .posted_idle      (posted_idle)
   );
+
+  // Register the cold-restart broadcast at the boundary, a cycle after link_down. It reaches
+  // every scheduler and the register file, so its own flop keeps it apart from the link layer.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) cold_restart <= 1'b0;
+    else        cold_restart <= cold_pulse;
 
 endmodule

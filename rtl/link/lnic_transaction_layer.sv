@@ -107,7 +107,6 @@ module lnic_transaction_layer
   logic        write_request;
   logic        write_grant;
 
-  // Short write sequencer: write-address record, then one or two data records
   logic        short_busy;
   logic [1:0]  short_step;
   logic [1:0]  short_records;
@@ -116,19 +115,101 @@ module lnic_transaction_layer
   logic        take_short;
   logic        take_irq;
   logic        records_allowed;
+  logic        write_waiting;
 
-  // A memory write waiting at the input goes ahead of any record offered after it, so records
+  // Posted intake. Memory write beats wait in a two-entry queue, and one short write or
+  // interrupt waits in a holding register. Every ready toward the port is a register, so the
+  // order between the three sources is kept at the port: a record is not taken while a first
+  // beat waits, and a first beat is not taken while a record waits. When both are taken in one
+  // cycle the memory write goes first.
+  typedef struct packed {
+    logic [127:0]         data;
+    logic [ADDR_BITS-1:0] address;
+    logic [9:0]           length;
+    logic                 first;
+    logic                 last;
+  } write_beat_t;
+
+  write_beat_t write_queue [2];
+  write_beat_t write_head;
+  logic [1:0]  write_count;
+  logic [1:0]  write_count_next;
+  logic        write_valid;
+  logic        write_accept;
+  logic        write_pop;
+  logic        write_boundary;
+  logic        write_boundary_next;
+  logic        write_first_pending;
+
+  logic         held_valid;
+  logic         held_irq;
+  short_write_t held_sw;
+  logic [15:0]  held_vector;
+  logic         held_take;
+  logic         held_busy;
+  logic         short_accept;
+  logic         irq_accept;
+
+  assign write_accept        = wr_valid && wr_ready;
+  assign write_valid         = write_count != '0;
+  assign write_head          = write_queue[0];
+  assign write_count_next    = write_count + 2'(write_accept) - 2'(write_pop);
+  assign write_boundary_next = write_accept ? wr_last : write_boundary;
+
+  always_ff @(posedge clk) begin
+    if (write_pop)
+      write_queue[0] <= write_queue[1];
+    if (write_accept)
+      write_queue[1'(write_count - 2'(write_pop))] <= '{data: wr_data, address: wr_address,
+                                                         length: wr_length, first: wr_first,
+                                                         last: wr_last};
+  end
+
+  assign short_accept = sw_valid && sw_ready;
+  assign irq_accept   = irq_valid && irq_ready;
+  assign held_busy    = held_valid && !held_take;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_count    <= '0;
+      write_boundary <= 1'b1;
+      wr_ready       <= 1'b0;
+      held_valid     <= 1'b0;
+      held_irq       <= 1'b0;
+      sw_ready       <= 1'b0;
+      irq_ready      <= 1'b0;
+    end else begin
+      write_count    <= write_count_next;
+      write_boundary <= write_boundary_next;
+      wr_ready       <= write_count_next != 2'd2
+                     && !(write_boundary_next && (held_busy || short_accept || irq_accept));
+
+      // Drop a waiting record at a cold restart, as the record ring does
+      held_valid <= (held_busy && !link_cold) || short_accept || irq_accept;
+      if (short_accept || irq_accept)
+        held_irq <= irq_accept;
+      sw_ready  <= !held_busy && !short_accept && !irq_accept && !write_first_pending
+                && !(write_accept && wr_first) && sw_valid && !(irq_valid && irq_turn);
+      irq_ready <= !held_busy && !short_accept && !irq_accept && !write_first_pending
+                && !(write_accept && wr_first) && irq_valid && !(sw_valid && !irq_turn);
+    end
+
+  always_ff @(posedge clk) begin
+    if (short_accept)
+      held_sw <= sw;
+    if (irq_accept)
+      held_vector <= irq_vector;
+  end
+
+  // Short write sequencer: write-address record, then one or two data records
+  // A memory write waiting in the queue goes ahead of any record offered after it, so records
   // wait until it has been granted
-  logic write_waiting;
-
-  assign write_waiting   = wr_valid && wr_first && !write_streaming && !write_discard;
-  assign records_allowed = rst_n && !write_waiting && !write_discard && !link_cold;
-  assign take_short = sw_valid && !short_busy && records_allowed && posted_free >= 5'd3
-                   && (!irq_valid || !irq_turn);
-  assign take_irq   = irq_valid && !short_busy && records_allowed && posted_free >= 5'd1
-                   && !take_short;
-  assign sw_ready   = take_short;
-  assign irq_ready  = take_irq;
+  assign write_waiting       = write_valid && write_head.first && !write_streaming && !write_discard;
+  assign write_first_pending = write_waiting || (write_count == 2'd2 && write_queue[1].first);
+  assign records_allowed     = !write_first_pending && !write_discard && !link_cold;
+  assign take_short = held_valid && !held_irq && !short_busy && records_allowed && posted_free >= 5'd3;
+  assign take_irq   = held_valid && held_irq && !short_busy && records_allowed && posted_free >= 5'd1;
+  assign held_take  = take_short || take_irq;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -136,26 +217,27 @@ module lnic_transaction_layer
       short_step    <= '0;
       short_records <= '0;
       irq_turn      <= 1'b0;
-    end else if (link_cold) begin
-      short_busy <= 1'b0;
     end else begin
-      if (take_short) begin
+      if (short_accept)
+        irq_turn <= 1'b1;
+      if (irq_accept)
+        irq_turn <= 1'b0;
+      if (link_cold) begin
+        short_busy <= 1'b0;
+      end else if (take_short) begin
         short_busy    <= 1'b1;
         short_step    <= 2'd1;
-        short_records <= sw.length > 5'd8 ? 2'd2 : 2'd1;
-        irq_turn      <= 1'b1;
+        short_records <= held_sw.length > 5'd8 ? 2'd2 : 2'd1;
       end else if (short_busy) begin
         short_step <= short_step + 1'b1;
         if (short_step == short_records)
           short_busy <= 1'b0;
       end
-      if (take_irq)
-        irq_turn <= 1'b0;
     end
 
   always_ff @(posedge clk)
     if (take_short)
-      short_held <= sw.data;
+      short_held <= held_sw.data;
 
   always_comb begin
     posted_push   = 1'b0;
@@ -164,10 +246,10 @@ module lnic_transaction_layer
     if (take_short) begin
       posted_push   = 1'b1;
       posted_group  = 1'b1;
-      posted_record = {REC_WRITE_ADDR, 8'h0, 4'(sw.length - 1'b1), sw.host_address};
+      posted_record = {REC_WRITE_ADDR, 8'h0, 4'(held_sw.length - 1'b1), held_sw.host_address};
     end else if (take_irq) begin
       posted_push   = 1'b1;
-      posted_record = {REC_INTERRUPT, 44'h0, irq_vector};
+      posted_record = {REC_INTERRUPT, 44'h0, held_vector};
     end else if (short_busy) begin
       posted_push   = 1'b1;
       posted_group  = short_step != short_records;
@@ -205,7 +287,7 @@ module lnic_transaction_layer
       write_flits <= 5'd1;
     end else begin
       write_seen  <= write_waiting && !write_grant && !link_cold;
-      write_flits <= 5'(wr_length[9:4]) + 5'(|wr_length[3:0]) + 5'd1;
+      write_flits <= 5'(write_head.length[9:4]) + 5'(|write_head.length[3:0]) + 5'd1;
     end
 
   assign write_request = write_waiting && write_seen && posted_empty && !short_busy;
@@ -215,10 +297,10 @@ module lnic_transaction_layer
   always_comb begin
     tx_request[CLASS_POSTED] = posted_request || write_request;
     tx_kind[CLASS_POSTED]    = posted_request ? FLIT_REC_POSTED : FLIT_MEM_WRITE;
-    tx_length[CLASS_POSTED]  = posted_request ? posted_length : wr_length;
+    tx_length[CLASS_POSTED]  = posted_request ? posted_length : write_head.length;
     tx_flits[CLASS_POSTED]   = posted_request ? posted_flits : write_flits;
     tx_tag[CLASS_POSTED]     = '0;
-    tx_address[CLASS_POSTED] = posted_request ? '0 : wr_address;
+    tx_address[CLASS_POSTED] = posted_request ? '0 : write_head.address;
   end
 
   // A cold restart in mid-packet swallows the rest of the DMA write
@@ -228,12 +310,12 @@ module lnic_transaction_layer
       write_discard   <= 1'b0;
     end else if (link_cold) begin
       write_streaming <= 1'b0;
-      write_discard   <= write_streaming && !(wr_valid && wr_last);
+      write_discard   <= write_streaming && !(write_pop && write_head.last);
     end else if (write_grant) begin
       write_streaming <= 1'b1;
-    end else if (write_streaming && wr_valid && tx_data_ready && wr_last) begin
+    end else if (write_streaming && write_pop && write_head.last) begin
       write_streaming <= 1'b0;
-    end else if (write_discard && wr_valid && wr_last) begin
+    end else if (write_discard && write_pop && write_head.last) begin
       write_discard <= 1'b0;
     end
 
@@ -255,6 +337,46 @@ module lnic_transaction_layer
   logic [TAGS-1:0] quarantine [2];
 
   assign np_grant     = tx_grant[CLASS_NONPOSTED];
+
+  // Read intake: two entries, ready from a register. Entries not yet pushed when the link goes
+  // down are dropped, because the DMA engine errors every read taken up to that cycle.
+  typedef struct packed {
+    logic [TAG_INDEX_BITS-1:0] tag;
+    logic [ADDR_BITS-1:0]      address;
+    logic [7:0]                length_m1;
+  } read_entry_t;
+
+  read_entry_t read_queue [2];
+  read_entry_t read_head;
+  logic [1:0]  read_count;
+  logic [1:0]  read_count_next;
+  logic        read_valid;
+  logic        read_accept;
+  logic        read_flush;
+
+  assign read_accept     = rd_req_valid && rd_req_ready;
+  assign read_valid      = read_count != '0;
+  assign read_head       = read_queue[0];
+  assign read_flush      = link_lost || link_cold;
+  assign read_count_next = read_flush ? '0 : read_count + 2'(read_accept) - 2'(np_push);
+
+  always_ff @(posedge clk) begin
+    if (np_push)
+      read_queue[0] <= read_queue[1];
+    if (read_accept)
+      read_queue[1'(read_count - 2'(np_push))] <= '{tag: rd_req_tag, address: rd_req_address,
+                                                     length_m1: rd_req_length_m1};
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_count   <= '0;
+      rd_req_ready <= 1'b0;
+    end else begin
+      read_count   <= read_count_next;
+      rd_req_ready <= read_count_next != 2'd2;
+    end
+
   // The tag of an offered read is checked against the outstanding and quarantined tags a cycle
   // before it can be taken, to keep the 64-way lookups off the push path. The check stays valid
   // because the request is held while it waits and no other read can claim its tag meanwhile.
@@ -266,13 +388,12 @@ module lnic_transaction_layer
       tag_blocked   <= 1'b1;
       offer_checked <= 1'b0;
     end else begin
-      tag_blocked   <= quarantine[epoch][rd_req_tag] || pending[rd_req_tag] || numbered[rd_req_tag] || link_lost;
-      offer_checked <= rd_req_valid && !np_push;
+      tag_blocked   <= quarantine[epoch][read_head.tag] || pending[read_head.tag] || numbered[read_head.tag]
+                    || link_lost;
+      offer_checked <= read_valid && !np_push && !read_flush;
     end
 
-  assign np_push      = rst_n && rd_req_valid && offer_checked && !tag_blocked && link_active && !link_lost
-                     && np_free != '0;
-  assign rd_req_ready = np_push;
+  assign np_push = read_valid && offer_checked && !tag_blocked && link_active && !link_lost && np_free != '0;
 
   lnic_transaction_records np_records (
     .clk         (clk),
@@ -281,7 +402,7 @@ module lnic_transaction_layer
     .abort       (link_cold),
     .push_valid  (np_push),
     .push_group  (1'b0),
-    .push_record ({1'b0, epoch, rd_req_tag, rd_req_length_m1, rd_req_address}),
+    .push_record ({1'b0, epoch, read_head.tag, read_head.length_m1, read_head.address}),
     .free_slots  (np_free),
     .request     (np_request),
     .length      (np_length),
@@ -352,14 +473,14 @@ module lnic_transaction_layer
   assign posted_take = posted_sending && tx_data_ready;
   assign np_take     = np_sending && tx_data_ready;
   assign cpl_take    = cpl_sending && tx_data_ready;
-  assign wr_ready    = rst_n && ((write_streaming && tx_data_ready) || write_discard);
+  assign write_pop   = write_valid && ((write_streaming && tx_data_ready) || write_discard);
 
   always_comb begin
     tx_data_valid = 1'b1;
     tx_data       = posted_data;
     if (write_streaming) begin
-      tx_data_valid = wr_valid;
-      tx_data       = wr_data;
+      tx_data_valid = write_valid;
+      tx_data       = write_head.data;
     end else if (np_sending) begin
       tx_data = np_data;
     end else if (cpl_sending) begin
@@ -370,7 +491,7 @@ module lnic_transaction_layer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) posted_idle <= 1'b0;
     else        posted_idle <= posted_empty && !short_busy && !write_streaming && !write_discard
-                            && !wr_valid && !sw_valid && !irq_valid;
+                            && !write_valid && !held_valid && !wr_valid && !sw_valid && !irq_valid;
 
   // ---------------------------------------------------------------------------
   // Receive: packet header
@@ -512,32 +633,27 @@ module lnic_transaction_layer
   assign beat_old   = beat_valid && !beat_owned && quarantine[beat_tag[6]][beat_tag[5:0]];
   assign deliver    = beat_owned && !link_lost && !link_cold;
 
-  // Completion beats toward the DMA engine; a beat still in the register when the link goes
-  // down belongs to the closed epoch, so it is held back
-  logic cpl_beat;
-
+  // Completion beats toward the DMA engine, straight from registers. A beat still in the
+  // register when the link goes down is presented with link_down, and the DMA engine drops it.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) cpl_beat <= 1'b0;
-    else        cpl_beat <= deliver;
+    if (!rst_n) cpl_valid <= 1'b0;
+    else        cpl_valid <= deliver;
 
-  assign cpl_valid = cpl_beat && !link_lost && !link_cold;
-
-  always_ff @(posedge clk)
-    if (deliver) begin
-      cpl_tag    <= beat_tag[5:0];
-      cpl_status <= beat_status;
-      cpl_data   <= beat_data;
-      cpl_first  <= beat_first;
-      cpl_last   <= beat_last;
-      cpl_bytes  <= beat_bytes;
-    end
+  always_ff @(posedge clk) begin
+    cpl_tag    <= beat_tag[5:0];
+    cpl_status <= beat_status;
+    cpl_data   <= beat_data;
+    cpl_first  <= beat_first;
+    cpl_last   <= beat_last;
+    cpl_bytes  <= beat_bytes;
+  end
 
   // Tags: accepted, numbered, quarantined after a link down
   logic [TAGS-1:0] accept_mask;
   logic [TAGS-1:0] finish_mask;
   logic [TAGS-1:0] stale_mask;
 
-  assign accept_mask = np_push ? TAGS'(1) << rd_req_tag : '0;
+  assign accept_mask = np_push ? TAGS'(1) << read_head.tag : '0;
   assign finish_mask = beat_owned && beat_last ? TAGS'(1) << beat_tag[5:0] : '0;
   assign stale_mask  = beat_old && beat_last ? TAGS'(1) << beat_tag[5:0] : '0;
 

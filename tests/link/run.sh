@@ -116,7 +116,7 @@ plant() {
 }
 
 echo "link: planted faults"
-plant no_quarantine rtl/link/lnic_transaction_layer.sv 's/quarantine\[epoch\]\[rd_req_tag\] \|\| //' \
+plant no_quarantine rtl/link/lnic_transaction_layer.sv 's/quarantine\[epoch\]\[read_head.tag\] \|\| //' \
   "+test=epoch +case=$root/tests/cases/link_cex_epoch_wrap.txt"
 report $? "epoch wrap case fails without the tag quarantine"
 

@@ -374,7 +374,8 @@ module tb_host_link;
         end
       end
 
-      if (cpl_valid) begin
+      // A beat presented with link_down belongs to the closed epoch and is dropped by the DMA engine
+      if (cpl_valid && !link_down) begin
         int t;
         t = int'(cpl_tag);
         if (tag_state[t] != TAG_BUSY) begin
@@ -638,6 +639,7 @@ module tb_host_link;
                 read.due     = cycle + 40 + $urandom % 200;
                 host_reads.push_back(read);
                 host_reads_seen[int'(read.tag)] = 1;
+                host_reads_count++;
               end else if (records[i][63:60] != REC_NULL) begin
                 fail($sformatf("host: unexpected record %h in a non-posted packet", records[i]));
               end
@@ -891,6 +893,7 @@ module tb_host_link;
   bit ack_lost_case;
   int status_lines;
   bit quarantine_probe;
+  int host_reads_count = 0;
 
   task automatic run_case(input string path);
     int    file;
@@ -999,11 +1002,14 @@ module tb_host_link;
         hold_completions = 1'b1;
       end else if (line == "release h2f completions") begin
         if (quarantine_probe) begin
-          // The read of the old epoch is still quarantined, so its tag must not be taken
+          // The read of the old epoch is still quarantined, so its tag may wait in the read
+          // intake but must not be sent
+          int sent_before;
+          sent_before = host_reads_count;
           forced_tag  = 0;
           read_budget = 1;
           cycles(3000);
-          if (!read_offered) fail("quarantined tag accepted for a new read");
+          if (host_reads_count != sent_before) fail("quarantined tag sent for a new read");
         end
         hold_completions = 1'b0;
       end else if (line == "hold h2f ack") begin
