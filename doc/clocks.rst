@@ -52,7 +52,28 @@ Resets
 ------
 
 Every domain has its own active-low reset, asserted asynchronously and released after two
-edges of its own clock by ``lnic_reset_sync``.
+edges of its own clock by ``lnic_reset_sync``. The synchronizer output is the root of a reset
+tree. ``lnic_top`` gives every unit instance its own ``lnic_reset_stage``, one flop that the
+root clears asynchronously and that is set on the first edge after the root releases. A unit
+therefore leaves reset one cycle after the root, three edges after the asynchronous reset ends,
+and every unit of a domain leaves it in the same cycle. A unit takes its reset from its own
+stage and from no other flop. The stages are kept in synthesis, because Yosys would otherwise
+merge the identical flops of a domain back into one flop that drives every unit.
+
+==============  ======================================================================
+Domain          Stages in ``lnic_top``
+==============  ======================================================================
+core            link physical layer, host link, registers, queue managers, descriptor
+                fetch, DMA, completion writer, event writer, counters, group
+                registers, MDIO, core side of the eth_tx bridge, core side of the gates,
+                top-level registers, and per port the scheduler, transmit engine,
+                receive engine, MAC and the port's broadcast copies
+eth_tx          PTP clock, time-slot gates, far side of the eth_tx bridge, each MAC
+eth_tx config   PTP clock, time-slot gates
+==============  ======================================================================
+
+Inside a unit a stage may add further stages, but every path from a domain's root to a flop
+must pass the same number of them.
 
 ================  ============================================  ==============================================
 Reset             Asserted by                                   Effect of this reset alone
@@ -66,6 +87,10 @@ link_rx_rst_n     core reset, training start, receive clock     receive FIFO emp
                   lost                                          and flit lock cleared, phy_up low
 rx monitor        core reset only                               activity divider of the receive clock monitor
 ================  ============================================  ==============================================
+
+The eth_tx settings reset (``eth_config_rst_n``) comes from the core stage of the top-level
+registers through an ``lnic_reset_sync`` clocked by eth_tx. The eth_rx reset of a port is
+asserted by that port's MAC stage or by a lost receive clock.
 
 A link_tx reset is a pulse. The transmitter and its forwarded clock restart at once and send
 training while tx_training is high, so the far end always sees a clock. The link_rx reset is
@@ -146,8 +171,8 @@ apply to them. The top level adds the crossings below.
 Source register                                          Destination       Synchronizer               Bound (ns)
 =======================================================  ================  =========================  ==========
 ``time_valid`` (eth_tx, PTP clock)                       core              two flops                  14.29
-``rst_n`` (core) as ``eth_config_rst_n``                 eth_tx            reset synchronizer         8.00
-``rst_n`` and ``rx_clock_present`` (core)                eth_rx0 to 5      reset synchronizer         8.00
+``glue_reset`` stage (core) as ``eth_config_rst_n``      eth_tx            reset synchronizer         8.00
+``mac_reset`` stage and ``rx_clock_present`` (core)      eth_rx0 to 5      reset synchronizer         8.00
 ``gate_open`` per port (eth_tx, time-slot gates)         core              two flops per set          14.29
 register bridge request and response (core, eth_tx)      eth_tx, core      handshake with sequence    8.00, 14.29
 =======================================================  ================  =========================  ==========
@@ -155,3 +180,26 @@ register bridge request and response (core, eth_tx)      eth_tx, core      hands
 A gate bit that changes in the same core cycle as its neighbour can be seen one core cycle
 apart from it. The scheduler masks each set separately, so no rule depends on two sets
 changing together.
+
+Broadcast copies
+----------------
+
+Signals that one unit sends to all six ports reach each port through a registered copy in
+``lnic_top``, kept per port so that the copy is placed near the port. The copy adds one core
+cycle.
+
+==================================  ========================================================
+Signal                              Effect of the copy
+==================================  ========================================================
+``link_active``, ``cold_restart``   Copied also for the registers, the queue managers and
+                                    descriptor fetch, so every consumer sees a change in the
+                                    same cycle. ``link_down`` to the DMA is not copied,
+                                    because the DMA drops read beats that arrive with it.
+``gate_open_core``                  The gate passes three core flops (two synchronizer
+                                    flops and the copy) before the scheduler and transmit
+                                    engine see it.
+group-to-set write, index, data     A write lands in the scheduler's table one cycle later,
+                                    before the group registers answer it.
+group-to-set read index and data    Both are copied, so a read is answered three cycles
+                                    after it is taken.
+==================================  ========================================================

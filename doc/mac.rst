@@ -26,7 +26,7 @@ Asynchronous FIFO
 
 The memory is a plain array, so Yosys maps it to block RAM or LUT RAM as the size suggests. A 512 x 36 FIFO takes one DP16KD. The pointers cross as Gray code through two flops. The full and empty flags compare Gray codes directly. Each flag is computed a cycle ahead for both outcomes of the next write or fetch, so the write or fetch enters it only at the last gate. These compares use the other side's pointer as it was one cycle earlier, which can only hold a flag set for one cycle longer. ``wr_level`` and ``rd_level`` use the pointers converted back to binary in a third register.
 
-``READ_REGISTERS`` sets how many words the read side holds beyond the array. With the default of 3 these are the RAM output register, a fabric register with a single load, and the output register ``rd_data``. The middle register has a single load, so the RAM's clock-to-output time (4.3 ns) is followed by one route and no logic. A FIFO with ``DEPTH_LOG2`` = 9 therefore holds up to 515 words. With 1 the array is read straight into ``rd_data``, which suits LUT RAM, and the FIFO holds one word beyond the array. The enable of every read register is one gate after ``rd_ready``. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
+``READ_REGISTERS`` sets how many words the read side holds beyond the array. With the default of 3 these are the RAM output register, a fabric register with a single load, and the output register ``rd_data``. The middle register has a single load, so the RAM's clock-to-output time (4.3 ns) is followed by one route and no logic. A FIFO with ``DEPTH_LOG2`` = 9 therefore holds up to 515 words. With 1 the array is read straight into ``rd_data``, which suits LUT RAM, and the FIFO holds one word beyond the array. In these two forms the enable of every read register is one gate after ``rd_ready``. With 4 a spare register beside ``rd_data`` takes the word from the middle register when the output stalls, and ``rd_data`` loads from the spare register first. The fetch from the array and the two registers after it then move on registered state only, so ``rd_ready`` reaches only the enables of ``rd_data`` and the spare register, never the RAM enable or the pointers. This form holds four words beyond the array and still passes one word per cycle. The transmit data FIFO uses it, because the transmitter's ``data_ready`` comes late in the eth_tx cycle. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
 
 A reset of either side resets both sides. Each side's reset is combined with the other side's and passed through its own ``lnic_reset_sync``, so a side in reset shows ``wr_ready`` or ``rd_valid`` low in the same instant. The reset sets the full flag, so the FIFO accepts words again three write-clock edges after both resets have ended. The pointer registers that cross carry the attribute ``lnic_gray_crossing`` so that the crossing check can find them. The synchronizer flops carry ``async_reg``. The second stage also carries ``keep``, because Yosys otherwise folds its name into the compare logic and the crossing reports lose it.
 
@@ -63,12 +63,16 @@ The transmitter sends seven preamble bytes, the start-of-frame delimiter, the fr
 
 The transmit timestamp is the PTP time, in ns [31:0], at which the first nibble of the delimiter leaves the ODDRX1F. The transmitter samples ``time_ns`` in the cycle in which the delimiter is in the output register, so the stamp does not depend on the PTP increment.
 
+Each MAC keeps its own registered copy of ``time_ns`` and ``gate_open``, so the six ports do not share one far register. The copy of the time is one cycle old. The transmitter gets the copy plus 8 ns, and the receive stamp subtracts 52 ns from the copy instead of 60 ns from the time. Both stamps are therefore exact while PTP_INCREMENT is 8 ns, as it is in the testbenches. With another increment the copy plus 8 ns differs from the time by the increment's fraction. For an increment between 8 and 9 ns a stamp is 1 ns early in a fraction of frames equal to the excess over 8 ns (one frame in 1,250 at +100 ppm), and for an increment below 8 ns it is 1 ns late in the same proportion. The copy of the gates adds one eth_tx cycle (8 ns) to a gate change.
+
 While MAC_CONTROL bit0 is clear, no frame starts. Frames already in the FIFO wait.
 
 Gates
 ~~~~~
 
-When a frame is about to start, the transmitter looks at ``gate_open[tx_set]`` in eth_tx. A frame whose set is closed is not started. Its words are read out of the FIFO and dropped, and it is reported with ``txd_status`` 1 (gated). From then on the transmitter keeps a hold mark on that set and reports every later frame of the set as gated, even if the set opens again, until a frame of the set arrives with ``tx_resend`` set. That frame clears the mark and then meets the gate like any other frame. The hold keeps each queue's order when a later grant's frame would otherwise overtake a parked one.
+When a frame is about to start, the transmitter looks at ``gate_open[tx_set]`` in eth_tx. A frame whose set is closed is not started. Its words are read out of the FIFO and dropped, and it is reported with ``txd_status`` 1 (gated). From then on the transmitter keeps a hold mark on that set and reports every later frame of the set as gated, even if the set opens again, until a frame of the set arrives with ``tx_resend`` set. That frame clears the mark. The hold keeps each queue's order when a later grant's frame would otherwise overtake a parked one.
+
+A frame with ``tx_resend`` set whose set is closed is not dropped at once. It stays at the head of the FIFO, and the frames behind it wait, until its set opens or 1,536 eth_tx cycles (12.3 us, one maximum frame time) have passed. It starts in the cycle in which it sees the set open. When the wait runs out, it is gated like any other frame and the hold mark is set again. The engine reads a parked list again before its set opens, and the wait lets the list's first frame start at the opening. The bound keeps a set that stays closed from holding up the other sets for longer than the frame that a close leaves on the wire.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +478,11 @@ The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them
      - What it does
      - Result
    * - ``tb_async_fifo``
-     - Both read forms side by side, with three read registers and with one. Each passes 60,000 words through a 16-word FIFO with unrelated clocks in four speed ratios, random valid and ready, and 80 resets of one side alone in mid-traffic. Checks that no word is lost, repeated or reordered outside a reset, that nothing is written or read while either side is in reset, and that the ports close in the same instant as either reset. Then fills the FIFO with the reader stopped and checks that it takes exactly 16 words plus one per read register, and that ``wr_level`` reads 16.
+     - The three read forms side by side, with four, three and one read registers. Each passes 60,000 words through a 16-word FIFO with unrelated clocks in four speed ratios, random valid and ready, and 80 resets of one side alone in mid-traffic. Checks that no word is lost, repeated or reordered outside a reset, that nothing is written or read while either side is in reset, and that the ports close in the same instant as either reset. Then fills the FIFO with the reader stopped and checks that it takes exactly 16 words plus one per read register, that ``wr_level`` reads 16, and that the drain has no empty read cycle while words remain.
      - pass
    * - ``tb_rgmii_mac``
-     - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, receive stamps to 4.5 ns.
-     - pass, receive stamp error -3.98 ns to +3.90 ns
+     - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. A resend frame of a closed set must hold back the frame behind it and start within 200 ns of the opening, and one whose set stays closed must return gated, with the frame behind it starting 12.3 us to 14 us after the offer. Both resend checks fail against the transmitter that gated a resend frame at once. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, receive stamps to 4.5 ns.
+     - pass, receive stamp error -3.99 ns to +3.96 ns, resend frame started 32 ns after the opening, frame behind an expired resend started 13.1 us after the offer
    * - ``tb_reg_bridge``
      - 316 plain accesses, accesses while the far side is in reset, in the first cycle after it, with the far clock stopped, after a clock restart, and with answers slower than the time-out followed by later accesses.
      - pass, 372 accesses with one answer each, time-out after 65 cycles

@@ -3,6 +3,7 @@ rtl/link/lnic_link_phy_pkg.sv
 rtl/link/lnic_link_crc_pkg.sv
 rtl/common/lnic_sync_bit.sv
 rtl/common/lnic_reset_sync.sv
+rtl/common/lnic_reset_stage.sv
 rtl/common/lnic_async_fifo.sv
 rtl/common/lnic_handshake.sv
 rtl/common/lnic_reg_bridge.sv

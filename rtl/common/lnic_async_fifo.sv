@@ -175,6 +175,50 @@ module lnic_async_fifo #(
       else                rd_valid <= fetch || (rd_valid && !rd_ready);
     end
 
+  end else if (READ_REGISTERS == 4) begin : g_spare_register
+
+    // The RAM output register, the fabric register beside the RAM and the output register,
+    // with a spare register that takes a word when the output stalls. Fetch and the first two
+    // stages move on registered state only, and rd_ready reaches just the output and spare
+    // enables, so a late rd_ready never reaches the RAM or the pointers.
+    logic             ram_valid;
+    logic [WIDTH-1:0] ram_data;
+    logic             near_valid;
+    logic [WIDTH-1:0] near_data;
+    logic             spare_valid;
+    logic [WIDTH-1:0] spare_data;
+    logic             advance_ram;
+    logic             advance_near;
+    logic             load_output;
+    logic             load_spare;
+
+    assign advance_near = near_valid && !spare_valid;
+    assign advance_ram  = ram_valid && (!near_valid || !spare_valid);
+    assign fetch        = !empty && !(ram_valid && near_valid && spare_valid);
+    assign load_output  = !rd_valid || rd_ready;
+    assign load_spare   = advance_near && !load_output;
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch)       ram_data   <= memory[rd_pointer[DEPTH_LOG2-1:0]];
+      if (advance_ram) near_data  <= ram_data;
+      if (load_spare)  spare_data <= near_data;
+      if (load_output) rd_data    <= spare_valid ? spare_data : near_data;
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+      if (!rd_side_rst_n) begin
+        ram_valid   <= 1'b0;
+        near_valid  <= 1'b0;
+        spare_valid <= 1'b0;
+        rd_valid    <= 1'b0;
+      end else begin
+        ram_valid   <= fetch || (ram_valid && !advance_ram);
+        near_valid  <= advance_ram || (near_valid && !advance_near);
+        spare_valid <= spare_valid ? !load_output : load_spare;
+        rd_valid    <= load_output ? (spare_valid || near_valid) : 1'b1;
+      end
+    end
+
   end else begin : g_read_registers
 
     // The block RAM output register, a fabric register placed next to the RAM, and the

@@ -81,7 +81,7 @@ module lnic_rgmii_mac #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) tx_data_fifo (
+  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .READ_REGISTERS(4)) tx_data_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n),
     .wr_valid(data_in_valid), .wr_ready(data_in_ready), .wr_data(data_in_word),
     .rd_clk(eth_tx_clk), .rd_rst_n(eth_tx_rst_n),
@@ -106,6 +106,23 @@ module lnic_rgmii_mac #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Local copies of the time and gates. Keep them per port, because Yosys would otherwise
+  // merge the six copies into one and place it far from most ports. The copy of the time is
+  // one cycle old, so the transmitter gets it with one nominal increment added back.
+  localparam logic [31:0] NOMINAL_INCREMENT_NS = 32'd8;
+
+  logic [31:0] time_local;
+  logic [31:0] time_now;
+  logic [7:0]  gate_local;
+
+  (* keep *)
+  always_ff @(posedge eth_tx_clk) begin
+    time_local <= time_ns;
+    gate_local <= gate_open;
+  end
+
+  assign time_now = time_local + NOMINAL_INCREMENT_NS;
+
   // Transmitter
   logic       tx_enable_eth;
   logic       gmii_tx_en, gmii_tx_er;
@@ -114,7 +131,8 @@ module lnic_rgmii_mac #(
   lnic_sync_bit tx_enable_sync (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(tx_enable), .q(tx_enable_eth));
 
   lnic_mac_tx tx (
-    .clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .enable(tx_enable_eth), .gate_open, .time_ns,
+    .clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .enable(tx_enable_eth), .gate_open(gate_local),
+    .time_ns(time_now),
     .info_valid(info_out_valid), .info_ready(info_out_ready), .info_word(info_out_word),
     .data_valid(data_out_valid), .data_ready(data_out_ready), .data_word(data_out_word),
     .done_valid(done_in_valid), .done_ready(done_in_ready), .done_word(done_in_word),
@@ -199,14 +217,15 @@ module lnic_rgmii_mac #(
     .dst_valid(start_arrived), .dst_data(start_arrived_sequence)
   );
 
-  // Subtract the fixed path delay from pins to this register
+  // Subtract the fixed path delay from pins to this register, less the age of the local time
   always_ff @(posedge eth_tx_clk or negedge eth_tx_rst_n) begin
     if (!eth_tx_rst_n) begin
       stamp_in_valid <= 1'b0;
       stamp_in_word  <= '0;
     end else begin
       stamp_in_valid <= start_arrived;
-      stamp_in_word  <= {start_arrived_sequence, time_ns - 32'(RX_STAMP_LATENCY)};
+      stamp_in_word  <= {start_arrived_sequence,
+                         time_local - (32'(RX_STAMP_LATENCY) - NOMINAL_INCREMENT_NS)};
     end
   end
 

@@ -77,9 +77,14 @@ module lnic_clocking (
   lnic_reset_sync core_reset   (.clk(clk),        .arst_n(core_arst_n),   .rst_n(rst_n));
   lnic_reset_sync eth_tx_reset (.clk(eth_tx_clk), .arst_n(eth_tx_arst_n), .rst_n(eth_tx_rst_n));
 
+  // Own stage of the reset tree, level with the units in the top level
+  logic local_rst_n;
+
+  lnic_reset_stage local_reset (.clk(clk), .rst_n(rst_n), .stage_rst_n(local_rst_n));
+
   // Lock status
-  lnic_sync_bit link_lock_sync (.clk(clk), .rst_n(rst_n), .d(link_lock), .q(link_pll_locked));
-  lnic_sync_bit eth_lock_sync  (.clk(clk), .rst_n(rst_n), .d(eth_lock),  .q(eth_pll_locked));
+  lnic_sync_bit link_lock_sync (.clk(clk), .rst_n(local_rst_n), .d(link_lock), .q(link_pll_locked));
+  lnic_sync_bit eth_lock_sync  (.clk(clk), .rst_n(local_rst_n), .d(eth_lock),  .q(eth_pll_locked));
 
   // Transmit edge clock. The bridge and its edge clock synchronizer drive the edge clock of
   // banks 2 and 3 together.
@@ -106,7 +111,7 @@ module lnic_clocking (
   logic gear_busy;
 
   lnic_link_phy_gear_reset link_tx_gearing (
-    .clk(clk), .rst_n(rst_n), .start(link_tx_restart),
+    .clk(clk), .rst_n(local_rst_n), .start(link_tx_restart),
     .eclk_stop(link_tx_eclk_stop), .gear_reset(link_tx_gear_reset), .busy(gear_busy)
   );
 

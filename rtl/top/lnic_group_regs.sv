@@ -20,12 +20,12 @@ module lnic_group_regs
 );
 
   logic [3:0] port;
-  logic       reading;
+  logic [1:0] reading;
   logic [3:0] read_port;
 
   // decode port and group from the address
   assign port                 = req.address[15:12];
-  assign req_ready            = rst_n && !reading;
+  assign req_ready            = rst_n && reading == 2'd0;
   assign group_set_index      = req.address[7:2];
   assign group_set_data       = req.data[SETS-1:0];
   assign group_set_read_index = req.address[7:2];
@@ -36,17 +36,20 @@ module lnic_group_regs
       group_set_write[port[2:0]] = 1'b1;
   end
 
-  // answer writes at once and reads one cycle later
+  // Answer writes at once and reads two cycles later. The index and the table data each pass
+  // a registered copy beside the port's scheduler.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading   <= 1'b0;
+      reading   <= '0;
       read_port <= '0;
       rsp_valid <= 1'b0;
       rsp       <= '0;
     end else begin
       rsp_valid <= 1'b0;
-      if (reading) begin
-        reading   <= 1'b0;
+      if (reading == 2'd2) begin
+        reading <= 2'd1;
+      end else if (reading == 2'd1) begin
+        reading   <= 2'd0;
         rsp_valid <= 1'b1;
         rsp.data  <= (read_port < 4'(PORTS)) ? 32'(group_set_read_data[read_port[2:0]]) : 32'd0;
         rsp.status <= ST_OK;
@@ -56,7 +59,7 @@ module lnic_group_regs
           rsp.data   <= '0;
           rsp.status <= ST_OK;
         end else begin
-          reading   <= 1'b1;
+          reading   <= 2'd2;
           read_port <= port;
         end
       end

@@ -57,6 +57,39 @@ module lnic_top
     .link_tx_arst_n      (link_tx_arst_n)
   );
 
+  // Reset tree. Each unit gets its own stage, so the root flop drives only the stages and
+  // every unit leaves reset one cycle after the root, in the same cycle as the others.
+  logic link_phy_rst_n, host_link_rst_n, regs_rst_n, qm_rst_n, desc_fetch_rst_n, dma_rst_n;
+  logic eth_bridge_rst_n, slots_core_rst_n, mdio_rst_n, group_regs_rst_n, counters_rst_n;
+  logic cpl_writer_rst_n, event_writer_rst_n, glue_rst_n;
+
+  lnic_reset_stage link_phy_reset     (.clk(clk), .rst_n(rst_n), .stage_rst_n(link_phy_rst_n));
+  lnic_reset_stage host_link_reset    (.clk(clk), .rst_n(rst_n), .stage_rst_n(host_link_rst_n));
+  lnic_reset_stage regs_reset         (.clk(clk), .rst_n(rst_n), .stage_rst_n(regs_rst_n));
+  lnic_reset_stage qm_reset           (.clk(clk), .rst_n(rst_n), .stage_rst_n(qm_rst_n));
+  lnic_reset_stage desc_fetch_reset   (.clk(clk), .rst_n(rst_n), .stage_rst_n(desc_fetch_rst_n));
+  lnic_reset_stage dma_reset          (.clk(clk), .rst_n(rst_n), .stage_rst_n(dma_rst_n));
+  lnic_reset_stage eth_bridge_reset   (.clk(clk), .rst_n(rst_n), .stage_rst_n(eth_bridge_rst_n));
+  lnic_reset_stage slots_core_reset   (.clk(clk), .rst_n(rst_n), .stage_rst_n(slots_core_rst_n));
+  lnic_reset_stage mdio_reset         (.clk(clk), .rst_n(rst_n), .stage_rst_n(mdio_rst_n));
+  lnic_reset_stage group_regs_reset   (.clk(clk), .rst_n(rst_n), .stage_rst_n(group_regs_rst_n));
+  lnic_reset_stage counters_reset     (.clk(clk), .rst_n(rst_n), .stage_rst_n(counters_rst_n));
+  lnic_reset_stage cpl_writer_reset   (.clk(clk), .rst_n(rst_n), .stage_rst_n(cpl_writer_rst_n));
+  lnic_reset_stage event_writer_reset (.clk(clk), .rst_n(rst_n), .stage_rst_n(event_writer_rst_n));
+  lnic_reset_stage glue_reset         (.clk(clk), .rst_n(rst_n), .stage_rst_n(glue_rst_n));
+
+  // Same for eth_tx and for the eth_tx settings reset
+  logic eth_config_rst_n;
+  logic ptp_rst_n, ptp_config_rst_n, slots_rst_n, slots_config_rst_n, eth_far_rst_n;
+
+  lnic_reset_sync eth_config_reset (.clk(eth_tx_clk), .arst_n(glue_rst_n), .rst_n(eth_config_rst_n));
+
+  lnic_reset_stage ptp_reset          (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n),     .stage_rst_n(ptp_rst_n));
+  lnic_reset_stage ptp_config_reset   (.clk(eth_tx_clk), .rst_n(eth_config_rst_n), .stage_rst_n(ptp_config_rst_n));
+  lnic_reset_stage slots_reset        (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n),     .stage_rst_n(slots_rst_n));
+  lnic_reset_stage slots_config_reset (.clk(eth_tx_clk), .rst_n(eth_config_rst_n), .stage_rst_n(slots_config_rst_n));
+  lnic_reset_stage eth_far_reset      (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n),     .stage_rst_n(eth_far_rst_n));
+
   // Link physical layer
   logic  rx_flit_valid;
   flit_t rx_flit;
@@ -73,7 +106,7 @@ module lnic_top
 
   lnic_link_phy link_phy (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (link_phy_rst_n),
     .rx_flit_valid       (rx_flit_valid),
     .rx_flit             (rx_flit),
     .tx_flit_valid       (tx_flit_valid),
@@ -144,7 +177,7 @@ module lnic_top
 
   lnic_host_link host_link (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (host_link_rst_n),
     .sweep_done       (sweep_done),
     .rx_flit_valid    (rx_flit_valid),
     .rx_flit          (rx_flit),
@@ -197,6 +230,38 @@ module lnic_top
     .retrains         (link_retrains)
   );
 
+  // Copies of the link state for the central units. The ports take their own copies below.
+  // Every consumer sees a change in the same cycle, one cycle after the link layer, which is
+  // the same as a link layer that decides a cycle later. link_down is not copied, because
+  // the DMA drops read beats that arrive together with it.
+  logic regs_link_active;
+  logic qm_cold_restart;
+  logic fetch_link_active;
+  logic fetch_cold_restart;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge regs_rst_n) begin
+    if (!regs_rst_n) regs_link_active <= 1'b0;
+    else             regs_link_active <= link_active;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge qm_rst_n) begin
+    if (!qm_rst_n) qm_cold_restart <= 1'b0;
+    else           qm_cold_restart <= cold_restart;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge desc_fetch_rst_n) begin
+    if (!desc_fetch_rst_n) begin
+      fetch_link_active  <= 1'b0;
+      fetch_cold_restart <= 1'b0;
+    end else begin
+      fetch_link_active  <= link_active;
+      fetch_cold_restart <= cold_restart;
+    end
+  end
+
   // Register decoder
   logic [4:0]                   qm_reg_req_valid;
   logic [4:0]                   qm_reg_req_ready;
@@ -242,7 +307,7 @@ module lnic_top
 
   lnic_regs regs (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (regs_rst_n),
     .reg_req_valid      (reg_req_valid),
     .reg_req_ready      (reg_req_ready),
     .reg_req            (reg_req),
@@ -259,7 +324,7 @@ module lnic_top
     .ext_rsp_valid      (ext_rsp_valid),
     .ext_rsp            (ext_rsp),
     .init_done          (sweep_done),
-    .link_active        (link_active),
+    .link_active        (regs_link_active),
     .ptp_valid          (ptp_valid_core),
     .pll_locked         (eth_pll_locked),
     .link_state         (link_state),
@@ -340,8 +405,8 @@ module lnic_top
 
   lnic_qm_block queue_managers (
     .clk                 (clk),
-    .rst_n               (rst_n),
-    .cold_restart        (cold_restart),
+    .rst_n               (qm_rst_n),
+    .cold_restart        (qm_cold_restart),
     .sweep_done          (sweep_done),
     .reg_req_valid       (qm_reg_req_valid),
     .reg_req_ready       (qm_reg_req_ready),
@@ -416,9 +481,9 @@ module lnic_top
 
   lnic_desc_fetch desc_fetch (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .link_active    (link_active),
-    .cold_restart   (cold_restart),
+    .rst_n          (desc_fetch_rst_n),
+    .link_active    (fetch_link_active),
+    .cold_restart   (fetch_cold_restart),
     .req_valid      (fetch_req_valid),
     .req_ready      (fetch_req_ready),
     .req_queue      (fetch_req_queue),
@@ -474,7 +539,7 @@ module lnic_top
 
   lnic_dma dma (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (dma_rst_n),
     .desc_read_valid      (desc_dma_valid),
     .desc_read_ready      (desc_dma_ready),
     .desc_read_req        (desc_dma_req),
@@ -542,14 +607,14 @@ module lnic_top
 
   lnic_reg_bridge eth_tx_bridge (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (eth_bridge_rst_n),
     .req_valid     (ext_req_valid[0]),
     .req_ready     (ext_req_ready[0]),
     .req           (ext_req),
     .rsp_valid     (ext_rsp_valid[0]),
     .rsp           (ext_rsp[0]),
     .far_clk       (eth_tx_clk),
-    .far_rst_n     (eth_tx_rst_n),
+    .far_rst_n     (eth_far_rst_n),
     .far_req_valid (eth_req_valid),
     .far_req       (eth_req),
     .far_rsp_valid (eth_rsp_valid),
@@ -557,14 +622,10 @@ module lnic_top
   );
 
   // Keep PTP and slot settings over an Ethernet PLL lock loss
-  logic eth_config_rst_n;
-
-  lnic_reset_sync eth_config_reset (.clk(eth_tx_clk), .arst_n(rst_n), .rst_n(eth_config_rst_n));
-
   lnic_ptp_clock ptp_clock (
     .clk           (eth_tx_clk),
-    .rst_n         (eth_tx_rst_n),
-    .config_rst_n  (eth_config_rst_n),
+    .rst_n         (ptp_rst_n),
+    .config_rst_n  (ptp_config_rst_n),
     .reg_valid     (eth_req_valid && eth_req.address[23:16] == 8'h00),
     .reg_req       (eth_req),
     .reg_rsp_valid (ptp_rsp_valid),
@@ -576,8 +637,8 @@ module lnic_top
 
   lnic_time_slots time_slots (
     .clk            (eth_tx_clk),
-    .rst_n          (eth_tx_rst_n),
-    .config_rst_n   (eth_config_rst_n),
+    .rst_n          (slots_rst_n),
+    .config_rst_n   (slots_config_rst_n),
     .time_ns        (time_ns),
     .time_valid     (time_valid),
     .time_loaded    (time_loaded),
@@ -587,14 +648,14 @@ module lnic_top
     .reg_rsp        (slot_rsp),
     .gate_open      (gate_open_eth),
     .core_clk       (clk),
-    .core_rst_n     (rst_n),
+    .core_rst_n     (slots_core_rst_n),
     .gate_open_core (gate_open_core)
   );
 
   assign eth_rsp_valid = ptp_rsp_valid || slot_rsp_valid;
   assign eth_rsp       = ptp_rsp_valid ? ptp_rsp : slot_rsp;
 
-  lnic_sync_bit ptp_valid_sync (.clk(clk), .rst_n(rst_n), .d(time_valid), .q(ptp_valid_core));
+  lnic_sync_bit ptp_valid_sync (.clk(clk), .rst_n(glue_rst_n), .d(time_valid), .q(ptp_valid_core));
 
   // MDIO master
   logic        mdio_out;
@@ -604,7 +665,7 @@ module lnic_top
 
   lnic_mdio mdio_master (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (mdio_rst_n),
     .command_write (ext_req_valid[1] && ext_req.write && ext_req.address[7:0] == 8'h60),
     .command_data  (ext_req.data),
     .command_value (mdio_command),
@@ -618,8 +679,8 @@ module lnic_top
   assign mdio          = mdio_oe ? mdio_out : 1'bz;
   assign ext_req_ready[1] = 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge glue_rst_n) begin
+    if (!glue_rst_n) begin
       ext_rsp_valid[1] <= 1'b0;
       ext_rsp[1]       <= '0;
     end else begin
@@ -633,8 +694,8 @@ module lnic_top
   // PHY reset held at power-up only
   logic [15:0] phy_reset_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) phy_reset_count <= '0;
+  always_ff @(posedge clk or negedge glue_rst_n) begin
+    if (!glue_rst_n) phy_reset_count <= '0;
     else if (!(&phy_reset_count)) phy_reset_count <= phy_reset_count + 1'b1;
   end
 
@@ -646,10 +707,11 @@ module lnic_top
   logic [SETS-1:0]            group_set_data;
   logic [5:0]                 group_set_read_index;
   logic [PORTS-1:0][SETS-1:0] group_set_read_data;
+  logic [PORTS-1:0][SETS-1:0] group_set_read_copy;
 
   lnic_group_regs group_regs (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (group_regs_rst_n),
     .req_valid            (ext_req_valid[3]),
     .req_ready            (ext_req_ready[3]),
     .req                  (ext_req),
@@ -659,7 +721,7 @@ module lnic_top
     .group_set_index      (group_set_index),
     .group_set_data       (group_set_data),
     .group_set_read_index (group_set_read_index),
-    .group_set_read_data  (group_set_read_data)
+    .group_set_read_data  (group_set_read_copy)
   );
 
   // Statistics counters of all ports
@@ -676,7 +738,7 @@ module lnic_top
 
   lnic_mac_counter_bank counters (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (counters_rst_n),
     .tx_frame          (stat_tx_frame),
     .tx_bytes          (stat_tx_bytes),
     .tx_error          (stat_tx_error),
@@ -732,7 +794,7 @@ module lnic_top
 
   lnic_cpl_writer cpl_writer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (cpl_writer_rst_n),
     .tx_cpl_valid      (tx_cpl_valid),
     .tx_cpl_ready      (tx_cpl_ready),
     .tx_cpl_queue      (tx_cpl_queue),
@@ -783,7 +845,7 @@ module lnic_top
   // Event writer
   lnic_event_writer event_writer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (event_writer_rst_n),
     .cev_valid     (cev_valid),
     .cev_ready     (cev_ready),
     .cev_queue     (cev_queue),
@@ -821,6 +883,59 @@ module lnic_top
   // Ports
   for (genvar p = 0; p < PORTS; p++) begin : port
 
+    // Reset stages of the port
+    logic port_rst_n;
+    logic scheduler_rst_n;
+    logic tx_engine_rst_n;
+    logic rx_engine_rst_n;
+    logic mac_rst_n;
+    logic mac_eth_tx_rst_n;
+
+    lnic_reset_stage port_reset       (.clk(clk), .rst_n(rst_n), .stage_rst_n(port_rst_n));
+    lnic_reset_stage scheduler_reset  (.clk(clk), .rst_n(rst_n), .stage_rst_n(scheduler_rst_n));
+    lnic_reset_stage tx_engine_reset  (.clk(clk), .rst_n(rst_n), .stage_rst_n(tx_engine_rst_n));
+    lnic_reset_stage rx_engine_reset  (.clk(clk), .rst_n(rst_n), .stage_rst_n(rx_engine_rst_n));
+    lnic_reset_stage mac_reset        (.clk(clk), .rst_n(rst_n), .stage_rst_n(mac_rst_n));
+    lnic_reset_stage mac_eth_tx_reset (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .stage_rst_n(mac_eth_tx_rst_n));
+
+    // Copies of the broadcasts into the port. The gates are levels that already cross from
+    // eth_tx, so one more cycle only widens their uncertainty. A group-to-set write lands a
+    // cycle later, before the group registers can answer it, and a read of the table waits
+    // for the copied index and the copied data.
+    logic            link_active_port;
+    logic            cold_restart_port;
+    logic [SETS-1:0] gate_open_port;
+    logic            group_set_write_port;
+    logic [5:0]      group_set_index_port;
+    logic [SETS-1:0] group_set_data_port;
+    logic [5:0]      group_set_read_index_port;
+    logic [SETS-1:0] group_set_read_port;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        link_active_port          <= 1'b0;
+        cold_restart_port         <= 1'b0;
+        gate_open_port            <= '0;
+        group_set_write_port      <= 1'b0;
+        group_set_index_port      <= '0;
+        group_set_data_port       <= '0;
+        group_set_read_index_port <= '0;
+        group_set_read_port       <= '0;
+      end else begin
+        link_active_port          <= link_active;
+        cold_restart_port         <= cold_restart;
+        gate_open_port            <= gate_open_core[p];
+        group_set_write_port      <= group_set_write[p];
+        group_set_index_port      <= group_set_index;
+        group_set_data_port       <= group_set_data;
+        group_set_read_index_port <= group_set_read_index;
+        group_set_read_port       <= group_set_read_data[p];
+      end
+    end
+
+    assign group_set_read_copy[p] = group_set_read_port;
+
     // Scheduler
     logic   grant_valid;
     logic   grant_ready;
@@ -828,9 +943,9 @@ module lnic_top
 
     lnic_scheduler #(.REQUESTER(8'(8'h10 + p))) scheduler (
       .clk                  (clk),
-      .rst_n                (rst_n),
-      .link_active          (link_active),
-      .cold_restart         (cold_restart),
+      .rst_n                (scheduler_rst_n),
+      .link_active          (link_active_port),
+      .cold_restart         (cold_restart_port),
       .active_valid         (active_valid),
       .active_update        (active_update),
       .enable_valid         (sched_enable_valid[p]),
@@ -840,12 +955,12 @@ module lnic_top
       .qm_req_valid         (sched_req_valid[p]),
       .qm_req_ready         (sched_req_ready[p]),
       .qm_req               (sched_req[p]),
-      .group_set_write      (group_set_write[p]),
-      .group_set_index      (group_set_index),
-      .group_set_data       (group_set_data),
-      .group_set_read_index (group_set_read_index),
+      .group_set_write      (group_set_write_port),
+      .group_set_index      (group_set_index_port),
+      .group_set_data       (group_set_data_port),
+      .group_set_read_index (group_set_read_index_port),
       .group_set_read_data  (group_set_read_data[p]),
-      .gate_open            (gate_open_core[p]),
+      .gate_open            (gate_open_port),
       .grant_valid          (grant_valid),
       .grant_ready          (grant_ready),
       .grant                (grant),
@@ -869,10 +984,10 @@ module lnic_top
 
     lnic_tx_engine #(.PORT(p)) tx_engine (
       .clk                  (clk),
-      .rst_n                (rst_n),
-      .link_active          (link_active),
-      .cold_restart         (cold_restart),
-      .gate_open            (gate_open_core[p]),
+      .rst_n                (tx_engine_rst_n),
+      .link_active          (link_active_port),
+      .cold_restart         (cold_restart_port),
+      .gate_open            (gate_open_port),
       .grant_valid          (grant_valid),
       .grant_ready          (grant_ready),
       .grant                (grant),
@@ -934,12 +1049,12 @@ module lnic_top
 
     lnic_rx_engine #(.PORT(p), .REQUESTER(8'(8'h40 + p))) rx_engine (
       .clk                  (clk),
-      .rst_n                (rst_n),
+      .rst_n                (rx_engine_rst_n),
       .rx_enable            (mac_rx_enable[p]),
       .hash_key             (hash_key[p]),
       .hash_mask            (hash_mask[p]),
       .queue_offset         (queue_offset[p]),
-      .cold_restart         (cold_restart),
+      .cold_restart         (cold_restart_port),
       .rx_valid             (rx_valid),
       .rx_ready             (rx_ready),
       .rx_data              (rx_data),
@@ -992,7 +1107,7 @@ module lnic_top
 
     lnic_reset_sync eth_rx_reset (
       .clk    (rgmii_rxc[p]),
-      .arst_n (rst_n && rx_clock_present),
+      .arst_n (mac_rst_n && rx_clock_present),
       .rst_n  (eth_rx_rst_n)
     );
 
@@ -1003,9 +1118,9 @@ module lnic_top
 
     lnic_rgmii_mac mac (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (mac_rst_n),
       .eth_tx_clk        (eth_tx_clk),
-      .eth_tx_rst_n      (eth_tx_rst_n),
+      .eth_tx_rst_n      (mac_eth_tx_rst_n),
       .eth_rx_clk        (rgmii_rxc[p]),
       .eth_rx_rst_n      (eth_rx_rst_n),
       .tx_valid          (tx_valid),

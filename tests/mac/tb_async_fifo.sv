@@ -37,6 +37,8 @@ module fifo_check #(
   int errors = 0, written = 0, received = 0, flushed = 0, resets = 0;
   int word_limit = WORDS;
   logic [WIDTH-1:0] next_word = 1;
+  bit  drain_check = 0;
+  int  bubbles = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -75,6 +77,7 @@ module fifo_check #(
       end
       received++;
     end
+    if (drain_check && rd_ready && !rd_valid && expected.size() != 0) bubbles++;
     rd_ready <= $urandom_range(99) < read_percent;
   end
 
@@ -132,7 +135,7 @@ module fifo_check #(
     if (written + 0 != received + flushed)
       fail($sformatf("written %0d, read %0d, flushed %0d", written, received, flushed));
 
-    // Fill with the reader stopped: the array and the three read registers must all be used
+    // Fill with the reader stopped: the array and every read register must be used
     $display("tb_async_fifo: READ_REGISTERS=%0d, filling with the reader stopped", READ_REGISTERS);
     read_percent = 0;
     write_percent = 100;
@@ -143,9 +146,14 @@ module fifo_check #(
                      (1 << DEPTH_LOG2) + READ_REGISTERS));
     if (wr_level != (DEPTH_LOG2+1)'(1 << DEPTH_LOG2))
       fail($sformatf("wr_level %0d when full", wr_level));
+    // Drain at one word per read cycle, with no empty cycle while words remain
     read_percent = 100;
+    @(posedge rd_clk);
+    drain_check = 1;
     repeat (200) @(posedge rd_clk);
+    drain_check = 0;
     if (expected.size() != 0) fail($sformatf("%0d words left after the fill", expected.size()));
+    if (bubbles != 0) fail($sformatf("%0d empty read cycles while draining a full FIFO", bubbles));
 
     error_count = errors;
     word_count  = written;
@@ -157,12 +165,12 @@ endmodule
 
 module tb_async_fifo;
 
-  bit done [2];
-  int errors [2];
-  int words [2];
-  int resets [2];
+  bit done [3];
+  int errors [3];
+  int words [3];
+  int resets [3];
 
-  // Check the block RAM form with three read registers and the LUT RAM form with one
+  // Check the block RAM forms with three and four read registers and the LUT RAM form with one
   fifo_check #(.READ_REGISTERS(3)) three_registers (
     .done(done[0]), .error_count(errors[0]), .word_count(words[0]), .reset_count(resets[0])
   );
@@ -171,13 +179,17 @@ module tb_async_fifo;
     .done(done[1]), .error_count(errors[1]), .word_count(words[1]), .reset_count(resets[1])
   );
 
+  fifo_check #(.READ_REGISTERS(4)) four_registers (
+    .done(done[2]), .error_count(errors[2]), .word_count(words[2]), .reset_count(resets[2])
+  );
+
   initial begin
-    wait (done[0] && done[1]);
-    if (errors[0] + errors[1] == 0)
+    wait (done[0] && done[1] && done[2]);
+    if (errors[0] + errors[1] + errors[2] == 0)
       $display("PASS tb_async_fifo: %0d words, %0d resets",
-               words[0] + words[1], resets[0] + resets[1]);
+               words[0] + words[1] + words[2], resets[0] + resets[1] + resets[2]);
     else
-      $display("FAIL tb_async_fifo: %0d errors", errors[0] + errors[1]);
+      $display("FAIL tb_async_fifo: %0d errors", errors[0] + errors[1] + errors[2]);
     $finish;
   end
 

@@ -8,7 +8,7 @@ mkdir -p "$build"
 failures=0
 
 common="rtl/common/lnic_pkg.sv rtl/link/lnic_link_phy_pkg.sv rtl/common/lnic_sync_bit.sv
-  rtl/common/lnic_reset_sync.sv rtl/common/lnic_async_fifo.sv rtl/common/lnic_handshake.sv
+  rtl/common/lnic_reset_sync.sv rtl/common/lnic_reset_stage.sv rtl/common/lnic_async_fifo.sv rtl/common/lnic_handshake.sv
   rtl/link/lnic_link_phy_gear_reset.sv"
 phy="rtl/link/lnic_link_phy_rx.sv rtl/link/lnic_link_phy_tx.sv rtl/link/lnic_link_train.sv
   rtl/link/lnic_link_phy.sv"
@@ -25,7 +25,7 @@ report $? "lint lnic_link_phy"
 
 echo "phy: lint lnic_clocking"
 verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timing --timescale 1ps/1ps tests/phy/lint.vlt \
-  rtl/common/lnic_sync_bit.sv rtl/common/lnic_reset_sync.sv rtl/link/lnic_link_phy_gear_reset.sv \
+  rtl/common/lnic_sync_bit.sv rtl/common/lnic_reset_sync.sv rtl/common/lnic_reset_stage.sv rtl/link/lnic_link_phy_gear_reset.sv \
   rtl/top/lnic_clocking.sv $models --top-module lnic_clocking
 report $? "lint lnic_clocking"
 
