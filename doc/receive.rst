@@ -87,7 +87,7 @@ RX_BYTES counts the frame length without FCS, including the bytes that truncatio
 Descriptors, writes and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. The count is at most four and never more than the answer chain has room for. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops only the oldest frame of the request. Answers wait in a chain of four registers until their frame is written. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word.
+The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. The count is at most four and never more than the answer chain has room for. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops only the oldest frame of the request. Each answer beat is registered as it arrives, one cycle after the fetch unit sends it, and then waits in a chain of four registers until its frame is written. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
 
 A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip. Frames of one queue share it, up to four at a time, but consecutive frames of different queues each need their own round trip. With the host read latency of 2 us (A) a round trip takes at least about 2.5 us, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
 
@@ -167,7 +167,7 @@ Ports
      - descriptor request, count 1
    * - desc_rsp_valid, desc_rsp_desc (rx_desc_t), desc_rsp_ring_index[14:0], desc_rsp_target[11:0], desc_rsp_status[3:0], desc_rsp_count[2:0]
      - in
-     - answer in request order, always taken; count 0 means nothing was dequeued
+     - answer in request order, always taken and registered on entry; count 0 means nothing was dequeued
    * - dma_req_valid, dma_req_ready, dma_req (dma_write_req_t)
      - out, in
      - DMA write request
@@ -176,7 +176,7 @@ Ports
      - one per request, in order
    * - cpl_valid, cpl_ready, cpl_queue[9:0], cpl_target[9:0], cpl_ring_index[14:0], cpl_length[10:0], cpl_checksum[15:0], cpl_hash[31:0], cpl_timestamp[31:0], cpl_status[3:0]
      - out, in
-     - receive completion toward the completion writer
+     - receive completion toward the completion writer, from flip-flops
    * - count_frame, count_bytes[10:0], count_drop_fcs, count_drop_no_buffer, count_drop_queue
      - out
      - one-cycle increments for RX_FRAMES, RX_BYTES, RX_DROP_FCS, RX_DROP_NO_BUFFER and RX_DROP_QUEUE
@@ -184,12 +184,12 @@ Ports
 Completion writer
 -----------------
 
-The completion writer takes the transmit and receive completions of all twelve engines, gathers them into batches per completion queue, and writes each batch to its ring. It has three parts: an input side that streams completions into one block RAM, a coalescing table of 8 slots whose tags are kept in flip-flops, and a reader that formats one 16-byte short write at a time from the RAM output.
+The completion writer takes the transmit and receive completions of all twelve engines, gathers them into batches per completion queue, and writes each batch to its ring. It has three parts: an input side that holds one completion per engine and streams it into one block RAM, a coalescing table of 8 slots whose tags are kept in flip-flops, and a reader that formats one 16-byte short write at a time from the RAM output.
 
 Input and coalescing
 ~~~~~~~~~~~~~~~~~~~~
 
-One round-robin pointer chooses among the twelve input ports. The chosen port's target completion queue is registered and compared with the tags of the 8 slots. A slot holds up to 4 completions of one transmit or receive completion queue, and its tags are the queue, the count, the age and the state (free, collecting or enqueued). A completion joins the slot collecting for its queue, or opens a free slot. It is then copied into the RAM one 32-bit word a cycle, two words for a transmit completion and four for a receive completion. The port sees ready in the cycle of its last word, because its data must stay on the port until then.
+Each engine's completion is taken into its own register when its valid meets ``tx_cpl_ready`` or ``rx_cpl_ready``. The ready is a flip-flop. It is low from the cycle after a completion is taken until two cycles after the completion's last word has been written to the RAM. An engine placed far from the writer therefore sees a flip-flop on its ready, and its valid meets one gate before a flip-flop. One round-robin pointer chooses among the held completions. The chosen completion's target completion queue is registered and compared with the tags of the 8 slots. A slot holds up to 4 completions of one transmit or receive completion queue, and its tags are the queue, the count, the age and the state (free, collecting or enqueued). A completion joins the slot collecting for its queue, or opens a free slot. It is then copied from its register into the RAM one 32-bit word a cycle, two words for a transmit completion and four for a receive completion.
 
 The RAM is one EBR, addressed by slot, position in the slot and word. Each entry is kept in its host format with the phase bit clear.
 
@@ -205,11 +205,11 @@ A slot is never enqueued while a completion is still being copied into it. A com
 Enqueue and write
 ~~~~~~~~~~~~~~~~~
 
-The writer issues one ENQUEUE with the slot's count to the completion queue manager. Each manager has one ENQUEUE in flight at a time, and its answer is held in a register until the reader copies it. The answer gives the producer pointer, ring base and size, target event queue, the granted count and whether the queue was armed. A granted count below the slot's count means the queue was full. The queue manager marks it overflowed, the writer drops the rest, pulses ``overflow`` with the number dropped in ``dropped``, and the error interrupt follows from ERROR_STATUS bit2. A disabled or poisoned queue grants nothing and is handled the same way.
+The writer issues one ENQUEUE with the slot's count to the completion queue manager. Each manager has one ENQUEUE in flight at a time. Its answer is registered as it arrives and then held until the reader copies it. The answer gives the producer pointer, ring base and size, target event queue, the granted count and whether the queue was armed. A granted count below the slot's count means the queue was full. The queue manager marks it overflowed, the writer drops the rest, pulses ``overflow`` with the number dropped in ``dropped``, and the error interrupt follows from ERROR_STATUS bit2. A disabled or poisoned queue grants nothing and is handled the same way.
 
-The reader takes the held answers of the two managers in turn. For each step of a batch it reads the words of one write from the RAM into a staging register and then hands them to the short-write register. Granted completions are written at base + (pointer mod size) times the entry size, with the phase bit set to the inverse of bit log2(size) of the entry's pointer. A receive completion takes one 16-byte write. Two transmit completions share one 16-byte write unless the first sits in the last slot of the ring, so no write crosses the ring end.
+The reader takes the held answers of the two managers in turn. For each step of a batch it reads the words of one write from the RAM into a staging register and then hands them to the short-write register. The step's decisions (pairing, last step, event, host address and phase bit) are registered while its words are read, which keeps the ring-size arithmetic off the hand-over. Granted completions are written at base + (pointer mod size) times the entry size, with the phase bit set to the inverse of bit log2(size) of the entry's pointer. A receive completion takes one 16-byte write. Two transmit completions share one 16-byte write unless the first sits in the last slot of the ring, so no write crosses the ring end.
 
-Every completion of the batch, written or dropped, gets one COMPLETE operation on its source transmit or receive queue. The COMPLETE is issued once the write that carries the completion has been accepted, or at once for a dropped completion. If the queue was armed, an event goes to the event writer once the last write of the batch has been accepted, carrying the producer pointer after the batch. The slot is freed when its last step is handed over.
+Every completion of the batch, written or dropped, gets one COMPLETE operation on its source transmit or receive queue. The COMPLETE is issued in the cycle after the write that carries the completion has left the short-write register, or at once for a dropped completion, and only into an empty request register, so the far ready signals meet one gate each. If the queue was armed, an event goes to the event writer once the last write of the batch has been accepted, carrying the producer pointer after the batch. The slot is freed when its last step is handed over.
 
 Batches of each completion queue manager are written in the order they were enqueued, so one completion queue is always written in slot order. Short writes, events and interrupts reach the link in the order in which the transaction layer accepts them.
 
@@ -217,6 +217,8 @@ Rate
 ~~~~
 
 A receive completion takes 4 cycles to copy in and a transmit completion 2. On the read side a receive step takes 6 cycles and a transmit step 4 (6 for a pair), with the short-write port always ready. At the 64-byte rate of six ports each way (12 million completions/s) and one completion per batch, that is about 60 million of the 70 million core cycles a second. The testbench checks that no engine waits a full frame time (70 cycles) for ready at this rate.
+
+The choice of the next completion overlaps the copy of the current one, so the input side still takes a completion every 2 or 4 cycles. One engine can hand over a completion at best every 6 cycles (transmit) or 8 (receive), because its register is freed only after its copy. A completion reaches its slot two cycles later than it did when the words were copied straight from the engine's port. The output stage needs 3 cycles for a step and 4 for a pair with the queue managers ready, which stays below the read side.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +228,13 @@ A receive completion takes 4 cycles to copy in and a transmit completion 2. On t
      - Meaning
    * - tx_cpl_valid[5:0], tx_cpl_ready[5:0], tx_cpl_queue[5:0][11:0], tx_cpl_target[5:0][9:0], tx_cpl_ring_index[5:0][14:0], tx_cpl_status[5:0][3:0], tx_cpl_timestamp[5:0][31:0]
      - in, out
-     - transmit completions, one port per engine
+     - transmit completions, one port per engine, ready from flip-flops
    * - rx_cpl_valid[5:0], rx_cpl_ready[5:0] and the receive completion fields, indexed by port
      - in, out
-     - receive completions, one port per engine
+     - receive completions, one port per engine, ready from flip-flops
    * - posted_idle
      - in
-     - the transaction layer has no posted record waiting
+     - the transaction layer has no posted record waiting, registered on entry
    * - txcq_req_valid, txcq_req_ready, txcq_req, txcq_rsp_valid, txcq_rsp
      - out, in
      - transmit completion queue manager, ENQUEUE
@@ -412,7 +414,7 @@ Requests that meet
 Verification
 ------------
 
-The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``, which builds each one with Verilator into ``build/rx/`` and fails unless every one ends with "0 failed". The stand-ins for the MAC, buffer, descriptor fetch, DMA engine, queue managers and transaction layer are written in the testbenches.
+The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``, which builds each one with Verilator into ``build/rx/`` (``BUILD=dir`` picks another folder) and fails unless every one ends with "0 failed". The stand-ins for the MAC, buffer, descriptor fetch, DMA engine, queue managers and transaction layer are written in the testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +430,7 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
      - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, ports quiet during reset, at most 70 cycles a 64-byte frame, four descriptor requests waiting at the peak and never more
    * - tb_cpl_writer
      - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles
-     - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after its write was accepted, every event written after its batch, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
+     - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the event writer took its write, every event written after its batch, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
    * - tb_regs
      - every register group, error bits, a silent bridge, every queue window and operation, arm events, a refused doorbell, a reset in mid-access
      - data and status of every answer, the operation sent, the exported settings
@@ -441,48 +443,53 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - check_toeplitz_vectors.py
      - 5 passed, 0 failed
    * - tb_rx_engine
-     - 5,859 passed, 0 failed
+     - 6,449 passed, 0 failed
    * - tb_cpl_writer
-     - 23,685 passed, 0 failed
+     - 23,794 passed, 0 failed
    * - tb_regs
      - 122 passed, 0 failed
 
-Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
+Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer now takes the completion writer's short writes into a skid pair, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (1,291 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
 
 Timing and size
 ---------------
 
-The receive engine alone was synthesized with Yosys (``read_slang``, ``synth_ecp5``) and placed and routed out of context at grade 8 with two seeds:
+The receive engine alone was synthesized with Yosys (``read_slang``, ``synth_ecp5``) and placed and routed out of context at grade 8 with two seeds, before and after its descriptor answers and completion handshake were registered:
 
 ::
 
-   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 93 --seed 1 --json rx_engine.json
-   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 93 --seed 2 --json rx_engine.json
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 93 --placer static --seed 1 --json rx_engine.json
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 93 --placer static --seed 2 --json rx_engine.json
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Seed 1
-     - Seed 2
-   * - Fmax, clk, after routing (target 93 MHz)
-     - 147.99 MHz
-     - 142.27 MHz
-   * - LUT4 (TRELLIS_COMB)
-     - 1,065
-     - 1,065
+     - Before
+     - After
+   * - Fmax, clk, after routing, seeds 1 and 2 (target 93 MHz)
+     - 146.37 and 155.26 MHz
+     - 139.00 and 148.39 MHz
+   * - LUT4 (Yosys)
+     - 612
+     - 584
+   * - CCU2C
+     - 117
+     - 117
+   * - TRELLIS_COMB (nextpnr)
+     - 1,130
+     - 1,102
    * - flip-flops
-     - 1,072
-     - 1,072
-   * - distributed RAM (TRELLIS_RAMW)
-     - 30
-     - 30
+     - 1,100
+     - 1,213
+   * - distributed RAM (DPR16X4)
+     - 33
+     - 33
    * - EBR
      - 0
      - 0
-   * - critical path
-     - held descriptor's buffer length through the truncation compare into the DMA length
-     - retire pointer through the descriptor-request memory into the write state
+
+In the placed whole design ``cpl_ready`` reached the frame table, the descriptor chain and the retire pointer through six LUT levels, and the descriptor answer went through the buffer-address compare that Yosys had merged between the engines. Now ``cpl_ready`` meets one gate before the completion's valid flip-flop, and the answer fields go straight into registers with no logic in front, so there is nothing for Yosys to merge between the engines.
 
 The unit estimates allow about 500 LUTs for one receive engine, and the target for one engine is 900 LUTs. The engine misses both. Its LUTs go to four parts that every frame needs:
 
@@ -502,26 +509,29 @@ The unit estimates allow about 500 LUTs for one receive engine, and the target f
    * - ingest, line pointers, descriptor requests, cancellation and completion
      - the rest
 
-Allocating frames so that none wraps past the region end would remove the split and save about 120 LUTs, at the cost of up to 94 unused lines at the region end, which still leaves the engine near 950. That changes the buffering described above and has not been done. The completion writer alone was run the same way:
+Allocating frames so that none wraps past the region end would remove the split and save about 120 LUTs, at the cost of up to 94 unused lines at the region end, which still leaves the engine near 950. That changes the buffering described above and has not been done. The completion writer alone was run the same way, before and after its interfaces were registered:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Seed 1
-     - Seed 2
-   * - Fmax, clk, after routing (target 93 MHz)
-     - 90.60 MHz
-     - 92.39 MHz
-   * - LUT4 (Yosys) and TRELLIS_COMB (nextpnr)
-     - 2,261 and 2,483
-     - 2,261 and 2,483
+     - Before
+     - After
+   * - Fmax, clk, after routing, seeds 1 and 2 (target 93 MHz)
+     - 92.11 and 97.74 MHz
+     - 107.63 and 105.79 MHz
+   * - LUT4 (Yosys)
+     - 2,261
+     - 2,189
    * - CCU2C
      - 84
-     - 84
+     - 78
+   * - TRELLIS_COMB (nextpnr)
+     - 2,483
+     - 2,395
    * - flip-flops
      - 1,026
-     - 1,026
+     - 2,523
    * - distributed RAM
      - 0
      - 0
@@ -529,7 +539,9 @@ Allocating frames so that none wraps past the region end would remove the split 
      - 1
      - 1
    * - critical path
-     - ring size of the batch through the pair and last-step decision into the event register enables
-     - the same
+     - ring size of the batch through the pair and last-step decision into the batch register enables
+     - streaming slot through the enqueue choice and the slot-tag compare into the input and request registers
 
-The writer takes 2,429 LUT positions (LUT4 plus two per CCU2C) against a target of 2,000, and misses 93 MHz by up to 2.4 MHz on both seeds. It meets the 70 MHz core clock. The largest part is the input multiplexer that brings a word of any of the twelve ports to the RAM write port. It selects among about 1,100 input bits and maps to about 900 LUT4 in Yosys. Other measured parts, taken from the first version of the new structure by removing each in turn, were the slot tag compare (about 130 LUT4) and the slot ages (66 LUT4 and 32 CCU2C). The timing miss could be removed by registering the pair and last-step decisions while the words are read. That has not been done. Only grade 8 was run. Grade 7, other seeds, the event writer and the register decoder have not been placed and routed.
+Both columns were taken with ``--placer static``. The earlier runs without it gave 90.60 and 92.39 MHz for the version before. In the placed whole design the twelve engines' completion ports met in one round-robin multiplexer in front of the input register, and the worst path ran from a transmit engine's report block RAM through 14 LUT levels into that register (5.8 ns short of the 70 MHz core clock). Now each engine's fields go straight into its own register (about 1,200 flip-flops), its valid meets one gate, and ``tx_cpl_ready`` and ``rx_cpl_ready`` come from flip-flops. The answers of the completion queue managers (about 190 flip-flops) and ``posted_idle`` are registered on entry. The step decisions of the reader are registered, which removes the former critical path, and the round-robin choice is one-hot with the source being streamed masked by its own flag.
+
+The writer takes 2,345 LUT positions (LUT4 plus two per CCU2C) against a target of 2,000. It meets 93 MHz on both seeds. The largest part is the multiplexer that brings a word of any of the twelve input registers to the RAM write port. It selects among about 1,100 bits and maps to about 900 LUT4 in Yosys. Other measured parts, taken from the first version of the new structure by removing each in turn, were the slot tag compare (about 130 LUT4) and the slot ages (66 LUT4 and 32 CCU2C). Only grade 8 was run. Grade 7, other seeds, the event writer and the register decoder have not been placed and routed.

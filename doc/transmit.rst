@@ -129,6 +129,33 @@ The store is four EBRs wide (128 bits) and 64 entries deep. Four entries belong 
 
 Each requester's context (host address, ring index, target, granted count and the queue manager's status) is kept in distributed RAM. There is one copy per queue manager, so both answers of one cycle are stored through their own write ports. The status of each descriptor read is kept in a small RAM written by ``dma_done``.
 
+Interface timing
+~~~~~~~~~~~~~~~~
+
+The requesters, the queue managers and the DMA engine are placed far from the unit, so every output is driven by a flip-flop and every input passes at most two LUT levels before it reaches a flip-flop or a RAM port. This costs four cycles on each request's round trip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Register
+     - Added latency
+   * - ``req_*``
+     - Each requester's queue and count are taken into its own register. ``req_ready`` is a flip-flop, high while the requester has nothing held or in progress, the link is active and no cold restart is seen.
+     - one cycle to the dequeue, and one cycle before ``req_ready`` returns after the last beat
+   * - ``link_active``, ``cold_restart``
+     - sampled into flip-flops, so the unit reacts to both one cycle late
+     - one cycle
+   * - ``txq_rsp``, ``rxq_rsp``, ``dma_done``
+     - registered as they arrive
+     - one cycle each
+   * - ``txq_req_ready``, ``rxq_req_ready``, ``dma_req_ready``
+     - reach only the last gate of each take, which loads the request register and a sent flag. The requester's state follows the flag one cycle later, and the requester is masked from arbitration in that cycle.
+     - none
+   * - ``ans_*``
+     - the store output and the beat fields are registered once more
+     - one cycle
+
 Answers
 ~~~~~~~
 
@@ -164,7 +191,7 @@ An answer is one beat per dequeued descriptor, or one beat when nothing was dequ
 
 ``ans_index`` is the ring index (pointer mod ring size) of that beat's descriptor, ``ans_target`` the queue's completion queue, and ``ans_last`` marks the last beat. When descriptors were dequeued but not read, the requester must complete each of them by ring index with the given status, so the queue's outstanding count returns to zero.
 
-No dequeue and no DMA read starts while ``link_active`` is low. A dequeued request whose read has not started waits for the link. A ``cold_restart`` pulse answers every such request at once with ST_CANCELLED, and marks requests still waiting for the queue manager or the DMA engine so they are answered with ST_CANCELLED too. No descriptor dequeued before a cold restart is fetched after it.
+No request is accepted, and no dequeue or DMA read starts, once ``link_active`` has been low for more than one cycle. A dequeued request whose read has not started waits for the link. A ``cold_restart`` pulse answers every such request at once with ST_CANCELLED, and marks requests still waiting for the queue manager or the DMA engine so they are answered with ST_CANCELLED too. Because the unit sees the pulse one cycle late, a dequeue or DMA read sent in the cycle of the pulse counts as one sent before it and is answered with ST_CANCELLED. Apart from such a read, no descriptor dequeued before a cold restart is fetched after it. A request that is held but not yet sent to the queue manager is not affected and is dequeued after the pulse.
 
 Descriptor fetch ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -177,10 +204,10 @@ Descriptor fetch ports
      - Meaning
    * - ``req_valid[11:0]``, ``req_ready[11:0]``, ``req_queue[11:0][11:0]``, ``req_count[11:0][2:0]``
      - in, out, in, in
-     - requests, index 0 to 5 transmit engines, 6 to 11 receive engines (receive queues use bits 9:0)
+     - requests, index 0 to 5 transmit engines, 6 to 11 receive engines (receive queues use bits 9:0), ``req_ready`` from flip-flops
    * - ``ans_valid[11:0]``, ``ans_status[3:0]``, ``ans_count[2:0]``, ``ans_index[14:0]``, ``ans_target[11:0]``, ``ans_descriptor[127:0]``, ``ans_last``
      - out
-     - answers, one-hot valid and shared data
+     - answers, one-hot valid and shared data, all from flip-flops
    * - ``txq_req_valid``, ``txq_req_ready``, ``txq_req``, ``txq_rsp_valid``, ``txq_rsp``
      - out, in, out, in, in
      - transmit queue manager client
@@ -206,11 +233,11 @@ Frame table
 The engine (``lnic_tx_engine``) holds up to 16 frames. An entry is taken when a descriptor beat arrives and is given back when the frame's completion is taken, so parked frames keep their entries. Frames pass four stages in one order ring, which holds entry indices:
 
 1. Tail. A descriptor beat takes the lowest free entry and is checked (see below).
-2. Issue. The frame gets space in the buffer and its DMA read is issued, in order. Frames that failed a check skip this stage.
+2. Issue. The frame gets space in the buffer and its DMA read is issued, in order. Frames that failed a check, and frames of a set that has parked frames, skip this stage.
 3. Stream. Once its data has arrived, the frame is handed to the streamer, in order. The frame's buffer space is released when the streamer has read its last line, or when it is skipped.
 4. Head. The oldest frame waits for the MAC's report (``txd_*``) and then either posts its completion or is parked.
 
-The engine takes a grant only when at least four entries are free, no fetch is in progress, no parked set is due for resend and the link is active. Frames of several grants can be in flight, but only one fetch is outstanding at a time.
+The engine takes a grant only when at least four entries are free, no fetch is in progress, no parked list is due or ready to move and the link is active. Frames of several grants can be in flight, but only one fetch is outstanding at a time.
 
 The wide per-frame fields are kept in block RAM and the narrow ones in distributed RAM (DPR16X4). Each array has one write port and is written from one place. A distributed RAM that is read at two stages is read twice (Yosys builds one copy per read port). A block RAM has a single registered read, so each block-RAM array is read at one stage only.
 
@@ -223,7 +250,7 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
      - Written at
      - Read at
    * - issue
-     - host address (48 bits), length, check failed
+     - host address (48 bits), length, set, check failed
      - 2 EBR
      - tail
      - issue
@@ -262,6 +289,11 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
      - DPR16X4
      - tail, head
      - every stage, resend
+   * - set last
+     - order position of each set's newest frame
+     - DPR16X4
+     - tail
+     - head
    * - issued, sent
      - stage outcome per order position
      - DPR16X4
@@ -270,7 +302,7 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
 
 The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry and act only when their order position has not moved since the previous cycle. The issue stage reads when it picks an entry and holds the data until the next pick. A report becomes visible at the head one cycle after it is written. An entry is never read in the cycle in which it is written, because a frame takes at least two cycles from the tail to the issue stage, so the EBR collision rule is never relied on.
 
-Only three flags per entry remain in flops (in use, read finished, read failed), because they are set by events that arrive out of order. The descriptor is not kept once it is parsed. Its reserved fields and flags are dropped, and the buffer address keeps bits 47:0.
+Only three flags per entry remain in flops (in use, read finished, read failed), because they are set by events that arrive out of order. One live flag per set (``set_live``) is also kept in flops. The descriptor is not kept once it is parsed. Its reserved fields and flags are dropped, and the buffer address keeps bits 47:0.
 
 The MAC reports frames in the order they were streamed, and the head visits the streamed frames in the same order. Reports are therefore queued in arrival order and matched to frames by position, and ``txd_tag`` is not used. ``tx_tag`` still carries the entry index.
 
@@ -324,21 +356,27 @@ The MAC port carries 32-bit words with byte 0 in bits 7:0, ``tx_first`` on the f
 Parking
 ~~~~~~~
 
-The MAC checks the gate of ``tx_set`` when a frame is about to start. It returns a frame of a closed set as gated (``txd_status`` 1), and after that returns every later frame of the set as gated until a frame of that set arrives with ``tx_resend`` set. The engine handles this as follows:
+The MAC checks the gate of ``tx_set`` when a frame is about to start. It returns a frame of a closed set as gated (``txd_status`` 1), and after that returns every later frame of the set as gated until a frame of that set arrives with ``tx_resend`` set. A frame with ``tx_resend`` set that finds its set closed is kept at the head of the MAC until the set opens, for at most one maximum frame time. The engine handles this as follows:
 
 * A gated frame at the head is appended to its set's parking list, in order. It keeps its entry and descriptor fields, its buffer space is already free, and its data will be read from the host again.
-* A frame at the head that was never sent (a failed check or a failed read) is parked too while its set has parked frames. It then completes after them, so completions of one queue stay in ring order.
-* When the set is open again and the order ring is empty, the whole list is moved back to the tail, one frame per cycle. The first frame of that set that is streamed after the move carries ``tx_resend``.
-* While any open set has parked frames, no grant is taken. The parked frames therefore go to the MAC before any new grant of their set, and the order ring empties within the time needed to finish the frames already in flight.
+* A frame at the head that was never sent is parked too while its set has parked frames. It then completes after them, so completions of one queue stay in ring order. Such a frame failed a check or a read, or was not read at all.
+* While a set has parked frames, the issue stage does not read the later frames of that set, because the MAC would return them. They skip the stream stage and are parked at the head.
+* A list is moved back to the tail, one frame per cycle, as soon as no frame of its set is left in the order ring. Frames of other sets can still be in flight. The first frame of that set that is streamed after the move carries ``tx_resend``.
+* A list whose set is open is moved at once. A list whose set is closed is moved early, once per closed period, so that its data is read while the set is closed and its first frame waits in the MAC for the opening. After that the list waits for the set to open.
+* While any open set has parked frames, or any list is ready to move, no grant is taken. The parked frames therefore go to the MAC before any new grant of their set.
 
-The move waits for an empty order ring so that the MAC never holds two resend marks of one set at once. Two such marks could release a frame ahead of an earlier one that the gate caught again. The MAC sees the gates a few cycles after the scheduler does, so this case is not rare. The resend mark is kept per set until a frame of the set is streamed, so a list whose frames all fail still leaves the mark for the next frame of that set.
+The move waits until none of the set's frames is in the order ring. Every later frame of the set is then behind the list, and the MAC never holds two resend marks of one set at once. Two such marks could release a frame ahead of an earlier one that the gate caught again. The engine keeps a live flag per set (``set_live``) and the order position of the set's newest frame (``set_last``). The flag is set when a frame of the set enters the ring and cleared when the head leaves that position. The resend mark is kept per set until a frame of the set is streamed, so a list whose frames all fail still leaves the mark for the next frame of that set.
+
+A parked frame needs a new host read and two store-and-forward passes before the MAC can start it, one through the streamer's reader and one into the MAC FIFO. For a 1,514-byte frame each pass takes about 5.4 us at 4 bytes per core cycle, and more when six ports share the buffer read port. With six ports loaded in the top-level testbench, 17 us were measured from the move to the MAC's gate check (about 5 us of read latency and 12 us in the streamer). A list moved at the opening of a 15 us or 20 us slot therefore misses its slot, while a list moved early is read during the closed period, so its first frame can wait in the MAC and start within a few cycles of the opening. Note that the specification's minimum useful slot (16.3 us) applies to a frame granted at the opening, not to a parked list moved early.
+
+A list moved early into a long closed period waits in the MAC for one maximum frame time and then returns gated. It is moved again when its set opens. The frames of other sets behind it wait for that time, at most once per closed period. This is the same delay that a close already allows for the frame of the closed set that is on the wire.
 
 A grant whose queue still has frames under another set is taken and dropped without a dequeue. The queue stays active and is granted again later. This keeps one queue from being sent under two sets at once, which could reorder it. The engine finds such frames by scanning the owner array, one entry per cycle (16 cycles), while the grant waits. A fetch that runs during the scan can fill entries that were already passed, so the queue and set of that fetch are compared as well. The scan normally overlaps the previous fetch and adds no delay.
 
 Link down and cold restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No frame starts its DMA read while ``link_active`` is low. Reads that were in flight end with ST_LINK_DOWN from the DMA engine, and those frames complete with ST_LINK_DOWN without being sent. Descriptors answered with ST_LINK_DOWN by the fetch unit complete the same way. A ``cold_restart`` pulse cancels every frame held, parked ones included. Frames not yet given to the MAC are dropped, frames in the MAC complete when the MAC reports them, and every completion carries ST_CANCELLED. Parked lists are drained whatever the gates, once the order ring is empty. No grant is taken until every entry is free again, and every frame that arrives before that is cancelled too.
+No frame starts its DMA read while ``link_active`` is low. Reads that were in flight end with ST_LINK_DOWN from the DMA engine, and those frames complete with ST_LINK_DOWN without being sent. Descriptors answered with ST_LINK_DOWN by the fetch unit complete the same way. A ``cold_restart`` pulse cancels every frame held, parked ones included. Frames not yet given to the MAC are dropped, frames in the MAC complete when the MAC reports them, and every completion carries ST_CANCELLED. Parked lists are moved back whatever the gates, once none of their set's frames is in the order ring. No grant is taken until every entry is free again, and every frame that arrives before that is cancelled too.
 
 Transmit engine ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -401,7 +439,9 @@ Requests that meet
    * - A set closes during a search
      - The grant step checks the group's sets against ``gate_open`` in the cycle it grants, so no grant names a group that is closed by then. A grant already raised is served, and the MAC's gate check parks its frames.
    * - A set closes while frames of a grant are in the engine or the MAC FIFO
-     - A frame that has started ends. Every later frame of that set returns gated, is parked in order and is sent first when the set opens.
+     - A frame that has started ends. Every later frame of that set returns gated or is held back by the engine, is parked in order and is sent first when the set opens.
+   * - A list moved early reaches the MAC while its set is closed
+     - Its first frame waits at the head of the MAC, with every frame behind it, until the set opens. If the set stays closed for one maximum frame time, the frame returns gated and the list is moved again when the set opens.
    * - Grant for a queue with frames parked under another set
      - Dropped without a dequeue. The queue is granted again later.
    * - Failed descriptor behind parked frames of its set
@@ -454,7 +494,7 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
 
 At line rate with 1,518-byte frames (81,274 frames/s per port), every frame needs 95 buffer reads with or without checksum insertion, 46 M reads/s for six ports against the 70 M that the shared read port gives. The reader needs about 390 cycles for such a frame and the sender 380, against 860 cycles of wire time.
 
-With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip and the answer. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
+With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer and the four cycles of the fetch unit's registered interfaces. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
 
 Verification
 ------------
@@ -472,10 +512,10 @@ Three self-checking Verilator testbenches are in ``tests/tx``. Run them with ``t
      - Sweep length and no grant before it. Round-robin order over 24 queues in many groups, and the gap between grants against the derived 28 cycles. The slowest decision (one active queue, the last of its group) reaching exactly that bound. GROUP_SET masking and read-back. Every grant naming the lowest open set of its group. Every raised grant held unchanged until taken. No enable taken while an update is in flight. A doorbell 0 to 12 cycles after the draining dequeue. Disable. No new grant while the link is down. 20,000 cycles of random updates and enables, then every active bit against the model. The map cleared by a cold restart.
    * - ``tb_desc_fetch``
      - two queue managers with rings, DMA engine writing the store, twelve requesters
-     - Dequeues on the right queue manager. DMA length, host address and store slot, never across the ring end. Every beat's status, count, ring index, target, descriptor and last mark. Failed reads answered by ring index. No request started while the link is down.
+     - Dequeues on the right queue manager. DMA length, host address and store slot, never across the ring end. Every beat's status, count, ring index, target, descriptor and last mark, and no beat for a requester without a request outstanding. Failed reads answered by ring index. No request accepted, and no dequeue or read started, once the link has been down for more than one cycle.
    * - ``tb_tx_engine``
-     - scheduler offering random grants (5 % with another set), fetch unit with ring ends and failed fetches, DMA engine with random delay and failed reads, buffer read port with a 3-cycle latency, MAC with the sticky gate rule and gates seen 6 cycles late
-     - Every frame byte, the inserted checksum included, with checksum fields at offsets 252 to 255, in the last two bytes of a frame, and after odd and even starts. Tag and set held over each frame. Each descriptor sent at most once, under its grant's set, in ring order per queue. Every descriptor completed once, in ring order, with the expected status, target and timestamp (the MAC's for a sent frame, zero otherwise). Exactly one buffer read per 16-byte line handed to the MAC. Bad lengths and offsets never sent. DMA only inside the port's region, and none started while the link is down. Frames gated and resent during the run.
+     - scheduler offering random grants (5 % with another set), fetch unit with ring ends and failed fetches, DMA engine with random delay and failed reads, buffer read port with a 3-cycle latency, MAC with the sticky gate rule, gates seen 6 cycles late, and a resend frame of a closed set kept at the head for up to 860 cycles
+     - Every frame byte, the inserted checksum included, with checksum fields at offsets 252 to 255, in the last two bytes of a frame, and after odd and even starts. Tag and set held over each frame. Each descriptor sent at most once, under its grant's set, in ring order per queue. Every descriptor completed once, in ring order, with the expected status, target and timestamp (the MAC's for a sent frame, zero otherwise). Exactly one buffer read per 16-byte line handed to the MAC. Bad lengths and offsets never sent. DMA only inside the port's region, and none started while the link is down. Frames gated and resent during the run. Never two resend frames of one set in the MAC. Parked frames read again and handed to the MAC while their set has stayed closed since they were returned.
 
 Results with seed 1, and the seeds run without failure:
 
@@ -489,15 +529,17 @@ Results with seed 1, and the seeds run without failure:
      - 27,223
      - 1 to 8
    * - ``tb_desc_fetch``
-     - 94,369
+     - 107,441
      - 1 to 3
    * - ``tb_tx_engine``
-     - 59,829
+     - 68,090
      - 1 to 12
 
-The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (59,829 to 92,142 over seeds 1 to 12, 904,579 in all, against 900,052 for the engine with its frame fields in distributed RAM).
+The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (68,090 to 114,497 over seeds 1 to 12, 960,268 in all). Before lists were moved early it was 59,829 to 92,142 (904,579 in all).
 
-Each new engine check was run once against a unit that breaks it. The buffer-read check fails against the earlier two-pass streamer (10,180 reads for 7,208 lines with seed 1), and the frame data check fails when the byte swap for an odd ``csum_start`` is removed. Earlier, each testbench was run once against a copy of its unit with one planted fault (the port enable ignored in the map update, the ring index not advanced per beat, the checksum not complemented), and each failed.
+The check on parked frames read again while their set stayed closed fails against the engine that moved a list only when its set was open and the order ring was empty (seeds 1 to 3). Each new engine check was run once against a unit that breaks it. The buffer-read check fails against the earlier two-pass streamer (10,180 reads for 7,208 lines with seed 1), and the frame data check fails when the byte swap for an odd ``csum_start`` is removed. Earlier, each testbench was run once against a copy of its unit with one planted fault (the port enable ignored in the map update, the ring index not advanced per beat, the checksum not complemented), and each failed.
+
+The fetch unit's registered interfaces add a few cycles to every request, so fewer answers fit in the same run (9,636 against 10,447 with seed 1). The two checks added with them were run once against a copy of the unit that breaks each (``req_ready`` raised while the link is down, every beat sent to the neighbouring requester), and both failed.
 
 The scheduler checks added with the current design were each run once against a copy of the scheduler that breaks them (enable writes not held off, the highest open set granted, a raised grant dropped when the link goes down, one extra address cycle per group), and each failed.
 
@@ -526,21 +568,25 @@ Each unit was synthesized alone with ``yosys`` (``read_slang``, ``synth_ecp5``) 
      - 138.87 MHz (seed 1), 133.01 MHz (seed 2)
      - 1,333
    * - ``lnic_desc_fetch``
-     - 1,104
-     - 498
+     - 1,135
+     - 1,094
      - 45
      - 4
-     - 145.54 MHz (seed 1), 139.76 MHz (seed 2)
-     - 1,532
+     - 121.58 MHz (seed 1), 130.14 MHz (seed 2)
+     - 1,563
    * - ``lnic_tx_engine`` with ``lnic_tx_stream``
-     - 1,112
-     - 706
-     - 19
+     - 1,115
+     - 725
+     - 21
      - 7
-     - 94.10 MHz (seed 1), 91.27 MHz (seed 2, fails 93 MHz)
-     - 1,718
+     - 95.20 MHz (seed 1)
+     - 1,733
+
+The fetch unit's figures are for the registered interfaces and were taken with ``--placer static``. The same flow gave 1,104 LUT4, 498 flip-flops, 1,532 LUT sites and 139.37 and 131.70 MHz for the unit before that change. The 596 added flip-flops are the request registers, the registered answers of the queue managers and the answer bus with its descriptor. In the placed whole design the store output went straight to the six transmit engines and, through logic that Yosys had merged between the engines, failed the 70 MHz core clock by 1.5 ns.
 
 The first versions of the fetch unit and the engine kept their per-requester and per-frame state in flops, read at several places through wide multiplexers. They came to 2,380 LUT4 and 1,475 flip-flops (2,538 LUT sites) for the fetch unit and 4,662 LUT4 and 3,642 flip-flops (5,732 LUT sites) for the engine, which reached 55.06 MHz (seed 1). Moving that state into distributed RAM, keeping only the parsed fields, and queueing the MAC reports in order brought both under their shares of the device (about 1,000 LUT4 per transmit engine with its streamer, and 1,200 for the fetch unit).
+
+Moving parked lists early added the per-set live flags and newest positions and the set field of the issue array. Before that the engine came to 1,112 LUT4, 706 flip-flops and 19 DPR16X4 (1,718 LUT sites, 94.10 MHz on seed 1 and 91.27 MHz on seed 2, which fails 93 MHz). Seed 2 was not run again.
 
 The engine's critical path runs from the head pointer through the order ring and the head fields to the enable of the report queue. The out-of-context runs do not time the paths through the unit's ports, such as the completion outputs, which are combinational from the head fields.
 

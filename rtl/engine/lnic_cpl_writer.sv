@@ -95,40 +95,16 @@ module lnic_cpl_writer
     else        running <= 1'b1;
   end
 
-  // Build both completion formats, phase left clear. Source 2e is transmit
-  // engine e and source 2e+1 is receive engine e.
-  logic [SOURCES-1:0]                 source_valid;
-  logic [SOURCES-1:0][CQ_BITS-1:0]    source_target;
-  logic [PORTS-1:0][1:0][31:0]        tx_words;
-  logic [PORTS-1:0][3:0][31:0]        rx_words;
+  // Take each engine's completion into its own register, so that an engine
+  // placed far away meets one gate at most. Source 2e is transmit engine e
+  // and source 2e+1 is receive engine e.
+  localparam int TX_FIELDS = $bits(tx_cpl_t) - 1;
+  localparam int RX_FIELDS = $bits(rx_cpl_t) - 8;
 
-  always_comb begin
-    for (int engine = 0; engine < PORTS; engine++) begin
-      tx_cpl_t tx_record;
-      rx_cpl_t rx_record;
-      tx_record            = '0;
-      tx_record.status     = tx_cpl_status[engine];
-      tx_record.queue      = tx_cpl_queue[engine];
-      tx_record.ring_index = tx_cpl_ring_index[engine];
-      tx_record.timestamp  = tx_cpl_timestamp[engine];
-      rx_record            = '0;
-      rx_record.status     = rx_cpl_status[engine];
-      rx_record.port       = 3'(engine);
-      rx_record.queue      = rx_cpl_queue[engine];
-      rx_record.ring_index = rx_cpl_ring_index[engine];
-      rx_record.length     = rx_cpl_length[engine];
-      rx_record.checksum   = rx_cpl_checksum[engine];
-      rx_record.hash       = rx_cpl_hash[engine];
-      rx_record.timestamp  = rx_cpl_timestamp[engine];
-
-      source_valid[2 * engine]      = tx_cpl_valid[engine];
-      source_valid[2 * engine + 1]  = rx_cpl_valid[engine];
-      source_target[2 * engine]     = tx_cpl_target[engine];
-      source_target[2 * engine + 1] = rx_cpl_target[engine];
-      tx_words[engine]              = tx_record;
-      rx_words[engine]              = rx_record;
-    end
-  end
+  logic [SOURCES-1:0]                 held;
+  logic [SOURCES-1:0][CQ_BITS-1:0]    held_target;
+  logic [PORTS-1:0][TX_FIELDS-1:0]    tx_held;
+  logic [PORTS-1:0][RX_FIELDS-1:0]    rx_held;
 
   // Streamer state, declared here for the arbiter mask
   logic                       stream_busy;
@@ -138,17 +114,83 @@ module lnic_cpl_writer
   logic [1:0]                 stream_word;
   logic                       stream_last;
   logic                       stream_take;
+  logic                       stream_done;
 
   assign stream_last = stream_word == (stream_source[0] ? 2'd3 : 2'd1);
   assign stream_take = !stream_busy || stream_last;
+  assign stream_done = stream_busy && stream_last;
 
-  // Pick one source round-robin. The source being streamed is masked
-  // because its valid stays high until its last word is written.
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < PORTS; engine++) begin
+      if (tx_cpl_valid[engine] && tx_cpl_ready[engine]) begin
+        tx_held[engine]         <= {tx_cpl_status[engine], tx_cpl_queue[engine],
+                                    tx_cpl_ring_index[engine], tx_cpl_timestamp[engine]};
+        held_target[2 * engine] <= tx_cpl_target[engine];
+      end
+      if (rx_cpl_valid[engine] && rx_cpl_ready[engine]) begin
+        rx_held[engine]             <= {rx_cpl_status[engine], rx_cpl_queue[engine],
+                                        rx_cpl_ring_index[engine], rx_cpl_length[engine],
+                                        rx_cpl_checksum[engine], rx_cpl_hash[engine],
+                                        rx_cpl_timestamp[engine]};
+        held_target[2 * engine + 1] <= rx_cpl_target[engine];
+      end
+    end
+  end
+
+  // A completion is held while its engine sees ready low, and is released
+  // the cycle after its last word. Ready then depends on the engine's valid
+  // through one gate only.
+  logic [SOURCES-1:0] released;
+
+  always_comb begin
+    for (int engine = 0; engine < PORTS; engine++) begin
+      held[2 * engine]     = running && !tx_cpl_ready[engine];
+      held[2 * engine + 1] = running && !rx_cpl_ready[engine];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released     <= '0;
+      tx_cpl_ready <= '0;
+      rx_cpl_ready <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++)
+        released[source] <= stream_done && stream_source == 4'(source);
+      for (int engine = 0; engine < PORTS; engine++) begin
+        tx_cpl_ready[engine] <= !(tx_cpl_valid[engine] && tx_cpl_ready[engine])
+                             && (tx_cpl_ready[engine] || released[2 * engine] || !running);
+        rx_cpl_ready[engine] <= !(rx_cpl_valid[engine] && rx_cpl_ready[engine])
+                             && (rx_cpl_ready[engine] || released[2 * engine + 1] || !running);
+      end
+    end
+  end
+
+  // Build both completion formats from the held fields, phase left clear
+  logic [PORTS-1:0][1:0][31:0]        tx_words;
+  logic [PORTS-1:0][3:0][31:0]        rx_words;
+
+  always_comb begin
+    for (int engine = 0; engine < PORTS; engine++) begin
+      tx_words[engine] = {1'b0, tx_held[engine]};
+      rx_words[engine] = {1'b0, rx_held[engine][RX_FIELDS-1 -: 4], 3'(engine),
+                          rx_held[engine][RX_FIELDS-5:0], 4'd0};
+    end
+  end
+
+  // Pick one held completion round-robin. The one being streamed is masked
+  // by its own flag because it stays held until the cycle after its last
+  // word. The choice is one-hot so the target is selected by an AND-OR tree.
   logic [SOURCES-1:0] candidates;
   logic [SOURCES-1:0] above_last;
-  logic [SOURCES-1:0] pool;
-  logic [3:0]         last_source;
+  logic [SOURCES-1:0] first_above;
+  logic [SOURCES-1:0] first_any;
+  logic [SOURCES-1:0] pick;
+  logic [SOURCES-1:0] streaming;
+  logic [SOURCES-1:0] after_last;
+  logic [SOURCES-1:0] after_chosen;
   logic [3:0]         chosen;
+  logic [CQ_BITS-1:0] chosen_target;
   logic               take_input;
 
   logic               in_valid;
@@ -157,24 +199,34 @@ module lnic_cpl_writer
   logic               in_receive;
 
   always_comb begin
-    candidates = source_valid;
-    if (stream_busy) candidates[stream_source] = 1'b0;
-    above_last = candidates & ~((SOURCES'(2) << last_source) - SOURCES'(1));
-    pool       = (|above_last) ? above_last : candidates;
-    chosen     = '0;
-    for (int source = SOURCES - 1; source >= 0; source--)
-      if (pool[source]) chosen = 4'(source);
+    logic below_above;
+    logic below_any;
+    logic below_pick;
+    candidates  = held & ~released & ~streaming;
+    above_last  = candidates & after_last;
+    below_above = 1'b0;
+    below_any   = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      first_above[source] = above_last[source] && !below_above;
+      first_any[source]   = candidates[source] && !below_any;
+      below_above         = below_above || above_last[source];
+      below_any           = below_any || candidates[source];
+    end
+    pick = (|above_last) ? first_above : first_any;
+
+    chosen        = '0;
+    chosen_target = '0;
+    below_pick    = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (pick[source]) chosen = chosen | 4'(source);
+      if (pick[source]) chosen_target = chosen_target | held_target[source];
+      after_chosen[source] = below_pick;
+      below_pick           = below_pick || pick[source];
+    end
   end
 
   assign take_input = running && !in_valid && |candidates;
   assign in_receive = in_source[0];
-
-  always_comb begin
-    for (int engine = 0; engine < PORTS; engine++) begin
-      tx_cpl_ready[engine] = stream_busy && stream_last && stream_source == 4'(2 * engine);
-      rx_cpl_ready[engine] = stream_busy && stream_last && stream_source == 4'(2 * engine + 1);
-    end
-  end
 
   // Coalescing table tags
   slot_state_e [TABLE_SLOTS-1:0]        slot_state;
@@ -238,6 +290,11 @@ module lnic_cpl_writer
   logic [1:0][EQ_BITS-1:0]         hold_target;
   logic [1:0]                      hold_raise;
 
+  // Register the idle hint, which comes from the far transaction layer
+  logic posted_idle_seen;
+
+  always_ff @(posedge clk) posted_idle_seen <= posted_idle;
+
   // Choose a batch to enqueue, full ones first. A slot that is still
   // being streamed into waits, so its data is complete once enqueued.
   // A starved input frees one slot at a time, and none while a batch is
@@ -253,7 +310,7 @@ module lnic_cpl_writer
       open = slot_state[slot] == SLOT_COLLECT && !waiting[slot_receive[slot]]
           && !(stream_busy && stream_slot == SLOT_BITS'(slot));
       full_ready[slot] = open && slot_full[slot];
-      ripe[slot]       = open && (slot_old[slot] || posted_idle
+      ripe[slot]       = open && (slot_old[slot] || posted_idle_seen
                                   || (starved_seen && !(|slot_issued)));
     end
     issue      = running && (|ripe || |full_ready);
@@ -334,6 +391,19 @@ module lnic_cpl_writer
   host_addr_t           entry_address;
   logic [3:0][31:0]     formatted;
 
+  // Step decisions are registered while the words are read. The batch and
+  // entry index settle at least three cycles before the hand-over, and a
+  // stale last lane in the first read cycle is harmless because lane 0 is
+  // never the last one.
+  logic                 step_write_seen;
+  logic                 step_pair_seen;
+  logic [2:0]           step_next_seen;
+  logic                 step_final_seen;
+  logic                 step_event_seen;
+  logic [1:0]           last_lane_seen;
+  logic                 phase_seen;
+  host_addr_t           entry_address_seen;
+
   assign entry_pointer  = batch_pointer + 16'(entry_index);
   assign ring_mask      = (16'd1 << batch_log_size) - 16'd1;
   assign ring_slot      = entry_pointer & ring_mask;
@@ -356,10 +426,21 @@ module lnic_cpl_writer
                            POSITION_BITS'(entry_index) + POSITION_BITS'(!batch_receive && lane[1]),
                            batch_receive ? lane : {1'b0, lane[0]}};
 
+  always_ff @(posedge clk) begin
+    step_write_seen    <= step_write;
+    step_pair_seen     <= step_pair;
+    step_next_seen     <= step_next;
+    step_final_seen    <= step_final;
+    step_event_seen    <= step_event;
+    last_lane_seen     <= last_lane;
+    phase_seen         <= phase;
+    entry_address_seen <= entry_address;
+  end
+
   always_comb begin
     formatted        = staging;
-    formatted[3][31] = phase;
-    if (!batch_receive) formatted[1][31] = phase;
+    formatted[3][31] = phase_seen;
+    if (!batch_receive) formatted[1][31] = phase_seen;
   end
 
   // Output stage
@@ -372,18 +453,45 @@ module lnic_cpl_writer
   logic       complete_go;
 
   assign out_free    = !sw_valid && complete_left == 2'd0 && !out_event;
-  assign hand_over   = read_state == READ_HAND && out_free && !(step_event && ev_valid);
-  assign complete_go = complete_left != 2'd0 && (!sw_valid || sw_ready);
+  assign hand_over   = read_state == READ_HAND && out_free && !(step_event_seen && ev_valid);
+
+  // Complete only once the write has left the output register, and send each
+  // COMPLETE from an empty request register, so no far ready reaches the
+  // output stage through more than one gate
+  assign complete_go = complete_left != 2'd0 && !sw_valid;
 
   logic tx_answer;
   logic rx_answer;
   logic pick_receive;
   logic start_batch;
 
-  assign tx_answer    = txcq_rsp_valid && txcq_rsp.requester == REQUESTER;
-  assign rx_answer    = rxcq_rsp_valid && rxcq_rsp.requester == REQUESTER;
+  // Register the answers as they arrive, because the queue managers are far
+  logic         txcq_seen;
+  logic         rxcq_seen;
+  /* verilator lint_off UNUSEDSIGNAL */
+  qm_response_t txcq_answer;
+  qm_response_t rxcq_answer;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      txcq_seen <= 1'b0;
+      rxcq_seen <= 1'b0;
+    end else begin
+      txcq_seen <= txcq_rsp_valid;
+      rxcq_seen <= rxcq_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    txcq_answer <= txcq_rsp;
+    rxcq_answer <= rxcq_rsp;
+  end
+
+  assign tx_answer    = txcq_seen && txcq_answer.requester == REQUESTER;
+  assign rx_answer    = rxcq_seen && rxcq_answer.requester == REQUESTER;
   assign pick_receive = answered[1] && (prefer_receive || !answered[0]);
-  assign start_batch  = |answered && (read_state == READ_IDLE || (hand_over && step_final));
+  assign start_batch  = |answered && (read_state == READ_IDLE || (hand_over && step_final_seen));
 
   // Keep the issue details and the answers
   always_ff @(posedge clk) begin
@@ -393,20 +501,20 @@ module lnic_cpl_writer
       hold_queue[slot_receive[issue_slot]] <= slot_queue[issue_slot];
     end
     if (tx_answer) begin
-      hold_base[0]     <= txcq_rsp.base;
-      hold_pointer[0]  <= txcq_rsp.pointer;
-      hold_log_size[0] <= txcq_rsp.log_size;
-      hold_granted[0]  <= (txcq_rsp.status == ST_OK) ? txcq_rsp.count : 3'd0;
-      hold_target[0]   <= txcq_rsp.target[EQ_BITS-1:0];
-      hold_raise[0]    <= txcq_rsp.raise_event;
+      hold_base[0]     <= txcq_answer.base;
+      hold_pointer[0]  <= txcq_answer.pointer;
+      hold_log_size[0] <= txcq_answer.log_size;
+      hold_granted[0]  <= (txcq_answer.status == ST_OK) ? txcq_answer.count : 3'd0;
+      hold_target[0]   <= txcq_answer.target[EQ_BITS-1:0];
+      hold_raise[0]    <= txcq_answer.raise_event;
     end
     if (rx_answer) begin
-      hold_base[1]     <= rxcq_rsp.base;
-      hold_pointer[1]  <= rxcq_rsp.pointer;
-      hold_log_size[1] <= rxcq_rsp.log_size;
-      hold_granted[1]  <= (rxcq_rsp.status == ST_OK) ? rxcq_rsp.count : 3'd0;
-      hold_target[1]   <= rxcq_rsp.target[EQ_BITS-1:0];
-      hold_raise[1]    <= rxcq_rsp.raise_event;
+      hold_base[1]     <= rxcq_answer.base;
+      hold_pointer[1]  <= rxcq_answer.pointer;
+      hold_log_size[1] <= rxcq_answer.log_size;
+      hold_granted[1]  <= (rxcq_answer.status == ST_OK) ? rxcq_answer.count : 3'd0;
+      hold_target[1]   <= rxcq_answer.target[EQ_BITS-1:0];
+      hold_raise[1]    <= rxcq_answer.raise_event;
     end
   end
 
@@ -441,7 +549,7 @@ module lnic_cpl_writer
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
       slot_old[slot] <= slot_age[slot] == AGE_BITS'(FLUSH_CYCLES - 1)
                      && !(allocate && free_slot == SLOT_BITS'(slot));
-    if (take_input) in_target <= source_target[chosen];
+    if (take_input) in_target <= chosen_target;
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
       if (slot_state[slot] == SLOT_COLLECT && slot_age[slot] != AGE_BITS'(FLUSH_CYCLES - 1))
         slot_age[slot] <= slot_age[slot] + 1'b1;
@@ -462,10 +570,11 @@ module lnic_cpl_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_source    <= '0;
+      after_last     <= '1;
       in_valid       <= 1'b0;
       in_source      <= '0;
       stream_busy    <= 1'b0;
+      streaming      <= '0;
       stream_word    <= '0;
       slot_state     <= '{default: SLOT_FREE};
       waiting        <= '0;
@@ -510,16 +619,20 @@ module lnic_cpl_writer
       if (take_input) begin
         in_valid    <= 1'b1;
         in_source   <= chosen;
-        last_source <= chosen;
+        after_last  <= after_chosen;
       end
 
       // Hand the input to the streamer, one word a cycle
       if (stream_busy) stream_word <= stream_word + 2'd1;
-      if (stream_busy && stream_last) stream_busy <= 1'b0;
+      if (stream_done) begin
+        stream_busy <= 1'b0;
+        streaming   <= '0;
+      end
       if (insert || allocate) begin
         in_valid    <= 1'b0;
         stream_busy <= 1'b1;
         stream_word <= '0;
+        streaming   <= SOURCES'(1) << in_source;
       end
       if (allocate) slot_state[free_slot] <= SLOT_COLLECT;
 
@@ -551,31 +664,31 @@ module lnic_cpl_writer
 
         READ_LANES: begin
           lane <= lane + 2'd1;
-          if (lane == last_lane) read_state <= READ_SETTLE;
+          if (lane == last_lane_seen) read_state <= READ_SETTLE;
         end
 
         READ_SETTLE: read_state <= READ_HAND;
 
         READ_HAND: begin
           if (hand_over) begin
-            sw_valid        <= step_write;
-            sw.host_address <= entry_address;
-            sw.length       <= (batch_receive || step_pair) ? 5'd16 : 5'd8;
+            sw_valid        <= step_write_seen;
+            sw.host_address <= entry_address_seen;
+            sw.length       <= (batch_receive || step_pair_seen) ? 5'd16 : 5'd8;
             sw.data         <= formatted;
             out_receive     <= batch_receive;
             out_second      <= 1'b0;
-            complete_left   <= step_pair ? 2'd2 : 2'd1;
-            out_event       <= step_event;
-            if (step_event) begin
+            complete_left   <= step_pair_seen ? 2'd2 : 2'd1;
+            out_event       <= step_event_seen;
+            if (step_event_seen) begin
               ev_queue   <= batch_target;
               ev_kind    <= batch_receive ? EV_RX_CPL : EV_TX_CPL;
               ev_source  <= 12'(batch_queue);
               ev_pointer <= batch_pointer + 16'(batch_granted);
             end
-            entry_index <= step_next;
+            entry_index <= step_next_seen;
             lane        <= '0;
             read_state  <= READ_LANES;
-            if (step_final) begin
+            if (step_final_seen) begin
               if (batch_granted != batch_total) begin
                 overflow <= 1'b1;
                 dropped  <= batch_total - batch_granted;
@@ -601,12 +714,12 @@ module lnic_cpl_writer
 
       // Complete every step's source queues once its write is accepted
       if (complete_go) begin
-        if (out_receive && (!rxq_req_valid || rxq_req_ready)) begin
+        if (out_receive && !rxq_req_valid) begin
           rxq_req_valid <= 1'b1;
           rxq_req       <= '{op: QOP_COMPLETE, queue: 12'(sw.data[119:110]), count: 3'd1,
                              requester: REQUESTER, default: '0};
           complete_left <= complete_left - 2'd1;
-        end else if (!out_receive && (!txq_req_valid || txq_req_ready)) begin
+        end else if (!out_receive && !txq_req_valid) begin
           txq_req_valid <= 1'b1;
           txq_req       <= '{op: QOP_COMPLETE,
                              queue: out_second ? sw.data[122:111] : sw.data[58:47],
@@ -617,7 +730,7 @@ module lnic_cpl_writer
       end
 
       // Raise the event only once the last write of its batch is accepted
-      if (out_event && (!sw_valid || sw_ready)) begin
+      if (out_event && !sw_valid) begin
         ev_valid  <= 1'b1;
         out_event <= 1'b0;
       end

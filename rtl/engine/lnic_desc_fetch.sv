@@ -71,15 +71,32 @@ module lnic_desc_fetch
     else        running <= 1'b1;
   end
 
+  // Register the link state and the restart pulse, which come from the far
+  // transaction layer. The unit reacts to both one cycle late.
+  logic link_seen;
+  logic restart_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_seen    <= 1'b0;
+      restart_seen <= 1'b0;
+    end else begin
+      link_seen    <= link_active;
+      restart_seen <= cold_restart;
+    end
+  end
+
   // Requester state, one bit each
   mask_t wait_qm;
   mask_t wait_issue;
   mask_t wait_dma;
   mask_t wait_deliver;
   mask_t cancelled;
+  mask_t taken;
+  mask_t issued;
   mask_t busy;
 
-  assign busy = wait_qm | wait_issue | wait_dma | wait_deliver;
+  assign busy = wait_qm | wait_issue | wait_dma | wait_deliver | taken;
 
   // Requester context in LUT RAM, one copy per queue manager so that each has its own write port
   typedef struct packed {
@@ -100,6 +117,34 @@ module lnic_desc_fetch
   answer_context_t rx_answer_context [16];
   logic [3:0]      read_status       [16];
   mask_t           cancel_answer;
+
+  // Hold each request in its own register. Ready is a flop, low while the
+  // requester has a request held or in progress and while the link is down.
+  mask_t                               held;
+  logic [REQUESTERS-1:0][TXQ_BITS-1:0] held_queue;
+  logic [REQUESTERS-1:0][2:0]          held_count;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REQUESTERS; i++)
+      if (req_valid[i] && req_ready[i]) begin
+        held_queue[i] <= req_queue[i];
+        held_count[i] <= req_count[i];
+      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held      <= '0;
+      req_ready <= '0;
+    end else begin
+      for (int i = 0; i < REQUESTERS; i++) begin
+        logic capture;
+        capture      = req_valid[i] && req_ready[i];
+        held[i]      <= capture || (held[i] && !taken[i]);
+        req_ready[i] <= running && link_seen && !restart_seen && !capture && !held[i] && !busy[i];
+      end
+    end
+  end
 
   // Dequeue arbitration, one port per queue manager, each over its own requesters only
   localparam int RX_REQUESTERS = REQUESTERS - TX_REQUESTERS;
@@ -129,27 +174,30 @@ module lnic_desc_fetch
   logic [ID_BITS-1:0]   tx_pick;
   logic [ID_BITS-1:0]   rx_pick;
 
+  // A request taken last cycle is still held for that cycle, so it is masked
   always_comb begin
     tx_candidates = '0;
     rx_candidates = '0;
     for (int i = 0; i < TX_REQUESTERS; i++)
-      tx_candidates[i] = req_valid[i] && !busy[i];
+      tx_candidates[i] = held[i] && !taken[i];
     for (int i = 0; i < RX_REQUESTERS; i++)
-      rx_candidates[i] = req_valid[TX_REQUESTERS + i] && !busy[TX_REQUESTERS + i];
+      rx_candidates[i] = held[TX_REQUESTERS + i] && !taken[TX_REQUESTERS + i];
   end
+
+  // The queue managers' ready meets only the final gate of each take, which
+  // drives the request register and a taken flag. The requester state
+  // follows the flag a cycle later.
+  logic tx_go;
+  logic rx_go;
 
   assign tx_local = pick_side(tx_candidates, tx_start);
   assign rx_local = pick_side(rx_candidates, rx_start);
   assign tx_pick  = ID_BITS'(tx_local);
   assign rx_pick  = ID_BITS'(TX_REQUESTERS) + ID_BITS'(rx_local);
-  assign tx_take  = running && link_active && !cold_restart && |tx_candidates && (!txq_req_valid || txq_req_ready);
-  assign rx_take  = running && link_active && !cold_restart && |rx_candidates && (!rxq_req_valid || rxq_req_ready);
-
-  always_comb begin
-    req_ready = '0;
-    if (tx_take) req_ready[tx_pick] = 1'b1;
-    if (rx_take) req_ready[rx_pick] = 1'b1;
-  end
+  assign tx_go    = running && |tx_candidates;
+  assign rx_go    = running && |rx_candidates;
+  assign tx_take  = tx_go && link_seen && !restart_seen && (!txq_req_valid || txq_req_ready);
+  assign rx_take  = rx_go && link_seen && !restart_seen && (!rxq_req_valid || rxq_req_ready);
 
   // Pick each side's request fields with a mux over that side only
   logic [TXQ_BITS-1:0] tx_queue;
@@ -164,13 +212,13 @@ module lnic_desc_fetch
     rx_count = '0;
     for (int i = 0; i < TX_REQUESTERS; i++)
       if (tx_local == SIDE_BITS'(i)) begin
-        tx_queue = req_queue[i];
-        tx_count = req_count[i];
+        tx_queue = held_queue[i];
+        tx_count = held_count[i];
       end
     for (int i = 0; i < RX_REQUESTERS; i++)
       if (rx_local == SIDE_BITS'(i)) begin
-        rx_queue = req_queue[TX_REQUESTERS + i][RXQ_BITS-1:0];
-        rx_count = req_count[TX_REQUESTERS + i];
+        rx_queue = held_queue[TX_REQUESTERS + i][RXQ_BITS-1:0];
+        rx_count = held_count[TX_REQUESTERS + i];
       end
   end
 
@@ -193,9 +241,13 @@ module lnic_desc_fetch
       rxq_req       <= '0;
       tx_start      <= '0;
       rx_start      <= '0;
+      taken         <= '0;
     end else begin
       if (txq_req_ready) txq_req_valid <= 1'b0;
       if (rxq_req_ready) rxq_req_valid <= 1'b0;
+
+      for (int i = 0; i < REQUESTERS; i++)
+        taken[i] <= (tx_take && tx_pick == ID_BITS'(i)) || (rx_take && rx_pick == ID_BITS'(i));
 
       if (tx_take) begin
         txq_req_valid <= 1'b1;
@@ -212,16 +264,19 @@ module lnic_desc_fetch
     end
   end
 
-  // DMA read issue
+  // DMA read issue. As for the dequeues, the DMA ready meets only the final
+  // gate, and the issued flag moves the requester on a cycle later.
   mask_t              issue_candidates;
+  logic               issue_go;
   logic               issue_take;
   logic [ID_BITS-1:0] issue_pick;
   logic [ID_BITS-1:0] issue_start;
   read_context_t      issue_context;
 
-  assign issue_candidates = wait_issue & ~cancelled;
+  assign issue_candidates = wait_issue & ~cancelled & ~issued;
   assign issue_pick       = pick_from(issue_candidates, issue_start);
-  assign issue_take       = link_active && !cold_restart && |issue_candidates && (!dma_req_valid || dma_req_ready);
+  assign issue_go         = running && |issue_candidates;
+  assign issue_take       = issue_go && link_seen && !restart_seen && (!dma_req_valid || dma_req_ready);
   assign issue_context    = (int'(issue_pick) < TX_REQUESTERS) ? tx_read_context[4'(issue_pick)]
                                                                : rx_read_context[4'(issue_pick)];
 
@@ -230,8 +285,12 @@ module lnic_desc_fetch
       dma_req_valid <= 1'b0;
       dma_req       <= '0;
       issue_start   <= '0;
+      issued        <= '0;
     end else begin
       if (dma_req_ready) dma_req_valid <= 1'b0;
+
+      for (int i = 0; i < REQUESTERS; i++)
+        issued[i] <= issue_take && issue_pick == ID_BITS'(i);
 
       if (issue_take) begin
         dma_req_valid          <= 1'b1;
@@ -245,13 +304,28 @@ module lnic_desc_fetch
     end
   end
 
-  // Dequeue answers carry the consumer pointer before the dequeue and the granted count
+  // Dequeue answers carry the consumer pointer before the dequeue and the granted count.
   // Transmit and receive requesters are disjoint, so both answers are taken in the same cycle.
+  // Register them and the DMA done as they arrive, because they come from far units.
   logic         [1:0] answer_valid;
   qm_response_t [1:0] answer;
+  logic               done_valid;
+  dma_done_t          done;
 
-  assign answer_valid = {rxq_rsp_valid, txq_rsp_valid};
-  assign answer       = {rxq_rsp, txq_rsp};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid <= '0;
+      done_valid   <= 1'b0;
+    end else begin
+      answer_valid <= {rxq_rsp_valid, txq_rsp_valid};
+      done_valid   <= dma_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer <= {rxq_rsp, txq_rsp};
+    done   <= dma_done;
+  end
 
   function automatic logic [14:0] ring_position(input logic [14:0] pointer, input logic [3:0] log_size);
     return pointer & 15'((16'd1 << log_size) - 16'd1);
@@ -285,8 +359,8 @@ module lnic_desc_fetch
       rx_answer_context[answer[1].requester[3:0]] <= '{ring_index: answer_index[1], target: answer[1].target,
                                                        status: answer[1].status, granted: answer_granted[1]};
     end
-    if (dma_done_valid)
-      read_status[dma_done.requester[3:0]] <= dma_done.status;
+    if (done_valid)
+      read_status[done.requester[3:0]] <= done.status;
   end
 
   // Delivery of answers to requesters
@@ -329,9 +403,8 @@ module lnic_desc_fetch
       cancelled     <= '0;
       cancel_answer <= '0;
     end else begin
-      // Mark new dequeues
-      if (tx_take) wait_qm[tx_pick] <= 1'b1;
-      if (rx_take) wait_qm[rx_pick] <= 1'b1;
+      // Mark the dequeues sent last cycle
+      wait_qm <= wait_qm | taken;
 
       // Take the dequeue answers, each context from its own queue manager
       for (int i = 0; i < REQUESTERS; i++) begin
@@ -349,14 +422,15 @@ module lnic_desc_fetch
         end
       end
 
-      if (issue_take) begin
-        wait_issue[issue_pick] <= 1'b0;
-        wait_dma[issue_pick]   <= 1'b1;
-      end
+      for (int i = 0; i < REQUESTERS; i++)
+        if (issued[i]) begin
+          wait_issue[i] <= 1'b0;
+          wait_dma[i]   <= 1'b1;
+        end
 
       // Take a DMA done
       for (int i = 0; i < REQUESTERS; i++)
-        if (dma_done_valid && dma_done.requester == 8'(i)) begin
+        if (done_valid && done.requester == 8'(i)) begin
           wait_dma[i]      <= 1'b0;
           wait_deliver[i]  <= 1'b1;
           cancel_answer[i] <= cancelled[i];
@@ -367,13 +441,13 @@ module lnic_desc_fetch
 
       // Cancel every job that has not reached the DMA engine
       for (int i = 0; i < REQUESTERS; i++)
-        if (wait_issue[i] && cancelled[i]) begin
+        if (wait_issue[i] && cancelled[i] && !issued[i]) begin
           wait_issue[i]    <= 1'b0;
           wait_deliver[i]  <= 1'b1;
           cancel_answer[i] <= 1'b1;
         end
 
-      if (cold_restart)
+      if (restart_seen)
         cancelled <= (cancelled | busy) & ~(deliver_end ? mask_t'(1) << deliver_id : '0);
       else if (deliver_end)
         cancelled[deliver_id] <= 1'b0;
@@ -396,38 +470,61 @@ module lnic_desc_fetch
     store_read_data <= store[store_read_address];
   end
 
-  assign ans_descriptor = store_read_data;
-
   // Beats: one per dequeued descriptor, or a single beat when nothing was dequeued
+  mask_t       beat_valid;
+  logic [3:0]  beat_status;
+  logic [2:0]  beat_count;
+  logic [14:0] beat_index;
+  logic [11:0] beat_target;
+  logic        beat_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      deliver_busy  <= 1'b0;
-      deliver_id    <= '0;
-      deliver_beat  <= '0;
-      ans_valid     <= '0;
-      ans_status    <= '0;
-      ans_count     <= '0;
-      ans_index     <= '0;
-      ans_target    <= '0;
-      ans_last      <= 1'b0;
+      deliver_busy <= 1'b0;
+      deliver_id   <= '0;
+      deliver_beat <= '0;
+      beat_valid   <= '0;
     end else begin
-      ans_valid <= '0;
+      beat_valid <= '0;
       if (deliver_start) begin
-        deliver_busy  <= 1'b1;
-        deliver_id    <= deliver_pick;
-        deliver_beat  <= '0;
+        deliver_busy <= 1'b1;
+        deliver_id   <= deliver_pick;
+        deliver_beat <= '0;
       end else if (deliver_busy) begin
-        ans_valid[deliver_id] <= 1'b1;
-        ans_status            <= deliver_status;
-        ans_count             <= deliver_context.granted;
-        ans_index             <= deliver_context.ring_index + 15'(deliver_beat);
-        ans_target            <= deliver_context.target;
-        ans_last              <= deliver_end;
-        deliver_beat          <= deliver_beat + 1'b1;
+        beat_valid[deliver_id] <= 1'b1;
+        deliver_beat           <= deliver_beat + 1'b1;
         if (deliver_end)
           deliver_busy <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_status <= deliver_status;
+    beat_count  <= deliver_context.granted;
+    beat_index  <= deliver_context.ring_index + 15'(deliver_beat);
+    beat_target <= deliver_context.target;
+    beat_last   <= deliver_end;
+  end
+
+  // Drive the answer bus from flops, the descriptor included, because the
+  // requesters are spread over the die
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ans_valid <= '0;
+      ans_last  <= 1'b0;
+    end else begin
+      ans_valid <= beat_valid;
+      ans_last  <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ans_status     <= beat_status;
+    ans_count      <= beat_count;
+    ans_index      <= beat_index;
+    ans_target     <= beat_target;
+    ans_descriptor <= store_read_data;
   end
 
 endmodule

@@ -406,6 +406,34 @@ module lnic_rx_engine
       cancel_count <= cancel_count - 1'b1;
   end
 
+  // Register the answer beats as they arrive, because the fetch unit is far
+  // away. Keep logic out of the way of these flops. The answer bus is shared
+  // by every engine, and Yosys would merge such logic between the engines and
+  // place it at one of them.
+  logic                 beat_valid;
+  logic [3:0]           beat_status;
+  logic [2:0]           beat_count;
+  logic [14:0]          beat_index;
+  logic [CQ_BITS-1:0]   beat_target;
+  logic [63:0]          beat_address;
+  logic [15:0]          beat_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) beat_valid <= 1'b0;
+    else        beat_valid <= desc_rsp_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_rsp_valid) begin
+      beat_status       <= desc_rsp_status;
+      beat_count        <= desc_rsp_count;
+      beat_index        <= desc_rsp_ring_index;
+      beat_target       <= desc_rsp_target[CQ_BITS-1:0];
+      beat_address      <= desc_rsp_desc.buffer_address;
+      beat_length       <= desc_rsp_desc.buffer_length;
+    end
+  end
+
   // Descriptor requests, up to four descriptors held or asked for
 
   // Ask for the waiting frames of one queue in a single request. The fetch unit takes one
@@ -445,7 +473,7 @@ module lnic_rx_engine
                     && {1'b0, batch_count} + {1'b0, desc_held} < 4'(AHEAD)
                     && queue_mem[scan_ptr[SLOT_BITS-1:0]] == {1'b0, batch_queue};
 
-  assign beats_total = (desc_rsp_count == 3'd0) ? 3'd1 : desc_rsp_count;
+  assign beats_total = (beat_count == 3'd0) ? 3'd1 : beat_count;
 
   always_ff @(posedge clk) begin
     if (push)
@@ -454,8 +482,8 @@ module lnic_rx_engine
 
   // Mark a frame when its answer arrives, or clear the mark when it is skipped
   always_ff @(posedge clk) begin
-    if (ask_skip || desc_rsp_valid)
-      requested_mem[ask_ptr[SLOT_BITS-1:0]] <= desc_rsp_valid;
+    if (ask_skip || beat_valid)
+      requested_mem[ask_ptr[SLOT_BITS-1:0]] <= beat_valid;
   end
 
   assign frame_requested = requested_mem[retire_ptr[SLOT_BITS-1:0]];
@@ -502,7 +530,7 @@ module lnic_rx_engine
 
         // Frames left over by a short grant are asked for again
         ASK_WAIT: begin
-          if (desc_rsp_valid) begin
+          if (beat_valid) begin
             first_beat <= 1'b0;
             beats_left <= (first_beat ? beats_total : beats_left) - 1'b1;
             if ((first_beat ? beats_total : beats_left) == 3'd1)
@@ -513,10 +541,10 @@ module lnic_rx_engine
         default: ask_state <= ASK_IDLE;
       endcase
 
-      if (ask_skip || desc_rsp_valid)
+      if (ask_skip || beat_valid)
         ask_ptr <= ask_ptr + 1'b1;
 
-      desc_held <= desc_held + {2'd0, desc_rsp_valid} - {2'd0, desc_pop};
+      desc_held <= desc_held + {2'd0, beat_valid} - {2'd0, desc_pop};
     end
   end
 
@@ -531,14 +559,13 @@ module lnic_rx_engine
   logic [AHEAD-1:0] stage_enter;
 
   always_comb begin
-    desc_answer.drop          = desc_rsp_count == 3'd0;
-    desc_answer.status        = desc_rsp_status;
-    desc_answer.host_address  = desc_rsp_desc.buffer_address[ADDR_BITS-1:0];
-    desc_answer.buffer_length = {desc_rsp_desc.buffer_length[15:11] != 5'd0,
-                                 desc_rsp_desc.buffer_length[10:0]};
-    desc_answer.ring_index    = desc_rsp_ring_index;
-    desc_answer.target        = desc_rsp_target[CQ_BITS-1:0];
-    if (desc_rsp_status == ST_OK && desc_rsp_desc.buffer_address[63:ADDR_BITS] != '0)
+    desc_answer.drop          = beat_count == 3'd0;
+    desc_answer.status        = beat_status;
+    desc_answer.host_address  = beat_address[ADDR_BITS-1:0];
+    desc_answer.buffer_length = {beat_length[15:11] != 5'd0, beat_length[10:0]};
+    desc_answer.ring_index    = beat_index;
+    desc_answer.target        = beat_target;
+    if (beat_status == ST_OK && beat_address[63:ADDR_BITS] != '0)
       desc_answer.status = ST_BAD_OFFSET;
   end
 
@@ -551,11 +578,11 @@ module lnic_rx_engine
       leaving            = stage_enter[stage];
     end
     stage_leave[AHEAD-1] = leaving;
-    stage_enter[AHEAD-1] = desc_rsp_valid;
+    stage_enter[AHEAD-1] = beat_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (desc_rsp_valid)
+    if (beat_valid)
       desc_stage[AHEAD-1] <= desc_answer;
     for (int stage = 0; stage < AHEAD - 1; stage++)
       if (stage_enter[stage])
@@ -590,7 +617,9 @@ module lnic_rx_engine
 
   assign retire_read = write_state == WR_IDLE && retire_ptr != ask_ptr
                     && (!frame_requested || stage_full[0]);
-  assign retire_free = write_state == WR_FREE && (!cpl_valid || cpl_ready);
+  // Free the frame once its completion has left the output register, so the
+  // writer's ready reaches only that register
+  assign retire_free = write_state == WR_FREE && !cpl_valid;
   assign desc_pop    = retire_free && frame_requested;
 
   assign launch_second = write_state == WR_WAIT && dma_done_valid && second_piece;

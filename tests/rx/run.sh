@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/rx
+build=${BUILD:-build/rx}
 mkdir -p "$build"
 rtl="rtl/common/lnic_pkg.sv rtl/engine/lnic_rx_toeplitz.sv rtl/engine/lnic_rx_engine.sv"
 rtl="$rtl rtl/engine/lnic_cpl_writer.sv rtl/engine/lnic_event_writer.sv rtl/top/lnic_regs.sv"

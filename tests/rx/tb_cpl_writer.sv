@@ -255,6 +255,8 @@ module tb_cpl_writer;
   entry_t  issued [int];
   int      written [int];
   longint  written_cycle [int];
+  longint  offered_cycle [int];
+  int      complete_before_host = 0;
   bit      completed [int];
   bit      ring_written [3][16][int];
   int      next_expected [3][16];
@@ -323,15 +325,19 @@ module tb_cpl_writer;
     end
   endtask
 
-  // Pair a COMPLETE with a completion of that source queue whose write was
-  // accepted in an earlier cycle, or with one bound for a ring that overflowed
+  // Pair a COMPLETE with a completion of that source queue whose write the
+  // event writer accepted in an earlier cycle, or with one bound for a ring
+  // that overflowed. The event writer buffers these writes, so the host can
+  // see one after its COMPLETE, and such cases are counted.
   task automatic match_complete(input int kind, input int queue);
     int found = -1;
     foreach (issued[id])
       if (found < 0 && !completed.exists(id) && issued[id].kind == kind
-          && issued[id].source_queue == queue && written_cycle.exists(id)
-          && written_cycle[id] < cycle)
+          && issued[id].source_queue == queue && offered_cycle.exists(id)
+          && offered_cycle[id] < cycle)
         found = id;
+    if (found >= 0 && !(written_cycle.exists(found) && written_cycle[found] < cycle))
+      complete_before_host++;
     if (found < 0)
       foreach (issued[id])
         if (found < 0 && !completed.exists(id) && !written_cycle.exists(id)
@@ -342,6 +348,22 @@ module tb_cpl_writer;
                                 kind, queue));
     if (found >= 0) completed[found] = 1'b1;
   endtask
+
+  // Note when each completion leaves the completion writer
+  always @(posedge clk) begin : writer_side
+    if (rst_n && cpl_sw_valid && cpl_sw_ready) begin
+      automatic int kind;
+      automatic int queue;
+      automatic int slot;
+      if (ring_of(cpl_sw.host_address, kind, queue, slot)) begin
+        if (kind == 1) offered_cycle[int'(cpl_sw.data[35:4])] = cycle;
+        else if (kind == 0) begin
+          offered_cycle[int'(cpl_sw.data[31:0])] = cycle;
+          if (cpl_sw.length == 16) offered_cycle[int'(cpl_sw.data[95:64])] = cycle;
+        end
+      end
+    end
+  end
 
   always @(posedge clk) begin : host_side
     if (rst_n && sw_valid && sw_ready) begin
@@ -609,6 +631,8 @@ module tb_cpl_writer;
     foreach (issued[id]) if (written.exists(id)) total_expected++;
     $display("phase 3: sent %0d in all, written %0d, dropped %0d, worst wait for ready %0d cycles",
              sent, total_expected, overflow_drops, worst_wait);
+    $display("phase 3: %0d complete operations reached the queue manager before the host saw the write",
+             complete_before_host);
     check(worst_wait < FRAME_CYCLES, "engines keep the 64-byte frame rate");
     check(total_expected + overflow_drops == sent, "every paced completion written or dropped");
     check(total_completes == sent && completed.size() == sent,

@@ -213,7 +213,10 @@ module tb_desc_fetch;
     end
   end
 
-  // Requesters and the answer check
+  // The unit samples link_active through a register, so a start or an
+  // acceptance is checked against the link state two cycles back
+  logic link_active_q = 1'b0;
+  logic link_active_q2 = 1'b0;
   int answers = 0;
   int descriptors = 0;
   int beat_of [REQUESTERS];
@@ -235,6 +238,7 @@ module tb_desc_fetch;
   always @(posedge clk) begin
     for (int i = 0; i < REQUESTERS; i++) begin
       if (req_valid[i] && req_ready[i]) begin
+        check(link_active_q2, $sformatf("requester %0d accepted while the link was down", i));
         req_valid[i] <= 1'b0;
         waiting[i]    = 1;
       end
@@ -242,6 +246,7 @@ module tb_desc_fetch;
         automatic expect_t e = expected[i];
         automatic int beats = e.count == 0 ? 1 : e.count;
         automatic int pointer = e.first + beat_of[i];
+        check(waiting[i], $sformatf("requester %0d answered without a request", i));
         check($countones(ans_valid) == 1, "more than one answer at once");
         check(ans_status == e.status, $sformatf("requester %0d status %0d, expected %0d", i, ans_status, e.status));
         check(int'(ans_count) == e.count, $sformatf("requester %0d count %0d, expected %0d", i, ans_count, e.count));
@@ -266,13 +271,13 @@ module tb_desc_fetch;
   end
 
   // No dequeue or read starts while the link is down
-  logic link_active_q = 1'b0;
   logic [2:0] valid_q = '0;
   always @(posedge clk) begin
-    link_active_q <= link_active;
+    link_active_q  <= link_active;
+    link_active_q2 <= link_active_q;
     valid_q       <= {dma_req_valid, rxq_req_valid, txq_req_valid};
     if ((txq_req_valid && !valid_q[0]) || (rxq_req_valid && !valid_q[1]) || (dma_req_valid && !valid_q[2]))
-      check(link_active_q, "request started while link_active was low");
+      check(link_active_q2, "request started while link_active was low");
   end
 
   // Doorbells keep the rings topped up
