@@ -63,7 +63,7 @@ module lnic_scheduler
       sweep_done     <= 1'b0;
     end else if (sweep_busy) begin
       sweep_count <= sweep_count + 1'b1;
-      if (sweep_count == TXQ_BITS'(TXQ_COUNT - 1) || (map_only_sweep && sweep_count == 12'd63)) begin
+      if (sweep_count == TXQ_BITS'(TXQ_COUNT - 1) || (map_only_sweep && sweep_count == 12'd255)) begin
         sweep_busy <= 1'b0;
         sweep_done <= 1'b1;
       end
@@ -76,6 +76,9 @@ module lnic_scheduler
   end
 
   // Per-queue enable on this port (one EBR)
+  // A write never meets a lookup that is used, because enable_ready is low while the channel input is valid and the
+  // sweep discards every lookup, so the collision behaviour is left open.
+  (* no_rw_check *)
   logic                enable_mem [TXQ_COUNT];
   logic                enable_write;
   logic [TXQ_BITS-1:0] enable_write_queue;
@@ -159,90 +162,101 @@ module lnic_scheduler
     end
   end
 
-  // Update stage 2: read-modify-write of the group word
-  // The map has a single read port. Updates cannot wait, so the search reads only in cycles without one.
-  // The read address is a register, so that the depth multiplexers sit right behind the LUT RAM outputs. It follows
-  // the search group one cycle late, so a search reads a new group's word no earlier than the cycle after choosing it.
+  // Update stages 1 and 2: read-modify-write of the map chunk
+  // The map is one EBR of 256 chunks of 16 queues (group x 4 + chunk). Port A only writes and port B only reads,
+  // because updates can come every cycle and each needs both. Port B serves the update's read in stage 1 and the
+  // search in any other cycle.
   logic [5:0]  search_group;
-  logic [5:0]  map_read_group;
-  logic [63:0] active_map [GROUPS];
-  logic [63:0] map_read_word;
+  logic [1:0]  search_chunk;
+  logic [1:0]  read_chunk;
+  (* ram_style = "block", no_rw_check *)
+  logic [15:0] active_map [4 * GROUPS];
+  logic [7:0]  map_read_chunk;
+  logic [15:0] map_read_bits;
   logic        map_write;
-  logic [5:0]  map_write_group;
-  logic [63:0] map_write_word;
-  logic [7:0]  bit_low;
-  logic [7:0]  bit_high;
-  logic [15:0] nibble_any;
+  logic [7:0]  map_write_chunk;
+  logic [15:0] map_write_bits;
   logic        new_bit;
-  logic        read_free;
+  logic        chunk_bypass;
+  logic [15:0] last_write_bits;
+  logic [15:0] update_chunk_bits;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      map_read_group <= '0;
-    else if (lookup_valid && !sweep_busy)
-      map_read_group <= lookup_queue[11:6];
-    else
-      map_read_group <= search_group;
-  end
-
-  assign read_free       = !update_valid && !sweep_busy;
-  assign map_write       = sweep_busy ? sweep_count[11:6] == '0 : update_valid;
-  assign map_write_group = sweep_busy ? sweep_count[5:0] : update_queue[11:6];
+  assign map_read_chunk  = lookup_valid ? lookup_queue[11:4] : {search_group, read_chunk};
+  assign map_write       = sweep_busy ? sweep_count[11:8] == '0 : update_valid;
+  assign map_write_chunk = sweep_busy ? sweep_count[7:0] : update_queue[11:4];
   assign new_bit         = enable_read_q && !update_empty && !sweep_busy;
 
   always_ff @(posedge clk) begin
+    map_read_bits <= active_map[map_read_chunk];
     if (map_write)
-      active_map[map_write_group] <= map_write_word;
+      active_map[map_write_chunk] <= map_write_bits;
   end
 
-  assign map_read_word = active_map[map_read_group];
-
-  // Select the bit to change, or every bit while sweeping
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      bit_low[j]  = sweep_busy || (update_valid && update_queue[2:0] == 3'(j));
-      bit_high[j] = sweep_busy || update_queue[5:3] == 3'(j);
+  // Take the previous write when it went to the chunk being read
+  // A write on port A to the chunk that port B reads in the same cycle returns undefined data, and a write one
+  // cycle earlier is already in the array, so only the write beside the read needs a bypass. The match is found in
+  // stage 1 to keep the compare out of the EBR output path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_bypass    <= 1'b0;
+      last_write_bits <= '0;
+    end else begin
+      chunk_bypass    <= map_write && map_write_chunk == lookup_queue[11:4];
+      last_write_bits <= map_write_bits;
     end
-    for (int i = 0; i < 64; i++)
-      map_write_word[i] = (bit_low[i % 8] && bit_high[i / 8]) ? new_bit : map_read_word[i];
-    for (int i = 0; i < 16; i++)
-      nibble_any[i] = |map_write_word[4*i +: 4];
   end
 
-  // Group summary, four chunks of 16 groups in LUT RAM
-  // The summary bit is rewritten two cycles after its word, after the word is folded to 16 bits.
-  logic        summary_write;
-  logic [5:0]  summary_group;
-  logic [15:0] summary_parts;
+  assign update_chunk_bits = chunk_bypass ? last_write_bits : map_read_bits;
+
+  // Change one bit, or clear the chunk while sweeping
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      map_write_bits[i] = !sweep_busy && (update_queue[3:0] == 4'(i) ? new_bit : update_chunk_bits[i]);
+  end
+
+  // Update stage 3: chunk flags and group summary
+  // Each group keeps one non-zero flag per chunk in LUT RAM, and the summary bit of the group is their OR. Both are
+  // rewritten in the cycle after the chunk.
+  logic        flag_write;
+  logic [7:0]  flag_chunk;
+  logic        flag_value;
+  logic [3:0]  chunk_flags [GROUPS];
+  logic [3:0]  flags_next;
   logic [15:0] summary [4];
-  logic [1:0]  search_chunk;
   logic [1:0]  summary_read_chunk;
   logic [15:0] summary_read;
   logic [15:0] summary_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      summary_write <= 1'b0;
-      summary_group <= '0;
-      summary_parts <= '0;
+      flag_write <= 1'b0;
+      flag_chunk <= '0;
+      flag_value <= 1'b0;
     end else begin
-      summary_write <= map_write;
-      summary_group <= map_write_group;
-      summary_parts <= nibble_any;
+      flag_write <= map_write;
+      flag_chunk <= map_write_chunk;
+      flag_value <= |map_write_bits;
     end
   end
 
-  assign summary_read_chunk = summary_write ? summary_group[5:4] : search_chunk;
+  always_comb begin
+    flags_next = chunk_flags[flag_chunk[7:2]];
+    flags_next[flag_chunk[1:0]] = flag_value;
+  end
+
+  assign summary_read_chunk = flag_write ? flag_chunk[7:6] : search_chunk;
   assign summary_read       = summary[summary_read_chunk];
 
   always_comb begin
     summary_next = summary_read;
-    summary_next[summary_group[3:0]] = |summary_parts;
+    summary_next[flag_chunk[5:2]] = |flags_next;
   end
 
   always_ff @(posedge clk) begin
-    if (summary_write)
-      summary[summary_group[5:4]] <= summary_next;
+    if (flag_write) begin
+      chunk_flags[flag_chunk[7:2]] <= flags_next;
+      summary[flag_chunk[7:6]]     <= summary_next;
+    end
   end
 
   // Group-to-set table
@@ -309,16 +323,23 @@ module lnic_scheduler
   assign open_read = group_open[search_chunk];
 
   // Round-robin search
-  // A step reads one 16-bit chunk, of the open summary or of a group word, into a register and picks from it in the
-  // next cycle, so the find-first never follows a LUT RAM read in the same cycle.
+  // A step loads one 16-bit chunk into search_bits and picks from it in the next cycle, so the find-first never
+  // follows a RAM output in the same cycle. A map chunk takes one more cycle, since it passes the EBR output first.
+  // The pick cycle already reads the next chunk of the group, so only the first map step of a level costs three.
   typedef enum logic [1:0] {
     LEVEL_START,
     LEVEL_GROUPS,
     LEVEL_CHOSEN
   } search_level_e;
 
+  typedef enum logic [1:0] {
+    STEP_READ,
+    STEP_WAIT,
+    STEP_PICK
+  } search_step_e;
+
   logic                search_busy;
-  logic                search_pick;
+  search_step_e        search_step;
   search_level_e       search_level;
   logic [3:0]          search_from;
   logic [2:0]          group_steps;
@@ -337,7 +358,7 @@ module lnic_scheduler
   logic                group_closed;
   logic [2:0]          lowest_set;
   logic                search_start;
-  logic                group_settled;
+  logic                read_free;
 
   assign grant = '{queue: grant_queue, set: grant_set, frames: GRANT_FRAMES};
 
@@ -348,7 +369,11 @@ module lnic_scheduler
 
   assign word_level = search_busy && search_level != LEVEL_GROUPS;
   assign table_busy = word_level;
-  assign read_ready = word_level ? read_free && group_settled : !summary_write;
+  // Read the map only while port B is idle and port A is not writing the same chunk
+  assign read_chunk = search_step == STEP_PICK ? search_chunk + 1'b1 : search_chunk;
+  assign read_free  = !lookup_valid && !sweep_busy
+                   && !(update_valid && update_queue[11:4] == {search_group, read_chunk});
+  assign read_ready = word_level ? read_free : !flag_write;
 
   always_comb begin
     for (int i = 0; i < 16; i++)
@@ -368,49 +393,45 @@ module lnic_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_busy  <= 1'b0;
-      search_pick  <= 1'b0;
+      search_step  <= STEP_READ;
       search_level <= LEVEL_START;
-      search_group  <= '0;
-      group_settled <= 1'b0;
-      search_chunk  <= '0;
-      search_from   <= '0;
+      search_group <= '0;
+      search_chunk <= '0;
+      search_from  <= '0;
       search_bits  <= '0;
       group_steps  <= '0;
       grant_valid  <= 1'b0;
       grant_queue  <= '1;
       grant_set    <= '0;
     end else begin
-      group_settled <= 1'b1;
       if (grant_valid && grant_ready)
         grant_valid <= 1'b0;
 
       if (search_start) begin
         search_busy  <= 1'b1;
-        search_pick  <= 1'b0;
-        search_level  <= LEVEL_START;
-        search_group  <= start_queue[11:6];
-        group_settled <= 1'b0;
-        search_chunk  <= start_queue[5:4];
+        search_step  <= STEP_READ;
+        search_level <= LEVEL_START;
+        search_group <= start_queue[11:6];
+        search_chunk <= start_queue[5:4];
         search_from  <= start_queue[3:0];
-      end else if (search_busy && !search_pick) begin
+      end else if (search_busy && search_step == STEP_READ) begin
         // Read a chunk once its port is free
         if (read_ready) begin
-          search_pick <= 1'b1;
-          if (search_level == LEVEL_GROUPS)
-            search_bits <= summary_read & open_read;
-          else
-            search_bits <= map_read_word[16*search_chunk +: 16];
+          search_step <= search_level == LEVEL_GROUPS ? STEP_PICK : STEP_WAIT;
+          search_bits <= summary_read & open_read;
         end
+      end else if (search_busy && search_step == STEP_WAIT) begin
+        search_step <= STEP_PICK;
+        search_bits <= map_read_bits;
       end else if (search_busy) begin
-        search_pick <= 1'b0;
+        search_step <= STEP_READ;
         search_from <= '0;
         case (search_level)
           LEVEL_GROUPS: begin
             if (found) begin
-              search_level  <= LEVEL_CHOSEN;
-              search_group  <= {search_chunk, found_index};
-              group_settled <= 1'b0;
-              search_chunk  <= '0;
+              search_level <= LEVEL_CHOSEN;
+              search_group <= {search_chunk, found_index};
+              search_chunk <= '0;
             end else if (group_steps == 3'd4) begin
               search_busy <= 1'b0;
             end else begin
@@ -429,6 +450,8 @@ module lnic_scheduler
               end
             end else if (search_chunk != 2'd3 && !group_closed) begin
               search_chunk <= search_chunk + 1'b1;
+              if (read_free)
+                search_step <= STEP_WAIT;
             end else if (search_level == LEVEL_START) begin
               // Walk the summary chunks once round, ending with the first chunk unmasked
               search_level <= LEVEL_GROUPS;

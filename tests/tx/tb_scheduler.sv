@@ -49,11 +49,15 @@ module tb_scheduler;
   // is the last bit of its group: 9 cycles in the start group, 10 over the summary chunks and 9 in the chosen group.
   localparam int DECISION_CYCLES = 28;
 
+  // Cold restart clears the 256 map chunks one per cycle
+  localparam int COLD_CLEAR_CYCLES = 256;
+
   // Queue-manager stand-in: the queue's state and the ordered channel
   bit              has_work [TXQ_COUNT];
   bit              port_enabled [TXQ_COUNT];
   int              changed_at [TXQ_COUNT];
   active_update_t  channel[$];
+  bit              channel_idle[$];
   int              reads_due[$];
   int              reads_queue[$];
 
@@ -74,12 +78,21 @@ module tb_scheduler;
     update.queue = 12'(queue);
     update.empty = !work;
     channel.push_back(update);
+    channel_idle.push_back(1'b0);
+  endtask
+
+  // Leave the channel idle for a number of cycles between two posts
+  task automatic post_gap(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      channel.push_back('0);
+      channel_idle.push_back(1'b1);
+    end
   endtask
 
   always @(posedge clk) begin
     active_valid <= 1'b0;
     if (channel.size() > 0) begin
-      active_valid  <= 1'b1;
+      active_valid  <= !channel_idle.pop_front();
       active_update <= channel.pop_front();
     end
     qm_req_ready <= $urandom_range(99) < 70;
@@ -95,6 +108,7 @@ module tb_scheduler;
       update.queue = 12'(queue);
       update.empty = !has_work[queue];
       channel.push_back(update);
+      channel_idle.push_back(1'b0);
     end
   end
 
@@ -122,6 +136,38 @@ module tb_scheduler;
     if (active_valid || update_window != 2'b00)
       check(!enable_ready, "enable taken while an update is in flight");
   end
+
+  // Active bit as held in the map EBR, 16 queues to a chunk
+  function automatic bit map_bit(int queue);
+    return dut.active_map[queue / 16][queue % 16];
+  endfunction
+
+  // Group summary bit and chunk flag as held in LUT RAM
+  function automatic bit summary_bit(int group);
+    return dut.summary[group / 16][group % 16];
+  endfunction
+
+  function automatic bit chunk_flag(int chunk);
+    return dut.chunk_flags[chunk / 4][chunk % 4];
+  endfunction
+
+  function automatic bit chunk_expected(int chunk);
+    for (int q = 16 * chunk; q < 16 * chunk + 16; q++)
+      if (expected_bit(q)) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit group_expected(int group);
+    for (int q = 64 * group; q < 64 * group + 64; q++)
+      if (expected_bit(q)) return 1;
+    return 0;
+  endfunction
+
+  // Cycles at which updates appear on the channel, while logging
+  bit channel_logging = 0;
+  int channel_cycles[$];
+  always @(posedge clk)
+    if (channel_logging && active_valid) channel_cycles.push_back(int'(cycle));
 
   task automatic settle();
     repeat (40) @(posedge clk);
@@ -307,17 +353,61 @@ module tb_scheduler;
       repeat (spacing) @(posedge clk);
       post(q, 1);
       settle();
-      check(dut.active_map[q / 64][q % 64] == 1'b1, $sformatf("queue %0d lost its wake-up at spacing %0d", q, spacing));
+      check(map_bit(q) == 1'b1, $sformatf("queue %0d lost its wake-up at spacing %0d", q, spacing));
       post(q, 0);
       settle();
-      check(dut.active_map[q / 64][q % 64] == 1'b0, $sformatf("queue %0d stays active after the last dequeue", q));
+      check(map_bit(q) == 1'b0, $sformatf("queue %0d stays active after the last dequeue", q));
+    end
+
+    // Updates to one map chunk at every spacing up to the read-to-write window plus two. Only back-to-back updates
+    // need the bypass, the others check that it stays out of the way.
+    $display("tb_scheduler: same-chunk updates");
+    for (int spacing = 0; spacing <= 4; spacing++) begin
+      automatic int chunk = 128 + 4 * spacing + 1;
+      automatic int first = 16 * chunk + 2;
+      automatic int second = 16 * chunk + 13;
+      // A step q sets queue q and a step -q - 1 clears it. The value -1 pads a short sequence and is skipped.
+      automatic int sequences[5][3] = '{'{first, second, -1}, '{-first - 1, first, -1}, '{-second - 1, -first - 1, -1},
+                                        '{first, -first - 1, -1}, '{second, first, -second - 1}};
+      enable(first, 1);
+      enable(second, 1);
+      settle();
+      foreach (sequences[n]) begin
+        automatic int count = 0;
+        automatic bit chunk_match = 1;
+        automatic bit spaced = 1;
+        channel_cycles.delete();
+        channel_logging = 1;
+        foreach (sequences[n][k]) begin
+          automatic int code = sequences[n][k];
+          if (code == -1) continue;
+          if (count > 0) post_gap(spacing);
+          if (code >= 0) post(code, 1);
+          else post(-code - 1, 0);
+          count++;
+        end
+        settle();
+        channel_logging = 0;
+        for (int k = 1; k < channel_cycles.size(); k++)
+          if (channel_cycles[k] - channel_cycles[k - 1] != spacing + 1) spaced = 0;
+        check(channel_cycles.size() == count && spaced, $sformatf("sequence %0d not spaced %0d cycles apart", n, spacing));
+        for (int q = 16 * chunk; q < 16 * chunk + 16; q++)
+          if (map_bit(q) != expected_bit(q)) chunk_match = 0;
+        check(chunk_match, $sformatf("chunk %0d wrong after sequence %0d at spacing %0d", chunk, n, spacing));
+        check(chunk_flag(chunk) == chunk_expected(chunk),
+              $sformatf("chunk %0d flag wrong after sequence %0d at spacing %0d", chunk, n, spacing));
+        check(summary_bit(chunk / 4) == group_expected(chunk / 4),
+              $sformatf("group %0d summary wrong after sequence %0d at spacing %0d", chunk / 4, n, spacing));
+      end
+      post(second, 0);
+      settle();
     end
 
     // Disable clears the bit through the read-back
     $display("tb_scheduler: disable");
     enable(active_list[0], 0);
     settle();
-    check(dut.active_map[active_list[0] / 64][active_list[0] % 64] == 1'b0, "disabled queue still active");
+    check(map_bit(active_list[0]) == 1'b0, "disabled queue still active");
 
     // Link down stops grants
     $display("tb_scheduler: link down");
@@ -355,19 +445,23 @@ module tb_scheduler;
     begin
       automatic int wrong = 0;
       for (int q = 0; q < TXQ_COUNT; q++)
-        if (dut.active_map[q / 64][q % 64] != expected_bit(q)) wrong++;
+        if (map_bit(q) != expected_bit(q)) wrong++;
       check(wrong == 0, $sformatf("%0d active bits differ from the model after the channel drained", wrong));
     end
+    for (int g = 0; g < GROUPS; g++)
+      check(summary_bit(g) == group_expected(g), $sformatf("group %0d summary differs from the model", g));
+    for (int c = 0; c < 4 * GROUPS; c++)
+      check(chunk_flag(c) == chunk_expected(c), $sformatf("chunk %0d flag differs from the model", c));
 
     // Cold restart clears the map again
     $display("tb_scheduler: cold restart");
     cold_restart <= 1'b1;
     @(posedge clk);
     cold_restart <= 1'b0;
-    repeat (100) @(posedge clk);
+    repeat (COLD_CLEAR_CYCLES + 4) @(posedge clk);
     begin
       automatic int set_bits = 0;
-      for (int q = 0; q < TXQ_COUNT; q++) set_bits += dut.active_map[q / 64][q % 64];
+      for (int q = 0; q < TXQ_COUNT; q++) set_bits += map_bit(q);
       check(set_bits == 0, "active map not cleared by a cold restart");
     end
 
