@@ -11,7 +11,7 @@ Frame storage
 
 Port p owns bytes 5,120p to 5,120p + 5,119 of the receive buffer, which is 320 lines of 16 bytes. A frame starts on a line boundary and takes ceil(L/16) lines, so a 1,518-byte frame takes 95 lines and the region holds three of them. Lines are handed out in ring order and freed in the same order, once a frame's DMA write is done or the frame is dropped, so two line pointers describe the region: the fill line and the start line of the oldest held frame. The region is full when the fill line reaches that start line while a frame is held. The engine assembles four MAC words into a line and writes it with one ``rxb_wr`` transfer of 1 to 16 bytes.
 
-Each held frame has one entry in a 16-entry frame table in distributed RAM, written once when the frame ends. It holds the length, the line after the frame, the checksum, the hash, the timestamp and the receive queue.
+Each held frame has one entry in a 16-entry frame table, written once when the frame ends. The table is split in two memories. The distributed RAM part holds the length, the line after the frame, checksum bits [15:8] and the receive queue, which the descriptor requests read in the same cycle. The block RAM part (one DP16KD, 36 bits wide) holds two words a frame: the hash with checksum bits [3:0], written in the last hash cycle, and the timestamp with checksum bits [7:4], written when the frame ends. Its 32 slots are addressed by the whole 5-bit fill pointer, so a frame's words never land on one of the 16 held frames, even before the frame is known to be kept. The write side reads the hash word in the cycle it takes a frame and the timestamp word in the next one, so the block RAM adds no cycle to a frame.
 
 The region fills at line rate in 41 us. A frame that finds no free line, or a full frame table (16 frames), is dropped and counted as RX_DROP_NO_BUFFER. A stalled host therefore costs this port its frames and never holds the MAC FIFO or another port's space.
 
@@ -491,25 +491,70 @@ The receive engine alone was synthesized with Yosys (``read_slang``, ``synth_ecp
 
 In the placed whole design ``cpl_ready`` reached the frame table, the descriptor chain and the retire pointer through six LUT levels, and the descriptor answer went through the buffer-address compare that Yosys had merged between the engines. Now ``cpl_ready`` meets one gate before the completion's valid flip-flop, and the answer fields go straight into registers with no logic in front, so there is nothing for Yosys to merge between the engines.
 
-The unit estimates allow about 500 LUTs for one receive engine, and the target for one engine is 900 LUTs. The engine misses both. Its LUTs go to four parts that every frame needs:
+The hash, timestamp and low checksum bits of the frame table were then moved into one block RAM, as described under frame storage, and several carry chains were replaced by plain logic:
+
+- the length limit, because a frame that is not too long exceeds 1,518 bytes only at 1,519 or 1,520 bytes, so two equality compares are enough,
+- the frame length and the byte count of a short last line, which now come from the word counter's increment,
+- the word that holds the source port, which is looked up from the IHL in a table, while the word after it follows from a flag,
+- the byte-lane selects of the checksum,
+- the cold-restart bookkeeping, which keeps the fill pointer at the pulse and two flags instead of a count and two subtractions.
+
+The address adder of a split write is four bits narrower, because the first piece always ends on a line. Both columns below were synthesized with ``synth_ecp5 -nowidelut`` and placed with the commands above, which is why the first column differs slightly from the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Fmax, clk, after routing, seeds 1 and 2 (target 93 MHz)
+     - 138.72 and 127.86 MHz
+     - 130.89 and 133.30 MHz
+   * - LUT4 (Yosys)
+     - 591
+     - 600
+   * - CCU2C
+     - 116
+     - 87
+   * - distributed RAM (DPR16X4)
+     - 33
+     - 15
+   * - flip-flops
+     - 1,213
+     - 1,218
+   * - EBR (DP16KD)
+     - 0
+     - 1
+   * - LUT sites, LUT4 + 2 x CCU2C + 6 x DPR16X4
+     - 1,021
+     - 864
+   * - TRELLIS_COMB (nextpnr)
+     - 1,107
+     - 918
+
+For six engines this comes to about 940 LUT sites fewer by the count above and six DP16KD. The worst path after the change runs from the frame length through the truncation compare and the split-length subtraction into ``dma_req.length`` (7.64 ns of the 10.75 ns period at seed 1). The whole design has not been placed and routed with this change.
+
+The unit estimates allow about 500 LUTs for one receive engine, and the target for one engine is 900 LUTs. The engine misses both (918 TRELLIS_COMB). Its LUTs go to the parts below, which every frame needs:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - LUT4
-   * - frame table and descriptor-request memory (30 distributed RAMs, six LUT positions each)
-     - 180
+   * - frame table and descriptor-request memory (15 distributed RAMs, six LUT positions each)
+     - 90
+   * - select of the block RAM write data (hash or timestamp word)
+     - 32
    * - flow hash (96-bit input shifter and a 127-term parity tree)
      - about 220
    * - checksum (33-bit accumulator and its operand select)
      - about 66
-   * - writes split at the region end (48-bit host address adder, piece lengths)
-     - about 120
+   * - writes split at the region end (44-bit host address adder, piece lengths)
+     - about 115
    * - ingest, line pointers, descriptor requests, cancellation and completion
      - the rest
 
-Allocating frames so that none wraps past the region end would remove the split and save about 120 LUTs, at the cost of up to 94 unused lines at the region end, which still leaves the engine near 950. That changes the buffering described above and has not been done. The completion writer alone was run the same way, before and after its interfaces were registered:
+Allocating frames so that none wraps past the region end would remove the split and save about 115 LUTs, at the cost of up to 94 unused lines at the region end. That changes the buffering described above and has not been done. The completion writer alone was run the same way, before and after its interfaces were registered:
 
 .. list-table::
    :header-rows: 1

@@ -91,12 +91,11 @@ module lnic_rx_engine
   localparam int AHEAD        = 4;
   localparam int LINE_BITS    = BUF_ADDR_BITS - 4;
 
+  // The hash, the timestamp and checksum bits [7:0] are kept in block RAM
   typedef struct packed {
     logic [10:0]          length;
     logic [LINE_BITS-1:0] next_line;
-    logic [15:0]          checksum;
-    logic [31:0]          hash;
-    logic [31:0]          timestamp;
+    logic [7:0]           checksum_high;
     logic [10:0]          receive_queue;
   } frame_entry_t;
 
@@ -141,7 +140,6 @@ module lnic_rx_engine
   logic [127:0]         line_data;
   logic [31:0]          csum_sum;
   logic                 csum_carry;
-  logic [3:0]           ihl;
   logic                 ipv4_header;
   logic                 layer4_header;
   logic                 addresses_seen;
@@ -167,7 +165,9 @@ module lnic_rx_engine
   logic        keep_writing;
   logic        line_available;
   logic        write_word;
-  logic [4:0]  word_bytes;
+  logic        two_bytes;
+  logic [8:0]  word_next;
+  logic [3:0]  line_bytes;
   logic        table_empty;
 
   assign accept      = rx_valid && rx_ready;
@@ -175,7 +175,8 @@ module lnic_rx_engine
   assign take_word   = accept && (in_frame || rx_first);
   assign lines_now   = word_index[8:2];
   assign new_line    = word_index[1:0] == 2'd0;
-  assign word_bytes  = rx_last ? {3'd0, rx_bytes} + 5'd1 : 5'd4;
+  assign two_bytes   = !rx_last || rx_bytes != 2'd0;
+  assign word_next   = word_index + 9'd1;
   assign table_empty = fill_ptr == retire_ptr;
 
   // Per-frame state is cleared after each frame, so a frame starts from zero
@@ -194,8 +195,8 @@ module lnic_rx_engine
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      lane_used[index] = take_word && 5'(index) < word_bytes
-                      && (word_index >= 9'd4 || (word_index == 9'd3 && index >= 2));
+      lane_used[index] = take_word && (!rx_last || 2'(index) <= rx_bytes)
+                      && (word_index[8:2] != 7'd0 || (word_index == 9'd3 && index >= 2));
       csum_word[31 - 8 * index -: 8] = lane_used[index] ? rx_data[8 * index +: 8] : 8'h00;
     end
     if (ingest_state == IN_HASH_START)
@@ -209,8 +210,29 @@ module lnic_rx_engine
       {csum_carry, csum_sum} <= {1'b0, csum_sum} + {1'b0, csum_word} + 33'(csum_carry);
   end
 
-  // Flow-hash input fields by word
+  // Flow-hash input fields by word. The port word is taken from a table
+  // rather than an adder, and the word after it follows from a flag.
   logic [4:0] capture;
+  logic [4:0] port_word;
+  logic [4:0] port_word_next;
+  logic       ports_next;
+
+  always_comb begin
+    case (rx_data[19:16])
+      4'd5:    port_word_next = 5'd8;
+      4'd6:    port_word_next = 5'd9;
+      4'd7:    port_word_next = 5'd10;
+      4'd8:    port_word_next = 5'd11;
+      4'd9:    port_word_next = 5'd12;
+      4'd10:   port_word_next = 5'd13;
+      4'd11:   port_word_next = 5'd14;
+      4'd12:   port_word_next = 5'd15;
+      4'd13:   port_word_next = 5'd16;
+      4'd14:   port_word_next = 5'd17;
+      4'd15:   port_word_next = 5'd18;
+      default: port_word_next = 5'd31;
+    endcase
+  end
 
   always_comb begin
     capture = '0;
@@ -218,8 +240,8 @@ module lnic_rx_engine
       capture[0] = word_index == 9'd6;
       capture[1] = word_index == 9'd7;
       capture[2] = word_index == 9'd8;
-      capture[3] = word_index == 9'd3 + {5'd0, ihl};
-      capture[4] = word_index == 9'd4 + {5'd0, ihl};
+      capture[3] = word_index == {4'd0, port_word};
+      capture[4] = ports_next;
     end
   end
 
@@ -244,6 +266,11 @@ module lnic_rx_engine
 
   logic finish_drop_fcs;
   logic finish_drop_buffer;
+  logic over_length;
+
+  // A frame that is not too long has at most 95 lines (1,520 bytes), so only two
+  // lengths lie above the limit
+  assign over_length = end_length == 11'(MAX_LENGTH + 1) || end_length == 11'(MAX_LENGTH + 2);
 
   assign slots_full = fill_ptr[SLOT_BITS] != retire_ptr[SLOT_BITS]
                    && fill_ptr[SLOT_BITS-1:0] == retire_ptr[SLOT_BITS-1:0];
@@ -255,7 +282,7 @@ module lnic_rx_engine
     if (ingest_state == IN_FINISH && !discard) begin
       if (end_status[3])
         finish_drop_buffer = 1'b1;
-      else if (end_status[2:0] != 3'd0 || too_long || end_length > 11'(MAX_LENGTH))
+      else if (end_status[2:0] != 3'd0 || too_long || over_length)
         finish_drop_fcs = 1'b1;
       else if (no_buffer || slots_full)
         finish_drop_buffer = 1'b1;
@@ -271,14 +298,16 @@ module lnic_rx_engine
       no_buffer      <= 1'b0;
       too_long       <= 1'b0;
       word_index     <= '0;
-      ihl            <= '0;
+      port_word      <= 5'd31;
+      ports_next     <= 1'b0;
       ipv4_header    <= 1'b0;
       layer4_header  <= 1'b0;
       addresses_seen <= 1'b0;
       ports_seen     <= 1'b0;
     end else if (take_word) begin
       if (starting) discard <= !rx_enable;
-      word_index <= word_index + 9'd1;
+      word_index <= word_next;
+      ports_next <= capture[3];
 
       // Give up on the frame when no line is left
       if (new_line && keep_writing && !line_available && lines_now != 7'(MAX_LINES))
@@ -287,15 +316,15 @@ module lnic_rx_engine
         too_long <= 1'b1;
 
       if (word_index == 9'd3) begin
-        ihl         <= rx_data[19:16];
+        port_word   <= port_word_next;
         ipv4_header <= rx_data[15:0] == 16'h0008 && rx_data[23:20] == 4'd4
                     && rx_data[19:16] >= 4'd5;
       end
       if (word_index == 9'd5)
         layer4_header <= (rx_data[31:24] == 8'd6 || rx_data[31:24] == 8'd17)
                       && rx_data[5:0] == 6'd0 && rx_data[15:8] == 8'd0;
-      if (capture[2]) addresses_seen <= word_bytes >= 5'd2;
-      if (capture[4]) ports_seen     <= word_bytes >= 5'd2;
+      if (capture[2]) addresses_seen <= two_bytes;
+      if (capture[4]) ports_seen     <= two_bytes;
     end
   end
 
@@ -306,7 +335,7 @@ module lnic_rx_engine
       if (starting) frame_start_line <= fill_line;
       if (new_line && write_word) line_index <= fill_line;
       if (rx_last) begin
-        end_length    <= {word_index, rx_bytes} + 11'd1;
+        end_length    <= {rx_bytes == 2'd3 ? word_next : word_index, rx_bytes + 2'd1};
         end_status    <= rx_status;
         end_timestamp <= rx_timestamp;
       end
@@ -334,7 +363,8 @@ module lnic_rx_engine
         // Hand a finished line to the buffer
         if (write_word && (word_index[1:0] == 2'd3 || rx_last)) begin
           out_valid    <= 1'b1;
-          rxb_wr_bytes <= {word_index[1:0], 2'b00} + word_bytes;
+          rxb_wr_bytes <= (word_index[1:0] == 2'd3 && (!rx_last || rx_bytes == 2'd3))
+                        ? 5'd16 : {1'b0, line_bytes};
         end
 
         if (rx_last) begin
@@ -355,6 +385,14 @@ module lnic_rx_engine
     end
   end
 
+  // Count the bytes of a short last line
+  always_comb begin
+    line_bytes[0] = !rx_bytes[0];
+    line_bytes[1] = rx_bytes[1] ^ rx_bytes[0];
+    line_bytes[2] = word_index[0] ^ (rx_bytes[1] & rx_bytes[0]);
+    line_bytes[3] = word_index[1] ^ (word_index[0] & rx_bytes[1] & rx_bytes[0]);
+  end
+
   assign rxb_wr_valid   = out_valid;
   assign rxb_wr_data    = line_data;
   assign rxb_wr_address = {line_index, 4'd0};
@@ -370,9 +408,7 @@ module lnic_rx_engine
       frame_mem[fill_ptr[SLOT_BITS-1:0]] <= '{
         length:        end_length,
         next_line:     fill_line,
-        checksum:      csum_sum[15:0],
-        hash:          hash_value,
-        timestamp:     end_timestamp,
+        checksum_high: csum_sum[15:8],
         receive_queue: queue_sum
       };
   end
@@ -384,26 +420,52 @@ module lnic_rx_engine
     else if (push) fill_ptr <= fill_ptr + 1'b1;
   end
 
+  // Hash and timestamp words, two per frame. The slot is the whole fill pointer,
+  // so the 32 slots always leave the 16 held frames alone, and the words can be
+  // written before the frame is known to be kept. The retire side never reads
+  // the slot being written, so no_rw_check keeps Yosys from adding a bypass.
+  (* ram_style = "block", no_rw_check *) logic [35:0] frame_words [64];
+  logic        words_write;
+  logic        timestamp_word;
+  logic [35:0] words_read;
+  logic        timestamp_load;
+
+  assign words_write    = (ingest_state == IN_HASH_WAIT && !hash_busy) || ingest_state == IN_FINISH;
+  assign timestamp_word = ingest_state == IN_FINISH;
+
+  always_ff @(posedge clk) begin
+    if (words_write)
+      frame_words[{fill_ptr, timestamp_word}] <= timestamp_word
+          ? {csum_sum[7:4], end_timestamp} : {csum_sum[3:0], hash_value};
+  end
+
 
   // Cold restart cancels the frames held at the pulse, which are always the
-  // oldest ones, so a count from the retire pointer replaces a per-slot flag
-  logic             retire_free;
-  logic [SLOT_BITS:0] cancel_count;
-  logic [SLOT_BITS:0] ask_offset;
-  logic             ask_cancelled;
-  logic             frame_cancelled;
+  // oldest ones, so the fill pointer at the pulse marks where they end. The ask
+  // and retire sides each stop cancelling when their pointer reaches that mark.
+  logic               retire_free;
+  logic [SLOT_BITS:0] cancel_end;
+  logic               ask_cancelling;
+  logic               retire_cancelling;
+  logic               ask_cancelled;
+  logic               frame_cancelled;
 
-  assign ask_offset      = ask_ptr - retire_ptr;
-  assign ask_cancelled   = ask_offset < cancel_count;
-  assign frame_cancelled = cancel_count != '0 || cold_restart;
+  assign ask_cancelled   = ask_cancelling && ask_ptr != cancel_end;
+  assign frame_cancelled = (retire_cancelling && retire_ptr != cancel_end) || cold_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      cancel_count <= '0;
-    else if (cold_restart)
-      cancel_count <= fill_ptr - retire_ptr - {{SLOT_BITS{1'b0}}, retire_free};
-    else if (retire_free && cancel_count != '0)
-      cancel_count <= cancel_count - 1'b1;
+    if (!rst_n) begin
+      cancel_end        <= '0;
+      ask_cancelling    <= 1'b0;
+      retire_cancelling <= 1'b0;
+    end else if (cold_restart) begin
+      cancel_end        <= fill_ptr;
+      ask_cancelling    <= 1'b1;
+      retire_cancelling <= 1'b1;
+    end else begin
+      if (ask_ptr == cancel_end)    ask_cancelling    <= 1'b0;
+      if (retire_ptr == cancel_end) retire_cancelling <= 1'b0;
+    end
   end
 
   // Register the answer beats as they arrive, because the fetch unit is far
@@ -615,6 +677,10 @@ module lnic_rx_engine
   logic [3:0]           write_status;
   logic                 launch_second;
 
+  // Read the hash word while idle and the timestamp word while deciding
+  always_ff @(posedge clk)
+    words_read <= frame_words[{retire_ptr, write_state == WR_DECIDE}];
+
   assign retire_read = write_state == WR_IDLE && retire_ptr != ask_ptr
                     && (!frame_requested || stage_full[0]);
   // Free the frame once its completion has left the output register, so the
@@ -644,10 +710,12 @@ module lnic_rx_engine
   always_ff @(posedge clk) begin
     if (write_state == WR_DECIDE) second_length <= past_end[10:0];
 
-    // Both pieces take the address from the held descriptor
+    // Both pieces take the address from the held descriptor. The first piece
+    // of a split ends on a line, so the low four address bits never change.
     if (write_state == WR_DECIDE || launch_second) begin
-      dma_req.host_address   <= desc_head.host_address
-                              + {37'd0, launch_second ? dma_req.length : 11'd0};
+      dma_req.host_address   <= {desc_head.host_address[ADDR_BITS-1:4]
+                                 + {37'd0, launch_second ? dma_req.length[10:4] : 7'd0},
+                                 desc_head.host_address[3:0]};
       dma_req.buffer_address <= launch_second ? BUF_ADDR_BITS'(FIRST_LINE * 16)
                                               : {tail_line, 4'd0};
       dma_req.length         <= launch_second ? second_length
@@ -674,6 +742,7 @@ module lnic_rx_engine
       cpl_hash         <= '0;
       cpl_timestamp    <= '0;
       cpl_status       <= '0;
+      timestamp_load   <= 1'b0;
       count_frame      <= 1'b0;
       count_drop_queue <= 1'b0;
     end else begin
@@ -683,14 +752,19 @@ module lnic_rx_engine
       if (dma_req_valid && dma_req_ready) dma_req_valid <= 1'b0;
       if (cpl_valid && cpl_ready)         cpl_valid     <= 1'b0;
 
+      // Take the timestamp word in the cycle after the decision
+      timestamp_load <= write_state == WR_DECIDE;
+      if (timestamp_load) begin
+        cpl_timestamp     <= words_read[31:0];
+        cpl_checksum[7:4] <= words_read[35:32];
+      end
+
       case (write_state)
         WR_IDLE: begin
           if (retire_read) begin
             frame_length    <= frame_read.length;
             frame_next_line <= frame_read.next_line;
-            cpl_checksum    <= frame_read.checksum;
-            cpl_hash        <= frame_read.hash;
-            cpl_timestamp   <= frame_read.timestamp;
+            cpl_checksum[15:8] <= frame_read.checksum_high;
             cpl_queue       <= frame_read.receive_queue[RXQ_BITS-1:0];
             delivered       <= 1'b0;
             write_state     <= WR_DECIDE;
@@ -698,7 +772,9 @@ module lnic_rx_engine
         end
 
         WR_DECIDE: begin
-          cpl_length <= '0;
+          cpl_hash          <= words_read[31:0];
+          cpl_checksum[3:0] <= words_read[35:32];
+          cpl_length        <= '0;
           if (!frame_requested || desc_head.drop) begin
             write_state <= WR_FREE;
           end else if (frame_cancelled || desc_head.status != ST_OK) begin
