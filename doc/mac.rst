@@ -54,16 +54,16 @@ The transmit engine offers a frame as 32-bit words with byte 0 in bits 7:0. ``tx
      - [31:0] timestamp, [33:32] status
      - one per frame, eth_tx to core
 
-The frame record and result FIFOs sit in LUT RAM and are read straight into their output register (``READ_REGISTERS`` = 1). The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order.
+The frame record and result FIFOs sit in LUT RAM and are read straight into their output register (``READ_REGISTERS`` = 1). The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is a block RAM that is read one cycle ahead at the next head. When the head entry is written in the same cycle, the RAM returns the old word, so the next removal waits one cycle while the entry is read again. This can only happen when a frame enters an empty list.
 
 Transmitter
 ~~~~~~~~~~~
 
 The transmitter sends seven preamble bytes, the start-of-frame delimiter, the frame, zero padding up to 60 bytes and the FCS. At least 13 idle cycles separate two frames, one more than the 12-byte gap that the standard requires. TXC comes from an ODDRX1F with D0 = 1 and D1 = 0, so it is edge-aligned with the data, and you must set the PHY to add its transmit clock delay over MDIO. TXD and TX_CTL come from ODDRX1F cells with the low nibble and TX_EN on the rising edge, and the high nibble and TX_EN xor TX_ER on the falling edge.
 
-The transmit timestamp is the PTP time, in ns [31:0], at which the first nibble of the delimiter leaves the ODDRX1F. The transmitter samples ``time_ns`` in the cycle in which the delimiter is in the output register, so the stamp does not depend on the PTP increment.
+The transmit timestamp is the PTP time, in ns [31:0], at which the first nibble of the delimiter leaves the ODDRX1F. It is the time of the cycle in which the delimiter is in the output register, so the stamp does not depend on the PTP increment.
 
-Each MAC keeps its own registered copy of ``time_ns`` and ``gate_open``, so the six ports do not share one far register. The copy of the time is one cycle old. The transmitter gets the copy plus 8 ns, and the receive stamp subtracts 52 ns from the copy instead of 60 ns from the time. Both stamps are therefore exact while PTP_INCREMENT is 8 ns, as it is in the testbenches. With another increment the copy plus 8 ns differs from the time by the increment's fraction. For an increment between 8 and 9 ns a stamp is 1 ns early in a fraction of frames equal to the excess over 8 ns (one frame in 1,250 at +100 ppm), and for an increment below 8 ns it is 1 ns late in the same proportion. The copy of the gates adds one eth_tx cycle (8 ns) to a gate change.
+Each MAC keeps its own registered copy of ``time_ns`` and ``gate_open``, so the six ports do not share one far register. The copy of the time is one cycle old. The transmitter samples the copy one cycle after the delimiter cycle, so the transmit stamp is exact for any PTP_INCREMENT. The receive stamp subtracts 52 ns from the copy instead of 60 ns from the time, which is exact while PTP_INCREMENT is 8 ns, as it is in the testbenches. For an increment between 8 and 9 ns a receive stamp is 1 ns early in a fraction of frames equal to the excess over 8 ns (one frame in 1,250 at +100 ppm), and for an increment below 8 ns it is 1 ns late in the same proportion. The copy of the gates adds one eth_tx cycle (8 ns) to a gate change.
 
 While MAC_CONTROL bit0 is clear, no frame starts. Frames already in the FIFO wait.
 
@@ -287,11 +287,11 @@ Time slots
    * - enabled, a slot boundary reached
      - all closed for one visit at each slot step
 
-The durations and sets of all ports are kept in LUT RAM and cleared after a full reset. One shared pipeline visits one port per eth_tx cycle in five stages (address, read, compute, plan, commit), so each port is visited every six cycles. A visit compares the time elapsed since the slot began with the slot's duration in 32 bits, and a step adds the duration to the slot's start, so the schedule never drifts. A set closes at most 80 ns after its slot ends and the next slot's sets open at most 128 ns after it begins. SLOT_BASE and each port's current slot start are kept in LUT RAM as well. Each register read of a slot register or of SLOT_BASE holds the pipeline for one cycle more. A frame that has started always ends.
+The durations and sets of all ports are kept in block RAM and cleared after a full reset. One shared pipeline visits one port per eth_tx cycle in five stages (address, read, compute, plan, commit), so each port is visited every six cycles. A visit compares the time elapsed since the slot began with the slot's duration in 32 bits, and a step adds the duration to the slot's start, so the schedule never drifts. A set closes at most 80 ns after its slot ends and the next slot's sets open at most 128 ns after it begins. SLOT_BASE and each port's current slot start are kept in block RAM as well. Every table is read at the clock edge that ends the address stage. A port's commit lands at least two cycles before that edge of its next visit, so the read never misses it. Each register read of a slot register or of SLOT_BASE holds the pipeline for one cycle more. A frame that has started always ends.
 
 When the time is set, the schedule starts again from SLOT_BASE and catches up one slot per visit with every set closed. The elapsed time is counted in 32 bits, so SLOT_BASE must lie less than 4.29 s before the time when the schedule starts, and a catch-up over n slots takes 6n cycles. If you move the time far ahead, write a SLOT_BASE close to the new time. Write the schedule while SLOT_CONTROL bit0 is clear. A schedule whose first duration is 0 keeps every set closed. The pipeline needs at least five ports, which the six ports of the design provide.
 
-Register accesses are answered three eth_tx cycles after they arrive. The scheduler gets ``gate_open_core``, a copy through one ``lnic_sync_bit`` per set. Each set is an independent level, so a copy that is one cycle apart between sets does no harm.
+Register accesses are answered four eth_tx cycles after they arrive, because a read of a table takes its word from the read stage rather than from the slow block RAM output. The scheduler gets ``gate_open_core``, a copy through one ``lnic_sync_bit`` per set. Each set is an independent level, so a copy that is one cycle apart between sets does no harm.
 
 Register bridge
 ---------------
@@ -344,7 +344,7 @@ MDIO and counters
 
 ``lnic_mdio`` holds MDIO_COMMAND and MDIO_DATA for the register decoder (``command_write``, ``command_data``, ``command_value``, ``read_data``). MDC is the core clock divided by 32 (2.19 MHz). A write with bit31 set starts a clause 22 frame: 32 preamble bits, start, opcode, PHY address, register, turnaround and 16 data bits. The master changes MDIO at the start of the low half of MDC and samples read data at the end of the low half, just before the rising edge. It releases the line for the turnaround and data of a read. ``command_value`` bit31 reads 1 until the frame is over, and writes while it is busy are ignored. ``mdio_in`` passes through ``lnic_sync_bit``. The top level makes the tristate pin from ``mdio_out`` and ``mdio_oe``.
 
-The statistics counters of all six ports live in one ``lnic_mac_counter_bank`` in the core clock, so a domain reset never clears them. The 48 totals of 64 bits are kept as pairs of 32-bit words in one block RAM, together with one high-word latch per port. Events are first counted per port and counter in short registers (20 bits for bytes, 9 bits for the others). One adder serves the whole bank in a fixed round of four cycles per counter: the low word takes the short count, the high word takes the carry, and the remaining two cycles serve a waiting register read. A total therefore lags its events by at most one round of 192 cycles. The short registers hold one event a cycle over a round plus the 128 cycles of the clear after a full reset, so they never overflow whatever the event rate. Reads during the clear are answered with zero at once.
+The statistics counters of all six ports live in one ``lnic_mac_counter_bank`` in the core clock, so a domain reset never clears them. The 48 totals of 64 bits are kept as pairs of 32-bit words in one block RAM, together with one high-word latch per port. Events are first counted per port and counter in short registers. The two byte counters of a port are 20-bit binary sums. Each of the six single-event counters is a 9-bit linear feedback shift register (taps 9 and 5, shifting in the inverted exclusive or), which steps without a carry chain and has 511 states. A second block RAM holds the count of every state and turns the taken state back into a number in the cycle that the low word is read. One adder serves the whole bank in a fixed round of four cycles per counter: the low word takes the short count, the high word takes the carry, and the remaining two cycles serve a waiting register read. A total therefore lags its events by at most one round of 192 cycles. The short registers hold one event a cycle over a round plus the 128 cycles of the clear after a full reset, so they never overflow whatever the event rate. Reads during the clear are answered with zero at once.
 
 A read of word ``read_index`` of port ``read_port`` (offset 0x100 + 4 ``read_index`` in that port's window) with ``read_valid`` is answered with ``read_done`` and ``read_data`` between three and seven cycles later. Only one read can be open at a time. Reading a low word copies that counter's high word into the port's latch before the answer, so you read the low word first and the high word next. TX_FRAMES and TX_BYTES count ``stat_tx_frame``, RX_FRAMES and RX_BYTES count frames that the receive engine delivers, and the drop counters count the pulses of whichever unit drops the frame.
 
@@ -522,7 +522,7 @@ The testbenches do not cover: RX_DELAY moves while frames arrive, the receive FI
 Implementation
 --------------
 
-Each unit was synthesized alone with read_slang and synth_ecp5. A LUT site is counted as one per LUT4, two per CCU2C and four per TRELLIS_DPR16X4. The first rows are the units before the transmit results lost their tag, the transmit stamp its adder and the LUT-RAM FIFOs two read registers, before the counters moved into one bank and before the time-slot bases moved into LUT RAM.
+Each unit was synthesized alone with read_slang and ``synth_ecp5 -nowidelut``. A LUT site is counted as one per LUT4, two per CCU2C and six per TRELLIS_DPR16X4, because a DPR16X4 also blocks the two LUTs of the slice that holds its write port. The rows marked before are the units with the LUT-RAM tables and FIFOs described in earlier versions of this chapter.
 
 .. list-table::
    :header-rows: 1
@@ -535,51 +535,51 @@ Each unit was synthesized alone with read_slang and synth_ecp5. A LUT site is co
      - EBR
      - LUT sites, all instances
    * - ``lnic_rgmii_mac`` x 6, before
-     - 1,241
-     - 192
-     - 47
-     - 1,688
-     - 2
-     - 10,878
-   * - ``lnic_rgmii_mac`` x 6, now
-     - 1,217
-     - 177
+     - 1,231
+     - 198
      - 41
-     - 1,440
+     - 1,526
      - 2
-     - 10,410
-   * - ``lnic_mac_counters`` x 6, before
-     - 271
-     - 66
-     - 16
-     - 154
-     - 0
-     - 2,802
-   * - ``lnic_mac_counter_bank``, now
-     - 1,040
+     - 11,238
+   * - ``lnic_rgmii_mac`` x 6, now
+     - 1,219
+     - 158
+     - 31
+     - 1,529
+     - 3
+     - 10,326
+   * - ``lnic_mac_counter_bank``, before
+     - 912
      - 321
      - 0
      - 728
      - 1
-     - 1,682
-   * - ``lnic_time_slots``, before
-     - 1,630
-     - 83
-     - 30
-     - 1,292
+     - 1,554
+   * - ``lnic_mac_counter_bank``, now
+     - 909
+     - 141
      - 0
-     - 1,916
-   * - ``lnic_time_slots``, now
-     - 487
+     - 729
+     - 2
+     - 1,191
+   * - ``lnic_time_slots``, before
+     - 480
      - 83
      - 54
      - 684
      - 0
-     - 869
+     - 970
+   * - ``lnic_time_slots``, now
+     - 392
+     - 83
+     - 0
+     - 687
+     - 5
+     - 558
 
-The three units together went from 15,596 to 12,961 LUT sites. That is 2,635 fewer, which is short of the 4,000 that the whole-design fit needs from them. The remaining candidates are listed in the known issues below.
+The three units went from 13,762 to 12,075 LUT sites and use 12 more EBRs. In the MAC the list of frames in flight moved into block RAM, the transmitter stopped adding 8 ns to its copy of the time, and the compares of the receive length, the FIFO room and the transmit padding were written without carry chains. The counter bank lost the carry chains of its 36 single-event counters, and every table of the time-slot unit moved into block RAM.
 
-``lnic_rgmii_mac`` was placed with nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context`` at 93.3 MHz for the core and 166.7 MHz for both Ethernet clocks, a third above their rates. nextpnr refuses DELAYF, IDDRX1F and ODDRX1F out of context, because they must sit on a pin, so these runs replace the three cells with registers in the fabric. The vendor cells are read from the Yosys ``cells_bb.v`` with read_slang, and their parameters are removed before the replacement.
+``lnic_rgmii_mac`` was placed with nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context --placer static`` at 93.3 MHz for the core and 166.7 MHz for both Ethernet clocks, a third above their rates. nextpnr refuses DELAYF, IDDRX1F and ODDRX1F out of context, because they must sit on a pin, so these runs replace the three cells with registers in the fabric. In these runs the three cells are read as small fabric models in place of the Yosys black boxes.
 
 .. list-table::
    :header-rows: 1
@@ -589,15 +589,15 @@ The three units together went from 15,596 to 12,961 LUT sites. That is 2,635 few
      - eth_tx
      - eth_rx
    * - out of context, seed 1
-     - 136.8 MHz
-     - 169.2 MHz
-     - 207.0 MHz
+     - 142.5 MHz
+     - 178.8 MHz
+     - 210.8 MHz
    * - out of context, seed 2
-     - 134.4 MHz
-     - 173.9 MHz
-     - 208.7 MHz
+     - 144.1 MHz
+     - 186.4 MHz
+     - 192.1 MHz
 
-The limiting eth_tx path still runs from the transmit FIFO's block RAM to the fabric register after it. ``lnic_mac_counter_bank`` alone reaches 116.5 MHz against 93.3 MHz on seed 1. Its longest path runs from the block RAM output through the 32-bit adder back to the RAM's write data. The run with the real I/O cells on the pins of port 0 was not repeated, and nextpnr in these versions reports setup only, so hold was not checked.
+A first placement failed eth_tx at 158.6 MHz, on a path from the frame record through the gate check to the clear of the transmit stamp. The stamp is now cleared when the result is handed over. ``lnic_mac_counter_bank`` alone reaches 127.2 MHz (seed 1) and 125.6 MHz (seed 2) against 93.3 MHz. Its longest path runs from the block RAM output through the 32-bit adder back to the RAM's write data. ``lnic_time_slots`` alone, at 166.7 MHz for eth_tx and 93.3 MHz for the core copy of the gates, reaches 191.7 MHz (seed 1) and 194.2 MHz (seed 2) in eth_tx. Before its register answers were taken from the read stage, it failed at 148.6 MHz on the path from the block RAM output to ``reg_rsp``. The run with the real I/O cells on the pins of port 0 was not repeated, and nextpnr in these versions reports setup only, so hold was not checked.
 
 Known issues
 ------------
@@ -607,7 +607,5 @@ Known issues
 
    * - Issue
      - Reason
-   * - The three units save 2,635 LUT sites, not 4,000
-     - The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count, and the pending-count multiplexer of the counter bank is still about a third of its LUTs. Neither was done yet.
-   * - The top level still instantiates six ``lnic_mac_counters``
-     - The bank needs the per-port event signals as arrays and one read port, which is a change to the top level.
+   * - Each MAC still holds 31 DPR16X4
+     - The stamp FIFO (32 x 38) and the result FIFO (16 x 34) stay in LUT RAM, because ``lnic_async_fifo`` picks its memory by size and a 38-bit word needs two EBRs. A ``lnic_async_fifo`` parameter that asks for block RAM at a small depth would move the result FIFO into one EBR, but the EBRs given to these units are all used. The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count.

@@ -87,33 +87,85 @@ module lnic_mac_counter_bank
 
   // Count events per port and counter, and hand over the count at its visit. A count that
   // is taken restarts from zero, so its clear can use the flip-flop's own synchronous reset,
-  // and the event of that cycle travels with the taken count.
+  // and the event of that cycle travels with the taken count. Byte counts are binary. The
+  // single events step a linear feedback shift register instead, which needs no carry chain,
+  // and the taken state is turned back into a count by a table in block RAM.
+  localparam int LFSR_BITS = 9;
+
+  typedef logic [LFSR_BITS-1:0] lfsr_t;
+
+  function automatic lfsr_t lfsr_step(input lfsr_t state);
+    return {state[LFSR_BITS-2:0], ~(state[8] ^ state[4])};
+  endfunction
+
+  if (ROUND + ADDRESSES >= (1 << LFSR_BITS) - 1) begin : g_lfsr_too_short
+    $error("the event registers are too short for the round");
+  end
+
   logic                                 take_now;
   logic                                 clear_start;
-  logic [PORT_COUNT-1:0][BYTE_BITS-1:0] port_take;
-  logic [BYTE_BITS-1:0]                 pending [PORT_COUNT][COUNTERS];
-  logic [BYTE_BITS-1:0]                 pending_next [PORT_COUNT][COUNTERS];
+  logic [PORT_COUNT-1:0][BYTE_BITS-1:0] port_bytes;
+  logic [PORT_COUNT-1:0]                port_event;
+  lfsr_t [PORT_COUNT-1:0]               port_state;
+  logic [BYTE_BITS-1:0]                 bytes_pending [PORT_COUNT][2];
+  logic [BYTE_BITS-1:0]                 bytes_next [PORT_COUNT][2];
+  lfsr_t                                event_state [PORT_COUNT][COUNTERS];
+  logic [COUNTERS-1:0]                  event_step [PORT_COUNT];
 
   assign take_now    = !clearing && slot == 2'd0;
   assign clear_start = clearing && clear_address == '0;
 
   for (genvar p = 0; p < PORT_COUNT; p++) begin : ports
     for (genvar c = 0; c < COUNTERS; c++) begin : counters
-      localparam int WIDTH = (c == 1 || c == 3) ? BYTE_BITS : EVENT_BITS;
-
       logic taken;
 
-      assign taken              = take_now && visit_port == 3'(p) && visit_counter == 3'(c);
-      assign pending_next[p][c] = BYTE_BITS'(pending[p][c][WIDTH-1:0] + WIDTH'(step[p][c]));
+      assign taken = take_now && visit_port == 3'(p) && visit_counter == 3'(c);
 
-      always_ff @(posedge clk) begin
-        if (taken || clear_start) pending[p][c] <= '0;
-        else                      pending[p][c] <= pending_next[p][c];
+      if (c == 1 || c == 3) begin : g_bytes
+        assign bytes_next[p][c/2] = bytes_pending[p][c/2] + BYTE_BITS'(step[p][c]);
+
+        always_ff @(posedge clk) begin
+          if (taken || clear_start) bytes_pending[p][c/2] <= '0;
+          else                      bytes_pending[p][c/2] <= bytes_next[p][c/2];
+        end
+
+        assign event_state[p][c] = '0;
+        assign event_step[p][c]  = 1'b0;
+      end else begin : g_events
+        assign event_step[p][c] = step[p][c][0];
+
+        always_ff @(posedge clk) begin
+          if (taken || clear_start) event_state[p][c] <= '0;
+          else if (event_step[p][c]) event_state[p][c] <= lfsr_step(event_state[p][c]);
+        end
       end
     end
 
-    assign port_take[p] = pending_next[p][visit_counter];
+    assign port_bytes[p] = bytes_next[p][visit_counter[1]];
+    assign port_event[p] = event_step[p][visit_counter];
+    assign port_state[p] = event_state[p][visit_counter];
   end
+
+  // Count of every register state, the all-ones state excepted
+  (* ram_style = "block" *) logic [LFSR_BITS-1:0] lfsr_count [1 << LFSR_BITS];
+
+  initial begin
+    lfsr_t state;
+    state = '0;
+    for (int i = 0; i < (1 << LFSR_BITS); i++) lfsr_count[i] = '0;
+    for (int i = 0; i < (1 << LFSR_BITS) - 1; i++) begin
+      lfsr_count[state] = LFSR_BITS'(i);
+      state = lfsr_step(state);
+    end
+  end
+
+  // Look up the taken state, with the event of this cycle applied
+  lfsr_t take_state;
+  lfsr_t take_count;
+
+  assign take_state = port_event[visit_port] ? lfsr_step(port_state[visit_port]) : port_state[visit_port];
+
+  always_ff @(posedge clk) take_count <= lfsr_count[take_state];
 
   // Choose the address of this cycle
   logic       request_waiting;
@@ -154,11 +206,12 @@ module lnic_mac_counter_bank
   logic                 copy_even;
   address_t             data_address;
   logic [BYTE_BITS-1:0] take;
+  logic                 take_bytes;
   logic                 carry;
   logic [31:0]          addend;
   logic [32:0]          sum;
 
-  assign addend = add_low ? 32'(take) : 32'(add_high && carry);
+  assign addend = add_low ? (take_bytes ? 32'(take) : 32'(take_count)) : 32'(add_high && carry);
   assign sum    = {1'b0, ram_data} + {1'b0, addend};
 
   always_comb begin
@@ -176,6 +229,7 @@ module lnic_mac_counter_bank
       copy_even       <= 1'b0;
       data_address    <= '0;
       take            <= '0;
+      take_bytes      <= 1'b0;
       carry           <= 1'b0;
       request_waiting <= 1'b0;
       request_started <= 1'b0;
@@ -191,7 +245,10 @@ module lnic_mac_counter_bank
       copy_even    <= !request_index[0];
       data_address <= read_address;
       if (add_low) carry <= sum[32];
-      if (take_now) take <= port_take[visit_port];
+      if (take_now) begin
+        take       <= port_bytes[visit_port];
+        take_bytes <= visit_counter == 3'd1 || visit_counter == 3'd3;
+      end
 
       // Take a request, or answer zero while the bank is cleared
       read_done <= 1'b0;

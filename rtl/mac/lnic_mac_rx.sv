@@ -115,10 +115,12 @@ module lnic_mac_rx #(
   end
 
   // Keep room for the end word of the frame in progress. The level lags the
-  // registered write by two cycles, so two more words are held back.
+  // registered write by two cycles, so two more words are held back. The compare
+  // against the depth less three is written out as plain logic.
   logic room;
 
-  assign room = fifo_level < (FIFO_DEPTH_LOG2+1)'((1 << FIFO_DEPTH_LOG2) - 3);
+  assign room = !(fifo_level[FIFO_DEPTH_LOG2]
+                  || (&fifo_level[FIFO_DEPTH_LOG2-1:2] && |fifo_level[1:0]));
 
   logic        push_word;
   logic [7:0]  leaving;
@@ -130,7 +132,7 @@ module lnic_mac_rx #(
   logic [3:0]  end_status;
   logic [1:0]  end_bytes;
 
-  assign end_status = {overflow, 1'b0, (length < 11'(MIN_FRAME)) || too_long,
+  assign end_status = {overflow, 1'b0, (length >> $clog2(MIN_FRAME)) == '0 || too_long,
                        bad_symbol || (crc != 32'hDEBB_20E3)};
   assign end_bytes  = pack_count - 1'b1;
 
@@ -166,7 +168,7 @@ module lnic_mac_rx #(
   end
 
   assign push_word = state == FRAME && rx_dv && delay_count == 3'd4 && pack_full
-                     && !overflow && data_length < 11'(MAX_DATA) && room && fifo_ready;
+                     && !overflow && data_length != 11'(MAX_DATA) && room && fifo_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,11 +223,11 @@ module lnic_mac_rx #(
             crc        <= crc_next;
             bad_symbol <= bad_symbol | rx_er;
             if (length != 11'h7FF) length <= length + 1'b1;
-            if (length >= 11'(MAX_FRAME)) too_long <= 1'b1;
+            if (length == 11'(MAX_FRAME)) too_long <= 1'b1;
             delay_line <= {rx_byte, delay_line[31:8]};
             if (delay_count != 3'd4) begin
               delay_count <= delay_count + 1'b1;
-            end else if (data_length < 11'(MAX_DATA)) begin
+            end else if (data_length != 11'(MAX_DATA)) begin
               data_length <= data_length + 1'b1;
               pack        <= {leaving, pack[31:8]};
               pack_count  <= pack_count + 1'b1;

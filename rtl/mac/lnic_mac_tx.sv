@@ -5,7 +5,7 @@ module lnic_mac_tx (
   input  logic        rst_n,
   input  logic        enable,
   input  logic [7:0]  gate_open,
-  input  logic [31:0] time_ns,
+  input  logic [31:0] time_late,
 
   // Frame start records and frame data from the core
   input  logic        info_valid,
@@ -43,10 +43,12 @@ module lnic_mac_tx (
   logic [3:0]  count;
   logic [1:0]  byte_index;
   logic [10:0] length;
+  logic        long_enough;
   logic [31:0] crc;
   logic        crc_byte;
   logic [31:0] crc_next;
   logic        stamp_due;
+  logic        stamp_late;
   logic [7:0]  next_byte;
 
   logic        frame_resend;
@@ -87,10 +89,12 @@ module lnic_mac_tx (
       timestamp  <= '0;
       count      <= '0;
       byte_index <= '0;
-      length     <= '0;
-      crc        <= '1;
+      length      <= '0;
+      long_enough <= 1'b0;
+      crc         <= '1;
       crc_byte   <= 1'b0;
       stamp_due  <= 1'b0;
+      stamp_late <= 1'b0;
       wait_count <= '0;
       gmii_en    <= 1'b0;
       gmii_er    <= 1'b0;
@@ -98,12 +102,14 @@ module lnic_mac_tx (
     end else begin
       gmii_er   <= 1'b0;
       crc_byte  <= 1'b0;
-      stamp_due <= 1'b0;
-      count     <= count + 1'b1;
+      stamp_due  <= 1'b0;
+      stamp_late <= stamp_due;
+      count      <= count + 1'b1;
       if (crc_byte) crc <= crc_next;
 
-      // Take the time in the cycle in which the delimiter leaves the I/O cell
-      if (stamp_due) timestamp <= time_ns;
+      // Take the time of the cycle in which the delimiter left the I/O cell, from a copy
+      // that is one cycle old
+      if (stamp_late) timestamp <= time_late;
 
       case (state)
         // Check the gate and the hold of the frame's set
@@ -114,7 +120,6 @@ module lnic_mac_tx (
             wait_count <= wait_count + 1'b1;
           end else if (info_valid && enable) begin
             tag       <= info_word[7:0];
-            timestamp <= '0;
             count     <= '0;
             if (frame_resend) held[frame_set] <= 1'b0;
             if (frame_gated) begin
@@ -143,8 +148,9 @@ module lnic_mac_tx (
             gmii_data  <= 8'hD5;
             stamp_due  <= 1'b1;
             byte_index <= '0;
-            length     <= '0;
-            state      <= DATA;
+            length      <= '0;
+            long_enough <= 1'b0;
+            state       <= DATA;
           end
         end
 
@@ -158,9 +164,10 @@ module lnic_mac_tx (
             gmii_data  <= next_byte;
             crc_byte   <= 1'b1;
             length     <= length + 1'b1;
+            if (length == 11'd58) long_enough <= 1'b1;
             byte_index <= byte_index + 1'b1;
             if (word_end) byte_index <= '0;
-            if (word_end && word_last) state <= state_e'((length < 11'd59) ? PAD : FCS);
+            if (word_end && word_last) state <= long_enough ? FCS : PAD;
             count <= '0;
           end
         end
@@ -192,7 +199,13 @@ module lnic_mac_tx (
           if (count == 4'd14) state <= REPORT;
         end
 
-        REPORT: if (done_ready) state <= IDLE;
+        // Clear the stamp here rather than at the gate check, which keeps it off the late path
+        REPORT: begin
+          if (done_ready) begin
+            timestamp <= '0;
+            state     <= IDLE;
+          end
+        end
 
         default: state <= IDLE;
       endcase

@@ -57,18 +57,21 @@ module lnic_mac_tx_core (
 
   lnic_sync_bit reset_seen_sync (.clk(clk), .rst_n(rst_n), .d(reset_seen), .q(reset_pending));
 
-  // Frames accepted and not yet reported, oldest first
-  logic [18:0]              inflight_entry [INFLIGHT];
+  // Frames accepted and not yet reported, oldest first, in block RAM
+  (* ram_style = "block", no_rw_check *) logic [18:0] inflight_entry [INFLIGHT];
   logic [INFLIGHT_LOG2:0]   inflight_head;
+  logic [INFLIGHT_LOG2:0]   inflight_head_next;
   logic [INFLIGHT_LOG2:0]   inflight_tail;
   logic [INFLIGHT_LOG2:0]   inflight_count;
   logic [INFLIGHT_LOG2+1:0] flush_remaining;
   logic                     inflight_push;
   logic                     inflight_pop;
+  logic [18:0]              inflight_write_entry;
   logic [18:0]              inflight_head_entry;
+  logic                     inflight_stale;
 
   assign inflight_count      = inflight_tail - inflight_head;
-  assign inflight_head_entry = inflight_entry[inflight_head[INFLIGHT_LOG2-1:0]];
+  assign inflight_head_next  = inflight_head + (INFLIGHT_LOG2+1)'(inflight_pop);
 
   // Accept words into the FIFOs or drop the tail of a flushed frame
   logic        in_frame;
@@ -83,8 +86,12 @@ module lnic_mac_tx_core (
   logic [7:0]  first_tag;
   logic        first_resend;
 
+  // Take a new frame only while fewer than INFLIGHT - 1 are listed, without a carry chain
+  logic list_open;
+
+  assign list_open  = !inflight_count[INFLIGHT_LOG2] && !(&inflight_count[INFLIGHT_LOG2-1:0]);
   assign accept_new = path_rst_n && !reset_seen && !reset_pending && data_ready && info_ready
-                      && (in_frame || inflight_count < (INFLIGHT_LOG2+1)'(INFLIGHT - 1));
+                      && (in_frame || list_open);
   assign tx_ready   = rst_n && (drop_mode || accept_new);
   assign accept     = tx_valid && tx_ready;
 
@@ -100,16 +107,26 @@ module lnic_mac_tx_core (
 
   assign inflight_push = accept && tx_last;
 
+  assign inflight_write_entry = {first_tag, frame_bytes + 11'd1 + 11'(tx_bytes)};
+
+  // Read the next head a cycle ahead. The RAM returns the old word when that entry is written
+  // in the same cycle, so hold the next pop for a cycle then while the entry is read again.
   always_ff @(posedge clk) begin
-    if (inflight_push)
-      inflight_entry[inflight_tail[INFLIGHT_LOG2-1:0]] <= {first_tag, frame_bytes + 11'd1 + 11'(tx_bytes)};
+    inflight_head_entry <= inflight_entry[inflight_head_next[INFLIGHT_LOG2-1:0]];
+    if (inflight_push) inflight_entry[inflight_tail[INFLIGHT_LOG2-1:0]] <= inflight_write_entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) inflight_stale <= 1'b0;
+    else        inflight_stale <= inflight_push && inflight_tail[INFLIGHT_LOG2-1:0]
+                                                   == inflight_head_next[INFLIGHT_LOG2-1:0];
   end
 
   // Report frames, flushed ones first
   logic flushing;
 
-  assign flushing     = flush_remaining != '0 && inflight_count != '0;
-  assign done_ready   = rst_n && !flushing && !reset_pending;
+  assign flushing     = flush_remaining != '0 && inflight_count != '0 && !inflight_stale;
+  assign done_ready   = rst_n && !flushing && !reset_pending && !inflight_stale;
   assign inflight_pop = flushing || (done_valid && done_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,7 +160,7 @@ module lnic_mac_tx_core (
         if (tx_last) drop_mode <= 1'b0;
       end
       if (inflight_push) inflight_tail <= inflight_tail + 1'b1;
-      if (inflight_pop)  inflight_head <= inflight_head + 1'b1;
+      inflight_head <= inflight_head_next;
 
       // Mark every frame already accepted as lost to the reset
       if (reset_pending) begin

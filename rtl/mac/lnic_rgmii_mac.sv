@@ -108,11 +108,10 @@ module lnic_rgmii_mac #(
 
   // Local copies of the time and gates. Keep them per port, because Yosys would otherwise
   // merge the six copies into one and place it far from most ports. The copy of the time is
-  // one cycle old, so the transmitter gets it with one nominal increment added back.
+  // one cycle old, so the transmitter samples it one cycle after the delimiter.
   localparam logic [31:0] NOMINAL_INCREMENT_NS = 32'd8;
 
   logic [31:0] time_local;
-  logic [31:0] time_now;
   logic [7:0]  gate_local;
 
   (* keep *)
@@ -120,8 +119,6 @@ module lnic_rgmii_mac #(
     time_local <= time_ns;
     gate_local <= gate_open;
   end
-
-  assign time_now = time_local + NOMINAL_INCREMENT_NS;
 
   // Transmitter
   logic       tx_enable_eth;
@@ -132,7 +129,7 @@ module lnic_rgmii_mac #(
 
   lnic_mac_tx tx (
     .clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .enable(tx_enable_eth), .gate_open(gate_local),
-    .time_ns(time_now),
+    .time_late(time_local),
     .info_valid(info_out_valid), .info_ready(info_out_ready), .info_word(info_out_word),
     .data_valid(data_out_valid), .data_ready(data_out_ready), .data_word(data_out_word),
     .done_valid(done_in_valid), .done_ready(done_in_ready), .done_word(done_in_word),

@@ -90,19 +90,17 @@ module lnic_time_slots
     end
   end
 
-  // Slot durations and sets of every port in LUT RAM, cleared after a full reset
-  logic [31:0]     duration [PORT_COUNT * SLOTS];
-  logic [SETS-1:0] sets [PORT_COUNT * SLOTS];
+  // Slot durations and sets in block RAM, cleared after a full reset
+  (* ram_style = "block", no_rw_check *) logic [31:0] duration [PORT_COUNT * SLOTS];
+  (* ram_style = "block", no_rw_check *) logic [SETS-1:0] sets [PORT_COUNT * SLOTS];
   logic            clearing;
   entry_t          clear_entry;
   logic            read_now;
-  entry_t          lookup_entry;
+  entry_t          lookup_entry_next;
   logic [31:0]     ram_duration;
   logic [SETS-1:0] ram_sets;
 
-  assign read_now     = hit && !request_write && (slot_region || is_base_low || is_base_high);
-  assign ram_duration = duration[lookup_entry];
-  assign ram_sets     = sets[lookup_entry];
+  assign read_now = hit && !request_write && (slot_region || is_base_low || is_base_high);
 
   always_ff @(posedge clk) begin
     if (clearing) begin
@@ -126,9 +124,9 @@ module lnic_time_slots
 
   // Keep the control and base through an eth_tx reset, so a lock loss holds the sets closed
   logic [PORT_COUNT-1:0] enable;
-  logic [31:0]           base_low [PORT_COUNT];
-  logic [31:0]           base_high [PORT_COUNT];
-  port_t                 base_port;
+  (* ram_style = "block", no_rw_check *) logic [31:0] base_low [PORT_COUNT];
+  (* ram_style = "block", no_rw_check *) logic [31:0] base_high [PORT_COUNT];
+  port_t                 lookup_port_next;
   logic [31:0]           ram_base_low;
   logic [31:0]           ram_base_high;
 
@@ -137,7 +135,7 @@ module lnic_time_slots
     else if (hit && request_write && is_control) enable[port] <= request_data[0];
   end
 
-  // Clear the bases in LUT RAM along with the schedule
+  // Clear the bases along with the schedule
   always_ff @(posedge clk) begin
     if (clearing) begin
       base_low[port_t'(clear_entry)]  <= '0;
@@ -148,9 +146,6 @@ module lnic_time_slots
     end
   end
 
-  assign ram_base_low  = base_low[base_port];
-  assign ram_base_high = base_high[base_port];
-
   // Visit one port per cycle in five stages: address, read, compute, plan and commit.
   // A port is visited again only after every other port, so with five ports or more its
   // state is written back before it is read again. A register read of the RAM takes the
@@ -159,30 +154,37 @@ module lnic_time_slots
   logic [PORT_COUNT-1:0] running;
   logic [PORT_COUNT-1:0] restart;
   logic [2:0]            slot [PORT_COUNT];
-  logic [31:0]           slot_start [PORT_COUNT];
+  (* ram_style = "block", no_rw_check *) logic [31:0] slot_start [PORT_COUNT];
   logic [31:0]           ram_slot_start;
-
-  // Keep each port's slot start in LUT RAM, written at commit and read at the read stage
-  assign ram_slot_start = slot_start[base_port];
 
   // Address stage
   logic  lookup_valid;
   port_t lookup_port;
 
-  assign base_port = lookup_port;
+  assign lookup_port_next  = read_now ? port : visit;
+  assign lookup_entry_next = read_now ? {port, slot_field} : {visit, slot[visit]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit        <= '0;
       lookup_valid <= 1'b0;
       lookup_port  <= '0;
-      lookup_entry <= '0;
     end else begin
       lookup_valid <= !read_now && !clearing;
-      lookup_port  <= read_now ? port : visit;
-      lookup_entry <= read_now ? {port, slot_field} : {visit, slot[visit]};
+      lookup_port  <= lookup_port_next;
       if (!read_now && !clearing) visit <= (visit == port_t'(PORT_COUNT - 1)) ? '0 : visit + 1'b1;
     end
+  end
+
+  // Read every table at the address stage's edge. A commit or a register write in that same
+  // cycle is missed, which is safe because a port's commit lands two cycles before its next
+  // address stage and the schedule is written while it is disabled.
+  always_ff @(posedge clk) begin
+    ram_duration   <= duration[lookup_entry_next];
+    ram_sets       <= sets[lookup_entry_next];
+    ram_base_low   <= base_low[lookup_port_next];
+    ram_base_high  <= base_high[lookup_port_next];
+    ram_slot_start <= slot_start[lookup_port_next];
   end
 
   // Read stage
@@ -325,39 +327,59 @@ module lnic_time_slots
     end
   end
 
-  // Answer two cycles after the request, from the RAM or from the registers
+  // Answer three cycles after the request, from the registers or from the read stage. The
+  // block RAM outputs are slow, so the answer takes them one register later.
   logic        answer_valid;
   logic        answer_duration;
   logic        answer_sets;
   logic        answer_base_low;
   logic        answer_base_high;
   logic [31:0] answer_value;
+  logic        late_valid;
+  logic        late_duration;
+  logic        late_sets;
+  logic        late_base_low;
+  logic        late_base_high;
+  logic [31:0] late_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      answer_valid    <= 1'b0;
-      answer_duration <= 1'b0;
-      answer_sets     <= 1'b0;
+      answer_valid     <= 1'b0;
+      answer_duration  <= 1'b0;
+      answer_sets      <= 1'b0;
       answer_base_low  <= 1'b0;
       answer_base_high <= 1'b0;
-      answer_value    <= '0;
-      reg_rsp_valid   <= 1'b0;
-      reg_rsp         <= '0;
+      answer_value     <= '0;
+      late_valid       <= 1'b0;
+      late_duration    <= 1'b0;
+      late_sets        <= 1'b0;
+      late_base_low    <= 1'b0;
+      late_base_high   <= 1'b0;
+      late_value       <= '0;
+      reg_rsp_valid    <= 1'b0;
+      reg_rsp          <= '0;
     end else begin
-      answer_valid    <= hit;
-      answer_duration <= read_now && is_duration && !clearing;
-      answer_sets     <= read_now && is_sets && !clearing;
+      answer_valid     <= hit;
+      answer_duration  <= read_now && is_duration && !clearing;
+      answer_sets      <= read_now && is_sets && !clearing;
       answer_base_low  <= read_now && is_base_low && !clearing;
       answer_base_high <= read_now && is_base_high && !clearing;
-      answer_value    <= '0;
+      answer_value     <= '0;
       if (hit && !request_write && is_control) answer_value <= 32'(enable[port]);
 
-      reg_rsp_valid <= answer_valid;
-      if (answer_duration)  reg_rsp <= {ram_duration, ST_OK};
-      else if (answer_sets) reg_rsp <= {32'(ram_sets), ST_OK};
-      else if (answer_base_low)  reg_rsp <= {ram_base_low, ST_OK};
-      else if (answer_base_high) reg_rsp <= {ram_base_high, ST_OK};
-      else                  reg_rsp <= {answer_value, ST_OK};
+      late_valid     <= answer_valid;
+      late_duration  <= answer_duration;
+      late_sets      <= answer_sets;
+      late_base_low  <= answer_base_low;
+      late_base_high <= answer_base_high;
+      late_value     <= answer_value;
+
+      reg_rsp_valid <= late_valid;
+      if (late_duration)       reg_rsp <= {read_duration, ST_OK};
+      else if (late_sets)      reg_rsp <= {32'(read_sets), ST_OK};
+      else if (late_base_low)  reg_rsp <= {read_base[31:0], ST_OK};
+      else if (late_base_high) reg_rsp <= {read_base[63:32], ST_OK};
+      else                     reg_rsp <= {late_value, ST_OK};
     end
   end
 
