@@ -9,23 +9,30 @@ Scheduler
 Active map
 ~~~~~~~~~~
 
-The scheduler (``lnic_scheduler``) keeps one active bit per transmit queue. The 4,096 bits are held as 64 group words of 64 bits in distributed RAM (``active_map``). A summary holds one bit per group that is set while its group word is non-zero. It is kept in distributed RAM as four chunks of 16 groups, so the search reads 16 groups at a time. One EBR holds the port-enable bit of every queue.
+The scheduler (``lnic_scheduler``) keeps one active bit per transmit queue. The 4,096 bits are held in one EBR (``active_map``) as 256 chunks of 16 bits, and queue q is bit q[3:0] of chunk q[11:4] (group x 4 + chunk). Port A of the EBR only writes and port B only reads, because updates can arrive in every cycle and each needs a read and a write. Each group keeps one flag per chunk that is set while the chunk is non-zero (``chunk_flags``), and a summary holds one bit per group, the OR of its four flags. Both are kept in distributed RAM, the summary as four chunks of 16 groups, so the search reads 16 groups at a time. A second EBR holds the port-enable bit of every queue.
 
 The transmit queue manager is the only source of active-bit changes. After every doorbell, every dequeue and every read of a transmit queue, it sends the queue index and whether the ring is now empty on one channel (``active_valid``, ``active_update``) to all six schedulers, in pipeline order, at up to one update per cycle. The channel has no back-pressure. Each scheduler sets the bit when the queue is enabled on its port and not empty, and clears it otherwise. Because the last update for a queue always carries its latest state, a doorbell can never be overtaken by the clear of an earlier dequeue.
 
-An update passes three stages. The first reads the port-enable EBR, the second registers the EBR output, and the third reads the group word, changes one bit and writes it back. The word is folded to 16 nibble flags in the same cycle, and the summary chunk is rewritten from those flags one cycle later. The group-word read address is a register, loaded with the next update's group or else with the group being searched, so the LUT RAM depth multiplexers see no address logic in front of them.
+An update passes four stages:
+
+0. The port-enable EBR is read.
+1. The enable is registered, and the update's chunk is read through port B of the map.
+2. One bit of the chunk is changed and the chunk is written back through port A.
+3. The chunk's flag and the group's summary bit are rewritten.
+
+In stage 1 the chunk read can meet the stage-2 write of the update just ahead, in the same cycle. The EBR returns undefined data when one port reads the address that the other port writes in the same cycle, so when the previous write went to the same chunk, stage 2 uses the written value, held in a register, instead of the EBR output. The match is found in stage 1. A write two or more cycles earlier is already in the array, so only back-to-back updates (spacing 0) take the bypass. Every update therefore sees all earlier ones, and the last update of a queue always wins.
 
 Port enable
 ~~~~~~~~~~~
 
 A write to SCHED_ENABLE reaches the scheduler as ``enable_valid``, ``enable_queue`` and ``enable_on``. The scheduler writes the port-enable bit and then sends a queue-manager read of the queue's STATUS field (``QOP_REG_READ``, field 6, its own requester code) on ``qm_req``. That read makes the queue manager repeat the queue's state on the channel, which sets or clears the active bit through the normal path. The answer to the read itself is not used. Enabling and disabling use the same sequence. Until the read's update arrives, about ten cycles, a queue that was just disabled can still be granted once. Such a grant is treated as if it had been issued before the write.
 
-``enable_ready`` is low while the status read is pending, and also in any cycle in which an update is on the channel input or in one of the three update stages. An enable is therefore never written between an update's enable lookup and its map write, and every update applies the enable that was in force when it was looked up. Nothing has to be forwarded around the EBR. The channel carries at most 12 M updates/s against 70 M cycles, so an enable write waits only a few cycles.
+``enable_ready`` is low while the status read is pending, and also in any cycle in which an update is in stages 0 to 2. An enable is therefore never written between an update's enable lookup and its map write, and every update applies the enable that was in force when it was looked up. Nothing has to be forwarded around the EBR. The channel carries at most 12 M updates/s against 70 M cycles, so an enable write waits only a few cycles.
 
 Search
 ~~~~~~
 
-The search is round-robin from the last queue served. It starts at the next queue (last plus one, wrapping from 4,095 to 0) and runs in steps. A step reads one 16-bit chunk into a register, and in the next cycle a single 16-bit find-first picks the lowest set bit at or above a start position. The same find-first serves both levels of the search. A search has three levels:
+The search is round-robin from the last queue served. It starts at the next queue (last plus one, wrapping from 4,095 to 0) and runs in steps. A step loads one 16-bit chunk into a register, and in the next cycle a single 16-bit find-first picks the lowest set bit at or above a start position. A map chunk is loaded from the EBR output one cycle after its read, so the first step of a level that reads the map takes three cycles. The pick cycle reads the group's next chunk at once, so each later step of that level takes two. The same find-first serves both levels of the search. A search has three levels:
 
 1. Start group. The chunks of the next queue's group are read from the next queue's chunk upwards, the first one from the next queue's bit.
 2. Summary. The summary chunks, masked by the open-group mask, are read starting one group after the start group. The search takes four steps round and a fifth on the first chunk again from bit 0, so the start group itself is found last.
@@ -33,32 +40,32 @@ The search is round-robin from the last queue served. It starts at the next queu
 
 A bit found at the first or third level is granted if its group has an open set at that moment. If the start group has no later active queue, or its sets are closed, the search moves to the summary level. If the chosen group turns out empty or closed, because the summary or the open-group mask lags the map, the search ends without a grant and starts again.
 
-Each level that reads group words waits one cycle for the map read address to follow the new group. With no competing updates, a decision takes the cycles below, counted from the grant being taken to the next grant being taken with ``grant_ready`` held high.
+With no competing updates, a decision takes the cycles below, counted from the grant being taken to the next grant being taken with ``grant_ready`` held high.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cycles, at most
-   * - Start group (address cycle and four chunk steps)
+   * - Start group (four chunk steps, 3 + 2 + 2 + 2)
      - 9
-   * - Summary (five chunk steps)
+   * - Summary (five chunk steps of two cycles)
      - 10
-   * - Chosen group (address cycle and four chunk steps)
+   * - Chosen group (four chunk steps, 3 + 2 + 2 + 2)
      - 9
    * - Total
      - 28
 
 The total is reached when the only active queue is the last one of its group. It is well inside the 70 cycles per frame that 1 M frames/s on a port allows.
 
-The map has one read port, and an update needs it in its third stage, so a group-word step waits for a cycle without an update. A summary step likewise waits for a cycle without a summary write.
+Port B of the map is shared with the updates, which take it in stage 1, so a map read of the search waits for a cycle without an update in stage 1. It also waits while stage 2 writes the same chunk, to avoid the undefined read. A summary step likewise waits for a cycle without a summary write.
 
 Sets and gates
 ~~~~~~~~~~~~~~
 
 GROUP_SET g gives the sets that group g belongs to (reset value 0xFF). The time-slot unit supplies ``gate_open``, a core-domain copy of the open sets. A group is open when any of its sets is open. A group that belongs to no set is never served.
 
-The table is kept in distributed RAM in four lanes by group index bits [1:0], so one read returns four neighbouring groups. A second copy, 64 entries deep, serves the register read port (``group_set_read_index``, ``group_set_read_data``). The open-group mask is not recomputed for each search. A walk reads the four-lane table one word per cycle, checks the four groups against ``gate_open`` and writes the mask back into distributed RAM 16 groups at a time, so every change of a gate or of the table reaches the mask within 16 walk cycles. The walk gives way to the search while the search is at a group-word level.
+The table is kept in distributed RAM in four lanes by group index bits [1:0], so one read returns four neighbouring groups. A second copy, 64 entries deep, serves the register read port (``group_set_read_index``, ``group_set_read_data``). The open-group mask is not recomputed for each search. A walk reads the four-lane table one word per cycle, checks the four groups against ``gate_open`` and writes the mask back into distributed RAM 16 groups at a time, so every change of a gate or of the table reaches the mask within 16 walk cycles. The walk gives way to the search while the search is at a level that reads the map.
 
 A close takes effect in the search at once, because a grant is raised only if the group's own table entry, read in that cycle, has a set that ``gate_open`` shows open. The grant names the lowest-numbered such set. A group whose set has just opened is found once the walk has passed it. Until then a search that picks a group that has just closed ends without a grant, as described above.
 
@@ -72,7 +79,7 @@ Grant rules
 Reset and cold restart
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After any reset the scheduler clears the 64 group words and every port-enable bit, one per cycle (4,096 cycles), and loads both copies of the group-to-set table with 0xFF in the first 64 of those cycles. The summary is cleared through the normal update path. ``sweep_done`` (SCHED_STATUS bit0) then rises. Nothing is granted, no enable is accepted and the channel is ignored during the sweep. The queue managers sweep for the same time and the link does not leave training before they finish, so no update or GROUP_SET write is lost. A ``cold_restart`` pulse clears the 64 group words again (64 cycles) but keeps the port enables and the table, because those are configuration that the host may rely on after it restarts.
+After any reset the scheduler clears every port-enable bit, one per cycle (4,096 cycles). In the first 256 of those cycles it clears the map chunks, and in the first 64 it loads both copies of the group-to-set table with 0xFF. The chunk flags and the summary are cleared through the normal update path. ``sweep_done`` (SCHED_STATUS bit0) then rises. Nothing is granted, no enable is accepted and the channel is ignored during the sweep. The queue managers sweep for the same time and the link does not leave training before they finish, so no update or GROUP_SET write is lost. A ``cold_restart`` pulse clears the 256 map chunks again (256 cycles) but keeps the port enables and the table, because those are configuration that the host may rely on after it restarts. The channel is ignored during that clear too. No update that could set a bit is lost, because after the pulse the transmit queue manager disables its queues one per cycle (4,096 cycles), sends an update for each, and accepts no request meanwhile.
 
 Scheduler ports
 ~~~~~~~~~~~~~~~
@@ -237,7 +244,7 @@ The engine (``lnic_tx_engine``) holds up to 16 frames. An entry is taken when a 
 3. Stream. Once its data has arrived, the frame is handed to the streamer, in order. The frame's buffer space is released when the streamer has read its last line, or when it is skipped.
 4. Head. The oldest frame waits for the MAC's report (``txd_*``) and then either posts its completion or is parked.
 
-The engine takes a grant only when at least four entries are free, no fetch is in progress, no parked list is due or ready to move and the link is active. Frames of several grants can be in flight, but only one fetch is outstanding at a time.
+The engine holds one grant from the scheduler in a register and takes it only when at least four entries are free, no fetch is in progress, no parked list is due or ready to move and the link is active. Frames of several grants can be in flight, but only one fetch is outstanding at a time.
 
 The wide per-frame fields are kept in block RAM and the narrow ones in distributed RAM (DPR16X4). Each array has one write port and is written from one place. A distributed RAM that is read at two stages is read twice (Yosys builds one copy per read port). A block RAM has a single registered read, so each block-RAM array is read at one stage only.
 
@@ -302,6 +309,8 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
 
 The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry and act only when their order position has not moved since the previous cycle. The issue stage reads when it picks an entry and holds the data until the next pick. A report becomes visible at the head one cycle after it is written. An entry is never read in the cycle in which it is written, because a frame takes at least two cycles from the tail to the issue stage, so the EBR collision rule is never relied on.
 
+The head goes one step further. It registers the frame's set, whether the frame was sent and whether its report says gated, and decides one cycle later whether to complete or park the frame. The block-RAM outputs arrive about 4.3 ns into the cycle, and the decision drives every head pointer and flag, so the two are kept in separate cycles. The head therefore takes three cycles per frame.
+
 Only three flags per entry remain in flops (in use, read finished, read failed), because they are set by events that arrive out of order. One live flag per set (``set_live``) is also kept in flops. The descriptor is not kept once it is parsed. Its reserved fields and flags are dropped, and the buffer address keeps bits 47:0.
 
 The MAC reports frames in the order they were streamed, and the head visits the streamed frames in the same order. Reports are therefore queued in arrival order and matched to frames by position, and ``txd_tag`` is not used. ``tx_tag`` still carries the entry index.
@@ -309,7 +318,7 @@ The MAC reports frames in the order they were streamed, and the head visits the 
 Frames in flight
 ~~~~~~~~~~~~~~~~
 
-A 64-byte frame stays in the engine for about 3.1 us: 2 us of host read latency (an assumed figure of the host bridge), 0.1 us for the transfer, 0.3 us in the streamer, and 0.7 us for the MAC to send the frame and report it. At 1 M frames/s a port therefore holds about three frames, and a grant needs four free entries before it is taken. With grants of four frames and one fetch outstanding, 8 entries give about 1.4 M frames/s. The engine keeps 16 entries because a DPR16X4 is 16 deep, so the extra entries cost only their flags. They let a set that closes park the frames it had in flight (about eight at full rate) while the next set's grants still find four free entries.
+A 64-byte frame stays in the engine for about 3.2 us: 2 us of host read latency (an assumed figure of the host bridge), 0.1 us for the transfer, 0.3 us in the streamer, 0.7 us for the MAC to send the frame and report it, and 0.1 us (six cycles) in the registers at the engine's interfaces. At 1 M frames/s a port therefore holds about three frames, and a grant needs four free entries before it is taken. With grants of four frames and one fetch outstanding, 8 entries give about 1.4 M frames/s. The engine keeps 16 entries because a DPR16X4 is 16 deep, so the extra entries cost only their flags. They let a set that closes park the frames it had in flight (about eight at full rate) while the next set's grants still find four free entries.
 
 Descriptor checks
 ~~~~~~~~~~~~~~~~~
@@ -378,6 +387,44 @@ Link down and cold restart
 
 No frame starts its DMA read while ``link_active`` is low. Reads that were in flight end with ST_LINK_DOWN from the DMA engine, and those frames complete with ST_LINK_DOWN without being sent. Descriptors answered with ST_LINK_DOWN by the fetch unit complete the same way. A ``cold_restart`` pulse cancels every frame held, parked ones included. Frames not yet given to the MAC are dropped, frames in the MAC complete when the MAC reports them, and every completion carries ST_CANCELLED. Parked lists are moved back whatever the gates, once none of their set's frames is in the order ring. No grant is taken until every entry is free again, and every frame that arrives before that is cancelled too.
 
+Interface timing
+~~~~~~~~~~~~~~~~
+
+The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer and the completion writer are treated as far from the engine. Every output toward them is driven by a flip-flop, and every input from them passes at most two LUT levels before it reaches a flip-flop or a RAM port. The MAC ports (``tx_*``, ``txd_*``) are left as they were, because the MAC is placed in the same port region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Register
+     - Added latency
+   * - ``grant_*``
+     - The engine holds one grant. ``grant_ready`` is a flip-flop, high while no grant is held. The owner scan and the take or drop work on the held grant.
+     - one cycle before the scan starts
+   * - ``link_active``, ``cold_restart``, ``gate_open``
+     - sampled into flip-flops, so the engine reacts to all three one cycle late
+     - one cycle
+   * - ``fetch_req_*``
+     - driven by flip-flops. ``fetch_req_ready`` reaches only ``fetch_req_valid``.
+     - none
+   * - ``fetch_ans_*``
+     - registered as they arrive, the data loaded by this port's own valid bit
+     - one cycle
+   * - ``dma_req_*``
+     - The issue stage loads ``dma_req`` and marks it waiting. ``dma_req_valid`` rises only after a cycle in which ``link_active`` itself was high, so no read starts while the link is down. ``dma_req_ready`` reaches only ``dma_req_valid``, and the next frame is issued once the request has been taken.
+     - one cycle per read
+   * - ``dma_done_*``
+     - registered as it arrives
+     - one cycle
+   * - ``txb_rd_*``
+     - ``txb_rd_valid`` is a flip-flop, raised together with the line's FIFO reservation and held until taken. The gap to the next read is counted from the take, so reads stay four cycles apart.
+     - one cycle per frame
+   * - ``cpl_*``
+     - one output register, loaded by the head only while it is empty, so ``cpl_ready`` reaches only ``cpl_valid``
+     - two cycles, one in the head decision and one in the register
+
+The head decides at most once every three cycles, and the completion register empties in the cycle after it is loaded when ``cpl_ready`` is high, so the single register does not slow the head. The issue stage needs four cycles per frame, and the request register is free again three cycles after a frame is issued when the DMA engine takes the request at once, so the DMA port still carries one read per frame without a wait. The registers add about six cycles to the time a frame spends in the engine and two cycles (the held grant and the answer register) to each fetch. Neither changes the derived frame rates of this chapter at the precision they are given: 8 entries still give about 1.4 M frames/s, and a grant still costs about 2.3 us.
+
 Transmit engine ports
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -395,19 +442,19 @@ Transmit engine ports
      - open sets, core-domain copy
    * - ``grant_valid``, ``grant_ready``, ``grant``
      - in, out, in
-     - grant from the port's scheduler
+     - grant from the port's scheduler, ``grant_ready`` from a flip-flop
    * - ``fetch_req_valid``, ``fetch_req_ready``, ``fetch_req_queue[11:0]``, ``fetch_req_count[2:0]``
      - out, in, out, out
-     - request to the descriptor fetch unit
+     - request to the descriptor fetch unit, from flip-flops
    * - ``fetch_ans_valid``, ``fetch_ans_status``, ``fetch_ans_count``, ``fetch_ans_index``, ``fetch_ans_target``, ``fetch_ans_descriptor``, ``fetch_ans_last``
      - in
      - this port's answer beats
    * - ``dma_req_valid``, ``dma_req_ready``, ``dma_req`` (``dma_read_req_t``), ``dma_done_valid``, ``dma_done`` (``dma_done_t``)
      - out, in, out, in, in
-     - frame reads, requester code = entry index
+     - frame reads from flip-flops, requester code = entry index
    * - ``txb_rd_valid``, ``txb_rd_ready``, ``txb_rd_address[14:0]``, ``txb_rd_data[127:0]``, ``txb_rd_data_valid``
      - out, in, out, in, in
-     - transmit buffer read port, fixed read latency, at most one read every four cycles
+     - transmit buffer read port, fixed read latency, at most one read every four cycles, request from flip-flops
    * - ``tx_valid``, ``tx_ready``, ``tx_data[31:0]``, ``tx_first``, ``tx_last``, ``tx_bytes[1:0]``, ``tx_set[2:0]``, ``tx_tag[7:0]``, ``tx_resend``
      - out, in, out, ...
      - frame to the MAC
@@ -416,7 +463,7 @@ Transmit engine ports
      - MAC report, one per frame in frame order (``txd_tag`` is not used)
    * - ``cpl_valid``, ``cpl_ready``, ``cpl_queue[11:0]``, ``cpl_target[11:0]``, ``cpl_ring_index[14:0]``, ``cpl_status[3:0]``, ``cpl_timestamp[31:0]``
      - out, in, out, ...
-     - transmit completion to the completion writer, in ring order per queue
+     - transmit completion to the completion writer, in ring order per queue, from flip-flops
 
 The parameter ``PORT`` places the engine's buffer region. A completion's status is ST_OK for a sent frame, ST_TX_ERROR for ``txd_status`` 2, or the status of the check or read that failed. Its timestamp is the MAC's, or zero for a frame that was not sent.
 
@@ -494,7 +541,7 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
 
 At line rate with 1,518-byte frames (81,274 frames/s per port), every frame needs 95 buffer reads with or without checksum insertion, 46 M reads/s for six ports against the 70 M that the shared read port gives. The reader needs about 390 cycles for such a frame and the sender 380, against 860 cycles of wire time.
 
-With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer and the four cycles of the fetch unit's registered interfaces. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
+With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer, the four cycles of the fetch unit's registered interfaces and the two of the engine's. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
 
 Verification
 ------------
@@ -514,8 +561,8 @@ Three self-checking Verilator testbenches are in ``tests/tx``. Run them with ``t
      - two queue managers with rings, DMA engine writing the store, twelve requesters
      - Dequeues on the right queue manager. DMA length, host address and store slot, never across the ring end. Every beat's status, count, ring index, target, descriptor and last mark, and no beat for a requester without a request outstanding. Failed reads answered by ring index. No request accepted, and no dequeue or read started, once the link has been down for more than one cycle.
    * - ``tb_tx_engine``
-     - scheduler offering random grants (5 % with another set), fetch unit with ring ends and failed fetches, DMA engine with random delay and failed reads, buffer read port with a 3-cycle latency, MAC with the sticky gate rule, gates seen 6 cycles late, and a resend frame of a closed set kept at the head for up to 860 cycles
-     - Every frame byte, the inserted checksum included, with checksum fields at offsets 252 to 255, in the last two bytes of a frame, and after odd and even starts. Tag and set held over each frame. Each descriptor sent at most once, under its grant's set, in ring order per queue. Every descriptor completed once, in ring order, with the expected status, target and timestamp (the MAC's for a sent frame, zero otherwise). Exactly one buffer read per 16-byte line handed to the MAC. Bad lengths and offsets never sent. DMA only inside the port's region, and none started while the link is down. Frames gated and resent during the run. Never two resend frames of one set in the MAC. Parked frames read again and handed to the MAC while their set has stayed closed since they were returned.
+     - scheduler offering random grants (5 % with another set), fetch unit with ring ends and failed fetches, DMA engine with random delay and failed reads, buffer read port with a 3-cycle latency, MAC with the sticky gate rule, gates seen 6 cycles late, a resend frame of a closed set kept at the head for up to 860 cycles, and a completion writer that stops for 8 to 40 cycles now and then, with 48 descriptors on each of 8 queues
+     - Every frame byte, the inserted checksum included, with checksum fields at offsets 252 to 255, in the last two bytes of a frame, and after odd and even starts. Tag and set held over each frame. Each descriptor sent at most once, under its grant's set, in ring order per queue. Every descriptor completed once, in ring order, with the expected status, target and timestamp (the MAC's for a sent frame, zero otherwise). Exactly one buffer read per 16-byte line handed to the MAC. Bad lengths and offsets never sent. DMA only inside the port's region, and none started while the link is down. Frames gated and resent during the run. Never two resend frames of one set in the MAC. Parked frames read again and handed to the MAC while their set has stayed closed since they were returned. Every fetch request, DMA request, buffer read and completion held unchanged until it is taken.
 
 Results with seed 1, and the seeds run without failure:
 
@@ -532,12 +579,12 @@ Results with seed 1, and the seeds run without failure:
      - 107,441
      - 1 to 3
    * - ``tb_tx_engine``
-     - 68,090
+     - 88,432
      - 1 to 12
 
-The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (68,090 to 114,497 over seeds 1 to 12, 960,268 in all). Before lists were moved early it was 59,829 to 92,142 (904,579 in all).
+The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (81,737 to 117,324 over seeds 1 to 12, 1,163,232 in all). With 40 descriptors per queue, before the engine's interfaces were registered, it was 68,090 to 114,497 (960,268 in all).
 
-The check on parked frames read again while their set stayed closed fails against the engine that moved a list only when its set was open and the order ring was empty (seeds 1 to 3). Each new engine check was run once against a unit that breaks it. The buffer-read check fails against the earlier two-pass streamer (10,180 reads for 7,208 lines with seed 1), and the frame data check fails when the byte swap for an odd ``csum_start`` is removed. Earlier, each testbench was run once against a copy of its unit with one planted fault (the port enable ignored in the map update, the ring index not advanced per beat, the checksum not complemented), and each failed.
+The check on parked frames read again while their set stayed closed fails against the engine that moved a list only when its set was open and the order ring was empty (seeds 1 to 3). Each new engine check was run once against a unit that breaks it. The check that requests are held until taken fails against four copies of the engine, each broken at one port (a completion loaded while the register is full, a DMA request reloaded before it was taken, the fetch request and the buffer read dropped without their ready). The completion case failed only once the stand-in was given its stalls. The buffer-read check fails against the earlier two-pass streamer (10,180 reads for 7,208 lines with seed 1), and the frame data check fails when the byte swap for an odd ``csum_start`` is removed. Earlier, each testbench was run once against a copy of its unit with one planted fault (the port enable ignored in the map update, the ring index not advanced per beat, the checksum not complemented), and each failed.
 
 The fetch unit's registered interfaces add a few cycles to every request, so fewer answers fit in the same run (9,636 against 10,447 with seed 1). The two checks added with them were run once against a copy of the unit that breaks each (``req_ready`` raised while the link is down, every beat sent to the neighbouring requester), and both failed.
 
@@ -575,12 +622,12 @@ Each unit was synthesized alone with ``yosys`` (``read_slang``, ``synth_ecp5``) 
      - 121.58 MHz (seed 1), 130.14 MHz (seed 2)
      - 1,563
    * - ``lnic_tx_engine`` with ``lnic_tx_stream``
-     - 1,115
-     - 725
+     - 1,095
+     - 981
      - 21
      - 7
-     - 95.20 MHz (seed 1)
-     - 1,733
+     - 107.37 MHz (seed 1), 107.56 MHz (seed 2)
+     - 1,713
 
 The fetch unit's figures are for the registered interfaces and were taken with ``--placer static``. The same flow gave 1,104 LUT4, 498 flip-flops, 1,532 LUT sites and 139.37 and 131.70 MHz for the unit before that change. The 596 added flip-flops are the request registers, the registered answers of the queue managers and the answer bus with its descriptor. In the placed whole design the store output went straight to the six transmit engines and, through logic that Yosys had merged between the engines, failed the 70 MHz core clock by 1.5 ns.
 
@@ -588,9 +635,9 @@ The first versions of the fetch unit and the engine kept their per-requester and
 
 Moving parked lists early added the per-set live flags and newest positions and the set field of the issue array. Before that the engine came to 1,112 LUT4, 706 flip-flops and 19 DPR16X4 (1,718 LUT sites, 94.10 MHz on seed 1 and 91.27 MHz on seed 2, which fails 93 MHz). Seed 2 was not run again.
 
-The engine's critical path runs from the head pointer through the order ring and the head fields to the enable of the report queue. The out-of-context runs do not time the paths through the unit's ports, such as the completion outputs, which are combinational from the head fields.
+The engine's figures are for the registered interfaces and were taken with ``--placer static``. The same flow gave 1,115 LUT4, 725 flip-flops, 1,733 LUT sites and 101.62 and 101.67 MHz for the engine before that change, whose critical path ran from the head-field EBR output through the parking decision to the enable of the report pointer (9.84 ns). The 256 added flip-flops are the answer beat with the parsed descriptor, the completion register, the held grant, the registered DMA done, the decision fields of the head and the sampled broadcasts. The LUT count fell by 20, which is within the spread that ABC gives for small changes to the RTL. The critical path now runs from the stream-field EBR output through the stream-stage conditions to the enables of the streamer's job registers (9.31 ns on seed 1). The out-of-context runs do not time the paths through the unit's ports. In the synthesized netlist every output except the MAC stream is driven by a flip-flop, and every input reaches a flip-flop or a RAM port through at most two LUT levels, counting the slice multiplexers as levels. Before the change ``link_active`` and ``fetch_ans_descriptor`` passed eight levels and ``cpl_ready`` five, and ``grant_ready`` and the completion outputs came from LUTs and from the head-field EBR.
 
-Each engine uses one EBR for its word FIFO and six for its frame fields (issue 2, stream 1, head 2, report 1), 42 in all, where the plan counted none for the engines. The whole design then needs 166 of the 208 EBRs. With the frame fields in distributed RAM the engine came to 978 LUT4, 196 CCU2C, 63 DPR16X4 and 1 EBR (1,898 LUT sites, 108.92 and 116.04 MHz). Moving them to block RAM and narrowing the descriptor checks to 9-bit compares and constant logic saves 180 LUT sites per engine, which is short of the 600 that the whole-design fit needs. The head path from the head-field EBR output through the parking decision to the report pointer now fails 93 MHz on seed 2. Registering that output once more in the fabric gave 111.22 and 107.87 MHz but 1,917 LUT sites, because ABC then rebuilt the head logic with wide multiplexers, so that version was not kept.
+Each engine uses one EBR for its word FIFO and six for its frame fields (issue 2, stream 1, head 2, report 1), 42 in all, where the plan counted none for the engines. The whole design then needs 166 of the 208 EBRs. With the frame fields in distributed RAM the engine came to 978 LUT4, 196 CCU2C, 63 DPR16X4 and 1 EBR (1,898 LUT sites, 108.92 and 116.04 MHz). Moving them to block RAM and narrowing the descriptor checks to 9-bit compares and constant logic saves 180 LUT sites per engine, which is short of the 600 that the whole-design fit needs. The head path from the head-field EBR output through the parking decision to the report pointer then failed 93 MHz on seed 2. Registering the whole output once more in the fabric gave 111.22 and 107.87 MHz but 1,917 LUT sites, because ABC then rebuilt the head logic with wide multiplexers, so that version was not kept. The current head registers only the set, the sent flag and the gated flag.
 
 The first scheduler came to 2,035 LUT4, 1,289 flip-flops, 80 DPR16X4 and 141 CCU2C (2,827 LUT sites, 105.65 and 105.85 MHz). Most of that was in the search and the set masking: two 64-bit lowest-bit searches on the carry chain with 64-bit encoders, 64-bit masks of the bits above the last group and the last queue, eight 64-bit search registers, the group-to-set table in 512 flip-flops, and an open-group mask of 64 eight-input terms recomputed every cycle. The current design searches 16 bits per step with one shared find-first, keeps the table and the open-group mask in distributed RAM and refreshes the mask by a walk, holds the summary in distributed RAM, and replaces the enable forwarding by holding off enable writes. Its decisions take up to 28 cycles instead of three to five.
 

@@ -150,12 +150,22 @@ module lnic_tx_engine
     return index;
   endfunction
 
-  // Accept nothing in the cycle that leaves reset
-  logic running;
+  // Sample the broadcasts, so that the engine reacts to them one cycle late
+  logic            link_active_q;
+  logic            cold_restart_q;
+  logic [SETS-1:0] gate_open_q;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
+    if (!rst_n) begin
+      link_active_q  <= 1'b0;
+      cold_restart_q <= 1'b0;
+      gate_open_q    <= '0;
+    end else begin
+      link_active_q  <= link_active;
+      cold_restart_q <= cold_restart;
+      gate_open_q    <= gate_open;
+    end
   end
 
   // Entry flags
@@ -193,15 +203,38 @@ module lnic_tx_engine
 
   // Move a list back once none of its set's frames is left in the order ring. A closed set's list is
   // fetched early once per closed period, so its data is ready when the set opens.
-  assign resend_due  = park_waiting & (gate_open | {SETS{flushing}});
-  assign drain_ready = park_waiting & ~set_live & (gate_open | ~fetched_early | {SETS{flushing}});
+  assign resend_due  = park_waiting & (gate_open_q | {SETS{flushing}});
+  assign drain_ready = park_waiting & ~set_live & (gate_open_q | ~fetched_early | {SETS{flushing}});
 
   // Grant intake
   logic        fetch_busy;
   logic [2:0]  fetch_set;
   logic        draining;
+  logic        intake_ready;
+  logic        grant_done;
   logic        grant_take;
   logic        same_queue_other_set;
+
+  // Hold one grant from the scheduler. grant_ready is a flop, high while nothing is held.
+  logic        held_valid;
+  grant_t      held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid  <= 1'b0;
+      held        <= '0;
+      grant_ready <= 1'b0;
+    end else if (grant_valid && grant_ready) begin
+      held_valid  <= 1'b1;
+      held        <= grant;
+      grant_ready <= 1'b0;
+    end else if (grant_done) begin
+      held_valid  <= 1'b0;
+      grant_ready <= 1'b1;
+    end else begin
+      grant_ready <= !held_valid;
+    end
+  end
 
   // Scan the table for frames of the granted queue under another set, one entry per cycle. A fetch that
   // overlaps the scan can fill entries already passed, so its own queue and set are compared as well.
@@ -214,11 +247,13 @@ module lnic_tx_engine
   assign scan_entry = owner[scan_index];
 
   assign same_queue_other_set = scan_conflict
-                             || (scan_overlap && fetch_req_queue == grant.queue && fetch_set != grant.set);
+                             || (scan_overlap && fetch_req_queue == held.queue && fetch_set != held.set);
 
-  assign grant_ready = running && link_active && !cold_restart && !flushing && !fetch_busy && !draining
-                    && !(|(resend_due | drain_ready)) && free_count >= 5'd4 && scan_done;
-  assign grant_take  = grant_valid && grant_ready && !same_queue_other_set;
+  // Take the held grant, or drop it when its queue has frames under another set
+  assign intake_ready = link_active_q && !cold_restart_q && !flushing && !fetch_busy && !draining
+                     && !(|(resend_due | drain_ready)) && free_count >= 5'd4 && scan_done;
+  assign grant_done   = held_valid && intake_ready;
+  assign grant_take   = grant_done && !same_queue_other_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,21 +261,47 @@ module lnic_tx_engine
       scan_done     <= 1'b0;
       scan_conflict <= 1'b0;
       scan_overlap  <= 1'b0;
-    end else if (grant_valid && grant_ready) begin
+    end else if (grant_done) begin
       scan_index    <= '0;
       scan_done     <= 1'b0;
       scan_conflict <= 1'b0;
       scan_overlap  <= 1'b0;
-    end else if (grant_valid && !scan_done) begin
+    end else if (held_valid && !scan_done) begin
       scan_index <= scan_index + 1'b1;
       if (scan_index == entry_t'(ENTRIES - 1))
         scan_done <= 1'b1;
-      if (used[scan_index] && scan_entry.queue_id == grant.queue && scan_entry.set != grant.set)
+      if (used[scan_index] && scan_entry.queue_id == held.queue && scan_entry.set != held.set)
         scan_conflict <= 1'b1;
       if (fetch_busy)
         scan_overlap <= 1'b1;
-    end else if (grant_valid && fetch_busy) begin
+    end else if (held_valid && fetch_busy) begin
       scan_overlap <= 1'b1;
+    end
+  end
+
+  // Register the answer beats as they arrive. The data is loaded by this port's own valid bit, so the
+  // copies in the six engines are never merged.
+  logic        beat_valid;
+  logic [3:0]  beat_status;
+  logic [2:0]  beat_count;
+  logic [14:0] beat_index;
+  logic [11:0] beat_target;
+  logic        beat_last;
+  tx_desc_t    beat_descriptor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) beat_valid <= 1'b0;
+    else        beat_valid <= fetch_ans_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_ans_valid) begin
+      beat_status     <= fetch_ans_status;
+      beat_count      <= fetch_ans_count;
+      beat_index      <= fetch_ans_index;
+      beat_target     <= fetch_ans_target;
+      beat_last       <= fetch_ans_last;
+      beat_descriptor <= tx_desc_t'(fetch_ans_descriptor);
     end
   end
 
@@ -256,11 +317,11 @@ module lnic_tx_engine
         fetch_req_valid <= 1'b0;
       if (grant_take) begin
         fetch_req_valid <= 1'b1;
-        fetch_req_queue <= grant.queue;
-        fetch_req_count <= grant.frames;
-        fetch_set       <= grant.set;
+        fetch_req_queue <= held.queue;
+        fetch_req_count <= held.frames;
+        fetch_set       <= held.set;
         fetch_busy      <= 1'b1;
-      end else if (fetch_ans_valid && fetch_ans_last) begin
+      end else if (beat_valid && beat_last) begin
         fetch_busy <= 1'b0;
       end
     end
@@ -275,8 +336,8 @@ module lnic_tx_engine
   logic       new_entry;
   entry_t     new_slot;
 
-  assign descriptor = tx_desc_t'(fetch_ans_descriptor);
-  assign new_entry  = fetch_ans_valid && fetch_ans_count != 3'd0;
+  assign descriptor = beat_descriptor;
+  assign new_entry  = beat_valid && beat_count != 3'd0;
   assign new_slot   = lowest(~used);
 
   // Compare the offsets only on the low length bits, because a length that passed its own check is at most
@@ -291,8 +352,8 @@ module lnic_tx_engine
   assign offset_bad = descriptor.length[10:9] == '0 && 9'(descriptor.csum_offset) + 9'd1 >= descriptor.length[8:0];
 
   always_comb begin
-    descriptor_status = fetch_ans_status;
-    if (fetch_ans_status == ST_OK) begin
+    descriptor_status = beat_status;
+    if (beat_status == ST_OK) begin
       if (length_bad)
         descriptor_status = ST_BAD_LENGTH;
       else if (descriptor.csum_enable && (start_bad || offset_bad))
@@ -317,8 +378,8 @@ module lnic_tx_engine
                                  csum_offset: descriptor.csum_offset};
       head_info[new_slot]   <= '{queue_id:   fetch_req_queue,
                                  set:        fetch_set,
-                                 ring_index: fetch_ans_index,
-                                 target:     fetch_ans_target,
+                                 ring_index: beat_index,
+                                 target:     beat_target,
                                  status:     descriptor_status};
       owner[new_slot]       <= '{queue_id: fetch_req_queue, set: fetch_set};
     end
@@ -337,7 +398,7 @@ module lnic_tx_engine
       if (drain_ready[s]) drain_pick = 3'(s);
   end
 
-  assign drain_start = running && !draining && !fetch_busy && !fetch_req_valid && |drain_ready;
+  assign drain_start = !draining && !fetch_busy && !fetch_req_valid && |drain_ready;
 
   // Issue stage in four steps, because the EBR output is too slow to feed the space arithmetic: pick the
   // entry, size the frame, plan its space, then start the read once the space is free
@@ -360,6 +421,7 @@ module lnic_tx_engine
   logic [8:0]  plan_next;
   logic        issue_skip;
   logic        issue_go;
+  logic        dma_waiting;
 
   // Read the frame fields while the entry is picked, and hold them until the next pick
   always_ff @(posedge clk) begin
@@ -372,8 +434,8 @@ module lnic_tx_engine
   assign issue_skip  = (issue_step == ISSUE_PLAN && (issue_frame.failed || read_failed[issue_entry]
                                                      || park_waiting[issue_frame.set]))
                     || (issue_step != ISSUE_PICK && flushing);
-  assign issue_go    = issue_step == ISSUE_START && !flushing && link_active && 10'(plan_span) <= free_units
-                    && (!dma_req_valid || dma_req_ready);
+  assign issue_go    = issue_step == ISSUE_START && !flushing && link_active_q && 10'(plan_span) <= free_units
+                    && !dma_waiting && !dma_req_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -500,11 +562,28 @@ module lnic_tx_engine
     head_report <= report[report_read[3:0]];
   end
 
+  // Register the DMA engine's done
+  logic       done_valid;
+  entry_t     done_entry;
+  logic [3:0] done_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) done_valid <= 1'b0;
+    else        done_valid <= dma_done_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (dma_done_valid) begin
+      done_entry  <= entry_t'(dma_done.requester);
+      done_status <= dma_done.status;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (txd_valid)
       report[report_write[3:0]] <= '{status: txd_status, timestamp: txd_timestamp};
-    if (dma_done_valid)
-      read_status[entry_t'(dma_done.requester)] <= dma_done.status;
+    if (done_valid)
+      read_status[done_entry] <= done_status;
   end
 
   // Head stage
@@ -516,6 +595,8 @@ module lnic_tx_engine
   logic       head_ready;
   logic       head_park;
   logic       head_retire;
+  logic       head_moves;
+  logic [3:0] head_status;
 
   // Like the stream stage, the head waits one cycle for its fields after it moves
   always_ff @(posedge clk) begin
@@ -527,38 +608,70 @@ module lnic_tx_engine
   assign head_pending = head != stream_point && head_seen == head;
   assign head_ready   = head_pending && (!head_sent || report_waiting);
 
-  // A frame that was never sent waits behind parked frames of its set, so completions keep ring order
-  assign head_park    = head_ready && !flushing
-                     && (head_sent ? head_report.status == TXD_GATED : park_waiting[head_frame.set]);
-  assign cpl_valid    = head_ready && !head_park;
-  assign head_retire  = cpl_valid && cpl_ready;
+  // Register what the decision needs from the block-RAM outputs and decide one cycle later. The RAM
+  // outputs arrive late in the cycle, and the decision fans out to every head pointer and flag.
+  logic       decide;
+  logic       decide_sent;
+  logic       decide_gated;
+  logic [2:0] decide_set;
 
-  assign cpl_queue      = head_frame.queue_id;
-  assign cpl_target     = head_frame.target;
-  assign cpl_ring_index = head_frame.ring_index;
-  assign cpl_timestamp  = head_sent ? head_report.timestamp : 32'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide       <= 1'b0;
+      decide_sent  <= 1'b0;
+      decide_gated <= 1'b0;
+      decide_set   <= '0;
+    end else begin
+      decide       <= head_ready && !head_moves;
+      decide_sent  <= head_sent;
+      decide_gated <= head_report.status == TXD_GATED;
+      decide_set   <= head_frame.set;
+    end
+  end
+
+  // A frame that was never sent waits behind parked frames of its set, so completions keep ring order
+  assign head_park   = decide && !flushing && (decide_sent ? decide_gated : park_waiting[decide_set]);
+  assign head_retire = decide && !head_park && !cpl_valid;
+  assign head_moves  = head_retire || head_park;
 
   always_comb begin
     if (flushing)
-      cpl_status = ST_CANCELLED;
+      head_status = ST_CANCELLED;
     else if (head_sent)
-      cpl_status = (head_report.status == TXD_SENT) ? ST_OK : ST_TX_ERROR;
+      head_status = (head_report.status == TXD_SENT) ? ST_OK : ST_TX_ERROR;
     else if (head_frame.status != ST_OK)
-      cpl_status = head_frame.status;
+      head_status = head_frame.status;
     else if (read_failed[head_entry])
-      cpl_status = read_status[head_entry];
+      head_status = read_status[head_entry];
     else
-      cpl_status = ST_OK;
+      head_status = ST_OK;
+  end
+
+  // Load the completion only while the register is empty, so cpl_ready reaches nothing but cpl_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)           cpl_valid <= 1'b0;
+    else if (head_retire) cpl_valid <= 1'b1;
+    else if (cpl_ready)   cpl_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_retire) begin
+      cpl_queue      <= head_frame.queue_id;
+      cpl_target     <= head_frame.target;
+      cpl_ring_index <= head_frame.ring_index;
+      cpl_status     <= head_status;
+      cpl_timestamp  <= head_sent ? head_report.timestamp : 32'd0;
+    end
   end
 
   // Park list links and the order ring
   always_ff @(posedge clk) begin
-    if (head_park && park_waiting[head_frame.set])
-      next[park_last[head_frame.set]] <= head_entry;
+    if (head_park && park_waiting[decide_set])
+      next[park_last[decide_set]] <= head_entry;
     if (head_park)
-      park_last[head_frame.set] <= head_entry;
-    if (head_park && !park_waiting[head_frame.set])
-      park_first[head_frame.set] <= head_entry;
+      park_last[decide_set] <= head_entry;
+    if (head_park && !park_waiting[decide_set])
+      park_first[decide_set] <= head_entry;
 
     if (new_entry)
       order[tail[3:0]] <= new_slot;
@@ -585,7 +698,7 @@ module lnic_tx_engine
   assign arrive_set  = new_entry ? fetch_set : drain_set;
 
   // Note the newest ring position of each set, so the head can tell when a set's last frame leaves
-  assign head_leaves_set = (head_retire || head_park) && set_last[head_frame.set] == head;
+  assign head_leaves_set = head_moves && set_last[decide_set] == head;
 
   always_ff @(posedge clk) begin
     if (arrive)
@@ -618,17 +731,17 @@ module lnic_tx_engine
         read_failed[new_slot] <= 1'b0;
       end
 
-      if (dma_done_valid) begin
-        finished[entry_t'(dma_done.requester)] <= 1'b1;
-        if (dma_done.status != ST_OK)
-          read_failed[entry_t'(dma_done.requester)] <= 1'b1;
+      if (done_valid) begin
+        finished[done_entry] <= 1'b1;
+        if (done_status != ST_OK)
+          read_failed[done_entry] <= 1'b1;
       end
 
       if (head_retire)
         used[head_entry] <= 1'b0;
 
       if (head_leaves_set)
-        set_live[head_frame.set] <= 1'b0;
+        set_live[decide_set] <= 1'b0;
       if (arrive)
         set_live[arrive_set] <= 1'b1;
 
@@ -636,7 +749,7 @@ module lnic_tx_engine
 
       if (txd_valid)
         report_write <= report_write + 1'b1;
-      if ((head_retire || head_park) && head_sent)
+      if (head_moves && decide_sent)
         report_read <= report_read + 1'b1;
     end
   end
@@ -660,6 +773,7 @@ module lnic_tx_engine
       drain_set     <= '0;
       fetched_early <= '0;
       flushing      <= 1'b0;
+      dma_waiting   <= 1'b0;
       dma_req_valid <= 1'b0;
       dma_req       <= '0;
     end else begin
@@ -668,7 +782,7 @@ module lnic_tx_engine
 
       // Move one parked frame per cycle back into the order; the first frame of the set streamed after
       // this carries the resend mark
-      fetched_early <= fetched_early & ~gate_open;
+      fetched_early <= fetched_early & ~gate_open_q;
       if (drain_start) begin
         draining                 <= 1'b1;
         drain_entry              <= park_first[drain_pick];
@@ -676,7 +790,7 @@ module lnic_tx_engine
         drain_set                <= drain_pick;
         park_waiting[drain_pick] <= 1'b0;
         resend_mark[drain_pick]  <= 1'b1;
-        if (!gate_open[drain_pick])
+        if (!gate_open_q[drain_pick])
           fetched_early[drain_pick] <= 1'b1;
       end else if (draining) begin
         drain_entry <= next[drain_entry];
@@ -684,14 +798,19 @@ module lnic_tx_engine
           draining <= 1'b0;
       end
 
-      // Issue the DMA read of the frame into its own space
+      // Issue the DMA read of the frame into its own space. The request waits in its register and is raised
+      // only after a cycle with link_active high, because the sampled copy would let one read start late.
       if (dma_req_valid && dma_req_ready)
         dma_req_valid <= 1'b0;
+      if (dma_waiting && link_active) begin
+        dma_waiting   <= 1'b0;
+        dma_req_valid <= 1'b1;
+      end
 
       if (issue_skip) begin
         issue_point <= issue_point + 1'b1;
       end else if (issue_go) begin
-        dma_req_valid          <= 1'b1;
+        dma_waiting            <= 1'b1;
         dma_req.host_address   <= issue_frame.address;
         dma_req.length         <= issue_frame.length;
         dma_req.dest           <= DMA_DEST_TX_BUFFER;
@@ -728,12 +847,12 @@ module lnic_tx_engine
       if (head_retire) begin
         head <= head + 1'b1;
       end else if (head_park) begin
-        head                         <= head + 1'b1;
-        park_waiting[head_frame.set] <= 1'b1;
+        head                     <= head + 1'b1;
+        park_waiting[decide_set] <= 1'b1;
       end
 
       // Cancel everything held when the host restarts cold, parked frames included
-      if (cold_restart)
+      if (cold_restart_q)
         flushing <= 1'b1;
       else if (flushing && free_count == 5'(ENTRIES) && !fetch_busy)
         flushing <= 1'b0;

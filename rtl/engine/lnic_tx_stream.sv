@@ -48,9 +48,11 @@ module lnic_tx_stream
     logic [15:0] checksum;
   } frame_info_t;
 
-  // Accept nothing in the cycle that leaves reset
+  // Accept nothing in the cycle that leaves reset. Keep a copy per instance, because Yosys would otherwise
+  // merge this flop with every other one of its kind and place the copy far away.
   logic running;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) running <= 1'b0;
     else        running <= 1'b1;
@@ -88,7 +90,11 @@ module lnic_tx_stream
 
   // Reads go out at least four cycles apart. The buffer port has a fixed latency, so lines come back at
   // least four cycles apart too, and one line register drains each line before the next one lands.
-  assign txb_rd_valid   = read_state == READ_RUN && words_to_reserve != '0 && fifo_room && read_wait == '0;
+  // The request is a register held until taken, and its words are reserved when it is raised.
+  logic read_raise;
+
+  assign read_raise     = read_state == READ_RUN && words_to_reserve != '0 && fifo_room && read_wait == '0
+                       && !txb_rd_valid;
   assign txb_rd_address = line_address;
   assign job_ready      = running && read_state == READ_IDLE;
 
@@ -171,6 +177,7 @@ module lnic_tx_stream
       words_to_write   <= '0;
       word_index       <= '0;
       read_wait        <= '0;
+      txb_rd_valid     <= 1'b0;
       fifo_reserve     <= '0;
       fifo_write       <= '0;
       line             <= '0;
@@ -202,14 +209,18 @@ module lnic_tx_stream
         read_state          <= READ_RUN;
       end
 
-      // Issue one line read and reserve its words
+      // Raise one line read and reserve its words, then count the gap from the cycle it is taken
       if (read_wait != '0)
         read_wait <= read_wait - 1'b1;
-      if (txb_rd_valid && txb_rd_ready) begin
-        line_address     <= line_address + BUF_ADDR_BITS'(16);
+      if (read_raise) begin
+        txb_rd_valid     <= 1'b1;
         words_to_reserve <= words_to_reserve - line_words;
         fifo_reserve     <= fifo_reserve + 10'(line_words);
-        read_wait        <= 3'(READ_GAP - 1);
+      end
+      if (txb_rd_valid && txb_rd_ready) begin
+        txb_rd_valid <= 1'b0;
+        line_address <= line_address + BUF_ADDR_BITS'(16);
+        read_wait    <= 3'(READ_GAP - 2);
       end
 
       // Land a line, then write it out one word per cycle while summing. The previous line may write its

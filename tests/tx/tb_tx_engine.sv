@@ -6,7 +6,7 @@ module tb_tx_engine;
   localparam int PORT        = 2;
   localparam int QUEUES      = 8;
   localparam int RING_SIZE   = 8;
-  localparam int PER_QUEUE   = 40;
+  localparam int PER_QUEUE   = 48;
   localparam int REGION_BASE = PORT * 5120;
   localparam int BUF_LATENCY = 3;
   localparam int MAC_GATE_LAG = 6;
@@ -185,14 +185,15 @@ module tb_tx_engine;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Scheduler stand-in: a random queue, sometimes with the wrong set
+  // Scheduler stand-in: a random queue, sometimes with the wrong set. The engine holds one grant, so the
+  // set of a fetch is the one held when its request was raised.
   int grants_offered = 0;
   int grants_taken = 0;
-  int taken_set = 0;
+  int held_set = 0;
   always @(posedge clk) begin
     if (grant_valid && grant_ready) begin
       grant_valid <= 1'b0;
-      taken_set = grant.set;
+      held_set    <= grant.set;
     end
     if (rst_n && (!grant_valid || grant_ready) && $urandom_range(99) < 30) begin
       automatic int q = $urandom_range(QUEUES - 1);
@@ -212,9 +213,14 @@ module tb_tx_engine;
   int fetch_due   = 0;
   logic [3:0] fetch_status = ST_OK;
   int link_down_descriptors = 0;
+  int request_set = 0;
+  logic fetch_req_seen = 1'b0;
 
   always @(posedge clk) begin
     fetch_ans_valid <= 1'b0;
+    fetch_req_seen  <= fetch_req_valid;
+    if (fetch_req_valid && !fetch_req_seen)
+      request_set = held_set;
     fetch_req_ready <= rst_n && fetch_queue < 0 && $urandom_range(99) < 60;
     if (fetch_req_valid && fetch_req_ready) begin
       automatic int q = fetch_req_queue;
@@ -228,7 +234,7 @@ module tb_tx_engine;
       consumer[q] += fetch_count;
       grants_taken++;
       for (int k = 0; k < fetch_count; k++)
-        frames[q][fetch_first + k].set = taken_set;
+        frames[q][fetch_first + k].set = request_set;
       fetch_beat   = 0;
       fetch_due    = int'(cycle) + $urandom_range(40, 5);
       fetch_status = ST_OK;
@@ -301,6 +307,38 @@ module tb_tx_engine;
     link_was_active <= link_active;
     if (dma_req_valid && !dma_req_valid_q)
       check(link_was_active, "DMA read started while link_active was low");
+  end
+
+  // Every request to another unit keeps its valid and data until it is taken
+  bit            fetch_held = 0;
+  bit            dma_held = 0;
+  bit            read_held = 0;
+  bit            cpl_held = 0;
+  logic [14:0]   fetch_was;
+  dma_read_req_t dma_was;
+  logic [14:0]   read_was;
+  logic [74:0]   cpl_was;
+  int            held_cycles = 0;
+
+  always @(posedge clk) begin
+    if (fetch_held)
+      check(fetch_req_valid && {fetch_req_queue, fetch_req_count} == fetch_was, "fetch request changed before it was taken");
+    if (dma_held)
+      check(dma_req_valid && dma_req == dma_was, "DMA request changed before it was taken");
+    if (read_held)
+      check(txb_rd_valid && txb_rd_address == read_was, "buffer read changed before it was taken");
+    if (cpl_held)
+      check(cpl_valid && {cpl_queue, cpl_target, cpl_ring_index, cpl_status, cpl_timestamp} == cpl_was,
+            "completion changed before it was taken");
+    held_cycles += int'(fetch_held) + int'(dma_held) + int'(read_held) + int'(cpl_held);
+    fetch_held <= fetch_req_valid && !fetch_req_ready;
+    dma_held   <= dma_req_valid && !dma_req_ready;
+    read_held  <= txb_rd_valid && !txb_rd_ready;
+    cpl_held   <= cpl_valid && !cpl_ready;
+    fetch_was  <= {fetch_req_queue, fetch_req_count};
+    dma_was    <= dma_req;
+    read_was   <= txb_rd_address;
+    cpl_was    <= {cpl_queue, cpl_target, cpl_ring_index, cpl_status, cpl_timestamp};
   end
 
   // Buffer reads: each frame handed to the MAC costs one read per 16-byte line, checksum or not
@@ -461,10 +499,20 @@ module tb_tx_engine;
       while (next_sent[q] < PER_QUEUE && frames[q][next_sent[q]].expect_status != ST_OK && next_sent[q] < consumer[q])
         next_sent[q]++;
 
-  // Completions: once each, in ring order per queue, with the expected status
+  // Completions: once each, in ring order per queue, with the expected status. The completion writer
+  // stand-in also stops for 8 to 40 cycles now and then, so that completions queue up behind the register.
   int completions = 0;
+  int cpl_stall = 0;
   always @(posedge clk) begin
-    cpl_ready <= $urandom_range(99) < 75;
+    if (cpl_stall > 0) begin
+      cpl_stall--;
+      cpl_ready <= 1'b0;
+    end else if ($urandom_range(999) < 5) begin
+      cpl_stall = $urandom_range(40, 8);
+      cpl_ready <= 1'b0;
+    end else begin
+      cpl_ready <= $urandom_range(99) < 75;
+    end
     if (cpl_valid && cpl_ready) begin
       automatic int queue = cpl_queue;
       automatic int index = next_completed[queue];
@@ -531,6 +579,7 @@ module tb_tx_engine;
              early_resends, resend_waits, wait_expired);
     $display("tb_tx_engine: %0d descriptors failed at fetch, %0d frame reads failed", link_down_descriptors, dma_link_down);
     $display("tb_tx_engine: %0d buffer reads for %0d lines sent to the MAC", buffer_reads, lines_expected);
+    $display("tb_tx_engine: %0d cycles of requests held until taken", held_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
