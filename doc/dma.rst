@@ -136,7 +136,7 @@ A rejected request issues no read and writes nothing, and its done follows withi
 
 A valid request is cut into host reads. The first read runs from the host address up to the next 64-byte boundary that is at most 256 bytes away, or to the end of the request if that comes first. Every later read starts on a 64-byte boundary and is 256 bytes or the rest of the request. For example, 600 bytes from host address ``0x1_0000_0013`` become reads of 237 bytes at ``0x1_0000_0013``, 256 bytes at ``0x1_0000_0100`` and 107 bytes at ``0x1_0000_0200``, placed at buffer offsets 0, 237 and 493. A request of 1,522 bytes needs at most seven reads. One read is issued per cycle while a tag is free and ``rd_req_ready`` allows.
 
-Each read takes one of 64 tags (``rd_req_tag``). A tag table in LUT RAM holds the slot, the buffer address of the read, its destination and its length. A completion beat is placed at the read's buffer address plus the bytes already received for that read, so ``lnic_pkt_buffer`` does the byte steering. Descriptor-store beats go out on ``desc_wr_*`` as 16-byte entries (entry index = buffer address / 16). The beats of one completion must arrive in order from ``cpl_first`` to ``cpl_last`` with no beat of another tag between them, which the transaction layer guarantees because it passes up whole packets.
+Each read takes one of 64 tags (``rd_req_tag``). A tag table in one DP16KD holds the slot, the buffer address of the read, its destination and its length. It is addressed by ``cpl_tag`` straight from the port, and its output is registered once more before the checks, so a beat sees its entry at the same stage as before. A completion beat is placed at the read's buffer address plus the bytes already received for that read, so ``lnic_pkt_buffer`` does the byte steering. Descriptor-store beats go out on ``desc_wr_*`` as 16-byte entries (entry index = buffer address / 16). The beats of one completion must arrive in order from ``cpl_first`` to ``cpl_last`` with no beat of another tag between them, which the transaction layer guarantees because it passes up whole packets.
 
 A completion with a status other than ``ST_OK`` writes nothing, and the request reports that status. A completion that carries more or fewer bytes than its read asked for reports ``ST_BAD_LENGTH``, and bytes beyond the read's length are never written. The first error of a request is kept. A request reports done with its status once all its reads have completed.
 
@@ -156,7 +156,7 @@ Write channel
 
 The six write clients are served round-robin, one request at a time, with the same length and range checks as the read channel (``ST_BAD_LENGTH``). A valid request is cut into write packets with the same rule as reads: the first ends at a 64-byte host boundary at most 256 bytes away or at the end of the request, and later packets start on 64-byte boundaries and carry at most 256 bytes. Each packet is sent as ``ceil(length / 16)`` beats with the payload packed from byte 0, and ``wr_address`` and ``wr_length`` are valid on the first beat.
 
-The channel reads the receive buffer 16 bytes at a time at any offset and keeps up to 16 beats in a FIFO in LUT RAM, counting the beats still in the buffer pipeline against its depth, so ``wr_ready`` may stall for any time. The FIFO feeds a slice of two registers, the ``wr_*`` port register and one skid entry. The skid entry is filled only while ``wr_ready`` is low, so the slice adds no latency, and ``wr_ready`` only loads registers and the done. A packet is sent one beat per cycle. Each packet costs one extra cycle to size, and each request two more (accept and check).
+The channel reads the receive buffer 16 bytes at a time at any offset and keeps up to 16 beats in a FIFO in LUT RAM, counting the beats still in the buffer pipeline against its depth, so ``wr_ready`` may stall for any time. The FIFO feeds the ``wr_*`` port register directly. The FIFO itself holds a beat that ``wr_ready`` refuses, so no skid entry is needed. The read pointer and the credit count select between values computed a cycle ahead, so ``wr_ready`` passes through at most two LUTs before a register. A packet is sent one beat per cycle. Each packet costs one extra cycle to size, and each request two more (accept and check).
 
 The done reports ``ST_OK`` one cycle after the transaction layer accepts the final beat. A rejected request reports ``ST_BAD_LENGTH`` through the same FIFO, so the dones of one client come in the order of its requests. DMA writes are posted and the transaction layer keeps them across a link loss, so the write channel ignores ``link_down``.
 
@@ -347,7 +347,7 @@ with the module, variant, speed grade and seed of its row.
      - 32
      - 9,004
 
-The DMA engine without the buffers therefore takes about 3,000 LUT4 and no EBR. Its tag table, request-table fields and write FIFO sit in LUT RAM (82 DPR16X4).
+The DMA engine without the buffers therefore takes about 3,000 LUT4 and no EBR. Its request-table fields and write FIFO sit in LUT RAM (82 DPR16X4 in these runs, 54 once the tag table moved to block RAM, as given below).
 
 .. list-table:: Maximum frequency of the single clock ``clk`` in MHz, target 93 MHz
    :header-rows: 1
@@ -442,6 +442,42 @@ seeds 1 and 2. Grade 7 and the ``-nowidelut`` variant were not rerun.
      - 122.06 MHz
 
 These runs time setup on ``clk`` alone. They report no hold figure and include neither I/O nor the placement pressure of the rest of the design.
+
+The tag table was then moved to one DP16KD, and the skid entry of the write slice was removed.
+The figures below come from ``synth_ecp5`` with its default mapping and nextpnr-ecp5 at grade 8
+with ``--placer static``. With ``-nowidelut`` the same RTL gives 7,579 LUT4 (7,869 before), 329
+CCU2C, 54 DPR16X4 and 5,794 FF. Grade 7 was not rerun.
+
+.. list-table:: lnic_dma before and after the block RAM move
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - FF
+     - CCU2C
+     - DPR16X4
+     - DP16KD
+     - TRELLIS_COMB
+     - Seed 1
+     - Seed 2
+   * - before
+     - 8,000
+     - 5,994
+     - 326
+     - 82
+     - 32
+     - not recorded
+     - 123.72 MHz
+     - 122.06 MHz
+   * - after
+     - 7,709
+     - 5,794
+     - 329
+     - 54
+     - 33
+     - 8,949
+     - 115.74 MHz
+     - 123.67 MHz
 
 Verification
 ------------

@@ -249,8 +249,9 @@ module lnic_dma_read
     end
   end
 
-  // Tag table in LUT RAM, because the block RAM clock-to-output is too slow for the check below
-  (* ram_style = "distributed" *)
+  // Tag table in block RAM. It is read with the tag straight from the port, and its output is
+  // registered again in stage 2, because the block RAM clock-to-output is too slow for the checks.
+  (* ram_style = "block", no_rw_check *)
   tag_entry_t tag_table [TAGS];
 
   always_ff @(posedge clk)
@@ -285,11 +286,11 @@ module lnic_dma_read
     beat_first  <= cpl_first;
     beat_last   <= cpl_last;
     beat_bytes  <= cpl_bytes;
+    beat_entry  <= tag_table[cpl_tag];
   end
 
   assign beat_offset = beat_first ? '0 : running;
   assign beat_total  = beat_offset + 9'(beat_bytes);
-  assign beat_entry  = tag_table[beat_tag];
 
   always_ff @(posedge clk)
     if (beat_valid)

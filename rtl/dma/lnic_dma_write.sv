@@ -212,23 +212,27 @@ module lnic_dma_write
   assign fifo_empty = write_ptr == read_ptr;
   assign head_meta  = fifo_meta[read_ptr[PTR_BITS-1:0]];
 
-  // Output slice toward the transaction layer: the port register and one skid entry. The FIFO
-  // fills the slice while the skid entry is free, so wr_ready only loads registers.
-  logic         out_valid;
-  beat_meta_t   out_meta;
-  logic         skid_valid;
-  beat_meta_t   skid_meta;
-  logic [127:0] skid_data;
-  logic         out_move;
-  logic         load_beat;
-  logic         take_marker;
-  logic         sent_final;
+  // Output register toward the transaction layer, loaded straight from the LUT-RAM FIFO. The
+  // pointer and credit updates select between values computed ahead, so wr_ready passes
+  // through at most two LUTs before a register.
+  logic              out_valid;
+  beat_meta_t        out_meta;
+  logic              out_move;
+  logic              head_beat;
+  logic              load_beat;
+  logic              take_marker;
+  logic              sent_final;
+  logic [PTR_BITS:0] read_ptr_step;
+  logic [PTR_BITS:0] credits_step;
 
-  assign out_move    = !out_valid || wr_ready;
-  assign load_beat   = !fifo_empty && !head_meta.marker && !skid_valid;
-  assign take_marker = !fifo_empty && head_meta.marker && !out_valid && !skid_valid;
-  assign pop         = load_beat || take_marker;
-  assign sent_final  = out_valid && wr_ready && out_meta.final_beat;
+  assign head_beat     = !fifo_empty && !head_meta.marker;
+  assign out_move      = !out_valid || wr_ready;
+  assign load_beat     = out_move && head_beat;
+  assign take_marker   = !fifo_empty && head_meta.marker && !out_valid;
+  assign pop           = load_beat || take_marker;
+  assign sent_final    = out_valid && wr_ready && out_meta.final_beat;
+  assign read_ptr_step = read_ptr + 1'b1;
+  assign credits_step  = credits_used + (PTR_BITS+1)'(issue || reject);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -236,31 +240,21 @@ module lnic_dma_write
       read_ptr     <= '0;
       credits_used <= '0;
       out_valid    <= 1'b0;
-      skid_valid   <= 1'b0;
     end else begin
       if (pipe_valid[READ_LATENCY])
         write_ptr <= write_ptr + 1'b1;
       if (pop)
-        read_ptr <= read_ptr + 1'b1;
-      credits_used <= credits_used + (PTR_BITS+1)'(issue || reject) - (PTR_BITS+1)'(pop);
-      if (out_move) begin
-        out_valid  <= skid_valid || load_beat;
-        skid_valid <= 1'b0;
-      end else if (load_beat) begin
-        skid_valid <= 1'b1;
-      end
+        read_ptr <= read_ptr_step;
+      credits_used <= pop ? credits_step - 1'b1 : credits_step;
+      if (out_move)
+        out_valid <= head_beat;
     end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (out_move) begin
-      out_meta <= skid_valid ? skid_meta : head_meta;
-      wr_data  <= skid_valid ? skid_data : fifo_data[read_ptr[PTR_BITS-1:0]];
+      out_meta <= head_meta;
+      wr_data  <= fifo_data[read_ptr[PTR_BITS-1:0]];
     end
-    if (!skid_valid) begin
-      skid_meta <= head_meta;
-      skid_data <= fifo_data[read_ptr[PTR_BITS-1:0]];
-    end
-  end
 
   assign wr_valid   = out_valid;
   assign wr_address = out_meta.address;

@@ -60,7 +60,6 @@ module lnic_event_writer
     EV_IDLE,
     EV_ENQUEUE,
     EV_WAIT,
-    EV_WRITE,
     EV_DRAIN,
     EV_INTERRUPT
   } state_e;
@@ -73,91 +72,73 @@ module lnic_event_writer
   logic          own_valid;
   short_write_t  own_sw;
   logic          prefer_own;
-  logic          raise;
 
   // Take error interrupts first, then arm results, then completion events
   logic take_error;
   logic take_arm;
   logic take_event;
 
-  assign take_error = running && state == EV_IDLE && err_valid;
-  assign take_arm   = running && state == EV_IDLE && !err_valid && aev_valid;
-  assign take_event = running && state == EV_IDLE && !err_valid && !aev_valid && cev_valid;
+  logic idle;
+
+  assign idle       = running && state == EV_IDLE && !own_valid;
+  assign take_error = idle && err_valid;
+  assign take_arm   = idle && !err_valid && aev_valid;
+  assign take_event = idle && !err_valid && !aev_valid && cev_valid;
   assign err_ready  = take_error;
   assign aev_ready  = take_arm;
   assign cev_ready  = take_event;
 
-  // Take the completion writer's short writes through a skid pair, so its ready is a register
+  // Hold one short write of the completion writer. Its ready is a register, so the slice takes
+  // one write every second cycle, which is the host link's own rate for short writes.
   logic         cpl_held_valid;
   short_write_t cpl_held;
-  logic         cpl_skid_valid;
-  short_write_t cpl_skid;
   logic         cpl_held_take;
-  logic         cpl_move;
   logic         cpl_accept;
+  logic         cpl_held_next;
 
-  assign cpl_move   = !cpl_held_valid || cpl_held_take;
-  assign cpl_accept = cpl_sw_valid && cpl_sw_ready;
+  assign cpl_accept    = cpl_sw_valid && cpl_sw_ready;
+  assign cpl_held_next = (cpl_held_valid && !cpl_held_take) || cpl_accept;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       cpl_held_valid <= 1'b0;
-      cpl_skid_valid <= 1'b0;
       cpl_sw_ready   <= 1'b0;
     end else begin
-      if (cpl_move) begin
-        cpl_held_valid <= cpl_skid_valid || cpl_accept;
-        cpl_skid_valid <= 1'b0;
-        cpl_sw_ready   <= 1'b1;
-      end else begin
-        cpl_skid_valid <= cpl_skid_valid || cpl_accept;
-        cpl_sw_ready   <= !(cpl_skid_valid || cpl_accept);
-      end
+      cpl_held_valid <= cpl_held_next;
+      cpl_sw_ready   <= !cpl_held_next;
     end
 
-  always_ff @(posedge clk) begin
-    if (cpl_move)
-      cpl_held <= cpl_skid_valid ? cpl_skid : cpl_sw;
-    if (!cpl_skid_valid)
-      cpl_skid <= cpl_sw;
-  end
+  always_ff @(posedge clk)
+    if (cpl_sw_ready)
+      cpl_held <= cpl_sw;
 
   // Share the short-write port, alternating when both wait
+  logic         cpl_offer;
   logic         select_own;
-  logic         out_room;
-  logic         out_take;
-  logic         out_skid_valid;
-  short_write_t out_skid;
-  short_write_t out_next;
   logic         out_move;
+  logic         out_take;
+  logic         own_take;
+  short_write_t out_next;
 
   // Hold back the completion writer while an event write drains ahead of its interrupt
-  assign out_room      = !out_skid_valid && state != EV_DRAIN;
-  assign select_own    = own_valid && (prefer_own || !cpl_held_valid);
-  assign out_take      = (own_valid || cpl_held_valid) && out_room;
+  assign cpl_offer     = cpl_held_valid && state != EV_DRAIN;
+  assign select_own    = own_valid && (prefer_own || !cpl_offer);
   assign out_next      = select_own ? own_sw : cpl_held;
+  assign out_move      = !sw_valid || sw_ready;
+  assign out_take      = out_move && (own_valid || cpl_offer);
+  assign own_take      = out_take && select_own;
   assign cpl_held_take = out_take && !select_own;
 
-  // Drive the short-write port from a register and a skid entry
-  assign out_move = !sw_valid || sw_ready;
-
+  // Drive the short-write port from one register
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      sw_valid       <= 1'b0;
-      out_skid_valid <= 1'b0;
-    end else if (out_move) begin
-      sw_valid       <= out_skid_valid || out_take;
-      out_skid_valid <= 1'b0;
-    end else if (out_take) begin
-      out_skid_valid <= 1'b1;
-    end
+    if (!rst_n)
+      sw_valid <= 1'b0;
+    else if (out_move)
+      sw_valid <= own_valid || cpl_offer;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (out_move)
-      sw <= out_skid_valid ? out_skid : out_next;
-    if (!out_skid_valid)
-      out_skid <= out_next;
-  end
+      sw <= out_next;
 
   // Place the event in its ring
   logic [15:0] ring_mask;
@@ -187,7 +168,6 @@ module lnic_event_writer
       own_valid    <= 1'b0;
       own_sw       <= '0;
       prefer_own   <= 1'b0;
-      raise        <= 1'b0;
       irq_valid    <= 1'b0;
       irq_vector   <= '0;
       overflow     <= 1'b0;
@@ -197,6 +177,8 @@ module lnic_event_writer
 
       if (out_take)
         prefer_own <= !select_own;
+      if (own_take)
+        own_valid <= 1'b0;
 
       case (state)
         EV_IDLE: begin
@@ -235,8 +217,7 @@ module lnic_event_writer
               own_sw.length       <= 5'd8;
               own_sw.data         <= {64'd0, entry};
               irq_vector          <= 16'(eq_rsp.target);
-              raise               <= eq_rsp.raise_event;
-              state               <= EV_WRITE;
+              state               <= eq_rsp.raise_event ? EV_DRAIN : EV_IDLE;
             end else begin
               overflow <= eq_rsp.status == ST_OK;
               state    <= EV_IDLE;
@@ -245,15 +226,8 @@ module lnic_event_writer
         end
 
         // Send the interrupt only after its event write has left the port
-        EV_WRITE: begin
-          if (out_take && select_own) begin
-            own_valid <= 1'b0;
-            state     <= raise ? EV_DRAIN : EV_IDLE;
-          end
-        end
-
         EV_DRAIN: begin
-          if (!out_skid_valid && (!sw_valid || sw_ready)) begin
+          if (!own_valid && out_move) begin
             irq_valid <= 1'b1;
             state     <= EV_INTERRUPT;
           end

@@ -86,14 +86,17 @@ module lnic_link_tx
   seq_t send_seq;
   seq_t sealed_seq;
 
-  // Packet table by sequence number modulo the window
+  // Packet table by sequence number modulo the window, in block RAM. The release of the replay
+  // buffer needs only the first flit, so a copy of it stays in distributed RAM for that read.
   typedef struct packed {
     buffer_address_t start;
     logic [4:0]      flits;
+    logic [47:0]     crc;
   } slot_t;
 
-  slot_t       slot_table [WINDOW];
-  logic [47:0] crc_table  [WINDOW];
+  (* ram_style = "block", no_rw_check *)
+  slot_t           packet_table [WINDOW];
+  buffer_address_t start_table  [WINDOW];
 
   // Credits: consumed by us, limits from the far end, freed by our own receiver
   credit_t consumed [3];
@@ -232,7 +235,17 @@ module lnic_link_tx
 
   always_ff @(posedge clk)
     if (crc_in_valid && crc_in_header)
-      slot_table[crc_in_seq[SLOT_BITS-1:0]] <= '{start: crc_in_address, flits: crc_in_flits};
+      start_table[crc_in_seq[SLOT_BITS-1:0]] <= crc_in_address;
+
+  // Carry the first flit and length to the seal
+  buffer_address_t packet_start;
+  logic [4:0]      packet_flits;
+
+  always_ff @(posedge clk)
+    if (crc_in_valid && crc_in_header) begin
+      packet_start <= crc_in_address;
+      packet_flits <= crc_in_flits;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) crc_in_valid <= 1'b0;
@@ -270,10 +283,12 @@ module lnic_link_tx
       header_crc16 <= crc16_header_fields(crc_in_flit[127:48]);
   end
 
-  logic [31:0] crc_state;
-  logic        seal_valid;
-  seq_t        seal_seq;
-  logic [15:0] seal_crc16;
+  logic [31:0]     crc_state;
+  logic            seal_valid;
+  seq_t            seal_seq;
+  logic [15:0]     seal_crc16;
+  buffer_address_t seal_start;
+  logic [4:0]      seal_flits;
 
   always_ff @(posedge clk)
     if (term_valid)
@@ -288,11 +303,29 @@ module lnic_link_tx
     if (term_valid && term_last) begin
       seal_seq   <= term_seq;
       seal_crc16 <= header_crc16;
+      seal_start <= packet_start;
+      seal_flits <= packet_flits;
     end
 
   always_ff @(posedge clk)
     if (seal_valid)
-      crc_table[seal_seq[SLOT_BITS-1:0]] <= {crc_state, seal_crc16 ^ crc16_packet_crc(crc_state)};
+      packet_table[seal_seq[SLOT_BITS-1:0]] <= '{start: seal_start, flits: seal_flits,
+                                                 crc: {crc_state, seal_crc16 ^ crc16_packet_crc(crc_state)}};
+
+  // Read the entry of the next packet to send a cycle ahead. It is good once the read found the
+  // packet sealed and the sequence number has not moved since.
+  slot_t                send_slot;
+  logic [SLOT_BITS-1:0] send_slot_seq;
+  logic                 send_slot_sealed;
+
+  always_ff @(posedge clk) begin
+    send_slot     <= packet_table[send_seq[SLOT_BITS-1:0]];
+    send_slot_seq <= send_seq[SLOT_BITS-1:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) send_slot_sealed <= 1'b0;
+    else        send_slot_sealed <= send_seq != sealed_seq && !cold_start;
 
   // Sender: control flits between packets, packets from the replay buffer
   localparam int FIFO_DEPTH = 4;
@@ -343,7 +376,7 @@ module lnic_link_tx
                                     || ack_quiet >= 9'(REPEAT_INTERVAL));
   assign credit_due   = got_status && ((credit_pending && credit_age >= 6'(ACK_DELAY))
                                     || credit_quiet >= 9'(REPEAT_INTERVAL));
-  assign packet_ready = active && send_seq != sealed_seq;
+  assign packet_ready = active && send_slot_sealed && send_slot_seq == send_seq[SLOT_BITS-1:0];
 
   typedef enum logic [2:0] {
     PICK_NONE,
@@ -373,14 +406,10 @@ module lnic_link_tx
   assign nak_sent = pick == PICK_NAK;
 
   // Build the flit to issue
-  slot_t       send_slot;
-  logic [47:0] send_crc;
   credit_t     posted_limit_local;
   credit_t     nonposted_limit_local;
   credit_t     completion_limit_local;
 
-  assign send_slot              = slot_table[send_seq[SLOT_BITS-1:0]];
-  assign send_crc               = crc_table[send_seq[SLOT_BITS-1:0]];
   assign posted_limit_local     = freed[CLASS_POSTED] + credit_t'(POSTED_CAPACITY);
   assign nonposted_limit_local  = freed[CLASS_NONPOSTED] + credit_t'(NONPOSTED_CAPACITY);
   assign completion_limit_local = UNLIMITED_COMPLETION ? '0
@@ -390,7 +419,7 @@ module lnic_link_tx
     issue_valid  = pick != PICK_NONE;
     issue_memory = pick == PICK_PACKET || pick == PICK_FLIT;
     issue_patch  = pick == PICK_PACKET;
-    issue_crc    = send_crc;
+    issue_crc    = send_slot.crc;
     issue_body   = '0;
     case (pick)
       PICK_STATUS: begin
@@ -557,7 +586,7 @@ module lnic_link_tx
         if (release_to != oldest)
           progress <= 1'b1;
         tail_address <= release_tail_seq == next_seq ? write_address
-                      : slot_table[release_tail_seq[SLOT_BITS-1:0]].start;
+                      : start_table[release_tail_seq[SLOT_BITS-1:0]];
         if (nak_valid || warm_start) begin
           send_seq       <= release_to;
           replay_started <= nak_valid;

@@ -708,13 +708,18 @@ module lnic_transaction_layer
 
   localparam int FIFO_BITS = $clog2(RECORD_FIFO_DEPTH);
 
+  (* ram_style = "block", no_rw_check *)
   record_entry_t          record_fifo [RECORD_FIFO_DEPTH];
   logic [FIFO_BITS:0]     fifo_head;
+  logic [FIFO_BITS:0]     head_next;
   logic [FIFO_BITS:0]     fifo_tail;
   logic                   fifo_push;
   logic                   fifo_pop;
   logic                   fifo_full;
+  record_entry_t          fifo_read;
+  logic                   read_ready;
   record_entry_t          fifo_front;
+  logic                   fifo_ready;
   logic                   register_kind;
 
   // Memory writes toward the front end are not expected; they pass as empty entries so their
@@ -723,13 +728,31 @@ module lnic_transaction_layer
                       || rx_kind == FLIT_MEM_WRITE;
   assign fifo_full     = (fifo_tail - fifo_head) == (FIFO_BITS+1)'(RECORD_FIFO_DEPTH);
   assign fifo_push     = rx_payload && register_kind && !fifo_full && !link_cold;
-  assign fifo_front    = record_fifo[fifo_head[FIFO_BITS-1:0]];
+  assign head_next     = link_cold ? '0 : fifo_head + (FIFO_BITS+1)'(fifo_pop);
 
-  always_ff @(posedge clk)
+  // Read the front entry a cycle ahead from block RAM. An entry written in the cycle of its
+  // read is not seen, so a read counts only once it came after the write.
+  always_ff @(posedge clk) begin
     if (fifo_push)
       record_fifo[fifo_tail[FIFO_BITS-1:0]] <= '{flit: up_flit, nonposted: rx_kind == FLIT_REC_NONPOSTED,
                                                  skip: rx_kind == FLIT_MEM_WRITE,
                                                  free: up_last ? 2'd2 : 2'd1};
+    fifo_read <= record_fifo[head_next[FIFO_BITS-1:0]];
+  end
+
+  // Copy the front into fabric registers, because the block RAM clock-to-output is too slow for
+  // the record decode and the pop. The copy is stale for the cycle after a pop.
+  always_ff @(posedge clk)
+    fifo_front <= fifo_read;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+      fifo_ready <= 1'b0;
+    end else begin
+      read_ready <= !link_cold && head_next != fifo_tail;
+      fifo_ready <= !link_cold && read_ready && !fifo_pop;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -740,7 +763,7 @@ module lnic_transaction_layer
       fifo_tail <= '0;
     end else begin
       if (fifo_push) fifo_tail <= fifo_tail + 1'b1;
-      if (fifo_pop)  fifo_head <= fifo_head + 1'b1;
+      fifo_head <= head_next;
     end
 
   // Register engine: one access at a time
@@ -762,11 +785,9 @@ module lnic_transaction_layer
   logic [7:0]    read_tag;
   logic [31:0]   answer_data;
   logic [3:0]    answer_status;
-  logic          fifo_ready;
   logic          answer_done;
   logic          record_done;
 
-  assign fifo_ready   = fifo_head != fifo_tail;
   assign record       = half ? fifo_front.flit[127:64] : fifo_front.flit[63:0];
   assign record_write = !fifo_front.skip && !fifo_front.nonposted && record[63:60] == REC_REG_WRITE;
   assign record_read  = !fifo_front.skip && fifo_front.nonposted && record[63:60] == REC_REG_READ;

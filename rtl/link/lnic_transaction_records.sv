@@ -50,7 +50,6 @@ module lnic_transaction_records #(
 
   assign push       = push_valid && !abort;
   assign last_take  = sending && data_take && count_t'({pair_index, 1'b0}) + count_t'(2) >= sent_count;
-  assign free_slots = count_t'(SLOTS) - count;
   assign empty      = count == '0;
   assign request    = count != '0 && !sending && !in_group;
 
@@ -115,7 +114,8 @@ module lnic_transaction_records #(
       end
     end
 
-  // Keep the packet size in registers, off the path into the credit check
+  // Keep the packet size and the free count in registers, off the paths into the credit check
+  // and the record intake
   logic [COUNT_BITS-2:0] pairs;
 
   always_comb
@@ -123,11 +123,13 @@ module lnic_transaction_records #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      length <= '0;
-      flits  <= 5'd1;
+      length     <= '0;
+      flits      <= 5'd1;
+      free_slots <= count_t'(SLOTS);
     end else begin
-      length <= 10'({pairs, 4'h0});
-      flits  <= 5'(pairs) + 5'd1;
+      length     <= 10'({pairs, 4'h0});
+      flits      <= 5'(pairs) + 5'd1;
+      free_slots <= count_t'(SLOTS) - count_next;
     end
 
   // Pad an odd count with a null record

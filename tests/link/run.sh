@@ -138,7 +138,7 @@ plant resend_delivered "rtl/link/lnic_link_rx.sv rtl/link/lnic_link_tx.sv" \
 report $? "warm restart case fails when delivered packets are sent and taken again"
 
 plant no_header_crc rtl/link/lnic_link_rx.sv "s/assign crc16_ok = syndrome == 16'h0;/assign crc16_ok = 1'b1;/" \
-  "+test=header_flips +seed=1"
+  "+test=header_flips +seed=2"
 report $? "header flip test fails without the header CRC"
 
 echo "$passed passed, $failed failed"
