@@ -42,9 +42,9 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
    * - DR5
      - Frames granted before a slot close reach the MAC after it and are discarded, and software can resubmit them only out of order.
      - serious
-     - A gated frame returns uncompleted, is parked per set and is sent first when the set reopens. The minimum useful slot is specified.
+     - A gated frame returns uncompleted, is parked per set and is sent first when the set reopens. A parked list is read again as soon as no frame of its set is in flight, also while the set is closed, and the MAC holds a resend-marked frame of a closed set for up to one maximum frame time. The minimum useful slot is specified.
      - two 125 us slots with 1,518-byte backlogs in both sets
-     - unit tests pass, quiesce_parked and parked_order fail (listed)
+     - unit tests pass, quiesce_parked and parked_order pass
    * - DR6
      - A descriptor fetch or completion batch near the ring end reads or writes past it.
      - serious

@@ -499,6 +499,6 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - Receive frame for an empty, disabled or poisoned queue
      - Dropped and counted in RX_DROP_QUEUE. Other queues are not held up.
    * - Slot close while frames of that set are granted or in the MAC FIFO
-     - A frame already started ends. A frame not yet started returns to its engine, is parked with every later frame of its set in order, and is sent first when the set next opens.
+     - A frame already started ends. A frame not yet started returns to its engine, is parked with every later frame of its set in order, and is sent first when the set next opens. A resend-marked frame of a closed set waits at the head of the MAC FIFO for up to 12.3 us, and frames of other sets behind it wait with it.
    * - Register access in the first cycle after a domain reset ends
      - Answered normally. During the reset it is answered at once with ST_TIMEOUT.
