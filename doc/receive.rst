@@ -87,9 +87,9 @@ RX_BYTES counts the frame length without FCS, including the bytes that truncatio
 Descriptors, writes and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. The count is at most four and never more than the answer chain has room for. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops only the oldest frame of the request. Each answer beat is registered as it arrives, one cycle after the fetch unit sends it, and then waits in a chain of four registers until its frame is written. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
+The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. The count is at most four and never more than the answer chain has room for. The chain holds eight descriptors, so a request of four can go out while the four of the previous answer still wait for their frames to be written. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops only the oldest frame of the request. Each answer beat is registered as it arrives, one cycle after the fetch unit sends it, and then waits in a chain of eight registers until its frame is written. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
 
-A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip. Frames of one queue share it, up to four at a time, but consecutive frames of different queues each need their own round trip. With the host read latency of 2 us (A) a round trip takes at least about 2.5 us, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
+A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With a chain of four, a request found two descriptors still held and asked for two, which limited every port to 0.57 M frames/s. With the chain of eight a request carries 3.6 descriptors on average, and every port of that case receives 1,000,000 frames/s without a drop. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
 
 Buffer occupancy at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +257,7 @@ The choice of the next completion overlaps the copy of the current one, so the i
 Event writer
 ------------
 
-The event writer serves one request at a time: the error interrupt first, then arm results from the register decoder, then events from the completion writer. For an event it issues ENQUEUE with count 1 to the event queue manager, writes the 8-byte event at base + 8 (pointer mod size) with its phase bit, and then, if the event queue was armed, sends an interrupt with the event queue's vector (its TARGET field). The interrupt is offered only after the event write has been accepted. A full event queue drops the event and pulses ``overflow``. A disabled or poisoned event queue drops it silently.
+The event writer serves one request at a time: the error interrupt first, then arm results from the register decoder, then events from the completion writer. For an event it issues ENQUEUE with count 1 to the event queue manager, writes the 8-byte event at base + 8 (pointer mod size) with its phase bit, and then, if the event queue was armed, sends an interrupt with the event queue's vector (its TARGET field). The interrupt is offered only after the event write has been accepted. An arm result with ``aev_interrupt`` set waits in the same way until the short-write register is empty, because the event that put entries past your consumer index can still be waiting there, and the transaction layer may take an interrupt ahead of a waiting short write. A full event queue drops the event and pulses ``overflow``. A disabled or poisoned event queue drops it silently.
 
 The event writer also owns the transaction layer's short-write port. The completion writer's writes pass through it, and when both have a write waiting they take turns.
 
@@ -402,6 +402,8 @@ Requests that meet
      - The completion waits until the slot is enqueued (at most the four cycles of a copy into that slot, then the enqueue), then opens a new slot. Order is kept.
    * - Completion writer and event writer both writing
      - They alternate on the short-write port. An event is never offered before the writes of its batch have been accepted, and an interrupt never before its event.
+   * - Arm write and an event in flight to the same event queue
+     - The queue manager orders them. ARM first: the ENQUEUE sees the queue armed and the interrupt follows the event write. ENQUEUE first: the ARM sees the producer past your consumer index and the decoder raises the interrupt at once, and the event writer holds it until the event's write has left the short-write register. In either order the event reaches you before its interrupt.
    * - Full completion or event queue
      - Its entries are dropped and counted, the error interrupt is raised, and other queues carry on.
    * - Two ports selecting one receive queue
@@ -533,6 +535,36 @@ The address adder of a split write is four bits narrower, because the first piec
      - 918
 
 For six engines this comes to about 940 LUT sites fewer by the count above and six DP16KD. The worst path after the change runs from the frame length through the truncation compare and the split-length subtraction into ``dma_req.length`` (7.64 ns of the 10.75 ns period at seed 1). The whole design has not been placed and routed with this change.
+
+The answer chain was later lengthened from four to eight descriptors, so that a port can take four frames per descriptor round trip. The new stages load from the stage above without a multiplexer, so the chain costs flip-flops and almost no LUTs. The figures come from the same commands (``-nowidelut``, seeds 1 and 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chain of four
+     - Chain of eight
+   * - Fmax, clk, after routing, seeds 1 and 2 (target 93 MHz)
+     - 130.89 and 133.30 MHz
+     - 134.30 and 128.60 MHz
+   * - LUT4 (Yosys)
+     - 600
+     - 616
+   * - CCU2C
+     - 87
+     - 87
+   * - distributed RAM (DPR16X4)
+     - 15
+     - 15
+   * - flip-flops
+     - 1,218
+     - 1,583
+   * - EBR (DP16KD)
+     - 1
+     - 1
+   * - TRELLIS_COMB (nextpnr)
+     - 918
+     - 934
 
 The unit estimates allow about 500 LUTs for one receive engine, and the target for one engine is 900 LUTs. The engine misses both (918 TRELLIS_COMB). Its LUTs go to the parts below, which every frame needs:
 

@@ -88,7 +88,8 @@ module lnic_rx_engine
   localparam int MAX_LENGTH   = 1518;
   localparam int SLOT_BITS    = 4;
   localparam int FRAME_SLOTS  = 1 << SLOT_BITS;
-  localparam int AHEAD        = 4;
+  localparam int AHEAD        = 8;
+  localparam int BATCH        = 4;
   localparam int LINE_BITS    = BUF_ADDR_BITS - 4;
 
   // The hash, the timestamp and checksum bits [7:0] are kept in block RAM
@@ -496,11 +497,12 @@ module lnic_rx_engine
     end
   end
 
-  // Descriptor requests, up to four descriptors held or asked for
+  // Descriptor requests, up to eight descriptors held or asked for
 
   // Ask for the waiting frames of one queue in a single request. The fetch unit takes one
   // request per requester at a time, so one descriptor per round trip falls behind the
-  // frame rate once the host read path is busy.
+  // frame rate once the host read path is busy. The chain below holds two requests, so the
+  // next request goes out while the frames of the last answer are still being written.
   typedef enum logic [1:0] {
     ASK_IDLE,
     ASK_GATHER,
@@ -509,7 +511,7 @@ module lnic_rx_engine
 
   ask_e                 ask_state;
   logic                 retire_read;
-  logic [2:0]           desc_held;
+  logic [3:0]           desc_held;
   logic                 ask_pending;
   logic                 ask_skip;
   logic                 ask_start;
@@ -527,12 +529,13 @@ module lnic_rx_engine
 
   assign ask_pending = ask_state == ASK_IDLE && !retire_read && ask_ptr != fill_ptr;
   assign ask_skip    = ask_pending && (ask_cancelled || frame_read.receive_queue[10]);
-  assign ask_start   = ask_pending && !ask_skip && desc_held < 3'(AHEAD);
+  assign ask_start   = ask_pending && !ask_skip && desc_held < 4'(AHEAD);
   assign read_slot   = retire_read ? retire_ptr[SLOT_BITS-1:0] : ask_ptr[SLOT_BITS-1:0];
 
-  // Stop gathering at a frame of another queue, at the chain room left, or at a cold restart
-  assign gather_more = scan_ptr != fill_ptr && !frame_cancelled
-                    && {1'b0, batch_count} + {1'b0, desc_held} < 4'(AHEAD)
+  // Stop gathering at a frame of another queue, at four frames, at the chain room left, or at
+  // a cold restart
+  assign gather_more = scan_ptr != fill_ptr && !frame_cancelled && batch_count != 3'(BATCH)
+                    && 4'(batch_count) + desc_held < 4'(AHEAD)
                     && queue_mem[scan_ptr[SLOT_BITS-1:0]] == {1'b0, batch_queue};
 
   assign beats_total = (beat_count == 3'd0) ? 3'd1 : beat_count;
@@ -606,11 +609,11 @@ module lnic_rx_engine
       if (ask_skip || beat_valid)
         ask_ptr <= ask_ptr + 1'b1;
 
-      desc_held <= desc_held + {2'd0, beat_valid} - {2'd0, desc_pop};
+      desc_held <= desc_held + 4'(beat_valid) - 4'(desc_pop);
     end
   end
 
-  // Answers enter at the top of a four-stage chain and drop to the lowest free
+  // Answers enter at the top of an eight-stage chain and drop to the lowest free
   // stage, so each stage is loaded from one place only. A stage moves down when
   // the one below is empty or moving, so the top is free whenever a request is out.
   desc_entry_t      desc_answer;
