@@ -56,7 +56,8 @@ def main():
                   f"{script}: nextpnr-ecp5 speed must be 8, 7 or the grade argument")
     check(calls > 0, "no nextpnr-ecp5 call found in the flow")
     synth = open("flow/synth.sh").read()
-    check("synth_ecp5 -top lnic_top" in synth, "flow/synth.sh must run synth_ecp5 on lnic_top")
+    check(re.search(r"synth_ecp5( -nowidelut)? -top lnic_top", synth) is not None,
+          "flow/synth.sh must run synth_ecp5 on lnic_top")
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

@@ -11,7 +11,7 @@ start=$(date +%s)
 yosys -q -l build/synth/yosys.log -p "
   read_slang $cells -f flow/rtl.f --top lnic_top
   hierarchy -check -top lnic_top
-  synth_ecp5 -top lnic_top -json build/synth/lnic_top.json
+  synth_ecp5 -nowidelut -top lnic_top -json build/synth/lnic_top.json
   tee -q -o build/synth/stat.txt stat
 " > /dev/null
 echo "synth: finished in $(( $(date +%s) - start )) s"
