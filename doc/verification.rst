@@ -335,7 +335,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - the next packets from the front end are lost whole on their way to the host
    * - ``poll_register``
      - address, microseconds
-     - sixteen reads of the register are kept queued, each answered ST_OK or ST_TIMEOUT
+     - 48 reads of the register are kept queued, enough to cover a read's round trip of up to 470 core cycles, each answered ST_OK or ST_TIMEOUT
    * - ``quiesce``
      - transmit queue, move, count
      - once STATUS shows at least count descriptors outstanding: a ring write that must be refused, a disable, STATUS read until quiesced (bit1 must equal outstanding zero in every read, and one read must see work outstanding), then with move set the ring with its waiting descriptors moves to a new base, and the queue is enabled and rung again
@@ -531,7 +531,7 @@ Each domain reset of the design is tested alone and in mid-traffic, with an acce
    * - eth_tx
      - ``reset_eth_tx``
      - lock of the Ethernet PLL held low through a force in ``tb_top``, because both PLLs take ``clk_ref``
-     - Sixteen reads of ``PTP_INCREMENT`` stay queued through the reset. The monitor requires ST_TIMEOUT during the reset and an access answered normally at most 40 core cycles after it ends.
+     - A 20 us lock loss, so that the driver's writes after the first error completions are over before it ends, and 48 reads of ``PTP_INCREMENT`` queued through it. The monitor requires ST_TIMEOUT during the reset and an access answered normally at most 40 core cycles after it ends.
    * - eth_rx0 to eth_rx5
      - ``reset_eth_rx``, ``rx_clock_stop``, ``ci_short``
      - PHY receive clock stopped

@@ -145,8 +145,9 @@ void QmMonitor::bridge(bool answer, int status, uint64_t cycle) {
   uint64_t taken = bridge_taken_.front();
   bridge_taken_.pop_front();
 
-  // The bridge sees the far reset through synchronizers, so judge only accesses taken more
-  // than 8 cycles from an edge of the eth_tx reset
+  // The far side of the bridge leaves reset one eth_tx cycle after the domain, and the core
+  // side sees that through four synchronizer flops, so an access taken up to 5 cycles after
+  // the release still times out. Judge only accesses taken more than 8 cycles from an edge.
   bool near_edge = taken < eth_tx_edge_cycle_ + 8 && taken + 8 > eth_tx_edge_cycle_;
   bool after_release = !eth_tx_in_reset_ && taken >= eth_tx_edge_cycle_;
   if (status == 9) bridge_timeouts_++;
@@ -161,6 +162,7 @@ void QmMonitor::bridge(bool answer, int status, uint64_t cycle) {
                   status, static_cast<unsigned long long>(cycle - taken));
     if (on_error) on_error(text);
   }
+  // Count the distance from the domain release, which is never later than the bridge's own
   if (after_release && eth_tx_edge_cycle_ > 0 && status == 0) {
     int64_t distance = static_cast<int64_t>(taken - eth_tx_edge_cycle_);
     if (bridge_closest_ < 0 || distance < bridge_closest_) bridge_closest_ = distance;

@@ -23,6 +23,7 @@ constexpr int kErrorVector = 63;
 constexpr uint64_t kDrainCycles = 1400;
 constexpr uint64_t kRxQuietCycles = 2800;
 constexpr uint64_t kGuardBytes = 64;
+constexpr int kPolledReads = 48;
 
 uint8_t guard_byte(uint64_t address) { return static_cast<uint8_t>(0xA5 ^ (address * 29)); }
 
@@ -587,8 +588,11 @@ void Driver::run_overrange() {
 }
 
 void Driver::poll_read() {
-  // Sixteen reads of the polled register stay queued, so the register bus is never idle
-  while (cycle_ < poll_until_ && poll_pending_ < 16) {
+  // Keep 48 reads of the polled register queued. A read that the eth_tx bridge answers at
+  // once in reset takes about 10 core cycles at the decoder, and its round trip through both
+  // link directions is 250 cycles or more, so a shorter queue leaves the bus idle between
+  // batches.
+  while (cycle_ < poll_until_ && poll_pending_ < kPolledReads) {
     poll_pending_++;
     read(poll_address_, [this](int status, uint32_t) {
       poll_pending_--;
