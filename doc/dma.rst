@@ -116,7 +116,7 @@ A read client may read its data from the transmit buffer or the descriptor store
 Read channel
 ------------
 
-Transmit engines 0 to 5 are clients 0 to 5 and the descriptor fetch unit is client 6. The channel accepts one request at a time. While the descriptor fetch unit offers a request, the transmit clients are held back, so the descriptor read is the next request accepted. The transmit clients are otherwise served round-robin. A request takes one of 16 request slots, and a client may have several requests outstanding.
+Transmit engines 0 to 5 are clients 0 to 5 and the descriptor fetch unit is client 6. The channel accepts one request at a time. While the descriptor fetch unit offers a request, the transmit clients are held back, so the descriptor read is the next request accepted. The transmit clients are otherwise served round-robin. A request takes one of 16 request slots from acceptance until its reads are issued, and a client may have several requests outstanding. A request that needs more than one host read keeps its slot until its done, because the slot counts its outstanding reads and keeps its first error. A request of one read gives its slot back when the read is issued, and its tag carries the client and requester from then on. Every request of at most 193 bytes is a single read, so at 64 bytes (frame reads and descriptor reads of up to four entries) the slots are held for about three cycles each and only the 64 tags limit the reads in flight. With 16 slots held for the whole host read latency (about 211 cycles) the channel took one request per 13 cycles, which held the transmit rate of six ports to 0.64 to 0.84 M frames/s.
 
 The priority matters at line rate. A frame read takes up to seven tags, and under two-way traffic the transmit engines keep all 64 tags in use. In plain round-robin a 16-byte descriptor read then waited about 11 us for its turn, which held up every receive engine. The descriptor fetch unit has at most twelve short requests open, so the transmit clients cannot be starved. The engine checks every request before it issues anything:
 
@@ -136,9 +136,9 @@ A rejected request issues no read and writes nothing, and its done follows withi
 
 A valid request is cut into host reads. The first read runs from the host address up to the next 64-byte boundary that is at most 256 bytes away, or to the end of the request if that comes first. Every later read starts on a 64-byte boundary and is 256 bytes or the rest of the request. For example, 600 bytes from host address ``0x1_0000_0013`` become reads of 237 bytes at ``0x1_0000_0013``, 256 bytes at ``0x1_0000_0100`` and 107 bytes at ``0x1_0000_0200``, placed at buffer offsets 0, 237 and 493. A request of 1,522 bytes needs at most seven reads. One read is issued per cycle while a tag is free and ``rd_req_ready`` allows.
 
-Each read takes one of 64 tags (``rd_req_tag``). A tag table in one DP16KD holds the slot, the buffer address of the read, its destination and its length. It is addressed by ``cpl_tag`` straight from the port, and its output is registered once more before the checks, so a beat sees its entry at the same stage as before. A completion beat is placed at the read's buffer address plus the bytes already received for that read, so ``lnic_pkt_buffer`` does the byte steering. Descriptor-store beats go out on ``desc_wr_*`` as 16-byte entries (entry index = buffer address / 16). The beats of one completion must arrive in order from ``cpl_first`` to ``cpl_last`` with no beat of another tag between them, which the transaction layer guarantees because it passes up whole packets.
+Each read takes one of 64 tags (``rd_req_tag``). A tag table in one DP16KD, 36 bits wide, holds the buffer address of the read, its destination, its length and a flag for a request of one read. The remaining 11 bits hold the slot, or for a request of one read its client and requester. It is addressed by ``cpl_tag`` straight from the port, and its output is registered once more before the checks, so a beat sees its entry at the same stage as before. A completion beat is placed at the read's buffer address plus the bytes already received for that read, so ``lnic_pkt_buffer`` does the byte steering. Descriptor-store beats go out on ``desc_wr_*`` as 16-byte entries (entry index = buffer address / 16). The beats of one completion must arrive in order from ``cpl_first`` to ``cpl_last`` with no beat of another tag between them, which the transaction layer guarantees because it passes up whole packets.
 
-A completion with a status other than ``ST_OK`` writes nothing, and the request reports that status. A completion that carries more or fewer bytes than its read asked for reports ``ST_BAD_LENGTH``, and bytes beyond the read's length are never written. The first error of a request is kept. A request reports done with its status once all its reads have completed.
+A completion with a status other than ``ST_OK`` writes nothing, and the request reports that status. A completion that carries more or fewer bytes than its read asked for reports ``ST_BAD_LENGTH``, and bytes beyond the read's length are never written. The first error of a request is kept. A request reports done with its status once all its reads have completed. The done of a request of one read is taken from the tag table and passes two registers, so it keeps the same latency as a done from the request table. When both have a done in the same cycle, the request of one read goes first and the request table waits. Requests are accepted at most one every third cycle, so after a burst of at most 64 dones of one read the request table gets at least two cycles in three.
 
 Reads are issued in the order in which requests are accepted, and the host may answer them in any order. Dones come out in the order in which requests finish, one per cycle, so dones of different requests of one client can arrive in a different order from their requests. You match them by the requester id. A completion for a tag that is not in use is dropped.
 
@@ -146,6 +146,8 @@ Link down
 ---------
 
 A ``link_down`` pulse ends every host read outstanding at the transaction layer at once. The port is registered before it reaches the request table and the tags, so the engine acts on the pulse one cycle later. In that cycle it accepts no request and issues no read. A request accepted in the cycle of the pulse is therefore ended with the others. Completion beats presented in the cycle of the pulse, and beats still in the engine's first pipeline stage, are dropped. Every request still in the request table, including one being checked or cut into reads, reports done with ``ST_LINK_DOWN`` unless it already carries an error. These dones start four cycles after the pulse, one per cycle, so 16 requests take 16 cycles. Every tag becomes free at once.
+
+Requests of one read that are already issued are found by a sweep of the tag table. It starts in the cycle after the registered pulse and reads one tag a cycle, 64 cycles in all, through the table's read port, and every tag that was in use at the pulse and holds a request of one read reports done with ``ST_LINK_DOWN``. A read whose completion was cut short by the pulse keeps an error that its earlier beats carried. The orphan of the previous pulse is skipped, because its request has had its done already. No read is issued while the sweep runs, so no tag is reused before it is swept and no beat is owned while the sweep holds the read port. A second pulse during the sweep finds no new read to sweep and does not restart it. The sweep dones start seven cycles after the pulse and take turns with the request-table dones as described above.
 
 Host reads leave through a slice of two registers, the ``rd_req_*`` port register and one skid entry, so ``rd_req_ready`` only loads registers. A read that is offered on ``rd_req_*`` but not accepted in the cycle of the pulse stays offered, because a valid may not be withdrawn. Its tag stays in use, and its completion, when it arrives, is dropped and frees the tag. If the transaction layer never answers it, the tag is freed by the next ``link_down``, and 63 tags remain in the meantime. The skid entry and a read issued in the cycle of the pulse never reach the port and are dropped. A read accepted in the cycle of the pulse counts as outstanding at the pulse.
 
@@ -479,10 +481,42 @@ CCU2C, 54 DPR16X4 and 5,794 FF. Grade 7 was not rerun.
      - 115.74 MHz
      - 123.67 MHz
 
+Requests of one read were then taken out of the request table. The figures below come from
+``synth_ecp5 -nowidelut`` and nextpnr-ecp5 at grade 8 with ``--placer static``, seeds 1 and 2.
+The change adds 165 LUT4 and 3 CCU2C, 171 LUT sites in all. Grade 7 was not rerun.
+
+.. list-table:: lnic_dma before and after requests of one read left the request table
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - FF
+     - CCU2C
+     - DPR16X4
+     - DP16KD
+     - Seed 1
+     - Seed 2
+   * - before
+     - 7,579
+     - 5,794
+     - 329
+     - 54
+     - 33
+     - 114.80 MHz
+     - 107.85 MHz
+   * - after
+     - 7,744
+     - 5,955
+     - 332
+     - 54
+     - 33
+     - 109.79 MHz
+     - 112.78 MHz
+
 Verification
 ------------
 
-Both testbenches are SystemVerilog and run under Verilator 5 with ``--timing``. ``tests/dma/run.sh`` lints the unit with Verilator ``-Wall`` and runs both testbenches on two seeds. ``tests/dma/run.sh mutants`` also plants eight bugs, one at a time, in copies of the RTL and fails unless the testbenches catch every one.
+Both testbenches are SystemVerilog and run under Verilator 5 with ``--timing``. ``tests/dma/run.sh`` lints the unit with Verilator ``-Wall`` and runs both testbenches on two seeds. ``tests/dma/run.sh mutants`` also plants nine bugs, one at a time, in copies of the RTL and fails unless the testbenches catch every one.
 
 The buffer testbench offers a random write of 0 to 16 bytes and a random 16-byte read in three cycles out of four, across the whole buffer, in a 96-byte corner and across the wrap at the top, and compares every byte against a byte-array model exactly five cycles later. Bytes written in the same cycle as the read or the one before are not compared. It resets the buffer in mid-traffic three times and accesses it in the first cycle after each reset.
 

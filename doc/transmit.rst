@@ -532,6 +532,12 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
    * - Transmit engine DMA reads, 6 ports
      - 6 M
      - 70 M
+   * - DMA reads in flight, fetch unit and 6 ports, about 213 cycles each
+     - 18 M x 3.0 us = 55
+     - 64 tags
+   * - Completion writer, 6 ports each way
+     - 12 M completions
+     - 9.4 M, measured in ``full_64``
    * - Transmit buffer reads, 64-byte frames with checksum, 6 ports
      - 6 M x 4 = 24 M
      - 70 M
@@ -540,6 +546,8 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
      - 70 per frame
 
 At line rate with 1,518-byte frames (81,274 frames/s per port), every frame needs 95 buffer reads with or without checksum insertion, 46 M reads/s for six ports against the 70 M that the shared read port gives. The reader needs about 390 cycles for such a frame and the sender 380, against 860 cycles of wire time.
+
+A DMA read request of one host read holds no request slot while its read is in flight, so at 64 bytes only the 64 tags bound the reads in flight. The completion writer is then the shared limit. In the ``full_64`` case every port sends 0.82 M frames/s and receives 0.74 M frames/s, 9.4 M completions/s in all, and the receive ports drop frames because their completions wait for the writer. A second ENQUEUE in flight per completion queue manager was tried in ``full_64`` and added only 0.01 M frames/s each way, for 268 more LUT4, so it was not kept. The reader's steps of four to six cycles a completion remain on the path, and the writer is expected to need a faster reader as well before either direction reaches 1 M frames/s.
 
 With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer, the four cycles of the fetch unit's registered interfaces and the two of the engine's. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
 

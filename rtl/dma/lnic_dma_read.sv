@@ -49,8 +49,10 @@ module lnic_dma_read
   typedef logic [SLOT_BITS-1:0]      slot_t;
   typedef logic [TAG_INDEX_BITS-1:0] tag_t;
 
+  // A request of one read keeps its client and requester here instead of a slot
   typedef struct packed {
-    slot_t                    slot;
+    logic                     single;
+    logic [CLIENT_BITS+7:0]   owner;
     logic [BUF_ADDR_BITS-1:0] buffer;
     logic                     desc;
     logic [7:0]               length_m1;
@@ -104,6 +106,10 @@ module lnic_dma_read
   logic [10:0]              split_remaining;
   logic [BUF_ADDR_BITS-1:0] split_buffer;
   logic                     split_desc;
+  logic                     split_first;
+  logic                     split_single;
+  logic [CLIENT_BITS-1:0]   split_client;
+  logic [7:0]               split_requester;
 
   // Register link_down before it reaches the request table and the tags. Only the beat stages
   // and the read slice use the port itself, each through one gate.
@@ -165,6 +171,7 @@ module lnic_dma_read
   logic        read_skid_valid;
   tag_t        alloc_tag;
   logic        tag_ok;
+  logic        sweeping;
 
   assign length_bad    = split_remaining == '0 || split_remaining > MAX_LENGTH;
   assign range_bad     = {1'b0, split_buffer} + 16'(split_remaining) > 16'h8000;
@@ -175,7 +182,8 @@ module lnic_dma_read
   assign room        = 9'd256 - 9'(split_host[5:0]);
   assign after_chunk = split_remaining - chunk;
   assign out_free    = !read_skid_valid;
-  assign issue       = split_state == SPLIT_ISSUE && out_free && tag_ok && !down;
+  assign issue       = split_state == SPLIT_ISSUE && out_free && tag_ok && !down && !sweeping;
+  assign split_single = split_first && last_chunk;
 
   // Size each read a cycle ahead; reads after the first are 64-byte aligned, so only the first is short
   always_ff @(posedge clk)
@@ -206,10 +214,14 @@ module lnic_dma_read
       split_remaining <= chosen.length;
       split_buffer    <= chosen.buffer_address;
       split_desc      <= chosen.dest == DMA_DEST_DESC;
+      split_first     <= 1'b1;
+      split_client    <= grant_index;
+      split_requester <= chosen.requester;
     end else if (issue) begin
       split_host      <= split_host + ADDR_BITS'(chunk);
       split_remaining <= split_remaining - chunk;
       split_buffer    <= split_buffer + BUF_ADDR_BITS'(chunk);
+      split_first     <= 1'b0;
     end
 
   // Host read slice: the port register and one skid entry, so rd_req_ready only loads registers.
@@ -251,12 +263,18 @@ module lnic_dma_read
 
   // Tag table in block RAM. It is read with the tag straight from the port, and its output is
   // registered again in stage 2, because the block RAM clock-to-output is too slow for the checks.
+  // After link_down the sweep takes the read address, which is safe because no read is issued
+  // until the sweep ends, so no beat is owned meanwhile.
   (* ram_style = "block", no_rw_check *)
   tag_entry_t tag_table [TAGS];
+  tag_t       sweep_tag;
 
   always_ff @(posedge clk)
     if (issue)
-      tag_table[alloc_tag] <= '{slot: split_slot, buffer: split_buffer, desc: split_desc,
+      tag_table[alloc_tag] <= '{single: split_single,
+                                owner: split_single ? {split_client, split_requester}
+                                                    : (CLIENT_BITS+8)'(split_slot),
+                                buffer: split_buffer, desc: split_desc,
                                 length_m1: 8'(chunk - 1'b1)};
 
   // Completion stage 1: register the beat
@@ -271,6 +289,8 @@ module lnic_dma_read
   logic [8:0]                beat_offset;
   logic [8:0]                beat_total;
   tag_entry_t                beat_entry;
+  logic                      beat_sweep;
+  logic [3:0]                beat_sweep_status;
 
   // Drop beats that arrive with link_down, because they belong to the closed epoch.
   always_ff @(posedge clk or negedge rst_n)
@@ -286,7 +306,7 @@ module lnic_dma_read
     beat_first  <= cpl_first;
     beat_last   <= cpl_last;
     beat_bytes  <= cpl_bytes;
-    beat_entry  <= tag_table[cpl_tag];
+    beat_entry  <= tag_table[sweeping ? sweep_tag : cpl_tag];
   end
 
   assign beat_offset = beat_first ? '0 : running;
@@ -301,6 +321,7 @@ module lnic_dma_read
   tag_t          place_tag;
   logic [3:0]    place_status;
   logic [127:0]  place_data;
+  logic          place_first;
   logic          place_last;
   logic [4:0]    place_bytes;
   logic [8:0]    place_offset;
@@ -327,6 +348,7 @@ module lnic_dma_read
     place_tag      <= beat_tag;
     place_status   <= beat_status;
     place_data     <= beat_data;
+    place_first    <= beat_first;
     place_last     <= beat_last;
     place_bytes    <= beat_bytes;
     place_offset   <= beat_offset;
@@ -352,8 +374,102 @@ module lnic_dma_read
                        too_long || (place_last && wrong_total) ? ST_BAD_LENGTH :
                                                            ST_OK;
   assign place_write = owned && place_status == ST_OK && !too_long;
-  assign retire      = owned && place_last;
+  assign retire      = owned && place_last && !place_entry.single;
   assign release_tag = place_valid && place_last && (place_owned || place_orphan);
+
+  // Keep the first error of a read, for requests of one read
+  logic [3:0] read_status;
+  logic [3:0] read_status_next;
+  tag_t       read_tag;
+
+  assign read_status_next = place_first || read_status == ST_OK ? beat_error : read_status;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_status <= ST_OK;
+    else if (down)
+      read_status <= ST_OK;
+    else if (owned)
+      read_status <= place_last ? ST_OK : read_status_next;
+
+  always_ff @(posedge clk)
+    if (owned)
+      read_tag <= place_tag;
+
+  // Sweep the tag table after link_down, one tag a cycle, for requests of one read. The orphan
+  // of the previous link_down is skipped, because its request has had its done already.
+  logic            place_sweep;
+  logic [3:0]      place_sweep_status;
+  logic [TAGS-1:0] sweep_free;
+  logic            skip_valid;
+  tag_t            skip_tag;
+  logic [3:0]      cut_status;
+  tag_t            cut_tag;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sweeping    <= 1'b0;
+      sweep_tag   <= '0;
+      beat_sweep  <= 1'b0;
+      place_sweep <= 1'b0;
+    end else begin
+      if (down && !sweeping) begin
+        sweeping  <= 1'b1;
+        sweep_tag <= '0;
+      end else if (sweeping) begin
+        sweeping  <= sweep_tag != '1;
+        sweep_tag <= sweep_tag + 1'b1;
+      end
+      beat_sweep  <= sweeping && !sweep_free[sweep_tag] && !(skip_valid && skip_tag == sweep_tag);
+      place_sweep <= beat_sweep;
+    end
+
+  always_ff @(posedge clk)
+    if (down && !sweeping) begin
+      sweep_free <= tag_free;
+      skip_valid <= orphan_valid;
+      skip_tag   <= orphan_tag;
+      cut_status <= read_status;
+      cut_tag    <= read_tag;
+    end
+
+  // A read cut short by link_down keeps an error it already carries
+  always_ff @(posedge clk) begin
+    beat_sweep_status  <= cut_status != ST_OK && cut_tag == sweep_tag ? cut_status : ST_LINK_DOWN;
+    place_sweep_status <= beat_sweep_status;
+  end
+
+  // Report requests of one read through two stages, so the done keeps the latency of the
+  // request table and the last buffer write stays two cycles ahead of it
+  logic                   single_fire;
+  logic                   single_valid;
+  logic [CLIENT_BITS-1:0] single_client;
+  logic [7:0]             single_requester;
+  logic [3:0]             single_status;
+  logic                   single_done_valid;
+  logic [CLIENT_BITS-1:0] single_done_client;
+  logic [7:0]             single_done_requester;
+  logic [3:0]             single_done_status;
+
+  assign single_fire = place_entry.single && (place_sweep || (owned && place_last));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      single_valid      <= 1'b0;
+      single_done_valid <= 1'b0;
+    end else begin
+      single_valid      <= single_fire;
+      single_done_valid <= single_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    single_client         <= place_entry.owner[CLIENT_BITS+7:8];
+    single_requester      <= place_entry.owner[7:0];
+    single_status         <= place_sweep ? place_sweep_status : read_status_next;
+    single_done_client    <= single_client;
+    single_done_requester <= single_requester;
+    single_done_status    <= single_status;
+  end
 
   // Completion stage 3: write the buffer or the descriptor store
   logic [BUF_ADDR_BITS-1:0] place_address;
@@ -426,12 +542,14 @@ module lnic_dma_read
       end
     end
 
-  // Finished requests, one done a cycle; the finished set is registered and the pick masked from it
+  // Finished requests, one done a cycle; the finished set is registered and the pick masked from
+  // it. A done of a request of one read goes first, and the pick waits.
   logic [SLOTS-1:0] finished;
   logic [SLOTS-1:0] finished_seen;
   logic [SLOTS-1:0] finish_pick;
   slot_t            finish_slot;
   logic             finish_valid;
+  logic             finish_take;
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
@@ -440,22 +558,25 @@ module lnic_dma_read
   assign finish_pick  = lowest_slot(finished_seen);
   assign finish_slot  = slot_index(finish_pick);
   assign finish_valid = finished_seen != '0;
+  assign finish_take  = finish_valid && !single_done_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       finished_seen <= '0;
     else
-      finished_seen <= finished & ~finish_pick;
+      finished_seen <= finished & ~(single_done_valid ? '0 : finish_pick);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       done_valid <= '0;
+    else if (single_done_valid)
+      done_valid <= CLIENTS'(1) << single_done_client;
     else
       done_valid <= finish_valid ? CLIENTS'(1) << slot_client[finish_slot] : '0;
 
   always_ff @(posedge clk) begin
-    done.requester <= slot_requester[finish_slot];
-    done.status    <= slot_status[finish_slot];
+    done.requester <= single_done_valid ? single_done_requester : slot_requester[finish_slot];
+    done.status    <= single_done_valid ? single_done_status : slot_status[finish_slot];
   end
 
   // Request table updates
@@ -477,12 +598,13 @@ module lnic_dma_read
         end else begin
           slot_outstanding[s] <= slot_outstanding[s]
                                + 3'(issue && split_slot == SLOT_BITS'(s))
-                               - 3'(retire && place_entry.slot == SLOT_BITS'(s));
+                               - 3'(retire && place_entry.owner[SLOT_BITS-1:0] == SLOT_BITS'(s));
           if (split_slot == SLOT_BITS'(s) && (reject || (issue && last_chunk)))
             slot_issuing[s] <= 1'b0;
           if (reject && split_slot == SLOT_BITS'(s))
             slot_status[s] <= reject_status;
-          else if (owned && place_entry.slot == SLOT_BITS'(s) && slot_status[s] == ST_OK)
+          else if (owned && !place_entry.single && place_entry.owner[SLOT_BITS-1:0] == SLOT_BITS'(s)
+                   && slot_status[s] == ST_OK)
             slot_status[s] <= beat_error;
         end
 
@@ -491,7 +613,8 @@ module lnic_dma_read
           slot_issuing[s]     <= 1'b1;
           slot_outstanding[s] <= '0;
           slot_status[s]      <= ST_OK;
-        end else if (finish_pick[s]) begin
+        end else if ((finish_take && finish_pick[s])
+                     || (issue && split_single && split_slot == SLOT_BITS'(s))) begin
           slot_busy[s] <= 1'b0;
         end
       end

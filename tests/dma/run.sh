@@ -55,6 +55,7 @@ mutants=(
   "lnic_dma_read.sv|9'd256 - 9'(split_host\[5:0\])|9'd256|dma"
   "lnic_dma_read.sv|slot_status\[s\] <= ST_LINK_DOWN|slot_status[s] <= ST_OK|dma"
   "lnic_dma_read.sv|orphan_valid <= keep_offered|orphan_valid <= 1'b0|dma"
+  "lnic_dma_read.sv|sweeping  <= 1'b1;|sweeping  <= 1'b0;|dma"
   "lnic_dma_write.sv|split_remaining > MAX_LENGTH|split_remaining > 11'd2047|dma"
   "lnic_dma.sv|txb_owner\[READ_LATENCY+1\]|txb_owner[READ_LATENCY]|dma"
   "lnic_dma.sv|desc_read_valid ? '0 : '1|'1|dma"
