@@ -1,5 +1,5 @@
 #!/bin/bash
-# Crossing and hold checks on the crossing demo and on bad inputs
+# Crossing, hold and placed-path checks on the crossing demo and on bad inputs
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -108,6 +108,27 @@ expect fail hold_unparsed "unparsed entry" python3 flow/check_hold.py "$build/un
 
 expect fail crossings_missing "cannot read" python3 flow/check_crossings.py "$build/none.report.json" "$netlist"
 expect fail hold_missing "cannot read" python3 flow/check_hold.py "$build/none.report.json" --speed 8
+
+# Estimate placed paths on the routed demo, then on a truncated netlist
+if python3 flow/placed_paths.py "$netlist" --period core_clk=14.286 > "$build/paths_demo.out" 2>&1 \
+    && grep -Eq '^\$glbnet\$core_clk\S* +14\.286 ' "$build/paths_demo.out"; then
+  echo "signoff: paths_demo: expected pass, got it"
+  passed=$((passed + 1))
+else
+  echo "signoff: paths_demo: expected pass; last lines of $build/paths_demo.out:"
+  tail -5 "$build/paths_demo.out"
+  failed=$((failed + 1))
+fi
+head -c 1000 "$netlist" > "$build/truncated.routed.json"
+if ! python3 flow/placed_paths.py "$build/truncated.routed.json" > "$build/paths_truncated.out" 2>&1 \
+    && grep -q "not valid JSON" "$build/paths_truncated.out"; then
+  echo "signoff: paths_truncated: expected fail, got it"
+  passed=$((passed + 1))
+else
+  echo "signoff: paths_truncated: expected fail; last lines of $build/paths_truncated.out:"
+  tail -5 "$build/paths_truncated.out"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
