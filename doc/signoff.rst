@@ -142,6 +142,17 @@ The skew allowance of 0.3 ns is an assumed figure for two flops on one primary c
 
 An endpoint whose net carries arrivals from more than one clock is judged on its smallest arrival and marked "mixed". Paths from pins, clock crossings, unclocked sinks, pin captures inside I/O cells and delay-line controls (which have no hold figure in the database) are left out, and their numbers are printed.
 
+Path estimate before routing
+----------------------------
+
+nextpnr prints critical paths only after routing, which takes hours for the whole design. ``flow/placed_paths.py`` times a placed netlist instead (``--no-route --write placed.json``). It takes cell delays from the Trellis timing database of the grade and gives each arc a wire delay of 62 ps x (6 + far + 2 x near), where near counts up to five tiles on each axis and far the rest. The two constants were fitted to nextpnr's own placement estimates of the whole design, which the script matches within 1.2 % on the core clock and exactly on eth_tx. It is not a sign-off figure, and no grade-7 fit exists, so that grade needs ``--wire-scale``.
+
+.. code-block:: sh
+
+   python3 flow/placed_paths.py placed.json --top 20 > paths.txt
+
+The report gives each clock's worst path and failing endpoints, a table of failing endpoints grouped by start and end unit, and the worst paths with every hop and its tile. Paths between clocks and from pins are counted, not timed. The script fails on a missing or malformed file, a cell without placement and a ``--period`` clock that it cannot find.
+
 What the checks cannot see
 --------------------------
 
@@ -202,5 +213,11 @@ Tests
    * - report cut in half, section removed, one delay removed, file missing
      - both
      - fail
+   * - routed demo netlist, core clock at 14.286 ns
+     - path estimate
+     - pass
+   * - netlist cut after 1,000 bytes
+     - path estimate
+     - fail, not valid JSON
 
 On the demo the crossing check finds 57 crossings and 4 Gray buses, all within their bounds, and the hold check judges 734 paths with a worst slack of 0.107 ns on each clock. The checks have not yet been run on the whole design.
