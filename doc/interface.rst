@@ -486,6 +486,8 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The order between the ports is free. Each gets distinct descriptors, and every descriptor is sent exactly once.
    * - Arm write and a completion in flight to the same queue
      - If the completion is committed before the arm, the arm sees producer ahead of the driver's consumer index and raises the event at once. If after, the armed queue raises the event on the completion. Exactly one event follows in either order.
+   * - Arm write and an event in flight to the same event queue
+     - If the event is committed before the arm, the arm raises the interrupt at once, otherwise the armed queue raises it on the event. Exactly one interrupt follows, and in either order it reaches you after the write of that event, so the event is in the ring when the interrupt arrives. An arm takes effect only when the queue manager executes it, which under register load can be tens of microseconds after you send it. A register read sent after the arm is answered only once the arm has taken effect, so wait for such an answer before you conclude that no interrupt will follow.
    * - Two completions to one completion queue
      - Each gets its own slot in pipeline order. The host sees them in slot order.
    * - Register write to a ring field of an enabled queue

@@ -772,6 +772,10 @@ cycle. Each input has a small intake instead:
        or a first write beat waits
      - 1 cycle
 
+When a short write and an interrupt wait together, the intake takes them in turn, so it keeps no
+order between the two sources. The event writer therefore offers an interrupt only after every
+event write ahead of it has been accepted.
+
 A read accepted into the intake is outstanding for the DMA engine. If the link goes down before
 it is pushed, it is dropped without a sequence number, so it is not quarantined, and the DMA
 engine errors it together with every other read accepted up to the pulse. A read whose tag is

@@ -198,7 +198,7 @@ A collecting slot is enqueued in these cases:
 - it holds 4 completions,
 - it is 128 core cycles (1.83 us) old,
 - the link's posted queue is idle (``posted_idle``),
-- a completion finds neither its slot nor a free one, and no other slot is already enqueued. One slot is then enqueued at a time.
+- a completion finds neither its slot nor a free one. Each completion queue manager without an ENQUEUE in flight then takes one collecting slot, so the reader finds the next answer waiting while the input is blocked.
 
 A slot is never enqueued while a completion is still being copied into it. A completion whose slot is full waits until that slot is enqueued and then opens a new one, so order is kept.
 
@@ -207,7 +207,7 @@ Enqueue and write
 
 The writer issues one ENQUEUE with the slot's count to the completion queue manager. Each manager has one ENQUEUE in flight at a time. Its answer is registered as it arrives and then held until the reader copies it. The answer gives the producer pointer, ring base and size, target event queue, the granted count and whether the queue was armed. A granted count below the slot's count means the queue was full. The queue manager marks it overflowed, the writer drops the rest, pulses ``overflow`` with the number dropped in ``dropped``, and the error interrupt follows from ERROR_STATUS bit2. A disabled or poisoned queue grants nothing and is handled the same way.
 
-The reader takes the held answers of the two managers in turn. For each step of a batch it reads the words of one write from the RAM into a staging register and then hands them to the short-write register. The step's decisions (pairing, last step, event, host address and phase bit) are registered while its words are read, which keeps the ring-size arithmetic off the hand-over. Granted completions are written at base + (pointer mod size) times the entry size, with the phase bit set to the inverse of bit log2(size) of the entry's pointer. A receive completion takes one 16-byte write. Two transmit completions share one 16-byte write unless the first sits in the last slot of the ring, so no write crosses the ring end.
+The reader takes the held answers of the two managers in turn. For each step of a batch it reads the words of one write from the RAM, one word a cycle, and hands them to the short-write register. The last word goes from the RAM output straight into the short-write register if the output stage is free in the cycle it arrives. The earlier words, and the last one when the output stage is busy, come from a staging register. The step's decisions (pairing, last step, event, host address and phase bit) are registered while its words are read, which keeps the ring-size arithmetic off the hand-over. Granted completions are written at base + (pointer mod size) times the entry size, with the phase bit set to the inverse of bit log2(size) of the entry's pointer. A receive completion takes one 16-byte write. Two transmit completions share one 16-byte write unless the first sits in the last slot of the ring, so no write crosses the ring end.
 
 Every completion of the batch, written or dropped, gets one COMPLETE operation on its source transmit or receive queue. The COMPLETE is issued in the cycle after the write that carries the completion has left the short-write register, or at once for a dropped completion, and only into an empty request register, so the far ready signals meet one gate each. If the queue was armed, an event goes to the event writer once the last write of the batch has been accepted, carrying the producer pointer after the batch. The slot is freed when its last step is handed over.
 
@@ -216,9 +216,29 @@ Batches of each completion queue manager are written in the order they were enqu
 Rate
 ~~~~
 
-A receive completion takes 4 cycles to copy in and a transmit completion 2. On the read side a receive step takes 6 cycles and a transmit step 4 (6 for a pair), with the short-write port always ready. At the 64-byte rate of six ports each way (12 million completions/s) and one completion per batch, that is about 60 million of the 70 million core cycles a second. The testbench checks that no engine waits a full frame time (70 cycles) for ready at this rate.
+A receive completion takes 4 cycles to copy in and a transmit completion 2. On the read side a receive step takes 5 cycles and a transmit step 3 (5 for a pair), with the short-write port always ready. At the 64-byte rate of six ports each way (12 million completions/s) and one completion per batch, that is about 48 million of the 70 million core cycles a second. An ENQUEUE takes about 8 cycles from the request register to the registered answer with the real queue manager, and a manager can take its next slot in the cycle after the reader copies the answer. Each manager therefore carries a batch about every 10 cycles (7 million batches/s), against the 6 million it needs with one completion per batch. The testbench checks that no engine waits a full frame time (70 cycles) for ready at this rate, with four completion queues of each kind and with twelve.
 
-The choice of the next completion overlaps the copy of the current one, so the input side still takes a completion every 2 or 4 cycles. One engine can hand over a completion at best every 6 cycles (transmit) or 8 (receive), because its register is freed only after its copy. A completion reaches its slot two cycles later than it did when the words were copied straight from the engine's port. The output stage needs 3 cycles for a step and 4 for a pair with the queue managers ready, which stays below the read side.
+The choice of the next completion overlaps the copy of the current one, so the input side still takes a completion every 2 or 4 cycles. One engine can hand over a completion at best every 6 cycles (transmit) or 8 (receive), because its register is freed only after its copy. A completion reaches its slot two cycles later than it did when the words were copied straight from the engine's port. The output stage needs 3 cycles for a step and 4 for a pair with the queue managers ready, which is no more than the read side.
+
+The ``full_64`` case (twelve completion queues, one per engine) was measured with cycle counters on the writer added to the top-level testbench for the run. Before the change, a completion that found the table full let only one slot be enqueued, and none while another batch was still being written. A completion waited for a slot in 62 % of the cycles, batches carried 1.4 completions on average, and the reader waited for an ENQUEUE answer in 31 % of the cycles. Now both managers keep an ENQUEUE going while the table is full, and the reader is idle in about 27 % of the cycles with the engines waiting for ready in under 0.5 % of theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``full_64``, per port
+     - Before
+     - After
+   * - Transmit
+     - 0.82 M frames/s
+     - 0.987 to 0.988 M frames/s
+   * - Receive
+     - 0.74 M frames/s
+     - 0.979 to 0.982 M frames/s
+   * - Completions, six ports each way
+     - 9.4 M/s
+     - 11.8 M/s
+
+The case still misses the specification's 1,000,000 frames/s on every port in both directions by 1 to 2 %. Each receive port drops 40 to 45 of its 2,400 frames in that run. The cause of the remaining shortfall has not been traced.
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +312,9 @@ The event writer also owns the transaction layer's short-write port. The complet
 Register decoder
 ----------------
 
-The register bus has one access outstanding, and you must not expect more. The decoder takes a request, decodes its address into registered selects in the next cycle and acts on it in the cycle after that. It answers every access once, writes included. Local registers answer four cycles after the request is accepted. A queue-window access becomes exactly one operation of its queue manager and answers with that manager's status and data. An access to another unit is forwarded on that unit's request port and answered when the unit answers, or with ST_TIMEOUT after 4,096 cycles. The bridges into the eth_tx and eth_rx domains answer well within that time, so a slow domain holds the bus for one access at most and never holds up later doorbells. Unmapped addresses, and addresses with bits [1:0] not zero, read zero with ST_OK, and writes to them are ignored.
+The register bus has one access outstanding, and you must not expect more. The decoder takes a request, decodes its address into registered selects in the next cycle and acts on it in the cycle after that. It answers every access once, writes included. Local registers answer four cycles after the request is accepted. A queue-window access becomes exactly one operation of its queue manager and answers with that manager's status and data. An access to another unit is forwarded on that unit's request port and answered when the unit answers, or with ST_TIMEOUT after 4,096 cycles. The answers of those units are registered as they arrive, which adds one cycle to such an access. The status and error inputs are sampled into flip-flops as well, so a status read and an ERROR_STATUS bit follow their source one cycle later. The bridges into the eth_tx and eth_rx domains answer well within that time, so a slow domain holds the bus for one access at most and never holds up later doorbells. Unmapped addresses, and addresses with bits [1:0] not zero, read zero with ST_OK, and writes to them are ignored.
 
-After a reset of the core the decoder clears its read-back copy of the port settings (256 cycles) and keeps ``reg_req_ready`` low until the copy is clear. The first access after that is answered normally.
+After a reset of the core the decoder clears its read-back copy of the port settings (256 cycles) and keeps ``reg_req_ready`` low until the copy is clear. The first access after that is answered normally. ``reg_req_ready`` is a flip-flop that is high only while the decoder is idle.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +451,7 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
      - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty and link-down queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a reset in mid-frame and 200 back-to-back 64-byte frames with every port ready
      - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, ports quiet during reset, at most 70 cycles a 64-byte frame, four descriptor requests waiting at the peak and never more
    * - tb_cpl_writer
-     - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles
+     - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles, then 720 more at that pace with each engine on its own completion queue (twelve in all, unarmed) and every far port ready
      - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the event writer took its write, every event written after its batch, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
    * - tb_regs
      - every register group, error bits, a silent bridge, every queue window and operation, arm events, a refused doorbell, a reset in mid-access
@@ -447,11 +467,11 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - tb_rx_engine
      - 6,449 passed, 0 failed
    * - tb_cpl_writer
-     - 23,794 passed, 0 failed
+     - 31,002 passed, 0 failed
    * - tb_regs
      - 122 passed, 0 failed
 
-Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer now takes the completion writer's short writes into a skid pair, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (1,291 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
+Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer now takes the completion writer's short writes into a skid pair, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (1,291 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
 
 Timing and size
 ---------------
@@ -621,4 +641,39 @@ Allocating frames so that none wraps past the region end would remove the split 
 
 Both columns were taken with ``--placer static``. The earlier runs without it gave 90.60 and 92.39 MHz for the version before. In the placed whole design the twelve engines' completion ports met in one round-robin multiplexer in front of the input register, and the worst path ran from a transmit engine's report block RAM through 14 LUT levels into that register (5.8 ns short of the 70 MHz core clock). Now each engine's fields go straight into its own register (about 1,200 flip-flops), its valid meets one gate, and ``tx_cpl_ready`` and ``rx_cpl_ready`` come from flip-flops. The answers of the completion queue managers (about 190 flip-flops) and ``posted_idle`` are registered on entry. The step decisions of the reader are registered, which removes the former critical path, and the round-robin choice is one-hot with the source being streamed masked by its own flag.
 
-The writer takes 2,345 LUT positions (LUT4 plus two per CCU2C) against a target of 2,000. It meets 93 MHz on both seeds. The largest part is the multiplexer that brings a word of any of the twelve input registers to the RAM write port. It selects among about 1,100 bits and maps to about 900 LUT4 in Yosys. Other measured parts, taken from the first version of the new structure by removing each in turn, were the slot tag compare (about 130 LUT4) and the slot ages (66 LUT4 and 32 CCU2C). Only grade 8 was run. Grade 7, other seeds, the event writer and the register decoder have not been placed and routed.
+The writer then took 2,345 LUT positions (LUT4 plus two per CCU2C) against a target of 2,000. It meets 93 MHz on both seeds. The largest part is the multiplexer that brings a word of any of the twelve input registers to the RAM write port. It selects among about 1,100 bits and maps to about 900 LUT4 in Yosys. Other measured parts, taken from the first version of the new structure by removing each in turn, were the slot tag compare (about 130 LUT4) and the slot ages (66 LUT4 and 32 CCU2C). Only grade 8 was run. Grade 7, other seeds, the event writer and the register decoder have not been placed and routed.
+
+The enqueue rule for a full table and the direct hand-over of the last word were run the same way, with the current Yosys and nextpnr on both versions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Fmax, clk, after routing, seeds 1 and 2 (target 93 MHz)
+     - 98.73 and 98.29 MHz
+     - 107.08 and 112.83 MHz
+   * - LUT4 (Yosys)
+     - 1,927
+     - 2,029
+   * - CCU2C
+     - 78
+     - 78
+   * - TRELLIS_COMB (nextpnr)
+     - 2,133
+     - 2,235
+   * - flip-flops
+     - 2,523
+     - 2,523
+   * - distributed RAM
+     - 0
+     - 0
+   * - EBR
+     - 1
+     - 1
+   * - critical path
+     - slot flags through the enqueue choice into the enable of the receive ENQUEUE request (10.13 ns on seed 1)
+     - input target through the slot-tag compare into the slot ages (9.34 ns on seed 1)
+
+The 102 added LUT4 are mostly the selection between the RAM output and the staging register in front of two words of the short-write register. The change adds no logic at the ports. The new selection lies between the RAM output and the short-write register, which still drives ``sw`` directly.

@@ -120,7 +120,7 @@ module lnic_event_writer
   logic         own_take;
   short_write_t out_next;
 
-  // Hold back the completion writer while an event write drains ahead of its interrupt
+  // Hold back the completion writer while the port drains ahead of an interrupt
   assign cpl_offer     = cpl_held_valid && state != EV_DRAIN;
   assign select_own    = own_valid && (prefer_own || !cpl_offer);
   assign out_next      = select_own ? own_sw : cpl_held;
@@ -187,9 +187,8 @@ module lnic_event_writer
             irq_vector <= err_vector;
             state      <= EV_INTERRUPT;
           end else if (take_arm && aev_interrupt) begin
-            irq_valid  <= 1'b1;
             irq_vector <= aev_vector;
-            state      <= EV_INTERRUPT;
+            state      <= EV_DRAIN;
           end else if (take_arm || take_event) begin
             kind         <= take_arm ? aev_kind : cev_kind;
             source       <= take_arm ? aev_source : cev_source;
@@ -225,7 +224,9 @@ module lnic_event_writer
           end
         end
 
-        // Send the interrupt only after its event write has left the port
+        // Send the interrupt only after the event writes ahead of it have left the port. An arm
+        // interrupt waits here too, because the event that raised it can still sit in the
+        // short-write register, and the transaction layer may take an interrupt ahead of it.
         EV_DRAIN: begin
           if (!own_valid && out_move) begin
             irq_valid <= 1'b1;
