@@ -406,6 +406,8 @@ The decoder alone was synthesized with Yosys (``read_slang``, ``synth_ecp5``) an
 
 The target for the decoder is 2,000 LUT4. The critical path after the change runs from the block RAM output through the answer multiplexer into the answer register (8.03 ns of the 10.75 ns period at seed 1). About 400 of the remaining LUTs are the answer multiplexer, which takes 32-bit data from 25 sources. The other large parts are the address decode, the access state machine, the arm-event fields and the 84 write enables of the setting flip-flops. The block RAM is one more than the unit estimates give the registers. Only grade 8 was run.
 
+In the placed whole design every failing path that was counted to the decoder ran from its request register through the top level's MDIO address decode into the enables of the MDIO master's frame flip-flops, which are placed at the far side of the die (up to 2.0 ns short). The MDIO master now registers its command input, and the decoder registers ``reg_req_ready``, the answers of the other units and its status and error inputs. With ``synth_ecp5 -nowidelut`` and ``--placer static`` the decoder came to 974 LUT4, 13 CCU2C, 2,508 flip-flops and 1,014 LUT sites (134.70 and 139.66 MHz) before that change and to 974 LUT4, 13 CCU2C, 2,851 flip-flops and 1,014 LUT sites (140.10 and 136.50 MHz) after it. The answers of the queue managers, ``ext_req_ready`` and ``sched_enable_ready`` still pass more than two LUT levels, because registering a ready signal would let a unit take one request twice.
+
 Requests that meet
 ------------------
 

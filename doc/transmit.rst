@@ -307,7 +307,7 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
      - issue, stream
      - stream, head
 
-The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry and act only when their order position has not moved since the previous cycle. The issue stage reads when it picks an entry and holds the data until the next pick. A report becomes visible at the head one cycle after it is written. An entry is never read in the cycle in which it is written, because a frame takes at least two cycles from the tail to the issue stage, so the EBR collision rule is never relied on.
+The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry. The head acts only when its order position has not moved since the previous cycle. The stream stage copies the block-RAM output and the frame's space entry into flip-flops before they reach the streamer's job registers, so it acts only when its position has not moved for two cycles. The issue stage reads when it picks an entry and holds the data until the next pick. A report becomes visible at the head one cycle after it is written. An entry is never read in the cycle in which it is written, because a frame takes at least two cycles from the tail to the issue stage, so the EBR collision rule is never relied on.
 
 The head goes one step further. It registers the frame's set, whether the frame was sent and whether its report says gated, and decides one cycle later whether to complete or park the frame. The block-RAM outputs arrive about 4.3 ns into the cycle, and the decision drives every head pointer and flag, so the two are kept in separate cycles. The head therefore takes three cycles per frame.
 
@@ -318,7 +318,7 @@ The MAC reports frames in the order they were streamed, and the head visits the 
 Frames in flight
 ~~~~~~~~~~~~~~~~
 
-A 64-byte frame stays in the engine for about 3.2 us: 2 us of host read latency (an assumed figure of the host bridge), 0.1 us for the transfer, 0.3 us in the streamer, 0.7 us for the MAC to send the frame and report it, and 0.1 us (six cycles) in the registers at the engine's interfaces. At 1 M frames/s a port therefore holds about three frames, and a grant needs four free entries before it is taken. With grants of four frames and one fetch outstanding, 8 entries give about 1.4 M frames/s. The engine keeps 16 entries because a DPR16X4 is 16 deep, so the extra entries cost only their flags. They let a set that closes park the frames it had in flight (about eight at full rate) while the next set's grants still find four free entries.
+A 64-byte frame stays in the engine for about 3.2 us: 2 us of host read latency (an assumed figure of the host bridge), 0.1 us for the transfer, 0.3 us in the streamer, 0.7 us for the MAC to send the frame and report it, and 0.14 us (ten cycles) in the registers at the engine's interfaces and between its stages. At 1 M frames/s a port therefore holds about three frames, and a grant needs four free entries before it is taken. With grants of four frames and one fetch outstanding, 8 entries give about 1.4 M frames/s. The engine keeps 16 entries because a DPR16X4 is 16 deep, so the extra entries cost only their flags. They let a set that closes park the frames it had in flight (about eight at full rate) while the next set's grants still find four free entries.
 
 Descriptor checks
 ~~~~~~~~~~~~~~~~~
@@ -342,7 +342,7 @@ Buffer allocation
 
 Each port owns 5,120 bytes of the transmit buffer, starting at 5,120 x port. A frame occupies ceil(length/16) 16-byte units, contiguous. Space is allocated in order at the issue stage and released in the same order at the stream stage, so the region works as a ring of 320 units. A frame that does not fit before the end of the region starts at the region base, and the units it skipped are released with it. The largest frame (95 units) always fits in an empty region, so the issue stage never deadlocks.
 
-The issue stage takes four cycles per frame. It reads the entry index from the order ring and the frame's fields from block RAM, sizes the frame in units from the EBR output, plans the first unit and span, and starts the read once the span fits. The sizing step is there because the EBR output (about 4 ns clock to output without the output register) cannot also drive the space arithmetic in one 93 MHz cycle. Space given back by the stream stage is added to the free count one cycle late, which keeps the stream conditions out of the adder and only makes the check more cautious.
+The issue stage takes four cycles per frame. It reads the entry index from the order ring and the frame's fields from block RAM, sizes the frame in units from the EBR output, plans the first unit and span, and starts the read once the span fits. The sizing step also copies the frame's check flag and set into flip-flops, and the skip decision in the planning step uses those copies. The sizing step is there because the EBR output (about 4 ns clock to output without the output register) cannot also drive the space arithmetic or the skip decision, which moves the issue pointer, in one 93 MHz cycle. Space given back by the stream stage is added to the free count one cycle late, which keeps the stream conditions out of the adder and only makes the check more cautious.
 
 Checksum
 ~~~~~~~~
@@ -358,7 +358,7 @@ The streamer (``lnic_tx_stream``) has a reader and a sender joined by a word FIF
 
 The reader reads the frame from the buffer (``txb_rd_*``) 16 bytes at a time, at most one read every four cycles. Because the buffer port has a fixed latency, lines return at least four cycles apart, and one line register writes each line into the FIFO one word per cycle while the sum is updated. Before each read the reader reserves the line's words in the FIFO, so the FIFO never overflows. The reader runs at 4 bytes per cycle, which is the rate of the MAC port.
 
-Once the last word is written and the sum folded, the frame's record (set, tag, resend mark, checksum and its byte positions) moves to the sender, and the engine is told that the frame's buffer space is free. The sender fetches words only up to the end of frames whose record has moved, and lays the checksum over its two bytes on the way out. Every frame is thus held in the engine until it is complete, and the reader can read the next frame while the sender sends the current one.
+Once the last word is written and the sum folded, the frame's record (set, tag, resend mark, checksum and its byte positions) moves to the sender, and the engine is told that the frame's buffer space is free. The sender fetches words only up to the end of frames whose record has moved, and lays the checksum over its two bytes on the way into the output flip-flops. The record is freed in the cycle after every word of the frame has been fetched and the last one has left the FIFO output, which keeps ``tx_ready`` out of the reader's handover. Every frame is thus held in the engine until it is complete, and the reader can read the next frame while the sender sends the current one.
 
 The MAC port carries 32-bit words with byte 0 in bits 7:0, ``tx_first`` on the first word, ``tx_last`` and ``tx_bytes`` (bytes in the last word minus one) on the last, and ``tx_set``, ``tx_tag`` (entry index) and ``tx_resend`` on every word.
 
@@ -390,7 +390,7 @@ No frame starts its DMA read while ``link_active`` is low. Reads that were in fl
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer and the completion writer are treated as far from the engine. Every output toward them is driven by a flip-flop, and every input from them passes at most two LUT levels before it reaches a flip-flop or a RAM port. The MAC ports (``tx_*``, ``txd_*``) are left as they were, because the MAC is placed in the same port region.
+The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer, the completion writer and the MAC are treated as far from the engine. Every output toward them is driven by a flip-flop, and every input from them passes at most two LUT levels before it reaches a flip-flop or a RAM port. The MAC is placed in the same port region, but its transmit side is spread far enough that a combinational ``tx_ready`` path failed in the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +408,8 @@ The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer an
      - driven by flip-flops. ``fetch_req_ready`` reaches only ``fetch_req_valid``.
      - none
    * - ``fetch_ans_*``
-     - registered as they arrive, the data loaded by this port's own valid bit
-     - one cycle
+     - registered as they arrive, the data loaded by this port's own valid bit. The descriptor checks run on these registers and the checked beat is registered again before it is stored, because the checks end in carry chains and the three block RAMs they write are spread over the port region. The fetch counts as finished when its last beat leaves the second register.
+     - two cycles
    * - ``dma_req_*``
      - The issue stage loads ``dma_req`` and marks it waiting. ``dma_req_valid`` rises only after a cycle in which ``link_active`` itself was high, so no read starts while the link is down. ``dma_req_ready`` reaches only ``dma_req_valid``, and the next frame is issued once the request has been taken.
      - one cycle per read
@@ -419,11 +419,17 @@ The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer an
    * - ``txb_rd_*``
      - ``txb_rd_valid`` is a flip-flop, raised together with the line's FIFO reservation and held until taken. The gap to the next read is counted from the take, so reads stay four cycles apart.
      - one cycle per frame
+   * - ``tx_*``
+     - The FIFO output and the ``tx_*`` flip-flops form two stages. ``tx_ready`` passes at most two LUT levels to the enables of the two stages and the FIFO read enable. Whether more words may be fetched is kept in a flip-flop, computed ahead for both values of ``tx_ready``.
+     - one cycle per frame
+   * - ``txd_*``
+     - ``txd_valid`` writes the report RAM and moves its write pointer directly
+     - none
    * - ``cpl_*``
-     - one output register, loaded by the head only while it is empty, so ``cpl_ready`` reaches only ``cpl_valid``
-     - two cycles, one in the head decision and one in the register
+     - one output register, loaded only while it is empty, so ``cpl_ready`` reaches only ``cpl_valid``. The head keeps the status and whether the frame was sent in flip-flops, and the register is loaded in the next cycle by a flip-flop. The head's block-RAM outputs still show the retired frame in that cycle, because they were read at its position.
+     - three cycles, one in the head decision, one in the load and one in the register
 
-The head decides at most once every three cycles, and the completion register empties in the cycle after it is loaded when ``cpl_ready`` is high, so the single register does not slow the head. The issue stage needs four cycles per frame, and the request register is free again three cycles after a frame is issued when the DMA engine takes the request at once, so the DMA port still carries one read per frame without a wait. The registers add about six cycles to the time a frame spends in the engine and two cycles (the held grant and the answer register) to each fetch. Neither changes the derived frame rates of this chapter at the precision they are given: 8 entries still give about 1.4 M frames/s, and a grant still costs about 2.3 us.
+The head decides at most once every three cycles, and the completion register empties in the cycle after it is loaded when ``cpl_ready`` is high, so the single register does not slow the head. The issue stage needs four cycles per frame, and the request register is free again three cycles after a frame is issued when the DMA engine takes the request at once, so the DMA port still carries one read per frame without a wait. The MAC port still carries one word per cycle while ``tx_ready`` stays high. The registers add about ten cycles to the time a frame spends in the engine and three cycles (the held grant and the two beat registers) to each fetch. Neither changes the derived frame rates of this chapter at the precision they are given: 8 entries still give about 1.4 M frames/s, and a grant still costs about 2.3 us.
 
 Transmit engine ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +463,7 @@ Transmit engine ports
      - transmit buffer read port, fixed read latency, at most one read every four cycles, request from flip-flops
    * - ``tx_valid``, ``tx_ready``, ``tx_data[31:0]``, ``tx_first``, ``tx_last``, ``tx_bytes[1:0]``, ``tx_set[2:0]``, ``tx_tag[7:0]``, ``tx_resend``
      - out, in, out, ...
-     - frame to the MAC
+     - frame to the MAC, from flip-flops
    * - ``txd_valid``, ``txd_tag[7:0]``, ``txd_status[1:0]``, ``txd_timestamp[31:0]``
      - in
      - MAC report, one per frame in frame order (``txd_tag`` is not used)
@@ -537,7 +543,7 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
      - 64 tags
    * - Completion writer, 6 ports each way
      - 12 M completions
-     - 9.4 M, measured in ``full_64``
+     - about 14 M with one completion per batch (two ENQUEUE loops of about 10 cycles), 11.8 M carried in ``full_64``
    * - Transmit buffer reads, 64-byte frames with checksum, 6 ports
      - 6 M x 4 = 24 M
      - 70 M
@@ -547,7 +553,7 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
 
 At line rate with 1,518-byte frames (81,274 frames/s per port), every frame needs 95 buffer reads with or without checksum insertion, 46 M reads/s for six ports against the 70 M that the shared read port gives. The reader needs about 390 cycles for such a frame and the sender 380, against 860 cycles of wire time.
 
-A DMA read request of one host read holds no request slot while its read is in flight, so at 64 bytes only the 64 tags bound the reads in flight. The completion writer is then the shared limit. In the ``full_64`` case every port sends 0.82 M frames/s and receives 0.74 M frames/s, 9.4 M completions/s in all, and the receive ports drop frames because their completions wait for the writer. A second ENQUEUE in flight per completion queue manager was tried in ``full_64`` and added only 0.01 M frames/s each way, for 268 more LUT4, so it was not kept. The reader's steps of four to six cycles a completion remain on the path, and the writer is expected to need a faster reader as well before either direction reaches 1 M frames/s.
+A DMA read request of one host read holds no request slot while its read is in flight, so at 64 bytes only the 64 tags bound the reads in flight. In the ``full_64`` case every port sends 0.99 M frames/s and receives 0.98 M frames/s, 11.8 M completions/s in all, and the transmit engines wait for ``cpl_ready`` in under 0.2 % of their cycles. The completion writer used to limit this case to 0.82 and 0.74 M frames/s, because a full coalescing table let only one batch be enqueued at a time. The remaining shortfall of 1 to 2 % has not been traced.
 
 With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer, the four cycles of the fetch unit's registered interfaces and the two of the engine's. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
 
@@ -643,7 +649,33 @@ The first versions of the fetch unit and the engine kept their per-requester and
 
 Moving parked lists early added the per-set live flags and newest positions and the set field of the issue array. Before that the engine came to 1,112 LUT4, 706 flip-flops and 19 DPR16X4 (1,718 LUT sites, 94.10 MHz on seed 1 and 91.27 MHz on seed 2, which fails 93 MHz). Seed 2 was not run again.
 
-The engine's figures are for the registered interfaces and were taken with ``--placer static``. The same flow gave 1,115 LUT4, 725 flip-flops, 1,733 LUT sites and 101.62 and 101.67 MHz for the engine before that change, whose critical path ran from the head-field EBR output through the parking decision to the enable of the report pointer (9.84 ns). The 256 added flip-flops are the answer beat with the parsed descriptor, the completion register, the held grant, the registered DMA done, the decision fields of the head and the sampled broadcasts. The LUT count fell by 20, which is within the spread that ABC gives for small changes to the RTL. The critical path now runs from the stream-field EBR output through the stream-stage conditions to the enables of the streamer's job registers (9.31 ns on seed 1). The out-of-context runs do not time the paths through the unit's ports. In the synthesized netlist every output except the MAC stream is driven by a flip-flop, and every input reaches a flip-flop or a RAM port through at most two LUT levels, counting the slice multiplexers as levels. Before the change ``link_active`` and ``fetch_ans_descriptor`` passed eight levels and ``cpl_ready`` five, and ``grant_ready`` and the completion outputs came from LUTs and from the head-field EBR.
+The engine's figures are for the registered interfaces and were taken with ``--placer static``. The same flow gave 1,115 LUT4, 725 flip-flops, 1,733 LUT sites and 101.62 and 101.67 MHz for the engine before that change, whose critical path ran from the head-field EBR output through the parking decision to the enable of the report pointer (9.84 ns). The 256 added flip-flops are the answer beat with the parsed descriptor, the completion register, the held grant, the registered DMA done, the decision fields of the head and the sampled broadcasts. The LUT count fell by 20, which is within the spread that ABC gives for small changes to the RTL. The critical path now runs from the stream-field EBR output through the stream-stage conditions to the enables of the streamer's job registers (9.31 ns on seed 1). The out-of-context runs do not time the paths through the unit's ports. At that point every output except the MAC stream was driven by a flip-flop, and every input reached a flip-flop or a RAM port through at most two LUT levels, counting the slice multiplexers as levels. Before the change ``link_active`` and ``fetch_ans_descriptor`` passed eight levels and ``cpl_ready`` five, and ``grant_ready`` and the completion outputs came from LUTs and from the head-field EBR.
+
+The whole design, synthesized with ``synth_ecp5 -nowidelut`` and placed at grade 8, then failed the core clock inside the engines and at the MAC port. The causes were the descriptor checks running through carry chains and a long wire into the three frame-field EBRs (up to 2.4 ns short), the issue-field EBR output driving the skip decision that moves the issue pointer (1.1 ns), the head decision driving the enables of the completion flip-flops next to the completion writer (1.0 ns), the word FIFO's EBR output driving the MAC directly (0.24 ns), and ``tx_ready`` running through the record handover into the FIFO read enable (3.4 ns, starting in the MAC). The checked beat, the issue stage's skip fields, the stream stage's fields and space entry, and the completion load are now registered as described above, and the MAC port has its own output stage. In the synthesized netlist every output, the MAC stream included, is now driven by a flip-flop, and every input reaches a flip-flop or a RAM port through at most two LUT levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lnic_tx_engine``, ``-nowidelut``, ``--placer static``
+     - Before
+     - After
+   * - LUT4, CCU2C, DPR16X4
+     - 1,016, 175, 21
+     - 1,021, 175, 21
+   * - Flip-flops
+     - 981
+     - 1,202
+   * - EBR
+     - 7
+     - 7
+   * - LUT sites (TRELLIS_COMB)
+     - 1,634
+     - 1,639
+   * - Fmax, seed 1 and seed 2
+     - 113.53 and 105.12 MHz
+     - 125.98 and 130.62 MHz
+
+The critical path after the change runs from the stream point through the stream-stage conditions to the enables of the streamer's job registers (7.94 ns on seed 1). The whole design has not been placed again with these changes.
 
 Each engine uses one EBR for its word FIFO and six for its frame fields (issue 2, stream 1, head 2, report 1), 42 in all, where the plan counted none for the engines. The whole design then needs 166 of the 208 EBRs. With the frame fields in distributed RAM the engine came to 978 LUT4, 196 CCU2C, 63 DPR16X4 and 1 EBR (1,898 LUT sites, 108.92 and 116.04 MHz). Moving them to block RAM and narrowing the descriptor checks to 9-bit compares and constant logic saves 180 LUT sites per engine, which is short of the 600 that the whole-design fit needs. The head path from the head-field EBR output through the parking decision to the report pointer then failed 93 MHz on seed 2. Registering the whole output once more in the fabric gave 111.22 and 107.87 MHz but 1,917 LUT sites, because ABC then rebuilt the head logic with wide multiplexers, so that version was not kept. The current head registers only the set, the sent flag and the gated flag.
 

@@ -239,7 +239,6 @@ module lnic_cpl_writer
   // Find the input's slot, or a free one
   logic [TABLE_SLOTS-1:0] hit;
   logic [TABLE_SLOTS-1:0] slot_full;
-  logic [TABLE_SLOTS-1:0] slot_issued;
   logic                   match_found;
   logic                   match_full;
   logic [SLOT_BITS-1:0]   match_slot;
@@ -255,7 +254,6 @@ module lnic_cpl_writer
     free_found  = 1'b0;
     free_slot   = '0;
     for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
-      slot_issued[slot] = slot_state[slot] == SLOT_ISSUED;
       hit[slot]       = slot_state[slot] == SLOT_COLLECT && slot_receive[slot] == in_receive
                      && slot_queue[slot] == in_target;
       slot_full[slot] = slot_count[slot] == 3'(BATCH);
@@ -297,8 +295,8 @@ module lnic_cpl_writer
 
   // Choose a batch to enqueue, full ones first. A slot that is still
   // being streamed into waits, so its data is complete once enqueued.
-  // A starved input frees one slot at a time, and none while a batch is
-  // already on its way out.
+  // A starved input lets every manager without an ENQUEUE in flight take
+  // a slot, so that the reader finds the next answer waiting.
   logic [TABLE_SLOTS-1:0] full_ready;
   logic [TABLE_SLOTS-1:0] ripe;
   logic                   issue;
@@ -310,8 +308,7 @@ module lnic_cpl_writer
       open = slot_state[slot] == SLOT_COLLECT && !waiting[slot_receive[slot]]
           && !(stream_busy && stream_slot == SLOT_BITS'(slot));
       full_ready[slot] = open && slot_full[slot];
-      ripe[slot]       = open && (slot_old[slot] || posted_idle_seen
-                                  || (starved_seen && !(|slot_issued)));
+      ripe[slot]       = open && (slot_old[slot] || posted_idle_seen || starved_seen);
     end
     issue      = running && (|ripe || |full_ready);
     issue_slot = '0;
@@ -392,7 +389,7 @@ module lnic_cpl_writer
   logic [3:0][31:0]     formatted;
 
   // Step decisions are registered while the words are read. The batch and
-  // entry index settle at least three cycles before the hand-over, and a
+  // entry index settle at least two cycles before the hand-over, and a
   // stale last lane in the first read cycle is harmless because lane 0 is
   // never the last one.
   logic                 step_write_seen;
@@ -437,8 +434,16 @@ module lnic_cpl_writer
     entry_address_seen <= entry_address;
   end
 
+  // Take the last word straight from the RAM when the step is handed over
+  // in the cycle it arrives. Only lanes 1 and 3 can be last.
+  logic direct;
+
+  assign direct = read_state == READ_SETTLE;
+
   always_comb begin
     formatted        = staging;
+    if (direct) formatted[3] = read_data;
+    if (direct && !last_lane_seen[1]) formatted[1] = read_data;
     formatted[3][31] = phase_seen;
     if (!batch_receive) formatted[1][31] = phase_seen;
   end
@@ -453,7 +458,8 @@ module lnic_cpl_writer
   logic       complete_go;
 
   assign out_free    = !sw_valid && complete_left == 2'd0 && !out_event;
-  assign hand_over   = read_state == READ_HAND && out_free && !(step_event_seen && ev_valid);
+  assign hand_over   = (read_state == READ_SETTLE || read_state == READ_HAND) && out_free
+                    && !(step_event_seen && ev_valid);
 
   // Complete only once the write has left the output register, and send each
   // COMPLETE from an empty request register, so no far ready reaches the
@@ -669,38 +675,39 @@ module lnic_cpl_writer
 
         READ_SETTLE: read_state <= READ_HAND;
 
-        READ_HAND: begin
-          if (hand_over) begin
-            sw_valid        <= step_write_seen;
-            sw.host_address <= entry_address_seen;
-            sw.length       <= (batch_receive || step_pair_seen) ? 5'd16 : 5'd8;
-            sw.data         <= formatted;
-            out_receive     <= batch_receive;
-            out_second      <= 1'b0;
-            complete_left   <= step_pair_seen ? 2'd2 : 2'd1;
-            out_event       <= step_event_seen;
-            if (step_event_seen) begin
-              ev_queue   <= batch_target;
-              ev_kind    <= batch_receive ? EV_RX_CPL : EV_TX_CPL;
-              ev_source  <= 12'(batch_queue);
-              ev_pointer <= batch_pointer + 16'(batch_granted);
-            end
-            entry_index <= step_next_seen;
-            lane        <= '0;
-            read_state  <= READ_LANES;
-            if (step_final_seen) begin
-              if (batch_granted != batch_total) begin
-                overflow <= 1'b1;
-                dropped  <= batch_total - batch_granted;
-              end
-              slot_state[batch_slot] <= SLOT_FREE;
-              read_state             <= READ_IDLE;
-            end
-          end
-        end
+        READ_HAND: ;
 
         default: read_state <= READ_IDLE;
       endcase
+
+      // Hand the step to the output stage, from the RAM output or staging
+      if (hand_over) begin
+        sw_valid        <= step_write_seen;
+        sw.host_address <= entry_address_seen;
+        sw.length       <= (batch_receive || step_pair_seen) ? 5'd16 : 5'd8;
+        sw.data         <= formatted;
+        out_receive     <= batch_receive;
+        out_second      <= 1'b0;
+        complete_left   <= step_pair_seen ? 2'd2 : 2'd1;
+        out_event       <= step_event_seen;
+        if (step_event_seen) begin
+          ev_queue   <= batch_target;
+          ev_kind    <= batch_receive ? EV_RX_CPL : EV_TX_CPL;
+          ev_source  <= 12'(batch_queue);
+          ev_pointer <= batch_pointer + 16'(batch_granted);
+        end
+        entry_index <= step_next_seen;
+        lane        <= '0;
+        read_state  <= READ_LANES;
+        if (step_final_seen) begin
+          if (batch_granted != batch_total) begin
+            overflow <= 1'b1;
+            dropped  <= batch_total - batch_granted;
+          end
+          slot_state[batch_slot] <= SLOT_FREE;
+          read_state             <= READ_IDLE;
+        end
+      end
 
       // Start the next batch, in the cycle the last one is handed over
       if (start_batch) begin

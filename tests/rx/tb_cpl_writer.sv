@@ -420,12 +420,13 @@ module tb_cpl_writer;
   int     engines_done = 0;
   longint worst_wait = 0;
 
-  task automatic send_tx(input int port, input int first, input int count, input int pace = 0);
+  task automatic send_tx(input int port, input int first, input int count, input int pace = 0,
+                         input int target = -1);
     longint due = (pace == 0) ? 0 : cycle + $urandom_range(pace - 1);
     for (int index = first; index < first + count; index++) begin
       longint offered;
       int id = (port << 16) | index;
-      int cq = $urandom_range(3);
+      int cq = (target < 0) ? $urandom_range(3) : target;
       int queue = $urandom_range(4095);
       @(negedge clk);
       if (pace == 0) while ($urandom_range(99) < 60) @(negedge clk);
@@ -457,12 +458,13 @@ module tb_cpl_writer;
     end
   endtask
 
-  task automatic send_rx(input int port, input int first, input int count, input int pace = 0);
+  task automatic send_rx(input int port, input int first, input int count, input int pace = 0,
+                         input int target = -1);
     longint due = (pace == 0) ? 0 : cycle + $urandom_range(pace - 1);
     for (int index = first; index < first + count; index++) begin
       longint offered;
       int id = 32'h0100_0000 | (port << 16) | index;
-      int cq = $urandom_range(3);
+      int cq = (target < 0) ? $urandom_range(3) : target;
       int queue = $urandom_range(1023);
       @(negedge clk);
       if (pace == 0) while ($urandom_range(99) < 60) @(negedge clk);
@@ -637,6 +639,50 @@ module tb_cpl_writer;
     check(total_expected + overflow_drops == sent, "every paced completion written or dropped");
     check(total_completes == sent && completed.size() == sent,
           "every paced completion completed its source queue after its write");
+
+    // Twelve completion queues, more than the table holds, each engine on its own queue and
+    // every far port ready. Each batch then carries about one completion, as in the worst
+    // 64-byte pattern, and the engines must still never wait a frame time. The queues stay
+    // unarmed, because events share the short-write port and are not part of this rate.
+    $display("phase 4: twelve completion queues, one completion per engine every %0d cycles",
+             FRAME_CYCLES);
+    for (int kind = 0; kind < 2; kind++)
+      for (int queue = 4; queue < 4 + PORTS; queue++) begin
+        rings[kind][queue].log_size = 6;
+        rings[kind][queue].armed = 1'b0;
+      end
+    ready_percent = 100;
+    posted_idle = 1'b0;
+    worst_wait = 0;
+    engines_done = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      automatic int engine = port;
+      fork
+        begin
+          send_tx(engine, PER_ENGINE + 1 + PACED, PACED, FRAME_CYCLES, 4 + engine);
+          engines_done++;
+        end
+        begin
+          send_rx(engine, PER_ENGINE + 1 + PACED, PACED, FRAME_CYCLES, 4 + engine);
+          engines_done++;
+        end
+      join_none
+    end
+    wait (engines_done == 2 * PORTS);
+    repeat (FLUSH_CYCLES * 4) @(posedge clk);
+    posted_idle = 1'b1;
+    repeat (2000) @(posedge clk);
+    total_completes = 0;
+    for (int kind = 0; kind < 2; kind++)
+      foreach (complete_count[kind][queue]) total_completes += complete_count[kind][queue];
+    total_expected = 0;
+    foreach (issued[id]) if (written.exists(id)) total_expected++;
+    $display("phase 4: sent %0d in all, written %0d, dropped %0d, worst wait for ready %0d cycles",
+             sent, total_expected, overflow_drops, worst_wait);
+    check(worst_wait < FRAME_CYCLES, "engines keep the 64-byte frame rate with one completion a batch");
+    check(total_expected + overflow_drops == sent, "every completion of phase 4 written or dropped");
+    check(total_completes == sent && completed.size() == sent,
+          "every completion of phase 4 completed its source queue after its write");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "completion writer test failed");
