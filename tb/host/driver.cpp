@@ -859,14 +859,22 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
         for (auto &queue : completion_queues_) reap(queue);
       if (cycle_ >= next_poll_ && bridge_.registers_idle()) {
         phase_ = Phase::Final;
-        checker_.check_events_owed();
+        next_poll_ = 0;
         check_guards();
         final_reads();
       }
       break;
 
+    // Judge owed interrupts only after the final reads are answered, because an arm sent
+    // during the drain executes only when the register backlog ahead of it has been served
     case Phase::Final:
-      if (final_reads_left_ == 0 && bridge_.registers_idle()) phase_ = Phase::Done;
+      if (final_reads_left_ == 0 && bridge_.registers_idle()) {
+        if (next_poll_ == 0) next_poll_ = cycle_ + kDrainCycles;
+        if (cycle_ >= next_poll_) {
+          checker_.check_events_owed();
+          phase_ = Phase::Done;
+        }
+      }
       break;
 
     case Phase::Done:
