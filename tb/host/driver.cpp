@@ -824,7 +824,8 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
       poll_read();
       run_quiesce();
       run_overrange();
-      if (!link_active) last_inactive_cycle_ = cycle_;
+      // A link that waits for a replay delays frames without losing them, so it does not count as quiet
+      if (!link_active || bridge_.link_stalled()) last_inactive_cycle_ = cycle_;
 
       // Frames missing after a long quiet time on an active link were dropped. Forget them, or
       // their descriptors stay owed and block further frames.

@@ -43,6 +43,7 @@ class HostBridge {
   void reg_write(uint32_t address, uint32_t data);
   void reg_read(uint32_t address, ReadDone done);
   bool registers_idle() const;
+  bool link_stalled() const { return link_.stalled(); }
 
   std::function<void(uint64_t address, const std::vector<uint8_t> &data, bool is_short)> on_memory_write;
   std::function<void(uint64_t address, int length)> on_memory_read;

@@ -107,6 +107,11 @@ bool LinkEnd::idle() const {
   return replay_.empty() && sending_.empty();
 }
 
+// Sent packets wait for an acknowledge that has not moved for a replay timeout
+bool LinkEnd::stalled() const {
+  return !replay_.empty() && cycle_ - last_ack_progress_ > static_cast<uint64_t>(config_.replay_timeout);
+}
+
 void LinkEnd::submit(Packet packet) { queues_[class_of(packet.type)].push_back(std::move(packet)); }
 
 void LinkEnd::free_credit(int traffic_class, int flits) {
@@ -182,6 +187,7 @@ void LinkEnd::ack_to(int upto, bool is_nak) {
   }
   if (dropped > 0) {
     last_progress_ = cycle_;
+    last_ack_progress_ = cycle_;
     retrains_without_progress_ = 0;
     replays_without_progress_ = 0;
   }
@@ -364,6 +370,7 @@ bool LinkEnd::start_next_packet() {
     Stored stored{next_, traffic_class, encode_packet(packet)};
     next_ = seq_inc(next_);
     last_progress_ = cycle_;
+    if (replay_.empty()) last_ack_progress_ = cycle_;
     replay_.push_back(stored);
     replay_position_ = replay_.size();
     queues_[traffic_class].pop_front();

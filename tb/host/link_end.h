@@ -57,6 +57,7 @@ class LinkEnd {
   void submit(Packet packet);
   size_t pending(int traffic_class) const { return queues_[traffic_class].size(); }
   bool idle() const;
+  bool stalled() const;
   std::function<void(const Packet &)> on_deliver;
   std::function<void(const std::string &)> on_error;
   std::function<void(LinkState)> on_state;
@@ -142,6 +143,7 @@ class LinkEnd {
   int limit_[3] = {0, 0, 0};
   bool far_unlimited_completion_ = false;
   uint64_t last_progress_ = 0;
+  uint64_t last_ack_progress_ = 0;
   int replays_without_progress_ = 0;
   uint64_t status_start_ = 0;
   int retrains_without_progress_ = 0;
