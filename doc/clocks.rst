@@ -72,12 +72,8 @@ eth_tx          PTP clock, time-slot gates, far side of the eth_tx bridge, each 
 eth_tx config   PTP clock, time-slot gates
 ==============  ======================================================================
 
-Inside a unit a stage may add further stages, but every path from the unit's stage to one of
-its flops must pass the same number of them. Each MAC adds one kept stage in eth_rx and two in
-eth_tx (transmitter and stamp path), so its eth_tx logic leaves reset one cycle after the PTP
-clock and the gates. The time-slot unit adds one stage per port for its gate outputs, which are
-placed beside the ports. Those outputs leave reset one cycle after the slot pipeline, before
-its first commit.
+Inside a unit a stage may add further stages, but every path from a domain's root to a flop
+must pass the same number of them.
 
 ================  ============================================  ==============================================
 Reset             Asserted by                                   Effect of this reset alone

@@ -26,7 +26,7 @@ Asynchronous FIFO
 
 The memory is a plain array, so Yosys maps it to block RAM or LUT RAM as the size suggests. A 512 x 36 FIFO takes one DP16KD. The pointers cross as Gray code through two flops. The full and empty flags compare Gray codes directly. Each flag is computed a cycle ahead for both outcomes of the next write or fetch, so the write or fetch enters it only at the last gate. These compares use the other side's pointer as it was one cycle earlier, which can only hold a flag set for one cycle longer. ``wr_level`` and ``rd_level`` use the pointers converted back to binary in a third register.
 
-``READ_REGISTERS`` sets how many words the read side holds beyond the array. With the default of 3 these are the RAM output register, a fabric register with a single load, and the output register ``rd_data``. The middle register has a single load, so the RAM's clock-to-output time (4.3 ns) is followed by one route and no logic. A FIFO with ``DEPTH_LOG2`` = 9 therefore holds up to 515 words. With 1 the array is read straight into ``rd_data``, which suits LUT RAM, and the FIFO holds one word beyond the array. In these two forms the enable of every read register is one gate after ``rd_ready``. With 4 a spare register beside ``rd_data`` takes the word from the middle register when the output stalls, and ``rd_data`` loads from the spare register first. The fetch from the array and the two registers after it then move on registered state only, so ``rd_ready`` reaches only the enables of ``rd_data`` and the spare register, never the RAM enable or the pointers. This form holds four words beyond the array and still passes one word per cycle. The transmit data FIFO uses it, because the transmitter's ``data_ready`` comes late in the eth_tx cycle. The receive FIFO uses it too, because its read registers sit next to the receive engine while its block RAM can be placed far away. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
+``READ_REGISTERS`` sets how many words the read side holds beyond the array. With the default of 3 these are the RAM output register, a fabric register with a single load, and the output register ``rd_data``. The middle register has a single load, so the RAM's clock-to-output time (4.3 ns) is followed by one route and no logic. A FIFO with ``DEPTH_LOG2`` = 9 therefore holds up to 515 words. With 1 the array is read straight into ``rd_data``, which suits LUT RAM, and the FIFO holds one word beyond the array. In these two forms the enable of every read register is one gate after ``rd_ready``. With 4 a spare register beside ``rd_data`` takes the word from the middle register when the output stalls, and ``rd_data`` loads from the spare register first. The fetch from the array and the two registers after it then move on registered state only, so ``rd_ready`` reaches only the enables of ``rd_data`` and the spare register, never the RAM enable or the pointers. This form holds four words beyond the array and still passes one word per cycle. The transmit data FIFO uses it, because the transmitter's ``data_ready`` comes late in the eth_tx cycle. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
 
 A reset of either side resets both sides. Each side's reset is combined with the other side's and passed through its own ``lnic_reset_sync``, so a side in reset shows ``wr_ready`` or ``rd_valid`` low in the same instant. The reset sets the full flag, so the FIFO accepts words again three write-clock edges after both resets have ended. The pointer registers that cross carry the attribute ``lnic_gray_crossing`` so that the crossing check can find them. The synchronizer flops carry ``async_reg``. The second stage also carries ``keep``, because Yosys otherwise folds its name into the compare logic and the crossing reports lose it.
 
@@ -54,7 +54,7 @@ The transmit engine offers a frame as 32-bit words with byte 0 in bits 7:0. ``tx
      - [31:0] timestamp, [33:32] status
      - one per frame, eth_tx to core
 
-The frame record and result FIFOs sit in LUT RAM and are read straight into their output register (``READ_REGISTERS`` = 1). Every word taken from the engine is first registered and written into the FIFOs in the next cycle, so it adds one core cycle of latency. ``tx_ready`` is a register. It is high only while the data FIFO's ``wr_level`` is below 508 and the list below holds at most 29 frames, which leaves room for the words taken before the level and the list catch up. A taken word is therefore always written, or dropped after an eth_tx reset. The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is a block RAM that is read at the registered head, so an entry is ready one cycle after the head moves, and two removals are at least two cycles apart. When the head entry is written in the same cycle, the RAM returns the old word, and the next removal waits one more cycle while the entry is read again. This can only happen when a frame enters an empty list.
+The frame record and result FIFOs sit in LUT RAM and are read straight into their output register (``READ_REGISTERS`` = 1). The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is a block RAM that is read one cycle ahead at the next head. When the head entry is written in the same cycle, the RAM returns the old word, so the next removal waits one cycle while the entry is read again. This can only happen when a frame enters an empty list.
 
 Transmitter
 ~~~~~~~~~~~
@@ -123,7 +123,7 @@ The receive FIFO (512 x 36) carries data words and one end word per frame:
      - end word
      - [3:0] status, [5:4] bytes in the last data word minus one, [6] data words written, [13:8] sequence number, [26:16] data bytes without FCS
 
-The receiver cannot stall the PHY, so it keeps room for end words. It registers the FIFO's ready and level, which lag its writes by three cycles, and stops writing data at a level of 508 words. A frame that finds less room stops writing data and ends with the overflow bit. If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
+The receiver cannot stall the PHY, so it keeps three words free for end words. A frame that finds less room stops writing data and ends with the overflow bit. If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
 
 Core side
 ~~~~~~~~~
@@ -156,7 +156,7 @@ The stamp is the PTP time at which the first nibble of the delimiter is sampled 
 Resets and lost clocks
 ----------------------
 
-The MAC expects its three resets from outside. Inside it, each reset passes one more kept ``lnic_reset_stage``: one in eth_rx for the receiver, and two in eth_tx, one for the transmitter and its FIFO sides and one for the stamp path. Each stage is placed with the flops it releases, so its logic leaves reset one cycle after the reset input. The core side watches the receive clock through a 3-bit counter in eth_rx, whose top bit toggles every 32 ns. The counter's reset comes from the core reset, so it runs while eth_rx is held in reset. ``rx_clock_present`` falls 32 core cycles (about 460 ns) after the last toggle. You build the eth_rx reset from it:
+The MAC expects its three resets from outside. The core side watches the receive clock through a 3-bit counter in eth_rx, whose top bit toggles every 32 ns. The counter's reset comes from the core reset, so it runs while eth_rx is held in reset. ``rx_clock_present`` falls 32 core cycles (about 460 ns) after the last toggle. You build the eth_rx reset from it:
 
 .. code-block:: systemverilog
 

@@ -288,8 +288,6 @@ module lnic_tx_engine
   logic [11:0] beat_target;
   logic        beat_last;
   tx_desc_t    beat_descriptor;
-  logic        check_valid;
-  logic        check_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) beat_valid <= 1'b0;
@@ -323,7 +321,7 @@ module lnic_tx_engine
         fetch_req_count <= held.frames;
         fetch_set       <= held.set;
         fetch_busy      <= 1'b1;
-      end else if (check_valid && check_last) begin
+      end else if (beat_valid && beat_last) begin
         fetch_busy <= 1'b0;
       end
     end
@@ -335,8 +333,12 @@ module lnic_tx_engine
   tx_desc_t   descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] descriptor_status;
+  logic       new_entry;
+  entry_t     new_slot;
 
   assign descriptor = beat_descriptor;
+  assign new_entry  = beat_valid && beat_count != 3'd0;
+  assign new_slot   = lowest(~used);
 
   // Compare the offsets only on the low length bits, because a length that passed its own check is at most
   // 1,518 and a longer one makes both offsets good
@@ -361,60 +363,24 @@ module lnic_tx_engine
     end
   end
 
-  // Hold the checked beat for one cycle before it is stored. The checks end in carry chains, and the
-  // block RAMs they write are spread over the port's region.
-  logic                 check_nonzero;
-  logic [3:0]           check_status;
-  logic [14:0]          check_index;
-  logic [11:0]          check_target;
-  logic [ADDR_BITS-1:0] check_address;
-  logic [10:0]          check_length;
-  logic                 check_csum_enable;
-  logic [7:0]           check_csum_start;
-  logic [7:0]           check_csum_offset;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) check_valid <= 1'b0;
-    else        check_valid <= beat_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    check_last        <= beat_last;
-    check_nonzero     <= beat_count != 3'd0;
-    check_status      <= descriptor_status;
-    check_index       <= beat_index;
-    check_target      <= beat_target;
-    check_address     <= descriptor.buffer_address[ADDR_BITS-1:0];
-    check_length      <= descriptor.length[10:0];
-    check_csum_enable <= descriptor.csum_enable;
-    check_csum_start  <= descriptor.csum_start;
-    check_csum_offset <= descriptor.csum_offset;
-  end
-
   // Store the parsed descriptor
-  logic   new_entry;
-  entry_t new_slot;
-
-  assign new_entry = check_valid && check_nonzero;
-  assign new_slot  = lowest(~used);
-
   always_ff @(posedge clk) begin
     if (new_entry) begin
-      issue_info[new_slot]  <= '{failed:  check_status != ST_OK,
+      issue_info[new_slot]  <= '{failed:  descriptor_status != ST_OK,
                                  set:     fetch_set,
-                                 address: check_address,
-                                 length:  check_length};
-      stream_info[new_slot] <= '{failed:      check_status != ST_OK,
+                                 address: descriptor.buffer_address[ADDR_BITS-1:0],
+                                 length:  descriptor.length[10:0]};
+      stream_info[new_slot] <= '{failed:      descriptor_status != ST_OK,
                                  set:         fetch_set,
-                                 length:      check_length,
-                                 csum_enable: check_csum_enable,
-                                 csum_start:  check_csum_start,
-                                 csum_offset: check_csum_offset};
+                                 length:      descriptor.length[10:0],
+                                 csum_enable: descriptor.csum_enable,
+                                 csum_start:  descriptor.csum_start,
+                                 csum_offset: descriptor.csum_offset};
       head_info[new_slot]   <= '{queue_id:   fetch_req_queue,
                                  set:        fetch_set,
-                                 ring_index: check_index,
-                                 target:     check_target,
-                                 status:     check_status};
+                                 ring_index: beat_index,
+                                 target:     beat_target,
+                                 status:     descriptor_status};
       owner[new_slot]       <= '{queue_id: fetch_req_queue, set: fetch_set};
     end
   end
@@ -434,9 +400,8 @@ module lnic_tx_engine
 
   assign drain_start = !draining && !fetch_busy && !fetch_req_valid && |drain_ready;
 
-  // Issue stage in four steps, because the EBR output is too slow to feed the space arithmetic or the skip
-  // decision: pick the entry, size the frame and keep its flags, plan its space, then start the read once
-  // the space is free
+  // Issue stage in four steps, because the EBR output is too slow to feed the space arithmetic: pick the
+  // entry, size the frame, plan its space, then start the read once the space is free
   typedef enum logic [1:0] {
     ISSUE_PICK,
     ISSUE_SIZE,
@@ -454,8 +419,6 @@ module lnic_tx_engine
   logic [8:0]  plan_start;
   logic [8:0]  plan_span;
   logic [8:0]  plan_next;
-  logic        issue_failed;
-  logic [2:0]  issue_set;
   logic        issue_skip;
   logic        issue_go;
   logic        dma_waiting;
@@ -468,19 +431,17 @@ module lnic_tx_engine
 
   assign issue_wraps = 10'(alloc_unit) + 10'(issue_units) > 10'(REGION_UNITS);
   // Frames behind a parked frame of their set will be parked too, so they are not read
-  assign issue_skip  = (issue_step == ISSUE_PLAN && (issue_failed || read_failed[issue_entry]
-                                                     || park_waiting[issue_set]))
+  assign issue_skip  = (issue_step == ISSUE_PLAN && (issue_frame.failed || read_failed[issue_entry]
+                                                     || park_waiting[issue_frame.set]))
                     || (issue_step != ISSUE_PICK && flushing);
   assign issue_go    = issue_step == ISSUE_START && !flushing && link_active_q && 10'(plan_span) <= free_units
                     && !dma_waiting && !dma_req_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_step   <= ISSUE_PICK;
-      issue_entry  <= '0;
-      issue_units  <= '0;
-      issue_failed <= 1'b0;
-      issue_set    <= '0;
+      issue_step  <= ISSUE_PICK;
+      issue_entry <= '0;
+      issue_units <= '0;
       plan_start  <= '0;
       plan_span   <= '0;
       plan_next   <= '0;
@@ -493,10 +454,8 @@ module lnic_tx_engine
           end
         end
         ISSUE_SIZE: begin
-          issue_units  <= 7'((issue_frame.length + 11'd15) >> 4);
-          issue_failed <= issue_frame.failed;
-          issue_set    <= issue_frame.set;
-          issue_step   <= issue_skip ? ISSUE_PICK : ISSUE_PLAN;
+          issue_units <= 7'((issue_frame.length + 11'd15) >> 4);
+          issue_step  <= issue_skip ? ISSUE_PICK : ISSUE_PLAN;
         end
         ISSUE_PLAN: begin
           plan_start <= issue_wraps ? 9'd0 : alloc_unit;
@@ -526,7 +485,6 @@ module lnic_tx_engine
 
   feed_state_e  feed_state;
   entry_t       stream_entry;
-  stream_info_t stream_fields;
   stream_info_t stream_frame;
   space_t       stream_space;
   logic         stream_pending;
@@ -538,21 +496,17 @@ module lnic_tx_engine
   logic         stream_release;
   logic [8:0]   release_span;
 
-  // Copy the block-RAM output and the space entry into flops before they reach the streamer's job
-  // registers, and let the stage wait two cycles after the stream point moves. The point moves by one at
-  // most per cycle, so a match with its value two cycles ago means it has not moved since.
+  // The fields arrive one cycle after the stream point moves, and the stage waits for them
   logic [4:0] stream_point_seen;
-  logic [4:0] stream_point_before;
   logic       stream_fresh;
 
   always_ff @(posedge clk) begin
-    stream_fields <= stream_info[stream_entry];
-    stream_frame  <= stream_fields;
-    stream_space  <= space[stream_entry];
+    stream_frame <= stream_info[stream_entry];
   end
 
-  assign stream_fresh   = stream_point_before == stream_point;
+  assign stream_fresh   = stream_point_seen == stream_point;
   assign stream_entry   = order[stream_point[3:0]];
+  assign stream_space   = space[stream_entry];
   assign stream_pending = stream_point != issue_point;
   assign stream_issued  = issued_at[stream_point[3:0]];
   // A frame that was not issued is always skipped: it failed, was flushed or waits behind parked frames
@@ -642,9 +596,6 @@ module lnic_tx_engine
   logic       head_park;
   logic       head_retire;
   logic       head_moves;
-  logic       retired;
-  logic       retired_sent;
-  logic [3:0] retired_status;
   logic [3:0] head_status;
 
   // Like the stream stage, the head waits one cycle for its fields after it moves
@@ -680,7 +631,7 @@ module lnic_tx_engine
 
   // A frame that was never sent waits behind parked frames of its set, so completions keep ring order
   assign head_park   = decide && !flushing && (decide_sent ? decide_gated : park_waiting[decide_set]);
-  assign head_retire = decide && !head_park && !cpl_valid && !retired;
+  assign head_retire = decide && !head_park && !cpl_valid;
   assign head_moves  = head_retire || head_park;
 
   always_comb begin
@@ -696,35 +647,20 @@ module lnic_tx_engine
       head_status = ST_OK;
   end
 
-  // Load the completion one cycle after the decision, from a flop, because the output flops are placed
-  // next to the completion writer. The head's block-RAM outputs still show the retired frame in that cycle,
-  // since they were read at its position. The register is loaded only while empty, so cpl_ready reaches
-  // nothing but cpl_valid.
+  // Load the completion only while the register is empty, so cpl_ready reaches nothing but cpl_valid
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) retired <= 1'b0;
-    else        retired <= head_retire;
+    if (!rst_n)           cpl_valid <= 1'b0;
+    else if (head_retire) cpl_valid <= 1'b1;
+    else if (cpl_ready)   cpl_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (head_retire) begin
-      retired_sent   <= head_sent;
-      retired_status <= head_status;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)         cpl_valid <= 1'b0;
-    else if (retired)   cpl_valid <= 1'b1;
-    else if (cpl_ready) cpl_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (retired) begin
       cpl_queue      <= head_frame.queue_id;
       cpl_target     <= head_frame.target;
       cpl_ring_index <= head_frame.ring_index;
-      cpl_status     <= retired_status;
-      cpl_timestamp  <= retired_sent ? head_report.timestamp : 32'd0;
+      cpl_status     <= head_status;
+      cpl_timestamp  <= head_sent ? head_report.timestamp : 32'd0;
     end
   end
 
@@ -780,14 +716,12 @@ module lnic_tx_engine
       report_read  <= '0;
       report_write_seen <= '0;
       report_read_seen  <= '0;
-      stream_point_seen   <= '0;
-      stream_point_before <= '0;
+      stream_point_seen <= '0;
       head_seen         <= '0;
     end else begin
       report_write_seen <= report_write;
       report_read_seen  <= report_read;
-      stream_point_seen   <= stream_point;
-      stream_point_before <= stream_point_seen;
+      stream_point_seen <= stream_point;
       head_seen         <= head;
 
       if (arrive)

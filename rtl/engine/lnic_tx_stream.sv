@@ -153,14 +153,17 @@ module lnic_tx_stream
   assign word_sum = 17'({word_kept[7:0], word_kept[15:8]}) + 17'({word_kept[23:16], word_kept[31:24]});
   assign folded   = fold[15:0] + 16'(fold[16]);
 
-  // Sender state. The record is freed one cycle after its last word leaves the FIFO output, which keeps
-  // tx_ready out of the reader's handover.
+  // Sender state
   frame_info_t send;
   logic        send_full;
   logic        send_free;
+  logic        out_valid;
+  logic        out_take;
+  logic [8:0]  out_word;
   logic [34:0] fifo_out;
 
-  assign send_free = !send_full;
+  assign out_take  = tx_valid && tx_ready;
+  assign send_free = !send_full || (out_take && tx_last);
 
   // Reader sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -287,33 +290,9 @@ module lnic_tx_stream
       fifo_out <= fifo_memory[fifo_read[8:0]];
   end
 
-  // Sender: words are fetched only for frames whose record has moved over. The EBR output is one stage
-  // and the tx_* flops are the next. tx_ready comes from far away, so it may pass only one LUT before a
-  // flop or the EBR: every function of it has at most four inputs, or is split on tx_ready into two
-  // halves computed ahead. The kept nets stop synthesis from merging logic in behind tx_ready.
-  logic       word_valid;
-  logic       word_pop;
-  logic [8:0] word_number;
-  logic       words_ready;
-
-  (* keep *) logic ready_if_taken;
-  (* keep *) logic ready_if_held;
-
+  // Sender: words are fetched only for frames whose record has moved over
   assign record_move = read_state == READ_FINISH && send_free;
-  assign word_pop    = word_valid && (!tx_valid || tx_ready);
-  assign fifo_fetch  = words_ready && (!word_valid || !tx_valid || tx_ready);
-
-  // Find whether words are left after this cycle, for either value of tx_ready. A moved record always
-  // leaves words to fetch, because a frame has at least four.
-  logic fetch_if_held;
-  logic more_now;
-  logic more_after_fetch;
-
-  assign fetch_if_held    = words_ready && (!word_valid || !tx_valid);
-  assign more_now         = fifo_read != ready_limit;
-  assign more_after_fetch = 10'(fifo_read + 1'b1) != ready_limit;
-  assign ready_if_taken   = record_move || (words_ready ? more_after_fetch : more_now);
-  assign ready_if_held    = record_move || (fetch_if_held ? more_after_fetch : more_now);
+  assign fifo_fetch  = fifo_read != ready_limit && (!out_valid || out_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,9 +300,8 @@ module lnic_tx_stream
       send_full   <= 1'b0;
       ready_limit <= '0;
       fifo_read   <= '0;
-      words_ready <= 1'b0;
-      word_valid  <= 1'b0;
-      word_number <= '0;
+      out_valid   <= 1'b0;
+      out_word    <= '0;
     end else begin
       // A sum taken from an odd start is the byte swap of the even-aligned sum
       if (record_move) begin
@@ -331,10 +309,9 @@ module lnic_tx_stream
         send.checksum <= csum_start[0] ? ~{folded[7:0], folded[15:8]} : ~folded;
       end
 
-      // Free the record once every word of its frame has been fetched and has left the FIFO output
       if (record_move)
         send_full <= 1'b1;
-      else if (!words_ready && !word_valid)
+      else if (out_take && tx_last)
         send_full <= 1'b0;
 
       // The reader is between frames here, so its write pointer marks the end of this frame
@@ -343,57 +320,39 @@ module lnic_tx_stream
 
       if (fifo_fetch)
         fifo_read <= fifo_read + 1'b1;
-      words_ready <= tx_ready ? ready_if_taken : ready_if_held;
-      word_valid  <= fifo_fetch || (word_valid && !(!tx_valid || tx_ready));
+      if (fifo_fetch)
+        out_valid <= 1'b1;
+      else if (out_take)
+        out_valid <= 1'b0;
 
-      if (word_pop)
-        word_number <= fifo_out[34] ? 9'd0 : word_number + 1'b1;
+      if (out_take)
+        out_word <= tx_last ? 9'd0 : out_word + 1'b1;
     end
   end
 
-  // Lay the checksum over its two bytes on the way into the output flops
-  logic        high_word;
-  logic        low_word;
-  logic [31:0] word_out;
+  // Output word with the checksum laid over its two bytes
+  logic high_word;
+  logic low_word;
 
-  assign high_word = send.csum_enable && word_number == 9'(send.high_at[7:2]);
-  assign low_word  = send.csum_enable && word_number == 9'(send.low_at[8:2]);
+  assign high_word = send.csum_enable && out_word == 9'(send.high_at[7:2]);
+  assign low_word  = send.csum_enable && out_word == 9'(send.low_at[8:2]);
 
   always_comb begin
-    word_out = fifo_out[31:0];
+    tx_data = fifo_out[31:0];
     for (int i = 0; i < 4; i++) begin
       if (high_word && send.high_at[1:0] == 2'(i))
-        word_out[8*i +: 8] = send.checksum[15:8];
+        tx_data[8*i +: 8] = send.checksum[15:8];
       if (low_word && send.low_at[1:0] == 2'(i))
-        word_out[8*i +: 8] = send.checksum[7:0];
+        tx_data[8*i +: 8] = send.checksum[7:0];
     end
   end
 
-  // Output flops, loaded only with a valid word so that the control outputs never carry the EBR's
-  // unwritten contents
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_valid  <= 1'b0;
-      tx_data   <= '0;
-      tx_first  <= 1'b0;
-      tx_last   <= 1'b0;
-      tx_bytes  <= '0;
-      tx_set    <= '0;
-      tx_tag    <= '0;
-      tx_resend <= 1'b0;
-    end else begin
-      if (!tx_valid || tx_ready)
-        tx_valid <= word_valid;
-      if (word_pop) begin
-        tx_data   <= word_out;
-        tx_first  <= word_number == '0;
-        tx_last   <= fifo_out[34];
-        tx_bytes  <= fifo_out[33:32];
-        tx_set    <= send.set;
-        tx_tag    <= send.tag;
-        tx_resend <= send.resend && word_number == '0;
-      end
-    end
-  end
+  assign tx_valid  = out_valid;
+  assign tx_first  = out_word == '0;
+  assign tx_last   = out_valid && fifo_out[34];
+  assign tx_bytes  = out_valid ? fifo_out[33:32] : 2'd0;
+  assign tx_set    = send.set;
+  assign tx_tag    = send.tag;
+  assign tx_resend = send.resend && tx_first;
 
 endmodule

@@ -114,17 +114,13 @@ module lnic_mac_rx #(
     else if (state == HUNT && (start_aligned || start_shifted)) sequence_number <= sequence_number + 1'b1;
   end
 
-  // Keep room for the end word of the frame in progress. The FIFO's write side is
-  // placed by its block RAM, far from the pins, so its level and ready pass through a
-  // register here. The level then lags the registered write by three cycles, and three
-  // more words are held back. The compare against the depth less four is written out as
-  // plain logic.
+  // Keep room for the end word of the frame in progress. The level lags the
+  // registered write by two cycles, so two more words are held back. The compare
+  // against the depth less three is written out as plain logic.
   logic room;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) room <= 1'b0;
-    else        room <= fifo_ready && !(fifo_level[FIFO_DEPTH_LOG2] || &fifo_level[FIFO_DEPTH_LOG2-1:2]);
-  end
+  assign room = !(fifo_level[FIFO_DEPTH_LOG2]
+                  || (&fifo_level[FIFO_DEPTH_LOG2-1:2] && |fifo_level[1:0]));
 
   logic        push_word;
   logic [7:0]  leaving;
@@ -148,7 +144,7 @@ module lnic_mac_rx #(
     write_valid = 1'b0;
     write_word  = {KIND_DATA, 2'b00, leaving, pack[31:8]};
     if (state == FLUSH) begin
-      write_valid = pack_count != '0 && !overflow && room;
+      write_valid = pack_count != '0 && !overflow && room && fifo_ready;
       write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, pack >> (8 * (3'd4 - {1'b0, pack_count}))};
     end else if (state == FINISH) begin
       write_valid = 1'b1;
@@ -172,7 +168,7 @@ module lnic_mac_rx #(
   end
 
   assign push_word = state == FRAME && rx_dv && delay_count == 3'd4 && pack_full
-                     && !overflow && data_length != 11'(MAX_DATA) && room;
+                     && !overflow && data_length != 11'(MAX_DATA) && room && fifo_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,7 +246,7 @@ module lnic_mac_rx #(
         // Write the partial last word, then the end word
         FLUSH: begin
           if (pack_count != '0 && !overflow) begin
-            if (room) wrote_data <= 1'b1;
+            if (room && fifo_ready) wrote_data <= 1'b1;
             else                    overflow   <= 1'b1;
           end
           state <= FINISH;

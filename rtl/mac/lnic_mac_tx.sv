@@ -77,6 +77,7 @@ module lnic_mac_tx (
 
   assign info_ready = rst_n && state == IDLE && enable && !(info_valid && frame_waits);
   assign data_ready = rst_n && ((state == DISCARD) || (state == DATA && word_end));
+  assign done_valid = rst_n && state == REPORT;
   assign done_word  = {status, timestamp};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +96,6 @@ module lnic_mac_tx (
       stamp_due  <= 1'b0;
       stamp_late <= 1'b0;
       wait_count <= '0;
-      done_valid <= 1'b0;
       gmii_en    <= 1'b0;
       gmii_er    <= 1'b0;
       gmii_data  <= '0;
@@ -136,10 +136,7 @@ module lnic_mac_tx (
         // Drop the rest of a gated or broken frame
         DISCARD: begin
           gmii_en <= 1'b0;
-          if (data_valid && word_last) begin
-            done_valid <= 1'b1;
-            state      <= REPORT;
-          end
+          if (data_valid && word_last) state <= REPORT;
         end
 
         // Send seven preamble bytes and the delimiter
@@ -199,19 +196,14 @@ module lnic_mac_tx (
         // Keep twelve idle bytes between frames
         GAP: begin
           gmii_en <= 1'b0;
-          if (count == 4'd14) begin
-            done_valid <= 1'b1;
-            state      <= REPORT;
-          end
+          if (count == 4'd14) state <= REPORT;
         end
 
-        // Clear the stamp here rather than at the gate check, which keeps it off the late path.
-        // done_valid is a register because the result FIFO is placed beside the core side.
+        // Clear the stamp here rather than at the gate check, which keeps it off the late path
         REPORT: begin
           if (done_ready) begin
-            done_valid <= 1'b0;
-            timestamp  <= '0;
-            state      <= IDLE;
+            timestamp <= '0;
+            state     <= IDLE;
           end
         end
 

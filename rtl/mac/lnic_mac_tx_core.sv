@@ -20,7 +20,6 @@ module lnic_mac_tx_core (
   output logic        data_valid,
   input  logic        data_ready,
   output logic [35:0] data_word,
-  input  logic [9:0]  data_level,
   output logic        info_valid,
   input  logic        info_ready,
   output logic [11:0] info_word,
@@ -61,104 +60,77 @@ module lnic_mac_tx_core (
   // Frames accepted and not yet reported, oldest first, in block RAM
   (* ram_style = "block", no_rw_check *) logic [18:0] inflight_entry [INFLIGHT];
   logic [INFLIGHT_LOG2:0]   inflight_head;
+  logic [INFLIGHT_LOG2:0]   inflight_head_next;
   logic [INFLIGHT_LOG2:0]   inflight_tail;
   logic [INFLIGHT_LOG2:0]   inflight_count;
-  logic [INFLIGHT_LOG2:0]   inflight_count_next;
   logic [INFLIGHT_LOG2+1:0] flush_remaining;
   logic                     inflight_push;
   logic                     inflight_pop;
   logic [18:0]              inflight_write_entry;
   logic [18:0]              inflight_head_entry;
-  logic                     head_fresh;
+  logic                     inflight_stale;
 
-  assign inflight_count_next = inflight_count + (INFLIGHT_LOG2+1)'(inflight_push)
-                               - (INFLIGHT_LOG2+1)'(inflight_pop);
+  assign inflight_count      = inflight_tail - inflight_head;
+  assign inflight_head_next  = inflight_head + (INFLIGHT_LOG2+1)'(inflight_pop);
 
-  // Register every word from the engine. tx_ready is a register that promises room for
-  // the words still on their way, so a taken word is always written or dropped in the
-  // next cycle and no ready goes back to the engine within a cycle.
-  logic        in_valid;
-  logic [31:0] in_data;
-  logic        in_first;
-  logic        in_last;
-  logic [1:0]  in_bytes;
-  logic [2:0]  in_set;
-  logic [7:0]  in_tag;
-  logic        in_resend;
-
-  always_ff @(posedge clk) begin
-    in_data   <= tx_data;
-    in_first  <= tx_first;
-    in_last   <= tx_last;
-    in_bytes  <= tx_bytes;
-    in_set    <= tx_set;
-    in_tag    <= tx_tag;
-    in_resend <= tx_resend;
-  end
-
-  // Write the registered word into the FIFOs or drop the tail of a flushed frame
+  // Accept words into the FIFOs or drop the tail of a flushed frame
   logic        in_frame;
   logic        drop_mode;
   logic [7:0]  frame_tag;
   logic [10:0] frame_bytes;
+  logic        accept_new;
+  logic        accept;
   logic [2:0]  held_set;
   logic        held_resend;
   logic [2:0]  first_set;
   logic [7:0]  first_tag;
   logic        first_resend;
 
-  assign data_valid = in_valid && !drop_mode;
-  assign data_word  = {in_first, in_last, in_bytes, in_data};
-  assign info_valid = in_valid && !drop_mode && in_last;
+  // Take a new frame only while fewer than INFLIGHT - 1 are listed, without a carry chain
+  logic list_open;
+
+  assign list_open  = !inflight_count[INFLIGHT_LOG2] && !(&inflight_count[INFLIGHT_LOG2-1:0]);
+  assign accept_new = path_rst_n && !reset_seen && !reset_pending && data_ready && info_ready
+                      && (in_frame || list_open);
+  assign tx_ready   = rst_n && (drop_mode || accept_new);
+  assign accept     = tx_valid && tx_ready;
+
+  assign data_valid = tx_valid && accept_new && !drop_mode;
+  assign data_word  = {tx_first, tx_last, tx_bytes, tx_data};
+  assign info_valid = tx_valid && accept_new && !drop_mode && tx_last;
   assign info_word  = {first_resend, first_set, first_tag};
 
   // Take the frame fields from the first word
-  assign first_set    = in_first ? in_set : held_set;
-  assign first_tag    = in_first ? in_tag : frame_tag;
-  assign first_resend = in_first ? in_resend : held_resend;
+  assign first_set    = tx_first ? tx_set : held_set;
+  assign first_tag    = tx_first ? tx_tag : frame_tag;
+  assign first_resend = tx_first ? tx_resend : held_resend;
 
-  assign inflight_push = in_valid && in_last;
+  assign inflight_push = accept && tx_last;
 
-  assign inflight_write_entry = {first_tag, frame_bytes + 11'd1 + 11'(in_bytes)};
+  assign inflight_write_entry = {first_tag, frame_bytes + 11'd1 + 11'(tx_bytes)};
 
-  // Offer room for a word only while the data FIFO has room for three more words and the
-  // list for two more frames, which covers the words taken in the two cycles before the
-  // level and count catch up. The info FIFO holds no more records than the list, so it
-  // never fills outside a reset.
-  logic data_room;
-  logic list_room;
-  logic drop_next;
-  logic tx_ready_next;
-
-  assign data_room     = data_level < 10'd508;
-  assign list_room     = inflight_count_next <= (INFLIGHT_LOG2+1)'(INFLIGHT - 3);
-  assign drop_next     = drop_mode && !(in_valid && in_last);
-  assign tx_ready_next = path_rst_n && !reset_seen && !reset_pending && data_ready && info_ready
-                         && (drop_next || (data_room && list_room));
-
-  // Read the head entry from its registered address. An entry read in the cycle of a pop,
-  // or while it is written, is stale, so a pop waits until the next read.
+  // Read the next head a cycle ahead. The RAM returns the old word when that entry is written
+  // in the same cycle, so hold the next pop for a cycle then while the entry is read again.
   always_ff @(posedge clk) begin
-    inflight_head_entry <= inflight_entry[inflight_head[INFLIGHT_LOG2-1:0]];
+    inflight_head_entry <= inflight_entry[inflight_head_next[INFLIGHT_LOG2-1:0]];
     if (inflight_push) inflight_entry[inflight_tail[INFLIGHT_LOG2-1:0]] <= inflight_write_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) head_fresh <= 1'b0;
-    else        head_fresh <= !inflight_pop && !(inflight_push && inflight_count == '0);
+    if (!rst_n) inflight_stale <= 1'b0;
+    else        inflight_stale <= inflight_push && inflight_tail[INFLIGHT_LOG2-1:0]
+                                                   == inflight_head_next[INFLIGHT_LOG2-1:0];
   end
 
   // Report frames, flushed ones first
   logic flushing;
 
-  assign flushing     = flush_remaining != '0 && inflight_count != '0 && head_fresh;
-  assign done_ready   = rst_n && !flushing && !reset_pending && head_fresh;
+  assign flushing     = flush_remaining != '0 && inflight_count != '0 && !inflight_stale;
+  assign done_ready   = rst_n && !flushing && !reset_pending && !inflight_stale;
   assign inflight_pop = flushing || (done_valid && done_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid        <= 1'b0;
-      tx_ready        <= 1'b0;
       in_frame        <= 1'b0;
       drop_mode       <= 1'b0;
       frame_tag       <= '0;
@@ -167,7 +139,6 @@ module lnic_mac_tx_core (
       held_resend     <= 1'b0;
       inflight_head   <= '0;
       inflight_tail   <= '0;
-      inflight_count  <= '0;
       flush_remaining <= '0;
       txd_valid       <= 1'b0;
       txd_tag         <= '0;
@@ -177,35 +148,31 @@ module lnic_mac_tx_core (
       stat_tx_bytes   <= '0;
       stat_tx_error   <= 1'b0;
     end else begin
-      in_valid <= tx_valid && tx_ready;
-      tx_ready <= tx_ready_next;
-
-      // Count bytes and frames as words are written
-      if (in_valid) begin
-        if (in_first) begin
-          frame_tag   <= in_tag;
-          held_set    <= in_set;
-          held_resend <= in_resend;
+      // Count bytes and frames as words are taken
+      if (accept) begin
+        if (tx_first) begin
+          frame_tag   <= tx_tag;
+          held_set    <= tx_set;
+          held_resend <= tx_resend;
         end
-        frame_bytes <= in_last ? 11'd0 : frame_bytes + 11'd4;
-        in_frame    <= !in_last;
-        if (in_last) drop_mode <= 1'b0;
+        frame_bytes <= tx_last ? 11'd0 : frame_bytes + 11'd4;
+        in_frame    <= !tx_last;
+        if (tx_last) drop_mode <= 1'b0;
       end
       if (inflight_push) inflight_tail <= inflight_tail + 1'b1;
-      if (inflight_pop)  inflight_head <= inflight_head + 1'b1;
-      inflight_count <= inflight_count_next;
+      inflight_head <= inflight_head_next;
 
       // Mark every frame already accepted as lost to the reset
       if (reset_pending) begin
         flush_remaining <= (INFLIGHT_LOG2+2)'(inflight_count) - (INFLIGHT_LOG2+2)'(inflight_pop)
                            + (INFLIGHT_LOG2+2)'(inflight_push)
-                           + (INFLIGHT_LOG2+2)'(in_frame && !(in_valid && in_last));
-        if (in_frame && !(in_valid && in_last)) drop_mode <= 1'b1;
+                           + (INFLIGHT_LOG2+2)'(in_frame && !(accept && tx_last));
+        if (in_frame && !(accept && tx_last)) drop_mode <= 1'b1;
       end else if (flushing) begin
         flush_remaining <= flush_remaining - 1'b1;
       end
 
-      // Send one result per pop
+      // Send one result per cycle
       txd_valid     <= inflight_pop;
       txd_tag       <= inflight_head_entry[18:11];
       txd_status    <= flushing ? 2'd2 : done_word[33:32];

@@ -8,7 +8,9 @@ module lnic_mdio #(
 
   // MDIO_COMMAND and MDIO_DATA
   input  logic        command_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] command_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] command_value,
   output logic [15:0] read_data,
 
@@ -30,40 +32,9 @@ module lnic_mdio #(
   logic [$clog2(HALF)-1:0] phase_count;
   logic        mdio_sync;
 
-  logic        busy_shown;
-
-  assign command_value = {busy_shown, read, 4'b0000, phy_address, register_address, write_data};
+  assign command_value = {busy, read, 4'b0000, phy_address, register_address, write_data};
 
   lnic_sync_bit mdio_in_sync (.clk(clk), .rst_n(rst_n), .d(mdio_in), .q(mdio_sync));
-
-  // Register the command as it arrives. The register decoder is placed far away, and its decode of the
-  // address would otherwise run on into the enables of every frame flop.
-  logic        command_taken;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] command;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) command_taken <= 1'b0;
-    else        command_taken <= command_write;
-  end
-
-  always_ff @(posedge clk) begin
-    command <= command_data;
-  end
-
-  // Show the master busy from the cycle after a starting write, while the frame itself starts a cycle later.
-  // The local part is kept as its own net, so the write passes one LUT after the address decode.
-  logic            frame_end;
-  (* keep *) logic busy_next;
-
-  assign frame_end = mdc && phase_count == ($bits(phase_count))'(HALF - 1) && bit_index == 6'd63;
-  assign busy_next = busy ? !frame_end : command_taken && command[31];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) busy_shown <= 1'b0;
-    else        busy_shown <= (command_write && command_data[31]) || busy_next;
-  end
 
   // Release the line for the turnaround and data of a read
   logic driving;
@@ -88,21 +59,21 @@ module lnic_mdio #(
       mdc     <= 1'b0;
       mdio_oe <= 1'b0;
       // Start a frame: preamble, start, opcode, addresses, turnaround, data
-      if (command_taken && command[31]) begin
+      if (command_write && command_data[31]) begin
         busy             <= 1'b1;
-        read             <= command[30];
-        phy_address      <= command[25:21];
-        register_address <= command[20:16];
-        write_data       <= command[15:0];
-        frame            <= {32'hFFFF_FFFF, 2'b01, command[30] ? 2'b10 : 2'b01,
-                             command[25:21], command[20:16], 2'b10, command[15:0]};
+        read             <= command_data[30];
+        phy_address      <= command_data[25:21];
+        register_address <= command_data[20:16];
+        write_data       <= command_data[15:0];
+        frame            <= {32'hFFFF_FFFF, 2'b01, command_data[30] ? 2'b10 : 2'b01,
+                             command_data[25:21], command_data[20:16], 2'b10, command_data[15:0]};
         bit_index        <= '0;
         phase_count      <= '0;
-      end else if (command_taken) begin
-        read             <= command[30];
-        phy_address      <= command[25:21];
-        register_address <= command[20:16];
-        write_data       <= command[15:0];
+      end else if (command_write) begin
+        read             <= command_data[30];
+        phy_address      <= command_data[25:21];
+        register_address <= command_data[20:16];
+        write_data       <= command_data[15:0];
       end
     end else begin
       phase_count <= phase_count + 1'b1;

@@ -62,30 +62,18 @@ module lnic_rgmii_mac #(
   input  logic [3:0]  rgmii_rxd
 );
 
-  // Local reset stages. Each domain's reset enters the MAC through one kept stage per group
-  // of flops, so the stage is placed with the logic it releases rather than at the root.
-  logic tx_rst_n;
-  logic stamp_rst_n;
-  logic rx_rst_n;
-
-  lnic_reset_stage tx_reset    (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .stage_rst_n(tx_rst_n));
-  lnic_reset_stage stamp_reset (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .stage_rst_n(stamp_rst_n));
-  lnic_reset_stage rx_reset    (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .stage_rst_n(rx_rst_n));
-
   // Transmit FIFOs between core and eth_tx
   logic        data_in_valid, data_in_ready, data_out_valid, data_out_ready;
   logic [35:0] data_in_word, data_out_word;
-  logic [9:0]  data_in_level;
   logic        info_in_valid, info_in_ready, info_out_valid, info_out_ready;
   logic [11:0] info_in_word, info_out_word;
   logic        done_in_valid, done_in_ready, done_out_valid, done_out_ready;
   logic [33:0] done_in_word, done_out_word;
 
   lnic_mac_tx_core tx_core (
-    .clk, .rst_n, .eth_tx_rst_n(tx_rst_n),
+    .clk, .rst_n, .eth_tx_rst_n,
     .tx_valid, .tx_ready, .tx_data, .tx_first, .tx_last, .tx_bytes, .tx_set, .tx_tag, .tx_resend,
     .data_valid(data_in_valid), .data_ready(data_in_ready), .data_word(data_in_word),
-    .data_level(data_in_level),
     .info_valid(info_in_valid), .info_ready(info_in_ready), .info_word(info_in_word),
     .done_valid(done_out_valid), .done_ready(done_out_ready), .done_word(done_out_word),
     .txd_valid, .txd_tag, .txd_status, .txd_timestamp,
@@ -96,21 +84,21 @@ module lnic_rgmii_mac #(
   lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .READ_REGISTERS(4)) tx_data_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n),
     .wr_valid(data_in_valid), .wr_ready(data_in_ready), .wr_data(data_in_word),
-    .rd_clk(eth_tx_clk), .rd_rst_n(tx_rst_n),
+    .rd_clk(eth_tx_clk), .rd_rst_n(eth_tx_rst_n),
     .rd_valid(data_out_valid), .rd_ready(data_out_ready), .rd_data(data_out_word),
-    .wr_level(data_in_level), .rd_level()
+    .wr_level(), .rd_level()
   );
 
   lnic_async_fifo #(.WIDTH(12), .DEPTH_LOG2(5), .READ_REGISTERS(1)) tx_info_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n),
     .wr_valid(info_in_valid), .wr_ready(info_in_ready), .wr_data(info_in_word),
-    .rd_clk(eth_tx_clk), .rd_rst_n(tx_rst_n),
+    .rd_clk(eth_tx_clk), .rd_rst_n(eth_tx_rst_n),
     .rd_valid(info_out_valid), .rd_ready(info_out_ready), .rd_data(info_out_word),
     .wr_level(), .rd_level()
   );
 
   lnic_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4), .READ_REGISTERS(1)) tx_done_fifo (
-    .wr_clk(eth_tx_clk), .wr_rst_n(tx_rst_n),
+    .wr_clk(eth_tx_clk), .wr_rst_n(eth_tx_rst_n),
     .wr_valid(done_in_valid), .wr_ready(done_in_ready), .wr_data(done_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
     .rd_valid(done_out_valid), .rd_ready(done_out_ready), .rd_data(done_out_word),
@@ -137,10 +125,10 @@ module lnic_rgmii_mac #(
   logic       gmii_tx_en, gmii_tx_er;
   logic [7:0] gmii_txd;
 
-  lnic_sync_bit tx_enable_sync (.clk(eth_tx_clk), .rst_n(tx_rst_n), .d(tx_enable), .q(tx_enable_eth));
+  lnic_sync_bit tx_enable_sync (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(tx_enable), .q(tx_enable_eth));
 
   lnic_mac_tx tx (
-    .clk(eth_tx_clk), .rst_n(tx_rst_n), .enable(tx_enable_eth), .gate_open(gate_local),
+    .clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .enable(tx_enable_eth), .gate_open(gate_local),
     .time_late(time_local),
     .info_valid(info_out_valid), .info_ready(info_out_ready), .info_word(info_out_word),
     .data_valid(data_out_valid), .data_ready(data_out_ready), .data_word(data_out_word),
@@ -189,10 +177,10 @@ module lnic_rgmii_mac #(
   logic [5:0]  start_sequence;
 
   lnic_reset_sync monitor_reset (.clk(eth_rx_clk), .arst_n(rst_n), .rst_n(monitor_rst_n));
-  lnic_sync_bit rx_enable_sync (.clk(eth_rx_clk), .rst_n(rx_rst_n), .d(rx_enable), .q(rx_enable_eth));
+  lnic_sync_bit rx_enable_sync (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(rx_enable), .q(rx_enable_eth));
 
   lnic_mac_rx #(.FIFO_DEPTH_LOG2(9)) rx (
-    .clk(eth_rx_clk), .rst_n(rx_rst_n), .sequence_rst_n(monitor_rst_n), .enable(rx_enable_eth),
+    .clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .sequence_rst_n(monitor_rst_n), .enable(rx_enable_eth),
     .rise(rx_rise), .fall(rx_fall),
     .fifo_valid(rx_fifo_in_valid), .fifo_ready(rx_fifo_in_ready), .fifo_word(rx_fifo_in_word),
     .fifo_level(rx_fifo_level),
@@ -200,8 +188,8 @@ module lnic_rgmii_mac #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .READ_REGISTERS(4)) rx_fifo (
-    .wr_clk(eth_rx_clk), .wr_rst_n(rx_rst_n),
+  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) rx_fifo (
+    .wr_clk(eth_rx_clk), .wr_rst_n(eth_rx_rst_n),
     .wr_valid(rx_fifo_in_valid), .wr_ready(rx_fifo_in_ready), .wr_data(rx_fifo_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
     .rd_valid(rx_fifo_out_valid), .rd_ready(rx_fifo_out_ready), .rd_data(rx_fifo_out_word),
@@ -220,15 +208,15 @@ module lnic_rgmii_mac #(
   logic [37:0] stamp_in_word, stamp_out_word;
 
   lnic_handshake #(.WIDTH(6)) start_crossing (
-    .src_clk(eth_rx_clk), .src_rst_n(rx_rst_n),
+    .src_clk(eth_rx_clk), .src_rst_n(eth_rx_rst_n),
     .src_valid(start_valid), .src_ready(start_ready_unused), .src_data(start_sequence),
-    .dst_clk(eth_tx_clk), .dst_rst_n(stamp_rst_n),
+    .dst_clk(eth_tx_clk), .dst_rst_n(eth_tx_rst_n),
     .dst_valid(start_arrived), .dst_data(start_arrived_sequence)
   );
 
   // Subtract the fixed path delay from pins to this register, less the age of the local time
-  always_ff @(posedge eth_tx_clk or negedge stamp_rst_n) begin
-    if (!stamp_rst_n) begin
+  always_ff @(posedge eth_tx_clk or negedge eth_tx_rst_n) begin
+    if (!eth_tx_rst_n) begin
       stamp_in_valid <= 1'b0;
       stamp_in_word  <= '0;
     end else begin
@@ -240,7 +228,7 @@ module lnic_rgmii_mac #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   lnic_async_fifo #(.WIDTH(38), .DEPTH_LOG2(5), .READ_REGISTERS(1)) stamp_fifo (
-    .wr_clk(eth_tx_clk), .wr_rst_n(stamp_rst_n),
+    .wr_clk(eth_tx_clk), .wr_rst_n(eth_tx_rst_n),
     .wr_valid(stamp_in_valid), .wr_ready(stamp_in_ready), .wr_data(stamp_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
     .rd_valid(stamp_out_valid), .rd_ready(stamp_out_ready), .rd_data(stamp_out_word),
@@ -249,7 +237,7 @@ module lnic_rgmii_mac #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   lnic_mac_rx_core rx_core (
-    .clk, .rst_n, .eth_rx_rst_n(rx_rst_n),
+    .clk, .rst_n, .eth_rx_rst_n,
     .fifo_valid(rx_fifo_out_valid), .fifo_ready(rx_fifo_out_ready), .fifo_word(rx_fifo_out_word),
     .stamp_valid(stamp_out_valid), .stamp_ready(stamp_out_ready), .stamp_word(stamp_out_word),
     .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_bytes, .rx_status, .rx_timestamp,
@@ -292,7 +280,7 @@ module lnic_rgmii_mac #(
   logic rx_reset_view_n;
   logic rx_in_reset_n;
 
-  lnic_reset_sync rx_reset_view (.clk(clk), .arst_n(rx_rst_n), .rst_n(rx_reset_view_n));
+  lnic_reset_sync rx_reset_view (.clk(clk), .arst_n(eth_rx_rst_n), .rst_n(rx_reset_view_n));
   lnic_sync_bit rx_reset_sync (.clk(clk), .rst_n(rst_n), .d(rx_reset_view_n), .q(rx_in_reset_n));
 
   assign rx_in_reset = !rx_in_reset_n;

@@ -304,33 +304,19 @@ module lnic_time_slots
     if (!rst_n) begin
       running   <= '0;
       restart   <= '0;
+      gate_open <= '0;
       for (int i = 0; i < PORT_COUNT; i++) slot[i] <= '0;
     end else begin
       for (int i = 0; i < PORT_COUNT; i++) begin
         if (plan_valid && plan_port == port_t'(i)) begin
           running[i]   <= plan_running;
           slot[i]      <= plan_slot;
+          gate_open[i] <= plan_gate;
           if (plan_clear_restart) restart[i]    <= 1'b0;
         end
         if (time_loaded) restart[i] <= 1'b1;
       end
     end
-  end
-
-  // Gate outputs, one kept reset stage per port. These flops are placed beside their port,
-  // so each port's gates leave reset one cycle after the pipeline, before its first commit.
-  for (genvar p = 0; p < PORT_COUNT; p++) begin : gate_output
-    logic            gate_rst_n;
-    logic [SETS-1:0] gate_value;
-
-    lnic_reset_stage gate_reset (.clk, .rst_n, .stage_rst_n(gate_rst_n));
-
-    always_ff @(posedge clk or negedge gate_rst_n) begin
-      if (!gate_rst_n)                                gate_value <= '0;
-      else if (plan_valid && plan_port == port_t'(p)) gate_value <= plan_gate;
-    end
-
-    assign gate_open[p] = gate_value;
   end
 
   for (genvar p = 0; p < PORT_COUNT; p++) begin : gate_copy

@@ -158,6 +158,7 @@ module lnic_regs
   logic          pll_locked_before;
   logic          error_pending;
 
+  assign reg_req_ready = state == RG_IDLE;
   assign err_vector    = error_vector;
   assign err_valid     = error_pending;
 
@@ -417,80 +418,6 @@ module lnic_regs
     shadow_read <= shadow[{port, word}];
   end
 
-  // Sample the status and error inputs, because their sources are spread over the die. A status read or
-  // an error bit is one cycle later for it.
-  logic                  init_done_q;
-  logic                  link_active_q;
-  logic                  ptp_valid_q;
-  logic                  pll_locked_q;
-  logic [2:0]            link_state_q;
-  logic                  link_epoch_q;
-  logic [31:0]           link_crc_errors_q;
-  logic [31:0]           link_replays_q;
-  logic [31:0]           link_retrains_q;
-  logic [PORTS-1:0][1:0] mac_status_q;
-  logic [PORTS-1:0]      sched_cleared_q;
-  logic [4:0]            ecc_single_q;
-  logic [4:0]            ecc_double_q;
-  logic [4:0][11:0]      ecc_queue_q;
-  logic                  overflow_q;
-  logic                  link_down_q;
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      init_done_q       <= 1'b0;
-      link_active_q     <= 1'b0;
-      ptp_valid_q       <= 1'b0;
-      pll_locked_q      <= 1'b0;
-      link_state_q      <= '0;
-      link_epoch_q      <= 1'b0;
-      link_crc_errors_q <= '0;
-      link_replays_q    <= '0;
-      link_retrains_q   <= '0;
-      mac_status_q      <= '0;
-      sched_cleared_q   <= '0;
-      ecc_single_q      <= '0;
-      ecc_double_q      <= '0;
-      ecc_queue_q       <= '0;
-      overflow_q        <= 1'b0;
-      link_down_q       <= 1'b0;
-    end else begin
-      init_done_q       <= init_done;
-      link_active_q     <= link_active;
-      ptp_valid_q       <= ptp_valid;
-      pll_locked_q      <= pll_locked;
-      link_state_q      <= link_state;
-      link_epoch_q      <= link_epoch;
-      link_crc_errors_q <= link_crc_errors;
-      link_replays_q    <= link_replays;
-      link_retrains_q   <= link_retrains;
-      mac_status_q      <= mac_status;
-      sched_cleared_q   <= sched_cleared;
-      ecc_single_q      <= ecc_single;
-      ecc_double_q      <= ecc_double;
-      ecc_queue_q       <= ecc_queue;
-      overflow_q        <= cpl_overflow || event_overflow;
-      link_down_q       <= link_down;
-    end
-  end
-
-  // Register the answers of the other units as they arrive, because those units are placed far away.
-  // Each unit answers at most once per access, so nothing is lost by the extra cycle.
-  logic [3:0]          ext_answer_valid;
-  reg_response_t [3:0] ext_answer;
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ext_answer_valid <= '0;
-      ext_answer       <= '0;
-    end else begin
-      ext_answer_valid <= ext_rsp_valid;
-      ext_answer       <= ext_rsp;
-    end
-  end
-
   // Pick the answer data in one multiplexer
   logic [31:0] source_data;
 
@@ -498,28 +425,28 @@ module lnic_regs
     case (response_source)
       GW_ID:                      source_data = ID_VALUE;
       GW_VERSION:                 source_data = VERSION_VALUE;
-      GW_STATUS:                  source_data = {28'd0, pll_locked_q, ptp_valid_q, link_active_q,
-                                                 init_done_q};
+      GW_STATUS:                  source_data = {28'd0, pll_locked, ptp_valid, link_active,
+                                                 init_done};
       GW_ERROR_STATUS:            source_data = {26'd0, error_status};
       GW_ERROR_QUEUE:             source_data = {17'd0, error_queue};
       GW_ERROR_VECTOR:            source_data = {16'd0, error_vector};
       GW_ECC_INJECT:              source_data = ecc_inject;
-      GW_LINK_STATUS:             source_data = {27'd0, link_epoch_q, 1'b0, link_state_q};
-      GW_CRC_ERRORS:              source_data = link_crc_errors_q;
-      GW_REPLAYS:                 source_data = link_replays_q;
-      GW_RETRAINS:                source_data = link_retrains_q;
+      GW_LINK_STATUS:             source_data = {27'd0, link_epoch, 1'b0, link_state};
+      GW_CRC_ERRORS:              source_data = link_crc_errors;
+      GW_REPLAYS:                 source_data = link_replays;
+      GW_RETRAINS:                source_data = link_retrains;
       SRC_SHADOW:                 source_data = shadow_read;
-      SRC_MAC_STATUS:             source_data = {30'd0, mac_status_q[port]};
-      SRC_SCHED_STATUS:           source_data = {31'd0, sched_cleared_q[port]};
+      SRC_MAC_STATUS:             source_data = {30'd0, mac_status[port]};
+      SRC_SCHED_STATUS:           source_data = {31'd0, sched_cleared[port]};
       SRC_QM | 5'(QM_TXQ):        source_data = qm_rsp[QM_TXQ].read_data;
       SRC_QM | 5'(QM_RXQ):        source_data = qm_rsp[QM_RXQ].read_data;
       SRC_QM | 5'(QM_TXCQ):       source_data = qm_rsp[QM_TXCQ].read_data;
       SRC_QM | 5'(QM_RXCQ):       source_data = qm_rsp[QM_RXCQ].read_data;
       SRC_QM | 5'(QM_EQ):         source_data = qm_rsp[QM_EQ].read_data;
-      SRC_EXT | 5'(EXT_ETH_TX):   source_data = ext_answer[EXT_ETH_TX].data;
-      SRC_EXT | 5'(EXT_MDIO):     source_data = ext_answer[EXT_MDIO].data;
-      SRC_EXT | 5'(EXT_COUNTERS): source_data = ext_answer[EXT_COUNTERS].data;
-      SRC_EXT | 5'(EXT_GROUPS):   source_data = ext_answer[EXT_GROUPS].data;
+      SRC_EXT | 5'(EXT_ETH_TX):   source_data = ext_rsp[EXT_ETH_TX].data;
+      SRC_EXT | 5'(EXT_MDIO):     source_data = ext_rsp[EXT_MDIO].data;
+      SRC_EXT | 5'(EXT_COUNTERS): source_data = ext_rsp[EXT_COUNTERS].data;
+      SRC_EXT | 5'(EXT_GROUPS):   source_data = ext_rsp[EXT_GROUPS].data;
       default:                    source_data = '0;
     endcase
   end
@@ -532,8 +459,8 @@ module lnic_regs
   always_comb begin
     if (response_source[3]) begin
       request_taken = ext_req_ready[ext_index];
-      answer_valid  = ext_answer_valid[ext_index];
-      answer_status = ext_answer[ext_index].status;
+      answer_valid  = ext_rsp_valid[ext_index];
+      answer_status = ext_rsp[ext_index].status;
     end else begin
       request_taken = qm_req_ready[qm_index];
       answer_valid  = qm_rsp_valid[qm_index] && qm_rsp[qm_index].requester == REQUESTER;
@@ -575,7 +502,6 @@ module lnic_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= RG_CLEAR;
-      reg_req_ready      <= 1'b0;
       clear_index        <= '0;
       request            <= '0;
       wait_cycles        <= '0;
@@ -603,17 +529,14 @@ module lnic_regs
       case (state)
         RG_CLEAR: begin
           clear_index <= clear_index + 8'd1;
-          if (clear_index == 8'hFF) begin
-            state         <= RG_IDLE;
-            reg_req_ready <= 1'b1;
-          end
+          if (clear_index == 8'hFF)
+            state <= RG_IDLE;
         end
 
         RG_IDLE: begin
           if (reg_req_valid) begin
-            request       <= reg_req;
-            state         <= RG_DECODE;
-            reg_req_ready <= 1'b0;
+            request <= reg_req;
+            state   <= RG_DECODE;
           end
         end
 
@@ -698,13 +621,9 @@ module lnic_regs
           reg_rsp_valid <= 1'b1;
           reg_rsp       <= {response_data, response_status};
           state         <= RG_IDLE;
-          reg_req_ready <= 1'b1;
         end
 
-        default: begin
-          state         <= RG_IDLE;
-          reg_req_ready <= 1'b1;
-        end
+        default: state <= RG_IDLE;
       endcase
     end
   end
@@ -722,12 +641,12 @@ module lnic_regs
 
   always_comb begin
     error_set    = '0;
-    error_set[0] = |ecc_single_q;
-    error_set[1] = |ecc_double_q;
-    error_set[2] = overflow_q;
+    error_set[0] = |ecc_single;
+    error_set[1] = |ecc_double;
+    error_set[2] = cpl_overflow || event_overflow;
     error_set[3] = doorbell_rejected;
-    error_set[4] = link_down_q;
-    error_set[5] = pll_locked_before && !pll_locked_q;
+    error_set[4] = link_down;
+    error_set[5] = pll_locked_before && !pll_locked;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -737,12 +656,12 @@ module lnic_regs
       pll_locked_before <= 1'b0;
       error_pending     <= 1'b0;
     end else begin
-      pll_locked_before <= pll_locked_q;
+      pll_locked_before <= pll_locked;
       error_status      <= (error_status & ~error_clear) | error_set;
 
       for (int manager = 4; manager >= 0; manager--)
-        if (ecc_double_q[manager])
-          error_queue <= {3'(manager), ecc_queue_q[manager]};
+        if (ecc_double[manager])
+          error_queue <= {3'(manager), ecc_queue[manager]};
 
       if ((error_set & ~error_status) != '0)
         error_pending <= 1'b1;

@@ -6,7 +6,7 @@ VFLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
 RTL     ?= $(ROOT)/rtl
 MODELS  := $(ROOT)/sim/ecp5/ODDRX1F.v $(ROOT)/sim/ecp5/IDDRX1F.v $(ROOT)/sim/ecp5/DELAYF.v
 
-SYNC    := $(RTL)/common/lnic_sync_bit.sv $(RTL)/common/lnic_reset_sync.sv $(RTL)/common/lnic_reset_stage.sv
+SYNC    := $(RTL)/common/lnic_sync_bit.sv $(RTL)/common/lnic_reset_sync.sv
 FIFO    := $(SYNC) $(RTL)/common/lnic_async_fifo.sv
 MAC     := $(RTL)/common/lnic_pkg.sv $(FIFO) $(RTL)/common/lnic_handshake.sv $(wildcard $(RTL)/mac/lnic_mac_*.sv) $(RTL)/mac/lnic_rgmii_mac.sv
 BRIDGE  := $(RTL)/common/lnic_pkg.sv $(SYNC) $(RTL)/common/lnic_handshake.sv $(RTL)/common/lnic_reg_bridge.sv

@@ -293,9 +293,6 @@ module tb_regs;
     @(negedge clk);
     ecc_double = '0;
     link_down = 1'b0;
-    // The decoder samples its error inputs, so the interrupt follows one cycle later
-    #1 check(!err_valid, "error interrupt raised before the inputs were sampled");
-    @(negedge clk);
     #1 check(err_valid && err_vector == 16'hBEEF, "error interrupt raised");
     @(negedge clk);
     read_expect(24'h000010, 32'h00000012, ST_OK);

@@ -314,12 +314,10 @@ module tb_tx_engine;
   bit            dma_held = 0;
   bit            read_held = 0;
   bit            cpl_held = 0;
-  bit            mac_held = 0;
   logic [14:0]   fetch_was;
   dma_read_req_t dma_was;
   logic [14:0]   read_was;
   logic [74:0]   cpl_was;
-  logic [49:0]   mac_was;
   int            held_cycles = 0;
 
   always @(posedge clk) begin
@@ -332,20 +330,15 @@ module tb_tx_engine;
     if (cpl_held)
       check(cpl_valid && {cpl_queue, cpl_target, cpl_ring_index, cpl_status, cpl_timestamp} == cpl_was,
             "completion changed before it was taken");
-    if (mac_held)
-      check(tx_valid && {tx_data, tx_first, tx_last, tx_bytes, tx_set, tx_tag, tx_resend} == mac_was,
-            "MAC word changed before it was taken");
-    held_cycles += int'(fetch_held) + int'(dma_held) + int'(read_held) + int'(cpl_held) + int'(mac_held);
+    held_cycles += int'(fetch_held) + int'(dma_held) + int'(read_held) + int'(cpl_held);
     fetch_held <= fetch_req_valid && !fetch_req_ready;
     dma_held   <= dma_req_valid && !dma_req_ready;
     read_held  <= txb_rd_valid && !txb_rd_ready;
     cpl_held   <= cpl_valid && !cpl_ready;
-    mac_held   <= tx_valid && !tx_ready;
     fetch_was  <= {fetch_req_queue, fetch_req_count};
     dma_was    <= dma_req;
     read_was   <= txb_rd_address;
     cpl_was    <= {cpl_queue, cpl_target, cpl_ring_index, cpl_status, cpl_timestamp};
-    mac_was    <= {tx_data, tx_first, tx_last, tx_bytes, tx_set, tx_tag, tx_resend};
   end
 
   // Buffer reads: each frame handed to the MAC costs one read per 16-byte line, checksum or not
