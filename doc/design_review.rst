@@ -20,13 +20,13 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - The bypass covers every operation issued within the read-to-write window: the stages after modify and a history of retired writes. The youngest match wins.
      - Murphi queue-manager model at every spacing up to the window plus two; directed sweep of operation pairs at spacings 0 to 8 in every queue manager
-     - model and unit test pass, dr1_qm_pairs misses three event-queue gaps (listed)
+     - model, unit test and dr1_qm_pairs pass
    * - DR2
      - At 64 bytes and one frame per doorbell across many queues, no batching happens and the link toward the host needs 72.6 M flits/s against 70 M.
      - serious
      - Small transactions travel as 8-byte records several to a packet, transmit completions are 8 bytes, completions are coalesced per queue with an idle-link flush.
      - full-length Verilator runs at 64 bytes, batched and worst pattern, counting flits and frames
-     - full_64 fails (listed)
+     - full_64 fails (listed): 0.989 to 0.990 M frames/s transmit and 0.983 M receive per port
    * - DR3
      - The clear of a draining dequeue reaches the scheduler after the set of a doorbell issued two cycles later, and the queue is never served.
      - serious
@@ -182,7 +182,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - Quiesced needs the outstanding count of dequeued descriptors, parked ones included, to be zero. A cold restart cancels every such job before the link becomes active.
      - disable a queue with a parked frame; cold restart with frames in the receive buffer
-     - quiesce_parked fails (listed)
+     - quiesce_parked passes
    * - R2-3
      - The crossing check bounded each Gray pointer bit's delay by the destination period only, and a skew between bits longer than one source period lets the destination sample a code two steps away.
      - serious
@@ -194,4 +194,4 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - After returning a frame of a set, the MAC returns every later frame of that set until the engine's marked resend arrives, and the engine parks them in order.
      - close and reopen a set with frames of one queue from two grants queued
-     - unit tests pass, parked_order fails (listed)
+     - unit tests and parked_order pass

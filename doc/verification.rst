@@ -117,7 +117,7 @@ The driver never owes a completion queue more entries than it holds. It posts a 
 
 With ``update_every`` N above 1 the driver spares the register bus. The register decoder takes one access about every 13 core cycles (5.4 M accesses/s), and a driver that returns every reaped slot at once can keep it busy for tens of microseconds. The driver then rings a receive doorbell only once N descriptors are waiting, returns completion-queue slots once N are reaped (or half the ring, whichever is less), and posts transmit descriptors only in whole batches. A receive frame is sent only against descriptors whose doorbell has been written.
 
-Receive frames that are still missing after 80 us in which the link was active, nothing arrived and nothing was sent are taken as dropped, and their descriptors are free again. The drop counters settle them at the end.
+Receive frames that are still missing after 80 us in which the link was active, nothing arrived and nothing was sent are taken as dropped, and their descriptors are free again. Time in which the host end of the link has waited a replay timeout for acknowledge progress counts as link down, because a replay delays frames without losing them. The drop counters settle them at the end.
 
 Reference model
 ---------------
@@ -355,7 +355,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
 Cases
 ~~~~~
 
-Each result is the last run of the case with its own seed on the working tree, with the harness as it is now.
+Each result is the run of the case with its own seed on commit ``a6cb6a6``.
 
 .. list-table::
    :header-rows: 1
@@ -369,142 +369,142 @@ Each result is the last run of the case with its own seed on the working tree, w
      - short frames both ways on all six ports, clocks slightly apart
      - every frame, completion, event and final pointer
      -
-     - pass, 265 checks
+     - pass, 261 checks
    * - ``ci_short``
      - 16 frames on each of two queues per port and 24 received frames per port, with a credit stall, slow and reordered reads, bit errors on a data lane and on the frame lane and a receive-clock stop, all within the first 45 us of traffic, PHYs at +-200 ppm and random lane skew
      - as smoke, under faults
      -
-     - pass, 1,017 checks
+     - pass, 975 checks
    * - ``link_errors``
      - bit errors on data and frame lanes, dropped flits
      - replay hides every error from the layers above
      - DR15
-     - pass, 694 checks
+     - pass, 666 checks
    * - ``stalls``
      - no posted credit for 40 us, reads 20 times slower and reordered
      - nothing lost or reordered, no deadlock
      - DR15
-     - pass, 1,010 checks
+     - pass, 981 checks
    * - ``retrain``
      - host-initiated retrain, then errors on data lanes only
      - traffic continues after the retrain
      - DR14
-     - pass, 476 checks
+     - pass, 475 checks
    * - ``link_down``
      - forwarded clock stopped for 60 us in mid-traffic, which resets link_rx and pulses the link_tx reset
      - warm restart, in-flight reads end with ``ST_LINK_DOWN``, posted writes land once, the host's flits are taken from the first cycle after the reset
      - DR12, DR13, DR19
-     - pass, 547 checks
+     - pass, 520 checks
    * - ``cold_restart``
      - host bridge reset alone
      - link returns, queues disabled, nothing from before lands after
      - DR14
-     - pass, 610 checks
+     - pass, 615 checks
    * - ``phy_drift``
      - PHYs at +200 and -200 ppm, long frames
      - no frame lost or damaged across the clock offsets
      - DR21
-     - pass, 1,079 checks, all 120 received frames completed
+     - pass, 1,051 checks
    * - ``rx_clock_stop``
      - receive clocks stop in mid-frame on several ports
      - partial frames never reach the host, later frames whole
      - DR20
-     - pass, 504 checks
+     - pass, 506 checks
    * - ``dr1_qm_pairs``
      - traffic on two transmit queues and one receive queue per port, random reads of receive completion queue 0 and event queue 0, back-to-back register writes on queue 200 of each manager
      - operation pairs at every gap of 0 to 8 idle cycles in all five managers (monitor), every result against the model
      - DR1
-     - fails its coverage goal only: event-queue pairs at 2, 3 and 7 idle cycles never occurred (the other four managers at every gap), 17,027 checks and no result against the model wrong
+     - pass, 16,292 checks
    * - ``dr3_doorbell_after_drain``
      - pairs of one-descriptor doorbells on two ports, the second at a swept spacing
      - a doorbell 0 to 12 idle cycles after the draining dequeue at every gap (monitor), every frame sent within 25 us of being posted
      - DR3
-     - pass, 4,032 checks
+     - pass, 4,024 checks
    * - ``dr4_arm_race``
      - one descriptor per doorbell on 16-entry completion and event queues while the driver arms again
      - arms in every 0.1 us bin from 0 to 2 us after a commit (monitor), one event per arm, one interrupt per event-queue arm, no arm left without its event
      - DR4
-     - pass, 6,147 checks
+     - pass, 6,163 checks
    * - ``dr6_ring_end``
      - rings of 4, 8 and 16 entries wrapped many times, batches of three, frames longer than their buffers
      - reads inside a ring or buffer, writes inside a slot or buffer, guard words unchanged, truncation status
      - DR6, DR24
-     - pass, 2,117 checks
+     - pass, 2,098 checks
    * - ``dr7_ring_full``
      - four-entry rings filled exactly by each doorbell, then a doorbell one past a full ring on an idle queue
      - full rings drain, producer kept, ``ERROR_STATUS`` bit3, the error interrupt, nothing sent twice
      - DR7
-     - pass, 571 checks
+     - pass, 570 checks
    * - ``dr9_reconfigure``
      - quiesce step on transmit queue 0 with at least four descriptors out, ring moved to a new base
      - ring write refused while enabled, quiesced exactly at zero outstanding, work seen in flight, the rest sent from the new ring
      - DR9
-     - pass, 880 checks
+     - pass, 882 checks
    * - ``dr11_reset_mid_traffic``
      - board reset for 3 us in mid-traffic, which resets every domain
      - nothing old sent after the reset, a frame cut on the wire accepted once, no queue-manager request during the reset, the first doorbells after the sweep work
      - DR11
-     - pass, 542 checks, first queue-manager operation 15,600 cycles after the reset ended
+     - pass, 574 checks
    * - ``dr16_header_flips``
      - bit flips in header tag and length fields
      - header CRC stops them, replay repairs them
      - DR16
-     - pass, 810 checks
+     - pass, 786 checks
    * - ``warm_replay_once``
      - forwarded clock stopped twice with arm writes and doorbells unacknowledged
      - each delivered write takes effect once, no receive buffer written past its frame
      - R2-1
-     - pass, 808 checks
+     - pass, 789 checks
    * - ``cex_warm_renumber``
      - host holds its acks, then the forwarded clock stops for 40 us
      - packets delivered but unacknowledged are not delivered again, and the run shows such packets at the stop
      - R2-1, DR12
-     - pass, 865 checks, 15 packets delivered and unacknowledged at the stop
+     - pass, 843 checks
    * - ``cex_held_acks``
      - host holds its acks for 30 us and two packets from the front end are lost
      - the front end's replay timer resends, the host drops the copies (at least one)
      - DR15
-     - pass, 932 checks, 81 copies dropped by the host
+     - pass, 918 checks
    * - ``cex_unsent_read``
      - no new credit while the forwarded clock stops
      - read tags free after the warm restart, traffic finishes
      - DR13
-     - pass, 1,120 checks
+     - pass, 1,062 checks
    * - ``cex_epoch_wrap``
      - host reads held for 600 us across two link downs
      - the front end drops completions from two epochs back, no stale frame data, at least one such completion sent
      - DR13
-     - pass, 483 checks, 21 reads answered two link losses after their request
+     - pass, 406 checks
    * - ``quiesce_parked``
      - port 0 alternates 20 us slots of set 0 and set 1, transmit queue 0 in set 1, quiesce step with frames parked
      - quiesced exactly at zero outstanding, parked frames included, every frame completes
      - R2-2, DR5
-     - fails: four descriptors of transmit queue 0 never complete, so it never reads quiesced (parked frames are never sent again)
+     - pass, 1,150 checks
    * - ``parked_order``
      - transmit queues 0 and 64 of port 0 in sets 0 and 1, 15 us slots
      - per-queue order across parking, every frame completes
      - R2-4, DR5
-     - fails: ring index 6 of queue 0 and ring index 5 of queue 64 never complete, from the same cause, and no order error was seen
+     - pass, 1,130 checks
    * - ``reset_eth_tx``
-     - Ethernet PLL lock held low for 5 us in mid-traffic, register reads kept queued across it
+     - Ethernet PLL lock held low for 20 us in mid-traffic, register reads kept queued across it
      - ST_TIMEOUT during the reset, a normal answer soon after it ends, frames the MACs held complete, traffic goes on
      - DR22, DR23
-     - pass, 2,772 checks, 12 accesses answered ST_TIMEOUT, a normal answer 7 cycles after the reset ended
+     - pass, 2,859 checks, 92 accesses answered ST_TIMEOUT, a normal answer 11 cycles after the reset ended
    * - ``reset_eth_rx``
      - receive clock stops in mid-frame on four ports, the next frame starts in the first receive cycle after each eth_rx reset
      - partial frames lost, the first frame after each reset arrives whole
      - DR20, DR22
-     - pass, 728 checks
+     - pass, 716 checks
    * - ``full_64``
      - 64-byte frames both ways on all six ports, 1 M frames/s offered per port
      - at least 1,000,000 frames/s per port each way
      - DR2
-     - fails: transmit 648,408 to 905,697 and receive 584,022 to 586,017 frames/s per port, about 985 received frames per port dropped for want of buffer space
+     - fails: transmit 988,785 to 989,557 and receive 982,886 to 983,341 frames/s per port, 38 of 2,400 received frames per port dropped
    * - ``full_1518``
      - 1,518-byte frames both ways at line rate on all six ports
      - at least 81,266 frames/s per port each way (line rate less 100 ppm)
      -
-     - fails on transmit: 81,222 frames/s on every port, one byte time per frame longer than line rate. Receive carries 81,274 frames/s on every port after the first tenth, but 3 of 2,400 frames were dropped early in the run
+     - fails on transmit: 81,222 frames/s on every port, one byte time per frame longer than line rate. Receive carries 81,274 frames/s on every port after the first tenth, but one or two of 400 frames per port were dropped early in the run
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
