@@ -44,7 +44,7 @@ Open: see the known issues.
 
 | Issue | Reason |
 |---|---|
-| Place and route at grade 8 not yet completed | The netlist of `6b6811d` places on every seed, but no route finished. Router1 cleared arcs ever more slowly and still had 102,027 of about 350,000 arcs left after 5,342 s of routing on seed 4; router2 stalled at about 60,000 overused wires. At 89 % of LUT sites (`44407b5`) router1 made no progress at all (`runs/2026-12-21-router1-89pct-stalls.rst`, `runs/2026-12-21-pnr-82pct-6b6811d.rst`). |
+| Place and route at grade 8 not yet completed | The netlist of `6b6811d` places on every seed, but no route finished. Router1 cleared arcs ever more slowly and still had 99,173 of about 350,000 arcs left after 5,558 s of routing on seed 4; router2 stalled at about 60,000 overused wires. At 89 % of LUT sites (`44407b5`) router1 made no progress at all (`runs/2026-12-21-router1-89pct-stalls.rst`, `runs/2026-12-21-pnr-82pct-6b6811d.rst`). |
 | Timing not met at grade 8, grade 7 not started | Placement estimates: `6b6811d` 51.41 and 43.42 MHz core (70), 94.78 and 79.57 MHz eth_tx (125) on seeds 1 and 2; the landed RTL 41.93 MHz core and 86.30 MHz eth_tx on seed 1, with its worst core paths in the loop between each MAC's in-flight list and its transmit engine's MAC ready (-9.6 ns). |
 | The last register stages of the MACs, transmit engines and decoder are reverted | With them the static placer did not leave strict legalisation within 18 minutes and the heap placer found no place for a FIFO reset flop, most likely from too many clock-enable and reset nets near the pins (`runs/2026-12-21-legalise-final-registers.rst`). The paths they cut stay open. |
 | Hold and routed crossing checks not run on the whole design | `flow/check_hold.py` and `flow/check_crossings.py` pass on the crossing demo and fail on bad inputs; they need a routed whole design. |
