@@ -126,6 +126,11 @@ Router2 on seed 1 (three threads) stalled at about 60,000 overused wires from it
 
 No run produced a routed netlist, so there are no critical paths from the router, no hold or crossing result and no routed picture. The runs use the default nextpnr target of each LPF clock and no option that allows failure.
 
+Congestion
+----------
+
+A last router2 run on seed 1 with ``--router2-heatmap`` wrote the overuse per tile after its second iteration (84,588 overused wires). Weighted by the cells placed in each tile, the overuse is spread over the whole design rather than one hot spot: about 1.3 to 1.6 overused wires per cell in every port's engines and MAC, 1.9 in the completion writer, 1.6 in the DMA read channel, 1.2 to 1.4 in the host link and queue managers. The densest 16 x 16-tile blocks lie between X48 and X111 and between Y16 and Y47, where the central units meet the upper ports. The short general wires carry most of the overuse (H02 and V02, then H06 and V06). So the route needs less logic overall, or a placement that leaves more room, rather than a local fix.
+
 Fix that followed
 -----------------
 
