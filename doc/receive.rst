@@ -191,21 +191,21 @@ Input and coalescing
 
 Each engine's completion is taken into its own register when its valid meets ``tx_cpl_ready`` or ``rx_cpl_ready``. The ready is a flip-flop. It is low from the cycle after a completion is taken until two cycles after the completion's last word has been written to the RAM. An engine placed far from the writer therefore sees a flip-flop on its ready, and its valid meets one gate before a flip-flop. One round-robin pointer chooses among the held completions. The chosen completion's target completion queue is registered and compared with the tags of the 8 slots. A slot holds up to 4 completions of one transmit or receive completion queue, and its tags are the queue, the count, the age and the state (free, collecting or enqueued). A completion joins the slot collecting for its queue, or opens a free slot. It is then copied from its register into the RAM one 32-bit word a cycle, two words for a transmit completion and four for a receive completion.
 
-The RAM is one EBR, addressed by slot, position in the slot and word. Each entry is kept in its host format with the phase bit clear.
+The RAM is one EBR, addressed by slot, position in the slot and word. Each entry is kept in its host format with the phase bit clear. A one-hot register with one bit for every word of every engine (36 bits) selects the word being copied, so the selection is an AND-OR tree that takes two data bits per LUT in its first level. The reader takes only enqueued slots and the copy goes only into collecting ones, so a read never meets a write to the same word, and the RAM carries the Yosys attribute ``no_rw_check`` to avoid a collision bypass.
 
 A collecting slot is enqueued in these cases:
 
 - it holds 4 completions,
-- it is 128 core cycles (1.83 us) old,
+- it has been open for 130 to 145 core cycles (1.86 to 2.07 us),
 - the link's posted queue is idle (``posted_idle``),
 - a completion finds neither its slot nor a free one. Each completion queue manager without an ENQUEUE in flight then takes one collecting slot, so the reader finds the next answer waiting while the input is blocked.
 
-A slot is never enqueued while a completion is still being copied into it. A completion whose slot is full waits until that slot is enqueued and then opens a new one, so order is kept.
+Slot ages are counted in ticks of 16 cycles from one prescaler shared by all slots, and a slot is old after 9 ticks, so it is never flushed before 128 cycles and at most 17 cycles after. A slot is never enqueued while a completion is still being copied into it. A completion whose slot is full waits until that slot is enqueued and then opens a new one, so order is kept.
 
 Enqueue and write
 ~~~~~~~~~~~~~~~~~
 
-The writer issues one ENQUEUE with the slot's count to the completion queue manager. Each manager has one ENQUEUE in flight at a time. Its answer is registered as it arrives and then held until the reader copies it. The answer gives the producer pointer, ring base and size, target event queue, the granted count and whether the queue was armed. A granted count below the slot's count means the queue was full. The queue manager marks it overflowed, the writer drops the rest, pulses ``overflow`` with the number dropped in ``dropped``, and the error interrupt follows from ERROR_STATUS bit2. A disabled or poisoned queue grants nothing and is handled the same way.
+The writer issues one ENQUEUE with the slot's count to the completion queue manager. Each manager has one ENQUEUE in flight at a time. Its answer is loaded into a register as it arrives, only when it carries the writer's requester code, and stays there until the reader copies it. The answer gives the producer pointer, ring base and size, target event queue, the granted count and whether the queue was armed. A granted count below the slot's count means the queue was full. The queue manager marks it overflowed, the writer drops the rest, pulses ``overflow`` with the number dropped in ``dropped``, and the error interrupt follows from ERROR_STATUS bit2. A disabled or poisoned queue grants nothing and is handled the same way.
 
 The reader takes the held answers of the two managers in turn. For each step of a batch it reads the words of one write from the RAM, one word a cycle, and hands them to the short-write register. The last word goes from the RAM output straight into the short-write register if the output stage is free in the cycle it arrives. The earlier words, and the last one when the output stage is busy, come from a staging register. The step's decisions (pairing, last step, event, host address and phase bit) are registered while its words are read, which keeps the ring-size arithmetic off the hand-over. Granted completions are written at base + (pointer mod size) times the entry size, with the phase bit set to the inverse of bit log2(size) of the entry's pointer. A receive completion takes one 16-byte write. Two transmit completions share one 16-byte write unless the first sits in the last slot of the ring, so no write crosses the ring end.
 
@@ -279,7 +279,7 @@ Event writer
 
 The event writer serves one request at a time: the error interrupt first, then arm results from the register decoder, then events from the completion writer. For an event it issues ENQUEUE with count 1 to the event queue manager, writes the 8-byte event at base + 8 (pointer mod size) with its phase bit, and then, if the event queue was armed, sends an interrupt with the event queue's vector (its TARGET field). The interrupt is offered only after the event write has been accepted. An arm result with ``aev_interrupt`` set waits in the same way until the short-write register is empty, because the event that put entries past your consumer index can still be waiting there, and the transaction layer may take an interrupt ahead of a waiting short write. A full event queue drops the event and pulses ``overflow``. A disabled or poisoned event queue drops it silently.
 
-The event writer also owns the transaction layer's short-write port. The completion writer's writes pass through it, and when both have a write waiting they take turns.
+The event writer also owns the transaction layer's short-write port, which it drives from one register. The completion writer's writes go straight into that register. ``cpl_sw_ready`` is a flip-flop that promises the register for the next cycle, and it is raised only when the register is free and no event write waits, so the completion writer gets at most one write every second cycle. That is the host link's own rate for short writes. An event write takes any cycle that was not promised, so when both have a write waiting they take turns. No promise is made while the port drains ahead of an interrupt.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +454,7 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
      - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, ports quiet during reset, at most 70 cycles a 64-byte frame, four descriptor requests waiting at the peak and never more
    * - tb_cpl_writer
      - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles, then 720 more at that pace with each engine on its own completion queue (twelve in all, unarmed) and every far port ready
-     - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the event writer took its write, every event written after its batch, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
+     - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the event writer took its write, every completion write passed on by the event writer unchanged and in order, every event written after its batch, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
    * - tb_regs
      - every register group, error bits, a silent bridge, every queue window and operation, arm events, a refused doorbell, a reset in mid-access
      - data and status of every answer, the operation sent, the exported settings
@@ -469,11 +469,11 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - tb_rx_engine
      - 6,449 passed, 0 failed
    * - tb_cpl_writer
-     - 31,002 passed, 0 failed
+     - 32,870 passed, 0 failed
    * - tb_regs
      - 122 passed, 0 failed
 
-Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer now takes the completion writer's short writes into a skid pair, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (1,291 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
+Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer holds a short write in its output register until the transaction layer takes it, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (297 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
 
 Timing and size
 ---------------

@@ -132,9 +132,9 @@ The unit sends a queue-manager dequeue (``QOP_DEQUEUE`` with the count, the requ
 
 With a non-zero count, the unit issues one DMA read of 16 bytes per descriptor from base + 16 x (pointer mod ring size) into the requester's slot of the descriptor store (``DMA_DEST_DESC``, buffer byte address 64 x requester). The DMA engine writes the store through ``desc_wr_*``, one 16-byte entry per beat with the entry index (buffer address / 16), and reports done for the requester. The unit then reads the entries out and answers the requester.
 
-The store is four EBRs wide (128 bits) and 64 entries deep. Four entries belong to each requester.
+The store is four EBRs wide (128 bits) and 64 entries deep. Four entries belong to each requester. An entry is read only after its requester's DMA done, so a read never meets a write to the same entry, and the store carries the Yosys attribute ``no_rw_check``. Without it Yosys builds a 128-bit bypass around the EBR for that collision, which costs about 130 LUTs and 260 flip-flops.
 
-Each requester's context (host address, ring index, target, granted count and the queue manager's status) is kept in distributed RAM. There is one copy per queue manager, so both answers of one cycle are stored through their own write ports. The status of each descriptor read is kept in a small RAM written by ``dma_done``.
+Each requester's context (host address, ring index, target, granted count and the queue manager's status) is kept in distributed RAM. There is one copy per queue manager, so both answers of one cycle are stored through their own write ports. The host address is kept without its bits [3:0], which are always zero because ring bases are stored 16-byte aligned. The status of each descriptor read is kept in a small RAM written by ``dma_done``.
 
 Interface timing
 ~~~~~~~~~~~~~~~~

@@ -78,7 +78,9 @@ module lnic_cpl_writer
   localparam int SOURCES       = 2 * PORTS;
   localparam int SLOT_BITS     = $clog2(TABLE_SLOTS);
   localparam int POSITION_BITS = $clog2(BATCH);
-  localparam int AGE_BITS      = $clog2(FLUSH_CYCLES);
+  localparam int TICK_CYCLES   = 16;
+  localparam int OLD_TICKS     = FLUSH_CYCLES / TICK_CYCLES + 1;
+  localparam int AGE_BITS      = $clog2(OLD_TICKS + 1);
   localparam int RAM_WORDS     = TABLE_SLOTS * BATCH * 4;
   localparam int RAM_BITS      = SLOT_BITS + POSITION_BITS + 2;
 
@@ -108,15 +110,17 @@ module lnic_cpl_writer
 
   // Streamer state, declared here for the arbiter mask
   logic                       stream_busy;
-  logic [3:0]                 stream_source;
+  logic                       stream_receive;
   logic [SLOT_BITS-1:0]       stream_slot;
   logic [POSITION_BITS-1:0]   stream_position;
   logic [1:0]                 stream_word;
   logic                       stream_last;
   logic                       stream_take;
   logic                       stream_done;
+  logic [PORTS-1:0][1:0]      tx_lane;
+  logic [PORTS-1:0][3:0]      rx_lane;
 
-  assign stream_last = stream_word == (stream_source[0] ? 2'd3 : 2'd1);
+  assign stream_last = stream_word == (stream_receive ? 2'd3 : 2'd1);
   assign stream_take = !stream_busy || stream_last;
   assign stream_done = stream_busy && stream_last;
 
@@ -155,8 +159,11 @@ module lnic_cpl_writer
       tx_cpl_ready <= '0;
       rx_cpl_ready <= '0;
     end else begin
-      for (int source = 0; source < SOURCES; source++)
-        released[source] <= stream_done && stream_source == 4'(source);
+      // Release on the last word, which the top bit of each lane marks
+      for (int engine = 0; engine < PORTS; engine++) begin
+        released[2 * engine]     <= tx_lane[engine][1];
+        released[2 * engine + 1] <= rx_lane[engine][3];
+      end
       for (int engine = 0; engine < PORTS; engine++) begin
         tx_cpl_ready[engine] <= !(tx_cpl_valid[engine] && tx_cpl_ready[engine])
                              && (tx_cpl_ready[engine] || released[2 * engine] || !running);
@@ -236,6 +243,22 @@ module lnic_cpl_writer
   logic [TABLE_SLOTS-1:0][AGE_BITS-1:0] slot_age;
   logic [TABLE_SLOTS-1:0]               slot_old;
 
+  // Count slot ages in ticks of 16 cycles from one shared prescaler. A slot
+  // is old one tick after the flush time, so it is never flushed early and at
+  // most 17 cycles late.
+  logic [$clog2(TICK_CYCLES)-1:0] prescale;
+  logic                           tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+      tick     <= 1'b0;
+    end else begin
+      prescale <= prescale + 1'b1;
+      tick     <= &prescale;
+    end
+  end
+
   // Find the input's slot, or a free one
   logic [TABLE_SLOTS-1:0] hit;
   logic [TABLE_SLOTS-1:0] slot_full;
@@ -281,12 +304,6 @@ module lnic_cpl_writer
   logic [1:0][SLOT_BITS-1:0]       hold_slot;
   logic [1:0][2:0]                 hold_total;
   logic [1:0][CQ_BITS-1:0]         hold_queue;
-  host_addr_t [1:0]                hold_base;
-  logic [1:0][15:0]                hold_pointer;
-  logic [1:0][3:0]                 hold_log_size;
-  logic [1:0][2:0]                 hold_granted;
-  logic [1:0][EQ_BITS-1:0]         hold_target;
-  logic [1:0]                      hold_raise;
 
   // Register the idle hint, which comes from the far transaction layer
   logic posted_idle_seen;
@@ -326,17 +343,25 @@ module lnic_cpl_writer
                  && !(issue && issue_slot == match_slot);
   assign allocate = in_valid && !match_found && free_found && stream_take;
 
-  // Completion data, one 32-bit word per RAM address. The engine is
-  // selected before the word, which maps to fewer LUTs.
-  logic [3:0][31:0] rx_selected;
-  logic [1:0][31:0] tx_selected;
-  logic [31:0]      write_data;
+  // Completion data, one 32-bit word per RAM address. Every word of every
+  // engine has its own bit in a one-hot register, so the selection is an
+  // AND-OR tree with two data bits per LUT in its first level.
+  logic [31:0]           write_data;
 
-  assign rx_selected = rx_words[stream_source[3:1]];
-  assign tx_selected = tx_words[stream_source[3:1]];
-  assign write_data  = stream_source[0] ? rx_selected[stream_word] : tx_selected[stream_word[0]];
+  always_comb begin
+    write_data = '0;
+    for (int engine = 0; engine < PORTS; engine++) begin
+      for (int word = 0; word < 2; word++)
+        write_data = write_data | ({32{tx_lane[engine][word]}} & tx_words[engine][word]);
+      for (int word = 0; word < 4; word++)
+        write_data = write_data | ({32{rx_lane[engine][word]}} & rx_words[engine][word]);
+    end
+  end
 
-  (* ram_style = "block" *)
+  // The reader takes only enqueued slots and the streamer only collecting ones,
+  // so no read meets a write to the same word. no_rw_check drops the collision
+  // bypass that Yosys would otherwise build around the EBR.
+  (* ram_style = "block", no_rw_check *)
   logic [31:0]          entry_ram [RAM_WORDS];
   logic [RAM_BITS-1:0]  read_address;
   logic [31:0]          read_data;
@@ -384,7 +409,7 @@ module lnic_cpl_writer
   logic                 step_final;
   logic                 step_event;
   logic [1:0]           last_lane;
-  logic [19:0]          ring_offset;
+  logic [16:0]          ring_offset;
   host_addr_t           entry_address;
   logic [3:0][31:0]     formatted;
 
@@ -415,8 +440,9 @@ module lnic_cpl_writer
   assign step_event     = step_final && batch_raise && batch_granted != 3'd0;
   assign last_lane      = (batch_receive || step_pair) ? 2'd3 : 2'd1;
 
-  assign ring_offset    = batch_receive ? {ring_slot[15:0], 4'd0} : {1'b0, ring_slot[15:0], 3'd0};
-  assign entry_address  = batch_base + ADDR_BITS'(ring_offset);
+  // Add from bit 3 up, because the offset is a multiple of 8 bytes
+  assign ring_offset    = batch_receive ? {ring_slot[15:0], 1'b0} : {1'b0, ring_slot[15:0]};
+  assign entry_address  = {batch_base[ADDR_BITS-1:3] + (ADDR_BITS - 3)'(ring_offset), batch_base[2:0]};
 
   // A transmit pair takes words 0 and 1 of two neighbouring positions
   assign read_address   = {batch_slot,
@@ -471,72 +497,65 @@ module lnic_cpl_writer
   logic pick_receive;
   logic start_batch;
 
-  // Register the answers as they arrive, because the queue managers are far
-  logic         txcq_seen;
-  logic         rxcq_seen;
+  // Register each answer as it arrives, because the queue managers are far.
+  // Only answers to this unit's ENQUEUE are loaded, and each stays until the
+  // reader copies it, because a manager has one ENQUEUE in flight at a time.
   /* verilator lint_off UNUSEDSIGNAL */
-  qm_response_t txcq_answer;
-  qm_response_t rxcq_answer;
+  qm_response_t [1:0] answer;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]         answer_load;
 
+  assign answer_load[0] = txcq_rsp_valid && txcq_rsp.requester == REQUESTER;
+  assign answer_load[1] = rxcq_rsp_valid && rxcq_rsp.requester == REQUESTER;
+
+  always_ff @(posedge clk) begin
+    if (answer_load[0]) answer[0] <= txcq_rsp;
+    if (answer_load[1]) answer[1] <= rxcq_rsp;
+  end
+
+  // Mark an answer one cycle after it is loaded, so the reader sees it two
+  // cycles after it arrives
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      txcq_seen <= 1'b0;
-      rxcq_seen <= 1'b0;
+      tx_answer <= 1'b0;
+      rx_answer <= 1'b0;
     end else begin
-      txcq_seen <= txcq_rsp_valid;
-      rxcq_seen <= rxcq_rsp_valid;
+      tx_answer <= answer_load[0];
+      rx_answer <= answer_load[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    txcq_answer <= txcq_rsp;
-    rxcq_answer <= rxcq_rsp;
-  end
-
-  assign tx_answer    = txcq_seen && txcq_answer.requester == REQUESTER;
-  assign rx_answer    = rxcq_seen && rxcq_answer.requester == REQUESTER;
   assign pick_receive = answered[1] && (prefer_receive || !answered[0]);
   assign start_batch  = |answered && (read_state == READ_IDLE || (hand_over && step_final_seen));
 
-  // Keep the issue details and the answers
+  // Keep the issue details
   always_ff @(posedge clk) begin
     if (issue) begin
       hold_slot[slot_receive[issue_slot]]  <= issue_slot;
       hold_total[slot_receive[issue_slot]] <= slot_count[issue_slot];
       hold_queue[slot_receive[issue_slot]] <= slot_queue[issue_slot];
     end
-    if (tx_answer) begin
-      hold_base[0]     <= txcq_answer.base;
-      hold_pointer[0]  <= txcq_answer.pointer;
-      hold_log_size[0] <= txcq_answer.log_size;
-      hold_granted[0]  <= (txcq_answer.status == ST_OK) ? txcq_answer.count : 3'd0;
-      hold_target[0]   <= txcq_answer.target[EQ_BITS-1:0];
-      hold_raise[0]    <= txcq_answer.raise_event;
-    end
-    if (rx_answer) begin
-      hold_base[1]     <= rxcq_answer.base;
-      hold_pointer[1]  <= rxcq_answer.pointer;
-      hold_log_size[1] <= rxcq_answer.log_size;
-      hold_granted[1]  <= (rxcq_answer.status == ST_OK) ? rxcq_answer.count : 3'd0;
-      hold_target[1]   <= rxcq_answer.target[EQ_BITS-1:0];
-      hold_raise[1]    <= rxcq_answer.raise_event;
-    end
   end
 
   // Copy a held answer into the batch registers, which frees its manager
+  /* verilator lint_off UNUSEDSIGNAL */
+  qm_response_t picked;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign picked = answer[pick_receive];
+
   always_ff @(posedge clk) begin
     if (start_batch) begin
       batch_receive  <= pick_receive;
       batch_slot     <= hold_slot[pick_receive];
       batch_total    <= hold_total[pick_receive];
       batch_queue    <= hold_queue[pick_receive];
-      batch_base     <= hold_base[pick_receive];
-      batch_pointer  <= hold_pointer[pick_receive];
-      batch_log_size <= hold_log_size[pick_receive];
-      batch_granted  <= hold_granted[pick_receive];
-      batch_target   <= hold_target[pick_receive];
-      batch_raise    <= hold_raise[pick_receive];
+      batch_base     <= picked.base;
+      batch_pointer  <= picked.pointer;
+      batch_log_size <= picked.log_size;
+      batch_granted  <= (picked.status == ST_OK) ? picked.count : 3'd0;
+      batch_target   <= picked.target[EQ_BITS-1:0];
+      batch_raise    <= picked.raise_event;
     end
   end
 
@@ -553,16 +572,16 @@ module lnic_cpl_writer
   always_ff @(posedge clk) begin
     starved_seen <= starved;
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
-      slot_old[slot] <= slot_age[slot] == AGE_BITS'(FLUSH_CYCLES - 1)
+      slot_old[slot] <= slot_age[slot] == AGE_BITS'(OLD_TICKS)
                      && !(allocate && free_slot == SLOT_BITS'(slot));
     if (take_input) in_target <= chosen_target;
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
-      if (slot_state[slot] == SLOT_COLLECT && slot_age[slot] != AGE_BITS'(FLUSH_CYCLES - 1))
+      if (tick && slot_state[slot] == SLOT_COLLECT && slot_age[slot] != AGE_BITS'(OLD_TICKS))
         slot_age[slot] <= slot_age[slot] + 1'b1;
     if (insert || allocate) begin
       stream_slot     <= insert ? match_slot : free_slot;
       stream_position <= insert ? POSITION_BITS'(match_count) : '0;
-      stream_source   <= in_source;
+      stream_receive  <= in_receive;
     end
     if (insert)
       slot_count[match_slot] <= match_count + 3'd1;
@@ -582,6 +601,8 @@ module lnic_cpl_writer
       stream_busy    <= 1'b0;
       streaming      <= '0;
       stream_word    <= '0;
+      tx_lane        <= '0;
+      rx_lane        <= '0;
       slot_state     <= '{default: SLOT_FREE};
       waiting        <= '0;
       answered       <= '0;
@@ -629,7 +650,13 @@ module lnic_cpl_writer
       end
 
       // Hand the input to the streamer, one word a cycle
-      if (stream_busy) stream_word <= stream_word + 2'd1;
+      if (stream_busy) begin
+        stream_word <= stream_word + 2'd1;
+        for (int engine = 0; engine < PORTS; engine++) begin
+          tx_lane[engine] <= {tx_lane[engine][0], 1'b0};
+          rx_lane[engine] <= {rx_lane[engine][2:0], 1'b0};
+        end
+      end
       if (stream_done) begin
         stream_busy <= 1'b0;
         streaming   <= '0;
@@ -639,6 +666,10 @@ module lnic_cpl_writer
         stream_busy <= 1'b1;
         stream_word <= '0;
         streaming   <= SOURCES'(1) << in_source;
+        for (int engine = 0; engine < PORTS; engine++) begin
+          tx_lane[engine] <= {1'b0, in_source == 4'(2 * engine)};
+          rx_lane[engine] <= {3'b0, in_source == 4'(2 * engine + 1)};
+        end
       end
       if (allocate) slot_state[free_slot] <= SLOT_COLLECT;
 

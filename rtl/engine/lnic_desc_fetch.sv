@@ -98,9 +98,10 @@ module lnic_desc_fetch
 
   assign busy = wait_qm | wait_issue | wait_dma | wait_deliver | taken;
 
-  // Requester context in LUT RAM, one copy per queue manager so that each has its own write port
+  // Requester context in LUT RAM, one copy per queue manager so that each has its own write port.
+  // The DMA read address is kept without bits [3:0], which are zero because ring bases are 16-byte aligned.
   typedef struct packed {
-    logic [ADDR_BITS-1:0] host_address;
+    logic [ADDR_BITS-5:0] host_line;
     logic [2:0]           granted;
   } read_context_t;
 
@@ -294,7 +295,7 @@ module lnic_desc_fetch
 
       if (issue_take) begin
         dma_req_valid          <= 1'b1;
-        dma_req.host_address   <= issue_context.host_address;
+        dma_req.host_address   <= {issue_context.host_line, 4'd0};
         dma_req.length         <= 11'({issue_context.granted, 4'd0});
         dma_req.dest           <= DMA_DEST_DESC;
         dma_req.buffer_address <= BUF_ADDR_BITS'({issue_pick, 6'd0});
@@ -336,13 +337,13 @@ module lnic_desc_fetch
   endfunction
 
   logic [1:0][14:0]          answer_index;
-  logic [1:0][ADDR_BITS-1:0] answer_address;
+  logic [1:0][ADDR_BITS-5:0] answer_line;
   logic [1:0][2:0]           answer_granted;
 
   always_comb begin
     for (int source = 0; source < 2; source++) begin
       answer_index[source]   = ring_position(answer[source].pointer[14:0], answer[source].log_size);
-      answer_address[source] = answer[source].base + ADDR_BITS'({answer_index[source], 4'd0});
+      answer_line[source]    = answer[source].base[ADDR_BITS-1:4] + (ADDR_BITS - 4)'(answer_index[source]);
       answer_granted[source] = (answer[source].status == ST_OK) ? answer[source].count : 3'd0;
     end
   end
@@ -350,12 +351,12 @@ module lnic_desc_fetch
   // Store each answer in its own queue manager's context
   always_ff @(posedge clk) begin
     if (answer_valid[0]) begin
-      tx_read_context[answer[0].requester[3:0]]   <= '{host_address: answer_address[0], granted: answer_granted[0]};
+      tx_read_context[answer[0].requester[3:0]]   <= '{host_line: answer_line[0], granted: answer_granted[0]};
       tx_answer_context[answer[0].requester[3:0]] <= '{ring_index: answer_index[0], target: answer[0].target,
                                                        status: answer[0].status, granted: answer_granted[0]};
     end
     if (answer_valid[1]) begin
-      rx_read_context[answer[1].requester[3:0]]   <= '{host_address: answer_address[1], granted: answer_granted[1]};
+      rx_read_context[answer[1].requester[3:0]]   <= '{host_line: answer_line[1], granted: answer_granted[1]};
       rx_answer_context[answer[1].requester[3:0]] <= '{ring_index: answer_index[1], target: answer[1].target,
                                                        status: answer[1].status, granted: answer_granted[1]};
     end
@@ -454,8 +455,11 @@ module lnic_desc_fetch
     end
   end
 
-  // Descriptor store, one 16-byte entry per descriptor, four entries per requester
-  (* ram_style = "block" *) logic [127:0] store [64];
+  // Descriptor store, one 16-byte entry per descriptor, four entries per requester.
+  // An entry is read only after its requester's DMA done, so a read never meets
+  // a write to the same entry. no_rw_check drops the collision bypass that Yosys
+  // would otherwise build around the EBR.
+  (* ram_style = "block", no_rw_check *) logic [127:0] store [64];
   logic [5:0]   store_read_address;
   logic [127:0] store_read_data;
 

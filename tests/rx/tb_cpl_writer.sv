@@ -349,12 +349,16 @@ module tb_cpl_writer;
     if (found >= 0) completed[found] = 1'b1;
   endtask
 
-  // Note when each completion leaves the completion writer
+  // Note when each completion leaves the completion writer, and keep its
+  // write to compare with what the event writer passes on
+  short_write_t passed_writes [$];
+
   always @(posedge clk) begin : writer_side
     if (rst_n && cpl_sw_valid && cpl_sw_ready) begin
       automatic int kind;
       automatic int queue;
       automatic int slot;
+      passed_writes.push_back(cpl_sw);
       if (ring_of(cpl_sw.host_address, kind, queue, slot)) begin
         if (kind == 1) offered_cycle[int'(cpl_sw.data[35:4])] = cycle;
         else if (kind == 0) begin
@@ -381,6 +385,11 @@ module tb_cpl_writer;
               $sformatf("write runs past the end of ring %0d/%0d", kind, queue));
         if (kind == 1) check(sw.length == 16, "receive completion length");
         if (kind == 2) check(sw.length == 8, "event length");
+        if (kind != 2) begin
+          check(passed_writes.size() > 0 && passed_writes[0] == sw,
+                "completion write passes the event writer unchanged and in order");
+          if (passed_writes.size() > 0) void'(passed_writes.pop_front());
+        end
         take_entry(kind, queue, slot, sw.data);
         if (kind == 0 && sw.length == 16)
           take_entry(kind, queue, (slot + 1) % size, {64'd0, sw.data[127:64]});
