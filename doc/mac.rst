@@ -24,9 +24,51 @@ All clock crossings use the library in ``rtl/common``:
 Asynchronous FIFO
 -----------------
 
-The memory is a plain array, so Yosys maps it to block RAM or LUT RAM as the size suggests. A 512 x 36 FIFO takes one DP16KD. The pointers cross as Gray code through two flops. The full and empty flags compare Gray codes directly. Each flag is computed a cycle ahead for both outcomes of the next write or fetch, so the write or fetch enters it only at the last gate. These compares use the other side's pointer as it was one cycle earlier, which can only hold a flag set for one cycle longer. ``wr_level`` and ``rd_level`` use the pointers converted back to binary in a third register.
+The memory is a plain array, so Yosys maps it to block RAM or LUT RAM as the size suggests. A 512 x 36 FIFO takes one DP16KD. The pointers cross as Gray code through two flops, and the full and empty flags compare Gray codes directly. In every form the write or the fetch enters its flag only at the last gate. ``WRITE_LOOK_AHEAD`` and ``READ_LOOK_AHEAD`` choose, for each side, how much of the compare is prepared in registers.
 
-``READ_REGISTERS`` sets how many words the read side holds beyond the array. With the default of 3 these are the RAM output register, a fabric register with a single load, and the output register ``rd_data``. The middle register has a single load, so the RAM's clock-to-output time (4.3 ns) is followed by one route and no logic. A FIFO with ``DEPTH_LOG2`` = 9 therefore holds up to 515 words. With 1 the array is read straight into ``rd_data``, which suits LUT RAM, and the FIFO holds one word beyond the array. In these two forms the enable of every read register is one gate after ``rd_ready``. With 4 a spare register beside ``rd_data`` takes the word from the middle register when the output stalls, and ``rd_data`` loads from the spare register first. The fetch from the array and the two registers after it then move on registered state only, so ``rd_ready`` reaches only the enables of ``rd_data`` and the spare register, never the RAM enable or the pointers. This form holds four words beyond the array and still passes one word per cycle. The transmit data FIFO uses it, because the transmitter's ``data_ready`` comes late in the eth_tx cycle. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Pointer registers on that side
+     - Flag
+   * - 2 (default)
+     - binary pointer and its successor, Gray pointer and the next two Gray codes
+     - both outcomes compared a cycle ahead, against the other side's pointer one cycle older
+   * - 1
+     - binary pointer, Gray pointer and the next Gray code
+     - both outcomes compared in the same cycle, from registers only
+   * - 0
+     - binary pointer and Gray pointer
+     - the next Gray code comes from an adder on the binary pointer, ahead of the compare
+
+Form 2 can hold a flag set for one cycle longer than needed. Forms 1 and 0 see the other side's pointer one cycle sooner. Form 0 puts a carry chain in front of the compare, so it suits the core clock and narrow pointers. The MAC uses form 1 on the Ethernet sides of its two 512-word FIFOs and on the eth_tx side of the frame record FIFO, and form 0 everywhere else. The host link keeps form 2. ``wr_level`` and ``rd_level`` use the other side's pointer converted back to binary in a third register, and Yosys removes them where nothing reads them. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
+
+``READ_REGISTERS`` sets how many words the read side holds beyond the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Read registers
+     - Used by
+   * - 0
+     - none, ``rd_data`` is read from the array through logic (LUT RAM only)
+     - result and stamp FIFOs
+   * - 1
+     - the array is read straight into ``rd_data``
+     - frame record FIFO, host link
+   * - 2
+     - RAM output register and ``rd_data``
+     - transmit data and receive FIFOs
+   * - 3 (default)
+     - RAM output register, a fabric register with a single load, and ``rd_data``
+     -
+   * - 4
+     - as 3, with a spare register beside ``rd_data``
+     -
+
+In forms 1 to 3 the enable of every read register is one gate after ``rd_ready``, and ``rd_ready`` reaches the RAM enable and the pointers through a single gate. In forms 2 and 3 a ``has_space`` flag in a register tells whether one of the read registers is empty. In form 2 the RAM's clock-to-output time (4.1 to 4.3 ns) is followed by one route into ``rd_data``. Form 3 adds a register beside the RAM for clocks where that route is too long, and form 4 keeps ``rd_ready`` away from the RAM and the pointers entirely. In form 0 ``rd_valid`` is the inverted empty flag, gated with the side's reset because a two-state simulation starts with the empty flag low.
 
 A reset of either side resets both sides. Each side's reset is combined with the other side's and passed through its own ``lnic_reset_sync``, so a side in reset shows ``wr_ready`` or ``rd_valid`` low in the same instant. The reset sets the full flag, so the FIFO accepts words again three write-clock edges after both resets have ended. The pointer registers that cross carry the attribute ``lnic_gray_crossing`` so that the crossing check can find them. The synchronizer flops carry ``async_reg``. The second stage also carries ``keep``, because Yosys otherwise folds its name into the compare logic and the crossing reports lose it.
 
@@ -54,7 +96,7 @@ The transmit engine offers a frame as 32-bit words with byte 0 in bits 7:0. ``tx
      - [31:0] timestamp, [33:32] status
      - one per frame, eth_tx to core
 
-The frame record and result FIFOs sit in LUT RAM and are read straight into their output register (``READ_REGISTERS`` = 1). The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is a block RAM that is read one cycle ahead at the next head. When the head entry is written in the same cycle, the RAM returns the old word, so the next removal waits one cycle while the entry is read again. This can only happen when a frame enters an empty list.
+The frame record and result FIFOs sit in LUT RAM. The frame record FIFO is read into an output register, and the result FIFO is read without one, because the core side registers the result on ``txd_*``. The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is a block RAM that is read one cycle ahead at the next head. When the head entry is written in the same cycle, the RAM returns the old word, so the next removal waits one cycle while the entry is read again. This can only happen when a frame enters an empty list.
 
 Transmitter
 ~~~~~~~~~~~
@@ -535,19 +577,19 @@ Each unit was synthesized alone with read_slang and ``synth_ecp5 -nowidelut``. A
      - EBR
      - LUT sites, all instances
    * - ``lnic_rgmii_mac`` x 6, before
-     - 1,231
-     - 198
-     - 41
-     - 1,526
-     - 2
-     - 11,238
-   * - ``lnic_rgmii_mac`` x 6, now
      - 1,219
      - 158
      - 31
      - 1,529
      - 3
      - 10,326
+   * - ``lnic_rgmii_mac`` x 6, now
+     - 877
+     - 125
+     - 31
+     - 1,060
+     - 3
+     - 7,878
    * - ``lnic_mac_counter_bank``, before
      - 912
      - 321
@@ -577,9 +619,11 @@ Each unit was synthesized alone with read_slang and ``synth_ecp5 -nowidelut``. A
      - 5
      - 558
 
-The three units went from 13,762 to 12,075 LUT sites and use 12 more EBRs. In the MAC the list of frames in flight moved into block RAM, the transmitter stopped adding 8 ns to its copy of the time, and the compares of the receive length, the FIFO room and the transmit padding were written without carry chains. The counter bank lost the carry chains of its 36 single-event counters, and every table of the time-slot unit moved into block RAM.
+The counter bank lost the carry chains of its 36 single-event counters, and every table of the time-slot unit moved into block RAM.
 
-``lnic_rgmii_mac`` was placed with nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context --placer static`` at 93.3 MHz for the core and 166.7 MHz for both Ethernet clocks, a third above their rates. nextpnr refuses DELAYF, IDDRX1F and ODDRX1F out of context, because they must sit on a pin, so these runs replace the three cells with registers in the fabric. In these runs the three cells are read as small fabric models in place of the Yosys black boxes.
+The six MACs went from 10,326 to 7,878 LUT sites and from 9,174 to 6,360 flip-flops, with the same EBRs. Most of the saving is in the FIFOs. They keep look-ahead copies of their pointers only on the sides whose clock needs them, the stamp and result FIFOs are read without an output register, and the transmit data and receive FIFOs hold two read registers instead of four and three. The stamp is written into its FIFO straight from the crossing's output register. The receiver finds runts and long frames from the data length and a limit flag instead of a separate byte counter, keeps a preamble flag per nibble order instead of the last byte, and writes each byte into its final lane, so the last partial word needs a mask instead of a shifter. The transmitter folds each byte into the CRC as it chooses the byte and sends the FCS through the same CRC step, and it counts the resend wait in its length counter. The core side of the transmitter ends a reset flush at a saved list position instead of counting it down, and it clears the timestamp of gated frames. ``rx_data``, ``rx_timestamp`` and ``txd_timestamp`` have no domain reset, so their zero values use the flip-flops' synchronous reset instead of a gate per bit. They are unknown after a reset until the first transfer, and the receive and transmit engines use them only with ``rx_valid`` and ``txd_valid``.
+
+``lnic_rgmii_mac`` was placed with nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context --placer static`` at 93.3 MHz for the core and 166.7 MHz for both Ethernet clocks, a third above their rates. nextpnr refuses DELAYF, IDDRX1F and ODDRX1F out of context, because they must sit on a pin, so these runs replace the three cells with small fabric models (registers for the DDR cells, a gate for the delay) in place of the Yosys black boxes. The rows marked before were placed again with the same models, so they differ from the figures of earlier versions of this chapter.
 
 .. list-table::
    :header-rows: 1
@@ -588,16 +632,34 @@ The three units went from 13,762 to 12,075 LUT sites and use 12 more EBRs. In th
      - core
      - eth_tx
      - eth_rx
-   * - out of context, seed 1
-     - 142.5 MHz
-     - 178.8 MHz
-     - 210.8 MHz
-   * - out of context, seed 2
-     - 144.1 MHz
-     - 186.4 MHz
-     - 192.1 MHz
+   * - before, seed 1
+     - 132.4 MHz
+     - 165.0 MHz
+     - 177.7 MHz
+   * - before, seed 2
+     - 136.2 MHz
+     - 159.6 MHz
+     - 189.0 MHz
+   * - now, seed 1
+     - 104.7 MHz
+     - 182.9 MHz
+     - 193.1 MHz
+   * - now, seed 2
+     - 122.8 MHz
+     - 173.5 MHz
+     - 192.6 MHz
+   * - now, seed 3
+     - 116.4 MHz
+     - 183.7 MHz
+     - 204.5 MHz
+   * - now, seed 4
+     - 118.1 MHz
+     - 188.1 MHz
+     - 207.4 MHz
 
-A first placement failed eth_tx at 158.6 MHz, on a path from the frame record through the gate check to the clear of the transmit stamp. The stamp is now cleared when the result is handed over. ``lnic_mac_counter_bank`` alone reaches 127.2 MHz (seed 1) and 125.6 MHz (seed 2) against 93.3 MHz. Its longest path runs from the block RAM output through the 32-bit adder back to the RAM's write data. ``lnic_time_slots`` alone, at 166.7 MHz for eth_tx and 93.3 MHz for the core copy of the gates, reaches 191.7 MHz (seed 1) and 194.2 MHz (seed 2) in eth_tx. Before its register answers were taken from the read stage, it failed at 148.6 MHz on the path from the block RAM output to ``reg_rsp``. The run with the real I/O cells on the pins of port 0 was not repeated, and nextpnr in these versions reports setup only, so hold was not checked.
+Before the change eth_tx failed on both seeds (and at 161.1 and 159.6 MHz on seeds 3 and 4), on the path from the frame record through the gate check to the record FIFO's read enable. The transmitter now takes its enable through one more flop with its own reset, which removes the reset term from that read enable, and the record FIFO's read side keeps its next Gray code in a register. The core clock is lower than before because the stamp FIFO is read without a register, so its LUT RAM read and the 6-bit sequence compare sit in front of the receive side's output registers. The longest core path ends at the synchronous reset of ``rx_timestamp``.
+
+An earlier placement failed eth_tx at 158.6 MHz on a path from the frame record through the gate check to the clear of the transmit stamp, so the transmitter never clears its stamp at the gate check. Gated frames get their zero timestamp on the core side. ``lnic_mac_counter_bank`` alone reaches 127.2 MHz (seed 1) and 125.6 MHz (seed 2) against 93.3 MHz. Its longest path runs from the block RAM output through the 32-bit adder back to the RAM's write data. ``lnic_time_slots`` alone, at 166.7 MHz for eth_tx and 93.3 MHz for the core copy of the gates, reaches 191.7 MHz (seed 1) and 194.2 MHz (seed 2) in eth_tx. Before its register answers were taken from the read stage, it failed at 148.6 MHz on the path from the block RAM output to ``reg_rsp``. The run with the real I/O cells on the pins of port 0 was not repeated, and nextpnr in these versions reports setup only, so hold was not checked.
 
 Known issues
 ------------
@@ -607,5 +669,7 @@ Known issues
 
    * - Issue
      - Reason
+   * - Each MAC uses 1,313 LUT sites and 1,060 flip-flops, above the 1,250 and 1,000 set for it to make the whole design routable
+     - The stamp FIFO alone takes 120 LUT sites of LUT RAM and its read multiplexer, and the pointers and synchronizers of the five FIFOs take about 270 flip-flops. The registered next Gray codes and the transmitter's enable flop (27 flip-flops) were added to keep eth_tx and eth_rx above 166.7 MHz out of context.
    * - Each MAC still holds 31 DPR16X4
      - The stamp FIFO (32 x 38) and the result FIFO (16 x 34) stay in LUT RAM, because ``lnic_async_fifo`` picks its memory by size and a 38-bit word needs two EBRs. A ``lnic_async_fifo`` parameter that asks for block RAM at a small depth would move the result FIFO into one EBR, but the EBRs given to these units are all used. The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count.

@@ -23,7 +23,6 @@ module lnic_mac_rx #(
   output logic [5:0]  start_sequence
 );
 
-  localparam int MIN_FRAME = 64;
   localparam int MAX_FRAME = 1522;
   localparam int MAX_DATA  = MAX_FRAME - 4;
 
@@ -58,22 +57,23 @@ module lnic_mac_rx #(
   assign valid_shifted = fall_prev[4];
   assign error_shifted = fall_prev[4] ^ rise_q[4];
 
-  logic [7:0] last_aligned, last_shifted;
+  // Remember whether the previous byte was a preamble byte
+  logic preamble_aligned, preamble_shifted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_aligned <= '0;
-      last_shifted <= '0;
+      preamble_aligned <= 1'b0;
+      preamble_shifted <= 1'b0;
     end else begin
-      last_aligned <= valid_aligned ? byte_aligned : 8'h00;
-      last_shifted <= valid_shifted ? byte_shifted : 8'h00;
+      preamble_aligned <= valid_aligned && byte_aligned == 8'h55;
+      preamble_shifted <= valid_shifted && byte_shifted == 8'h55;
     end
   end
 
   logic start_aligned, start_shifted;
 
-  assign start_aligned = enable && valid_aligned && byte_aligned == 8'hD5 && last_aligned == 8'h55;
-  assign start_shifted = enable && valid_shifted && byte_shifted == 8'hD5 && last_shifted == 8'h55;
+  assign start_aligned = enable && valid_aligned && byte_aligned == 8'hD5 && preamble_aligned;
+  assign start_shifted = enable && valid_shifted && byte_shifted == 8'hD5 && preamble_shifted;
 
   typedef enum logic [2:0] {WAIT_IDLE, HUNT, FRAME, FLUSH, FINISH} state_e;
 
@@ -94,8 +94,8 @@ module lnic_mac_rx #(
   logic [1:0]  pack_count;
   logic        pack_first;
   logic        wrote_data;
-  logic [10:0] length;
   logic [10:0] data_length;
+  logic        data_full;
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic        bad_symbol;
@@ -132,9 +132,17 @@ module lnic_mac_rx #(
   logic [3:0]  end_status;
   logic [1:0]  end_bytes;
 
-  assign end_status = {overflow, 1'b0, (length >> $clog2(MIN_FRAME)) == '0 || too_long,
-                       bad_symbol || (crc != 32'hDEBB_20E3)};
+  // Call a frame short when fewer than 60 bytes passed the FCS delay, without a carry chain
+  logic runt;
+
+  assign runt       = data_length[10:6] == '0 && data_length[5:2] != 4'hF;
+  assign end_status = {overflow, 1'b0, runt || too_long, bad_symbol || (crc != 32'hDEBB_20E3)};
   assign end_bytes  = pack_count - 1'b1;
+
+  // Clear the bytes of a partial last word that are left from the word before
+  logic [31:0] partial_mask;
+
+  assign partial_mask = {8'h00, {8{pack_count == 2'd3}}, {8{pack_count[1]}}, 8'hFF};
 
   // Choose the word to write this cycle
   logic        write_valid;
@@ -142,17 +150,17 @@ module lnic_mac_rx #(
 
   always_comb begin
     write_valid = 1'b0;
-    write_word  = {KIND_DATA, 2'b00, leaving, pack[31:8]};
+    write_word  = {KIND_DATA, 2'b00, leaving, pack[23:0]};
     if (state == FLUSH) begin
       write_valid = pack_count != '0 && !overflow && room && fifo_ready;
-      write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, pack >> (8 * (3'd4 - {1'b0, pack_count}))};
+      write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, pack & partial_mask};
     end else if (state == FINISH) begin
       write_valid = 1'b1;
       write_word  = {KIND_END, 2'b00, 5'd0, data_length, 2'b00, sequence_number,
                      1'b0, wrote_data, end_bytes, end_status};
     end else if (push_word) begin
       write_valid = 1'b1;
-      write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, leaving, pack[31:8]};
+      write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, leaving, pack[23:0]};
     end
   end
 
@@ -168,7 +176,7 @@ module lnic_mac_rx #(
   end
 
   assign push_word = state == FRAME && rx_dv && delay_count == 3'd4 && pack_full
-                     && !overflow && data_length != 11'(MAX_DATA) && room && fifo_ready;
+                     && !overflow && !data_full && room && fifo_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,8 +188,8 @@ module lnic_mac_rx #(
       pack_count      <= '0;
       pack_first      <= 1'b0;
       wrote_data      <= 1'b0;
-      length          <= '0;
       data_length     <= '0;
+      data_full       <= 1'b0;
       crc             <= '1;
       bad_symbol      <= 1'b0;
       overflow        <= 1'b0;
@@ -200,8 +208,8 @@ module lnic_mac_rx #(
           pack_count  <= '0;
           pack_first  <= 1'b1;
           wrote_data  <= 1'b0;
-          length      <= '0;
           data_length <= '0;
+          data_full   <= 1'b0;
           crc         <= '1;
           bad_symbol  <= 1'b0;
           overflow    <= 1'b0;
@@ -222,14 +230,14 @@ module lnic_mac_rx #(
           end else begin
             crc        <= crc_next;
             bad_symbol <= bad_symbol | rx_er;
-            if (length != 11'h7FF) length <= length + 1'b1;
-            if (length == 11'(MAX_FRAME)) too_long <= 1'b1;
+            if (data_full) too_long <= 1'b1;
             delay_line <= {rx_byte, delay_line[31:8]};
             if (delay_count != 3'd4) begin
               delay_count <= delay_count + 1'b1;
-            end else if (data_length != 11'(MAX_DATA)) begin
+            end else if (!data_full) begin
               data_length <= data_length + 1'b1;
-              pack        <= {leaving, pack[31:8]};
+              data_full   <= data_length == 11'(MAX_DATA - 1);
+              pack[8*pack_count +: 8] <= leaving;
               pack_count  <= pack_count + 1'b1;
               if (pack_full) begin
                 if (push_word) begin

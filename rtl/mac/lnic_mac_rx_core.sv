@@ -113,12 +113,10 @@ module lnic_mac_rx_core (
       frame_open        <= 1'b0;
       stamp_wait        <= '0;
       rx_valid          <= 1'b0;
-      rx_data           <= '0;
       rx_first          <= 1'b0;
       rx_last           <= 1'b0;
       rx_bytes          <= '0;
       rx_status         <= '0;
-      rx_timestamp      <= '0;
       stat_rx_frame     <= 1'b0;
       stat_rx_bytes     <= '0;
       stat_rx_fcs_error <= 1'b0;
@@ -130,12 +128,10 @@ module lnic_mac_rx_core (
       // Close an open frame cut by a reset or a lost end word
       if (abort) begin
         rx_valid     <= 1'b1;
-        rx_data      <= held_valid ? held_data : 32'd0;
         rx_first     <= held_valid && held_first;
         rx_last      <= 1'b1;
         rx_bytes     <= held_valid ? 2'd3 : 2'd0;
         rx_status    <= ABORTED;
-        rx_timestamp <= '0;
         held_valid   <= 1'b0;
         frame_open   <= 1'b0;
       end
@@ -150,12 +146,10 @@ module lnic_mac_rx_core (
 
       if (take_data && frame_open) begin
         rx_valid     <= held_valid;
-        rx_data      <= held_data;
         rx_first     <= held_first;
         rx_last      <= 1'b0;
         rx_bytes     <= 2'd3;
         rx_status    <= '0;
-        rx_timestamp <= '0;
         held_valid   <= 1'b1;
         held_data    <= fifo_word[31:0];
         held_first   <= 1'b0;
@@ -169,18 +163,25 @@ module lnic_mac_rx_core (
       if (take_end) begin
         stamp_wait        <= '0;
         rx_valid          <= 1'b1;
-        rx_data           <= held_valid ? held_data : 32'd0;
         rx_first          <= held_valid ? held_first : 1'b1;
         rx_last           <= 1'b1;
         rx_bytes          <= held_valid ? end_bytes : 2'd0;
         rx_status         <= end_status | ((!held_valid && end_has_data) ? ABORTED : 4'd0);
-        rx_timestamp      <= stamp_match ? stamp_word[31:0] : 32'd0;
         held_valid        <= 1'b0;
         frame_open        <= 1'b0;
         stat_rx_frame     <= end_status == '0;
         stat_rx_bytes     <= end_length;
         stat_rx_fcs_error <= end_status[0];
       end
+    end
+  end
+
+  // Load the output data on its own, without the domain reset, so the zero values map onto
+  // the flip-flops' synchronous reset instead of a gate per bit
+  always_ff @(posedge clk) begin
+    if (abort || (take_data && frame_open) || take_end) begin
+      rx_data      <= (take_data || held_valid) ? held_data : 32'd0;
+      rx_timestamp <= (take_end && stamp_match) ? stamp_word[31:0] : 32'd0;
     end
   end
 

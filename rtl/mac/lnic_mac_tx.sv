@@ -37,7 +37,6 @@ module lnic_mac_tx (
 
   state_e      state;
   logic [7:0]  held;
-  logic [7:0]  tag;
   logic [1:0]  status;
   logic [31:0] timestamp;
   logic [3:0]  count;
@@ -45,7 +44,7 @@ module lnic_mac_tx (
   logic [10:0] length;
   logic        long_enough;
   logic [31:0] crc;
-  logic        crc_byte;
+  logic [7:0]  crc_byte;
   logic [31:0] crc_next;
   logic        stamp_due;
   logic        stamp_late;
@@ -57,7 +56,6 @@ module lnic_mac_tx (
   logic        word_last;
   logic [1:0]  word_bytes;
   logic        word_end;
-  logic [10:0] wait_count;
   logic        frame_waits;
 
   assign frame_resend = info_word[11];
@@ -65,17 +63,39 @@ module lnic_mac_tx (
   assign frame_gated  = (held[frame_set] && !frame_resend) || !gate_open[frame_set];
 
   // Keep a resend frame of a closed set at the head until its set opens, for at most WAIT_LIMIT cycles, so
-  // that a parked list fetched ahead of its slot starts at the opening. Frames behind it wait too.
-  assign frame_waits  = frame_resend && !gate_open[frame_set] && wait_count != WAIT_LIMIT;
+  // that a parked list fetched ahead of its slot starts at the opening. Frames behind it wait too. The
+  // length counter is free in IDLE and counts the wait. It never passes WAIT_LIMIT there, so its top two
+  // bits are enough to find the end, which keeps the compare off this late path.
+  assign frame_waits  = frame_resend && !gate_open[frame_set] && length[10:9] != WAIT_LIMIT[10:9];
 
   assign word_last  = data_word[34];
   assign word_bytes = data_word[33:32];
   assign word_end   = byte_index == 2'd3 || (word_last && byte_index == word_bytes);
   assign next_byte  = data_word[8*byte_index +: 8];
 
-  lnic_mac_crc32 crc_step (.crc_in(crc), .data(gmii_data), .crc_out(crc_next));
+  // Fold each byte in as it is registered, so the CRC is complete when the FCS starts. Folding
+  // in the CRC's own low byte shifts it right by eight, which sends the FCS out through the
+  // same step.
+  always_comb begin
+    case (state)
+      DATA:    crc_byte = next_byte;
+      FCS:     crc_byte = crc[7:0];
+      default: crc_byte = 8'h00;
+    endcase
+  end
 
-  assign info_ready = rst_n && state == IDLE && enable && !(info_valid && frame_waits);
+  lnic_mac_crc32 crc_step (.crc_in(crc), .data(crc_byte), .crc_out(crc_next));
+
+  // Take enable through one more flop with the domain reset, so the record FIFO's read enable
+  // needs no term for the reset and is one gate shorter
+  logic enabled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) enabled <= 1'b0;
+    else        enabled <= enable;
+  end
+
+  assign info_ready = state == IDLE && enabled && !(info_valid && frame_waits);
   assign data_ready = rst_n && ((state == DISCARD) || (state == DATA && word_end));
   assign done_valid = rst_n && state == REPORT;
   assign done_word  = {status, timestamp};
@@ -84,7 +104,6 @@ module lnic_mac_tx (
     if (!rst_n) begin
       state      <= IDLE;
       held       <= '0;
-      tag        <= '0;
       status     <= SENT;
       timestamp  <= '0;
       count      <= '0;
@@ -92,20 +111,16 @@ module lnic_mac_tx (
       length      <= '0;
       long_enough <= 1'b0;
       crc         <= '1;
-      crc_byte   <= 1'b0;
       stamp_due  <= 1'b0;
       stamp_late <= 1'b0;
-      wait_count <= '0;
       gmii_en    <= 1'b0;
       gmii_er    <= 1'b0;
       gmii_data  <= '0;
     end else begin
       gmii_er   <= 1'b0;
-      crc_byte  <= 1'b0;
       stamp_due  <= 1'b0;
       stamp_late <= stamp_due;
       count      <= count + 1'b1;
-      if (crc_byte) crc <= crc_next;
 
       // Take the time of the cycle in which the delimiter left the I/O cell, from a copy
       // that is one cycle old
@@ -114,12 +129,11 @@ module lnic_mac_tx (
       case (state)
         // Check the gate and the hold of the frame's set
         IDLE: begin
-          gmii_en    <= 1'b0;
-          wait_count <= '0;
-          if (info_valid && enable && frame_waits) begin
-            wait_count <= wait_count + 1'b1;
-          end else if (info_valid && enable) begin
-            tag       <= info_word[7:0];
+          gmii_en <= 1'b0;
+          length  <= '0;
+          if (info_valid && enabled && frame_waits) begin
+            length <= length + 1'b1;
+          end else if (info_valid && enabled) begin
             count     <= '0;
             if (frame_resend) held[frame_set] <= 1'b0;
             if (frame_gated) begin
@@ -162,7 +176,7 @@ module lnic_mac_tx (
             state   <= DISCARD;
           end else begin
             gmii_data  <= next_byte;
-            crc_byte   <= 1'b1;
+            crc        <= crc_next;
             length     <= length + 1'b1;
             if (length == 11'd58) long_enough <= 1'b1;
             byte_index <= byte_index + 1'b1;
@@ -175,7 +189,7 @@ module lnic_mac_tx (
         // Pad short frames to 60 bytes
         PAD: begin
           gmii_data <= 8'h00;
-          crc_byte  <= 1'b1;
+          crc       <= crc_next;
           length    <= length + 1'b1;
           count     <= '0;
           if (length == 11'd59) state <= FCS;
@@ -183,13 +197,8 @@ module lnic_mac_tx (
 
         // Append the frame check sequence, shifting the finished CRC out a byte at a time
         FCS: begin
-          if (count == 4'd0) begin
-            gmii_data <= ~crc_next[7:0];
-            crc       <= crc_next >> 8;
-          end else begin
-            gmii_data <= ~crc[7:0];
-            crc       <= crc >> 8;
-          end
+          gmii_data <= ~crc[7:0];
+          crc       <= crc_next;
           if (count == 4'd3) state <= GAP;
         end
 
@@ -199,10 +208,10 @@ module lnic_mac_tx (
           if (count == 4'd14) state <= REPORT;
         end
 
-        // Clear the stamp here rather than at the gate check, which keeps it off the late path
+        // A gated frame reports the stamp of an earlier frame, which the core side clears
         REPORT: begin
           if (done_ready) begin
-            timestamp <= '0;
+            length    <= '0;
             state     <= IDLE;
           end
         end

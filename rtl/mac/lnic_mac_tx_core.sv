@@ -63,7 +63,7 @@ module lnic_mac_tx_core (
   logic [INFLIGHT_LOG2:0]   inflight_head_next;
   logic [INFLIGHT_LOG2:0]   inflight_tail;
   logic [INFLIGHT_LOG2:0]   inflight_count;
-  logic [INFLIGHT_LOG2+1:0] flush_remaining;
+  logic [INFLIGHT_LOG2:0]   flush_end;
   logic                     inflight_push;
   logic                     inflight_pop;
   logic [18:0]              inflight_write_entry;
@@ -122,10 +122,11 @@ module lnic_mac_tx_core (
                                                    == inflight_head_next[INFLIGHT_LOG2-1:0];
   end
 
-  // Report frames, flushed ones first
+  // Report frames, flushed ones first. Every entry ahead of flush_end is lost to the reset.
+  // Outside a flush flush_end follows the head.
   logic flushing;
 
-  assign flushing     = flush_remaining != '0 && inflight_count != '0 && !inflight_stale;
+  assign flushing     = flush_end != inflight_head && inflight_count != '0 && !inflight_stale;
   assign done_ready   = rst_n && !flushing && !reset_pending && !inflight_stale;
   assign inflight_pop = flushing || (done_valid && done_ready);
 
@@ -139,11 +140,10 @@ module lnic_mac_tx_core (
       held_resend     <= 1'b0;
       inflight_head   <= '0;
       inflight_tail   <= '0;
-      flush_remaining <= '0;
+      flush_end       <= '0;
       txd_valid       <= 1'b0;
       txd_tag         <= '0;
       txd_status      <= '0;
-      txd_timestamp   <= '0;
       stat_tx_frame   <= 1'b0;
       stat_tx_bytes   <= '0;
       stat_tx_error   <= 1'b0;
@@ -162,25 +162,30 @@ module lnic_mac_tx_core (
       if (inflight_push) inflight_tail <= inflight_tail + 1'b1;
       inflight_head <= inflight_head_next;
 
-      // Mark every frame already accepted as lost to the reset
+      // Mark every frame already accepted as lost to the reset, with the cut frame counted
+      // before its last word arrives
       if (reset_pending) begin
-        flush_remaining <= (INFLIGHT_LOG2+2)'(inflight_count) - (INFLIGHT_LOG2+2)'(inflight_pop)
-                           + (INFLIGHT_LOG2+2)'(inflight_push)
-                           + (INFLIGHT_LOG2+2)'(in_frame && !(accept && tx_last));
+        flush_end <= inflight_tail + (INFLIGHT_LOG2+1)'(inflight_push)
+                     + (INFLIGHT_LOG2+1)'(in_frame && !(accept && tx_last));
         if (in_frame && !(accept && tx_last)) drop_mode <= 1'b1;
-      end else if (flushing) begin
-        flush_remaining <= flush_remaining - 1'b1;
+      end else if (flush_end == inflight_head) begin
+        flush_end <= inflight_head_next;
       end
 
       // Send one result per cycle
       txd_valid     <= inflight_pop;
       txd_tag       <= inflight_head_entry[18:11];
       txd_status    <= flushing ? 2'd2 : done_word[33:32];
-      txd_timestamp <= flushing ? 32'd0 : done_word[31:0];
       stat_tx_frame <= inflight_pop && !flushing && done_word[33:32] == 2'd0;
       stat_tx_error <= inflight_pop && (flushing || done_word[33:32] == 2'd2);
       stat_tx_bytes <= inflight_head_entry[10:0];
     end
+  end
+
+  // Keep the time apart from the domain reset, so its zero value maps onto the flip-flops'
+  // synchronous reset. Flushed and gated frames report zero.
+  always_ff @(posedge clk) begin
+    txd_timestamp <= (flushing || done_word[33:32] == 2'd1) ? 32'd0 : done_word[31:0];
   end
 
 endmodule

@@ -81,7 +81,8 @@ module lnic_rgmii_mac #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .READ_REGISTERS(4)) tx_data_fifo (
+  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .READ_REGISTERS(2),
+                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(1)) tx_data_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n),
     .wr_valid(data_in_valid), .wr_ready(data_in_ready), .wr_data(data_in_word),
     .rd_clk(eth_tx_clk), .rd_rst_n(eth_tx_rst_n),
@@ -89,7 +90,8 @@ module lnic_rgmii_mac #(
     .wr_level(), .rd_level()
   );
 
-  lnic_async_fifo #(.WIDTH(12), .DEPTH_LOG2(5), .READ_REGISTERS(1)) tx_info_fifo (
+  lnic_async_fifo #(.WIDTH(12), .DEPTH_LOG2(5), .READ_REGISTERS(1),
+                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(1)) tx_info_fifo (
     .wr_clk(clk), .wr_rst_n(rst_n),
     .wr_valid(info_in_valid), .wr_ready(info_in_ready), .wr_data(info_in_word),
     .rd_clk(eth_tx_clk), .rd_rst_n(eth_tx_rst_n),
@@ -97,7 +99,8 @@ module lnic_rgmii_mac #(
     .wr_level(), .rd_level()
   );
 
-  lnic_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4), .READ_REGISTERS(1)) tx_done_fifo (
+  lnic_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4), .READ_REGISTERS(0),
+                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0)) tx_done_fifo (
     .wr_clk(eth_tx_clk), .wr_rst_n(eth_tx_rst_n),
     .wr_valid(done_in_valid), .wr_ready(done_in_ready), .wr_data(done_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
@@ -188,7 +191,8 @@ module lnic_rgmii_mac #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) rx_fifo (
+  lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .READ_REGISTERS(2),
+                    .WRITE_LOOK_AHEAD(1), .READ_LOOK_AHEAD(0)) rx_fifo (
     .wr_clk(eth_rx_clk), .wr_rst_n(eth_rx_rst_n),
     .wr_valid(rx_fifo_in_valid), .wr_ready(rx_fifo_in_ready), .wr_data(rx_fifo_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
@@ -214,20 +218,15 @@ module lnic_rgmii_mac #(
     .dst_valid(start_arrived), .dst_data(start_arrived_sequence)
   );
 
-  // Subtract the fixed path delay from pins to this register, less the age of the local time
-  always_ff @(posedge eth_tx_clk or negedge eth_tx_rst_n) begin
-    if (!eth_tx_rst_n) begin
-      stamp_in_valid <= 1'b0;
-      stamp_in_word  <= '0;
-    end else begin
-      stamp_in_valid <= start_arrived;
-      stamp_in_word  <= {start_arrived_sequence,
-                         time_local - (32'(RX_STAMP_LATENCY) - NOMINAL_INCREMENT_NS)};
-    end
-  end
+  // Subtract the fixed path delay from pins to the arrival of the event, less the age of the
+  // local time. The stamp is written straight from the crossing's output register.
+  assign stamp_in_valid = start_arrived;
+  assign stamp_in_word  = {start_arrived_sequence,
+                           time_local - (32'(RX_STAMP_LATENCY) - NOMINAL_INCREMENT_NS)};
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lnic_async_fifo #(.WIDTH(38), .DEPTH_LOG2(5), .READ_REGISTERS(1)) stamp_fifo (
+  lnic_async_fifo #(.WIDTH(38), .DEPTH_LOG2(5), .READ_REGISTERS(0),
+                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0)) stamp_fifo (
     .wr_clk(eth_tx_clk), .wr_rst_n(eth_tx_rst_n),
     .wr_valid(stamp_in_valid), .wr_ready(stamp_in_ready), .wr_data(stamp_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
