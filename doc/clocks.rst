@@ -141,9 +141,10 @@ Source register                                          Destination       Synch
 ``rx_fifo.rd_pointer_gray`` (core)                       link_rx           Gray, two flops            7.14        13.79
 ``rx_fifo.memory`` (link_rx)                             core              held by the Gray pointers  14.29
 ``measure_crossing`` request and acknowledge             link_rx and core  handshake bits, two flops  7.14
-``result_crossing.held_data`` (link_rx, 19 bits)         core              handshake                  14.29
+``result_crossing.held_data`` (link_rx, 2 bits)          core              handshake                  14.29
 ``receiver.captured`` (link_rx, 136 bits)                core              held, read after handshake 14.29
-``slip_crossing.held_data`` (core, 68 bits)              link_rx           handshake                  7.14
+``receiver.unstable`` (link_rx, 17 bits)                 core              held, read after handshake 14.29
+``trainer.slip_setting`` (core, 68 bits)                 link_rx           held, loaded on slip req.  7.14
 ``receiver.locked`` (link_rx)                            core              two flops                  14.29
 ``rx_activity_count[2]`` (link_rx monitor)               core              two flops                  14.29
 ``tx_training`` input (core)                             link_tx           two flops                  7.14

@@ -43,11 +43,13 @@ A skip flit therefore goes out exactly once in every 1,024 flits outside trainin
 ``tx_flit_ready`` is low for one flit in 1,024 even when the link is otherwise free.
 No skip flit is sent in training, because skips would disturb the eye sweep.
 
-The choice is made in the first-word cycle, one cycle before the load, so every select and
-the ready signal into the transmit FIFO are registers. A flit takes its slot only if it was
-already at the FIFO output in that cycle. A flit that arrives one cycle later waits for the
-next slot, which costs nothing while the FIFO holds data. Both flit FIFOs are LUT RAM with a
-single read register (``READ_REGISTERS`` = 1).
+The choice is made in the second-word cycle of the flit before, so every select and the ready
+signal into the transmit FIFO are registers. A flit takes the next slot only if it is already
+at the FIFO output in that cycle. A flit that arrives one cycle later waits for the slot after,
+which costs nothing while the FIFO holds data. The lower half goes to the lanes straight from
+the FIFO output register, which moves on at the end of the first-word cycle, and only the upper
+half is held for the second word. Both flit FIFOs are LUT RAM with a single read register
+(``READ_REGISTERS`` = 1).
 
 Data lanes 0 to 14 and the forwarded clock are placed in bank 3, and data lane 15 and the
 frame lane in bank 2. The clock lane sends ``1010`` from an edge clock that lags the data
@@ -57,31 +59,34 @@ Receive
 -------
 
 Each receive lane passes through a DELAYF of 128 taps and an IDDRX2F. In link_rx each lane
-keeps its last four words, and a per-lane slip selects the aligned 4-bit word at any offset
-from 0 to 12 bits. The slips absorb the lane-to-lane skew and the delay differences left by
-the eye search, up to four bit times in either direction. The IDDRX2F and CLKDIVF ALIGNWD
-inputs are tied low.
+keeps its input register and the three words before it, and a per-lane slip selects the
+aligned 4-bit word at any offset from 0 to 11 bits. The trainer only sets offsets of 0 to 10.
+The slips absorb the lane-to-lane skew and the delay differences left by the eye search, up to
+four bit times in either direction. The IDDRX2F and CLKDIVF ALIGNWD inputs are tied low.
 
-The slip is applied in two registered steps, whole words and then bits, so each step is a
-4:1 multiplexer. The data lanes carry no reset between the IDDRX2F and the FIFO, which keeps
-the link_rx reset net to about 160 flops. The frame lane and every slip register keep their
-reset. Without the slip reset, a four-state simulation carries unknown data words into the
-flit classification and from there into the FIFO pointers.
+The slip is applied in two registered steps. The word step shifts by 0, 4 or 8 bits, a 3:1
+multiplexer, and the bit step shifts by two and then by one, so its first level is shared by
+the four output bits. Slip values of 12 to 15 are never set and select the same bits as 8 to
+11. The data lanes carry no reset between the IDDRX2F and the FIFO, which keeps the link_rx
+reset net small. The frame lane and every slip register keep their reset. Without the slip
+reset, a four-state simulation carries unknown data words into the flit classification and
+from there into the FIFO pointers.
 
 The frame lane's aligned word pairs the data words into flits: ``1111`` starts a flit,
 ``000f`` ends it, and anything else is a marker error. Flit lock is gained after 16 good
 flits in a row and lost after 4 marker errors in a row, or when the receive FIFO refuses a
 flit. The frame marker is decoded in the same cycle as the aligned word is arranged into a
 flit half, and its filler bit is registered beside it, so the FIFO write enable is one gate
-from registers. Flits with the filler bit set are dropped before the FIFO, so the FIFO fills
-only with flits that the far end's link layer offered. Because the far end sends a skip at least
-every 1,024 flits, its data rate stays below the core's 70 M flits/s for any clock offset
-smaller than 977 ppm. Flits reach ``rx_flit`` only while ``phy_up`` is high.
+from registers. The halves pass through a chain of four 64-bit registers, and the FIFO takes
+the flit from the last two, in the cycle of its write enable. Flits with the filler bit set
+are dropped before the FIFO, so the FIFO fills only with flits that the far end's link layer
+offered. Because the far end sends a skip at least every 1,024 flits, its data rate stays
+below the core's 70 M flits/s for any clock offset smaller than 977 ppm. Flits reach ``rx_flit`` only while ``phy_up`` is high.
 
 Training
 --------
 
-A pulse on ``train_start`` runs the receive training, which takes about 149 us:
+A pulse on ``train_start`` runs the receive training, which takes about 180 us:
 
 1. Hold link_rx in reset and run the gearing reset sequence on the receive clock tree.
 2. Load tap 0 into every DELAYF.
@@ -89,7 +94,9 @@ A pulse on ``train_start`` runs the receive training, which takes about 149 us:
    each lane's 8-bit window equals the one a flit earlier and is a rotation of the lane's
    training symbol. Record each lane's longest run of good taps.
 4. Fail if any lane has fewer than 8 good taps in a row (200 ps). Otherwise reload tap 0
-   and step each lane to the middle of its longest run.
+   and step the lanes one at a time to the middle of their longest runs. Each step takes two
+   core cycles, so this takes at most 62 us and about 31 us for eyes in the middle of the
+   delay line.
 5. Capture the windows again and take each lane's rotation. The frame lane's rotation sets
    the reference word, and each data lane's offset from it (taken in -4 to +3 bits) gives
    its slip.
@@ -102,13 +109,25 @@ training for the whole time, and the link layer's retrain timeout bounds the loo
 
 During a measurement link_rx captures the windows lane by lane, two cycles apart, so all
 lanes are taken in the same word phase and each lane's capture has its own enable flop. The
-windows stay in link_rx until the next measurement. Only the stability flags, the
-training-flit flag and the lock bit cross through the result handshake (19 bits), and the
-trainer reads the windows directly once that handshake has arrived. The last window is
-captured 34 link_rx cycles into the 64-cycle measurement, so the windows are stable for far
-longer than one core period before the trainer samples them. The trainer evaluates one lane
-a cycle in three register stages (read the lane's fields, match the window, update the runs
-or the slip), which adds two cycles to each tap.
+stability check compares each new word with the word a flit earlier, starting one cycle
+before the first full window, which is the same test as comparing whole windows. The windows
+and the stability flags stay in link_rx until the next measurement. Only the training-flit
+flag and the lock bit cross through the result handshake (2 bits), and the trainer reads the
+windows and flags directly once that handshake has arrived. The last window is captured 34
+link_rx cycles into the 64-cycle measurement, so the windows are stable for far longer than
+one core period before the trainer samples them. The slips cross the other way in the same
+manner. The trainer holds them from before the slip request until the next alignment, and
+link_rx loads them from the trainer's registers when the request arrives.
+
+The trainer evaluates one lane a cycle in three register stages (read the lane's fields,
+match the window, update the runs or the slip), which adds two cycles to each tap. Each lane's
+current run length, its longest run and the centre of that run are kept in LUT RAM (17 words
+of 23 bits), read in the first stage and written in the third. Nothing clears them before a
+sweep. At tap 0 the evaluation takes every stored value as zero instead. A run that reaches
+tap t with length r started at t - r, so when it grows to r + 1 its centre is t - r/2
+(rounded down) and no start tap is stored. A window matches when it is one of the eight
+rotations of the marker, with the filler bit ignored on the frame lane. Lanes 13 and 14 carry
+the marker turned by four slots, so their rotation is corrected by four.
 
 ``rx_clock_alive`` falls when the divided receive clock shows no activity for 128 core
 cycles (1.83 us). That pulses ``phy_lost`` and ``link_tx_restart``, drops ``phy_up`` and
@@ -231,34 +250,37 @@ The ``read_slang`` command is one line. Then place and route with a pre-pack scr
      --report report.json --detailed-timing-report --log nextpnr.log
 
 Use ``--speed 7`` for grade 7 and ``--seed`` 2 and 3 for the other seeds. The figures are the
-``Max frequency`` lines of the log. Before is the RTL as it stood with the full flag of the
-FIFO already registered. After is the RTL that this page describes.
+``Max frequency`` lines of the log. With the RTL that this page describes they are:
 
-==========  =====  ============  ============  ===========  ===========  =========  =========
-Grade       Seed   link_rx       link_rx       link_tx      link_tx      clk        clk
-                   before (MHz)  after (MHz)   before       after        before     after
-==========  =====  ============  ============  ===========  ===========  =========  =========
-8           1      175.1         204.8         132.1        268.2        78.9       140.2
-8           2      167.7         208.7         136.5        235.9        74.7       151.1
-8           3      164.8         193.1         120.4        222.3        81.9       152.1
-7           1      138.3         163.1         128.8        207.9        68.3       130.1
-7           2      143.8         193.9         131.0        205.0        62.3       116.3
-7           3      132.3         185.3         120.9        202.3        71.3       129.8
-==========  =====  ============  ============  ===========  ===========  =========  =========
+==========  =====  ==============  ==============  ==========
+Grade       Seed   link_rx (MHz)   link_tx (MHz)   clk (MHz)
+==========  =====  ==============  ==============  ==========
+8           1      205.8           277.7           193.0
+8           2      238.7           238.5           177.0
+8           3      218.3           267.9           179.2
+7           1      176.5           221.9           143.3
+7           2      180.2           231.9           135.4
+7           3      179.1           201.4           140.3
+==========  =====  ==============  ==============  ==========
 
 At grade 8 every clock meets its out-of-context target on all three seeds. At grade 7 link_tx
-and the core clock meet it on all three seeds, and link_rx meets it on seed 2 only. The
-grade 7 link_rx figure is limited on seeds 1 and 3 by the link_rx reset, whose inverter
-drives the asynchronous reset of every control flop of the domain. Almost the whole path is
-routing:
+and the core clock meet it on all three seeds, and link_rx misses it on all three. Each
+failing link_rx path is a single gate followed by a long route. On seeds 1 and 3 it is the
+link_rx reset, whose inverter drives the asynchronous reset of every control flop of the
+domain:
 
 .. code-block:: text
 
    clk-to-q  0.46  0.46 Source link_rx_rst_n_TRELLIS_FF_Q.Q
-   routing   2.12  2.58 Net link_rx_rst_n (58,28) -> (44,39)
-   logic     0.21  2.79 Source link_rx_rst_n_LUT4_D.F
-   routing   2.99  5.78 Net link_rx_rst_n_LUT4_D_Z (44,39) -> (44,38)
-   setup     0.36  6.13 Source receiver.unstable_TRELLIS_FF_Q_4.LSR
+   routing   1.19  1.65 Net link_rx_rst_n (56,50) -> (61,54)
+   logic     0.21  1.86 Source link_rx_rst_n_LUT4_D.F
+   routing   3.45  5.31 Net link_rx_rst_n_LUT4_D_Z (61,54) -> (61,59)
+   setup     0.36  5.67 Source trainer.all_train_LUT4_D_B_LUT4_Z_B_TRELLIS_FF_Q.LSR
+
+On seed 2 it is the receive FIFO write, one gate after ``flit_valid``, which reaches the
+write pointer enables after 3.52 ns of routing. These figures vary by more than 20 MHz from
+one netlist to the next with the static placer. An otherwise identical netlist whose held
+transmit half had a load enable gave 198.3, 187.9 and 194.3 MHz for link_rx at grade 7.
 
 The default placer and router of nextpnr (the same command without ``--placer`` and
 ``--router``, so HeAP and router1) place the same netlist better, and every clock then meets
@@ -267,61 +289,48 @@ its target on all three seeds at both grades:
 ==========  ==============  ==============  ==============
 Grade       link_rx (MHz)   link_tx (MHz)   clk (MHz)
 ==========  ==============  ==============  ==============
-8           237.4 to 268.7  304.8 to 309.7  185.5 to 193.2
-7           215.2 to 238.7  271.4 to 278.9  156.1 to 168.4
+8           244.4 to 256.7  306.8 to 319.1  203.8 to 210.0
+7           227.0 to 238.0  268.2 to 276.6  172.2 to 188.0
 ==========  ==============  ==============  ==============
 
-With that placer the RTL before the changes gave, on seed 1, link_rx 185.1 MHz, link_tx
-187.1 MHz and core 106.8 MHz at grade 8, and 148.4 MHz, 141.1 MHz and 94.0 MHz at grade 7.
-
-Causes and fixes
+Timing structure
 ~~~~~~~~~~~~~~~~
 
-Before the changes every failing path had the same shape, a chain of four to thirteen gates
-that ended on a wide enable. On link_tx the synchronized ``tx_training`` and the skip count
-compare reached the transmitter's ``flit_ready``, went through the three read-register
-enables of the transmit FIFO and fanned out to 128 clock enables (7.57 ns at grade 8,
-seed 1):
+Earlier versions of the unit failed on paths of one shape, a chain of four to thirteen gates
+that ended on a wide enable. The unit therefore keeps every wide enable or reset within one
+gate of a register:
 
-.. code-block:: text
-
-   clk-to-q  0.40  0.40 Source tx_training_sync.stage_..._TRELLIS_FF_Q_2.Q
-   ...
-   logic     0.18  5.51 Source tx_fifo.fetch_LUT4_Z.F
-   routing   2.06  7.57 Net tx_fifo.fetch (66,63) -> (67,67)
-   setup     0.00  7.57 Source tx_fifo.ram_data_TRELLIS_FF_Q_107.CE
-
-On link_rx the 128-bit compare against the training flit, the window compares and the frame
-marker decode fed the lock and measurement enables. In the core the trainer indexed the
-17 lanes, added and compared the run lengths in one cycle (12.67 ns, 13 gates).
-
-The changes are:
-
-* The transmitter decides training, skip or data one cycle before it loads a flit, so its
-  ``flit_ready`` and every select are registers.
+* The transmitter decides training, skip or data in the second-word cycle of the flit before,
+  so its ``flit_ready`` and every select are registers. The held upper half loads in every
+  cycle instead of through an enable.
 * ``lnic_async_fifo`` compares Gray codes directly, and computes the next full and empty
   flags a cycle ahead for both outcomes of the next write or fetch. Each flag is then one gate
   after the write or fetch. Each read-register enable is one gate after ``rd_ready``.
-* The link FIFOs use one read register instead of three, since their array is LUT RAM.
-* The word slip is two registered 4:1 steps, the marker decode sits beside the flit half,
-  the halves pair without an enable, and the training, idle and skip checks are registered as
-  the flit is assembled.
-* The measurement compares each window with the one a flit earlier, in a register, and
-  captures the windows lane by lane, each with its own enable. The windows no longer cross
-  through the 155-bit result handshake.
-* The data lanes and the transmit flit register are not reset, which shrinks both 140 MHz
+* The link FIFOs use one read register, since their array is LUT RAM.
+* The word slip is two registered steps, the marker decode sits beside the flit half, the
+  halves pair without an enable, and the training, idle and skip checks are registered as the
+  flit is assembled.
+* The measurement compares each word with the one a flit earlier, in a register, and captures
+  the windows lane by lane, each with its own enable.
+* The data lanes and the transmit flit registers are not reset, which shrinks both 140 MHz
   reset nets.
 * The trainer evaluates lanes in three register stages.
 
 The DELAYF controls (``delay_loadn``, ``delay_move``, ``delay_direction``) and the gearing
-sequence outputs were registers before and still are.
+sequence outputs are registers.
+
+Resources
+~~~~~~~~~
+
+Synthesized with ``synth_ecp5 -nowidelut``, as in the project flow, the unit takes 1,243 LUT4,
+61 CCU2C, 76 DPR16X4, 1,827 flip-flops and no EBR. That is 1,821 LUT sites, counting a CCU2C as
+two and a DPR16X4 as six. The two flit FIFOs hold 64 of the DPR16X4 and the trainer's eye state
+the other 12. The per-lane word slips take about 400 LUT4 and are the largest part of link_rx.
 
 Not checked
 ~~~~~~~~~~~
 
 Hold slack was not examined, and the DELAYF to IDDRX2F and ODDRX2F to pin timing is outside
-what nextpnr checks. The full run with real pins was not repeated with this RTL. With the
-previous RTL it gave link_rx 198 MHz, link_tx 191 MHz and core 99 MHz at grade 8, seed 1.
-
-The unit takes 2,905 LUT4 (128 of them LUT RAM), 2,753 flip-flops and no EBR, against
-3,131 LUT4 and 3,314 flip-flops before the changes.
+what nextpnr checks. The full run with real pins was not repeated with this RTL. An earlier
+RTL of the unit gave link_rx 198 MHz, link_tx 191 MHz and core 99 MHz there, at grade 8 and
+seed 1.

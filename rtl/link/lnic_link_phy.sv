@@ -166,24 +166,31 @@ module lnic_link_phy
     .dst_valid(measure_start_rx), .dst_data()
   );
 
-  // Only the flags go through the handshake. The windows are held in link_rx from their capture
-  // until the next measurement, so the trainer reads them directly.
-  lnic_handshake #(.WIDTH(RX_LANES+2)) result_crossing (
+  // Only the training-flit flag and the lock bit go through the handshake. The windows and the
+  // stability flags are held in link_rx from the end of the measurement until the next one, so
+  // the trainer reads them directly.
+  localparam int FLAGS_AT = RX_LANES*FLIT_SLOTS + RX_LANES;
+
+  lnic_handshake #(.WIDTH(2)) result_crossing (
     .src_clk(link_rx_clk), .src_rst_n(link_rx_rst_n),
     .src_valid(result_valid_rx), .src_ready(result_ready_rx),
-    .src_data(result_data_rx[RX_LANES*FLIT_SLOTS +: RX_LANES+2]),
+    .src_data(result_data_rx[FLAGS_AT +: 2]),
     .dst_clk(clk), .dst_rst_n(rst_n),
-    .dst_valid(result_valid), .dst_data(result_data[RX_LANES*FLIT_SLOTS +: RX_LANES+2])
+    .dst_valid(result_valid), .dst_data(result_data[FLAGS_AT +: 2])
   );
 
-  assign result_data[RX_LANES*FLIT_SLOTS-1:0] = result_data_rx[RX_LANES*FLIT_SLOTS-1:0];
+  assign result_data[FLAGS_AT-1:0] = result_data_rx[FLAGS_AT-1:0];
 
-  lnic_handshake #(.WIDTH(RX_LANES*SLIP_BITS)) slip_crossing (
+  // The slips likewise stay in the trainer from before the request until the next alignment,
+  // so link_rx loads them directly when the request arrives
+  lnic_handshake #(.WIDTH(1)) slip_crossing (
     .src_clk(clk), .src_rst_n(rst_n),
-    .src_valid(slip_valid), .src_ready(slip_ready), .src_data(slip_data),
+    .src_valid(slip_valid), .src_ready(slip_ready), .src_data(1'b1),
     .dst_clk(link_rx_clk), .dst_rst_n(link_rx_rst_n),
-    .dst_valid(slip_valid_rx), .dst_data(slip_data_rx)
+    .dst_valid(slip_valid_rx), .dst_data()
   );
+
+  assign slip_data_rx = slip_data;
 
   // Transmit side in link_tx
   logic tx_training_at_link;

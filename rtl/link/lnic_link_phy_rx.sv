@@ -29,21 +29,34 @@ module lnic_link_phy_rx
   output flit_t      flit
 );
 
-  // Input register, four-word history and word slip. The slip is applied in two registered
-  // steps, whole words and then bits, so each step is a 4:1 multiplexer. Only the frame lane
-  // is reset, to keep the reset net small. Its markers start the pairing, which must never see
-  // unknown words.
+  // Input register, word history and word slip. The history is the input register and the
+  // three words before it. The slip is applied in two registered steps, whole words and then
+  // bits. Slips stay within 0 to 10, so the word step never shifts by three words and is a 3:1
+  // multiplexer. The bit step shifts by two and then by one, which shares the first level
+  // between the four outputs. Only the frame lane is reset, to keep the reset net small. Its
+  // markers start the pairing, which must never see unknown words.
   logic [15:0]          history [RX_LANES];
   slip_t                slip    [RX_LANES];
   lane_word_t           aligned [RX_LANES];
   logic [HALF_BITS-1:0] half;
   logic [HALF_BITS-1:0] previous_half;
+  logic [HALF_BITS-1:0] second_half;
+  logic [HALF_BITS-1:0] first_half;
 
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
     lane_word_t  sampled;
-    logic [15:0] recent;
+    logic [11:0] recent;
+    logic [15:0] view;
     logic [6:0]  coarse;
+    logic [6:0]  shifted;
+    logic [4:0]  halfway;
+    lane_word_t  fine;
     lane_word_t  word;
+
+    assign view    = {sampled, recent};
+    assign shifted = slip[lane][3] ? view[14:8] : slip[lane][2] ? view[10:4] : view[6:0];
+    assign halfway = slip[lane][1] ? coarse[6:2] : coarse[4:0];
+    assign fine    = slip[lane][0] ? halfway[4:1] : halfway[3:0];
 
     if (lane == FRAME_LANE) begin : g_reset
       always_ff @(posedge link_rx_clk or negedge link_rx_rst_n) begin
@@ -54,21 +67,21 @@ module lnic_link_phy_rx
           word    <= '0;
         end else begin
           sampled <= raw_word[lane];
-          recent  <= {sampled, recent[15:WORD_BITS]};
-          coarse  <= 7'(recent >> {slip[lane][3:2], 2'b00});
-          word    <= coarse[{1'b0, slip[lane][1:0]} +: WORD_BITS];
+          recent  <= view[15:WORD_BITS];
+          coarse  <= shifted;
+          word    <= fine;
         end
       end
     end else begin : g_free
       always_ff @(posedge link_rx_clk) begin
         sampled <= raw_word[lane];
-        recent  <= {sampled, recent[15:WORD_BITS]};
-        coarse  <= 7'(recent >> {slip[lane][3:2], 2'b00});
-        word    <= coarse[{1'b0, slip[lane][1:0]} +: WORD_BITS];
+        recent  <= view[15:WORD_BITS];
+        coarse  <= shifted;
+        word    <= fine;
       end
     end
 
-    assign history[lane] = recent;
+    assign history[lane] = view;
     assign aligned[lane] = word;
   end
 
@@ -113,15 +126,17 @@ module lnic_link_phy_rx
   logic       expect_second;
   logic       pair_good;
   logic       pair_error;
-  flit_t      assembled;
   logic       previous_is_train;
   logic       assembled_is_train;
   logic       assembled_is_filler;
   good_run_t  good_run;
   error_run_t error_run;
 
+  // Delay the halves by two more cycles, so the FIFO sees each flit beside its flit_valid
+  // without a copy of the whole flit
   always_ff @(posedge link_rx_clk) begin
-    assembled           <= {half, previous_half};
+    second_half         <= previous_half;
+    first_half          <= second_half;
     previous_is_train   <= half == TRAIN_FLIT[HALF_BITS-1:0];
     assembled_is_train  <= previous_is_train && half == TRAIN_FLIT[FLIT_BITS-1:HALF_BITS];
     assembled_is_filler <= marker_filler;
@@ -172,7 +187,7 @@ module lnic_link_phy_rx
     else                flit_valid <= pair_good && locked && !assembled_is_filler;
   end
 
-  always_ff @(posedge link_rx_clk) flit <= assembled;
+  assign flit = {second_half, first_half};
 
   // Measure: check over the measurement that every lane's two-word window equals the one a flit
   // earlier, and that each flit seen is a training flit
@@ -180,7 +195,6 @@ module lnic_link_phy_rx
 
   measure_count_t      measure_count;
   logic                measuring;
-  logic [RX_LANES-1:0] unstable;
   logic [RX_LANES-1:0] window_differs;
   logic                window_check;
   logic                all_train;
@@ -193,6 +207,7 @@ module lnic_link_phy_rx
   // out of the 140 MHz domain. The windows stay put until the next measurement, and the core
   // reads them straight from here once the result handshake has arrived.
   (* lnic_handshake_data *) logic [RX_LANES*FLIT_SLOTS-1:0] captured;
+  (* lnic_handshake_data *) logic [RX_LANES-1:0]            unstable;
 
   always_ff @(posedge link_rx_clk) begin
     for (int lane = 0; lane < RX_LANES; lane++)
@@ -212,11 +227,12 @@ module lnic_link_phy_rx
     end
   end
 
-  // Compare a cycle early and fold the result in a cycle later, so the last compare lands in the
-  // cycle that raises result_valid
+  // Compare each new word with the word a flit earlier, a cycle before folding the result in.
+  // Two matching words in a row make a matching window, so the folding starts one cycle before
+  // the first full window. The last compare lands in the cycle that raises result_valid.
   always_ff @(posedge link_rx_clk) begin
     for (int lane = 0; lane < RX_LANES; lane++)
-      window_differs[lane] <= history[lane][15:8] != history[lane][7:0];
+      window_differs[lane] <= history[lane][15:12] != history[lane][7:4];
   end
 
   always_ff @(posedge link_rx_clk or negedge link_rx_rst_n) begin
@@ -231,8 +247,8 @@ module lnic_link_phy_rx
     end else begin
       if (result_valid && result_ready) result_valid <= 1'b0;
 
-      window_check <= measuring && !measure_start &&
-                      measure_count != measure_count_t'(2 * MEASURE_WINDOWS);
+      window_check <= measure_start ||
+                      (measuring && measure_count != measure_count_t'(2 * MEASURE_WINDOWS));
       if (window_check) unstable <= unstable | window_differs;
 
       if (measure_start) begin

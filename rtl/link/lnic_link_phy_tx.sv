@@ -18,21 +18,18 @@ module lnic_link_phy_tx
 
   typedef logic [$clog2(SKIP_INTERVAL)-1:0] skip_count_t;
 
-  logic        second_word;
-  logic        feeding;
-  flit_t       current;
-  flit_t       shown;
-  skip_count_t since_skip;
-  logic        skip_due;
-  logic        send_training;
-  logic        send_skip;
-  flit_t       next_flit;
-  logic        current_filler;
-  logic        shown_filler;
+  logic                 second_word;
+  logic [HALF_BITS-1:0] upper;
+  logic                 upper_filler;
+  skip_count_t          since_skip;
+  logic                 skip_due;
+  logic                 send_training;
+  logic                 send_skip;
+  flit_t                next_flit;
 
   assign skip_due = since_skip == skip_count_t'(SKIP_INTERVAL - 1);
 
-  // Choose the next flit: training, a due skip, offered data, or idle
+  // Choose the flit: offered data, training, a due skip, or idle
   always_comb begin
     if (flit_ready)         next_flit = flit;
     else if (send_training) next_flit = TRAIN_FLIT;
@@ -40,21 +37,15 @@ module lnic_link_phy_tx
     else                    next_flit = IDLE_FLIT;
   end
 
-  // Keep the flit register out of the reset net, and send training until it is first loaded
-  always_ff @(posedge link_tx_clk) begin
-    if (second_word) begin
-      current        <= next_flit;
-      current_filler <= !flit_ready;
-    end
-  end
+  // Keep the upper half out of the reset net. It loads in every cycle, because only the load
+  // in the first-word cycle is ever sent, and an enable would add a gate in front of 64 flops.
+  always_ff @(posedge link_tx_clk) upper <= next_flit[FLIT_BITS-1:HALF_BITS];
 
-  assign shown        = feeding ? current : TRAIN_FLIT;
-  assign shown_filler = !feeding || current_filler;
-
+  // The reset leaves send_training set, so training goes out from the first cycle
   always_ff @(posedge link_tx_clk or negedge link_tx_rst_n) begin
     if (!link_tx_rst_n) begin
       second_word   <= 1'b0;
-      feeding       <= 1'b0;
+      upper_filler  <= 1'b1;
       since_skip    <= '0;
       send_training <= 1'b1;
       send_skip     <= 1'b0;
@@ -64,27 +55,29 @@ module lnic_link_phy_tx
     end else begin
       second_word <= !second_word;
 
-      // Send one half per cycle, the frame lane marks which
-      for (int lane = 0; lane < DATA_LANES; lane++)
-        data_word[lane] <= lane_word(second_word ? shown[FLIT_BITS-1:HALF_BITS]
-                                                 : shown[HALF_BITS-1:0], lane);
-      frame_word <= !second_word ? MARKER_FIRST : shown_filler ? MARKER_FILLER : MARKER_SECOND;
-
-      // Decide in the first-word cycle, so every select and the ready are registers in the
-      // second. A flit offered only from the second cycle waits for the next flit slot.
       if (!second_word) begin
+        // Send the lower half straight from the FIFO output and keep the upper half. The FIFO
+        // moves on to the next flit at the end of this cycle.
+        for (int lane = 0; lane < DATA_LANES; lane++)
+          data_word[lane] <= lane_word(next_flit[HALF_BITS-1:0], lane);
+        frame_word   <= MARKER_FIRST;
+        upper_filler <= !flit_ready;
+        flit_ready   <= 1'b0;
+
+        // Count flits since the last skip
+        if (send_training || send_skip) since_skip <= '0;
+        else                            since_skip <= since_skip + 1'b1;
+      end else begin
+        for (int lane = 0; lane < DATA_LANES; lane++)
+          data_word[lane] <= lane_word(upper, lane);
+        frame_word <= upper_filler ? MARKER_FILLER : MARKER_SECOND;
+
+        // Decide in the second-word cycle, so every select and the ready are registers in the
+        // first. A flit that reaches the FIFO output only in the first-word cycle waits for the
+        // next flit slot.
         send_training <= training;
         send_skip     <= !training && skip_due;
         flit_ready    <= !training && !skip_due && flit_valid;
-      end else begin
-        flit_ready    <= 1'b0;
-      end
-
-      // Load the next flit with the second half
-      if (second_word) begin
-        feeding <= 1'b1;
-        if (send_training || send_skip) since_skip <= '0;
-        else                            since_skip <= since_skip + 1'b1;
       end
     end
   end

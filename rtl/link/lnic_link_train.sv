@@ -95,24 +95,34 @@ module lnic_link_train
   logic                    read_valid;
   logic [4:0]              read_lane;
   lane_symbol_t            read_window;
-  lane_symbol_t            read_symbol;
-  lane_symbol_t            read_mask;
+  logic                    read_frame;
+  logic                    read_inverted;
   logic                    read_unstable;
   logic [2*FLIT_SLOTS-1:0] doubled_window;
+  logic [FLIT_SLOTS-1:0]   rotation_match;
   logic                    rotation_found;
   logic [2:0]              rotation;
 
   assign doubled_window = {read_window, read_window};
 
+  // Match every lane against the rotations of the marker. The inverted symbol of lanes 13 and
+  // 14 is the marker turned by four slots, and the frame lane ignores its filler bit. At most
+  // one rotation can match, so the rotation is an OR of the matching indices.
+  localparam lane_symbol_t FRAME_MASK = ~(FRAME_MARKER ^ FILLER_MARKER);
+
   always_comb begin
-    rotation_found = 1'b0;
-    rotation       = '0;
     for (int start = 0; start < FLIT_SLOTS; start++) begin
-      if ((doubled_window[start +: FLIT_SLOTS] & read_mask) == read_symbol) begin
-        rotation_found = 1'b1;
-        rotation       = 3'(start);
-      end
+      if (read_frame)
+        rotation_match[start] = (doubled_window[start +: FLIT_SLOTS] & FRAME_MASK) == FRAME_MARKER;
+      else
+        rotation_match[start] = doubled_window[start +: FLIT_SLOTS] == FRAME_MARKER;
     end
+
+    rotation_found = |rotation_match;
+    rotation       = '0;
+    for (int start = 0; start < FLIT_SLOTS; start++)
+      if (rotation_match[start]) rotation = rotation | 3'(start);
+    rotation[2] = rotation[2] ^ read_inverted;
   end
 
   // Training sequence
@@ -128,6 +138,7 @@ module lnic_link_train
     STEP,
     CENTRE_LOAD,
     CENTRE_RELEASE,
+    CENTRE_READ,
     CENTRE_STEP,
     ALIGN_EVAL,
     ALIGN_DRAIN,
@@ -142,37 +153,48 @@ module lnic_link_train
     PURPOSE_LOCK
   } purpose_e;
 
-  state_e   state;
-  purpose_e purpose;
+  typedef logic [TAP_BITS:0] run_t;
   typedef logic [$clog2(LOCK_WAIT+1)-1:0] wait_t;
 
+  state_e   state;
+  purpose_e purpose;
   wait_t    wait_count;
   tap_t     tap;
   logic     move_high;
   logic     sweep_done;
   logic     eye_failed;
-  tap_t     run_start  [RX_LANES];
-  logic [TAP_BITS:0] run_length [RX_LANES];
-  tap_t     best_start [RX_LANES];
-  logic [TAP_BITS:0] best_length [RX_LANES];
-  tap_t     centre     [RX_LANES];
   logic [2:0] frame_rotation;
   logic     clock_lost;
 
-  tap_t              read_run_start;
-  logic [TAP_BITS:0] read_run_length;
-  logic [TAP_BITS:0] read_best_length;
-  logic              eval_valid;
-  logic [4:0]        eval_lane;
-  logic              eval_good;
-  logic [2:0]        eval_rotation;
-  tap_t              eval_run_start;
-  logic              eval_run_empty;
-  logic [TAP_BITS:0] eval_extended_length;
-  logic              eval_longest;
+  // Per-lane eye state, read and written only by lane index, so it maps to LUT RAM. Nothing
+  // clears it. The evaluation treats every stored value as zero at tap 0 instead.
+  run_t run_length  [RX_LANES];
+  run_t best_length [RX_LANES];
+  tap_t centre      [RX_LANES];
+
+  (* lnic_handshake_data *) logic [RX_LANES*SLIP_BITS-1:0] slip_setting;
+
+  run_t       read_run_length;
+  run_t       read_best_length;
+  tap_t       read_centre;
+  run_t       run_so_far;
+  run_t       best_so_far;
+  logic       eval_valid;
+  logic [4:0] eval_lane;
+  logic       eval_good;
+  logic [2:0] eval_rotation;
+  logic       eval_first;
+  run_t       eval_extended_length;
+  logic       eval_longest;
+  tap_t       eval_centre;
+  logic       eval_best_wide;
+  logic       eval_run_wide;
+  logic       write_run;
+  logic       write_best;
 
   assign clock_lost  = clock_alive_seen && !rx_clock_alive;
   assign sweep_done  = tap == tap_t'(TAPS - 1);
+  assign slip_data   = slip_setting;
 
   // Slip of a lane from its rotation and the frame lane's. The lane's offset from the frame lane
   // is taken in -4 to +3 bits, and the reference word is picked so every slip fits 0 to 10.
@@ -182,24 +204,42 @@ module lnic_link_train
     return slip_t'(offset_plus_four) + slip_t'(frame[1:0]);
   endfunction
 
-  // Read the lane's fields, then match its window
+  // Read the lane's fields, then match its window. A run that reaches tap t with length r
+  // started at t - r, so its centre is t - r/2 once it grows to r + 1.
+  assign run_so_far  = tap == '0 ? '0 : read_run_length;
+  assign best_so_far = tap == '0 ? '0 : read_best_length;
+
   always_ff @(posedge clk) begin
     read_lane            <= lane;
     read_window          <= window[lane];
-    read_symbol          <= lane == 5'(FRAME_LANE) ? FRAME_MARKER : training_symbol(int'(lane));
-    read_mask            <= lane == 5'(FRAME_LANE) ? ~(FRAME_MARKER ^ FILLER_MARKER) : '1;
+    read_frame           <= lane == 5'(FRAME_LANE);
+    read_inverted        <= training_symbol(int'(lane)) != FRAME_MARKER;
     read_unstable        <= unstable[lane];
-    read_run_start       <= run_start[lane];
     read_run_length      <= run_length[lane];
     read_best_length     <= best_length[lane];
+    read_centre          <= centre[lane];
 
     eval_lane            <= read_lane;
     eval_good            <= !read_unstable && rotation_found;
     eval_rotation        <= rotation;
-    eval_run_start       <= read_run_start;
-    eval_run_empty       <= read_run_length == '0;
-    eval_extended_length <= read_run_length + 1'b1;
-    eval_longest         <= read_run_length >= read_best_length;
+    eval_first           <= tap == '0;
+    eval_extended_length <= run_so_far + 1'b1;
+    eval_longest         <= run_so_far >= best_so_far;
+    eval_centre          <= tap - tap_t'(run_so_far >> 1);
+    eval_best_wide       <= best_so_far >= run_t'(MIN_EYE_TAPS);
+    eval_run_wide        <= run_so_far >= run_t'(MIN_EYE_TAPS - 1);
+  end
+
+  // Track the longest run of good taps on each lane
+  assign write_run  = eval_valid && (state == SWEEP_EVAL || state == SWEEP_DRAIN);
+  assign write_best = write_run && (eval_good ? eval_longest : eval_first);
+
+  always_ff @(posedge clk) begin
+    if (write_run) run_length[eval_lane] <= eval_good ? eval_extended_length : '0;
+    if (write_best) begin
+      best_length[eval_lane] <= eval_good ? eval_extended_length : '0;
+      centre[eval_lane]      <= eval_centre;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,14 +264,7 @@ module lnic_link_train
       delay_direction <= 1'b0;
       measure_valid   <= 1'b0;
       slip_valid      <= 1'b0;
-      slip_data       <= '0;
-      for (int index = 0; index < RX_LANES; index++) begin
-        run_start[index]   <= '0;
-        run_length[index]  <= '0;
-        best_start[index]  <= '0;
-        best_length[index] <= '0;
-        centre[index]      <= '0;
-      end
+      slip_setting    <= '0;
     end else begin
       phy_lost   <= 1'b0;
       tx_restart <= 1'b0;
@@ -274,12 +307,9 @@ module lnic_link_train
             delay_loadn     <= 1'b0;
             delay_direction <= 1'b0;
             tap             <= '0;
+            eye_failed      <= 1'b0;
             purpose         <= PURPOSE_SWEEP;
-            for (int index = 0; index < RX_LANES; index++) begin
-              run_length[index]  <= '0;
-              best_length[index] <= '0;
-            end
-            state <= SETTLE;
+            state           <= SETTLE;
           end
 
           SETTLE: begin
@@ -337,15 +367,10 @@ module lnic_link_train
             end
           end
 
-          // Reload tap 0 and step each lane up to the centre of its widest eye
+          // Reload tap 0, then step one lane at a time up to the centre of its widest eye
           CENTRE_LOAD: begin
-            eye_failed <= 1'b0;
-            for (int index = 0; index < RX_LANES; index++) begin
-              centre[index] <= best_start[index] + tap_t'(best_length[index] >> 1);
-              if (best_length[index] < (TAP_BITS+1)'(MIN_EYE_TAPS)) eye_failed <= 1'b1;
-            end
             delay_loadn <= 1'b0;
-            tap         <= '0;
+            lane        <= '0;
             move_high   <= 1'b0;
             state       <= CENTRE_RELEASE;
           end
@@ -358,19 +383,27 @@ module lnic_link_train
               rx_arst_n  <= 1'b0;
               gear_start <= 1'b1;
             end else begin
-              state <= CENTRE_STEP;
+              state <= CENTRE_READ;
             end
+          end
+
+          // Wait for the lane's centre to be read
+          CENTRE_READ: begin
+            tap   <= '0;
+            state <= CENTRE_STEP;
           end
 
           CENTRE_STEP: begin
             if (!move_high) begin
-              if (sweep_done) begin
+              if (tap != read_centre) begin
+                delay_move[lane] <= 1'b1;
+                move_high        <= 1'b1;
+              end else if (lane == 5'(RX_LANES - 1)) begin
                 purpose <= PURPOSE_ALIGN;
                 state   <= SETTLE;
               end else begin
-                for (int index = 0; index < RX_LANES; index++)
-                  delay_move[index] <= tap < centre[index];
-                move_high <= 1'b1;
+                lane  <= lane + 1'b1;
+                state <= CENTRE_READ;
               end
             end else begin
               move_high <= 1'b0;
@@ -419,19 +452,9 @@ module lnic_link_train
           default: state <= DOWN;
         endcase
 
-        // Track the longest run of good taps on each lane
-        if (eval_valid && (state == SWEEP_EVAL || state == SWEEP_DRAIN)) begin
-          if (eval_good) begin
-            if (eval_run_empty) run_start[eval_lane] <= tap;
-            run_length[eval_lane] <= eval_extended_length;
-            if (eval_longest) begin
-              best_length[eval_lane] <= eval_extended_length;
-              best_start[eval_lane]  <= eval_run_empty ? tap : eval_run_start;
-            end
-          end else begin
-            run_length[eval_lane] <= '0;
-          end
-        end
+        // Fail the sweep on a lane whose widest eye is narrower than MIN_EYE_TAPS
+        if (write_run && sweep_done && !(eval_best_wide || (eval_good && eval_run_wide)))
+          eye_failed <= 1'b1;
 
         // Take the slips, and start again on a lane without the training symbol
         if (eval_valid && (state == ALIGN_EVAL || state == ALIGN_DRAIN)) begin
@@ -442,9 +465,9 @@ module lnic_link_train
             slip_valid <= 1'b0;
           end else if (eval_lane == 5'(FRAME_LANE)) begin
             frame_rotation <= eval_rotation;
-            slip_data[FRAME_LANE*SLIP_BITS +: SLIP_BITS] <= lane_slip(eval_rotation, eval_rotation);
+            slip_setting[FRAME_LANE*SLIP_BITS +: SLIP_BITS] <= lane_slip(eval_rotation, eval_rotation);
           end else begin
-            slip_data[eval_lane*SLIP_BITS +: SLIP_BITS] <= lane_slip(eval_rotation, frame_rotation);
+            slip_setting[eval_lane*SLIP_BITS +: SLIP_BITS] <= lane_slip(eval_rotation, frame_rotation);
           end
         end
       end
