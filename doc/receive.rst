@@ -11,7 +11,7 @@ Frame storage
 
 Port p owns bytes 5,120p to 5,120p + 5,119 of the receive buffer, which is 320 lines of 16 bytes. A frame starts on a line boundary and takes ceil(L/16) lines, so a 1,518-byte frame takes 95 lines and the region holds three of them. Lines are handed out in ring order and freed in the same order, once a frame's DMA write is done or the frame is dropped, so two line pointers describe the region: the fill line and the start line of the oldest held frame. The region is full when the fill line reaches that start line while a frame is held. The engine assembles four MAC words into a line and writes it with one ``rxb_wr`` transfer of 1 to 16 bytes.
 
-Each held frame has one entry in a 16-entry frame table, written once when the frame ends. The table is split in two memories. The distributed RAM part holds the length, the line after the frame, checksum bits [15:8] and the receive queue, which the descriptor requests read in the same cycle. The block RAM part (one DP16KD, 36 bits wide) holds two words a frame: the hash with checksum bits [3:0], written in the last hash cycle, and the timestamp with checksum bits [7:4], written when the frame ends. Its 32 slots are addressed by the whole 5-bit fill pointer, so a frame's words never land on one of the 16 held frames, even before the frame is known to be kept. The write side reads the hash word in the cycle it takes a frame and the timestamp word in the next one, so the block RAM adds no cycle to a frame.
+Each held frame has one entry in a 16-entry frame table, written once when the frame ends. The table is split in two memories. The distributed RAM part holds the length, the line after the frame, checksum bits [15:4] and the receive queue, which the descriptor requests read in the same cycle. The block RAM part (one DP16KD, 36 bits wide) holds two words a frame: the hash with checksum bits [3:0], written in the last hash cycle, and the timestamp, written in the cycle the last word is taken because the MAC presents the timestamp only with that word. Its 32 slots are addressed by the whole 5-bit fill pointer, so a frame's words never land on one of the 16 held frames, even before the frame is known to be kept. The write side reads the hash word in the cycle it takes a frame and the timestamp word in the next one, so the block RAM adds no cycle to a frame.
 
 The region fills at line rate in 41 us. A frame that finds no free line, or a full frame table (16 frames), is dropped and counted as RX_DROP_NO_BUFFER. A stalled host therefore costs this port its frames and never holds the MAC FIFO or another port's space.
 
@@ -87,9 +87,11 @@ RX_BYTES counts the frame length without FCS, including the bytes that truncatio
 Descriptors, writes and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. The count is at most four and never more than the answer chain has room for. The chain holds eight descriptors, so a request of four can go out while the four of the previous answer still wait for their frames to be written. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops only the oldest frame of the request. Each answer beat is registered as it arrives, one cycle after the fetch unit sends it, and then waits in a chain of eight registers until its frame is written. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
+The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. A flag per frame slot, set when a frame selects the same queue as the frame before it, is enough for this count. The count is at most four and never more than the room left for descriptors. The engine holds up to eight descriptors, so a request of four can go out while the four of the previous answer still wait for their frames to be written. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops only the oldest frame of the request.
 
-A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With a chain of four, a request found two descriptors still held and asked for two, which limited every port to 0.57 M frames/s. With the chain of eight a request carries 3.6 descriptors on average, and every port of that case receives 1,000,000 frames/s without a drop. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
+Descriptors are kept in distributed RAM, one entry per frame slot of the frame table, so the entry of a frame is found at its own slot and nothing moves between entries. The address, the low 11 bits of the buffer length, the ring index and the target go into the RAM in the cycle the fetch unit sends the beat. The count, the status and the upper address and length bits are registered first, and the drop flag, the final status and bit 11 of the buffer length are written one cycle later. No logic lies between the answer bus and these RAM inputs or registers. A descriptor becomes usable after the same delay as in a chain of eight registers in which each answer drops one stage a cycle to the lowest free stage. The engine keeps the eight occupancy flags of such a chain for this purpose. The RAM could serve a descriptor sooner, but the delay keeps the timing at the ports, and with it the rates below, as they were measured with a register chain. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion, its target and ring index included, is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
+
+A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With room for four descriptors, a request found two still held and asked for two, which limited every port to 0.57 M frames/s. With room for eight a request carries 3.6 descriptors on average, and every port of that case receives 1,000,000 frames/s without a drop. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
 
 Buffer occupancy at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +166,7 @@ Ports
      - receive-buffer write, 16-byte aligned
    * - desc_req_valid, desc_req_ready, desc_req_queue[9:0], desc_req_count[2:0]
      - out, in
-     - descriptor request, count 1
+     - descriptor request for 1 to 4 descriptors
    * - desc_rsp_valid, desc_rsp_desc (rx_desc_t), desc_rsp_ring_index[14:0], desc_rsp_target[11:0], desc_rsp_status[3:0], desc_rsp_count[2:0]
      - in
      - answer in request order, always taken and registered on entry; count 0 means nothing was dequeued
@@ -588,16 +590,59 @@ The answer chain was later lengthened from four to eight descriptors, so that a 
      - 918
      - 934
 
-The unit estimates allow about 500 LUTs for one receive engine, and the target for one engine is 900 LUTs. The engine misses both (918 TRELLIS_COMB). Its LUTs go to the parts below, which every frame needs:
+With the chain of eight the engine held 1,583 flip-flops against 934 LUTs, so its flip-flops set the number of slices it needed. The chain alone was 720 of them. The descriptors were therefore moved into distributed RAM by frame slot, as described under descriptors, and the wide answer fields go straight into that RAM instead of through registers. The timestamp is written to the block RAM with the last word instead of being held in flip-flops until the frame ends, and checksum bits [7:4] moved into the distributed frame table to make room. Three smaller changes removed further copies:
+
+- the request gathering reads a one-bit same-queue flag per slot instead of a second copy of the 11-bit queues,
+- the descriptor request is driven by the batch registers, which hold still while the request is out,
+- the length of the second piece of a split write comes from the split logic when the first piece is done, because its inputs hold until the frame is freed.
+
+The figures come from the same commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chain of eight
+     - Descriptor RAM
+   * - Fmax, clk, after routing, seeds 1 and 2 (target 93 MHz)
+     - 134.30 and 128.60 MHz
+     - 114.53 and 110.94 MHz
+   * - LUT4 (Yosys)
+     - 616
+     - 614
+   * - CCU2C
+     - 87
+     - 87
+   * - distributed RAM (DPR16X4)
+     - 15
+     - 36
+   * - flip-flops
+     - 1,583
+     - 757
+   * - EBR (DP16KD)
+     - 1
+     - 1
+   * - LUT sites, LUT4 + 2 x CCU2C + 6 x DPR16X4
+     - 880
+     - 1,004
+   * - TRELLIS_COMB (nextpnr)
+     - 934
+     - 1,058
+
+The LUT sites rise by 124 because every DPR16X4 counts as six, but the slices that the engine needs fall from about 790, set by its flip-flops, to about 530, set by its LUTs. The worst path now runs from the retire pointer through the descriptor RAM read, the truncation compare and the split-length subtraction into ``dma_req`` (8.73 ns of the 10.75 ns period at seed 1, 9.01 ns at seed 2). The output of ``tb_rx_engine`` and of the top-level case ``ci_short`` is the same line for line as before the change, check counts included. The whole design has not been placed and routed with this change.
+
+The unit estimates allow about 500 LUTs for one receive engine, and the targets for one engine are 700 LUT sites and 900 flip-flops. The engine meets the flip-flop target and misses the other two (1,004 LUT sites). Its LUTs go to the parts below, which every frame needs:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - LUT4
-   * - frame table and descriptor-request memory (15 distributed RAMs, six LUT positions each)
-     - 90
-   * - select of the block RAM write data (hash or timestamp word)
+   * - descriptor store (23 distributed RAMs, six LUT positions each)
+     - 138
+   * - frame table and same-queue flags (13 distributed RAMs)
+     - 78
+   * - select of the block RAM write data (hash or timestamp)
      - 32
    * - flow hash (96-bit input shifter and a 127-term parity tree)
      - about 220

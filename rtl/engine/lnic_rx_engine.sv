@@ -92,11 +92,11 @@ module lnic_rx_engine
   localparam int BATCH        = 4;
   localparam int LINE_BITS    = BUF_ADDR_BITS - 4;
 
-  // The hash, the timestamp and checksum bits [7:0] are kept in block RAM
+  // The hash, the timestamp and checksum bits [3:0] are kept in block RAM
   typedef struct packed {
     logic [10:0]          length;
     logic [LINE_BITS-1:0] next_line;
-    logic [7:0]           checksum_high;
+    logic [15:4]          checksum_high;
     logic [10:0]          receive_queue;
   } frame_entry_t;
 
@@ -146,8 +146,8 @@ module lnic_rx_engine
   logic                 addresses_seen;
   logic                 ports_seen;
   logic [10:0]          end_length;
-  logic [3:0]           end_status;
-  logic [31:0]          end_timestamp;
+  logic                 end_overflow;
+  logic                 end_damaged;
 
   logic [SLOT_BITS:0] fill_ptr;
   logic [SLOT_BITS:0] ask_ptr;
@@ -281,9 +281,9 @@ module lnic_rx_engine
     finish_drop_buffer = 1'b0;
     push               = 1'b0;
     if (ingest_state == IN_FINISH && !discard) begin
-      if (end_status[3])
+      if (end_overflow)
         finish_drop_buffer = 1'b1;
-      else if (end_status[2:0] != 3'd0 || too_long || over_length)
+      else if (end_damaged || too_long || over_length)
         finish_drop_fcs = 1'b1;
       else if (no_buffer || slots_full)
         finish_drop_buffer = 1'b1;
@@ -337,8 +337,8 @@ module lnic_rx_engine
       if (new_line && write_word) line_index <= fill_line;
       if (rx_last) begin
         end_length    <= {rx_bytes == 2'd3 ? word_next : word_index, rx_bytes + 2'd1};
-        end_status    <= rx_status;
-        end_timestamp <= rx_timestamp;
+        end_overflow  <= rx_status[3];
+        end_damaged   <= rx_status[2:0] != 3'd0;
       end
     end
   end
@@ -409,7 +409,7 @@ module lnic_rx_engine
       frame_mem[fill_ptr[SLOT_BITS-1:0]] <= '{
         length:        end_length,
         next_line:     fill_line,
-        checksum_high: csum_sum[15:8],
+        checksum_high: csum_sum[15:4],
         receive_queue: queue_sum
       };
   end
@@ -423,23 +423,23 @@ module lnic_rx_engine
 
   // Hash and timestamp words, two per frame. The slot is the whole fill pointer,
   // so the 32 slots always leave the 16 held frames alone, and the words can be
-  // written before the frame is known to be kept. The retire side never reads
-  // the slot being written, so no_rw_check keeps Yosys from adding a bypass.
+  // written before the frame is known to be kept. The timestamp goes in with the
+  // last word, because the MAC presents it only then. The retire side never
+  // reads the slot being written, so no_rw_check keeps Yosys from adding a bypass.
   (* ram_style = "block", no_rw_check *) logic [35:0] frame_words [64];
   logic        words_write;
   logic        timestamp_word;
   logic [35:0] words_read;
   logic        timestamp_load;
 
-  assign words_write    = (ingest_state == IN_HASH_WAIT && !hash_busy) || ingest_state == IN_FINISH;
-  assign timestamp_word = ingest_state == IN_FINISH;
+  assign timestamp_word = take_word && rx_last;
+  assign words_write    = (ingest_state == IN_HASH_WAIT && !hash_busy) || timestamp_word;
 
   always_ff @(posedge clk) begin
     if (words_write)
-      frame_words[{fill_ptr, timestamp_word}] <= timestamp_word
-          ? {csum_sum[7:4], end_timestamp} : {csum_sum[3:0], hash_value};
+      frame_words[{fill_ptr, timestamp_word}] <= {csum_sum[3:0],
+                                                  timestamp_word ? rx_timestamp : hash_value};
   end
-
 
   // Cold restart cancels the frames held at the pulse, which are always the
   // oldest ones, so the fill pointer at the pulse marks where they end. The ask
@@ -469,17 +469,15 @@ module lnic_rx_engine
     end
   end
 
-  // Register the answer beats as they arrive, because the fetch unit is far
-  // away. Keep logic out of the way of these flops. The answer bus is shared
-  // by every engine, and Yosys would merge such logic between the engines and
-  // place it at one of them.
-  logic                 beat_valid;
-  logic [3:0]           beat_status;
-  logic [2:0]           beat_count;
-  logic [14:0]          beat_index;
-  logic [CQ_BITS-1:0]   beat_target;
-  logic [63:0]          beat_address;
-  logic [15:0]          beat_length;
+  // Take the answer beats straight into flip-flops or the descriptor store,
+  // because the fetch unit is far away. Keep logic out of the way of these
+  // inputs. The answer bus is shared by every engine, and Yosys would merge such
+  // logic between the engines and place it at one of them.
+  logic                        beat_valid;
+  logic [3:0]                  beat_status;
+  logic [2:0]                  beat_count;
+  logic [63:ADDR_BITS]         beat_address_high;
+  logic [15:11]                beat_length_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) beat_valid <= 1'b0;
@@ -490,10 +488,8 @@ module lnic_rx_engine
     if (desc_rsp_valid) begin
       beat_status       <= desc_rsp_status;
       beat_count        <= desc_rsp_count;
-      beat_index        <= desc_rsp_ring_index;
-      beat_target       <= desc_rsp_target[CQ_BITS-1:0];
-      beat_address      <= desc_rsp_desc.buffer_address;
-      beat_length       <= desc_rsp_desc.buffer_length;
+      beat_address_high <= desc_rsp_desc.buffer_address[63:ADDR_BITS];
+      beat_length_high  <= desc_rsp_desc.buffer_length[15:11];
     end
   end
 
@@ -501,7 +497,7 @@ module lnic_rx_engine
 
   // Ask for the waiting frames of one queue in a single request. The fetch unit takes one
   // request per requester at a time, so one descriptor per round trip falls behind the
-  // frame rate once the host read path is busy. The chain below holds two requests, so the
+  // frame rate once the host read path is busy. The store below holds two requests, so the
   // next request goes out while the frames of the last answer are still being written.
   typedef enum logic [1:0] {
     ASK_IDLE,
@@ -517,9 +513,9 @@ module lnic_rx_engine
   logic                 ask_start;
   logic                 gather_more;
   logic                 desc_pop;
-  logic                 requested_mem [FRAME_SLOTS];
   logic                 frame_requested;
-  logic [10:0]          queue_mem [FRAME_SLOTS];
+  logic                 same_queue_mem [FRAME_SLOTS];
+  logic [10:0]          last_queue;
   logic [SLOT_BITS:0]   scan_ptr;
   logic [RXQ_BITS-1:0]  batch_queue;
   logic [2:0]           batch_count;
@@ -532,33 +528,34 @@ module lnic_rx_engine
   assign ask_start   = ask_pending && !ask_skip && desc_held < 4'(AHEAD);
   assign read_slot   = retire_read ? retire_ptr[SLOT_BITS-1:0] : ask_ptr[SLOT_BITS-1:0];
 
-  // Stop gathering at a frame of another queue, at four frames, at the chain room left, or at
-  // a cold restart
+  // Stop gathering at a frame of another queue, at four frames, at the room left, or at a cold
+  // restart. Every frame of a batch follows one of the same queue, so a flag per frame that
+  // says its queue equals that of the frame before stands in for a compare with the batch.
   assign gather_more = scan_ptr != fill_ptr && !frame_cancelled && batch_count != 3'(BATCH)
                     && 4'(batch_count) + desc_held < 4'(AHEAD)
-                    && queue_mem[scan_ptr[SLOT_BITS-1:0]] == {1'b0, batch_queue};
+                    && same_queue_mem[scan_ptr[SLOT_BITS-1:0]];
 
   assign beats_total = (beat_count == 3'd0) ? 3'd1 : beat_count;
 
+  // The batch registers hold still from the end of gathering until the answer,
+  // so they drive the request directly
+  assign desc_req_queue = batch_queue;
+  assign desc_req_count = batch_count;
+
   always_ff @(posedge clk) begin
     if (push)
-      queue_mem[fill_ptr[SLOT_BITS-1:0]] <= queue_sum;
+      same_queue_mem[fill_ptr[SLOT_BITS-1:0]] <= queue_sum == last_queue;
   end
 
-  // Mark a frame when its answer arrives, or clear the mark when it is skipped
-  always_ff @(posedge clk) begin
-    if (ask_skip || beat_valid)
-      requested_mem[ask_ptr[SLOT_BITS-1:0]] <= beat_valid;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)    last_queue <= '0;
+    else if (push) last_queue <= queue_sum;
   end
-
-  assign frame_requested = requested_mem[retire_ptr[SLOT_BITS-1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ask_state      <= ASK_IDLE;
       desc_req_valid <= 1'b0;
-      desc_req_queue <= '0;
-      desc_req_count <= 3'd1;
       ask_ptr        <= '0;
       scan_ptr       <= '0;
       batch_queue    <= '0;
@@ -586,8 +583,6 @@ module lnic_rx_engine
             scan_ptr    <= scan_ptr + 1'b1;
           end else begin
             desc_req_valid <= 1'b1;
-            desc_req_queue <= batch_queue;
-            desc_req_count <= batch_count;
             first_beat     <= 1'b1;
             ask_state      <= ASK_WAIT;
           end
@@ -613,26 +608,81 @@ module lnic_rx_engine
     end
   end
 
-  // Answers enter at the top of an eight-stage chain and drop to the lowest free
-  // stage, so each stage is loaded from one place only. A stage moves down when
-  // the one below is empty or moving, so the top is free whenever a request is out.
-  desc_entry_t      desc_answer;
-  desc_entry_t      desc_stage [AHEAD];
-  desc_entry_t      desc_head;
+  // Descriptors are stored by frame slot. A frame's slot is written once, when
+  // its answer arrives or it is skipped, and the retire side reads it only after
+  // the ask pointer has passed it, so the two sides never meet on one slot.
+  // The wide fields are written from the answer bus a cycle ahead of the rest,
+  // so their slot is the one the ask pointer moves to in this cycle.
+  typedef struct packed {
+    host_addr_t         host_address;
+    logic [10:0]        buffer_length;
+    logic [14:0]        ring_index;
+    logic [CQ_BITS-1:0] target;
+  } desc_fields_t;
+
+  typedef struct packed {
+    logic       requested;
+    logic       drop;
+    logic [3:0] status;
+    logic       long_buffer;
+  } desc_flags_t;
+
+  desc_fields_t         fields_mem [FRAME_SLOTS];
+  desc_flags_t          flags_mem [FRAME_SLOTS];
+  desc_fields_t         fields_read;
+  desc_flags_t          flags_read;
+  desc_flags_t          flags_answer;
+  logic [SLOT_BITS-1:0] answer_slot;
+  desc_entry_t          desc_head;
+
+  assign answer_slot = ask_ptr[SLOT_BITS-1:0] + SLOT_BITS'(ask_skip || beat_valid);
+
+  always_ff @(posedge clk) begin
+    if (desc_rsp_valid)
+      fields_mem[answer_slot] <= '{
+        host_address:  desc_rsp_desc.buffer_address[ADDR_BITS-1:0],
+        buffer_length: desc_rsp_desc.buffer_length[10:0],
+        ring_index:    desc_rsp_ring_index,
+        target:        desc_rsp_target[CQ_BITS-1:0]
+      };
+  end
+
+  // Mark a frame when its answer arrives, or clear the mark when it is skipped
+  always_comb begin
+    flags_answer.requested   = beat_valid;
+    flags_answer.drop        = beat_count == 3'd0;
+    flags_answer.status      = beat_status;
+    flags_answer.long_buffer = beat_length_high != '0;
+    if (beat_status == ST_OK && beat_address_high != '0)
+      flags_answer.status = ST_BAD_OFFSET;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ask_skip || beat_valid)
+      flags_mem[ask_ptr[SLOT_BITS-1:0]] <= flags_answer;
+  end
+
+  assign fields_read     = fields_mem[retire_ptr[SLOT_BITS-1:0]];
+  assign flags_read      = flags_mem[retire_ptr[SLOT_BITS-1:0]];
+  assign frame_requested = flags_read.requested;
+
+  always_comb begin
+    desc_head.drop          = flags_read.drop;
+    desc_head.status        = flags_read.status;
+    desc_head.host_address  = fields_read.host_address;
+    desc_head.buffer_length = {flags_read.long_buffer, fields_read.buffer_length};
+    desc_head.ring_index    = fields_read.ring_index;
+    desc_head.target        = fields_read.target;
+  end
+
+  // Model the occupancy of an eight-stage answer chain, without its data. An
+  // answer enters at the top and drops one stage a cycle to the lowest free one,
+  // and the oldest frame waits until its answer reaches the bottom. The store
+  // alone would allow the write sooner. Keep the delay anyway, so that the
+  // engine's timing at the ports, and with it the measured rates, stay as taken.
   logic [AHEAD-1:0] stage_full;
   logic [AHEAD-1:0] stage_leave;
   logic [AHEAD-1:0] stage_enter;
-
-  always_comb begin
-    desc_answer.drop          = beat_count == 3'd0;
-    desc_answer.status        = beat_status;
-    desc_answer.host_address  = beat_address[ADDR_BITS-1:0];
-    desc_answer.buffer_length = {beat_length[15:11] != 5'd0, beat_length[10:0]};
-    desc_answer.ring_index    = beat_index;
-    desc_answer.target        = beat_target;
-    if (beat_status == ST_OK && beat_address[63:ADDR_BITS] != '0)
-      desc_answer.status = ST_BAD_OFFSET;
-  end
 
   always_comb begin
     logic leaving;
@@ -646,20 +696,10 @@ module lnic_rx_engine
     stage_enter[AHEAD-1] = beat_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid)
-      desc_stage[AHEAD-1] <= desc_answer;
-    for (int stage = 0; stage < AHEAD - 1; stage++)
-      if (stage_enter[stage])
-        desc_stage[stage] <= desc_stage[stage + 1];
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) stage_full <= '0;
     else        stage_full <= (stage_full & ~stage_leave) | stage_enter;
   end
-
-  assign desc_head = desc_stage[0];
 
   // Write to the host and complete, one frame at a time
 
@@ -675,7 +715,6 @@ module lnic_rx_engine
   logic [10:0]          frame_length;
   logic [LINE_BITS-1:0] frame_next_line;
   logic                 second_piece;
-  logic [10:0]          second_length;
   logic                 delivered;
   logic [3:0]           write_status;
   logic                 launch_second;
@@ -706,22 +745,20 @@ module lnic_rx_engine
   assign past_end     = {3'd0, write_length} - {1'b0, bytes_to_end};
   assign wraps        = !past_end[13] && past_end != '0;
 
-  assign cpl_target     = desc_head.target;
-  assign cpl_ring_index = desc_head.ring_index;
   assign count_bytes    = frame_length;
 
   always_ff @(posedge clk) begin
-    if (write_state == WR_DECIDE) second_length <= past_end[10:0];
-
     // Both pieces take the address from the held descriptor. The first piece
     // of a split ends on a line, so the low four address bits never change.
+    // The split inputs hold until the frame is freed, so the second length is
+    // still valid when the first piece is done.
     if (write_state == WR_DECIDE || launch_second) begin
       dma_req.host_address   <= {desc_head.host_address[ADDR_BITS-1:4]
                                  + {37'd0, launch_second ? dma_req.length[10:4] : 7'd0},
                                  desc_head.host_address[3:0]};
       dma_req.buffer_address <= launch_second ? BUF_ADDR_BITS'(FIRST_LINE * 16)
                                               : {tail_line, 4'd0};
-      dma_req.length         <= launch_second ? second_length
+      dma_req.length         <= launch_second ? past_end[10:0]
                               : wraps ? bytes_to_end[10:0] : write_length;
       dma_req.requester      <= REQUESTER;
     end
@@ -740,6 +777,8 @@ module lnic_rx_engine
       dma_req_valid    <= 1'b0;
       cpl_valid        <= 1'b0;
       cpl_queue        <= '0;
+      cpl_target       <= '0;
+      cpl_ring_index   <= '0;
       cpl_length       <= '0;
       cpl_checksum     <= '0;
       cpl_hash         <= '0;
@@ -757,17 +796,15 @@ module lnic_rx_engine
 
       // Take the timestamp word in the cycle after the decision
       timestamp_load <= write_state == WR_DECIDE;
-      if (timestamp_load) begin
-        cpl_timestamp     <= words_read[31:0];
-        cpl_checksum[7:4] <= words_read[35:32];
-      end
+      if (timestamp_load)
+        cpl_timestamp <= words_read[31:0];
 
       case (write_state)
         WR_IDLE: begin
           if (retire_read) begin
             frame_length    <= frame_read.length;
             frame_next_line <= frame_read.next_line;
-            cpl_checksum[15:8] <= frame_read.checksum_high;
+            cpl_checksum[15:4] <= frame_read.checksum_high;
             cpl_queue       <= frame_read.receive_queue[RXQ_BITS-1:0];
             delivered       <= 1'b0;
             write_state     <= WR_DECIDE;
@@ -812,8 +849,10 @@ module lnic_rx_engine
 
         // Report a cancelled frame so that its descriptor is still completed
         WR_COMPLETE: begin
-          cpl_valid   <= 1'b1;
-          cpl_status  <= frame_cancelled ? ST_CANCELLED : write_status;
+          cpl_valid      <= 1'b1;
+          cpl_status     <= frame_cancelled ? ST_CANCELLED : write_status;
+          cpl_target     <= desc_head.target;
+          cpl_ring_index <= desc_head.ring_index;
           if (frame_cancelled) begin
             cpl_length <= '0;
             delivered  <= 1'b0;
