@@ -61,8 +61,8 @@ module lnic_link_rx
   always_ff @(posedge clk) begin
     check_flit <= in_flit;
     syndrome   <= crc16_flit(in_flit[127:16]) ^ in_flit[15:0];
-    data_high  <= crc32_data({in_flit[127:48], 48'h0});
-    data_low   <= crc32_data({80'h0, in_flit[47:0]});
+    data_high  <= crc32_high(in_flit[127:48]);
+    data_low   <= crc32_low(in_flit[47:0]);
   end
 
   // Stage 2: framing

@@ -277,8 +277,8 @@ module lnic_link_tx
     term_header <= crc_in_header;
     term_last   <= crc_in_last;
     term_seq    <= crc_in_seq;
-    term_high   <= crc32_data({crc_in_flit[127:48], 48'h0});
-    term_low    <= crc32_data({80'h0, crc_in_flit[47:0]});
+    term_high   <= crc32_high(crc_in_flit[127:48]);
+    term_low    <= crc32_low(crc_in_flit[47:0]);
     if (crc_in_valid && crc_in_header)
       header_crc16 <= crc16_header_fields(crc_in_flit[127:48]);
   end

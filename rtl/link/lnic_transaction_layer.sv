@@ -528,71 +528,81 @@ module lnic_transaction_layer
   assign owned         = pending | numbered;
   assign arrival_epoch = link_lost && !link_cold ? !epoch : epoch;
 
-  // Short completions arrive as records, two to a flit
+  // Short completions arrive as records, two to a flit. A completion is a header record and one
+  // or two data records, so at most one completes in a flit.
   typedef struct packed {
     logic [1:0]          need;
     logic [TAG_BITS-1:0] tag;
     logic [4:0]          length_m1;
     logic [3:0]          status;
-    logic [63:0]         first_data;
-  } short_parse_t;
+  } short_header_t;
 
-  typedef struct packed {
-    short_parse_t state;
-    logic         emit;
-    logic [127:0] data;
-    short_parse_t fields;
-  } short_step_t;
+  short_header_t parse;
+  logic [63:0]   parse_first;
+  short_header_t parse_start;
+  short_header_t parse_middle;
+  short_header_t parse_end;
+  short_header_t low_header;
+  short_header_t high_header;
+  logic [63:0]   record_low;
+  logic [63:0]   record_high;
+  logic          short_payload;
+  logic          low_is_header;
+  logic          high_is_header;
+  logic          emit_low;
+  logic          emit_high;
+  logic          short_emit;
+  logic          low_long;
 
-  function automatic short_step_t step_record(input logic [63:0] record, input short_step_t previous);
-    short_step_t result;
-    result = previous;
-    case (previous.state.need)
-      2'd0: if (record[63:60] == REC_SHORT_CPL) begin
-        result.state.tag       = record[55:49];
-        result.state.length_m1 = record[48:44];
-        result.state.status    = record[43:40];
-        result.state.need      = record[48:44] >= 5'd8 ? 2'd2 : 2'd1;
-      end
-      2'd2: begin
-        result.state.first_data = record;
-        result.state.need       = 2'd1;
-      end
-      default: begin
-        result.emit       = 1'b1;
-        result.fields     = previous.state;
-        result.data       = previous.state.length_m1 >= 5'd8 ? {record, previous.state.first_data}
-                                                             : {64'h0, record};
-        result.state.need = 2'd0;
-      end
-    endcase
-    return result;
-  endfunction
+  assign record_low  = up_flit[63:0];
+  assign record_high = up_flit[127:64];
 
-  short_parse_t parse;
-  short_step_t  parse_start;
-  short_step_t  parse_middle;
-  short_step_t  parse_end;
-  logic         short_emit;
-  logic [127:0] short_data;
-  // Only the tag, length and status of the finished completion are used
-  /* verilator lint_off UNUSEDSIGNAL */
-  short_parse_t short_fields;
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign low_header  = '{need: record_low[48:44] >= 5'd8 ? 2'd2 : 2'd1, tag: record_low[55:49],
+                         length_m1: record_low[48:44], status: record_low[43:40]};
+  assign high_header = '{need: record_high[48:44] >= 5'd8 ? 2'd2 : 2'd1, tag: record_high[55:49],
+                         length_m1: record_high[48:44], status: record_high[43:40]};
 
-  assign parse_start  = '{state: up_first ? '0 : parse, emit: 1'b0, data: '0, fields: '0};
-  assign parse_middle = step_record(up_flit[63:0], parse_start);
-  assign parse_end    = rx_payload && rx_kind == FLIT_REC_CPL ? step_record(up_flit[127:64], parse_middle)
-                                                              : parse_start;
-  assign short_emit   = parse_end.emit;
-  assign short_data   = parse_end.data;
-  assign short_fields = parse_end.fields;
+  // Walk the low record, then the high one
+  assign short_payload  = rx_payload && rx_kind == FLIT_REC_CPL;
+  assign parse_start    = up_first ? '0 : parse;
+  assign low_is_header  = parse_start.need == 2'd0 && record_low[63:60] == REC_SHORT_CPL;
+  assign emit_low       = short_payload && parse_start.need == 2'd1;
+  assign low_long       = parse_start.length_m1 >= 5'd8;
+
+  always_comb begin
+    parse_middle = parse_start;
+    if (low_is_header)
+      parse_middle = low_header;
+    else if (parse_start.need != 2'd0)
+      parse_middle.need = parse_start.need - 1'b1;
+  end
+
+  assign high_is_header = parse_middle.need == 2'd0 && record_high[63:60] == REC_SHORT_CPL;
+  assign emit_high      = short_payload && parse_middle.need == 2'd1;
+  assign short_emit     = emit_low || emit_high;
+
+  always_comb begin
+    parse_end = parse_middle;
+    if (high_is_header)
+      parse_end = high_header;
+    else if (parse_middle.need != 2'd0)
+      parse_end.need = parse_middle.need - 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) parse <= '0;
-    else if (up_valid) parse <= parse_end.state;
+    if (!rst_n) begin
+      parse       <= '0;
+      parse_first <= '0;
+    end else if (up_valid) begin
+      parse <= short_payload ? parse_end : parse_start;
+      if (short_payload && parse_middle.need == 2'd2)
+        parse_first <= record_high;
+      else if (short_payload && parse_start.need == 2'd2)
+        parse_first <= record_low;
+    end
 
-  // Register each completion beat, then judge its tag
+  // Register each completion beat, then judge its tag. Data bytes past the length of a short
+  // completion are zero.
   logic                beat_valid;
   logic [TAG_BITS-1:0] beat_tag;
   logic [3:0]          beat_status;
@@ -601,29 +611,43 @@ module lnic_transaction_layer
   logic                beat_last;
   logic [4:0]          beat_bytes;
   logic                long_beat;
+  // Only the tag, length and status of the finished completion are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  short_header_t       short_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                take_first;
+  logic                take_high;
+  logic                upper_low;
+  logic                upper_high;
 
-  assign long_beat = rx_payload && rx_kind == FLIT_READ_CPL;
+  assign long_beat    = rx_payload && rx_kind == FLIT_READ_CPL;
+  assign short_fields = emit_low ? parse_start : parse_middle;
+  assign take_first   = emit_low && low_long;
+  assign take_high    = !long_beat && !emit_low && parse_start.need != 2'd2;
+  assign upper_low    = !long_beat && emit_low && low_long;
+  assign upper_high   = long_beat || (!emit_low && parse_start.need == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) beat_valid <= 1'b0;
     else        beat_valid <= (long_beat || short_emit) && !link_cold;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    beat_data[63:0]   <= take_first ? parse_first : take_high ? record_high : record_low;
+    beat_data[127:64] <= upper_low ? record_low : upper_high ? record_high : 64'h0;
     if (long_beat) begin
       beat_tag    <= rx_tag;
       beat_status <= ST_OK;
-      beat_data   <= up_flit;
       beat_first  <= rx_cpl_first;
       beat_last   <= up_last;
       beat_bytes  <= rx_left >= 10'd16 ? 5'd16 : 5'(rx_left);
     end else begin
       beat_tag    <= short_fields.tag;
       beat_status <= short_fields.status;
-      beat_data   <= short_data;
       beat_first  <= 1'b1;
       beat_last   <= 1'b1;
       beat_bytes  <= short_fields.length_m1 + 1'b1;
     end
+  end
 
   logic beat_owned;
   logic beat_old;
@@ -648,20 +672,30 @@ module lnic_transaction_layer
     cpl_bytes  <= beat_bytes;
   end
 
-  // Tags: accepted, numbered, quarantined after a link down
+  // Tags: accepted, numbered, quarantined after a link down. Each tag is compared on its own,
+  // which maps to far fewer LUTs than shifted masks.
   logic [TAGS-1:0] accept_mask;
   logic [TAGS-1:0] finish_mask;
   logic [TAGS-1:0] stale_mask;
+  logic            beat_finish;
+  logic            beat_stale;
 
-  assign accept_mask = np_push ? TAGS'(1) << read_head.tag : '0;
-  assign finish_mask = beat_owned && beat_last ? TAGS'(1) << beat_tag[5:0] : '0;
-  assign stale_mask  = beat_old && beat_last ? TAGS'(1) << beat_tag[5:0] : '0;
+  assign beat_finish = beat_owned && beat_last;
+  assign beat_stale  = beat_old && beat_last;
+
+  always_comb
+    for (int i = 0; i < TAGS; i++) begin
+      accept_mask[i] = np_push && read_head.tag == TAG_INDEX_BITS'(i);
+      finish_mask[i] = beat_finish && beat_tag[5:0] == TAG_INDEX_BITS'(i);
+      stale_mask[i]  = beat_stale && beat_tag[5:0] == TAG_INDEX_BITS'(i);
+    end
 
   // A grant numbers the reads pending in its cycle. They are moved a cycle later from a copy,
   // to keep the grant off the 64-bit tag registers.
   logic            np_granted;
   logic [TAGS-1:0] pending_before;
   logic [TAGS-1:0] granted_tags;
+  logic [TAGS-1:0] sent_tags;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) np_granted <= 1'b0;
@@ -671,29 +705,25 @@ module lnic_transaction_layer
     pending_before <= pending;
 
   assign granted_tags = np_granted ? pending_before : '0;
+  assign sent_tags    = (numbered | granted_tags) & ~finish_mask;
 
-  // The epoch flips with link_down, so the old epoch is the other one.
+  // The epoch flips with link_down, so the tags of the closed epoch go to the other quarantine
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pending       <= '0;
       numbered      <= '0;
       quarantine[0] <= '0;
       quarantine[1] <= '0;
-    end else if (link_cold) begin
-      pending       <= '0;
-      numbered      <= '0;
-      quarantine[0] <= '0;
-      quarantine[1] <= '0;
-    end else if (link_lost) begin
-      pending                <= '0;
-      numbered               <= '0;
-      quarantine[!epoch]     <= (quarantine[!epoch] & ~stale_mask) | ((numbered | granted_tags) & ~finish_mask);
-      quarantine[epoch]      <= quarantine[epoch] & ~stale_mask;
     end else begin
-      pending  <= ((pending & ~granted_tags) | accept_mask) & ~finish_mask;
-      numbered <= (numbered | granted_tags) & ~finish_mask;
-      quarantine[0] <= quarantine[0] & ~stale_mask;
-      quarantine[1] <= quarantine[1] & ~stale_mask;
+      for (int i = 0; i < TAGS; i++) begin
+        pending[i]       <= !link_cold && !link_lost && !finish_mask[i]
+                         && ((pending[i] && !granted_tags[i]) || accept_mask[i]);
+        numbered[i]      <= !link_cold && !link_lost && sent_tags[i];
+        quarantine[0][i] <= !link_cold && ((quarantine[0][i] && !stale_mask[i])
+                                           || (link_lost && epoch && sent_tags[i]));
+        quarantine[1][i] <= !link_cold && ((quarantine[1][i] && !stale_mask[i])
+                                           || (link_lost && !epoch && sent_tags[i]));
+      end
     end
 
   // ---------------------------------------------------------------------------
