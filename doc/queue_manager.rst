@@ -216,7 +216,7 @@ Errors
 
 A poisoned entry stays poisoned until INIT rewrites it, because no other operation writes it. Its STATUS reads as bit2 alone, answered with ST_POISONED. A double error is never reported through the event queue or completion queue named in the corrupt word. ERROR_STATUS raises the error interrupt with ERROR_VECTOR instead. ECC errors are judged only on words that the operation actually uses, so a word replaced by the bypass never reports an error.
 
-ECC_INJECT is applied in S6. When its queue manager and queue match the next write, the chosen bits of the 144-bit word are inverted before the RAM write and the manager reports the injection done.
+ECC_INJECT is applied in S6. When its queue manager and queue match the next write, the chosen bits of the 144-bit word are inverted before the RAM write and the manager reports the injection done. A chosen spare bit is not inverted, because the spare bits are always written as zero and never read.
 
 Pipeline
 --------
@@ -416,7 +416,7 @@ The five managers are built from one module, ``lnic_qm``, which ``lnic_qm_block`
    * - ``lnic_qm_arbiter``
      - round-robin choice among the clients of one manager, starting after the client served last
    * - ``lnic_qm``
-     - state memory, stages S0 to S6, bypass, reset and cold-restart sweeps, injection, scheduler channel
+     - state memory, stages S0 to S6, bypass with its LUT RAMs of recent writes, reset and cold-restart sweeps, injection, scheduler channel
    * - ``lnic_secded_encode``
      - check bits and overall parity of a 128-bit entry
    * - ``lnic_secded_syndrome``
@@ -467,12 +467,42 @@ The stages, latency and bypass window are those of the pipeline table. The work 
 * S2 forms the syndrome and overall parity from the output register, because the stage has no other logic. S3 corrects the word and sets the error flags.
 * The index is compared with the operations one to six issues ahead in S2, against registered indices only.
 * S3 already chooses among the sources for d = 2 to 6 (S5, S6 and history 1 to 3 at that time, which are S6 and history 1 to 4 when the operation reaches S4) and the corrected word. S4 then only chooses between the S5 entry (d = 1) and that result. The selection is the same as the table's, so only three history slots are kept.
-* Every source carries its fill level (producer minus consumer) beside the entry, and the choice of the S5 entry is registered at the same edge as S5 itself. S4 measures the ring of both candidates before the choice, and it finds the distance to the ring end without an adder, because a count is at most seven.
+* S3 forms the fill level (producer minus consumer) of the chosen entry after the choice. The S4 base and S5 carry it beside the entry, and the choice of the S5 entry is registered at the same edge as S5 itself. S4 measures the ring of both candidates before the choice, and it finds the distance to the ring end without an adder, because a count is at most seven.
 * The scheduler's empty flag is formed from the fill level and the count, without comparing the new pointers.
 
-The reset sweep loads the S6 registers directly with the all-zero word. Those writes also enter the history, and they hold the same zero entry as the RAM.
+The reset sweep enters at S5 with the all-zero word and leaves through S6 like any other write. Its last write reaches the RAM one cycle before the first request can be read, so no request ever needs a sweep write from the bypass. The reset sweep and the cold-restart sweep count with one shared index, because a cold restart is only taken after the reset sweep has ended.
 
-ECC_INJECT is compared in S5 with the registered index of a writing operation, and the chosen bits are inverted in S6. The injection is taken once. It is not taken again until the register decoder has cleared bit 31 after ``ecc_inject_done``.
+ECC_INJECT is compared in S5 with the registered index of a writing operation other than a sweep write, and the chosen bits are inverted in S6. The injection is taken once. It is not taken again until the register decoder has cleared bit 31 after ``ecc_inject_done``.
+
+Recent writes
+~~~~~~~~~~~~~
+
+The entries of S6 and history 1 to 3 are not kept in flip-flops. Two small LUT RAMs, eight deep, are written every cycle at a common pointer, and S3 reads one slot of each. Only the queue indices and write flags of S5, S6 and history 1 and 2 stay in registers, because S2 compares against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LUT RAM
+     - Fields
+     - Written from
+     - Slots read in S3
+   * - configuration
+     - base, log_size, target, enable
+     - ``next`` at the end of S4
+     - S5, S6, history 1 to 3
+   * - count
+     - producer, consumer, outstanding, armed, overflowed
+     - S5
+     - S6, history 1 to 3
+
+The configuration fields settle early in S4, so their RAM can be written from S4 and also serves as the S5 source. Their S3 choice is then two-way (a RAM slot or the corrected word). The count fields leave S4 at the end of its critical path, so they are written one cycle later and S3 chooses among S5, a RAM slot and the corrected word. S2 registers the slot of the youngest older match. S3 switches the configuration RAM to the S5 slot when S5 matches, because that match depends on whether the operation in S4 writes.
+
+The sweep leaves garbage in the configuration RAM, because ``next`` is not forced to zero there. This is harmless for the reason given above. A LUT RAM has no reset, and a slot that it returns is used only when a write flag of the same age matches, so stale contents after a reset are never used.
+
+Fields that never change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every copy of an entry after the corrector is reduced to the fields that its kind of manager can set. The reserved bits and base bits [3:0] are always zero. Transmit and receive queues never set armed or overflowed, and completion and event queues never have descriptors outstanding. The corrector output and the S5 entry are forced to zero in these fields, so Yosys removes them from every later register, LUT RAM and multiplexer. The stored word keeps all 128 entry bits, so a flip injected into one of these fields is still corrected or reported.
 
 Timing
 ~~~~~~
@@ -486,7 +516,36 @@ Timing
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 93
                 --json lnic_qm.json --seed N --report report.json --detailed-timing-report
 
-The transmit manager uses 2,947 LUT4, 2,229 flip-flops, 78 CCU2C and 32 EBRs (3,149 LUT sites in nextpnr). The whole block uses 12,494 LUT4, 10,299 flip-flops and 60 EBRs, which is above the 8,000 LUTs of the plan's estimate.
+In this synthesis the transmit manager uses 2,453 LUT4, 112 L6MUX21, 72 CCU2C, 28 DPR16X4, 1,691 flip-flops and 32 EBRs (2,807 LUT sites in nextpnr). Before the bypass moved into LUT RAM it used 2,947 LUT4, 78 CCU2C and 2,229 flip-flops (3,149 LUT sites).
+
+The whole block is measured with ``synth_ecp5 -nowidelut -top lnic_qm_block``, and its LUT sites are counted as LUT4 + 2 x CCU2C + 6 x DPR16X4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Flip-flops
+     - EBRs
+     - LUT sites
+   * - bypass in flip-flops, full entries
+     - 12,198
+     - 390
+     - 0
+     - 10,299
+     - 60
+     - 12,978
+   * - recent writes in LUT RAM, fixed fields removed
+     - 8,786
+     - 364
+     - 131
+     - 7,469
+     - 60
+     - 10,300
+
+The block is still above the 8,000 LUTs of the plan's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -506,20 +565,32 @@ The transmit manager uses 2,947 LUT4, 2,229 flip-flops, 78 CCU2C and 32 EBRs (3,
      - 92.40 MHz
      - 97.94 MHz
      - 99.06 MHz
-   * - final, choice registered, both candidates measured
+   * - choice registered, both candidates measured
      - 8
      - 102.81 MHz
      - 106.43 MHz
      - 104.96 MHz
-   * - final
+   * - choice registered, both candidates measured
      - 7
      - 92.90 MHz
      - 95.67 MHz
      - 93.57 MHz
+   * - recent writes in LUT RAM
+     - 8
+     - 114.89 MHz
+     - 112.87 MHz
+     - 107.83 MHz
+   * - recent writes in LUT RAM
+     - 7
+     - 98.28 MHz
+     - 98.43 MHz
+     - 91.02 MHz
 
 In the first version the critical path (14.3 ns) ran from the bypass match through the entry multiplexer, the fill subtraction, the dequeue count, the consumer adder and a compare of the new pointers to the scheduler update. The second version moved the syndrome into S2, carried the fill level with the sources and formed the empty flag from it. Its remaining path started at the unregistered S5 choice, whose fanout of about 150 cost a nanosecond of routing.
 
-In the final version five of the six runs end at the same place: from the consumer field of the S4 base register, through the ring-end distance, the dequeue count and the outstanding adder, into the S5 entry. The sixth (grade 8, seed 1) runs from an S5 register into the S5 fill level. Grade 8 holds 93 MHz on all three seeds. Grade 7 misses it by 0.1 % on seed 1 and holds it on seeds 2 and 3, and every grade 7 run keeps at least 32 % above the 70 MHz core clock. The out-of-context runs do not time paths through the ports, and the whole block and the top level were not placed in these runs.
+With the choice registered, five of the six runs end at the same place: from the consumer field of the S4 base register, through the ring-end distance, the dequeue count and the outstanding adder, into the S5 entry. The sixth (grade 8, seed 1) runs from an S5 register into the S5 fill level. Grade 8 holds 93 MHz on all three seeds. Grade 7 misses it by 0.1 % on seed 1 and holds it on seeds 2 and 3, and every grade 7 run keeps at least 32 % above the 70 MHz core clock. The out-of-context runs do not time paths through the ports, and the whole block and the top level were not placed in these runs.
+
+With the recent writes in LUT RAM the S3 choice is narrower and the slowest run (grade 7, seed 3) again goes from an S5 entry register through the ring geometry and the dequeue count into the S5 fill level. Grade 8 holds 93 MHz on all three seeds with at least 15 % to spare. Grade 7 holds it on seeds 1 and 2 and misses it by 2.1 % on seed 3, which still leaves 30 % above the 70 MHz core clock.
 
 Directed tests
 ~~~~~~~~~~~~~~

@@ -74,40 +74,41 @@ module lnic_qm
 
   // Reset sweep: zero every word before the first request
   logic   clear_active;
-  index_t clear_index;
+  logic   cold_active;
+  index_t sweep_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b1;
-      clear_index  <= '0;
       sweep_done   <= 1'b0;
     end else begin
-      if (clear_active) begin
-        clear_index <= clear_index + 1'b1;
-        if (clear_index == index_t'(DEPTH - 1))
-          clear_active <= 1'b0;
-      end
+      if (clear_active && sweep_index == index_t'(DEPTH - 1))
+        clear_active <= 1'b0;
       if (!clear_active)
         sweep_done <= 1'b1;
     end
   end
 
   // Cold-restart sweep: one internal operation per entry through the pipeline
-  logic   cold_active;
-  index_t cold_index;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cold_active <= 1'b0;
-      cold_index  <= '0;
     end else if (cold_active) begin
-      cold_index <= cold_index + 1'b1;
-      if (cold_index == index_t'(DEPTH - 1))
+      if (sweep_index == index_t'(DEPTH - 1))
         cold_active <= 1'b0;
     end else if (cold_restart && sweep_done) begin
       cold_active <= 1'b1;
-      cold_index  <= '0;
     end
+  end
+
+  // Count both sweeps with one index, since they never overlap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sweep_index <= '0;
+    else if (clear_active || cold_active)
+      sweep_index <= sweep_index + 1'b1;
+    else
+      sweep_index <= '0;
   end
 
   assign req_ready = sweep_done && !cold_active && !cold_restart;
@@ -137,7 +138,7 @@ module lnic_qm
       s0       <= '0;
     end else if (cold_active) begin
       s0_valid <= 1'b1;
-      s0       <= '{flags: '{cold: 1'b1, default: 1'b0}, op: QOP_NONE, queue_index: 12'(cold_index), default: '0};
+      s0       <= '{flags: '{cold: 1'b1, default: 1'b0}, op: QOP_NONE, queue_index: 12'(sweep_index), default: '0};
     end else begin
       s0_valid <= req_valid && req_ready;
       s0       <= '{flags: (req_valid && req_ready) ? decode(req.op, req.field, req.value[31]) : '0,
@@ -222,14 +223,16 @@ module lnic_qm
     .odd      (odd)
   );
 
-  // Later stages and retired writes, used by the bypass. Every source
-  // carries its fill level (producer minus consumer) beside the entry.
+  // Later stages and retired writes, used by the bypass. S4 and S5 carry
+  // the fill level (producer minus consumer) beside the entry.
   logic          s3_valid;
   carried_t      s3;
   logic [127:0]  s3_word;
   logic [7:0]    s3_syndrome;
   logic          s3_odd;
-  logic [6:1]    s3_same;
+  logic [2:1]    s3_same;
+  logic [6:3]    s3_older;
+  logic [2:0]    s3_past_address;
 
   logic          s4_valid;
   carried_t      s4;
@@ -249,14 +252,21 @@ module lnic_qm
   logic          s6_write;
   index_t        s6_index;
   queue_state_t  s6_entry;
-  logic [15:0]   s6_fill;
   logic [8:0]    s6_check;
   logic          s6_inject;
 
-  logic [3:1]              history_write;
-  index_t [2:1]            history_index;
-  queue_state_t [3:1]      history_entry;
-  logic [3:1][15:0]        history_fill;
+  logic [2:1]    history_write;
+  index_t [2:1]  history_index;
+
+  // Recent writes, kept in LUT RAM. The configuration fields are settled
+  // early in S4 and are written from there, so S5 is one of their slots.
+  // The count fields are written from S5.
+  queue_state_t config_past [8];
+  queue_state_t count_past [8];
+  queue_state_t config_read;
+  queue_state_t count_read;
+  logic [2:0]   past_pointer;
+  logic [2:0]   config_address;
 
   // Compare the index with the operations 1 to 6 issues ahead, all registered
   index_t s2_index;
@@ -272,16 +282,29 @@ module lnic_qm
       s3_valid <= 1'b0;
       s3       <= '0;
       s3_same  <= '0;
+      s3_older <= '0;
     end else begin
-      s3_valid   <= s2_valid;
-      s3         <= s2;
-      s3_same[1] <= s2_index == s3_index;
-      s3_same[2] <= s2_index == s4_index;
-      s3_same[3] <= s2_index == s5_index;
-      s3_same[4] <= s2_index == s6_index;
-      s3_same[5] <= s2_index == history_index[1];
-      s3_same[6] <= s2_index == history_index[2];
+      s3_valid    <= s2_valid;
+      s3          <= s2;
+      s3_same[1]  <= s2_index == s3_index;
+      s3_same[2]  <= s2_index == s4_index;
+      s3_older[3] <= s2_index == s5_index && s5_write;
+      s3_older[4] <= s2_index == s6_index && s6_write;
+      s3_older[5] <= s2_index == history_index[1] && history_write[1];
+      s3_older[6] <= s2_index == history_index[2] && history_write[2];
     end
+  end
+
+  // Address the youngest match older than S5 in the count fields
+  always_ff @(posedge clk) begin
+    if (s2_index == s5_index && s5_write)
+      s3_past_address <= past_pointer;
+    else if (s2_index == s6_index && s6_write)
+      s3_past_address <= past_pointer - 3'd1;
+    else if (s2_index == history_index[1] && history_write[1])
+      s3_past_address <= past_pointer - 3'd2;
+    else
+      s3_past_address <= past_pointer - 3'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -290,7 +313,51 @@ module lnic_qm
     s3_odd      <= odd;
   end
 
+  // Drop the fields that this kind never sets. Reserved bits and base[3:0]
+  // are written as zero, ring queues never arm and notify queues never have
+  // descriptors outstanding, so these bits are constant in every copy.
+  function automatic queue_state_t tidy(input queue_state_t state);
+    queue_state_t result;
+    result               = state;
+    result.reserved      = '0;
+    result.reserved_flag = 1'b0;
+    result.base[3:0]     = '0;
+    if (RING) begin
+      result.armed      = 1'b0;
+      result.overflowed = 1'b0;
+    end else begin
+      result.outstanding = '0;
+    end
+    return result;
+  endfunction
+
+  // Split an entry into the fields set only by register writes, INIT and
+  // the cold sweep, and the fields that the pointer arithmetic changes
+  function automatic queue_state_t config_fields(input queue_state_t state);
+    queue_state_t result;
+    result               = state;
+    result.producer      = '0;
+    result.consumer      = '0;
+    result.armed         = 1'b0;
+    result.overflowed    = 1'b0;
+    result.reserved_flag = 1'b0;
+    result.outstanding   = '0;
+    result.reserved      = '0;
+    return result;
+  endfunction
+
+  function automatic queue_state_t count_fields(input queue_state_t state);
+    queue_state_t result;
+    result          = state;
+    result.base     = '0;
+    result.log_size = '0;
+    result.target   = '0;
+    result.enable   = 1'b0;
+    return result;
+  endfunction
+
   // S3: correct the RAM word
+  queue_state_t raw_corrected;
   queue_state_t corrected;
   logic         word_single;
   logic         word_double;
@@ -299,41 +366,33 @@ module lnic_qm
     .word     (s3_word),
     .syndrome (s3_syndrome),
     .odd      (s3_odd),
-    .data     (corrected),
+    .data     (raw_corrected),
     .single   (word_single),
     .double   (word_double)
   );
 
+  assign corrected = tidy(raw_corrected);
+
   // Pick the youngest write from two to six issues ahead. The one issue
   // ahead is still in S4 here, so it is chosen in S4 against S5.
-  logic [6:2]   early_match;
+  logic         early_previous;
   queue_state_t early_entry;
   logic [15:0]  early_fill;
 
-  assign early_match = {s3_same[6] && history_write[3], s3_same[5] && history_write[2],
-                        s3_same[4] && history_write[1], s3_same[3] && s6_write,
-                        s3_same[2] && s5_write};
+  assign early_previous = s3_same[2] && s5_write;
+  assign config_address = early_previous ? past_pointer - 3'd1 : s3_past_address - 3'd1;
+  assign config_read    = config_past[config_address];
+  assign count_read     = count_past[s3_past_address];
 
   always_comb begin
     early_entry = corrected;
-    early_fill  = corrected.producer - corrected.consumer;
-    if (early_match[2]) begin
-      early_entry = s5_entry;
-      early_fill  = s5_fill;
-    end else if (early_match[3]) begin
-      early_entry = s6_entry;
-      early_fill  = s6_fill;
-    end else if (early_match[4]) begin
-      early_entry = history_entry[1];
-      early_fill  = history_fill[1];
-    end else if (early_match[5]) begin
-      early_entry = history_entry[2];
-      early_fill  = history_fill[2];
-    end else if (early_match[6]) begin
-      early_entry = history_entry[3];
-      early_fill  = history_fill[3];
-    end
+    if (early_previous)
+      early_entry = config_read | count_fields(s5_entry);
+    else if (s3_older != '0)
+      early_entry = config_read | count_read;
   end
+
+  assign early_fill = early_entry.producer - early_entry.consumer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,7 +405,7 @@ module lnic_qm
     end else begin
       s4_valid         <= s3_valid;
       s4               <= s3;
-      s4_from_ram      <= early_match == '0;
+      s4_from_ram      <= !early_previous && s3_older == '0;
       s4_take_previous <= s3_same[1] && s4_valid && write;
       s4_single        <= word_single;
       s4_double        <= word_double;
@@ -586,8 +645,8 @@ module lnic_qm
       ecc_double    <= 1'b0;
       ecc_queue     <= '0;
     end else begin
-      s5_write      <= s4_valid && write;
-      s5_index      <= s4_index;
+      s5_write      <= clear_active || (s4_valid && write);
+      s5_index      <= clear_active ? sweep_index : s4_index;
       s5_client     <= s4_valid ? s4.client : '0;
       active_valid  <= KIND == QM_TXQ && s4_valid;
       active_update <= '{queue: s4.queue_index,
@@ -599,8 +658,8 @@ module lnic_qm
   end
 
   always_ff @(posedge clk) begin
-    s5_entry        <= next;
-    s5_fill         <= next_fill;
+    s5_entry        <= clear_active ? '0 : tidy(next);
+    s5_fill         <= clear_active ? '0 : next_fill;
     rsp.op          <= s4.op;
     rsp.queue       <= s4.queue_index;
     rsp.requester   <= s4.requester;
@@ -629,10 +688,11 @@ module lnic_qm
   // Pick up an armed injection for the next write of its entry
   logic         inject_taken;
   logic         inject_hit;
-  logic [143:0] inject_mask;
+  logic [136:0] inject_mask;
 
+  // Sweep writes pass through S5 but never take an injection
   assign inject_hit = ecc_inject[31] && !inject_taken && ecc_inject[30:28] == 3'(KIND)
-                   && ecc_inject[27:16] == 12'(s5_index) && s5_write;
+                   && ecc_inject[27:16] == 12'(s5_index) && s5_write && sweep_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -643,40 +703,33 @@ module lnic_qm
         inject_taken <= 1'b1;
       else if (!ecc_inject[31])
         inject_taken <= 1'b0;
-      for (int i = 0; i < 144; i++)
+      for (int i = 0; i < 137; i++)
         inject_mask[i] <= ecc_inject[15:8] == 8'(i) || ecc_inject[7:0] == 8'(i);
     end
   end
 
-  // S6 takes the sweep writes while the pipeline is empty
+  // S6: register the word for the RAM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_write  <= 1'b0;
       s6_index  <= '0;
       s6_inject <= 1'b0;
     end else begin
-      s6_write  <= clear_active || s5_write;
-      s6_index  <= clear_active ? clear_index : s5_index;
+      s6_write  <= s5_write;
+      s6_index  <= s5_index;
       s6_inject <= inject_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear_active) begin
-      s6_entry <= '0;
-      s6_fill  <= '0;
-      s6_check <= '0;
-    end else begin
-      s6_entry <= s5_entry;
-      s6_fill  <= s5_fill;
-      s6_check <= {parity, check};
-    end
+    s6_entry <= s5_entry;
+    s6_check <= {parity, check};
   end
 
   // S6: RAM write with the injected flips
   assign write_enable    = s6_write;
   assign write_index     = s6_index;
-  assign write_word      = {7'd0, s6_check, s6_entry} ^ (s6_inject ? inject_mask : 144'd0);
+  assign write_word      = {7'd0, {s6_check, s6_entry} ^ (s6_inject ? inject_mask : 137'd0)};
   assign ecc_inject_done = s6_inject;
 
   // Retired writes
@@ -684,15 +737,20 @@ module lnic_qm
     if (!rst_n) begin
       history_write <= '0;
       history_index <= '0;
+      past_pointer  <= '0;
     end else begin
-      history_write <= {history_write[2:1], s6_write};
+      history_write <= {history_write[1], s6_write};
       history_index <= {history_index[1], s6_index};
+      past_pointer  <= past_pointer + 3'd1;
     end
   end
 
+  // Write both every cycle. The sweep leaves garbage in the configuration
+  // fields, which no request can match because the ports open only after
+  // the last sweep write has left the window.
   always_ff @(posedge clk) begin
-    history_entry <= {history_entry[2:1], s6_entry};
-    history_fill  <= {history_fill[2:1], s6_fill};
+    config_past[past_pointer] <= config_fields(tidy(next));
+    count_past[past_pointer]  <= count_fields(s5_entry);
   end
 
 endmodule

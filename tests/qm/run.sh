@@ -69,7 +69,7 @@ done
 # Planted faults: each copy of the RTL must fail at least one of its tests
 if [ "${1:-}" = mutants ]; then
   mutants=(
-    "lnic_qm.sv|s3_same\[6\] \&\& history_write\[3\]|1'b0|case:qm_cex_window pairs"
+    "lnic_qm.sv|s2_index == history_index\[2\] \&\& history_write\[2\]|1'b0|case:qm_cex_window pairs"
     "lnic_qm.sv|assign take_previous = s4_take_previous;|assign take_previous = s4_take_previous \&\& s4_from_ram;|case:qm_cex_priority"
     "lnic_qm.sv|assign take_previous = s4_take_previous;|assign take_previous = 1'b0;|pairs"
     "lnic_qm.sv|if (!clear_active)|if (1'b1)|case:qm_cex_sweep reset"
