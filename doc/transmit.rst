@@ -239,7 +239,7 @@ Frame table
 
 The engine (``lnic_tx_engine``) holds up to 16 frames. An entry is taken when a descriptor beat arrives and is given back when the frame's completion is taken, so parked frames keep their entries. Frames pass four stages in one order ring, which holds entry indices:
 
-1. Tail. A descriptor beat takes the lowest free entry and is checked (see below).
+1. Tail. An answer beat with a descriptor takes the lowest free entry. Its fields are stored at once and checked in the next cycle (see below).
 2. Issue. The frame gets space in the buffer and its DMA read is issued, in order. Frames that failed a check, and frames of a set that has parked frames, skip this stage.
 3. Stream. Once its data has arrived, the frame is handed to the streamer, in order. The frame's buffer space is released when the streamer has read its last line, or when it is skipped.
 4. Head. The oldest frame waits for the MAC's report (``txd_*``) and then either posts its completion or is parked.
@@ -257,19 +257,19 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
      - Written at
      - Read at
    * - issue
-     - host address (48 bits), length, set, check failed
+     - host address (48 bits), length, set
      - 2 EBR
-     - tail
+     - answer beat
      - issue
    * - stream
-     - length, checksum enable, start and offset, set, check failed
+     - length, checksum enable, start and offset, set
      - 1 EBR
-     - tail
+     - answer beat
      - stream
    * - head
-     - queue, set, ring index, target, check status
+     - queue, set, ring index, target
      - 2 EBR
-     - tail
+     - answer beat
      - head
    * - report
      - MAC status and timestamp, in arrival order
@@ -279,8 +279,13 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
    * - owner
      - queue, set
      - DPR16X4
-     - tail
+     - answer beat
      - grant scan
+   * - check status
+     - result of the descriptor checks
+     - DPR16X4
+     - tail
+     - head
    * - space
      - first buffer unit, units released with the frame
      - DPR16X4
@@ -307,11 +312,11 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
      - issue, stream
      - stream, head
 
-The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry. The head acts only when its order position has not moved since the previous cycle. The stream stage copies the block-RAM output and the frame's space entry into flip-flops before they reach the streamer's job registers, so it acts only when its position has not moved for two cycles. The issue stage reads when it picks an entry and holds the data until the next pick. A report becomes visible at the head one cycle after it is written. An entry is never read in the cycle in which it is written, because a frame takes at least two cycles from the tail to the issue stage, so the EBR collision rule is never relied on.
+The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry. The head acts only when its order position has not moved since the previous cycle. The stream stage copies the block-RAM output and the frame's space entry into flip-flops before they reach the streamer's job registers, so it acts only when its position has not moved for two cycles. The issue stage reads when it picks an entry and holds the data until the next pick. A report becomes visible at the head one cycle after it is written. The frame fields are written in the cycle the answer beat arrives, one cycle before the entry joins the order ring, and the issue stage reads them two cycles later at the earliest. An entry is therefore never read in the cycle in which it is written, so the EBR collision rule is never relied on.
 
 The head goes one step further. It registers the frame's set, whether the frame was sent and whether its report says gated, and decides one cycle later whether to complete or park the frame. The block-RAM outputs arrive about 4.3 ns into the cycle, and the decision drives every head pointer and flag, so the two are kept in separate cycles. The head therefore takes three cycles per frame.
 
-Only three flags per entry remain in flops (in use, read finished, read failed), because they are set by events that arrive out of order. One live flag per set (``set_live``) is also kept in flops. The descriptor is not kept once it is parsed. Its reserved fields and flags are dropped, and the buffer address keeps bits 47:0.
+Three flags per entry are kept in flops (in use, read finished, failed), because they are set by events that arrive out of order. The failed flag is set by a failed check as well as by a failed read, so the issue and stream stages test one bit, and only the head reads the check status. One live flag per set (``set_live``) is also kept in flops. The descriptor is not kept whole. Only the fields that the checks need are registered with the beat. The others go from the answer port straight into the block RAMs, the buffer address keeps bits 47:0, and the reserved fields and flags are dropped.
 
 The MAC reports frames in the order they were streamed, and the head visits the streamed frames in the same order. Reports are therefore queued in arrival order and matched to frames by position, and ``txd_tag`` is not used. ``tx_tag`` still carries the entry index.
 
@@ -342,23 +347,25 @@ Buffer allocation
 
 Each port owns 5,120 bytes of the transmit buffer, starting at 5,120 x port. A frame occupies ceil(length/16) 16-byte units, contiguous. Space is allocated in order at the issue stage and released in the same order at the stream stage, so the region works as a ring of 320 units. A frame that does not fit before the end of the region starts at the region base, and the units it skipped are released with it. The largest frame (95 units) always fits in an empty region, so the issue stage never deadlocks.
 
-The issue stage takes four cycles per frame. It reads the entry index from the order ring and the frame's fields from block RAM, sizes the frame in units from the EBR output, plans the first unit and span, and starts the read once the span fits. The sizing step also copies the frame's check flag and set into flip-flops, and the skip decision in the planning step uses those copies. The sizing step is there because the EBR output (about 4 ns clock to output without the output register) cannot also drive the space arithmetic or the skip decision, which moves the issue pointer, in one 93 MHz cycle. Space given back by the stream stage is added to the free count one cycle late, which keeps the stream conditions out of the adder and only makes the check more cautious.
+The issue stage takes four cycles per frame. It reads the entry index from the order ring and the frame's fields from block RAM, sizes the frame in units from the EBR output, plans the first unit and span, and starts the read once the span fits. The skip decision in the planning step reads the entry's failed flag and the set held at the EBR output. The sizing step is there because the EBR output (about 4 ns clock to output without the output register) cannot also drive the space arithmetic or the skip decision, which moves the issue pointer, in one 93 MHz cycle. Space given back by the stream stage is added to the free count one cycle late, which keeps the stream conditions out of the adder and only makes the check more cautious.
 
 Checksum
 ~~~~~~~~
 
 When ``csum_enable`` is set, the streamer adds the frame's bytes from ``csum_start`` to the end as 16-bit words with the first byte high, zero-padding an odd last byte, and folds the carries back in. The ones' complement of the sum is stored at byte ``csum_offset`` (high byte first) and ``csum_offset`` + 1. Both offsets are counted from the first byte of the frame, and any ``csum_offset`` up to 255 is allowed. The sum includes the field itself, so software must seed the field as usual (with the pseudo-header sum, for example). A result of 0x0000 is sent as it is.
 
-The sum is taken while the frame is read for sending, so every frame costs one buffer read per 16-byte line whether or not the checksum is inserted. The words are summed in pairs aligned to byte 0 of the frame. When ``csum_start`` is odd, the folded sum is byte-swapped before it is complemented, which gives the same result as pairing from ``csum_start``.
+The sum is taken while the frame is read for sending, so every frame costs one buffer read per 16-byte line whether or not the checksum is inserted. Each word written to the FIFO is masked to the bytes inside the sum, its two halves are added as 16-bit words aligned to byte 0 of the frame, and the pair sum goes into a 26-bit accumulator in the same cycle. A frame of 380 words cannot overflow it. The accumulator is folded to 16 bits as the frame's record moves to the sender. When ``csum_start`` is odd, the folded sum is byte-swapped before it is complemented, which gives the same result as pairing from ``csum_start``.
 
 Streaming
 ~~~~~~~~~
 
 The streamer (``lnic_tx_stream``) has a reader and a sender joined by a word FIFO of 512 x 35 bits in one EBR (data, last mark and ``tx_bytes``).
 
-The reader reads the frame from the buffer (``txb_rd_*``) 16 bytes at a time, at most one read every four cycles. Because the buffer port has a fixed latency, lines return at least four cycles apart, and one line register writes each line into the FIFO one word per cycle while the sum is updated. Before each read the reader reserves the line's words in the FIFO, so the FIFO never overflows. The reader runs at 4 bytes per cycle, which is the rate of the MAC port.
+The reader reads the frame from the buffer (``txb_rd_*``) 16 bytes at a time, at most one read every four cycles. Because the buffer port has a fixed latency, lines return at least four cycles apart, and one line register writes each line into the FIFO one word per cycle while the sum is updated. The line register shifts down by one word per write, so every word leaves from bits 31:0. The reader counts lines, not words. It reads ceil(length/16) lines, and the lane of the last word and the bytes in it come from length - 1.
 
-Once the last word is written and the sum folded, the frame's record (set, tag, resend mark, checksum and its byte positions) moves to the sender, and the engine is told that the frame's buffer space is free. The sender fetches words only up to the end of frames whose record has moved, and lays the checksum over its two bytes on the way into the output flip-flops. The record is freed in the cycle after every word of the frame has been fetched and the last one has left the FIFO output, which keeps ``tx_ready`` out of the reader's handover. Every frame is thus held in the engine until it is complete, and the reader can read the next frame while the sender sends the current one.
+The reader keeps a credit of free FIFO words, 512 after reset. Raising a read takes the line's words (four, or fewer for the last line) from the credit, and every word that leaves the FIFO gives one back. A read is raised only while the credit is at least four, so the FIFO never overflows. The reader runs at 4 bytes per cycle, which is the rate of the MAC port.
+
+Once the last word is in the accumulator, the frame's record (set, tag, resend mark, checksum offset and the folded checksum) moves to the sender, and the engine is told that the frame's buffer space is free. The sender fetches words only up to the end of frames whose record has moved. A frame is at most 380 words, so the 9-bit read pointer meets that limit only when every moved word has been fetched. The sender counts the words of the frame and lays the checksum over the FIFO output at the word that holds the high byte of the field. The low byte is in the same word, or in the next one when the high byte is in lane 3. The next record moves in the cycle after the last word of the current frame is taken, which keeps ``tx_ready`` out of the reader and leaves one idle cycle between frames on the MAC port. Every frame is thus held in the engine until it is complete, and the reader can read the next frame while the sender sends the current one.
 
 The MAC port carries 32-bit words with byte 0 in bits 7:0, ``tx_first`` on the first word, ``tx_last`` and ``tx_bytes`` (bytes in the last word minus one) on the last, and ``tx_set``, ``tx_tag`` (entry index) and ``tx_resend`` on every word.
 
@@ -408,8 +415,8 @@ The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer, t
      - driven by flip-flops. ``fetch_req_ready`` reaches only ``fetch_req_valid``.
      - none
    * - ``fetch_ans_*``
-     - registered as they arrive, the data loaded by this port's own valid bit. The descriptor checks run on these registers and the checked beat is registered again before it is stored, because the checks end in carry chains and the three block RAMs they write are spread over the port region. The fetch counts as finished when its last beat leaves the second register.
-     - two cycles
+     - The frame fields go from the port straight into the three frame-field block RAMs and the owner array, whose writes are the register stage. The fields that the checks need (length, checksum start and offset, and one flag each for nonzero high bits of the length and the address) are registered with the status, count and last mark, the data loaded by this port's own valid bit. The checks run on these registers, and their result is written to the check-status RAM and the failed flag. The fetch counts as finished when its last beat leaves the register.
+     - one cycle
    * - ``dma_req_*``
      - The issue stage loads ``dma_req`` and marks it waiting. ``dma_req_valid`` rises only after a cycle in which ``link_active`` itself was high, so no read starts while the link is down. ``dma_req_ready`` reaches only ``dma_req_valid``, and the next frame is issued once the request has been taken.
      - one cycle per read
@@ -417,10 +424,10 @@ The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer, t
      - registered as it arrives
      - one cycle
    * - ``txb_rd_*``
-     - ``txb_rd_valid`` is a flip-flop, raised together with the line's FIFO reservation and held until taken. The gap to the next read is counted from the take, so reads stay four cycles apart.
+     - ``txb_rd_valid`` is a flip-flop, raised when the line's words are taken from the FIFO credit and held until taken. The gap to the next read is counted from the take, so reads stay four cycles apart.
      - one cycle per frame
    * - ``tx_*``
-     - The FIFO output and the ``tx_*`` flip-flops form two stages. ``tx_ready`` passes at most two LUT levels to the enables of the two stages and the FIFO read enable. Whether more words may be fetched is kept in a flip-flop, computed ahead for both values of ``tx_ready``.
+     - ``tx_data`` is the word FIFO's EBR output with the checksum laid over it. ``tx_last`` and ``tx_bytes`` come from the same output, and the other outputs from the sender's record and word counter. ``tx_ready`` passes at most two LUT levels to the FIFO read enable and the sender's flip-flops, and never reaches the reader.
      - one cycle per frame
    * - ``txd_*``
      - ``txd_valid`` writes the report RAM and moves its write pointer directly
@@ -429,7 +436,7 @@ The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer, t
      - one output register, loaded only while it is empty, so ``cpl_ready`` reaches only ``cpl_valid``. The head keeps the status and whether the frame was sent in flip-flops, and the register is loaded in the next cycle by a flip-flop. The head's block-RAM outputs still show the retired frame in that cycle, because they were read at its position.
      - three cycles, one in the head decision, one in the load and one in the register
 
-The head decides at most once every three cycles, and the completion register empties in the cycle after it is loaded when ``cpl_ready`` is high, so the single register does not slow the head. The issue stage needs four cycles per frame, and the request register is free again three cycles after a frame is issued when the DMA engine takes the request at once, so the DMA port still carries one read per frame without a wait. The MAC port still carries one word per cycle while ``tx_ready`` stays high. The registers add about ten cycles to the time a frame spends in the engine and three cycles (the held grant and the two beat registers) to each fetch. Neither changes the derived frame rates of this chapter at the precision they are given: 8 entries still give about 1.4 M frames/s, and a grant still costs about 2.3 us.
+The head decides at most once every three cycles, and the completion register empties in the cycle after it is loaded when ``cpl_ready`` is high, so the single register does not slow the head. The issue stage needs four cycles per frame, and the request register is free again three cycles after a frame is issued when the DMA engine takes the request at once, so the DMA port still carries one read per frame without a wait. The MAC port still carries one word per cycle while ``tx_ready`` stays high. The registers add about ten cycles to the time a frame spends in the engine and two cycles (the held grant and the beat register) to each fetch. Neither changes the derived frame rates of this chapter at the precision they are given: 8 entries still give about 1.4 M frames/s, and a grant still costs about 2.3 us.
 
 Transmit engine ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -548,7 +555,7 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
      - 6 M x 4 = 24 M
      - 70 M
    * - Streamer cycles per 64-byte frame, per port
-     - about 28 per frame (reader), 16 (sender), overlapped
+     - about 28 per frame (reader), 17 (sender), overlapped
      - 70 per frame
 
 At line rate with 1,518-byte frames (81,274 frames/s per port), every frame needs 95 buffer reads with or without checksum insertion, 46 M reads/s for six ports against the 70 M that the shared read port gives. The reader needs about 390 cycles for such a frame and the sender 380, against 860 cycles of wire time.
@@ -593,10 +600,10 @@ Results with seed 1, and the seeds run without failure:
      - 107,441
      - 1 to 3
    * - ``tb_tx_engine``
-     - 88,432
-     - 1 to 12
+     - 87,889
+     - 1 to 24
 
-The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (81,737 to 117,324 over seeds 1 to 12, 1,163,232 in all). With 40 descriptors per queue, before the engine's interfaces were registered, it was 68,090 to 114,497 (960,268 in all).
+The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (76,548 to 116,460 over seeds 1 to 12, 1,143,504 in all, and 2,309,381 over seeds 1 to 24). With 40 descriptors per queue, before the engine's interfaces were registered, it was 68,090 to 114,497 (960,268 in all).
 
 The check on parked frames read again while their set stayed closed fails against the engine that moved a list only when its set was open and the order ring was empty (seeds 1 to 3). Each new engine check was run once against a unit that breaks it. The check that requests are held until taken fails against four copies of the engine, each broken at one port (a completion loaded while the register is full, a DMA request reloaded before it was taken, the fetch request and the buffer read dropped without their ready). The completion case failed only once the stand-in was given its stalls. The buffer-read check fails against the earlier two-pass streamer (10,180 reads for 7,208 lines with seed 1), and the frame data check fails when the byte swap for an odd ``csum_start`` is removed. Earlier, each testbench was run once against a copy of its unit with one planted fault (the port enable ignored in the map update, the ring index not advanced per beat, the checksum not complemented), and each failed.
 
@@ -636,12 +643,12 @@ Each unit was synthesized alone with ``yosys`` (``read_slang``, ``synth_ecp5``) 
      - 121.58 MHz (seed 1), 130.14 MHz (seed 2)
      - 1,563
    * - ``lnic_tx_engine`` with ``lnic_tx_stream``
-     - 1,095
-     - 981
-     - 21
+     - 999
+     - 767
+     - 22
      - 7
-     - 107.37 MHz (seed 1), 107.56 MHz (seed 2)
-     - 1,713
+     - 112.93 MHz (seed 1), 113.56 MHz (seed 2)
+     - 1,515
 
 The fetch unit's figures are for the registered interfaces and were taken with ``--placer static``. The same flow gave 1,104 LUT4, 498 flip-flops, 1,532 LUT sites and 139.37 and 131.70 MHz for the unit before that change. The 596 added flip-flops are the request registers, the registered answers of the queue managers and the answer bus with its descriptor. In the placed whole design the store output went straight to the six transmit engines and, through logic that Yosys had merged between the engines, failed the 70 MHz core clock by 1.5 ns.
 

@@ -80,14 +80,12 @@ module lnic_tx_engine
 
   // Frame fields, each array written from one place
   typedef struct packed {
-    logic                 failed;
     logic [2:0]           set;
     logic [ADDR_BITS-1:0] address;
     logic [10:0]          length;
   } issue_info_t;
 
   typedef struct packed {
-    logic                 failed;
     logic [2:0]           set;
     logic [10:0]          length;
     logic                 csum_enable;
@@ -100,7 +98,6 @@ module lnic_tx_engine
     logic [2:0]           set;
     logic [14:0]          ring_index;
     logic [11:0]          target;
-    logic [3:0]           status;
   } head_info_t;
 
   typedef struct packed {
@@ -125,13 +122,14 @@ module lnic_tx_engine
   (* ram_style = "block", no_rw_check *) head_info_t   head_info   [ENTRIES];
   (* ram_style = "block", no_rw_check *) report_t      report      [ENTRIES];
 
-  owner_t       owner       [ENTRIES];
-  space_t       space       [ENTRIES];
-  logic [3:0]   read_status [ENTRIES];
-  logic         issued_at   [ENTRIES];
-  logic         sent_at     [ENTRIES];
-  entry_t       next        [ENTRIES];
-  entry_t       order       [ENTRIES];
+  owner_t       owner        [ENTRIES];
+  space_t       space        [ENTRIES];
+  logic [3:0]   frame_status [ENTRIES];
+  logic [3:0]   read_status  [ENTRIES];
+  logic         issued_at    [ENTRIES];
+  logic         sent_at      [ENTRIES];
+  entry_t       next         [ENTRIES];
+  entry_t       order        [ENTRIES];
 
   // Compare against a constant in plain logic, so that it stays off the carry chain
   function automatic logic above(input logic [10:0] value, input logic [10:0] limit);
@@ -171,7 +169,7 @@ module lnic_tx_engine
   // Entry flags
   entry_mask_t used;
   entry_mask_t finished;
-  entry_mask_t read_failed;
+  entry_mask_t failed;
   logic [4:0]  free_count;
   logic        flushing;
 
@@ -279,15 +277,35 @@ module lnic_tx_engine
     end
   end
 
-  // Register the answer beats as they arrive. The data is loaded by this port's own valid bit, so the
-  // copies in the six engines are never merged.
+  // Register what the checks need from each answer beat. The data is loaded by this port's own valid bit,
+  // so the copies in the six engines are never merged.
   logic        beat_valid;
   logic [3:0]  beat_status;
   logic [2:0]  beat_count;
-  logic [14:0] beat_index;
-  logic [11:0] beat_target;
   logic        beat_last;
-  tx_desc_t    beat_descriptor;
+  entry_t      beat_slot;
+
+  logic                 beat_address_high;
+  logic [10:0]          beat_length;
+  logic                 beat_length_high;
+  logic                 beat_csum_enable;
+  logic [7:0]           beat_csum_start;
+  logic [7:0]           beat_csum_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tx_desc_t             answer;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign answer = tx_desc_t'(fetch_ans_descriptor);
+
+  // Take the lowest free entry for an answer beat that carries a descriptor. The previous beat's entry is
+  // marked in use only at the end of this cycle, so it is left out here. The answer port then reaches the
+  // RAM write enables through one LUT and never the flags.
+  logic        answer_entry;
+  entry_t      answer_slot;
+  entry_mask_t beat_mask;
+
+  assign answer_entry = fetch_ans_valid && fetch_ans_count != 3'd0;
+  assign answer_slot  = lowest(~used & ~beat_mask);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) beat_valid <= 1'b0;
@@ -296,12 +314,16 @@ module lnic_tx_engine
 
   always_ff @(posedge clk) begin
     if (fetch_ans_valid) begin
-      beat_status     <= fetch_ans_status;
-      beat_count      <= fetch_ans_count;
-      beat_index      <= fetch_ans_index;
-      beat_target     <= fetch_ans_target;
-      beat_last       <= fetch_ans_last;
-      beat_descriptor <= tx_desc_t'(fetch_ans_descriptor);
+      beat_status       <= fetch_ans_status;
+      beat_count        <= fetch_ans_count;
+      beat_last         <= fetch_ans_last;
+      beat_slot         <= answer_slot;
+      beat_address_high <= answer.buffer_address[63:ADDR_BITS] != '0;
+      beat_length       <= answer.length[10:0];
+      beat_length_high  <= answer.length[15:11] != '0;
+      beat_csum_enable  <= answer.csum_enable;
+      beat_csum_start   <= answer.csum_start;
+      beat_csum_offset  <= answer.csum_offset;
     end
   end
 
@@ -328,17 +350,13 @@ module lnic_tx_engine
   end
 
   // Descriptor checks
-  // Reserved fields and flags are ignored
-  /* verilator lint_off UNUSEDSIGNAL */
-  tx_desc_t   descriptor;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] descriptor_status;
   logic       new_entry;
   entry_t     new_slot;
 
-  assign descriptor = beat_descriptor;
   assign new_entry  = beat_valid && beat_count != 3'd0;
-  assign new_slot   = lowest(~used);
+  assign new_slot   = beat_slot;
+  assign beat_mask  = new_entry ? entry_mask_t'(1) << beat_slot : '0;
 
   // Compare the offsets only on the low length bits, because a length that passed its own check is at most
   // 1,518 and a longer one makes both offsets good
@@ -346,43 +364,43 @@ module lnic_tx_engine
   logic start_bad;
   logic offset_bad;
 
-  assign length_bad = descriptor.length[15:11] != '0 || !above(descriptor.length[10:0], MIN_LENGTH - 11'd1)
-                   || above(descriptor.length[10:0], MAX_LENGTH);
-  assign start_bad  = descriptor.length[10:8] == '0 && descriptor.csum_start >= descriptor.length[7:0];
-  assign offset_bad = descriptor.length[10:9] == '0 && 9'(descriptor.csum_offset) + 9'd1 >= descriptor.length[8:0];
+  assign length_bad = beat_length_high || !above(beat_length, MIN_LENGTH - 11'd1) || above(beat_length, MAX_LENGTH);
+  assign start_bad  = beat_length[10:8] == '0 && beat_csum_start >= beat_length[7:0];
+  assign offset_bad = beat_length[10:9] == '0 && 9'(beat_csum_offset) + 9'd1 >= beat_length[8:0];
 
   always_comb begin
     descriptor_status = beat_status;
     if (beat_status == ST_OK) begin
       if (length_bad)
         descriptor_status = ST_BAD_LENGTH;
-      else if (descriptor.csum_enable && (start_bad || offset_bad))
+      else if (beat_csum_enable && (start_bad || offset_bad))
         descriptor_status = ST_BAD_OFFSET;
-      else if (descriptor.buffer_address[63:ADDR_BITS] != '0)
+      else if (beat_address_high)
         descriptor_status = ST_BAD_OFFSET;
     end
   end
 
-  // Store the parsed descriptor
+  // Store the descriptor fields straight from the answer, and its check status a cycle later. The fields
+  // go to the block RAMs unchanged, so no logic sits between the port and the RAM inputs.
   always_ff @(posedge clk) begin
-    if (new_entry) begin
-      issue_info[new_slot]  <= '{failed:  descriptor_status != ST_OK,
-                                 set:     fetch_set,
-                                 address: descriptor.buffer_address[ADDR_BITS-1:0],
-                                 length:  descriptor.length[10:0]};
-      stream_info[new_slot] <= '{failed:      descriptor_status != ST_OK,
-                                 set:         fetch_set,
-                                 length:      descriptor.length[10:0],
-                                 csum_enable: descriptor.csum_enable,
-                                 csum_start:  descriptor.csum_start,
-                                 csum_offset: descriptor.csum_offset};
-      head_info[new_slot]   <= '{queue_id:   fetch_req_queue,
-                                 set:        fetch_set,
-                                 ring_index: beat_index,
-                                 target:     beat_target,
-                                 status:     descriptor_status};
-      owner[new_slot]       <= '{queue_id: fetch_req_queue, set: fetch_set};
+    if (answer_entry) begin
+      issue_info[answer_slot]  <= '{set:     fetch_set,
+                                    address: answer.buffer_address[ADDR_BITS-1:0],
+                                    length:  answer.length[10:0]};
+      stream_info[answer_slot] <= '{set:         fetch_set,
+                                    length:      answer.length[10:0],
+                                    csum_enable: answer.csum_enable,
+                                    csum_start:  answer.csum_start,
+                                    csum_offset: answer.csum_offset};
+      head_info[answer_slot]   <= '{queue_id:   fetch_req_queue,
+                                    set:        fetch_set,
+                                    ring_index: fetch_ans_index,
+                                    target:     fetch_ans_target};
+      owner[answer_slot]       <= '{queue_id: fetch_req_queue, set: fetch_set};
     end
+
+    if (new_entry)
+      frame_status[new_slot] <= descriptor_status;
   end
 
   // Resend: move a whole parking list back to the tail
@@ -418,7 +436,7 @@ module lnic_tx_engine
   logic        issue_wraps;
   logic [8:0]  plan_start;
   logic [8:0]  plan_span;
-  logic [8:0]  plan_next;
+  logic [8:0]  plan_end;
   logic        issue_skip;
   logic        issue_go;
   logic        dma_waiting;
@@ -429,9 +447,10 @@ module lnic_tx_engine
       issue_frame <= issue_info[order[issue_point[3:0]]];
   end
 
+  assign plan_end    = plan_start + 9'(issue_units);
   assign issue_wraps = 10'(alloc_unit) + 10'(issue_units) > 10'(REGION_UNITS);
   // Frames behind a parked frame of their set will be parked too, so they are not read
-  assign issue_skip  = (issue_step == ISSUE_PLAN && (issue_frame.failed || read_failed[issue_entry]
+  assign issue_skip  = (issue_step == ISSUE_PLAN && (failed[issue_entry]
                                                      || park_waiting[issue_frame.set]))
                     || (issue_step != ISSUE_PICK && flushing);
   assign issue_go    = issue_step == ISSUE_START && !flushing && link_active_q && 10'(plan_span) <= free_units
@@ -444,7 +463,6 @@ module lnic_tx_engine
       issue_units <= '0;
       plan_start  <= '0;
       plan_span   <= '0;
-      plan_next   <= '0;
     end else begin
       case (issue_step)
         ISSUE_PICK: begin
@@ -460,7 +478,6 @@ module lnic_tx_engine
         ISSUE_PLAN: begin
           plan_start <= issue_wraps ? 9'd0 : alloc_unit;
           plan_span  <= issue_wraps ? 9'(issue_units) + 9'(REGION_UNITS) - alloc_unit : 9'(issue_units);
-          plan_next  <= issue_wraps ? 9'(issue_units) : alloc_unit + 9'(issue_units);
           issue_step <= issue_skip ? ISSUE_PICK : ISSUE_START;
         end
         ISSUE_START: begin
@@ -497,14 +514,15 @@ module lnic_tx_engine
   logic [8:0]   release_span;
 
   // The fields arrive one cycle after the stream point moves, and the stage waits for them
-  logic [4:0] stream_point_seen;
+  logic       stream_step;
+  logic       stream_moved;
   logic       stream_fresh;
 
   always_ff @(posedge clk) begin
     stream_frame <= stream_info[stream_entry];
   end
 
-  assign stream_fresh   = stream_point_seen == stream_point;
+  assign stream_fresh   = !stream_moved;
   assign stream_entry   = order[stream_point[3:0]];
   assign stream_space   = space[stream_entry];
   assign stream_pending = stream_point != issue_point;
@@ -512,10 +530,11 @@ module lnic_tx_engine
   // A frame that was not issued is always skipped: it failed, was flushed or waits behind parked frames
   assign stream_skip    = feed_state == FEED_PICK && stream_pending && stream_fresh
                        && (!stream_issued || (finished[stream_entry]
-                                              && (stream_frame.failed || read_failed[stream_entry] || flushing)));
+                                              && (failed[stream_entry] || flushing)));
   assign stream_start   = feed_state == FEED_PICK && stream_pending && stream_fresh && !stream_skip
                        && finished[stream_entry] && stream_ready;
   assign stream_release = (stream_skip && stream_issued) || stream_done;
+  assign stream_step    = stream_skip || (feed_state == FEED_RUN && stream_done);
 
   lnic_tx_stream streamer (
     .clk,
@@ -552,11 +571,11 @@ module lnic_tx_engine
   logic [4:0] report_write;
   logic [4:0] report_read;
   logic [4:0] report_write_seen;
-  logic [4:0] report_read_seen;
+  logic       report_read_moved;
   logic       report_waiting;
   report_t    head_report;
 
-  assign report_waiting = report_write_seen != report_read && report_read_seen == report_read;
+  assign report_waiting = report_write_seen != report_read && !report_read_moved;
 
   always_ff @(posedge clk) begin
     head_report <= report[report_read[3:0]];
@@ -589,7 +608,7 @@ module lnic_tx_engine
   // Head stage
   entry_t     head_entry;
   head_info_t head_frame;
-  logic [4:0] head_seen;
+  logic       head_moved;
   logic       head_pending;
   logic       head_sent;
   logic       head_ready;
@@ -605,7 +624,7 @@ module lnic_tx_engine
 
   assign head_entry   = order[head[3:0]];
   assign head_sent    = sent_at[head[3:0]];
-  assign head_pending = head != stream_point && head_seen == head;
+  assign head_pending = head != stream_point && !head_moved;
   assign head_ready   = head_pending && (!head_sent || report_waiting);
 
   // Register what the decision needs from the block-RAM outputs and decide one cycle later. The RAM
@@ -639,9 +658,9 @@ module lnic_tx_engine
       head_status = ST_CANCELLED;
     else if (head_sent)
       head_status = (head_report.status == TXD_SENT) ? ST_OK : ST_TX_ERROR;
-    else if (head_frame.status != ST_OK)
-      head_status = head_frame.status;
-    else if (read_failed[head_entry])
+    else if (frame_status[head_entry] != ST_OK)
+      head_status = frame_status[head_entry];
+    else if (failed[head_entry])
       head_status = read_status[head_entry];
     else
       head_status = ST_OK;
@@ -705,40 +724,41 @@ module lnic_tx_engine
       set_last[arrive_set] <= tail;
   end
 
+  // Decode each event to an entry mask, so that every flag bit is one small function
+  entry_mask_t arrive_mask;
+  entry_mask_t done_mask;
+  entry_mask_t retire_mask;
+  logic        new_bad;
+  logic        done_bad;
+
+  assign arrive_mask = arrive       ? entry_mask_t'(1) << arrive_slot : '0;
+  assign done_mask   = done_valid   ? entry_mask_t'(1) << done_entry  : '0;
+  assign retire_mask = head_retire  ? entry_mask_t'(1) << head_entry  : '0;
+  assign new_bad     = descriptor_status != ST_OK;
+  assign done_bad    = done_status != ST_OK;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used         <= '0;
       finished     <= '0;
-      read_failed  <= '0;
+      failed       <= '0;
       free_count   <= 5'(ENTRIES);
       set_live     <= '0;
       report_write <= '0;
       report_read  <= '0;
       report_write_seen <= '0;
-      report_read_seen  <= '0;
-      stream_point_seen <= '0;
-      head_seen         <= '0;
+      report_read_moved <= 1'b0;
+      stream_moved      <= 1'b0;
+      head_moved        <= 1'b0;
     end else begin
       report_write_seen <= report_write;
-      report_read_seen  <= report_read;
-      stream_point_seen <= stream_point;
-      head_seen         <= head;
+      report_read_moved <= head_moves && decide_sent;
+      stream_moved      <= stream_step;
+      head_moved        <= head_moves;
 
-      if (arrive)
-        finished[arrive_slot] <= 1'b0;
-      if (new_entry) begin
-        used[new_slot]        <= 1'b1;
-        read_failed[new_slot] <= 1'b0;
-      end
-
-      if (done_valid) begin
-        finished[done_entry] <= 1'b1;
-        if (done_status != ST_OK)
-          read_failed[done_entry] <= 1'b1;
-      end
-
-      if (head_retire)
-        used[head_entry] <= 1'b0;
+      used     <= (used | beat_mask) & ~retire_mask;
+      finished <= (finished & ~arrive_mask) | done_mask;
+      failed   <= (failed & ~beat_mask) | (new_bad ? beat_mask : '0) | (done_bad ? done_mask : '0);
 
       if (head_leaves_set)
         set_live[decide_set] <= 1'b0;
@@ -816,7 +836,7 @@ module lnic_tx_engine
         dma_req.dest           <= DMA_DEST_TX_BUFFER;
         dma_req.buffer_address <= REGION_BASE + BUF_ADDR_BITS'({plan_start, 4'd0});
         dma_req.requester      <= 8'(issue_entry);
-        alloc_unit             <= (plan_next == 9'(REGION_UNITS)) ? 9'd0 : plan_next;
+        alloc_unit             <= (plan_end == 9'(REGION_UNITS)) ? 9'd0 : plan_end;
         issue_point            <= issue_point + 1'b1;
       end
 

@@ -8,7 +8,9 @@ module lnic_tx_stream
 
   input  logic                     job_valid,
   output logic                     job_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BUF_ADDR_BITS-1:0] job_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [10:0]              job_length,
   input  logic                     job_csum_enable,
   input  logic [7:0]               job_csum_start,
@@ -37,6 +39,7 @@ module lnic_tx_stream
 
   localparam int FIFO_WORDS = 512;
   localparam int READ_GAP   = 4;
+  localparam int LINE_BITS  = BUF_ADDR_BITS - 4;
 
   typedef struct packed {
     logic [2:0]  set;
@@ -44,8 +47,6 @@ module lnic_tx_stream
     logic        resend;
     logic        csum_enable;
     logic [7:0]  high_at;
-    logic [8:0]  low_at;
-    logic [15:0] checksum;
   } frame_info_t;
 
   // Accept nothing in the cycle that leaves reset. Keep a copy per instance, because Yosys would otherwise
@@ -59,211 +60,192 @@ module lnic_tx_stream
   end
 
   // Reader state
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     READ_IDLE,
     READ_RUN,
-    READ_SETTLE,
-    READ_DRAIN,
-    READ_FOLD,
     READ_FINISH
   } read_state_e;
 
-  read_state_e              read_state;
-  logic [BUF_ADDR_BITS-1:0] line_address;
-  logic [1:0]               last_bytes;
-  logic [7:0]               csum_start;
-  frame_info_t              info_in;
-  logic [8:0]               words_to_reserve;
-  logic [8:0]               words_to_write;
-  logic [8:0]               word_index;
-  logic [2:0]               read_wait;
+  read_state_e          read_state;
+  frame_info_t          info_in;
+  logic [LINE_BITS-1:0] line_unit;
+  logic [10:0]          length_less;
+  logic [1:0]           last_bytes;
+  logic [1:0]           last_lane;
+  logic                 reading;
+  logic [6:0]           lines_to_read;
+  logic [6:0]           lines_to_write;
+  logic [2:0]           read_wait;
 
-  // Word FIFO pointers: reserve moves at read issue, write at unpack, read at send
-  logic [9:0] fifo_reserve;
-  logic [9:0] fifo_write;
-  logic [9:0] fifo_read;
-  logic [8:0] line_words;
+  assign length_less = job_length - 11'd1;
+
+  // FIFO space is held as a credit of free words, taken when a read is raised and given back when a word
+  // leaves the FIFO. The return is registered, so that tx_ready reaches no adder.
+  logic [9:0] fifo_credit;
+  logic       credit_return;
+  logic [2:0] line_words;
   logic       fifo_room;
+  logic       fifo_fetch;
 
-  assign line_words = (words_to_reserve > 9'd4) ? 9'd4 : words_to_reserve;
-  assign fifo_room  = 10'(fifo_reserve - fifo_read) <= 10'(FIFO_WORDS - 4);
+  assign line_words = (lines_to_read == '0) ? 3'(last_lane) + 3'd1 : 3'd4;
+  assign fifo_room  = fifo_credit[9:2] != '0;
 
   // Reads go out at least four cycles apart. The buffer port has a fixed latency, so lines come back at
   // least four cycles apart too, and one line register drains each line before the next one lands.
-  // The request is a register held until taken, and its words are reserved when it is raised.
+  // The request is a register held until taken.
   logic read_raise;
 
-  assign read_raise     = read_state == READ_RUN && words_to_reserve != '0 && fifo_room && read_wait == '0
-                       && !txb_rd_valid;
-  assign txb_rd_address = line_address;
+  assign read_raise     = read_state == READ_RUN && reading && fifo_room && read_wait == '0 && !txb_rd_valid;
+  assign txb_rd_address = {line_unit, 4'd0};
   assign job_ready      = running && read_state == READ_IDLE;
 
-  // Line register
+  // Line register, shifted down one word per write so that the word always leaves from bits 31:0
   logic [127:0] line;
-  logic [2:0]   line_left;
+  logic         line_active;
   logic [1:0]   line_lane;
+  logic         last_line;
   logic         word_write;
-  logic [31:0]  word_data;
   logic         word_last;
-  logic [8:0]   words_after_write;
+  logic [31:0]  word_data;
+  logic [8:0]   fifo_write;
 
-  assign word_write        = line_left != '0;
-  assign word_last         = words_to_write == 9'd1;
-  assign words_after_write = words_to_write - 9'(word_write);
-
-  always_comb begin
-    case (line_lane)
-      2'd0:    word_data = line[31:0];
-      2'd1:    word_data = line[63:32];
-      2'd2:    word_data = line[95:64];
-      default: word_data = line[127:96];
-    endcase
-  end
+  assign word_write = line_active;
+  assign word_last  = last_line && line_lane == last_lane;
+  assign word_data  = line[31:0];
 
   // Checksum of one word: bytes before the start or past the end count as zero
-  logic        past_start_word;
-  logic        at_start_word;
+  logic [5:0]  start_left;
+  logic [1:0]  start_lane;
+  logic        summing;
   logic [3:0]  byte_keep;
-  logic [31:0] word_q;
-  logic [3:0]  word_keep_q;
   logic [31:0] word_kept;
   logic [16:0] word_sum;
-  logic [16:0] word_sum_q;
   logic [25:0] accumulator;
   logic [16:0] fold;
   logic [15:0] folded;
 
-  assign past_start_word = word_index > 9'(csum_start[7:2]);
-  assign at_start_word   = word_index == 9'(csum_start[7:2]);
-
   always_comb begin
     for (int i = 0; i < 4; i++)
       byte_keep[i] = word_write && info_in.csum_enable
-                  && (past_start_word || (at_start_word && 2'(i) >= csum_start[1:0]))
+                  && (summing || (start_left == '0 && 2'(i) >= start_lane))
                   && !(word_last && 2'(i) > last_bytes);
   end
 
-  // Sum in three registered steps: masked word, pair sum, accumulator
+  // Sum the masked word in pairs and add the pair sum straight into the accumulator
   always_comb begin
     for (int i = 0; i < 4; i++)
-      word_kept[8*i +: 8] = word_keep_q[i] ? word_q[8*i +: 8] : 8'd0;
+      word_kept[8*i +: 8] = byte_keep[i] ? word_data[8*i +: 8] : 8'd0;
   end
 
   // Pairs are summed first byte high, as seen from byte 0 of the frame
   assign word_sum = 17'({word_kept[7:0], word_kept[15:8]}) + 17'({word_kept[23:16], word_kept[31:24]});
+
+  // Fold the accumulator as the record moves. The last word is in the accumulator by then.
+  assign fold     = 17'(accumulator[15:0]) + 17'(accumulator[25:16]);
   assign folded   = fold[15:0] + 16'(fold[16]);
 
   // Sender state
   frame_info_t send;
+  logic [15:0] send_checksum;
   logic        send_full;
-  logic        send_free;
   logic        out_valid;
   logic        out_take;
-  logic [8:0]  out_word;
   logic [34:0] fifo_out;
 
   assign out_take  = tx_valid && tx_ready;
-  assign send_free = !send_full || (out_take && tx_last);
 
   // Reader sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_state       <= READ_IDLE;
-      line_address     <= '0;
-      last_bytes       <= '0;
-      csum_start       <= '0;
-      info_in          <= '0;
-      words_to_reserve <= '0;
-      words_to_write   <= '0;
-      word_index       <= '0;
-      read_wait        <= '0;
-      txb_rd_valid     <= 1'b0;
-      fifo_reserve     <= '0;
-      fifo_write       <= '0;
-      line             <= '0;
-      line_left        <= '0;
-      line_lane        <= '0;
-      word_q           <= '0;
-      word_keep_q      <= '0;
-      word_sum_q       <= '0;
-      accumulator      <= '0;
-      fold             <= '0;
-      job_done         <= 1'b0;
+      read_state     <= READ_IDLE;
+      info_in        <= '0;
+      line_unit      <= '0;
+      last_bytes     <= '0;
+      last_lane      <= '0;
+      reading        <= 1'b0;
+      lines_to_read  <= '0;
+      lines_to_write <= '0;
+      read_wait      <= '0;
+      txb_rd_valid   <= 1'b0;
+      fifo_credit    <= 10'(FIFO_WORDS);
+      credit_return  <= 1'b0;
+      line_active    <= 1'b0;
+      line_lane      <= '0;
+      last_line      <= 1'b0;
+      fifo_write     <= '0;
+      start_left     <= '0;
+      start_lane     <= '0;
+      summing        <= 1'b0;
+      job_done       <= 1'b0;
     end else begin
       job_done <= 1'b0;
 
       // Take a job
       if (job_valid && job_ready) begin
-        line_address        <= job_address;
-        last_bytes          <= 2'(job_length - 11'd1);
-        csum_start          <= job_csum_start;
+        line_unit           <= job_address[BUF_ADDR_BITS-1:4];
+        last_bytes          <= length_less[1:0];
+        last_lane           <= length_less[3:2];
+        reading             <= 1'b1;
+        lines_to_read       <= length_less[10:4];
+        lines_to_write      <= length_less[10:4];
+        start_left          <= job_csum_start[7:2];
+        start_lane          <= job_csum_start[1:0];
+        summing             <= 1'b0;
         info_in.set         <= job_set;
         info_in.tag         <= job_tag;
         info_in.resend      <= job_resend;
         info_in.csum_enable <= job_csum_enable;
         info_in.high_at     <= job_csum_offset;
-        info_in.low_at      <= 9'(job_csum_offset) + 9'd1;
-        words_to_reserve    <= 9'((job_length + 11'd3) >> 2);
-        words_to_write      <= 9'((job_length + 11'd3) >> 2);
-        word_index          <= '0;
         read_state          <= READ_RUN;
       end
 
-      // Raise one line read and reserve its words, then count the gap from the cycle it is taken
+      // Raise one line read and take its words from the credit, then count the gap from the cycle it is taken
       if (read_wait != '0)
         read_wait <= read_wait - 1'b1;
       if (read_raise) begin
-        txb_rd_valid     <= 1'b1;
-        words_to_reserve <= words_to_reserve - line_words;
-        fifo_reserve     <= fifo_reserve + 10'(line_words);
+        txb_rd_valid  <= 1'b1;
+        lines_to_read <= lines_to_read - 1'b1;
+        if (lines_to_read == '0)
+          reading <= 1'b0;
       end
       if (txb_rd_valid && txb_rd_ready) begin
         txb_rd_valid <= 1'b0;
-        line_address <= line_address + BUF_ADDR_BITS'(16);
+        line_unit    <= line_unit + 1'b1;
         read_wait    <= 3'(READ_GAP - 2);
       end
+      credit_return <= fifo_fetch;
+      fifo_credit   <= fifo_credit - (read_raise ? 10'(line_words) : 10'd0) + 10'(credit_return);
 
       // Land a line, then write it out one word per cycle while summing. The previous line may write its
-      // last word in the landing cycle, so the count is taken after that write.
+      // last word in the landing cycle.
       if (txb_rd_data_valid) begin
-        line      <= txb_rd_data;
-        line_left <= (words_after_write > 9'd4) ? 3'd4 : 3'(words_after_write);
-        line_lane <= '0;
+        line_active    <= 1'b1;
+        line_lane      <= '0;
+        last_line      <= lines_to_write == '0;
+        lines_to_write <= lines_to_write - 1'b1;
       end else if (word_write) begin
-        line_left <= line_left - 1'b1;
         line_lane <= line_lane + 1'b1;
+        if (line_lane == 2'd3 || word_last)
+          line_active <= 1'b0;
       end
 
       if (word_write) begin
-        fifo_write     <= fifo_write + 1'b1;
-        word_index     <= word_index + 1'b1;
-        words_to_write <= words_to_write - 1'b1;
+        fifo_write <= fifo_write + 1'b1;
+        if (start_left != '0)
+          start_left <= start_left - 1'b1;
+        else
+          summing <= 1'b1;
       end
-
-      // Keep each adder a plain two-input sum so that it maps onto the carry chain
-      word_q      <= word_data;
-      word_keep_q <= byte_keep;
-      word_sum_q  <= word_sum;
-      accumulator <= (job_valid && job_ready) ? 26'd0 : accumulator + 26'(word_sum_q);
 
       case (read_state)
         READ_RUN: begin
           if (word_write && word_last)
-            read_state <= READ_SETTLE;
-        end
-
-        // Let the last word pass the two sum registers
-        READ_SETTLE: read_state <= READ_DRAIN;
-        READ_DRAIN:  read_state <= READ_FOLD;
-
-        READ_FOLD: begin
-          fold       <= 17'(accumulator[15:0]) + 17'(accumulator[25:16]);
-          read_state <= READ_FINISH;
+            read_state <= READ_FINISH;
         end
 
         // Hand the record to the sender once its frame is done
         READ_FINISH: begin
-          if (send_free) begin
+          if (!send_full) begin
             job_done   <= 1'b1;
             read_state <= READ_IDLE;
           end
@@ -274,39 +256,65 @@ module lnic_tx_stream
     end
   end
 
+  // Shift the line and sum without a reset, so that the clear of the accumulator can use the flop's own
+  // synchronous reset instead of a LUT per bit
+  always_ff @(posedge clk) begin
+    if (txb_rd_data_valid)
+      line <= txb_rd_data;
+    else if (word_write)
+      line[95:0] <= line[127:32];
+
+    if (job_valid && job_ready)
+      accumulator <= '0;
+    else
+      accumulator <= accumulator + 26'(word_sum);
+  end
+
   // Word FIFO in one EBR: data, last mark, bytes in the last word minus one
   (* no_rw_check *) logic [34:0] fifo_memory [FIFO_WORDS];
-  logic        fifo_fetch;
-  logic [9:0]  ready_limit;
-  logic        record_move;
+  logic [8:0] fifo_read;
+  logic [8:0] ready_limit;
+  logic       record_move;
 
   always_ff @(posedge clk) begin
     if (word_write)
-      fifo_memory[fifo_write[8:0]] <= {word_last, last_bytes, word_data};
+      fifo_memory[fifo_write] <= {word_last, last_bytes, word_data};
   end
 
   always_ff @(posedge clk) begin
     if (fifo_fetch)
-      fifo_out <= fifo_memory[fifo_read[8:0]];
+      fifo_out <= fifo_memory[fifo_read];
   end
 
-  // Sender: words are fetched only for frames whose record has moved over
-  assign record_move = read_state == READ_FINISH && send_free;
+  // Sender: words are fetched only for frames whose record has moved over. A frame is at most 380 words,
+  // so the read pointer meets the limit only when every moved word is fetched. The record moves only while
+  // the sender is empty, a cycle after the previous frame's last word is taken, so that tx_ready reaches
+  // nothing in the reader.
+  assign record_move = read_state == READ_FINISH && !send_full;
   assign fifo_fetch  = fifo_read != ready_limit && (!out_valid || out_take);
+
+  // Word count within the frame, and whether the previous word held the high checksum byte
+  logic [8:0] out_word;
+  logic       after_high;
+  logic       high_word;
+  logic       low_word;
+  logic [1:0] low_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      send        <= '0;
-      send_full   <= 1'b0;
-      ready_limit <= '0;
-      fifo_read   <= '0;
-      out_valid   <= 1'b0;
-      out_word    <= '0;
+      send          <= '0;
+      send_checksum <= '0;
+      send_full     <= 1'b0;
+      ready_limit   <= '0;
+      fifo_read     <= '0;
+      out_valid     <= 1'b0;
+      out_word      <= '0;
+      after_high    <= 1'b0;
     end else begin
       // A sum taken from an odd start is the byte swap of the even-aligned sum
       if (record_move) begin
         send          <= info_in;
-        send.checksum <= csum_start[0] ? ~{folded[7:0], folded[15:8]} : ~folded;
+        send_checksum <= start_lane[0] ? ~{folded[7:0], folded[15:8]} : ~folded;
       end
 
       if (record_move)
@@ -325,25 +333,26 @@ module lnic_tx_stream
       else if (out_take)
         out_valid <= 1'b0;
 
-      if (out_take)
-        out_word <= tx_last ? 9'd0 : out_word + 1'b1;
+      if (out_take) begin
+        out_word   <= tx_last ? 9'd0 : out_word + 1'b1;
+        after_high <= high_word && !tx_last;
+      end
     end
   end
 
-  // Output word with the checksum laid over its two bytes
-  logic high_word;
-  logic low_word;
-
+  // Output word with the checksum laid over its two bytes. The low byte is in the next word when the high
+  // byte is in lane 3.
   assign high_word = send.csum_enable && out_word == 9'(send.high_at[7:2]);
-  assign low_word  = send.csum_enable && out_word == 9'(send.low_at[8:2]);
+  assign low_lane  = send.high_at[1:0] + 2'd1;
+  assign low_word  = send.csum_enable && (send.high_at[1:0] == 2'd3 ? after_high : high_word);
 
   always_comb begin
     tx_data = fifo_out[31:0];
     for (int i = 0; i < 4; i++) begin
       if (high_word && send.high_at[1:0] == 2'(i))
-        tx_data[8*i +: 8] = send.checksum[15:8];
-      if (low_word && send.low_at[1:0] == 2'(i))
-        tx_data[8*i +: 8] = send.checksum[7:0];
+        tx_data[8*i +: 8] = send_checksum[15:8];
+      if (low_word && low_lane == 2'(i))
+        tx_data[8*i +: 8] = send_checksum[7:0];
     end
   end
 
