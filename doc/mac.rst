@@ -520,7 +520,7 @@ The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them
      - What it does
      - Result
    * - ``tb_async_fifo``
-     - The three read forms side by side, with four, three and one read registers. Each passes 60,000 words through a 16-word FIFO with unrelated clocks in four speed ratios, random valid and ready, and 80 resets of one side alone in mid-traffic. Checks that no word is lost, repeated or reordered outside a reset, that nothing is written or read while either side is in reset, and that the ports close in the same instant as either reset. Then fills the FIFO with the reader stopped and checks that it takes exactly 16 words plus one per read register, that ``wr_level`` reads 16, and that the drain has no empty read cycle while words remain.
+     - Every ``READ_REGISTERS`` value (0 to 4) with every pair of write and read look-ahead forms (0 to 2) on a 16 x 36 FIFO, 45 instances, and the six parameter sets that the design uses at their own sizes. Each instance runs four phases with the write clock faster in two and the read clock faster in two, random valid and ready on both sides and 40 resets of one side alone in mid-traffic. Checks every word shown on ``rd_valid`` against the words written, order, loss and repeats, that nothing is written, shown or read while either side is in reset and that both ports close with either reset, that ``wr_ready`` returns on the fourth write edge after the resets, the full flag against the pointer it compared (form 2 may hold it one edge longer), that a fill with the reader stopped takes exactly the depth plus the read registers, the level bounds, and that ``rd_valid`` rises within ``READ_REGISTERS`` + 3 cycles of a visible word. Verilator runs 1,200 cycles a phase (294,541 words, 6,548,535 checks), Icarus 200.
      - pass
    * - ``tb_rgmii_mac``
      - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. A resend frame of a closed set must hold back the frame behind it and start within 200 ns of the opening, and one whose set stays closed must return gated, with the frame behind it starting 12.3 us to 14 us after the offer. Both resend checks fail against the transmitter that gated a resend frame at once. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, receive stamps to 4.5 ns.

@@ -30,7 +30,7 @@ fifo:
 	$(call run,tb_async_fifo,$(FIFO) tb_async_fifo.sv,)
 	@mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb_async_fifo.vvp -s tb_async_fifo tb_async_fifo.sv $(FIFO)
-	vvp -n $(BUILD)/tb_async_fifo.vvp | tee $(BUILD)/tb_async_fifo.icarus.log
+	vvp -n $(BUILD)/tb_async_fifo.vvp +cycles=200 | tee $(BUILD)/tb_async_fifo.icarus.log
 	@grep -q "^PASS tb_async_fifo" $(BUILD)/tb_async_fifo.icarus.log
 
 mac:
