@@ -130,5 +130,20 @@ else
   failed=$((failed + 1))
 fi
 
+# Count cells per unit on a small sample, then on bad netlists
+if python3 flow/unit_usage.py tests/cases/unit_usage_sample.json > "$build/usage_sample.out" 2>&1 \
+    && grep -Eq '^total +4 +12 +2 +1 ' "$build/usage_sample.out" \
+    && grep -Eq '^transmit and receive engines +0 +8 ' "$build/usage_sample.out"; then
+  echo "signoff: usage_sample: expected pass, got it"
+  passed=$((passed + 1))
+else
+  echo "signoff: usage_sample: expected pass; last lines of $build/usage_sample.out:"
+  tail -5 "$build/usage_sample.out"
+  failed=$((failed + 1))
+fi
+echo '{"modules": {"lnic_top": {"cells": {}}}}' > "$build/empty_top.json"
+expect fail usage_empty "no LUT4 or flip-flop cells" python3 flow/unit_usage.py "$build/empty_top.json"
+expect fail usage_truncated "cannot read lnic_top" python3 flow/unit_usage.py "$build/truncated.routed.json"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
