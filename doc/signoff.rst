@@ -153,6 +153,17 @@ nextpnr prints critical paths only after routing, which takes hours for the whol
 
 The report gives each clock's worst path and failing endpoints, a table of failing endpoints grouped by start and end unit, and the worst paths with every hop and its tile. Paths between clocks and from pins are counted, not timed. The script fails on a missing or malformed file, a cell without placement and a ``--period`` clock that it cannot find.
 
+Cell use per unit
+-----------------
+
+``flow/unit_usage.py`` counts the LUT4, CCU2C, DPR16X4, flop and block-RAM cells of a synthesized netlist by the first level of their hierarchical names (the second level under each port) and prints them in the plan's groups beside its estimates:
+
+::
+
+   python3 flow/unit_usage.py build/synth/lnic_top.json
+
+LUT sites are counted as LUT4 + 2 x CCU2C + 6 x DPR16X4. ABC names a LUT after the net it drives, so a LUT that merges logic of two units is counted under one of them, and a group can move by a few hundred LUTs when a neighbour changes. Use the figures to rank units, not to settle a target within a few percent. The script fails on a file that is not a Yosys netlist of ``lnic_top`` and on a netlist without LUT or flop cells.
+
 What the checks cannot see
 --------------------------
 
