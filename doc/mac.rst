@@ -384,7 +384,7 @@ The bridge never holds an access longer than 65 cycles, which is far inside the 
 MDIO and counters
 -----------------
 
-``lnic_mdio`` holds MDIO_COMMAND and MDIO_DATA for the register decoder (``command_write``, ``command_data``, ``command_value``, ``read_data``). MDC is the core clock divided by 32 (2.19 MHz). A write with bit31 set starts a clause 22 frame: 32 preamble bits, start, opcode, PHY address, register, turnaround and 16 data bits. The master changes MDIO at the start of the low half of MDC and samples read data at the end of the low half, just before the rising edge. It releases the line for the turnaround and data of a read. ``command_value`` bit31 reads 1 until the frame is over, and writes while it is busy are ignored. ``mdio_in`` passes through ``lnic_sync_bit``. The top level makes the tristate pin from ``mdio_out`` and ``mdio_oe``.
+``lnic_mdio`` holds MDIO_COMMAND and MDIO_DATA for the register decoder (``command_write``, ``command_data``, ``command_value``, ``read_data``). MDC is the core clock divided by 32 (2.19 MHz). A write with bit31 set starts a clause 22 frame: 32 preamble bits, start, opcode, PHY address, register, turnaround and 16 data bits. The master changes MDIO at the start of the low half of MDC and samples read data at the end of the low half, just before the rising edge. It releases the line for the turnaround and data of a read. ``command_value`` bit31 reads 1 from the cycle after a starting write until the frame is over, and writes while it is busy are ignored. The master registers ``command_write`` and ``command_data`` before it acts on them, because the strobe is decoded from the register bus in the top-level glue. The frame and the other fields of ``command_value`` therefore follow the write two cycles later, which the register decoder cannot observe, because its next access reaches the master at least six cycles later. Bit31 comes from its own flip-flop, which is set by the write itself and cleared one cycle before the master's own busy flag. ``mdio_in`` passes through ``lnic_sync_bit``. The top level makes the tristate pin from ``mdio_out`` and ``mdio_oe``.
 
 The statistics counters of all six ports live in one ``lnic_mac_counter_bank`` in the core clock, so a domain reset never clears them. The 48 totals of 64 bits are kept as pairs of 32-bit words in one block RAM, together with one high-word latch per port. Events are first counted per port and counter in short registers. The two byte counters of a port are 20-bit binary sums. Each of the six single-event counters is a 9-bit linear feedback shift register (taps 9 and 5, shifting in the inverted exclusive or), which steps without a carry chain and has 511 states. A second block RAM holds the count of every state and turns the taken state back into a number in the cycle that the low word is read. One adder serves the whole bank in a fixed round of four cycles per counter: the low word takes the short count, the high word takes the carry, and the remaining two cycles serve a waiting register read. A total therefore lags its events by at most one round of 192 cycles. The short registers hold one event a cycle over a round plus the 128 cycles of the clear after a full reset, so they never overflow whatever the event rate. Reads during the clear are answered with zero at once.
 

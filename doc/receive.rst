@@ -314,7 +314,7 @@ The event writer also owns the transaction layer's short-write port, which it dr
 Register decoder
 ----------------
 
-The register bus has one access outstanding, and you must not expect more. The decoder takes a request, decodes its address into registered selects in the next cycle and acts on it in the cycle after that. It answers every access once, writes included. Local registers answer four cycles after the request is accepted. A queue-window access becomes exactly one operation of its queue manager and answers with that manager's status and data. An access to another unit is forwarded on that unit's request port and answered when the unit answers, or with ST_TIMEOUT after 4,096 cycles. The answers of those units are registered as they arrive, which adds one cycle to such an access. The status and error inputs are sampled into flip-flops as well, so a status read and an ERROR_STATUS bit follow their source one cycle later. The bridges into the eth_tx and eth_rx domains answer well within that time, so a slow domain holds the bus for one access at most and never holds up later doorbells. Unmapped addresses, and addresses with bits [1:0] not zero, read zero with ST_OK, and writes to them are ignored.
+The register bus has one access outstanding, and you must not expect more. The decoder takes a request, decodes its address into registered selects in the next cycle and acts on it in the cycle after that. It answers every access once, writes included. Local registers answer four cycles after the request is accepted. A queue-window access becomes exactly one operation of its queue manager and answers with that manager's status and data. An access to another unit is forwarded on that unit's request port and answered when the unit answers, or with ST_TIMEOUT after 4,096 cycles. The bridges into the eth_tx and eth_rx domains answer well within that time, so a slow domain holds the bus for one access at most and never holds up later doorbells. Unmapped addresses, and addresses with bits [1:0] not zero, read zero with ST_OK, and writes to them are ignored.
 
 After a reset of the core the decoder clears its read-back copy of the port settings (256 cycles) and keeps ``reg_req_ready`` low until the copy is clear. The first access after that is answered normally. ``reg_req_ready`` is a flip-flop that is high only while the decoder is idle.
 
@@ -408,7 +408,7 @@ The decoder alone was synthesized with Yosys (``read_slang``, ``synth_ecp5``) an
 
 The target for the decoder is 2,000 LUT4. The critical path after the change runs from the block RAM output through the answer multiplexer into the answer register (8.03 ns of the 10.75 ns period at seed 1). About 400 of the remaining LUTs are the answer multiplexer, which takes 32-bit data from 25 sources. The other large parts are the address decode, the access state machine, the arm-event fields and the 84 write enables of the setting flip-flops. The block RAM is one more than the unit estimates give the registers. Only grade 8 was run.
 
-In the placed whole design every failing path that was counted to the decoder ran from its request register through the top level's MDIO address decode into the enables of the MDIO master's frame flip-flops, which are placed at the far side of the die (up to 2.0 ns short). The MDIO master now registers its command input, and the decoder registers ``reg_req_ready``, the answers of the other units and its status and error inputs. With ``synth_ecp5 -nowidelut`` and ``--placer static`` the decoder came to 974 LUT4, 13 CCU2C, 2,508 flip-flops and 1,014 LUT sites (134.70 and 139.66 MHz) before that change and to 974 LUT4, 13 CCU2C, 2,851 flip-flops and 1,014 LUT sites (140.10 and 136.50 MHz) after it. The answers of the queue managers, ``ext_req_ready`` and ``sched_enable_ready`` still pass more than two LUT levels, because registering a ready signal would let a unit take one request twice.
+In the placed whole design every failing path that was counted to the decoder ran from its request register through the top level's MDIO address decode into the enables of the MDIO master's frame flip-flops, which are placed at the far side of the die (up to 1.45 ns short, 6 logic levels). Two changes remove these paths. The MDIO master registers its command strobe and data as they arrive, so the top-level decode ends at two flip-flops instead of the enables of the frame. The units outside the decoder (``ext_req``, ``sched_enable_queue`` and ``sched_enable_on``) are driven from a kept copy of the request register, which shares no LUT with the decoder's own address decode and can be placed near those units. ``reg_req_ready`` is a flip-flop as well. The copy adds 57 flip-flops and no control set, because it loads with the request register. With ``synth_ecp5 -nowidelut`` and ``--placer static`` the decoder came to 974 LUT4, 13 CCU2C, 2,508 flip-flops and 1,014 LUT sites before the change and to 979 LUT4, 13 CCU2C, 2,566 flip-flops and 1,019 LUT sites after it. The answers of the queue managers, ``ext_req_ready`` and ``sched_enable_ready`` still pass more than two LUT levels, because registering a ready signal would let a unit take one request twice. The registered status inputs and unit answers that an earlier version had were taken out, because the whole design then had too many flip-flops to legalise, and were not put back.
 
 Requests that meet
 ------------------

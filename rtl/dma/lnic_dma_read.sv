@@ -143,17 +143,15 @@ module lnic_dma_read
   );
 
   // Keep a free slot ready for the next request
-  logic [SLOTS-1:0] slot_open;
-
-  assign slot_open = ~slot_busy & ~(accept ? SLOTS'(1) << free_slot : '0);
-
+  // Pick it from the registered busy set alone. The slot taken by an accept still looks free
+  // for one cycle, but the splitter is in CHECK then, so that stale pick is never used.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       free_slot    <= '0;
       free_slot_ok <= 1'b1;
     end else begin
-      free_slot    <= slot_index(lowest_slot(slot_open));
-      free_slot_ok <= slot_open != '0;
+      free_slot    <= slot_index(lowest_slot(~slot_busy));
+      free_slot_ok <= slot_busy != '1;
     end
 
   // Validate, then cut into host reads

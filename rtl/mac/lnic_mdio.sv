@@ -8,9 +8,7 @@ module lnic_mdio #(
 
   // MDIO_COMMAND and MDIO_DATA
   input  logic        command_write,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] command_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] command_value,
   output logic [15:0] read_data,
 
@@ -32,7 +30,34 @@ module lnic_mdio #(
   logic [$clog2(HALF)-1:0] phase_count;
   logic        mdio_sync;
 
-  assign command_value = {busy, read, 4'b0000, phy_address, register_address, write_data};
+  logic        busy_shown;
+
+  assign command_value = {busy_shown, read, 4'b0000, phy_address, register_address, write_data};
+
+  // Register the command on its way in
+  // The strobe is decoded from the register bus in the top-level glue, so it arrives late.
+  // The frame therefore runs one cycle behind the write, and busy_shown gives the busy bit
+  // that an unregistered master would show, from the cycle after the write to its last bit.
+  logic        command_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] command;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        frame_ending;
+
+  assign frame_ending = busy && mdc && bit_index == 6'd63
+                     && phase_count == ($bits(phase_count))'(HALF - 2);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      busy_shown    <= 1'b0;
+    end else begin
+      command_valid <= command_write && !busy_shown;
+      busy_shown    <= busy_shown ? !frame_ending : command_write && command_data[31];
+    end
+
+  always_ff @(posedge clk)
+    command <= command_data;
 
   lnic_sync_bit mdio_in_sync (.clk(clk), .rst_n(rst_n), .d(mdio_in), .q(mdio_sync));
 
@@ -59,21 +84,21 @@ module lnic_mdio #(
       mdc     <= 1'b0;
       mdio_oe <= 1'b0;
       // Start a frame: preamble, start, opcode, addresses, turnaround, data
-      if (command_write && command_data[31]) begin
+      if (command_valid && command[31]) begin
         busy             <= 1'b1;
-        read             <= command_data[30];
-        phy_address      <= command_data[25:21];
-        register_address <= command_data[20:16];
-        write_data       <= command_data[15:0];
-        frame            <= {32'hFFFF_FFFF, 2'b01, command_data[30] ? 2'b10 : 2'b01,
-                             command_data[25:21], command_data[20:16], 2'b10, command_data[15:0]};
+        read             <= command[30];
+        phy_address      <= command[25:21];
+        register_address <= command[20:16];
+        write_data       <= command[15:0];
+        frame            <= {32'hFFFF_FFFF, 2'b01, command[30] ? 2'b10 : 2'b01,
+                             command[25:21], command[20:16], 2'b10, command[15:0]};
         bit_index        <= '0;
         phase_count      <= '0;
-      end else if (command_write) begin
-        read             <= command_data[30];
-        phy_address      <= command_data[25:21];
-        register_address <= command_data[20:16];
-        write_data       <= command_data[15:0];
+      end else if (command_valid) begin
+        read             <= command[30];
+        phy_address      <= command[25:21];
+        register_address <= command[20:16];
+        write_data       <= command[15:0];
       end
     end else begin
       phase_count <= phase_count + 1'b1;

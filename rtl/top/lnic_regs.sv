@@ -158,7 +158,6 @@ module lnic_regs
   logic          pll_locked_before;
   logic          error_pending;
 
-  assign reg_req_ready = state == RG_IDLE;
   assign err_vector    = error_vector;
   assign err_valid     = error_pending;
 
@@ -347,12 +346,25 @@ module lnic_regs
     end
   end
 
-  assign qm_req  = '{op: queue_op, queue: queue_number, field: address[4:2], value: request.data,
-                     count: 3'd0, requester: REQUESTER};
-  assign ext_req = request;
+  assign qm_req = '{op: queue_op, queue: queue_number, field: address[4:2], value: request.data,
+                    count: 3'd0, requester: REQUESTER};
 
-  assign sched_enable_queue = request.data[TXQ_BITS-1:0];
-  assign sched_enable_on    = request.data[31];
+  // Drive the outside units from a copy of the request
+  // The copy carries keep so that Yosys does not merge it with the decoder's own request
+  // flops. The address compares of the top-level glue then start near their loads and
+  // share no LUT with the decode.
+  reg_request_t outside_request;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      outside_request <= '0;
+    else if (reg_req_ready && reg_req_valid)
+      outside_request <= reg_req;
+
+  assign ext_req            = outside_request;
+  assign sched_enable_queue = outside_request.data[TXQ_BITS-1:0];
+  assign sched_enable_on    = outside_request.data[31];
 
   // Keep the exported settings in flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -504,6 +516,7 @@ module lnic_regs
       state              <= RG_CLEAR;
       clear_index        <= '0;
       request            <= '0;
+      reg_req_ready      <= 1'b0;
       wait_cycles        <= '0;
       response_status    <= ST_OK;
       reg_rsp_valid      <= 1'b0;
@@ -529,14 +542,17 @@ module lnic_regs
       case (state)
         RG_CLEAR: begin
           clear_index <= clear_index + 8'd1;
-          if (clear_index == 8'hFF)
-            state <= RG_IDLE;
+          if (clear_index == 8'hFF) begin
+            state         <= RG_IDLE;
+            reg_req_ready <= 1'b1;
+          end
         end
 
         RG_IDLE: begin
           if (reg_req_valid) begin
-            request <= reg_req;
-            state   <= RG_DECODE;
+            request         <= reg_req;
+            reg_req_ready   <= 1'b0;
+            state           <= RG_DECODE;
           end
         end
 
@@ -620,10 +636,14 @@ module lnic_regs
         RG_RESPOND: begin
           reg_rsp_valid <= 1'b1;
           reg_rsp       <= {response_data, response_status};
+          reg_req_ready <= 1'b1;
           state         <= RG_IDLE;
         end
 
-        default: state <= RG_IDLE;
+        default: begin
+          reg_req_ready <= 1'b1;
+          state         <= RG_IDLE;
+        end
       endcase
     end
   end
