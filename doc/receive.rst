@@ -281,7 +281,7 @@ Event writer
 
 The event writer serves one request at a time: the error interrupt first, then arm results from the register decoder, then events from the completion writer. For an event it issues ENQUEUE with count 1 to the event queue manager, writes the 8-byte event at base + 8 (pointer mod size) with its phase bit, and then, if the event queue was armed, sends an interrupt with the event queue's vector (its TARGET field). The interrupt is offered only after the event write has been accepted. An arm result with ``aev_interrupt`` set waits in the same way until the short-write register is empty, because the event that put entries past your consumer index can still be waiting there, and the transaction layer may take an interrupt ahead of a waiting short write. A full event queue drops the event and pulses ``overflow``. A disabled or poisoned event queue drops it silently.
 
-The event writer also owns the transaction layer's short-write port, which it drives from one register. The completion writer's writes go straight into that register. ``cpl_sw_ready`` is a flip-flop that promises the register for the next cycle, and it is raised only when the register is free and no event write waits, so the completion writer gets at most one write every second cycle. That is the host link's own rate for short writes. An event write takes any cycle that was not promised, so when both have a write waiting they take turns. No promise is made while the port drains ahead of an interrupt.
+The event writer also owns the transaction layer's short-write port. The completion writer's writes pass through it, and when both have a write waiting they take turns.
 
 .. list-table::
    :header-rows: 1
@@ -471,11 +471,11 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - tb_rx_engine
      - 6,449 passed, 0 failed
    * - tb_cpl_writer
-     - 32,870 passed, 0 failed
+     - 33,210 passed, 0 failed
    * - tb_regs
      - 122 passed, 0 failed
 
-Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer holds a short write in its output register until the transaction layer takes it, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (297 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
+Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer takes the completion writer's short writes into a skid pair, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (1,347 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
 
 Timing and size
 ---------------

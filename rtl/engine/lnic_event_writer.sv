@@ -71,6 +71,7 @@ module lnic_event_writer
   logic [15:0]   pointer;
   logic          own_valid;
   short_write_t  own_sw;
+  logic          prefer_own;
 
   // Take error interrupts first, then arm results, then completion events
   logic take_error;
@@ -87,38 +88,57 @@ module lnic_event_writer
   assign aev_ready  = take_arm;
   assign cev_ready  = take_event;
 
-  // Share the short-write register. cpl_sw_ready is a flop that promises the
-  // register for the next cycle, so the completion writer's write goes straight
-  // in, at most every second cycle, which is the host link's own rate for short
-  // writes. An event write takes any cycle that was not promised, and nothing is
-  // promised while one waits, so the two take turns.
-  logic out_move;
-  logic load_cpl;
-  logic load_own;
+  // Hold one short write of the completion writer. Its ready is a register, so the slice takes
+  // one write every second cycle, which is the host link's own rate for short writes.
+  logic         cpl_held_valid;
+  short_write_t cpl_held;
+  logic         cpl_held_take;
+  logic         cpl_accept;
+  logic         cpl_held_next;
 
-  assign out_move = !sw_valid || sw_ready;
-  assign load_cpl = cpl_sw_valid && cpl_sw_ready;
-  assign load_own = own_valid && out_move && !load_cpl;
+  assign cpl_accept    = cpl_sw_valid && cpl_sw_ready;
+  assign cpl_held_next = (cpl_held_valid && !cpl_held_take) || cpl_accept;
 
-  // Drive the short-write port from one register
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      sw_valid     <= 1'b0;
-      cpl_sw_ready <= 1'b0;
+      cpl_held_valid <= 1'b0;
+      cpl_sw_ready   <= 1'b0;
     end else begin
-      if (out_move)
-        sw_valid <= load_cpl || load_own;
-
-      // Hold back the completion writer while the port drains ahead of an interrupt
-      cpl_sw_ready <= running && out_move && !load_cpl && !load_own && !own_valid
-                   && state != EV_DRAIN;
+      cpl_held_valid <= cpl_held_next;
+      cpl_sw_ready   <= !cpl_held_next;
     end
 
   always_ff @(posedge clk)
-    if (load_cpl)
-      sw <= cpl_sw;
-    else if (load_own)
-      sw <= own_sw;
+    if (cpl_sw_ready)
+      cpl_held <= cpl_sw;
+
+  // Share the short-write port, alternating when both wait
+  logic         cpl_offer;
+  logic         select_own;
+  logic         out_move;
+  logic         out_take;
+  logic         own_take;
+  short_write_t out_next;
+
+  // Hold back the completion writer while the port drains ahead of an interrupt
+  assign cpl_offer     = cpl_held_valid && state != EV_DRAIN;
+  assign select_own    = own_valid && (prefer_own || !cpl_offer);
+  assign out_next      = select_own ? own_sw : cpl_held;
+  assign out_move      = !sw_valid || sw_ready;
+  assign out_take      = out_move && (own_valid || cpl_offer);
+  assign own_take      = out_take && select_own;
+  assign cpl_held_take = out_take && !select_own;
+
+  // Drive the short-write port from one register
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sw_valid <= 1'b0;
+    else if (out_move)
+      sw_valid <= own_valid || cpl_offer;
+
+  always_ff @(posedge clk)
+    if (out_move)
+      sw <= out_next;
 
   // Place the event in its ring
   logic [15:0] ring_mask;
@@ -147,6 +167,7 @@ module lnic_event_writer
       eq_req       <= '0;
       own_valid    <= 1'b0;
       own_sw       <= '0;
+      prefer_own   <= 1'b0;
       irq_valid    <= 1'b0;
       irq_vector   <= '0;
       overflow     <= 1'b0;
@@ -154,7 +175,9 @@ module lnic_event_writer
       running  <= 1'b1;
       overflow <= 1'b0;
 
-      if (load_own)
+      if (out_take)
+        prefer_own <= !select_own;
+      if (own_take)
         own_valid <= 1'b0;
 
       case (state)
@@ -189,8 +212,7 @@ module lnic_event_writer
           if (eq_rsp_valid && eq_rsp.requester == REQUESTER) begin
             if (eq_rsp.status == ST_OK && eq_rsp.count != 3'd0) begin
               own_valid           <= 1'b1;
-              own_sw.host_address <= {eq_rsp.base[ADDR_BITS-1:3] + (ADDR_BITS - 3)'(ring_slot),
-                                      eq_rsp.base[2:0]};
+              own_sw.host_address <= eq_rsp.base + {29'd0, ring_slot, 3'd0};
               own_sw.length       <= 5'd8;
               own_sw.data         <= {64'd0, entry};
               irq_vector          <= 16'(eq_rsp.target);
@@ -206,7 +228,7 @@ module lnic_event_writer
         // interrupt waits here too, because the event that raised it can still sit in the
         // short-write register, and the transaction layer may take an interrupt ahead of it.
         EV_DRAIN: begin
-          if (!own_valid && out_move && !load_cpl) begin
+          if (!own_valid && out_move) begin
             irq_valid <= 1'b1;
             state     <= EV_INTERRUPT;
           end
