@@ -290,6 +290,8 @@ PTP clock
 
 ``lnic_ptp_clock`` counts 64-bit nanoseconds with a 24-bit fraction in eth_tx. Every cycle it adds PTP_INCREMENT (8.24 fixed point, reset 0x08000000 = 8 ns) to the low word and the fraction, and adds the carry to the high word one cycle later. The low word shown is delayed by the same cycle, so the 64-bit value is always consistent. Writing PTP_SET_HIGH loads {PTP_SET_HIGH, PTP_SET_LOW}, clears the fraction and marks the time valid. Reading PTP_TIME_LOW latches the high word for the next read of PTP_TIME_HIGH.
 
+A request from the bridge is registered as it arrives and decoded in the next cycle into one strobe per register and access. The strobes act in the third cycle, so a write lands and its answer is given three eth_tx cycles after the request arrives.
+
 An eth_tx reset (a lock loss of the Ethernet PLL) clears the time and marks it invalid until you set it again. PTP_INCREMENT and PTP_SET_LOW, and the time-slot registers below, are reset only by ``config_rst_n``, so a lock loss keeps them. You make ``config_rst_n`` from the core reset with an ``lnic_reset_sync`` clocked by eth_tx. ``time_valid`` is an eth_tx signal, and STATUS bit2 must take it through ``lnic_sync_bit``.
 
 .. list-table::
@@ -303,7 +305,7 @@ An eth_tx reset (a lock loss of the Ethernet PLL) clears the time and marks it i
      - eth_tx clock, eth_tx reset, full reset released in eth_tx
    * - ``reg_valid``, ``reg_req``, ``reg_rsp_valid``, ``reg_rsp``
      - in, out
-     - far side of the eth_tx bridge, answered one cycle later for addresses 0x40 to 0x50
+     - far side of the eth_tx bridge, answered three cycles later for addresses 0x40 to 0x50
    * - ``time_ns[63:0]``, ``time_valid``, ``time_loaded``
      - out
      - time, valid flag, one-cycle pulse when the time is set
@@ -333,7 +335,7 @@ The durations and sets of all ports are kept in block RAM and cleared after a fu
 
 When the time is set, the schedule starts again from SLOT_BASE and catches up one slot per visit with every set closed. The elapsed time is counted in 32 bits, so SLOT_BASE must lie less than 4.29 s before the time when the schedule starts, and a catch-up over n slots takes 6n cycles. If you move the time far ahead, write a SLOT_BASE close to the new time. Write the schedule while SLOT_CONTROL bit0 is clear. A schedule whose first duration is 0 keeps every set closed. The pipeline needs at least five ports, which the six ports of the design provide.
 
-Register accesses are answered four eth_tx cycles after they arrive, because a read of a table takes its word from the read stage rather than from the slow block RAM output. The scheduler gets ``gate_open_core``, a copy through one ``lnic_sync_bit`` per set. Each set is an independent level, so a copy that is one cycle apart between sets does no harm.
+Register accesses are registered as they arrive and decoded in the next cycle into one strobe per register and access, so a write lands three eth_tx cycles after it arrives. Accesses are answered five eth_tx cycles after they arrive, because a read of a table takes its word from the read stage rather than from the slow block RAM output. The pipeline takes ``time_valid`` through one register of its own, so after the time is set every set stays closed for one cycle more than the restart alone would keep it. The gate outputs have a reset stage of their own inside the unit, released one eth_tx cycle after ``rst_n``. The scheduler gets ``gate_open_core``, a copy through one ``lnic_sync_bit`` per set. Each set is an independent level, so a copy that is one cycle apart between sets does no harm.
 
 Register bridge
 ---------------

@@ -30,6 +30,82 @@ module lnic_ptp_clock
   logic [31:0] set_low;
   logic [31:0] latched_high;
 
+  // Register the request as it arrives from the bridge
+  logic         request_valid;
+  reg_request_t request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request       <= '0;
+    end else begin
+      request_valid <= reg_valid;
+      request       <= reg_req;
+    end
+  end
+
+  // Decode into one strobe per register and access
+  logic        hit;
+  logic        load;
+  logic        write_set_low;
+  logic        write_increment;
+  logic        read_time_low;
+  logic        read_time_high;
+  logic        read_set_low;
+  logic        read_increment;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit             <= 1'b0;
+      load            <= 1'b0;
+      write_set_low   <= 1'b0;
+      write_increment <= 1'b0;
+      read_time_low   <= 1'b0;
+      read_time_high  <= 1'b0;
+      read_set_low    <= 1'b0;
+      read_increment  <= 1'b0;
+      write_data      <= '0;
+    end else begin
+      hit             <= 1'b0;
+      load            <= 1'b0;
+      write_set_low   <= 1'b0;
+      write_increment <= 1'b0;
+      read_time_low   <= 1'b0;
+      read_time_high  <= 1'b0;
+      read_set_low    <= 1'b0;
+      read_increment  <= 1'b0;
+      write_data      <= request.data;
+      if (request_valid) begin
+        case (request.address)
+          TIME_LOW: begin
+            hit           <= 1'b1;
+            read_time_low <= !request.write;
+          end
+          TIME_HIGH: begin
+            hit            <= 1'b1;
+            read_time_high <= !request.write;
+          end
+          SET_LOW: begin
+            hit           <= 1'b1;
+            write_set_low <= request.write;
+            read_set_low  <= !request.write;
+          end
+          SET_HIGH: begin
+            hit  <= 1'b1;
+            load <= request.write;
+          end
+          INCREMENT: begin
+            hit             <= 1'b1;
+            write_increment <= request.write;
+            read_increment  <= !request.write;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
   // Split the count so the long carry is taken one cycle later
   logic [23:0] fraction;
   logic [31:0] low;
@@ -38,10 +114,6 @@ module lnic_ptp_clock
   logic        carry;
 
   assign time_ns = {high, low_shown};
-
-  logic load;
-
-  assign load = reg_valid && reg_req.write && reg_req.address == SET_HIGH;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,7 +130,7 @@ module lnic_ptp_clock
         fraction   <= '0;
         low        <= set_low;
         low_shown  <= set_low;
-        high       <= reg_req.data;
+        high       <= write_data;
         carry      <= 1'b0;
         time_valid <= 1'b1;
       end else begin
@@ -69,50 +141,33 @@ module lnic_ptp_clock
     end
   end
 
-  // Register access
-  logic hit;
-
-  always_comb begin
-    case (reg_req.address)
-      TIME_LOW, TIME_HIGH, SET_LOW, SET_HIGH, INCREMENT: hit = 1'b1;
-      default:                                           hit = 1'b0;
-    endcase
-  end
-
   // Keep the settings through an eth_tx reset
   always_ff @(posedge clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       increment <= NOMINAL_INCREMENT;
       set_low   <= '0;
-    end else if (reg_valid && reg_req.write) begin
-      case (reg_req.address)
-        SET_LOW:   set_low   <= reg_req.data;
-        INCREMENT: increment <= reg_req.data;
-        default: ;
-      endcase
+    end else begin
+      if (write_set_low)   set_low   <= write_data;
+      if (write_increment) increment <= write_data;
     end
   end
 
+  // Answer in the cycle that a write lands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latched_high  <= '0;
       reg_rsp_valid <= 1'b0;
       reg_rsp       <= '0;
     end else begin
-      reg_rsp_valid <= reg_valid && hit;
+      reg_rsp_valid <= hit;
       reg_rsp       <= {32'd0, ST_OK};
-      if (reg_valid && !reg_req.write) begin
-        case (reg_req.address)
-          TIME_LOW: begin
-            reg_rsp.data <= low_shown;
-            latched_high <= high;
-          end
-          TIME_HIGH: reg_rsp.data <= latched_high;
-          SET_LOW:   reg_rsp.data <= set_low;
-          INCREMENT: reg_rsp.data <= increment;
-          default: ;
-        endcase
+      if (read_time_low) begin
+        reg_rsp.data <= low_shown;
+        latched_high <= high;
       end
+      if (read_time_high) reg_rsp.data <= latched_high;
+      if (read_set_low)   reg_rsp.data <= set_low;
+      if (read_increment) reg_rsp.data <= increment;
     end
   end
 

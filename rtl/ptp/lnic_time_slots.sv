@@ -34,59 +34,87 @@ module lnic_time_slots
   typedef logic [PORT_BITS-1:0]  port_t;
   typedef logic [ENTRY_BITS-1:0] entry_t;
 
-  // Decode the port and the register within the port window, and register the result
+  // Register the request as it arrives from the bridge
+  logic         request_valid;
+  reg_request_t request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request       <= '0;
+    end else begin
+      request_valid <= reg_valid;
+      request       <= reg_req;
+    end
+  end
+
+  // Decode the port and the register within the port window
   logic [3:0] port_field;
   logic       slot_region_in;
-  logic       is_control_in;
-  logic       is_base_low_in;
-  logic       is_base_high_in;
-  logic       hit_in;
+  logic       control_in;
+  logic       base_low_in;
+  logic       base_high_in;
+  logic       window_in;
+  logic       table_in;
 
-  assign port_field      = reg_req.address[15:12];
-  assign slot_region_in  = reg_req.address[11:6] == 6'b001000;
-  assign is_control_in   = reg_req.address[11:0] == 12'h240;
-  assign is_base_low_in  = reg_req.address[11:0] == 12'h248;
-  assign is_base_high_in = reg_req.address[11:0] == 12'h24C;
-  assign hit_in          = reg_valid && reg_req.address[23:16] == 8'h01 && port_field < 4'(PORT_COUNT)
-                           && (slot_region_in || is_control_in || is_base_low_in || is_base_high_in);
+  assign port_field     = request.address[15:12];
+  assign slot_region_in = request.address[11:6] == 6'b001000;
+  assign control_in     = request.address[11:0] == 12'h240;
+  assign base_low_in    = request.address[11:0] == 12'h248;
+  assign base_high_in   = request.address[11:0] == 12'h24C;
+  assign table_in       = slot_region_in || base_low_in || base_high_in;
+  assign window_in      = request_valid && request.address[23:16] == 8'h01 && port_field < 4'(PORT_COUNT);
 
+  // Register one strobe per register and access
   logic        hit;
-  logic        request_write;
+  logic        read_now;
+  logic        read_control;
+  logic        write_duration;
+  logic        write_sets;
+  logic        write_control;
+  logic        write_base_low;
+  logic        write_base_high;
   logic [31:0] request_data;
   port_t       port;
   logic [2:0]  slot_field;
-  logic        slot_region;
   logic        is_duration;
   logic        is_sets;
-  logic        is_control;
   logic        is_base_low;
   logic        is_base_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit           <= 1'b0;
-      request_write <= 1'b0;
-      request_data  <= '0;
-      port          <= '0;
-      slot_field    <= '0;
-      slot_region   <= 1'b0;
-      is_duration   <= 1'b0;
-      is_sets       <= 1'b0;
-      is_control    <= 1'b0;
-      is_base_low   <= 1'b0;
-      is_base_high  <= 1'b0;
+      hit             <= 1'b0;
+      read_now        <= 1'b0;
+      read_control    <= 1'b0;
+      write_duration  <= 1'b0;
+      write_sets      <= 1'b0;
+      write_control   <= 1'b0;
+      write_base_low  <= 1'b0;
+      write_base_high <= 1'b0;
+      request_data    <= '0;
+      port            <= '0;
+      slot_field      <= '0;
+      is_duration     <= 1'b0;
+      is_sets         <= 1'b0;
+      is_base_low     <= 1'b0;
+      is_base_high    <= 1'b0;
     end else begin
-      hit           <= hit_in;
-      request_write <= reg_req.write;
-      request_data  <= reg_req.data;
-      port          <= port_t'(port_field);
-      slot_field    <= reg_req.address[5:3];
-      slot_region   <= slot_region_in;
-      is_duration   <= slot_region_in && !reg_req.address[2];
-      is_sets       <= slot_region_in && reg_req.address[2];
-      is_control    <= is_control_in;
-      is_base_low   <= is_base_low_in;
-      is_base_high  <= is_base_high_in;
+      hit             <= window_in && (table_in || control_in);
+      read_now        <= window_in && !request.write && table_in;
+      read_control    <= window_in && !request.write && control_in;
+      write_duration  <= window_in && request.write && slot_region_in && !request.address[2];
+      write_sets      <= window_in && request.write && slot_region_in && request.address[2];
+      write_control   <= window_in && request.write && control_in;
+      write_base_low  <= window_in && request.write && base_low_in;
+      write_base_high <= window_in && request.write && base_high_in;
+      request_data    <= request.data;
+      port            <= port_t'(port_field);
+      slot_field      <= request.address[5:3];
+      is_duration     <= slot_region_in && !request.address[2];
+      is_sets         <= slot_region_in && request.address[2];
+      is_base_low     <= base_low_in;
+      is_base_high    <= base_high_in;
     end
   end
 
@@ -95,20 +123,17 @@ module lnic_time_slots
   (* ram_style = "block", no_rw_check *) logic [SETS-1:0] sets [PORT_COUNT * SLOTS];
   logic            clearing;
   entry_t          clear_entry;
-  logic            read_now;
   entry_t          lookup_entry_next;
   logic [31:0]     ram_duration;
   logic [SETS-1:0] ram_sets;
-
-  assign read_now = hit && !request_write && (slot_region || is_base_low || is_base_high);
 
   always_ff @(posedge clk) begin
     if (clearing) begin
       duration[clear_entry] <= '0;
       sets[clear_entry]     <= '0;
-    end else if (hit && request_write) begin
-      if (is_duration) duration[{port, slot_field}] <= request_data;
-      if (is_sets)     sets[{port, slot_field}]     <= request_data[SETS-1:0];
+    end else begin
+      if (write_duration) duration[{port, slot_field}] <= request_data;
+      if (write_sets)     sets[{port, slot_field}]     <= request_data[SETS-1:0];
     end
   end
 
@@ -131,8 +156,8 @@ module lnic_time_slots
   logic [31:0]           ram_base_high;
 
   always_ff @(posedge clk or negedge config_rst_n) begin
-    if (!config_rst_n)                    enable       <= '0;
-    else if (hit && request_write && is_control) enable[port] <= request_data[0];
+    if (!config_rst_n)      enable       <= '0;
+    else if (write_control) enable[port] <= request_data[0];
   end
 
   // Clear the bases along with the schedule
@@ -140,9 +165,9 @@ module lnic_time_slots
     if (clearing) begin
       base_low[port_t'(clear_entry)]  <= '0;
       base_high[port_t'(clear_entry)] <= '0;
-    end else if (hit && request_write) begin
-      if (is_base_low)  base_low[port]  <= request_data;
-      if (is_base_high) base_high[port] <= request_data;
+    end else begin
+      if (write_base_low)  base_low[port]  <= request_data;
+      if (write_base_high) base_high[port] <= request_data;
     end
   end
 
@@ -160,19 +185,33 @@ module lnic_time_slots
   // Address stage
   logic  lookup_valid;
   port_t lookup_port;
+  logic  advance;
+  port_t visit_following;
+  logic [2:0] visit_slot;
 
+  assign advance           = !read_now && !clearing;
   assign lookup_port_next  = read_now ? port : visit;
-  assign lookup_entry_next = read_now ? {port, slot_field} : {visit, slot[visit]};
+  assign lookup_entry_next = read_now ? {port, slot_field} : {visit, visit_slot};
 
+  // Track the slot of the visited port one cycle ahead, which is safe because its commit
+  // lands at least two cycles before its address stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      visit        <= '0;
-      lookup_valid <= 1'b0;
-      lookup_port  <= '0;
+      visit           <= '0;
+      visit_following <= port_t'(1);
+      visit_slot      <= '0;
+      lookup_valid    <= 1'b0;
+      lookup_port     <= '0;
     end else begin
-      lookup_valid <= !read_now && !clearing;
+      lookup_valid <= advance;
       lookup_port  <= lookup_port_next;
-      if (!read_now && !clearing) visit <= (visit == port_t'(PORT_COUNT - 1)) ? '0 : visit + 1'b1;
+      if (advance) begin
+        visit           <= visit_following;
+        visit_following <= (visit_following == port_t'(PORT_COUNT - 1)) ? '0 : visit_following + 1'b1;
+        visit_slot      <= slot[visit_following];
+      end else begin
+        visit_slot      <= slot[visit];
+      end
     end
   end
 
@@ -260,6 +299,16 @@ module lnic_time_slots
     else        plan_valid <= compute_valid;
   end
 
+  // Take the time valid flag through a local register, because it comes from the PTP clock
+  // across the eth_tx region. Gates stay closed for one cycle more after a set, as they do
+  // for the restart.
+  logic time_usable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) time_usable <= 1'b0;
+    else        time_usable <= time_valid;
+  end
+
   always_ff @(posedge clk) begin
     plan_port          <= compute_port;
     plan_running       <= compute_running;
@@ -271,7 +320,7 @@ module lnic_time_slots
     if (!compute_enable) begin
       plan_running <= 1'b0;
       plan_gate    <= '1;
-    end else if (!time_valid || compute_restart) begin
+    end else if (!time_usable || compute_restart) begin
       plan_running       <= 1'b0;
       plan_clear_restart <= compute_restart;
     end else if (!compute_running) begin
@@ -302,20 +351,35 @@ module lnic_time_slots
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running   <= '0;
-      restart   <= '0;
-      gate_open <= '0;
+      running <= '0;
+      restart <= '0;
       for (int i = 0; i < PORT_COUNT; i++) slot[i] <= '0;
     end else begin
       for (int i = 0; i < PORT_COUNT; i++) begin
         if (plan_valid && plan_port == port_t'(i)) begin
-          running[i]   <= plan_running;
-          slot[i]      <= plan_slot;
-          gate_open[i] <= plan_gate;
-          if (plan_clear_restart) restart[i]    <= 1'b0;
+          running[i] <= plan_running;
+          slot[i]    <= plan_slot;
+          if (plan_clear_restart) restart[i] <= 1'b0;
         end
         if (time_loaded) restart[i] <= 1'b1;
       end
+    end
+  end
+
+  // Give the gate flops a reset stage of their own, so the unit reset net stays small
+  (* keep *) logic gate_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) gate_rst_n <= 1'b0;
+    else        gate_rst_n <= 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
+      gate_open <= '0;
+    end else begin
+      for (int i = 0; i < PORT_COUNT; i++)
+        if (plan_valid && plan_port == port_t'(i)) gate_open[i] <= plan_gate;
     end
   end
 
@@ -327,7 +391,7 @@ module lnic_time_slots
     end
   end
 
-  // Answer three cycles after the request, from the registers or from the read stage. The
+  // Answer four cycles after the request, from the registers or from the read stage. The
   // block RAM outputs are slow, so the answer takes them one register later.
   logic        answer_valid;
   logic        answer_duration;
@@ -365,7 +429,7 @@ module lnic_time_slots
       answer_base_low  <= read_now && is_base_low && !clearing;
       answer_base_high <= read_now && is_base_high && !clearing;
       answer_value     <= '0;
-      if (hit && !request_write && is_control) answer_value <= 32'(enable[port]);
+      if (read_control) answer_value <= 32'(enable[port]);
 
       late_valid     <= answer_valid;
       late_duration  <= answer_duration;
