@@ -103,16 +103,20 @@ Transmitter
 
 The transmitter sends seven preamble bytes, the start-of-frame delimiter, the frame, zero padding up to 60 bytes and the FCS. At least 13 idle cycles separate two frames, one more than the 12-byte gap that the standard requires. TXC comes from an ODDRX1F with D0 = 1 and D1 = 0, so it is edge-aligned with the data, and you must set the PHY to add its transmit clock delay over MDIO. TXD and TX_CTL come from ODDRX1F cells with the low nibble and TX_EN on the rising edge, and the high nibble and TX_EN xor TX_ER on the falling edge.
 
+The transmitter is built in two register stages. The state machine fills a line stage (the next byte and its enable, error, fold, FCS and delimiter flags), and the output stage copies it into ``gmii_*`` and keeps the CRC. The CRC folds the registered line byte, and during the FCS it is shifted right by eight bits per byte, so no byte select or state decode sits in front of it. A frame therefore reaches the ODDRX1F cells one eth_tx cycle after the state machine starts it, with the gap and the frame unchanged.
+
+The transmitter reads the data FIFO with a registered request (``take``), decided one cycle ahead. A word is taken in the cycle in which its byte 3 is sent, or in the cycle after the last byte of a shorter last word, and in every cycle of a discard. ``rd_ready`` of the data FIFO is therefore a flip-flop, and only one gate sits between it and the RAM enable, the read registers and the pointers.
+
 The transmit timestamp is the PTP time, in ns [31:0], at which the first nibble of the delimiter leaves the ODDRX1F. It is the time of the cycle in which the delimiter is in the output register, so the stamp does not depend on the PTP increment.
 
-Each MAC keeps its own registered copy of ``time_ns`` and ``gate_open``, so the six ports do not share one far register. The copy of the time is one cycle old. The transmitter samples the copy one cycle after the delimiter cycle, so the transmit stamp is exact for any PTP_INCREMENT. The receive stamp subtracts 52 ns from the copy instead of 60 ns from the time, which is exact while PTP_INCREMENT is 8 ns, as it is in the testbenches. For an increment between 8 and 9 ns a receive stamp is 1 ns early in a fraction of frames equal to the excess over 8 ns (one frame in 1,250 at +100 ppm), and for an increment below 8 ns it is 1 ns late in the same proportion. The copy of the gates adds one eth_tx cycle (8 ns) to a gate change.
+Each MAC keeps its own registered copy of ``time_ns``, so the six ports do not share one far register. The copy of the time is one cycle old. The transmitter samples the copy one cycle after the delimiter cycle, so the transmit stamp is exact for any PTP_INCREMENT. The receive stamp subtracts 52 ns from the copy instead of 60 ns from the time, which is exact while PTP_INCREMENT is 8 ns, as it is in the testbenches. For an increment between 8 and 9 ns a receive stamp is 1 ns early in a fraction of frames equal to the excess over 8 ns (one frame in 1,250 at +100 ppm), and for an increment below 8 ns it is 1 ns late in the same proportion.
 
 While MAC_CONTROL bit0 is clear, no frame starts. Frames already in the FIFO wait.
 
 Gates
 ~~~~~
 
-When a frame is about to start, the transmitter looks at ``gate_open[tx_set]`` in eth_tx. A frame whose set is closed is not started. Its words are read out of the FIFO and dropped, and it is reported with ``txd_status`` 1 (gated). From then on the transmitter keeps a hold mark on that set and reports every later frame of the set as gated, even if the set opens again, until a frame of the set arrives with ``tx_resend`` set. That frame clears the mark. The hold keeps each queue's order when a later grant's frame would otherwise overtake a parked one.
+When a frame is about to start, the transmitter looks at ``gate_open[tx_set]`` in eth_tx. It registers the gate and the hold mark of the set of the record at the head of the frame record FIFO, and it acts on a record from its second cycle at the head, when both lookups belong to it. A gate change is therefore seen one eth_tx cycle (8 ns) after it, and a frame that starts reaches the pins one cycle later. A record that arrives while the transmitter is idle starts one cycle later than a waiting one. The record is removed from the FIFO in the cycle after it is started or gated, from a register. A frame whose set is closed is not started. Its words are read out of the FIFO and dropped, and it is reported with ``txd_status`` 1 (gated). From then on the transmitter keeps a hold mark on that set and reports every later frame of the set as gated, even if the set opens again, until a frame of the set arrives with ``tx_resend`` set. That frame clears the mark. The hold keeps each queue's order when a later grant's frame would otherwise overtake a parked one.
 
 A frame with ``tx_resend`` set whose set is closed is not dropped at once. It stays at the head of the FIFO, and the frames behind it wait, until its set opens or 1,536 eth_tx cycles (12.3 us, one maximum frame time) have passed. It starts in the cycle in which it sees the set open. When the wait runs out, it is gated like any other frame and the hold mark is set again. The engine reads a parked list again before its set opens, and the wait lets the list's first frame start at the opening. The bound keeps a set that stays closed from holding up the other sets for longer than the frame that a close leaves on the wire.
 
@@ -662,6 +666,63 @@ The six MACs went from 10,326 to 7,878 LUT sites and from 9,174 to 6,360 flip-fl
 Before the change eth_tx failed on both seeds (and at 161.1 and 159.6 MHz on seeds 3 and 4), on the path from the frame record through the gate check to the record FIFO's read enable. The transmitter now takes its enable through one more flop with its own reset, which removes the reset term from that read enable, and the record FIFO's read side keeps its next Gray code in a register. The core clock is lower than before because the stamp FIFO is read without a register, so its LUT RAM read and the 6-bit sequence compare sit in front of the receive side's output registers. The longest core path ends at the synchronous reset of ``rx_timestamp``.
 
 An earlier placement failed eth_tx at 158.6 MHz on a path from the frame record through the gate check to the clear of the transmit stamp, so the transmitter never clears its stamp at the gate check. Gated frames get their zero timestamp on the core side. ``lnic_mac_counter_bank`` alone reaches 127.2 MHz (seed 1) and 125.6 MHz (seed 2) against 93.3 MHz. Its longest path runs from the block RAM output through the 32-bit adder back to the RAM's write data. ``lnic_time_slots`` alone, at 166.7 MHz for eth_tx and 93.3 MHz for the core copy of the gates, reaches 191.7 MHz (seed 1) and 194.2 MHz (seed 2) in eth_tx. Before its register answers were taken from the read stage, it failed at 148.6 MHz on the path from the block RAM output to ``reg_rsp``. The run with the real I/O cells on the pins of port 0 was not repeated, and nextpnr in these versions reports setup only, so hold was not checked.
+
+In the placement of the whole design, eth_tx failed by up to 5.3 ns in the MACs of ports 0 to 2. The worst path ran from the last-word bit of the data FIFO's output through the transmitter's ``data_ready`` into the FIFO's read registers, its RAM enable and its pointers (six LUT levels). The next ran from the transmitter's state through the byte select into the CRC register (five to six levels). The transmitter now takes words on a registered request and keeps the CRC behind a line stage, and it looks up the gate and hold of the head record in registers. The MAC was synthesized and placed again alone as above, with the same stand-ins for the I/O cells. LUT levels were counted in the Yosys netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Levels before
+     - Levels after
+   * - data FIFO last-word bit or ``rd_ready`` to ``rd_data`` enable
+     - 6
+     - 1
+   * - the same start to the RAM enable (CEB)
+     - 5
+     - 1
+   * - the same start to the read pointers and the next Gray code
+     - 5
+     - 1
+   * - the same start to ``ram_valid``, ``rd_valid`` and ``has_space``
+     - 7
+     - 3
+   * - transmitter state to the CRC register
+     - 6
+     - no path, the CRC takes only line-stage registers
+   * - head record to the record FIFO's read enable and pointers
+     - 6
+     - 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lnic_rgmii_mac``
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - LUT sites
+     - eth_tx, seed 1
+     - eth_tx, seed 2
+   * - before
+     - 836
+     - 121
+     - 31
+     - 1,057
+     - 1,264
+     - 167.4 MHz
+     - 176.5 MHz
+   * - now
+     - 850
+     - 121
+     - 31
+     - 1,068
+     - 1,278
+     - 189.9 MHz
+     - 184.4 MHz
+
+These counts include the stand-ins and differ from the table above, which was counted without them. The core clock reached 110.6 and 125.0 MHz and eth_rx 201.1 and 169.3 MHz in the same runs, against 115.0 and 119.0 MHz and 190.7 and 195.2 MHz before. The receiver did not change, so the eth_rx spread is placement noise. The CRC loop inside the transmitter still has four to five levels, but its only inputs are the line stage and the CRC register itself. The empty flag of the data FIFO is five levels after ``rd_ready``, because ABC does not keep the fetch at the last gate of that compare. The whole design was not placed again.
 
 Known issues
 ------------

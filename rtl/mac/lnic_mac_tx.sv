@@ -44,11 +44,12 @@ module lnic_mac_tx (
   logic [10:0] length;
   logic        long_enough;
   logic [31:0] crc;
-  logic [7:0]  crc_byte;
   logic [31:0] crc_next;
   logic        stamp_due;
   logic        stamp_late;
   logic [7:0]  next_byte;
+  logic        take;
+  logic        take_next;
 
   logic        frame_resend;
   logic [2:0]  frame_set;
@@ -58,47 +59,114 @@ module lnic_mac_tx (
   logic        word_end;
   logic        frame_waits;
 
+  // Look up the gate and the hold of the record's set in registers. A record is acted on from
+  // its second cycle at the head, when both lookups belong to it. The gate lookup replaces the
+  // local copy of the gates, so a gate change still takes one cycle to be seen.
+  logic set_open;
+  logic set_held;
+  logic record_seen;
+
   assign frame_resend = info_word[11];
   assign frame_set    = info_word[10:8];
-  assign frame_gated  = (held[frame_set] && !frame_resend) || !gate_open[frame_set];
+  assign frame_gated  = (set_held && !frame_resend) || !set_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_open    <= 1'b0;
+      set_held    <= 1'b0;
+      record_seen <= 1'b0;
+    end else begin
+      set_open    <= gate_open[frame_set];
+      set_held    <= held[frame_set];
+      record_seen <= info_valid && !info_ready;
+    end
+  end
 
   // Keep a resend frame of a closed set at the head until its set opens, for at most WAIT_LIMIT cycles, so
   // that a parked list fetched ahead of its slot starts at the opening. Frames behind it wait too. The
   // length counter is free in IDLE and counts the wait. It never passes WAIT_LIMIT there, so its top two
   // bits are enough to find the end, which keeps the compare off this late path.
-  assign frame_waits  = frame_resend && !gate_open[frame_set] && length[10:9] != WAIT_LIMIT[10:9];
+  assign frame_waits  = frame_resend && !set_open && length[10:9] != WAIT_LIMIT[10:9];
 
   assign word_last  = data_word[34];
   assign word_bytes = data_word[33:32];
   assign word_end   = byte_index == 2'd3 || (word_last && byte_index == word_bytes);
   assign next_byte  = data_word[8*byte_index +: 8];
 
-  // Fold each byte in as it is registered, so the CRC is complete when the FCS starts. Folding
-  // in the CRC's own low byte shifts it right by eight, which sends the FCS out through the
-  // same step.
+  // Line stage. The state machine fills these registers a cycle ahead of the output register,
+  // so the CRC folds a registered byte and needs no byte select or state decode in front.
+  logic [7:0] line_data;
+  logic       line_load;
+  logic       line_en;
+  logic       line_er;
+  logic       line_fold;
+  logic       line_fcs;
+  logic       line_sfd;
+
+  lnic_mac_crc32 crc_step (.crc_in(crc), .data(line_data), .crc_out(crc_next));
+
+  // Remove the record in the cycle after it is started or gated, from a register, so the record
+  // FIFO's read enable and pointers see no gate check. The record is not used again after its
+  // decision.
+  logic enabled;
+  logic record_ready;
+  logic record_done;
+
+  assign record_ready = info_valid && record_seen && enabled;
+  assign info_ready   = record_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled     <= 1'b0;
+      record_done <= 1'b0;
+    end else begin
+      enabled     <= enable;
+      record_done <= state == IDLE && record_ready && !frame_waits;
+    end
+  end
+
+  assign data_ready = take;
+  assign done_valid = rst_n && state == REPORT;
+  assign done_word  = {status, timestamp};
+
+  // Decide the next read of the data FIFO a cycle ahead. A word is taken when its last byte
+  // is out, at index 3, or in the cycle after the end of a shorter last word. Every word
+  // is taken while a frame is discarded.
   always_comb begin
     case (state)
-      DATA:    crc_byte = next_byte;
-      FCS:     crc_byte = crc[7:0];
-      default: crc_byte = 8'h00;
+      IDLE:    take_next = record_ready && !frame_waits && frame_gated;
+      DISCARD: take_next = !(data_valid && word_last);
+      DATA:    take_next = !data_valid || byte_index == 2'd2
+                           || (word_last && !byte_index[1] && byte_index == word_bytes);
+      default: take_next = 1'b0;
     endcase
   end
 
-  lnic_mac_crc32 crc_step (.crc_in(crc), .data(crc_byte), .crc_out(crc_next));
-
-  // Take enable through one more flop with the domain reset, so the record FIFO's read enable
-  // needs no term for the reset and is one gate shorter
-  logic enabled;
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) enabled <= 1'b0;
-    else        enabled <= enable;
+    if (!rst_n) take <= 1'b0;
+    else        take <= take_next;
   end
 
-  assign info_ready = state == IDLE && enabled && !(info_valid && frame_waits);
-  assign data_ready = rst_n && ((state == DISCARD) || (state == DATA && word_end));
-  assign done_valid = rst_n && state == REPORT;
-  assign done_word  = {status, timestamp};
+  // Output stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc       <= '1;
+      stamp_due <= 1'b0;
+      gmii_en   <= 1'b0;
+      gmii_er   <= 1'b0;
+      gmii_data <= '0;
+    end else begin
+      gmii_en   <= line_en;
+      gmii_er   <= line_er;
+      stamp_due <= line_sfd;
+      if (line_load) gmii_data <= line_fcs ? ~crc[7:0] : line_data;
+
+      // Fold data and pad bytes, shift the FCS out a byte at a time and start again otherwise
+      if (line_fold)     crc <= crc_next;
+      else if (line_fcs) crc <= {8'h00, crc[31:8]};
+      else               crc <= '1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,15 +178,20 @@ module lnic_mac_tx (
       byte_index <= '0;
       length      <= '0;
       long_enough <= 1'b0;
-      crc         <= '1;
-      stamp_due  <= 1'b0;
-      stamp_late <= 1'b0;
-      gmii_en    <= 1'b0;
-      gmii_er    <= 1'b0;
-      gmii_data  <= '0;
+      stamp_late  <= 1'b0;
+      line_data   <= '0;
+      line_load   <= 1'b0;
+      line_en     <= 1'b0;
+      line_er     <= 1'b0;
+      line_fold   <= 1'b0;
+      line_fcs    <= 1'b0;
+      line_sfd    <= 1'b0;
     end else begin
-      gmii_er   <= 1'b0;
-      stamp_due  <= 1'b0;
+      line_load  <= 1'b0;
+      line_er    <= 1'b0;
+      line_fold  <= 1'b0;
+      line_fcs   <= 1'b0;
+      line_sfd   <= 1'b0;
       stamp_late <= stamp_due;
       count      <= count + 1'b1;
 
@@ -129,11 +202,11 @@ module lnic_mac_tx (
       case (state)
         // Check the gate and the hold of the frame's set
         IDLE: begin
-          gmii_en <= 1'b0;
+          line_en <= 1'b0;
           length  <= '0;
-          if (info_valid && enabled && frame_waits) begin
+          if (record_ready && frame_waits) begin
             length <= length + 1'b1;
-          end else if (info_valid && enabled) begin
+          end else if (record_ready) begin
             count     <= '0;
             if (frame_resend) held[frame_set] <= 1'b0;
             if (frame_gated) begin
@@ -149,18 +222,18 @@ module lnic_mac_tx (
 
         // Drop the rest of a gated or broken frame
         DISCARD: begin
-          gmii_en <= 1'b0;
+          line_en <= 1'b0;
           if (data_valid && word_last) state <= REPORT;
         end
 
         // Send seven preamble bytes and the delimiter
         PREAMBLE: begin
-          gmii_en   <= 1'b1;
-          gmii_data <= 8'h55;
-          crc       <= '1;
+          line_en   <= 1'b1;
+          line_load <= 1'b1;
+          line_data <= 8'h55;
           if (count == 4'd7) begin
-            gmii_data  <= 8'hD5;
-            stamp_due  <= 1'b1;
+            line_data  <= 8'hD5;
+            line_sfd   <= 1'b1;
             byte_index <= '0;
             length      <= '0;
             long_enough <= 1'b0;
@@ -171,12 +244,13 @@ module lnic_mac_tx (
         // Stream the frame a byte at a time
         DATA: begin
           if (!data_valid) begin
-            gmii_er <= 1'b1;
+            line_er <= 1'b1;
             status  <= ERROR;
             state   <= DISCARD;
           end else begin
-            gmii_data  <= next_byte;
-            crc        <= crc_next;
+            line_data  <= next_byte;
+            line_load  <= 1'b1;
+            line_fold  <= 1'b1;
             length     <= length + 1'b1;
             if (length == 11'd58) long_enough <= 1'b1;
             byte_index <= byte_index + 1'b1;
@@ -188,23 +262,24 @@ module lnic_mac_tx (
 
         // Pad short frames to 60 bytes
         PAD: begin
-          gmii_data <= 8'h00;
-          crc       <= crc_next;
+          line_data <= 8'h00;
+          line_load <= 1'b1;
+          line_fold <= 1'b1;
           length    <= length + 1'b1;
           count     <= '0;
           if (length == 11'd59) state <= FCS;
         end
 
-        // Append the frame check sequence, shifting the finished CRC out a byte at a time
+        // Append the frame check sequence, which the output stage takes from the CRC
         FCS: begin
-          gmii_data <= ~crc[7:0];
-          crc       <= crc_next;
+          line_load <= 1'b1;
+          line_fcs  <= 1'b1;
           if (count == 4'd3) state <= GAP;
         end
 
         // Keep twelve idle bytes between frames
         GAP: begin
-          gmii_en <= 1'b0;
+          line_en <= 1'b0;
           if (count == 4'd14) state <= REPORT;
         end
 
