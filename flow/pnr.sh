@@ -19,20 +19,37 @@ mkdir -p "$out"
 # place and route
 echo "pnr: grade $grade seed $seed, $placer placer, $router, into $out"
 start=$(date +%s)
+rm -f "$out/routed.json" "$out/report.json"
+nextpnr_status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed "$grade" \
   --json "$netlist" --lpf constr/lnic.lpf \
   --seed "$seed" --placer "$placer" --router "$router" $extra \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/lnic.config" \
-  --write "$out/routed.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || {
-  tail -30 "$out/nextpnr.log"; echo "pnr: nextpnr failed"; exit 1; }
+  --write "$out/routed.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || nextpnr_status=$?
 echo "pnr: finished in $(( $(date +%s) - start )) s"
+
+# A clock that misses its target ends nextpnr with an error after the routed
+# netlist is written, so the checks still run and the stage still fails.
+status=0
+if [ $nextpnr_status -ne 0 ]; then
+  status=1
+  if grep -q "^ERROR: Max frequency for clock" "$out/nextpnr.log" \
+      && ! grep "^ERROR:" "$out/nextpnr.log" | grep -qv "^ERROR: Max frequency for clock" \
+      && [ -s "$out/routed.json" ] && [ -s "$out/report.json" ]; then
+    grep "^ERROR:" "$out/nextpnr.log"
+    echo "pnr: timing missed, routed outputs written"
+  else
+    tail -30 "$out/nextpnr.log"
+    echo "pnr: nextpnr failed"
+    exit 1
+  fi
+fi
 
 # draw the placement
 python3 flow/placement_png.py "$out/routed.json" "$out/placement.png"
 
 # judge every clock, hold and crossings too
-status=0
 python3 flow/check_timing.py "$out" | tee "$out/timing.txt" || status=1
 python3 flow/check_hold.py "$out/report.json" --speed "$grade" > "$out/hold.txt" 2>&1 || status=1
 tail -3 "$out/hold.txt"
