@@ -756,6 +756,14 @@ The grant itself uses registered figures: the credit left per class, the window 
 replay-buffer room are each a cycle old, which is safe because the intake is busy in the cycle
 after every grant.
 
+A record assembler computes the next count, pair count, flit count and free count for each
+combination of a push and a last take from its registers, and the push and the take only select
+among the four results. Whether the pair being sent is the last one is kept in a register that
+is updated at the grant and at each take. Acks, naks and a warm restart all release the replay
+buffer to the number held in ``release_seq``. The link layer loads the far expected number into
+it when a status arrives, so in the cycle of a warm start it already holds the release point,
+and the window check, the packet table read and the sequence compares start from registers.
+
 Ports toward other units
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -799,6 +807,13 @@ taken in the same cycle go to the link in that order.
 in the cycle of the ``link_down`` pulse, and the DMA engine drops every beat presented with
 ``link_down``. ``cold_restart`` has its own register at the boundary and follows ``link_down``
 by one cycle.
+
+The link layer keeps two copies of its ``link_down`` register and five of its cold-restart
+register, each marked ``keep``. ``link_down`` at the port leaves from its own copy, and the
+transaction layer uses the other. The cold-restart copies go to the posted intake, the read path,
+the tag state, the register engine and the boundary register. ``link_state``, ``link_epoch``,
+``crc_errors``, ``replays`` and ``retrains`` are registered once more at the boundary, so the
+register decoder sees a change one cycle after the link layer makes it.
 
 Choices not fixed by the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -955,7 +970,8 @@ seeds 1 and 2. Grade 7 was not rerun.
 At grade 7 the worst path is the record count update in ``lnic_transaction_records``
 (count, packet end compare, next count, pair count, length register), 11.8 ns against
 10.75 ns. Computing the pair count for each possible next count from registers and selecting
-among them would take two adders off it. That has not been done. Hold time is not reported by
+among them would take two adders off it. That change was made later and is described at the end
+of this section. Hold time is not reported by
 these runs, and the unit has not yet been timed inside the full design.
 
 The packet table and the register records were then moved to block RAM, and the free-record
@@ -1040,3 +1056,80 @@ Most of the saving came from the tag state (about 290 LUT4) and the short-comple
 functions of both directions still come to about 1,800 LUT4, and the tag lookups and updates
 take about 850 in the netlist. The unit remains well above the
 architecture's estimate of 4,000 LUTs for the whole host link. Grade 7 was not rerun.
+
+In the placed whole design the worst core-clock paths of the host link started at the
+cold-restart and ``link_down`` registers, which drove the record assemblers, the transmitter
+credits and the DMA engine from one flop each, at the warm-start select in front of the release
+compares of the transmitter, and at the link state registers that also fed the register
+decoder. The changes under Ports toward other units and Transmit path address these. No port
+moved by a cycle except the five status outputs, which the register decoder only reads, so no
+rate or bound of this chapter changes. The table compares ``synth_ecp5 -nowidelut`` of
+``lnic_host_link`` alone and nextpnr-ecp5 at grade 8 with ``--placer static --freq 93``.
+
+.. list-table:: lnic_host_link before and after the register copies, ``-nowidelut``
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - DP16KD
+     - LUT sites
+     - Seed 1
+     - Seed 2
+   * - before
+     - 5,746
+     - 405
+     - 134
+     - 4,060
+     - 14
+     - 7,360
+     - 94.42 MHz
+     - 97.41 MHz
+   * - after
+     - 5,895
+     - 450
+     - 134
+     - 4,168
+     - 14
+     - 7,599
+     - 100.83 MHz
+     - 102.72 MHz
+
+The logic depth of the paths was counted in the netlists as LUT4 and CCU2C cells between two
+flops.
+
+.. list-table:: Logic depth of the placed worst paths
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - cold restart to the posted record count, length, flits and free count
+     - 4 LUT4, 4 CCU2C
+     - 7 LUT4
+   * - cold restart to any flop
+     - 5 LUT4, 6 CCU2C
+     - 9 LUT4
+   * - ``link_down`` to any flop
+     - 6 LUT4, 6 CCU2C
+     - 7 LUT4
+   * - ``link_down`` and ``cold_restart`` to the port toward the DMA engine
+     - shared flop
+     - own flop
+   * - any flop to the posted record count, length, flits and free count
+     - 4 LUT4, 6 CCU2C
+     - 9 LUT4
+   * - any flop to ``send_seq``
+     - 8 LUT4, 6 CCU2C
+     - 8 LUT4, 6 CCU2C
+   * - status toward the register decoder
+     - shared state flops
+     - own flops
+
+The ``send_seq`` path now starts its compare chains at registers, but the select behind them is
+still eight LUTs deep. The cold-restart copies drive 2 to 130 loads each, but up to nine LUTs
+still follow them, mostly in the register engine and the posted intake. The unit has not yet
+been placed again in the whole design, and grade 7 was not rerun.
+

@@ -89,11 +89,16 @@ module lnic_host_link
   traffic_class_e            free_class;
   logic [4:0]                free_flits;
   logic                      link_up;
-  logic                      link_lost;
-  logic                      link_cold;
+  logic [1:0]                link_lost;
+  logic [4:0]                link_cold;
   logic                      cold_pulse;
+  logic [2:0]                state_now;
+  logic                      epoch_now;
+  logic [31:0]               crc_errors_now;
+  logic [31:0]               replays_now;
+  logic [31:0]               retrains_now;
 
-  lnic_link_layer #(.TRAIN_HOLD(TRAIN_HOLD)) link (
+  lnic_link_layer #(.TRAIN_HOLD(TRAIN_HOLD), .DOWN_COPIES(2), .COLD_COPIES(5)) link (
     .clk            (clk),
     .rst_n          (rst_n),
     .sweep_done     (sweep_done),
@@ -127,21 +132,27 @@ module lnic_host_link
     .active         (link_up),
     .link_down      (link_lost),
     .cold_restart   (link_cold),
-    .link_state     (link_state),
-    .link_epoch     (link_epoch),
-    .crc_errors     (crc_errors),
-    .replays        (replays),
-    .retrains       (retrains)
+    .link_state     (state_now),
+    .link_epoch     (epoch_now),
+    .crc_errors     (crc_errors_now),
+    .replays        (replays_now),
+    .retrains       (retrains_now)
   );
+
+  assign link_down = link_lost[1];
 
   lnic_transaction_layer transaction (
     .clk              (clk),
     .rst_n            (rst_n),
     .sweep_done       (sweep_done),
     .link_up          (link_up),
-    .link_lost        (link_lost),
-    .link_cold        (link_cold),
-    .epoch            (link_epoch),
+    .link_lost        (link_lost[0]),
+    .cold_posted      (link_cold[0]),
+    .cold_read        (link_cold[1]),
+    .cold_tags        (link_cold[2]),
+    .cold_register    (link_cold[3]),
+    .cold_state       (link_cold[4]),
+    .epoch            (epoch_now),
     .tx_request       (tx_request),
     .tx_kind          (tx_kind),
     .tx_length        (tx_length),
@@ -190,7 +201,6 @@ module lnic_host_link
     .irq_ready        (irq_ready),
     .irq_vector       (irq_vector),
     .link_active      (link_active),
-    .link_down        (link_down),
     .cold_restart     (cold_pulse),
     .posted_idle      (posted_idle)
   );
@@ -201,5 +211,22 @@ module lnic_host_link
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) cold_restart <= 1'b0;
     else        cold_restart <= cold_pulse;
+
+  // Status toward the register decoder leaves from its own flops, a cycle behind the link layer,
+  // so the decoder does not share the state flops of the link layer
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      link_state <= '0;
+      link_epoch <= 1'b0;
+      crc_errors <= '0;
+      replays    <= '0;
+      retrains   <= '0;
+    end else begin
+      link_state <= state_now;
+      link_epoch <= epoch_now;
+      crc_errors <= crc_errors_now;
+      replays    <= replays_now;
+      retrains   <= retrains_now;
+    end
 
 endmodule

@@ -15,7 +15,9 @@ module lnic_link_layer
   parameter int POSTED_CAPACITY      = 18,
   parameter int NONPOSTED_CAPACITY   = 12,
   parameter int COMPLETION_CAPACITY  = 0,
-  parameter bit UNLIMITED_COMPLETION = 1'b1
+  parameter bit UNLIMITED_COMPLETION = 1'b1,
+  parameter int DOWN_COPIES          = 1,
+  parameter int COLD_COPIES          = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -56,8 +58,8 @@ module lnic_link_layer
 
   // State
   output logic                       active,
-  output logic                       link_down,
-  output logic                       cold_restart,
+  output logic [DOWN_COPIES-1:0]     link_down,
+  output logic [COLD_COPIES-1:0]     cold_restart,
   output logic [2:0]                 link_state,
   output logic                       link_epoch,
   output logic [31:0]                crc_errors,
@@ -145,6 +147,7 @@ module lnic_link_layer
   // window check
   logic                ack_event;
   logic                nak_event;
+  logic                status_arrived;
   logic [SEQ_BITS-1:0] release_seq;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -156,11 +159,15 @@ module lnic_link_layer
       nak_event <= is_nak && take_control && !cold_start;
     end
 
+  // Load the far expected number when a status arrives, so in the cycle of a warm start
+  // release_seq already holds the point that the transmitter releases to
   always_ff @(posedge clk)
-    release_seq <= is_ack ? control_flit[123:113] + 1'b1 : control_flit[123:113];
+    if (status_arrived)
+      release_seq <= far_expected;
+    else
+      release_seq <= is_ack ? control_flit[123:113] + 1'b1 : control_flit[123:113];
 
   // Far status, checked in the cycle it arrives
-  logic                   status_arrived;
   logic                   status_seen;
   logic                   status_fresh;
   logic                   status_warm_ok;
@@ -328,15 +335,11 @@ module lnic_link_layer
       replay_run   <= '0;
       retrain_run  <= '0;
       train_start  <= 1'b0;
-      link_down    <= 1'b0;
-      cold_restart <= 1'b0;
       crc_errors   <= '0;
       replays      <= '0;
       retrains     <= '0;
     end else begin
       train_start  <= 1'b0;
-      link_down    <= cold_start;
-      cold_restart <= cold_start;
 
       if (crc_error)
         crc_errors <= crc_errors + 1'b1;
@@ -405,11 +408,29 @@ module lnic_link_layer
       endcase
 
       // Entering DOWN errors the outstanding reads and starts a new epoch
-      if (state != LINK_DOWN && go_down) begin
-        link_down  <= 1'b1;
+      if (state != LINK_DOWN && go_down)
         link_epoch <= !link_epoch;
-      end
     end
+
+  // Keep one flop per group of loads, because Yosys would otherwise merge the copies back into
+  // one flop whose fanout spans the host link and the DMA engine
+  logic down_next;
+
+  assign down_next = cold_start || (state != LINK_DOWN && go_down);
+
+  for (genvar i = 0; i < DOWN_COPIES; i++) begin : down_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) link_down[i] <= 1'b0;
+      else        link_down[i] <= down_next;
+  end
+
+  for (genvar i = 0; i < COLD_COPIES; i++) begin : cold_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) cold_restart[i] <= 1'b0;
+      else        cold_restart[i] <= cold_start;
+  end
 
   // Let the last flits out before sending training
   always_ff @(posedge clk or negedge rst_n)

@@ -529,16 +529,19 @@ module lnic_link_tx
   logic  release_in_window;
   seq_t  release_tail_seq;
 
+  // release_seq equals far_expected in the cycle of a warm start, so the window check, the
+  // table read and the compares take it straight from its register. Only the sequence numbers
+  // that are loaded go through the warm_start select.
   assign release_to        = warm_start ? far_expected : release_seq;
   assign release_valid     = warm_start || ack_valid || nak_valid;
-  assign release_in_window = seq_t'(release_to - oldest) <= seq_t'(next_seq - oldest);
+  assign release_in_window = seq_t'(release_seq - oldest) <= seq_t'(next_seq - oldest);
 
   // An ack or nak outside the window takes the link down a cycle later
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) window_error <= 1'b0;
     else        window_error <= (ack_valid || nak_valid) && !release_in_window && !cold_start;
 
-  assign release_tail_seq = release_to;
+  assign release_tail_seq = release_seq;
 
   // Replay timer
   logic [$clog2(REPLAY_TIMEOUT+1)-1:0] replay_timer;
@@ -583,14 +586,14 @@ module lnic_link_tx
       // Send the next packet, go back on a nak, a timer expiry or a warm restart
       if (release_valid && release_in_window) begin
         oldest <= release_to;
-        if (release_to != oldest)
+        if (release_seq != oldest)
           progress <= 1'b1;
         tail_address <= release_tail_seq == next_seq ? write_address
                       : start_table[release_tail_seq[SLOT_BITS-1:0]];
         if (nak_valid || warm_start) begin
           send_seq       <= release_to;
           replay_started <= nak_valid;
-        end else if (seq_t'(send_seq - release_to) > seq_t'(next_seq - release_to)) begin
+        end else if (seq_t'(send_seq - release_seq) > seq_t'(next_seq - release_seq)) begin
           send_seq <= release_to;
         end else if (pick == PICK_PACKET) begin
           send_seq <= send_seq + 1'b1;
@@ -604,7 +607,7 @@ module lnic_link_tx
 
       // The timer restarts on every packet sent and on every ack that frees one
       if (!unacknowledged || pick == PICK_PACKET || timer_expired
-          || (release_valid && release_in_window && release_to != oldest) || !active)
+          || (release_valid && release_in_window && release_seq != oldest) || !active)
         replay_timer <= ($clog2(REPLAY_TIMEOUT+1))'(REPLAY_TIMEOUT);
       else if (send_seq == sealed_seq && !in_packet)
         replay_timer <= replay_timer - 1'b1;

@@ -12,7 +12,11 @@ module lnic_transaction_layer
   // Link layer
   input  logic                        link_up,
   input  logic                        link_lost,
-  input  logic                        link_cold,
+  input  logic                        cold_posted,
+  input  logic                        cold_read,
+  input  logic                        cold_tags,
+  input  logic                        cold_register,
+  input  logic                        cold_state,
   input  logic                        epoch,
   output logic [2:0]                  tx_request,
   output logic [2:0][3:0]             tx_kind,
@@ -72,19 +76,17 @@ module lnic_transaction_layer
 
   // State
   output logic                        link_active,
-  output logic                        link_down,
   output logic                        cold_restart,
   output logic                        posted_idle
 );
 
   localparam int TAGS = 1 << TAG_INDEX_BITS;
 
-  assign link_down    = link_lost;
-  assign cold_restart = link_cold;
+  assign cold_restart = cold_state;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) link_active <= 1'b0;
-    else        link_active <= link_up && sweep_done && !link_cold;
+    else        link_active <= link_up && sweep_done && !cold_state;
 
   // ---------------------------------------------------------------------------
   // Transmit: posted records (short writes, interrupts) and memory writes
@@ -185,7 +187,7 @@ module lnic_transaction_layer
                      && !(write_boundary_next && (held_busy || short_accept || irq_accept));
 
       // Drop a waiting record at a cold restart, as the record ring does
-      held_valid <= (held_busy && !link_cold) || short_accept || irq_accept;
+      held_valid <= (held_busy && !cold_posted) || short_accept || irq_accept;
       if (short_accept || irq_accept)
         held_irq <= irq_accept;
       sw_ready  <= !held_busy && !short_accept && !irq_accept && !write_first_pending
@@ -206,7 +208,7 @@ module lnic_transaction_layer
   // wait until it has been granted
   assign write_waiting       = write_valid && write_head.first && !write_streaming && !write_discard;
   assign write_first_pending = write_waiting || (write_count == 2'd2 && write_queue[1].first);
-  assign records_allowed     = !write_first_pending && !write_discard && !link_cold;
+  assign records_allowed     = !write_first_pending && !write_discard && !cold_posted;
   assign take_short = held_valid && !held_irq && !short_busy && records_allowed && posted_free >= 5'd3;
   assign take_irq   = held_valid && held_irq && !short_busy && records_allowed && posted_free >= 5'd1;
   assign held_take  = take_short || take_irq;
@@ -222,7 +224,7 @@ module lnic_transaction_layer
         irq_turn <= 1'b1;
       if (irq_accept)
         irq_turn <= 1'b0;
-      if (link_cold) begin
+      if (cold_posted) begin
         short_busy <= 1'b0;
       end else if (take_short) begin
         short_busy    <= 1'b1;
@@ -261,7 +263,7 @@ module lnic_transaction_layer
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (1'b0),
-    .abort       (link_cold),
+    .abort       (cold_posted),
     .push_valid  (posted_push),
     .push_group  (posted_group),
     .push_record (posted_record),
@@ -286,7 +288,7 @@ module lnic_transaction_layer
       write_seen  <= 1'b0;
       write_flits <= 5'd1;
     end else begin
-      write_seen  <= write_waiting && !write_grant && !link_cold;
+      write_seen  <= write_waiting && !write_grant && !cold_posted;
       write_flits <= 5'(write_head.length[9:4]) + 5'(|write_head.length[3:0]) + 5'd1;
     end
 
@@ -308,7 +310,7 @@ module lnic_transaction_layer
     if (!rst_n) begin
       write_streaming <= 1'b0;
       write_discard   <= 1'b0;
-    end else if (link_cold) begin
+    end else if (cold_posted) begin
       write_streaming <= 1'b0;
       write_discard   <= write_streaming && !(write_pop && write_head.last);
     end else if (write_grant) begin
@@ -357,7 +359,7 @@ module lnic_transaction_layer
   assign read_accept     = rd_req_valid && rd_req_ready;
   assign read_valid      = read_count != '0;
   assign read_head       = read_queue[0];
-  assign read_flush      = link_lost || link_cold;
+  assign read_flush      = link_lost || cold_read;
   assign read_count_next = read_flush ? '0 : read_count + 2'(read_accept) - 2'(np_push);
 
   always_ff @(posedge clk) begin
@@ -399,7 +401,7 @@ module lnic_transaction_layer
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (link_lost),
-    .abort       (link_cold),
+    .abort       (cold_read),
     .push_valid  (np_push),
     .push_group  (1'b0),
     .push_record ({1'b0, epoch, read_head.tag, read_head.length_m1, read_head.address}),
@@ -443,7 +445,7 @@ module lnic_transaction_layer
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (1'b0),
-    .abort       (link_cold),
+    .abort       (cold_read),
     .push_valid  (cpl_push),
     .push_group  (1'b0),
     .push_record (cpl_record),
@@ -526,7 +528,7 @@ module lnic_transaction_layer
   logic            arrival_epoch;
 
   assign owned         = pending | numbered;
-  assign arrival_epoch = link_lost && !link_cold ? !epoch : epoch;
+  assign arrival_epoch = link_lost && !cold_read ? !epoch : epoch;
 
   // Short completions arrive as records, two to a flit. A completion is a header record and one
   // or two data records, so at most one completes in a flit.
@@ -629,7 +631,7 @@ module lnic_transaction_layer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) beat_valid <= 1'b0;
-    else        beat_valid <= (long_beat || short_emit) && !link_cold;
+    else        beat_valid <= (long_beat || short_emit) && !cold_read;
 
   always_ff @(posedge clk) begin
     beat_data[63:0]   <= take_first ? parse_first : take_high ? record_high : record_low;
@@ -655,7 +657,7 @@ module lnic_transaction_layer
 
   assign beat_owned = beat_valid && owned[beat_tag[5:0]] && beat_tag[6] == arrival_epoch;
   assign beat_old   = beat_valid && !beat_owned && quarantine[beat_tag[6]][beat_tag[5:0]];
-  assign deliver    = beat_owned && !link_lost && !link_cold;
+  assign deliver    = beat_owned && !link_lost && !cold_read;
 
   // Completion beats toward the DMA engine, straight from registers. A beat still in the
   // register when the link goes down is presented with link_down, and the DMA engine drops it.
@@ -699,7 +701,7 @@ module lnic_transaction_layer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) np_granted <= 1'b0;
-    else        np_granted <= np_grant && !link_cold;
+    else        np_granted <= np_grant && !cold_tags;
 
   always_ff @(posedge clk)
     pending_before <= pending;
@@ -716,12 +718,12 @@ module lnic_transaction_layer
       quarantine[1] <= '0;
     end else begin
       for (int i = 0; i < TAGS; i++) begin
-        pending[i]       <= !link_cold && !link_lost && !finish_mask[i]
+        pending[i]       <= !cold_tags && !link_lost && !finish_mask[i]
                          && ((pending[i] && !granted_tags[i]) || accept_mask[i]);
-        numbered[i]      <= !link_cold && !link_lost && sent_tags[i];
-        quarantine[0][i] <= !link_cold && ((quarantine[0][i] && !stale_mask[i])
+        numbered[i]      <= !cold_tags && !link_lost && sent_tags[i];
+        quarantine[0][i] <= !cold_tags && ((quarantine[0][i] && !stale_mask[i])
                                            || (link_lost && epoch && sent_tags[i]));
-        quarantine[1][i] <= !link_cold && ((quarantine[1][i] && !stale_mask[i])
+        quarantine[1][i] <= !cold_tags && ((quarantine[1][i] && !stale_mask[i])
                                            || (link_lost && !epoch && sent_tags[i]));
       end
     end
@@ -742,6 +744,7 @@ module lnic_transaction_layer
   record_entry_t          record_fifo [RECORD_FIFO_DEPTH];
   logic [FIFO_BITS:0]     fifo_head;
   logic [FIFO_BITS:0]     head_next;
+  logic [FIFO_BITS:0]     head_plus;
   logic [FIFO_BITS:0]     fifo_tail;
   logic                   fifo_push;
   logic                   fifo_pop;
@@ -757,8 +760,9 @@ module lnic_transaction_layer
   assign register_kind = rx_kind == FLIT_REC_POSTED || rx_kind == FLIT_REC_NONPOSTED
                       || rx_kind == FLIT_MEM_WRITE;
   assign fifo_full     = (fifo_tail - fifo_head) == (FIFO_BITS+1)'(RECORD_FIFO_DEPTH);
-  assign fifo_push     = rx_payload && register_kind && !fifo_full && !link_cold;
-  assign head_next     = link_cold ? '0 : fifo_head + (FIFO_BITS+1)'(fifo_pop);
+  assign fifo_push     = rx_payload && register_kind && !fifo_full && !cold_register;
+  assign head_plus     = fifo_head + 1'b1;
+  assign head_next     = cold_register ? '0 : fifo_pop ? head_plus : fifo_head;
 
   // Read the front entry a cycle ahead from block RAM. An entry written in the cycle of its
   // read is not seen, so a read counts only once it came after the write.
@@ -780,15 +784,15 @@ module lnic_transaction_layer
       read_ready <= 1'b0;
       fifo_ready <= 1'b0;
     end else begin
-      read_ready <= !link_cold && head_next != fifo_tail;
-      fifo_ready <= !link_cold && read_ready && !fifo_pop;
+      read_ready <= !cold_register && head_next != fifo_tail;
+      fifo_ready <= !cold_register && read_ready && !fifo_pop;
     end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fifo_head <= '0;
       fifo_tail <= '0;
-    end else if (link_cold) begin
+    end else if (cold_register) begin
       fifo_head <= '0;
       fifo_tail <= '0;
     end else begin
@@ -821,18 +825,18 @@ module lnic_transaction_layer
   assign record       = half ? fifo_front.flit[127:64] : fifo_front.flit[63:0];
   assign record_write = !fifo_front.skip && !fifo_front.nonposted && record[63:60] == REC_REG_WRITE;
   assign record_read  = !fifo_front.skip && fifo_front.nonposted && record[63:60] == REC_REG_READ;
-  assign answer_done  = stale || (cpl_free != '0 && !link_cold);
+  assign answer_done  = stale || (cpl_free != '0 && !cold_register);
 
   // A record is done when it needs no access, or once its access has been answered
   always_comb
     case (engine)
-      ENGINE_PICK:   record_done = fifo_ready && !link_cold && !record_write && !record_read;
+      ENGINE_PICK:   record_done = fifo_ready && !cold_register && !record_write && !record_read;
       ENGINE_WAIT:   record_done = reg_rsp_valid && reg_req.write;
       ENGINE_ANSWER: record_done = answer_done;
       default:       record_done = 1'b0;
     endcase
 
-  assign fifo_pop = record_done && half && !stale && !link_cold;
+  assign fifo_pop = record_done && half && !stale && !cold_register;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -843,7 +847,7 @@ module lnic_transaction_layer
     end else begin
       case (engine)
         ENGINE_PICK:
-          if (fifo_ready && !link_cold && (record_write || record_read)) begin
+          if (fifo_ready && !cold_register && (record_write || record_read)) begin
             engine        <= ENGINE_REQUEST;
             reg_req_valid <= 1'b1;
           end
@@ -863,10 +867,10 @@ module lnic_transaction_layer
       // An access in flight at a cold restart finishes, but its answer and credit are dropped
       if (record_done)
         stale <= 1'b0;
-      if (link_cold && engine != ENGINE_PICK && !record_done)
+      if (cold_register && engine != ENGINE_PICK && !record_done)
         stale <= 1'b1;
 
-      if (link_cold || (record_done && stale))
+      if (cold_register || (record_done && stale))
         half <= 1'b0;
       else if (record_done)
         half <= !half;
@@ -886,7 +890,7 @@ module lnic_transaction_layer
       answer_status <= reg_rsp.status;
     end
 
-  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_free != '0 && !link_cold;
+  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_free != '0 && !cold_register;
   assign cpl_record = {REC_REG_CPL, 4'h0, read_tag, 8'h0, 4'h0, answer_status, answer_data};
 
   // Return credit once every record of a flit has been handled
@@ -896,7 +900,7 @@ module lnic_transaction_layer
       free_class <= CLASS_POSTED;
       free_flits <= '0;
     end else begin
-      free_valid <= fifo_pop && !link_cold;
+      free_valid <= fifo_pop && !cold_register;
       free_class <= fifo_front.nonposted ? CLASS_NONPOSTED : CLASS_POSTED;
       free_flits <= 5'(fifo_front.free);
     end

@@ -37,19 +37,41 @@ module lnic_transaction_records #(
   // keep arriving while it is sent
   logic [63:0] slots [SLOTS];
 
-  index_t head;
-  index_t tail;
-  count_t count;
-  count_t sent_count;
-  index_t pair_index;
-  logic   in_group;
-  logic   drop_after;
-  logic   last_take;
-  logic   push;
-  count_t count_next;
+  typedef struct packed {
+    count_t                count;
+    logic [COUNT_BITS-2:0] pairs;
+    logic [4:0]            flits;
+    count_t                free;
+  } outcome_t;
+
+  // Derive the count and everything registered from it for one record count
+  function automatic outcome_t outcome(count_t value);
+    outcome_t result;
+    result.count = value;
+    result.pairs = value[COUNT_BITS-1:1] + (COUNT_BITS-1)'(value[0]);
+    result.flits = 5'(result.pairs) + 5'd1;
+    result.free  = count_t'(SLOTS) - value;
+    return result;
+  endfunction
+
+  index_t   head;
+  index_t   tail;
+  count_t   count;
+  count_t   sent_count;
+  index_t   pair_index;
+  logic     final_pair;
+  logic     in_group;
+  logic     drop_after;
+  logic     last_take;
+  logic     push;
+  logic     zero_next;
+  count_t   rest;
+  outcome_t outcome_next;
+  index_t   tail_plus;
+  index_t   tail_next;
 
   assign push       = push_valid && !abort;
-  assign last_take  = sending && data_take && count_t'({pair_index, 1'b0}) + count_t'(2) >= sent_count;
+  assign last_take  = sending && data_take && final_pair;
   assign empty      = count == '0;
   assign request    = count != '0 && !sending && !in_group;
 
@@ -57,14 +79,27 @@ module lnic_transaction_records #(
     if (push)
       slots[tail] <= push_record;
 
-  always_comb begin
-    count_next = count + count_t'(push);
-    if (last_take)
-      count_next = count_next - sent_count;
-    if (abort || (clear && (!sending || last_take)) || (last_take && drop_after))
-      count_next = '0;
-  end
+  // Work out all four outcomes of a push and a last take from registers, so both arrive late and
+  // only select. Arithmetic on the push itself put the record intake in series with three carry
+  // chains.
+  assign zero_next = abort || (clear && (!sending || last_take)) || (last_take && drop_after);
+  assign rest      = count - sent_count;
+  assign tail_plus = tail + 1'b1;
+  assign tail_next = push ? tail_plus : tail;
 
+  always_comb
+    if (zero_next)
+      outcome_next = outcome('0);
+    else
+      case ({last_take, push})
+        2'b00:   outcome_next = outcome(count);
+        2'b01:   outcome_next = outcome(count + 1'b1);
+        2'b10:   outcome_next = outcome(rest);
+        default: outcome_next = outcome(rest + 1'b1);
+      endcase
+
+  // final_pair tells whether pair_index is the last pair of the packet, and is kept a cycle
+  // ahead so the take does not wait for a compare
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head       <= '0;
@@ -73,12 +108,13 @@ module lnic_transaction_records #(
       sent_count <= '0;
       sending    <= 1'b0;
       pair_index <= '0;
+      final_pair <= 1'b1;
       in_group   <= 1'b0;
       drop_after <= 1'b0;
     end else begin
-      count <= count_next;
+      count <= outcome_next.count;
       if (push) begin
-        tail     <= tail + 1'b1;
+        tail     <= tail_plus;
         in_group <= push_group;
       end
 
@@ -92,14 +128,16 @@ module lnic_transaction_records #(
         sending    <= 1'b1;
         sent_count <= count;
         pair_index <= '0;
+        final_pair <= count <= count_t'(2);
       end else if (last_take) begin
         sending    <= 1'b0;
         drop_after <= 1'b0;
-        head       <= drop_after ? tail + index_t'(push) : head + index_t'(sent_count);
+        head       <= drop_after ? tail_next : head + index_t'(sent_count);
         if (drop_after)
-          tail <= tail + index_t'(push);
+          tail <= tail_next;
       end else if (sending && data_take) begin
         pair_index <= pair_index + 1'b1;
+        final_pair <= count_t'({pair_index, 1'b0}) + count_t'(4) >= sent_count;
       end
 
       // A clear drops every record not yet granted; those arriving behind a packet in flight
@@ -108,7 +146,7 @@ module lnic_transaction_records #(
         if (sending && !last_take) begin
           drop_after <= 1'b1;
         end else begin
-          head     <= tail + index_t'(push);
+          head     <= tail_next;
           in_group <= 1'b0;
         end
       end
@@ -116,20 +154,15 @@ module lnic_transaction_records #(
 
   // Keep the packet size and the free count in registers, off the paths into the credit check
   // and the record intake
-  logic [COUNT_BITS-2:0] pairs;
-
-  always_comb
-    pairs = count_next[COUNT_BITS-1:1] + (COUNT_BITS-1)'(count_next[0]);
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       length     <= '0;
       flits      <= 5'd1;
       free_slots <= count_t'(SLOTS);
     end else begin
-      length     <= 10'({pairs, 4'h0});
-      flits      <= 5'(pairs) + 5'd1;
-      free_slots <= count_t'(SLOTS) - count_next;
+      length     <= 10'({outcome_next.pairs, 4'h0});
+      flits      <= outcome_next.flits;
+      free_slots <= outcome_next.free;
     end
 
   // Pad an odd count with a null record
