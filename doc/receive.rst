@@ -191,7 +191,7 @@ The completion writer takes the transmit and receive completions of all twelve e
 Input and coalescing
 ~~~~~~~~~~~~~~~~~~~~
 
-Each engine's completion is taken into its own register when its valid meets ``tx_cpl_ready`` or ``rx_cpl_ready``. The ready is a flip-flop. It is low from the cycle after a completion is taken until two cycles after the completion's last word has been written to the RAM. An engine placed far from the writer therefore sees a flip-flop on its ready, and its valid meets one gate before a flip-flop. One round-robin pointer chooses among the held completions. The chosen completion's target completion queue is registered and compared with the tags of the 8 slots. A slot holds up to 4 completions of one transmit or receive completion queue, and its tags are the queue, the count, the age and the state (free, collecting or enqueued). A completion joins the slot collecting for its queue, or opens a free slot. It is then copied from its register into the RAM one 32-bit word a cycle, two words for a transmit completion and four for a receive completion.
+Each engine's completion is taken into its own register when its valid meets ``tx_cpl_ready`` or ``rx_cpl_ready``. The ready is a flip-flop. It is low from the cycle after a completion is taken until two cycles after the completion's last word has been written to the RAM. An engine placed far from the writer therefore sees a flip-flop on its ready, and its valid meets one gate before a flip-flop. One round-robin pointer chooses among the held completions. The chosen completion waits in a next register until the input register is empty. As it moves into the input register, its target completion queue and kind are compared with the tags of the 8 slots, and the result is kept in one flip-flop per slot. Only the input's own allocation writes a tag, and that allocation also empties the input register, so the kept result stays valid. A slot matches when its flip-flop is set and the slot is collecting. A slot holds up to 4 completions of one transmit or receive completion queue, and its tags are the queue, the count, the age and the state (free, collecting or enqueued). A completion joins the slot collecting for its queue, or opens a free slot. It is then copied from its register into the RAM one 32-bit word a cycle, two words for a transmit completion and four for a receive completion.
 
 The RAM is one EBR, addressed by slot, position in the slot and word. Each entry is kept in its host format with the phase bit clear. A one-hot register with one bit for every word of every engine (36 bits) selects the word being copied, so the selection is an AND-OR tree that takes two data bits per LUT in its first level. The reader takes only enqueued slots and the copy goes only into collecting ones, so a read never meets a write to the same word, and the RAM carries the Yosys attribute ``no_rw_check`` to avoid a collision bypass.
 
@@ -202,7 +202,7 @@ A collecting slot is enqueued in these cases:
 - the link's posted queue is idle (``posted_idle``),
 - a completion finds neither its slot nor a free one. Each completion queue manager without an ENQUEUE in flight then takes one collecting slot, so the reader finds the next answer waiting while the input is blocked.
 
-Slot ages are counted in ticks of 16 cycles from one prescaler shared by all slots, and a slot is old after 9 ticks, so it is never flushed before 128 cycles and at most 17 cycles after. A slot is never enqueued while a completion is still being copied into it. A completion whose slot is full waits until that slot is enqueued and then opens a new one, so order is kept.
+Slot ages are counted in ticks of 16 cycles from one prescaler shared by all slots, and a slot is old after 9 ticks, so it is never flushed before 128 cycles and at most 17 cycles after. A slot is never enqueued while a completion is still being copied into it. If the input joins a slot in the same cycle in which that slot would be enqueued for age, idle link or starvation, the completion joins first and the slot is enqueued after the copy. This keeps the enqueue choice off the path that starts the copy. A full slot cannot be joined, so it is never delayed this way. A completion whose slot is full waits until that slot is enqueued and then opens a new one, so order is kept.
 
 Enqueue and write
 ~~~~~~~~~~~~~~~~~
@@ -220,7 +220,7 @@ Rate
 
 A receive completion takes 4 cycles to copy in and a transmit completion 2. On the read side a receive step takes 5 cycles and a transmit step 3 (5 for a pair), with the short-write port always ready. At the 64-byte rate of six ports each way (12 million completions/s) and one completion per batch, that is about 48 million of the 70 million core cycles a second. An ENQUEUE takes about 8 cycles from the request register to the registered answer with the real queue manager, and a manager can take its next slot in the cycle after the reader copies the answer. Each manager therefore carries a batch about every 10 cycles (7 million batches/s), against the 6 million it needs with one completion per batch. The testbench checks that no engine waits a full frame time (70 cycles) for ready at this rate, with four completion queues of each kind and with twelve.
 
-The choice of the next completion overlaps the copy of the current one, so the input side still takes a completion every 2 or 4 cycles. One engine can hand over a completion at best every 6 cycles (transmit) or 8 (receive), because its register is freed only after its copy. A completion reaches its slot two cycles later than it did when the words were copied straight from the engine's port. The output stage needs 3 cycles for a step and 4 for a pair with the queue managers ready, which is no more than the read side.
+The choice of the next completion and its tag compare overlap the copy of the current one, so the input side still takes a completion every 2 or 4 cycles. One engine can hand over a completion at best every 7 cycles (transmit) or 9 (receive), because its register is freed only after its copy. A completion reaches its slot three cycles later than it did when the words were copied straight from the engine's port. The output stage needs 3 cycles for a step and 4 for a pair with the queue managers ready, which is no more than the read side.
 
 The ``full_64`` case (twelve completion queues, one per engine) was measured with cycle counters on the writer added to the top-level testbench for the run. Before the change, a completion that found the table full let only one slot be enqueued, and none while another batch was still being written. A completion waited for a slot in 62 % of the cycles, batches carried 1.4 completions on average, and the reader waited for an ENQUEUE answer in 31 % of the cycles. Now both managers keep an ENQUEUE going while the table is full, and the reader is idle in about 27 % of the cycles with the engines waiting for ready in under 0.5 % of theirs.
 
@@ -724,3 +724,38 @@ The enqueue rule for a full table and the direct hand-over of the last word were
      - input target through the slot-tag compare into the slot ages (9.34 ns on seed 1)
 
 The 102 added LUT4 are mostly the selection between the RAM output and the staging register in front of two words of the short-write register. The change adds no logic at the ports. The new selection lies between the RAM output and the short-write register, which still drives ``sw`` directly.
+
+In the routed whole design the only failing core-clock endpoint was the enable of ``stream_busy``. Its path ran from ``in_target`` through the slot-tag compare, the encoded matching slot and its compare with the enqueue choice into the insert decision, 10 LUT levels and 14.54 ns against 14.29 ns. The tag compare is now made a cycle earlier, as the chosen completion moves from the next register into the input register, and kept per slot. A slot that the input joins is left out of the enqueue choice, instead of the enqueue choice blocking the input. The matching and free slots are encoded from one-hot vectors, and each slot keeps its full flag in a flip-flop. The figures below come from ``synth_ecp5 -nowidelut`` and the placement commands above. LUT levels were counted in the Yosys netlist from the ``in_target`` or tag-match flip-flops to the flip-flops of the streamer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Fmax, clk, after routing, seeds 1 and 2 (target 93 MHz)
+     - 102.80 and 105.26 MHz
+     - 107.96 and 106.66 MHz
+   * - LUT4 (Yosys)
+     - 1,844
+     - 1,865
+   * - CCU2C
+     - 46
+     - 46
+   * - TRELLIS_COMB (nextpnr)
+     - 1,954
+     - 1,975
+   * - flip-flops
+     - 2,286
+     - 2,329
+   * - distributed RAM (DPR16X4)
+     - 0
+     - 0
+   * - EBR
+     - 1
+     - 1
+   * - LUT levels, input target to ``stream_busy`` enable
+     - 11
+     - 6
+
+The next register adds one cycle between an engine's handshake and the start of its copy when the input side is idle. Under load the compare overlaps the copy of the previous completion, so the rates above are unchanged. The ``full_64`` case gave 0.991 to 0.993 M transmit and 0.983 to 0.986 M receive frames/s per port after the change, which still misses the specification's 1 M frames/s. Paths of 10 to 11 LUT levels remain out of context in the round-robin choice, the enqueue choice into the request and hold registers, and from the slot states into the streamer. They have not been placed in the whole design since this change.

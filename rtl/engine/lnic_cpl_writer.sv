@@ -185,20 +185,27 @@ module lnic_cpl_writer
     end
   end
 
-  // Pick one held completion round-robin. The one being streamed is masked
-  // by its own flag because it stays held until the cycle after its last
-  // word. The choice is one-hot so the target is selected by an AND-OR tree.
+  // Pick one held completion round-robin. A completion is claimed from its
+  // pick until the end of its copy, and stays held until the cycle after its
+  // last word, so both masks are needed. The choice is one-hot so the target
+  // is selected by an AND-OR tree.
   logic [SOURCES-1:0] candidates;
   logic [SOURCES-1:0] above_last;
   logic [SOURCES-1:0] first_above;
   logic [SOURCES-1:0] first_any;
   logic [SOURCES-1:0] pick;
+  logic [SOURCES-1:0] claimed;
   logic [SOURCES-1:0] streaming;
   logic [SOURCES-1:0] after_last;
   logic [SOURCES-1:0] after_chosen;
   logic [3:0]         chosen;
   logic [CQ_BITS-1:0] chosen_target;
   logic               take_input;
+
+  logic               next_valid;
+  logic [3:0]         next_source;
+  logic [CQ_BITS-1:0] next_target;
+  logic               move_input;
 
   logic               in_valid;
   logic [3:0]         in_source;
@@ -209,7 +216,7 @@ module lnic_cpl_writer
     logic below_above;
     logic below_any;
     logic below_pick;
-    candidates  = held & ~released & ~streaming;
+    candidates  = held & ~released & ~claimed;
     above_last  = candidates & after_last;
     below_above = 1'b0;
     below_any   = 1'b0;
@@ -232,7 +239,10 @@ module lnic_cpl_writer
     end
   end
 
-  assign take_input = running && !in_valid && |candidates;
+  // The chosen completion waits in the next register until the input
+  // register is empty, and its slot tags are compared on the way in
+  assign move_input = next_valid && !in_valid;
+  assign take_input = running && (!next_valid || move_input) && |candidates;
   assign in_receive = in_source[0];
 
   // Coalescing table tags
@@ -240,6 +250,7 @@ module lnic_cpl_writer
   logic [TABLE_SLOTS-1:0]               slot_receive;
   logic [TABLE_SLOTS-1:0][CQ_BITS-1:0]  slot_queue;
   logic [TABLE_SLOTS-1:0][2:0]          slot_count;
+  logic [TABLE_SLOTS-1:0]               slot_full;
   logic [TABLE_SLOTS-1:0][AGE_BITS-1:0] slot_age;
   logic [TABLE_SLOTS-1:0]               slot_old;
 
@@ -259,40 +270,46 @@ module lnic_cpl_writer
     end
   end
 
-  // Find the input's slot, or a free one
+  // Find the input's slot, or a free one. The tag compare is registered as
+  // the input loads. Only the input's own allocate writes a tag, and it
+  // empties the input register, so the registered compare never goes stale.
+  logic [TABLE_SLOTS-1:0] tag_match;
   logic [TABLE_SLOTS-1:0] hit;
-  logic [TABLE_SLOTS-1:0] slot_full;
+  logic [TABLE_SLOTS-1:0] free;
+  logic [TABLE_SLOTS-1:0] first_free;
+  logic [TABLE_SLOTS-1:0] room;
+  logic [TABLE_SLOTS-1:0] joining;
   logic                   match_found;
-  logic                   match_full;
   logic [SLOT_BITS-1:0]   match_slot;
-  logic [2:0]             match_count;
+  logic [POSITION_BITS-1:0] match_position;
   logic                   free_found;
   logic [SLOT_BITS-1:0]   free_slot;
   logic                   starved;
   logic                   starved_seen;
 
+  // Encode from one-hot vectors, because a priority loop maps to a mux chain.
+  // At most one collecting slot carries a given tag, so hit is one-hot.
   always_comb begin
-    match_slot  = '0;
-    match_count = '0;
-    free_found  = 1'b0;
-    free_slot   = '0;
+    logic below;
+    match_slot     = '0;
+    match_position = '0;
+    free_slot      = '0;
+    below          = 1'b0;
     for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
-      hit[slot]       = slot_state[slot] == SLOT_COLLECT && slot_receive[slot] == in_receive
-                     && slot_queue[slot] == in_target;
-      slot_full[slot] = slot_count[slot] == 3'(BATCH);
+      hit[slot]        = tag_match[slot] && slot_state[slot] == SLOT_COLLECT;
+      free[slot]       = slot_state[slot] == SLOT_FREE;
+      first_free[slot] = free[slot] && !below;
+      below            = below || free[slot];
     end
-    for (int slot = TABLE_SLOTS - 1; slot >= 0; slot--) begin
-      if (hit[slot]) begin
-        match_slot  = SLOT_BITS'(slot);
-        match_count = slot_count[slot];
-      end
-      if (slot_state[slot] == SLOT_FREE) begin
-        free_found = 1'b1;
-        free_slot  = SLOT_BITS'(slot);
-      end
+    for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
+      if (hit[slot]) match_slot = match_slot | SLOT_BITS'(slot);
+      if (hit[slot]) match_position = match_position | POSITION_BITS'(slot_count[slot]);
+      if (first_free[slot]) free_slot = free_slot | SLOT_BITS'(slot);
     end
+    free_found  = |free;
     match_found = |hit;
-    match_full  = |(hit & slot_full);
+    room        = hit & ~slot_full;
+    joining     = (in_valid && stream_take) ? room : '0;
   end
 
   assign starved = in_valid && !match_found && !free_found;
@@ -314,33 +331,46 @@ module lnic_cpl_writer
   // being streamed into waits, so its data is complete once enqueued.
   // A starved input lets every manager without an ENQUEUE in flight take
   // a slot, so that the reader finds the next answer waiting.
+  // A ripe slot that the input joins in this cycle is left for a later
+  // cycle. The input wins so that the enqueue choice stays off its path.
   logic [TABLE_SLOTS-1:0] full_ready;
   logic [TABLE_SLOTS-1:0] ripe;
+  logic [TABLE_SLOTS-1:0] issue_choice;
   logic                   issue;
   logic [SLOT_BITS-1:0]   issue_slot;
 
   always_comb begin
+    logic below_full;
+    logic below_ripe;
     for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
       logic open;
       open = slot_state[slot] == SLOT_COLLECT && !waiting[slot_receive[slot]]
           && !(stream_busy && stream_slot == SLOT_BITS'(slot));
       full_ready[slot] = open && slot_full[slot];
-      ripe[slot]       = open && (slot_old[slot] || posted_idle_seen || starved_seen);
+      ripe[slot]       = open && !joining[slot]
+                      && (slot_old[slot] || posted_idle_seen || starved_seen);
+    end
+
+    // Take the lowest full slot, else the lowest ripe one
+    below_full = 1'b0;
+    below_ripe = 1'b0;
+    for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
+      issue_choice[slot] = (|full_ready) ? full_ready[slot] && !below_full
+                                         : ripe[slot] && !below_ripe;
+      below_full         = below_full || full_ready[slot];
+      below_ripe         = below_ripe || ripe[slot];
     end
     issue      = running && (|ripe || |full_ready);
     issue_slot = '0;
-    for (int slot = TABLE_SLOTS - 1; slot >= 0; slot--)
-      if (ripe[slot]) issue_slot = SLOT_BITS'(slot);
-    for (int slot = TABLE_SLOTS - 1; slot >= 0; slot--)
-      if (full_ready[slot]) issue_slot = SLOT_BITS'(slot);
+    for (int slot = 0; slot < TABLE_SLOTS; slot++)
+      if (issue_choice[slot]) issue_slot = issue_slot | SLOT_BITS'(slot);
   end
 
   // Place the input behind the streamer
   logic insert;
   logic allocate;
 
-  assign insert   = in_valid && match_found && !match_full && stream_take
-                 && !(issue && issue_slot == match_slot);
+  assign insert   = in_valid && stream_take && |room;
   assign allocate = in_valid && !match_found && free_found && stream_take;
 
   // Completion data, one 32-bit word per RAM address. Every word of every
@@ -574,21 +604,33 @@ module lnic_cpl_writer
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
       slot_old[slot] <= slot_age[slot] == AGE_BITS'(OLD_TICKS)
                      && !(allocate && free_slot == SLOT_BITS'(slot));
-    if (take_input) in_target <= chosen_target;
+    if (take_input) next_target <= chosen_target;
+    if (move_input) begin
+      in_target <= next_target;
+      for (int slot = 0; slot < TABLE_SLOTS; slot++)
+        tag_match[slot] <= slot_receive[slot] == next_source[0] && slot_queue[slot] == next_target;
+    end
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
       if (tick && slot_state[slot] == SLOT_COLLECT && slot_age[slot] != AGE_BITS'(OLD_TICKS))
         slot_age[slot] <= slot_age[slot] + 1'b1;
     if (insert || allocate) begin
       stream_slot     <= insert ? match_slot : free_slot;
-      stream_position <= insert ? POSITION_BITS'(match_count) : '0;
+      stream_position <= insert ? match_position : '0;
       stream_receive  <= in_receive;
     end
-    if (insert)
-      slot_count[match_slot] <= match_count + 3'd1;
+
+    // Keep the full flag beside the count, to keep the count compare off
+    // the insert decision
+    for (int slot = 0; slot < TABLE_SLOTS; slot++)
+      if (joining[slot]) begin
+        slot_count[slot] <= slot_count[slot] + 3'd1;
+        slot_full[slot]  <= slot_count[slot] == 3'(BATCH - 1);
+      end
     if (allocate) begin
       slot_receive[free_slot] <= in_receive;
       slot_queue[free_slot]   <= in_target;
       slot_count[free_slot]   <= 3'd1;
+      slot_full[free_slot]    <= BATCH == 1;
       slot_age[free_slot]     <= '0;
     end
   end
@@ -596,8 +638,11 @@ module lnic_cpl_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       after_last     <= '1;
+      next_valid     <= 1'b0;
+      next_source    <= '0;
       in_valid       <= 1'b0;
       in_source      <= '0;
+      claimed        <= '0;
       stream_busy    <= 1'b0;
       streaming      <= '0;
       stream_word    <= '0;
@@ -642,12 +687,18 @@ module lnic_cpl_writer
       if (sw_valid && sw_ready)             sw_valid       <= 1'b0;
       if (ev_valid && ev_ready)             ev_valid       <= 1'b0;
 
-      // Load the input register
+      // Load the next and input registers
+      if (move_input) begin
+        next_valid <= 1'b0;
+        in_valid   <= 1'b1;
+        in_source  <= next_source;
+      end
       if (take_input) begin
-        in_valid    <= 1'b1;
-        in_source   <= chosen;
+        next_valid  <= 1'b1;
+        next_source <= chosen;
         after_last  <= after_chosen;
       end
+      claimed <= (claimed & ~(stream_done ? streaming : '0)) | (take_input ? pick : '0);
 
       // Hand the input to the streamer, one word a cycle
       if (stream_busy) begin
