@@ -119,7 +119,11 @@ because its timeout is 128 core cycles.
 The control outputs of the sequence (STOP, RST) are core-domain registers that reach the
 edge clock cells without a synchronizer. This is intended. STOP is sampled by ECLKSYNCB on
 the low phase of the edge clock, and RST only changes while the edge clock is stopped or
-while the cells are held in reset. Both are timing exceptions.
+while the cells are held in reset. Both are timing exceptions. The sequencer marks its two
+registers (``lnic_gear_reset`` on ``reset_level``, ``lnic_gear_stop`` on ``stop_level``). The
+routed crossing check accepts a core register on the reset of an I/O cell only when it is the
+marked reset register with no logic between, and the STOP of the ECLKSYNCB behind that cell's
+edge clock comes straight from the marked stop register of the same sequencer.
 
 Clock crossings
 ---------------
@@ -147,14 +151,15 @@ Source register                                          Destination       Synch
 ``trainer.slip_setting`` (core, 68 bits)                 link_rx           held, loaded on slip req.  7.14
 ``receiver.locked`` (link_rx)                            core              two flops                  14.29
 ``rx_activity_count[2]`` (link_rx monitor)               core              two flops                  14.29
-``tx_training`` input (core)                             link_tx           two flops                  7.14
+``tx_training_held`` (core)                              link_tx           two flops                  7.14
 ``trainer.rx_arst_n`` (core)                             link_rx           reset synchronizer         7.14
 ``link_tx_gearing.busy`` as ``link_tx_arst_n`` (core)    link_tx           reset synchronizer         7.14
 ``rst_n`` (core)                                         link_rx monitor   reset synchronizer         7.14
 reset of the far side in each FIFO and handshake         each side         reset synchronizer         7.14
 link and Ethernet PLL LOCK                               core              two flops                  14.29
 ``trainer.delay_loadn``, ``delay_move``, direction       DELAYF            none, quasi-static         none
-``rx_gearing`` and ``link_tx_gearing`` STOP and RST      edge clock cells  none, sequenced            none
+``reset_level`` of ``rx_gearing``, ``link_tx_gearing``   DDR cells         sequenced, clock stopped   7.14
+``stop_level`` of ``rx_gearing``, ``link_tx_gearing``    ECLKSYNCB         none, sequenced            none
 =======================================================  ================  =========================  ==========  ============
 
 The DELAYF controls change only during training, while the lane's data is not used, and

@@ -319,11 +319,28 @@ gate of a register:
 The DELAYF controls (``delay_loadn``, ``delay_move``, ``delay_direction``) and the gearing
 sequence outputs are registers.
 
+Crossing marks
+~~~~~~~~~~~~~~
+
+The routed crossing check recognizes held data and the gearing reset by attributes on the
+register outputs, so these must survive synthesis:
+
+* ``receiver.captured`` and ``receiver.unstable`` carry ``lnic_handshake_data`` and ``keep``.
+  Without ``keep``, ABC drops the ``unstable`` wire names when it maps the trainer's logic
+  behind them, and the 17 bits reach the core unmarked.
+* The gearing sequencer's ``reset_level`` and ``stop_level`` carry ``lnic_gear_reset`` and
+  ``lnic_gear_stop`` with ``keep``.
+* ``tx_training`` is registered in the core (``tx_training_held``) before its synchronizer,
+  because the link layer decodes it from several registers. This delays the start and end
+  of training on the wire by one core cycle.
+
+``keep`` costs 13 LUT4 against the unit without it.
+
 Resources
 ~~~~~~~~~
 
-Synthesized with ``synth_ecp5 -nowidelut``, as in the project flow, the unit takes 1,243 LUT4,
-61 CCU2C, 76 DPR16X4, 1,827 flip-flops and no EBR. That is 1,821 LUT sites, counting a CCU2C as
+Synthesized with ``synth_ecp5 -nowidelut``, as in the project flow, the unit takes 1,272 LUT4,
+61 CCU2C, 76 DPR16X4, 1,828 flip-flops and no EBR. That is 1,850 LUT sites, counting a CCU2C as
 two and a DPR16X4 as six. The two flit FIFOs hold 64 of the DPR16X4 and the trainer's eye state
 the other 12. The per-lane word slips take about 400 LUT4 and are the largest part of link_rx.
 

@@ -67,6 +67,9 @@ The check walks back from every clocked register input through the logic of the 
    * - Delay control
      - ``LOADN``, ``MOVE`` or ``DIRECTION`` of a delay line in an I/O cell
      - one destination period
+   * - Gear reset
+     - ``LSR`` of an I/O cell driven straight from a flop marked ``lnic_gear_reset``, whose edge clock's ECLKSYNCB takes ``STOP`` straight from a flop marked ``lnic_gear_stop`` of the same instance and clock
+     - one destination period
 
 A synchronizer flop is a slice flop whose output carries ``async_reg`` or ``lnic_sync_first``. The output of the last stage of a chain often merges with a port of its module and loses the attribute, so a flop that is fed straight from a marked flop and comes from the same ``always_ff`` block (the same ``src`` line) also counts. The request and acknowledge toggles of a handshake cross as sync bits. A pin that feeds an I/O register directly is an interface, not a crossing, and is left to the interface budgets.
 

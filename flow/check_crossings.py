@@ -13,6 +13,8 @@ GRAY_MARGIN_NS = 1.0
 GRAY_ATTRIBUTE = "lnic_gray_crossing"
 SYNC_ATTRIBUTES = ("lnic_sync_first", "async_reg")
 HANDSHAKE_ATTRIBUTE = "lnic_handshake_data"
+GEAR_RESET_ATTRIBUTE = "lnic_gear_reset"
+GEAR_STOP_ATTRIBUTE = "lnic_gear_stop"
 
 # Held registers of the handshake crossings, recognised by name while the RTL
 # carries no handshake attribute on them
@@ -196,6 +198,46 @@ class Netlist:
         bit = self.bit(cell, "Q") if "Q" in self.cells[cell].get("connections", {}) else None
         return self.attributes(bit) if bit is not None else {}
 
+    def register_on(self, bit):
+        # The slice flop that drives this bit with no logic between, if any
+        driver = self.driver.get(bit)
+        if driver and driver[1] == "Q" and self.cells.get(driver[0], {}).get("type") == "TRELLIS_FF":
+            return driver[0]
+        return None
+
+    def edge_clock_stop(self, cell):
+        # The flop on STOP of the ECLKSYNCB that drives this I/O cell's edge clock, through
+        # the edge clock buffers that nextpnr inserts
+        info = self.cells[cell]
+        bit = self.bit(cell, "ECLK") if "ECLK" in info.get("connections", {}) else None
+        for _ in range(4):
+            driver = self.driver.get(bit)
+            if not driver or driver[0] not in self.cells:
+                return None
+            kind = self.cells[driver[0]].get("type")
+            if kind == "TRELLIS_ECLKBUF":
+                bit = self.bit(driver[0], "ECLKI")
+            elif kind == "ECLKSYNCB":
+                return self.register_on(self.bit(driver[0], "STOP"))
+            else:
+                return None
+        return None
+
+    def is_sequenced_gear_reset(self, source, sink_cell):
+        # A gearbox reset is safe from another clock only when the sequencer that drives it
+        # also stops the gearbox's edge clock, because the reset is then released with no edge
+        # arriving. Both registers must be marked, direct and in one instance.
+        if self.cells.get(sink_cell, {}).get("type") != "IOLOGIC" or self.register_on(
+                self.bit(sink_cell, "LSR")) != source[0]:
+            return False
+        if not truthy(self.output_attributes(source[0]).get(GEAR_RESET_ATTRIBUTE, "0")):
+            return False
+        stop = self.edge_clock_stop(sink_cell)
+        if stop is None or not truthy(self.output_attributes(stop).get(GEAR_STOP_ATTRIBUTE, "0")):
+            return False
+        return (self.launch_clock(stop, "Q") == self.launch_clock(source[0], "Q")
+                and stop.rpartition(".")[0] == source[0].rpartition(".")[0])
+
     def is_sync_stage(self, cell, depth=0):
         # A later stage whose output merged with a port name loses the attribute,
         # so a flop fed straight from a marked flop of the same process counts too
@@ -308,6 +350,8 @@ def classify(netlist, source, source_clock, sink_cell, sink_port, fan_in):
     if sink_port in RESET_PORTS:
         if sink_is_sync and sink_info.get("parameters", {}).get("SRMODE") == "ASYNC":
             return "reset sync", None
+        if source[0] != "<port>" and netlist.is_sequenced_gear_reset(source, sink_cell):
+            return "gear reset", None
         return None, "reset from another clock or a pin reaches a flop that is not a reset synchronizer"
 
     if sink_is_sync:

@@ -193,6 +193,7 @@ module lnic_link_phy
   assign slip_data_rx = slip_data;
 
   // Transmit side in link_tx
+  logic tx_training_held;
   logic tx_training_at_link;
   logic tx_fifo_valid;
   logic tx_fifo_ready;
@@ -200,8 +201,15 @@ module lnic_link_phy
 
   lnic_reset_sync link_tx_reset (.clk(link_tx_clk), .arst_n(link_tx_arst_n), .rst_n(link_tx_rst_n));
 
+  // Register tx_training in the core first. The link layer decodes it from several registers,
+  // and a decode that glitches in front of the synchronizer can be caught mid-change.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) tx_training_held <= 1'b0;
+    else        tx_training_held <= tx_training;
+  end
+
   lnic_sync_bit tx_training_sync (
-    .clk(link_tx_clk), .rst_n(link_tx_rst_n), .d(tx_training), .q(tx_training_at_link)
+    .clk(link_tx_clk), .rst_n(link_tx_rst_n), .d(tx_training_held), .q(tx_training_at_link)
   );
 
   lnic_async_fifo #(.WIDTH(FLIT_BITS), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .READ_REGISTERS(1)) tx_fifo (

@@ -24,38 +24,46 @@ module lnic_link_phy_gear_reset #(
   count_t count;
   logic   last_count;
 
+  // Mark the control registers for the routed crossing check. It accepts a core register on a
+  // gearbox reset only when the same sequencer also stops that gearbox's edge clock.
+  (* keep, lnic_gear_stop *)  logic stop_level;
+  (* keep, lnic_gear_reset *) logic reset_level;
+
+  assign eclk_stop  = stop_level;
+  assign gear_reset = reset_level;
+
   assign last_count = count == count_t'(STEP_CYCLES - 1);
 
   // Reset the dividers and DDR cells with the edge clock running, stop it, release the reset,
   // then restart it. Every divider and DDR cell then sees its first edge together.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step       <= RESET_RUNNING;
-      count      <= '0;
-      eclk_stop  <= 1'b0;
-      gear_reset <= 1'b1;
-      busy       <= 1'b1;
+      step        <= RESET_RUNNING;
+      count       <= '0;
+      stop_level  <= 1'b0;
+      reset_level <= 1'b1;
+      busy        <= 1'b1;
     end else if (start) begin
-      step       <= RESET_RUNNING;
-      count      <= '0;
-      eclk_stop  <= 1'b0;
-      gear_reset <= 1'b1;
-      busy       <= 1'b1;
+      step        <= RESET_RUNNING;
+      count       <= '0;
+      stop_level  <= 1'b0;
+      reset_level <= 1'b1;
+      busy        <= 1'b1;
     end else if (step != RUNNING) begin
       count <= last_count ? '0 : count + 1'b1;
       if (last_count) begin
         unique case (step)
           RESET_RUNNING: begin
-            step      <= RESET_STOPPED;
-            eclk_stop <= 1'b1;
+            step        <= RESET_STOPPED;
+            stop_level  <= 1'b1;
           end
           RESET_STOPPED: begin
-            step       <= RELEASED_STOPPED;
-            gear_reset <= 1'b0;
+            step        <= RELEASED_STOPPED;
+            reset_level <= 1'b0;
           end
           RELEASED_STOPPED: begin
-            step      <= RUNNING;
-            eclk_stop <= 1'b0;
+            step        <= RUNNING;
+            stop_level  <= 1'b0;
           end
           default: ;
         endcase

@@ -205,9 +205,11 @@ module lnic_link_phy_rx
   // Capture the windows lane by lane during the measurement, two cycles apart so every lane is
   // taken in the same word phase. Each lane's enable is its own flop, which keeps a wide enable
   // out of the 140 MHz domain. The windows stay put until the next measurement, and the core
-  // reads them straight from here once the result handshake has arrived.
-  (* lnic_handshake_data *) logic [RX_LANES*FLIT_SLOTS-1:0] captured;
-  (* lnic_handshake_data *) logic [RX_LANES-1:0]            unstable;
+  // reads them straight from here once the result handshake has arrived. The keep stops ABC
+  // from dropping these wire names, and with them the crossing mark, when it maps the
+  // trainer's logic behind them.
+  (* keep, lnic_handshake_data *) logic [RX_LANES*FLIT_SLOTS-1:0] captured;
+  (* keep, lnic_handshake_data *) logic [RX_LANES-1:0]            unstable;
 
   always_ff @(posedge link_rx_clk) begin
     for (int lane = 0; lane < RX_LANES; lane++)

@@ -78,6 +78,27 @@ expect pass hold_demo "" python3 flow/check_hold.py "$report" --speed 8
 expect fail crossings_unsync "link_direct.*unsynchronized crossing +FAIL" \
   python3 flow/check_crossings.py "$build/unsync.report.json" "$build/unsync.routed.json"
 
+# Build the gearbox reset demo with the edge clock stop, then with it tied off
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
+gear_rtl="$root/rtl/common/lnic_reset_sync.sv $root/rtl/link/lnic_link_phy_gear_reset.sv"
+gear_rtl="$gear_rtl $root/tests/cases/signoff_gear_demo.sv"
+for stop_tied in 0 1; do
+  name=gear$stop_tied
+  echo "signoff: synthesizing, placing and routing $name"
+  yosys -q -l "$build/$name.yosys.log" -p "read_slang -G STOP_TIED=$stop_tied $cells $gear_rtl --top signoff_gear_demo; synth_ecp5 -top signoff_gear_demo -json $build/$name.json" > /dev/null 2>&1 \
+    && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 \
+      --json "$build/$name.json" --lpf tests/cases/signoff_gear_demo.lpf \
+      --report "$build/$name.report.json" --detailed-timing-report \
+      --write "$build/$name.routed.json" --log "$build/$name.pnr.log" > /dev/null 2>&1 \
+    || echo "signoff: $name did not build"
+done
+
+# Accept the sequenced gearbox reset, and refuse it when its edge clock is never stopped
+expect pass crossings_gear_sequenced "" \
+  python3 flow/check_crossings.py "$build/gear0.report.json" "$build/gear0.routed.json" --periods core=14.286,link=7.143
+expect fail crossings_gear_running 'gear_reset -> link_rx_data\$tr_io\$IOL \(LSR\) .*not a reset synchronizer +FAIL' \
+  python3 flow/check_crossings.py "$build/gear1.report.json" "$build/gear1.routed.json" --periods core=14.286,link=7.143
+
 # Skew one Gray bit past the source period less the margin, still inside the destination period
 python3 tests/flow/edit_report.py skew "$report" "$build/skew.report.json" word_fifo.rd_gray_meta 8.0
 expect fail crossings_gray_skew "gray bus: word_fifo.rd_pointer_gray .* FAIL" \
