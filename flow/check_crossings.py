@@ -169,22 +169,29 @@ class Netlist:
             merged.update(attributes)
         return merged
 
-    def launch_clock(self, cell, port):
-        # The clock that launches data from this output, None if combinational
+    def clock_pin(self, cell, port):
+        # The clock pin behind this output, None if combinational, "" if asynchronous
         kind = self.cells[cell]["type"]
         if kind == "TRELLIS_FF":
-            pin = "CLK"
-        elif kind == "DP16KD" and port.startswith(("DOA", "DOB")):
+            return "CLK"
+        if kind == "DP16KD" and port.startswith(("DOA", "DOB")):
             # In the 36-bit mode port B reads through both output buses
             parameters = self.cells[cell].get("parameters", {})
             widths = [int(str(parameters.get(name, "0")).strip() or "0", 2) for name in ("DATA_WIDTH_A", "DATA_WIDTH_B")]
-            pin = "CLKB" if 36 in widths else "CLK" + port[2]
-        elif kind in ("IOLOGIC", "SIOLOGIC"):
-            pin = "CLK"
-        elif kind in COMBINATIONAL:
+            return "CLKB" if 36 in widths else "CLK" + port[2]
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            return "CLK"
+        if kind in COMBINATIONAL:
             return None
-        else:
-            return f"async:{kind}"
+        return ""
+
+    def launch_clock(self, cell, port):
+        # The clock that launches data from this output, None if combinational
+        pin = self.clock_pin(cell, port)
+        if pin is None:
+            return None
+        if pin == "":
+            return f"async:{self.cells[cell]['type']}"
         bit = self.bit(cell, pin)
         if bit is None:
             raise Failure(f"register {cell} has no clock on {pin}")
@@ -424,6 +431,10 @@ def main():
         if cell.get("type") in ("TRELLIS_FF", "DP16KD", "IOLOGIC", "SIOLOGIC"):
             try:
                 for port in ("Q", "DOA0", "DOB0", "RXDATA0"):
+                    # Skip a block-RAM port whose clock is tied off, since nothing is read there
+                    if cell["type"] == "DP16KD" and port in cell.get("connections", {}) \
+                            and netlist.bit(name, netlist.clock_pin(name, port)) is None:
+                        continue
                     if port in cell.get("connections", {}):
                         clock = netlist.launch_clock(name, port)
                         if clock and not clock.startswith("async:"):
