@@ -26,7 +26,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - Small transactions travel as 8-byte records several to a packet, transmit completions are 8 bytes, completions are coalesced per queue with an idle-link flush.
      - full-length Verilator runs at 64 bytes, batched and worst pattern, counting flits and frames
-     - full_64 fails (listed): 0.989 to 0.990 M frames/s transmit and 0.983 M receive per port
+     - full_64 fails (listed): 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port
    * - DR3
      - The clear of a draining dequeue reaches the scheduler after the set of a doorbell issued two cycles later, and the queue is never served.
      - serious
