@@ -355,7 +355,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
 Cases
 ~~~~~
 
-Each result is the run of the case with its own seed on commit ``a6cb6a6``.
+Each result is the run of the case with its own seed on commit ``74c24f7``.
 
 .. list-table::
    :header-rows: 1
@@ -369,42 +369,42 @@ Each result is the run of the case with its own seed on commit ``a6cb6a6``.
      - short frames both ways on all six ports, clocks slightly apart
      - every frame, completion, event and final pointer
      -
-     - pass, 261 checks
+     - pass, 258 checks
    * - ``ci_short``
      - 16 frames on each of two queues per port and 24 received frames per port, with a credit stall, slow and reordered reads, bit errors on a data lane and on the frame lane and a receive-clock stop, all within the first 45 us of traffic, PHYs at +-200 ppm and random lane skew
      - as smoke, under faults
      -
-     - pass, 975 checks
+     - pass, 978 checks
    * - ``link_errors``
      - bit errors on data and frame lanes, dropped flits
      - replay hides every error from the layers above
      - DR15
-     - pass, 666 checks
+     - pass, 676 checks
    * - ``stalls``
      - no posted credit for 40 us, reads 20 times slower and reordered
      - nothing lost or reordered, no deadlock
      - DR15
-     - pass, 981 checks
+     - pass, 979 checks
    * - ``retrain``
      - host-initiated retrain, then errors on data lanes only
      - traffic continues after the retrain
      - DR14
-     - pass, 475 checks
+     - pass, 471 checks
    * - ``link_down``
      - forwarded clock stopped for 60 us in mid-traffic, which resets link_rx and pulses the link_tx reset
      - warm restart, in-flight reads end with ``ST_LINK_DOWN``, posted writes land once, the host's flits are taken from the first cycle after the reset
      - DR12, DR13, DR19
-     - pass, 520 checks
+     - pass, 529 checks
    * - ``cold_restart``
      - host bridge reset alone
      - link returns, queues disabled, nothing from before lands after
      - DR14
-     - pass, 615 checks
+     - pass, 616 checks
    * - ``phy_drift``
      - PHYs at +200 and -200 ppm, long frames
      - no frame lost or damaged across the clock offsets
      - DR21
-     - pass, 1,051 checks
+     - pass, 1,046 checks
    * - ``rx_clock_stop``
      - receive clocks stop in mid-frame on several ports
      - partial frames never reach the host, later frames whole
@@ -414,72 +414,72 @@ Each result is the run of the case with its own seed on commit ``a6cb6a6``.
      - traffic on two transmit queues and one receive queue per port, random reads of receive completion queue 0 and event queue 0, back-to-back register writes on queue 200 of each manager
      - operation pairs at every gap of 0 to 8 idle cycles in all five managers (monitor), every result against the model
      - DR1
-     - pass, 16,292 checks
+     - pass, 32,472 checks
    * - ``dr3_doorbell_after_drain``
      - pairs of one-descriptor doorbells on two ports, the second at a swept spacing
      - a doorbell 0 to 12 idle cycles after the draining dequeue at every gap (monitor), every frame sent within 25 us of being posted
      - DR3
-     - pass, 4,024 checks
+     - pass, 4,027 checks
    * - ``dr4_arm_race``
      - one descriptor per doorbell on 16-entry completion and event queues while the driver arms again
      - arms in every 0.1 us bin from 0 to 2 us after a commit (monitor), one event per arm, one interrupt per event-queue arm, no arm left without its event
      - DR4
-     - pass, 6,163 checks
+     - pass, 6,155 checks
    * - ``dr6_ring_end``
      - rings of 4, 8 and 16 entries wrapped many times, batches of three, frames longer than their buffers
      - reads inside a ring or buffer, writes inside a slot or buffer, guard words unchanged, truncation status
      - DR6, DR24
-     - pass, 2,098 checks
+     - pass, 2,097 checks
    * - ``dr7_ring_full``
      - four-entry rings filled exactly by each doorbell, then a doorbell one past a full ring on an idle queue
      - full rings drain, producer kept, ``ERROR_STATUS`` bit3, the error interrupt, nothing sent twice
      - DR7
-     - pass, 570 checks
+     - pass, 569 checks
    * - ``dr9_reconfigure``
      - quiesce step on transmit queue 0 with at least four descriptors out, ring moved to a new base
      - ring write refused while enabled, quiesced exactly at zero outstanding, work seen in flight, the rest sent from the new ring
      - DR9
-     - pass, 882 checks
+     - pass, 881 checks
    * - ``dr11_reset_mid_traffic``
      - board reset for 3 us in mid-traffic, which resets every domain
      - nothing old sent after the reset, a frame cut on the wire accepted once, no queue-manager request during the reset, the first doorbells after the sweep work
      - DR11
-     - pass, 574 checks
+     - pass, 577 checks
    * - ``dr16_header_flips``
      - bit flips in header tag and length fields
      - header CRC stops them, replay repairs them
      - DR16
-     - pass, 786 checks
+     - pass, 775 checks
    * - ``warm_replay_once``
      - forwarded clock stopped twice with arm writes and doorbells unacknowledged
      - each delivered write takes effect once, no receive buffer written past its frame
      - R2-1
-     - pass, 789 checks
+     - pass, 787 checks
    * - ``cex_warm_renumber``
      - host holds its acks, then the forwarded clock stops for 40 us
      - packets delivered but unacknowledged are not delivered again, and the run shows such packets at the stop
      - R2-1, DR12
-     - pass, 843 checks
+     - pass, 850 checks
    * - ``cex_held_acks``
      - host holds its acks for 30 us and two packets from the front end are lost
      - the front end's replay timer resends, the host drops the copies (at least one)
      - DR15
-     - pass, 918 checks
+     - pass, 911 checks
    * - ``cex_unsent_read``
      - no new credit while the forwarded clock stops
      - read tags free after the warm restart, traffic finishes
      - DR13
-     - pass, 1,062 checks
+     - pass, 1,072 checks
    * - ``cex_epoch_wrap``
      - host reads held for 600 us across two link downs
      - the front end drops completions from two epochs back, no stale frame data, at least one such completion sent
      - DR13
-     - pass, 406 checks
+     - pass, 410 checks
    * - ``quiesce_parked``
      - port 0 alternates 20 us slots of set 0 and set 1, transmit queue 0 in set 1, quiesce step with frames parked
      - quiesced exactly at zero outstanding, parked frames included, every frame completes
      - R2-2, DR5
-     - pass, 1,150 checks
+     - pass, 1,041 checks
    * - ``parked_order``
      - transmit queues 0 and 64 of port 0 in sets 0 and 1, 15 us slots
      - per-queue order across parking, every frame completes
@@ -489,17 +489,17 @@ Each result is the run of the case with its own seed on commit ``a6cb6a6``.
      - Ethernet PLL lock held low for 20 us in mid-traffic, register reads kept queued across it
      - ST_TIMEOUT during the reset, a normal answer soon after it ends, frames the MACs held complete, traffic goes on
      - DR22, DR23
-     - pass, 2,859 checks, 92 accesses answered ST_TIMEOUT, a normal answer 11 cycles after the reset ended
+     - pass, 2,872 checks, 92 accesses answered ST_TIMEOUT, a normal answer 11 cycles after the reset ended
    * - ``reset_eth_rx``
      - receive clock stops in mid-frame on four ports, the next frame starts in the first receive cycle after each eth_rx reset
      - partial frames lost, the first frame after each reset arrives whole
      - DR20, DR22
-     - pass, 716 checks
+     - pass, 720 checks
    * - ``full_64``
      - 64-byte frames both ways on all six ports, 1 M frames/s offered per port
      - at least 1,000,000 frames/s per port each way
      - DR2
-     - fails: transmit 988,785 to 989,557 and receive 982,886 to 983,341 frames/s per port, 38 of 2,400 received frames per port dropped
+     - fails: transmit 991,316 to 993,250 and receive 985,199 to 988,894 frames/s per port, 25 to 33 of 2,400 received frames per port dropped
    * - ``full_1518``
      - 1,518-byte frames both ways at line rate on all six ports
      - at least 81,266 frames/s per port each way (line rate less 100 ppm)
