@@ -312,9 +312,9 @@ The wide per-frame fields are kept in block RAM and the narrow ones in distribut
      - issue, stream
      - stream, head
 
-The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry. The head acts only when its order position has not moved since the previous cycle. The stream stage copies the block-RAM output and the frame's space entry into flip-flops before they reach the streamer's job registers, so it acts only when its position has not moved for two cycles. The issue stage reads when it picks an entry and holds the data until the next pick. A report becomes visible at the head one cycle after it is written. The frame fields are written in the cycle the answer beat arrives, one cycle before the entry joins the order ring, and the issue stage reads them two cycles later at the earliest. An entry is therefore never read in the cycle in which it is written, so the EBR collision rule is never relied on.
+The block-RAM reads are registered, so a stage sees its fields one cycle after it reaches an entry. The stream and head stages read their array every cycle at their current entry. Both act only when their order position has not moved since the previous cycle. The issue stage reads when it picks an entry and copies the EBR output into flip-flops in the next cycle. It holds both until the next pick. The stream-field output feeds the streamer's job registers and the resend mark through up to four LUT levels, and the word FIFO output reaches ``tx_data`` through two. The issue-field output passes only the size adder (one LUT and its carry chain), and every other EBR output of the engine at most one LUT before a flip-flop. A report becomes visible at the head one cycle after it is written. The frame fields are written in the cycle the answer beat arrives, one cycle before the entry joins the order ring, and the issue stage reads them two cycles later at the earliest. An entry is therefore never read in the cycle in which it is written, so the EBR collision rule is never relied on.
 
-The head goes one step further. It registers the frame's set, whether the frame was sent and whether its report says gated, and decides one cycle later whether to complete or park the frame. The block-RAM outputs arrive about 4.3 ns into the cycle, and the decision drives every head pointer and flag, so the two are kept in separate cycles. The head therefore takes three cycles per frame.
+The head goes one step further. It registers the frame's set, whether the frame was sent and whether its report says sent or gated, and decides one cycle later whether to complete or park the frame. The block-RAM outputs arrive about 4.3 ns into the cycle, and the decision drives every head pointer and flag, so the two are kept in separate cycles. The head therefore takes three cycles per frame.
 
 Three flags per entry are kept in flops (in use, read finished, failed), because they are set by events that arrive out of order. The failed flag is set by a failed check as well as by a failed read, so the issue and stream stages test one bit, and only the head reads the check status. One live flag per set (``set_live``) is also kept in flops. The descriptor is not kept whole. Only the fields that the checks need are registered with the beat. The others go from the answer port straight into the block RAMs, the buffer address keeps bits 47:0, and the reserved fields and flags are dropped.
 
@@ -347,7 +347,7 @@ Buffer allocation
 
 Each port owns 5,120 bytes of the transmit buffer, starting at 5,120 x port. A frame occupies ceil(length/16) 16-byte units, contiguous. Space is allocated in order at the issue stage and released in the same order at the stream stage, so the region works as a ring of 320 units. A frame that does not fit before the end of the region starts at the region base, and the units it skipped are released with it. The largest frame (95 units) always fits in an empty region, so the issue stage never deadlocks.
 
-The issue stage takes four cycles per frame. It reads the entry index from the order ring and the frame's fields from block RAM, sizes the frame in units from the EBR output, plans the first unit and span, and starts the read once the span fits. The skip decision in the planning step reads the entry's failed flag and the set held at the EBR output. The sizing step is there because the EBR output (about 4 ns clock to output without the output register) cannot also drive the space arithmetic or the skip decision, which moves the issue pointer, in one 93 MHz cycle. Space given back by the stream stage is added to the free count one cycle late, which keeps the stream conditions out of the adder and only makes the check more cautious.
+The issue stage takes four cycles per frame. It reads the entry index from the order ring and the frame's fields from block RAM, sizes the frame in units, plans the first unit and span, and starts the read once the span fits. In the sizing step the fields are copied into flip-flops, and only the rounding adder of the size works on the EBR output itself. The skip decision in the planning step and the DMA request use the copy. The EBR output comes about 4.3 ns after the clock without its output register, and the RAM can be placed far from the logic. When the skip decision took the set straight from the EBR output, the path to the issue pointer had seven LUT levels and failed the core clock in the placed design. Space given back by the stream stage is added to the free count one cycle late, which keeps the stream conditions out of the adder and only makes the check more cautious.
 
 Checksum
 ~~~~~~~~
@@ -684,7 +684,77 @@ The whole design, synthesized with ``synth_ecp5 -nowidelut`` and placed at grade
 
 The critical path after the change runs from the stream point through the stream-stage conditions to the enables of the streamer's job registers (7.94 ns on seed 1). The whole design has not been placed again with these changes.
 
-Each engine uses one EBR for its word FIFO and six for its frame fields (issue 2, stream 1, head 2, report 1), 42 in all, where the plan counted none for the engines. The whole design then needs 166 of the 208 EBRs. With the frame fields in distributed RAM the engine came to 978 LUT4, 196 CCU2C, 63 DPR16X4 and 1 EBR (1,898 LUT sites, 108.92 and 116.04 MHz). Moving them to block RAM and narrowing the descriptor checks to 9-bit compares and constant logic saves 180 LUT sites per engine, which is short of the 600 that the whole-design fit needs. The head path from the head-field EBR output through the parking decision to the report pointer then failed 93 MHz on seed 2. Registering the whole output once more in the fabric gave 111.22 and 107.87 MHz but 1,917 LUT sites, because ABC then rebuilt the head logic with wide multiplexers, so that version was not kept. The current head registers only the set, the sent flag and the gated flag.
+Each engine uses one EBR for its word FIFO and six for its frame fields (issue 2, stream 1, head 2, report 1), 42 in all, where the plan counted none for the engines. The whole design then needs 166 of the 208 EBRs. With the frame fields in distributed RAM the engine came to 978 LUT4, 196 CCU2C, 63 DPR16X4 and 1 EBR (1,898 LUT sites, 108.92 and 116.04 MHz). Moving them to block RAM and narrowing the descriptor checks to 9-bit compares and constant logic saves 180 LUT sites per engine, which is short of the 600 that the whole-design fit needs. The head path from the head-field EBR output through the parking decision to the report pointer then failed 93 MHz on seed 2. Registering the whole output once more in the fabric gave 111.22 and 107.87 MHz but 1,917 LUT sites, because ABC then rebuilt the head logic with wide multiplexers, so that version was not kept. The current head registers only the set, the sent flag and two flags of the report (sent and gated).
+
+After the whole design was routed, the core clock still failed by 0.38 ns (seed 3) on a path from the issue-field EBR output through 3.59 ns of routing and seven LUT levels to the issue pointer. The issue fields are now copied into flip-flops in the sizing step, as described above, so the issue stage keeps its four cycles. The head takes whether the report says sent from its decision register instead of the EBR output.
+
+Registering every EBR read of the engine was tried first. That added a copy step to the issue stage, a second wait cycle to the stream stage and a word register after the word FIFO, which left two idle cycles between frames on the MAC port. Each of the three extra cycles lowered the ``full_64`` rates on its own, so none of them was kept. The rate bar is at least 0.991 M transmit and 0.985 M receive frames/s on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``full_64``, frames/s per port
+     - Transmit
+     - Receive
+   * - Before the change
+     - 0.9913 to 0.9933 M
+     - 0.9852 to 0.9889 M
+   * - Every read registered
+     - 0.9894 to 0.9905 M
+     - 0.9787 to 0.9806 M
+   * - Same, without the word register
+     - 0.9881 to 0.9904 M
+     - 0.9764 to 0.9787 M
+   * - Issue copy step and head change only
+     - 0.9903 to 0.9917 M
+     - 0.9806 to 0.9857 M
+   * - Stream wait cycle and head change only
+     - 0.9903 to 0.9918 M
+     - 0.9824 to 0.9843 M
+   * - Copy in the sizing step, head change and word register
+     - 0.9912 to 0.9931 M
+     - 0.9843 to 0.9880 M
+   * - Copy in the sizing step and head change (current)
+     - 0.9913 to 0.9933 M
+     - 0.9852 to 0.9889 M
+
+The figures below were taken with ``synth_ecp5 -nowidelut`` and ``--placer static`` at 93 MHz. LUT levels are counted on the synthesized netlist from each EBR output to the first flip-flop, RAM port or unit output, and a carry chain counts as one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lnic_tx_engine`` with ``lnic_tx_stream``
+     - Before
+     - After
+   * - LUT4, CCU2C, DPR16X4
+     - 999, 135, 22
+     - 995, 135, 22
+   * - Flip-flops
+     - 767
+     - 830
+   * - LUT sites (TRELLIS_COMB)
+     - 1,515
+     - 1,511
+   * - Fmax, seed 1 and seed 2
+     - 112.93 and 113.56 MHz
+     - 136.15 and 135.80 MHz
+   * - LUT levels after the issue-field EBR
+     - 7
+     - 1
+   * - LUT levels after the stream-field EBR
+     - 4
+     - 4
+   * - LUT levels after the word FIFO EBR
+     - 2
+     - 2
+   * - LUT levels after the report EBR
+     - 1
+     - 1
+   * - LUT levels after the head-field EBR
+     - 0
+     - 0
+
+The critical path on seed 2 now starts at the stream-field EBR output (4.26 ns clock to output, four LUT levels, 7.36 ns in all). The whole design has not been placed again with this change.
 
 The first scheduler came to 2,035 LUT4, 1,289 flip-flops, 80 DPR16X4 and 141 CCU2C (2,827 LUT sites, 105.65 and 105.85 MHz). Most of that was in the search and the set masking: two 64-bit lowest-bit searches on the carry chain with 64-bit encoders, 64-bit masks of the bits above the last group and the last queue, eight 64-bit search registers, the group-to-set table in 512 flip-flops, and an open-group mask of 64 eight-input terms recomputed every cycle. The current design searches 16 bits per step with one shared find-first, keeps the table and the open-group mask in distributed RAM and refreshes the mask by a walk, holds the summary in distributed RAM, and replaces the enable forwarding by holding off enable writes. Its decisions take up to 28 cycles instead of three to five.
 

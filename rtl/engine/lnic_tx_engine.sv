@@ -418,8 +418,8 @@ module lnic_tx_engine
 
   assign drain_start = !draining && !fetch_busy && !fetch_req_valid && |drain_ready;
 
-  // Issue stage in four steps, because the EBR output is too slow to feed the space arithmetic: pick the
-  // entry, size the frame, plan its space, then start the read once the space is free
+  // Issue stage in four steps: pick the entry, size the frame, plan its space, then start the read once
+  // the space is free
   typedef enum logic [1:0] {
     ISSUE_PICK,
     ISSUE_SIZE,
@@ -430,6 +430,7 @@ module lnic_tx_engine
   issue_step_e issue_step;
   entry_t      issue_entry;
   issue_info_t issue_frame;
+  issue_info_t issue_fields;
   logic [6:0]  issue_units;
   logic [8:0]  alloc_unit;
   logic [9:0]  free_units;
@@ -447,11 +448,18 @@ module lnic_tx_engine
       issue_frame <= issue_info[order[issue_point[3:0]]];
   end
 
+  // Copy the fields to flops while sizing. The EBR output comes 4.3 ns after the clock, so only the size
+  // adder may follow it, and the skip decision and the request use the copy.
+  always_ff @(posedge clk) begin
+    if (issue_step == ISSUE_SIZE)
+      issue_fields <= issue_frame;
+  end
+
   assign plan_end    = plan_start + 9'(issue_units);
   assign issue_wraps = 10'(alloc_unit) + 10'(issue_units) > 10'(REGION_UNITS);
   // Frames behind a parked frame of their set will be parked too, so they are not read
   assign issue_skip  = (issue_step == ISSUE_PLAN && (failed[issue_entry]
-                                                     || park_waiting[issue_frame.set]))
+                                                     || park_waiting[issue_fields.set]))
                     || (issue_step != ISSUE_PICK && flushing);
   assign issue_go    = issue_step == ISSUE_START && !flushing && link_active_q && 10'(plan_span) <= free_units
                     && !dma_waiting && !dma_req_valid;
@@ -631,6 +639,7 @@ module lnic_tx_engine
   // outputs arrive late in the cycle, and the decision fans out to every head pointer and flag.
   logic       decide;
   logic       decide_sent;
+  logic       decide_good;
   logic       decide_gated;
   logic [2:0] decide_set;
 
@@ -638,11 +647,13 @@ module lnic_tx_engine
     if (!rst_n) begin
       decide       <= 1'b0;
       decide_sent  <= 1'b0;
+      decide_good  <= 1'b0;
       decide_gated <= 1'b0;
       decide_set   <= '0;
     end else begin
       decide       <= head_ready && !head_moves;
       decide_sent  <= head_sent;
+      decide_good  <= head_report.status == TXD_SENT;
       decide_gated <= head_report.status == TXD_GATED;
       decide_set   <= head_frame.set;
     end
@@ -656,8 +667,8 @@ module lnic_tx_engine
   always_comb begin
     if (flushing)
       head_status = ST_CANCELLED;
-    else if (head_sent)
-      head_status = (head_report.status == TXD_SENT) ? ST_OK : ST_TX_ERROR;
+    else if (decide_sent)
+      head_status = decide_good ? ST_OK : ST_TX_ERROR;
     else if (frame_status[head_entry] != ST_OK)
       head_status = frame_status[head_entry];
     else if (failed[head_entry])
@@ -679,7 +690,7 @@ module lnic_tx_engine
       cpl_target     <= head_frame.target;
       cpl_ring_index <= head_frame.ring_index;
       cpl_status     <= head_status;
-      cpl_timestamp  <= head_sent ? head_report.timestamp : 32'd0;
+      cpl_timestamp  <= decide_sent ? head_report.timestamp : 32'd0;
     end
   end
 
@@ -831,8 +842,8 @@ module lnic_tx_engine
         issue_point <= issue_point + 1'b1;
       end else if (issue_go) begin
         dma_waiting            <= 1'b1;
-        dma_req.host_address   <= issue_frame.address;
-        dma_req.length         <= issue_frame.length;
+        dma_req.host_address   <= issue_fields.address;
+        dma_req.length         <= issue_fields.length;
         dma_req.dest           <= DMA_DEST_TX_BUFFER;
         dma_req.buffer_address <= REGION_BASE + BUF_ADDR_BITS'({plan_start, 4'd0});
         dma_req.requester      <= 8'(issue_entry);
