@@ -666,7 +666,11 @@ for control flits, whose bodies hold at most 52 bits that are not constant, beca
 flit can leave in the same cycle as a packet header is sealed.
 
 The outstanding, numbered and quarantined read tags are four 64-bit registers, and each tag's
-next state is written out bit by bit from its own tag compare. Short completions are unpacked
+next state is written out bit by bit from its own tag compare. The tag of a completion beat is
+also registered as two one-hot groups of eight (bits 2 to 0 and bits 5 to 3). A tag finishes or
+leaves quarantine from its own state bits and the AND of its two group bits, and the beat is
+delivered when any tag hits, so no 64-way select sits between the beat register and the tag
+state or ``cpl_valid``. Short completions are unpacked
 by cases rather than by two chained record steps. A flit completes at most one short completion,
 so the low half of a beat comes from the low record, the high record or the first data record
 held from an earlier flit, and the high half from either record or zero.
@@ -811,7 +815,11 @@ by one cycle.
 The link layer keeps two copies of its ``link_down`` register and five of its cold-restart
 register, each marked ``keep``. ``link_down`` at the port leaves from its own copy, and the
 transaction layer uses the other. The cold-restart copies go to the posted intake, the read path,
-the tag state, the register engine and the boundary register. ``link_state``, ``link_epoch``,
+the tag state, the register engine and the boundary register. In the register engine and the
+posted intake the copies only clear or gate registers. A record taken, a register record popped
+or an answer pushed in the cycle of the cold restart is dropped by the clear of its ring in that
+same cycle, and the credit of a popped record is not returned, so no packet or credit from
+before the cold restart reaches the link. ``link_state``, ``link_epoch``,
 ``crc_errors``, ``replays`` and ``retrains`` are registered once more at the boundary, so the
 register decoder sees a change one cycle after the link layer makes it.
 
@@ -1133,3 +1141,52 @@ still eight LUTs deep. The cold-restart copies drive 2 to 130 loads each, but up
 still follow them, mostly in the register engine and the posted intake. The unit has not yet
 been placed again in the whole design, and grade 7 was not rerun.
 
+In the placed whole design the worst core-clock path then ran from the tag of a completion beat
+through a 64-way select of the owned tags into the tag state, 10 LUT levels and 14.58 ns against
+14.29 ns. The beat tag is now also registered as two one-hot groups, as described under
+Implementation, and the beat still reaches ``cpl_*`` 2 cycles after its flit. The figures are
+``synth_ecp5 -nowidelut`` of ``lnic_host_link`` alone and nextpnr-ecp5 at grade 8 with
+``--placer static --freq 93``. The before row includes the cold-restart change above.
+
+.. list-table:: lnic_host_link before and after the one-hot beat tag, ``-nowidelut``
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - CCU2C
+     - FF
+     - TRELLIS_COMB
+     - Seed 1
+     - Seed 2
+   * - before
+     - 5,874
+     - 450
+     - 4,168
+     - 7,984
+     - 94.70 MHz
+     - 102.43 MHz
+   * - after
+     - 5,871
+     - 450
+     - 4,184
+     - 7,981
+     - 102.32 MHz
+     - 105.12 MHz
+
+.. list-table:: Logic depth on the completion delivery path, LUT4 between two flops
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - beat tag to the outstanding, numbered and quarantined tags
+     - 12
+     - 5
+   * - beat tag to ``cpl_valid``
+     - 10
+     - 5
+   * - ``up_flit`` to the beat tag registers
+     - 4
+     - 5
+
+The unit has not yet been placed again in the whole design, and grade 7 was not rerun.

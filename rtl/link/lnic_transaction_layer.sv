@@ -208,7 +208,9 @@ module lnic_transaction_layer
   // wait until it has been granted
   assign write_waiting       = write_valid && write_head.first && !write_streaming && !write_discard;
   assign write_first_pending = write_waiting || (write_count == 2'd2 && write_queue[1].first);
-  assign records_allowed     = !write_first_pending && !write_discard && !cold_posted;
+  // Leave the cold restart out of the take. A record taken with cold_posted is dropped by the
+  // ring's abort in the same cycle, and the short sequencer is stopped, so nothing reaches the link.
+  assign records_allowed     = !write_first_pending && !write_discard;
   assign take_short = held_valid && !held_irq && !short_busy && records_allowed && posted_free >= 5'd3;
   assign take_irq   = held_valid && held_irq && !short_busy && records_allowed && posted_free >= 5'd1;
   assign held_take  = take_short || take_irq;
@@ -607,6 +609,9 @@ module lnic_transaction_layer
   // completion are zero.
   logic                beat_valid;
   logic [TAG_BITS-1:0] beat_tag;
+  logic [TAG_BITS-1:0] next_tag;
+  logic [7:0]          beat_tag_low;
+  logic [7:0]          beat_tag_high;
   logic [3:0]          beat_status;
   logic [127:0]        beat_data;
   logic                beat_first;
@@ -628,6 +633,7 @@ module lnic_transaction_layer
   assign take_high    = !long_beat && !emit_low && parse_start.need != 2'd2;
   assign upper_low    = !long_beat && emit_low && low_long;
   assign upper_high   = long_beat || (!emit_low && parse_start.need == 2'd2);
+  assign next_tag     = long_beat ? rx_tag : short_fields.tag;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) beat_valid <= 1'b0;
@@ -636,14 +642,15 @@ module lnic_transaction_layer
   always_ff @(posedge clk) begin
     beat_data[63:0]   <= take_first ? parse_first : take_high ? record_high : record_low;
     beat_data[127:64] <= upper_low ? record_low : upper_high ? record_high : 64'h0;
+    beat_tag      <= next_tag;
+    beat_tag_low  <= 8'b1 << next_tag[2:0];
+    beat_tag_high <= 8'b1 << next_tag[5:3];
     if (long_beat) begin
-      beat_tag    <= rx_tag;
       beat_status <= ST_OK;
       beat_first  <= rx_cpl_first;
       beat_last   <= up_last;
       beat_bytes  <= rx_left >= 10'd16 ? 5'd16 : 5'(rx_left);
     end else begin
-      beat_tag    <= short_fields.tag;
       beat_status <= short_fields.status;
       beat_first  <= 1'b1;
       beat_last   <= 1'b1;
@@ -651,13 +658,23 @@ module lnic_transaction_layer
     end
   end
 
-  logic beat_owned;
-  logic beat_old;
-  logic deliver;
+  // Judge ownership per tag from the registered one-hot groups of the beat tag. Keep beat_tag out
+  // of this logic, because a 64-way select on it is ten LUT levels deep ahead of the tag state.
+  logic [TAGS-1:0] beat_select;
+  logic [TAGS-1:0] beat_hits;
+  logic            beat_epoch;
+  logic            deliver;
 
-  assign beat_owned = beat_valid && owned[beat_tag[5:0]] && beat_tag[6] == arrival_epoch;
-  assign beat_old   = beat_valid && !beat_owned && quarantine[beat_tag[6]][beat_tag[5:0]];
-  assign deliver    = beat_owned && !link_lost && !cold_read;
+  always_comb
+    for (int i = 0; i < TAGS; i++) begin
+      beat_select[i] = beat_tag_high[i / 8] && beat_tag_low[i % 8];
+      beat_hits[i]   = beat_select[i] && owned[i];
+    end
+
+  assign beat_epoch = beat_tag[6] == arrival_epoch;
+
+  // Compare with epoch directly, because arrival_epoch equals it whenever link_lost is low
+  assign deliver    = beat_valid && beat_tag[6] == epoch && !link_lost && !cold_read && beat_hits != '0;
 
   // Completion beats toward the DMA engine, straight from registers. A beat still in the
   // register when the link goes down is presented with link_down, and the DMA engine drops it.
@@ -679,17 +696,17 @@ module lnic_transaction_layer
   logic [TAGS-1:0] accept_mask;
   logic [TAGS-1:0] finish_mask;
   logic [TAGS-1:0] stale_mask;
-  logic            beat_finish;
-  logic            beat_stale;
+  logic            beat_closing;
 
-  assign beat_finish = beat_owned && beat_last;
-  assign beat_stale  = beat_old && beat_last;
+  assign beat_closing = beat_valid && beat_last;
 
+  // Finish and retire each tag from its own state bits, so no tag waits on the others
   always_comb
     for (int i = 0; i < TAGS; i++) begin
       accept_mask[i] = np_push && read_head.tag == TAG_INDEX_BITS'(i);
-      finish_mask[i] = beat_finish && beat_tag[5:0] == TAG_INDEX_BITS'(i);
-      stale_mask[i]  = beat_stale && beat_tag[5:0] == TAG_INDEX_BITS'(i);
+      finish_mask[i] = beat_closing && beat_epoch && beat_hits[i];
+      stale_mask[i]  = beat_closing && beat_select[i] && !(beat_epoch && owned[i])
+                    && quarantine[beat_tag[6]][i];
     end
 
   // A grant numbers the reads pending in its cycle. They are moved a cycle later from a copy,
@@ -762,7 +779,7 @@ module lnic_transaction_layer
   assign fifo_full     = (fifo_tail - fifo_head) == (FIFO_BITS+1)'(RECORD_FIFO_DEPTH);
   assign fifo_push     = rx_payload && register_kind && !fifo_full && !cold_register;
   assign head_plus     = fifo_head + 1'b1;
-  assign head_next     = cold_register ? '0 : fifo_pop ? head_plus : fifo_head;
+  assign head_next     = fifo_pop ? head_plus : fifo_head;
 
   // Read the front entry a cycle ahead from block RAM. An entry written in the cycle of its
   // read is not seen, so a read counts only once it came after the write.
@@ -825,18 +842,20 @@ module lnic_transaction_layer
   assign record       = half ? fifo_front.flit[127:64] : fifo_front.flit[63:0];
   assign record_write = !fifo_front.skip && !fifo_front.nonposted && record[63:60] == REC_REG_WRITE;
   assign record_read  = !fifo_front.skip && fifo_front.nonposted && record[63:60] == REC_REG_READ;
-  assign answer_done  = stale || (cpl_free != '0 && !cold_register);
+  assign answer_done  = stale || cpl_free != '0;
 
   // A record is done when it needs no access, or once its access has been answered
   always_comb
     case (engine)
-      ENGINE_PICK:   record_done = fifo_ready && !cold_register && !record_write && !record_read;
+      ENGINE_PICK:   record_done = fifo_ready && !record_write && !record_read;
       ENGINE_WAIT:   record_done = reg_rsp_valid && reg_req.write;
       ENGINE_ANSWER: record_done = answer_done;
       default:       record_done = 1'b0;
     endcase
 
-  assign fifo_pop = record_done && half && !stale && !cold_register;
+  // A pop in the cycle of cold_register is undone by the pointer clear, and its credit is held
+  // back below, so the cold restart only gates registers here
+  assign fifo_pop = record_done && half && !stale;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -890,7 +909,8 @@ module lnic_transaction_layer
       answer_status <= reg_rsp.status;
     end
 
-  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_free != '0 && !cold_register;
+  // An answer pushed with a cold restart is dropped by the ring's abort (cold_read, same cycle)
+  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_free != '0;
   assign cpl_record = {REC_REG_CPL, 4'h0, read_tag, 8'h0, 4'h0, answer_status, answer_data};
 
   // Return credit once every record of a flit has been handled

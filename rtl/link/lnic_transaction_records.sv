@@ -70,7 +70,8 @@ module lnic_transaction_records #(
   index_t   tail_plus;
   index_t   tail_next;
 
-  assign push       = push_valid && !abort;
+  // Let a push through under abort, because the abort clears the count and pointers anyway
+  assign push       = push_valid;
   assign last_take  = sending && data_take && final_pair;
   assign empty      = count == '0;
   assign request    = count != '0 && !sending && !in_group;
