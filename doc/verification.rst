@@ -355,7 +355,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
 Cases
 ~~~~~
 
-Each result is the run of the case with its own seed on commit ``74c24f7``.
+Each result is the run of the case with its own seed on commit ``74c24f7``. Commit ``8742164`` gave the same counts in every case.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,8 @@ Met:
 
 - Every unit of the plan is built at full size: link physical layer with training, link and transaction layers with replay and credits, DMA with unaligned steering and 32 KB buffers per direction, the five queue managers with SECDED and the six-deep bypass, descriptor fetch, completion and event writers, six schedulers, six transmit and six receive engines with checksum and Toeplitz hash, six RGMII MACs, PTP clock, time-slot gates, register bridges, MDIO, one counter bank and the register decoder.
 - The whole design is placed and routed at grade 8 with the full LPF and no allow-fail or allow-unconstrained option. The netlist of `ea4a620` fills 61,264 of 83,640 LUT sites (73 %), 42,183 flops and 197 of 208 block RAMs. Router1 finished in 2,133 s on seed 1 and 2,403 s on seed 3. On seed 1 eth_tx (135.63 MHz), link_rx (239.29), link_tx (286.94) and every RGMII receive clock (163.72 MHz or more) meet their targets, and the core clock reaches 68.78 MHz against 70 with one failing endpoint.
-- No hold miss on the routed design: `flow/check_hold.py` judged 117,860 register inputs of seed 1 with a worst slack of 0.027 ns.
+- No hold miss on the routed design: `flow/check_hold.py` judged 117,860 register inputs of `ea4a620` seed 1 (worst slack 0.027 ns) and 119,114 of `74c24f7` seed 3 (0.107 ns).
+- Every clock crossing of the routed design is classified and within its bound: `flow/check_crossings.py` passed all 1,341 crossings of `74c24f7` seed 3 (464 Gray pointer bits, 441 handshake data bits, 35 gearing resets, 26 reset synchronizers, 94 delay controls and the synchronized bits). The first route had failed 148 in the link physical layer (`runs/2026-12-21-second-route-74c24f7.rst`).
 - Every top-level case outside the two full-length runs passes at the pins: smoke, ci_short, stalls, link_errors, retrain, link_down, cold_restart, rx_clock_stop, phy_drift, reset_eth_tx, reset_eth_rx, warm_replay_once, quiesce_parked, parked_order, dr1_qm_pairs, dr3_doorbell_after_drain, dr4_arm_race, dr6_ring_end, dr7_ring_full, dr9_reconfigure, dr11_reset_mid_traffic, dr16_header_flips and four link counterexamples (26 cases).
 - Receive keeps line rate at 1,518 bytes (full_1518), and full_64 reaches 0.991 to 0.993 M transmit and 0.985 to 0.989 M receive frames/s per port.
 - Lint, the pin plan, every unit suite (10 suites), synthesis, pack and the planted faults pass in `make ci`.
@@ -45,8 +46,7 @@ Open: see the known issues.
 | Issue | Reason |
 |---|---|
 | Timing not met at grade 8 | On `ea4a620` the core clock reaches 68.78 MHz (seed 1) and 68.17 MHz (seed 3) against 70, and eth_tx 113.48 MHz on seed 3 against 125. The failing paths (the completion writer's slot-tag compare, the MAC's transmit FIFO read) were cut in the commits after it; their route is recorded in `runs/`. Seeds 2 and 4 of `ea4a620` were stopped with 46,303 and 12,385 arcs left when the next netlist was ready. |
-| Grade 7 not closed | No grade-7 route has finished. |
-| Crossing check fails on the routed design | On `ea4a620` seed 1, 1,203 of 1,351 crossings pass. The 147 failures in the link physical layer (held receive bits whose mark was lost, the gearing reset sequence, logic in front of the tx_training synchronizer) and one unused block-RAM port were addressed in `e2caf0f` and `74c24f7`; they count as open until a routed run shows them passing. |
+| Timing not met at grade 7 | The first grade-7 route (`74c24f7`, seed 1, 4,338 s of router1) reaches 62.07 MHz core, 107.63 MHz eth_tx and 112.89 MHz on port 3's receive clock; link_rx (223.21 MHz), link_tx (202.59) and the other receive clocks meet their targets, hold and crossings pass (`runs/2026-12-21-second-route-74c24f7.rst`). |
 | 64-byte rate just below 1 M frames/s | full_64 measures 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port, and each receive port drops 25 to 33 of 2,400 frames. The remaining limit has not been traced. |
 | Line rate at 1,518 bytes missed by one byte time | full_1518 sends 81,222 frames/s per port against 81,274 (frames 12,312 ns apart instead of 12,304 ns), and one or two received frames per port are dropped early while the transmit rings fill. |
 | The MACs', transmit engines' and decoder's earlier register stages stay reverted | They made the 83 % netlist impossible to legalise (`runs/2026-12-21-legalise-final-registers.rst`). The MAC transmit path and the decoder ports were registered again in smaller form in this landing; the MAC's `tx_ready` toward the engine was not re-measured. |
