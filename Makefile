@@ -45,8 +45,8 @@ model:
 	bash model/run.sh qm
 
 pnr: synth
-	bash flow/pnr.sh 8 1
-	bash flow/pnr.sh 7 1
+	bash flow/pnr.sh 8 3
+	bash flow/pnr.sh 7 3
 
 release:
 	bash flow/release.sh

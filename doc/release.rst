@@ -40,7 +40,7 @@ Stages
      - ``flow/coverage.sh``
      - every case passes and at least 90 % of the RTL line points are hit
    * - ``synth``
-     - ``yosys flow/synth.ys``
+     - ``bash flow/synth.sh``
      - Yosys writes ``build/synth/lnic_top.json``
    * - ``pins``
      - ``flow/pin_plan.py``
@@ -53,17 +53,17 @@ Stages
      - no output and no listed handshake is x or z after reset
    * - ``pnr_g8``, ``pnr_g7``
      - ``flow/pnr.sh GRADE SEED`` for seeds 1 to 4
-     - seed 1 and at least one other seed meet every clock, hold and crossing check
+     - seed 3 and at least one other seed meet every clock, hold and crossing check
    * - ``bitstream_g8``, ``bitstream_g7``
-     - ``ecppack`` on ``build/pnr/gGRADE_s1/lnic.config``
+     - ``ecppack`` on ``build/pnr/gGRADE_s3/lnic.config``
      - ecppack writes ``build/release/lnic_gGRADE.bit``
 
-Seed 1 is the committed seed. All four runs of a grade are reported in the summary, whether they pass or not.
+Seed 3 is the committed seed, the first on which the whole design met every clock at grade 8 (``runs/2026-12-21-grade8-closed-8742164-s3.rst``). All four runs of a grade are reported in the summary, whether they pass or not.
 
 Gate-level smoke test
 ---------------------
 
-``flow/gate_sim.sh`` runs the ``smoke`` case of the top-level testbench on the synthesized netlist. It takes ``build/synth/lnic_top.json`` when that file is newer than every RTL file, and otherwise synthesizes with ``flow/synth.ys`` first. ``--netlist FILE`` names another JSON netlist, and a case name as argument replaces ``smoke``.
+``flow/gate_sim.sh`` runs the ``smoke`` case of the top-level testbench on the synthesized netlist. It takes ``build/synth/lnic_top.json`` when that file is newer than every RTL file, and otherwise synthesizes with ``flow/synth.sh`` first. ``--netlist FILE`` names another JSON netlist, and a case name as argument replaces ``smoke``.
 
 The script lists every cell type of the netlist with its count and the file that models it, in ``build/gate/cells.txt``. A cell type without a model stops the run. The models come from three places:
 

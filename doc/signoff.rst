@@ -234,4 +234,4 @@ Tests
      - path estimate
      - fail, not valid JSON
 
-On the demo the crossing check finds 57 crossings and 4 Gray buses, all within their bounds, and the hold check judges 734 paths with a worst slack of 0.107 ns on each clock. The checks have not yet been run on the whole design.
+On the demo the crossing check finds 57 crossings and 4 Gray buses, all within their bounds, and the hold check judges 734 paths with a worst slack of 0.107 ns on each clock. On the whole design routed at grade 8 (``8742164``, seeds 3 and 4) the crossing check passes 1,341 crossings and 64 Gray buses, and the hold check judges 119,902 register inputs with a worst slack of 0.027 ns (``runs/2026-12-21-grade8-closed-8742164-s3.rst``).

@@ -42,14 +42,14 @@ else
   netlist=build/synth/lnic_top.json
   stale=
   if [ -s "$netlist" ]; then
-    stale=$(find flow/synth.ys flow/rtl.f rtl -newer "$netlist" \( -name '*.sv' -o -name '*.ys' -o -name '*.f' \) | head -1)
+    stale=$(find flow/synth.sh flow/rtl.f rtl -newer "$netlist" \( -name '*.sv' -o -name '*.sh' -o -name '*.f' \) | head -1)
   fi
   if [ ! -s "$netlist" ] || [ -n "$stale" ]; then
-    echo "gate: synthesizing with flow/synth.ys"
+    echo "gate: synthesizing with flow/synth.sh"
     mkdir -p build/synth
     start=$(date +%s)
-    yosys -q -l "$out/synth.log" flow/synth.ys > /dev/null 2>&1 || {
-      grep -iE "error" "$out/synth.log" | head -10; fail "synthesis failed, see $out/synth.log"; }
+    bash flow/synth.sh > "$out/synth.log" 2>&1 || {
+      grep -iE "error" build/synth/yosys.log | head -10; fail "synthesis failed, see build/synth/yosys.log"; }
     [ -s "$netlist" ] || fail "synthesis wrote no $netlist"
     echo "gate: synthesis took $(( $(date +%s) - start )) s"
   else

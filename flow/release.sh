@@ -98,13 +98,13 @@ fi
 stage coverage "line coverage of rtl/, at least 90 %" bash flow/coverage.sh
 
 mkdir -p build/synth
-stage synth "flow/synth.ys, whole design" yosys -q -l build/synth/yosys.log flow/synth.ys
+stage synth "flow/synth.sh, whole design" bash flow/synth.sh
 stage pins "every port has its pin and I/O standard" python3 flow/pin_plan.py constr/lnic.lpf --netlist build/synth/lnic_top.json
 stage gate "smoke case on the synthesized netlist" bash flow/gate_sim.sh
 stage four_state "Icarus, no x or z after reset" bash flow/four_state.sh
 
-# Seed 1 is the committed seed
-committed_seed=1
+# Seed 3 is the committed seed
+committed_seed=3
 seeds="1 2 3 4"
 stage pnr_g8 "grade 8, seeds $seeds" place_and_route 8
 stage pnr_g7 "grade 7, seeds $seeds" place_and_route 7

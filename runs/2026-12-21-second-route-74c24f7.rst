@@ -48,14 +48,14 @@ nextpnr-ecp5 0.11.1, grade 8, the full LPF, static placer, router1, no allow-fai
      - eth_tx, MHz (125)
    * - 1
      - 60.52
-     - SEED1
-     -
-     -
+     - complete in 5,519 s
+     - 76.64
+     - 144.70
    * - 2
      - 54.87
-     - SEED2
-     -
-     -
+     - complete in 4,857 s
+     - 69.11
+     - 147.62
    * - 3
      - 53.46
      - complete in 2,226 s
@@ -63,13 +63,13 @@ nextpnr-ecp5 0.11.1, grade 8, the full LPF, static placer, router1, no allow-fai
      - 120.08
    * - 4
      - 58.59
-     - SEED4
+     - 837 arcs left after 6,531 s, still routing at the landing
      -
      -
 
 On seed 3 link_rx (244.74 MHz), link_tx (257.60) and every RGMII receive clock (150.76 or more) meet their targets. ``flow/check_hold.py`` judged 119,114 register inputs with no miss (worst slack 0.107 ns). ``flow/check_crossings.py`` passed all 1,341 crossings: 464 Gray pointer bits, 441 handshake data bits, 35 gearing resets, 26 reset synchronizers, 94 delay controls and the synchronized bits. The 148 failures of the first route are gone.
 
-Five core endpoints fail, all in the transaction layer: the read-completion delivery, where the beat's tag selects its pending-read state through 10 LUT levels after a 3.86 ns route.
+On seed 1 the core and eth_tx meet their targets, and only port 1's receive clock misses, at 115.11 MHz: the receive FIFO's write side turns the synchronized read pointer into a level through logic and a carry chain, with hops of 1.2 to 1.5 ns between tiles 25 columns apart. On seed 2 eth_tx meets its target with 18 % in hand, hold and crossings pass again, and the core misses on two endpoints of port 1's transmit engine: the issue_info block-RAM output (4.26 ns) crosses the die in 4.76 ns to the drain choice, the path that failed on seed 3 of the first route. On seed 3 five core endpoints fail, all in the transaction layer: the read-completion delivery, where the beat's tag selects its pending-read state through 10 LUT levels after a 3.86 ns route.
 
 ::
 

@@ -17,21 +17,20 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make model` | Murphi models of the host-link protocol and the queue-manager pipeline (needs the Debian package `rumur`) |
-| `make pnr` | synthesis, then place and route at grade 8 and grade 7 on seed 1 with the timing, hold and crossing checks |
+| `make pnr` | synthesis, then place and route at grade 8 and grade 7 on seed 3, the committed seed, with the timing, hold and crossing checks |
 | `make release` | `flow/release.sh`: every full-size result from committed files (lint, unit tests, full-length simulations, coverage, gate-level smoke test, four-state run, synthesis, place and route on four seeds at both grades, bitstreams) |
 
 `build/` holds every generated file. It may be a symbolic link to a cache folder. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Unit and top-level test figures come from commit `74c24f7`. The first complete route comes from commit `ea4a620` (`runs/2026-12-21-first-route-ea4a620.rst`). Each figure names its run record in `runs/`.
+Unit and top-level test figures come from commits `74c24f7` and `8742164`, which gave the same check counts in every case. Grade-8 closure comes from commit `8742164` (`runs/2026-12-21-grade8-closed-8742164-s3.rst`), the earlier routes from `ea4a620` and `74c24f7`, and the first grade-7 route from `74c24f7`. Each figure names its run record in `runs/`.
 
 Met:
 
 - Every unit of the plan is built at full size: link physical layer with training, link and transaction layers with replay and credits, DMA with unaligned steering and 32 KB buffers per direction, the five queue managers with SECDED and the six-deep bypass, descriptor fetch, completion and event writers, six schedulers, six transmit and six receive engines with checksum and Toeplitz hash, six RGMII MACs, PTP clock, time-slot gates, register bridges, MDIO, one counter bank and the register decoder.
-- The whole design is placed and routed at grade 8 with the full LPF and no allow-fail or allow-unconstrained option. The netlist of `ea4a620` fills 61,264 of 83,640 LUT sites (73 %), 42,183 flops and 197 of 208 block RAMs. Router1 finished in 2,133 s on seed 1 and 2,403 s on seed 3. On seed 1 eth_tx (135.63 MHz), link_rx (239.29), link_tx (286.94) and every RGMII receive clock (163.72 MHz or more) meet their targets, and the core clock reaches 68.78 MHz against 70 with one failing endpoint.
-- No hold miss on the routed design: `flow/check_hold.py` judged 117,860 register inputs of `ea4a620` seed 1 (worst slack 0.027 ns) and 119,114 of `74c24f7` seed 3 (0.107 ns).
-- Every clock crossing of the routed design is classified and within its bound: `flow/check_crossings.py` passed all 1,341 crossings of `74c24f7` seed 3 (464 Gray pointer bits, 441 handshake data bits, 35 gearing resets, 26 reset synchronizers, 94 delay controls and the synchronized bits). The first route had failed 148 in the link physical layer (`runs/2026-12-21-second-route-74c24f7.rst`).
+- Every clock is met at grade 8 on two seeds, with the full LPF and no allow-fail or allow-unconstrained option. The netlist of `8742164` fills 61,625 of 83,640 LUT sites (74 %), 43,228 flops and 197 of 208 block RAMs. On seed 3, the committed seed, the core reaches 74.83 MHz (70), eth_tx 131.10 (125), link_rx 249.38 and link_tx 244.62 (140.02) and the slowest RGMII receive clock 158.50 (125); on seed 4 the core reaches 78.11, eth_tx 148.37, link_rx 164.18, link_tx 232.50 and the slowest receive clock 140.94 MHz. Router1 took 1,937 and 2,468 s. The routed configuration of seed 3 packs with `ecppack`.
+- No hold miss and every crossing classified and within its bound on both closing seeds: `flow/check_hold.py` judged 119,902 register inputs (worst slack 0.027 ns) and `flow/check_crossings.py` passed all 1,341 crossings and 64 Gray buses. The first route had failed 148 crossings in the link physical layer (`runs/2026-12-21-second-route-74c24f7.rst`).
 - Every top-level case outside the two full-length runs passes at the pins: smoke, ci_short, stalls, link_errors, retrain, link_down, cold_restart, rx_clock_stop, phy_drift, reset_eth_tx, reset_eth_rx, warm_replay_once, quiesce_parked, parked_order, dr1_qm_pairs, dr3_doorbell_after_drain, dr4_arm_race, dr6_ring_end, dr7_ring_full, dr9_reconfigure, dr11_reset_mid_traffic, dr16_header_flips and four link counterexamples (26 cases).
 - Receive keeps line rate at 1,518 bytes (full_1518), and full_64 reaches 0.991 to 0.993 M transmit and 0.985 to 0.989 M receive frames/s per port.
 - Lint, the pin plan, every unit suite (10 suites), synthesis, pack and the planted faults pass in `make ci`.
@@ -45,7 +44,7 @@ Open: see the known issues.
 
 | Issue | Reason |
 |---|---|
-| Timing not met at grade 8 | On `ea4a620` the core clock reaches 68.78 MHz (seed 1) and 68.17 MHz (seed 3) against 70, and eth_tx 113.48 MHz on seed 3 against 125. The failing paths (the completion writer's slot-tag compare, the MAC's transmit FIFO read) were cut in the commits after it; their route is recorded in `runs/`. Seeds 2 and 4 of `ea4a620` were stopped with 46,303 and 12,385 arcs left when the next netlist was ready. |
+| Grade-8 closure is thin and seed-dependent | Seeds 3 and 4 of `8742164` meet every clock, by 4.9 % on eth_tx and 6.9 % on the core for seed 3. Seeds 1 and 2 had not finished routing when these figures were taken (51,765 and 7,616 arcs left after 2,795 and 2,761 s). On `74c24f7` single paths that the placer stretched across the die missed on every seed: port 1's receive clock at 115.11 MHz on seed 1 (the receive FIFO's write-side level through a carry chain), the core at 69.11 and 68.59 MHz on seeds 2 and 3. |
 | Timing not met at grade 7 | The first grade-7 route (`74c24f7`, seed 1, 4,338 s of router1) reaches 62.07 MHz core, 107.63 MHz eth_tx and 112.89 MHz on port 3's receive clock; link_rx (223.21 MHz), link_tx (202.59) and the other receive clocks meet their targets, hold and crossings pass (`runs/2026-12-21-second-route-74c24f7.rst`). |
 | 64-byte rate just below 1 M frames/s | full_64 measures 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port, and each receive port drops 25 to 33 of 2,400 frames. The remaining limit has not been traced. |
 | Line rate at 1,518 bytes missed by one byte time | full_1518 sends 81,222 frames/s per port against 81,274 (frames 12,312 ns apart instead of 12,304 ns), and one or two received frames per port are dropped early while the transmit rings fill. |
