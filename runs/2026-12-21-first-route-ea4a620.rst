@@ -17,60 +17,70 @@ Each netlist was synthesized with ``flow/synth.sh`` (``synth_ecp5 -nowidelut``) 
      - ``ea4a620`` LUT sites
      - ``a6cb6a6`` FF
      - ``ea4a620`` FF
+     - ``ea4a620`` block RAMs (plan)
    * - host link and physical layer
      - 4,000
      - 10,694
      - 8,762
      - 6,705
      - 5,785
+     - 14 (6)
    * - DMA and packet buffers
      - 9,500
      - 7,199
      - 6,693
      - 6,292
      - 6,201
+     - 33 (36)
    * - queue managers
      - 8,000
      - 12,160
      - 9,467
      - 9,913
      - 7,043
+     - 60 (60)
    * - descriptor fetch, completion and event writers
      - 2,500
      - 3,768
      - 3,371
      - 3,910
      - 3,261
+     - 4 (4)
    * - schedulers
      - 4,200
      - 3,712
      - 3,685
      - 933
      - 927
+     - 12 (6)
    * - transmit and receive engines
      - 6,000
      - 14,246
      - 14,536
      - 15,548
      - 9,421
+     - 48 (0)
    * - MACs and counters
      - 10,800
      - 12,159
      - 9,452
      - 10,143
      - 7,225
+     - 20 (12)
    * - PTP clock, time slots, registers
      - 2,500
      - 2,020
      - 2,005
      - 1,934
      - 1,956
+     - 6 (0)
    * - whole design
      - 47,500
      - 66,369
      - 58,481
      - 55,709
      - 42,183
+     - 197 (124)
 
 ::
 
