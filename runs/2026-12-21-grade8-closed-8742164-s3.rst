@@ -53,7 +53,7 @@ The worst core path runs inside the completion writer, from its stream word coun
 
 ``flow/check_timing.py`` passed all ten clocks. ``flow/check_hold.py`` judged 119,902 register inputs with no miss, the worst slack 0.027 ns on a block-RAM address in the core clock and 0.107 ns on direct flop-to-flop connections. ``flow/check_crossings.py`` passed all 1,341 crossings and 64 Gray buses.
 
-Seed 4 of the same netlist also met every clock: core 78.11 MHz, eth_tx 148.37, link_rx 164.18, link_tx 232.50 and the slowest receive clock 140.94 MHz (port 4), after 2,468 s of router1, again with no hold miss in 119,902 inputs and all 1,341 crossings passing. Seed 3 is now the committed seed of ``make pnr`` and ``flow/release.sh``, and seed 4 is the second seed that the release rule asks for. Seeds 1 and 2 were still routing when this record was written; their state is in the README.
+Seed 4 of the same netlist also met every clock: core 78.11 MHz, eth_tx 148.37, link_rx 164.18, link_tx 232.50 and the slowest receive clock 140.94 MHz (port 4), after 2,468 s of router1, again with no hold miss in 119,902 inputs and all 1,341 crossings passing. Seed 3 is now the committed seed of ``make pnr`` and ``flow/release.sh``, and seed 4 is the second seed that the release rule asks for. Seed 2 finished after 2,868 s of router1 with every clock met except the core, at 69.29 MHz against 70: one endpoint, in the core side of port 1's MAC result FIFO, where a LUT-RAM read feeds the fetch compare. Seed 1 was still routing at the landing (45,937 arcs left after 3,130 s).
 
 The margins are thin (4.9 % on eth_tx on seed 3), and the same RTL routed on ``74c24f7`` missed by up to 8 % on single paths that the placer stretched across the die, so a small change to the RTL can lose closure again.
 

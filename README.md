@@ -44,7 +44,7 @@ Open: see the known issues.
 
 | Issue | Reason |
 |---|---|
-| Grade-8 closure is thin and seed-dependent | Seeds 3 and 4 of `8742164` meet every clock, by 4.9 % on eth_tx and 6.9 % on the core for seed 3. Seeds 1 and 2 had not finished routing when these figures were taken (51,765 and 7,616 arcs left after 2,795 and 2,761 s). On `74c24f7` single paths that the placer stretched across the die missed on every seed: port 1's receive clock at 115.11 MHz on seed 1 (the receive FIFO's write-side level through a carry chain), the core at 69.11 and 68.59 MHz on seeds 2 and 3. |
+| Grade-8 closure is thin and seed-dependent | Seeds 3 and 4 of `8742164` meet every clock, by 4.9 % on eth_tx and 6.9 % on the core for seed 3. Seed 2 misses the core by 1.0 % (69.29 MHz) on one endpoint, the core side of port 1's MAC result FIFO (a LUT-RAM read into a compare), with every other clock met; seed 1 had not finished routing at the landing (45,937 arcs left after 3,130 s). On `74c24f7` single paths that the placer stretched across the die missed on every seed: port 1's receive clock at 115.11 MHz on seed 1 (the receive FIFO's write-side level through a carry chain), the core at 69.11 and 68.59 MHz on seeds 2 and 3. |
 | Timing not met at grade 7 | The first grade-7 route (`74c24f7`, seed 1, 4,338 s of router1) reaches 62.07 MHz core, 107.63 MHz eth_tx and 112.89 MHz on port 3's receive clock; link_rx (223.21 MHz), link_tx (202.59) and the other receive clocks meet their targets, hold and crossings pass (`runs/2026-12-21-second-route-74c24f7.rst`). |
 | 64-byte rate just below 1 M frames/s | full_64 measures 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port, and each receive port drops 25 to 33 of 2,400 frames. The remaining limit has not been traced. |
 | Line rate at 1,518 bytes missed by one byte time | full_1518 sends 81,222 frames/s per port against 81,274 (frames 12,312 ns apart instead of 12,304 ns), and one or two received frames per port are dropped early while the transmit rings fill. |
