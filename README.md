@@ -33,7 +33,7 @@ Met:
 - No hold miss and every crossing classified and within its bound on both closing seeds: `flow/check_hold.py` judged 119,902 register inputs (worst slack 0.027 ns) and `flow/check_crossings.py` passed all 1,341 crossings and 64 Gray buses. The first route had failed 148 crossings in the link physical layer (`runs/2026-12-21-second-route-74c24f7.rst`).
 - Every top-level case outside the two full-length runs passes at the pins: smoke, ci_short, stalls, link_errors, retrain, link_down, cold_restart, rx_clock_stop, phy_drift, reset_eth_tx, reset_eth_rx, warm_replay_once, quiesce_parked, parked_order, dr1_qm_pairs, dr3_doorbell_after_drain, dr4_arm_race, dr6_ring_end, dr7_ring_full, dr9_reconfigure, dr11_reset_mid_traffic, dr16_header_flips and four link counterexamples (26 cases).
 - Receive keeps line rate at 1,518 bytes (full_1518), and full_64 reaches 0.991 to 0.993 M transmit and 0.985 to 0.989 M receive frames/s per port.
-- Lint, the pin plan, every unit suite (10 suites), synthesis, pack and the planted faults pass in `make ci`.
+- Lint, the pin plan, every unit suite (10 suites), synthesis, pack and the planted faults pass in `make ci`, which took 354 s with an empty HOME on a clean clone of `1c94def`.
 - Both Murphi models pass under `make model` on `74c24f7` (link protocol 2,182,396 states in 105 s, queue-manager pipeline 1,323,384 states in 50 s).
 - Out of context at grade 8 on two seeds every core unit reaches a third above 70 MHz, among them the host link (100.83 and 102.72 MHz), transmit engine (112.93 and 113.56), completion writer (107.96 and 106.66) and queue managers (98.05 and 101.21), and the MAC's eth_tx side reaches 189.9 and 184.4 MHz against 166.7.
 - `flow/placed_paths.py` gives the failing paths of a placed netlist within 1.2 % of nextpnr's own estimate, and `flow/unit_usage.py` counts a netlist's cells per unit beside the plan's estimates (`doc/signoff.rst`).
