@@ -25,6 +25,10 @@ eth_tx_clk             125 MHz      Ethernet PLL CLKOP                          
 eth_rx0 to eth_rx5     125 MHz      RXC of each PHY                                  that port's MAC receiver
 =====================  ===========  ===============================================  ==========================================
 
+The RXC of ports 0 to 3 enters on a primary clock pin and that of ports 4 and 5 on a plain
+bank 4 pin. Each reaches its own DCC and global clock. The routed delay of each RXC route is
+given in the interface timing budgets chapter.
+
 PLL settings
 ------------
 
@@ -86,7 +90,12 @@ link_tx_rst_n     core reset, transmit gearing sequence         transmit FIFO em
 link_rx_rst_n     core reset, training start, receive clock     receive FIFO emptied on both sides, lane slips
                   lost                                          and flit lock cleared, phy_up low
 rx monitor        core reset only                               activity divider of the receive clock monitor
+eth_rx_rst_n      port's MAC reset stage (core), receive clock  that port's receiver stops and its partial
+(port p)          of port p lost                                frame is dropped
 ================  ============================================  ==============================================
+
+Every reset in the table is released by an ``lnic_reset_sync`` clocked by the domain it resets.
+For eth_rx of port p that synchronizer is clocked by ``rgmii_rxc[p]``.
 
 The eth_tx settings reset (``eth_config_rst_n``) comes from the core stage of the top-level
 registers through an ``lnic_reset_sync`` clocked by eth_tx. The eth_rx reset of a port is

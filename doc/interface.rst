@@ -114,6 +114,8 @@ Every register is 32 bits wide at a 4-byte aligned byte address in a 24-bit spac
 
 Values wider than 32 bits are read low word first. Reading the low word latches the high word, so the pair is never torn.
 
+After every core reset the register block clears its copy of the port settings for 256 core cycles before it takes the first access. An access sent in that time waits and is then answered normally. The port setting registers keep only their defined bits (MAC_CONTROL [1:0], RX_HASH_MASK and RX_QUEUE_OFFSET [9:0], RX_DELAY [6:0]), so other bits read zero.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -504,3 +506,11 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - A frame already started ends. A frame not yet started returns to its engine, is parked with every later frame of its set in order, and is sent first when the set next opens. A resend-marked frame of a closed set waits at the head of the MAC FIFO for up to 12.3 us, and frames of other sets behind it wait with it.
    * - Register access in the first cycle after a domain reset ends
      - Answered normally. During the reset it is answered at once with ST_TIMEOUT.
+   * - Two writes to one register
+     - The register bus has one access outstanding, so they take effect in the order that they arrive, and the later value stays.
+   * - Write of 1 to an ERROR_STATUS bit in the cycle that the same error is raised again
+     - The bit stays set. The error interrupt is sent only when a bit goes from 0 to 1, so a bit that was never cleared raises no second interrupt.
+   * - Double-bit errors in two queue managers in the same cycle
+     - Both set ERROR_STATUS bit1. ERROR_QUEUE keeps the error of the lower-numbered queue manager.
+   * - MDIO_COMMAND write while a frame is running (bit31 reads 1)
+     - Ignored and answered ST_OK. Read MDIO_DATA only once bit31 reads 0, because a read frame shifts its bits into MDIO_DATA as they arrive.

@@ -25,7 +25,8 @@ Bank   Contents                                             Balls used    Free  
 =====  ===================================================  ============  =====  =====
 
 Ball counts include the complement ball of every LVDS pair, which is never assigned to
-another port.
+another port. Banks 5, 7 and 8 carry no pin of the design. The pin table at the end of this
+page has one row for each of the 114 top-level port bits, LVDS pairs counted once.
 
 Host link
 ---------
@@ -51,7 +52,8 @@ with a pull-up.
 The receive clock of RGMII ports 0 to 3 enters on the primary clock pins PCLKT0_0,
 PCLKT0_1, PCLKT1_0 and PCLKT1_1. Bank 4 has no clock-capable pin, so RXC of ports 4 and 5
 reaches its clock network through general routing, and those two ports are budgeted with
-the routed clock delay. Each port keeps all twelve pins in the bank of its RXC. RGMII
+the routed clock delay (see the interface timing budgets chapter, which also gives their
+RX_DELAY setting). Each port keeps all twelve pins in the bank of its RXC. RGMII
 outputs use the fast slew rate and the management pins the slow one. No DRIVE is set,
 because Trellis applies DRIVE only to 3.3 V pins, so every 2.5 V output keeps the default
 strength.

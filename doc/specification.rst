@@ -18,6 +18,8 @@ This chapter gives the units, the clocks and resets, and the sizes derived from 
      - clocks, resets per domain, clock crossings and their bounds, link training
    * - Pin plan
      - every pin by ball, bank, VCCIO and I/O standard
+   * - Interface timing budgets
+     - sampling windows and skews of the host link, RGMII and management pins from the routed I/O cells
    * - Queue manager
      - queue-state entries, SECDED, operations, pipeline and bypass
    * - DMA

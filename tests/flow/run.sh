@@ -166,5 +166,20 @@ echo '{"modules": {"lnic_top": {"cells": {}}}}' > "$build/empty_top.json"
 expect fail usage_empty "no LUT4 or flip-flop cells" python3 flow/unit_usage.py "$build/empty_top.json"
 expect fail usage_truncated "cannot read lnic_top" python3 flow/unit_usage.py "$build/truncated.routed.json"
 
+# Refuse I/O budget inputs that lack a file, a section or a pin net
+budget_case=tests/cases/io_budget_missing_net
+expect fail budget_missing_run "cannot read .*report.json" python3 flow/io_budget.py "$build/no_run" --speed 8
+expect fail budget_missing_net 'net link_rx_data\[0\]\$TRELLIS_IO_IN .* not found in the report' \
+  python3 flow/io_budget.py "$budget_case" --speed 8
+
+mkdir -p "$build/budget_no_section" "$build/budget_truncated"
+cp "$budget_case/routed.json" "$build/budget_no_section/routed.json"
+cp "$budget_case/routed.json" "$build/budget_truncated/routed.json"
+echo '{"critical_paths": []}' > "$build/budget_no_section/report.json"
+head -c 100 "$budget_case/report.json" > "$build/budget_truncated/report.json"
+expect fail budget_no_section "no detailed_net_timings section" \
+  python3 flow/io_budget.py "$build/budget_no_section" --speed 8
+expect fail budget_truncated "not valid JSON" python3 flow/io_budget.py "$build/budget_truncated" --speed 8
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
