@@ -105,7 +105,7 @@ Differential pairs are named by their P side. The N side is implied by the LVDS 
      - 1
      - in
      - LVCMOS25
-     - shared PHY interrupt
+     - shared PHY interrupt, level, read in MDIO_DATA bit31 (it raises no host interrupt, so poll it)
 
 Register access
 ---------------
@@ -221,7 +221,7 @@ Global registers
      - MDIO_DATA
      - RO
      - 0
-     - [15:0] data of the last read
+     - [15:0] data of the last read, bit31 the shared PHY interrupt (1 while ``phy_int_n`` is low, synchronized to the core clock)
 
 Port registers
 ~~~~~~~~~~~~~~

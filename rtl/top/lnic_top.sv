@@ -677,6 +677,12 @@ module lnic_top
   );
 
   assign mdio          = mdio_oe ? mdio_out : 1'bz;
+
+  // Synchronize the shared PHY interrupt
+  logic phy_interrupt;
+
+  lnic_sync_bit phy_int_synchronizer (.clk(clk), .rst_n(glue_rst_n), .d(!phy_int_n), .q(phy_interrupt));
+
   assign ext_req_ready[1] = 1'b1;
 
   always_ff @(posedge clk or negedge glue_rst_n) begin
@@ -687,19 +693,23 @@ module lnic_top
       ext_rsp_valid[1] <= ext_req_valid[1];
       ext_rsp[1].status <= ST_OK;
       ext_rsp[1].data   <= ext_req.write ? 32'd0 :
-                           (ext_req.address[7:0] == 8'h60) ? mdio_command : 32'(mdio_read_data);
+                           (ext_req.address[7:0] == 8'h60) ? mdio_command :
+                           {phy_interrupt, 15'd0, mdio_read_data};
     end
   end
 
-  // PHY reset held at power-up only
+  // Hold the PHY reset at power-up only
   logic [15:0] phy_reset_count;
 
   always_ff @(posedge clk or negedge glue_rst_n) begin
-    if (!glue_rst_n) phy_reset_count <= '0;
-    else if (!(&phy_reset_count)) phy_reset_count <= phy_reset_count + 1'b1;
+    if (!glue_rst_n) begin
+      phy_reset_count <= '0;
+      phy_reset_n     <= 1'b0;
+    end else begin
+      if (!(&phy_reset_count)) phy_reset_count <= phy_reset_count + 1'b1;
+      phy_reset_n <= &phy_reset_count;
+    end
   end
-
-  assign phy_reset_n = &phy_reset_count;
 
   // Group-to-set tables
   logic [PORTS-1:0]           group_set_write;
