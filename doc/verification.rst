@@ -215,6 +215,18 @@ The order between queues, between ports and between completion batches is free, 
      - ``PRODUCER``, ``CONSUMER`` and ``STATUS`` of every queue in use equal to the model
    * - link protocol
      - no breach seen by the host bridge
+   * - statistics counters
+     - at the end, all eight counters of every port read as 64-bit values (low word first) and compared with the model: TX_FRAMES and TX_BYTES (descriptor length) count the good frames seen at the pins, TX_ERRORS the ``ST_TX_ERROR`` completions, RX_FRAMES and RX_BYTES (whole frame length) the receive completions with ``ST_OK`` or ``ST_TRUNCATED``, RX_DROP_FCS at most the frames cut by a clock stop, and RX_FRAMES plus the three drop counters equal to the frames the PHY sent whole, plus at most the cut ones
+   * - RAM collisions
+     - a taken read of the descriptor store or of the completion RAM never meets a write of the same word in one core cycle
+   * - slot close
+     - no frame of a port whose sets are all closed starts at the pins more than 12.3 us after the close that ended the last open one
+
+The counters live in the core, so they are compared with counts kept since the last full reset (a board reset or a link PLL lock loss), and every domain reset in between must leave them intact. A cold restart of the host bridge leaves the fate of the receive frames held at that moment open, so each of them may show in RX_FRAMES or in RX_DROP_QUEUE. After a full reset the frames queued in the PHYs may be discarded uncounted, because receive is disabled until the driver sets it up again.
+
+The collision check is a set of taps in ``tb_top``. A read of the descriptor store counts as taken while ``deliver_busy`` is set, and a read of the completion RAM while the reader is in its lane state, because both RAMs are read every cycle and only those reads reach the output. The slot check takes the gates from ``gate_open_eth`` in eth_tx and judges each frame at its first preamble byte, 56 ns before the start delimiter.
+
+Two further checks are turned on per case. With ``check_event_order`` every event written to host memory must find every completion from the driver's consumer up to its pointer already in host memory. The fourth argument of ``quiesce`` polls STATUS every 16 host cycles (at most 32 reads outstanding), counts the queue's completions in host memory when quiesced is first seen, holds the queue disabled for that many microseconds and fails if the count has grown.
 
 Transmit descriptors with a length outside 14 to 1,518 bytes are expected to complete with ``ST_BAD_LENGTH`` and send nothing. After a link-down fault a transmit completion with ``ST_LINK_DOWN`` is accepted in place of ``ST_OK`` for a frame that had not yet left, and that frame must then never appear. Such a completion can reach the host after a later frame of the same queue has left, so up to eight frames ahead of a frame on the wire are passed over and must then complete with ``ST_LINK_DOWN``. A receive completion with ``ST_LINK_DOWN`` and length zero is accepted for the frame at the head of its queue, as the receive chapter specifies for a descriptor read that failed at link down, and it counts as a drop. After an Ethernet PLL lock loss a transmit completion with ``ST_TX_ERROR`` is accepted for a frame sent or not, and transmit timestamps are measured afresh from the first frame after the lock returns, because the PTP clock counts again from zero. After a host-bridge reset or a board reset the driver rewrites every entry with the whole-entry rewrite and starts again. After a host-bridge reset a frame of the cancelled work may still leave the MAC once. After a board reset it may not.
 
@@ -285,6 +297,12 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - at least MIN passes of the named check (spaces written as underscores), or of the host link counters ``host_duplicates``, ``host_naks``, ``host_replay_timeouts``, ``host_link_downs``
    * - ``require_rate tx|rx FRAMES_PER_SECOND``
      - frames per second on every port in use, from the first tenth of its frames to the last. A transmit frame counts at its start on the wire. A received frame counts at the time its PHY started it, and only if it completed at the host, so frames the front end dropped lower the figure.
+   * - ``limit_count CHECK MAX``
+     - at most MAX passes of the named check
+   * - ``check_event_order``
+     - 1 checks every event against the completions in host memory
+   * - ``expect_failure TEXT``
+     - the case plants a fault, and it passes only when a failure containing TEXT is reported with no failure before it. The run ends there.
    * - ``at US STEP ARGS``
      - a fault or register step, listed below
 
@@ -327,6 +345,21 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
    * - ``eth_lock_loss``
      - microseconds
      - the lock output of the Ethernet PLL is held low, which resets eth_tx alone. Both PLLs take ``clk_ref``, so the reference of the Ethernet PLL cannot be stopped by itself.
+   * - ``link_lock_loss``
+     - microseconds
+     - the lock output of the link PLL is held low, which resets every domain as a board reset does
+   * - ``stop_both_link_clocks``
+     - microseconds
+     - the forwarded clock and lanes toward the front end stop, and the host stops sampling the front end's lanes for the same time
+   * - ``time_pairs``
+     - microseconds
+     - reads of ``PTP_TIME_LOW`` and ``PTP_TIME_HIGH`` as pairs every 2 us, each pair no earlier than the one before and no more than 20 us plus the time between the answers later
+   * - ``plant_collision``
+     - 0 or 1
+     - forces the next taken read of the descriptor store (0) or completion RAM (1) onto the word being written, for one cycle
+   * - ``plant_gate_closed``
+     - none
+     - the gate tap reports set 0 of port 0 closed from then on
    * - ``hold_acks``
      - microseconds
      - the host sends no acknowledge
@@ -337,7 +370,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - address, microseconds
      - 48 reads of the register are kept queued, enough to cover a read's round trip of up to 470 core cycles, each answered ST_OK or ST_TIMEOUT
    * - ``quiesce``
-     - transmit queue, move, count
+     - transmit queue, move, count, watch
      - once STATUS shows at least count descriptors outstanding: a ring write that must be refused, a disable, STATUS read until quiesced (bit1 must equal outstanding zero in every read, and one read must see work outstanding), then with move set the ring with its waiting descriptors moves to a new base, and the queue is enabled and rung again
    * - ``overrange_doorbell``
      - transmit queue
@@ -505,6 +538,66 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - at least 81,266 frames/s per port each way (line rate less 100 ppm)
      -
      - fails on transmit: 81,222 frames/s on every port, one byte time per frame longer than line rate. Receive carries 81,274 frames/s on every port after the first tenth, but one or two of 400 frames per port were dropped early in the run
+   * - ``reset_eth_tx_5us``
+     - as ``reset_eth_tx`` with a 5 us lock loss
+     - as ``reset_eth_tx``
+     - DR22, DR23
+     - fails: the closest access answered normally comes 218 core cycles after the reset ended (40 asked), 19 accesses answered ST_TIMEOUT
+   * - ``reset_link_pll``
+     - link PLL lock held low for 3 us in mid-traffic
+     - as ``dr11_reset_mid_traffic``, counters restart from zero
+     - DR11
+     - pass, 665 checks
+   * - ``dr17_outage_under_load``
+     - forwarded clock stopped for 1 ms with 64-entry transmit rings backlogged
+     - at most 96 transmit completions with ``ST_LINK_DOWN`` (41 seen), the rest sent after the warm restart
+     - DR17
+     - pass, 3,998 checks
+   * - ``dr19_both_clocks``
+     - both link clocks stopped for 60 us at once
+     - both ends train again and the traffic finishes
+     - DR19
+     - pass, 552 checks
+   * - ``dr25_counters_across_resets``
+     - receive clocks of two ports stopped, PTP time set 45 us short of a carry into its high word
+     - counters hold their counts across the eth_rx resets, no torn PTP time pair across the carry
+     - DR25
+     - pass, 650 checks, 33 time pairs, one across the carry
+   * - ``slot_close_pins``
+     - port 0 with two sets in alternating 30 us slots, 1,518-byte backlogs on queues 0 and 64
+     - no frame of a closed set starts more than 12.3 us after a close, at least eight closes
+     - DR5
+     - pass, 531 checks, 168 gate changes to closed, no frame of a closed set started after a close
+   * - ``slot_close_planted``
+     - as ``slot_close_pins`` with ``plant_gate_closed`` at 200 us
+     - the slot check fails
+     -
+     - pass, the check reported a frame 402 us after the planted close
+   * - ``quiesce_order``
+     - transmit queue 0 disabled with four descriptors out, STATUS read every 16 host cycles, 30 us watch
+     - quiesced never seen before host memory holds the completions
+     - DR9
+     - pass, 939 checks, quiesced seen with 4 completions in host memory and none later
+   * - ``arm_order``
+     - one descriptor per doorbell on 16-entry completion and event queues, with the event-order check
+     - arms in every 0.1 us bin from 0 to 2 us after a commit, no event ahead of its completions
+     - DR4
+     - pass, 6,409 checks
+   * - ``event_order_faults``
+     - ``ci_short`` with the event-order check
+     - no event ahead of its completions
+     - DR4
+     - fails: three events reached host memory ahead of their completions (txcq 1 by three, rxcq 2 by two, rxcq 3 by one)
+   * - ``ram_collision_planted``
+     - a collision forced in the descriptor store
+     - the collision check fires
+     -
+     - pass, caught at core cycle 23,143 (word 32)
+   * - ``ram_collision_planted_cpl``
+     - a collision forced in the completion RAM
+     - the collision check fires
+     -
+     - pass, caught at core cycle 23,215 (word 32)
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
@@ -532,6 +625,18 @@ Each domain reset of the design is tested alone and in mid-traffic, with an acce
      - ``reset_eth_tx``
      - lock of the Ethernet PLL held low through a force in ``tb_top``, because both PLLs take ``clk_ref``
      - A 20 us lock loss, so that the driver's writes after the first error completions are over before it ends, and 48 reads of ``PTP_INCREMENT`` queued through it. The monitor requires ST_TIMEOUT during the reset and an access answered normally at most 40 core cycles after it ends.
+   * - core (all domains), link PLL
+     - ``reset_link_pll``
+     - lock of the link PLL held low for 3 us through a force in ``tb_top``
+     - As for the board reset.
+   * - eth_tx, 5 us
+     - ``reset_eth_tx_5us``
+     - as ``reset_eth_tx``
+     - As ``reset_eth_tx``, with the 5 us loss that the specification names.
+   * - link_rx and link_tx on both ends
+     - ``dr19_both_clocks``
+     - forwarded clock stopped and the host deaf to the front end's lanes
+     - As for ``link_down``.
    * - eth_rx0 to eth_rx5
      - ``reset_eth_rx``, ``rx_clock_stop``, ``ci_short``
      - PHY receive clock stopped
@@ -555,13 +660,11 @@ Unit tests
 Limits
 ------
 
-Receive timestamps are not compared with the wire, and the statistics counters other than the two drop counters are not read.
+Receive timestamps are not compared with the wire.
 
 The flow hash is taken over the IPv4 source and destination addresses and, for TCP and UDP frames that are not fragments, the two ports. The receive checksum is the folded ones'-complement sum of the frame from byte 14, not inverted. The transmit checksum is the inverted sum from the start offset to the end of the frame with the checksum field cleared first.
 
 The monitor measures operation pairs where the queue managers take them, so ``dr1_qm_pairs`` shows that every gap of 0 to 8 idle cycles occurs in each manager with the results checked against the model. It does not show every pair of operation kinds at every gap. Those are covered by the pairs test of the queue-manager testbench and by the queue-manager model check.
-
-The harness does not follow the gates, so it does not check that no frame of a closed set starts after the close.
 
 The link model's repeated-cold counterexample is not expressed here. It needs a retrain in the few cycles between the host entering the active state and the front end receiving its first acknowledge, which a step time cannot place.
 

@@ -1,6 +1,7 @@
 // Top-level testbench
 
 #include <algorithm>
+#include <array>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
@@ -31,10 +32,11 @@ using namespace lnic;
 namespace {
 
 QmMonitor *active_monitor = nullptr;
+Checker *active_checker = nullptr;
 uint64_t monitor_time_ps = 0;
 
 enum EventKind { EV_REF, EV_LANES, EV_HOST_UI, EV_RXC, EV_RX_DATA, EV_FAULT, EV_RELEASE };
-enum ReleaseKind { RELEASE_BOARD, RELEASE_ETH_LOCK, RELEASE_ACKS };
+enum ReleaseKind { RELEASE_BOARD, RELEASE_ETH_LOCK, RELEASE_ACKS, RELEASE_LINK_LOCK };
 
 struct Event {
   uint64_t time;
@@ -60,7 +62,9 @@ class Testbench {
     driver_->log = [this](const std::string &text) { progress(text.c_str()); };
 
     checker_.tx_latency_limit_ps = scenario.tx_latency_limit_us * 1e6;
+    checker_.expected_failure = scenario.expected_failure;
     active_monitor = &monitor_;
+    active_checker = &checker_;
     monitor_.core_period_ps = 1e6 / 70.0 / (1.0 + scenario.fpga_ppm * 1e-6);
     monitor_.on_error = [this](const std::string &text) { checker_.fail(text); };
     monitor_.on_reset = [this](int domain, bool level) {
@@ -105,6 +109,7 @@ class Testbench {
                       static_cast<unsigned long long>(address));
         progress(text);
       }
+      if (scenario_.check_event_order) driver_->memory_written(address, data);
       if (!driver_->write_allowed(address, data.size())) {
         char text[120];
         std::snprintf(text, sizeof text, "host write of %zu bytes at 0x%012llx outside every ring and buffer", data.size(),
@@ -141,6 +146,7 @@ class Testbench {
 
   ~Testbench() {
     active_monitor = nullptr;
+    active_checker = nullptr;
     top_->final();
 #ifdef LNIC_TRACE
     if (trace_) trace_->close();
@@ -215,6 +221,7 @@ class Testbench {
   LaneDeserializer deserializer_;
   uint64_t since_skip_ = 0;
   bool host_clock_stopped_ = false;
+  double host_receive_restart_ = 0;
   double host_clock_restart_ = 0;
   int lane_errors_left_ = 0;
   int lane_error_lane_ = 0;
@@ -326,6 +333,9 @@ void Testbench::apply(const Event &event) {
         top_->eth_lock_lost = 0;
         checker_.clock_restart(time_ps_);
         progress("Ethernet PLL lock restored");
+      } else if (event.index == RELEASE_LINK_LOCK) {
+        top_->link_lock_lost = 0;
+        progress("link PLL lock restored");
       } else if (event.index == RELEASE_ACKS) {
         host_link_.hold_acks(false);
         progress("host acknowledges again");
@@ -367,13 +377,22 @@ void Testbench::fault(const FaultStep &step) {
     host_clock_restart_ = time_ps_ + arg(0, 20) * 1e6;
     checker_.allow_link_down();
     checker_.allow_error_interrupt();
+  } else if (step.kind == "stop_both_link_clocks") {
+    // The host stops its forwarded clock and loses the front end's clock at the same time
+    host_clock_stopped_ = true;
+    host_clock_restart_ = time_ps_ + arg(0, 20) * 1e6;
+    host_receive_restart_ = host_clock_restart_;
+    checker_.allow_link_down();
+    checker_.allow_error_interrupt();
   } else if (step.kind == "host_reset") {
     host_link_.cold_reset();
     bridge_.cold_reset();
     driver_->restart();
   } else if (step.kind == "board_reset") {
     top_->rst_board_n = 0;
-    checker_.board_reset();
+    std::array<int, 6> backlog{};
+    for (int p = 0; p < 6; p++) backlog[p] = static_cast<int>(phys_[p]->receive_backlog());
+    checker_.board_reset(backlog);
     driver_->restart(false);
     schedule(time_ps_ + arg(0, 2) * 1e6, EV_RELEASE, RELEASE_BOARD);
   } else if (step.kind == "rx_clock_stop") {
@@ -402,6 +421,19 @@ void Testbench::fault(const FaultStep &step) {
     checker_.allow_cut_frames(time_ps_);
     checker_.allow_error_interrupt();
     schedule(time_ps_ + arg(0, 5) * 1e6, EV_RELEASE, RELEASE_ETH_LOCK);
+  } else if (step.kind == "link_lock_loss") {
+    // Every domain is reset, as at a board reset, and the link trains again from cold
+    if (!monitor_.taps_seen()) checker_.fail("link_lock_loss needs the taps of the RTL build");
+    top_->link_lock_lost = 1;
+    std::array<int, 6> backlog{};
+    for (int p = 0; p < 6; p++) backlog[p] = static_cast<int>(phys_[p]->receive_backlog());
+    checker_.board_reset(backlog);
+    driver_->restart(false);
+    schedule(time_ps_ + arg(0, 5) * 1e6, EV_RELEASE, RELEASE_LINK_LOCK);
+  } else if (step.kind == "plant_collision" && step.args.size() == 1) {
+    top_->plant_collision = static_cast<uint8_t>(top_->plant_collision | (1u << (static_cast<int>(step.args[0]) & 1)));
+  } else if (step.kind == "plant_gate_closed") {
+    top_->plant_gate = 1;
   } else if (step.kind == "hold_acks") {
     host_link_.hold_acks(true);
     schedule(time_ps_ + arg(0, 5) * 1e6, EV_RELEASE, RELEASE_ACKS);
@@ -409,8 +441,10 @@ void Testbench::fault(const FaultStep &step) {
     fpga_packets_to_drop_ = static_cast<int>(arg(0, 1));
   } else if (step.kind == "poll_register" && step.args.size() == 2) {
     driver_->script_poll(static_cast<uint32_t>(step.args[0]), step.args[1]);
+  } else if (step.kind == "time_pairs" && step.args.size() == 1) {
+    driver_->script_time_pairs(step.args[0]);
   } else if (step.kind == "quiesce" && step.args.size() >= 1) {
-    driver_->script_quiesce(static_cast<int>(step.args[0]), arg(1, 0) != 0, static_cast<int>(arg(2, 1)));
+    driver_->script_quiesce(static_cast<int>(step.args[0]), arg(1, 0) != 0, static_cast<int>(arg(2, 1)), arg(3, 0));
   } else if (step.kind == "overrange_doorbell" && step.args.size() == 1) {
     driver_->script_overrange(static_cast<int>(step.args[0]));
   } else if (step.kind == "write" && step.args.size() == 2) {
@@ -426,8 +460,10 @@ void Testbench::fault(const FaultStep &step) {
 }
 
 void Testbench::monitor() {
-  // Host receiver samples at each forwarded-clock edge
-  if (top_->link_tx_clk != last_tx_clk_) {
+  // Host receiver samples at each forwarded-clock edge, unless it has lost that clock
+  if (time_ps_ < host_receive_restart_) {
+    last_tx_clk_ = top_->link_tx_clk;
+  } else if (top_->link_tx_clk != last_tx_clk_) {
     last_tx_clk_ = top_->link_tx_clk;
     deserializer_.sample(top_->link_tx_data | (static_cast<uint32_t>(top_->link_tx_frame) << 16));
     Flit flit;
@@ -581,10 +617,16 @@ void Testbench::check_goals() {
       if (goal.name == "host stale answers") count = static_cast<int>(bridge_.stale_answers());
       if (count < goal.low) missing = " (" + std::to_string(count) + " of at least " + std::to_string(static_cast<int>(goal.low)) + ")";
     }
+    if (goal.kind == "limit") {
+      name = "'" + goal.name + "' limit";
+      auto found = checker_.pass_counts().find(goal.name);
+      int count = found == checker_.pass_counts().end() ? 0 : found->second;
+      if (count > goal.high) missing = " (" + std::to_string(count) + " against at most " + std::to_string(static_cast<int>(goal.high)) + ")";
+    }
     if (missing.empty()) {
       checker_.pass("coverage goal");
     } else {
-      checker_.fail("coverage of " + name + " misses" + missing);
+      checker_.fail((goal.kind == "limit" ? "count of " : "coverage of ") + name + (goal.kind == "limit" ? " exceeded" : " misses") + missing);
     }
   }
 }
@@ -594,6 +636,9 @@ int Testbench::run() {
   top_->rst_board_n = 0;
   top_->phy_int_n = 1;
   top_->eth_lock_lost = 0;
+  top_->link_lock_lost = 0;
+  top_->plant_collision = 0;
+  top_->plant_gate = 0;
   top_->mdio_drive = 0;
 
   // Print host writes that touch one region (+mem_trace=ADDRESS,LENGTH in hexadecimal)
@@ -705,9 +750,22 @@ int Testbench::run() {
       next_report_ += 50e6;
     }
     if (checker_.failures() > 200) break;
+    if (checker_.expected_failure_seen()) break;
   }
 
   report_progress();
+  if (!scenario_.expected_failure.empty()) {
+    // A planted fault ends the run once its check has fired
+    if (!checker_.expected_failure_seen()) checker_.fail("planted fault never caught: '" + scenario_.expected_failure + "'");
+    std::printf("%d passed, %d failed\n", checker_.passes(), checker_.failures());
+    return checker_.failures() == 0 && checker_.passes() > 0 ? 0 : 1;
+  }
+  if (checker_.gate_closes() > 0) {
+    char line[200];
+    std::snprintf(line, sizeof line, "%d gate closes, %d frames of a closed set started after a close, the latest %.3f us after it",
+                  checker_.gate_closes(), checker_.closed_set_frames(), checker_.latest_closed_start_ps() / 1e6);
+    progress(line);
+  }
   if (!driver_->finished()) {
     checker_.fail(std::string("time limit reached while ") + driver_->phase_name());
     checker_.final_checks(true);
@@ -742,6 +800,20 @@ void tb_qm_answer(int manager, int queue, int op, int status, int count, int poi
                   int consumer, long long cycle);
 void tb_bridge(int answer, int status, long long cycle);
 void tb_domain_reset(int domain, int level, long long cycle);
+void tb_ram_collision(int ram, int address, long long cycle);
+void tb_gates(long long open_sets);
+}
+
+void tb_ram_collision(int ram, int address, long long cycle) {
+  if (!active_checker) return;
+  char text[160];
+  std::snprintf(text, sizeof text, "%s: read and write of word %d in core cycle %lld", ram == 0 ? "descriptor store" : "completion RAM",
+                address, cycle);
+  active_checker->fail(std::string("RAM collision in the ") + text);
+}
+
+void tb_gates(long long open_sets) {
+  if (active_checker) active_checker->gates_changed(static_cast<uint64_t>(open_sets));
 }
 
 void tb_qm_issue(int manager, int queue, int op, int value, long long cycle) {

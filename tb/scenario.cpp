@@ -198,11 +198,29 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
           if (c == '_') c = ' ';
         scenario.goals.push_back(goal);
       }
+    } else if (key == "limit_count") {
+      // limit_count CHECK MAX, at most MAX passes of the named check
+      CoverageGoal goal;
+      goal.kind = "limit";
+      good = rest.size() == 2 && number_at(1, goal.high);
+      if (good) {
+        goal.name = rest[0];
+        for (auto &c : goal.name)
+          if (c == '_') c = ' ';
+        scenario.goals.push_back(goal);
+      }
     } else if (key == "require_arm_delay") {
       CoverageGoal goal;
       goal.kind = "arm_delay";
       good = rest.size() == 2 && number_at(0, goal.low) && number_at(1, goal.high) && goal.high <= 6.0;
       if (good) scenario.goals.push_back(goal);
+    } else if (key == "check_event_order") {
+      int flag = 0;
+      good = integer(flag);
+      scenario.check_event_order = flag != 0;
+    } else if (key == "expect_failure") {
+      good = !rest.empty();
+      for (size_t i = 0; i < rest.size(); i++) scenario.expected_failure += (i ? " " : "") + rest[i];
     } else if (key == "read_latency") {
       good = pair(scenario.read_latency, scenario.read_latency_spread);
     } else if (key == "at") {

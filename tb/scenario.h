@@ -75,6 +75,9 @@ struct Scenario {
   int read_latency = 140;
   int read_latency_spread = 20;
 
+  bool check_event_order = false;  // every event must find its completions in host memory
+  std::string expected_failure;  // a planted fault whose check must fire
+
   std::vector<FaultStep> faults;
   std::vector<CoverageGoal> goals;
 };

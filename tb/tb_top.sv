@@ -22,7 +22,10 @@ module tb_top (
   output logic        mdio_seen,
   output logic        phy_reset_n,
   input  logic        phy_int_n,
-  input  logic        eth_lock_lost
+  input  logic        eth_lock_lost,
+  input  logic        link_lock_lost,
+  input  logic [1:0]  plant_collision,
+  input  logic        plant_gate
 );
 
   // The PHY side drives MDIO only while it answers a read
@@ -121,6 +124,63 @@ module tb_top (
   `TB_RESET_TAP(11, dut.port[3].eth_rx_rst_n)
   `TB_RESET_TAP(12, dut.port[4].eth_rx_rst_n)
   `TB_RESET_TAP(13, dut.port[5].eth_rx_rst_n)
+
+  // Report a used read that meets a write of the same word. The descriptor store and the
+  // completion RAM are built without a collision bypass, so such a read would return stale data
+  // on the device while Verilator returns the old word without complaint.
+  import "DPI-C" function void tb_ram_collision(input int ram, input int address, input longint cycle);
+
+  logic [$bits(dut.cpl_writer.read_address)-1:0] entry_write_address;
+  logic descriptor_read_used, entry_read_used;
+
+  assign entry_write_address  = {dut.cpl_writer.stream_slot, dut.cpl_writer.stream_position, dut.cpl_writer.stream_word};
+  assign descriptor_read_used = dut.desc_fetch.deliver_busy;
+  assign entry_read_used      = int'(dut.cpl_writer.read_state) == 1;
+
+  always @(posedge dut.clk) begin
+    if (dut.desc_fetch.desc_wr_valid && descriptor_read_used
+        && dut.desc_fetch.desc_wr_address == dut.desc_fetch.store_read_address)
+      tb_ram_collision(0, int'(dut.desc_fetch.desc_wr_address), core_cycle);
+    if (dut.cpl_writer.stream_busy && entry_read_used && entry_write_address == dut.cpl_writer.read_address)
+      tb_ram_collision(1, int'(entry_write_address), core_cycle);
+  end
+
+  // Plant one collision on request by forcing the read address onto the write address for one
+  // cycle, to show that the check above fires
+  bit descriptor_planted = 0;
+  bit entry_planted = 0;
+
+  always @(negedge dut.clk) begin
+    if (plant_collision[0] && !descriptor_planted && dut.desc_fetch.desc_wr_valid && descriptor_read_used) begin
+      descriptor_planted = 1;
+      force dut.desc_fetch.store_read_address = dut.desc_fetch.desc_wr_address;
+      @(negedge dut.clk);
+      release dut.desc_fetch.store_read_address;
+    end
+  end
+
+  always @(negedge dut.clk) begin
+    if (plant_collision[1] && !entry_planted && dut.cpl_writer.stream_busy && entry_read_used) begin
+      entry_planted = 1;
+      force dut.cpl_writer.read_address = entry_write_address;
+      @(negedge dut.clk);
+      release dut.cpl_writer.read_address;
+    end
+  end
+
+  // Report the time-slot gates of every port as they change in eth_tx
+  import "DPI-C" function void tb_gates(input longint open_sets);
+
+  // A planted fault reports set 0 of port 0 closed for good, so that its frames seem to start
+  // long after a close
+  always @(dut.gate_open_eth or plant_gate)
+    tb_gates(longint'(dut.gate_open_eth) & (plant_gate ? ~64'h1 : ~64'h0));
+
+  // Hold the link PLL lock low while the harness asks, which resets every domain
+  always @(link_lock_lost) begin
+    if (link_lock_lost) force dut.clock_gen.link_lock = 1'b0;
+    else release dut.clock_gen.link_lock;
+  end
 
   // Hold the Ethernet PLL lock low while the harness asks. Both PLLs take clk_ref, so the
   // reference of the Ethernet PLL alone cannot be stopped from the pins.

@@ -439,9 +439,10 @@ Driver::TxQueue *Driver::tx_queue(int queue) {
   return nullptr;
 }
 
-void Driver::script_quiesce(int queue, bool move, int min_outstanding) {
+void Driver::script_quiesce(int queue, bool move, int min_outstanding, double watch_us) {
   Quiesce step;
   step.queue = queue;
+  step.watch_us = watch_us;
   step.move = move;
   step.min_outstanding = min_outstanding;
   step.started = cycle_;
@@ -483,6 +484,34 @@ void Driver::run_quiesce() {
         tx->held = true;
         step.stage = Quiesce::Stage::Poll;
       });
+      continue;
+    }
+
+    // With a watch, keep STATUS reads close together so that one lands as the last completion
+    // write leaves, then hold the queue disabled and look for completions that land later
+    if (step.watch_us > 0) {
+      step.read_pending = false;
+      if (step.stage == Quiesce::Stage::Poll && step.reads_out < 32) {
+        step.next_read = cycle_ + 16;
+        step.reads_out++;
+        read(status_address, [this, index](int status, uint32_t data) { quiesce_answer(index, status, data); });
+      } else if (step.stage == Quiesce::Stage::Watch && cycle_ >= step.watch_end && step.reads_out == 0) {
+        int now = completions_in_memory(*tx);
+        char text[200];
+        if (now != step.in_memory) {
+          std::snprintf(text, sizeof text,
+                        "txq %d: STATUS showed quiesced with %d completions in host memory, %d landed later", step.queue,
+                        step.in_memory, now - step.in_memory);
+          checker_.fail(text);
+        } else {
+          checker_.pass("no completion after quiesced");
+        }
+        if (log) log("txq " + std::to_string(step.queue) + " watched, enabling it again");
+        write(queue_address(0, step.queue, QREG_CONTROL), 1);
+        write(queue_address(0, step.queue, QREG_PRODUCER), tx->producer);
+        tx->held = false;
+        step.stage = Quiesce::Stage::Done;
+      }
       continue;
     }
 
@@ -531,7 +560,122 @@ void Driver::run_quiesce() {
   }
 }
 
+void Driver::quiesce_answer(size_t index, int status, uint32_t data) {
+  Quiesce &step = quiesces_[index];
+  step.reads_out--;
+  TxQueue *tx = tx_queue(step.queue);
+  if (!tx || step.stage != Quiesce::Stage::Poll) return;
+  int outstanding = static_cast<int>(data >> 16);
+  bool quiesced = (data >> 1) & 1;
+  char text[160];
+  if (status != 0 || (data & 1) || (data & 4) || quiesced != (outstanding == 0)) {
+    std::snprintf(text, sizeof text, "txq %d STATUS 0x%08x status %d while disabled", step.queue, data, status);
+    checker_.fail(text);
+    return;
+  }
+  checker_.pass("quiesce status");
+  if (!quiesced) {
+    step.saw_busy = true;
+    return;
+  }
+  if (!step.saw_busy) {
+    std::snprintf(text, sizeof text, "txq %d was quiesced at the first read, nothing was in flight", step.queue);
+    checker_.fail(text);
+  }
+
+  // Every completion must be in host memory by the time the driver sees quiesced
+  step.in_memory = completions_in_memory(*tx);
+  step.watch_end = cycle_ + static_cast<uint64_t>(step.watch_us * 70.0);
+  step.stage = Quiesce::Stage::Watch;
+  if (log) log("txq " + std::to_string(step.queue) + " quiesced with " + std::to_string(step.in_memory) +
+               " completions in host memory");
+}
+
+int Driver::completions_in_memory(const TxQueue &tx) {
+  // Reaped completions, and those written but not yet reaped
+  int count = tx.completed;
+  CompletionQueue *cq = completion_queue(2, tx.cq);
+  if (!cq) return count;
+  int size = 1 << cq->log_size;
+  for (uint16_t position = cq->consumer; static_cast<uint16_t>(position - cq->consumer) < size; position++) {
+    Bytes raw = memory_.read(cq->base + 8u * (position & (size - 1)), 8);
+    TxCompletion cpl = unpack_tx_completion(load_le(raw.data(), 8));
+    if (cpl.phase != phase_at(position, cq->log_size)) break;
+    if (cpl.queue == tx.queue) count++;
+  }
+  return count;
+}
+
+void Driver::memory_written(uint64_t address, const std::vector<uint8_t> &data) {
+  for (const auto &eq : completion_queues_) {
+    if (eq.qm != 4) continue;
+    uint64_t ring_end = eq.base + (8ull << eq.log_size);
+    if (address < eq.base || address >= ring_end) continue;
+    for (size_t offset = 0; offset + 8 <= data.size(); offset += 8) {
+      Event event = unpack_event(load_le(data.data() + offset, 8));
+      if (event.kind > 1) continue;
+      int qm = event.kind == 0 ? 2 : 3;
+      const CompletionQueue *cq = nullptr;
+      for (const auto &candidate : completion_queues_)
+        if (candidate.qm == qm && candidate.queue == event.source) cq = &candidate;
+      if (!cq) continue;
+
+      // Look at every slot from the driver's consumer up to the event's pointer
+      int entry = qm == 3 ? 16 : 8;
+      int size = 1 << cq->log_size;
+      int missing = 0;
+      for (uint16_t position = cq->consumer; position != event.pointer && static_cast<uint16_t>(position - cq->consumer) < size;
+           position++) {
+        Bytes raw = memory_.read(cq->base + static_cast<uint64_t>(entry) * (position & (size - 1)), entry);
+        bool phase = qm == 3 ? (raw[15] >> 7) & 1 : (raw[7] >> 7) & 1;
+        if (phase != phase_at(position, cq->log_size)) missing++;
+      }
+      char text[200];
+      if (missing > 0) {
+        std::snprintf(text, sizeof text, "eq %d: event for %s %u pointer %u reached host memory %d completions ahead of them",
+                      eq.queue, qm == 2 ? "txcq" : "rxcq", event.source, event.pointer, missing);
+        checker_.fail(text);
+      } else {
+        checker_.pass("event after its completions");
+      }
+    }
+  }
+}
+
 void Driver::script_overrange(int queue) { overranges_.push_back(queue); }
+
+void Driver::script_time_pairs(double microseconds) {
+  pairs_until_ = cycle_ + static_cast<uint64_t>(microseconds * 70.0);
+  last_time_ns_ = 0;
+}
+
+void Driver::time_pair() {
+  if (cycle_ >= pairs_until_ || pair_pending_ || cycle_ < next_pair_) return;
+  pair_pending_ = true;
+  next_pair_ = cycle_ + 140;
+  auto low = std::make_shared<uint32_t>(0);
+  read(0x0040, [low](int, uint32_t data) { *low = data; });
+  read(0x0044, [this, low](int status, uint32_t data) {
+    pair_pending_ = false;
+    uint64_t time = (static_cast<uint64_t>(data) << 32) | *low;
+    uint64_t elapsed_ns = (cycle_ - last_time_cycle_) * 1000 / 70;
+    char text[200];
+
+    // A torn pair is off by 2^32 ns, far beyond the time between two answers
+    if (status != 0) {
+      checker_.fail("PTP_TIME_HIGH read failed");
+    } else if (last_time_ns_ != 0 && (time < last_time_ns_ || time - last_time_ns_ > elapsed_ns + 20000)) {
+      std::snprintf(text, sizeof text, "PTP time read as 0x%016llx after 0x%016llx, %llu ns later", static_cast<unsigned long long>(time),
+                    static_cast<unsigned long long>(last_time_ns_), static_cast<unsigned long long>(elapsed_ns));
+      checker_.fail(text);
+    } else {
+      checker_.pass("PTP time pair");
+      if (last_time_ns_ != 0 && (time >> 32) != (last_time_ns_ >> 32)) checker_.pass("PTP time pair across the low-word wrap");
+    }
+    last_time_ns_ = time;
+    last_time_cycle_ = cycle_;
+  });
+}
 
 void Driver::script_poll(uint32_t address, double microseconds) {
   poll_address_ = address;
@@ -660,7 +804,7 @@ void Driver::interrupt(int vector) {
 }
 
 bool Driver::traffic_done() {
-  if (cycle_ < poll_until_ || poll_pending_ > 0) return false;
+  if (cycle_ < poll_until_ || poll_pending_ > 0 || cycle_ < pairs_until_ || pair_pending_) return false;
   if (!overranges_.empty()) return false;
   for (const auto &step : quiesces_)
     if (step.stage != Quiesce::Stage::Done) return false;
@@ -704,6 +848,21 @@ void Driver::final_reads() {
         } else {
           checker_.pass("receive drop count");
         }
+      });
+    }
+  }
+
+  // Read every statistics counter, low word first so that the high word is latched
+  for (int p = 0; p < 6; p++) {
+    auto values = std::make_shared<std::array<uint64_t, 8>>();
+    auto answers = std::make_shared<int>(0);
+    for (uint32_t word = 0; word < 16; word++) {
+      final_reads_left_++;
+      read(kPortBase + kPortStride * p + 0x100 + 4 * word, [this, p, word, values, answers](int status, uint32_t data) {
+        final_reads_left_--;
+        if (status != 0) checker_.fail("port " + std::to_string(p) + ": counter read failed");
+        (*values)[word / 2] |= static_cast<uint64_t>(data) << (word % 2 ? 32 : 0);
+        if (++*answers == 16) checker_.check_counters(p, *values);
       });
     }
   }
@@ -822,6 +981,7 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
       if (cycle_ < traffic_start_) break;
       post_work();
       poll_read();
+      time_pair();
       run_quiesce();
       run_overrange();
       // A link that waits for a replay delays frames without losing them, so it does not count as quiet

@@ -42,16 +42,21 @@ class Driver {
   void script_read(uint32_t address, bool against_model, uint32_t expected, uint32_t mask);
   // Disable a transmit queue once it holds work, wait for quiesced, then enable it again,
   // on a new ring base when move is set
-  void script_quiesce(int queue, bool move, int min_outstanding);
+  void script_quiesce(int queue, bool move, int min_outstanding, double watch_us = 0);
   // A doorbell one entry past a full ring, once the queue is idle
   void script_overrange(int queue);
   // Keep reads of one register queued for a while, each answered ST_OK or ST_TIMEOUT
   void script_poll(uint32_t address, double microseconds);
+  // Read PTP_TIME_LOW and PTP_TIME_HIGH as pairs for a while, each pair checked for a tear
+  void script_time_pairs(double microseconds);
 
   // Host-memory writes must land in a ring slot or a posted receive buffer, and reads in a
   // descriptor ring or a transmit buffer
   bool write_allowed(uint64_t address, size_t length) const;
   bool read_allowed(uint64_t address, size_t length) const;
+
+  // An event written to host memory must find every completion it reports already there
+  void memory_written(uint64_t address, const std::vector<uint8_t> &data);
 
   std::function<void(const std::string &)> log;
 
@@ -103,6 +108,8 @@ class Driver {
   void place_guards(uint64_t base, uint64_t length);
   void check_guards();
   CompletionQueue *completion_queue(int qm, int queue);
+  int completions_in_memory(const TxQueue &tx);
+  void quiesce_answer(size_t index, int status, uint32_t data);
   int completions_owed(int qm, int queue) const;
   void post_rx_descriptor(RxQueue &rx);
   void inject_rx(int port);
@@ -144,9 +151,13 @@ class Driver {
     int queue;
     bool move;
     int min_outstanding;
-    enum class Stage { Wait, Disable, Poll, Done } stage = Stage::Wait;
+    enum class Stage { Wait, Disable, Poll, Watch, Done } stage = Stage::Wait;
     bool saw_busy = false;
     bool read_pending = false;
+    double watch_us = 0;  // dense STATUS polling, then the ring watched this long for late completions
+    int reads_out = 0;
+    int in_memory = -1;
+    uint64_t watch_end = 0;
     uint64_t next_read = 0;
     uint64_t started = 0;
   };
@@ -158,7 +169,13 @@ class Driver {
   int poll_answers_ = 0;
   uint64_t next_poll_read_ = 0;
   int poll_reads_pending_ = 0;
-  std::vector<std::pair<uint64_t, uint64_t>> guards_;  // regions filled with the guard pattern
+  std::vector<std::pair<uint64_t, uint64_t>> guards_;
+  uint64_t pairs_until_ = 0;
+  uint64_t next_pair_ = 0;
+  bool pair_pending_ = false;
+  uint64_t last_time_ns_ = 0;
+  uint64_t last_time_cycle_ = 0;
+  void time_pair();  // regions filled with the guard pattern
 };
 
 }  // namespace lnic

@@ -2,6 +2,7 @@
 
 #include "checker.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 
@@ -27,6 +28,12 @@ Checker::Checker() {
 }
 
 void Checker::fail(const std::string &text) {
+  if (!expected_failure.empty() && text.find(expected_failure) != std::string::npos) {
+    std::printf("     planted fault caught: %s\n", text.c_str());
+    pass("planted fault caught");
+    expected_seen_ = true;
+    return;
+  }
   failures_++;
   if (failures_ <= 50) std::printf("FAIL %s\n", text.c_str());
   if (failures_ == 50) std::printf("FAIL further failures not printed\n");
@@ -122,6 +129,7 @@ void Checker::post_tx(int queue, uint16_t ring_index, const TxDescriptor &desc, 
   if (item.status == ST_OK && desc.csum_enable &&
       (desc.csum_start >= desc.length || desc.csum_offset + 2 > desc.length))
     item.status = ST_BAD_OFFSET;
+  item.length = desc.length;
   if (item.status == ST_OK) {
     item.wire = frame;
     if (desc.csum_enable) {
@@ -187,6 +195,9 @@ void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_
                     (now_ps - head.posted_ps) / 1e6);
       fail(text);
     }
+    counts_[port].tx_frames++;
+    counts_[port].tx_bytes += static_cast<uint64_t>(head.length);
+    check_gate(port, entry.first, time_ps);
     entry.second.pop_front();
     tx_times_[port].push_back(time_ps);
     pass("transmit frame");
@@ -195,7 +206,9 @@ void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_
 
   // Work cancelled by a restart may still leave the MAC once
   for (auto it = stale_frames_.begin(); it != stale_frames_.end(); ++it) {
-    if (*it == data) {
+    if (it->wire == data) {
+      counts_[port].tx_frames++;
+      counts_[port].tx_bytes += static_cast<uint64_t>(it->length);
       stale_frames_.erase(it);
       return;
     }
@@ -259,6 +272,15 @@ void Checker::tx_completion(int cq, uint16_t position, uint64_t raw) {
   }
   // An Ethernet PLL lock loss returns every frame the MAC held, sent or not, with ST_TX_ERROR
   if (tx_error_allowed_ && cpl.status == ST_TX_ERROR && item.status == ST_OK && cpl.ring_index == (item.ring_index & 0x7FFF)) {
+    // TX_ERRORS takes the frame in place of TX_FRAMES, even one that had left whole
+    int port = item.sent ? item.port : port_of_queue(cpl.queue);
+    if (port >= 0) {
+      counts_[port].tx_errors++;
+      if (item.sent) {
+        counts_[port].tx_frames--;
+        counts_[port].tx_bytes -= static_cast<uint64_t>(item.length);
+      }
+    }
     if (!item.sent) {
       auto &frames = tx_frames_[cpl.queue];
       for (auto it = frames.begin(); it != frames.end(); ++it) {
@@ -345,11 +367,14 @@ void Checker::frame_in(int port, const Bytes &frame, uint64_t time_ps, bool good
   if (!good_fcs) return;
   RxSelection selection = select_rx(port, frame);
   if (selection.queue < 0) return;
+  counts_[port].rx_whole++;
   int sequence = rx_sequence_[port]++;
   rx_frames_[selection.queue].push_back(RxExpect{frame, port, sequence, time_ps, selection});
 }
 
 void Checker::frame_aborted(int port, int sequence) {
+  counts_[port].rx_whole--;
+  counts_[port].rx_cut++;
   for (auto &entry : rx_frames_) {
     for (auto it = entry.second.begin(); it != entry.second.end(); ++it) {
       if (it->port == port && it->sequence == sequence) {
@@ -364,7 +389,15 @@ void Checker::forget_outstanding(bool allow_stale_frames) {
   rx_skipped_.fill(0);
   for (auto &entry : tx_frames_)
     for (auto &item : entry.second)
-      if (allow_stale_frames) stale_frames_.push_back(item.wire);
+      if (allow_stale_frames) stale_frames_.push_back(item);
+
+  // A frame held in the receive path at the restart can end as a delivered frame that the
+  // driver never reaps, or as a cancelled one
+  for (auto &entry : rx_frames_)
+    for (auto &item : entry.second) {
+      counts_[item.port].rx_unsure++;
+      counts_[item.port].rx_unsure_bytes += item.frame.size();
+    }
   tx_frames_.clear();
   tx_completions_.clear();
   rx_frames_.clear();
@@ -455,6 +488,10 @@ void Checker::rx_completion(int cq, uint16_t position, u128 raw, const Bytes &bu
     fail(text);
     good = false;
   }
+  if (status == ST_OK || status == ST_TRUNCATED) {
+    counts_[item.port].rx_frames++;
+    counts_[item.port].rx_bytes += item.frame.size();
+  }
   if (good) {
     pass("receive completion");
     rx_times_[item.port].push_back(rx_wire_time ? rx_wire_time(item.port, item.sequence) : now_ps);
@@ -542,6 +579,107 @@ void Checker::check_events_owed() {
     } else {
       pass("arm without entries");
     }
+  }
+}
+
+void Checker::gates_changed(uint64_t open_sets) {
+  for (int p = 0; p < 6; p++) {
+    uint8_t sets = static_cast<uint8_t>(open_sets >> (8 * p));
+    auto &history = gate_history_[p];
+    if (history.empty()) {
+      history.emplace_back(now_ps, sets);
+      continue;
+    }
+    uint8_t before = history.back().second;
+    if (sets == before) continue;
+    for (int s = 0; s < 8; s++) {
+      if ((before >> s & 1) && !(sets >> s & 1)) {
+        gate_closes_++;
+        pass("slot gate close");
+      }
+    }
+    history.emplace_back(now_ps, sets);
+  }
+}
+
+void Checker::check_gate(int port, int queue, uint64_t sfd_ps) {
+  // Judge the frame at its first preamble byte, seven byte times before the delimiter
+  const auto &history = gate_history_[port];
+  if (history.empty()) return;
+  uint64_t start = sfd_ps > 56000 ? sfd_ps - 56000 : 0;
+  uint8_t sets = schedulers_[port].group_sets(queue / 64);
+  size_t index = history.size();
+  while (index > 0 && history[index - 1].first > start) index--;
+  if (index == 0 || (history[index - 1].second & sets)) return;
+
+  // Find the close: the first change after the last time one of the frame's sets was open
+  size_t open = index - 1;
+  while (open > 0 && !(history[open - 1].second & sets)) open--;
+  if (open == 0) return;
+  uint64_t close = history[open].first;
+  uint64_t late = start - close;
+  closed_set_frames_++;
+  latest_closed_start_ps_ = std::max(latest_closed_start_ps_, late);
+  char text[200];
+  if (late > close_bound_ps) {
+    std::snprintf(text, sizeof text, "port %d: txq %d frame of a closed set started %.3f us after the close at %.3f us", port,
+                  queue, late / 1e6, close / 1e6);
+    fail(text);
+  } else {
+    std::snprintf(text, sizeof text, "port %d: txq %d frame of a closed set started %.3f us after the close at %.3f us", port,
+                  queue, late / 1e6, close / 1e6);
+    note(text);
+    pass("closed set frame within a maximum frame time");
+  }
+}
+
+int Checker::port_of_queue(int queue) const {
+  for (int p = 0; p < 6; p++)
+    if (schedulers_[p].enabled(queue)) return p;
+  return -1;
+}
+
+void Checker::check_counters(int port, const std::array<uint64_t, 8> &values) {
+  static const char *names[8] = {"TX_FRAMES", "TX_BYTES", "RX_FRAMES", "RX_BYTES", "RX_DROP_FCS", "RX_DROP_NO_BUFFER",
+                                 "RX_DROP_QUEUE", "TX_ERRORS"};
+  const PortCounts &model = counts_[port];
+  char text[200];
+  auto within = [&](int index, uint64_t low, uint64_t high) {
+    if (values[index] >= low && values[index] <= high) {
+      pass("statistics counter");
+      return;
+    }
+    if (low == high)
+      std::snprintf(text, sizeof text, "port %d: %s reads %llu, model %llu", port, names[index],
+                    static_cast<unsigned long long>(values[index]), static_cast<unsigned long long>(low));
+    else
+      std::snprintf(text, sizeof text, "port %d: %s reads %llu, model %llu to %llu", port, names[index],
+                    static_cast<unsigned long long>(values[index]), static_cast<unsigned long long>(low),
+                    static_cast<unsigned long long>(high));
+    fail(text);
+  };
+
+  // Transmit counters are exact
+  within(0, model.tx_frames, model.tx_frames);
+  within(1, model.tx_bytes, model.tx_bytes);
+  within(7, model.tx_errors, model.tx_errors);
+
+  // Receive counters are exact unless a restart left frames open or a clock stop cut them
+  within(2, model.rx_frames, model.rx_frames + model.rx_unsure + model.rx_extra);
+  within(3, model.rx_bytes, model.rx_bytes + model.rx_unsure_bytes + 1518 * model.rx_extra);
+  within(4, 0, model.rx_cut + model.rx_extra);
+
+  // Every frame the PHY sent whole ends in exactly one counter, and a cut frame in one or none
+  uint64_t total = values[2] + values[4] + values[5] + values[6];
+  uint64_t low = model.rx_whole;
+  uint64_t high = model.rx_whole + model.rx_cut + model.rx_extra;
+  if (total < low || total > high) {
+    std::snprintf(text, sizeof text, "port %d: %llu frames counted as received or dropped, the PHY sent %llu whole and cut %llu",
+                  port, static_cast<unsigned long long>(total), static_cast<unsigned long long>(model.rx_whole),
+                  static_cast<unsigned long long>(model.rx_cut));
+    fail(text);
+  } else {
+    pass("receive frames accounted");
   }
 }
 

@@ -58,14 +58,33 @@ class Checker {
   // A frame on the wire when one of its domains is reset may end cut short
   void allow_cut_frames(uint64_t cut_ps) { cut_times_.push_back(cut_ps); }
   void allow_error_interrupt() { error_interrupts_allowed_++; }
-  void board_reset() {
+  // A full reset clears the statistics counters. Frames the PHYs hold at that moment may
+  // arrive while receive is disabled and be discarded uncounted.
+  void board_reset(const std::array<int, 6> &receive_backlog) {
     error_vector_ = 0;
     allow_cut_frames(now_ps);
+    counts_ = {};
+    for (int p = 0; p < 6; p++) counts_[p].rx_extra = static_cast<uint64_t>(receive_backlog[p]) + 1;
   }
   void frame_aborted(int port, int sequence);
   // Drop every expectation at a restart. Work cancelled by a host-bridge reset may still
   // leave the MAC once, and after a board reset it may not.
   void forget_outstanding(bool allow_stale_frames);
+
+  // Time-slot gates of every port as they change, eight sets a port
+  void gates_changed(uint64_t open_sets);
+  // Latest start of a closed set's frame after its close, in ps, and the closes seen
+  uint64_t latest_closed_start_ps() const { return latest_closed_start_ps_; }
+  int gate_closes() const { return gate_closes_; }
+  int closed_set_frames() const { return closed_set_frames_; }
+  double close_bound_ps = 12300000;
+
+  // A failure whose text contains this string is the expected outcome of a planted fault
+  std::string expected_failure;
+  bool expected_failure_seen() const { return expected_seen_; }
+
+  // Statistics counters of one port, in register order, against the model
+  void check_counters(int port, const std::array<uint64_t, 8> &values);
 
   // Events and interrupts
   void event_seen(int eq, uint16_t position, uint64_t raw);
@@ -108,6 +127,7 @@ class Checker {
   struct TxExpect {
     uint16_t ring_index;
     Bytes wire;       // expected bytes on the wire, padded
+    int length = 0;   // descriptor length, as TX_BYTES counts it
     uint8_t status;
     bool sent = false;
     int port = -1;
@@ -139,7 +159,29 @@ class Checker {
   std::map<int, int> eq_vector_armed_;
   std::map<int, uint32_t> last_tx_timestamp_;
   std::map<int, int> rx_sequence_;
-  std::vector<Bytes> stale_frames_;
+  std::vector<TxExpect> stale_frames_;
+
+  // Counter model per port since the last full reset
+  struct PortCounts {
+    uint64_t tx_frames = 0;
+    uint64_t tx_bytes = 0;
+    uint64_t tx_errors = 0;
+    uint64_t rx_frames = 0;
+    uint64_t rx_bytes = 0;
+    uint64_t rx_whole = 0;   // frames the PHY sent whole
+    uint64_t rx_cut = 0;     // frames cut by a receive-clock stop
+    uint64_t rx_unsure = 0;  // frames a cold restart left delivered or cancelled
+    uint64_t rx_unsure_bytes = 0;
+    uint64_t rx_extra = 0;   // frames the PHY held at a full reset, counted or not
+  };
+  std::array<PortCounts, 6> counts_{};
+  std::array<std::vector<std::pair<uint64_t, uint8_t>>, 6> gate_history_;
+  uint64_t latest_closed_start_ps_ = 0;
+  int gate_closes_ = 0;
+  int closed_set_frames_ = 0;
+  bool expected_seen_ = false;
+  void check_gate(int port, int queue, uint64_t sfd_ps);
+  int port_of_queue(int queue) const;
   std::array<int, 6> rx_skipped_{};
   int last_rx_skipped_ = 0;
   bool link_down_allowed_ = false;

@@ -20,6 +20,7 @@ class SchedulerModel {
   void set_group_sets(int group, uint8_t sets) { group_sets_[group] = sets; }
 
   bool enabled(int queue) const { return enabled_[queue]; }
+  uint8_t group_sets(int group) const { return group_sets_[group]; }
   bool active(int queue) const { return active_[queue]; }
 
   // Next queue in round-robin order from the last one served, or -1
