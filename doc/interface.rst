@@ -487,7 +487,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - Two ports dequeue one transmit queue
      - The order between the ports is free. Each gets distinct descriptors, and every descriptor is sent exactly once.
    * - Arm write and a completion in flight to the same queue
-     - If the completion is committed before the arm, the arm sees producer ahead of the driver's consumer index and raises the event at once. If after, the armed queue raises the event on the completion. Exactly one event follows in either order.
+     - If the completion is committed before the arm, the arm sees producer ahead of the driver's consumer index and raises the event at once. If after, the armed queue raises the event on the completion. Exactly one event follows in either order, and in either order its write reaches you after the write of every completion that was committed before the arm.
    * - Arm write and an event in flight to the same event queue
      - If the event is committed before the arm, the arm raises the interrupt at once, otherwise the armed queue raises it on the event. Exactly one interrupt follows, and in either order it reaches you after the write of that event, so the event is in the ring when the interrupt arrives. An arm takes effect only when the queue manager executes it, which under register load can be tens of microseconds after you send it. A register read sent after the arm is answered only once the arm has taken effect, so wait for such an answer before you conclude that no interrupt will follow.
    * - Two completions to one completion queue
@@ -495,7 +495,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - Register write to a ring field of an enabled queue
      - Refused with ST_REFUSED, no change.
    * - Disable while descriptors are in flight
-     - New dequeues stop at once. Descriptors already dequeued, parked ones included, complete normally. STATUS shows quiesced only when the outstanding count reaches zero.
+     - New dequeues stop at once. Descriptors already dequeued, parked ones included, complete normally. STATUS shows quiesced only when the outstanding count reaches zero. A descriptor leaves the count only after the transaction layer has accepted the short write that carries its completion, or at once if the completion was dropped on a full, disabled or poisoned completion queue.
    * - Doorbell that moves the producer more than the ring size ahead of the consumer
      - Rejected with an error event and ERROR_STATUS bit3. The entry is unchanged.
    * - Completion or event queue full

@@ -207,13 +207,15 @@ Slot ages are counted in ticks of 16 cycles from one prescaler shared by all slo
 Enqueue and write
 ~~~~~~~~~~~~~~~~~
 
-The writer issues one ENQUEUE with the slot's count to the completion queue manager. Each manager has one ENQUEUE in flight at a time. Its answer is loaded into a register as it arrives, only when it carries the writer's requester code, and stays there until the reader copies it. The answer gives the producer pointer, ring base and size, target event queue, the granted count and whether the queue was armed. A granted count below the slot's count means the queue was full. The queue manager marks it overflowed, the writer drops the rest, pulses ``overflow`` with the number dropped in ``dropped``, and the error interrupt follows from ERROR_STATUS bit2. A disabled or poisoned queue grants nothing and is handled the same way.
+The slot states are kept one-hot, and the slot to enqueue is chosen one-hot, so its queue, count and kind reach the request register through an AND-OR tree. The writer issues one ENQUEUE with the slot's count to the completion queue manager. Each manager has one ENQUEUE in flight at a time. Every answer of the manager is registered as it arrives, together with a flag that it carries the writer's requester code. A flagged answer is copied in the next cycle and stays there until the reader copies it. The answer gives the producer pointer, ring base and size, target event queue, the granted count and whether the queue was armed. A granted count below the slot's count means the queue was full. The queue manager marks it overflowed, the writer drops the rest, pulses ``overflow`` with the number dropped in ``dropped``, and the error interrupt follows from ERROR_STATUS bit2. A disabled or poisoned queue grants nothing and is handled the same way.
 
 The reader takes the held answers of the two managers in turn. For each step of a batch it reads the words of one write from the RAM, one word a cycle, and hands them to the short-write register. The last word goes from the RAM output straight into the short-write register if the output stage is free in the cycle it arrives. The earlier words, and the last one when the output stage is busy, come from a staging register. The step's decisions (pairing, last step, event, host address and phase bit) are registered while its words are read, which keeps the ring-size arithmetic off the hand-over. Granted completions are written at base + (pointer mod size) times the entry size, with the phase bit set to the inverse of bit log2(size) of the entry's pointer. A receive completion takes one 16-byte write. Two transmit completions share one 16-byte write unless the first sits in the last slot of the ring, so no write crosses the ring end.
 
-Every completion of the batch, written or dropped, gets one COMPLETE operation on its source transmit or receive queue. The COMPLETE is issued in the cycle after the write that carries the completion has left the short-write register, or at once for a dropped completion, and only into an empty request register, so the far ready signals meet one gate each. If the queue was armed, an event goes to the event writer once the last write of the batch has been accepted, carrying the producer pointer after the batch. The slot is freed when its last step is handed over.
+Every completion of the batch, written or dropped, gets one COMPLETE operation on its source transmit or receive queue. Each step handed to the short-write register leaves a record (kind, one or two source queues, written or dropped) in a queue of 8 records. The event writer pulses ``sw_sent`` for each completion write that the transaction layer accepts at its own output (``sw_valid`` and ``sw_ready``). Because the event writer passes these writes in order, the writer counts the pulses, and the oldest written record is completed only when a pulse is waiting for it. A dropped record needs no pulse, but it waits behind the records ahead of it. The COMPLETE is sent only from an empty request register, so the far ready signals meet one gate each. A queue therefore reaches zero outstanding descriptors, and shows quiesced, only after the transaction layer has accepted every write of its completions. If the queue was armed, an event goes to the event writer once the last write of the batch has been accepted, carrying the producer pointer after the batch. The slot is freed when its last step is handed over.
 
 Batches of each completion queue manager are written in the order they were enqueued, so one completion queue is always written in slot order. Short writes, events and interrupts reach the link in the order in which the transaction layer accepts them.
+
+The writer also serves the event writer's fence for an arm-raised event (``fence_valid``, ``fence_receive``, ``fence_queue``). The request is registered on entry. In the next cycle the writer marks every enqueued slot of that kind and completion queue, leaving out a slot freed in that cycle. A mark clears when its slot's last step is handed over. ``fence_done`` is set once no mark is left and the short-write register is empty, so every write of those batches has been accepted by the event writer. It clears when ``fence_valid`` has been seen low. A slot enqueued after the arm was answered may be marked too, which only lengthens the wait.
 
 Rate
 ~~~~
@@ -269,6 +271,12 @@ The case still misses the specification's 1,000,000 frames/s on every port in bo
    * - sw_valid, sw_ready, sw (short_write_t)
      - out, in
      - short writes, passed through the event writer
+   * - sw_sent
+     - in
+     - pulse for each completion write that the transaction layer accepted from the event writer
+   * - fence_valid, fence_receive, fence_queue[9:0], fence_done
+     - in, out
+     - fence of an arm-raised event, four-phase handshake
    * - ev_valid, ev_ready, ev_queue[8:0], ev_kind, ev_source[11:0], ev_pointer[15:0]
      - out, in
      - event for an armed completion queue
@@ -279,9 +287,11 @@ The case still misses the specification's 1,000,000 frames/s on every port in bo
 Event writer
 ------------
 
-The event writer serves one request at a time: the error interrupt first, then arm results from the register decoder, then events from the completion writer. For an event it issues ENQUEUE with count 1 to the event queue manager, writes the 8-byte event at base + 8 (pointer mod size) with its phase bit, and then, if the event queue was armed, sends an interrupt with the event queue's vector (its TARGET field). The interrupt is offered only after the event write has been accepted. An arm result with ``aev_interrupt`` set waits in the same way until the short-write register is empty, because the event that put entries past your consumer index can still be waiting there, and the transaction layer may take an interrupt ahead of a waiting short write. A full event queue drops the event and pulses ``overflow``. A disabled or poisoned event queue drops it silently.
+Each request (error interrupt, arm result, completion event) is taken into its own register while that register is empty, and its ready is a flip-flop, so a far partner meets one gate. The answer of the event queue manager is registered as it arrives. The event writer serves one request at a time: the error interrupt first, then arm results from the register decoder, then events from the completion writer. For an event it issues ENQUEUE with count 1 to the event queue manager, writes the 8-byte event at base + 8 (pointer mod size) with its phase bit, and then, if the event queue was armed, sends an interrupt with the event queue's vector (its TARGET field). The interrupt is offered only after the event write has been accepted. An arm result with ``aev_interrupt`` set waits in the same way until the short-write register is empty, because the event that put entries past your consumer index can still be waiting there, and the transaction layer may take an interrupt ahead of a waiting short write. A full event queue drops the event and pulses ``overflow``. A disabled or poisoned event queue drops it silently.
 
-The event writer also owns the transaction layer's short-write port. The completion writer's writes pass through it, and when both have a write waiting they take turns.
+An arm result for a completion queue (``aev_interrupt`` clear) waits in its register until the completion writer's fence for that queue is done. Meanwhile completion events can pass it, because the batches that the fence waits for may need their own events taken first. The fence starts only after ``fence_done`` of the last one has dropped.
+
+The event writer also owns the transaction layer's short-write port. The completion writer's writes pass through it, and when both have a write waiting they take turns. An event write never passes a completion write that the event writer held when the event write became ready. The port is driven from one register with a skid register behind it, so the merge sees only flip-flops and ``sw_ready`` meets one or two gates. ``cpl_sw_sent`` pulses in the cycle after the transaction layer accepts a completion write.
 
 .. list-table::
    :header-rows: 1
@@ -298,9 +308,12 @@ The event writer also owns the transaction layer's short-write port. The complet
    * - err_valid, err_ready, err_vector[15:0]
      - in, out
      - error interrupt
-   * - cpl_sw_valid, cpl_sw_ready, cpl_sw
+   * - cpl_sw_valid, cpl_sw_ready, cpl_sw, cpl_sw_sent
      - in, out
-     - short writes of the completion writer
+     - short writes of the completion writer, and a pulse for each one accepted by the transaction layer
+   * - fence_valid, fence_receive, fence_queue[9:0], fence_done
+     - out, in
+     - fence of an arm-raised event in the completion writer
    * - eq_req_valid, eq_req_ready, eq_req, eq_rsp_valid, eq_rsp
      - out, in
      - event queue manager, ENQUEUE
@@ -421,11 +434,11 @@ Requests that meet
    * - Two completions to one completion queue in one batch or in batches in flight together
      - Each gets its own slot in ENQUEUE order, and the batches are written in that order.
    * - Arm write and a batch in flight to the same completion queue
-     - The queue manager orders them. ARM first: the ENQUEUE sees the queue armed and the writer raises the event after its writes. ENQUEUE first: the ARM sees the producer past your consumer index and the decoder raises the event at once. This event can reach you before the batch's writes, in which case you find the slot not yet written and arm again.
+     - The queue manager orders them. ARM first: the ENQUEUE sees the queue armed and the writer raises the event after its writes. ENQUEUE first: the ARM sees the producer past your consumer index and the decoder passes the event to the event writer at once. The event writer holds it until the completion writer has handed every write of that completion queue enqueued before the arm to the event writer, and the event's write then follows those writes on the short-write port. In either order the event reaches you after the completions that it reports.
    * - Completion arriving while its queue's slot is full and not yet enqueued
      - The completion waits until the slot is enqueued (at most the four cycles of a copy into that slot, then the enqueue), then opens a new slot. Order is kept.
    * - Completion writer and event writer both writing
-     - They alternate on the short-write port. An event is never offered before the writes of its batch have been accepted, and an interrupt never before its event.
+     - They alternate on the short-write port. An event write never passes a completion write that the event writer already held when the event write became ready, so an event never reaches the link before the writes of its batch, and an interrupt never before its event.
    * - Arm write and an event in flight to the same event queue
      - The queue manager orders them. ARM first: the ENQUEUE sees the queue armed and the interrupt follows the event write. ENQUEUE first: the ARM sees the producer past your consumer index and the decoder raises the interrupt at once, and the event writer holds it until the event's write has left the short-write register. In either order the event reaches you before its interrupt.
    * - Full completion or event queue
@@ -455,8 +468,8 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
      - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty and link-down queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a reset in mid-frame and 200 back-to-back 64-byte frames with every port ready
      - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, ports quiet during reset, at most 70 cycles a 64-byte frame, four descriptor requests waiting at the peak and never more
    * - tb_cpl_writer
-     - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles, then 720 more at that pace with each engine on its own completion queue (twelve in all, unarmed) and every far port ready
-     - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the event writer took its write, every completion write passed on by the event writer unchanged and in order, every event written after its batch, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
+     - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles, then 720 more at that pace with each engine on its own completion queue (twelve in all, unarmed) and every far port ready, then 40 arm results placed 0 to 39 cycles after a batch's ENQUEUE with the host side stalling 40 cycles after every third, then six completions held by a 300-cycle host stall
+     - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the host side took its write, no COMPLETE during the stall, every completion write passed on by the event writer unchanged and in order, every event written after the completions below its pointer (arm results included), one event per arm, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
    * - tb_regs
      - every register group, error bits, a silent bridge, every queue window and operation, arm events, a refused doorbell, a reset in mid-access
      - data and status of every answer, the operation sent, the exported settings
@@ -471,11 +484,11 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - tb_rx_engine
      - 6,449 passed, 0 failed
    * - tb_cpl_writer
-     - 33,210 passed, 0 failed
+     - 34,577 passed, 0 failed
    * - tb_regs
      - 122 passed, 0 failed
 
-Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check was also run against the earlier completion writer, which issued COMPLETE together with the write, and failed there 1,036 times. That check was made at the host side of the event writer. The event writer takes the completion writer's short writes into a skid pair, so a write can reach the host after its COMPLETE, and the check is made where the event writer takes the write. The testbench prints how many COMPLETE operations reached the queue manager before the host saw their write (1,347 of 2,161 with the current units). The check in its new place failed 698 times against a copy of the writer that names the second entry's queue in every transmit COMPLETE. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
+Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check is made where the host side takes the write from the event writer, and it fails on any COMPLETE that arrives earlier. Against a copy of the writer that completes a record without waiting for ``sw_sent`` it failed 1,499 times, and 4 COMPLETE operations arrived during the host stall. The arm check failed 9 times against a copy of the event writer that ignores the fence, and 2 times against a copy in which an event write can pass a held completion write. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
 
 Timing and size
 ---------------
@@ -759,3 +772,36 @@ In the routed whole design the only failing core-clock endpoint was the enable o
      - 6
 
 The next register adds one cycle between an engine's handshake and the start of its copy when the input side is idle. Under load the compare overlaps the copy of the previous completion, so the rates above are unchanged. The ``full_64`` case gave 0.991 to 0.993 M transmit and 0.983 to 0.986 M receive frames/s per port after the change, which still misses the specification's 1 M frames/s. Paths of 10 to 11 LUT levels remain out of context in the round-robin choice, the enqueue choice into the request and hold registers, and from the slot states into the streamer. They have not been placed in the whole design since this change.
+
+Completion and event writer timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both writers were placed and routed out of context at grade 7 with ``flow/ooc.sh``, at the 93.4 MHz target of the core clock:
+
+::
+
+   bash flow/ooc.sh lnic_cpl_writer 7 SEED
+   bash flow/ooc.sh lnic_event_writer 7 SEED
+
+Before the change the completion writer's slot to enqueue was encoded to a number and then used to index the slot tags and states, 10 and 11 LUT levels from ``posted_idle_seen`` to ``hold_queue``. The choice now stays one-hot, the states are one-hot flip-flops, and the slot being copied into and the copy's last word are flip-flops too. The event writer's readies were gates over the partner's valid, and its event queue answer went straight into the address adder. Every input of both units now meets at most two LUT levels before a flip-flop, and every output comes from a flip-flop, counted on the synthesized netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - completion writer Fmax, seeds 1, 2 and 3
+     - 92.43 MHz (seed 1)
+     - 101.56, 99.86 and 100.84 MHz
+   * - completion writer TRELLIS_COMB and flip-flops
+     - 1,975 and 2,329
+     - 2,266 and 2,762
+   * - event writer Fmax, seeds 1, 2 and 3
+     - 183.59 MHz (seed 1)
+     - 138.68, 139.10 and 139.76 MHz
+   * - event writer TRELLIS_COMB and flip-flops
+     - 309 and 514
+     - 610 and 922
+
+The completion writer's worst path after the change has 9 LUT levels into ``hold_queue`` (10.01 ns of the 10.71 ns period at seed 2). The added flip-flops are the request registers of the event writer, its skid register, the registered answers and the 8 COMPLETE records.

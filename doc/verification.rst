@@ -226,7 +226,7 @@ The counters live in the core, so they are compared with counts kept since the l
 
 The collision check is a set of taps in ``tb_top``. A read of the descriptor store counts as taken while ``deliver_busy`` is set, and a read of the completion RAM while the reader is in its lane state, because both RAMs are read every cycle and only those reads reach the output. The slot check takes the gates from ``gate_open_eth`` in eth_tx and judges each frame at its first preamble byte, 56 ns before the start delimiter.
 
-Two further checks are turned on per case. With ``check_event_order`` every event written to host memory must find every completion from the driver's consumer up to its pointer already in host memory. The fourth argument of ``quiesce`` polls STATUS every 16 host cycles (at most 32 reads outstanding), counts the queue's completions in host memory when quiesced is first seen, holds the queue disabled for that many microseconds and fails if the count has grown.
+Two further checks are turned on per case. With ``check_event_order`` every event written to host memory must find every completion from the driver's consumer up to its pointer already in host memory. An event whose pointer is behind the driver's consumer passes, because the driver has already reaped the completions it reports. This is normal for an event raised by an arm, which can be written after completions committed later than the arm. An event whose pointer is more than a ring past the consumer fails. The fourth argument of ``quiesce`` polls STATUS every 16 host cycles (at most 32 reads outstanding), counts the queue's completions in host memory when quiesced is first seen, holds the queue disabled for that many microseconds and fails if the count has grown.
 
 Transmit descriptors with a length outside 14 to 1,518 bytes are expected to complete with ``ST_BAD_LENGTH`` and send nothing. After a link-down fault a transmit completion with ``ST_LINK_DOWN`` is accepted in place of ``ST_OK`` for a frame that had not yet left, and that frame must then never appear. Such a completion can reach the host after a later frame of the same queue has left, so up to eight frames ahead of a frame on the wire are passed over and must then complete with ``ST_LINK_DOWN``. A receive completion with ``ST_LINK_DOWN`` and length zero is accepted for the frame at the head of its queue, as the receive chapter specifies for a descriptor read that failed at link down, and it counts as a drop. After an Ethernet PLL lock loss a transmit completion with ``ST_TX_ERROR`` is accepted for a frame sent or not, and transmit timestamps are measured afresh from the first frame after the lock returns, because the PTP clock counts again from zero. After a host-bridge reset or a board reset the driver rewrites every entry with the whole-entry rewrite and starts again. After a host-bridge reset a frame of the cancelled work may still leave the MAC once. After a board reset it may not.
 
@@ -582,12 +582,12 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - one descriptor per doorbell on 16-entry completion and event queues, with the event-order check
      - arms in every 0.1 us bin from 0 to 2 us after a commit, no event ahead of its completions
      - DR4
-     - pass, 6,409 checks
+     - pass, 8,336 checks, at least 3 arms in every bin
    * - ``event_order_faults``
      - ``ci_short`` with the event-order check
      - no event ahead of its completions
      - DR4
-     - fails: three events reached host memory ahead of their completions (txcq 1 by three, rxcq 2 by two, rxcq 3 by one)
+     - pass, 1,093 checks
    * - ``ram_collision_planted``
      - a collision forced in the descriptor store
      - the collision check fires

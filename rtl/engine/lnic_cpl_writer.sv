@@ -58,10 +58,18 @@ module lnic_cpl_writer
   input  logic                                rxq_req_ready,
   output qm_request_t                         rxq_req,
 
-  // Short writes toward the host
+  // Short writes toward the host, and a pulse for each one that the
+  // event writer has passed to the transaction layer
   output logic                                sw_valid,
   input  logic                                sw_ready,
   output short_write_t                        sw,
+  input  logic                                sw_sent,
+
+  // Fence of the event writer for an arm-raised event
+  input  logic                                fence_valid,
+  input  logic                                fence_receive,
+  input  logic [CQ_BITS-1:0]                  fence_queue,
+  output logic                                fence_done,
 
   // Events for armed completion queues
   output logic                                ev_valid,
@@ -83,12 +91,6 @@ module lnic_cpl_writer
   localparam int AGE_BITS      = $clog2(OLD_TICKS + 1);
   localparam int RAM_WORDS     = TABLE_SLOTS * BATCH * 4;
   localparam int RAM_BITS      = SLOT_BITS + POSITION_BITS + 2;
-
-  typedef enum logic [1:0] {
-    SLOT_FREE,
-    SLOT_COLLECT,
-    SLOT_ISSUED
-  } slot_state_e;
 
   logic running;
 
@@ -120,7 +122,6 @@ module lnic_cpl_writer
   logic [PORTS-1:0][1:0]      tx_lane;
   logic [PORTS-1:0][3:0]      rx_lane;
 
-  assign stream_last = stream_word == (stream_receive ? 2'd3 : 2'd1);
   assign stream_take = !stream_busy || stream_last;
   assign stream_done = stream_busy && stream_last;
 
@@ -246,7 +247,9 @@ module lnic_cpl_writer
   assign in_receive = in_source[0];
 
   // Coalescing table tags
-  slot_state_e [TABLE_SLOTS-1:0]        slot_state;
+  logic [TABLE_SLOTS-1:0]               slot_collect;
+  logic [TABLE_SLOTS-1:0]               slot_issued;
+  logic [TABLE_SLOTS-1:0]               stream_into;
   logic [TABLE_SLOTS-1:0]               slot_receive;
   logic [TABLE_SLOTS-1:0][CQ_BITS-1:0]  slot_queue;
   logic [TABLE_SLOTS-1:0][2:0]          slot_count;
@@ -296,8 +299,8 @@ module lnic_cpl_writer
     free_slot      = '0;
     below          = 1'b0;
     for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
-      hit[slot]        = tag_match[slot] && slot_state[slot] == SLOT_COLLECT;
-      free[slot]       = slot_state[slot] == SLOT_FREE;
+      hit[slot]        = tag_match[slot] && slot_collect[slot];
+      free[slot]       = !slot_collect[slot] && !slot_issued[slot];
       first_free[slot] = free[slot] && !below;
       below            = below || free[slot];
     end
@@ -338,14 +341,16 @@ module lnic_cpl_writer
   logic [TABLE_SLOTS-1:0] issue_choice;
   logic                   issue;
   logic [SLOT_BITS-1:0]   issue_slot;
+  logic                   issue_receive;
+  logic [CQ_BITS-1:0]     issue_queue;
+  logic [2:0]             issue_count;
 
   always_comb begin
     logic below_full;
     logic below_ripe;
     for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
       logic open;
-      open = slot_state[slot] == SLOT_COLLECT && !waiting[slot_receive[slot]]
-          && !(stream_busy && stream_slot == SLOT_BITS'(slot));
+      open = slot_collect[slot] && !waiting[slot_receive[slot]] && !stream_into[slot];
       full_ready[slot] = open && slot_full[slot];
       ripe[slot]       = open && !joining[slot]
                       && (slot_old[slot] || posted_idle_seen || starved_seen);
@@ -360,10 +365,20 @@ module lnic_cpl_writer
       below_full         = below_full || full_ready[slot];
       below_ripe         = below_ripe || ripe[slot];
     end
-    issue      = running && (|ripe || |full_ready);
-    issue_slot = '0;
+    issue = running && (|ripe || |full_ready);
+
+    // Select the slot's tags with an AND-OR tree on the one-hot choice
+    issue_slot    = '0;
+    issue_receive = 1'b0;
+    issue_queue   = '0;
+    issue_count   = '0;
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
-      if (issue_choice[slot]) issue_slot = issue_slot | SLOT_BITS'(slot);
+      if (issue_choice[slot]) begin
+        issue_slot    = issue_slot | SLOT_BITS'(slot);
+        issue_receive = issue_receive | slot_receive[slot];
+        issue_queue   = issue_queue | slot_queue[slot];
+        issue_count   = issue_count | slot_count[slot];
+      end
   end
 
   // Place the input behind the streamer
@@ -505,53 +520,158 @@ module lnic_cpl_writer
   end
 
   // Output stage
-  logic       out_receive;
-  logic       out_second;
-  logic [1:0] complete_left;
-  logic       out_event;
-  logic       out_free;
-  logic       hand_over;
-  logic       complete_go;
+  localparam int RECORDS = 8;
 
-  assign out_free    = !sw_valid && complete_left == 2'd0 && !out_event;
-  assign hand_over   = (read_state == READ_SETTLE || read_state == READ_HAND) && out_free
-                    && !(step_event_seen && ev_valid);
+  logic                   out_event;
+  logic                   out_free;
+  logic                   hand_over;
+  logic [TABLE_SLOTS-1:0] freed;
+  logic [3:0]             record_count;
 
-  // Complete only once the write has left the output register, and send each
-  // COMPLETE from an empty request register, so no far ready reaches the
-  // output stage through more than one gate
-  assign complete_go = complete_left != 2'd0 && !sw_valid;
+  assign out_free  = !sw_valid && !out_event && record_count != 4'(RECORDS);
+  assign hand_over = (read_state == READ_SETTLE || read_state == READ_HAND) && out_free
+                  && !(step_event_seen && ev_valid);
+  assign freed     = (hand_over && step_final_seen) ? TABLE_SLOTS'(1) << batch_slot : '0;
+
+  // Keep one COMPLETE record for every step, in hand-over order. A written
+  // step's record waits for the event writer's sw_sent pulse of its write,
+  // so that a queue shows quiesced only once every write of it has been
+  // accepted by the transaction layer. A dropped step's record needs no pulse.
+  typedef struct packed {
+    logic                receive;
+    logic                pair;
+    logic                written;
+    logic [TXQ_BITS-1:0] first;
+    logic [TXQ_BITS-1:0] second;
+  } record_t;
+
+  record_t [RECORDS-1:0]      records;
+  logic [$clog2(RECORDS)-1:0] record_write;
+  logic [$clog2(RECORDS)-1:0] record_read;
+  logic                       record_second;
+  logic [3:0]                 sent_count;
+  logic                       sent_seen;
+  record_t                    head;
+  logic                       head_ready;
+  logic                       complete_tx;
+  logic                       complete_rx;
+  logic                       record_pop;
+
+  assign head        = records[record_read];
+  assign head_ready  = record_count != 4'd0 && (!head.written || sent_count != 4'd0);
+
+  // Send each COMPLETE from an empty request register, so no far ready
+  // reaches the records through more than one gate
+  assign complete_rx = head_ready && head.receive && !rxq_req_valid;
+  assign complete_tx = head_ready && !head.receive && !txq_req_valid;
+  assign record_pop  = complete_rx || (complete_tx && (!head.pair || record_second));
+
+  always_ff @(posedge clk) begin
+    if (hand_over)
+      records[record_write] <= '{receive: batch_receive, pair: step_pair_seen,
+                                 written: step_write_seen,
+                                 first: batch_receive ? TXQ_BITS'(formatted[3][23:14])
+                                                      : formatted[1][26:15],
+                                 second: formatted[3][26:15]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_write  <= '0;
+      record_read   <= '0;
+      record_count  <= '0;
+      record_second <= 1'b0;
+      sent_count    <= '0;
+      sent_seen     <= 1'b0;
+    end else begin
+      sent_seen    <= sw_sent;
+      record_count <= record_count + 4'(hand_over) - 4'(record_pop);
+      sent_count   <= sent_count + 4'(sent_seen) - 4'(record_pop && head.written);
+      if (hand_over) record_write <= record_write + 1'b1;
+      if (record_pop) record_read <= record_read + 1'b1;
+      if (complete_tx) record_second <= !record_pop;
+    end
+  end
+
+  // Hold an arm-raised event of the event writer until every batch of its
+  // completion queue that is enqueued now has had its last write accepted.
+  // The request is registered on entry, and a slot freed in the cycle it is
+  // loaded is left out, because its last write is then in sw and sw_valid
+  // is checked.
+  logic                   fence_seen;
+  logic                   fence_receive_seen;
+  logic [CQ_BITS-1:0]     fence_queue_seen;
+  logic                   fence_loaded;
+  logic [TABLE_SLOTS-1:0] fence_slots;
+
+  always_ff @(posedge clk) begin
+    fence_receive_seen <= fence_receive;
+    fence_queue_seen   <= fence_queue;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fence_seen   <= 1'b0;
+      fence_loaded <= 1'b0;
+      fence_slots  <= '0;
+      fence_done   <= 1'b0;
+    end else begin
+      fence_seen <= fence_valid;
+      if (!fence_seen) begin
+        fence_loaded <= 1'b0;
+        fence_done   <= 1'b0;
+      end else if (!fence_loaded) begin
+        fence_loaded <= 1'b1;
+        for (int slot = 0; slot < TABLE_SLOTS; slot++)
+          fence_slots[slot] <= slot_issued[slot] && !freed[slot]
+                            && slot_receive[slot] == fence_receive_seen
+                            && slot_queue[slot] == fence_queue_seen;
+      end else begin
+        fence_slots <= fence_slots & ~freed;
+        if (fence_slots == '0 && !sw_valid) fence_done <= 1'b1;
+      end
+    end
+  end
 
   logic tx_answer;
   logic rx_answer;
   logic pick_receive;
   logic start_batch;
 
-  // Register each answer as it arrives, because the queue managers are far.
-  // Only answers to this unit's ENQUEUE are loaded, and each stays until the
-  // reader copies it, because a manager has one ENQUEUE in flight at a time.
+  // Register every answer as it arrives, because the queue managers are far,
+  // and mark those to this unit's ENQUEUE. A marked answer is copied one
+  // cycle later and stays until the reader copies it, because a manager has
+  // one ENQUEUE in flight at a time. The reader sees it two cycles after it
+  // arrives.
   /* verilator lint_off UNUSEDSIGNAL */
+  qm_response_t [1:0] arrived;
   qm_response_t [1:0] answer;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]         answer_load;
-
-  assign answer_load[0] = txcq_rsp_valid && txcq_rsp.requester == REQUESTER;
-  assign answer_load[1] = rxcq_rsp_valid && rxcq_rsp.requester == REQUESTER;
 
   always_ff @(posedge clk) begin
-    if (answer_load[0]) answer[0] <= txcq_rsp;
-    if (answer_load[1]) answer[1] <= rxcq_rsp;
+    if (txcq_rsp_valid) arrived[0] <= txcq_rsp;
+    if (rxcq_rsp_valid) arrived[1] <= rxcq_rsp;
+    if (tx_answer) answer[0] <= arrived[0];
+    if (rx_answer) answer[1] <= arrived[1];
   end
 
-  // Mark an answer one cycle after it is loaded, so the reader sees it two
-  // cycles after it arrives
+  // Compare the requester code in two halves, so each input meets one LUT
+  logic [1:0] mine_low;
+  logic [1:0] mine_high;
+
+  assign tx_answer = mine_low[0] && mine_high[0];
+  assign rx_answer = mine_low[1] && mine_high[1];
+
+  always_ff @(posedge clk) begin
+    mine_low[0] <= txcq_rsp.requester[3:0] == REQUESTER[3:0];
+    mine_low[1] <= rxcq_rsp.requester[3:0] == REQUESTER[3:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_answer <= 1'b0;
-      rx_answer <= 1'b0;
-    end else begin
-      tx_answer <= answer_load[0];
-      rx_answer <= answer_load[1];
+    if (!rst_n) mine_high <= '0;
+    else begin
+      mine_high[0] <= txcq_rsp_valid && txcq_rsp.requester[7:4] == REQUESTER[7:4];
+      mine_high[1] <= rxcq_rsp_valid && rxcq_rsp.requester[7:4] == REQUESTER[7:4];
     end
   end
 
@@ -561,9 +681,9 @@ module lnic_cpl_writer
   // Keep the issue details
   always_ff @(posedge clk) begin
     if (issue) begin
-      hold_slot[slot_receive[issue_slot]]  <= issue_slot;
-      hold_total[slot_receive[issue_slot]] <= slot_count[issue_slot];
-      hold_queue[slot_receive[issue_slot]] <= slot_queue[issue_slot];
+      hold_slot[issue_receive]  <= issue_slot;
+      hold_total[issue_receive] <= issue_count;
+      hold_queue[issue_receive] <= issue_queue;
     end
   end
 
@@ -603,7 +723,7 @@ module lnic_cpl_writer
     starved_seen <= starved;
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
       slot_old[slot] <= slot_age[slot] == AGE_BITS'(OLD_TICKS)
-                     && !(allocate && free_slot == SLOT_BITS'(slot));
+                     && !(allocate && first_free[slot]);
     if (take_input) next_target <= chosen_target;
     if (move_input) begin
       in_target <= next_target;
@@ -611,7 +731,7 @@ module lnic_cpl_writer
         tag_match[slot] <= slot_receive[slot] == next_source[0] && slot_queue[slot] == next_target;
     end
     for (int slot = 0; slot < TABLE_SLOTS; slot++)
-      if (tick && slot_state[slot] == SLOT_COLLECT && slot_age[slot] != AGE_BITS'(OLD_TICKS))
+      if (tick && slot_collect[slot] && slot_age[slot] != AGE_BITS'(OLD_TICKS))
         slot_age[slot] <= slot_age[slot] + 1'b1;
     if (insert || allocate) begin
       stream_slot     <= insert ? match_slot : free_slot;
@@ -648,16 +768,16 @@ module lnic_cpl_writer
       stream_word    <= '0;
       tx_lane        <= '0;
       rx_lane        <= '0;
-      slot_state     <= '{default: SLOT_FREE};
+      slot_collect   <= '0;
+      slot_issued    <= '0;
+      stream_into    <= '0;
+      stream_last    <= 1'b0;
       waiting        <= '0;
       answered       <= '0;
       read_state     <= READ_IDLE;
       prefer_receive <= 1'b0;
       entry_index    <= '0;
       lane           <= '0;
-      out_receive    <= 1'b0;
-      out_second     <= 1'b0;
-      complete_left  <= '0;
       out_event      <= 1'b0;
       txcq_req_valid <= 1'b0;
       txcq_req       <= '0;
@@ -701,8 +821,11 @@ module lnic_cpl_writer
       claimed <= (claimed & ~(stream_done ? streaming : '0)) | (take_input ? pick : '0);
 
       // Hand the input to the streamer, one word a cycle
+      // Mark the last word one cycle ahead, so the take decision starts
+      // from flip-flops
       if (stream_busy) begin
         stream_word <= stream_word + 2'd1;
+        stream_last <= !stream_last && stream_word == (stream_receive ? 2'd2 : 2'd0);
         for (int engine = 0; engine < PORTS; engine++) begin
           tx_lane[engine] <= {tx_lane[engine][0], 1'b0};
           rx_lane[engine] <= {rx_lane[engine][2:0], 1'b0};
@@ -711,31 +834,36 @@ module lnic_cpl_writer
       if (stream_done) begin
         stream_busy <= 1'b0;
         streaming   <= '0;
+        stream_into <= '0;
       end
       if (insert || allocate) begin
         in_valid    <= 1'b0;
         stream_busy <= 1'b1;
         stream_word <= '0;
+        stream_last <= 1'b0;
         streaming   <= SOURCES'(1) << in_source;
+        stream_into <= insert ? hit : first_free;
         for (int engine = 0; engine < PORTS; engine++) begin
           tx_lane[engine] <= {1'b0, in_source == 4'(2 * engine)};
           rx_lane[engine] <= {3'b0, in_source == 4'(2 * engine + 1)};
         end
       end
-      if (allocate) slot_state[free_slot] <= SLOT_COLLECT;
+
+      // Move the slots between free, collecting and enqueued
+      slot_collect <= (slot_collect | (allocate ? first_free : '0)) & ~(issue ? issue_choice : '0);
+      slot_issued  <= (slot_issued & ~freed) | (issue ? issue_choice : '0);
 
       // Enqueue a batch in its completion queue
       if (issue) begin
-        slot_state[issue_slot] <= SLOT_ISSUED;
-        if (slot_receive[issue_slot]) begin
+        if (issue_receive) begin
           rxcq_req_valid <= 1'b1;
-          rxcq_req       <= '{op: QOP_ENQUEUE, queue: 12'(slot_queue[issue_slot]),
-                              count: slot_count[issue_slot], requester: REQUESTER, default: '0};
+          rxcq_req       <= '{op: QOP_ENQUEUE, queue: 12'(issue_queue), count: issue_count,
+                              requester: REQUESTER, default: '0};
           waiting[1]     <= 1'b1;
         end else begin
           txcq_req_valid <= 1'b1;
-          txcq_req       <= '{op: QOP_ENQUEUE, queue: 12'(slot_queue[issue_slot]),
-                              count: slot_count[issue_slot], requester: REQUESTER, default: '0};
+          txcq_req       <= '{op: QOP_ENQUEUE, queue: 12'(issue_queue), count: issue_count,
+                              requester: REQUESTER, default: '0};
           waiting[0]     <= 1'b1;
         end
       end
@@ -768,9 +896,6 @@ module lnic_cpl_writer
         sw.host_address <= entry_address_seen;
         sw.length       <= (batch_receive || step_pair_seen) ? 5'd16 : 5'd8;
         sw.data         <= formatted;
-        out_receive     <= batch_receive;
-        out_second      <= 1'b0;
-        complete_left   <= step_pair_seen ? 2'd2 : 2'd1;
         out_event       <= step_event_seen;
         if (step_event_seen) begin
           ev_queue   <= batch_target;
@@ -786,7 +911,6 @@ module lnic_cpl_writer
             overflow <= 1'b1;
             dropped  <= batch_total - batch_granted;
           end
-          slot_state[batch_slot] <= SLOT_FREE;
           read_state             <= READ_IDLE;
         end
       end
@@ -801,21 +925,16 @@ module lnic_cpl_writer
         read_state             <= READ_LANES;
       end
 
-      // Complete every step's source queues once its write is accepted
-      if (complete_go) begin
-        if (out_receive && !rxq_req_valid) begin
-          rxq_req_valid <= 1'b1;
-          rxq_req       <= '{op: QOP_COMPLETE, queue: 12'(sw.data[119:110]), count: 3'd1,
-                             requester: REQUESTER, default: '0};
-          complete_left <= complete_left - 2'd1;
-        end else if (!out_receive && !txq_req_valid) begin
-          txq_req_valid <= 1'b1;
-          txq_req       <= '{op: QOP_COMPLETE,
-                             queue: out_second ? sw.data[122:111] : sw.data[58:47],
-                             count: 3'd1, requester: REQUESTER, default: '0};
-          complete_left <= complete_left - 2'd1;
-          out_second    <= 1'b1;
-        end
+      // Complete the source queues of the oldest record
+      if (complete_rx) begin
+        rxq_req_valid <= 1'b1;
+        rxq_req       <= '{op: QOP_COMPLETE, queue: head.first, count: 3'd1,
+                           requester: REQUESTER, default: '0};
+      end
+      if (complete_tx) begin
+        txq_req_valid <= 1'b1;
+        txq_req       <= '{op: QOP_COMPLETE, queue: record_second ? head.second : head.first,
+                           count: 3'd1, requester: REQUESTER, default: '0};
       end
 
       // Raise the event only once the last write of its batch is accepted

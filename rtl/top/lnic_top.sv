@@ -797,6 +797,11 @@ module lnic_top
   logic [11:0]                     cev_source;
   logic [15:0]                     cev_pointer;
   logic [2:0]                      cpl_dropped;
+  logic                            cpl_sw_sent;
+  logic                            fence_valid;
+  logic                            fence_receive;
+  logic [CQ_BITS-1:0]              fence_queue;
+  logic                            fence_done;
 
   for (genvar p = 0; p < PORTS; p++) begin : narrow_target
     assign tx_cpl_target_narrow[p] = tx_cpl_target[p][CQ_BITS-1:0];
@@ -842,6 +847,11 @@ module lnic_top
     .sw_valid          (cpl_sw_valid),
     .sw_ready          (cpl_sw_ready),
     .sw                (cpl_sw),
+    .sw_sent           (cpl_sw_sent),
+    .fence_valid       (fence_valid),
+    .fence_receive     (fence_receive),
+    .fence_queue       (fence_queue),
+    .fence_done        (fence_done),
     .ev_valid          (cev_valid),
     .ev_ready          (cev_ready),
     .ev_queue          (cev_queue),
@@ -876,6 +886,11 @@ module lnic_top
     .cpl_sw_valid  (cpl_sw_valid),
     .cpl_sw_ready  (cpl_sw_ready),
     .cpl_sw        (cpl_sw),
+    .cpl_sw_sent   (cpl_sw_sent),
+    .fence_valid   (fence_valid),
+    .fence_receive (fence_receive),
+    .fence_queue   (fence_queue),
+    .fence_done    (fence_done),
     .eq_req_valid  (eq_req_valid),
     .eq_req_ready  (eq_req_ready),
     .eq_req        (eq_req),

@@ -620,20 +620,36 @@ void Driver::memory_written(uint64_t address, const std::vector<uint8_t> &data) 
         if (candidate.qm == qm && candidate.queue == event.source) cq = &candidate;
       if (!cq) continue;
 
-      // Look at every slot from the driver's consumer up to the event's pointer
+      // Check the event's pointer against the driver's consumer
       int entry = qm == 3 ? 16 : 8;
       int size = 1 << cq->log_size;
+      int ahead = static_cast<int16_t>(event.pointer - cq->consumer);
+      char text[200];
+      if (ahead > size) {
+        std::snprintf(text, sizeof text, "eq %d: event for %s %u pointer %u is more than a ring past the driver's consumer %u",
+                      eq.queue, qm == 2 ? "txcq" : "rxcq", event.source, event.pointer, cq->consumer);
+        checker_.fail(text);
+        continue;
+      }
+
+      // Pass a pointer behind the consumer, because the driver reaped those completions from
+      // host memory. Completions committed after the arm or batch that raised the event can be
+      // written and reaped ahead of it.
+      if (ahead < 0) {
+        checker_.pass("event behind completions reaped after it was raised");
+        continue;
+      }
+
+      // Look at every slot from the driver's consumer up to the event's pointer
       int missing = 0;
-      for (uint16_t position = cq->consumer; position != event.pointer && static_cast<uint16_t>(position - cq->consumer) < size;
-           position++) {
+      for (uint16_t position = cq->consumer; position != event.pointer; position++) {
         Bytes raw = memory_.read(cq->base + static_cast<uint64_t>(entry) * (position & (size - 1)), entry);
         bool phase = qm == 3 ? (raw[15] >> 7) & 1 : (raw[7] >> 7) & 1;
         if (phase != phase_at(position, cq->log_size)) missing++;
       }
-      char text[200];
       if (missing > 0) {
-        std::snprintf(text, sizeof text, "eq %d: event for %s %u pointer %u reached host memory %d completions ahead of them",
-                      eq.queue, qm == 2 ? "txcq" : "rxcq", event.source, event.pointer, missing);
+        std::snprintf(text, sizeof text, "eq %d: event for %s %u pointer %u reached host memory %d completions ahead of them (consumer %u)",
+                      eq.queue, qm == 2 ? "txcq" : "rxcq", event.source, event.pointer, missing, cq->consumer);
         checker_.fail(text);
       } else {
         checker_.pass("event after its completions");

@@ -8,6 +8,8 @@ module tb_cpl_writer;
   localparam int FRAME_CYCLES = 70;
   localparam int LATENCY      = 6;
   localparam int FLUSH_CYCLES = 128;
+  localparam int ARM_GAPS     = 40;
+  localparam int ARM_QUEUE    = 12;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -67,6 +69,9 @@ module tb_cpl_writer;
   logic [15:0]        ev_pointer;
   logic               cpl_overflow;
   logic [2:0]         cpl_dropped;
+  logic               cpl_sw_sent;
+  logic               fence_valid, fence_receive, fence_done;
+  logic [CQ_BITS-1:0] fence_queue;
 
   logic               aev_valid = 1'b0;
   logic               aev_ready;
@@ -95,7 +100,8 @@ module tb_cpl_writer;
     .txcq_req_valid, .txcq_req_ready, .txcq_req, .txcq_rsp_valid, .txcq_rsp,
     .rxcq_req_valid, .rxcq_req_ready, .rxcq_req, .rxcq_rsp_valid, .rxcq_rsp,
     .txq_req_valid, .txq_req_ready, .txq_req, .rxq_req_valid, .rxq_req_ready, .rxq_req,
-    .sw_valid(cpl_sw_valid), .sw_ready(cpl_sw_ready), .sw(cpl_sw),
+    .sw_valid(cpl_sw_valid), .sw_ready(cpl_sw_ready), .sw(cpl_sw), .sw_sent(cpl_sw_sent),
+    .fence_valid, .fence_receive, .fence_queue, .fence_done,
     .ev_valid, .ev_ready, .ev_queue, .ev_kind, .ev_source, .ev_pointer,
     .overflow(cpl_overflow), .dropped(cpl_dropped)
   );
@@ -107,7 +113,8 @@ module tb_cpl_writer;
     .aev_valid, .aev_ready, .aev_interrupt, .aev_queue, .aev_kind, .aev_source, .aev_pointer,
     .aev_vector,
     .err_valid, .err_ready, .err_vector,
-    .cpl_sw_valid, .cpl_sw_ready, .cpl_sw,
+    .cpl_sw_valid, .cpl_sw_ready, .cpl_sw, .cpl_sw_sent,
+    .fence_valid, .fence_receive, .fence_queue, .fence_done,
     .eq_req_valid, .eq_req_ready, .eq_req, .eq_rsp_valid, .eq_rsp,
     .sw_valid, .sw_ready, .sw, .irq_valid, .irq_ready, .irq_vector,
     .overflow(event_overflow)
@@ -130,6 +137,10 @@ module tb_cpl_writer;
   int     complete_count [2][int];
   longint cycle = 0;
   int     ready_percent = 75;
+  bit     host_stall = 1'b0;
+  bit     rearm = 1'b1;
+  longint enqueue_cycle [2][16];
+  int     enqueue_producer [2][16];
 
   typedef struct {
     longint       due;
@@ -182,7 +193,7 @@ module tb_cpl_writer;
     eq_req_ready   <= rst_n && $urandom_range(99) < ready_percent;
     txq_req_ready  <= rst_n && $urandom_range(99) < ready_percent;
     rxq_req_ready  <= rst_n && $urandom_range(99) < ready_percent;
-    sw_ready       <= rst_n && $urandom_range(99) < ready_percent;
+    sw_ready       <= rst_n && !host_stall && $urandom_range(99) < ready_percent;
     irq_ready      <= rst_n && $urandom_range(99) < ready_percent;
   end
 
@@ -196,11 +207,19 @@ module tb_cpl_writer;
       item.due = cycle + LATENCY;
       item.response = enqueue(0, txcq_req);
       pending[0].push_back(item);
+      if (txcq_req.queue < 16) begin
+        enqueue_cycle[0][txcq_req.queue] = cycle;
+        enqueue_producer[0][txcq_req.queue] = rings[0][txcq_req.queue].producer;
+      end
     end
     if (rxcq_req_valid && rxcq_req_ready) begin
       item.due = cycle + LATENCY;
       item.response = enqueue(1, rxcq_req);
       pending[1].push_back(item);
+      if (rxcq_req.queue < 16) begin
+        enqueue_cycle[1][rxcq_req.queue] = cycle;
+        enqueue_producer[1][rxcq_req.queue] = rings[1][rxcq_req.queue].producer;
+      end
     end
     if (eq_req_valid && eq_req_ready) begin
       item.due = cycle + LATENCY;
@@ -326,25 +345,28 @@ module tb_cpl_writer;
   endtask
 
   // Pair a COMPLETE with a completion of that source queue whose write the
-  // event writer accepted in an earlier cycle, or with one bound for a ring
-  // that overflowed. The event writer buffers these writes, so the host can
-  // see one after its COMPLETE, and such cases are counted.
+  // host side took in an earlier cycle, or with one bound for a ring that
+  // overflowed. A COMPLETE whose completion the event writer has taken but
+  // the host side has not is counted and fails.
   task automatic match_complete(input int kind, input int queue);
     int found = -1;
     foreach (issued[id])
       if (found < 0 && !completed.exists(id) && issued[id].kind == kind
-          && issued[id].source_queue == queue && offered_cycle.exists(id)
-          && offered_cycle[id] < cycle)
+          && issued[id].source_queue == queue && written_cycle.exists(id)
+          && written_cycle[id] < cycle)
         found = id;
-    if (found >= 0 && !(written_cycle.exists(found) && written_cycle[found] < cycle))
-      complete_before_host++;
+    if (found < 0)
+      foreach (issued[id])
+        if (found < 0 && !completed.exists(id) && issued[id].kind == kind
+            && issued[id].source_queue == queue && offered_cycle.exists(id))
+          complete_before_host++;
     if (found < 0)
       foreach (issued[id])
         if (found < 0 && !completed.exists(id) && !written_cycle.exists(id)
             && issued[id].kind == kind && issued[id].source_queue == queue
             && rings[kind][issued[id].cq].overflowed)
           found = id;
-    check(found >= 0, $sformatf("COMPLETE on queue %0d/%0d before its completion was written",
+    check(found >= 0, $sformatf("COMPLETE on queue %0d/%0d before the host took its write",
                                 kind, queue));
     if (found >= 0) completed[found] = 1'b1;
   endtask
@@ -403,7 +425,7 @@ module tb_cpl_writer;
           check(((next_expected[source_kind][cq] - record.pointer) & 16'hffff) < 16'h8000,
                 $sformatf("event for ring %0d/%0d names %0d with %0d written", source_kind, cq,
                           record.pointer, next_expected[source_kind][cq]));
-          rings[source_kind][cq].armed = 1'b1;
+          if (rearm) rings[source_kind][cq].armed = 1'b1;
           event_due_irq = 1'b1;
         end
         // Consume what the host has seen, except on the ring kept full
@@ -642,8 +664,9 @@ module tb_cpl_writer;
     foreach (issued[id]) if (written.exists(id)) total_expected++;
     $display("phase 3: sent %0d in all, written %0d, dropped %0d, worst wait for ready %0d cycles",
              sent, total_expected, overflow_drops, worst_wait);
-    $display("phase 3: %0d complete operations reached the queue manager before the host saw the write",
+    $display("phase 3: %0d complete operations reached the queue manager before the host took the write",
              complete_before_host);
+    check(complete_before_host == 0, "no COMPLETE ahead of the host taking its write");
     check(worst_wait < FRAME_CYCLES, "engines keep the 64-byte frame rate");
     check(total_expected + overflow_drops == sent, "every paced completion written or dropped");
     check(total_completes == sent && completed.size() == sent,
@@ -692,6 +715,114 @@ module tb_cpl_writer;
     check(total_expected + overflow_drops == sent, "every completion of phase 4 written or dropped");
     check(total_completes == sent && completed.size() == sent,
           "every completion of phase 4 completed its source queue after its write");
+
+    // An arm that the queue manager answers after a batch's ENQUEUE raises
+    // the event at once. Place the arm 0 to 39 cycles after the ENQUEUE, with
+    // the host side stalling, and check at the host side that the event
+    // follows the writes of the batch.
+    $display("phase 5: arm events 0 to %0d cycles after the batch's ENQUEUE", ARM_GAPS - 1);
+    ready_percent = 50;
+    posted_idle = 1'b1;
+    rearm = 1'b0;
+    for (int kind = 0; kind < 2; kind++) begin
+      rings[kind][ARM_QUEUE].log_size = 6;
+      rings[kind][ARM_QUEUE].armed = 1'b0;
+    end
+    begin
+      int events_before;
+      int ahead;
+      bit all_seen;
+      events_before = events_seen;
+      ahead = 0;
+      for (int gap = 0; gap < ARM_GAPS; gap++) begin
+        automatic int kind = gap % 2;
+        automatic longint start = cycle;
+        automatic int ids [3];
+        automatic int events_now = events_seen;
+        for (int port = 0; port < 3; port++) begin
+          automatic int engine = port;
+          automatic int index = 400 + gap;
+          ids[port] = (kind == 1 ? 32'h0100_0000 : 0) | (engine << 16) | index;
+          fork
+            if (kind == 0) send_tx(engine, index, 1, 0, ARM_QUEUE);
+            else send_rx(engine, index, 1, 0, ARM_QUEUE);
+          join_none
+        end
+        while (!(enqueue_cycle[kind][ARM_QUEUE] > start)) @(posedge clk);
+        repeat (gap) @(posedge clk);
+        @(negedge clk);
+        aev_valid   = 1'b1;
+        aev_kind    = (kind == 1) ? EV_RX_CPL : EV_TX_CPL;
+        aev_queue   = '0;
+        aev_source  = 12'(ARM_QUEUE);
+        aev_pointer = 16'(enqueue_producer[kind][ARM_QUEUE]);
+        forever begin
+          bit taken;
+          #1 taken = aev_ready;
+          @(posedge clk);
+          if (taken) break;
+          @(negedge clk);
+        end
+        if (!written.exists(ids[0]) || !written.exists(ids[1]) || !written.exists(ids[2]))
+          ahead++;
+        @(negedge clk);
+        aev_valid = 1'b0;
+
+        // Stall the host side after every third arm, so that the event's
+        // write meets completion writes held in the event writer
+        if (gap % 3 == 2) begin
+          host_stall = 1'b1;
+          repeat (40) @(posedge clk);
+          host_stall = 1'b0;
+        end
+        wait fork;
+        start = cycle;
+        do begin
+          @(posedge clk);
+          all_seen = written.exists(ids[0]) && written.exists(ids[1]) && written.exists(ids[2])
+                  && events_seen > events_now;
+        end while (!all_seen && cycle - start < 2000);
+        check(all_seen, $sformatf("arm %0d cycles after the ENQUEUE: batch and event written", gap));
+      end
+      repeat (200) @(posedge clk);
+      $display("phase 5: %0d events, %0d arms taken before the host had every write of the batch",
+               events_seen - events_before, ahead);
+      check(events_seen - events_before == ARM_GAPS, "one event for every arm");
+      check(ahead > ARM_GAPS / 2, "most arms arrive ahead of the batch's writes");
+    end
+
+    // Stall the host side with completions in flight. No COMPLETE may reach
+    // a queue manager until the host has taken the write.
+    $display("phase 6: host stall with completions in flight");
+    ready_percent = 100;
+    begin
+      int start_count;
+      int during;
+      total_completes = 0;
+      for (int kind = 0; kind < 2; kind++)
+        foreach (complete_count[kind][queue]) total_completes += complete_count[kind][queue];
+      start_count = total_completes;
+      host_stall = 1'b1;
+      fork
+        send_tx(3, 500, 3, 0, ARM_QUEUE);
+        send_rx(4, 500, 3, 0, ARM_QUEUE);
+      join
+      repeat (300) @(posedge clk);
+      total_completes = 0;
+      for (int kind = 0; kind < 2; kind++)
+        foreach (complete_count[kind][queue]) total_completes += complete_count[kind][queue];
+      during = total_completes - start_count;
+      $display("phase 6: %0d complete operations during the stall", during);
+      check(during == 0, "no COMPLETE while the host side stalls");
+      host_stall = 1'b0;
+      repeat (1000) @(posedge clk);
+      total_completes = 0;
+      for (int kind = 0; kind < 2; kind++)
+        foreach (complete_count[kind][queue]) total_completes += complete_count[kind][queue];
+      check(total_completes == sent && completed.size() == sent,
+            "every completion of phase 6 completed its source queue after its write");
+    end
+    check(complete_before_host == 0, "no COMPLETE ahead of the host taking its write");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "completion writer test failed");

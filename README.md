@@ -62,7 +62,6 @@ Open: see the known issues.
 | Link training takes about 180 us | The trainer now centres one lane at a time, which adds about 30 us; the retrain timeout is 468 us. Out of context at grade 7 with router2 the trainer's link_rx side missed 187 MHz on three seeds (176.5 to 180.2 MHz). |
 | Coverage and the gate-level smoke test not measured | Release stages; the gate-level build of the whole netlist did not finish in the time tried. |
 | 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 11 block RAMs are spare. |
-| An arm can raise an event before its batch is written | If an arm lands after a batch's enqueue, the host can see the event before the completions; it then finds the slot empty and arms again (`doc/receive.rst`). |
 | Cold restart completes reads with ST_LINK_DOWN | The link layer pulses link_down on a cold restart, so outstanding reads end with ST_LINK_DOWN rather than the chapter's ST_CANCELLED (`doc/link_layer.rst`, Implementation). |
 | The completion RAMs rely on no_rw_check | The descriptor store and completion RAM drop Yosys's collision bypass on the reasoning that no read meets a write to the same word; simulation does not model the collision, so this is reasoned, not tested. |
 | Murphi models are cut down | The link model has one flit in flight each way and at most two faults; the queue-manager model tracks one queue in full. Each chapter says what is left out. |
