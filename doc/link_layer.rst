@@ -248,10 +248,13 @@ CRC-32. A replay, started by a nak or by the replay timer, resends the packets f
 oldest unacknowledged one (nak: from the nak's number) with their original numbers, and new
 packets follow once it has caught up.
 
-The replay timer runs while the replay buffer holds unacknowledged packets. It restarts when a
-packet is sent or an ack frees a packet, and when it expires the transmitter replays from
-the oldest unacknowledged packet. Four replays in a row without an ack that frees a packet
-start a retrain.
+The replay timer runs while the replay buffer holds unacknowledged packets. It restarts only
+when an ack frees a packet or a replay starts (a nak, a warm restart or its own expiry). Sending
+a packet does not restart it, because a transmitter with an open window would otherwise keep
+sending new packets and put off the replay of a lost one until its window or its credit ran
+out. When the timer expires the transmitter replays from the oldest unacknowledged packet, even
+in the middle of sending new packets or an earlier replay. Four replays in a row without an
+ack that frees a packet start a retrain.
 
 The timer is derived from the round trip of one packet and its ack at full rate:
 
@@ -276,6 +279,29 @@ The timer is derived from the round trip of one packet and its ack at full rate:
 The replay timer is 512 cycles (7.3 us), 3.5 times the round trip, so a late ack never
 causes a replay by itself. The host read latency (2 us, assumed) does not enter the timer,
 because acks are sent by the link layer and do not wait for a completion.
+
+A packet whose header is lost is normally repaired by the nak that its CRC error causes, within
+one round trip. The timer is needed when that nak is not sent, because the receiver already
+has a nak outstanding and is waiting for the replay, or when the nak itself is lost. The worst
+repair time, from the lost packet's first sending to its acceptance at the far end, is then:
+
+.. list-table:: Worst repair time of a lost packet (core cycles of 14.3 ns)
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - last ack that frees a packet sent before the lost one, at most one round trip after it
+     - 144
+   * - replay timer, restarted by that ack
+     - 512
+   * - the replayed packet reaches the far end and is accepted, at most one round trip
+     - 144
+   * - total
+     - 800 (11.4 us)
+
+A replay that the timer starts resends the lost packet first, because every packet before it
+has been acknowledged. Acks keep arriving within the round trip as long as the far end accepts
+packets, so a replay longer than the timer is not cut short.
 
 The replay buffer must hold every flit sent during one round trip to keep the link busy.
 At one flit per cycle that is 144 flits. The buffer is 512 flits deep, built from four EBRs
@@ -322,6 +348,12 @@ when a packet gets its number, by the transmit arbiter:
 * Completions may pass non-posted packets.
 * Posted packets never pass posted packets, and a non-posted packet never passes a posted
   packet numbered before it, so a read sees every write sent ahead of it.
+* A register read completion never passes a posted write (DMA write, completion, event or
+  interrupt write) that the transaction layer accepted before the read's answer was formed,
+  even while that write waits for posted credit. The answer waits in its record ring until
+  every such write has its sequence number. A driver that reads a register after a completion
+  or an interrupt therefore finds every earlier write in host memory. Posted writes accepted
+  after the answer was formed do not hold it back.
 
 Link states
 -----------
@@ -434,10 +466,18 @@ because the receiver drops the duplicates.
 An end reports cold after its own reset until it enters ACTIVE. If either status flit says
 cold, both ends start from zero: sequence numbers 0, replay buffers discarded, consumed
 credits 0 and limits 0 until the first credit update. The FPGA also discards received
-register writes not yet executed, disables every queue, completes every outstanding read and
-DMA job with ST_CANCELLED and clears the tag quarantine, all before it enters ACTIVE. No write
-from before a host-bridge reset can land after it. The credit and sequence values in the
+register writes not yet executed, disables every queue, ends every outstanding read, completes
+every DMA job with ST_CANCELLED and clears the tag quarantine, all before it enters ACTIVE. No
+write from before a host-bridge reset can land after it. The credit and sequence values in the
 status flits are ignored on a cold restart.
+
+ST_CANCELLED is the one status of work lost to a cold restart, because a driver must tell it
+apart from ST_LINK_DOWN, after which the queues keep running and the work can be posted again,
+whereas after a cold restart every queue is disabled and must be set up afresh. The reads are
+ended by the ``link_down`` pulse that comes a cycle ahead of ``cold_restart``, and the DMA engine
+hands them to their requesters with ST_LINK_DOWN. That status stays inside the front end,
+because the descriptor fetch, transmit and receive engines answer every job that the cold
+restart cancels with ST_CANCELLED, whatever status its read reports.
 
 An end can receive a cold status more than once for one reset. This happens when the far end
 has gone active but the cold end never received an ack or credit update before a retrain. The
@@ -524,8 +564,8 @@ Run figures
 
    State Space Explored:
 
-           2182396 states, 9344345 rules fired in 120s.
-   PASS link: 2182396 states, 9344345 rules fired in 120s. (wall 120 s)
+           2280308 states, 10528517 rules fired in 177s.
+   PASS link: 2280308 states, 10528517 rules fired in 177s. (wall 177 s)
 
 ``bash model/run.sh tests/cases/model_bad_link.m`` checks a copy of the model in which a warm
 restart renumbers the unacknowledged packets from the far end's next expected number, as the
@@ -557,7 +597,10 @@ What the model leaves out
 * Periodic acks and credit updates that repeat what the far end already holds, and a second
   control flit of one kind while the first is in flight. They change no state at the far end.
 * Timer values. Timers are nondeterministic, so the model shows that the rules are safe for
-  any timing, but not that the chosen values avoid needless replays.
+  any timing, but not that the chosen values avoid needless replays. The replay timer may
+  expire whenever packets are unacknowledged, also while new packets or a replay are still
+  going out, as the restart rule of the replay timer allows. The repair time that the rule
+  bounds is not checked by the model.
 * The physical layer, which the model reduces to a training step that needs both ends and
   that empties both channels.
 * A reset of the FPGA alone, and more than one tag index.
@@ -758,7 +801,16 @@ against the outstanding and quarantined tags in the cycle before.
 
 The grant itself uses registered figures: the credit left per class, the window and the
 replay-buffer room are each a cycle old, which is safe because the intake is busy in the cycle
-after every grant.
+after every grant. The request of each record ring is a register too, computed from the next
+count, the next grouping and whether a packet will still be in flight.
+
+The register read answers wait behind posted work by a count. The transaction layer counts
+the posted items (DMA writes, short writes and interrupts) that it has accepted and not yet
+seen granted, and when an answer is pushed into its ring it loads that count into a fence.
+Every grant of posted items lowers the fence by the number of items granted, and the
+completion ring requests only while the fence is zero. Accepts and grants are counted a cycle
+late, so the answer's request rises two cycles after the grant that clears the fence, which is
+no later than the intake could take it.
 
 A record assembler computes the next count, pair count, flit count and free count for each
 combination of a push and a last take from its registers, and the push and the take only select
@@ -838,8 +890,9 @@ Choices not fixed by the specification
   FIFO empty (32 cycles), so no flit from before a retrain is sent after it.
 * A CRC error received in STATUS starts a retrain, as the state table says.
 * A cold restart pulses ``link_down`` and, a cycle later, ``cold_restart``, because the DMA
-  engine ends outstanding reads only on ``link_down``. The reads therefore complete with ST_LINK_DOWN rather
-  than ST_CANCELLED. The epoch flips only on a real link down.
+  engine ends outstanding reads only on ``link_down``. The jobs of those reads complete with
+  ST_CANCELLED, as described under Warm and cold restart. The epoch flips only on a real link
+  down.
 * ``link_active`` is high in ACTIVE while ``sweep_done`` is high.
 * ``posted_idle`` is high when no record is waiting, no DMA write is being sent, both posted
   intakes are empty and none of the three posted inputs is valid. It is registered.
@@ -861,16 +914,24 @@ two Verilator testbenches:
 * ``tb_host_link`` runs ``lnic_host_link`` against a link layer with a host-bridge model that
   answers reads, checks every posted write in acceptance order, and sends register writes and
   reads. A register file answers the register bus and a DMA model checks every completion byte.
-  Its tests are traffic, random errors, bit flips in the tag and length fields toward the
-  front end, and two link downs with reads in flight. A drained link must hold no quarantined
-  tag. It also replays the five ``link_cex_*`` event files.
+  Its tests are traffic, random errors, header bit flips toward the front end, and two link
+  downs with reads in flight. A drained link must hold no quarantined tag. Every register read
+  answer must reach the host after every posted write that the unit had accepted when the
+  answer was formed. It also replays the five ``link_cex_*`` event files.
+
+The header flip test runs four rounds, each with its own seed for the flips, and flips one
+header bit in a quarter of the packets toward the front end. Half of the flips hit the type or
+the length, because the packet CRC covers every other header field as well, so only a packet
+framed by a bad type or length shows what the header CRC adds. No flip may take the link down
+or error a read. The test runs with seeds 1 to 4.
 
 The script then plants six faults in copies of the RTL (no tag quarantine, no replay timer,
 quarantine of unsent reads, cold flag cleared at the status, delivered packets resent and taken
-again, no header CRC check) and fails unless the matching test fails on each. The header CRC
-fault is run with seed 2 of the header flip test, because with seed 1 the flips that reach the
-front end no longer land on a field whose error the testbench sees. The last run gave 39
-passed, 0 failed.
+again, no header CRC check) and fails unless the matching test fails on each. The header flip
+test must fail on each of seeds 1 to 4 without the header CRC check.
+``bash tests/link/run.sh header_flips`` builds ``tb_host_link`` and runs only the header flip
+test, which is the check of the planted fault for ``flow/faults.py``. ``LINK_BUILD`` names
+another build folder.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -1190,3 +1251,49 @@ Implementation, and the beat still reaches ``cpl_*`` 2 cycles after its flit. Th
      - 5
 
 The unit has not yet been placed again in the whole design, and grade 7 was not rerun.
+
+At grade 7 the unit missed the core target on every seed. The worst path ran from the count of
+the posted record ring through its request, the credit compare and the grant into the CRC
+input register of the transmitter, 11.38 ns against 10.71 ns on seed 1. The request of each
+record ring is now a register, computed from the next count, the next grouping and whether a
+packet will still be in flight, which takes two LUT levels and their routing off the path. The
+figures are ``OOC_BUILD=... bash flow/ooc.sh lnic_host_link 7 SEED`` (``synth_ecp5 -nowidelut``,
+nextpnr-ecp5 with ``--placer static``, target 93.41 MHz). The after row also contains the
+replay-timer change and the fence of the register read answers.
+
+.. list-table:: lnic_host_link at grade 7 before and after the registered ring request
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - CCU2C
+     - FF
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - before
+     - 5,871
+     - 450
+     - 4,184
+     - 87.87 MHz
+     - 82.09 MHz
+     - 83.97 MHz
+   * - after
+     - 5,958
+     - 471
+     - 4,213
+     - 101.72 MHz
+     - 95.72 MHz
+     - 95.47 MHz
+
+The worst paths after the change run from the link state into the control flit body of the
+transmitter (seed 2) and from the short-write intake through the posted ring into the CRC input
+register (seed 3), both about 10.45 ns. Hold time is not reported by these runs.
+
+Counted in the synthesized netlist, the inputs ``sw_valid`` and ``irq_valid`` still pass five
+LUT levels before their flop, ``rd_req_valid`` and ``wr_valid`` four, and ``reg_rsp_valid``
+eight, through the register engine into the address of the register FIFO block RAM. Registering
+``reg_rsp_*`` at the port removed that path but added a cycle to every register access, which
+lowered the per-port rates of the ``full_64`` case by 0.2 to 0.7 %, so it was not kept. The
+replay buffer and the packet table of the transmitter still feed logic straight from the block
+RAM read, without the output register.

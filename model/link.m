@@ -745,9 +745,10 @@ ruleset s: Side do
     normalise();
   end;
 
+  -- The timer restarts only when an ack frees a packet or a replay starts, never on a send,
+  -- so it can expire while new packets or a replay are still going out
   rule "replay timer expires"
-    REPLAY_TIMER & node[s].state = ACTIVE
-    & node[s].oldest != node[s].next & node[s].send = node[s].next
+    REPLAY_TIMER & node[s].state = ACTIVE & node[s].oldest != node[s].next
   ==>
   begin
     node[s].send := node[s].oldest;

@@ -35,7 +35,7 @@ for tool in rumur gcc timeout; do
     fi
 done
 
-out=$root/build/model
+out=${MODEL_BUILD:-$root/build/model}
 mkdir -p "$out"
 rm -f "$out/$name.c" "$out/$name" "$out/$name.log"
 
@@ -47,7 +47,7 @@ if ! rumur --threads 1 --output "$out/$name.c" "$model"; then
 fi
 
 # Compile it
-echo "== $name: gcc -O2 -mcx16 -> build/model/$name"
+echo "== $name: gcc -O2 -mcx16 -> $out/$name"
 if ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
     echo "FAIL $name: verifier did not compile" >&2
     exit 1

@@ -605,11 +605,12 @@ module lnic_link_tx
         send_seq <= send_seq + 1'b1;
       end
 
-      // The timer restarts on every packet sent and on every ack that frees one
-      if (!unacknowledged || pick == PICK_PACKET || timer_expired
-          || (release_valid && release_in_window && release_seq != oldest) || !active)
+      // Restart the timer only when an ack frees a packet or a replay starts. A send must not
+      // restart it, or a sender with an open window keeps sending new packets ahead of a replay.
+      if (!unacknowledged || !active || timer_expired || nak_valid
+          || (release_valid && release_in_window && release_seq != oldest))
         replay_timer <= ($clog2(REPLAY_TIMEOUT+1))'(REPLAY_TIMEOUT);
-      else if (send_seq == sealed_seq && !in_packet)
+      else
         replay_timer <= replay_timer - 1'b1;
     end
 

@@ -462,8 +462,61 @@ module lnic_transaction_layer
     .empty       ()
   );
 
+  // Hold register read answers behind posted work. Posted items (memory writes, short writes and
+  // interrupts) get their sequence numbers in the order they were accepted, so an answer may go
+  // once as many items have been numbered as were waiting when it was formed. The count covers
+  // only the newest answer, so an older answer in the ring waits at most for the same items.
+  // Accepts and grants are counted a cycle late to keep the ports and the grant off the adders.
+  logic       write_accepted;
+  logic [4:0] ring_granted;
+  logic       write_granted;
+  logic [5:0] writes_owed;
+  logic [4:0] ring_items;
+  logic [5:0] posted_owed;
+  logic [5:0] items_granted;
+  logic [5:0] fence;
+  logic [5:0] fence_left;
+  logic       fence_clear;
+
+  assign posted_owed   = writes_owed + 6'(write_accepted) + 6'(ring_items) + 6'(held_valid);
+  assign items_granted = 6'(ring_granted) + 6'(write_granted);
+  assign fence_left    = fence > items_granted ? fence - items_granted : '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_accepted <= 1'b0;
+      write_granted  <= 1'b0;
+      ring_granted   <= '0;
+      writes_owed    <= '0;
+      ring_items     <= '0;
+      fence          <= '0;
+      fence_clear    <= 1'b1;
+    end else begin
+      write_accepted <= write_accept && wr_first;
+      write_granted  <= write_grant;
+      ring_granted   <= posted_grant && !cold_posted ? ring_items : '0;
+      writes_owed    <= writes_owed + 6'(write_accepted) - 6'(write_granted);
+
+      // Records taken with a cold restart are dropped by the abort of the ring
+      if (cold_posted)
+        ring_items <= '0;
+      else
+        ring_items <= ring_items - ring_granted + 5'(held_take);
+
+      if (cold_read) begin
+        fence       <= '0;
+        fence_clear <= 1'b1;
+      end else if (cpl_push) begin
+        fence       <= posted_owed - items_granted;
+        fence_clear <= posted_owed == items_granted;
+      end else begin
+        fence       <= fence_left;
+        fence_clear <= fence_left == '0;
+      end
+    end
+
   always_comb begin
-    tx_request[CLASS_COMPLETION] = cpl_request;
+    tx_request[CLASS_COMPLETION] = cpl_request && fence_clear;
     tx_kind[CLASS_COMPLETION]    = FLIT_REC_CPL;
     tx_length[CLASS_COMPLETION]  = cpl_length;
     tx_flits[CLASS_COMPLETION]   = cpl_flits;

@@ -74,7 +74,6 @@ module lnic_transaction_records #(
   assign push       = push_valid;
   assign last_take  = sending && data_take && final_pair;
   assign empty      = count == '0;
-  assign request    = count != '0 && !sending && !in_group;
 
   always_ff @(posedge clk)
     if (push)
@@ -153,14 +152,24 @@ module lnic_transaction_records #(
       end
     end
 
-  // Keep the packet size and the free count in registers, off the paths into the credit check
-  // and the record intake
+  // Keep the request, the packet size and the free count in registers, off the paths into the
+  // credit check, the grant and the record intake
+  logic any_next;
+  logic sending_next;
+  logic group_next;
+
+  assign any_next     = !zero_next && (push || (last_take ? count != sent_count : count != '0));
+  assign sending_next = !abort && (grant || (sending && !last_take));
+  assign group_next   = !abort && !(clear && !(sending && !last_take)) && (push ? push_group : in_group);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      request    <= 1'b0;
       length     <= '0;
       flits      <= 5'd1;
       free_slots <= count_t'(SLOTS);
     end else begin
+      request    <= any_next && !sending_next && !group_next;
       length     <= 10'({outcome_next.pairs, 4'h0});
       flits      <= outcome_next.flits;
       free_slots <= outcome_next.free;

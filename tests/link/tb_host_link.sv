@@ -159,6 +159,21 @@ module tb_host_link;
   always @(posedge clk)
     if (host_cold) host_colds++;
 
+  int link_downs = 0;
+
+  always @(posedge clk)
+    if (dut_rst_n && link_down) link_downs++;
+
+  // Header flips draw from their own generator, so each round of a test can reseed it
+  int unsigned flip_random = 1;
+
+  function automatic int unsigned next_flip_random();
+    flip_random ^= flip_random << 13;
+    flip_random ^= flip_random >> 17;
+    flip_random ^= flip_random << 5;
+    return flip_random;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Channel and physical-layer models
 
@@ -227,8 +242,18 @@ module tb_host_link;
       end else if (is_header(entry.flit)) begin
         h2f_left = (int'(entry.flit[112:103]) + 15) / 16;
         if (drop_h2f_all_but_status) entry.valid = 1'b0;
-        // Flip one bit of the tag or length field
-        if (flip_header_fields && ($urandom % 8) == 0) entry.flit[96 + $urandom % 17] ^= 1'b1;
+        // Flip one header bit in a quarter of the packets. Half of the flips hit the type or
+        // length, which frame the packet, because the packet CRC covers every other field too.
+        if (flip_header_fields && next_flip_random() % 4 == 0) begin
+          int unsigned pick;
+          pick = next_flip_random();
+          case (pick % 4)
+            0:       entry.flit[124 + (pick >> 2) % 4] ^= 1'b1;
+            1:       entry.flit[103 + (pick >> 2) % 10] ^= 1'b1;
+            2:       entry.flit[96 + (pick >> 2) % 7] ^= 1'b1;
+            default: entry.flit[16 + (pick >> 2) % 112] ^= 1'b1;
+          endcase
+        end
       end else begin
         logic [3:0] kind;
         kind = entry.flit[127:124];
@@ -573,6 +598,14 @@ module tb_host_link;
     end
   endfunction
 
+  // Note how many posted items the front end had accepted when each register read answer was
+  // formed. Sample at the falling edge, so items accepted in the cycle of the answer do not count.
+  int answer_marks [$];
+
+  always @(negedge clk)
+    if (!dut_rst_n || cold_restart) answer_marks.delete();
+    else if (dut.transaction.cpl_push) answer_marks.push_back(posted_received + posted_expected.size());
+
   flit_t rx_header;
   flit_t rx_payload [$];
   int    np_owed;
@@ -653,6 +686,12 @@ module tb_host_link;
                 else begin
                   int want;
                   want = register_expected.pop_front();
+                  if (answer_marks.size() == 0)
+                    fail("host: register completion that the front end never formed");
+                  else if (posted_received < answer_marks[0])
+                    fail($sformatf("host: register read answer passed posted writes (%0d of %0d received)",
+                                   posted_received, answer_marks[0]));
+                  if (answer_marks.size() != 0) void'(answer_marks.pop_front());
                   if (records[i][31:0] != 32'(want) || records[i][39:32] != 8'(ST_OK))
                     fail($sformatf("host: register read returned %h, expected %h", records[i][31:0], want));
                 end
@@ -1120,14 +1159,24 @@ module tb_host_link;
         end
 
         "header_flips": begin
-          // Bit flips in the tag and length fields toward the front end
-          flip_header_fields = 1'b1;
-          read_budget = 400;
-          register_traffic(50);
-          cycles(20000);
-          flip_header_fields = 1'b0;
-          drain("header flips", 200000);
+          // Run four rounds of header flips toward the front end, each from its own flip seed.
+          // Replay must repair every flip without a link down.
+          int downs_before;
+          downs_before = link_downs;
+          for (int round = 0; round < 4; round++) begin
+            flip_random = 32'(seed) * 32'h9E37_79B9 + 32'(round) * 32'h85EB_CA6B + 32'h1;
+            $display("tb: header flip round %0d, flip seed %08x", round, flip_random);
+            flip_header_fields = 1'b1;
+            read_budget += 150;
+            register_traffic(20);
+            cycles(6000);
+            flip_header_fields = 1'b0;
+            drain($sformatf("header flips round %0d", round), 200000);
+          end
           if (crc_errors == 0) fail("no header errors counted");
+          if (link_downs != downs_before)
+            fail($sformatf("%0d link downs during header flips", link_downs - downs_before));
+          if (reads_errored != 0) fail($sformatf("%0d reads errored during header flips", reads_errored));
         end
 
         "down": begin
