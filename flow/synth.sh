@@ -15,4 +15,7 @@ yosys -q -l build/synth/yosys.log -p "
   tee -q -o build/synth/stat.txt stat
 " > /dev/null
 echo "synth: finished in $(( $(date +%s) - start )) s"
+
+# move the flip-flops behind block RAM reads into the output registers
+python3 flow/ebr_outreg.py build/synth/lnic_top.json | tee build/synth/outreg.txt | tail -1
 grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|MULT18" build/synth/stat.txt | tail -8

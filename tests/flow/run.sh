@@ -181,5 +181,26 @@ expect fail budget_no_section "no detailed_net_timings section" \
   python3 flow/io_budget.py "$build/budget_no_section" --speed 8
 expect fail budget_truncated "not valid JSON" python3 flow/io_budget.py "$build/budget_truncated" --speed 8
 
+# Move a registered RAM read into the output register, leave a read into logic alone
+echo "signoff: synthesizing the output-register demo"
+if yosys -q -l "$build/outreg.yosys.log" -p "read_slang tests/cases/ebr_outreg_demo.sv --top ebr_outreg_demo; synth_ecp5 -nowidelut -top ebr_outreg_demo -json $build/outreg.json" > /dev/null 2>&1; then
+  if python3 flow/ebr_outreg.py "$build/outreg.json" --top ebr_outreg_demo --output "$build/outreg_moved.json" \
+      > "$build/outreg_demo.out" 2>&1 \
+      && grep -q "1 read ports of 2 block RAMs use the output register, 18 flip-flops moved" "$build/outreg_demo.out" \
+      && grep -q '"REGMODE_B": "OUTREG"\|"REGMODE_A": "OUTREG"' "$build/outreg_moved.json"; then
+    echo "signoff: outreg_demo: expected pass, got it"
+    passed=$((passed + 1))
+  else
+    echo "signoff: outreg_demo: expected pass; last lines of $build/outreg_demo.out:"
+    tail -5 "$build/outreg_demo.out"
+    failed=$((failed + 1))
+  fi
+else
+  echo "signoff: outreg_demo: synthesis failed, see $build/outreg.yosys.log"
+  failed=$((failed + 1))
+fi
+expect fail outreg_no_ram "has no block RAM" python3 flow/ebr_outreg.py "$build/empty_top.json"
+expect fail outreg_truncated "cannot read" python3 flow/ebr_outreg.py "$build/truncated.routed.json"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
