@@ -136,6 +136,28 @@ The priority matters at line rate. A frame read takes up to seven tags, and unde
 
 A rejected request issues no read and writes nothing, and its done follows within a few cycles, so it never stalls the channel.
 
+The priority only orders requests inside the channel. The host answers reads in the order they were sent, so a descriptor read still waits for every frame byte requested before it. The channel therefore keeps a window of frame data in flight. It counts the bytes of every transmit request from its acceptance until each of its reads has completed (descriptor reads are not counted), and it holds the transmit clients back while a request of the largest frame (1,522 bytes) would take the count past the window, 8,192 bytes (parameter ``DATA_WINDOW``). A rejected request gives its bytes back when it is checked, and a ``link_down`` clears the count. The read left offered at the pulse may still complete later, so the count never goes below zero. The window bounds the data ahead of a descriptor read to about 8 us of the link. Six ports at line rate need far less in flight, about 2.6 KB (0.74 GB/s for the 3.5 us that a host read took in ``full_64``).
+
+The window matters at the start of ``full_1518``, when every transmit engine fills its region of the transmit buffer at once. Without it, each engine may request the three frames its region holds, 27 KB for six ports, and the first descriptor reads of the receive engines waited behind them long enough for every port to drop one or two frames for want of buffer space. The figures below come from the top-level testbench with the rest of the design as it is now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window of frame data in flight
+     - none
+     - 8,192 bytes
+     - 16,384 bytes
+   * - ``full_1518``, received frames per port (of 400)
+     - 398 or 399
+     - 400
+     - 398 or 399
+   * - ``tb_lnic_dma`` with that window, most reads in flight (of 64 tags)
+     - 64
+     - 42
+     - 64
+
+The unit testbench requires that every tag is in use at some point, so that tag exhaustion is exercised. Its clients have at most two requests open each, so with the design's window their frame reads reach only 42 tags. The testbench therefore builds the engine with a window of 16,384 bytes and checks that the frame data in flight never exceeds it by more than the one read left offered at a ``link_down``. Its traffic reaches about 15,000 bytes, above the 14,862 at which that window closes. In the whole design the window still leaves room for all 64 tags, because 64 reads of a 64-byte frame take only 4 KB.
+
 A valid request is cut into host reads. The first read runs from the host address up to the next 64-byte boundary that is at most 256 bytes away, or to the end of the request if that comes first. Every later read starts on a 64-byte boundary and is 256 bytes or the rest of the request. For example, 600 bytes from host address ``0x1_0000_0013`` become reads of 237 bytes at ``0x1_0000_0013``, 256 bytes at ``0x1_0000_0100`` and 107 bytes at ``0x1_0000_0200``, placed at buffer offsets 0, 237 and 493. A request of 1,522 bytes needs at most seven reads. One read is issued per cycle while a tag is free and ``rd_req_ready`` allows.
 
 Each read takes one of 64 tags (``rd_req_tag``). A tag table in one DP16KD, 36 bits wide, holds the buffer address of the read, its destination, its length and a flag for a request of one read. The remaining 11 bits hold the slot, or for a request of one read its client and requester. It is addressed by ``cpl_tag`` straight from the port, and its output is registered once more before the checks, so a beat sees its entry at the same stage as before. A completion beat is placed at the read's buffer address plus the bytes already received for that read, so ``lnic_pkt_buffer`` does the byte steering. Descriptor-store beats go out on ``desc_wr_*`` as 16-byte entries (entry index = buffer address / 16). The beats of one completion must arrive in order from ``cpl_first`` to ``cpl_last`` with no beat of another tag between them, which the transaction layer guarantees because it passes up whole packets.
@@ -515,6 +537,35 @@ The change adds 165 LUT4 and 3 CCU2C, 171 LUT sites in all. Grade 7 was not reru
      - 109.79 MHz
      - 112.78 MHz
 
+The window of frame data in flight was added later. Its first version summed the new request, the refused bytes and the returned bytes in the cycle they occurred and reached 84.13 MHz at grade 7 (seed 1), on a path from the splitter's registers through the sum and the compare into the count. The three amounts are now registered first, so the sum starts at flip-flops and the compare works on the registered count. Both versions were placed with ``flow/ooc.sh lnic_dma 7 SEED``.
+
+.. list-table:: lnic_dma before and after the window, grade 7
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - FF
+     - CCU2C
+     - TRELLIS_COMB
+     - Seed 1
+     - Seed 2
+   * - before
+     - 7,706
+     - 5,955
+     - 332
+     - 8,956
+     - 99.35 MHz
+     - 101.64 MHz
+   * - after
+     - 7,834
+     - 6,003
+     - 352
+     - 9,136
+     - 101.31 MHz
+     - 94.49 MHz
+
+The critical path of the later seed 2 run lies in the write channel, from ``split_remaining`` through the packet sizing into ``issue_valid``, which the window does not touch. The same path was the critical one before the change (101.64 MHz). Grade 8 was not rerun.
+
 Verification
 ------------
 
@@ -522,4 +573,4 @@ Both testbenches are SystemVerilog and run under Verilator 5 with ``--timing``. 
 
 The buffer testbench offers a random write of 0 to 16 bytes and a random 16-byte read in three cycles out of four, across the whole buffer, in a 96-byte corner and across the wrap at the top, and compares every byte against a byte-array model exactly five cycles later. Bytes written in the same cycle as the read or the one before are not compared. It resets the buffer in mid-traffic three times and accesses it in the first cycle after each reset.
 
-The DMA testbench drives all thirteen clients, both engine-side ports and a model of the transaction layer. The model accepts reads with random stalls, answers them out of order with gaps between beats, returns about 2 % of them with an error status, stalls the host now and then until all 64 tags are in use, and pulses ``link_down`` about 40 times in mid-traffic. The testbench predicts every host read from the splitting rule and checks its address, length and tag. After each good read done the transmit engines read back their range and 16 guard bytes on each side through the transmit-buffer port, and descriptor entries are compared when their done arrives. Every transmit-buffer and descriptor-store write is checked to fall inside a request in flight, which shows that dropped and orphan completions write nothing. Every write packet is checked byte by byte against the receive-buffer contents, with its header, length, boundary and beat marks. Rejected requests of every kind, a reset in mid-traffic and requests in the first cycle after the reset are included. The testbench fails if a transmit request is accepted while a descriptor request waits, and it requires at least ten cycles in which both wait. The throughput figures above are derived from the design and were not measured.
+The DMA testbench drives all thirteen clients, both engine-side ports and a model of the transaction layer. The model accepts reads with random stalls, answers them out of order with gaps between beats, returns about 2 % of them with an error status, stalls the host now and then until all 64 tags are in use, and pulses ``link_down`` about 40 times in mid-traffic. The testbench predicts every host read from the splitting rule and checks its address, length and tag. After each good read done the transmit engines read back their range and 16 guard bytes on each side through the transmit-buffer port, and descriptor entries are compared when their done arrives. Every transmit-buffer and descriptor-store write is checked to fall inside a request in flight, which shows that dropped and orphan completions write nothing. Every write packet is checked byte by byte against the receive-buffer contents, with its header, length, boundary and beat marks. Rejected requests of every kind, a reset in mid-traffic and requests in the first cycle after the reset are included. The testbench fails if a transmit request is accepted while a descriptor request waits, and it requires at least ten cycles in which both wait. It builds the engine with a window of 16,384 bytes of frame data, fails if the frame data of the host reads in flight ever exceeds the window by more than one read of 256 bytes, and prints the most it saw. The throughput figures above are derived from the design and were not measured.

@@ -110,7 +110,7 @@ Differential pairs are named by their P side. The N side is implied by the LVDS 
 Register access
 ---------------
 
-Every register is 32 bits wide at a 4-byte aligned byte address in a 24-bit space. The register bus has one access outstanding. Every access is answered, writes too, with a status: ST_OK (0), ST_REFUSED (0xA) for a write that the rules below refuse, ST_POISONED (5) for an access to a poisoned queue entry other than a whole-entry rewrite, or ST_TIMEOUT (9) when a bridge into the eth_tx or eth_rx domain did not answer. A refused write changes nothing. Reads of an unmapped address return zero with ST_OK, and writes to it are ignored.
+Every register is 32 bits wide at a 4-byte aligned byte address in a 24-bit space. The register bus has one access outstanding. Every access is answered, writes too, with a status: ST_OK (0), ST_REFUSED (0xA) for a write that the rules below refuse, ST_POISONED (5) for an access to a poisoned queue entry other than a whole-entry rewrite, or ST_TIMEOUT (9) when a bridge into the eth_tx or eth_rx domain did not answer. A refused write changes nothing. Reads of an unmapped address return zero with ST_OK, and writes to it are ignored. A write to a queue window that becomes a queue operation (doorbell, arm, field write or INIT) is answered with ST_OK as soon as the decoder takes it, because the answer of a write never returns over the link. Its outcome shows only in its effects. A doorbell that its queue manager refuses sets ERROR_STATUS bit3, and a poisoned or refused field write leaves the entry unchanged. Such writes reach each queue manager in the order you sent them, and any later read is answered only after all of them have taken effect.
 
 Values wider than 32 bits are read low word first. Reading the low word latches the high word, so the pair is never torn.
 

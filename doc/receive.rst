@@ -91,7 +91,7 @@ The engine asks the descriptor fetch unit for descriptors once a frame has ended
 
 Descriptors are kept in distributed RAM, one entry per frame slot of the frame table, so the entry of a frame is found at its own slot and nothing moves between entries. The address, the low 11 bits of the buffer length, the ring index and the target go into the RAM in the cycle the fetch unit sends the beat. The count, the status and the upper address and length bits are registered first, and the drop flag, the final status and bit 11 of the buffer length are written one cycle later. No logic lies between the answer bus and these RAM inputs or registers. A descriptor becomes usable after the same delay as in a chain of eight registers in which each answer drops one stage a cycle to the lowest free stage. The engine keeps the eight occupancy flags of such a chain for this purpose. The RAM could serve a descriptor sooner, but the delay keeps the timing at the ports, and with it the rates below, as they were measured with a register chain. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion, its target and ring index included, is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
 
-A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With room for four descriptors, a request found two still held and asked for two, which limited every port to 0.57 M frames/s. With room for eight a request carries 3.6 descriptors on average, and every port of that case receives 1,000,000 frames/s without a drop. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
+A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With room for four descriptors, a request found two still held and asked for two, which limited every port to 0.57 M frames/s. With room for eight a request carries 3.6 descriptors on average. The host read of a descriptor now takes 247 cycles from the DMA read port to its last beat, because it waits behind the reads sent before it, so a round trip is close to 280 cycles and four frames per round trip allow 1.0 M frames/s. With the PHYs of ``full_64`` sending at line rate (1.49 M frames/s), every port carries 0.996 to 0.998 M frames/s and drops 203 to 209 of its 2,400 frames, all for want of buffer space. Cycle counters in the top-level testbench over core cycles 35,000 to 175,000 of that run show every request carrying four descriptors (11,973 in 2,994 fetches) and the fetch unit holding a receive request for 272 cycles on average, busy in 97 % of the cycles of each requester. A second request outstanding per engine would lift this bound, and it has not been done. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
 
 Buffer occupancy at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +125,7 @@ A frame holds its lines from its first word until its DMA write is done. At line
 
 D was measured from waveforms of the top-level testbench with both directions at line rate on all six ports. The 1,518 row comes from the ``phy_drift`` case, whose frames are 1,000 to 1,514 bytes, and the 512 row from the same case with every frame 508 bytes long. D is made up of the descriptor round trip and the DMA write (about 1.5 us for 1,514 bytes). The round trip is long because the host returns read completions in order, and the transmit engines keep about 12 KB of frame reads queued ahead of each descriptor read. A 16-byte descriptor read then takes 11 us (median) and up to 18 us from issue to data, against 2 us (A) on an idle link. The frame table (16 entries) never limits these two sizes.
 
-At 1,518 bytes the margin is negative, and ``phy_drift`` still drops 3 of its 120 received frames. The remaining cure lies in the host read path, either a limit on the transmit read data in flight or descriptors fetched per queue before their frames arrive.
+At 1,518 bytes the margin is negative, and ``phy_drift`` dropped 3 of its 120 received frames when D was measured. The DMA read channel now limits the frame data in flight to 8,192 bytes (see the DMA chapter), which bounds the reads a descriptor read waits behind, and ``full_1518`` receives all 400 frames on every port. ``phy_drift`` now completes all 120 of its received frames. D has not been measured again.
 
 Cold restart and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +327,9 @@ The event writer also owns the transaction layer's short-write port. The complet
 Register decoder
 ----------------
 
-The register bus has one access outstanding, and you must not expect more. The decoder takes a request, decodes its address into registered selects in the next cycle and acts on it in the cycle after that. It answers every access once, writes included. Local registers answer four cycles after the request is accepted. A queue-window access becomes exactly one operation of its queue manager and answers with that manager's status and data. An access to another unit is forwarded on that unit's request port and answered when the unit answers, or with ST_TIMEOUT after 4,096 cycles. The bridges into the eth_tx and eth_rx domains answer well within that time, so a slow domain holds the bus for one access at most and never holds up later doorbells. Unmapped addresses, and addresses with bits [1:0] not zero, read zero with ST_OK, and writes to them are ignored.
+The register bus has one access outstanding, and you must not expect more. The decoder answers every access once, writes included, and sorts each access as it is taken. A posted queue write is a write to a queue window that the table below turns into an operation (a doorbell, an arm, a field write or an INIT). It is answered with ST_OK and zero data in the next cycle, because the answer of a write never returns to the host. In that cycle the operation is loaded into the decoder's issue register, and in the cycle after it the decoder takes the next access. Posted queue writes are therefore taken at one per two cycles while the queue managers take their operations at once. A new operation is loaded only into an empty issue register, so all operations leave in bus order and each queue manager executes them in that order.
+
+Every other access is decoded into registered selects in the cycle after it is taken, waits until every operation in flight has been answered and every arm event has been handed to the event writer, and is acted on in the cycle after that. A read therefore sees the effect of every earlier write, error bits and arm events included. Local registers answer four cycles after the request is accepted when nothing is in flight. A queue-window read becomes exactly one operation of its queue manager and answers with that manager's status and data. An access to another unit is forwarded on that unit's request port and answered when the unit answers, or with ST_TIMEOUT after 4,096 cycles. The bridges into the eth_tx and eth_rx domains answer well within that time, so a slow domain holds the bus for one access at most and never holds up later doorbells. Unmapped addresses, and addresses with bits [1:0] not zero, read zero with ST_OK, and writes to them are ignored.
 
 After a reset of the core the decoder clears its read-back copy of the port settings (256 cycles) and keeps ``reg_req_ready`` low until the copy is clear. The first access after that is answered normally. ``reg_req_ready`` is a flip-flop that is high only while the decoder is idle.
 
@@ -369,13 +371,50 @@ After a reset of the core the decoder clears its read-back copy of the port sett
    * - write of CONSUMER of a completion or event queue
      - ARM with the value
    * - write of PRODUCER of a completion or event queue, CONSUMER of a transmit or receive queue, or STATUS
-     - refused here with ST_REFUSED, no operation
+     - refused here with ST_REFUSED after the operations in flight are answered, no operation
    * - offset 0x1C, or an event queue above 255
      - unmapped
 
-ERROR_STATUS bits are set by the queue managers' ECC pulses, the writers' overflow pulses, a doorbell answered with ST_REFUSED, the link-down pulse and a falling edge of the Ethernet PLL lock. Whenever a bit goes from clear to set, one interrupt with ERROR_VECTOR is sent through the event writer. A bit stays set until you write a one to it. ERROR_QUEUE records the queue of the latest double-bit error. ECC_INJECT bit31 clears when the queue managers report the injection done.
+ERROR_STATUS bits are set by the queue managers' ECC pulses, the writers' overflow pulses, a doorbell that its queue manager answers with ST_REFUSED, the link-down pulse and a falling edge of the Ethernet PLL lock. Whenever a bit goes from clear to set, one interrupt with ERROR_VECTOR is sent through the event writer. A bit stays set until you write a one to it. ERROR_QUEUE records the queue of the latest double-bit error. ECC_INJECT bit31 clears when the queue managers report the injection done.
 
-An ARM answered with ``raise_event`` (entries already past your consumer index) is passed to the event writer before the register answer is sent. For a completion queue this is an event in the queue's event queue, for an event queue it is the interrupt with the queue's vector.
+An ARM answered with ``raise_event`` (entries already past your consumer index) is passed to the event writer. For a completion queue this is an event in the queue's event queue, for an event queue it is the interrupt with the queue's vector. The decoder keeps four places for these events in distributed RAM and reserves one when it issues an ARM. An ARM that finds all four reserved waits in the issue step, so no event is ever lost. The events reach the event writer in the order of their arms. An arm event can follow later posted queue writes, but it always reaches the event writer before any other access is acted on.
+
+The queue managers answer a fixed number of cycles after they take an operation, and the decoder issues at most one operation a cycle. Two answers to the decoder therefore never arrive in the same cycle, and the decoder takes each answer, its error bit and its arm event from whichever manager gives it.
+
+Access rate
+~~~~~~~~~~~
+
+The rate was measured in the ``full_64`` case with cycle counters in the top-level testbench (``+rate_probe``), over core cycles 35,000 to 175,000 and only in the cycles in which the transaction layer had register records waiting. The figures are cycles per access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+   * - Record engine picks the record (``ENGINE_PICK``), front entry ready
+     - 1.2
+     - 1.2
+   * - Record engine waits for the next front entry after a flit is popped
+     - 0.9
+     - 1.0
+   * - Request offered and taken (``ENGINE_REQUEST``)
+     - 1
+     - 1
+   * - Decoder decode, execute and send, one cycle each
+     - 3
+     - none for a posted queue write
+   * - Queue-manager answer after the operation is taken
+     - 6.0
+     - none for a posted queue write
+   * - Decoder answer, seen by the record engine a cycle later
+     - 2
+     - 1
+   * - Total
+     - 14.2 (5,098 accesses in 72,202 cycles)
+     - 4.2 (4,791 accesses in 20,270 cycles)
+
+The decoder now takes a posted queue write every two cycles, and the remaining limit lies in the transaction layer's record engine. It waits for the answer of every write before it picks the next record, which takes three cycles a record, and after the second record of a flit its block-RAM front copy is stale for one more cycle, so two records take seven cycles. Two records in four cycles (one per two) would need two changes in the record engine. It must offer the next record in the cycle in which the current one is taken instead of waiting for the write's answer (reads still wait for theirs, and the answers of writes are only counted), and it must pop the flit when it picks the flit's second record, so that the next front copy is ready two cycles later. At 4.2 cycles an access the bus carries 16.7 M accesses/s, well above the 6 M doorbells/s of the worst 64-byte pattern.
 
 Port settings and their read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,6 +461,38 @@ The decoder alone was synthesized with Yosys (``read_slang``, ``synth_ecp5``) an
 The target for the decoder is 2,000 LUT4. The critical path after the change runs from the block RAM output through the answer multiplexer into the answer register (8.03 ns of the 10.75 ns period at seed 1). About 400 of the remaining LUTs are the answer multiplexer, which takes 32-bit data from 25 sources. The other large parts are the address decode, the access state machine, the arm-event fields and the 84 write enables of the setting flip-flops. The block RAM is one more than the unit estimates give the registers. Only grade 8 was run.
 
 In the placed whole design every failing path that was counted to the decoder ran from its request register through the top level's MDIO address decode into the enables of the MDIO master's frame flip-flops, which are placed at the far side of the die (up to 1.45 ns short, 6 logic levels). Two changes remove these paths. The MDIO master registers its command strobe and data as they arrive, so the top-level decode ends at two flip-flops instead of the enables of the frame. The units outside the decoder (``ext_req``, ``sched_enable_queue`` and ``sched_enable_on``) are driven from a kept copy of the request register, which shares no LUT with the decoder's own address decode and can be placed near those units. ``reg_req_ready`` is a flip-flop as well. The copy adds 57 flip-flops and no control set, because it loads with the request register. With ``synth_ecp5 -nowidelut`` and ``--placer static`` the decoder came to 974 LUT4, 13 CCU2C, 2,508 flip-flops and 1,014 LUT sites before the change and to 979 LUT4, 13 CCU2C, 2,566 flip-flops and 1,019 LUT sites after it. The answers of the queue managers, ``ext_req_ready`` and ``sched_enable_ready`` still pass more than two LUT levels, because registering a ready signal would let a unit take one request twice. The registered status inputs and unit answers that an earlier version had were taken out, because the whole design then had too many flip-flops to legalise, and were not put back.
+
+The posted-write path was timed out of context at grade 7 with ``flow/ooc.sh lnic_regs 7 SEED`` (``--placer static --router router1``, target 93.4 MHz), before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - LUT4 from Yosys
+     - 979
+     - 1,142
+   * - CCU2C
+     - 13
+     - 11
+   * - TRELLIS_DPR16X4 (arm events)
+     - 0
+     - 11
+   * - flip-flops
+     - 2,566
+     - 2,648
+   * - TRELLIS_COMB after packing
+     - 1,019
+     - 1,240
+   * - Fmax, clk, seed 1
+     - 112.89 MHz
+     - 114.40 MHz
+   * - Fmax, clk, seed 2
+     - 114.43 MHz
+     - 116.43 MHz
+
+The critical path at seed 1 is still the one from the block RAM output through the answer multiplexer into the answer register (8.74 ns). The posted-write test decodes the offered request (``reg_req``) a second time at the input, and the issue register, the counts of operations in flight and the arm-event pointers add 82 flip-flops.
 
 Requests that meet
 ------------------

@@ -560,7 +560,35 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
 
 At line rate with 1,518-byte frames (81,274 frames/s per port), every frame needs 95 buffer reads with or without checksum insertion, 46 M reads/s for six ports against the 70 M that the shared read port gives. The reader needs about 390 cycles for such a frame and the sender 380, against 860 cycles of wire time.
 
-A DMA read request of one host read holds no request slot while its read is in flight, so at 64 bytes only the 64 tags bound the reads in flight. In the ``full_64`` case every port sends 0.99 M frames/s and receives 0.98 M frames/s, 11.8 M completions/s in all, and the transmit engines wait for ``cpl_ready`` in under 0.2 % of their cycles. The completion writer used to limit this case to 0.82 and 0.74 M frames/s, because a full coalescing table let only one batch be enqueued at a time. The remaining shortfall of 1 to 2 % has not been traced.
+A DMA read request of one host read holds no request slot while its read is in flight, so at 64 bytes only the 64 tags bound the reads in flight. The completion writer used to limit the ``full_64`` case to 0.82 and 0.74 M frames/s, because a full coalescing table let only one batch be enqueued at a time.
+
+At 64 bytes the transmit rate of a port is set by its descriptor fetch. The engine has one fetch outstanding and a grant carries at most four frames, so a port sends four frames per fetch round trip. Cycle counters in the top-level testbench (``+rate_probe``) over core cycles 35,000 to 175,000 of ``full_64`` show every engine holding its next grant while its fetch is busy in 99.3 % of the cycles, with all grants of four frames. The MAC port, the DMA port and ``cpl_ready`` each wait in under 4 % of the cycles. A fetch then takes about 280 cycles, which is 70 cycles a frame, exactly the budget of 1 M frames/s. It splits as follows (cycles per fetch, six ports, after the register decoder change below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of a fetch
+     - Cycles
+   * - Request held, then taken by the fetch unit's arbiter
+     - 2.0
+   * - Queue-manager dequeue
+     - 7.0
+   * - DMA read request issued
+     - 2.0
+   * - Host read, from the DMA read port to the last completion beat
+     - 247
+   * - DMA completion stages and done
+     - 13
+   * - Answer beats of four descriptors
+     - 5.0
+   * - Engine registers (grant take, request, beat, busy flag)
+     - about 4
+
+The host read takes 3.5 us against the assumed host-bridge latency of 140 to 160 host cycles, because it also crosses the link both ways and waits behind the reads sent before it, which the host answers in order. Every cycle added to a fetch costs 0.36 % of the 64-byte rate, which is why each register that was added to the engine lowered ``full_64``. Two fetches outstanding per engine would double the bound, but that needs a second request context per engine in the fetch unit and answers matched to their grants, and it has not been done.
+
+Before the register decoder took posted writes at one per two cycles, a fetch took 283 cycles and every port sent 0.991 to 0.993 M frames/s. With the decoder change the fetch took about four cycles less and the same case gave 0.995 to 0.997 M frames/s, although the fetch path itself did not change. Why the register traffic lengthened the host reads was not traced. With the PHYs offering line rate in ``full_64`` every port sends 1.012 to 1.013 M frames/s, and that difference was not traced either.
+
+At 512 bytes and above every port sends one byte time per frame short of line rate (4,264 ns between frame starts at 512 bytes instead of 4,256, and 12,312 ns at 1,518 bytes instead of 12,304). The MAC transmitter keeps 13 idle bytes between frames: its GAP state runs 11 cycles (``count`` 4 to 14) and the REPORT and IDLE states take one cycle each. Ending GAP at ``count == 13`` in ``lnic_mac_tx`` gives the 12-byte gap. On a copy of the design with that one change added, ``full_512`` sent 234,962 frames/s on every port and passed. The MAC itself is not changed here.
 
 With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer, the four cycles of the fetch unit's registered interfaces and the two of the engine's. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
 

@@ -303,6 +303,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - 1 checks every event against the completions in host memory
    * - ``expect_failure TEXT``
      - the case plants a fault, and it passes only when a failure containing TEXT is reported with no failure before it. The run ends there.
+   * - ``require_line_rate tx|rx PPM``
+     - on every port in use, the wire time of its frames (the bytes, the FCS, 8 bytes of preamble and the 12-byte gap, at 8 ns a byte) from the first tenth of its frames to the last, divided by the time they took, at least 1 - PPM / 1,000,000. Frames are timed as for ``require_rate``, so a port with frames of mixed sizes passes only if no frame was spaced wider than line rate.
    * - ``at US STEP ARGS``
      - a fault or register step, listed below
 
@@ -529,15 +531,25 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - DR20, DR22
      - pass, 720 checks
    * - ``full_64``
-     - 64-byte frames both ways on all six ports, 1 M frames/s offered per port
+     - 64-byte frames both ways on all six ports, the PHYs sending at line rate (1,488,095 frames/s per port)
      - at least 1,000,000 frames/s per port each way
      - DR2
-     - fails: transmit 991,316 to 993,250 and receive 985,199 to 988,894 frames/s per port, 25 to 33 of 2,400 received frames per port dropped
+     - fails on receive: transmit 1,011,654 to 1,013,040 frames/s per port, receive 996,203 to 998,311 frames/s carried, 203 to 209 of 2,400 received frames per port dropped for want of buffer space
+   * - ``full_512``
+     - 512-byte frames both ways at line rate on all six ports
+     - 234,962 frames/s per port each way (line rate, clocks without offset)
+     -
+     - fails on transmit: 234,522 frames/s on every port, one byte time per frame longer than line rate. Receive carries 234,962 frames/s on every port with no frame dropped
+   * - ``full_mixed``
+     - frames of 512 to 1,518 bytes (uniform) both ways at line rate on all six ports
+     - every port at its frames' own line time less 1 ppm, each way (``require_line_rate``)
+     -
+     - fails on transmit: 0.99902 to 0.99905 of line rate on every port, one byte time per frame. Receive at line rate on every port with no frame dropped
    * - ``full_1518``
      - 1,518-byte frames both ways at line rate on all six ports
      - at least 81,266 frames/s per port each way (line rate less 100 ppm)
      -
-     - fails on transmit: 81,222 frames/s on every port, one byte time per frame longer than line rate. Receive carries 81,274 frames/s on every port after the first tenth, but one or two of 400 frames per port were dropped early in the run
+     - fails on transmit: 81,222 frames/s on every port, one byte time per frame longer than line rate. Receive carries 81,274 frames/s on every port with none of its 400 frames dropped
    * - ``reset_eth_tx_5us``
      - as ``reset_eth_tx`` with a 5 us lock loss
      - as ``reset_eth_tx``
@@ -598,6 +610,8 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - the collision check fires
      -
      - pass, caught at core cycle 23,215 (word 32)
+
+The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. The figures were 95.9 and 83.3 % in ``full_64``, 86.5 and 85.4 % in ``full_512``, 83.2 and 83.4 % in ``full_mixed`` and 81.5 and 82.6 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 

@@ -235,6 +235,8 @@ class Testbench {
   uint8_t last_tx_clk_ = 0;
   uint8_t last_txc_ = 0;
   uint32_t lane_state_ = 0;
+  // Flits each way while traffic runs, and those that were neither idle nor skip
+  uint64_t up_flits_ = 0, up_busy_ = 0, down_flits_ = 0, down_busy_ = 0, up_fillers_ = 0;
   double next_report_ = 50e6;
   std::chrono::steady_clock::time_point wall_start_ = std::chrono::steady_clock::now();
 #ifdef LNIC_TRACE
@@ -254,6 +256,11 @@ void Testbench::host_cycle() {
     flit = kSkipFlit;
   } else {
     flit = host_link_.transmit();
+  }
+
+  if (driver_->phase_name() == std::string("running traffic")) {
+    down_flits_++;
+    if (flit != kIdleFlit && flit != kSkipFlit) down_busy_++;
   }
 
   // Drop a link-layer flit as if it were never received
@@ -466,8 +473,16 @@ void Testbench::monitor() {
   } else if (top_->link_tx_clk != last_tx_clk_) {
     last_tx_clk_ = top_->link_tx_clk;
     deserializer_.sample(top_->link_tx_data | (static_cast<uint32_t>(top_->link_tx_frame) << 16));
+    // Idle and skip flits toward the host stop at the deserializer, which only counts them
+    bool counting = driver_->phase_name() == std::string("running traffic");
+    if (counting) up_flits_ += deserializer_.filler_marks() - up_fillers_;
+    up_fillers_ = deserializer_.filler_marks();
     Flit flit;
     while (deserializer_.pop(flit)) {
+      if (counting) {
+        up_flits_++;
+        up_busy_++;
+      }
       // Lose whole packets on the way to the host, so that only the replay timer recovers them
       if (fpga_flits_dropping_ > 0) {
         fpga_flits_dropping_--;
@@ -597,6 +612,30 @@ void Testbench::check_goals() {
         if (rate < goal.low) missing += " port " + std::to_string(port) + " (" + std::to_string(static_cast<long>(rate)) + ")";
       }
       if (!missing.empty()) missing += " below " + std::to_string(static_cast<long>(goal.low)) + " frames/s";
+    } else if (goal.kind == "line_rate") {
+      // Wire time of the frames against the time they took, over all but the first tenth
+      name = goal.name + " line rate of every port in use";
+      for (int port = 0; port < scenario_.ports; port++) {
+        const std::vector<uint64_t> &times = goal.name == "tx" ? checker_.tx_times(port) : checker_.rx_times(port);
+        const std::vector<uint32_t> &sizes = goal.name == "tx" ? checker_.tx_sizes(port) : checker_.rx_sizes(port);
+        std::vector<std::pair<uint64_t, uint32_t>> frames;
+        for (size_t k = 0; k < times.size() && k < sizes.size(); k++) frames.emplace_back(times[k], sizes[k]);
+        std::sort(frames.begin(), frames.end());
+        size_t first = frames.size() / 10;
+        double share = 0;
+        if (frames.size() >= first + 2 && frames.back().first > frames[first].first) {
+          // Each frame takes its bytes, the FCS, the preamble and the 12-byte gap at 8 ns a byte
+          double wire_ps = 0;
+          for (size_t k = first; k + 1 < frames.size(); k++)
+            wire_ps += (std::max<uint32_t>(frames[k].second, 60) + 24) * 8000.0;
+          share = wire_ps / static_cast<double>(frames.back().first - frames[first].first);
+        }
+        std::snprintf(line, sizeof line, "%s port %d: %zu frames at %.6f of line rate from frame %zu on", goal.name.c_str(),
+                      port, frames.size(), share, first);
+        progress(line);
+        if (share < 1.0 - goal.low * 1e-6) missing += " port " + std::to_string(port) + " (" + std::to_string(share) + ")";
+      }
+      if (!missing.empty()) missing += " below line rate less " + std::to_string(static_cast<long>(goal.low)) + " ppm";
     } else if (goal.kind == "bridge_release") {
       name = "eth_tx bridge access after the reset ended";
       int64_t closest = monitor_.bridge_closest_after_release();
@@ -783,6 +822,10 @@ int Testbench::run() {
               static_cast<unsigned long long>(host_link_.counters().crc_errors),
               static_cast<unsigned long long>(host_link_.counters().retrains),
               static_cast<unsigned long long>(host_link_.counters().replay_timeouts));
+  std::printf("link use while traffic ran: toward the host %llu of %llu flits (%.1f %%), from the host %llu of %llu (%.1f %%)\n",
+              static_cast<unsigned long long>(up_busy_), static_cast<unsigned long long>(up_flits_),
+              up_flits_ ? 100.0 * up_busy_ / up_flits_ : 0.0, static_cast<unsigned long long>(down_busy_),
+              static_cast<unsigned long long>(down_flits_), down_flits_ ? 100.0 * down_busy_ / down_flits_ : 0.0);
   std::printf("lanes: %llu marker errors, %llu lock losses, %llu flits with the filler mark\n",
               static_cast<unsigned long long>(deserializer_.marker_errors()),
               static_cast<unsigned long long>(deserializer_.lock_losses()),

@@ -187,6 +187,15 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
         goal.name = rest[0];
         scenario.goals.push_back(goal);
       }
+    } else if (key == "require_line_rate") {
+      // require_line_rate tx|rx PPM: each port in use carries its frames within PPM of their own line time
+      CoverageGoal goal;
+      goal.kind = "line_rate";
+      good = rest.size() == 2 && (rest[0] == "tx" || rest[0] == "rx") && number_at(1, goal.low);
+      if (good) {
+        goal.name = rest[0];
+        scenario.goals.push_back(goal);
+      }
     } else if (key == "require_count") {
       // require_count CHECK MIN, the check named as in the tally with underscores for spaces
       CoverageGoal goal;

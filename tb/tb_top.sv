@@ -110,6 +110,148 @@ module tb_top (
                `TB_ENGINE.resend_due, `TB_ENGINE.order_empty, `TB_ENGINE.head, `TB_ENGINE.tail);
   end
 
+  // Count register-bus and transmit-path cycles on +rate_probe, between core cycles
+  // +probe_from=N and +probe_to=N, and print the counts at the end of the run
+  bit     rate_probe;
+  longint probe_from = 0;
+  longint probe_to = 64'h7FFF_FFFF_FFFF_FFFF;
+  initial begin
+    rate_probe = $test$plusargs("rate_probe");
+    void'($value$plusargs("probe_from=%d", probe_from));
+    void'($value$plusargs("probe_to=%d", probe_to));
+  end
+
+  wire probing = rate_probe && core_cycle >= probe_from && core_cycle < probe_to;
+
+  `define TB_LINK dut.host_link.transaction
+  longint probe_cycles, reg_accesses, reg_backlog, reg_backlog_accesses;
+  longint reg_state_cycles [16];
+  longint link_engine_cycles [4];
+  longint link_front_waits;
+
+  always @(posedge dut.clk) if (probing) begin
+    automatic bit backlog = `TB_LINK.fifo_head != `TB_LINK.fifo_tail || `TB_LINK.engine != 2'd0;
+    probe_cycles <= probe_cycles + 1;
+    if (dut.regs.reg_req_valid && dut.regs.reg_req_ready) reg_accesses <= reg_accesses + 1;
+    if (backlog) begin
+      reg_backlog <= reg_backlog + 1;
+      reg_state_cycles[dut.regs.state] <= reg_state_cycles[dut.regs.state] + 1;
+      link_engine_cycles[`TB_LINK.engine] <= link_engine_cycles[`TB_LINK.engine] + 1;
+      if (`TB_LINK.engine == 2'd0 && !`TB_LINK.fifo_ready) link_front_waits <= link_front_waits + 1;
+      if (dut.regs.reg_req_valid && dut.regs.reg_req_ready) reg_backlog_accesses <= reg_backlog_accesses + 1;
+    end
+  end
+
+  final if (rate_probe) begin
+    $display("probe: %0d core cycles, %0d register accesses, %0d of them in %0d cycles with records waiting",
+             probe_cycles, reg_accesses, reg_backlog_accesses, reg_backlog);
+    for (int s = 0; s < 16; s++)
+      if (reg_state_cycles[s] != 0) $display("probe: decoder state %0d: %0d cycles", s, reg_state_cycles[s]);
+    for (int s = 0; s < 4; s++)
+      $display("probe: record engine state %0d: %0d cycles", s, link_engine_cycles[s]);
+    $display("probe: record engine waiting for the front entry: %0d cycles", link_front_waits);
+  end
+
+  // Descriptor fetch states of the transmit requesters, and host read times by kind
+  `define TB_FETCH dut.desc_fetch
+  `define TB_READ dut.dma.read_channel
+  longint fetch_held, fetch_taken, fetch_qm, fetch_issue, fetch_dma, fetch_deliver;
+  longint rx_fetch_busy, rx_fetches, rx_descriptors;
+  longint read_start [256];
+  longint read_sent [256];
+  bit     read_desc [256];
+  longint desc_reads, desc_queued, desc_flight, data_reads, data_queued, data_flight;
+
+  always @(posedge dut.clk) if (probing) begin
+    for (int r = 0; r < 6; r++) begin
+      if (`TB_FETCH.held[r] && !`TB_FETCH.taken[r]) fetch_held++;
+      if (`TB_FETCH.taken[r]) fetch_taken++;
+      if (`TB_FETCH.wait_qm[r]) fetch_qm++;
+      if (`TB_FETCH.wait_issue[r]) fetch_issue++;
+      if (`TB_FETCH.wait_dma[r]) fetch_dma++;
+      if (`TB_FETCH.wait_deliver[r]) fetch_deliver++;
+      if (`TB_FETCH.busy[6 + r] || `TB_FETCH.held[6 + r]) rx_fetch_busy++;
+      if (`TB_FETCH.req_valid[6 + r] && `TB_FETCH.req_ready[6 + r]) rx_fetches++;
+      if (`TB_FETCH.ans_valid[6 + r] && `TB_FETCH.ans_count != 3'd0) rx_descriptors++;
+    end
+  end
+
+  always @(posedge dut.clk) begin
+    if (`TB_READ.issue) begin
+      read_start[`TB_READ.alloc_tag] = core_cycle;
+      read_desc[`TB_READ.alloc_tag] = `TB_READ.split_desc;
+    end
+    if (`TB_READ.rd_req_valid && `TB_READ.rd_req_ready) read_sent[`TB_READ.rd_req_tag] = core_cycle;
+    if (probing && `TB_READ.cpl_valid && `TB_READ.cpl_last) begin
+      if (read_desc[`TB_READ.cpl_tag]) begin
+        desc_reads++;
+        desc_queued += read_sent[`TB_READ.cpl_tag] - read_start[`TB_READ.cpl_tag];
+        desc_flight += core_cycle - read_sent[`TB_READ.cpl_tag];
+      end else begin
+        data_reads++;
+        data_queued += read_sent[`TB_READ.cpl_tag] - read_start[`TB_READ.cpl_tag];
+        data_flight += core_cycle - read_sent[`TB_READ.cpl_tag];
+      end
+    end
+  end
+
+  final if (rate_probe) begin
+    $display("probe: transmit fetch requester cycles, six ports: held %0d, taken %0d, queue manager %0d, issue %0d, read %0d, deliver %0d",
+             fetch_held, fetch_taken, fetch_qm, fetch_issue, fetch_dma, fetch_deliver);
+    $display("probe: receive fetch requesters, six ports: %0d fetches for %0d descriptors, %0d cycles held or busy",
+             rx_fetches, rx_descriptors, rx_fetch_busy);
+    $display("probe: descriptor reads %0d, %0d cycles from issue to the port, %0d from the port to the last beat",
+             desc_reads, desc_queued, desc_flight);
+    $display("probe: data reads %0d, %0d cycles from issue to the port, %0d from the port to the last beat",
+             data_reads, data_queued, data_flight);
+  end
+
+  for (genvar p = 0; p < 6; p++) begin : probe_port
+    `define TB_TX dut.port[p].tx_engine
+    longint grants, granted, fetches, fetch_busy, descriptors, no_grant, held_wait, held_fetch, held_space;
+    longint dma_stall, mac_words, mac_stall, mac_idle, cpl_stall, frames_started, issue_wait;
+    longint drop_buffer, drop_queue;
+
+    // Name the first few receive drops of the port with their reason and time
+    always @(posedge dut.clk)
+      if (rate_probe && (dut.port[p].rx_engine.count_drop_no_buffer || dut.port[p].rx_engine.count_drop_queue)) begin
+        if (drop_buffer + drop_queue < 5)
+          $display("probe: rx port %0d dropped a frame (%s) at core cycle %0d", p,
+                   dut.port[p].rx_engine.count_drop_queue ? "queue" : "no buffer", core_cycle);
+        if (dut.port[p].rx_engine.count_drop_no_buffer) drop_buffer <= drop_buffer + 1;
+        if (dut.port[p].rx_engine.count_drop_queue) drop_queue <= drop_queue + 1;
+      end
+
+    always @(posedge dut.clk) if (probing) begin
+      if (`TB_TX.grant_valid && `TB_TX.grant_ready) begin
+        grants <= grants + 1;
+        granted <= granted + longint'(`TB_TX.grant.frames);
+      end
+      if (`TB_TX.fetch_req_valid && `TB_TX.fetch_req_ready) fetches <= fetches + 1;
+      if (`TB_TX.fetch_busy) fetch_busy <= fetch_busy + 1;
+      if (`TB_TX.answer_entry) descriptors <= descriptors + 1;
+      if (!`TB_TX.grant_valid && !`TB_TX.held_valid) no_grant <= no_grant + 1;
+      if (`TB_TX.held_valid && !`TB_TX.grant_done) held_wait <= held_wait + 1;
+      if (`TB_TX.held_valid && !`TB_TX.grant_done && `TB_TX.fetch_busy) held_fetch <= held_fetch + 1;
+      if (`TB_TX.held_valid && !`TB_TX.grant_done && `TB_TX.free_count < 5'd4) held_space <= held_space + 1;
+      if (`TB_TX.dma_req_valid && !`TB_TX.dma_req_ready) dma_stall <= dma_stall + 1;
+      if (`TB_TX.issue_step == 2'd3 && !`TB_TX.issue_go) issue_wait <= issue_wait + 1;
+      if (`TB_TX.tx_valid && `TB_TX.tx_ready) mac_words <= mac_words + 1;
+      if (`TB_TX.tx_valid && !`TB_TX.tx_ready) mac_stall <= mac_stall + 1;
+      if (!`TB_TX.tx_valid) mac_idle <= mac_idle + 1;
+      if (`TB_TX.tx_valid && `TB_TX.tx_ready && `TB_TX.tx_first) frames_started <= frames_started + 1;
+      if (`TB_TX.cpl_valid && !`TB_TX.cpl_ready) cpl_stall <= cpl_stall + 1;
+    end
+
+    final if (rate_probe)
+      $display("probe: rx port %0d: %0d drops for no buffer, %0d for the queue", p, drop_buffer, drop_queue);
+
+    final if (rate_probe)
+      $display("probe: tx port %0d: %0d frames, grants %0d for %0d frames, fetches %0d busy %0d, descriptors %0d, no grant %0d, held %0d (fetch busy %0d, no space %0d), issue wait %0d, dma stall %0d, mac words %0d stall %0d idle %0d, cpl stall %0d",
+               p, frames_started, grants, granted, fetches, fetch_busy, descriptors, no_grant, held_wait, held_fetch,
+               held_space, issue_wait, dma_stall, mac_words, mac_stall, mac_idle, cpl_stall);
+  end
+
   // Report every edge of the domain resets: 0 core, 1 link_rx, 2 link_tx, 3 eth_tx, 8 + p eth_rx p
   `define TB_RESET_TAP(D, SIGNAL) \
     always @(SIGNAL) tb_domain_reset(D, int'(SIGNAL), core_cycle);

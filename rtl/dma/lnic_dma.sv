@@ -2,7 +2,9 @@
 
 module lnic_dma
   import lnic_pkg::*;
-(
+#(
+  parameter int DATA_WINDOW = 8192
+) (
   input  logic                                 clk,
   input  logic                                 rst_n,
 
@@ -90,19 +92,24 @@ module lnic_dma
   // Hold the transmit clients back while a descriptor read waits. A frame read takes up to
   // seven tags, so in round-robin a 16-byte descriptor read waited behind several frames.
   logic [PORTS-1:0] tx_read_open;
+  logic [PORTS-1:0] tx_read_allowed;
+  logic             data_open;
 
   assign tx_read_open = desc_read_valid ? '0 : '1;
-  assign read_valid   = {desc_read_valid, tx_read_valid & tx_read_open};
+
+  // Hold them back as well while the window of frame data in flight is full
+  assign tx_read_allowed = tx_read_open & {PORTS{data_open}};
+  assign read_valid   = {desc_read_valid, tx_read_valid & tx_read_allowed};
   assign read_req   = {desc_read_req, tx_read_req};
 
-  assign tx_read_ready        = read_ready[PORTS-1:0] & tx_read_open;
+  assign tx_read_ready        = read_ready[PORTS-1:0] & tx_read_allowed;
   assign desc_read_ready      = read_ready[PORTS];
   assign tx_read_done_valid   = read_done_valid[PORTS-1:0];
   assign desc_read_done_valid = read_done_valid[PORTS];
   assign tx_read_done         = {PORTS{read_done}};
   assign desc_read_done       = read_done;
 
-  lnic_dma_read #(.CLIENTS(READ_CLIENTS)) read_channel (
+  lnic_dma_read #(.CLIENTS(READ_CLIENTS), .DATA_WINDOW(DATA_WINDOW)) read_channel (
     .clk              (clk),
     .rst_n            (rst_n),
     .req_valid        (read_valid),
@@ -123,6 +130,7 @@ module lnic_dma
     .cpl_last         (cpl_last),
     .cpl_bytes        (cpl_bytes),
     .link_down        (link_down),
+    .data_open        (data_open),
     .buf_wr_valid     (txb_wr_valid),
     .buf_wr_address   (txb_wr_address),
     .buf_wr_data      (txb_wr_data),

@@ -4,6 +4,7 @@ module lnic_dma_read
   import lnic_pkg::*;
 #(
   parameter int CLIENTS = 7,
+  parameter int DATA_WINDOW = 8192,
   localparam int CLIENT_BITS = $clog2(CLIENTS)
 ) (
   input  logic                         clk,
@@ -30,6 +31,7 @@ module lnic_dma_read
   input  logic [4:0]                   cpl_bytes,
 
   input  logic                         link_down,
+  output logic                         data_open,
 
   output logic                         buf_wr_valid,
   output logic [BUF_ADDR_BITS-1:0]     buf_wr_address,
@@ -490,6 +492,42 @@ module lnic_dma_read
     desc_wr_address <= place_address[BUF_ADDR_BITS-1:4];
     desc_wr_data    <= place_data;
   end
+
+  // Count the frame-data bytes requested from the host and not yet returned. The host answers
+  // reads in order, so every byte in flight delays a descriptor read issued after it. New data
+  // requests wait while a frame of the largest size could take the count past the window.
+  logic [15:0] data_in_flight;
+  logic [10:0] data_gained;
+  logic [10:0] data_refused;
+  logic [8:0]  data_returned;
+
+  // Register each cycle's changes first, so that the sum starts at flip-flops. A request is
+  // counted two cycles after its acceptance, and the next acceptance is at least three cycles
+  // after it, so the window is never passed by more than the one request it lets through.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      data_gained   <= '0;
+      data_refused  <= '0;
+      data_returned <= '0;
+    end else begin
+      data_gained   <= accept && chosen.dest != DMA_DEST_DESC ? chosen.length : '0;
+      data_refused  <= reject && !split_desc ? split_remaining : '0;
+      data_returned <= release_tag && place_owned && !place_entry.desc ? 9'(place_entry.length_m1) + 9'd1 : '0;
+    end
+
+  // Clear the count at link_down, when every read in flight is errored. The read left offered
+  // at the pulse was never counted after it, so its completion returns nothing.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      data_in_flight <= '0;
+      data_open      <= 1'b1;
+    end else if (down) begin
+      data_in_flight <= '0;
+      data_open      <= 1'b1;
+    end else begin
+      data_in_flight <= data_in_flight + 16'(data_gained) - 16'(data_refused) - 16'(data_returned);
+      data_open      <= data_in_flight <= 16'(DATA_WINDOW - 32'(MAX_LENGTH));
+    end
 
   // Tag allocation; at link_down every tag is freed except one still offered
   logic [TAGS-1:0] down_free;

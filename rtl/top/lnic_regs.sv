@@ -129,8 +129,8 @@ module lnic_regs
     RG_SEND,
     RG_WAIT,
     RG_SCHED,
-    RG_ARM_EVENT,
-    RG_RESPOND
+    RG_RESPOND,
+    RG_POST
   } state_e;
 
   typedef enum logic [2:0] {
@@ -150,6 +150,7 @@ module lnic_regs
   logic [31:0]   response_data;
   logic [3:0]    response_status;
   logic [7:0]    clear_index;
+  logic          drained;
 
   // Global registers
   logic [5:0]    error_status;
@@ -181,26 +182,65 @@ module lnic_regs
   qm_id_e      queue_manager;
   logic [11:0] queue_index;
 
-  always_comb begin
-    queue_window  = 1'b1;
-    queue_manager = QM_TXQ;
-    queue_index   = {2'd0, address[14:5]};
-    case (address[23:15])
-      9'h040: queue_manager = QM_RXQ;
-      9'h050: queue_manager = QM_TXCQ;
-      9'h060: queue_manager = QM_RXCQ;
+  typedef struct packed {
+    logic        window;
+    qm_id_e      manager;
+    logic [11:0] index;
+    qm_op_e      op;
+    logic        writable;
+  } queue_access_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic queue_access_t queue_decode(input logic [23:0] where, input logic write,
+                                                 input logic [31:0] value);
+  /* verilator lint_on UNUSEDSIGNAL */
+    queue_access_t result;
+    logic          ring_queue;
+
+    result.window  = 1'b1;
+    result.manager = QM_TXQ;
+    result.index   = {2'd0, where[14:5]};
+    case (where[23:15])
+      9'h040: result.manager = QM_RXQ;
+      9'h050: result.manager = QM_TXCQ;
+      9'h060: result.manager = QM_RXCQ;
       9'h070: begin
-        queue_manager = QM_EQ;
-        queue_window  = address[14:13] == 2'b00;
+        result.manager = QM_EQ;
+        result.window  = where[14:13] == 2'b00;
       end
       default: begin
-        queue_index  = address[16:5];
-        queue_window = address[23:17] == 7'h08;
+        result.index  = where[16:5];
+        result.window = where[23:17] == 7'h08;
       end
     endcase
-    if (address[4:2] == 3'd7)
-      queue_window = 1'b0;
-  end
+    if (where[4:2] == 3'd7 || where[1:0] != 2'b00)
+      result.window = 1'b0;
+
+    // Turn the access into its operation
+    ring_queue      = result.manager == QM_TXQ || result.manager == QM_RXQ;
+    result.writable = 1'b1;
+    result.op       = QOP_REG_READ;
+    if (write) begin
+      result.op = QOP_REG_WRITE;
+      case ({where[4:2], 2'b00})
+        QREG_CONTROL:  if (value[31]) result.op = QOP_INIT;
+        QREG_PRODUCER: if (ring_queue) result.op = QOP_DOORBELL;
+                       else result.writable = 1'b0;
+        QREG_CONSUMER: if (!ring_queue) result.op = QOP_ARM;
+                       else result.writable = 1'b0;
+        QREG_STATUS:   result.writable = 1'b0;
+        default: ;
+      endcase
+    end
+    return result;
+  endfunction
+
+  queue_access_t held_queue;
+
+  assign held_queue    = queue_decode(address, request.write, request.data);
+  assign queue_window  = held_queue.window;
+  assign queue_manager = held_queue.manager;
+  assign queue_index   = held_queue.index;
 
   // Decode the access
   access_e    decoded_access;
@@ -209,9 +249,6 @@ module lnic_regs
   logic [4:0] decoded_source;
 
   always_comb begin
-    logic ring_queue;
-    logic writable;
-
     decoded_access = AC_NONE;
     decoded_ext    = EXT_ETH_TX;
 
@@ -257,24 +294,9 @@ module lnic_regs
       endcase
     end
 
-    // Turn a queue access into its operation
-    ring_queue = queue_manager == QM_TXQ || queue_manager == QM_RXQ;
-    writable   = 1'b1;
-    decoded_op = QOP_REG_READ;
-    if (request.write) begin
-      decoded_op = QOP_REG_WRITE;
-      case ({address[4:2], 2'b00})
-        QREG_CONTROL:  if (request.data[31]) decoded_op = QOP_INIT;
-        QREG_PRODUCER: if (ring_queue) decoded_op = QOP_DOORBELL;
-                       else writable = 1'b0;
-        QREG_CONSUMER: if (!ring_queue) decoded_op = QOP_ARM;
-                       else writable = 1'b0;
-        QREG_STATUS:   writable = 1'b0;
-        default: ;
-      endcase
-    end
+    decoded_op = held_queue.op;
     if (queue_window)
-      decoded_access = writable ? AC_QUEUE : AC_REFUSED;
+      decoded_access = held_queue.writable ? AC_QUEUE : AC_REFUSED;
 
     // Every register is word aligned, anything else is unmapped
     if (address[1:0] != 2'b00)
@@ -325,7 +347,7 @@ module lnic_regs
       delay_select    <= 1'b0;
     end else begin
       port_write <= '0;
-      if (state == RG_DECODE) begin
+      if (state == RG_DECODE && drained) begin
         access          <= decoded_access;
         ext_index       <= decoded_ext;
         response_source <= decoded_source;
@@ -346,8 +368,100 @@ module lnic_regs
     end
   end
 
-  assign qm_req = '{op: queue_op, queue: queue_number, field: address[4:2], value: request.data,
-                    count: 3'd0, requester: REQUESTER};
+  // Spot a posted queue write as it is taken, so that it is answered in the next cycle
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_access_t offered_queue;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          offered_post;
+
+  assign offered_queue = queue_decode(reg_req.address, reg_req.write, reg_req.data);
+  assign offered_post  = reg_req.write && offered_queue.window && offered_queue.writable;
+
+  // Count the operations in flight in each queue manager
+  logic [4:0]      own_answer;
+  logic [4:0][3:0] in_flight;
+
+  always_comb
+    for (int manager = 0; manager < 5; manager++)
+      own_answer[manager] = qm_rsp_valid[manager] && qm_rsp[manager].requester == REQUESTER;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      in_flight <= '0;
+    else
+      for (int manager = 0; manager < 5; manager++)
+        in_flight[manager] <= in_flight[manager] + 4'(qm_req_valid[manager] && qm_req_ready[manager])
+                              - 4'(own_answer[manager]);
+  end
+
+  // Keep arm events waiting for the event writer. Every arm in flight has a place reserved, so
+  // the queue never overflows.
+  localparam int ARM_PLACES = 4;
+
+  typedef struct packed {
+    logic [1:0]  manager;
+    logic [11:0] source;
+    logic [15:0] pointer;
+    logic [11:0] target;
+  } arm_event_t;
+
+  arm_event_t  arm_events [ARM_PLACES];
+  logic [1:0]  arm_head;
+  logic [1:0]  arm_tail;
+  logic [2:0]  arm_waiting;
+  logic [2:0]  arm_reserved;
+  logic        arm_push;
+  logic        arm_pop;
+  logic        arm_quiet;
+  arm_event_t  arm_answer;
+
+  // Only the completion and event queue managers answer an ARM, and the managers answer a fixed
+  // number of cycles after they take an operation, so two answers of the decoder never meet.
+  always_comb begin
+    arm_push   = 1'b0;
+    arm_quiet  = 1'b0;
+    arm_answer = '0;
+    for (int manager = int'(QM_TXCQ); manager <= int'(QM_EQ); manager++)
+      if (own_answer[manager] && qm_rsp[manager].op == QOP_ARM) begin
+        arm_push   = qm_rsp[manager].raise_event;
+        arm_quiet  = !qm_rsp[manager].raise_event;
+        arm_answer = '{manager: 2'(manager - QM_TXCQ), source: qm_rsp[manager].queue,
+                       pointer: qm_rsp[manager].pointer, target: qm_rsp[manager].target};
+      end
+  end
+
+  assign arm_pop = arm_waiting != '0 && (!aev_valid || aev_ready);
+
+  always_ff @(posedge clk)
+    if (arm_push)
+      arm_events[arm_tail] <= arm_answer;
+
+  // Issue queue operations from one register, so that every manager sees them in bus order
+  qm_request_t issue;
+  logic        issue_arm;
+  logic        post_issue;
+
+  assign qm_req     = issue;
+  assign issue_arm  = held_queue.op == QOP_ARM;
+  assign post_issue = state == RG_POST && qm_req_valid == '0
+                      && (!issue_arm || arm_reserved != 3'(ARM_PLACES));
+  assign drained    = in_flight == '0 && qm_req_valid == '0 && arm_reserved == '0 && !aev_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_head     <= '0;
+      arm_tail     <= '0;
+      arm_waiting  <= '0;
+      arm_reserved <= '0;
+    end else begin
+      if (arm_push)
+        arm_tail <= arm_tail + 2'd1;
+      if (arm_pop)
+        arm_head <= arm_head + 2'd1;
+      arm_waiting  <= arm_waiting + 3'(arm_push) - 3'(arm_pop);
+      arm_reserved <= arm_reserved + 3'(post_issue && issue_arm) - 3'(arm_pop) - 3'(arm_quiet);
+    end
+  end
 
   // Drive the outside units from a copy of the request
   // The copy carries keep so that Yosys does not merge it with the decoder's own request
@@ -489,27 +603,6 @@ module lnic_regs
       response_data <= source_data;
   end
 
-  // Only the completion and event queue managers answer an ARM, so its event fields
-  // choose among those three.
-  logic        arm_raise;
-  logic [11:0] arm_target;
-  logic [15:0] arm_pointer;
-
-  always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    qm_response_t arm_answer;
-    /* verilator lint_on UNUSEDSIGNAL */
-    if (qm_index[2])
-      arm_answer = qm_rsp[QM_EQ];
-    else if (qm_index[0])
-      arm_answer = qm_rsp[QM_RXCQ];
-    else
-      arm_answer = qm_rsp[QM_TXCQ];
-    arm_raise   = arm_answer.raise_event;
-    arm_target  = arm_answer.target;
-    arm_pointer = arm_answer.pointer;
-  end
-
   // Run the access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -522,6 +615,7 @@ module lnic_regs
       reg_rsp_valid      <= 1'b0;
       reg_rsp            <= '0;
       qm_req_valid       <= '0;
+      issue              <= '0;
       ext_req_valid      <= '0;
       sched_enable_valid <= '0;
       aev_valid          <= 1'b0;
@@ -539,6 +633,22 @@ module lnic_regs
       if (ecc_inject_done)
         ecc_inject[31] <= 1'b0;
 
+      if ((qm_req_valid & qm_req_ready) != '0)
+        qm_req_valid <= '0;
+
+      // Hand the oldest arm event to the event writer
+      if (aev_valid && aev_ready)
+        aev_valid <= 1'b0;
+      if (arm_pop) begin
+        aev_valid     <= 1'b1;
+        aev_interrupt <= arm_events[arm_head].manager == 2'(QM_EQ - QM_TXCQ);
+        aev_queue     <= arm_events[arm_head].target[EQ_BITS-1:0];
+        aev_kind      <= arm_events[arm_head].manager == 2'(QM_RXCQ - QM_TXCQ) ? EV_RX_CPL : EV_TX_CPL;
+        aev_source    <= arm_events[arm_head].source;
+        aev_pointer   <= arm_events[arm_head].pointer;
+        aev_vector    <= 16'(arm_events[arm_head].target);
+      end
+
       case (state)
         RG_CLEAR: begin
           clear_index <= clear_index + 8'd1;
@@ -550,16 +660,36 @@ module lnic_regs
 
         RG_IDLE: begin
           if (reg_req_valid) begin
-            request         <= reg_req;
-            reg_req_ready   <= 1'b0;
-            state           <= RG_DECODE;
+            request       <= reg_req;
+            reg_req_ready <= 1'b0;
+            state         <= RG_DECODE;
+
+            // Answer a posted queue write at once, since nothing in its answer reaches the host
+            if (offered_post) begin
+              reg_rsp_valid <= 1'b1;
+              reg_rsp       <= {32'd0, ST_OK};
+              state         <= RG_POST;
+            end
           end
         end
 
+        RG_POST: begin
+          if (post_issue) begin
+            issue         <= '{op: held_queue.op, queue: held_queue.index, field: address[4:2],
+                               value: request.data, count: 3'd0, requester: REQUESTER};
+            reg_req_ready <= 1'b1;
+            state         <= RG_IDLE;
+            qm_req_valid[held_queue.manager] <= 1'b1;
+          end
+        end
+
+        // Let every posted operation finish before any other access, so that a read sees
+        // their effects, their error bits and their arm events
         RG_DECODE: begin
           response_status <= ST_OK;
           wait_cycles     <= '0;
-          state           <= RG_EXECUTE;
+          if (drained)
+            state <= RG_EXECUTE;
         end
 
         RG_EXECUTE: begin
@@ -579,6 +709,8 @@ module lnic_regs
               state                    <= RG_SEND;
             end
             AC_QUEUE: begin
+              issue                  <= '{op: queue_op, queue: queue_number, field: address[4:2],
+                                          value: request.data, count: 3'd0, requester: REQUESTER};
               qm_req_valid[qm_index] <= 1'b1;
               state                  <= RG_SEND;
             end
@@ -601,18 +733,6 @@ module lnic_regs
           if (answer_valid) begin
             response_status <= answer_status;
             state           <= RG_RESPOND;
-
-            // Pass the event of an arm that finds entries already waiting
-            if (queue_op == QOP_ARM && arm_raise) begin
-              aev_valid     <= 1'b1;
-              aev_interrupt <= qm_index == QM_EQ;
-              aev_queue     <= arm_target[EQ_BITS-1:0];
-              aev_kind      <= (qm_index == QM_RXCQ) ? EV_RX_CPL : EV_TX_CPL;
-              aev_source    <= queue_number;
-              aev_pointer   <= arm_pointer;
-              aev_vector    <= 16'(arm_target);
-              state         <= RG_ARM_EVENT;
-            end
           end else if (wait_cycles == 13'(TIMEOUT_CYCLES)) begin
             response_status <= ST_TIMEOUT;
             state           <= RG_RESPOND;
@@ -623,13 +743,6 @@ module lnic_regs
           if (sched_enable_ready[port]) begin
             sched_enable_valid <= '0;
             state              <= RG_RESPOND;
-          end
-        end
-
-        RG_ARM_EVENT: begin
-          if (aev_ready) begin
-            aev_valid <= 1'b0;
-            state     <= RG_RESPOND;
           end
         end
 
@@ -653,8 +766,13 @@ module lnic_regs
   logic [5:0] error_clear;
   logic       doorbell_rejected;
 
-  assign doorbell_rejected = state == RG_WAIT && answer_valid && queue_op == QOP_DOORBELL
-                          && answer_status == ST_REFUSED;
+  always_comb begin
+    doorbell_rejected = 1'b0;
+    for (int manager = int'(QM_TXQ); manager <= int'(QM_RXQ); manager++)
+      if (own_answer[manager] && qm_rsp[manager].op == QOP_DOORBELL
+          && qm_rsp[manager].status == ST_REFUSED)
+        doorbell_rejected = 1'b1;
+  end
 
   assign error_clear = (state == RG_EXECUTE && access == AC_GLOBAL && request.write
                         && word == GW_ERROR_STATUS) ? request.data[5:0] : '0;

@@ -200,6 +200,7 @@ void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_
     check_gate(port, entry.first, time_ps);
     entry.second.pop_front();
     tx_times_[port].push_back(time_ps);
+    tx_sizes_[port].push_back(static_cast<uint32_t>(data.size()));
     pass("transmit frame");
     return;
   }
@@ -495,6 +496,7 @@ void Checker::rx_completion(int cq, uint16_t position, u128 raw, const Bytes &bu
   if (good) {
     pass("receive completion");
     rx_times_[item.port].push_back(rx_wire_time ? rx_wire_time(item.port, item.sequence) : now_ps);
+    rx_sizes_[item.port].push_back(static_cast<uint32_t>(item.frame.size()));
   }
 
   managers_[1]->dequeue(cpl.queue, 1, true);

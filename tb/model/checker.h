@@ -113,6 +113,9 @@ class Checker {
   // Times of frames sent and of receive completions, per port, for the rate checks
   const std::vector<uint64_t> &tx_times(int port) const { return tx_times_[port]; }
   const std::vector<uint64_t> &rx_times(int port) const { return rx_times_[port]; }
+  // Frame sizes without FCS, in the order of the times above
+  const std::vector<uint32_t> &tx_sizes(int port) const { return tx_sizes_[port]; }
+  const std::vector<uint32_t> &rx_sizes(int port) const { return rx_sizes_[port]; }
 
   QueueManager &qm(int id) { return *managers_[id]; }
   const QueueManager &qm(int id) const { return *managers_[id]; }
@@ -190,6 +193,8 @@ class Checker {
   std::vector<uint64_t> cut_times_;
   std::array<std::vector<uint64_t>, 6> tx_times_;
   std::array<std::vector<uint64_t>, 6> rx_times_;
+  std::array<std::vector<uint32_t>, 6> tx_sizes_;
+  std::array<std::vector<uint32_t>, 6> rx_sizes_;
   uint32_t error_vector_ = 0;
   int error_interrupts_allowed_ = 0;
   int doorbells_refused_ = 0;

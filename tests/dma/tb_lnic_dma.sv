@@ -68,7 +68,11 @@ module tb_lnic_dma;
   logic                                wr_first;
   logic                                wr_last;
 
-  lnic_dma dut (.*);
+  // Run with a wider window of frame data than the design's, so that the traffic below, with
+  // at most two requests per client, can still take all 64 tags
+  localparam int DATA_WINDOW = 16384;
+
+  lnic_dma #(.DATA_WINDOW(DATA_WINDOW)) dut (.*);
 
   always #5 clk = ~clk;
 
@@ -109,6 +113,7 @@ module tb_lnic_dma;
   read_job_t  read_jobs [READ_CLIENTS][2];
   host_read_t expected_reads [$];
   host_read_t open_reads [$];
+  int         most_data = 0;
   logic [7:0] tx_shadow [BUFFER_SIZE];
   bit         tx_known [BUFFER_SIZE];
   logic [127:0] desc_store [BUFFER_SIZE/16];
@@ -512,6 +517,17 @@ module tb_lnic_dma;
             fail($sformatf("tag %0d reused while its completion runs", rd_req_tag));
           item.tag = rd_req_tag;
           open_reads.push_back(item);
+
+          // Frame data in flight stays inside the window, give or take the read left offered at a link_down
+          begin
+            int data_bytes;
+            data_bytes = answering && answer.client < PORTS ? answer.length : 0;
+            foreach (open_reads[i])
+              if (open_reads[i].client < PORTS) data_bytes += open_reads[i].length;
+            if (data_bytes > most_data) most_data = data_bytes;
+            if (data_bytes > DATA_WINDOW + 256)
+              fail($sformatf("%0d bytes of frame data in flight, window %0d", data_bytes, DATA_WINDOW));
+          end
           if (open_reads.size() + int'(answering) > most_open)
             most_open = open_reads.size() + int'(answering);
           if (item.orphan) orphans_answered++;
@@ -876,6 +892,7 @@ module tb_lnic_dma;
         $display("tb_lnic_dma: %0d link downs, %0d orphan reads (%0d answered), %0d reads taken with link_down, %0d resets, at most %0d reads outstanding",
                  link_downs, orphans, orphans_answered, taken_at_down, resets, most_open);
         $display("tb_lnic_dma: %0d cycles with a descriptor read and a frame read both waiting", desc_contended);
+        $display("tb_lnic_dma: at most %0d bytes of frame data in flight, window %0d", most_data, DATA_WINDOW);
         $display("tb_lnic_dma: shortest latencies: request to first read %0d, last beat to done %0d, request to first write beat %0d",
                  first_read_latency, done_latency, first_beat_latency);
         if (read_ok < 1000 || write_ok < 1000 || read_link < 10 || read_error < 10

@@ -81,6 +81,8 @@ module tb_regs;
   // Queue-manager stand-in: answer four cycles later with a tag of the request
   qm_request_t last_qm;
   int          qm_requests = 0;
+  int          qm_answers = 0;
+  qm_request_t qm_log [$];
   bit          raise_next = 1'b0;
   bit          refuse_next = 1'b0;
 
@@ -90,8 +92,11 @@ module tb_regs;
       if (rst_n && qm_req_valid[manager] && qm_req_ready[manager]) begin
         automatic qm_request_t request = qm_req;
         automatic int which = manager;
+        automatic bit refuse = refuse_next;
+        automatic bit raise = raise_next;
         last_qm = request;
         qm_requests++;
+        qm_log.push_back(request);
         fork
           begin
             qm_response_t answer;
@@ -100,13 +105,14 @@ module tb_regs;
             answer.op = request.op;
             answer.queue = request.queue;
             answer.requester = request.requester;
-            answer.status = refuse_next ? ST_REFUSED : ST_OK;
+            answer.status = refuse ? ST_REFUSED : ST_OK;
             answer.read_data = {4'(which), 1'b0, request.field, 12'(request.queue), 12'h5a5};
-            answer.raise_event = raise_next;
+            answer.raise_event = raise;
             answer.target = 12'h021;
             answer.pointer = 16'h0007;
             qm_rsp[which] <= answer;
             qm_rsp_valid[which] <= 1'b1;
+            qm_answers++;
           end
         join_none
       end
@@ -177,14 +183,63 @@ module tb_regs;
                               input int field);
     reg_response_t answer;
     int requests_before = qm_requests;
+    int waited = 0;
     access(write, address, data, answer);
+    while (write && qm_requests == requests_before && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
     check(qm_requests == requests_before + 1, $sformatf("one operation for %06x", address));
     check(last_qm.op == op && last_qm.queue == queue && last_qm.field == field
           && (!write || last_qm.value == data),
           $sformatf("operation for %06x: op %0d queue %0d field %0d", address, last_qm.op,
                     last_qm.queue, last_qm.field));
-    check(answer.data == {4'(manager), 1'b0, 3'(field), 12'(queue), 12'h5a5},
-          $sformatf("answer for %06x came from the right manager", address));
+    if (write)
+      check(answer.data == 32'h0 && answer.status == ST_OK,
+            $sformatf("posted write to %06x answered ST_OK when taken", address));
+    else
+      check(answer.data == {4'(manager), 1'b0, 3'(field), 12'(queue), 12'h5a5},
+            $sformatf("answer for %06x came from the right manager", address));
+  endtask
+
+  // Log the source of every arm event the event writer takes
+  logic [11:0] arm_log [$];
+
+  always @(posedge clk)
+    if (rst_n && aev_valid && aev_ready) arm_log.push_back(aev_source);
+
+  // Wait a bounded time for the arm event
+  task automatic wait_arm_event();
+    int waited = 0;
+    while (!aev_valid && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(aev_valid, "arm event offered");
+  endtask
+
+  // Offer posted writes back to back and return the cycles between the first and last take
+  task automatic post_burst(input logic [23:0] addresses [], input logic [31:0] values [],
+                            output int cycles);
+    int first_take = -1;
+    int count = 0;
+    int cycle = 0;
+    @(negedge clk);
+    while (count < addresses.size()) begin
+      bit taken;
+      reg_req_valid = 1'b1;
+      reg_req = '{write: 1'b1, address: addresses[count], data: values[count]};
+      #1 taken = reg_req_ready;
+      @(posedge clk);
+      if (taken) begin
+        if (first_take < 0) first_take = cycle;
+        count++;
+        cycles = cycle - first_take;
+      end
+      @(negedge clk);
+      cycle++;
+    end
+    reg_req_valid = 1'b0;
   endtask
 
   // Values written to every port register, and what each must read back
@@ -353,19 +408,81 @@ module tb_regs;
     // An arm that finds entries already waiting passes its event on
     raise_next = 1'b1;
     queue_expect(24'h300000 + 32 * 12 + 24'h14, 1'b1, 32'h8000_0003, QM_RXCQ, QOP_ARM, 12, 5);
+    wait_arm_event();
     check(aev_source == 12 && aev_queue == 9'h021 && aev_kind == EV_RX_CPL && !aev_interrupt
           && aev_pointer == 16'h0007, "arm event of a receive completion queue");
+    @(negedge clk);
     queue_expect(24'h380000 + 32 * 3 + 24'h14, 1'b1, 32'h8000_0003, QM_EQ, QOP_ARM, 3, 5);
+    wait_arm_event();
     check(aev_interrupt && aev_vector == 16'h0021, "arm interrupt of an event queue");
     raise_next = 1'b0;
 
     // A refused doorbell sets its error bit
     write_expect(24'h000010, 32'h3F, ST_OK);
     refuse_next = 1'b1;
-    access(1'b1, 24'h100000 + 32 * 2 + 24'h10, 32'h0000_9999, answer);
-    check(answer.status == ST_REFUSED, "doorbell refused");
+    queue_expect(24'h100000 + 32 * 2 + 24'h10, 1'b1, 32'h0000_9999, QM_TXQ, QOP_DOORBELL, 2, 4);
     refuse_next = 1'b0;
     read_expect(24'h000010, 32'h00000008, ST_OK);
+
+    // Posted writes back to back, in order, and a read that waits for their answers
+    $display("phase 6b: posted writes back to back");
+    begin
+      logic [23:0] addresses [];
+      logic [31:0] values [];
+      int          cycles;
+      int          log_before;
+      addresses = new[12];
+      values    = new[12];
+      for (int index = 0; index < 12; index++) begin
+        case (index % 3)
+          0: addresses[index] = 24'h100000 + 24'(32 * (100 + index)) + 24'h10;
+          1: addresses[index] = 24'h200000 + 24'(32 * (10 + index)) + 24'h10;
+          default: addresses[index] = 24'h280000 + 24'(32 * (20 + index)) + 24'h14;
+        endcase
+        values[index] = 32'h0000_0100 + 32'(index);
+      end
+      log_before = qm_log.size();
+      arm_log.delete();
+      raise_next = 1'b1;
+      post_burst(addresses, values, cycles);
+      check(cycles <= 2 * 11, $sformatf("12 posted writes taken in %0d cycles, at most 22", cycles));
+      read_expect(24'h100000 + 32 * 100 + 24'h04, {4'(QM_TXQ), 1'b0, 3'd1, 12'd100, 12'h5a5}, ST_OK);
+      raise_next = 1'b0;
+      check(qm_answers == qm_requests, "read answered after every posted operation");
+      for (int index = 0; index < 12; index++)
+        check(qm_log[log_before + index].value == values[index]
+              && qm_log[log_before + index].op == (index % 3 == 2 ? QOP_ARM : QOP_DOORBELL),
+              $sformatf("posted write %0d reached its manager in bus order", index));
+      check(arm_log.size() == 4, $sformatf("%0d arm events passed on, 4 expected", arm_log.size()));
+      for (int index = 0; index < 4 && index < arm_log.size(); index++)
+        check(arm_log[index] == 12'(22 + 3 * index),
+              $sformatf("arm event %0d in order, source %0d", index, arm_log[index]));
+    end
+
+    // A queue manager that holds off its ready holds the next posted write
+    begin
+      logic [23:0] addresses [];
+      logic [31:0] values [];
+      int          cycles;
+      addresses = new[3];
+      values    = new[3];
+      for (int index = 0; index < 3; index++) begin
+        addresses[index] = 24'h100000 + 24'(32 * (200 + index)) + 24'h10;
+        values[index]    = 32'(index);
+      end
+      fork
+        begin
+          qm_req_ready[QM_TXQ] = 1'b0;
+          repeat (10) @(negedge clk);
+          qm_req_ready[QM_TXQ] = 1'b1;
+        end
+        post_burst(addresses, values, cycles);
+      join
+      check(cycles >= 8, $sformatf("posted writes waited for the manager, %0d cycles", cycles));
+      read_expect(24'h100000 + 32 * 202 + 24'h04, {4'(QM_TXQ), 1'b0, 3'd1, 12'd202, 12'h5a5}, ST_OK);
+      check(qm_log[qm_log.size() - 2].queue == 202 && qm_log[qm_log.size() - 2].value == 2,
+            "last held write reached the manager");
+    end
 
     // Reset in mid-access, then an access in the first cycle after it
     $display("phase 7: reset");

@@ -32,7 +32,7 @@ Met:
 - Every clock is met at grade 8 on two seeds, with the full LPF and no allow-fail or allow-unconstrained option. The netlist of `8742164` fills 61,625 of 83,640 LUT sites (74 %), 43,228 flops and 197 of 208 block RAMs. On seed 3, the committed seed, the core reaches 74.83 MHz (70), eth_tx 131.10 (125), link_rx 249.38 and link_tx 244.62 (140.02) and the slowest RGMII receive clock 158.50 (125); on seed 4 the core reaches 78.11, eth_tx 148.37, link_rx 164.18, link_tx 232.50 and the slowest receive clock 140.94 MHz. Router1 took 1,937 and 2,468 s. The routed configuration of seed 3 packs with `ecppack`.
 - No hold miss and every crossing classified and within its bound on both closing seeds: `flow/check_hold.py` judged 119,902 register inputs (worst slack 0.027 ns) and `flow/check_crossings.py` passed all 1,341 crossings and 64 Gray buses. The first route had failed 148 crossings in the link physical layer (`runs/2026-12-21-second-route-74c24f7.rst`).
 - Every top-level case outside the two full-length runs passes at the pins: smoke, ci_short, stalls, link_errors, retrain, link_down, cold_restart, rx_clock_stop, phy_drift, reset_eth_tx, reset_eth_rx, warm_replay_once, quiesce_parked, parked_order, dr1_qm_pairs, dr3_doorbell_after_drain, dr4_arm_race, dr6_ring_end, dr7_ring_full, dr9_reconfigure, dr11_reset_mid_traffic, dr16_header_flips and four link counterexamples (26 cases).
-- Receive keeps line rate at 1,518 bytes (full_1518), and full_64 reaches 0.991 to 0.993 M transmit and 0.985 to 0.989 M receive frames/s per port.
+- Receive keeps line rate with no drop at 512 bytes (full_512), 512 to 1,518 bytes (full_mixed) and 1,518 bytes (full_1518). full_64 transmits 1.012 to 1.013 M frames/s per port and receives 0.996 to 0.998 M with the PHYs at line rate.
 - Lint, the pin plan, every unit suite (10 suites), synthesis, pack and the planted faults pass in `make ci`, which took 354 s with an empty HOME on a clean clone of `1c94def`.
 - Both Murphi models pass under `make model` on `74c24f7` (link protocol 2,182,396 states in 105 s, queue-manager pipeline 1,323,384 states in 50 s).
 - Out of context at grade 8 on two seeds every core unit reaches a third above 70 MHz, among them the host link (100.83 and 102.72 MHz), transmit engine (112.93 and 113.56), completion writer (107.96 and 106.66) and queue managers (98.05 and 101.21), and the MAC's eth_tx side reaches 189.9 and 184.4 MHz against 166.7.
@@ -46,8 +46,8 @@ Open: see the known issues.
 |---|---|
 | Grade-8 closure is thin and seed-dependent | Seeds 3 and 4 of `8742164` meet every clock, by 4.9 % on eth_tx and 6.9 % on the core for seed 3. Seed 2 misses the core by 1.0 % (69.29 MHz) on one endpoint, the core side of port 1's MAC result FIFO (a LUT-RAM read into a compare), with every other clock met; seed 1 had not finished routing at the landing (45,937 arcs left after 3,130 s). On `74c24f7` single paths that the placer stretched across the die missed on every seed: port 1's receive clock at 115.11 MHz on seed 1 (the receive FIFO's write-side level through a carry chain), the core at 69.11 and 68.59 MHz on seeds 2 and 3. |
 | Timing not met at grade 7 | The first grade-7 route (`74c24f7`, seed 1, 4,338 s of router1) reaches 62.07 MHz core, 107.63 MHz eth_tx and 112.89 MHz on port 3's receive clock; link_rx (223.21 MHz), link_tx (202.59) and the other receive clocks meet their targets, hold and crossings pass (`runs/2026-12-21-second-route-74c24f7.rst`). |
-| 64-byte rate just below 1 M frames/s | full_64 measures 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port, and each receive port drops 25 to 33 of 2,400 frames. The remaining limit has not been traced. |
-| Line rate at 1,518 bytes missed by one byte time | full_1518 sends 81,222 frames/s per port against 81,274 (frames 12,312 ns apart instead of 12,304 ns), and one or two received frames per port are dropped early while the transmit rings fill. |
+| 64-byte receive rate just below 1 M frames/s | full_64 receives 0.996 to 0.998 M frames/s per port with the PHYs at line rate and drops 203 to 209 of 2,400 frames per port for want of buffer space. A receive engine gets at most four descriptors per fetch round trip of about 280 core cycles, of which the host read takes 247. Transmit reaches 1.012 to 1.013 M frames/s. |
+| Transmit line rate missed by one byte time per frame | The MAC transmitter keeps 13 idle bytes between frames. full_512 sends 234,522 frames/s per port against 234,962, full_1518 81,222 against 81,274, and full_mixed 0.99902 to 0.99905 of line rate. Receive keeps line rate with no drop in all three. |
 | The MACs', transmit engines' and decoder's earlier register stages stay reverted | They made the 83 % netlist impossible to legalise (`runs/2026-12-21-legalise-final-registers.rst`). The MAC transmit path and the decoder ports were registered again in smaller form in this landing; the MAC's `tx_ready` toward the engine was not re-measured. |
 | Some ports may still reach a flop through more than two LUT levels | Not re-measured after this landing's changes. Listed before: the MAC's `tx_ready`, the queue-manager answers, the event writer's `err_ready`, `aev_ready` and `cev_ready`, the receive engine's `rx_ready` into the MAC and the scheduler's `qm_req_valid`. |
 | Deep paths left inside units | Out of context the host link still has up to 9 LUT levels behind its cold-restart copies and 8 in the transmitter's `send_seq` select; the completion writer has 10 and 11 levels from its slot state and enqueue choice. None failed in the routed run of `ea4a620`, but each is a candidate for the next worst path. |
