@@ -42,7 +42,7 @@ The memory is a plain array, so Yosys maps it to block RAM or LUT RAM as the siz
      - binary pointer and Gray pointer
      - the next Gray code comes from an adder on the binary pointer, ahead of the compare
 
-Form 2 can hold a flag set for one cycle longer than needed. Forms 1 and 0 see the other side's pointer one cycle sooner. Form 0 puts a carry chain in front of the compare, so it suits the core clock and narrow pointers. The MAC uses form 1 on the Ethernet sides of its two 512-word FIFOs and on the eth_tx side of the frame record FIFO, and form 0 everywhere else. The host link keeps form 2. ``wr_level`` and ``rd_level`` use the other side's pointer converted back to binary in a third register, and Yosys removes them where nothing reads them. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
+Form 2 can hold a flag set for one cycle longer than needed. Forms 1 and 0 see the other side's pointer one cycle sooner. Form 0 puts a carry chain in front of the compare, so it suits the core clock and narrow pointers. The MAC uses form 1 on the Ethernet sides of its two 512-word FIFOs and on the eth_tx side of the frame record FIFO, and form 0 everywhere else. The host link keeps form 2. ``wr_level`` and ``rd_level`` use the other side's pointer converted back to binary in a third register, and Yosys removes them where nothing reads them. Each bit of that conversion is reduced on its own, because a running exclusive or maps to a chain of LUTs as deep as the pointer is wide. ``wr_level`` counts the words written and not yet known to be read, so it never under-reports. ``rd_level`` counts the words still in the array.
 
 ``READ_REGISTERS`` sets how many words the read side holds beyond the array.
 
@@ -101,7 +101,7 @@ The frame record and result FIFOs sit in LUT RAM. The frame record FIFO is read 
 Transmitter
 ~~~~~~~~~~~
 
-The transmitter sends seven preamble bytes, the start-of-frame delimiter, the frame, zero padding up to 60 bytes and the FCS. At least 13 idle cycles separate two frames, one more than the 12-byte gap that the standard requires. TXC comes from an ODDRX1F with D0 = 1 and D1 = 0, so it is edge-aligned with the data, and you must set the PHY to add its transmit clock delay over MDIO. TXD and TX_CTL come from ODDRX1F cells with the low nibble and TX_EN on the rising edge, and the high nibble and TX_EN xor TX_ER on the falling edge.
+The transmitter sends seven preamble bytes, the start-of-frame delimiter, the frame, zero padding up to 60 bytes and the FCS. At least 12 idle cycles separate two frames, which is the gap that the standard requires. The count includes the cycle in which the transmitter reports the frame and the cycle in which it checks the next record, so a 1,518-byte frame starts every 1,538 cycles (12,304 ns) at line rate. TXC comes from an ODDRX1F with D0 = 1 and D1 = 0, so it is edge-aligned with the data, and you must set the PHY to add its transmit clock delay over MDIO. TXD and TX_CTL come from ODDRX1F cells with the low nibble and TX_EN on the rising edge, and the high nibble and TX_EN xor TX_ER on the falling edge.
 
 The transmitter is built in two register stages. The state machine fills a line stage (the next byte and its enable, error, fold, FCS and delimiter flags), and the output stage copies it into ``gmii_*`` and keeps the CRC. The CRC folds the registered line byte, and during the FCS it is shifted right by eight bits per byte, so no byte select or state decode sits in front of it. A frame therefore reaches the ODDRX1F cells one eth_tx cycle after the state machine starts it, with the gap and the frame unchanged.
 
@@ -109,14 +109,14 @@ The transmitter reads the data FIFO with a registered request (``take``), decide
 
 The transmit timestamp is the PTP time, in ns [31:0], at which the first nibble of the delimiter leaves the ODDRX1F. It is the time of the cycle in which the delimiter is in the output register, so the stamp does not depend on the PTP increment.
 
-Each MAC keeps its own registered copy of ``time_ns``, so the six ports do not share one far register. The copy of the time is one cycle old. The transmitter samples the copy one cycle after the delimiter cycle, so the transmit stamp is exact for any PTP_INCREMENT. The receive stamp subtracts 52 ns from the copy instead of 60 ns from the time, which is exact while PTP_INCREMENT is 8 ns, as it is in the testbenches. For an increment between 8 and 9 ns a receive stamp is 1 ns early in a fraction of frames equal to the excess over 8 ns (one frame in 1,250 at +100 ppm), and for an increment below 8 ns it is 1 ns late in the same proportion.
+Each MAC keeps its own registered copies of ``time_ns`` and ``gate_open``, so the long route from the PTP clock and the time-slot unit ends in a register beside the port, and the gate decision starts from registers only. The copy of the time is one cycle old. The transmitter samples the copy one cycle after the delimiter cycle, so the transmit stamp is exact for any PTP_INCREMENT. The receive stamp subtracts 52 ns from the copy instead of 60 ns from the time, which is exact while PTP_INCREMENT is 8 ns, as it is in the testbenches. For an increment between 8 and 9 ns a receive stamp is 1 ns early in a fraction of frames equal to the excess over 8 ns (one frame in 1,250 at +100 ppm), and for an increment below 8 ns it is 1 ns late in the same proportion.
 
 While MAC_CONTROL bit0 is clear, no frame starts. Frames already in the FIFO wait.
 
 Gates
 ~~~~~
 
-When a frame is about to start, the transmitter looks at ``gate_open[tx_set]`` in eth_tx. It registers the gate and the hold mark of the set of the record at the head of the frame record FIFO, and it acts on a record from its second cycle at the head, when both lookups belong to it. A gate change is therefore seen one eth_tx cycle (8 ns) after it, and a frame that starts reaches the pins one cycle later. A record that arrives while the transmitter is idle starts one cycle later than a waiting one. The record is removed from the FIFO in the cycle after it is started or gated, from a register. A frame whose set is closed is not started. Its words are read out of the FIFO and dropped, and it is reported with ``txd_status`` 1 (gated). From then on the transmitter keeps a hold mark on that set and reports every later frame of the set as gated, even if the set opens again, until a frame of the set arrives with ``tx_resend`` set. That frame clears the mark. The hold keeps each queue's order when a later grant's frame would otherwise overtake a parked one.
+When a frame is about to start, the transmitter looks at ``gate_open[tx_set]`` in eth_tx. It registers the gate and the hold mark of the set of the record at the head of the frame record FIFO, and it acts on a record from its second cycle at the head, when both lookups belong to it. The gates pass through the port's own copy first, so a gate change is seen two eth_tx cycles (16 ns) after it, and a frame that starts reaches the pins one cycle later. A record that arrives while the transmitter is idle starts one cycle later than a waiting one. The record is removed from the FIFO in the cycle after it is started or gated, from a register. A frame whose set is closed is not started. Its words are read out of the FIFO and dropped, and it is reported with ``txd_status`` 1 (gated). From then on the transmitter keeps a hold mark on that set and reports every later frame of the set as gated, even if the set opens again, until a frame of the set arrives with ``tx_resend`` set. That frame clears the mark. The hold keeps each queue's order when a later grant's frame would otherwise overtake a parked one.
 
 A frame with ``tx_resend`` set whose set is closed is not dropped at once. It stays at the head of the FIFO, and the frames behind it wait, until its set opens or 1,536 eth_tx cycles (12.3 us, one maximum frame time) have passed. It starts in the cycle in which it sees the set open. When the wait runs out, it is gated like any other frame and the hold mark is set again. The engine reads a parked list again before its set opens, and the wait lets the list's first frame start at the opening. The bound keeps a set that stays closed from holding up the other sets for longer than the frame that a close leaves on the wire.
 
@@ -146,7 +146,7 @@ Each receive data pin and RX_CTL passes through a DELAYF and an IDDRX1F clocked 
 
 The receiver forms bytes in both nibble orders (rising then falling edge, and falling then next rising edge) and locks to the order in which it finds a preamble byte (0x55) followed by the delimiter (0xD5). This covers a receive clock whose routed delay moves the sampling point by half a cycle, as on bank 4. One preamble byte before the delimiter is enough. After a reset, or when MAC_CONTROL bit1 was clear at the delimiter, the receiver waits for RX_DV to go low before it looks for a frame, so it never starts in the middle of one.
 
-The receiver holds back the last four bytes of the frame as the FCS, checks the CRC over the whole frame and checks the length. Bytes beyond 1,518 data bytes are counted but not written. An RX_ER symbol inside the frame is reported as an FCS error.
+The byte of the chosen order passes through one more register before the frame logic, so the receiver spends one cycle after the delimiter before it takes the first data byte. The receiver holds back the last four bytes of the frame as the FCS, checks the CRC over the whole frame and checks the length. The CRC and length checks are registered in the cycle before the end word is written. Bytes beyond 1,518 data bytes are counted but not written. An RX_ER symbol inside the frame is reported as an FCS error.
 
 Receive FIFO
 ~~~~~~~~~~~~
@@ -169,7 +169,7 @@ The receive FIFO (512 x 36) carries data words and one end word per frame:
      - end word
      - [3:0] status, [5:4] bytes in the last data word minus one, [6] data words written, [13:8] sequence number, [26:16] data bytes without FCS
 
-The receiver cannot stall the PHY, so it keeps three words free for end words. A frame that finds less room stops writing data and ends with the overflow bit. If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
+The receiver cannot stall the PHY, so it keeps four words free for end words. The room flag is a register taken from the FIFO's write-side level, which itself lags the writes by two cycles, so three words cover the lag and one the end word. A frame that finds less room stops writing data and ends with the overflow bit. If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
 
 Core side
 ~~~~~~~~~
@@ -335,9 +335,9 @@ Time slots
    * - enabled, a slot boundary reached
      - all closed for one visit at each slot step
 
-The durations and sets of all ports are kept in block RAM and cleared after a full reset. One shared pipeline visits one port per eth_tx cycle in five stages (address, read, compute, plan, commit), so each port is visited every six cycles. A visit compares the time elapsed since the slot began with the slot's duration in 32 bits, and a step adds the duration to the slot's start, so the schedule never drifts. A set closes at most 80 ns after its slot ends and the next slot's sets open at most 128 ns after it begins. SLOT_BASE and each port's current slot start are kept in block RAM as well. Every table is read at the clock edge that ends the address stage. A port's commit lands at least two cycles before that edge of its next visit, so the read never misses it. Each register read of a slot register or of SLOT_BASE holds the pipeline for one cycle more. A frame that has started always ends.
+The durations and sets of all ports are kept in block RAM and cleared after a full reset. One shared pipeline visits one port per eth_tx cycle in six stages (address, read, compute, judge, plan, commit). Each round of visits ends with one empty cycle, so each port is visited every seven cycles. A visit computes the time elapsed since the slot began in the compute stage and compares it with the slot's duration in 32 bits in the judge stage, and a step adds the duration to the slot's start, so the schedule never drifts. A set closes at most 96 ns after its slot ends and the next slot's sets open at most 152 ns after it begins, measured at ``gate_open``. The judge stage and the empty cycle add 16 ns to the close and 24 ns to the open, and the port's own copy of the gates adds 8 ns more before the transmitter sees them. A close therefore stops new frames within 112 ns, far inside one maximum frame time (12.3 us). SLOT_BASE and each port's current slot start are kept in block RAM as well. Every table is read at the clock edge that ends the address stage. A port's commit lands at least two cycles before that edge of its next visit, so the read never misses it. Each register read of a slot register or of SLOT_BASE holds the pipeline for one cycle more. A frame that has started always ends.
 
-When the time is set, the schedule starts again from SLOT_BASE and catches up one slot per visit with every set closed. The elapsed time is counted in 32 bits, so SLOT_BASE must lie less than 4.29 s before the time when the schedule starts, and a catch-up over n slots takes 6n cycles. If you move the time far ahead, write a SLOT_BASE close to the new time. Write the schedule while SLOT_CONTROL bit0 is clear. A schedule whose first duration is 0 keeps every set closed. The pipeline needs at least five ports, which the six ports of the design provide.
+When the time is set, the schedule starts again from SLOT_BASE and catches up one slot per visit with every set closed. The elapsed time is counted in 32 bits, so SLOT_BASE must lie less than 4.29 s before the time when the schedule starts, and a catch-up over n slots takes 7n cycles. If you move the time far ahead, write a SLOT_BASE close to the new time. Write the schedule while SLOT_CONTROL bit0 is clear. A schedule whose first duration is 0 keeps every set closed. The pipeline needs at least six ports, because the round of visits must be seven cycles long for a commit to land before the port's next address stage, and the six ports of the design provide that.
 
 Register accesses are registered as they arrive and decoded in the next cycle into one strobe per register and access, so a write lands three eth_tx cycles after it arrives. Accesses are answered five eth_tx cycles after they arrive, because a read of a table takes its word from the read stage rather than from the slow block RAM output. The pipeline takes ``time_valid`` through one register of its own, so after the time is set every set stays closed for one cycle more than the restart alone would keep it. The gate outputs have a reset stage of their own inside the unit, released one eth_tx cycle after ``rst_n``. The scheduler gets ``gate_open_core``, a copy through one ``lnic_sync_bit`` per set. Each set is an independent level, so a copy that is one cycle apart between sets does no harm.
 
@@ -529,8 +529,8 @@ The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them
      - Every ``READ_REGISTERS`` value (0 to 4) with every pair of write and read look-ahead forms (0 to 2) on a 16 x 36 FIFO, 45 instances, and the six parameter sets that the design uses at their own sizes. Each instance runs four phases with the write clock faster in two and the read clock faster in two, random valid and ready on both sides and 40 resets of one side alone in mid-traffic. Checks every word shown on ``rd_valid`` against the words written, order, loss and repeats, that nothing is written, shown or read while either side is in reset and that both ports close with either reset, that ``wr_ready`` returns on the fourth write edge after the resets, the full flag against the pointer it compared (form 2 may hold it one edge longer), that a fill with the reader stopped takes exactly the depth plus the read registers, the level bounds, and that ``rd_valid`` rises within ``READ_REGISTERS`` + 3 cycles of a visible word. Verilator runs 1,200 cycles a phase (294,541 words, 6,548,535 checks), Icarus 200.
      - pass
    * - ``tb_rgmii_mac``
-     - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. A resend frame of a closed set must hold back the frame behind it and start within 200 ns of the opening, and one whose set stays closed must return gated, with the frame behind it starting 12.3 us to 14 us after the offer. Both resend checks fail against the transmitter that gated a resend frame at once. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, receive stamps to 4.5 ns.
-     - pass, receive stamp error -3.99 ns to +3.96 ns, resend frame started 32 ns after the opening, frame behind an expired resend started 13.1 us after the offer
+     - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. The loop passes on to the receive pins only what carries a delimiter, because a reset that cuts the preamble leaves a fragment that no receiver starts on. A resend frame of a closed set must hold back the frame behind it and start within 200 ns of the opening, and one whose set stays closed must return gated, with the frame behind it starting 12.3 us to 14 us after the offer. Both resend checks fail against the transmitter that gated a resend frame at once. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, receive stamps to 4.5 ns.
+     - pass, receive stamp error -3.99 ns to +3.87 ns, resend frame started 52 ns after the opening, frame behind an expired resend started 13.2 us after the offer
    * - ``tb_reg_bridge``
      - 316 plain accesses, accesses while the far side is in reset, in the first cycle after it, with the far clock stopped, after a clock restart, and with answers slower than the time-out followed by later accesses.
      - pass, 372 accesses with one answer each, time-out after 65 cycles
@@ -723,6 +723,52 @@ In the placement of the whole design, eth_tx failed by up to 5.3 ns in the MACs 
      - 184.4 MHz
 
 These counts include the stand-ins and differ from the table above, which was counted without them. The core clock reached 110.6 and 125.0 MHz and eth_rx 201.1 and 169.3 MHz in the same runs, against 115.0 and 119.0 MHz and 190.7 and 195.2 MHz before. The receiver did not change, so the eth_rx spread is placement noise. The CRC loop inside the transmitter still has four to five levels, but its only inputs are the line stage and the CRC register itself. The empty flag of the data FIFO is five levels after ``rd_ready``, because ABC does not keep the fetch at the last gate of that compare. The whole design was not placed again.
+
+Grade 7
+~~~~~~~
+
+Every unit was placed and routed alone at grade 7 with ``OOC_BUILD=<folder> bash flow/ooc.sh UNIT 7 SEED``, which cuts the DDR and delay cells and leaves the paths from their nets untimed. The targets are 93.4 MHz for the core clock and 166.7 MHz for eth_tx and eth_rx. The rows give MHz, for ``lnic_rgmii_mac`` as core / eth_tx / eth_rx. The time-slot unit's core copy of the gates is above 860 MHz in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and seed
+     - Before
+     - After
+   * - ``lnic_rgmii_mac``, seed 1
+     - 104.4 / 159.3 / 166.7
+     - 96.6 / 165.5 / 177.4
+   * - ``lnic_rgmii_mac``, seed 2
+     - 107.1 / 160.5 / 153.0
+     - 103.8 / 162.5 / 174.1
+   * - ``lnic_rgmii_mac``, seed 3
+     - 101.8 / 161.4 / 171.4
+     - 107.5 / 163.2 / 182.9
+   * - ``lnic_time_slots``, seed 1
+     - 161.6 (eth_tx)
+     - 162.3 (eth_tx)
+   * - ``lnic_time_slots``, seed 2
+     - 163.7 (eth_tx)
+     - 163.9 (eth_tx)
+   * - ``lnic_time_slots``, seed 3
+     - 163.7 (eth_tx)
+     - 162.5 (eth_tx)
+   * - ``lnic_ptp_clock``, seeds 1 to 3
+     - 200.3, 204.4, 196.6
+     - 200.3, 204.4, 196.6
+   * - ``lnic_mac_counter_bank``, seeds 1 to 3
+     - 107.2, 106.6, 101.0
+     - 107.2, 106.6, 101.0
+   * - ``lnic_mdio``, seeds 1 to 3
+     - 243.6, 241.8, 232.6
+     - 243.6, 241.8, 232.6
+   * - ``lnic_reg_bridge``, seeds 1 to 3 (core / far)
+     - 196.4 / 354.9, 219.0 / 396.0, 208.4 / 316.4
+     - 196.4 / 354.9, 219.0 / 396.0, 208.4 / 316.4
+
+eth_tx misses 166.7 MHz in every run of ``lnic_rgmii_mac`` and ``lnic_time_slots``, before and after. In five of the six runs the worst eth_tx path starts at a block RAM read port. A DP16KD without its output register has a clock-to-output time of 5.05 ns at grade 7, so only 0.95 ns of the 6.0 ns period is left for the route to the first fabric register, and the routes found were 0.94 to 1.37 ns. A fabric register beside the RAM (``READ_REGISTERS`` 3) was tried on the transmit data FIFO and gave 162.7, 165.0 and 155.8 MHz, because 36 flip-flops cannot all sit next to the RAM. The fix is the RAM's own output register (REGMODE OUTREG, 0.86 ns clock-to-output in a test placement), which the Yosys ECP5 memory mapping does not set and which the simulation model of the DP16KD does not honour. The worst eth_tx path of ``lnic_rgmii_mac`` on seed 1 runs from the stamp FIFO's write pointer through its carry chain (6.04 ns).
+
+eth_rx now holds 166.7 MHz on all three seeds (153.0 to 171.4 MHz before). The receiver takes the byte of the chosen nibble order, the room in the receive FIFO, the CRC check and the runt check from registers, and steps its two-bit counts without carry chains. LUT levels counted in the Yosys netlist fell from 8 to 7 on eth_rx, where the remaining long path runs from the synchronized receive enable through the delimiter match into the state register, and from 6 to 5 on the transmitter's line stage.
 
 Known issues
 ------------

@@ -31,10 +31,11 @@ module lnic_async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Reduce each bit on its own. A running xor maps to a chain of LUTs as deep as the pointer,
+  // while separate reductions give a tree of two levels for 512 words.
   function automatic pointer_t from_gray(input pointer_t value);
     pointer_t result;
-    result[DEPTH_LOG2] = value[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= DEPTH_LOG2; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

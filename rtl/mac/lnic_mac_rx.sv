@@ -75,7 +75,7 @@ module lnic_mac_rx #(
   assign start_aligned = enable && valid_aligned && byte_aligned == 8'hD5 && preamble_aligned;
   assign start_shifted = enable && valid_shifted && byte_shifted == 8'hD5 && preamble_shifted;
 
-  typedef enum logic [2:0] {WAIT_IDLE, HUNT, FRAME, FLUSH, FINISH} state_e;
+  typedef enum logic [2:0] {WAIT_IDLE, HUNT, START, FRAME, FLUSH, FINISH} state_e;
 
   state_e      state;
   logic        shifted;
@@ -83,13 +83,24 @@ module lnic_mac_rx #(
   logic        rx_dv;
   logic        rx_er;
 
-  assign rx_byte = shifted ? byte_shifted  : byte_aligned;
-  assign rx_dv   = shifted ? valid_shifted : valid_aligned;
-  assign rx_er   = shifted ? error_shifted : error_aligned;
+  // Register the byte of the chosen alignment, so the frame logic starts from flops. The
+  // START cycle after the delimiter lets the first data byte through this stage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_byte <= '0;
+      rx_dv   <= 1'b0;
+      rx_er   <= 1'b0;
+    end else begin
+      rx_byte <= shifted ? byte_shifted  : byte_aligned;
+      rx_dv   <= shifted ? valid_shifted : valid_aligned;
+      rx_er   <= shifted ? error_shifted : error_aligned;
+    end
+  end
 
   // Frame state
   logic [31:0] delay_line;
-  logic [2:0]  delay_count;
+  logic [1:0]  delay_count;
+  logic        delay_full;
   logic [31:0] pack;
   logic [1:0]  pack_count;
   logic        pack_first;
@@ -114,13 +125,14 @@ module lnic_mac_rx #(
     else if (state == HUNT && (start_aligned || start_shifted)) sequence_number <= sequence_number + 1'b1;
   end
 
-  // Keep room for the end word of the frame in progress. The level lags the
-  // registered write by two cycles, so two more words are held back. The compare
-  // against the depth less three is written out as plain logic.
+  // Keep room for the end word of the frame in progress. The flag is registered from the
+  // level, which lags the registered write by two cycles, so three more words are held back.
   logic room;
 
-  assign room = !(fifo_level[FIFO_DEPTH_LOG2]
-                  || (&fifo_level[FIFO_DEPTH_LOG2-1:2] && |fifo_level[1:0]));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) room <= 1'b0;
+    else        room <= !(fifo_level[FIFO_DEPTH_LOG2] || &fifo_level[FIFO_DEPTH_LOG2-1:2]);
+  end
 
   logic        push_word;
   logic [7:0]  leaving;
@@ -132,12 +144,27 @@ module lnic_mac_rx #(
   logic [3:0]  end_status;
   logic [1:0]  end_bytes;
 
-  // Call a frame short when fewer than 60 bytes passed the FCS delay, without a carry chain
+  // Judge length and CRC a cycle ahead. Neither changes in FLUSH, so the flags are final in
+  // FINISH.
   logic runt;
+  logic crc_bad;
 
-  assign runt       = data_length[10:6] == '0 && data_length[5:2] != 4'hF;
-  assign end_status = {overflow, 1'b0, runt || too_long, bad_symbol || (crc != 32'hDEBB_20E3)};
-  assign end_bytes  = pack_count - 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      runt    <= 1'b0;
+      crc_bad <= 1'b0;
+    end else begin
+      runt    <= data_length[10:6] == '0 && data_length[5:2] != 4'hF;
+      crc_bad <= crc != 32'hDEBB_20E3;
+    end
+  end
+
+  assign end_status = {overflow, 1'b0, runt || too_long, bad_symbol || crc_bad};
+  // Step the two-bit counts in plain logic, which keeps them off carry chains
+  logic [1:0] pack_count_next;
+
+  assign pack_count_next = {pack_count[1] ^ pack_count[0], !pack_count[0]};
+  assign end_bytes       = {pack_count[1] ~^ pack_count[0], !pack_count[0]};
 
   // Clear the bytes of a partial last word that are left from the word before
   logic [31:0] partial_mask;
@@ -175,7 +202,7 @@ module lnic_mac_rx #(
     end
   end
 
-  assign push_word = state == FRAME && rx_dv && delay_count == 3'd4 && pack_full
+  assign push_word = state == FRAME && rx_dv && delay_full && pack_full
                      && !overflow && !data_full && room && fifo_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,6 +211,7 @@ module lnic_mac_rx #(
       shifted         <= 1'b0;
       delay_line      <= '0;
       delay_count     <= '0;
+      delay_full      <= 1'b0;
       pack            <= '0;
       pack_count      <= '0;
       pack_first      <= 1'b0;
@@ -205,6 +233,7 @@ module lnic_mac_rx #(
         // Find the delimiter after a preamble byte in either alignment
         HUNT: begin
           delay_count <= '0;
+          delay_full  <= 1'b0;
           pack_count  <= '0;
           pack_first  <= 1'b1;
           wrote_data  <= 1'b0;
@@ -219,9 +248,11 @@ module lnic_mac_rx #(
           end else if (start_aligned || start_shifted) begin
             shifted         <= !start_aligned;
             start_valid     <= 1'b1;
-            state           <= FRAME;
+            state           <= START;
           end
         end
+
+        START: state <= FRAME;
 
         // Take bytes through a four-byte delay that holds back the FCS
         FRAME: begin
@@ -232,13 +263,14 @@ module lnic_mac_rx #(
             bad_symbol <= bad_symbol | rx_er;
             if (data_full) too_long <= 1'b1;
             delay_line <= {rx_byte, delay_line[31:8]};
-            if (delay_count != 3'd4) begin
-              delay_count <= delay_count + 1'b1;
+            if (!delay_full) begin
+              delay_count <= {delay_count[1] ^ delay_count[0], !delay_count[0]};
+              delay_full  <= delay_count == 2'd3;
             end else if (!data_full) begin
               data_length <= data_length + 1'b1;
               data_full   <= data_length == 11'(MAX_DATA - 1);
               pack[8*pack_count +: 8] <= leaving;
-              pack_count  <= pack_count + 1'b1;
+              pack_count  <= pack_count_next;
               if (pack_full) begin
                 if (push_word) begin
                   pack_first <= 1'b0;

@@ -59,34 +59,37 @@ module lnic_mac_tx (
   logic        word_end;
   logic        frame_waits;
 
-  // Look up the gate and the hold of the record's set in registers. A record is acted on from
-  // its second cycle at the head, when both lookups belong to it. The gate lookup replaces the
-  // local copy of the gates, so a gate change still takes one cycle to be seen.
+  // Decide gate and hold of the record's set in registers. A record is acted on from its
+  // second cycle at the head, when both decisions belong to it. The gates come from the
+  // port's own registered copy, so a gate change takes two cycles to be seen.
   logic set_open;
-  logic set_held;
+  logic set_gated;
   logic record_seen;
+  logic wait_over;
 
   assign frame_resend = info_word[11];
   assign frame_set    = info_word[10:8];
-  assign frame_gated  = (set_held && !frame_resend) || !set_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_open    <= 1'b0;
-      set_held    <= 1'b0;
+      set_gated   <= 1'b0;
       record_seen <= 1'b0;
     end else begin
       set_open    <= gate_open[frame_set];
-      set_held    <= held[frame_set];
+      set_gated   <= (held[frame_set] && !frame_resend) || !gate_open[frame_set];
       record_seen <= info_valid && !info_ready;
     end
   end
+
+  assign frame_gated = set_gated;
 
   // Keep a resend frame of a closed set at the head until its set opens, for at most WAIT_LIMIT cycles, so
   // that a parked list fetched ahead of its slot starts at the opening. Frames behind it wait too. The
   // length counter is free in IDLE and counts the wait. It never passes WAIT_LIMIT there, so its top two
   // bits are enough to find the end, which keeps the compare off this late path.
-  assign frame_waits  = frame_resend && !set_open && length[10:9] != WAIT_LIMIT[10:9];
+  assign wait_over   = length[10:9] == WAIT_LIMIT[10:9];
+  assign frame_waits = frame_resend && !set_open && !wait_over;
 
   assign word_last  = data_word[34];
   assign word_bytes = data_word[33:32];
@@ -277,10 +280,10 @@ module lnic_mac_tx (
           if (count == 4'd3) state <= GAP;
         end
 
-        // Keep twelve idle bytes between frames
+        // Keep twelve idle bytes between frames, counting the REPORT and IDLE cycles
         GAP: begin
           line_en <= 1'b0;
-          if (count == 4'd14) state <= REPORT;
+          if (count == 4'd13) state <= REPORT;
         end
 
         // A gated frame reports the stamp of an earlier frame, which the core side clears

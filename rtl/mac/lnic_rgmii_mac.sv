@@ -109,17 +109,18 @@ module lnic_rgmii_mac #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Local copy of the time. Keep it per port, because Yosys would otherwise merge the six
-  // copies into one and place it far from most ports. The copy is one cycle old, so the
-  // transmitter samples it one cycle after the delimiter. The transmitter registers its own
-  // lookup of the gates.
+  // Local copies of the time and the gates. Keep them per port, because Yosys would otherwise
+  // merge the six copies into one and place it far from most ports. The time copy is one cycle
+  // old, so the transmitter samples it one cycle after the delimiter.
   localparam logic [31:0] NOMINAL_INCREMENT_NS = 32'd8;
 
-  logic [31:0] time_local;
+  (* keep *) logic [31:0] time_local;
+  (* keep *) logic [7:0]  gate_local;
 
   (* keep *)
   always_ff @(posedge eth_tx_clk) begin
     time_local <= time_ns;
+    gate_local <= gate_open;
   end
 
   // Transmitter
@@ -130,7 +131,7 @@ module lnic_rgmii_mac #(
   lnic_sync_bit tx_enable_sync (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(tx_enable), .q(tx_enable_eth));
 
   lnic_mac_tx tx (
-    .clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .enable(tx_enable_eth), .gate_open,
+    .clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .enable(tx_enable_eth), .gate_open(gate_local),
     .time_late(time_local),
     .info_valid(info_out_valid), .info_ready(info_out_ready), .info_word(info_out_word),
     .data_valid(data_out_valid), .data_ready(data_out_ready), .data_word(data_out_word),

@@ -171,11 +171,15 @@ module lnic_time_slots
     end
   end
 
-  // Visit one port per cycle in five stages: address, read, compute, plan and commit.
-  // A port is visited again only after every other port, so with five ports or more its
-  // state is written back before it is read again. A register read of the RAM takes the
-  // address stage for a cycle.
-  port_t                 visit;
+  // Visit one port per cycle in six stages: address, read, compute, judge, plan and commit.
+  // Every round of visits ends with one empty cycle, so a port's state is written back two
+  // cycles before it is read again. A register read of the RAM takes the address stage for
+  // a cycle.
+  localparam int VISIT_BITS = $clog2(PORT_COUNT + 1);
+
+  typedef logic [VISIT_BITS-1:0] visit_t;
+
+  visit_t                visit;
   logic [PORT_COUNT-1:0] running;
   logic [PORT_COUNT-1:0] restart;
   logic [2:0]            slot [PORT_COUNT];
@@ -186,31 +190,33 @@ module lnic_time_slots
   logic  lookup_valid;
   port_t lookup_port;
   logic  advance;
-  port_t visit_following;
+  visit_t visit_following;
   logic [2:0] visit_slot;
+  logic  visit_empty;
 
   assign advance           = !read_now && !clearing;
-  assign lookup_port_next  = read_now ? port : visit;
-  assign lookup_entry_next = read_now ? {port, slot_field} : {visit, visit_slot};
+  assign visit_empty       = visit == visit_t'(PORT_COUNT);
+  assign lookup_port_next  = read_now ? port : port_t'(visit);
+  assign lookup_entry_next = read_now ? {port, slot_field} : {port_t'(visit), visit_slot};
 
   // Track the slot of the visited port one cycle ahead, which is safe because its commit
   // lands at least two cycles before its address stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit           <= '0;
-      visit_following <= port_t'(1);
+      visit_following <= visit_t'(1);
       visit_slot      <= '0;
       lookup_valid    <= 1'b0;
       lookup_port     <= '0;
     end else begin
-      lookup_valid <= advance;
+      lookup_valid <= advance && !visit_empty;
       lookup_port  <= lookup_port_next;
       if (advance) begin
         visit           <= visit_following;
-        visit_following <= (visit_following == port_t'(PORT_COUNT - 1)) ? '0 : visit_following + 1'b1;
-        visit_slot      <= slot[visit_following];
+        visit_following <= (visit_following == visit_t'(PORT_COUNT)) ? '0 : visit_following + 1'b1;
+        visit_slot      <= (visit_following == visit_t'(PORT_COUNT)) ? '0 : slot[port_t'(visit_following)];
       end else begin
-        visit_slot      <= slot[visit];
+        visit_slot      <= visit_empty ? '0 : slot[port_t'(visit)];
       end
     end
   end
@@ -284,6 +290,40 @@ module lnic_time_slots
     compute_slot          <= slot[read_port];
   end
 
+  // Judge stage: the elapsed time against the duration, a stage of its own to keep the
+  // compare's carry chain off the plan
+  logic            judge_valid;
+  port_t           judge_port;
+  logic            judge_duration_zero;
+  logic [SETS-1:0] judge_sets;
+  logic            judge_reached;
+  logic [31:0]     judge_next_start;
+  logic [31:0]     judge_base_low;
+  logic            judge_base_reached;
+  logic            judge_enable;
+  logic            judge_running;
+  logic            judge_restart;
+  logic [2:0]      judge_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) judge_valid <= 1'b0;
+    else        judge_valid <= compute_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    judge_port          <= compute_port;
+    judge_duration_zero <= compute_duration_zero;
+    judge_sets          <= compute_sets;
+    judge_reached       <= compute_elapsed >= compute_duration;
+    judge_next_start    <= compute_next_start;
+    judge_base_low      <= compute_base_low;
+    judge_base_reached  <= compute_base_reached;
+    judge_enable        <= compute_enable;
+    judge_running       <= compute_running;
+    judge_restart       <= compute_restart;
+    judge_slot          <= compute_slot;
+  end
+
   // Plan stage: the new state of the visited port
   logic            plan_valid;
   port_t           plan_port;
@@ -296,7 +336,7 @@ module lnic_time_slots
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) plan_valid <= 1'b0;
-    else        plan_valid <= compute_valid;
+    else        plan_valid <= judge_valid;
   end
 
   // Take the time valid flag through a local register, because it comes from the PTP clock
@@ -310,37 +350,37 @@ module lnic_time_slots
   end
 
   always_ff @(posedge clk) begin
-    plan_port          <= compute_port;
-    plan_running       <= compute_running;
+    plan_port          <= judge_port;
+    plan_running       <= judge_running;
     plan_clear_restart <= 1'b0;
-    plan_slot          <= compute_slot;
+    plan_slot          <= judge_slot;
     plan_load_start    <= 1'b0;
-    plan_start         <= compute_next_start;
+    plan_start         <= judge_next_start;
     plan_gate          <= '0;
-    if (!compute_enable) begin
+    if (!judge_enable) begin
       plan_running <= 1'b0;
       plan_gate    <= '1;
-    end else if (!time_usable || compute_restart) begin
+    end else if (!time_usable || judge_restart) begin
       plan_running       <= 1'b0;
-      plan_clear_restart <= compute_restart;
-    end else if (!compute_running) begin
+      plan_clear_restart <= judge_restart;
+    end else if (!judge_running) begin
       plan_gate <= '1;
-      if (compute_base_reached) begin
+      if (judge_base_reached) begin
         plan_running    <= 1'b1;
         plan_slot       <= '0;
         plan_load_start <= 1'b1;
-        plan_start      <= compute_base_low;
+        plan_start      <= judge_base_low;
         plan_gate       <= '0;
       end
-    end else if (compute_slot != '0 && compute_duration_zero) begin
+    end else if (judge_slot != '0 && judge_duration_zero) begin
       // Wrap to slot 0 after the last slot with a duration
       plan_slot <= '0;
-    end else if (compute_elapsed >= compute_duration) begin
+    end else if (judge_reached) begin
       // Close every set for the visit of each step, so catching up never opens one
-      plan_slot       <= compute_slot + 1'b1;
+      plan_slot       <= judge_slot + 1'b1;
       plan_load_start <= 1'b1;
     end else begin
-      plan_gate <= compute_sets;
+      plan_gate <= judge_sets;
     end
   end
 

@@ -237,7 +237,10 @@ module tb_rgmii_mac;
       if (errors < 2) for (int i = 0; i < 24; i++) $display("  %0d: wire %h sent %h", i, wire_bytes[i], i >= 8 ? frame_data[f][i-8] : 8'h0);
     end
     wire_frames++;
-    phy_from_wire(wire_length);
+
+    // Forward only what a receiver can see as a frame. A reset that cuts the preamble leaves
+    // no delimiter, and the receiver never starts on such a fragment.
+    if (wire_length > 7 && wire_bytes[7] == 8'hD5) phy_from_wire(wire_length);
   endtask
 
   // Frames queued in the PHY toward the receive pins
