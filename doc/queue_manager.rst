@@ -216,7 +216,7 @@ Errors
 
 A poisoned entry stays poisoned until INIT rewrites it, because no other operation writes it. Its STATUS reads as bit2 alone, answered with ST_POISONED. A double error is never reported through the event queue or completion queue named in the corrupt word. ERROR_STATUS raises the error interrupt with ERROR_VECTOR instead. ECC errors are judged only on words that the operation actually uses, so a word replaced by the bypass never reports an error.
 
-ECC_INJECT is applied in S6. When its queue manager and queue match the next write, the chosen bits of the 144-bit word are inverted before the RAM write and the manager reports the injection done. A chosen spare bit is not inverted, because the spare bits are always written as zero and never read.
+ECC_INJECT is applied in S6. When its queue manager and queue match the next write, the chosen bits of the 144-bit word are inverted before the RAM write and the manager reports the injection done. The block registers the report, so ``ecc_inject_done`` is asserted in the cycle after that write. A chosen spare bit is not inverted, because the spare bits are always written as zero and never read.
 
 Pipeline
 --------
@@ -283,7 +283,7 @@ The transmit manager sends (queue, empty) on ``active_valid`` and ``active_updat
 Reset and sweep
 ---------------
 
-Each manager is reset with the core reset. The RAM is not reset, so a write cut short by the reset can leave a damaged word. After the reset is released, the manager writes the all-zero word to every address of its memory, one a cycle, with the pipeline empty and the request port not ready. The transmit manager needs 4,096 cycles (58.5 us at 70 MHz) and the others finish sooner. Global STATUS bit0 is set when all five have finished. The first request can be taken in the cycle after the transmit manager's sweep ends.
+Each manager is reset with the core reset. The RAM is not reset, so a write cut short by the reset can leave a damaged word. After the reset is released, the manager writes the all-zero word to every address of its memory, one a cycle, with the pipeline empty and the request port not ready. The transmit manager needs 4,096 cycles (58.5 us at 70 MHz) and the others finish sooner. Global STATUS bit0 is set when all five have finished. The block registers the common ``sweep_done`` level, so the first request can be taken two cycles after the transmit manager's sweep ends.
 
 Quiesce and reconfiguration
 ---------------------------
@@ -412,7 +412,7 @@ The five managers are built from one module, ``lnic_qm``, which ``lnic_qm_block`
    * - Module
      - Content
    * - ``lnic_qm_block``
-     - five managers, their arbiters, the answer ports and the common sweep-done level
+     - five managers, their arbiters, the answer ports and the registered sweep-done level
    * - ``lnic_qm_arbiter``
      - round-robin choice among the clients of one manager, starting after the client served last
    * - ``lnic_qm``
@@ -450,7 +450,7 @@ Every client keeps its own order, and the order between clients of one manager i
 
 An enqueue that does not fit is answered with ST_OK, the short count and the overflowed bit set, as the operation table states. No separate overflow code is used. The completion writer finds the overflow from the short count, and the event writer from a count of zero with ST_OK. The queue index is reduced to the memory depth (12, 10 or 9 bits), so index bits above it are ignored.
 
-Every port opens in the same cycle, one cycle after the transmit manager's sweep ends, when ``sweep_done`` rises. After a ``cold_restart`` pulse each manager issues one internal operation per memory entry through its own pipeline, one a cycle, and takes no request meanwhile (4,096 cycles for the transmit manager, 512 for the event manager). The internal operation clears enable and outstanding, keeps the pointers and ring fields, leaves a poisoned entry alone and sends a scheduler update like any other transmit operation. ``sweep_done`` stays high during this sweep.
+Every port opens in the same cycle, two cycles after the transmit manager's sweep ends, when the registered ``sweep_done`` rises. After a ``cold_restart`` pulse each manager issues one internal operation per memory entry through its own pipeline, one a cycle, and takes no request meanwhile (4,096 cycles for the transmit manager, 512 for the event manager). The internal operation clears enable and outstanding, keeps the pointers and ring fields, leaves a poisoned entry alone and sends a scheduler update like any other transmit operation. ``sweep_done`` stays high during this sweep.
 
 State memory
 ~~~~~~~~~~~~
@@ -467,10 +467,15 @@ The stages, latency and bypass window are those of the pipeline table. The work 
 * S2 forms the syndrome and overall parity from the output register, because the stage has no other logic. S3 corrects the word and sets the error flags.
 * The index is compared with the operations one to six issues ahead in S2, against registered indices only.
 * S3 already chooses among the sources for d = 2 to 6 (S5, S6 and history 1 to 3 at that time, which are S6 and history 1 to 4 when the operation reaches S4) and the corrected word. S4 then only chooses between the S5 entry (d = 1) and that result. The selection is the same as the table's, so only three history slots are kept.
-* S3 forms the fill level (producer minus consumer) of the chosen entry after the choice. The S4 base and S5 carry it beside the entry, and the choice of the S5 entry is registered at the same edge as S5 itself. S4 measures the ring of both candidates before the choice, and it finds the distance to the ring end without an adder, because a count is at most seven.
+* S3 forms the fill level (producer minus consumer) of the chosen entry after the choice. The S4 base and S5 carry it beside the entry, and the choice of the S5 entry is registered at the same edge as S5 itself.
+* The S4 base and S5 also carry whether the fill level is below eight, where the consumer stands against the ring end (inside the last eight slots or not, and the distance to the end there) and the operation's value minus the consumer (ahead), which the doorbell and arm checks use. S3 forms them from the chosen entry. S4 forms them for S5 without comparing the new pointers, and it forms ahead with the value of the operation then in S3, which is the one that can take the S5 entry. This works because a dequeue of at most seven moves the consumer only by a carry into the last eight slots or by the wrap to the ring start, and the other operations set these values from inputs that are ready early.
+* S4 judges the operation on both candidates before the choice. The dequeue count compares the count, the fill level and the distance to the ring end side by side. An enqueue needs no subtraction for the free space, because the count only has to be compared with the last eight slots, and an enqueue that does not fit sets the producer to the consumer plus the ring size.
+* The poisoned flag is formed in S3 from the double-error flag and the bypass choice. In S4 it only gates the writes and the answer, after the arithmetic.
+* The new pointers are merged as AND-OR terms, and the early terms are kept as nets of their own. With multiplexers, Yosys shares one adder among the operations and puts the late choice of operation in front of its carry chain.
 * The scheduler's empty flag is formed from the fill level and the count, without comparing the new pointers.
+* Each arbiter keeps its round-robin start as a mask of the later clients, written when a request is taken, so that no subtraction precedes the grant.
 
-The reset sweep enters at S5 with the all-zero word and leaves through S6 like any other write. Its last write reaches the RAM one cycle before the first request can be read, so no request ever needs a sweep write from the bypass. The reset sweep and the cold-restart sweep count with one shared index, because a cold restart is only taken after the reset sweep has ended.
+The reset sweep enters at S5 with the all-zero word and leaves through S6 like any other write. Its last write reaches the RAM two cycles before the first request can be read, so no request ever needs a sweep write from the bypass. The reset sweep and the cold-restart sweep count with one shared index, because a cold restart is only taken after the reset sweep has ended.
 
 ECC_INJECT is compared in S5 with the registered index of a writing operation other than a sweep write, and the chosen bits are inverted in S6. The injection is taken once. It is not taken again until the register decoder has cleared bit 31 after ``ecc_inject_done``.
 
@@ -544,8 +549,15 @@ The whole block is measured with ``synth_ecp5 -nowidelut -top lnic_qm_block``, a
      - 7,469
      - 60
      - 10,300
+   * - pointer state carried into S4, AND-OR merge
+     - 9,788
+     - 436
+     - 131
+     - 7,655
+     - 60
+     - 11,446
 
-The block is still above the 8,000 LUTs of the plan's estimate.
+The block is still above the 8,000 LUTs of the plan's estimate. The timing work of the whole block added about 1,150 LUT sites, most of them for judging every operation on both bypass candidates.
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +603,44 @@ In the first version the critical path (14.3 ns) ran from the bypass match throu
 With the choice registered, five of the six runs end at the same place: from the consumer field of the S4 base register, through the ring-end distance, the dequeue count and the outstanding adder, into the S5 entry. The sixth (grade 8, seed 1) runs from an S5 register into the S5 fill level. Grade 8 holds 93 MHz on all three seeds. Grade 7 misses it by 0.1 % on seed 1 and holds it on seeds 2 and 3, and every grade 7 run keeps at least 32 % above the 70 MHz core clock. The out-of-context runs do not time paths through the ports, and the whole block and the top level were not placed in these runs.
 
 With the recent writes in LUT RAM the S3 choice is narrower and the slowest run (grade 7, seed 3) again goes from an S5 entry register through the ring geometry and the dequeue count into the S5 fill level. Grade 8 holds 93 MHz on all three seeds with at least 15 % to spare. Grade 7 holds it on seeds 1 and 2 and misses it by 2.1 % on seed 3, which still leaves 30 % above the 70 MHz core clock.
+
+Whole block
+~~~~~~~~~~~
+
+The whole block is placed out of context with ``OOC_BUILD=<folder> bash flow/ooc.sh lnic_qm_block GRADE SEED``, against the 93.4 MHz target of ``flow/ooc_units.txt``. Before this work it reached 75 to 78 MHz at grade 7. Its critical path (13.15 ns at grade 7, seed 1) ran in a completion manager from the registered double-error flag through the entry multiplexer, the free-space subtraction and the enqueue count into the producer and fill adders.
+
+The fix kept the pipeline depth and the bypass window. Each slower path that appeared in turn was cut as the stage registers list describes: the enqueue without a space subtraction, the round-robin start as a mask, the dequeue count from side-by-side compares, the AND-OR merge of the new pointers, and the fill-below-eight flag, the ring-end position and ahead carried with the entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Grade
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - before
+     - 7
+     - 76.06 MHz
+     - 78.43 MHz
+     - 75.35 MHz
+   * - before
+     - 8
+     - 87.33 MHz
+     -
+     -
+   * - pointer state carried into S4, AND-OR merge
+     - 7
+     - 95.57 MHz
+     - 97.77 MHz
+     - 98.02 MHz
+   * - pointer state carried into S4, AND-OR merge
+     - 8
+     - 111.79 MHz
+     -
+     -
+
+S3 now limits most runs. At grade 7, seed 1 ends in the receive manager, from the LUT RAM read through the early bypass choice, the fill subtraction and the fill-below-eight flag into the S4 base. Seed 3 and the grade 8 run end in the transmit manager, from the S5 write flag through the configuration LUT RAM address, the early bypass choice and the ring-end position into the S4 base. Seed 2 ends in S4 of the event manager, from the S4 base into the S5 entry. Every answer, scheduler update, error report, ``sweep_done`` and ``ecc_inject_done`` leaves the block from a flip-flop. The ready outputs do not. They pass 3 to 7 LUT levels in the synthesized block (5 to 11 before the start mask), because the round-robin grant depends on the valid inputs in the same cycle, and these paths are not timed out of context.
 
 Directed tests
 ~~~~~~~~~~~~~~

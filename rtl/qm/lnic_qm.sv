@@ -128,6 +128,14 @@ module lnic_qm
     return flags;
   endfunction
 
+  // Every operation except INIT reads the stored entry
+  function automatic logic uses(input flags_t flags);
+    flags_t others;
+    others      = flags;
+    others.init = 1'b0;
+    return others != '0;
+  endfunction
+
   // S0: issue
   logic     s0_valid;
   carried_t s0;
@@ -223,8 +231,27 @@ module lnic_qm
     .odd      (odd)
   );
 
+  // Place the consumer against the ring end. Only the last eight slots
+  // before the end need an exact distance, because a count is at most seven.
+  typedef struct packed {
+    logic       in_tail;
+    logic [3:0] distance;
+  } ring_end_t;
+
+  function automatic ring_end_t locate(input logic [14:0] consumer, input logic [3:0] log_size);
+    ring_end_t   result;
+    logic [14:0] mask;
+    logic        short_ring;
+    for (int i = 0; i < 15; i++) mask[i] = 4'(i) < log_size;
+    short_ring      = log_size <= 4'd3;
+    result.in_tail  = short_ring || &(consumer[14:3] | ~mask[14:3]);
+    result.distance = (short_ring ? 4'(5'd1 << log_size) : 4'd8) - {1'b0, consumer[2:0] & mask[2:0]};
+    return result;
+  endfunction
+
   // Later stages and retired writes, used by the bypass. S4 and S5 carry
-  // the fill level (producer minus consumer) beside the entry.
+  // the fill level (producer minus consumer), whether it is below eight,
+  // the ring-end position and ahead (value minus consumer) beside the entry.
   logic          s3_valid;
   carried_t      s3;
   logic [127:0]  s3_word;
@@ -238,16 +265,22 @@ module lnic_qm
   carried_t      s4;
   queue_state_t  s4_base;
   logic [15:0]   s4_base_fill;
+  logic          s4_base_fill_small;
+  logic [15:0]   s4_base_ahead;
+  ring_end_t     s4_base_place;
   logic          s4_from_ram;
   logic          s4_take_previous;
   logic          s4_single;
-  logic          s4_double;
+  logic          s4_poison;
 
   logic          write;
   logic          s5_write;
   index_t        s5_index;
   queue_state_t  s5_entry;
   logic [15:0]   s5_fill;
+  logic          s5_fill_small;
+  logic [15:0]   s5_ahead;
+  ring_end_t     s5_place;
 
   logic          s6_write;
   index_t        s6_index;
@@ -401,20 +434,23 @@ module lnic_qm
       s4_from_ram      <= 1'b0;
       s4_take_previous <= 1'b0;
       s4_single        <= 1'b0;
-      s4_double        <= 1'b0;
+      s4_poison        <= 1'b0;
     end else begin
       s4_valid         <= s3_valid;
       s4               <= s3;
       s4_from_ram      <= !early_previous && s3_older == '0;
       s4_take_previous <= s3_same[1] && s4_valid && write;
       s4_single        <= word_single;
-      s4_double        <= word_double;
+      s4_poison        <= word_double && !early_previous && s3_older == '0 && uses(s3.flags);
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_base      <= early_entry;
-    s4_base_fill <= early_fill;
+    s4_base            <= early_entry;
+    s4_base_fill       <= early_fill;
+    s4_base_fill_small <= early_fill[15:3] == '0;
+    s4_base_ahead      <= s3.value[15:0] - early_entry.consumer;
+    s4_base_place      <= locate(early_entry.consumer[14:0], early_entry.log_size);
   end
 
   // S4: final bypass choice and modify. The one issue ahead wrote its
@@ -430,117 +466,331 @@ module lnic_qm
   assign entry         = take_previous ? s5_entry : s4_base;
   assign fill          = take_previous ? s5_fill : s4_base_fill;
   assign from_ram      = s4_from_ram && !take_previous;
-  assign uses_word     = s4.flags.read || s4.flags.write || s4.flags.doorbell || s4.flags.dequeue
-                      || s4.flags.complete || s4.flags.enqueue || s4.flags.arm || s4.flags.cold;
-  assign poisoned      = from_ram && s4_double && uses_word;
+  assign uses_word     = uses(s4.flags);
+  assign poisoned      = s4_poison && !take_previous;
 
-  // Ring geometry of both candidates, measured before the choice. The counts
-  // are at most seven, so only the last eight slots before the ring end need
-  // an exact distance and no adder is used.
+  // Judge the operation on both candidates before the choice. A count is
+  // at most seven, so the ring end and the free space need an exact
+  // distance only over their last eight slots, and no adder is used there.
   typedef struct packed {
     logic [15:0] ahead;
-    logic [2:0]  limit_fill;
-    logic [2:0]  limit_end;
+    logic [2:0]  dequeue;
+    logic        drains;
     logic        fill_small;
     logic        fill_zero;
-  } geometry_t;
+    logic        doorbell_ok;
+    logic        arm_ok;
+    logic        full;
+    logic        overflows;
+    logic [2:0]  space;
+  } outlook_t;
 
-  function automatic geometry_t measure(input logic [15:0] consumer, input logic [3:0] log_size,
-                                        input logic [15:0] level, input logic [15:0] value);
-    geometry_t   result;
-    logic [14:0] low_mask;
+  function automatic outlook_t measure(input logic [3:0] log_size, input ring_end_t place,
+                                       input logic [15:0] level, input logic fill_small,
+                                       input logic [15:0] ahead, input logic [2:0] count);
+    outlook_t    result;
+    logic [15:0] mask;
+    logic [16:0] size;
     logic        short_ring;
-    logic        near_end;
-    logic [3:0]  distance;
-    for (int i = 0; i < 15; i++) low_mask[i] = 4'(i) < log_size;
-    short_ring        = log_size <= 4'd3;
-    near_end          = short_ring || &(consumer[14:3] | ~low_mask[14:3]);
-    distance          = (short_ring ? 4'(5'd1 << log_size) : 4'd8) - {1'b0, consumer[2:0] & low_mask[2:0]};
-    result.ahead      = value - consumer;
-    result.fill_small = level[15:3] == '0;
-    result.fill_zero  = result.fill_small && level[2:0] == 3'd0;
-    result.limit_fill = result.fill_small ? level[2:0] : 3'd7;
-    result.limit_end  = (near_end && distance < 4'd8) ? distance[2:0] : 3'd7;
+    logic [3:0]  top;
+    logic        count_fits;
+    logic        count_before_end;
+    logic        fill_before_end;
+    logic        near_full;
+    logic [3:0]  room;
+
+    for (int i = 0; i < 16; i++) mask[i] = 4'(i) < log_size;
+    size       = 17'd1 << log_size;
+    short_ring = log_size <= 4'd3;
+    top        = short_ring ? 4'(5'd1 << log_size) : 4'd8;
+
+    // Dequeue takes the least of the count, the fill level and the distance
+    // to the ring end. The three are compared side by side to keep the
+    // back-to-back path through S5 short.
+    count_fits       = !fill_small || count <= level[2:0];
+    count_before_end = !place.in_tail || {1'b0, count} <= place.distance;
+    fill_before_end  = !place.in_tail || {1'b0, level[2:0]} <= place.distance;
+    if (count_fits && count_before_end)
+      result.dequeue = count;
+    else if (!count_fits && fill_before_end)
+      result.dequeue = level[2:0];
+    else
+      result.dequeue = place.distance[2:0];
+    result.drains     = fill_small && level[2:0] == result.dequeue;
+    result.fill_small = fill_small;
+    result.fill_zero  = fill_small && level[2:0] == 3'd0;
+
+    // Doorbell and arm place a new pointer relative to the consumer
+    result.ahead       = ahead;
+    result.doorbell_ok = result.ahead >= level && ((result.ahead & ~mask) == '0 || {1'b0, result.ahead} == size);
+    result.arm_ok      = result.ahead <= level;
+
+    // Enqueue overflows when the count exceeds the free space
+    result.full  = (level & ~mask) != '0;
+    near_full    = short_ring || &(level[14:3] | ~mask[14:3]);
+    room         = top - {1'b0, level[2:0]};
+    result.space = result.full ? 3'd0 : room[2:0];
+    result.overflows = count != 3'd0 && (result.full || (near_full && {1'b0, count} > room));
     return result;
   endfunction
 
-  geometry_t   geometry;
-  logic [16:0] size;
-  logic [15:0] mask;
-  logic [15:0] ahead;
-  logic        fill_small;
-  logic        fill_zero;
-  logic [17:0] room;
-  logic [2:0]  limit_space;
-  logic [2:0]  dequeue_count;
-  logic [2:0]  enqueue_count;
-  logic        doorbell_ok;
-  logic        arm_ok;
+  outlook_t    look;
+  logic [15:0] size;
   logic [31:0] status_word;
 
-  function automatic logic [2:0] smaller(input logic [2:0] a, input logic [2:0] b);
-    return (a < b) ? a : b;
-  endfunction
+  assign look = take_previous ? measure(s5_entry.log_size, s5_place, s5_fill, s5_fill_small, s5_ahead, s4.count)
+                              : measure(s4_base.log_size, s4_base_place, s4_base_fill, s4_base_fill_small, s4_base_ahead, s4.count);
 
-  assign geometry = take_previous ? measure(s5_entry.consumer, s5_entry.log_size, s5_fill, s4.value[15:0])
-                                  : measure(s4_base.consumer, s4_base.log_size, s4_base_fill, s4.value[15:0]);
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) mask[i] = 4'(i) < entry.log_size;
-  end
-
-  assign size        = 17'd1 << entry.log_size;
-  assign ahead       = geometry.ahead;
-  assign fill_small  = geometry.fill_small;
-  assign fill_zero   = geometry.fill_zero;
-  assign room        = {1'b0, size} - {2'b0, fill};
-  assign limit_space = room[17] ? 3'd0 : (room[16:3] == '0) ? room[2:0] : 3'd7;
-
-  assign dequeue_count = smaller(smaller(s4.count, geometry.limit_fill), geometry.limit_end);
-  assign enqueue_count = smaller(s4.count, limit_space);
-
-  assign doorbell_ok = ahead >= fill && ((ahead & ~mask) == '0 || {1'b0, ahead} == size);
-  assign arm_ok      = ahead <= fill;
-
+  assign size        = 16'd1 << entry.log_size;
   assign status_word = {entry.outstanding, 11'd0, entry.armed, entry.overflowed, 1'b0,
                         !entry.enable && entry.outstanding == 16'd0, entry.enable};
 
+  // Apply a register write to the ring fields
+  queue_state_t configured;
+  logic         field_ok;
+
+  always_comb begin
+    configured = entry;
+    field_ok   = 1'b1;
+    case (s4.field)
+      FIELD_BASE_LOW:  configured.base[31:0] = {s4.value[31:4], 4'd0};
+      FIELD_BASE_HIGH: begin
+        configured.base[47:32] = s4.value[15:0];
+        configured.log_size    = s4.value[19:16];
+        field_ok               = s4.value[19:16] >= 4'd2;
+      end
+      FIELD_TARGET:    configured.target = s4.value[11:0];
+      FIELD_CONTROL:   configured.enable = s4.value[0];
+      default:         field_ok = 1'b0;
+    endcase
+    if (entry.enable && s4.field <= FIELD_TARGET)
+      field_ok = 1'b0;
+  end
+
+  // Decide which operation writes, ahead of the pointer arithmetic
+  logic do_cold;
+  logic do_write;
+  logic do_doorbell;
+  logic do_dequeue;
+  logic do_complete;
+  logic do_enqueue;
+  logic do_arm;
+  logic grow_count;
+  logic grow_full;
+
+  assign do_cold     = s4.flags.cold && !poisoned;
+  assign do_write    = s4.flags.write && !poisoned && field_ok;
+  assign do_doorbell = s4.flags.doorbell && !poisoned && look.doorbell_ok;
+  assign do_dequeue  = s4.flags.dequeue && !poisoned && entry.enable;
+  assign do_complete = s4.flags.complete && !poisoned && entry.outstanding != 16'd0;
+  assign do_enqueue  = s4.flags.enqueue && !poisoned && entry.enable;
+  assign do_arm      = s4.flags.arm && !poisoned && look.arm_ok;
+  assign grow_count  = do_enqueue && !look.overflows;
+  assign grow_full   = do_enqueue && look.overflows && !look.full;
+
+  assign write = s4.flags.init || do_cold || do_write || do_doorbell || do_dequeue
+              || do_complete || do_enqueue || do_arm;
+
+  // Form every new pointer in parallel. An overflowing enqueue fills the
+  // ring, so its producer is the consumer plus the ring size.
+  logic [15:0] dequeue_consumer;
+  logic [15:0] dequeue_outstanding;
+  logic [15:0] dequeue_fill;
+  logic [15:0] completed;
+  logic [15:0] enqueue_producer;
+  logic [15:0] filled_producer;
+  logic [15:0] enqueue_fill;
+  logic [15:0] arm_fill;
+
+  assign dequeue_consumer    = entry.consumer + 16'(look.dequeue);
+  assign dequeue_outstanding = entry.outstanding + 16'(look.dequeue);
+  assign dequeue_fill        = fill - 16'(look.dequeue);
+  assign completed           = entry.outstanding - 16'd1;
+  assign enqueue_producer    = entry.producer + 16'(s4.count);
+  assign filled_producer     = entry.consumer + size;
+  assign enqueue_fill        = fill + 16'(s4.count);
+  assign arm_fill            = entry.producer - s4.value[15:0];
+
+  // Select the new entry
+  queue_state_t kept;
+  logic [15:0]  kept_fill;
   queue_state_t next;
   logic [15:0]  next_fill;
   logic         empty_after;
-  logic [3:0]   status;
-  logic [2:0]   granted;
-  logic [15:0]  pointer;
-  logic         raise;
-  logic [31:0]  read_data;
+  logic         new_producer;
+  logic         new_consumer;
+  logic         new_outstanding;
+  logic         new_fill;
+
+  assign new_producer    = do_doorbell || grow_count || grow_full;
+  assign new_consumer    = do_arm || do_dequeue;
+  assign new_outstanding = do_cold || do_complete || do_dequeue;
+  assign new_fill        = do_doorbell || do_arm || grow_count || grow_full || do_dequeue;
 
   always_comb begin
-    next        = entry;
-    next_fill   = fill;
-    empty_after = fill_zero;
-    write       = 1'b0;
-    status      = ST_OK;
-    granted     = 3'd0;
-    pointer     = entry.producer;
-    raise       = 1'b0;
-    read_data   = '0;
+    kept        = entry;
+    kept_fill   = fill;
+    empty_after = look.fill_zero;
 
     if (s4.flags.init) begin
-      next        = '0;
-      next.enable = s4.value[0];
-      next_fill   = '0;
+      kept        = '0;
+      kept.enable = s4.value[0];
+      kept_fill   = '0;
       empty_after = 1'b1;
-      write       = 1'b1;
+    end
+    if (do_cold)
+      kept.enable = 1'b0;
+    if (do_write)
+      kept = configured;
+    if (do_doorbell)
+      empty_after = s4.value[15:0] == entry.consumer;
+    if (do_arm) begin
+      empty_after = entry.producer == s4.value[15:0];
+      if (s4.value[31])
+        kept.armed = empty_after;
+    end
+    if (do_enqueue) begin
+      if (look.overflows)
+        kept.overflowed = 1'b1;
+      if (s4.count != 3'd0 && !look.full)
+        kept.armed = 1'b0;
+      empty_after = look.fill_zero && s4.count == 3'd0;
+    end
+    if (do_dequeue)
+      empty_after = look.drains;
+
+    // Clear the fields that the pointer arithmetic replaces
+    if (new_producer)
+      kept.producer = '0;
+    if (new_consumer)
+      kept.consumer = '0;
+    if (new_outstanding)
+      kept.outstanding = '0;
+    if (new_fill)
+      kept_fill = '0;
+  end
+
+  // Merge the pointers as AND-OR terms rather than through multiplexers.
+  // Synthesis would otherwise share one adder among the operations and put
+  // the late choice of operation in front of its carry chain. The early
+  // terms are kept as nets of their own, so that the late sums enter the
+  // last LUT.
+  (* keep *) logic [15:0] early_producer;
+  (* keep *) logic [15:0] early_consumer;
+  (* keep *) logic [15:0] early_outstanding;
+  (* keep *) logic [15:0] early_fill_level;
+
+  assign early_producer    = kept.producer | ({16{do_doorbell}} & s4.value[15:0]);
+  assign early_consumer    = kept.consumer | ({16{do_arm}} & s4.value[15:0]);
+  assign early_outstanding = kept.outstanding | ({16{do_complete}} & completed);
+  assign early_fill_level  = kept_fill | ({16{do_doorbell}} & look.ahead) | ({16{grow_full}} & size);
+
+  always_comb begin
+    next             = kept;
+    next.producer    = early_producer | ({16{grow_count}} & enqueue_producer)
+                     | ({16{grow_full}} & filled_producer);
+    next.consumer    = early_consumer | ({16{do_dequeue}} & dequeue_consumer);
+    next.outstanding = early_outstanding | ({16{do_dequeue}} & dequeue_outstanding);
+    next_fill        = early_fill_level | ({16{do_arm}} & arm_fill) | ({16{grow_count}} & enqueue_fill)
+                     | ({16{do_dequeue}} & dequeue_fill);
+  end
+
+  // Track whether the new fill level is below eight. A dequeue of m from a
+  // level of 8 to 15 drops below eight when the low bits are under m, so
+  // the new level is not compared again.
+  logic next_fill_small;
+
+  always_comb begin
+    next_fill_small = look.fill_small;
+    if (s4.flags.init)
+      next_fill_small = 1'b1;
+    if (do_doorbell)
+      next_fill_small = look.ahead[15:3] == '0;
+    if (do_arm)
+      next_fill_small = arm_fill[15:3] == '0;
+    if (grow_full)
+      next_fill_small = entry.log_size <= 4'd2;
+    if (grow_count)
+      next_fill_small = enqueue_fill[15:3] == '0;
+    if (do_dequeue)
+      next_fill_small = look.fill_small || (fill[15:3] == 13'd1 && fill[2:0] < look.dequeue);
+  end
+
+  // Place the value of the operation in S3 against the new consumer, for
+  // the case that it takes this result from S5. A dequeue moves the
+  // consumer by its count, so only that count is subtracted late.
+  logic [15:0] passed_ahead;
+  logic [15:0] armed_ahead;
+  logic [15:0] dequeued_ahead;
+  logic [15:0] next_ahead;
+
+  assign passed_ahead   = s3.value[15:0] - entry.consumer;
+  assign armed_ahead    = s3.value[15:0] - s4.value[15:0];
+  assign dequeued_ahead = passed_ahead - 16'(look.dequeue);
+
+  assign next_ahead = ({16{!s4.flags.init && !do_arm && !do_dequeue}} & passed_ahead)
+                    | ({16{s4.flags.init}} & s3.value[15:0]) | ({16{do_arm}} & armed_ahead)
+                    | ({16{do_dequeue}} & dequeued_ahead);
+
+  // Carry the ring-end position into S5 with the entry. A dequeue never
+  // passes the ring end, so it moves the position only by a carry into the
+  // last eight slots or by the wrap to the ring start, and the new consumer
+  // is not compared again.
+  ring_end_t   place;
+  ring_end_t   next_place;
+  logic [14:0] ring_mask;
+  logic        short_ring;
+  logic [3:0]  low_sum;
+  logic        second_last;
+  logic        wraps;
+
+  always_comb begin
+    for (int i = 0; i < 15; i++) ring_mask[i] = 4'(i) < entry.log_size;
+  end
+
+  assign place       = take_previous ? s5_place : s4_base_place;
+  assign short_ring  = entry.log_size <= 4'd3;
+  assign second_last = ring_mask[3] && &(entry.consumer[14:4] | ~ring_mask[14:4]) && !entry.consumer[3];
+  assign low_sum     = {1'b0, entry.consumer[2:0]} + {1'b0, look.dequeue};
+  assign wraps       = place.in_tail && {1'b0, look.dequeue} == place.distance;
+
+  always_comb begin
+    next_place = place;
+    if (s4.flags.init)
+      next_place = locate('0, '0);
+    if (do_write)
+      next_place = locate(entry.consumer[14:0], configured.log_size);
+    if (do_arm)
+      next_place = locate(s4.value[14:0], entry.log_size);
+    if (do_dequeue) begin
+      next_place.in_tail  = short_ring || (place.in_tail && !wraps) || (second_last && low_sum[3]);
+      next_place.distance = (short_ring ? 4'(5'd1 << entry.log_size) : 4'd8)
+                          - {1'b0, low_sum[2:0] & ring_mask[2:0]};
+    end
+  end
+
+  // Answer fields
+  logic [3:0]  status;
+  logic [2:0]  granted;
+  logic [15:0] pointer;
+  logic        raise;
+  logic [31:0] read_data;
+
+  always_comb begin
+    status    = ST_OK;
+    granted   = 3'd0;
+    pointer   = entry.producer;
+    raise     = 1'b0;
+    read_data = '0;
+
+    if (s4.flags.init) begin
+      status = ST_OK;
     end else if (!uses_word) begin
       status = ST_REFUSED;
     end else if (poisoned) begin
       status    = ST_POISONED;
       pointer   = '0;
       read_data = (s4.flags.read && s4.field == FIELD_STATUS) ? 32'h4 : 32'h0;
-    end else if (s4.flags.cold) begin
-      next.enable      = 1'b0;
-      next.outstanding = '0;
-      write            = 1'b1;
     end else if (s4.flags.read) begin
       case (s4.field)
         FIELD_BASE_LOW:  read_data = entry.base[31:0];
@@ -553,81 +803,32 @@ module lnic_qm
         default:         read_data = '0;
       endcase
     end else if (s4.flags.write) begin
-      write = 1'b1;
-      case (s4.field)
-        FIELD_BASE_LOW:  next.base[31:0] = {s4.value[31:4], 4'd0};
-        FIELD_BASE_HIGH: begin
-          next.base[47:32] = s4.value[15:0];
-          next.log_size    = s4.value[19:16];
-          if (s4.value[19:16] < 4'd2) write = 1'b0;
-        end
-        FIELD_TARGET:    next.target = s4.value[11:0];
-        FIELD_CONTROL:   next.enable = s4.value[0];
-        default:         write = 1'b0;
-      endcase
-      if (entry.enable && s4.field <= FIELD_TARGET)
-        write = 1'b0;
-      if (!write) begin
-        next   = entry;
+      if (!field_ok)
         status = ST_REFUSED;
-      end
     end else if (s4.flags.doorbell) begin
-      if (doorbell_ok) begin
-        next.producer = s4.value[15:0];
-        next_fill     = ahead;
-        empty_after   = s4.value[15:0] == entry.consumer;
-        write         = 1'b1;
-      end else begin
+      if (!look.doorbell_ok)
         status = ST_REFUSED;
-      end
     end else if (s4.flags.dequeue) begin
       pointer = entry.consumer;
-      if (!entry.enable) begin
+      if (!entry.enable)
         status = ST_DISABLED;
-      end else begin
-        granted          = dequeue_count;
-        next.consumer    = entry.consumer + 16'(dequeue_count);
-        next.outstanding = entry.outstanding + 16'(dequeue_count);
-        next_fill        = fill - 16'(dequeue_count);
-        empty_after      = fill_small && fill[2:0] == dequeue_count;
-        write            = 1'b1;
-      end
+      else
+        granted = look.dequeue;
     end else if (s4.flags.complete) begin
-      if (entry.outstanding == 16'd0) begin
+      if (entry.outstanding == 16'd0)
         status = ST_REFUSED;
-      end else begin
-        next.outstanding = entry.outstanding - 16'd1;
-        write            = 1'b1;
-      end
     end else if (s4.flags.enqueue) begin
       if (!entry.enable) begin
         status = ST_DISABLED;
       end else begin
-        granted       = enqueue_count;
-        next.producer = entry.producer + 16'(enqueue_count);
-        next_fill     = fill + 16'(enqueue_count);
-        empty_after   = fill_zero && enqueue_count == 3'd0;
-        write         = 1'b1;
-        if (enqueue_count < s4.count)
-          next.overflowed = 1'b1;
-        if (enqueue_count != 3'd0 && entry.armed) begin
-          next.armed = 1'b0;
-          raise      = 1'b1;
-        end
+        granted = look.overflows ? look.space : s4.count;
+        raise   = s4.count != 3'd0 && !look.full && entry.armed;
       end
     end else if (s4.flags.arm) begin
-      if (!arm_ok) begin
+      if (!look.arm_ok)
         status = ST_REFUSED;
-      end else begin
-        next.consumer = s4.value[15:0];
-        next_fill     = entry.producer - s4.value[15:0];
-        empty_after   = entry.producer == s4.value[15:0];
-        write         = 1'b1;
-        if (s4.value[31]) begin
-          raise      = !empty_after;
-          next.armed = empty_after;
-        end
-      end
+      else
+        raise = s4.value[31] && entry.producer != s4.value[15:0];
     end
   end
 
@@ -660,6 +861,9 @@ module lnic_qm
   always_ff @(posedge clk) begin
     s5_entry        <= clear_active ? '0 : tidy(next);
     s5_fill         <= clear_active ? '0 : next_fill;
+    s5_fill_small   <= clear_active || next_fill_small;
+    s5_ahead        <= next_ahead;
+    s5_place        <= clear_active ? locate('0, '0) : next_place;
     rsp.op          <= s4.op;
     rsp.queue       <= s4.queue_index;
     rsp.requester   <= s4.requester;

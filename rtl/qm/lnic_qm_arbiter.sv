@@ -18,12 +18,10 @@ module lnic_qm_arbiter
   output logic [CLIENTS-1:0]         out_client
 );
 
-  // Round-robin from the client after the last one served
-  logic [CLIENTS-1:0] first;
+  // Round-robin from the client after the last one served. The start is
+  // kept as a mask of the later clients, so no subtraction precedes the grant.
   logic [CLIENTS-1:0] later;
   logic [CLIENTS-1:0] grant;
-
-  assign later = ~(first - 1'b1);
 
   always_comb begin
     logic found;
@@ -50,10 +48,12 @@ module lnic_qm_arbiter
 
   // Move the start past the client served
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      first <= CLIENTS'(1);
-    else if (out_valid && out_ready)
-      first <= {grant[CLIENTS-2:0], grant[CLIENTS-1]};
+    if (!rst_n) begin
+      later <= '1;
+    end else if (out_valid && out_ready) begin
+      for (int i = 0; i < CLIENTS; i++)
+        later[i] <= (grant & ((CLIENTS'(1) << i) - 1'b1)) != '0;
+    end
   end
 
 endmodule

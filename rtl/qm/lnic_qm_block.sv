@@ -74,9 +74,17 @@ module lnic_qm_block
   logic [4:0] manager_valid;
   logic [4:0] manager_ready;
 
-  // Open every port together once all five memories are cleared
-  assign sweep_done      = &done;
-  assign ecc_inject_done = |inject_done;
+  // Open every port together once all five memories are cleared. Both
+  // levels are registered, so that every output leaves from a flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_done      <= 1'b0;
+      ecc_inject_done <= 1'b0;
+    end else begin
+      sweep_done      <= &done;
+      ecc_inject_done <= |inject_done;
+    end
+  end
 
   // Transmit queues: register decoder, descriptor fetch, completion writer, schedulers
   logic [TXQ_CLIENTS-1:0]        txq_valid;

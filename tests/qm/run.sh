@@ -75,7 +75,7 @@ if [ "${1:-}" = mutants ]; then
     "lnic_qm.sv|if (!clear_active)|if (1'b1)|case:qm_cex_sweep reset"
     "lnic_qm.sv|end else if (poisoned) begin|end else if (1'b0) begin|case:qm_cex_poison_write poison"
     "lnic_qm.sv|empty: poisoned|empty: 1'b0|case:qm_cex_poison_active"
-    "lnic_qm.sv|smaller(smaller(s4.count, geometry.limit_fill), geometry.limit_end)|smaller(s4.count, geometry.limit_fill)|ring_end random"
+    "lnic_qm.sv|<= place.distance;|<= 4'd15;|ring_end random"
     "lnic_secded_correct.sv|syndrome == POSITION\[i\]|syndrome == POSITION[i] + 8'd1|single"
   )
   index=0
