@@ -139,7 +139,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - A dropped frame that produced a start-of-frame event shifts every later receive timestamp by one frame.
      - serious
      - The start-of-frame event and the frame's status share a sequence number. The 8 ns uncertainty is specified.
-     - runts plus a reset; a PHY at 200 ppm with timestamps against exact arrival times
+     - runts plus a reset; a PHY at 200 ppm with timestamps against exact arrival times (dr21_rx_timestamps)
      - unit test passes
    * - DR22
      - A stale bridge answer completes the next access with the wrong value, and timeouts hold up doorbells.
@@ -151,13 +151,13 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - An Ethernet PLL lock loss restarts PTP time at zero and reopens gates unseen.
      - medium
      - Time marked invalid, gated sets held closed until the time is set, an interrupt raised.
-     - lock loss while a schedule runs
+     - lock loss while a schedule runs (dr23_lock_loss_gates)
      - open
    * - DR24
      - Out-of-range lengths, offsets and hash results stall the DMA or write outside their buffers.
      - serious
      - Each is checked and completes or drops with an error status.
-     - boundary values of each
+     - boundary values of each (dr24_out_of_range)
      - unit tests pass, top-level case open
    * - DR25
      - Counters are cleared with their clock domain, and 64-bit values tear between 32-bit reads.

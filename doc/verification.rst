@@ -221,8 +221,12 @@ The order between queues, between ports and between completion batches is free, 
      - a taken read of the descriptor store or of the completion RAM never meets a write of the same word in one core cycle
    * - slot close
      - no frame of a port whose sets are all closed starts at the pins more than 12.3 us after the close that ended the last open one
+   * - receive timestamp at the pins
+     - with ``check_rx_timestamps``, the stamp of every receive completion within 4 ns (modulo 2^32) of the PTP time at the RXC edge that samples the first nibble of the frame's delimiter
 
 The counters live in the core, so they are compared with counts kept since the last full reset (a board reset or a link PLL lock loss), and every domain reset in between must leave them intact. A cold restart of the host bridge leaves the fate of the receive frames held at that moment open, so each of them may show in RX_FRAMES or in RX_DROP_QUEUE. After a full reset the frames queued in the PHYs may be discarded uncounted, because receive is disabled until the driver sets it up again.
+
+The timestamp check takes ``time_ns`` and ``time_valid`` at every eth_tx edge through a tap in ``tb_top``, and interpolates the time between the two edges around the delimiter. The delimiter is sampled on the RXC edge of the eighth wire byte, seven PHY periods after the frame's first edge. A frame is judged only when the 32 eth_tx edges around it carry a valid time that steps by 7 to 9 ns, so a frame close to a setting of the time is left out and counted as not judged. The run prints the smallest and largest error. A write to PTP_SET_HIGH also restarts the transmit timestamp check 20 us after it is sent.
 
 The collision check is a set of taps in ``tb_top``. A read of the descriptor store counts as taken while ``deliver_busy`` is set, and a read of the completion RAM while the reader is in its lane state, because both RAMs are read every cycle and only those reads reach the output. The slot check takes the gates from ``gate_open_eth`` in eth_tx and judges each frame at its first preamble byte, 56 ns before the start delimiter.
 
@@ -301,6 +305,18 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - at most MAX passes of the named check
    * - ``check_event_order``
      - 1 checks every event against the completions in host memory
+   * - ``check_rx_timestamps``
+     - 1 compares every receive stamp with the PTP time at the pins (below)
+   * - ``tx_special_lengths``
+     - descriptor lengths (0 to 65,535) taken in turn by every ``tx_bad_length_every``-th descriptor in place of 13 and 1,519. A legal length gets a buffer of that length.
+   * - ``tx_checksum_every``
+     - every n-th other descriptor asks for a checksum, in turn with the field at byte 24, on the last two bytes, across the end, at 255, and with the start at the end of the frame
+   * - ``rx_runt_every``
+     - a runt of 0 to 59 bytes with a good FCS follows every n-th received frame of a port, and RX_DROP_FCS must count it
+   * - ``rx_buffer_guards``
+     - 1 places 64 guard bytes before and after every receive buffer
+   * - ``rx_queue_offset PORT OFFSET``
+     - RX_QUEUE_OFFSET of that port, whose queues then run from OFFSET up to 1,023. Frames whose queue lies above 1,023 are sent too and must show in RX_DROP_QUEUE.
    * - ``expect_failure TEXT``
      - the case plants a fault, and it passes only when a failure containing TEXT is reported with no failure before it. The run ends there.
    * - ``require_line_rate tx|rx PPM``
@@ -362,6 +378,12 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
    * - ``plant_gate_closed``
      - none
      - the gate tap reports set 0 of port 0 closed from then on
+   * - ``gates_held``
+     - port
+     - from now until the driver sends a write to PTP_SET_HIGH, no frame of that port may start at the pins
+   * - ``link_tx_restart``
+     - none
+     - ``link_tx_restart`` is forced high for one core cycle through ``tb_top``, which resets link_tx alone
    * - ``hold_acks``
      - microseconds
      - the host sends no acknowledge
@@ -600,6 +622,31 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - no event ahead of its completions
      - DR4
      - pass, 1,093 checks
+   * - ``dr21_rx_timestamps``
+     - receive stamps at the pins on six ports, a runt after every third frame, a receive clock stop in mid-frame on port 2 with the next frame in the first cycle after the reset, port 1 at +200 ppm, the low word of the time wrapping in the run
+     - every receive stamp within 4 ns of the time at the pins, runts counted in RX_DROP_FCS
+     - DR21
+     - fails: 239 stamps judged, error -3.97 to +3.99 ns. Port 2 loses the whole frame (frame 12) that ended before the runt the clock stop cut, and it is counted in no drop counter that the scoreboard accepts
+   * - ``dr23_lock_loss_gates``
+     - Ethernet PLL lock loss for 5 us while port 0 runs two 20 us slots, port 1 without a schedule, the time set again 50 us later
+     - PTP time invalid and ERROR_STATUS bit5 after the loss, the error interrupt, no frame of port 0 started at the pins before the new time is sent, time valid and port 0 sending again after it
+     - DR23
+     - fails: no frame of port 0 started before the time was sent, 58 after it, error interrupt seen, STATUS bit2 as specified. Transmit queue 0 completed ring indices 8 and 9 with ST_TX_ERROR ahead of its parked indices 0 to 7, and the later failures follow from that
+   * - ``dr23_gates_planted``
+     - lock loss as in ``dr23_lock_loss_gates`` without a schedule, the held-closed check put on port 1
+     - the held-closed check fires
+     -
+     - pass, caught a frame of port 1 5.6 us after the loss
+   * - ``dr24_out_of_range``
+     - transmit descriptor lengths 0, 13, 14, 1,518, 1,519 and 65,535, checksum fields inside, on the last two bytes, across the end and past the frame, 256-byte receive buffers with guard bytes, port 2 with RX_QUEUE_OFFSET 1,022 and a two-bit hash mask
+     - ST_BAD_LENGTH and ST_BAD_OFFSET with nothing sent or read, legal boundary lengths sent, ST_TRUNCATED with no byte written past a buffer, frames above queue 1,023 counted in RX_DROP_QUEUE, guard words and final registers unchanged
+     - DR24
+     - pass, 658 checks
+   * - ``reset_link_tx``
+     - link_tx reset alone, twice in mid-traffic, through a forced ``link_tx_restart`` pulse
+     - every packet lost in the transmit FIFO recovered by replay, traffic finishes
+     -
+     - pass, 1,126 checks, link_tx in reset for 382 ns each time, two CRC errors seen by the host after each
    * - ``ram_collision_planted``
      - a collision forced in the descriptor store
      - the collision check fires
@@ -647,6 +694,10 @@ Each domain reset of the design is tested alone and in mid-traffic, with an acce
      - ``reset_eth_tx_5us``
      - as ``reset_eth_tx``
      - As ``reset_eth_tx``, with the 5 us loss that the specification names.
+   * - link_tx alone
+     - ``reset_link_tx``
+     - ``link_tx_restart`` forced high for one core cycle through ``tb_top``. The design raises it only when the receive clock is lost, which also resets link_rx, so no pin resets link_tx alone.
+     - link_tx has no register port. The core writes flits into the transmit FIFO in every cycle, so the first cycle after the reset ends carries a flit, and the host must receive every packet.
    * - link_rx and link_tx on both ends
      - ``dr19_both_clocks``
      - forwarded clock stopped and the host deaf to the front end's lanes
@@ -674,9 +725,9 @@ Unit tests
 Limits
 ------
 
-Receive timestamps are not compared with the wire.
+Receive timestamps are compared with the wire only in cases that set ``check_rx_timestamps``.
 
-The flow hash is taken over the IPv4 source and destination addresses and, for TCP and UDP frames that are not fragments, the two ports. The receive checksum is the folded ones'-complement sum of the frame from byte 14, not inverted. The transmit checksum is the inverted sum from the start offset to the end of the frame with the checksum field cleared first.
+The flow hash is taken over the IPv4 source and destination addresses and, for TCP and UDP frames that are not fragments, the two ports. The receive checksum is the folded ones'-complement sum of the frame from byte 14, not inverted. The transmit checksum is the inverted sum from the start offset to the end of the frame, the field included as the buffer holds it.
 
 The monitor measures operation pairs where the queue managers take them, so ``dr1_qm_pairs`` shows that every gap of 0 to 8 idle cycles occurs in each manager with the results checked against the model. It does not show every pair of operation kinds at every gap. Those are covered by the pairs test of the queue-manager testbench and by the queue-manager model check.
 

@@ -36,7 +36,7 @@ Checker *active_checker = nullptr;
 uint64_t monitor_time_ps = 0;
 
 enum EventKind { EV_REF, EV_LANES, EV_HOST_UI, EV_RXC, EV_RX_DATA, EV_FAULT, EV_RELEASE };
-enum ReleaseKind { RELEASE_BOARD, RELEASE_ETH_LOCK, RELEASE_ACKS, RELEASE_LINK_LOCK };
+enum ReleaseKind { RELEASE_BOARD, RELEASE_ETH_LOCK, RELEASE_ACKS, RELEASE_LINK_LOCK, RELEASE_LINK_TX };
 
 struct Event {
   uint64_t time;
@@ -116,6 +116,13 @@ class Testbench {
                       static_cast<unsigned long long>(address));
         checker_.fail(text);
       }
+    };
+    checker_.check_rx_timestamps = scenario.check_rx_timestamps;
+    checker_.rx_delimiter_time = [this](int port, int sequence) -> uint64_t {
+      // The first delimiter nibble is sampled on the RXC edge of the eighth wire byte
+      const std::vector<uint64_t> &times = phys_[port]->start_times;
+      if (sequence < 0 || static_cast<size_t>(sequence) >= times.size()) return 0;
+      return times[sequence] + static_cast<uint64_t>(std::llround(7 * phys_[port]->period_ps()));
     };
     checker_.rx_wire_time = [this](int port, int sequence) {
       const std::vector<uint64_t> &times = phys_[port]->start_times;
@@ -343,6 +350,8 @@ void Testbench::apply(const Event &event) {
       } else if (event.index == RELEASE_LINK_LOCK) {
         top_->link_lock_lost = 0;
         progress("link PLL lock restored");
+      } else if (event.index == RELEASE_LINK_TX) {
+        top_->link_tx_pulse = 0;
       } else if (event.index == RELEASE_ACKS) {
         host_link_.hold_acks(false);
         progress("host acknowledges again");
@@ -408,6 +417,16 @@ void Testbench::fault(const FaultStep &step) {
     rxc_restart_[port] = time_ps_ + arg(1, 5) * 1e6;
     int cut = phys_[port]->abort_receive();
     if (cut >= 0) driver_->frame_aborted(port, cut);
+
+    // Name the frame cut, or the start of the last one sent whole
+    const std::vector<uint64_t> &starts = phys_[port]->start_times;
+    char where[160];
+    if (cut >= 0)
+      std::snprintf(where, sizeof where, "port %d: frame %d cut on the wire", port, cut);
+    else
+      std::snprintf(where, sizeof where, "port %d: clock stopped between frames, frame %zu started %.3f us before", port,
+                    starts.size() - 1, starts.empty() ? 0.0 : (time_ps_ - starts.back()) / 1e6);
+    progress(where);
     if (arg(2, 0) != 0) phys_[port]->hold = true;
   } else if (step.kind == "flip_header") {
     // Flip one header bit of the next packet, inside its tag (bit 98) or length (bit 105) field
@@ -439,6 +458,12 @@ void Testbench::fault(const FaultStep &step) {
     schedule(time_ps_ + arg(0, 5) * 1e6, EV_RELEASE, RELEASE_LINK_LOCK);
   } else if (step.kind == "plant_collision" && step.args.size() == 1) {
     top_->plant_collision = static_cast<uint8_t>(top_->plant_collision | (1u << (static_cast<int>(step.args[0]) & 1)));
+  } else if (step.kind == "link_tx_restart") {
+    if (!monitor_.taps_seen()) checker_.fail("link_tx_restart needs the taps of the RTL build");
+    top_->link_tx_pulse = 1;
+    schedule(time_ps_ + 100000, EV_RELEASE, RELEASE_LINK_TX);
+  } else if (step.kind == "gates_held" && step.args.size() == 1) {
+    checker_.hold_port_closed(static_cast<int>(step.args[0]));
   } else if (step.kind == "plant_gate_closed") {
     top_->plant_gate = 1;
   } else if (step.kind == "hold_acks") {
@@ -678,6 +703,7 @@ int Testbench::run() {
   top_->link_lock_lost = 0;
   top_->plant_collision = 0;
   top_->plant_gate = 0;
+  top_->link_tx_pulse = 0;
   top_->mdio_drive = 0;
 
   // Print host writes that touch one region (+mem_trace=ADDRESS,LENGTH in hexadecimal)
@@ -809,6 +835,7 @@ int Testbench::run() {
     checker_.fail(std::string("time limit reached while ") + driver_->phase_name());
     checker_.final_checks(true);
   }
+  checker_.report_rx_timestamps();
   check_goals();
   for (const auto &entry : checker_.pass_counts()) std::printf("  %-24s %d\n", entry.first.c_str(), entry.second);
   std::printf("link: %llu duplicates dropped, %llu naks sent, %llu reads answered two link losses after their request\n",
@@ -845,6 +872,11 @@ void tb_bridge(int answer, int status, long long cycle);
 void tb_domain_reset(int domain, int level, long long cycle);
 void tb_ram_collision(int ram, int address, long long cycle);
 void tb_gates(long long open_sets);
+void tb_ptp_time(long long time_ns, int valid);
+}
+
+void tb_ptp_time(long long time_ns, int valid) {
+  if (active_checker) active_checker->ptp_sample(monitor_time_ps, static_cast<uint64_t>(time_ns), valid != 0);
 }
 
 void tb_ram_collision(int ram, int address, long long cycle) {

@@ -230,6 +230,29 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
     } else if (key == "expect_failure") {
       good = !rest.empty();
       for (size_t i = 0; i < rest.size(); i++) scenario.expected_failure += (i ? " " : "") + rest[i];
+    } else if (key == "tx_special_lengths") {
+      good = !rest.empty();
+      for (size_t i = 0; good && i < rest.size(); i++) {
+        double value;
+        good = number_at(i, value) && value >= 0 && value <= 65535;
+        if (good) scenario.tx_special_lengths.push_back(static_cast<int>(value));
+      }
+    } else if (key == "tx_checksum_every") {
+      good = integer(scenario.tx_checksum_every) && scenario.tx_checksum_every >= 0;
+    } else if (key == "rx_runt_every") {
+      good = integer(scenario.rx_runt_every) && scenario.rx_runt_every >= 0;
+    } else if (key == "rx_buffer_guards") {
+      int flag = 0;
+      good = integer(flag);
+      scenario.rx_buffer_guards = flag != 0;
+    } else if (key == "rx_queue_offset") {
+      // rx_queue_offset PORT OFFSET: that port's RX_QUEUE_OFFSET, its queues from OFFSET up to 1,023
+      good = pair(scenario.rx_offset_port, scenario.rx_offset) && scenario.rx_offset_port >= 0 &&
+             scenario.rx_offset_port < 6 && scenario.rx_offset >= 0 && scenario.rx_offset <= 1023;
+    } else if (key == "check_rx_timestamps") {
+      int flag = 0;
+      good = integer(flag);
+      scenario.check_rx_timestamps = flag != 0;
     } else if (key == "read_latency") {
       good = pair(scenario.read_latency, scenario.read_latency_spread);
     } else if (key == "at") {

@@ -64,6 +64,13 @@ struct Scenario {
   bool use_events = true;
   int event_queues = 6;  // completion queue p raises its events in event queue p modulo this
   int update_every = 1;  // receive doorbells and consumer returns wait for this many entries
+  std::vector<int> tx_special_lengths;  // descriptor lengths used in turn for every tx_bad_length_every-th frame
+  int tx_checksum_every = 0;            // every n-th descriptor asks for a checksum, in turn inside or past the frame
+  int rx_runt_every = 0;                // a runt follows every n-th received frame of a port
+  bool rx_buffer_guards = false;        // guard bytes after every receive buffer
+  int rx_offset_port = -1;              // port whose RX_QUEUE_OFFSET is set apart
+  int rx_offset = 0;
+  bool check_rx_timestamps = false;     // receive stamps against the PTP time at the pins
 
   int tx_pace_min = 0;  // host cycles from one doorbell of a queue to its next, swept
   int tx_pace_max = 0;

@@ -25,7 +25,8 @@ module tb_top (
   input  logic        eth_lock_lost,
   input  logic        link_lock_lost,
   input  logic [1:0]  plant_collision,
-  input  logic        plant_gate
+  input  logic        plant_gate,
+  input  logic        link_tx_pulse
 );
 
   // The PHY side drives MDIO only while it answers a read
@@ -317,6 +318,20 @@ module tb_top (
   // long after a close
   always @(dut.gate_open_eth or plant_gate)
     tb_gates(longint'(dut.gate_open_eth) & (plant_gate ? ~64'h1 : ~64'h0));
+
+  // Report the PTP time at every eth_tx edge, so that receive stamps can be judged at the pins
+  import "DPI-C" function void tb_ptp_time(input longint time_ns, input int valid);
+
+  always @(posedge dut.eth_tx_clk) tb_ptp_time(longint'(dut.time_ns), int'(dut.time_valid));
+
+  // Pulse link_tx_restart for one core cycle on request. The trainer raises it only on a lost
+  // receive clock, which also resets link_rx, so no pin can reset link_tx alone.
+  always @(posedge link_tx_pulse) begin
+    @(negedge dut.clk);
+    force dut.link_tx_restart = 1'b1;
+    @(negedge dut.clk);
+    release dut.link_tx_restart;
+  end
 
   // Hold the link PLL lock low while the harness asks, which resets every domain
   always @(link_lock_lost) begin

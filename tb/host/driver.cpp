@@ -123,21 +123,27 @@ void Driver::configure() {
   for (int p = 0; p < ports; p++) {
     uint32_t port_base = kPortBase + kPortStride * p;
     int count = scenario_.rx_queues_per_port;
+    int offset = p == scenario_.rx_offset_port ? scenario_.rx_offset : p * count;
     write(port_base + 0x008, static_cast<uint32_t>(count - 1));
-    write(port_base + 0x00C, static_cast<uint32_t>(p * count));
+    write(port_base + 0x00C, static_cast<uint32_t>(offset));
     for (int word = 0; word < 10; word++) {
       uint32_t value = (kHashKey[4 * word] << 24) | (kHashKey[4 * word + 1] << 16) | (kHashKey[4 * word + 2] << 8) |
                        kHashKey[4 * word + 3];
       write(port_base + 0x040 + 4 * word, value);
     }
-    for (int i = 0; i < count; i++) {
+    for (int i = 0; i < count && offset + i <= 1023; i++) {
       RxQueue rx;
-      rx.queue = p * count + i;
+      rx.queue = offset + i;
       rx.cq = p;
       rx.log_size = ring_log_of(scenario_.rx_ring_log, scenario_.rx_ring_log_max, rx.queue);
       configure_ring(1, rx.queue, kRxRingBase + rx.queue * kQueueSpan, rx.log_size, p);
       place_guards(kRxRingBase + rx.queue * kQueueSpan, 16u << rx.log_size);
       for (int k = 0; k < (1 << rx.log_size); k++) post_rx_descriptor(rx);
+
+      // Fence every receive buffer, so that a write past its end shows
+      if (scenario_.rx_buffer_guards && scenario_.rx_buffer + 2 * static_cast<int>(kGuardBytes) <= static_cast<int>(kSlotSpan))
+        for (int k = 0; k < (1 << rx.log_size); k++)
+          place_guards(kRxBufferBase + rx.queue * kQueueSpan + k * kSlotSpan, static_cast<uint64_t>(scenario_.rx_buffer));
       write(queue_address(1, rx.queue, QREG_PRODUCER), rx.producer);
       rx.announced = rx.producer;
       rx_queues_[rx.queue] = rx;
@@ -183,11 +189,37 @@ void Driver::post_tx(TxQueue &tx) {
   int span = scenario_.tx_length_max - scenario_.tx_length_min + 1;
   int length = scenario_.tx_length_min + static_cast<int>(random_() % static_cast<uint32_t>(span));
   bool bad = scenario_.tx_bad_length_every > 0 && (tx_posted_total_ + 1) % scenario_.tx_bad_length_every == 0;
+
+  // Take the next boundary length, and keep a buffer behind it when the length is legal
+  int descriptor_length = length;
+  if (bad && !scenario_.tx_special_lengths.empty()) {
+    descriptor_length = scenario_.tx_special_lengths[special_length_next_++ % scenario_.tx_special_lengths.size()];
+    if (descriptor_length >= 14 && descriptor_length <= 1518) length = descriptor_length;
+  } else if (bad) {
+    descriptor_length = random_() & 1 ? 13 : 1519;
+  }
   Bytes frame = make_frame(length, tx.queue & 0xFF, next_tag_++);
 
   TxDescriptor desc;
   desc.buffer_address = kTxBufferBase + tx.queue * kQueueSpan + slot * kSlotSpan;
-  desc.length = static_cast<uint16_t>(bad ? (random_() & 1 ? 13 : 1519) : length);
+  desc.length = static_cast<uint16_t>(descriptor_length);
+
+  // Ask for a checksum with the start and offset in turn inside, at the edge of and past the frame
+  if (!bad && scenario_.tx_checksum_every > 0 && (tx_posted_total_ + 1) % scenario_.tx_checksum_every == 0) {
+    desc.csum_enable = true;
+    desc.csum_start = 14;
+    int last = std::min(length, 256);
+    switch (checksum_next_++ % 5) {
+      case 0: desc.csum_offset = 24; break;
+      case 1: desc.csum_offset = static_cast<uint8_t>(last - 2); break;
+      case 2: desc.csum_offset = static_cast<uint8_t>(last - 1); break;
+      case 3: desc.csum_offset = 255; break;
+      case 4:
+        desc.csum_start = static_cast<uint8_t>(std::min(length, 255));
+        desc.csum_offset = 16;
+        break;
+    }
+  }
   memory_.write(desc.buffer_address, frame);
   u128 packed = pack_tx_descriptor(desc);
   uint8_t bytes[16];
@@ -205,8 +237,17 @@ void Driver::inject_rx(int port) {
   int flow = static_cast<int>(random_() % 64);
   Bytes frame = make_frame(length, flow, 0x80000000u | next_tag_++);
 
-  // Send only when the selected queue still has a free descriptor
+  // A frame whose queue lies above 1,023 needs no descriptor, the front end drops and counts it
   RxSelection selection = checker_.select_rx(port, frame);
+  if (selection.queue < 0) {
+    phys_[port]->send(frame);
+    checker_.frame_in(port, frame, 0, true);
+    rx_sent_[port]++;
+    rx_injected_total_++;
+    return;
+  }
+
+  // Send only when the selected queue still has a free descriptor
   auto found = rx_queues_.find(selection.queue);
   if (found == rx_queues_.end()) return;
   RxQueue &rx = found->second;
@@ -220,6 +261,14 @@ void Driver::inject_rx(int port) {
   checker_.frame_in(port, frame, 0, true);
   rx_sent_[port]++;
   rx_injected_total_++;
+
+  // Follow with a runt of 0 to 59 bytes and a good FCS, which the MAC must drop
+  if (scenario_.rx_runt_every > 0 && rx_sent_[port] % scenario_.rx_runt_every == 0) {
+    Bytes runt(random_() % 60);
+    for (auto &value : runt) value = static_cast<uint8_t>(random_());
+    phys_[port]->send(runt);
+    checker_.frame_in(port, runt, 0, false);
+  }
 }
 
 void Driver::reap(CompletionQueue &queue) {
@@ -855,7 +904,7 @@ void Driver::final_reads() {
         *drops += data;
         if (status != 0) checker_.fail("port " + std::to_string(p) + ": drop counter read failed");
         if (!last) return;
-        *drops -= drop_baseline_[p];
+        *drops -= drop_baseline_[p] + static_cast<uint32_t>(checker_.rx_no_queue(p));
         if (*drops != static_cast<uint32_t>(checker_.rx_skipped(p))) {
           char text[120];
           std::snprintf(text, sizeof text, "port %d: %u frames counted as dropped, %d missing at the host", p, *drops,

@@ -145,6 +145,8 @@ class Driver {
   uint64_t last_inject_cycle_ = 0;
   std::array<uint32_t, 6> drop_baseline_{};
   int pace_step_ = 0;
+  size_t special_length_next_ = 0;
+  int checksum_next_ = 0;
   uint64_t traffic_start_ = 0;
 
   struct Quiesce {

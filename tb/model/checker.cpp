@@ -78,6 +78,11 @@ void Checker::register_write(uint32_t address, uint32_t data) {
   }
 
   if (address == 0x0018) error_vector_ = data & 0xFFFF;
+  // Judge transmit stamps afresh once a new time has had 20 us to land
+  if (address == 0x004C) clock_restart(now_ps + 20000000);
+  if (address == 0x004C)
+    for (int port = 0; port < 6; port++)
+      if (closed_from_ps_[port] > 0 && closed_until_ps_[port] == 0) closed_until_ps_[port] = now_ps;
 
   // Port windows
   if (address >= kPortBase && address < kPortBase + 6 * kPortStride) {
@@ -132,9 +137,8 @@ void Checker::post_tx(int queue, uint16_t ring_index, const TxDescriptor &desc, 
   item.length = desc.length;
   if (item.status == ST_OK) {
     item.wire = frame;
+    // The sum covers the field as the buffer holds it, because software seeds the field
     if (desc.csum_enable) {
-      item.wire[desc.csum_offset] = 0;
-      item.wire[desc.csum_offset + 1] = 0;
       uint16_t sum = static_cast<uint16_t>(~ones_sum(&item.wire[desc.csum_start], item.wire.size() - desc.csum_start));
       item.wire[desc.csum_offset] = static_cast<uint8_t>(sum >> 8);
       item.wire[desc.csum_offset + 1] = static_cast<uint8_t>(sum);
@@ -147,6 +151,17 @@ void Checker::post_tx(int queue, uint16_t ring_index, const TxDescriptor &desc, 
 
 void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_ok, int gap, uint64_t time_ps) {
   char text[200];
+
+  // Judge a port held closed while its PTP time is invalid
+  if (closed_from_ps_[port] > 0 && time_ps > closed_from_ps_[port]) {
+    if (closed_until_ps_[port] == 0 || time_ps < closed_until_ps_[port]) {
+      std::snprintf(text, sizeof text, "port %d: frame started at the pins %.3f us after its gates had to close", port,
+                    (time_ps - closed_from_ps_[port]) / 1e6);
+      fail(text);
+    } else {
+      pass("frame after the time was set");
+    }
+  }
   if (!preamble_ok || !fcs_ok) {
     for (uint64_t cut : cut_times_) {
       if (time_ps <= cut && now_ps >= cut && now_ps < cut + 20000000) {
@@ -365,11 +380,19 @@ RxSelection Checker::select_rx(int port, const Bytes &frame) const {
 }
 
 void Checker::frame_in(int port, const Bytes &frame, uint64_t time_ps, bool good_fcs) {
-  if (!good_fcs) return;
-  RxSelection selection = select_rx(port, frame);
-  if (selection.queue < 0) return;
-  counts_[port].rx_whole++;
+  // Number every frame the PHY sends, so that the number finds its wire time
   int sequence = rx_sequence_[port]++;
+  if (!good_fcs) {
+    counts_[port].rx_whole++;
+    counts_[port].rx_bad++;
+    return;
+  }
+  RxSelection selection = select_rx(port, frame);
+  counts_[port].rx_whole++;
+  if (selection.queue < 0) {
+    counts_[port].rx_no_queue++;
+    return;
+  }
   rx_frames_[selection.queue].push_back(RxExpect{frame, port, sequence, time_ps, selection});
 }
 
@@ -438,14 +461,15 @@ void Checker::rx_completion(int cq, uint16_t position, u128 raw, const Bytes &bu
     bool same = cpl.hash == candidate.selection.hash && buffer.size() >= std::min<size_t>(want, cpl.length) &&
                 std::equal(candidate.frame.begin(), candidate.frame.begin() + std::min<size_t>(want, cpl.length), buffer.begin());
     if (!same) continue;
+    int first_skipped = ahead > 0 ? expected.front().sequence : -1;
     for (size_t k = 0; k < ahead; k++) {
       rx_skipped_[expected.front().port]++;
       expected.pop_front();
     }
     last_rx_skipped_ = static_cast<int>(ahead);
     if (ahead > 0) {
-      std::snprintf(text, sizeof text, "rxq %u: %zu frame(s) ahead of this completion were dropped in the front end",
-                    cpl.queue, ahead);
+      std::snprintf(text, sizeof text, "rxq %u: %zu frame(s) ahead of this completion were dropped in the front end, from port %d frame %d",
+                    cpl.queue, ahead, candidate.port, first_skipped);
       note(text);
     }
     break;
@@ -493,6 +517,7 @@ void Checker::rx_completion(int cq, uint16_t position, u128 raw, const Bytes &bu
     counts_[item.port].rx_frames++;
     counts_[item.port].rx_bytes += item.frame.size();
   }
+  if (good && check_rx_timestamps && (status == ST_OK || status == ST_TRUNCATED)) check_rx_timestamp(item, cpl.timestamp);
   if (good) {
     pass("receive completion");
     rx_times_[item.port].push_back(rx_wire_time ? rx_wire_time(item.port, item.sequence) : now_ps);
@@ -502,6 +527,69 @@ void Checker::rx_completion(int cq, uint16_t position, u128 raw, const Bytes &bu
   managers_[1]->dequeue(cpl.queue, 1, true);
   managers_[1]->complete(cpl.queue);
   managers_[3]->enqueue(cq, 1);
+}
+
+void Checker::ptp_sample(uint64_t time_ps, uint64_t time_ns, bool valid) {
+  if (!check_rx_timestamps) return;
+  // Mark an invalid time with an all-ones value, which no valid sample takes
+  ptp_samples_.push_back(PtpSample{time_ps, valid ? time_ns : ~0ull});
+}
+
+bool Checker::ptp_time_at(uint64_t time_ps, double &time_ns) const {
+  // Interpolate between the eth_tx edges around the time, which must lie in a stretch of
+  // valid samples that step by 7 to 9 ns, clear of any setting of the time
+  auto after = std::upper_bound(ptp_samples_.begin(), ptp_samples_.end(), time_ps,
+                                [](uint64_t time, const PtpSample &sample) { return time < sample.time_ps; });
+  if (after == ptp_samples_.begin() || after == ptp_samples_.end()) return false;
+  size_t index = static_cast<size_t>(after - ptp_samples_.begin()) - 1;
+  if (index < 16 || index + 16 >= ptp_samples_.size()) return false;
+  for (size_t k = index - 16; k < index + 16; k++) {
+    const PtpSample &a = ptp_samples_[k];
+    const PtpSample &b = ptp_samples_[k + 1];
+    if (a.time_ns == ~0ull || b.time_ns == ~0ull || b.time_ns < a.time_ns + 7 || b.time_ns > a.time_ns + 9) return false;
+  }
+  const PtpSample &edge = ptp_samples_[index];
+  const PtpSample &next = ptp_samples_[index + 1];
+  double fraction = static_cast<double>(time_ps - edge.time_ps) / static_cast<double>(next.time_ps - edge.time_ps);
+  time_ns = static_cast<double>(edge.time_ns) + fraction * static_cast<double>(next.time_ns - edge.time_ns);
+  return true;
+}
+
+void Checker::check_rx_timestamp(const RxExpect &item, uint32_t timestamp) {
+  double at_pins = 0;
+  uint64_t delimiter_ps = rx_delimiter_time ? rx_delimiter_time(item.port, item.sequence) : 0;
+  if (delimiter_ps == 0 || !ptp_time_at(delimiter_ps, at_pins)) {
+    rx_stamps_skipped_++;
+    return;
+  }
+
+  // Compare the 32-bit stamp with the time at the pins, modulo 2^32
+  double error = static_cast<double>(timestamp) - std::fmod(at_pins, 4294967296.0);
+  if (error > 2147483648.0) error -= 4294967296.0;
+  if (error < -2147483648.0) error += 4294967296.0;
+  rx_stamp_low_ = std::min(rx_stamp_low_, error);
+  rx_stamp_high_ = std::max(rx_stamp_high_, error);
+  rx_stamps_checked_++;
+
+  // The stamp must lie within 4 ns of the PTP time at which the delimiter's first nibble is sampled
+  if (std::fabs(error) > 4.0) {
+    char text[200];
+    std::snprintf(text, sizeof text, "port %d frame %d: receive stamp %u is %.2f ns from the PTP time %.2f at the pins",
+                  item.port, item.sequence, timestamp, error, at_pins);
+    fail(text);
+  } else {
+    pass("receive timestamp at the pins");
+  }
+}
+
+void Checker::report_rx_timestamps() {
+  if (!check_rx_timestamps) return;
+  char text[200];
+  std::snprintf(text, sizeof text, "receive stamps against the pins: %d frames, error %.2f to %.2f ns, %d not judged",
+                rx_stamps_checked_, rx_stamps_checked_ ? rx_stamp_low_ : 0.0, rx_stamps_checked_ ? rx_stamp_high_ : 0.0,
+                rx_stamps_skipped_);
+  note(text);
+  if (rx_stamps_checked_ == 0) fail("no receive stamp was judged at the pins");
 }
 
 void Checker::event_seen(int eq, uint16_t position, uint64_t raw) {
@@ -669,7 +757,8 @@ void Checker::check_counters(int port, const std::array<uint64_t, 8> &values) {
   // Receive counters are exact unless a restart left frames open or a clock stop cut them
   within(2, model.rx_frames, model.rx_frames + model.rx_unsure + model.rx_extra);
   within(3, model.rx_bytes, model.rx_bytes + model.rx_unsure_bytes + 1518 * model.rx_extra);
-  within(4, 0, model.rx_cut + model.rx_extra);
+  within(4, model.rx_bad, model.rx_bad + model.rx_cut + model.rx_extra);
+  if (model.rx_no_queue > 0) within(6, model.rx_no_queue, model.rx_whole);
 
   // Every frame the PHY sent whole ends in exactly one counter, and a cut frame in one or none
   uint64_t total = values[2] + values[4] + values[5] + values[6];

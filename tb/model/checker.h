@@ -104,6 +104,7 @@ class Checker {
   // Receive frames the front end dropped for want of buffer space, per port
   void drop_remaining_rx();
   int rx_skipped(int port) const { return rx_skipped_[port]; }
+  int rx_no_queue(int port) const { return static_cast<int>(counts_[port].rx_no_queue); }
   int last_rx_skipped() const { return last_rx_skipped_; }
   void pass(const char *what);
   int failures() const { return failures_; }
@@ -122,6 +123,16 @@ class Checker {
   double tx_time_tolerance_ns = 200;
   // Wire start of a received frame, by port and arrival number
   std::function<uint64_t(int, int)> rx_wire_time;
+  // Time of the RXC edge that samples the first nibble of a received frame's delimiter
+  std::function<uint64_t(int, int)> rx_delimiter_time;
+
+  // PTP time at every eth_tx edge, kept only when receive stamps are judged at the pins
+  bool check_rx_timestamps = false;
+  void ptp_sample(uint64_t time_ps, uint64_t time_ns, bool valid);
+  void report_rx_timestamps();
+
+  // Frames of one port must not start at the pins from a time until PTP_SET_HIGH is sent
+  void hold_port_closed(int port) { closed_from_ps_[port] = now_ps; }
   double tx_latency_limit_ps = 0;
   uint64_t now_ps = 0;
   double ptp_ppm_allowance = 300;
@@ -176,7 +187,22 @@ class Checker {
     uint64_t rx_unsure = 0;  // frames a cold restart left delivered or cancelled
     uint64_t rx_unsure_bytes = 0;
     uint64_t rx_extra = 0;   // frames the PHY held at a full reset, counted or not
+    uint64_t rx_bad = 0;     // runts and frames with a bad FCS, sent whole
+    uint64_t rx_no_queue = 0;  // frames whose queue lies above 1,023
   };
+  struct PtpSample {
+    uint64_t time_ps;
+    uint64_t time_ns;
+  };
+  std::vector<PtpSample> ptp_samples_;
+  bool ptp_time_at(uint64_t time_ps, double &time_ns) const;
+  void check_rx_timestamp(const RxExpect &item, uint32_t timestamp);
+  int rx_stamps_checked_ = 0;
+  int rx_stamps_skipped_ = 0;
+  double rx_stamp_low_ = 1e9;
+  double rx_stamp_high_ = -1e9;
+  std::array<uint64_t, 6> closed_from_ps_{};
+  std::array<uint64_t, 6> closed_until_ps_{};
   std::array<PortCounts, 6> counts_{};
   std::array<std::vector<std::pair<uint64_t, uint8_t>>, 6> gate_history_;
   uint64_t latest_closed_start_ps_ = 0;
