@@ -775,7 +775,18 @@ checked against the outstanding reads and the quarantine.
 
 The front end advertises 18 flits of posted credit and 12 of non-posted credit, enough for one
 maximum record packet (9 flits) in each class with room to spare. Credit for a register record
-flit returns when both of its records have been executed.
+flit returns when its second record has been picked.
+
+The register engine takes the records from the front copy of the register FIFO in order, low
+record first. A register write is placed in the request register and offered on ``reg_req_*``,
+and the next record is picked in the cycle in which the write is taken, so writes need no wait
+for their answers. The engine counts the write answers still owed. A register read is offered in
+the same way, but the engine then waits until the read has been answered and its answer pushed
+into the completion ring before it picks the next record. The decoder answers in order, so an
+answer that arrives while no write answer is owed belongs to the read. A flit is popped when its
+second record is picked, and the next front copy is ready two cycles later, so register writes
+flow at one every two cycles when the decoder takes them at that rate. Null records and the
+empty entries of memory writes are passed over without an access.
 
 Transmit path
 ~~~~~~~~~~~~~
@@ -873,7 +884,17 @@ or an answer pushed in the cycle of the cold restart is dropped by the clear of 
 same cycle, and the credit of a popped record is not returned, so no packet or credit from
 before the cold restart reaches the link. ``link_state``, ``link_epoch``,
 ``crc_errors``, ``replays`` and ``retrains`` are registered once more at the boundary, so the
-register decoder sees a change one cycle after the link layer makes it.
+register decoder sees a change one cycle after the link layer makes it (two cycles for
+``retrains``, which counts a cycle after the retrain starts).
+
+The link layer keeps its state as registered flags (down, training or retrain, status, active,
+and status or active), and every decision reads the flags. The encoded state only feeds
+``link_state``. The cold and warm start are decided in the cycle the far status arrives and are
+registered, so they still follow the arrival by one cycle, as described under Status exchange,
+but the state flags no longer reach the release and reset logic behind them. ``rx_clock_alive``,
+``phy_up`` and ``phy_lost`` are registered as they enter the link layer, and ``tx_training`` leaves
+it from a flop, so every signal between the link layer and the physical layer starts or ends at a
+flop. Each of these adds one cycle to its reaction.
 
 Choices not fixed by the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1297,3 +1318,68 @@ eight, through the register engine into the address of the register FIFO block R
 lowered the per-port rates of the ``full_64`` case by 0.2 to 0.7 %, so it was not kept. The
 replay buffer and the packet table of the transmitter still feed logic straight from the block
 RAM read, without the output register.
+
+The register engine was then changed to offer a write in the cycle in which the one before it is
+taken, and the link state was kept as registered flags, as described under Receive path and Ports
+toward other units. In the placed whole design at grade 7 the link state register had driven the
+retrain counter enable, the status check and the state itself through six LUT levels (14.4 to
+14.5 ns against 14.29 ns). The figures are ``OOC_BUILD=... bash flow/ooc.sh lnic_host_link 7 SEED``
+(target 93.41 MHz). The before row is the last row of the table above.
+
+.. list-table:: lnic_host_link at grade 7 before and after the register engine and state flags
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - CCU2C
+     - FF
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - before
+     - 5,958
+     - 471
+     - 4,213
+     - 101.72 MHz
+     - 95.72 MHz
+     - 95.47 MHz
+   * - after
+     - 5,953
+     - 471
+     - 4,227
+     - 96.58 MHz
+     - 100.99 MHz
+     - 101.68 MHz
+
+The worst paths after the change run from the front copy of the register FIFO, which the flow
+moves into the block RAM output register, through the record decode and the pop into the read
+address of the same block RAM (seed 1, 10.35 ns), and from the active flag into the control flit
+body of the transmitter (seed 3, 9.84 ns). The logic depth was counted in the synthesized netlists
+as LUT4 cells, and CCU2C cells entered other than by their carry input, between two flops.
+
+.. list-table:: Logic depth from the link state
+   :header-rows: 1
+
+   * - Path
+     - Before (state register)
+     - After (state flags)
+   * - to the flops of the link layer (state, registered cold and warm start, ``link_down``)
+     - 10
+     - 7
+   * - to the receiver
+     - 4
+     - 3
+   * - to the transmitter
+     - 10
+     - 10
+   * - to the transaction layer
+     - 7
+     - 7
+
+The retrain counter is now enabled from a flop, and the status check no longer lies between the
+state and a flop. The target of at most three LUT levels from the state is not met. The flags
+still enter the next-state logic (link down and retrain decisions, with the sequence compare
+behind ``unacknowledged``) and the flit selection of the transmitter early, so those paths keep
+most of their depth, although each flag now drives only its own loads. Registering the timer
+compares, the silence count and the control flit decode a cycle ahead would shorten the
+next-state logic. The unit has not been placed again in the whole design.

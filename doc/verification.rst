@@ -71,7 +71,7 @@ The link layer follows the link-layer chapter: sequence numbers, cumulative ackn
    * - status flit
      - every 64 cycles in the status exchange, retrain after 1,024 cycles without completing it
    * - replay timer
-     - 2,000 host cycles without acknowledge progress, retrain after four replays without progress
+     - 512 host cycles, restarted only by an acknowledge that frees a packet or by the start of a replay, retrain after four replays without progress
    * - acknowledge
      - after 4 packets, or 16 cycles after the first unacknowledged one, and every 64 cycles
    * - credit update
@@ -319,6 +319,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - RX_QUEUE_OFFSET of that port, whose queues then run from OFFSET up to 1,023. Frames whose queue lies above 1,023 are sent too and must show in RX_DROP_QUEUE.
    * - ``expect_failure TEXT``
      - the case plants a fault, and it passes only when a failure containing TEXT is reported with no failure before it. The run ends there.
+   * - ``repair_bound_cycles CYCLES``
+     - every packet with a flipped header (``flip_header``) must be accepted at most CYCLES core cycles after its first sending, each one counted as ``repair within the bound``. Toward the front end a packet counts as accepted when the acknowledge or nak that frees it reaches the host bridge, which is later than its acceptance, so the check is on the strict side. Toward the host it is timed from its first arrival at the host bridge to its acceptance there.
    * - ``require_line_rate tx|rx PPM``
      - on every port in use, the wire time of its frames (the bytes, the FCS, 8 bytes of preamble and the 12-byte gap, at 8 ns a byte) from the first tenth of its frames to the last, divided by the time they took, at least 1 - PPM / 1,000,000. Frames are timed as for ``require_rate``, so a port with frames of mixed sizes passes only if no frame was spaced wider than line rate.
    * - ``at US STEP ARGS``
@@ -337,8 +339,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - count
      - replaces link-layer flits with idle flits
    * - ``flip_header``
-     - header bit, count
-     - flips that bit in the next packet headers (tag at 102:96, length at 112:103)
+     - header bit, count, direction
+     - flips that bit in the next packet headers (tag at 102:96, length at 112:103), toward the front end (direction 0, the default), only in packets that the host bridge resends in a replay (1), or toward the host (2)
    * - ``credit_stall``
      - microseconds
      - the host advertises no new credit
@@ -503,10 +505,15 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - DR11
      - pass, 577 checks
    * - ``dr16_header_flips``
-     - bit flips in header tag and length fields
-     - header CRC stops them, replay repairs them
+     - bit flips in header tag and length fields, toward the front end and toward the host, and one packet flipped again in its replay after the nak
+     - header CRC stops them, replay repairs them, at least one host replay-timer expiry, every flipped packet accepted within the worst repair time of the link-layer chapter (800 cycles)
      - DR16
-     - pass, 775 checks
+     - pass, 862 checks, 14 packets repaired in 17 to 584 cycles, one host replay-timer expiry
+   * - ``dr16_repair_bound_planted``
+     - as ``dr16_header_flips`` with a repair bound of 50 cycles
+     - the repair check fails
+     -
+     - pass, the check reported a packet repaired in 79 cycles
    * - ``warm_replay_once``
      - forwarded clock stopped twice with arm writes and doorbells unacknowledged
      - each delivered write takes effect once, no receive buffer written past its frame

@@ -91,6 +91,19 @@ class Testbench {
       progress(text);
     };
 
+    // Time the repair of every packet whose header was flipped
+    host_link_.on_repair = [this](const char *direction, int sequence, uint64_t cycles) {
+      char text[160];
+      std::snprintf(text, sizeof text, "packet %d %s with a flipped header repaired in %llu cycles", sequence, direction,
+                    static_cast<unsigned long long>(cycles));
+      progress(text);
+      if (scenario_.repair_bound_cycles == 0) return;
+      if (cycles > static_cast<uint64_t>(scenario_.repair_bound_cycles))
+        checker_.fail(std::string(text) + ", above the repair bound of " + std::to_string(scenario_.repair_bound_cycles));
+      else
+        checker_.pass("repair within the bound");
+    };
+
     // Every cold restart pulses link_down in the front end and sends the driver back to its set-up.
     host_link_.on_cold_restart = [this]() {
       // ERROR_STATUS bit4 from the link-down pulse, and bit2 when cancelled completions find
@@ -165,7 +178,7 @@ class Testbench {
  private:
   static LinkConfig link_config() {
     LinkConfig config;
-    config.replay_timeout = 2000;
+    config.replay_timeout = 512;
     return config;
   }
   static BridgeConfig bridge_config(const Scenario &scenario) {
@@ -429,17 +442,26 @@ void Testbench::fault(const FaultStep &step) {
     progress(where);
     if (arg(2, 0) != 0) phys_[port]->hold = true;
   } else if (step.kind == "flip_header") {
-    // Flip one header bit of the next packet, inside its tag (bit 98) or length (bit 105) field
+    // Flip one header bit of the next packets, inside its tag (bit 98) or length (bit 105) field:
+    // toward the front end (0), only in packets the host resends (1), or toward the host (2)
     int bit_index = static_cast<int>(arg(0, 98));
     int count = static_cast<int>(arg(1, 1));
+    int which = static_cast<int>(arg(2, 0));
     header_flips_left_ = count;
-    host_link_.mangle_outgoing = [this, bit_index](Flit &flit) {
-      if (header_flips_left_ > 0 && is_packet_type(flit_type(flit)) && header_crc_ok(flit)) {
+    auto flip = [this, bit_index, which](Flit &flit) {
+      if (header_flips_left_ > 0 && is_packet_type(flit_type(flit)) && header_crc_ok(flit) &&
+          (which != 1 || host_link_.replaying())) {
         header_flips_left_--;
         flit ^= static_cast<u128>(1) << bit_index;
       }
       return true;
     };
+    host_link_.mangle_outgoing = nullptr;
+    host_link_.mangle_incoming = nullptr;
+    if (which == 2)
+      host_link_.mangle_incoming = flip;
+    else
+      host_link_.mangle_outgoing = flip;
   } else if (step.kind == "eth_lock_loss") {
     if (!monitor_.taps_seen()) checker_.fail("eth_lock_loss needs the taps of the RTL build");
     top_->eth_lock_lost = 1;
@@ -821,7 +843,11 @@ int Testbench::run() {
   report_progress();
   if (!scenario_.expected_failure.empty()) {
     // A planted fault ends the run once its check has fired
-    if (!checker_.expected_failure_seen()) checker_.fail("planted fault never caught: '" + scenario_.expected_failure + "'");
+    // Clear the expected text first, because the message quotes it and would otherwise count as caught
+    if (!checker_.expected_failure_seen()) {
+      checker_.expected_failure.clear();
+      checker_.fail("planted fault never caught: '" + scenario_.expected_failure + "'");
+    }
     std::printf("%d passed, %d failed\n", checker_.passes(), checker_.failures());
     return checker_.failures() == 0 && checker_.passes() > 0 ? 0 : 1;
   }

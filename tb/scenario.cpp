@@ -253,6 +253,8 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       int flag = 0;
       good = integer(flag);
       scenario.check_rx_timestamps = flag != 0;
+    } else if (key == "repair_bound_cycles") {
+      good = integer(scenario.repair_bound_cycles) && scenario.repair_bound_cycles > 0;
     } else if (key == "read_latency") {
       good = pair(scenario.read_latency, scenario.read_latency_spread);
     } else if (key == "at") {

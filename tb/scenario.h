@@ -84,6 +84,7 @@ struct Scenario {
 
   bool check_event_order = false;  // every event must find its completions in host memory
   std::string expected_failure;  // a planted fault whose check must fire
+  int repair_bound_cycles = 0;   // longest repair of a packet with a flipped header, 0 for no check
 
   std::vector<FaultStep> faults;
   std::vector<CoverageGoal> goals;

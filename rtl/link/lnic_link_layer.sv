@@ -75,14 +75,41 @@ module lnic_link_layer
     LINK_RETRAIN  = 3'd4
   } link_state_e;
 
+  // The state is also kept as registered flags, and every decision reads the flags. The encoded
+  // state only feeds link_state, so no path from it fans out across the unit.
   link_state_e state;
+  link_state_e state_next;
+  logic        in_down;
+  logic        in_status;
+  logic        in_active;
+  logic        in_training;
+  logic        receiving;
+  logic        next_down;
+  logic        next_training;
+  logic        next_retrain;
+  logic        next_status;
+  logic        next_active;
   logic        got_status;
   logic        cold_self;
-  logic        receiving;
 
-  assign receiving  = state == LINK_STATUS || state == LINK_ACTIVE;
-  assign active     = state == LINK_ACTIVE;
+  assign active     = in_active;
   assign link_state = state;
+
+  // Register the physical layer's status before it reaches the state logic
+  logic clock_alive;
+  logic phy_up_seen;
+  logic phy_lost_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clock_alive   <= 1'b0;
+      phy_up_seen   <= 1'b0;
+      phy_lost_seen <= 1'b0;
+    end else begin
+      clock_alive   <= rx_clock_alive;
+      phy_up_seen   <= phy_up;
+      phy_lost_seen <= phy_lost;
+    end
 
   // Receiver
   logic                control_valid;
@@ -141,7 +168,7 @@ module lnic_link_layer
   assign is_credit    = control_valid && control_kind == FLIT_CREDIT;
 
   // Acks, naks and credit updates count once the far status is applied
-  assign take_control = state == LINK_ACTIVE || (state == LINK_STATUS && got_status);
+  assign take_control = in_active || (in_status && got_status);
 
   // Register acks and naks with the sequence number they free up to, to keep the adder off the
   // window check
@@ -169,8 +196,7 @@ module lnic_link_layer
 
   // Far status, checked in the cycle it arrives
   logic                   status_seen;
-  logic                   status_fresh;
-  logic                   status_warm_ok;
+  logic                   status_failed;
   logic [SEQ_BITS-1:0]    status_expected;
   logic [CREDIT_BITS-1:0] status_posted_limit;
   logic [CREDIT_BITS-1:0] status_nonposted_limit;
@@ -197,7 +223,7 @@ module lnic_link_layer
     .rst_n               (rst_n),
     .sending             (receiving),
     .active              (active),
-    .status_phase        (state == LINK_STATUS),
+    .status_phase        (in_status),
     .got_status          (got_status && receiving),
     .announce            (announce),
     .cold_start          (cold_start),
@@ -246,25 +272,38 @@ module lnic_link_layer
   // Status exchange. The far status is checked in the cycle it arrives and applied in the next.
   // Nothing moves the sequence numbers in between, because no packet, ack or nak is taken
   // before the far status.
-  assign status_arrived = state == LINK_STATUS && is_status && !got_status && !status_seen;
+  assign status_arrived = in_status && is_status && !got_status && !status_seen;
+
+  // Decide the kind of restart as the status arrives and register it, so the state flags stay
+  // out of the release and reset logic that follows a cold or warm start
+  logic status_fresh;
+  logic status_warm_ok;
+
+  assign status_fresh   = cold_self || far_cold;
+  assign status_warm_ok = (far_expected - oldest) <= (next_seq - oldest)
+                       && (far_next - expected) <= SEQ_BITS'(WINDOW);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) status_seen <= 1'b0;
-    else        status_seen <= status_arrived;
+    if (!rst_n) begin
+      status_seen   <= 1'b0;
+      cold_start    <= 1'b0;
+      warm_start    <= 1'b0;
+      status_failed <= 1'b0;
+    end else begin
+      status_seen   <= status_arrived;
+      cold_start    <= status_arrived && next_status && status_fresh;
+      warm_start    <= status_arrived && next_status && !status_fresh && status_warm_ok;
+      status_failed <= status_arrived && next_status && !status_fresh && !status_warm_ok;
+    end
 
   always_ff @(posedge clk)
     if (status_arrived) begin
-      status_fresh           <= cold_self || far_cold;
-      status_warm_ok         <= (far_expected - oldest) <= (next_seq - oldest)
-                             && (far_next - expected) <= SEQ_BITS'(WINDOW);
       status_expected        <= far_expected;
       status_posted_limit    <= control_flit[100:89];
       status_nonposted_limit <= control_flit[88:77];
     end
 
-  assign cold_start = status_seen && state == LINK_STATUS && status_fresh;
-  assign warm_start = status_seen && state == LINK_STATUS && !status_fresh && status_warm_ok;
-  assign announce   = cold_start || warm_start;
+  assign announce = cold_start || warm_start;
 
   // Events that end the status exchange or the active state
   logic far_proves_status;
@@ -274,11 +313,11 @@ module lnic_link_layer
   logic unacknowledged;
 
   assign unacknowledged    = oldest != next_seq;
-  assign far_proves_status = state == LINK_STATUS && got_status
+  assign far_proves_status = in_status && got_status
                           && (is_ack || is_nak || is_credit || header_valid);
-  assign lost              = receiving && !rx_clock_alive;
-  assign protocol_error    = (status_seen && state == LINK_STATUS && !status_fresh && !status_warm_ok)
-                          || (state == LINK_STATUS && !got_status && (is_nak || header_valid))
+  assign lost              = receiving && !clock_alive;
+  assign protocol_error    = status_failed
+                          || (in_status && !got_status && (is_nak || header_valid))
                           || window_error;
 
   logic [$clog2(REPLAY_LIMIT+1)-1:0]  replay_run;
@@ -294,18 +333,14 @@ module lnic_link_layer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       silence <= '0;
-    else if (state != LINK_ACTIVE || control_valid || header_valid)
+    else if (!in_active || control_valid || header_valid)
       silence <= '0;
     else if (!silent)
       silence <= silence + 1'b1;
 
-  always_comb begin
-    retrain_wanted = 1'b0;
-    if (state == LINK_STATUS)
-      retrain_wanted = phy_lost || crc_error;
-    else if (state == LINK_ACTIVE)
-      retrain_wanted = phy_lost || silent || replay_run == ($clog2(REPLAY_LIMIT+1))'(REPLAY_LIMIT);
-  end
+  assign retrain_wanted = (in_status && (phy_lost_seen || crc_error))
+                       || (in_active && (phy_lost_seen || silent
+                                         || replay_run == ($clog2(REPLAY_LIMIT+1))'(REPLAY_LIMIT)));
 
   // Link state
   logic [15:0] state_timer;
@@ -314,37 +349,81 @@ module lnic_link_layer
   logic        drained;
   logic        go_down;
   logic        go_retrain;
+  logic        in_retrain;
+  logic        hold_done;
+  logic        retrain_entered;
 
   assign go_down    = lost || protocol_error
-                   || ((state == LINK_TRAINING || state == LINK_RETRAIN)
-                       && state_timer == 16'(RETRAIN_TIMEOUT))
+                   || (in_training && state_timer == 16'(RETRAIN_TIMEOUT))
                    || (retrain_wanted && unacknowledged
                        && retrain_run == ($clog2(RETRAIN_LIMIT+1))'(RETRAIN_LIMIT));
-  assign go_retrain = retrain_wanted
-                   || (state == LINK_STATUS && state_timer == 16'(STATUS_TIMEOUT));
+  assign go_retrain = retrain_wanted || (in_status && state_timer == 16'(STATUS_TIMEOUT));
   assign drained    = drain_timer == 8'(DRAIN_CYCLES);
+  assign hold_done  = hold_timer == 16'(TRAIN_HOLD);
+
+  // Decide the next state from the flags. in_training covers TRAINING and RETRAIN, and
+  // in_retrain only tells the two apart for link_state.
+  assign next_down     = !in_down && go_down;
+  assign next_training = in_down || (in_training && !go_down && !hold_done)
+                      || (receiving && !go_down && go_retrain);
+  assign next_retrain  = (in_retrain && !go_down && !hold_done) || (receiving && !go_down && go_retrain);
+  assign next_status   = (in_training && !go_down && hold_done)
+                      || (in_status && !go_down && !go_retrain && !far_proves_status);
+  assign next_active   = (in_active && !go_down && !go_retrain)
+                      || (in_status && !go_down && !go_retrain && far_proves_status);
+
+  always_comb
+    if (next_down)         state_next = LINK_DOWN;
+    else if (next_status)  state_next = LINK_STATUS;
+    else if (next_active)  state_next = LINK_ACTIVE;
+    else if (next_retrain) state_next = LINK_RETRAIN;
+    else                   state_next = LINK_TRAINING;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state        <= LINK_DOWN;
-      got_status   <= 1'b0;
-      cold_self    <= 1'b1;
-      link_epoch   <= 1'b0;
-      state_timer  <= '0;
-      hold_timer   <= '0;
-      replay_run   <= '0;
-      retrain_run  <= '0;
-      train_start  <= 1'b0;
-      crc_errors   <= '0;
-      replays      <= '0;
-      retrains     <= '0;
+      state       <= LINK_DOWN;
+      in_down     <= 1'b1;
+      in_training <= 1'b0;
+      in_retrain  <= 1'b0;
+      in_status   <= 1'b0;
+      in_active   <= 1'b0;
+      receiving   <= 1'b0;
     end else begin
-      train_start  <= 1'b0;
+      state       <= state_next;
+      in_down     <= next_down;
+      in_training <= next_training;
+      in_retrain  <= next_retrain;
+      in_status   <= next_status;
+      in_active   <= next_active;
+      receiving   <= next_status || next_active;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      got_status      <= 1'b0;
+      cold_self       <= 1'b1;
+      link_epoch      <= 1'b0;
+      state_timer     <= '0;
+      hold_timer      <= '0;
+      replay_run      <= '0;
+      retrain_run     <= '0;
+      train_start     <= 1'b0;
+      retrain_entered <= 1'b0;
+      crc_errors      <= '0;
+      replays         <= '0;
+      retrains        <= '0;
+    end else begin
+      train_start     <= 1'b0;
+      retrain_entered <= 1'b0;
 
       if (crc_error)
         crc_errors <= crc_errors + 1'b1;
       if (replay_started)
         replays <= replays + 1'b1;
+
+      // Count a retrain a cycle after it starts, to keep the decision off the counter enable
+      if (retrain_entered)
+        retrains <= retrains + 1'b1;
 
       if (progress) begin
         replay_run  <= '0;
@@ -359,56 +438,44 @@ module lnic_link_layer
       if (cold_start)
         retrain_run <= '0;
 
-      case (state)
-        LINK_DOWN: begin
-          state       <= LINK_TRAINING;
+      if (in_down) begin
+        state_timer <= '0;
+        hold_timer  <= '0;
+        train_start <= 1'b1;
+      end
+
+      if (in_training) begin
+        if (phy_up_seen && sweep_done && drained)
+          hold_timer <= hold_timer + 1'b1;
+        else
+          hold_timer <= '0;
+        if (!go_down && hold_done) begin
+          got_status  <= 1'b0;
           state_timer <= '0;
-          hold_timer  <= '0;
-          train_start <= 1'b1;
         end
+      end
 
-        LINK_TRAINING, LINK_RETRAIN: begin
-          if (phy_up && sweep_done && drained)
-            hold_timer <= hold_timer + 1'b1;
-          else
-            hold_timer <= '0;
-          if (go_down) begin
-            state <= LINK_DOWN;
-          end else if (hold_timer == 16'(TRAIN_HOLD)) begin
-            state       <= LINK_STATUS;
-            got_status  <= 1'b0;
-            state_timer <= '0;
-          end
+      if (receiving) begin
+        if (announce)
+          got_status <= 1'b1;
+        if (status_failed)
+          cold_self <= 1'b1;
+
+        if (!go_down && go_retrain) begin
+          state_timer     <= '0;
+          hold_timer      <= '0;
+          train_start     <= 1'b1;
+          retrain_entered <= 1'b1;
+          replay_run      <= '0;
+          if (unacknowledged)
+            retrain_run <= retrain_run + 1'b1;
+        end else if (!go_down && far_proves_status) begin
+          cold_self <= 1'b0;
         end
-
-        LINK_STATUS, LINK_ACTIVE: begin
-          if (announce)
-            got_status <= 1'b1;
-          if (status_seen && !status_fresh && !status_warm_ok)
-            cold_self <= 1'b1;
-
-          if (go_down) begin
-            state <= LINK_DOWN;
-          end else if (go_retrain) begin
-            state       <= LINK_RETRAIN;
-            state_timer <= '0;
-            hold_timer  <= '0;
-            train_start <= 1'b1;
-            retrains    <= retrains + 1'b1;
-            replay_run  <= '0;
-            if (unacknowledged)
-              retrain_run <= retrain_run + 1'b1;
-          end else if (far_proves_status) begin
-            state     <= LINK_ACTIVE;
-            cold_self <= 1'b0;
-          end
-        end
-
-        default: state <= LINK_DOWN;
-      endcase
+      end
 
       // Entering DOWN errors the outstanding reads and starts a new epoch
-      if (state != LINK_DOWN && go_down)
+      if (next_down)
         link_epoch <= !link_epoch;
     end
 
@@ -416,7 +483,7 @@ module lnic_link_layer
   // one flop whose fanout spans the host link and the DMA engine
   logic down_next;
 
-  assign down_next = cold_start || (state != LINK_DOWN && go_down);
+  assign down_next = cold_start || next_down;
 
   for (genvar i = 0; i < DOWN_COPIES; i++) begin : down_copy
     (* keep *)
@@ -434,13 +501,15 @@ module lnic_link_layer
 
   // Let the last flits out before sending training
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       drain_timer <= '0;
-    else if (receiving || !tx_idle)
-      drain_timer <= '0;
-    else if (!drained)
-      drain_timer <= drain_timer + 1'b1;
-
-  assign tx_training = !receiving && drained;
+      tx_training <= 1'b0;
+    end else begin
+      if (receiving || !tx_idle)
+        drain_timer <= '0;
+      else if (!drained)
+        drain_timer <= drain_timer + 1'b1;
+      tx_training <= !receiving && drained;
+    end
 
 endmodule

@@ -870,7 +870,9 @@ module lnic_transaction_layer
       fifo_head <= head_next;
     end
 
-  // Register engine: one access at a time
+  // Register engine. Writes are offered back to back and their answers only counted, while a
+  // read holds the engine until its answer is in the completion ring. The decoder answers in
+  // order, so an answer that arrives with no write owed belongs to the read.
   typedef enum logic [1:0] {
     ENGINE_PICK,
     ENGINE_REQUEST,
@@ -885,30 +887,43 @@ module lnic_transaction_layer
   /* verilator lint_on UNUSEDSIGNAL */
   logic          record_write;
   logic          record_read;
+  logic          offer_open;
+  logic          pick;
   logic          stale;
+  logic [1:0]    answers_owed;
+  logic          write_taken;
+  logic          write_answered;
+  logic          read_answered;
   logic [7:0]    read_tag;
   logic [31:0]   answer_data;
   logic [3:0]    answer_status;
   logic          answer_done;
-  logic          record_done;
+  logic          read_finish;
 
   assign record       = half ? fifo_front.flit[127:64] : fifo_front.flit[63:0];
   assign record_write = !fifo_front.skip && !fifo_front.nonposted && record[63:60] == REC_REG_WRITE;
   assign record_read  = !fifo_front.skip && fifo_front.nonposted && record[63:60] == REC_REG_READ;
   assign answer_done  = stale || cpl_free != '0;
 
-  // A record is done when it needs no access, or once its access has been answered
-  always_comb
-    case (engine)
-      ENGINE_PICK:   record_done = fifo_ready && !record_write && !record_read;
-      ENGINE_WAIT:   record_done = reg_rsp_valid && reg_req.write;
-      ENGINE_ANSWER: record_done = answer_done;
-      default:       record_done = 1'b0;
-    endcase
+  // Pick the front record once the request register is empty or being taken. A record without
+  // an access is passed over in the same way.
+  assign offer_open = !reg_req_valid || reg_req_ready;
+  assign pick       = engine == ENGINE_PICK && fifo_ready && (offer_open || !(record_write || record_read));
 
-  // A pop in the cycle of cold_register is undone by the pointer clear, and its credit is held
-  // back below, so the cold restart only gates registers here
-  assign fifo_pop = record_done && half && !stale;
+  // Count the write answers still owed
+  assign write_taken    = reg_req_valid && reg_req_ready && reg_req.write;
+  assign write_answered = reg_rsp_valid && answers_owed != '0;
+  assign read_answered  = engine == ENGINE_WAIT && reg_rsp_valid && answers_owed == '0;
+  assign read_finish    = (read_answered && stale) || (engine == ENGINE_ANSWER && answer_done);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) answers_owed <= '0;
+    else        answers_owed <= answers_owed + 2'(write_taken) - 2'(write_answered);
+
+  // Pop a flit when its second record is picked, so the next front copy is ready two cycles
+  // later. A pop in the cycle of cold_register is undone by the pointer clear, and its credit is
+  // held back below, so the cold restart only gates registers here.
+  assign fifo_pop = pick && half;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -917,39 +932,42 @@ module lnic_transaction_layer
       reg_req_valid <= 1'b0;
       stale         <= 1'b0;
     end else begin
+      if (pick && (record_write || record_read) && !cold_register)
+        reg_req_valid <= 1'b1;
+      else if (reg_req_ready)
+        reg_req_valid <= 1'b0;
+
       case (engine)
         ENGINE_PICK:
-          if (fifo_ready && !cold_register && (record_write || record_read)) begin
-            engine        <= ENGINE_REQUEST;
-            reg_req_valid <= 1'b1;
-          end
+          if (pick && record_read && !cold_register)
+            engine <= ENGINE_REQUEST;
         ENGINE_REQUEST:
-          if (reg_req_ready) begin
-            reg_req_valid <= 1'b0;
-            engine        <= ENGINE_WAIT;
-          end
+          if (reg_req_ready)
+            engine <= ENGINE_WAIT;
         ENGINE_WAIT:
-          if (reg_rsp_valid)
-            engine <= reg_req.write ? ENGINE_PICK : ENGINE_ANSWER;
+          if (read_answered)
+            engine <= stale ? ENGINE_PICK : ENGINE_ANSWER;
         default:
           if (answer_done)
             engine <= ENGINE_PICK;
       endcase
 
-      // An access in flight at a cold restart finishes, but its answer and credit are dropped
-      if (record_done)
+      // A read in flight at a cold restart finishes, but its answer is dropped. An offered write
+      // still executes, as it would have a cycle earlier.
+      if (read_finish)
         stale <= 1'b0;
-      if (cold_register && engine != ENGINE_PICK && !record_done)
+      if (cold_register && engine != ENGINE_PICK && !read_finish)
         stale <= 1'b1;
 
-      if (cold_register || (record_done && stale))
+      if (cold_register)
         half <= 1'b0;
-      else if (record_done)
+      else if (pick)
         half <= !half;
     end
 
+  // Load the request whenever it may change. Only a picked access raises reg_req_valid.
   always_ff @(posedge clk)
-    if (engine == ENGINE_PICK) begin
+    if (engine == ENGINE_PICK && offer_open) begin
       reg_req.write   <= record_write;
       reg_req.address <= record[55:32];
       reg_req.data    <= record_write ? record[31:0] : '0;
@@ -957,7 +975,7 @@ module lnic_transaction_layer
     end
 
   always_ff @(posedge clk)
-    if (engine == ENGINE_WAIT && reg_rsp_valid) begin
+    if (read_answered) begin
       answer_data   <= reg_rsp.data;
       answer_status <= reg_rsp.status;
     end
@@ -966,7 +984,7 @@ module lnic_transaction_layer
   assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_free != '0;
   assign cpl_record = {REC_REG_CPL, 4'h0, read_tag, 8'h0, 4'h0, answer_status, answer_data};
 
-  // Return credit once every record of a flit has been handled
+  // Return credit once both records of a flit have been picked
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       free_valid <= 1'b0;

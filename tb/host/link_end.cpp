@@ -67,6 +67,8 @@ void LinkEnd::cold_start() {
   far_unlimited_completion_ = false;
   delivered_since_ack_ = 0;
   nak_ = Nak::Idle;
+  first_arrival_.clear();
+  flipped_arrivals_.clear();
 }
 
 void LinkEnd::cold_reset() {
@@ -168,6 +170,7 @@ void LinkEnd::apply_status(const StatusFlit &far) {
   // Drop what the far end already has and resend the rest with their own numbers
   ack_to(far.next_expected, false);
   replay_position_ = 0;
+  replay_timer_start_ = cycle_;
   limit_[CLASS_POSTED] = far.posted_limit;
   limit_[CLASS_NONPOSTED] = far.nonposted_limit;
   got_status_ = true;
@@ -181,21 +184,26 @@ void LinkEnd::ack_to(int upto, bool is_nak) {
   }
   int dropped = 0;
   while (oldest_ != upto) {
+    const Stored &freed = replay_.front();
+    if (freed.flipped && on_repair) on_repair("toward the front end", freed.sequence, cycle_ - freed.first_sent);
     replay_.pop_front();
     oldest_ = seq_inc(oldest_);
     dropped++;
   }
+
+  // Restart the replay timer when an ack frees a packet
   if (dropped > 0) {
-    last_progress_ = cycle_;
+    replay_timer_start_ = cycle_;
     last_ack_progress_ = cycle_;
     retrains_without_progress_ = 0;
     replays_without_progress_ = 0;
   }
   replay_position_ = replay_position_ > static_cast<size_t>(dropped) ? replay_position_ - dropped : 0;
   if (is_nak) {
+    // Restart it as the nak starts a replay
     counters_.naks_received++;
     replay_position_ = 0;
-    last_progress_ = cycle_;
+    replay_timer_start_ = cycle_;
     if (!replay_.empty()) count_replay();
   }
 }
@@ -216,6 +224,16 @@ void LinkEnd::receive(Flit flit) {
   if (in_packet_) {
     receive_packet_flit(flit);
     return;
+  }
+
+  // Note when each packet ahead of the next expected one is first seen, and which ones a fault
+  // hook flips on the way in
+  if (active() && is_packet_type(flit_type(flit)) && header_crc_ok(flit)) {
+    int sequence = parse_header(flit).sequence;
+    if (distance(expected_, sequence) < config_.replay_depth) first_arrival_.emplace(sequence, cycle_);
+    Flit original = flit;
+    if (mangle_incoming) mangle_incoming(flit);
+    if (flit != original) flipped_arrivals_.insert(sequence);
   }
 
   int type = flit_type(flit);
@@ -286,6 +304,10 @@ void LinkEnd::finish_packet() {
     packet.payload = payload_bytes(payload_, header_fields_.length);
     expected_ = seq_inc(expected_);
     nak_ = Nak::Idle;
+    auto arrival = first_arrival_.find(sequence);
+    if (flipped_arrivals_.erase(sequence) > 0 && arrival != first_arrival_.end() && on_repair)
+      on_repair("toward the host", sequence, cycle_ - arrival->second);
+    if (arrival != first_arrival_.end()) first_arrival_.erase(arrival);
     delivered_since_ack_++;
     counters_.packets_delivered++;
     if (on_deliver) on_deliver(packet);
@@ -348,8 +370,8 @@ bool LinkEnd::start_next_packet() {
   if (replay_position_ < replay_.size()) {
     sending_ = replay_[replay_position_].flits;
     replay_position_++;
+    sending_replay_ = true;
     counters_.packets_replayed++;
-    last_progress_ = cycle_;
     return true;
   }
   if (state_ != LinkState::Active || static_cast<int>(replay_.size()) >= config_.replay_depth) return false;
@@ -367,9 +389,9 @@ bool LinkEnd::start_next_packet() {
     }
     used_[traffic_class] = (used_[traffic_class] + flits) & 0xFFF;
     packet.sequence = next_;
-    Stored stored{next_, traffic_class, encode_packet(packet)};
+    Stored stored{next_, traffic_class, encode_packet(packet), cycle_, false};
     next_ = seq_inc(next_);
-    last_progress_ = cycle_;
+    sending_replay_ = false;
     if (replay_.empty()) last_ack_progress_ = cycle_;
     replay_.push_back(stored);
     replay_position_ = replay_.size();
@@ -385,12 +407,14 @@ void LinkEnd::tick() {
   cycle_++;
   if (state_ == LinkState::Retrain && cycle_ - retrain_start_ > static_cast<uint64_t>(config_.retrain_timeout)) link_down();
 
-  // Replay timer covers a lost last packet or a lost nak
-  if (state_ == LinkState::Active && !replay_.empty() && replay_position_ == replay_.size() &&
-      cycle_ - last_progress_ > static_cast<uint64_t>(config_.replay_timeout)) {
+  // Run the replay timer while packets are unacknowledged. Sending does not restart it, so an
+  // expiry replays from the oldest packet even in the middle of new packets or a replay.
+  if (state_ != LinkState::Active || replay_.empty()) {
+    replay_timer_start_ = cycle_;
+  } else if (cycle_ - replay_timer_start_ >= static_cast<uint64_t>(config_.replay_timeout)) {
     counters_.replay_timeouts++;
     replay_position_ = 0;
-    last_progress_ = cycle_;
+    replay_timer_start_ = cycle_;
     count_replay();
   }
   if (state_ == LinkState::Status && cycle_ - status_start_ > static_cast<uint64_t>(config_.status_timeout))
@@ -439,7 +463,15 @@ Flit LinkEnd::transmit() {
       out = kIdleFlit;
     }
   }
-  if (mangle_outgoing) mangle_outgoing(out);
+  if (mangle_outgoing) {
+    // Mark a packet whose header the hook flips, so its repair can be timed
+    Flit original = out;
+    mangle_outgoing(out);
+    if (out != original && is_packet_type(flit_type(original)) && header_crc_ok(original)) {
+      int index = distance(oldest_, parse_header(original).sequence);
+      if (index < static_cast<int>(replay_.size())) replay_[index].flipped = true;
+    }
+  }
   return out;
 }
 

@@ -4,6 +4,8 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -16,7 +18,7 @@ const char *link_state_name(LinkState state);
 
 struct LinkConfig {
   int replay_depth = 64;             // packets
-  int replay_timeout = 1024;         // cycles without ack progress
+  int replay_timeout = 512;          // cycles from an ack that frees a packet or a replay start
   int ack_interval = 64;             // cycles between repeated acks
   int credit_interval = 128;         // cycles between repeated credit updates
   int ack_coalesce = 4;              // packets received before an early ack
@@ -64,6 +66,11 @@ class LinkEnd {
   std::function<void()> on_cold_restart;
   std::function<void(const char *, Flit)> on_crc_error;
 
+  // A packet whose header was flipped on the way, reported once it is accepted, with the cycles
+  // from its first sending. Toward the front end it counts as accepted once an ack or nak frees
+  // it, toward the host when this end takes it.
+  std::function<void(const char *, int, uint64_t)> on_repair;
+
   // Receive buffers drain as the layer above consumes them
   void free_credit(int traffic_class, int flits);
   void hold_credit(bool hold) { hold_credit_ = hold; }
@@ -81,6 +88,7 @@ class LinkEnd {
   void request_retrain();
   void link_down();
 
+  bool replaying() const { return sending_replay_; }
   LinkState state() const { return state_; }
   bool active() const { return state_ == LinkState::Active; }
   int epoch() const { return epoch_; }
@@ -91,14 +99,17 @@ class LinkEnd {
   const LinkCounters &counters() const { return counters_; }
   uint64_t cycle() const { return cycle_; }
 
-  // Fault hooks applied to outgoing flits
+  // Fault hooks applied to outgoing flits and to flits before this end receives them
   std::function<bool(Flit &)> mangle_outgoing;
+  std::function<bool(Flit &)> mangle_incoming;
 
  private:
   struct Stored {
     int sequence;
     int traffic_class;
     std::vector<Flit> flits;
+    uint64_t first_sent = 0;
+    bool flipped = false;
   };
 
   static int distance(int from, int to) { return (to - from) & 0x7FF; }
@@ -137,12 +148,13 @@ class LinkEnd {
   int oldest_ = 0;
   int next_ = 0;
   size_t replay_position_ = 0;   // index into replay_ of the next packet to send
+  bool sending_replay_ = false;
   std::vector<Flit> sending_;
   size_t sending_index_ = 0;
   int used_[3] = {0, 0, 0};
   int limit_[3] = {0, 0, 0};
   bool far_unlimited_completion_ = false;
-  uint64_t last_progress_ = 0;
+  uint64_t replay_timer_start_ = 0;
   uint64_t last_ack_progress_ = 0;
   int replays_without_progress_ = 0;
   uint64_t status_start_ = 0;
@@ -167,6 +179,8 @@ class LinkEnd {
   uint64_t last_ack_ = 0;
   uint64_t last_credit_ = 0;
   uint64_t last_status_ = 0;
+  std::map<int, uint64_t> first_arrival_;
+  std::set<int> flipped_arrivals_;
 
   LinkCounters counters_;
 };
