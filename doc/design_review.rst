@@ -61,8 +61,8 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - One full completion or event queue, or one empty receive ring, stops every port.
      - serious
      - A full completion or event queue is marked overflowed and its entry dropped and counted. Frames for an empty, disabled or poisoned receive queue are dropped and counted.
-     - one stalled consumer while every other queue is checked for progress
-     - unit tests pass, top-level case open
+     - one stalled consumer while every other queue is checked for progress (dr8_stalled_consumers)
+     - unit tests pass, dr8_stalled_consumers fails
    * - DR9
      - A transmit queue is reconfigured while a port holds its old descriptors, whose commits move the new consumer.
      - serious

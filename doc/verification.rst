@@ -113,7 +113,7 @@ The driver waits for the link, polls ``STATUS`` until the queue-state sweep is f
 
 ``ERROR_VECTOR`` is 63. The hash key is the 40-byte key of the published RSS verification suite. Transmit frames carry Ethernet, IPv4 and UDP headers with the queue in the addresses, followed by random bytes. The driver posts transmit descriptors in batches of ``tx_batch`` with one doorbell each, while the ring has room. It sends receive frames into a PHY only while the queue they hash to has a free descriptor and the link is active, so a frame is dropped for want of a buffer only when the doorbell that posted its descriptor is still on its way. It reaps completion and event rings by their phase bits, returns consumed slots by writing ``CONSUMER``, and arms a queue again only after the event of its last arm has arrived. On an interrupt it reaps the event queues with that vector before the interrupt is checked, because the event write reaches host memory ahead of its interrupt. Every cold restart, a repeated one included, sends the driver back to its set-up, and it first rewrites every queue it has ever used with the whole-entry rewrite, because the front end keeps the pointers of the queues it disables.
 
-The driver never owes a completion queue more entries than it holds. It posts a transmit descriptor or sends a receive frame only while the descriptors outstanding against the queue's completion queue, and the slots it has reaped but not yet returned, leave room. An overflow is legal behaviour of the front end, so a driver that overcommitted its completion queue would turn correct drops into test failures. Each ring is surrounded by 64 guard bytes in host memory, and the guard bytes are compared at the end.
+The driver never owes a completion queue more entries than it holds. It posts a transmit descriptor or sends a receive frame only while the descriptors outstanding against the queue's completion queue, and the slots it has reaped but not yet returned, leave room. An overflow is legal behaviour of the front end, so a driver that overcommitted its completion queue would turn correct drops into test failures. Only the stall steps below overcommit a queue on purpose. Each ring is surrounded by 64 guard bytes in host memory, and the guard bytes are compared at the end.
 
 With ``update_every`` N above 1 the driver spares the register bus. The register decoder takes one access about every 13 core cycles (5.4 M accesses/s), and a driver that returns every reaped slot at once can keep it busy for tens of microseconds. The driver then rings a receive doorbell only once N descriptors are waiting, returns completion-queue slots once N are reaped (or half the ring, whichever is less), and posts transmit descriptors only in whole batches. A receive frame is sent only against descriptors whose doorbell has been written.
 
@@ -196,7 +196,7 @@ The order between queues, between ports and between completion batches is free, 
    * - interrupt
      - only for an armed event queue, once per arm, with its vector
    * - error interrupt
-     - ``ERROR_VECTOR`` only after something that sets an ``ERROR_STATUS`` bit: a refused doorbell, a link down, or a cold restart (bit4, and bit2 when cancelled completions meet disabled queues)
+     - ``ERROR_VECTOR`` only after something that sets an ``ERROR_STATUS`` bit: a refused doorbell, a link down, a cold restart (bit4, and bit2 when cancelled completions meet disabled queues), or a drop on a stalled queue (bit2, read back by the driver)
    * - receive drops
      - a frame missing at the host is accepted only when the next completion of its queue matches a later frame, or nothing arrives for 40 us at the end, and ``RX_DROP_NO_BUFFER`` plus ``RX_DROP_QUEUE`` of its port must then equal the frames missing
    * - host writes
@@ -233,6 +233,13 @@ The collision check is a set of taps in ``tb_top``. A read of the descriptor sto
 Two further checks are turned on per case. With ``check_event_order`` every event written to host memory must find every completion from the driver's consumer up to its pointer already in host memory. An event whose pointer is behind the driver's consumer passes, because the driver has already reaped the completions it reports. This is normal for an event raised by an arm, which can be written after completions committed later than the arm. An event whose pointer is more than a ring past the consumer fails. The fourth argument of ``quiesce`` polls STATUS every 16 host cycles (at most 32 reads outstanding), counts the queue's completions in host memory when quiesced is first seen, holds the queue disabled for that many microseconds and fails if the count has grown.
 
 Transmit descriptors with a length outside 14 to 1,518 bytes are expected to complete with ``ST_BAD_LENGTH`` and send nothing. After a link-down fault a transmit completion with ``ST_LINK_DOWN`` is accepted in place of ``ST_OK`` for a frame that had not yet left, and that frame must then never appear. Such a completion can reach the host after a later frame of the same queue has left, so up to eight frames ahead of a frame on the wire are passed over and must then complete with ``ST_LINK_DOWN``. A receive completion with ``ST_LINK_DOWN`` and length zero is accepted for the frame at the head of its queue, as the receive chapter specifies for a descriptor read that failed at link down, and it counts as a drop. After an Ethernet PLL lock loss a transmit completion with ``ST_TX_ERROR`` is accepted for a frame sent or not, and transmit timestamps are measured afresh from the first frame after the lock returns, because the PTP clock counts again from zero. After a host-bridge reset or a board reset the driver rewrites every entry with the whole-entry rewrite and starts again. After a host-bridge reset a frame of the cancelled work may still leave the MAC once. After a board reset it may not.
+
+Stalled consumers
+~~~~~~~~~~~~~~~~~
+
+A queue named in ``stall_consumer`` is read but never returned, so its entries stay in host memory and every entry past a full ring must be dropped. The scoreboard checks each entry that lands as usual. It accepts a missing transmit completion only once the model holds the completion queue full and the frame has left, and it then applies the dequeue, the complete and the short enqueue to the model, which marks the queue overflowed. The driver finds ring room for the transmit queues of that completion queue from their CONSUMER and STATUS registers. Every arm of a completion queue whose event queue is stalled owes one event. The driver arms such a queue again as soon as entries have landed behind the last arm, and an event that never lands is accepted only when the model holds the event queue full at the end. A host write into a slot of a stalled ring that holds an entry not yet returned fails the run. Behind every error interrupt the driver reads ERROR_STATUS, which must show bit2, and clears that bit. The final register check then compares PRODUCER, CONSUMER and STATUS, the overflowed bit included, with the model.
+
+Frames sent to a starved receive queue after its descriptors are spoken for must show in RX_DROP_QUEUE of their port, and no frame of another queue of that port may go missing. The specification says that dropped completions and events are counted, but the register map has no counter for them. The run prints the count from the model and fails, because the count cannot be read back.
 
 Running
 -------
@@ -317,6 +324,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - 1 places 64 guard bytes before and after every receive buffer
    * - ``rx_queue_offset PORT OFFSET``
      - RX_QUEUE_OFFSET of that port, whose queues then run from OFFSET up to 1,023. Frames whose queue lies above 1,023 are sent too and must show in RX_DROP_QUEUE.
+   * - ``require_progress WINDOW MIN``
+     - from the first ``stall_consumer`` or ``starve_rx`` step, every queue in use that no such step names, and every port each way, must take at least MIN entries (completions, events or frames) within WINDOW microseconds. The transmit queues of a stalled completion queue count the descriptors that their CONSUMER and STATUS registers show completed.
    * - ``expect_failure TEXT``
      - the case plants a fault, and it passes only when a failure containing TEXT is reported with no failure before it. The run ends there.
    * - ``repair_bound_cycles CYCLES``
@@ -398,6 +407,12 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
    * - ``quiesce``
      - transmit queue, move, count, watch
      - once STATUS shows at least count descriptors outstanding: a ring write that must be refused, a disable, STATUS read until quiesced (bit1 must equal outstanding zero in every read, and one read must see work outstanding), then with move set the ring with its waiting descriptors moves to a new base, and the queue is enabled and rung again
+   * - ``stall_consumer``
+     - ``txcq`` or ``eq``, queue
+     - the driver stops returning slots and arming on that queue but still reads its entries, so the queue fills and drops what follows (below)
+   * - ``starve_rx``
+     - receive queue
+     - the driver posts no more descriptors to that queue and, once its descriptors are spoken for, still sends the frames that hash to it, each of which must be dropped into RX_DROP_QUEUE
    * - ``overrange_doorbell``
      - transmit queue
      - once the queue is idle, a doorbell one entry past a full ring, then ``PRODUCER`` checked with the model, ``ERROR_STATUS`` bit3 read and cleared
@@ -649,6 +664,16 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - ST_BAD_LENGTH and ST_BAD_OFFSET with nothing sent or read, legal boundary lengths sent, ST_TRUNCATED with no byte written past a buffer, frames above queue 1,023 counted in RX_DROP_QUEUE, guard words and final registers unchanged
      - DR24
      - pass, 658 checks
+   * - ``dr8_stalled_consumers``
+     - two transmit and two receive queues on all six ports, 16-entry completion and 4-entry event queues. Thirty microseconds into the traffic transmit completion queue 1 and event queue 2 are stalled and receive queue 9 (port 4) is starved, all at once
+     - the stalled queues fill and then drop, with the overflowed bit, ERROR_STATUS bit2 and the error interrupt, every other queue and port moves in the 60 us after the stalls (``require_progress``), all frames complete, frames for the empty ring in RX_DROP_QUEUE, final registers against the model
+     - DR8
+     - fails: every other queue and port moves (6 to 41 entries in the window), 133 completions and 217 events are dropped on the full queues, which no register counts. Port 4 counts only 46 of the 60 frames sent to its empty ring in RX_DROP_QUEUE and 24 frames in RX_DROP_NO_BUFFER, and 10 frames of its receive queue 8 are lost, while no other port loses a frame
+   * - ``dr8_progress_planted``
+     - as ``dr8_stalled_consumers``, with transmit completion queue 3 disabled at the same moment while the case still expects progress on it
+     - the progress check names it
+     -
+     - pass, the check reported txq 6 (2), txq 7 (1) and txcq 3 (3) entries in the window
    * - ``reset_link_tx``
      - link_tx reset alone, twice in mid-traffic, through a forced ``link_tx_restart`` pulse
      - every packet lost in the transmit FIFO recovered by replay, traffic finishes

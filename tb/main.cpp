@@ -123,6 +123,7 @@ class Testbench {
         progress(text);
       }
       if (scenario_.check_event_order) driver_->memory_written(address, data);
+      driver_->check_stalled_write(address, data.size());
       if (!driver_->write_allowed(address, data.size())) {
         char text[120];
         std::snprintf(text, sizeof text, "host write of %zu bytes at 0x%012llx outside every ring and buffer", data.size(),
@@ -499,6 +500,10 @@ void Testbench::fault(const FaultStep &step) {
     driver_->script_time_pairs(step.args[0]);
   } else if (step.kind == "quiesce" && step.args.size() >= 1) {
     driver_->script_quiesce(static_cast<int>(step.args[0]), arg(1, 0) != 0, static_cast<int>(arg(2, 1)), arg(3, 0));
+  } else if (step.kind == "stall_consumer" && step.args.size() == 2) {
+    driver_->script_stall(static_cast<int>(step.args[0]), static_cast<int>(step.args[1]));
+  } else if (step.kind == "starve_rx" && step.args.size() == 1) {
+    driver_->script_starve(static_cast<int>(step.args[0]));
   } else if (step.kind == "overrange_doorbell" && step.args.size() == 1) {
     driver_->script_overrange(static_cast<int>(step.args[0]));
   } else if (step.kind == "write" && step.args.size() == 2) {

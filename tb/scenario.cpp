@@ -223,6 +223,12 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       goal.kind = "arm_delay";
       good = rest.size() == 2 && number_at(0, goal.low) && number_at(1, goal.high) && goal.high <= 6.0;
       if (good) scenario.goals.push_back(goal);
+    } else if (key == "require_progress") {
+      // require_progress WINDOW_US MIN, entries every untouched queue takes after the first stall
+      double window = 0, least = 0;
+      good = rest.size() == 2 && number_at(0, window) && number_at(1, least) && window > 0 && least >= 1;
+      scenario.progress_window_us = window;
+      scenario.progress_min = static_cast<int>(least);
     } else if (key == "check_event_order") {
       int flag = 0;
       good = integer(flag);
@@ -262,9 +268,13 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       good = rest.size() >= 2 && number_at(0, step.at_us);
       if (good) {
         step.kind = rest[1];
+        // A queue manager may be named (txq, rxq, txcq, rxcq, eq) in place of its number
+        static const char *managers[5] = {"txq", "rxq", "txcq", "rxcq", "eq"};
         for (size_t i = 2; good && i < rest.size(); i++) {
-          double value;
-          good = number_at(i, value);
+          double value = -1;
+          for (int m = 0; m < 5; m++)
+            if (rest[i] == managers[m]) value = m;
+          good = value >= 0 || number_at(i, value);
           step.args.push_back(value);
         }
         scenario.faults.push_back(step);

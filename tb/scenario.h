@@ -83,6 +83,10 @@ struct Scenario {
   int read_latency_spread = 20;
 
   bool check_event_order = false;  // every event must find its completions in host memory
+
+  // After the first stall step every queue it leaves alone must take this many entries in the window
+  double progress_window_us = 0;
+  int progress_min = 0;
   std::string expected_failure;  // a planted fault whose check must fire
   int repair_bound_cycles = 0;   // longest repair of a packet with a flipped header, 0 for no check
 

@@ -252,6 +252,16 @@ void Driver::inject_rx(int port) {
   if (found == rx_queues_.end()) return;
   RxQueue &rx = found->second;
   int free = static_cast<uint16_t>(rx.announced - rx.completed) - rx.in_flight;
+
+  // Send a starved queue's frames anyway once its descriptors are spoken for, to be dropped
+  if (free <= 0 && rx.starved) {
+    last_inject_cycle_ = cycle_;
+    phys_[port]->send(frame);
+    checker_.frame_in(port, frame, 0, true, true);
+    rx_sent_[port]++;
+    rx_injected_total_++;
+    return;
+  }
   if (free <= 0) return;
   CompletionQueue *cq = completion_queue(3, rx.cq);
   if (cq && completions_owed(3, rx.cq) >= (1 << cq->log_size)) return;
@@ -315,6 +325,11 @@ void Driver::reap(CompletionQueue &queue) {
         RxQueue &rx = found->second;
         rx.completed++;
         rx.in_flight = std::max(0, rx.in_flight - 1 - checker_.last_rx_skipped());
+        if (rx.starved) {
+          queue.consumer++;
+          reaped++;
+          continue;
+        }
         post_rx_descriptor(rx);
         if (static_cast<uint16_t>(rx.producer - rx.announced) >= scenario_.update_every) {
           write(queue_address(1, rx.queue, QREG_PRODUCER), rx.producer);
@@ -326,11 +341,16 @@ void Driver::reap(CompletionQueue &queue) {
       checker_.event_seen(queue.queue, queue.consumer, value);
       Event event = unpack_event(value);
       for (auto &cq : completion_queues_)
-        if (cq.qm == (event.kind == 0 ? 2 : 3) && cq.queue == event.source) cq.armed = false;
+        if (cq.qm == (event.kind == 0 ? 2 : 3) && cq.queue == event.source && !cq.events_stalled) cq.armed = false;
     }
     queue.consumer++;
     reaped++;
   }
+  if (queue.stalled) return;
+
+  // With its event queue stalled the events of a queue may be dropped, so an arm counts as used
+  // once entries have landed behind it
+  if (queue.events_stalled && reaped > 0) queue.armed = false;
 
   // Return the slots, and arm again once the last arm has fired
   bool arm = scenario_.use_events && !queue.armed;
@@ -445,12 +465,13 @@ void Driver::post_work() {
     if (tx.held) continue;
     int size = 1 << tx.log_size;
     CompletionQueue *cq = completion_queue(2, tx.cq);
-    int cq_room = cq ? (1 << cq->log_size) - completions_owed(2, tx.cq) : size;
+    int cq_room = cq && !tx.cq_stalled ? (1 << cq->log_size) - completions_owed(2, tx.cq) : size;
+    uint16_t done = tx.done();
 
     // With a pace set, one descriptor per doorbell at swept spacings, every host cycle
     if (scenario_.tx_pace_max > 0) {
       if (cycle_ < tx.next_doorbell || tx.posted >= scenario_.tx_frames ||
-          static_cast<uint16_t>(tx.producer - tx.completed) >= size || cq_room <= 0)
+          static_cast<uint16_t>(tx.producer - done) >= size || cq_room <= 0)
         continue;
       post_tx(tx);
       write(queue_address(0, tx.queue, QREG_PRODUCER), tx.producer);
@@ -467,10 +488,10 @@ void Driver::post_work() {
 
     // With lazy updates only whole batches are posted, to spare the register bus
     int want = std::min({scenario_.tx_batch, scenario_.tx_frames - tx.posted, size});
-    int room = std::min(size - static_cast<uint16_t>(tx.producer - tx.completed), cq_room);
+    int room = std::min(size - static_cast<uint16_t>(tx.producer - done), cq_room);
     if (scenario_.update_every > 1 && room < want) continue;
     int batch = 0;
-    while (tx.posted < scenario_.tx_frames && static_cast<uint16_t>(tx.producer - tx.completed) < size &&
+    while (tx.posted < scenario_.tx_frames && static_cast<uint16_t>(tx.producer - done) < size &&
            batch < scenario_.tx_batch && cq_room > 0) {
       post_tx(tx);
       batch++;
@@ -860,6 +881,20 @@ void Driver::frame_aborted(int port, int sequence) {
 }
 
 void Driver::interrupt(int vector) {
+  // Confirm an overflow behind the error interrupt, and clear bit2 so that the next one shows
+  if (vector == kErrorVector && stalls_) {
+    read(0x0010, [this](int status, uint32_t data) {
+      if (status != 0 || !(data & 0x4)) {
+        char text[100];
+        std::snprintf(text, sizeof text, "error interrupt with ERROR_STATUS 0x%08x status %d, no overflow shown", data, status);
+        checker_.fail(text);
+      } else {
+        checker_.pass("overflow shown in the error status");
+      }
+      write(0x0010, 0x4);
+    });
+  }
+
   // The event write reaches host memory ahead of its interrupt, so reap it first
   for (auto &queue : completion_queues_)
     if (queue.qm == 4 && queue.target == vector) reap(queue);
@@ -871,6 +906,7 @@ void Driver::interrupt(int vector) {
 bool Driver::traffic_done() {
   if (cycle_ < poll_until_ || poll_pending_ > 0 || cycle_ < pairs_until_ || pair_pending_) return false;
   if (!overranges_.empty()) return false;
+  if (stall_cycle_ > 0 && scenario_.progress_window_us > 0 && !progress_judged_) return false;
   for (const auto &step : quiesces_)
     if (step.stage != Quiesce::Stage::Done) return false;
   for (const auto &tx : tx_queues_)
@@ -904,7 +940,7 @@ void Driver::final_reads() {
         *drops += data;
         if (status != 0) checker_.fail("port " + std::to_string(p) + ": drop counter read failed");
         if (!last) return;
-        *drops -= drop_baseline_[p] + static_cast<uint32_t>(checker_.rx_no_queue(p));
+        *drops -= drop_baseline_[p] + static_cast<uint32_t>(checker_.rx_no_queue(p) + checker_.rx_empty_ring(p));
         if (*drops != static_cast<uint32_t>(checker_.rx_skipped(p))) {
           char text[120];
           std::snprintf(text, sizeof text, "port %d: %u frames counted as dropped, %d missing at the host", p, *drops,
@@ -1072,7 +1108,12 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
           if (rx_sent_[p] < scenario_.rx_frames && phys_[p]->receive_backlog() < 2) inject_rx(p);
 
         for (auto &queue : completion_queues_) reap(queue);
+        checker_.settle_full_queues();
+        poll_stalled_tx();
       }
+      if (stall_cycle_ > 0 && !progress_judged_ && scenario_.progress_window_us > 0 &&
+          cycle_ >= stall_cycle_ + static_cast<uint64_t>(scenario_.progress_window_us * 70.0))
+        judge_progress();
       if (!hold_ && traffic_done()) {
         phase_ = Phase::Drain;
         next_poll_ = cycle_ + kDrainCycles;
@@ -1081,11 +1122,18 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
 
     case Phase::Drain:
       // Keep reaping until events and interrupts behind the last completions have landed
-      if (cycle_ % 64 == 0)
+      if (cycle_ % 64 == 0) {
         for (auto &queue : completion_queues_) reap(queue);
+        checker_.settle_full_queues();
+      }
       if (cycle_ >= next_poll_ && bridge_.registers_idle()) {
         phase_ = Phase::Final;
         next_poll_ = 0;
+
+        // Settle the entries dropped on full queues before the model is read back
+        for (auto &queue : completion_queues_) reap(queue);
+        checker_.settle_full_queues();
+        checker_.settle_events();
         check_guards();
         final_reads();
       }
@@ -1098,6 +1146,7 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
         if (next_poll_ == 0) next_poll_ = cycle_ + kDrainCycles;
         if (cycle_ >= next_poll_) {
           checker_.check_events_owed();
+          if (stalls_) checker_.report_overflow();
           phase_ = Phase::Done;
         }
       }
@@ -1105,6 +1154,134 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
 
     case Phase::Done:
       break;
+  }
+}
+
+void Driver::stall_started() {
+  if (stall_cycle_ > 0) return;
+  stall_cycle_ = cycle_;
+  progress_start_ = progress_counts();
+}
+
+void Driver::script_stall(int qm, int queue) {
+  CompletionQueue *stalled = completion_queue(qm, queue);
+  if (!stalled || (qm != 2 && qm != 4)) {
+    checker_.fail("stall_consumer needs a transmit completion or event queue in use, not manager " + std::to_string(qm) +
+                  " queue " + std::to_string(queue));
+    return;
+  }
+  stall_started();
+  stalls_ = true;
+  stalled->stalled = true;
+  checker_.stall_queue(qm, queue);
+  for (auto &tx : tx_queues_)
+    if (qm == 2 && tx.cq == queue) tx.cq_stalled = true;
+  for (auto &cq : completion_queues_)
+    if (qm == 4 && cq.qm != 4 && cq.target == queue) cq.events_stalled = true;
+  static const char *names[5] = {"txq", "rxq", "txcq", "rxcq", "eq"};
+  if (log) log(std::string(names[qm]) + " " + std::to_string(queue) + " no longer reaped");
+}
+
+void Driver::script_starve(int queue) {
+  auto found = rx_queues_.find(queue);
+  if (found == rx_queues_.end()) {
+    checker_.fail("starve_rx on receive queue " + std::to_string(queue) + ", which the driver does not use");
+    return;
+  }
+  stall_started();
+  found->second.starved = true;
+  if (log) log("rxq " + std::to_string(queue) + " gets no more descriptors");
+}
+
+void Driver::poll_stalled_tx() {
+  // Read CONSUMER, then STATUS. Their difference is a floor of the descriptors completed by the
+  // time of the second read, whether their completions were written or dropped.
+  for (auto &tx : tx_queues_) {
+    if (!tx.cq_stalled || tx.reading || tx.producer == tx.done()) continue;
+    tx.reading = true;
+    int queue = tx.queue;
+    auto consumer = std::make_shared<uint32_t>(0);
+    read(queue_address(0, queue, QREG_CONSUMER), [consumer](int, uint32_t data) { *consumer = data & 0xFFFF; });
+    read(queue_address(0, queue, QREG_STATUS), [this, queue, consumer](int status, uint32_t data) {
+      TxQueue *held = tx_queue(queue);
+      if (!held) return;
+      held->reading = false;
+      if (status != 0) {
+        checker_.fail("txq " + std::to_string(queue) + ": STATUS read failed while its completion queue is stalled");
+        return;
+      }
+      uint16_t floor = static_cast<uint16_t>(*consumer - (data >> 16));
+      if (static_cast<int16_t>(floor - held->freed) > 0) held->freed = floor;
+    });
+  }
+}
+
+void Driver::check_stalled_write(uint64_t address, size_t length) {
+  static const char *names[5] = {"txq", "rxq", "txcq", "rxcq", "eq"};
+  for (const auto &queue : completion_queues_) {
+    if (!queue.stalled) continue;
+    uint64_t entry = queue.qm == 3 ? 16 : 8;
+    int size = 1 << queue.log_size;
+    uint64_t ring_end = queue.base + (entry << queue.log_size);
+    if (address >= ring_end || address + length <= queue.base) continue;
+
+    // Every entry looked at since the last return still holds its slot
+    int held = static_cast<uint16_t>(queue.consumer - queue.written_consumer);
+    for (uint64_t at = std::max(address, queue.base); at < std::min<uint64_t>(address + length, ring_end); at += entry) {
+      int slot = static_cast<int>((at - queue.base) / entry);
+      int offset = (slot - (queue.written_consumer & (size - 1)) + size) & (size - 1);
+      if (offset < held) {
+        char text[160];
+        std::snprintf(text, sizeof text, "%s %d: host write into slot %d, whose entry was never returned", names[queue.qm],
+                      queue.queue, slot);
+        checker_.fail(text);
+      }
+    }
+  }
+}
+
+std::vector<std::pair<std::string, uint16_t>> Driver::progress_counts() const {
+  // Completions per transmit and receive queue, entries per completion and event queue, and
+  // frames per port, for every queue that no step stalls
+  static const char *names[5] = {"txq", "rxq", "txcq", "rxcq", "eq"};
+  std::vector<std::pair<std::string, uint16_t>> counts;
+  for (const auto &tx : tx_queues_) counts.emplace_back("txq " + std::to_string(tx.queue), tx.done());
+  for (const auto &entry : rx_queues_)
+    if (!entry.second.starved) counts.emplace_back("rxq " + std::to_string(entry.first), entry.second.completed);
+  for (const auto &cq : completion_queues_)
+    if (!cq.stalled) counts.emplace_back(std::string(names[cq.qm]) + " " + std::to_string(cq.queue), cq.consumer);
+  for (int p = 0; p < scenario_.ports; p++) {
+    counts.emplace_back("port " + std::to_string(p) + " transmit", static_cast<uint16_t>(checker_.tx_times(p).size()));
+    counts.emplace_back("port " + std::to_string(p) + " receive", static_cast<uint16_t>(checker_.rx_times(p).size()));
+  }
+  return counts;
+}
+
+void Driver::judge_progress() {
+  progress_judged_ = true;
+  std::vector<std::pair<std::string, uint16_t>> now = progress_counts();
+  std::string behind;
+  std::string table;
+  int judged = 0;
+  for (const auto &[name, start] : progress_start_) {
+    for (const auto &[later, value] : now) {
+      if (later != name) continue;
+      int moved = static_cast<uint16_t>(value - start);
+      judged++;
+      table += (table.empty() ? "" : ", ") + name + " " + std::to_string(moved);
+      if (moved < scenario_.progress_min) behind += (behind.empty() ? " " : ", ") + name + " (" + std::to_string(moved) + ")";
+    }
+  }
+  char text[120];
+  std::snprintf(text, sizeof text, "progress judged on %d queues and ports, %.0f us after the first stall", judged,
+                scenario_.progress_window_us);
+  if (log) log(text);
+  if (log) log("entries and frames since the first stall: " + table);
+  if (!behind.empty()) {
+    checker_.fail("no progress in the " + std::to_string(static_cast<int>(scenario_.progress_window_us)) +
+                  " us after the first stall:" + behind + ", at least " + std::to_string(scenario_.progress_min) + " each");
+  } else {
+    checker_.pass("progress during the stalls");
   }
 }
 

@@ -45,6 +45,13 @@ class Driver {
   void script_quiesce(int queue, bool move, int min_outstanding, double watch_us = 0);
   // A doorbell one entry past a full ring, once the queue is idle
   void script_overrange(int queue);
+  // Stop returning slots and arming on a transmit completion or event queue, which then fills
+  // and overflows while its entries are still looked at
+  void script_stall(int qm, int queue);
+  // Ring no more doorbells on a receive queue, and keep sending it frames once it is empty
+  void script_starve(int queue);
+  // A write into a stalled ring must never land on an entry that was not returned
+  void check_stalled_write(uint64_t address, size_t length);
   // Keep reads of one register queued for a while, each answered ST_OK or ST_TIMEOUT
   void script_poll(uint32_t address, double microseconds);
   // Read PTP_TIME_LOW and PTP_TIME_HIGH as pairs for a while, each pair checked for a tear
@@ -74,6 +81,11 @@ class Driver {
     uint16_t producer = 0;
     uint16_t completed = 0;
     int posted = 0;
+    bool cq_stalled = false;  // completions may be dropped, so ring room comes from the registers
+    bool reading = false;
+    uint16_t freed = 0;       // consumer less outstanding, as last read
+
+    uint16_t done() const { return static_cast<int16_t>(freed - completed) > 0 ? freed : completed; }
   };
   struct RxQueue {
     int queue;
@@ -83,6 +95,7 @@ class Driver {
     uint16_t announced = 0;  // producer last written to the front end
     uint16_t completed = 0;
     int in_flight = 0;
+    bool starved = false;
   };
   struct CompletionQueue {
     int qm;  // 2 transmit, 3 receive, 4 event
@@ -93,6 +106,8 @@ class Driver {
     uint16_t consumer = 0;
     bool armed = false;
     uint16_t written_consumer = 0;
+    bool stalled = false;         // looked at, never returned or armed
+    bool events_stalled = false;  // its event queue is stalled, so its arms are judged by its entries
   };
 
   void write(uint32_t address, uint32_t data);
@@ -178,6 +193,16 @@ class Driver {
   uint64_t last_time_ns_ = 0;
   uint64_t last_time_cycle_ = 0;
   void time_pair();  // regions filled with the guard pattern
+
+  // Stalled queues and the progress of every other queue after the first stall
+  void poll_stalled_tx();
+  void stall_started();
+  std::vector<std::pair<std::string, uint16_t>> progress_counts() const;
+  void judge_progress();
+  bool stalls_ = false;
+  uint64_t stall_cycle_ = 0;
+  bool progress_judged_ = false;
+  std::vector<std::pair<std::string, uint16_t>> progress_start_;
 };
 
 }  // namespace lnic

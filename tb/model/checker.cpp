@@ -69,7 +69,14 @@ void Checker::register_write(uint32_t address, uint32_t data) {
         error_interrupts_allowed_++;
         doorbells_refused_++;
       }
-      if (offset == QREG_CONSUMER && id >= 2 && (data >> 31)) armed_[{id, queue}] = data & 0xFFFF;
+      // An arm written while the last one of a completion queue is used up but its event not yet
+      // seen owes that event still, which happens only while its event queue is stalled
+      if (offset == QREG_CONSUMER && id >= 2 && (data >> 31)) {
+        auto previous = armed_.find({id, queue});
+        if (id < 4 && previous != armed_.end() && managers_[id]->state(queue).producer != static_cast<uint16_t>(previous->second))
+          owed_arms_[{id, queue}].push_back(previous->second);
+        armed_[{id, queue}] = data & 0xFFFF;
+      }
 
       // An event queue armed behind its producer interrupts at once
       if (offset == QREG_CONSUMER && id == 4 && result.raise_event) eq_vector_armed_[result.after.target]++;
@@ -379,7 +386,7 @@ RxSelection Checker::select_rx(int port, const Bytes &frame) const {
   return selection;
 }
 
-void Checker::frame_in(int port, const Bytes &frame, uint64_t time_ps, bool good_fcs) {
+void Checker::frame_in(int port, const Bytes &frame, uint64_t time_ps, bool good_fcs, bool empty_ring) {
   // Number every frame the PHY sends, so that the number finds its wire time
   int sequence = rx_sequence_[port]++;
   if (!good_fcs) {
@@ -391,6 +398,10 @@ void Checker::frame_in(int port, const Bytes &frame, uint64_t time_ps, bool good
   counts_[port].rx_whole++;
   if (selection.queue < 0) {
     counts_[port].rx_no_queue++;
+    return;
+  }
+  if (empty_ring) {
+    counts_[port].rx_empty_ring++;
     return;
   }
   rx_frames_[selection.queue].push_back(RxExpect{frame, port, sequence, time_ps, selection});
@@ -603,14 +614,18 @@ void Checker::event_seen(int eq, uint16_t position, uint64_t raw) {
   if (event.kind == static_cast<uint8_t>(EventKind::TxCpl) || event.kind == static_cast<uint8_t>(EventKind::RxCpl)) {
     int qm = event.kind == 0 ? 2 : 3;
     auto found = armed_.find({qm, event.source});
-    if (found == armed_.end()) {
+    auto owed = owed_arms_.find({qm, event.source});
+    bool from_owed = owed != owed_arms_.end() && !owed->second.empty();
+    if (!from_owed && found == armed_.end()) {
       std::snprintf(text, sizeof text, "eq %d: event for %s %u, which is not armed", eq, qm == 2 ? "txcq" : "rxcq", event.source);
       fail(text);
     } else {
-      uint16_t ahead = static_cast<uint16_t>(event.pointer - found->second);
+      // The oldest arm used up answers first
+      int armed_at = from_owed ? owed->second.front() : found->second;
+      uint16_t ahead = static_cast<uint16_t>(event.pointer - armed_at);
       QueueState cq_state = managers_[qm]->state(event.source);
       if (ahead == 0 || ahead > cq_state.size()) {
-        std::snprintf(text, sizeof text, "eq %d: event pointer %u for a queue armed at %d", eq, event.pointer, found->second);
+        std::snprintf(text, sizeof text, "eq %d: event pointer %u for a queue armed at %d", eq, event.pointer, armed_at);
         fail(text);
       } else {
         pass("event");
@@ -619,7 +634,10 @@ void Checker::event_seen(int eq, uint16_t position, uint64_t raw) {
         std::snprintf(text, sizeof text, "eq %d: event for a queue whose target is eq %u", eq, cq_state.target);
         fail(text);
       }
-      armed_.erase(found);
+      if (from_owed)
+        owed->second.pop_front();
+      else
+        armed_.erase(found);
     }
   }
   QmResult result = managers_[4]->enqueue(eq, 1);
@@ -627,6 +645,14 @@ void Checker::event_seen(int eq, uint16_t position, uint64_t raw) {
 }
 
 void Checker::interrupt_seen(int vector) {
+  // Drops on a stalled queue set ERROR_STATUS bit2 again after every clear, so the number of
+  // error interrupts depends on timing. The driver reads ERROR_STATUS behind each of them.
+  if (static_cast<uint32_t>(vector) == error_vector_ && !stalled_.empty()) {
+    overflow_interrupts_++;
+    pass("error interrupt after an overflow");
+    return;
+  }
+
   // The error interrupt follows any ERROR_STATUS bit going from clear to set
   if (static_cast<uint32_t>(vector) == error_vector_ && error_interrupts_allowed_ > 0) {
     error_interrupts_allowed_--;
@@ -760,6 +786,35 @@ void Checker::check_counters(int port, const std::array<uint64_t, 8> &values) {
   within(4, model.rx_bad, model.rx_bad + model.rx_cut + model.rx_extra);
   if (model.rx_no_queue > 0) within(6, model.rx_no_queue, model.rx_whole);
 
+  // Frames sent to a receive ring with no descriptor left are in RX_DROP_QUEUE, beside frames
+  // that the counters settle as missing at the host
+  if (model.rx_empty_ring > 0) {
+    std::snprintf(text, sizeof text, "port %d: RX_FRAMES %llu, RX_DROP_FCS %llu, RX_DROP_NO_BUFFER %llu, RX_DROP_QUEUE %llu, "
+                  "%llu frames sent to an empty ring", port, static_cast<unsigned long long>(values[2]),
+                  static_cast<unsigned long long>(values[4]), static_cast<unsigned long long>(values[5]),
+                  static_cast<unsigned long long>(values[6]), static_cast<unsigned long long>(model.rx_empty_ring));
+    note(text);
+
+    // Every frame missing at the host on this port belongs to another queue, which an empty ring must not hold up
+    if (rx_skipped_[port] > 0) {
+      std::snprintf(text, sizeof text, "port %d: %d frames of its other receive queues lost while a ring was empty", port,
+                    rx_skipped_[port]);
+      fail(text);
+    } else {
+      pass("other receive queues not held up");
+    }
+    uint64_t least = model.rx_no_queue + model.rx_empty_ring;
+    uint64_t most = least + static_cast<uint64_t>(rx_skipped_[port]) + model.rx_unsure + model.rx_extra;
+    if (values[6] >= least && values[6] <= most) {
+      pass("empty ring drops counted");
+    } else {
+      std::snprintf(text, sizeof text, "port %d: RX_DROP_QUEUE reads %llu with %llu frames sent to an empty ring, %llu to %llu expected",
+                    port, static_cast<unsigned long long>(values[6]), static_cast<unsigned long long>(model.rx_empty_ring),
+                    static_cast<unsigned long long>(least), static_cast<unsigned long long>(most));
+      fail(text);
+    }
+  }
+
   // Every frame the PHY sent whole ends in exactly one counter, and a cut frame in one or none
   uint64_t total = values[2] + values[4] + values[5] + values[6];
   uint64_t low = model.rx_whole;
@@ -771,6 +826,104 @@ void Checker::check_counters(int port, const std::array<uint64_t, 8> &values) {
     fail(text);
   } else {
     pass("receive frames accounted");
+  }
+}
+
+void Checker::stall_queue(int qm, int queue) { stalled_.insert({qm, queue}); }
+
+int Checker::dropped_entries(int qm, int queue) const {
+  auto found = dropped_.find({qm, queue});
+  return found == dropped_.end() ? 0 : found->second;
+}
+
+void Checker::settle_full_queues() {
+  // A transmit completion is dropped only behind a full completion queue, and only once its
+  // frame has left. Frames not yet sent keep their place, because completions follow ring order.
+  for (auto [qm, cq] : stalled_) {
+    if (qm != 2) continue;
+    QueueState state = managers_[2]->state(cq);
+    if (state.fill() < state.size()) continue;
+    for (auto &entry : tx_completions_) {
+      if (managers_[0]->state(entry.first).target != cq) continue;
+      auto &items = entry.second;
+      while (!items.empty() && (items.front().sent || items.front().status != ST_OK)) {
+        managers_[0]->dequeue(entry.first, 1, true);
+        managers_[0]->complete(entry.first);
+        QmResult result = managers_[2]->enqueue(cq, 1);
+        if (result.count != 0) {
+          char text[160];
+          std::snprintf(text, sizeof text, "txcq %d: the model took a completion of txq %d into a full queue", cq, entry.first);
+          fail(text);
+        }
+        dropped_[{2, cq}]++;
+        items.pop_front();
+        pass("completion dropped on a full queue");
+      }
+    }
+  }
+}
+
+void Checker::settle_events() {
+  // Every arm of a completion queue that was used up owes one event. Those not found in a
+  // stalled event queue must have been dropped on it, which is legal only once it is full.
+  for (auto [qm, eq] : stalled_) {
+    if (qm != 4) continue;
+    int owed = 0;
+    std::string sources;
+    for (auto &entry : owed_arms_) {
+      if (managers_[entry.first.first]->state(entry.first.second).target != eq || entry.second.empty()) continue;
+      owed += static_cast<int>(entry.second.size());
+      entry.second.clear();
+    }
+    for (auto it = armed_.begin(); it != armed_.end();) {
+      int source_qm = it->first.first;
+      QueueState source = managers_[source_qm]->state(it->first.second);
+      if (source_qm < 4 && source.target == eq && source.producer != static_cast<uint16_t>(it->second)) {
+        owed++;
+        it = armed_.erase(it);
+      } else {
+        ++it;
+      }
+    }
+    if (owed == 0) continue;
+    QueueState state = managers_[4]->state(eq);
+    if (state.fill() < state.size()) {
+      char text[160];
+      std::snprintf(text, sizeof text, "eq %d: %d events missing while the queue held %u of %u entries", eq, owed, state.fill(),
+                    state.size());
+      fail(text);
+      continue;
+    }
+    for (int k = 0; k < owed; k++) {
+      managers_[4]->enqueue(eq, 1);
+      dropped_[{4, eq}]++;
+      pass("event dropped on a full queue");
+    }
+  }
+}
+
+void Checker::report_overflow() {
+  static const char *names[5] = {"txq", "rxq", "txcq", "rxcq", "eq"};
+  int total = 0;
+  for (auto [qm, queue] : stalled_) {
+    QueueState state = managers_[qm]->state(queue);
+    int dropped = dropped_entries(qm, queue);
+    total += dropped;
+    char text[200];
+    std::snprintf(text, sizeof text, "%s %d: %u entries held unreaped, %d dropped on the full ring", names[qm], queue,
+                  state.fill(), dropped);
+    note(text);
+  }
+  if (overflow_interrupts_ > 0 && total == 0) fail("error interrupts after a stall, but no entry was dropped");
+
+  // The specification counts every dropped completion and event, and the register map has no
+  // counter for them, so the count cannot be read back
+  if (total > 0) {
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "%d completions and events dropped on full queues, and no register counts them as the specification states",
+                  total);
+    fail(text);
   }
 }
 

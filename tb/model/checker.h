@@ -7,6 +7,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -43,7 +44,7 @@ class Checker {
 
   // Receive side
   RxSelection select_rx(int port, const Bytes &frame) const;
-  void frame_in(int port, const Bytes &frame, uint64_t time_ps, bool good_fcs);
+  void frame_in(int port, const Bytes &frame, uint64_t time_ps, bool good_fcs, bool empty_ring = false);
   void post_rx(int queue, uint16_t ring_index, const RxDescriptor &desc);
   void rx_completion(int cq, uint16_t position, u128 raw, const Bytes &buffer);
 
@@ -90,6 +91,15 @@ class Checker {
   void event_seen(int eq, uint16_t position, uint64_t raw);
   void interrupt_seen(int vector);
 
+  // Completion and event queues that the driver no longer reaps. Once such a queue is full,
+  // every later entry of it is dropped, and only then.
+  void stall_queue(int qm, int queue);
+  bool stalled(int qm, int queue) const { return stalled_.count({qm, queue}) > 0; }
+  void settle_full_queues();
+  void settle_events();
+  void report_overflow();
+  int dropped_entries(int qm, int queue) const;
+
   // Ending
   void final_checks(bool quiet);
   void check_events_owed();
@@ -105,6 +115,7 @@ class Checker {
   void drop_remaining_rx();
   int rx_skipped(int port) const { return rx_skipped_[port]; }
   int rx_no_queue(int port) const { return static_cast<int>(counts_[port].rx_no_queue); }
+  int rx_empty_ring(int port) const { return static_cast<int>(counts_[port].rx_empty_ring); }
   int last_rx_skipped() const { return last_rx_skipped_; }
   void pass(const char *what);
   int failures() const { return failures_; }
@@ -170,6 +181,10 @@ class Checker {
   std::map<int, std::map<uint16_t, RxDescriptor>> rx_descriptors_;
   std::map<int, uint16_t> rx_next_index_;
   std::map<std::pair<int, int>, int> armed_;            // (qm, queue) to the consumer of its arm
+  std::map<std::pair<int, int>, std::deque<int>> owed_arms_;  // arms used up before their event was seen
+  std::set<std::pair<int, int>> stalled_;
+  std::map<std::pair<int, int>, int> dropped_;
+  int overflow_interrupts_ = 0;
   std::map<int, int> eq_vector_armed_;
   std::map<int, uint32_t> last_tx_timestamp_;
   std::map<int, int> rx_sequence_;
@@ -189,6 +204,7 @@ class Checker {
     uint64_t rx_extra = 0;   // frames the PHY held at a full reset, counted or not
     uint64_t rx_bad = 0;     // runts and frames with a bad FCS, sent whole
     uint64_t rx_no_queue = 0;  // frames whose queue lies above 1,023
+    uint64_t rx_empty_ring = 0;  // frames sent to a receive queue with no descriptor left
   };
   struct PtpSample {
     uint64_t time_ps;
