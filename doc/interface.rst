@@ -187,6 +187,16 @@ Global registers
      - RO
      - 0
      - retrains started
+   * - 0x0030
+     - CPL_DROPS
+     - RO
+     - 0
+     - completions dropped on full or disabled completion queues since the last core reset
+   * - 0x0034
+     - EVENT_DROPS
+     - RO
+     - 0
+     - events dropped on full event queues since the last core reset
    * - 0x0040
      - PTP_TIME_LOW
      - RO

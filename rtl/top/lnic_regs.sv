@@ -50,6 +50,7 @@ module lnic_regs
   input  logic [4:0]                    ecc_double,
   input  logic [4:0][11:0]              ecc_queue,
   input  logic                          cpl_overflow,
+  input  logic [2:0]                    cpl_dropped,
   input  logic                          event_overflow,
   input  logic                          link_down,
   output logic [31:0]                   ecc_inject,
@@ -103,6 +104,8 @@ module lnic_regs
   localparam logic [4:0] GW_CRC_ERRORS   = 5'd9;
   localparam logic [4:0] GW_REPLAYS      = 5'd10;
   localparam logic [4:0] GW_RETRAINS     = 5'd11;
+  localparam logic [4:0] GW_CPL_DROPS    = 5'd12;
+  localparam logic [4:0] GW_EVENT_DROPS  = 5'd13;
 
   localparam logic [4:0] PW_MAC_CONTROL  = 5'd0;
   localparam logic [4:0] PW_MAC_STATUS   = 5'd1;
@@ -113,13 +116,14 @@ module lnic_regs
   localparam logic [4:0] PW_RX_DELAY     = 5'd8;
   localparam logic [4:0] PW_HASH_KEY0    = 5'd16;
 
-  // Sources of the answer data. Codes 0 to 11 are the global words.
-  localparam logic [4:0] SRC_SHADOW       = 5'd12;
-  localparam logic [4:0] SRC_MAC_STATUS   = 5'd13;
-  localparam logic [4:0] SRC_SCHED_STATUS = 5'd14;
-  localparam logic [4:0] SRC_ZERO         = 5'd15;
-  localparam logic [4:0] SRC_QM           = 5'd16;
-  localparam logic [4:0] SRC_EXT          = 5'd24;
+  // Sources of the answer data. Codes 0 to 13 are the global words, and bit5
+  // marks an answer that comes from another unit.
+  localparam logic [5:0] SRC_SHADOW       = 6'd16;
+  localparam logic [5:0] SRC_MAC_STATUS   = 6'd17;
+  localparam logic [5:0] SRC_SCHED_STATUS = 6'd18;
+  localparam logic [5:0] SRC_ZERO         = 6'd19;
+  localparam logic [5:0] SRC_QM           = 6'd32;
+  localparam logic [5:0] SRC_EXT          = 6'd40;
 
   typedef enum logic [3:0] {
     RG_CLEAR,
@@ -246,7 +250,7 @@ module lnic_regs
   access_e    decoded_access;
   logic [1:0] decoded_ext;
   qm_op_e     decoded_op;
-  logic [4:0] decoded_source;
+  logic [5:0] decoded_source;
 
   always_comb begin
     decoded_access = AC_NONE;
@@ -254,7 +258,7 @@ module lnic_regs
 
     // Global window
     if (global_window) begin
-      if (word <= GW_RETRAINS)
+      if (word <= GW_EVENT_DROPS)
         decoded_access = AC_GLOBAL;
       else if (word[4:3] == 2'b10 && word[2:0] <= 3'd4)
         decoded_access = AC_EXT;
@@ -305,12 +309,12 @@ module lnic_regs
     // Choose where the answer data will come from
     decoded_source = SRC_ZERO;
     case (decoded_access)
-      AC_GLOBAL:      if (!request.write) decoded_source = word;
+      AC_GLOBAL:      if (!request.write) decoded_source = 6'(word);
       AC_SETTING:     if (!request.write) decoded_source = SRC_SHADOW;
       AC_PORT_STATUS: if (!request.write)
                         decoded_source = word == PW_MAC_STATUS ? SRC_MAC_STATUS : SRC_SCHED_STATUS;
-      AC_EXT:         decoded_source = SRC_EXT | 5'(decoded_ext);
-      AC_QUEUE:       decoded_source = SRC_QM | 5'(queue_manager);
+      AC_EXT:         decoded_source = SRC_EXT | 6'(decoded_ext);
+      AC_QUEUE:       decoded_source = SRC_QM | 6'(queue_manager);
       default: ;
     endcase
   end
@@ -318,7 +322,7 @@ module lnic_regs
   // Register the decode, with one-hot selects for the setting writes
   access_e             access;
   logic [1:0]          ext_index;
-  logic [4:0]          response_source;
+  logic [5:0]          response_source;
   qm_id_e              qm_index;
   qm_op_e              queue_op;
   logic [11:0]         queue_number;
@@ -544,6 +548,20 @@ module lnic_regs
     shadow_read <= shadow[{port, word}];
   end
 
+  // Count dropped completions and events
+  logic [31:0] cpl_drops;
+  logic [31:0] event_drops;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpl_drops   <= '0;
+      event_drops <= '0;
+    end else begin
+      if (cpl_overflow) cpl_drops <= cpl_drops + 32'(cpl_dropped);
+      if (event_overflow) event_drops <= event_drops + 32'd1;
+    end
+  end
+
   // Pick the answer data in one multiplexer
   logic [31:0] source_data;
 
@@ -561,18 +579,20 @@ module lnic_regs
       GW_CRC_ERRORS:              source_data = link_crc_errors;
       GW_REPLAYS:                 source_data = link_replays;
       GW_RETRAINS:                source_data = link_retrains;
+      GW_CPL_DROPS:               source_data = cpl_drops;
+      GW_EVENT_DROPS:             source_data = event_drops;
       SRC_SHADOW:                 source_data = shadow_read;
       SRC_MAC_STATUS:             source_data = {30'd0, mac_status[port]};
       SRC_SCHED_STATUS:           source_data = {31'd0, sched_cleared[port]};
-      SRC_QM | 5'(QM_TXQ):        source_data = qm_rsp[QM_TXQ].read_data;
-      SRC_QM | 5'(QM_RXQ):        source_data = qm_rsp[QM_RXQ].read_data;
-      SRC_QM | 5'(QM_TXCQ):       source_data = qm_rsp[QM_TXCQ].read_data;
-      SRC_QM | 5'(QM_RXCQ):       source_data = qm_rsp[QM_RXCQ].read_data;
-      SRC_QM | 5'(QM_EQ):         source_data = qm_rsp[QM_EQ].read_data;
-      SRC_EXT | 5'(EXT_ETH_TX):   source_data = ext_rsp[EXT_ETH_TX].data;
-      SRC_EXT | 5'(EXT_MDIO):     source_data = ext_rsp[EXT_MDIO].data;
-      SRC_EXT | 5'(EXT_COUNTERS): source_data = ext_rsp[EXT_COUNTERS].data;
-      SRC_EXT | 5'(EXT_GROUPS):   source_data = ext_rsp[EXT_GROUPS].data;
+      SRC_QM | 6'(QM_TXQ):        source_data = qm_rsp[QM_TXQ].read_data;
+      SRC_QM | 6'(QM_RXQ):        source_data = qm_rsp[QM_RXQ].read_data;
+      SRC_QM | 6'(QM_TXCQ):       source_data = qm_rsp[QM_TXCQ].read_data;
+      SRC_QM | 6'(QM_RXCQ):       source_data = qm_rsp[QM_RXCQ].read_data;
+      SRC_QM | 6'(QM_EQ):         source_data = qm_rsp[QM_EQ].read_data;
+      SRC_EXT | 6'(EXT_ETH_TX):   source_data = ext_rsp[EXT_ETH_TX].data;
+      SRC_EXT | 6'(EXT_MDIO):     source_data = ext_rsp[EXT_MDIO].data;
+      SRC_EXT | 6'(EXT_COUNTERS): source_data = ext_rsp[EXT_COUNTERS].data;
+      SRC_EXT | 6'(EXT_GROUPS):   source_data = ext_rsp[EXT_GROUPS].data;
       default:                    source_data = '0;
     endcase
   end
@@ -599,7 +619,7 @@ module lnic_regs
   always_ff @(posedge clk) begin
     if (state == RG_DECODE)
       response_data <= '0;
-    else if ((state == RG_EXECUTE && !response_source[4]) || (state == RG_WAIT && answer_valid))
+    else if ((state == RG_EXECUTE && !response_source[5]) || (state == RG_WAIT && answer_valid))
       response_data <= source_data;
   end
 

@@ -277,6 +277,7 @@ module lnic_top
   logic [4:0]                   ecc_double;
   logic [4:0][11:0]             ecc_queue;
   logic                         cpl_overflow;
+  logic [2:0]                   cpl_dropped;
   logic                         event_overflow;
   logic [31:0]                  ecc_inject;
   logic                         ecc_inject_done;
@@ -338,6 +339,7 @@ module lnic_top
     .ecc_double         (ecc_double),
     .ecc_queue          (ecc_queue),
     .cpl_overflow       (cpl_overflow),
+    .cpl_dropped        (cpl_dropped),
     .event_overflow     (event_overflow),
     .link_down          (link_down),
     .ecc_inject         (ecc_inject),
@@ -796,7 +798,6 @@ module lnic_top
   event_kind_e                     cev_kind;
   logic [11:0]                     cev_source;
   logic [15:0]                     cev_pointer;
-  logic [2:0]                      cpl_dropped;
   logic                            cpl_sw_sent;
   logic                            fence_valid;
   logic                            fence_receive;

@@ -953,6 +953,18 @@ void Driver::final_reads() {
     }
   }
 
+  // Read the counts of dropped completions and events
+  auto drop_counts = std::make_shared<std::array<uint32_t, 2>>();
+  for (uint32_t index = 0; index < 2; index++) {
+    final_reads_left_++;
+    read(0x30u + 4 * index, [this, index, drop_counts](int status, uint32_t data) {
+      final_reads_left_--;
+      if (status != 0) checker_.fail("drop counter read failed");
+      (*drop_counts)[index] = data;
+      if (index == 1) checker_.check_drop_counters((*drop_counts)[0], (*drop_counts)[1]);
+    });
+  }
+
   // Read every statistics counter, low word first so that the high word is latched
   for (int p = 0; p < 6; p++) {
     auto values = std::make_shared<std::array<uint64_t, 8>>();

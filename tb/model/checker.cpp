@@ -915,15 +915,26 @@ void Checker::report_overflow() {
     note(text);
   }
   if (overflow_interrupts_ > 0 && total == 0) fail("error interrupts after a stall, but no entry was dropped");
+}
 
-  // The specification counts every dropped completion and event, and the register map has no
-  // counter for them, so the count cannot be read back
-  if (total > 0) {
-    char text[200];
-    std::snprintf(text, sizeof text,
-                  "%d completions and events dropped on full queues, and no register counts them as the specification states",
-                  total);
+void Checker::check_drop_counters(uint32_t completions, uint32_t events) {
+  // Only the stall steps let the model know every drop
+  if (stalled_.empty()) return;
+  int completion_total = 0;
+  int event_total = 0;
+  for (auto [qm, queue] : stalled_) {
+    if (qm == 4)
+      event_total += dropped_entries(qm, queue);
+    else
+      completion_total += dropped_entries(qm, queue);
+  }
+  char text[200];
+  if (completions != static_cast<uint32_t>(completion_total) || events != static_cast<uint32_t>(event_total)) {
+    std::snprintf(text, sizeof text, "CPL_DROPS %u and EVENT_DROPS %u, model %d and %d", completions, events,
+                  completion_total, event_total);
     fail(text);
+  } else {
+    pass("drop counters");
   }
 }
 

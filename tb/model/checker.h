@@ -98,6 +98,7 @@ class Checker {
   void settle_full_queues();
   void settle_events();
   void report_overflow();
+  void check_drop_counters(uint32_t completions, uint32_t events);
   int dropped_entries(int qm, int queue) const;
 
   // Ending
