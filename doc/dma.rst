@@ -118,6 +118,8 @@ Read channel
 
 Transmit engines 0 to 5 are clients 0 to 5 and the descriptor fetch unit is client 6. The channel accepts one request at a time. While the descriptor fetch unit offers a request, the transmit clients are held back, so the descriptor read is the next request accepted. The transmit clients are otherwise served round-robin. A request takes one of 16 request slots from acceptance until its reads are issued, and a client may have several requests outstanding. A request that needs more than one host read keeps its slot until its done, because the slot counts its outstanding reads and keeps its first error. A request of one read gives its slot back when the read is issued, and its tag carries the client and requester from then on. Every request of at most 193 bytes is a single read, so at 64 bytes (frame reads and descriptor reads of up to four entries) the slots are held for about three cycles each and only the 64 tags limit the reads in flight. With 16 slots held for the whole host read latency (about 211 cycles) the channel took one request per 13 cycles, which held the transmit rate of six ports to 0.64 to 0.84 M frames/s.
 
+The splitter registers and the client and requester of the free slot are loaded in every cycle in which the channel is idle, and a slot's count and status are cleared when the slot is freed. An acceptance therefore only sets the slot's busy and issuing bits and moves the splitter state. The ready outputs and the acceptance are gated by the grant registers alone, which the reset clears, and not by ``rst_n``. The reset net comes from a flip-flop that is placed with other units, and in the placed whole design its route into the acceptance cost 0.97 ns at grade 7.
+
 The number of the next free slot is held in a register and is picked from the busy set of the cycle before, without the acceptance of that cycle. The slot taken by an acceptance therefore still shows as free for one cycle, but the channel is then checking the new request and accepts nothing, so the stale pick is never used. Acceptance is cycle for cycle the same as with a pick that includes the acceptance. In the placed whole design this removes the path from a client's valid through the acceptance into the lowest-set-bit carry chain, which had 10 logic levels and 8 carry steps and missed the 70 MHz clock by 1.96 ns.
 
 The priority matters at line rate. A frame read takes up to seven tags, and under two-way traffic the transmit engines keep all 64 tags in use. In plain round-robin a 16-byte descriptor read then waited about 11 us for its turn, which held up every receive engine. The descriptor fetch unit has at most twelve short requests open, so the transmit clients cannot be starved. The engine checks every request before it issues anything:

@@ -83,6 +83,18 @@ are dropped before the FIFO, so the FIFO fills only with flits that the far end'
 offered. Because the far end sends a skip at least every 1,024 flits, its data rate stays
 below the core's 70 M flits/s for any clock offset smaller than 977 ppm. Flits reach ``rx_flit`` only while ``phy_up`` is high.
 
+Resets
+------
+
+The unit makes four registered copies of ``rst_n`` in the core clock with ``lnic_reset_stage``,
+one for each group of destinations: the core-side logic and synchronizers, the reset
+synchronizer of the receive activity counter, the three handshakes and the receive FIFO
+toward link_rx, and the transmit FIFO. Each copy is released one core cycle after ``rst_n``.
+A shared ``rst_n`` net reached the link_rx synchronizers through one inverter after a route
+across the die. In the placed whole design at grade 7 it took 7.43 to 8.22 ns against the
+bound of one link_rx period (7.142 ns), and it also set the core clock on the path to
+``tx_training_held``. Each copy now drives its own inverter beside its loads.
+
 Training
 --------
 

@@ -96,7 +96,9 @@ The transmit engine offers a frame as 32-bit words with byte 0 in bits 7:0. ``tx
      - [31:0] timestamp, [33:32] status
      - one per frame, eth_tx to core
 
-The frame record and result FIFOs sit in LUT RAM. The frame record FIFO is read into an output register, and the result FIFO is read without one, because the core side registers the result on ``txd_*``. The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is a block RAM that is read one cycle ahead at the next head. When the head entry is written in the same cycle, the RAM returns the old word, so the next removal waits one cycle while the entry is read again. This can only happen when a frame enters an empty list.
+The frame record and result FIFOs sit in LUT RAM. The frame record FIFO is read into an output register, and the result FIFO is read without one, because the core side registers the result on ``txd_*``. The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is in LUT RAM and is read at the head pointer itself, so a removal reaches no RAM address. An entry is never read in the cycle in which it is written, because a result or a flush needs a listed frame.
+
+The engine port has a register slice of two entries in front of this logic. ``tx_ready`` is a flip-flop, and a word that arrives while the first entry is held waits in the second, so the port still takes one word per cycle. The slice is in the core domain and keeps running through an eth_tx reset. It holds at most two words while the eth_tx side refuses them, and those words meet the reset flush in the usual way. The receive port ends in the same kind of slice, so every ``rx_*`` output is a flip-flop and ``rx_ready`` only loads registers. Each slice adds one core cycle to the port's latency.
 
 Transmitter
 ~~~~~~~~~~~
@@ -392,7 +394,7 @@ MDIO and counters
 
 ``lnic_mdio`` holds MDIO_COMMAND and MDIO_DATA for the register decoder (``command_write``, ``command_data``, ``command_value``, ``read_data``). MDC is the core clock divided by 32 (2.19 MHz). A write with bit31 set starts a clause 22 frame: 32 preamble bits, start, opcode, PHY address, register, turnaround and 16 data bits. The master changes MDIO at the start of the low half of MDC and samples read data at the end of the low half, just before the rising edge. It releases the line for the turnaround and data of a read. ``command_value`` bit31 reads 1 from the cycle after a starting write until the frame is over, and writes while it is busy are ignored. The master registers ``command_write`` and ``command_data`` before it acts on them, because the strobe is decoded from the register bus in the top-level glue. The frame and the other fields of ``command_value`` therefore follow the write two cycles later, which the register decoder cannot observe, because its next access reaches the master at least six cycles later. Bit31 comes from its own flip-flop, which is set by the write itself and cleared one cycle before the master's own busy flag. ``mdio_in`` passes through ``lnic_sync_bit``. The top level makes the tristate pin from ``mdio_out`` and ``mdio_oe``.
 
-The statistics counters of all six ports live in one ``lnic_mac_counter_bank`` in the core clock, so a domain reset never clears them. The 48 totals of 64 bits are kept as pairs of 32-bit words in one block RAM, together with one high-word latch per port. Events are first counted per port and counter in short registers. The two byte counters of a port are 20-bit binary sums. Each of the six single-event counters is a 9-bit linear feedback shift register (taps 9 and 5, shifting in the inverted exclusive or), which steps without a carry chain and has 511 states. A second block RAM holds the count of every state and turns the taken state back into a number in the cycle that the low word is read. One adder serves the whole bank in a fixed round of four cycles per counter: the low word takes the short count, the high word takes the carry, and the remaining two cycles serve a waiting register read. A total therefore lags its events by at most one round of 192 cycles. The short registers hold one event a cycle over a round plus the 128 cycles of the clear after a full reset, so they never overflow whatever the event rate. Reads during the clear are answered with zero at once.
+The statistics counters of all six ports live in one ``lnic_mac_counter_bank`` in the core clock, so a domain reset never clears them. The 48 totals of 64 bits are kept as pairs of 32-bit words in one block RAM, together with one high-word latch per port. Events are first counted per port and counter in short registers. The two byte counters of a port are 20-bit binary sums. Each of the six single-event counters is a 9-bit linear feedback shift register (taps 9 and 5, shifting in the inverted exclusive or), which steps without a carry chain and has 511 states. A counter is taken in the cycle before its visit. Its state goes into a register, and a second block RAM turns it back into a number in the cycle that the low word is read. The event of the cycle of the take stays in the short register as its first count. One adder serves the whole bank in a fixed round of four cycles per counter: the low word takes the short count, the high word takes the carry, and the remaining two cycles serve a waiting register read. A total therefore lags its events by at most one round of 192 cycles. The short registers hold one event a cycle over a round plus the 128 cycles of the clear after a full reset, so they never overflow whatever the event rate. Reads during the clear are answered with zero at once.
 
 A read of word ``read_index`` of port ``read_port`` (offset 0x100 + 4 ``read_index`` in that port's window) with ``read_valid`` is answered with ``read_done`` and ``read_data`` between three and seven cycles later. Only one read can be open at a time. Reading a low word copies that counter's high word into the port's latch before the answer, so you read the low word first and the high word next. TX_FRAMES and TX_BYTES count ``stat_tx_frame``, RX_FRAMES and RX_BYTES count frames that the receive engine delivers, and the drop counters count the pulses of whichever unit drops the frame.
 

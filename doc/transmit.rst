@@ -365,7 +365,7 @@ The reader reads the frame from the buffer (``txb_rd_*``) 16 bytes at a time, at
 
 The reader keeps a credit of free FIFO words, 512 after reset. Raising a read takes the line's words (four, or fewer for the last line) from the credit, and every word that leaves the FIFO gives one back. A read is raised only while the credit is at least four, so the FIFO never overflows. The reader runs at 4 bytes per cycle, which is the rate of the MAC port.
 
-Once the last word is in the accumulator, the frame's record (set, tag, resend mark, checksum offset and the folded checksum) moves to the sender, and the engine is told that the frame's buffer space is free. The sender fetches words only up to the end of frames whose record has moved. A frame is at most 380 words, so the 9-bit read pointer meets that limit only when every moved word has been fetched. The sender counts the words of the frame and lays the checksum over the FIFO output at the word that holds the high byte of the field. The low byte is in the same word, or in the next one when the high byte is in lane 3. The next record moves in the cycle after the last word of the current frame is taken, which keeps ``tx_ready`` out of the reader and leaves one idle cycle between frames on the MAC port. Every frame is thus held in the engine until it is complete, and the reader can read the next frame while the sender sends the current one.
+Once the last word is in the accumulator, the frame's record (set, tag, resend mark, checksum offset and the folded checksum) moves to the sender, and the engine is told that the frame's buffer space is free. The sender fetches words only up to the end of frames whose record has moved. A frame is at most 380 words, so the 9-bit read pointer meets that limit only when every moved word has been fetched. The sender counts the words of the frame and lays the checksum over the FIFO output at the word that holds the high byte of the field. The low byte is in the same word, or in the next one when the high byte is in lane 3. The word then passes an output register on its way to the MAC. The next record moves in the cycle after the last word of the current frame has entered the output register, which keeps ``tx_ready`` out of the reader. Every frame is thus held in the engine until it is complete, and the reader can read the next frame while the sender sends the current one.
 
 The MAC port carries 32-bit words with byte 0 in bits 7:0, ``tx_first`` on the first word, ``tx_last`` and ``tx_bytes`` (bytes in the last word minus one) on the last, and ``tx_set``, ``tx_tag`` (entry index) and ``tx_resend`` on every word.
 
@@ -427,7 +427,7 @@ The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer, t
      - ``txb_rd_valid`` is a flip-flop, raised when the line's words are taken from the FIFO credit and held until taken. The gap to the next read is counted from the take, so reads stay four cycles apart.
      - one cycle per frame
    * - ``tx_*``
-     - ``tx_data`` is the word FIFO's EBR output with the checksum laid over it. ``tx_last`` and ``tx_bytes`` come from the same output, and the other outputs from the sender's record and word counter. ``tx_ready`` passes at most two LUT levels to the FIFO read enable and the sender's flip-flops, and never reaches the reader.
+     - Every output is a flip-flop of the streamer's output register. ``tx_data`` is loaded from the word FIFO's EBR output with the checksum laid over it, and ``tx_last`` and ``tx_bytes`` from the same output. ``tx_ready`` passes at most two LUT levels to the output register, the FIFO read enable and the sender's flip-flops, and never reaches the reader.
      - one cycle per frame
    * - ``txd_*``
      - ``txd_valid`` writes the report RAM and moves its write pointer directly

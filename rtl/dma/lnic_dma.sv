@@ -176,8 +176,10 @@ module lnic_dma
   logic [BUF_ADDR_BITS-1:0] txb_read_address;
   logic [PORTS-1:0]         txb_owner [1:READ_LATENCY+1];
 
-  assign txb_take     = rst_n && (txb_grant & txb_rd_valid) != '0;
-  assign txb_rd_ready = rst_n ? txb_grant : '0;
+  // The grant register is cleared by the reset, so it gates the port alone. The reset net is
+  // kept out of this logic because its flop sits with other units across the die.
+  assign txb_take     = (txb_grant & txb_rd_valid) != '0;
+  assign txb_rd_ready = txb_grant;
 
   lnic_dma_arbiter #(.CLIENTS(PORTS)) txb_arbiter (
     .clk         (clk),
@@ -226,8 +228,8 @@ module lnic_dma
   logic [127:0]             rxb_write_data;
   logic [4:0]               rxb_write_bytes;
 
-  assign rxb_take     = rst_n && (rxb_grant & rxb_wr_valid) != '0;
-  assign rxb_wr_ready = rst_n ? rxb_grant : '0;
+  assign rxb_take     = (rxb_grant & rxb_wr_valid) != '0;
+  assign rxb_wr_ready = rxb_grant;
 
   lnic_dma_arbiter #(.CLIENTS(PORTS)) rxb_arbiter (
     .clk         (clk),

@@ -130,7 +130,8 @@ module lnic_dma_read
   slot_t                  free_slot;
   logic                   free_slot_ok;
 
-  assign accept_open = rst_n && split_state == SPLIT_IDLE && free_slot_ok && !down;
+  // The grant register is cleared by the reset, so the reset net stays out of this logic
+  assign accept_open = split_state == SPLIT_IDLE && free_slot_ok && !down;
   assign accept      = accept_open && (grant & req_valid) != '0;
   assign req_ready   = accept_open ? grant : '0;
   assign chosen      = req[grant_index];
@@ -207,8 +208,10 @@ module lnic_dma_read
     else if (issue && last_chunk)
       split_state <= SPLIT_IDLE;
 
+  // Load the offered request in every idle cycle, so that accept only moves the state. The
+  // registers are not read again before the check that follows an accept.
   always_ff @(posedge clk)
-    if (accept) begin
+    if (split_state == SPLIT_IDLE) begin
       split_slot      <= free_slot;
       split_host      <= chosen.host_address;
       split_remaining <= chosen.length;
@@ -629,7 +632,7 @@ module lnic_dma_read
         if (down) begin
           slot_issuing[s]     <= 1'b0;
           slot_outstanding[s] <= '0;
-          if (slot_status[s] == ST_OK)
+          if (slot_busy[s] && slot_status[s] == ST_OK)
             slot_status[s] <= ST_LINK_DOWN;
         end else begin
           slot_outstanding[s] <= slot_outstanding[s]
@@ -644,20 +647,23 @@ module lnic_dma_read
             slot_status[s] <= beat_error;
         end
 
+        // Clear the count and status as a slot is freed, so that the accept only sets two bits.
+        // A request of one read leaves its slot with a count of one.
         if (accept && free_slot == SLOT_BITS'(s)) begin
-          slot_busy[s]        <= 1'b1;
-          slot_issuing[s]     <= 1'b1;
-          slot_outstanding[s] <= '0;
-          slot_status[s]      <= ST_OK;
+          slot_busy[s]    <= 1'b1;
+          slot_issuing[s] <= 1'b1;
         end else if ((finish_take && finish_pick[s])
                      || (issue && split_single && split_slot == SLOT_BITS'(s))) begin
-          slot_busy[s] <= 1'b0;
+          slot_busy[s]        <= 1'b0;
+          slot_outstanding[s] <= '0;
+          slot_status[s]      <= ST_OK;
         end
       end
     end
 
+  // Write the free slot in every idle cycle, for the same reason as the splitter registers
   always_ff @(posedge clk)
-    if (accept) begin
+    if (split_state == SPLIT_IDLE && free_slot_ok) begin
       slot_client[free_slot]    <= grant_index;
       slot_requester[free_slot] <= chosen.requester;
     end

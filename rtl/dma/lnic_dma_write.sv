@@ -72,7 +72,8 @@ module lnic_dma_write
   logic                   accept;
   dma_write_req_t         chosen;
 
-  assign accept_open = rst_n && split_state == SPLIT_IDLE;
+  // The grant register is cleared by the reset, so the reset net stays out of this logic
+  assign accept_open = split_state == SPLIT_IDLE;
   assign accept      = accept_open && (grant & req_valid) != '0;
   assign req_ready   = accept_open ? grant : '0;
   assign chosen      = req[grant_index];

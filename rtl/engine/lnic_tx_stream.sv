@@ -149,10 +149,11 @@ module lnic_tx_stream
   logic [15:0] send_checksum;
   logic        send_full;
   logic        out_valid;
-  logic        out_take;
+  logic        out_move;
   logic [34:0] fifo_out;
 
-  assign out_take  = tx_valid && tx_ready;
+  // The fetched word moves to the output registers whenever they are free
+  assign out_move = out_valid && (!tx_valid || tx_ready);
 
   // Reader sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,10 +289,10 @@ module lnic_tx_stream
 
   // Sender: words are fetched only for frames whose record has moved over. A frame is at most 380 words,
   // so the read pointer meets the limit only when every moved word is fetched. The record moves only while
-  // the sender is empty, a cycle after the previous frame's last word is taken, so that tx_ready reaches
-  // nothing in the reader.
+  // the sender is empty, a cycle after the previous frame's last word has moved to the output registers,
+  // so that tx_ready reaches nothing in the reader.
   assign record_move = read_state == READ_FINISH && !send_full;
-  assign fifo_fetch  = fifo_read != ready_limit && (!out_valid || out_take);
+  assign fifo_fetch  = fifo_read != ready_limit && (!out_valid || out_move);
 
   // Word count within the frame, and whether the previous word held the high checksum byte
   logic [8:0] out_word;
@@ -319,7 +320,7 @@ module lnic_tx_stream
 
       if (record_move)
         send_full <= 1'b1;
-      else if (out_take && tx_last)
+      else if (out_move && fifo_out[34])
         send_full <= 1'b0;
 
       // The reader is between frames here, so its write pointer marks the end of this frame
@@ -330,12 +331,12 @@ module lnic_tx_stream
         fifo_read <= fifo_read + 1'b1;
       if (fifo_fetch)
         out_valid <= 1'b1;
-      else if (out_take)
+      else if (out_move)
         out_valid <= 1'b0;
 
-      if (out_take) begin
-        out_word   <= tx_last ? 9'd0 : out_word + 1'b1;
-        after_high <= high_word && !tx_last;
+      if (out_move) begin
+        out_word   <= fifo_out[34] ? 9'd0 : out_word + 1'b1;
+        after_high <= high_word && !fifo_out[34];
       end
     end
   end
@@ -346,22 +347,45 @@ module lnic_tx_stream
   assign low_lane  = send.high_at[1:0] + 2'd1;
   assign low_word  = send.csum_enable && (send.high_at[1:0] == 2'd3 ? after_high : high_word);
 
+  logic [31:0] out_data;
+
   always_comb begin
-    tx_data = fifo_out[31:0];
+    out_data = fifo_out[31:0];
     for (int i = 0; i < 4; i++) begin
       if (high_word && send.high_at[1:0] == 2'(i))
-        tx_data[8*i +: 8] = send_checksum[15:8];
+        out_data[8*i +: 8] = send_checksum[15:8];
       if (low_word && low_lane == 2'(i))
-        tx_data[8*i +: 8] = send_checksum[7:0];
+        out_data[8*i +: 8] = send_checksum[7:0];
     end
   end
 
-  assign tx_valid  = out_valid;
-  assign tx_first  = out_word == '0;
-  assign tx_last   = out_valid && fifo_out[34];
-  assign tx_bytes  = out_valid ? fifo_out[33:32] : 2'd0;
-  assign tx_set    = send.set;
-  assign tx_tag    = send.tag;
-  assign tx_resend = send.resend && tx_first;
+  // Output registers, so that no block RAM read or checksum lane reaches the MAC
+  logic output_free;
+
+  assign output_free = !tx_valid || tx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_valid  <= 1'b0;
+      tx_first  <= 1'b0;
+      tx_last   <= 1'b0;
+      tx_bytes  <= '0;
+      tx_set    <= '0;
+      tx_tag    <= '0;
+      tx_resend <= 1'b0;
+    end else if (output_free) begin
+      tx_valid  <= out_valid;
+      tx_first  <= out_word == '0;
+      tx_last   <= out_valid && fifo_out[34];
+      tx_bytes  <= out_valid ? fifo_out[33:32] : 2'd0;
+      tx_set    <= send.set;
+      tx_tag    <= send.tag;
+      tx_resend <= send.resend && out_word == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) tx_data <= out_data;
+  end
 
 endmodule

@@ -77,14 +77,27 @@ module lnic_link_phy
     );
   end
 
+  // Registered copies of the core reset, one per destination group. The shared net ran
+  // across the die to the link_rx synchronizers through its inverter and missed the
+  // one-period bound of that crossing.
+  logic core_rst_n;
+  logic monitor_arst_n;
+  logic crossing_rst_n;
+  logic tx_fifo_rst_n;
+
+  lnic_reset_stage core_reset_copy     (.clk(clk), .rst_n(rst_n), .stage_rst_n(core_rst_n));
+  lnic_reset_stage monitor_reset_copy  (.clk(clk), .rst_n(rst_n), .stage_rst_n(monitor_arst_n));
+  lnic_reset_stage crossing_reset_copy (.clk(clk), .rst_n(rst_n), .stage_rst_n(crossing_rst_n));
+  lnic_reset_stage tx_fifo_reset_copy  (.clk(clk), .rst_n(rst_n), .stage_rst_n(tx_fifo_rst_n));
+
   // link_rx reset, and an activity divider that only the core reset stops
   logic rx_arst_n;
   logic rx_monitor_rst_n;
   logic [2:0] rx_activity_count;
   logic rx_activity;
 
-  lnic_reset_sync link_rx_reset   (.clk(link_rx_clk), .arst_n(rx_arst_n), .rst_n(link_rx_rst_n));
-  lnic_reset_sync rx_monitor_reset (.clk(link_rx_clk), .arst_n(rst_n),     .rst_n(rx_monitor_rst_n));
+  lnic_reset_sync link_rx_reset    (.clk(link_rx_clk), .arst_n(rx_arst_n),      .rst_n(link_rx_rst_n));
+  lnic_reset_sync rx_monitor_reset (.clk(link_rx_clk), .arst_n(monitor_arst_n), .rst_n(rx_monitor_rst_n));
 
   always_ff @(posedge link_rx_clk or negedge rx_monitor_rst_n) begin
     if (!rx_monitor_rst_n) rx_activity_count <= '0;
@@ -94,7 +107,7 @@ module lnic_link_phy
   logic rx_activity_at_core;
 
   lnic_sync_bit rx_activity_sync (
-    .clk(clk), .rst_n(rst_n), .d(rx_activity_count[2]), .q(rx_activity_at_core)
+    .clk(clk), .rst_n(core_rst_n), .d(rx_activity_count[2]), .q(rx_activity_at_core)
   );
 
   assign rx_activity = rx_activity_at_core;
@@ -128,7 +141,7 @@ module lnic_link_phy
   lnic_async_fifo #(.WIDTH(FLIT_BITS), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .READ_REGISTERS(1)) rx_fifo (
     .wr_clk(link_rx_clk), .wr_rst_n(link_rx_rst_n),
     .wr_valid(rx_word_flit_valid), .wr_ready(rx_fifo_ready), .wr_data(rx_word_flit),
-    .rd_clk(clk), .rd_rst_n(rst_n),
+    .rd_clk(clk), .rd_rst_n(crossing_rst_n),
     .rd_valid(rx_fifo_valid), .rd_ready(1'b1), .rd_data(rx_flit),
     .wr_level(), .rd_level()
   );
@@ -145,10 +158,10 @@ module lnic_link_phy
   logic [RX_LANES*SLIP_BITS-1:0]           slip_data;
   logic                                    rx_locked_at_core;
 
-  lnic_sync_bit rx_locked_sync (.clk(clk), .rst_n(rst_n), .d(rx_locked), .q(rx_locked_at_core));
+  lnic_sync_bit rx_locked_sync (.clk(clk), .rst_n(core_rst_n), .d(rx_locked), .q(rx_locked_at_core));
 
   lnic_link_train trainer (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(core_rst_n),
     .train_start(train_start), .phy_up(phy_up), .phy_lost(phy_lost),
     .rx_clock_alive(rx_clock_alive), .tx_restart(link_tx_restart),
     .rx_eclk_stop(rx_eclk_stop), .rx_gear_reset(rx_gear_reset), .rx_arst_n(rx_arst_n),
@@ -160,7 +173,7 @@ module lnic_link_phy
   );
 
   lnic_handshake #(.WIDTH(1)) measure_crossing (
-    .src_clk(clk), .src_rst_n(rst_n),
+    .src_clk(clk), .src_rst_n(crossing_rst_n),
     .src_valid(measure_valid), .src_ready(measure_ready), .src_data(1'b1),
     .dst_clk(link_rx_clk), .dst_rst_n(link_rx_rst_n),
     .dst_valid(measure_start_rx), .dst_data()
@@ -175,7 +188,7 @@ module lnic_link_phy
     .src_clk(link_rx_clk), .src_rst_n(link_rx_rst_n),
     .src_valid(result_valid_rx), .src_ready(result_ready_rx),
     .src_data(result_data_rx[FLAGS_AT +: 2]),
-    .dst_clk(clk), .dst_rst_n(rst_n),
+    .dst_clk(clk), .dst_rst_n(crossing_rst_n),
     .dst_valid(result_valid), .dst_data(result_data[FLAGS_AT +: 2])
   );
 
@@ -184,7 +197,7 @@ module lnic_link_phy
   // The slips likewise stay in the trainer from before the request until the next alignment,
   // so link_rx loads them directly when the request arrives
   lnic_handshake #(.WIDTH(1)) slip_crossing (
-    .src_clk(clk), .src_rst_n(rst_n),
+    .src_clk(clk), .src_rst_n(crossing_rst_n),
     .src_valid(slip_valid), .src_ready(slip_ready), .src_data(1'b1),
     .dst_clk(link_rx_clk), .dst_rst_n(link_rx_rst_n),
     .dst_valid(slip_valid_rx), .dst_data()
@@ -203,8 +216,8 @@ module lnic_link_phy
 
   // Register tx_training in the core first. The link layer decodes it from several registers,
   // and a decode that glitches in front of the synchronizer can be caught mid-change.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) tx_training_held <= 1'b0;
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) tx_training_held <= 1'b0;
     else        tx_training_held <= tx_training;
   end
 
@@ -213,7 +226,7 @@ module lnic_link_phy
   );
 
   lnic_async_fifo #(.WIDTH(FLIT_BITS), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .READ_REGISTERS(1)) tx_fifo (
-    .wr_clk(clk), .wr_rst_n(rst_n),
+    .wr_clk(clk), .wr_rst_n(tx_fifo_rst_n),
     .wr_valid(tx_flit_valid), .wr_ready(tx_flit_ready), .wr_data(tx_flit),
     .rd_clk(link_tx_clk), .rd_rst_n(link_tx_rst_n),
     .rd_valid(tx_fifo_valid), .rd_ready(tx_fifo_ready), .rd_data(tx_fifo_flit),

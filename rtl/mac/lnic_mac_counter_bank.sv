@@ -77,7 +77,7 @@ module lnic_mac_counter_bank
       if (clear_address == address_t'(ADDRESSES - 1)) clearing <= 1'b0;
     end else begin
       slot <= slot + 1'b1;
-      if (slot == 2'd3) begin
+      if (slot == 2'd2) begin
         visit_counter <= visit_counter + 1'b1;
         if (visit_counter == 3'(COUNTERS - 1))
           visit_port <= (visit_port == 3'(PORT_COUNT - 1)) ? '0 : visit_port + 1'b1;
@@ -85,11 +85,10 @@ module lnic_mac_counter_bank
     end
   end
 
-  // Count events per port and counter, and hand over the count at its visit. A count that
-  // is taken restarts from zero, so its clear can use the flip-flop's own synchronous reset,
-  // and the event of that cycle travels with the taken count. Byte counts are binary. The
-  // single events step a linear feedback shift register instead, which needs no carry chain,
-  // and the taken state is turned back into a count by a table in block RAM.
+  // Count events per port and counter, and hand over the count in the last slot before its
+  // visit. A count that is taken restarts from the event of that cycle. Byte counts are
+  // binary. The single events step a linear feedback shift register instead, which needs no
+  // carry chain, and the taken state is turned back into a count by a table in block RAM.
   localparam int LFSR_BITS = 9;
 
   typedef logic [LFSR_BITS-1:0] lfsr_t;
@@ -105,14 +104,13 @@ module lnic_mac_counter_bank
   logic                                 take_now;
   logic                                 clear_start;
   logic [PORT_COUNT-1:0][BYTE_BITS-1:0] port_bytes;
-  logic [PORT_COUNT-1:0]                port_event;
   lfsr_t [PORT_COUNT-1:0]               port_state;
   logic [BYTE_BITS-1:0]                 bytes_pending [PORT_COUNT][2];
   logic [BYTE_BITS-1:0]                 bytes_next [PORT_COUNT][2];
   lfsr_t                                event_state [PORT_COUNT][COUNTERS];
   logic [COUNTERS-1:0]                  event_step [PORT_COUNT];
 
-  assign take_now    = !clearing && slot == 2'd0;
+  assign take_now    = !clearing && slot == 2'd3;
   assign clear_start = clearing && clear_address == '0;
 
   for (genvar p = 0; p < PORT_COUNT; p++) begin : ports
@@ -125,8 +123,9 @@ module lnic_mac_counter_bank
         assign bytes_next[p][c/2] = bytes_pending[p][c/2] + BYTE_BITS'(step[p][c]);
 
         always_ff @(posedge clk) begin
-          if (taken || clear_start) bytes_pending[p][c/2] <= '0;
-          else                      bytes_pending[p][c/2] <= bytes_next[p][c/2];
+          if (clear_start) bytes_pending[p][c/2] <= '0;
+          else if (taken)  bytes_pending[p][c/2] <= BYTE_BITS'(step[p][c]);
+          else             bytes_pending[p][c/2] <= bytes_next[p][c/2];
         end
 
         assign event_state[p][c] = '0;
@@ -134,15 +133,24 @@ module lnic_mac_counter_bank
       end else begin : g_events
         assign event_step[p][c] = step[p][c][0];
 
+        // Step from state zero into state one at a take with an event. Only bit 0 differs
+        // from a clear, so the upper bits keep the flip-flops' synchronous reset.
+        lfsr_t stepped;
+
+        assign stepped = lfsr_step(event_state[p][c]);
+
         always_ff @(posedge clk) begin
-          if (taken || clear_start) event_state[p][c] <= '0;
-          else if (event_step[p][c]) event_state[p][c] <= lfsr_step(event_state[p][c]);
+          if (clear_start || taken)  event_state[p][c][LFSR_BITS-1:1] <= '0;
+          else if (event_step[p][c]) event_state[p][c][LFSR_BITS-1:1] <= stepped[LFSR_BITS-1:1];
+
+          if (clear_start)           event_state[p][c][0] <= 1'b0;
+          else if (taken)            event_state[p][c][0] <= event_step[p][c];
+          else if (event_step[p][c]) event_state[p][c][0] <= stepped[0];
         end
       end
     end
 
-    assign port_bytes[p] = bytes_next[p][visit_counter[1]];
-    assign port_event[p] = event_step[p][visit_counter];
+    assign port_bytes[p] = bytes_pending[p][visit_counter[1]];
     assign port_state[p] = event_state[p][visit_counter];
   end
 
@@ -159,13 +167,18 @@ module lnic_mac_counter_bank
     end
   end
 
-  // Look up the taken state, with the event of this cycle applied
+  // Register the taken state, then look it up. The wide select and the table address were
+  // one path, which crossed the bank twice.
   lfsr_t take_state;
   lfsr_t take_count;
 
-  assign take_state = port_event[visit_port] ? lfsr_step(port_state[visit_port]) : port_state[visit_port];
-
-  always_ff @(posedge clk) take_count <= lfsr_count[take_state];
+  // Hold state zero, whose count is zero, until the first take after the clear, because the
+  // first visit after the clear is added without a take.
+  always_ff @(posedge clk) begin
+    if (clearing)      take_state <= '0;
+    else if (take_now) take_state <= port_state[visit_port];
+    take_count <= lfsr_count[take_state];
+  end
 
   // Choose the address of this cycle
   logic       request_waiting;
@@ -238,7 +251,7 @@ module lnic_mac_counter_bank
       read_done       <= 1'b0;
       read_data       <= '0;
     end else begin
-      add_low      <= take_now;
+      add_low      <= !clearing && slot == 2'd0;
       add_high     <= !clearing && slot == 2'd1;
       answer_low   <= !clearing && slot == 2'd2 && request_waiting;
       copy_high    <= !clearing && slot == 2'd3 && request_started;

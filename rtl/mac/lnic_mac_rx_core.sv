@@ -79,6 +79,16 @@ module lnic_mac_rx_core (
   assign stamp_stale    = stamp_valid && stamp_distance != '0 && !stamp_distance[5];
   assign stamp_given_up = (stamp_valid && stamp_distance[5]) || stamp_wait == 5'(STAMP_WAIT);
 
+  // Frame word stage, then the output register slice
+  logic        word_valid;
+  logic        word_ready;
+  logic [31:0] word_data;
+  logic        word_first;
+  logic        word_last;
+  logic [1:0]  word_bytes;
+  logic [3:0]  word_status;
+  logic [31:0] word_timestamp;
+
   // Decide the step for this cycle
   logic        held_valid;
   logic [31:0] held_data;
@@ -90,7 +100,7 @@ module lnic_mac_rx_core (
   logic        take_data;
   logic        take_end;
 
-  assign out_free   = !rx_valid || rx_ready;
+  assign out_free   = !word_valid || word_ready;
   assign abort      = frame_open && out_free
                       && (reset_pending
                           || (fifo_valid && kind == KIND_FIRST)
@@ -100,9 +110,9 @@ module lnic_mac_rx_core (
   assign take_end   = !abort && !reset_pending && fifo_valid && kind == KIND_END && out_free
                       && (stamp_match || stamp_given_up);
 
-  assign fifo_ready  = rst_n && (take_first || take_data || take_end
+  assign fifo_ready  = (take_first || take_data || take_end
                        || (!reset_pending && fifo_valid && kind == 2'b11));
-  assign stamp_ready = rst_n && !abort && !reset_pending && fifo_valid && kind == KIND_END
+  assign stamp_ready = !abort && !reset_pending && fifo_valid && kind == KIND_END
                        && (stamp_match || stamp_stale) && (!stamp_match || out_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,28 +122,28 @@ module lnic_mac_rx_core (
       held_first        <= 1'b0;
       frame_open        <= 1'b0;
       stamp_wait        <= '0;
-      rx_valid          <= 1'b0;
-      rx_first          <= 1'b0;
-      rx_last           <= 1'b0;
-      rx_bytes          <= '0;
-      rx_status         <= '0;
+      word_valid        <= 1'b0;
+      word_first        <= 1'b0;
+      word_last         <= 1'b0;
+      word_bytes        <= '0;
+      word_status       <= '0;
       stat_rx_frame     <= 1'b0;
       stat_rx_bytes     <= '0;
       stat_rx_fcs_error <= 1'b0;
     end else begin
       stat_rx_frame     <= 1'b0;
       stat_rx_fcs_error <= 1'b0;
-      if (rx_valid && rx_ready) rx_valid <= 1'b0;
+      if (word_valid && word_ready) word_valid <= 1'b0;
 
       // Close an open frame cut by a reset or a lost end word
       if (abort) begin
-        rx_valid     <= 1'b1;
-        rx_first     <= held_valid && held_first;
-        rx_last      <= 1'b1;
-        rx_bytes     <= held_valid ? 2'd3 : 2'd0;
-        rx_status    <= ABORTED;
-        held_valid   <= 1'b0;
-        frame_open   <= 1'b0;
+        word_valid  <= 1'b1;
+        word_first  <= held_valid && held_first;
+        word_last   <= 1'b1;
+        word_bytes  <= held_valid ? 2'd3 : 2'd0;
+        word_status <= ABORTED;
+        held_valid  <= 1'b0;
+        frame_open  <= 1'b0;
       end
 
       // Hold each data word until the next one shows whether it is the last
@@ -145,14 +155,14 @@ module lnic_mac_rx_core (
       end
 
       if (take_data && frame_open) begin
-        rx_valid     <= held_valid;
-        rx_first     <= held_first;
-        rx_last      <= 1'b0;
-        rx_bytes     <= 2'd3;
-        rx_status    <= '0;
-        held_valid   <= 1'b1;
-        held_data    <= fifo_word[31:0];
-        held_first   <= 1'b0;
+        word_valid  <= held_valid;
+        word_first  <= held_first;
+        word_last   <= 1'b0;
+        word_bytes  <= 2'd3;
+        word_status <= '0;
+        held_valid  <= 1'b1;
+        held_data   <= fifo_word[31:0];
+        held_first  <= 1'b0;
       end
 
       // Finish the frame with its status and start time
@@ -162,11 +172,11 @@ module lnic_mac_rx_core (
 
       if (take_end) begin
         stamp_wait        <= '0;
-        rx_valid          <= 1'b1;
-        rx_first          <= held_valid ? held_first : 1'b1;
-        rx_last           <= 1'b1;
-        rx_bytes          <= held_valid ? end_bytes : 2'd0;
-        rx_status         <= end_status | ((!held_valid && end_has_data) ? ABORTED : 4'd0);
+        word_valid        <= 1'b1;
+        word_first        <= held_valid ? held_first : 1'b1;
+        word_last         <= 1'b1;
+        word_bytes        <= held_valid ? end_bytes : 2'd0;
+        word_status       <= end_status | ((!held_valid && end_has_data) ? ABORTED : 4'd0);
         held_valid        <= 1'b0;
         frame_open        <= 1'b0;
         stat_rx_frame     <= end_status == '0;
@@ -176,13 +186,52 @@ module lnic_mac_rx_core (
     end
   end
 
-  // Load the output data on its own, without the domain reset, so the zero values map onto
+  // Load the word data on its own, without the domain reset, so the zero values map onto
   // the flip-flops' synchronous reset instead of a gate per bit
   always_ff @(posedge clk) begin
     if (abort || (take_data && frame_open) || take_end) begin
-      rx_data      <= (take_data || held_valid) ? held_data : 32'd0;
-      rx_timestamp <= (take_end && stamp_match) ? stamp_word[31:0] : 32'd0;
+      word_data      <= (take_data || held_valid) ? held_data : 32'd0;
+      word_timestamp <= (take_end && stamp_match) ? stamp_word[31:0] : 32'd0;
     end
+  end
+
+  // Output register slice. rx_ready only loads registers, and every output is a register.
+  // A word that the stage hands over while the output is held waits in the skid register.
+  logic        skid_valid;
+  logic [71:0] skid_word;
+  logic        word_move;
+  logic        output_free;
+
+  assign word_move   = word_valid && word_ready;
+  assign output_free = !rx_valid || rx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      word_ready <= 1'b0;
+      rx_valid   <= 1'b0;
+      rx_first   <= 1'b0;
+      rx_last    <= 1'b0;
+      rx_bytes   <= '0;
+      rx_status  <= '0;
+    end else begin
+      if (output_free) begin
+        rx_valid   <= skid_valid || word_move;
+        skid_valid <= 1'b0;
+        {rx_status, rx_bytes, rx_last, rx_first}
+          <= skid_valid ? skid_word[71:64] : {word_status, word_bytes, word_last, word_first};
+      end else if (word_move) begin
+        skid_valid <= 1'b1;
+      end
+      word_ready <= output_free || (!skid_valid && !word_move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid)
+      skid_word <= {word_status, word_bytes, word_last, word_first, word_timestamp, word_data};
+    if (output_free)
+      {rx_timestamp, rx_data} <= skid_valid ? skid_word[63:0] : {word_timestamp, word_data};
   end
 
 endmodule

@@ -57,8 +57,8 @@ module lnic_mac_tx_core (
 
   lnic_sync_bit reset_seen_sync (.clk(clk), .rst_n(rst_n), .d(reset_seen), .q(reset_pending));
 
-  // Frames accepted and not yet reported, oldest first, in block RAM
-  (* ram_style = "block", no_rw_check *) logic [18:0] inflight_entry [INFLIGHT];
+  // Frames accepted and not yet reported, oldest first, in LUT RAM read at the head
+  (* ram_style = "distributed" *) logic [18:0] inflight_entry [INFLIGHT];
   logic [INFLIGHT_LOG2:0]   inflight_head;
   logic [INFLIGHT_LOG2:0]   inflight_head_next;
   logic [INFLIGHT_LOG2:0]   inflight_tail;
@@ -68,10 +68,50 @@ module lnic_mac_tx_core (
   logic                     inflight_pop;
   logic [18:0]              inflight_write_entry;
   logic [18:0]              inflight_head_entry;
-  logic                     inflight_stale;
 
   assign inflight_count      = inflight_tail - inflight_head;
   assign inflight_head_next  = inflight_head + (INFLIGHT_LOG2+1)'(inflight_pop);
+
+  // Input register slice. tx_ready is a register, and a word that arrives while the main
+  // register is held waits in the skid register.
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_first;
+  logic        word_last;
+  logic [1:0]  word_bytes;
+  logic [2:0]  word_set;
+  logic [7:0]  word_tag;
+  logic        word_resend;
+  logic        skid_valid;
+  logic [47:0] skid_word;
+  logic        word_free;
+  logic        arrive;
+
+  assign arrive = tx_valid && tx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      tx_ready   <= 1'b0;
+    end else begin
+      if (word_free) begin
+        word_valid <= skid_valid || arrive;
+        skid_valid <= 1'b0;
+      end else if (arrive) begin
+        skid_valid <= 1'b1;
+      end
+      tx_ready <= word_free || (!skid_valid && !arrive);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid)
+      skid_word <= {tx_resend, tx_tag, tx_set, tx_bytes, tx_last, tx_first, tx_data};
+    if (word_free)
+      {word_resend, word_tag, word_set, word_bytes, word_last, word_first, word_data}
+        <= skid_valid ? skid_word : {tx_resend, tx_tag, tx_set, tx_bytes, tx_last, tx_first, tx_data};
+  end
 
   // Accept words into the FIFOs or drop the tail of a flushed frame
   logic        in_frame;
@@ -92,42 +132,37 @@ module lnic_mac_tx_core (
   assign list_open  = !inflight_count[INFLIGHT_LOG2] && !(&inflight_count[INFLIGHT_LOG2-1:0]);
   assign accept_new = path_rst_n && !reset_seen && !reset_pending && data_ready && info_ready
                       && (in_frame || list_open);
-  assign tx_ready   = rst_n && (drop_mode || accept_new);
-  assign accept     = tx_valid && tx_ready;
+  assign accept     = word_valid && (drop_mode || accept_new);
+  assign word_free  = !word_valid || accept;
 
-  assign data_valid = tx_valid && accept_new && !drop_mode;
-  assign data_word  = {tx_first, tx_last, tx_bytes, tx_data};
-  assign info_valid = tx_valid && accept_new && !drop_mode && tx_last;
+  assign data_valid = word_valid && accept_new && !drop_mode;
+  assign data_word  = {word_first, word_last, word_bytes, word_data};
+  assign info_valid = word_valid && accept_new && !drop_mode && word_last;
   assign info_word  = {first_resend, first_set, first_tag};
 
   // Take the frame fields from the first word
-  assign first_set    = tx_first ? tx_set : held_set;
-  assign first_tag    = tx_first ? tx_tag : frame_tag;
-  assign first_resend = tx_first ? tx_resend : held_resend;
+  assign first_set    = word_first ? word_set : held_set;
+  assign first_tag    = word_first ? word_tag : frame_tag;
+  assign first_resend = word_first ? word_resend : held_resend;
 
-  assign inflight_push = accept && tx_last;
+  assign inflight_push = accept && word_last;
 
-  assign inflight_write_entry = {first_tag, frame_bytes + 11'd1 + 11'(tx_bytes)};
+  assign inflight_write_entry = {first_tag, frame_bytes + 11'd1 + 11'(word_bytes)};
 
-  // Read the next head a cycle ahead. The RAM returns the old word when that entry is written
-  // in the same cycle, so hold the next pop for a cycle then while the entry is read again.
+  // An entry is never read in the cycle it is written, because a result or a flush needs a
+  // listed frame
   always_ff @(posedge clk) begin
-    inflight_head_entry <= inflight_entry[inflight_head_next[INFLIGHT_LOG2-1:0]];
     if (inflight_push) inflight_entry[inflight_tail[INFLIGHT_LOG2-1:0]] <= inflight_write_entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) inflight_stale <= 1'b0;
-    else        inflight_stale <= inflight_push && inflight_tail[INFLIGHT_LOG2-1:0]
-                                                   == inflight_head_next[INFLIGHT_LOG2-1:0];
-  end
+  assign inflight_head_entry = inflight_entry[inflight_head[INFLIGHT_LOG2-1:0]];
 
   // Report frames, flushed ones first. Every entry ahead of flush_end is lost to the reset.
   // Outside a flush flush_end follows the head.
   logic flushing;
 
-  assign flushing     = flush_end != inflight_head && inflight_count != '0 && !inflight_stale;
-  assign done_ready   = rst_n && !flushing && !reset_pending && !inflight_stale;
+  assign flushing     = flush_end != inflight_head && inflight_count != '0;
+  assign done_ready   = !flushing && !reset_pending;
   assign inflight_pop = flushing || (done_valid && done_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,14 +185,14 @@ module lnic_mac_tx_core (
     end else begin
       // Count bytes and frames as words are taken
       if (accept) begin
-        if (tx_first) begin
-          frame_tag   <= tx_tag;
-          held_set    <= tx_set;
-          held_resend <= tx_resend;
+        if (word_first) begin
+          frame_tag   <= word_tag;
+          held_set    <= word_set;
+          held_resend <= word_resend;
         end
-        frame_bytes <= tx_last ? 11'd0 : frame_bytes + 11'd4;
-        in_frame    <= !tx_last;
-        if (tx_last) drop_mode <= 1'b0;
+        frame_bytes <= word_last ? 11'd0 : frame_bytes + 11'd4;
+        in_frame    <= !word_last;
+        if (word_last) drop_mode <= 1'b0;
       end
       if (inflight_push) inflight_tail <= inflight_tail + 1'b1;
       inflight_head <= inflight_head_next;
@@ -166,8 +201,8 @@ module lnic_mac_tx_core (
       // before its last word arrives
       if (reset_pending) begin
         flush_end <= inflight_tail + (INFLIGHT_LOG2+1)'(inflight_push)
-                     + (INFLIGHT_LOG2+1)'(in_frame && !(accept && tx_last));
-        if (in_frame && !(accept && tx_last)) drop_mode <= 1'b1;
+                     + (INFLIGHT_LOG2+1)'(in_frame && !(accept && word_last));
+        if (in_frame && !(accept && word_last)) drop_mode <= 1'b1;
       end else if (flush_end == inflight_head) begin
         flush_end <= inflight_head_next;
       end
