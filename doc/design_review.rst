@@ -152,7 +152,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - medium
      - Time marked invalid, gated sets held closed until the time is set, an interrupt raised.
      - lock loss while a schedule runs (dr23_lock_loss_gates)
-     - open
+     - dr23_lock_loss_gates passes
    * - DR24
      - Out-of-range lengths, offsets and hash results stall the DMA or write outside their buffers.
      - serious

@@ -316,7 +316,7 @@ The block-RAM reads are registered, so a stage sees its fields one cycle after i
 
 The head goes one step further. It registers the frame's set, whether the frame was sent and whether its report says sent or gated, and decides one cycle later whether to complete or park the frame. The block-RAM outputs arrive about 4.3 ns into the cycle, and the decision drives every head pointer and flag, so the two are kept in separate cycles. The head therefore takes three cycles per frame.
 
-Three flags per entry are kept in flops (in use, read finished, failed), because they are set by events that arrive out of order. The failed flag is set by a failed check as well as by a failed read, so the issue and stream stages test one bit, and only the head reads the check status. One live flag per set (``set_live``) is also kept in flops. The descriptor is not kept whole. Only the fields that the checks need are registered with the beat. The others go from the answer port straight into the block RAMs, the buffer address keeps bits 47:0, and the reserved fields and flags are dropped.
+Three flags per entry are kept in flops (in use, read finished, failed), because they are set by events that arrive out of order. The failed flag is set by a failed check, by a failed read and by a frame lost in the MAC (see Parking), so the issue and stream stages test one bit, and only the head reads the check status. A failed frame whose check and read both passed was lost, and it completes with ST_TX_ERROR. One live flag per set (``set_live``) is also kept in flops. The descriptor is not kept whole. Only the fields that the checks need are registered with the beat. The others go from the answer port straight into the block RAMs, the buffer address keeps bits 47:0, and the reserved fields and flags are dropped.
 
 The MAC reports frames in the order they were streamed, and the head visits the streamed frames in the same order. Reports are therefore queued in arrival order and matched to frames by position, and ``txd_tag`` is not used. ``tx_tag`` still carries the entry index.
 
@@ -376,6 +376,7 @@ The MAC checks the gate of ``tx_set`` when a frame is about to start. It returns
 
 * A gated frame at the head is appended to its set's parking list, in order. It keeps its entry and descriptor fields, its buffer space is already free, and its data will be read from the host again.
 * A frame at the head that was never sent is parked too while its set has parked frames. It then completes after them, so completions of one queue stay in ring order. Such a frame failed a check or a read, or was not read at all.
+* A frame that the MAC returns with ``txd_status`` 2 is parked in the same way while its set has parked frames. An eth_tx reset returns every frame in the MAC with that status, and the MAC's hold on the set had kept such a frame off the wire. The frame is marked failed, so it is not read again, and it completes with ST_TX_ERROR once the frames parked ahead of it have been sent or completed.
 * While a set has parked frames, the issue stage does not read the later frames of that set, because the MAC would return them. They skip the stream stage and are parked at the head.
 * A list is moved back to the tail, one frame per cycle, as soon as no frame of its set is left in the order ring. Frames of other sets can still be in flight. The first frame of that set that is streamed after the move carries ``tx_resend``.
 * A list whose set is open is moved at once. A list whose set is closed is moved early, once per closed period, so that its data is read while the set is closed and its first frame waits in the MAC for the opening. After that the list waits for the set to open.
@@ -506,6 +507,8 @@ Requests that meet
      - Dropped without a dequeue. The queue is granted again later.
    * - Failed descriptor behind parked frames of its set
      - Parked with them, completed after them.
+   * - Ethernet PLL lock loss while a set has parked frames
+     - The set's frames in the MAC return with an error and are parked behind the list. The list is sent when the set opens, and those frames then complete with ST_TX_ERROR, in ring order.
    * - Link goes down during a fetch or a frame read
      - The read ends with ST_LINK_DOWN and the descriptors complete by ring index with that status. Nothing new is dequeued or read until the link is active again.
    * - Cold restart with frames held
@@ -783,6 +786,8 @@ The figures below were taken with ``synth_ecp5 -nowidelut`` and ``--placer stati
      - 0
 
 The critical path on seed 2 now starts at the stream-field EBR output (4.26 ns clock to output, four LUT levels, 7.36 ns in all). The whole design has not been placed again with this change.
+
+Parking the frames that an eth_tx reset returns behind a parked list raised the engine to 1,021 LUT4 with the same 830 flip-flops, synthesized alone as above. It was not placed.
 
 The first scheduler came to 2,035 LUT4, 1,289 flip-flops, 80 DPR16X4 and 141 CCU2C (2,827 LUT sites, 105.65 and 105.85 MHz). Most of that was in the search and the set masking: two 64-bit lowest-bit searches on the carry chain with 64-bit encoders, 64-bit masks of the bits above the last group and the last queue, eight 64-bit search registers, the group-to-set table in 512 flip-flops, and an open-group mask of 64 eight-input terms recomputed every cycle. The current design searches 16 bits per step with one shared find-first, keeps the table and the open-group mask in distributed RAM and refreshes the mask by a walk, holds the summary in distributed RAM, and replaces the enable forwarding by holding off enable writes. Its decisions take up to 28 cycles instead of three to five.
 

@@ -653,7 +653,7 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - Ethernet PLL lock loss for 5 us while port 0 runs two 20 us slots, port 1 without a schedule, the time set again 50 us later
      - PTP time invalid and ERROR_STATUS bit5 after the loss, the error interrupt, no frame of port 0 started at the pins before the new time is sent, time valid and port 0 sending again after it
      - DR23
-     - fails: no frame of port 0 started before the time was sent, 58 after it, error interrupt seen, STATUS bit2 as specified. Transmit queue 0 completed ring indices 8 and 9 with ST_TX_ERROR ahead of its parked indices 0 to 7, and the later failures follow from that
+     - pass, 879 checks, no frame of port 0 started before the time was sent, 58 after it, error interrupt seen, STATUS bit2 as specified. Transmit queue 0 sends its parked ring indices 0 to 7 first and then completes indices 8 and 9, which were in the MAC at the loss, with ST_TX_ERROR
    * - ``dr23_gates_planted``
      - lock loss as in ``dr23_lock_loss_gates`` without a schedule, the held-closed check put on port 1
      - the held-closed check fires

@@ -621,6 +621,7 @@ module lnic_tx_engine
   logic       head_sent;
   logic       head_ready;
   logic       head_park;
+  logic       head_lose;
   logic       head_retire;
   logic       head_moves;
   logic [3:0] head_status;
@@ -659,8 +660,12 @@ module lnic_tx_engine
     end
   end
 
-  // A frame that was never sent waits behind parked frames of its set, so completions keep ring order
-  assign head_park   = decide && !flushing && (decide_sent ? decide_gated : park_waiting[decide_set]);
+  // A frame that did not go out waits behind parked frames of its set, so completions keep ring order.
+  // This includes a frame that an eth_tx reset returned with an error. It is marked failed, so it is not
+  // read again, and a failed frame whose check and read both passed completes with ST_TX_ERROR.
+  assign head_park   = decide && !flushing && ((decide_sent && decide_gated)
+                                               || (!(decide_sent && decide_good) && park_waiting[decide_set]));
+  assign head_lose   = head_park && decide_sent && !decide_gated;
   assign head_retire = decide && !head_park && !cpl_valid;
   assign head_moves  = head_retire || head_park;
 
@@ -671,8 +676,10 @@ module lnic_tx_engine
       head_status = decide_good ? ST_OK : ST_TX_ERROR;
     else if (frame_status[head_entry] != ST_OK)
       head_status = frame_status[head_entry];
-    else if (failed[head_entry])
+    else if (failed[head_entry] && read_status[head_entry] != ST_OK)
       head_status = read_status[head_entry];
+    else if (failed[head_entry])
+      head_status = ST_TX_ERROR;
     else
       head_status = ST_OK;
   end
@@ -739,12 +746,14 @@ module lnic_tx_engine
   entry_mask_t arrive_mask;
   entry_mask_t done_mask;
   entry_mask_t retire_mask;
+  entry_mask_t lose_mask;
   logic        new_bad;
   logic        done_bad;
 
   assign arrive_mask = arrive       ? entry_mask_t'(1) << arrive_slot : '0;
   assign done_mask   = done_valid   ? entry_mask_t'(1) << done_entry  : '0;
   assign retire_mask = head_retire  ? entry_mask_t'(1) << head_entry  : '0;
+  assign lose_mask   = head_lose    ? entry_mask_t'(1) << head_entry  : '0;
   assign new_bad     = descriptor_status != ST_OK;
   assign done_bad    = done_status != ST_OK;
 
@@ -769,7 +778,7 @@ module lnic_tx_engine
 
       used     <= (used | beat_mask) & ~retire_mask;
       finished <= (finished & ~arrive_mask) | done_mask;
-      failed   <= (failed & ~beat_mask) | (new_bad ? beat_mask : '0) | (done_bad ? done_mask : '0);
+      failed   <= (failed & ~beat_mask) | (new_bad ? beat_mask : '0) | (done_bad ? done_mask : '0) | lose_mask;
 
       if (head_leaves_set)
         set_live[decide_set] <= 1'b0;
