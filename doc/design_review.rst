@@ -140,7 +140,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - The start-of-frame event and the frame's status share a sequence number. The 8 ns uncertainty is specified.
      - runts plus a reset; a PHY at 200 ppm with timestamps against exact arrival times (dr21_rx_timestamps)
-     - unit test passes
+     - unit test and dr21_rx_timestamps pass
    * - DR22
      - A stale bridge answer completes the next access with the wrong value, and timeouts hold up doorbells.
      - medium

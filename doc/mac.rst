@@ -171,7 +171,7 @@ The receive FIFO (512 x 36) carries data words and one end word per frame:
      - end word
      - [3:0] status, [5:4] bytes in the last data word minus one, [6] data words written, [13:8] sequence number, [26:16] data bytes without FCS
 
-The receiver cannot stall the PHY, so it keeps four words free for end words. The room flag is a register taken from the FIFO's write-side level, which itself lags the writes by two cycles, so three words cover the lag and one the end word. A frame that finds less room stops writing data and ends with the overflow bit. If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
+The FIFO is reset by the core reset, released in eth_rx, and not by the eth_rx reset. Every frame whose end word was written before the receive clock stopped is therefore delivered. The receiver cannot stall the PHY, so it keeps four words free for end words. The room flag is a register taken from the FIFO's write-side level, which itself lags the writes by two cycles, so three words cover the lag and one the end word. A frame that finds less room stops writing data and ends with the overflow bit. If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
 
 Core side
 ~~~~~~~~~
@@ -192,7 +192,7 @@ The core side holds each data word until the next FIFO word shows whether it was
    * - 3
      - receive FIFO overflow, the data is incomplete
 
-A frame is never joined to the next one. The core side closes an open frame with the abort bit when it sees an eth_rx reset, a first data word, or an end word that says no data was written.
+A frame is never joined to the next one. The core side closes an open frame with the abort bit when it sees a first data word, an end word that says no data was written, or an eth_rx reset with the FIFO empty. An eth_rx reset alone comes only from a lost receive clock, about 400 ns after the last word was written, so by then the core side sees every word that the FIFO holds. If the core side is still reading earlier frames when the reset ends, the cut frame is closed when the next frame starts.
 
 Receive timestamps
 ~~~~~~~~~~~~~~~~~~
@@ -216,7 +216,7 @@ The MAC expects its three resets from outside. The core side watches the receive
    * - Reset
      - Effect
    * - eth_rx\ *n*
-     - The receive FIFO and the stamp handshake are cleared. A frame being delivered ends at once with the abort bit. Frames in the FIFO that had not reached the core are lost. MAC_STATUS bit1 shows the reset.
+     - The receiver and the stamp handshake are cleared. Frames that ended before the clock stopped stay in the receive FIFO and are delivered. The frame that the stop cut ends with the abort bit if any of its words reached the FIFO. MAC_STATUS bit1 shows the reset.
    * - eth_tx
      - Transmission stops. Every frame accepted and not yet reported returns with ``txd_status`` 2, in order, including a frame only partly accepted, whose remaining words are then taken and dropped. New frames are taken once eth_tx is out of reset. Stamps in flight are lost, so frames received meanwhile get a timestamp of 0. The PTP time becomes invalid.
    * - core

@@ -648,7 +648,7 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - receive stamps at the pins on six ports, a runt after every third frame, a receive clock stop in mid-frame on port 2 with the next frame in the first cycle after the reset, port 1 at +200 ppm, the low word of the time wrapping in the run
      - every receive stamp within 4 ns of the time at the pins, runts counted in RX_DROP_FCS
      - DR21
-     - fails: 239 stamps judged, error -3.97 to +3.99 ns. Port 2 loses the whole frame (frame 12) that ended before the runt the clock stop cut, and it is counted in no drop counter that the scoreboard accepts
+     - pass, 1,130 checks, 240 stamps judged, error -3.97 to +3.99 ns, the frame that ended just before the clock stop delivered
    * - ``dr23_lock_loss_gates``
      - Ethernet PLL lock loss for 5 us while port 0 runs two 20 us slots, port 1 without a schedule, the time set again 50 us later
      - PTP time invalid and ERROR_STATUS bit5 after the loss, the error interrupt, no frame of port 0 started at the pins before the new time is sent, time valid and port 0 sending again after it

@@ -100,19 +100,24 @@ module lnic_mac_rx_core (
   logic        take_data;
   logic        take_end;
 
+  // Close a frame cut by an eth_rx reset only once the FIFO is empty, because the FIFO keeps
+  // the words written before the reset. That reset comes alone only from a lost receive clock,
+  // about 400 ns after the last write, so by then every word written is visible here. The
+  // reset flag clears within six cycles of the reset's end, before a new frame can write.
   assign out_free   = !word_valid || word_ready;
   assign abort      = frame_open && out_free
                       && (reset_pending
+                            && !fifo_valid
                           || (fifo_valid && kind == KIND_FIRST)
                           || (fifo_valid && kind == KIND_END && !end_has_data));
-  assign take_first = !abort && !reset_pending && !frame_open && fifo_valid && kind == KIND_FIRST;
-  assign take_data  = !abort && !reset_pending && fifo_valid && kind == KIND_DATA && out_free;
-  assign take_end   = !abort && !reset_pending && fifo_valid && kind == KIND_END && out_free
+  assign take_first = !abort && !frame_open && fifo_valid && kind == KIND_FIRST;
+  assign take_data  = !abort && fifo_valid && kind == KIND_DATA && out_free;
+  assign take_end   = !abort && fifo_valid && kind == KIND_END && out_free
                       && (stamp_match || stamp_given_up);
 
   assign fifo_ready  = (take_first || take_data || take_end
-                       || (!reset_pending && fifo_valid && kind == 2'b11));
-  assign stamp_ready = !abort && !reset_pending && fifo_valid && kind == KIND_END
+                       || (fifo_valid && kind == 2'b11));
+  assign stamp_ready = !abort && fifo_valid && kind == KIND_END
                        && (stamp_match || stamp_stale) && (!stamp_match || out_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,7 +171,7 @@ module lnic_mac_rx_core (
       end
 
       // Finish the frame with its status and start time
-      if (fifo_valid && kind == KIND_END && !abort && !reset_pending && !stamp_match
+      if (fifo_valid && kind == KIND_END && !abort && !stamp_match
           && !stamp_stale && !stamp_given_up)
         stamp_wait <= stamp_wait + 1'b1;
 

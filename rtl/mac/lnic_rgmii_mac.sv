@@ -190,10 +190,13 @@ module lnic_rgmii_mac #(
     .start_valid, .start_sequence
   );
 
+  // Reset the receive FIFO from the core reset only. An eth_rx reset then leaves the frames
+  // that ended before the receive clock stopped in the FIFO, and the core side still
+  // delivers them.
   /* verilator lint_off PINCONNECTEMPTY */
   lnic_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .READ_REGISTERS(2),
                     .WRITE_LOOK_AHEAD(1), .READ_LOOK_AHEAD(0)) rx_fifo (
-    .wr_clk(eth_rx_clk), .wr_rst_n(eth_rx_rst_n),
+    .wr_clk(eth_rx_clk), .wr_rst_n(monitor_rst_n),
     .wr_valid(rx_fifo_in_valid), .wr_ready(rx_fifo_in_ready), .wr_data(rx_fifo_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
     .rd_valid(rx_fifo_out_valid), .rd_ready(rx_fifo_out_ready), .rd_data(rx_fifo_out_word),
