@@ -20,6 +20,8 @@ This chapter gives the units, the clocks and resets, and the sizes derived from 
      - every pin by ball, bank, VCCIO and I/O standard
    * - Interface timing budgets
      - sampling windows and skews of the host link, RGMII and management pins from the routed I/O cells
+   * - Floorplan
+     - device grid, placement regions per unit, the placer chosen and why
    * - Queue manager
      - queue-state entries, SECDED, operations, pipeline and bypass
    * - DMA

@@ -22,10 +22,10 @@ for index in range(6):
     DEFAULT_PERIODS["rgmii_rxc[%d]" % index] = 8.0
 
 # Wire model in ps: scale * (base + far + 2 * near), where near counts the first
-# five tiles of each axis and far the rest.  The grade-8 figures were fitted to
-# the placer's own per-clock estimates on the full design.  No grade-7 placement
-# has been fitted, so that grade needs --wire-scale.
-WIRE_SCALE = {8: 62.0}
+# five tiles of each axis and far the rest.  Both grades were fitted to the
+# placer's own per-clock estimates on the full design, grade 7 on two placements
+# of 8742164 (1.2 % on every clock).
+WIRE_SCALE = {7: 71.0, 8: 62.0}
 WIRE_BASE = 6.0
 
 IO_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "TRELLIS_ECLKBUF", "ECLKSYNCB",

@@ -2,6 +2,7 @@
 # Placement picture from a nextpnr-written netlist
 
 import argparse
+import importlib.util
 import json
 import re
 import struct
@@ -27,6 +28,7 @@ UNITS = [
 ]
 OTHER = (199, 199, 199)
 EMPTY = (255, 255, 255)
+OUTLINE = (0, 0, 0)
 
 
 def unit_of(name):
@@ -52,6 +54,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4)
+    parser.add_argument("--regions", help="floorplan script whose REGIONS are outlined")
     args = parser.parse_args()
     with open(args.netlist) as handle:
         design = json.load(handle)
@@ -82,6 +85,22 @@ def main():
         for dy in range(scale - 1):
             for dx in range(scale - 1):
                 pixels[(y * scale + dy) * width * scale + x * scale + dx] = colour
+
+    # outline the placement regions
+    if args.regions:
+        spec = importlib.util.spec_from_file_location("floorplan", args.regions)
+        floorplan = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(floorplan)
+        for x0, y0, x1, y1 in floorplan.REGIONS.values():
+            left, top = x0 * scale, y0 * scale
+            right, bottom = min((x1 + 1) * scale, width * scale) - 1, min((y1 + 1) * scale, height * scale) - 1
+            for x in range(left, right + 1):
+                pixels[top * width * scale + x] = OUTLINE
+                pixels[bottom * width * scale + x] = OUTLINE
+            for y in range(top, bottom + 1):
+                pixels[y * width * scale + left] = OUTLINE
+                pixels[y * width * scale + right] = OUTLINE
+
     write_png(args.png, width * scale, height * scale, pixels)
     print(f"placement_png: {placed} cells on {len(tiles)} tiles, {args.png}")
     return 0

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Place and route of the whole design: pnr.sh GRADE SEED [PLACER] [ROUTER]
 # PNR_ARGS adds nextpnr options and PNR_TAG names the run folder for them;
-# PNR_JSON picks another netlist.
+# PNR_JSON picks another netlist. PNR_FLOORPLAN=constr/floorplan.py places
+# with the unit regions, into a run folder ending in _regions, and
+# FLOORPLAN_REGIONS picks some of them.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -14,10 +16,15 @@ out=build/pnr/g${grade}_s${seed}
 extra=${PNR_ARGS:-}
 [ -z "${PNR_TAG:-}" ] || out=${out}_${PNR_TAG}
 netlist=${PNR_JSON:-build/synth/lnic_top.json}
+floorplan=${PNR_FLOORPLAN:-}
+if [ -n "$floorplan" ]; then
+  extra="$extra --pre-place $floorplan"
+  out=${out}_regions
+fi
 mkdir -p "$out"
 
 # place and route
-echo "pnr: grade $grade seed $seed, $placer placer, $router, into $out"
+echo "pnr: grade $grade seed $seed, $placer placer, $router, ${floorplan:-no regions}, into $out"
 start=$(date +%s)
 rm -f "$out/routed.json" "$out/report.json"
 nextpnr_status=0
@@ -47,7 +54,7 @@ if [ $nextpnr_status -ne 0 ]; then
 fi
 
 # draw the placement
-python3 flow/placement_png.py "$out/routed.json" "$out/placement.png"
+python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" ${floorplan:+--regions "$floorplan"}
 
 # judge every clock, hold and crossings too
 python3 flow/check_timing.py "$out" | tee "$out/timing.txt" || status=1
