@@ -60,6 +60,9 @@ The receive queue is (hash & RX_HASH_MASK) + RX_QUEUE_OFFSET, computed when the 
    * - rx_status bit0, bit1 or bit2 (FCS error, runt or too long, aborted by reset), or longer than 1,518 bytes
      - dropped
      - RX_DROP_FCS
+   * - queue marked empty, and a frame of it still waits for its answer (see below)
+     - dropped when it ends, no descriptor requested
+     - RX_DROP_QUEUE
    * - no free line, or 16 frames already held
      - dropped
      - RX_DROP_NO_BUFFER
@@ -67,7 +70,7 @@ The receive queue is (hash & RX_HASH_MASK) + RX_QUEUE_OFFSET, computed when the 
      - dropped, no descriptor requested
      - RX_DROP_QUEUE
    * - descriptor fetch answers with no descriptor (queue empty, disabled or poisoned)
-     - dropped
+     - dropped, with every other frame of the same request
      - RX_DROP_QUEUE
    * - descriptor fetch answers with a descriptor and an error status (ST_LINK_DOWN)
      - completion with that status and length zero, no data written
@@ -87,7 +90,14 @@ RX_BYTES counts the frame length without FCS, including the bytes that truncatio
 Descriptors, writes and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. A flag per frame slot, set when a frame selects the same queue as the frame before it, is enough for this count. The count is at most four and never more than the room left for descriptors. The engine holds up to eight descriptors, so a request of four can go out while the four of the previous answer still wait for their frames to be written. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops only the oldest frame of the request.
+The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. A flag per frame slot, set when a frame selects the same queue as the frame before it, is enough for this count. The count is at most four and never more than the room left for descriptors. The engine holds up to eight descriptors, so a request of four can go out while the four of the previous answer still wait for their frames to be written. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops every frame of the request, because the queue had no descriptor for any of them.
+
+Empty queues
+~~~~~~~~~~~~
+
+A queue that answers with a grant of zero is marked empty. The engine keeps one mark, for the queue of the latest such answer, and clears it when that queue next answers with a descriptor. While the mark is set, the first frame of the queue that ends is kept and asked for as usual, and it serves as a probe. Every later frame of the queue that ends while the probe still waits for its answer is dropped at its end and counted in RX_DROP_QUEUE. It takes no frame slot and no line, and it needs no request. A frame ending in the cycle of an answer is not taken as a probe. When the probe's answer is zero, the next frame of the queue becomes the new probe, and when it carries a descriptor, the mark is cleared.
+
+The mark keeps the frames of an empty queue out of the frame table, so the frames of other queues follow each other in the table and gather into full requests. Without it, a starved queue whose frames alternate with those of another queue cuts every request of that queue to one or two frames, and the table fills while each request waits out a host read. Note that a frame dropped under the mark could have found a descriptor if the host refilled the ring after the empty answer. It would only have been asked for behind the probe, so such drops end with the probe's answer. If an ingest drop and a freed frame are counted in the same cycle, the ingest drop reaches RX_DROP_QUEUE one cycle later.
 
 Descriptors are kept in distributed RAM, one entry per frame slot of the frame table, so the entry of a frame is found at its own slot and nothing moves between entries. The address, the low 11 bits of the buffer length, the ring index and the target go into the RAM in the cycle the fetch unit sends the beat. The count, the status and the upper address and length bits are registered first, and the drop flag, the final status and bit 11 of the buffer length are written one cycle later. No logic lies between the answer bus and these RAM inputs or registers. A descriptor becomes usable after the same delay as in a chain of eight registers in which each answer drops one stage a cycle to the lowest free stage. The engine keeps the eight occupancy flags of such a chain for this purpose. The RAM could serve a descriptor sooner, but the delay keeps the timing at the ports, and with it the rates below, as they were measured with a register chain. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion, its target and ring index included, is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
 

@@ -668,7 +668,7 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - two transmit and two receive queues on all six ports, 16-entry completion and 4-entry event queues. Thirty microseconds into the traffic transmit completion queue 1 and event queue 2 are stalled and receive queue 9 (port 4) is starved, all at once
      - the stalled queues fill and then drop, with the overflowed bit, ERROR_STATUS bit2 and the error interrupt, every other queue and port moves in the 60 us after the stalls (``require_progress``), all frames complete, frames for the empty ring in RX_DROP_QUEUE, final registers against the model
      - DR8
-     - fails: every other queue and port moves (6 to 41 entries in the window), 133 completions and 217 events are dropped on the full queues, which no register counts. Port 4 counts only 46 of the 60 frames sent to its empty ring in RX_DROP_QUEUE and 24 frames in RX_DROP_NO_BUFFER, and 10 frames of its receive queue 8 are lost, while no other port loses a frame
+     - fails: every other queue and port moves (6 to 41 entries in the window), 133 completions and 217 events are dropped on the full queues, which no register counts. Port 4 counts 51 of the 54 frames sent to its empty ring in RX_DROP_QUEUE and 4 frames in RX_DROP_NO_BUFFER, and 1 frame of its receive queue 8 is lost, while no other port loses a frame. Before the empty-queue mark and the drop of a whole zero-grant request these were 44 of 56, 22 and 10. The remaining drops happen while the last descriptors of queue 9 are still being fetched, before its first empty answer, when the frame table is full of frames that wait behind one outstanding request
    * - ``dr8_progress_planted``
      - as ``dr8_stalled_consumers``, with transmit completion queue 3 disabled at the same moment while the case still expects progress on it
      - the progress check names it

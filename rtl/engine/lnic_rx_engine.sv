@@ -267,7 +267,14 @@ module lnic_rx_engine
 
   logic finish_drop_fcs;
   logic finish_drop_buffer;
+  logic finish_drop_queue;
   logic over_length;
+
+  // Queue that last answered with no descriptor, and whether a frame of it
+  // still waits in the table for its own answer
+  logic                empty_known;
+  logic [RXQ_BITS-1:0] empty_queue;
+  logic                empty_probe;
 
   // A frame that is not too long has at most 95 lines (1,520 bytes), so only two
   // lengths lie above the limit
@@ -279,12 +286,15 @@ module lnic_rx_engine
   always_comb begin
     finish_drop_fcs    = 1'b0;
     finish_drop_buffer = 1'b0;
+    finish_drop_queue  = 1'b0;
     push               = 1'b0;
     if (ingest_state == IN_FINISH && !discard) begin
       if (end_overflow)
         finish_drop_buffer = 1'b1;
       else if (end_damaged || too_long || over_length)
         finish_drop_fcs = 1'b1;
+      else if (empty_known && empty_probe && queue_sum == {1'b0, empty_queue})
+        finish_drop_queue = 1'b1;
       else if (no_buffer || slots_full)
         finish_drop_buffer = 1'b1;
       else
@@ -522,9 +532,10 @@ module lnic_rx_engine
   logic                 first_beat;
   logic [2:0]           beats_left;
   logic [2:0]           beats_total;
+  logic [2:0]           drop_left;
 
   assign ask_pending = ask_state == ASK_IDLE && !retire_read && ask_ptr != fill_ptr;
-  assign ask_skip    = ask_pending && (ask_cancelled || frame_read.receive_queue[10]);
+  assign ask_skip    = ask_pending && (ask_cancelled || frame_read.receive_queue[10] || drop_left != '0);
   assign ask_start   = ask_pending && !ask_skip && desc_held < 4'(AHEAD);
   assign read_slot   = retire_read ? retire_ptr[SLOT_BITS-1:0] : ask_ptr[SLOT_BITS-1:0];
 
@@ -563,6 +574,7 @@ module lnic_rx_engine
       first_beat     <= 1'b0;
       beats_left     <= '0;
       desc_held      <= '0;
+      drop_left      <= '0;
     end else begin
       if (desc_req_valid && desc_req_ready)
         desc_req_valid <= 1'b0;
@@ -588,8 +600,11 @@ module lnic_rx_engine
           end
         end
 
-        // Frames left over by a short grant are asked for again
+        // Frames left over by a short grant are asked for again, but a grant of
+        // zero drops the whole batch, because the queue had nothing for any of them
         ASK_WAIT: begin
+          if (beat_valid && first_beat && beat_count == 3'd0)
+            drop_left <= batch_count - 1'b1;
           if (beat_valid) begin
             first_beat <= 1'b0;
             beats_left <= (first_beat ? beats_total : beats_left) - 1'b1;
@@ -603,8 +618,46 @@ module lnic_rx_engine
 
       if (ask_skip || beat_valid)
         ask_ptr <= ask_ptr + 1'b1;
+      if (ask_skip && drop_left != '0)
+        drop_left <= drop_left - 1'b1;
 
       desc_held <= desc_held + 4'(beat_valid) - 4'(desc_pop);
+    end
+  end
+
+  // Drop a frame of an empty queue when it ends, while an earlier frame of that
+  // queue still waits for its answer. Such frames would only have been asked for
+  // behind the waiting one, and keeping them out of the table lets the frames of
+  // other queues gather into full requests. The first frame after an answer is
+  // always kept, so a refilled ring is found by its next frame.
+  logic answer_first;
+  logic answer_empty;
+
+  assign answer_first = ask_state == ASK_WAIT && beat_valid && first_beat;
+  assign answer_empty = beat_count == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty_known <= 1'b0;
+      empty_queue <= '0;
+      empty_probe <= 1'b0;
+    end else if (cold_restart) begin
+      empty_known <= 1'b0;
+      empty_probe <= 1'b0;
+    end else begin
+      if (answer_first && answer_empty) begin
+        empty_known <= 1'b1;
+        empty_queue <= batch_queue;
+      end else if (answer_first && batch_queue == empty_queue) begin
+        empty_known <= 1'b0;
+      end
+
+      // Take the next frame of the queue as its probe, but none in an answer
+      // cycle, so that a mark moving to another queue never keeps a stale probe
+      if (answer_first && (answer_empty || batch_queue == empty_queue))
+        empty_probe <= 1'b0;
+      else if (push && empty_known && queue_sum == {1'b0, empty_queue})
+        empty_probe <= 1'b1;
     end
   end
 
@@ -718,6 +771,8 @@ module lnic_rx_engine
   logic                 delivered;
   logic [3:0]           write_status;
   logic                 launch_second;
+  logic                 retire_drop;
+  logic                 drop_owed;
 
   // Read the hash word while idle and the timestamp word while deciding
   always_ff @(posedge clk)
@@ -729,6 +784,7 @@ module lnic_rx_engine
   // writer's ready reaches only that register
   assign retire_free = write_state == WR_FREE && !cpl_valid;
   assign desc_pop    = retire_free && frame_requested;
+  assign retire_drop = write_state == WR_FREE && retire_free && !delivered;
 
   assign launch_second = write_state == WR_WAIT && dma_done_valid && second_piece;
 
@@ -787,6 +843,7 @@ module lnic_rx_engine
       timestamp_load   <= 1'b0;
       count_frame      <= 1'b0;
       count_drop_queue <= 1'b0;
+      drop_owed        <= 1'b0;
     end else begin
       count_frame      <= 1'b0;
       count_drop_queue <= 1'b0;
@@ -872,6 +929,11 @@ module lnic_rx_engine
 
         default: write_state <= WR_IDLE;
       endcase
+
+      // Count a frame dropped at its end a cycle late if a freed frame is counted now
+      drop_owed <= (drop_owed || finish_drop_queue) && retire_drop;
+      if ((drop_owed || finish_drop_queue) && !retire_drop)
+        count_drop_queue <= 1'b1;
     end
   end
 
