@@ -239,7 +239,7 @@ Stalled consumers
 
 A queue named in ``stall_consumer`` is read but never returned, so its entries stay in host memory and every entry past a full ring must be dropped. The scoreboard checks each entry that lands as usual. It accepts a missing transmit completion only once the model holds the completion queue full and the frame has left, and it then applies the dequeue, the complete and the short enqueue to the model, which marks the queue overflowed. The driver finds ring room for the transmit queues of that completion queue from their CONSUMER and STATUS registers. Every arm of a completion queue whose event queue is stalled owes one event. The driver arms such a queue again as soon as entries have landed behind the last arm, and an event that never lands is accepted only when the model holds the event queue full at the end. A host write into a slot of a stalled ring that holds an entry not yet returned fails the run. Behind every error interrupt the driver reads ERROR_STATUS, which must show bit2, and clears that bit. The final register check then compares PRODUCER, CONSUMER and STATUS, the overflowed bit included, with the model.
 
-Frames sent to a starved receive queue after its descriptors are spoken for must show in RX_DROP_QUEUE of their port, and no frame of another queue of that port may go missing. The specification says that dropped completions and events are counted, but the register map has no counter for them. The run prints the count from the model and fails, because the count cannot be read back.
+Frames sent to a starved receive queue after its descriptors are spoken for must show in RX_DROP_QUEUE of their port, and no frame of another queue of that port may go missing. The final reads compare CPL_DROPS and EVENT_DROPS with the completions and events that the model dropped on the stalled queues.
 
 Running
 -------
@@ -668,7 +668,7 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      - two transmit and two receive queues on all six ports, 16-entry completion and 4-entry event queues. Thirty microseconds into the traffic transmit completion queue 1 and event queue 2 are stalled and receive queue 9 (port 4) is starved, all at once
      - the stalled queues fill and then drop, with the overflowed bit, ERROR_STATUS bit2 and the error interrupt, every other queue and port moves in the 60 us after the stalls (``require_progress``), all frames complete, frames for the empty ring in RX_DROP_QUEUE, final registers against the model
      - DR8
-     - fails: every other queue and port moves (6 to 41 entries in the window), 133 completions and 217 events are dropped on the full queues, which no register counts. Port 4 counts 51 of the 54 frames sent to its empty ring in RX_DROP_QUEUE and 4 frames in RX_DROP_NO_BUFFER, and 1 frame of its receive queue 8 is lost, while no other port loses a frame. Before the empty-queue mark and the drop of a whole zero-grant request these were 44 of 56, 22 and 10. The remaining drops happen while the last descriptors of queue 9 are still being fetched, before its first empty answer, when the frame table is full of frames that wait behind one outstanding request
+     - fails: every other queue and port moves (6 to 41 entries in the window), 133 completions and 217 events are dropped on the full queues, and CPL_DROPS and EVENT_DROPS match the model. Port 4 counts 51 of the 54 frames sent to its empty ring in RX_DROP_QUEUE and 4 frames in RX_DROP_NO_BUFFER, and 1 frame of its receive queue 8 is lost, while no other port loses a frame. Before the empty-queue mark and the drop of a whole zero-grant request these were 44 of 56, 22 and 10. The remaining drops happen while the last descriptors of queue 9 are still being fetched, before its first empty answer, when the frame table is full of frames that wait behind one outstanding request
    * - ``dr8_progress_planted``
      - as ``dr8_stalled_consumers``, with transmit completion queue 3 disabled at the same moment while the case still expects progress on it
      - the progress check names it
