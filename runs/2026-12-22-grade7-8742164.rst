@@ -39,14 +39,14 @@ nextpnr-ecp5 ``--85k --package CABGA756 --speed 7``, the full LPF, static placer
      - 1 of 119,902 fail
      - 1,341 pass
    * - 3
-     - SEED3_TIME
-     - SEED3_CORE
-     - SEED3_ETH
-     - SEED3_RX
-     - SEED3_TX
-     - SEED3_RGMII
-     - SEED3_HOLD
-     - SEED3_CROSS
+     - 7,149
+     - 61.33
+     - 127.65
+     - 205.47
+     - 207.25
+     - 122.00 (port 5)
+     - 3 of 119,902 fail
+     - 1,341 pass
    * - 4
      - 3,067
      - 64.99
@@ -57,7 +57,7 @@ nextpnr-ecp5 ``--85k --package CABGA756 --speed 7``, the full LPF, static placer
      - 3 of 119,902 fail
      - 4 of 1,341 fail
 
-The core misses on every seed, by 7 to 12 %. eth_tx meets on seeds 1 and 4 and misses by 0.5 % on seed 2. The link domains and all six receive clocks meet on every seed, the link domains with 26 % or more in hand, so the 140 MHz gearing is not where grade 7 is hard in this design.
+The core misses on every seed, by 7 to 12 %. eth_tx meets on seeds 1, 3 and 4 and misses by 0.5 % on seed 2. Port 5's receive clock misses by 2.4 % on seed 3, and the other receive clocks meet on every seed. The link domains meet on every seed with 26 % or more in hand, so the 140 MHz gearing is not where grade 7 is hard in this design.
 
 Causes
 ------
@@ -70,7 +70,7 @@ The worst core paths are mostly wire: 14.01 of 16.28 ns on seed 1 (port 0's tran
    ...
    ERROR: Max frequency for clock '$glbnet$clk': 61.41 MHz (FAIL at 70.00 MHz)
 
-The hold misses are register-to-block-RAM data inputs at -0.063 ns against the Trellis hold of 0.228 ns for the DIB pins at grade 7 and the check's assumed 0.3 ns clock skew (``flow/check_hold.py``): ``transmitter.packet_table`` and ``transaction.record_fifo`` and ``regs.shadow`` on seed 4, and ``desc_fetch.store`` on seed 2. The four crossing misses on seed 4 are the link_rx reset synchronizers of the link physical layer, reached from one reset inverter through a LUT (7.43 to 8.22 ns against one link_rx period of 7.142 ns).
+The hold misses are register-to-block-RAM data inputs at -0.063 ns against the Trellis hold of 0.228 ns for the DIB pins at grade 7 and the check's assumed 0.3 ns clock skew (``flow/check_hold.py``): ``transmitter.packet_table``, ``transaction.record_fifo`` and ``regs.shadow`` on seed 4, ``desc_fetch.store`` on seed 2, and ``record_fifo``, port 2's ``report`` RAM and ``regs.shadow`` on seed 3. The four crossing misses on seed 4 are the link_rx reset synchronizers of the link physical layer, reached from one reset inverter through a LUT (7.43 to 8.22 ns against one link_rx period of 7.142 ns).
 
 At grade 7 a DP16KD read without its output register takes 5.03 ns from clock to data (0.81 ns with it), against 4.25 ns at grade 8, from the Trellis timing database. No block RAM of this netlist used its output register.
 
