@@ -18,4 +18,7 @@ echo "synth: finished in $(( $(date +%s) - start )) s"
 
 # move the flip-flops behind block RAM reads into the output registers
 python3 flow/ebr_outreg.py build/synth/lnic_top.json | tee build/synth/outreg.txt | tail -1
+
+# buffer the flop-driven block RAM inputs whose hold a neighbouring flop can miss
+python3 flow/ebr_hold.py build/synth/lnic_top.json | tee build/synth/hold.txt | tail -1
 grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|MULT18" build/synth/stat.txt | tail -8

@@ -202,5 +202,26 @@ fi
 expect fail outreg_no_ram "has no block RAM" python3 flow/ebr_outreg.py "$build/empty_top.json"
 expect fail outreg_truncated "cannot read" python3 flow/ebr_outreg.py "$build/truncated.routed.json"
 
+# Buffer flop-driven RAM inputs whose hold can fail, and refuse bad input
+echo "signoff: synthesizing the hold-buffer demo"
+if yosys -q -l "$build/hold.yosys.log" -p "read_slang tests/cases/ebr_hold_demo.sv --top ebr_hold_demo; synth_ecp5 -nowidelut -top ebr_hold_demo -json $build/hold.json" > /dev/null 2>&1; then
+  if python3 flow/ebr_hold.py "$build/hold.json" --top ebr_hold_demo --output "$build/hold_buffered.json" \
+      > "$build/hold_demo.out" 2>&1 \
+      && grep -q "18 buffers added" "$build/hold_demo.out" \
+      && [ "$(grep -o '"INIT": "1010101010101010"' "$build/hold_buffered.json" | wc -l)" -ge 18 ]; then
+    echo "signoff: hold_demo: expected pass, got it"
+    passed=$((passed + 1))
+  else
+    echo "signoff: hold_demo: expected pass; last lines of $build/hold_demo.out:"
+    tail -5 "$build/hold_demo.out"
+    failed=$((failed + 1))
+  fi
+else
+  echo "signoff: hold_demo: synthesis failed, see $build/hold.yosys.log"
+  failed=$((failed + 1))
+fi
+expect fail hold_buffer_truncated "not valid JSON" python3 flow/ebr_hold.py "$build/truncated.routed.json"
+expect fail hold_buffer_database "cannot read timing database" python3 flow/ebr_hold.py "$build/hold.json" --top ebr_hold_demo --database "$build/no_database"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
