@@ -143,6 +143,8 @@ The minimum arrival comes from the report. nextpnr builds it from the smallest c
 
 The skew allowance of 0.3 ns is an assumed figure for two flops on one primary clock. It is not taken from the timing database or a data sheet, and it is applied to I/O registers on edge clocks as well. With it, a direct flop-to-flop connection at grade 8 needs at least 0.204 ns of routing (0.232 + 0.3 - 0.328). Paths through logic add at least one LUT delay, so direct connections such as synchronizer chains set the worst slack.
 
+A block RAM's DIB, CSA, CSB and WEB pins need more: at grade 7 the DIB hold is 0.228 ns, so a flop placed next to the RAM misses by about 0.06 ns on a short hop, as it did on every grade-7 route of 8742164. ``flow/ebr_hold.py`` runs after synthesis and puts one LUT between a flop and each such pin that it drives directly. It picks the pin groups from the database, those whose largest hold plus the skew allowance exceeds the smallest slice clock-to-out by more than 0.1 ns at either grade.
+
 An endpoint whose net carries arrivals from more than one clock is judged on its smallest arrival and marked "mixed". Paths from pins, clock crossings, unclocked sinks, pin captures inside I/O cells and delay-line controls (which have no hold figure in the database) are left out, and their numbers are printed.
 
 Path estimate before routing
