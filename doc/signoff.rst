@@ -102,6 +102,11 @@ A Gray pointer changes at most one bit per source clock. If the bits of one bus 
      - 8.000 ns
      - 7.000 ns
 
+Block RAM output registers
+--------------------------
+
+A DP16KD read without its output register takes 5.03 ns from clock to data at grade 7 and 4.25 ns at grade 8, and 0.81 and 0.70 ns with it (Trellis database). Yosys never sets the output register, so ``flow/ebr_outreg.py`` runs after synthesis, in ``flow/synth.sh`` and in the out-of-context flow. Where every used output of a read port feeds exactly one plain flop on the port's clock, with one common enable and no reset, the flops become the RAM's output register (REGMODE OUTREG, the enable on OCE). The read latency does not change. In the 36-bit mode, where port B reads through both output buses, both registers are set together and only where both ports share one clock, so the asynchronous FIFOs keep their fabric registers. A read that feeds logic directly, or a register with a reset, is left alone; those reads need a register in the RTL.
+
 Hold
 ----
 
