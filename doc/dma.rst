@@ -184,6 +184,8 @@ Write channel
 
 The six write clients are served round-robin, one request at a time, with the same length and range checks as the read channel (``ST_BAD_LENGTH``). A valid request is cut into write packets with the same rule as reads: the first ends at a 64-byte host boundary at most 256 bytes away or at the end of the request, and later packets start on 64-byte boundaries and carry at most 256 bytes. Each packet is sent as ``ceil(length / 16)`` beats with the payload packed from byte 0, and ``wr_address`` and ``wr_length`` are valid on the first beat.
 
+The write channel keeps its own round-robin grant. The grant is a register that names the first waiting client after the one last accepted, and it stays on that client while its request waits. An accept closes the channel for at least two cycles (accept and check), so the grant picked in the accept cycle, which still sees the old turn, is never taken. The shared arbiter of the buffer ports is not used here, because its grant moves to another waiting client in every cycle in which nothing is taken. With accepts an even number of cycles apart it passed over clients 1 and 4 for as long as the others kept requesting. In ``full_64`` with a trial of two descriptor fetches per engine, which is not part of the design, receive port 1 then carried 0.70 M frames/s and dropped 803 of its 2,400 frames while ports 0 and 5 took every frame. With one fetch per engine the ports are evenly served either way (0.997 to 0.999 M frames/s before the change and after it).
+
 The channel reads the receive buffer 16 bytes at a time at any offset and keeps up to 16 beats in a FIFO in LUT RAM, counting the beats still in the buffer pipeline against its depth, so ``wr_ready`` may stall for any time. The FIFO feeds the ``wr_*`` port register directly. The FIFO itself holds a beat that ``wr_ready`` refuses, so no skid entry is needed. The read pointer and the credit count select between values computed a cycle ahead, so ``wr_ready`` passes through at most two LUTs before a register. A packet is sent one beat per cycle. Each packet costs one extra cycle to size, and each request two more (accept and check).
 
 The done reports ``ST_OK`` one cycle after the transaction layer accepts the final beat. A rejected request reports ``ST_BAD_LENGTH`` through the same FIFO, so the dones of one client come in the order of its requests. DMA writes are posted and the transaction layer keeps them across a link loss, so the write channel ignores ``link_down``.
@@ -567,6 +569,32 @@ The window of frame data in flight was added later. Its first version summed the
      - 94.49 MHz
 
 The critical path of the later seed 2 run lies in the write channel, from ``split_remaining`` through the packet sizing into ``issue_valid``, which the window does not touch. The same path was the critical one before the change (101.64 MHz). Grade 8 was not rerun.
+
+The write channel's own grant replaced its instance of the shared arbiter later. Both versions were placed with ``flow/ooc.sh lnic_dma 7 SEED`` on the RTL of the same day, and nextpnr reports the cells below.
+
+.. list-table:: lnic_dma before and after the write channel's own grant, grade 7
+   :header-rows: 1
+
+   * - RTL
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - DP16KD
+     - Seed 1
+     - Seed 2
+   * - before
+     - 9,136
+     - 5,967
+     - 33
+     - 95.41 MHz
+     - 93.58 MHz
+   * - after
+     - 9,109
+     - 5,967
+     - 33
+     - 100.61 MHz
+     - 95.62 MHz
+
+The critical path of both runs before the change, and of seed 2 after it, still runs from ``split_remaining`` into the reject decision of the write channel. Seed 1 after the change ends in the tag candidates of the read channel, starting at the registered ``link_down``. The grant logic is not on either path. Grade 8 was not rerun.
 
 Verification
 ------------

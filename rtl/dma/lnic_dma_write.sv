@@ -78,14 +78,37 @@ module lnic_dma_write
   assign req_ready   = accept_open ? grant : '0;
   assign chosen      = req[grant_index];
 
-  lnic_dma_arbiter #(.CLIENTS(CLIENTS)) arbiter (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .request     (req_valid),
-    .taken       (accept),
-    .grant       (grant),
-    .grant_index (grant_index)
-  );
+  // Hold the grant on the next client in turn while it waits. The shared arbiter moves its grant
+  // every cycle while nothing is taken, and with accepts an even number of cycles apart it passed
+  // over engines 1 and 4 for good. An accept closes the port for at least two cycles, so the
+  // grant picked in the accept cycle with the old pointer is never taken.
+  logic [CLIENTS-1:0] after_last;
+  logic [CLIENTS-1:0] preferred;
+  logic [CLIENTS-1:0] candidates;
+  logic [CLIENTS-1:0] pick;
+
+  assign preferred  = req_valid & after_last;
+  assign candidates = (preferred != '0) ? preferred : req_valid;
+  assign pick       = candidates & (~candidates + 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      after_last <= '1;
+      grant      <= '0;
+    end else begin
+      if (accept)
+        after_last <= ~((grant << 1) - 1'b1);
+      grant <= pick;
+    end
+
+  // Encode the pick with OR trees
+  always_ff @(posedge clk)
+    for (int k = 0; k < CLIENT_BITS; k++) begin
+      logic [CLIENTS-1:0] mask;
+      for (int i = 0; i < CLIENTS; i++)
+        mask[i] = 1'((i >> k) & 1);
+      grant_index[k] <= |(pick & mask);
+    end
 
   // Credits cover the read pipeline and the beat FIFO
   logic [PTR_BITS:0] credits_used;
