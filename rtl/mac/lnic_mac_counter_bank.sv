@@ -77,7 +77,7 @@ module lnic_mac_counter_bank
       if (clear_address == address_t'(ADDRESSES - 1)) clearing <= 1'b0;
     end else begin
       slot <= slot + 1'b1;
-      if (slot == 2'd2) begin
+      if (slot == 2'd1) begin
         visit_counter <= visit_counter + 1'b1;
         if (visit_counter == 3'(COUNTERS - 1))
           visit_port <= (visit_port == 3'(PORT_COUNT - 1)) ? '0 : visit_port + 1'b1;
@@ -85,7 +85,7 @@ module lnic_mac_counter_bank
     end
   end
 
-  // Count events per port and counter, and hand over the count in the last slot before its
+  // Count events per port and counter, and hand over the count two slots before its
   // visit. A count that is taken restarts from the event of that cycle. Byte counts are
   // binary. The single events step a linear feedback shift register instead, which needs no
   // carry chain, and the taken state is turned back into a count by a table in block RAM.
@@ -110,7 +110,7 @@ module lnic_mac_counter_bank
   lfsr_t                                event_state [PORT_COUNT][COUNTERS];
   logic [COUNTERS-1:0]                  event_step [PORT_COUNT];
 
-  assign take_now    = !clearing && slot == 2'd3;
+  assign take_now    = !clearing && slot == 2'd2;
   assign clear_start = clearing && clear_address == '0;
 
   for (genvar p = 0; p < PORT_COUNT; p++) begin : ports
@@ -168,8 +168,10 @@ module lnic_mac_counter_bank
   end
 
   // Register the taken state, then look it up. The wide select and the table address were
-  // one path, which crossed the bank twice.
+  // one path, which crossed the bank twice. The count is registered once more before the
+  // adder, so the table's output register takes the read and the adder starts from a flop.
   lfsr_t take_state;
+  lfsr_t take_read;
   lfsr_t take_count;
 
   // Hold state zero, whose count is zero, until the first take after the clear, because the
@@ -177,7 +179,8 @@ module lnic_mac_counter_bank
   always_ff @(posedge clk) begin
     if (clearing)      take_state <= '0;
     else if (take_now) take_state <= port_state[visit_port];
-    take_count <= lfsr_count[take_state];
+    take_read  <= lfsr_count[take_state];
+    take_count <= take_read;
   end
 
   // Choose the address of this cycle
