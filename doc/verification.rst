@@ -429,7 +429,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
 Cases
 ~~~~~
 
-Each result is the run of the case with its own seed on commit ``74c24f7``. Commit ``8742164`` gave the same counts in every case.
+The result column of the table below gives the run that added or last changed each case. The table after it gives every case run on commit ``f271710``, the commit whose netlist was routed for both grades, each with its own seed, three at a time with ``tb/run.sh``'s build.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +690,215 @@ Each result is the run of the case with its own seed on commit ``74c24f7``. Comm
      -
      - pass, caught at core cycle 23,215 (word 32)
 
-The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. The figures were 95.9 and 83.3 % in ``full_64``, 86.5 and 85.4 % in ``full_512``, 83.2 and 83.4 % in ``full_mixed`` and 81.5 and 82.6 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
+The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. On ``f271710`` the figures were 96.1 and 83.5 % in ``full_64``, 87.0 and 86.0 % in ``full_512``, 84.1 and 84.0 % in ``full_mixed`` and 82.5 and 83.2 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
+
+.. list-table:: Top-level cases on f271710
+   :header-rows: 1
+
+   * - Case
+     - Checks passed
+     - Checks failed
+     - Result
+   * - ``arm_order``
+     - 11,950
+     - 0
+     - pass
+   * - ``cex_epoch_wrap``
+     - 457
+     - 0
+     - pass
+   * - ``cex_held_acks``
+     - 1,168
+     - 0
+     - pass
+   * - ``cex_unsent_read``
+     - 1,106
+     - 0
+     - pass
+   * - ``cex_warm_renumber``
+     - 1,086
+     - 0
+     - pass
+   * - ``ci_short``
+     - 1,194
+     - 0
+     - pass
+   * - ``cold_restart``
+     - 740
+     - 0
+     - pass
+   * - ``dr11_reset_mid_traffic``
+     - 712
+     - 0
+     - pass
+   * - ``dr16_header_flips``
+     - 856
+     - 0
+     - pass
+   * - ``dr16_repair_bound_planted``
+     - 20
+     - 0
+     - pass
+   * - ``dr17_outage_under_load``
+     - 4,076
+     - 0
+     - pass
+   * - ``dr19_both_clocks``
+     - 574
+     - 0
+     - pass
+   * - ``dr1_qm_pairs``
+     - 37,816
+     - 0
+     - pass
+   * - ``dr21_rx_timestamps``
+     - 1,129
+     - 0
+     - pass
+   * - ``dr23_gates_planted``
+     - 208
+     - 0
+     - pass
+   * - ``dr23_lock_loss_gates``
+     - 882
+     - 0
+     - pass
+   * - ``dr24_out_of_range``
+     - 658
+     - 0
+     - pass
+   * - ``dr25_counters_across_resets``
+     - 674
+     - 0
+     - pass
+   * - ``dr3_doorbell_after_drain``
+     - 4,064
+     - 0
+     - pass
+   * - ``dr4_arm_race``
+     - 8,304
+     - 0
+     - pass
+   * - ``dr6_ring_end``
+     - 2,659
+     - 0
+     - pass
+   * - ``dr7_ring_full``
+     - 654
+     - 0
+     - pass
+   * - ``dr8_progress_planted``
+     - 1,330
+     - 0
+     - pass
+   * - ``dr8_stalled_consumers``
+     - 5,603
+     - 3
+     - fails, listed miss
+   * - ``dr9_reconfigure``
+     - 923
+     - 0
+     - pass
+   * - ``event_order_faults``
+     - 1,374
+     - 0
+     - pass
+   * - ``full_1518``
+     - 9,760
+     - 0
+     - pass
+   * - ``full_512``
+     - 14,560
+     - 0
+     - pass
+   * - ``full_64``
+     - 56,581
+     - 1
+     - fails, listed miss
+   * - ``full_mixed``
+     - 7,360
+     - 0
+     - pass
+   * - ``link_down``
+     - 578
+     - 0
+     - pass
+   * - ``link_errors``
+     - 825
+     - 0
+     - pass
+   * - ``parked_order``
+     - 1,266
+     - 0
+     - pass
+   * - ``phy_drift``
+     - 1,122
+     - 0
+     - pass
+   * - ``quiesce_order``
+     - 939
+     - 0
+     - pass
+   * - ``quiesce_parked``
+     - 1,125
+     - 0
+     - pass
+   * - ``ram_collision_planted``
+     - 21
+     - 0
+     - pass
+   * - ``ram_collision_planted_cpl``
+     - 28
+     - 0
+     - pass
+   * - ``reset_eth_rx``
+     - 786
+     - 0
+     - pass
+   * - ``reset_eth_tx``
+     - 2,995
+     - 0
+     - pass
+   * - ``reset_eth_tx_5us``
+     - 2,900
+     - 0
+     - pass
+   * - ``reset_link_pll``
+     - 706
+     - 0
+     - pass
+   * - ``reset_link_tx``
+     - 1,129
+     - 0
+     - pass
+   * - ``retrain``
+     - 548
+     - 0
+     - pass
+   * - ``rx_clock_stop``
+     - 551
+     - 0
+     - pass
+   * - ``slot_close_pins``
+     - 433
+     - 0
+     - pass
+   * - ``slot_close_planted``
+     - 32
+     - 0
+     - pass
+   * - ``smoke``
+     - 310
+     - 0
+     - pass
+   * - ``stalls``
+     - 1,040
+     - 0
+     - pass
+   * - ``warm_replay_once``
+     - 989
+     - 0
+     - pass
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
