@@ -65,21 +65,54 @@ Gate-level smoke test
 
 ``flow/gate_sim.sh`` runs the ``smoke`` case of the top-level testbench on the synthesized netlist. It takes ``build/synth/lnic_top.json`` when that file is newer than every RTL file, and otherwise synthesizes with ``flow/synth.sh`` first. ``--netlist FILE`` names another JSON netlist, and a case name as argument replaces ``smoke``.
 
-The script lists every cell type of the netlist with its count and the file that models it, in ``build/gate/cells.txt``. A cell type without a model stops the run. The models come from three places:
+The script lists every cell type of the netlist with its count and the file that models it, in ``build/gate/cells.txt``. A cell type without a model stops the run, and a black-box declaration does not count as a model. The models come from three places:
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Model
-   * - ``TRELLIS_FF``, ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_DPR16X4``, ``DP16KD``
+   * - ``TRELLIS_FF``, ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_DPR16X4``
      - Yosys ``cells_sim.v``, read where it is installed
-   * - ``EHXPLLL``, ``ECLKSYNCB``, ``ECLKBRIDGECS``, ``CLKDIVF``, ``DELAYF``, ``IDDRX1F``, ``IDDRX2F``, ``ODDRX1F``, ``ODDRX2F``
+   * - ``DP16KD``, ``EHXPLLL``, ``ECLKSYNCB``, ``ECLKBRIDGECS``, ``CLKDIVF``, ``DELAYF``, ``IDDRX1F``, ``IDDRX2F``, ``ODDRX1F``, ``ODDRX2F``
      - the project's models in ``sim/ecp5``
    * - ``$_TBUF_`` (the MDIO tristate, which nextpnr maps to the I/O cell)
      - ``sim/gate/tbuf.v``
 
-Yosys writes the netlist as Verilog (``write_verilog -noattr``), and Verilator builds it with the harness of ``tb/`` into ``build/gate/sim``. The source and flag lists of the harness are read from ``tb/Makefile``, so the two builds cannot drift apart. ``cells_sim.v`` is compiled with ``NO_INCLUDES`` defined, because otherwise it includes the flip-flop and I/O wrappers twice. Synthesis never emits those wrappers. The case passes on the same rule as ``tb/run.sh``: exit status 0 and a last line ``N passed, 0 failed``. A run longer than ``GATE_TIMEOUT`` seconds (7,200 by default) fails.
+Yosys declares ``DP16KD`` in ``cells_sim.v`` as a black box without behaviour. ``flow/cell_library.py`` therefore writes a copy of ``cells_sim.v`` without that declaration into the build folder, and both the gate-level build and the four-state run compile the copy together with ``sim/ecp5/DP16KD.v``. The script fails if the declaration is missing or has gained a body, so a new Yosys release that brings its own model is noticed.
+
+Yosys writes the netlist as Verilog (``write_verilog -noattr``), and Verilator builds it with the harness of ``tb/`` into ``build/gate/sim``. The source and flag lists of the harness are read from ``tb/Makefile``, so the two builds cannot drift apart. ``cells_sim.v`` is compiled with ``NO_INCLUDES`` defined, because otherwise it includes the flip-flop and I/O wrappers twice. Synthesis never emits those wrappers. The case passes on the same rule as ``tb/run.sh``: exit status 0 and a last line ``N passed, 0 failed``. A run longer than ``GATE_TIMEOUT`` seconds (7,200 by default) fails. Verilator would join its C++ output into one file per job, which for the whole netlist gives files of about 300 MB that the compiler cannot finish in useful time, so the script asks for four groups per job (``--output-groups``) and splits functions at 3,000 statements (``--output-split-cfuncs``). Set ``GATE_BUILD`` to build and run in another folder than ``build/gate``.
+
+Block RAM model
+~~~~~~~~~~~~~~~
+
+``sim/ecp5/DP16KD.v`` holds the 18,432 bits of the RAM as 1,024 words of 18 bits. It models the settings below. A setting outside them stops the elaboration with ``$fatal``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Behaviour
+   * - ``DATA_WIDTH_A``, ``DATA_WIDTH_B``
+     - 1, 2, 4, 9, 18 and 36. Widths 9 to 36 include the ninth bit of each byte, and widths 1 to 4 see only the 16 data bits of a word (bits 7:0 and 16:9). Width 18 takes byte enables on address bits 1:0. Width 36 is the pseudo dual-port mode, in which port A writes bits 17:0 from DIA and 35:18 from DIB with byte enables on ADA3:0, and port B reads bits 17:0 on DOA and 35:18 on DOB.
+   * - ``INITVAL_00`` to ``INITVAL_3F``
+     - initial contents, 16 words of 18 bits in 20-bit slots per value, word 0 in the low slot
+   * - ``WRITEMODE_A``, ``WRITEMODE_B``
+     - on a write the port's output keeps its value (``NORMAL``), shows the word as written (``WRITETHROUGH``) or shows the word before the write (``READBEFOREWRITE``)
+   * - ``REGMODE_A``, ``REGMODE_B``
+     - ``OUTREG`` adds the output register, loaded on the port clock while OCE is high. In the 36-bit mode the low half goes through the A register on CLKA.
+   * - ``RESETMODE``
+     - RST clears the output latch and the output register, at the clock edge (``SYNC``) or at once (``ASYNC``). The synchronous reset does not depend on CE or OCE.
+   * - ``CSDECODE_A``, ``CSDECODE_B``
+     - the port works only while its CS pins equal the setting
+   * - ``CLKAMUX`` and the other control-pin muxes
+     - the pin, ``INV``, ``0`` or ``1``. Muxes on data, address and output pins are not modelled.
+
+A read and a write of one word through different ports at the same edge return the old data. The device leaves that collision undefined, so a netlist that passes with it still relies on the RTL never causing one.
+
+``tests/ebr/run.sh`` (the ``ebr`` unit suite) synthesizes eleven small RAMs from ``tests/ebr/ebr_rams.sv`` with ``synth_ecp5``, runs ``flow/ebr_outreg.py`` on each, and simulates the RTL, the netlist and the netlist with output registers side by side in Verilator. Every word is written first, then 40,000 cycles of random traffic follow, with half the addresses in the lowest 16 words so that reads often meet recent writes. The outputs must agree at every cycle. The RAMs cover every width, the 36-to-9 mixed width, byte enables, all three write modes, a synchronous and an asynchronous reset of the read data, two ports that both write, and initial contents. The output-register pass moves 81 flip-flops in four of them. The suite then sets ``OUTREG`` in the 36-bit RAM without moving its flip-flops, which adds a cycle, and fails unless the comparison catches that.
+
+Some behaviour of the model is not tested, because Yosys never produces it. No netlist sets ``CSDECODE`` other than ``0b000`` or uses a control-pin mux, and none combines a narrow width of 1 to 4 with another width, so the place of those bits in a word is checked only against itself. ``flow/ebr_outreg.py`` leaves every RAM whose RST is used alone, so what RST does to the output register is never exercised either.
 
 Four-state run
 --------------
@@ -111,16 +144,16 @@ From 4 us after the reset is released until 4 us later, every 0.5 ns, the testbe
 Coverage
 --------
 
-``flow/coverage.sh`` builds the testbench with ``--coverage-line`` into ``build/coverage/sim`` and runs every case of ``tests/cases`` that has a ``name`` line, two at a time. Cases named ``full_*`` are left out unless you name them, because they are long and mostly repeat the paths of the short cases. You can also name the cases yourself (``flow/coverage.sh smoke stalls``). The harness has no call that writes the coverage counters, so ``flow/coverage_save.sv`` is bound into ``tb_top`` for this build and writes them from a ``final`` block.
+``flow/coverage.sh`` builds the testbench with ``--coverage-line`` into ``build/coverage/sim`` and runs every case of ``tests/cases`` that has a ``name`` line. ``JOBS`` sets the build jobs and ``SIMS`` the runs at a time, both two by default. Cases named ``full_*`` are left out unless you name them, because they are long and mostly repeat the paths of the short cases. You can also name the cases yourself (``flow/coverage.sh smoke stalls``). The harness has no call that writes the coverage counters, so ``flow/coverage_save.sv`` is bound into ``tb_top`` for this build and writes them from a ``final`` block.
 
-The data of all runs is merged with ``verilator_coverage``, annotated sources go to ``build/coverage/annotated``, and ``flow/coverage_report.py`` writes the table per RTL file to ``build/coverage/summary.txt``. Only files under ``rtl/`` count. A file of ``flow/rtl.f`` with no coverage points (a package, or a module with only instances and assignments) is listed as such. The stage fails below 90 % in total, and also when any case fails, because the lines of a failing run are no evidence.
+The data of all runs is merged with ``verilator_coverage``, annotated sources go to ``build/coverage/annotated``, and ``flow/coverage_report.py`` writes the table per RTL file, the sums per unit (the folder under ``rtl/``) and the 30 largest runs of unhit points, each with its file, lines and first source line, to ``build/coverage/summary.txt``. Only files under ``rtl/`` count. A file of ``flow/rtl.f`` with no coverage points (a package, or a module with only instances and assignments) is listed as such. The stage fails below 90 % in total, and also when any case fails, because the lines of a failing run are no evidence.
 
 Verilator counts a line point for each block of statements, so 90 % means 90 % of those points. It is not a count of source lines, and it covers neither toggles nor expressions.
 
 Self-tests
 ----------
 
-``tests/release/run.sh`` shows that each check fails on a bad input. ``--quick`` leaves out the three runs that elaborate the whole design.
+``tests/release/run.sh`` shows that each check fails on a bad input. ``--quick`` leaves out the three runs that elaborate the whole design. The tests write into the same build folders as the stages, so you should not run them while a stage is running.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +170,12 @@ Self-tests
    * - ``gate_missing_case``
      - a case name without a case file
      - fails
+   * - ``gate_blackbox_is_no_model``, ``gate_blackbox_replaced``
+     - ``tests/cases/gate_blackbox.json``, a netlist with a ``DP16KD``, against Yosys ``cells_sim.v`` and against ``sim/ecp5/DP16KD.v``
+     - fails at the cell check, passes
+   * - ``gate_missing_tool``, ``coverage_missing_tool``, ``four_state_missing_tool``
+     - a ``PATH`` that holds only ``bash``, ``dirname``, ``python3``, ``make`` and ``env``
+     - each fails at its tool check, before it touches its build folder
    * - ``coverage_below_threshold``, ``coverage_at_threshold``
      - ``tests/cases/coverage_sample.info`` (80 % of the ``rtl/`` points) at 90 % and at 80 %
      - fails, passes
@@ -162,43 +201,40 @@ Self-tests
 Run times
 ---------
 
-The times below were measured on a shared machine with the jobs shown. The whole design was measured at a point where ``smoke`` did not yet pass (the driver waited for the queue-state sweep until the time limit), so a passing run with traffic will take longer. Synthesis of the whole design gave 145,012 cells (70,350 LUT4, 55,841 TRELLIS_FF, 127 DP16KD), and ABC9 took 83 % of its time. The gate-level build of the whole design was stopped after 16 minutes, still in the C++ compile, so the gate-level figures below come from an earlier tree in which small placeholders stood in for the host link and the queue managers (18,018 cells). The lint, unit, full-length, place-and-route and bitstream stages have not been timed.
+The times below were measured on a shared machine, with the jobs shown, on the tree whose results the chapter Verification gives under Release checks. The lint, unit, full-length, place-and-route and bitstream stages were not timed in that run.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Design
      - Jobs
      - Time
-   * - four-state elaboration and Icarus compile
-     - whole
+   * - synthesis (``flow/synth.sh``, with ``flow/ebr_outreg.py``)
      - 1
-     - 310 s
-   * - four-state run, 10 us of simulated time
-     - whole
-     - 1
-     - 10 s
+     - 378 s
    * - coverage build
-     - whole
      - 1
-     - 141 s
-   * - ``smoke`` under coverage, 1,500 us of simulated time
-     - whole
-     - 1
-     - 35 s
-   * - synthesis (``synth_ecp5``)
-     - whole
-     - 1
-     - 3,396 s
-   * - gate-level build
-     - placeholders
+     - 131 s
+   * - coverage runs, 50 cases
      - 2
-     - 179 s
-   * - gate-level ``smoke``, 1,500 us of simulated time
-     - placeholders
+     - 821 s
+   * - gate-level build
+     - 2
+     - 830 s
+   * - gate-level ``smoke``, 408 us of simulated time
      - 1
-     - 20 s
+     - 45 s
+   * - four-state elaboration in Yosys
+     - 1
+     - 5 s
+   * - four-state Icarus compile
+     - 1
+     - 132 to 142 s
+   * - four-state run, 10 us of simulated time
+     - 1
+     - 6 to 8 s
+
+Before the generated functions were split, the gate-level build took 1,897 s on three jobs, most of it in the compiler on one group of long functions.
 
 What the release cannot check
 -----------------------------

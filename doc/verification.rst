@@ -962,6 +962,155 @@ Unit tests
    * - ``test_phy``
      - one PHY's receive stream captured by another at -200 and +200 ppm, FCS check, 12-byte gap, abort of a partial frame
 
+Release checks
+--------------
+
+Three stages of the release flow judge the testbench itself: line coverage of the RTL, the ``smoke`` case on the synthesized netlist, and a four-state run in Icarus. The chapter Release flow describes how each runs. Each was run alone on the whole design, on a shared machine with at most three build jobs and three simulations at a time, with the commands below.
+
+.. code-block:: sh
+
+   JOBS=1 SIMS=2 bash flow/coverage.sh full_64 full_512 full_mixed full_1518 arm_order ...
+   bash flow/synth.sh
+   JOBS=3 GATE_TIMEOUT=3600 bash flow/gate_sim.sh
+   GATE_BUILD=build/gate_split JOBS=2 GATE_TIMEOUT=3600 bash flow/gate_sim.sh
+   bash flow/four_state.sh
+
+Coverage
+~~~~~~~~
+
+The coverage run took every one of the 50 cases in ``tests/cases`` that has a ``name`` line, the four ``full_*`` cases included. The build took 131 s on one job and the runs 821 s, two at a time. The merged data covers 5,741 of 5,973 line points (96.1 %), so the 90 % target is met. The 46 cases without the ``full_*`` ones give the same 5,741 points, so the full-length runs reach no line of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Points
+     - Hit
+     - Percent
+   * - ``rtl/common``
+     - 215
+     - 207
+     - 96.3
+   * - ``rtl/dma``
+     - 476
+     - 469
+     - 98.5
+   * - ``rtl/engine``
+     - 1,665
+     - 1,641
+     - 98.6
+   * - ``rtl/link``
+     - 1,540
+     - 1,480
+     - 96.1
+   * - ``rtl/mac``
+     - 625
+     - 575
+     - 92.0
+   * - ``rtl/ptp``
+     - 314
+     - 310
+     - 98.7
+   * - ``rtl/qm``
+     - 475
+     - 437
+     - 92.0
+   * - ``rtl/sched``
+     - 199
+     - 199
+     - 100.0
+   * - ``rtl/top``
+     - 464
+     - 423
+     - 91.2
+   * - total
+     - 5,973
+     - 5,741
+     - 96.1
+
+The stage still fails, because two cases fail and the script counts the lines of a failing run as no evidence. ``full_64`` misses its receive rate (997,347 to 999,321 frames/s against 1,000,000) and ``dr8_stalled_consumers`` loses 10 frames of port 4, both as in the case table above. Their lines are in the merged figure, but the 48 passing cases alone also reach 5,741 points (96.1 %).
+
+The largest blocks that no case reaches are listed below, from ``build/coverage/summary.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Lines
+     - Block
+   * - 30
+     - ``lnic_link_crc_pkg.sv`` 9 to 56
+     - ``crc32_serial`` and the table functions, which Verilator evaluates while it elaborates, so they never run in simulation
+   * - 20
+     - ``lnic_mdio.sv`` 98 to 125
+     - the MDIO shift sequence of a read
+   * - 18
+     - ``lnic_secded_encode.sv`` 10 to 38
+     - ``positions()``, a constant function as above
+   * - 10
+     - ``lnic_mdio.sv`` 87 to 96
+     - the start of an MDIO command
+   * - 9
+     - ``lnic_secded_correct.sv`` 12 to 21
+     - ``positions()``, a constant function
+   * - 7
+     - ``lnic_mac_delay_control.sv`` 44 to 51
+     - the stepping states, which only a non-zero delay setting reaches
+   * - 7
+     - ``lnic_group_regs.sv`` 49 to 55
+     - the two-cycle read of a group-set register, which no case reads
+   * - 7
+     - ``lnic_regs.sv`` 575 to 581
+     - reads of the seven global registers from ``ERROR_QUEUE`` to ``RETRAINS``
+   * - 5
+     - ``lnic_link_train.sv`` 461 to 465
+     - an alignment evaluation without the training symbol, which starts the gearing again
+
+No case issues an MDIO command, so ``lnic_mdio.sv`` hits only 27 of its 57 points, the lowest of any file apart from those whose misses are constant functions.
+
+Gate-level smoke test
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/synth.sh`` took 378 s and gave 191 ``DP16KD``, 47,477 ``LUT4``, 46,415 ``TRELLIS_FF`` and 3,945 ``CCU2C``. ``flow/ebr_outreg.py`` then moved 627 flip-flops into the output registers of 32 read ports, which leaves 45,788 flip-flops in the netlist. The block RAMs use widths 1, 9, 18 and 36 and one 9-to-18 mixed width, all with ``RESETMODE`` ``ASYNC``, and 25 of the 36-bit RAMs and 7 narrower read ports use ``OUTREG``. ``sim/ecp5/DP16KD.v`` models them, and the ``ebr`` unit suite compares it with small RTL RAMs (chapter Release flow, Block RAM model).
+
+``smoke`` passes on the netlist with 310 checks and no failure, the same count as on the RTL. It ran 408 us of simulated time in 43 to 45 s, about 9 us per wall second, a third of the RTL's speed. The script builds in about 14 minutes, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build of the generated C++
+     - Jobs
+     - Verilator
+     - C++ compiler
+     - ``smoke``
+   * - one file per job, about 300 MB each
+     - 2
+     - about 5 minutes
+     - stopped after 3 minutes
+     - not run
+   * - four groups per job
+     - 3
+     - 270 s
+     - 1,607 s
+     - pass, 45 s
+   * - four groups per job, functions split at 3,000 statements
+     - 2
+     - 265 s
+     - 545 s
+     - pass, 43 s
+
+Without the split one group held functions of up to 24,403 lines and alone kept the compiler busy for about 28 minutes.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``flow/four_state.sh`` passes with 48 checks: the 47 signals (every top-level output and the listed resets, locks, link state and handshakes) hold no x or z at any sample from 6 to 10 us, and the core reset, link PLL lock and Ethernet PLL lock are as required when the window opens. Yosys wrote 210,495 lines of plain Verilog in about 5 s, Icarus compiled them in 132 s, and the run took 6 s. A second run gave the same result. With ``FORCE_UNKNOWN_OUTPUT`` defined the same run fails on ``phy_reset_n`` (47 passed, 1 failed), as the self-test expects.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The runs above were made in a working tree, not from a clean checkout, and by the stage scripts alone, not through ``flow/release.sh``. The self-tests of the release checks, ``tests/release/run.sh`` without ``--quick``, passed all 16. No netlist with a planted fault was simulated at gate level. The planted output register of the ``ebr`` suite is the check that the comparison catches a wrong block RAM netlist.
+
 Limits
 ------
 

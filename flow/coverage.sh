@@ -66,7 +66,8 @@ verilator --cc --exe --build --timing --coverage-line -j "$jobs" --top-module tb
   grep "%Error" "$out/build.log" | head -20; fail "coverage build failed, see $out/build.log"; }
 echo "coverage: build took $(( $(date +%s) - start )) s"
 
-# run the cases, $jobs at a time
+# run the cases, SIMS at a time
+sims=${SIMS:-$jobs}
 run_case() {
   local name=$1
   "$out/sim/Vtb_top" "$root/tests/cases/$name.txt" "+coverage_file=$out/runs/$name.dat" > "$out/runs/$name.log" 2>&1
@@ -80,7 +81,7 @@ run_case() {
 }
 start=$(date +%s)
 for name in "${cases[@]}"; do
-  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "$sims" ]; do
     wait -n
   done
   echo "coverage: running $name"

@@ -44,6 +44,31 @@ def rtl_files(file_list, root):
     return [name for name in names if os.path.exists(os.path.join(root, name))]
 
 
+def uncovered_blocks(name, lines):
+    """Return (points, first line, last line) for each run of unhit points, in line order."""
+    blocks = []
+    run = []
+    for line_number in sorted(lines) + [None]:
+        if line_number is not None and lines[line_number] == 0:
+            run.append(line_number)
+            continue
+        if run:
+            blocks.append((len(run), run[0], run[-1]))
+            run = []
+    return [(points, name, first, last) for points, first, last in blocks]
+
+
+def source_line(root, name, line_number):
+    try:
+        with open(os.path.join(root, name)) as source:
+            for number, text in enumerate(source, 1):
+                if number == line_number:
+                    return " ".join(text.split())[:60]
+    except OSError:
+        pass
+    return ""
+
+
 def main():
     parser = argparse.ArgumentParser(description="Line coverage per RTL file from an lcov .info file")
     parser.add_argument("info")
@@ -52,6 +77,7 @@ def main():
     parser.add_argument("--file-list", help="list every RTL file of this list, also those without coverage points")
     parser.add_argument("--threshold", type=float, default=90.0, help="minimum total line coverage in percent")
     parser.add_argument("--summary", help="write the table here")
+    parser.add_argument("--blocks", type=int, default=30, help="list this many of the largest unhit blocks")
     args = parser.parse_args()
 
     root = os.path.abspath(args.root)
@@ -87,6 +113,34 @@ def main():
     rows.append(f"{'total':<44} {total_lines:>7} {total_hit:>7} {percent:>7.1f}%")
     verdict = "met" if percent >= args.threshold else "NOT met"
     rows.append(f"threshold {args.threshold:.1f}% {verdict}")
+
+    # Sum per unit, the folder under the prefix
+    units = {}
+    for name, lines in selected.items():
+        if not lines:
+            continue
+        unit = os.path.dirname(name)
+        points, hit = units.get(unit, (0, 0))
+        units[unit] = (points + len(lines), hit + sum(1 for count in lines.values() if count > 0))
+    rows.append("")
+    rows.append(f"{'unit':<44} {'lines':>7} {'hit':>7} {'percent':>8}")
+    for unit in sorted(units):
+        points, hit = units[unit]
+        rows.append(f"{unit:<44} {points:>7} {hit:>7} {100.0 * hit / points:>7.1f}%")
+
+    # Largest runs of unhit points
+    blocks = []
+    for name, lines in selected.items():
+        if lines:
+            blocks.extend(uncovered_blocks(name, lines))
+    blocks.sort(key=lambda block: (-block[0], block[1], block[2]))
+    if args.blocks > 0 and blocks:
+        rows.append("")
+        rows.append(f"largest unhit blocks, {min(args.blocks, len(blocks))} of {len(blocks)}")
+        rows.append(f"{'points':>6}  {'file and lines':<48} first line")
+        for points, name, first, last in blocks[:args.blocks]:
+            where = f"{name}:{first}-{last}"
+            rows.append(f"{points:>6}  {where:<48} {source_line(root, name, first)}")
 
     text = "\n".join(rows) + "\n"
     print(text, end="")

@@ -24,12 +24,14 @@ for tool in yosys iverilog vvp; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 library=/usr/local/share/yosys/ecp5
-[ -f "$library/cells_bb.v" ] || fail "$library/cells_bb.v is missing"
+for file in cells_bb.v cells_sim.v; do
+  [ -f "$library/$file" ] || fail "$library/$file is missing"
+done
 [ -f "$file_list" ] || fail "file list $file_list is missing"
 
 out=build/four_state
 mkdir -p "$out"
-rm -f "$out/lnic_top_rtl.v" "$out/tb.vvp" "$out/run.log"
+rm -f "$out/lnic_top_rtl.v" "$out/tb.vvp" "$out/run.log" "$out/cells_sim.v"
 
 # write a plain-Verilog RTL netlist
 # Icarus cannot parse the packed structs and package imports of the RTL, so Yosys elaborates
@@ -44,11 +46,14 @@ yosys -q -l "$out/yosys.log" -p "read_slang $library/cells_bb.v -f $file_list --
   grep -iE "error" "$out/yosys.log" | head -10; fail "Yosys could not elaborate the RTL, see $out/yosys.log"; }
 echo "four-state: wrote $out/lnic_top_rtl.v ($(grep -c . "$out/lnic_top_rtl.v") lines)"
 
+# drop the block RAM black box, which sim/ecp5 models
+python3 flow/cell_library.py "$library/cells_sim.v" "$out/cells_sim.v" --drop DP16KD > /dev/null || fail "cannot prepare the cell library"
+
 # compile with the primitive models
 echo "four-state: compiling with iverilog ${defines[*]}"
 start=$(date +%s)
 iverilog -g2012 -DNO_INCLUDES -I"$library" "${defines[@]}" -s tb_four_state -o "$out/tb.vvp" \
-  tests/four_state/tb_four_state.sv "$out/lnic_top_rtl.v" sim/ecp5/*.v sim/gate/*.v "$library/cells_sim.v" \
+  tests/four_state/tb_four_state.sv "$out/lnic_top_rtl.v" sim/ecp5/*.v sim/gate/*.v "$out/cells_sim.v" \
   > "$out/compile.log" 2>&1 || {
   head -20 "$out/compile.log"; fail "iverilog could not compile the testbench, see $out/compile.log"; }
 echo "four-state: compile took $(( $(date +%s) - start )) s"

@@ -7,7 +7,7 @@ import re
 import sys
 from collections import Counter
 
-MODULE = re.compile(r"^\s*module\s+\\?(\S+?)\s*[(#;]", re.M)
+MODULE = re.compile(r"(\(\*\s*blackbox\s*\*\)\s*)?^\s*module\s+\\?(\S+?)\s*[(#;]", re.M)
 
 
 def models_in(paths):
@@ -18,8 +18,10 @@ def models_in(paths):
                 text = source.read()
         except OSError as error:
             sys.exit(f"gate cells: cannot read model file {path}: {error}")
-        for name in MODULE.findall(text):
-            found.setdefault(name, path)
+        # A black-box declaration has ports but no behaviour, so it is no model
+        for blackbox, name in MODULE.findall(text):
+            if not blackbox:
+                found.setdefault(name, path)
     return found
 
 

@@ -30,9 +30,9 @@ for file in cells_sim.v common_sim.vh ccu2c_sim.vh; do
 done
 [ -f "tests/cases/$case_name.txt" ] || fail "no case file tests/cases/$case_name.txt"
 
-out=build/gate
+out=${GATE_BUILD:-build/gate}
 mkdir -p "$out"
-rm -f "$out/$case_name.log" "$out/cells.txt" "$out/lnic_top_gate.v"
+rm -f "$out/$case_name.log" "$out/cells.txt" "$out/lnic_top_gate.v" "$out/cells_sim.v"
 
 # find or build the netlist
 if [ -n "$netlist" ]; then
@@ -57,8 +57,11 @@ else
   fi
 fi
 
+# drop the block RAM black box, which sim/ecp5 models
+python3 flow/cell_library.py "$library/cells_sim.v" "$out/cells_sim.v" --drop DP16KD || fail "cannot prepare the cell library"
+
 # list cell types and check each has a model
-models=("$library/common_sim.vh" "$library/ccu2c_sim.vh" "$library/cells_sim.v" sim/ecp5/*.v sim/gate/*.v)
+models=("$library/common_sim.vh" "$library/ccu2c_sim.vh" "$out/cells_sim.v" sim/ecp5/*.v sim/gate/*.v)
 echo "gate: cell types in the netlist"
 python3 flow/gate_cells.py "$netlist" --models "${models[@]}" --table "$out/cells.txt" || fail "netlist has cells without a model"
 
@@ -75,10 +78,14 @@ cxxflags=$(make -s -f tb/Makefile --eval 'gate_flags: ; @echo $(CXXFLAGS_TB)' ga
 jobs=${JOBS:-2}
 echo "gate: building the testbench on the netlist with $jobs jobs"
 start=$(date +%s)
-verilator --cc --exe --build --timing -j "$jobs" --top-module tb_top --timescale 1ps/1ps \
+# Verilator joins its output into one C++ file per job by default, and for the whole netlist
+# each would hold about 300 MB, so the output is kept in four groups per job instead. Functions
+# are split too, because the compiler spends most of its time on the few longest.
+verilator --cc --exe --build --timing -j "$jobs" --output-groups $((jobs * 4)) --output-split-cfuncs 3000 \
+  --top-module tb_top --timescale 1ps/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   +define+NO_INCLUDES -I"$library" -O2 -CFLAGS "$cxxflags" -Mdir "$out/sim" -o Vtb_top \
-  "$out/lnic_top_gate.v" "$library/cells_sim.v" sim/gate/*.v sim/ecp5/*.v tb/tb_top.sv $harness \
+  "$out/lnic_top_gate.v" "$out/cells_sim.v" sim/gate/*.v sim/ecp5/*.v tb/tb_top.sv $harness \
   > "$out/build.log" 2>&1 || {
   grep "%Error" "$out/build.log" | head -20; fail "testbench build on the netlist failed, see $out/build.log"; }
 echo "gate: build took $(( $(date +%s) - start )) s"

@@ -16,6 +16,7 @@ suites=(
   "tx:bash tests/tx/run.sh"
   "rx:bash tests/rx/run.sh"
   "flow:bash tests/flow/run.sh"
+  "ebr:bash tests/ebr/run.sh"
 )
 
 # start every suite

@@ -49,6 +49,26 @@ expect fail "no simulation model for MULT18X18D" gate_unmodelled_cell \
   bash flow/gate_sim.sh --netlist tests/cases/gate_unmodelled.json
 expect fail "no case file" gate_missing_case \
   bash flow/gate_sim.sh --netlist tests/cases/gate_unmodelled.json no_such_case
+expect fail "no simulation model for DP16KD" gate_blackbox_is_no_model \
+  python3 flow/gate_cells.py tests/cases/gate_blackbox.json --models "$(yosys-config --datdir)/ecp5/cells_sim.v" --table "$out/blackbox_cells.txt"
+expect pass "every type has a model" gate_blackbox_replaced \
+  python3 flow/gate_cells.py tests/cases/gate_blackbox.json --models sim/ecp5/DP16KD.v --table "$out/blackbox_cells.txt"
+
+# a missing tool stops each check before it touches its build folder
+# The bare PATH holds only the commands the scripts need before their tool check, because
+# /usr/bin can hold an older Verilator.
+bare_path=$out/bare_bin
+rm -rf "$bare_path"
+mkdir -p "$bare_path"
+for command in bash dirname python3 make env; do
+  ln -s "$(command -v "$command")" "$bare_path/$command"
+done
+expect fail "yosys is not on PATH" gate_missing_tool \
+  env PATH="$bare_path" bash flow/gate_sim.sh
+expect fail "verilator is not on PATH" coverage_missing_tool \
+  env PATH="$bare_path" bash flow/coverage.sh smoke
+expect fail "yosys is not on PATH" four_state_missing_tool \
+  env PATH="$bare_path" bash flow/four_state.sh
 
 # coverage summary
 expect fail "80.0% of RTL lines is below 90.0%" coverage_below_threshold \

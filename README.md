@@ -36,6 +36,7 @@ Met:
 - Lint, the pin plan, every unit suite (10 suites), synthesis, pack and the planted faults pass in `make ci`, which took 354 s with an empty HOME on a clean clone of `1c94def`.
 - Both Murphi models pass under `make model` on `74c24f7` (link protocol 2,182,396 states in 105 s, queue-manager pipeline 1,323,384 states in 50 s).
 - Out of context at grade 8 on two seeds every core unit reaches a third above 70 MHz, among them the host link (100.83 and 102.72 MHz), transmit engine (112.93 and 113.56), completion writer (107.96 and 106.66) and queue managers (98.05 and 101.21), and the MAC's eth_tx side reaches 189.9 and 184.4 MHz against 166.7.
+- The three release checks of the testbench were run on the whole design (Verification, section Release checks). The 50 top-level cases cover 96.1 % of the RTL's line points, merged. `smoke` passes on the synthesized netlist with the same 310 checks as on the RTL, with the project's own block RAM model. The four-state run shows no unknown output or handshake after reset.
 - `flow/placed_paths.py` gives the failing paths of a placed netlist within 1.2 % of nextpnr's own estimate, and `flow/unit_usage.py` counts a netlist's cells per unit beside the plan's estimates (`doc/signoff.rst`).
 
 Open: see the known issues.
@@ -60,7 +61,7 @@ Open: see the known issues.
 | The header-CRC planted fault of the link suite is caught on one seed | After the register-record FIFO moved into block RAM, only seed 2 of seeds 1 to 4 catches it, so the header-flip unit test is a thin detector. |
 | reset_eth_tx uses a 20 us lock loss | With 5 us the driver's re-arm writes after the first error completions fill the register bus at the end of the reset, and no access lands within the 40-cycle goal. |
 | Link training takes about 180 us | The trainer now centres one lane at a time, which adds about 30 us; the retrain timeout is 468 us. Out of context at grade 7 with router2 the trainer's link_rx side missed 187 MHz on three seeds (176.5 to 180.2 MHz). |
-| Coverage and the gate-level smoke test not measured | Release stages; the gate-level build of the whole netlist did not finish in the time tried. |
+| The coverage stage fails on its failing cases | The 50 top-level cases cover 96.1 % of the RTL's line points, merged, above the 90 % target, but the stage also requires every case to pass, and full_64 (receive rate, above) and dr8_stalled_consumers (10 frames of port 4 lost, RX_DROP_QUEUE short) fail (Verification, section Release checks). |
 | 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 11 block RAMs are spare. |
 | Cold restart completes reads with ST_LINK_DOWN | The link layer pulses link_down on a cold restart, so outstanding reads end with ST_LINK_DOWN rather than the chapter's ST_CANCELLED (`doc/link_layer.rst`, Implementation). |
 | The completion RAMs rely on no_rw_check | The descriptor store and completion RAM drop Yosys's collision bypass on the reasoning that no read meets a write to the same word; simulation does not model the collision, so this is reasoned, not tested. |
