@@ -102,6 +102,165 @@ A Gray pointer changes at most one bit per source clock. If the bits of one bus 
      - 8.000 ns
      - 7.000 ns
 
+Out-of-context timing
+---------------------
+
+Each unit is placed and routed alone with ``flow/ooc.sh UNIT GRADE SEED`` at a third above its clock (``flow/ooc_units.txt``), with the output-register and hold-buffer passes of the whole design, and ``flow/ooc_sweep.sh`` runs every unit and prints one line per unit, seed and clock. The run below is ``flow/ooc_sweep.sh 7 1 2 3`` on the RTL of ``f271710``. Every core unit reaches 93.4 MHz and every eth_rx side 166.7 MHz on all three seeds. The MAC's eth_tx side misses 166.7 MHz on every seed, because its transmit data FIFO is an asynchronous 36-bit block RAM whose read (5.03 ns at grade 7) the output-register pass leaves in the fabric. Paths through the ports of a unit are not timed out of context.
+
+.. list-table:: Out of context at grade 7 on f271710, MHz
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``lnic_host_link``
+     - clk
+     - 93.41
+     - 94.97
+     - 93.64
+     - 94.24
+   * - ``lnic_link_phy``
+     - clk
+     - 93.41
+     - 175.56
+     - 170.65
+     - 167.28
+   * - ``lnic_link_phy``
+     - link_rx_clk
+     - 186.71
+     - 224.92
+     - 218.77
+     - 218.96
+   * - ``lnic_link_phy``
+     - link_tx_clk
+     - 186.71
+     - 288.10
+     - 251.95
+     - 269.61
+   * - ``lnic_regs``
+     - clk
+     - 93.41
+     - 111.69
+     - 114.34
+     - 109.66
+   * - ``lnic_qm_block``
+     - clk
+     - 93.41
+     - 98.68
+     - 98.30
+     - 98.66
+   * - ``lnic_desc_fetch``
+     - clk
+     - 93.41
+     - 103.28
+     - 96.82
+     - 98.56
+   * - ``lnic_dma``
+     - clk
+     - 93.41
+     - 102.47
+     - 97.96
+     - 100.38
+   * - ``lnic_cpl_writer``
+     - clk
+     - 93.41
+     - 101.56
+     - 99.86
+     - 100.84
+   * - ``lnic_event_writer``
+     - clk
+     - 93.41
+     - 138.68
+     - 139.10
+     - 139.76
+   * - ``lnic_scheduler``
+     - clk
+     - 93.41
+     - 109.91
+     - 103.92
+     - 107.79
+   * - ``lnic_tx_engine``
+     - clk
+     - 93.41
+     - 115.15
+     - 108.05
+     - 115.62
+   * - ``lnic_rx_engine``
+     - clk
+     - 93.41
+     - 99.39
+     - 99.34
+     - 95.68
+   * - ``lnic_rgmii_mac``
+     - clk
+     - 93.41
+     - 104.62
+     - 103.91
+     - 99.81
+   * - ``lnic_rgmii_mac``
+     - eth_rx_clk
+     - 166.72
+     - 198.73
+     - 188.89
+     - 182.82
+   * - ``lnic_rgmii_mac``
+     - eth_tx_clk
+     - 166.72
+     - 163.48
+     - 164.50
+     - 162.26
+   * - ``lnic_mac_counter_bank``
+     - clk
+     - 93.41
+     - 109.77
+     - 108.04
+     - 110.68
+   * - ``lnic_group_regs``
+     - clk
+     - 93.41
+     - 308.83
+     - 319.08
+     - 344.23
+   * - ``lnic_mdio``
+     - clk
+     - 93.41
+     - 243.55
+     - 241.84
+     - 232.56
+   * - ``lnic_ptp_clock``
+     - clk
+     - 166.72
+     - 200.28
+     - 204.42
+     - 196.58
+   * - ``lnic_time_slots``
+     - clk
+     - 166.72
+     - 205.00
+     - 204.46
+     - 193.57
+   * - ``lnic_time_slots``
+     - core_clk
+     - 93.41
+     - 904.98
+     - 1078.75
+     - 786.16
+   * - ``lnic_reg_bridge``
+     - clk
+     - 93.41
+     - 196.43
+     - 218.96
+     - 208.42
+   * - ``lnic_reg_bridge``
+     - far_clk
+     - 166.72
+     - 354.86
+     - 396.04
+     - 316.36
+
 Block RAM output registers
 --------------------------
 
