@@ -312,8 +312,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - at most MAX passes of the named check
    * - ``check_event_order``
      - 1 checks every event against the completions in host memory
-   * - ``check_rx_timestamps``
-     - 1 compares every receive stamp with the PTP time at the pins (below)
+   * - ``check_rx_timestamps FLAG [SKEW]``
+     - 1 compares every receive stamp with the PTP time at the pins (below); SKEW in ns moves the expected time, to plant a latency fault
    * - ``tx_special_lengths``
      - descriptor lengths (0 to 65,535) taken in turn by every ``tx_bad_length_every``-th descriptor in place of 13 and 1,519. A legal length gets a buffer of that length.
    * - ``tx_checksum_every``
@@ -649,6 +649,11 @@ The result column of the table below gives the run that added or last changed ea
      - every receive stamp within 4 ns of the time at the pins, runts counted in RX_DROP_FCS
      - DR21
      - pass, 1,130 checks, 240 stamps judged, error -3.97 to +3.99 ns, the frame that ended just before the clock stop delivered
+   * - ``dr21_timestamp_planted``
+     - as ``dr21_rx_timestamps`` with the expected stamps moved by 8 ns
+     - the timestamp check fails
+     -
+     - pass, the check reported the first stamp of port 0 at -8.00 ns
    * - ``dr23_lock_loss_gates``
      - Ethernet PLL lock loss for 5 us while port 0 runs two 20 us slots, port 1 without a schedule, the time set again 50 us later
      - PTP time invalid and ERROR_STATUS bit5 after the loss, the error interrupt, no frame of port 0 started at the pins before the new time is sent, time valid and port 0 sending again after it
@@ -755,6 +760,10 @@ The run prints the link use toward and from the host while traffic runs, counted
      - 1,129
      - 0
      - pass
+   * - ``dr21_timestamp_planted``
+     - 10
+     - 0
+     - pass (run after f271710 with the testbench change that adds the skew)
    * - ``dr23_gates_planted``
      - 208
      - 0

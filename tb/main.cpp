@@ -132,6 +132,7 @@ class Testbench {
       }
     };
     checker_.check_rx_timestamps = scenario.check_rx_timestamps;
+    checker_.rx_timestamp_skew_ns = scenario.rx_timestamp_skew_ns;
     checker_.rx_delimiter_time = [this](int port, int sequence) -> uint64_t {
       // The first delimiter nibble is sampled on the RXC edge of the eighth wire byte
       const std::vector<uint64_t> &times = phys_[port]->start_times;

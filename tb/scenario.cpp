@@ -256,8 +256,10 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       good = pair(scenario.rx_offset_port, scenario.rx_offset) && scenario.rx_offset_port >= 0 &&
              scenario.rx_offset_port < 6 && scenario.rx_offset >= 0 && scenario.rx_offset <= 1023;
     } else if (key == "check_rx_timestamps") {
-      int flag = 0;
-      good = integer(flag);
+      // check_rx_timestamps FLAG [SKEW_NS]: a skew moves the expected time, to plant a latency fault
+      double flag = 0;
+      good = (rest.size() == 1 || rest.size() == 2) && number_at(0, flag) &&
+             (rest.size() == 1 || number_at(1, scenario.rx_timestamp_skew_ns));
       scenario.check_rx_timestamps = flag != 0;
     } else if (key == "repair_bound_cycles") {
       good = integer(scenario.repair_bound_cycles) && scenario.repair_bound_cycles > 0;

@@ -71,6 +71,7 @@ struct Scenario {
   int rx_offset_port = -1;              // port whose RX_QUEUE_OFFSET is set apart
   int rx_offset = 0;
   bool check_rx_timestamps = false;     // receive stamps against the PTP time at the pins
+  double rx_timestamp_skew_ns = 0;      // added to the expected receive stamp
 
   int tx_pace_min = 0;  // host cycles from one doorbell of a queue to its next, swept
   int tx_pace_max = 0;

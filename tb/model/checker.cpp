@@ -575,7 +575,7 @@ void Checker::check_rx_timestamp(const RxExpect &item, uint32_t timestamp) {
   }
 
   // Compare the 32-bit stamp with the time at the pins, modulo 2^32
-  double error = static_cast<double>(timestamp) - std::fmod(at_pins, 4294967296.0);
+  double error = static_cast<double>(timestamp) - std::fmod(at_pins + rx_timestamp_skew_ns, 4294967296.0);
   if (error > 2147483648.0) error -= 4294967296.0;
   if (error < -2147483648.0) error += 4294967296.0;
   rx_stamp_low_ = std::min(rx_stamp_low_, error);
