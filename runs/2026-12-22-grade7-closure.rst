@@ -63,7 +63,115 @@ Fixes for the second round
 
 The counter bank now takes each count one slot earlier and registers the table read once more, which the output-register pass moves into the RAM (109.8 MHz out of context at grade 7, 101.4 before). ``flow/ebr_hold.py`` puts a LUT between a flop and each DIB, CSA, CSB or WEB pin it drives, whose hold the check's 0.3 ns skew allowance makes unsafe. The fixes committed after ab69ff0 (the DMA reset and accept, the counter select, the MAC core ports, the link state flags and record engine, the link physical layer's reset copies, the receive FIFO across an eth_rx reset, the parked-frame order after a lock loss, the empty-receive-queue drop and the DMA write grant) get their first whole-design check in this round.
 
-FINAL_ROUND
+Second round, f271710
+---------------------
+
+``f271710`` freezes the RTL. Its netlist (``flow/synth.sh``, 356 s) has 47,653 LUT4, 3,945 CCU2C, 1,185 DPR16X4, 46,520 flops and 191 block RAMs; 33 read ports use the output register and 929 LUTs buffer block-RAM data inputs. nextpnr packs it into 66,509 of 83,640 LUT sites (79 %, 76 % for ab69ff0). All eight routes, four seeds at each grade, ran side by side with the committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router1, s
+     - core (70)
+     - eth_tx (125)
+     - link_rx
+     - link_tx
+     - slowest RGMII receive
+     - Hold
+     - Crossings
+   * - grade 8, seed 1
+     - still routing, 77,722 overused arcs after 6,445 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade 8, seed 2
+     - still routing, 75,922 overused arcs after 6,366 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade 8, seed 3
+     - still routing, 132,713 overused arcs after 6,378 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade 8, seed 4
+     - still routing, 53,688 overused arcs after 6,372 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade 7, seed 1
+     - still routing, 56,379 overused arcs after 6,293 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade 7, seed 2
+     - still routing, 26,647 overused arcs after 6,384 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade 7, seed 3
+     - still routing, 70,607 overused arcs after 6,485 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade 7, seed 4
+     - 5,556
+     - 70.89
+     - 123.81 (miss)
+     - 217.11
+     - 232.02
+     - 147.43
+     - 125,880 pass
+     - 1,354 pass
+
+Grade 7, seed 4, is the first route of the frozen RTL to finish. The core meets 70 MHz (70.89) with every receive clock and both link clocks, hold passes on all 125,880 inputs, so the hold buffers removed the flop-to-DIB misses, and all 1,354 crossings and 64 Gray buses pass. eth_tx misses by 1.0 % on one path in port 1's MAC transmitter, whose status logic the placer split with a 3.97 ns hop:
+
+::
+
+   Info:   clk-to-q  0.46  0.46 Source port[1].mac.tx.status_TRELLIS_FF_Q_CE_LUT4_Z_A_LUT4_D_Z_TRELLIS_FF_Q
+   Info:    routing  3.97  4.43 Net port[1].mac.tx.status_TRELLIS_FF_Q_CE_LUT4_Z_A_LUT4_D_Z[0]
+   ERROR: Max frequency for clock '$glbnet$eth_tx_clk': 123.81 MHz (FAIL at 125.00 MHz)
+
+The other seven routes converged far more slowly than those of ab69ff0: after more than 5,000 s of router1 they still had tens of thousands of overused arcs, where every route of ab69ff0 had finished within 3,900 s. The netlist grew by 2,635 LUT sites between the two, 929 of them hold buffers, and the rest the registered ports, slices and fetch and drop logic of the later fixes. Routes that had not finished when the work had to land are given with their overused arcs and were stopped by the landing.
+
+What this leaves
+----------------
+
+Three different attempts were made at grade 7: the register and pipeline fixes of the units named by the routes (ab69ff0, then f271710), the output-register and hold-buffer passes in the flow, and a placement change (regions in both placers, then the heap placer without regions). The core met 70 MHz at grade 7 on seed 1 of ab69ff0 and seed 4 of f271710, and eth_tx on every finished grade-7 route but seed 4 of f271710 and seed 2 of 8742164, but no commit has yet closed every clock at grade 7 on the committed seed and one other. The remaining misses are single paths stretched across the die (port 1's MAC transmitter at grade 7), and the routing time of the 79 % netlist. Grade 8 met every clock with 10 % in hand on seed 3 of ab69ff0; the grade-8 routes of f271710 had not finished.
+
+.. image:: 2026-12-22-placement-f271710-g7-s4-routed.png
+
+.. image:: 2026-12-22-placement-ab69ff0-g8-s3-routed.png
+
 
 Placer comparison
 -----------------

@@ -10,7 +10,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`. The registe
 make ci
 ```
 
-This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. Synthesis takes 9 to 10 minutes of the run on this machine; one early netlist took 57 minutes in ABC9.
+This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `cb0d4f7` with an empty HOME, `.ci/run` took 380 s; one early netlist took 57 minutes in ABC9.
 
 Other targets:
 
@@ -24,20 +24,22 @@ Other targets:
 
 ## Status
 
-Unit and top-level test figures come from commits `74c24f7` and `8742164`, which gave the same check counts in every case. Grade-8 closure comes from commit `8742164` (`runs/2026-12-21-grade8-closed-8742164-s3.rst`), the earlier routes from `ea4a620` and `74c24f7`, and the first grade-7 route from `74c24f7`. Each figure names its run record in `runs/`.
+The RTL was frozen at commit `f271710`, whose netlist was placed and routed on four seeds at each grade (`runs/2026-12-22-grade7-closure.rst`). The later commits change only documents, records, the testbench and the gate-level flow's copy of the netlist. Top-level and unit figures come from `f271710`; the release checks (coverage, gate-level smoke test, four-state run) were run as stated in `runs/2026-12-22-release-checks.rst`. Each figure names its run record in `runs/`.
 
 Met:
 
 - Every unit of the plan is built at full size: link physical layer with training, link and transaction layers with replay and credits, DMA with unaligned steering and 32 KB buffers per direction, the five queue managers with SECDED and the six-deep bypass, descriptor fetch, completion and event writers, six schedulers, six transmit and six receive engines with checksum and Toeplitz hash, six RGMII MACs, PTP clock, time-slot gates, register bridges, MDIO, one counter bank and the register decoder.
-- Every clock is met at grade 8 on two seeds, with the full LPF and no allow-fail or allow-unconstrained option. The netlist of `8742164` fills 61,625 of 83,640 LUT sites (74 %), 43,228 flops and 197 of 208 block RAMs. On seed 3, the committed seed, the core reaches 74.83 MHz (70), eth_tx 131.10 (125), link_rx 249.38 and link_tx 244.62 (140.02) and the slowest RGMII receive clock 158.50 (125); on seed 4 the core reaches 78.11, eth_tx 148.37, link_rx 164.18, link_tx 232.50 and the slowest receive clock 140.94 MHz. Router1 took 1,937 and 2,468 s. The routed configuration of seed 3 packs with `ecppack`.
-- No hold miss and every crossing classified and within its bound on both closing seeds: `flow/check_hold.py` judged 119,902 register inputs (worst slack 0.027 ns) and `flow/check_crossings.py` passed all 1,341 crossings and 64 Gray buses. The first route had failed 148 crossings in the link physical layer (`runs/2026-12-21-second-route-74c24f7.rst`).
-- Every top-level case outside the two full-length runs passes at the pins: smoke, ci_short, stalls, link_errors, retrain, link_down, cold_restart, rx_clock_stop, phy_drift, reset_eth_tx, reset_eth_rx, warm_replay_once, quiesce_parked, parked_order, dr1_qm_pairs, dr3_doorbell_after_drain, dr4_arm_race, dr6_ring_end, dr7_ring_full, dr9_reconfigure, dr11_reset_mid_traffic, dr16_header_flips and four link counterexamples (26 cases).
-- Receive keeps line rate with no drop at 512 bytes (full_512), 512 to 1,518 bytes (full_mixed) and 1,518 bytes (full_1518). full_64 transmits 1.012 to 1.013 M frames/s per port and receives 0.996 to 0.998 M with the PHYs at line rate.
-- Lint, the pin plan, every unit suite (10 suites), synthesis, pack and the planted faults pass in `make ci`, which took 354 s with an empty HOME on a clean clone of `1c94def`.
-- Both Murphi models pass under `make model` on `74c24f7` (link protocol 2,182,396 states in 105 s, queue-manager pipeline 1,323,384 states in 50 s).
-- Out of context at grade 8 on two seeds every core unit reaches a third above 70 MHz, among them the host link (100.83 and 102.72 MHz), transmit engine (112.93 and 113.56), completion writer (107.96 and 106.66) and queue managers (98.05 and 101.21), and the MAC's eth_tx side reaches 189.9 and 184.4 MHz against 166.7.
-- The three release checks of the testbench were run on the whole design (Verification, section Release checks). The 50 top-level cases cover 96.1 % of the RTL's line points, merged. `smoke` passes on the synthesized netlist with the same 310 checks as on the RTL, with the project's own block RAM model. The four-state run shows no unknown output or handshake after reset.
-- `flow/placed_paths.py` gives the failing paths of a placed netlist within 1.2 % of nextpnr's own estimate, and `flow/unit_usage.py` counts a netlist's cells per unit beside the plan's estimates (`doc/signoff.rst`).
+- Grade 8 met every clock, hold and crossing on seed 3 of `ab69ff0`, with 10.4 % in hand on the core (77.29 MHz) and 14.4 % on eth_tx (143.02 MHz), link_rx 201.73 and link_tx 271.81 MHz, the slowest receive clock 159.72 MHz, 121,925 register inputs without a hold miss and 1,342 crossings within their bounds (`runs/2026-12-22-grade7-closure.rst`). `8742164` had met every clock at grade 8 on seeds 3 and 4 (`runs/2026-12-21-grade8-closed-8742164-s3.rst`). No allow-fail or allow-unconstrained option is used.
+- At grade 7 the core met 70 MHz on seed 1 of `ab69ff0` (71.75 MHz, with every other clock) and on seed 4 of `f271710` (70.89 MHz, with the link and receive clocks, hold on all 125,880 inputs and all 1,354 crossings); the 140 MHz link domains met on every grade-7 route with 26 % or more in hand. Grade 7 is not yet closed, see the known issues.
+- The netlist of `f271710` has 47,653 LUT4, 3,945 CCU2C, 1,185 DPR16X4, 46,520 flops and 191 of 208 block RAMs. 33 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), and 929 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`, `doc/signoff.rst`).
+- 48 of the 50 top-level cases pass at the pins on `f271710` (`doc/verification.rst`, table "Top-level cases on f271710"), among them a case for every reset of the clock and reset plan with an access after it, review cases DR1, DR3, DR4, DR6, DR7, DR9, DR11, DR16, DR17, DR19, DR21, DR23, DR24 and DR25, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), and the statistics counters of every port compared with the model in every case.
+- Line rate with no drop in both directions at 512 bytes (full_512, 234,962 frames/s per port), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518, 81,274 frames/s). Link use toward the host is 87.0, 84.1 and 82.5 %. full_64 transmits 1.014 to 1.017 M frames/s per port.
+- Doorbells and arms are taken at one per two core cycles, and reset_eth_tx_5us passes with a 5 us lock loss.
+- Every unit suite passes (`tests/run_unit.sh`, 11 suites), and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`); `make ci` passed in 380 s on a clean clone of `cb0d4f7` with an empty HOME.
+- The release checks on `f271710`: the 50 top-level cases cover 5,787 of 6,019 RTL line points (96.1 %), merged, above the 90 % target; `smoke` passes on the synthesized netlist with the same 310 checks as on the RTL, with the project's block-RAM model (`sim/ecp5/DP16KD.v`); and the four-state run in Icarus shows no unknown output or handshake after reset (48 checks). The coverage stage still fails, see the known issues.
+- Both Murphi models pass under `make model`: the link protocol with the new replay timer rule (2,280,308 states in 177 s), the queue-manager pipeline unchanged (1,323,384 states in 46 s).
+- Out of context at grade 7 on seeds 1 to 3 every core unit reaches 93.4 MHz (the host link is the thinnest at 93.64 MHz), every eth_rx side 166.7 MHz and the time-slot unit's eth_tx side 204 to 205 MHz (`doc/signoff.rst`, Out-of-context timing); the MAC's eth_tx side misses, see the known issues.
+- The interface timing budgets (`doc/io_budget.rst`), the floorplan (`doc/floorplan.rst`), the pin and bank plan (`doc/pins.rst`), the clock and reset plan (`doc/clocks.rst`) and the interface chapter (`doc/interface.rst`) are written for hand-off.
 
 Open: see the known issues.
 
@@ -45,25 +47,27 @@ Open: see the known issues.
 
 | Issue | Reason |
 |---|---|
-| Grade-8 closure is thin and seed-dependent | Seeds 3 and 4 of `8742164` meet every clock, by 4.9 % on eth_tx and 6.9 % on the core for seed 3. Seed 2 misses the core by 1.0 % (69.29 MHz) on one endpoint, the core side of port 1's MAC result FIFO (a LUT-RAM read into a compare), with every other clock met; seed 1 had not finished routing at the landing (45,937 arcs left after 3,130 s). On `74c24f7` single paths that the placer stretched across the die missed on every seed: port 1's receive clock at 115.11 MHz on seed 1 (the receive FIFO's write-side level through a carry chain), the core at 69.11 and 68.59 MHz on seeds 2 and 3. |
-| Timing not met at grade 7 | The first grade-7 route (`74c24f7`, seed 1, 4,338 s of router1) reaches 62.07 MHz core, 107.63 MHz eth_tx and 112.89 MHz on port 3's receive clock; link_rx (223.21 MHz), link_tx (202.59) and the other receive clocks meet their targets, hold and crossings pass (`runs/2026-12-21-second-route-74c24f7.rst`). |
-| 64-byte receive rate just below 1 M frames/s | full_64 receives 0.996 to 0.998 M frames/s per port with the PHYs at line rate and drops 203 to 209 of 2,400 frames per port for want of buffer space. A receive engine gets at most four descriptors per fetch round trip of about 280 core cycles, of which the host read takes 247. Transmit reaches 1.012 to 1.013 M frames/s. |
-| Transmit line rate missed by one byte time per frame | The MAC transmitter keeps 13 idle bytes between frames. full_512 sends 234,522 frames/s per port against 234,962, full_1518 81,222 against 81,274, and full_mixed 0.99902 to 0.99905 of line rate. Receive keeps line rate with no drop in all three. |
-| The MACs', transmit engines' and decoder's earlier register stages stay reverted | They made the 83 % netlist impossible to legalise (`runs/2026-12-21-legalise-final-registers.rst`). The MAC transmit path and the decoder ports were registered again in smaller form in this landing; the MAC's `tx_ready` toward the engine was not re-measured. |
-| Some ports may still reach a flop through more than two LUT levels | Not re-measured after this landing's changes. Listed before: the MAC's `tx_ready`, the queue-manager answers, the event writer's `err_ready`, `aev_ready` and `cev_ready`, the receive engine's `rx_ready` into the MAC and the scheduler's `qm_req_valid`. |
-| Deep paths left inside units | Out of context the host link still has up to 9 LUT levels behind its cold-restart copies and 8 in the transmitter's `send_seq` select; the completion writer has 10 and 11 levels from its slot state and enqueue choice. None failed in the routed run of `ea4a620`, but each is a candidate for the next worst path. |
-| Units above the plan's estimates | By `flow/unit_usage.py` on `74c24f7`: transmit and receive engines about 14,500 LUT sites against 6,000, host link and physical layer about 8,800 against 4,000, queue managers about 9,500 against 8,000. The whole design uses 58,773 LUT sites against the plan's 47,500 LUTs. |
-| dr1_qm_pairs reaches the event-queue gaps thinly | With 800 frames each way the event queue sees one pair at gaps 0 and 1. With 400 it saw none at gap 1 after the logic cuts. |
-| The register decoder takes one access every 13 core cycles | 5.4 M accesses/s, below the 6 M doorbells/s of the 64-byte worst pattern on six ports; that pattern has not been run. |
-| A lost packet header can take about 38 us to repair | The receiver sends one negative acknowledge and then waits for the sender's replay timer, which restarts with every packet sent, so a sender with an open window keeps sending before it replays. dr16_header_flips passes only because the driver no longer counts that wait as lost receive frames. |
+| Grade 7 not closed on the committed seed and one other | Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures: `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers of `f271710` removed; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter that the placer split with a 3.97 ns hop; `ab69ff0` seed 3 missed the core at 66.85 MHz on the counter bank's table read, since registered. The other grade-7 routes of `f271710` at the landing: seed 1 still routing (56,379 overused arcs after 6,293 s); seed 2 still routing (26,647 overused arcs after 6,384 s); seed 3 still routing (70,607 overused arcs after 6,485 s). |
+| Grade 8 of the frozen RTL not shown | The four grade-8 routes of `f271710` had not finished when the work landed (seed 1 77,722 overused arcs after 6,445 s; seed 2 75,922 overused arcs after 6,366 s; seed 3 132,713 overused arcs after 6,378 s; seed 4 53,688 overused arcs after 6,372 s). The last grade-8 closure is of `ab69ff0`, whose RTL lacks the later fixes, so `make pnr` and the release's four seeds have not been shown on the landed commit. |
+| Routing time of the 79 % netlist | `f271710` packs into 66,509 of 83,640 LUT sites (79 %, against 76 % for `ab69ff0`), and router1 needed more than 5,000 s on most seeds without finishing, where `ab69ff0` finished within 3,900 s. 929 of the added LUT sites are hold buffers. |
+| 64-byte receive rate just below 1 M frames/s | full_64 receives 0.997 to 0.999 M frames/s per port on `f271710` with the PHYs at line rate, and drops frames for want of buffer space; the link toward the host is busy 96.1 % of flit times. Two descriptor fetches per engine raised transmit to 1.025 M but lowered the slowest receive port to 0.972 M, and a 32-entry receive frame table with them passed full_64 but reached only 86.2 MHz out of context at grade 7, so neither was taken (`doc/transmit.rst`, Sharing the link toward the host). |
+| dr8_stalled_consumers fails on one empty ring | The stalled completion and event queues overflow as specified, CPL_DROPS and EVENT_DROPS match the model and every other queue moves, but port 4 loses 1 to 5 frames of its other receive queue while the last descriptors of the empty queue are being fetched, before its first empty answer, because the engine has one descriptor request outstanding (5 on `f271710`). |
+| The coverage stage fails on its failing cases | The top-level cases cover 96.1 % of the RTL's line points on `f271710`, merged, above the 90 % target, but the stage also requires every case to pass, and full_64 and dr8_stalled_consumers fail. |
+| Ports that still reach a flop through more than two LUT levels | The queue managers' request-ready outputs pass 3 to 7 LUT levels (a registered grant broke the exact-cycle presentation of the DR1 sweep and was reverted), the DMA's `tx_read_valid` and `desc_read_valid` more than two, and the host link's `sw_valid` and `irq_valid` 5, `rd_req_valid` and `wr_valid` 4 and `reg_rsp_valid` 8 (registering it lowered full_64 by 0.2 to 0.7 %). |
+| Deep paths left inside units | The host link's state logic is 7 LUT levels deep against the 2 or 3 aimed at, and the completion writer has 9 levels into `hold_queue`. The counter bank's counter RAM still feeds its 32-bit adder without an output register. |
+| The MAC's eth_tx side misses its out-of-context target at grade 7 | 162.3 to 164.5 MHz against 166.7 on seeds 1 to 3 of `f271710`: the transmit data FIFO is an asynchronous 36-bit block RAM, whose read costs 5.03 ns at grade 7. The output-register pass takes only 36-bit RAMs whose two ports share one clock, so this read keeps its fabric register. |
+| Floorplan regions not used | The static placer honours a region but never finished strict legalisation with the whole floorplan, and the heap placer found no legal placement with it (`doc/floorplan.rst`), so both grades place without regions. |
+| Units above the plan's estimates | By `flow/unit_usage.py` on `f271710`: transmit and receive engines 15,984 LUT sites against 6,000, host link and physical layer 9,290 against 4,000, queue managers 10,272 against 8,000. The script counts 63,582 LUT sites for the whole design, and nextpnr packs it into 66,509 (79 %), against the plan's 47,500 LUTs. |
+| Hold sign-off rests on an assumed skew | `flow/check_hold.py` allows an assumed 0.3 ns of clock skew, and the hold buffers are placed by the same figure; no data-sheet skew figure was found. |
+| The interface budgets use assumed device figures | The data sheet's DDR switching characteristics and DELAYF step were not found in the material searched, so they and every host-bridge, PHY and board figure are marked assumed (`doc/io_budget.rst`). The budgets are worked from `8742164`, seed 3, at both grades; `f271710` was not budgeted, because none of its routes had finished. RX_DELAY differs between the grades (port 5: 49 at grade 8, 60 at grade 7), so the driver must write the setting of the loaded bitstream's grade. |
+| The hold-buffer nets carry their buffer's name | `flow/ebr_hold.py` names each buffer's output net like the buffer. nextpnr accepts it, but Yosys's `read_json` refuses it, so the gate-level flow renames those nets in its copy of the netlist. The routed netlist of `f271710` was left as it is so that its routes stay reproducible. |
 | A resend-marked frame can hold other sets' frames | The MAC keeps a resend-marked frame of a closed set at the head of its FIFO for up to 12.3 us, and frames of other sets behind it wait with it, once per closed period. |
-| A quiesced queue may still have a completion write in flight | The completion writer signals COMPLETE once its write has left its own output register. The write can still wait in the event writer or behind posted credit, so a STATUS read that shows quiesced can reach the host before it. Found by reading; no case exercises it. |
-| The header-CRC planted fault of the link suite is caught on one seed | After the register-record FIFO moved into block RAM, only seed 2 of seeds 1 to 4 catches it, so the header-flip unit test is a thin detector. |
-| reset_eth_tx uses a 20 us lock loss | With 5 us the driver's re-arm writes after the first error completions fill the register bus at the end of the reset, and no access lands within the 40-cycle goal. |
-| Link training takes about 180 us | The trainer now centres one lane at a time, which adds about 30 us; the retrain timeout is 468 us. Out of context at grade 7 with router2 the trainer's link_rx side missed 187 MHz on three seeds (176.5 to 180.2 MHz). |
-| The coverage stage fails on its failing cases | The 50 top-level cases cover 96.1 % of the RTL's line points, merged, above the 90 % target, but the stage also requires every case to pass, and full_64 (receive rate, above) and dr8_stalled_consumers (10 frames of port 4 lost, RX_DROP_QUEUE short) fail (Verification, section Release checks). |
-| 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 11 block RAMs are spare. |
-| Cold restart completes reads with ST_LINK_DOWN | The link layer pulses link_down on a cold restart, so outstanding reads end with ST_LINK_DOWN rather than the chapter's ST_CANCELLED (`doc/link_layer.rst`, Implementation). |
-| The completion RAMs rely on no_rw_check | The descriptor store and completion RAM drop Yosys's collision bypass on the reasoning that no read meets a write to the same word; simulation does not model the collision, so this is reasoned, not tested. |
+| dr1_qm_pairs reaches the event-queue gaps thinly | With 800 frames each way the event queue sees one pair at gaps 0 and 1. |
+| Checks not yet seen to fail on bad input | Two checks of dr8: an entry dropped only on a full queue, and no write into an unreturned slot. |
+| Behaviours of the register map that may surprise | Port offset 0x244 is routed to the eth_tx bridge and answered only by its time-out; a completion queue TARGET of 256 to 511 names event-queue entries without a register window, so their events are dropped; a write to a counter word acts as a read (`doc/interface.rst`). |
+| PHY reset pulse of 936 us | The PHYs' own minimum is an assumed figure; a PHY that needs longer is not reset properly at power-up. |
+| Parts of the DP16KD model untested | CSDECODE other than 0b000, narrow widths mixed with another width and RST with the output register are not produced by Yosys and were not exercised. The model takes the 36-bit mode's output registers as clocked by port B's clock, which no silicon result confirms. |
+| 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 17 block RAMs are spare. |
+| Link training takes about 180 us | The trainer centres one lane at a time; the retrain timeout is 468 us. |
 | Murphi models are cut down | The link model has one flit in flight each way and at most two faults; the queue-manager model tracks one queue in full. Each chapter says what is left out. |
-| CI time depends on synthesis | Synthesis took 345 to 701 s of a CI run in this landing, but ABC9 took 57 minutes once on an early netlist, which would put CI well above its 20-minute aim. |
+| CI time depends on synthesis | Synthesis took 356 to 378 s in this landing's runs, but ABC9 took 57 minutes once on an early netlist, which would put CI well above its 20-minute aim. |
