@@ -81,7 +81,7 @@ Second round, f271710
      - Hold
      - Crossings
    * - grade 8, seed 1
-     - still routing, 77,722 overused arcs after 6,445 s
+     - still routing, 73,583 overused arcs after 7,385 s
      -
      -
      -
@@ -90,7 +90,7 @@ Second round, f271710
      -
      -
    * - grade 8, seed 2
-     - still routing, 75,922 overused arcs after 6,366 s
+     - still routing, 68,269 overused arcs after 7,316 s
      -
      -
      -
@@ -99,7 +99,7 @@ Second round, f271710
      -
      -
    * - grade 8, seed 3
-     - still routing, 132,713 overused arcs after 6,378 s
+     - still routing, 126,332 overused arcs after 7,234 s
      -
      -
      -
@@ -108,7 +108,7 @@ Second round, f271710
      -
      -
    * - grade 8, seed 4
-     - still routing, 53,688 overused arcs after 6,372 s
+     - still routing, 48,378 overused arcs after 7,324 s
      -
      -
      -
@@ -117,7 +117,7 @@ Second round, f271710
      -
      -
    * - grade 7, seed 1
-     - still routing, 56,379 overused arcs after 6,293 s
+     - still routing, 50,538 overused arcs after 7,333 s
      -
      -
      -
@@ -126,7 +126,7 @@ Second round, f271710
      -
      -
    * - grade 7, seed 2
-     - still routing, 26,647 overused arcs after 6,384 s
+     - still routing, 19,902 overused arcs after 7,321 s
      -
      -
      -
@@ -135,7 +135,7 @@ Second round, f271710
      -
      -
    * - grade 7, seed 3
-     - still routing, 70,607 overused arcs after 6,485 s
+     - still routing, 63,004 overused arcs after 7,329 s
      -
      -
      -

@@ -47,8 +47,8 @@ Open: see the known issues.
 
 | Issue | Reason |
 |---|---|
-| Grade 7 not closed on the committed seed and one other | Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures: `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers of `f271710` removed; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter that the placer split with a 3.97 ns hop; `ab69ff0` seed 3 missed the core at 66.85 MHz on the counter bank's table read, since registered. The other grade-7 routes of `f271710` at the landing: seed 1 still routing (56,379 overused arcs after 6,293 s); seed 2 still routing (26,647 overused arcs after 6,384 s); seed 3 still routing (70,607 overused arcs after 6,485 s). |
-| Grade 8 of the frozen RTL not shown | The four grade-8 routes of `f271710` had not finished when the work landed (seed 1 77,722 overused arcs after 6,445 s; seed 2 75,922 overused arcs after 6,366 s; seed 3 132,713 overused arcs after 6,378 s; seed 4 53,688 overused arcs after 6,372 s). The last grade-8 closure is of `ab69ff0`, whose RTL lacks the later fixes, so `make pnr` and the release's four seeds have not been shown on the landed commit. |
+| Grade 7 not closed on the committed seed and one other | Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures: `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers of `f271710` removed; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter that the placer split with a 3.97 ns hop; `ab69ff0` seed 3 missed the core at 66.85 MHz on the counter bank's table read, since registered. The other grade-7 routes of `f271710` at the landing: seed 1 still routing (50,538 overused arcs after 7,333 s); seed 2 still routing (19,902 overused arcs after 7,321 s); seed 3 still routing (63,004 overused arcs after 7,329 s). |
+| Grade 8 of the frozen RTL not shown | The four grade-8 routes of `f271710` had not finished when the work landed (seed 1 73,583 overused arcs after 7,385 s; seed 2 68,269 overused arcs after 7,316 s; seed 3 126,332 overused arcs after 7,234 s; seed 4 48,378 overused arcs after 7,324 s). The last grade-8 closure is of `ab69ff0`, whose RTL lacks the later fixes, so `make pnr` and the release's four seeds have not been shown on the landed commit. |
 | Routing time of the 79 % netlist | `f271710` packs into 66,509 of 83,640 LUT sites (79 %, against 76 % for `ab69ff0`), and router1 needed more than 5,000 s on most seeds without finishing, where `ab69ff0` finished within 3,900 s. 929 of the added LUT sites are hold buffers. |
 | 64-byte receive rate just below 1 M frames/s | full_64 receives 0.997 to 0.999 M frames/s per port on `f271710` with the PHYs at line rate, and drops frames for want of buffer space; the link toward the host is busy 96.1 % of flit times. Two descriptor fetches per engine raised transmit to 1.025 M but lowered the slowest receive port to 0.972 M, and a 32-entry receive frame table with them passed full_64 but reached only 86.2 MHz out of context at grade 7, so neither was taken (`doc/transmit.rst`, Sharing the link toward the host). |
 | dr8_stalled_consumers fails on one empty ring | The stalled completion and event queues overflow as specified, CPL_DROPS and EVENT_DROPS match the model and every other queue moves, but port 4 loses 1 to 5 frames of its other receive queue while the last descriptors of the empty queue are being fetched, before its first empty answer, because the engine has one descriptor request outstanding (5 on `f271710`). |
