@@ -82,7 +82,9 @@ must pass the same number of them.
 ================  ============================================  ==============================================
 Reset             Asserted by                                   Effect of this reset alone
 ================  ============================================  ==============================================
-rst_n (core)      board reset, link PLL lock lost               full reset of the front end
+rst_n (core)      board reset, link PLL lock lost               full reset of the front end. A frame on the
+                                                                wire is cut without TX_ER, so the PHY's far
+                                                                end drops it by its FCS.
 eth_tx_rst_n      core reset, Ethernet PLL lock lost            MAC transmitters, PTP clock and gates stop
 link_tx_rst_n     core reset, transmit gearing sequence         transmit FIFO emptied on both sides, transmit
                                                                 feed restarts with training, link_tx_restart
@@ -147,11 +149,11 @@ bounds that ``flow/check_crossings.py`` applies to the routed design.
 =======================================================  ================  =========================  ==========  ============
 Source register                                          Destination       Synchronizer               Bound (ns)  Bit spread
 =======================================================  ================  =========================  ==========  ============
-``tx_fifo.wr_pointer_gray`` (core)                       link_tx           Gray, two flops            7.14        13.79
-``tx_fifo.rd_pointer_gray`` (link_tx)                    core              Gray, two flops            14.29       6.64
+``tx_fifo.wr_pointer_gray`` (core)                       link_tx           Gray, two flops            7.14        13.29
+``tx_fifo.rd_pointer_gray`` (link_tx)                    core              Gray, two flops            14.29       6.14
 ``tx_fifo.memory`` (core)                                link_tx           held by the Gray pointers  7.14
-``rx_fifo.wr_pointer_gray`` (link_rx)                    core              Gray, two flops            14.29       6.64
-``rx_fifo.rd_pointer_gray`` (core)                       link_rx           Gray, two flops            7.14        13.79
+``rx_fifo.wr_pointer_gray`` (link_rx)                    core              Gray, two flops            14.29       6.14
+``rx_fifo.rd_pointer_gray`` (core)                       link_rx           Gray, two flops            7.14        13.29
 ``rx_fifo.memory`` (link_rx)                             core              held by the Gray pointers  14.29
 ``measure_crossing`` request and acknowledge             link_rx and core  handshake bits, two flops  7.14
 ``result_crossing.held_data`` (link_rx, 2 bits)          core              handshake                  14.29

@@ -155,7 +155,7 @@ Global registers
      - ERROR_STATUS
      - RW1C
      - 0
-     - bit0 ECC single-bit error corrected, bit1 ECC double-bit error (entry poisoned), bit2 a completion dropped (full, disabled or poisoned completion queue) or an event dropped (full event queue), bit3 doorbell refused, bit4 host link went down, bit5 Ethernet PLL lost lock. Writing 1 clears a bit. A bit that goes from 0 to 1 sends one interrupt with ERROR_VECTOR.
+     - bit0 ECC single-bit error corrected, bit1 ECC double-bit error (entry poisoned), bit2 a completion dropped (full, disabled or poisoned completion queue) or an event dropped (full event queue), bit3 doorbell refused, bit4 host link went down, bit5 Ethernet PLL lost lock. Writing 1 clears a bit. A bit that goes from 0 to 1 sends one interrupt with ERROR_VECTOR. An error interrupt that is still waiting when a cold restart comes is discarded, and its bit stays set. Read ERROR_STATUS after every cold restart.
    * - 0x0014
      - ERROR_QUEUE
      - RO
@@ -180,12 +180,12 @@ Global registers
      - LINK_CRC_ERRORS
      - RO
      - 0
-     - packets and control flits received with a CRC error
+     - packets and control flits received with a CRC error. After a header CRC error each following flit is judged as a flit of its own, so one damaged packet can count once for each of its flits.
    * - 0x0028
      - LINK_REPLAYS
      - RO
      - 0
-     - replays started by this end
+     - replays started by a nak or the replay timer, the four that start a retrain included. The resend of a warm restart is not counted.
    * - 0x002C
      - LINK_RETRAINS
      - RO
@@ -260,7 +260,7 @@ Port p (0 to 5) has a 4 KB window at 0x010000 + 0x1000 * p.
      - MAC_CONTROL
      - RW
      - 0
-     - bit0 transmit enable, bit1 receive enable
+     - bit0 transmit enable, bit1 receive enable. The bit is taken at each frame's start-of-frame delimiter, so a frame that has started is received whole.
    * - 0x004
      - MAC_STATUS
      - RO
@@ -377,7 +377,7 @@ Each queue has a 32-byte window. Transmit queue q is at 0x100000 + 32q (q up to 
      - RO
      - bit0 enabled, bit1 quiesced (disabled and nothing outstanding), bit2 poisoned, bit3 overflowed (CQ, EQ), bit4 armed (CQ, EQ), [31:16] outstanding descriptors (TX, RX)
 
-All queue registers read zero after any reset. A read of a poisoned entry is answered with ST_POISONED and zero data, except STATUS, which reads 0x4. A queue stays poisoned until INIT rewrites it, and every operation on it other than INIT sets ERROR_STATUS bit1 and ERROR_QUEUE again. STATUS bit3 stays set until INIT.
+All queue registers read zero after any reset, except STATUS, which reads 0x2 (disabled and quiesced). A read of a poisoned entry is answered with ST_POISONED and zero data, except STATUS, which reads 0x4. A queue stays poisoned until INIT rewrites it, and every operation on it other than INIT sets ERROR_STATUS bit1 and ERROR_QUEUE again. STATUS bit3 stays set until INIT.
 
 Writes to a queue window are accepted or refused as follows. Pointers are 16 bits and compared modulo 65,536, and size is 2 to the power of log2 size.
 

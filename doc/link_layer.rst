@@ -215,6 +215,9 @@ wait for nothing at light load. A null record pads a packet to a whole record co
 
 A write address record and its data records, and a short read completion and its data
 records, always travel in the same packet.
+A short read completion always carries the data records that its length gives. With a
+status other than ST_OK its bytes are ignored, and any length (1, with one data record, is
+enough) completes the read.
 
 Sequence numbers, acks and naks
 -------------------------------
@@ -335,7 +338,8 @@ receiver sends a credit update within 32 cycles of freeing buffer space, and at 
 256 cycles while active. The FPGA grants unlimited completion credit, because the DMA engine
 reserves packet-buffer space before it issues a read, and sets the flag in bit 87 of its
 credit updates. The host bridge's buffer sizes are its own and are learned only from its
-limits.
+limits. The host bridge must advertise at least one largest packet in each class: 17 flits
+posted, 9 non-posted and 9 completion.
 
 Ordering
 --------

@@ -199,7 +199,7 @@ Receive timestamps
 
 At each delimiter the receiver counts a 6-bit sequence number and sends it to eth_tx through ``lnic_handshake``. In eth_tx the PTP time minus ``RX_STAMP_LATENCY`` (60 ns) is paired with the number and goes to the core through a 32-entry stamp FIFO. The end word carries the same number. The core side pairs them by number. It drops stamps older than the frame, gives a timestamp of 0 when the stamp is newer than the frame, and waits at most 16 cycles for a stamp that has not arrived yet. A dropped frame or a reset therefore never moves a stamp onto the wrong frame. The sequence number is reset only by the core reset, so numbers already in flight never match a frame after an eth_rx reset.
 
-The stamp is the PTP time at which the first nibble of the delimiter is sampled by the IDDRX1F, to within -4 ns and +4 ns. The spread of one eth_tx period comes from the synchronizer. The latency of 60 ns is measured in simulation with the cell models in ``sim/ecp5``, and it does not include the PHY or the board.
+The stamp is the PTP time at which the first nibble of the delimiter is sampled by the IDDRX1F, to within -4 ns and +4 ns of the PTP time interpolated between its 8 ns steps (the time to which the transmit stamps belong). The spread of one eth_tx period comes from the synchronizer. The latency of 60 ns is measured in simulation with the cell models in ``sim/ecp5``, and it does not include the PHY or the board.
 
 Resets and lost clocks
 ----------------------
@@ -220,7 +220,7 @@ The MAC expects its three resets from outside. The core side watches the receive
    * - eth_tx
      - Transmission stops. Every frame accepted and not yet reported returns with ``txd_status`` 2, in order, including a frame only partly accepted, whose remaining words are then taken and dropped. New frames are taken once eth_tx is out of reset. Stamps in flight are lost, so frames received meanwhile get a timestamp of 0. The PTP time becomes invalid.
    * - core
-     - everything
+     - Everything is cleared. A frame on the wire is cut without TX_ER, so the PHY's far end drops it by its FCS.
 
 A frame that was fully sent just before an eth_tx reset can still be reported with status 2, because its result was in the FIFO that the reset cleared.
 
@@ -420,7 +420,7 @@ A read of word ``read_index`` of port ``read_port`` (offset 0x100 + 4 ``read_ind
 Clock crossings
 ---------------
 
-Every crossing of these units is listed below, for each port where it applies. The bound is the largest routed delay allowed from the source register to the first destination flop. For a Gray pointer it is also the skew limit between its bits, so the bound is the shorter of the two periods. A held value in a handshake is sampled at least two destination cycles after it settles, so its bound is two destination periods.
+Every crossing of these units is listed below, for each port where it applies. The bound is the largest routed delay allowed from the source register to the first destination flop. It follows the rule of the clock and reset plan (Clock crossings), which also limits the spread of a Gray pointer's bits.
 
 .. list-table::
    :header-rows: 1
@@ -436,11 +436,11 @@ Every crossing of these units is listed below, for each port where it applies. T
    * - ``tx_data_fifo.rd_pointer_gray``, ``tx_info_fifo.rd_pointer_gray`` (eth_tx)
      - core
      - Gray pointer, two flops
-     - 8.0 ns
+     - 14.29 ns
    * - ``tx_done_fifo.wr_pointer_gray``, ``stamp_fifo.wr_pointer_gray`` (eth_tx)
      - core
      - Gray pointer, two flops
-     - 8.0 ns
+     - 14.29 ns
    * - ``tx_done_fifo.rd_pointer_gray``, ``stamp_fifo.rd_pointer_gray`` (core)
      - eth_tx
      - Gray pointer, two flops
@@ -448,7 +448,7 @@ Every crossing of these units is listed below, for each port where it applies. T
    * - ``rx_fifo.wr_pointer_gray`` (eth_rx)
      - core
      - Gray pointer, two flops
-     - 8.0 ns
+     - 14.29 ns
    * - ``rx_fifo.rd_pointer_gray`` (core)
      - eth_rx
      - Gray pointer, two flops
@@ -460,7 +460,7 @@ Every crossing of these units is listed below, for each port where it applies. T
    * - ``start_crossing.held_data`` (eth_rx)
      - eth_tx
      - held by the handshake
-     - 16.0 ns
+     - 8.0 ns
    * - ``start_crossing.acknowledge`` (eth_tx)
      - eth_rx
      - toggle, two flops
@@ -468,7 +468,7 @@ Every crossing of these units is listed below, for each port where it applies. T
    * - ``activity[2]`` (eth_rx)
      - core
      - level, two flops
-     - 8.0 ns
+     - 14.29 ns
    * - ``tx_enable`` (register, core)
      - eth_tx
      - level, two flops
@@ -484,7 +484,7 @@ Every crossing of these units is listed below, for each port where it applies. T
    * - ``eth_rx_rst_n`` for MAC_STATUS bit1
      - core
      - reset synchronizer, then level, two flops
-     - 14.3 ns
+     - 14.29 ns
    * - DELAYF ``LOADN``, ``MOVE`` (core)
      - DELAYF, no clock
      - static while receiving
@@ -496,19 +496,19 @@ Every crossing of these units is listed below, for each port where it applies. T
    * - ``request_hold``, ``request_sequence`` (core)
      - far domain
      - held until acknowledged
-     - 16.0 ns
+     - 8.0 ns
    * - ``acknowledge_toggle`` (far)
      - core
      - toggle, two flops
-     - 8.0 ns
+     - 14.29 ns
    * - ``response_crossing`` request, held data, acknowledge
      - core, far
      - ``lnic_handshake``
-     - 8.0 ns, 28.6 ns, 8.0 ns
+     - 14.29 ns, 14.29 ns, 8.0 ns
    * - ``gate_open[p][s]`` (eth_tx)
      - core
      - level, two flops per set
-     - 8.0 ns
+     - 14.29 ns
    * - ``mdio`` pin
      - core
      - level, two flops
