@@ -25,8 +25,8 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - At 64 bytes and one frame per doorbell across many queues, no batching happens and the link toward the host needs 72.6 M flits/s against 70 M.
      - serious
      - Small transactions travel as 8-byte records several to a packet, transmit completions are 8 bytes, completions are coalesced per queue with an idle-link flush.
-     - full-length Verilator runs at 64 bytes, batched and worst pattern, counting flits and frames
-     - full_64 fails (listed): 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port
+     - full-length Verilator runs at 64 bytes, batched and worst pattern, counting flits and frames, and the cases dr2_tx64_frame_per_queue, dr2_rx64_four_queues and dr2_rx512_four_queues with frames that change queue
+     - full_64 fails (listed): 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port. The three dr2 cases fail (listed): 0.60 to 0.61 M frames/s transmit with one frame per queue, 95 of 200 received 64-byte frames and 169 of 180 received 512-byte frames delivered over four queues
    * - DR3
      - The clear of a draining dequeue reaches the scheduler after the set of a doorbell issued two cycles later, and the queue is never served.
      - serious

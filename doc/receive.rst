@@ -101,7 +101,7 @@ The mark keeps the frames of an empty queue out of the frame table, so the frame
 
 Descriptors are kept in distributed RAM, one entry per frame slot of the frame table, so the entry of a frame is found at its own slot and nothing moves between entries. The address, the low 11 bits of the buffer length, the ring index and the target go into the RAM in the cycle the fetch unit sends the beat. The count, the status and the upper address and length bits are registered first, and the drop flag, the final status and bit 11 of the buffer length are written one cycle later. No logic lies between the answer bus and these RAM inputs or registers. A descriptor becomes usable after the same delay as in a chain of eight registers in which each answer drops one stage a cycle to the lowest free stage. The engine keeps the eight occupancy flags of such a chain for this purpose. The RAM could serve a descriptor sooner, but the delay keeps the timing at the ports, and with it the rates below, as they were measured with a register chain. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion, its target and ring index included, is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
 
-A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With room for four descriptors, a request found two still held and asked for two, which limited every port to 0.57 M frames/s. With room for eight a request carries 3.6 descriptors on average. The host read of a descriptor now takes 247 cycles from the DMA read port to its last beat, because it waits behind the reads sent before it, so a round trip is close to 280 cycles and four frames per round trip allow 1.0 M frames/s. With the PHYs of ``full_64`` sending at line rate (1.49 M frames/s), every port carries 0.996 to 0.998 M frames/s and drops 203 to 209 of its 2,400 frames, all for want of buffer space. Cycle counters in the top-level testbench over core cycles 35,000 to 175,000 of that run show every request carrying four descriptors (11,973 in 2,994 fetches) and the fetch unit holding a receive request for 272 cycles on average, busy in 97 % of the cycles of each requester. A second request outstanding per engine would lift this bound, and it has not been done. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. This case has not been run.
+A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With room for four descriptors, a request found two still held and asked for two, which limited every port to 0.57 M frames/s. With room for eight a request carries 3.6 descriptors on average. The host read of a descriptor now takes 247 cycles from the DMA read port to its last beat, because it waits behind the reads sent before it, so a round trip is close to 280 cycles and four frames per round trip allow 1.0 M frames/s. With the PHYs of ``full_64`` sending at line rate (1.49 M frames/s), every port carries 0.996 to 0.998 M frames/s and drops 203 to 209 of its 2,400 frames, all for want of buffer space. Cycle counters in the top-level testbench over core cycles 35,000 to 175,000 of that run show every request carrying four descriptors (11,973 in 2,994 fetches) and the fetch unit holding a receive request for 272 cycles on average, busy in 97 % of the cycles of each requester. A second request outstanding per engine would lift this bound, and it has not been done. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. In the ``dr2_rx64_four_queues`` case one port receives 64-byte frames at 1,000,000 frames/s spread over four queues, and only 95 of its 200 frames reach the host. The other 105 are dropped for want of buffer space. At 512 bytes with four queues a port (``dr2_rx512_four_queues``) 11 of 180 frames are dropped, where one queue a port drops none.
 
 Buffer occupancy at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -593,7 +593,7 @@ Before the register decoder took posted writes at one per two cycles, a fetch to
 
 At 512 bytes and above every port sends one byte time per frame short of line rate (4,264 ns between frame starts at 512 bytes instead of 4,256, and 12,312 ns at 1,518 bytes instead of 12,304). The MAC transmitter keeps 13 idle bytes between frames: its GAP state runs 11 cycles (``count`` 4 to 14) and the REPORT and IDLE states take one cycle each. Ending GAP at ``count == 13`` in ``lnic_mac_tx`` gives the 12-byte gap. On a copy of the design with that one change added, ``full_512`` sent 234,962 frames/s on every port and passed. The MAC itself is not changed here.
 
-With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer, the four cycles of the fetch unit's registered interfaces and the two of the engine's. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. Only a full-length run against the real host bridge latency can settle the worst pattern.
+With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer, the four cycles of the fetch unit's registered interfaces and the two of the engine's. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. In the ``dr2_tx64_frame_per_queue`` case each of 24 queues a port gets one frame with its own doorbell, and then a second one, and every port sends 0.60 to 0.61 M frames/s.
 
 Verification
 ------------

@@ -111,11 +111,13 @@ The driver waits for the link, polls ``STATUS`` until the queue-state sweep is f
      - p
      - interrupt vector 16 + p
 
-``ERROR_VECTOR`` is 63. The hash key is the 40-byte key of the published RSS verification suite. Transmit frames carry Ethernet, IPv4 and UDP headers with the queue in the addresses, followed by random bytes. The driver posts transmit descriptors in batches of ``tx_batch`` with one doorbell each, while the ring has room. It sends receive frames into a PHY only while the queue they hash to has a free descriptor and the link is active, so a frame is dropped for want of a buffer only when the doorbell that posted its descriptor is still on its way. It reaps completion and event rings by their phase bits, returns consumed slots by writing ``CONSUMER``, and arms a queue again only after the event of its last arm has arrived. On an interrupt it reaps the event queues with that vector before the interrupt is checked, because the event write reaches host memory ahead of its interrupt. Every cold restart, a repeated one included, sends the driver back to its set-up, and it first rewrites every queue it has ever used with the whole-entry rewrite, because the front end keeps the pointers of the queues it disables.
+``ERROR_VECTOR`` is 63. The hash key is the 40-byte key of the published RSS verification suite. Transmit frames carry Ethernet, IPv4 and UDP headers with the queue in the addresses, followed by random bytes. Received frames carry the same headers with one of 64 flows in the addresses and ports, or with ``rx_headers`` random addresses and ports. The driver posts transmit descriptors in batches of ``tx_batch`` with one doorbell each, while the ring has room. It sends receive frames into a PHY only while the queue they hash to has a free descriptor and the link is active, so a frame is dropped for want of a buffer only when the doorbell that posted its descriptor is still on its way. It reaps completion and event rings by their phase bits, returns consumed slots by writing ``CONSUMER``, and arms a queue again only after the event of its last arm has arrived. On an interrupt it reaps the event queues with that vector before the interrupt is checked, because the event write reaches host memory ahead of its interrupt. Every cold restart, a repeated one included, sends the driver back to its set-up, and it first rewrites every queue it has ever used with the whole-entry rewrite, because the front end keeps the pointers of the queues it disables.
 
 The driver never owes a completion queue more entries than it holds. It posts a transmit descriptor or sends a receive frame only while the descriptors outstanding against the queue's completion queue, and the slots it has reaped but not yet returned, leave room. An overflow is legal behaviour of the front end, so a driver that overcommitted its completion queue would turn correct drops into test failures. Only the stall steps below overcommit a queue on purpose. Each ring is surrounded by 64 guard bytes in host memory, and the guard bytes are compared at the end.
 
 With ``update_every`` N above 1 the driver spares the register bus. The register decoder takes one access about every 13 core cycles (5.4 M accesses/s), and a driver that returns every reaped slot at once can keep it busy for tens of microseconds. The driver then rings a receive doorbell only once N descriptors are waiting, returns completion-queue slots once N are reaped (or half the ring, whichever is less), and posts transmit descriptors only in whole batches. A receive frame is sent only against descriptors whose doorbell has been written.
+
+The final reads keep at most 192 register reads in flight, because a register read tag has 8 bits and a case with many queues would otherwise reuse one.
 
 Receive frames that are still missing after 80 us in which the link was active, nothing arrived and nothing was sent are taken as dropped, and their descriptors are free again. Time in which the host end of the link has waited a replay timeout for acknowledge progress counts as link down, because a replay delays frames without losing them. The drop counters settle them at the end.
 
@@ -276,6 +278,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - skew of data lanes 0 to 15 and the frame lane
    * - ``ports``, ``tx_queues_per_port``, ``rx_queues_per_port``
      - ports in use and queues on each
+   * - ``traffic_ports PORT ...``
+     - the ports in use that send and receive frames, every port in use when not given. The others are set up and stay idle, and the rate and drop goals leave them out.
    * - ``tx_queue_stride``
      - distance between transmit queue numbers (after ``tx_queues_per_port``), 64 puts each queue in its own group
    * - ``tx_frames``, ``tx_length MIN MAX``, ``tx_batch``, ``tx_gap_cycles``, ``tx_bad_length_every``
@@ -284,6 +288,10 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - one descriptor per doorbell, in pairs whose second doorbell follows the first after MIN to MAX host cycles in turn, then a rest of 4 MAX + 200 cycles
    * - ``rx_frames``, ``rx_length MIN MAX``, ``rx_buffer``, ``rx_ifg_bytes``
      - receive workload per port, host buffer size, idle bytes between received frames (12 or more)
+   * - ``rx_descriptors``
+     - descriptors posted on each receive ring at the start, at most the smallest ring, a full ring when not given. The driver posts a new one for every completion.
+   * - ``rx_headers tcp|udp``
+     - received frames carry TCP or UDP headers with random addresses and ports, so the flow hash spreads them over the port's queues
    * - ``tx_ring_log``, ``rx_ring_log``, ``cq_ring_log``, ``eq_ring_log`` (one or two values), ``use_events``
      - log2 ring sizes, spread from the first to the second value over the queues, and whether the driver arms its queues
    * - ``update_every``
@@ -307,9 +315,11 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
    * - ``require_count CHECK MIN``
      - at least MIN passes of the named check (spaces written as underscores), or of the host link counters ``host_duplicates``, ``host_naks``, ``host_replay_timeouts``, ``host_link_downs``
    * - ``require_rate tx|rx FRAMES_PER_SECOND``
-     - frames per second on every port in use, from the first tenth of its frames to the last. A transmit frame counts at its start on the wire. A received frame counts at the time its PHY started it, and only if it completed at the host, so frames the front end dropped lower the figure.
+     - frames per second on every port that carries frames, from the first tenth of its frames to the last. A transmit frame counts at its start on the wire. A received frame counts at the time its PHY started it, and only if it completed at the host, so frames the front end dropped lower the figure.
    * - ``limit_count CHECK MAX``
      - at most MAX passes of the named check
+   * - ``limit_rx_drops MAX``
+     - at most MAX received frames missing at the host on every port that carries frames, as the receive drop check settles them. The run prints each port's frames sent and their rate at the PHY, the frames delivered and dropped, RX_DROP_NO_BUFFER and RX_DROP_QUEUE.
    * - ``check_event_order``
      - 1 checks every event against the completions in host memory
    * - ``check_rx_timestamps FLAG [SKEW]``
@@ -594,6 +604,21 @@ The result column of the table below gives the run that added or last changed ea
      - at least 81,266 frames/s per port each way (line rate less 100 ppm)
      -
      - fails on transmit: 81,222 frames/s on every port, one byte time per frame longer than line rate. Receive carries 81,274 frames/s on every port with none of its 400 frames dropped
+   * - ``dr2_rx64_four_queues``
+     - 64-byte UDP frames with random addresses and ports at 1,000,000 frames/s (53-byte gap) into port 2 alone, spread by the hash over four receive queues (RX_HASH_MASK 3, RX_QUEUE_OFFSET 300) with 500 posted 128-byte buffers each
+     - every frame delivered (``limit_rx_drops 0``)
+     - DR2
+     - fails: 95 of 200 frames delivered, the other 105 counted in RX_DROP_NO_BUFFER. With one receive queue on the port all 200 arrive
+   * - ``dr2_rx512_four_queues``
+     - 512-byte frames both ways at line rate on all six ports, 30 received TCP frames a port with random addresses and ports over four receive queues with 60 posted buffers each
+     - no received frame dropped (``limit_rx_drops 0``)
+     - DR2
+     - fails: 11 of 180 received frames dropped (0 to 3 a port), all counted in RX_DROP_NO_BUFFER. With one receive queue a port none is dropped
+   * - ``dr2_tx64_frame_per_queue``
+     - 64-byte frames from 24 transmit queues a port (144) on four-entry rings, each queue given one frame with its own doorbell, in two rounds
+     - at least 1,000,000 frames/s per port
+     - DR2
+     - fails: 0.597 to 0.613 M frames/s per port, every frame and completion correct
    * - ``reset_eth_tx_5us``
      - as ``reset_eth_tx`` with a 5 us lock loss
      - as ``reset_eth_tx``

@@ -653,6 +653,7 @@ void Testbench::check_goals() {
       // Frames per second per port over all but the first tenth of the run
       name = goal.name + " rate of every port in use";
       for (int port = 0; port < scenario_.ports; port++) {
+        if (!scenario_.carries(port)) continue;
         std::vector<uint64_t> times = goal.name == "tx" ? checker_.tx_times(port) : checker_.rx_times(port);
         std::sort(times.begin(), times.end());
         size_t first = times.size() / 10;
@@ -669,6 +670,7 @@ void Testbench::check_goals() {
       // Wire time of the frames against the time they took, over all but the first tenth
       name = goal.name + " line rate of every port in use";
       for (int port = 0; port < scenario_.ports; port++) {
+        if (!scenario_.carries(port)) continue;
         const std::vector<uint64_t> &times = goal.name == "tx" ? checker_.tx_times(port) : checker_.rx_times(port);
         const std::vector<uint32_t> &sizes = goal.name == "tx" ? checker_.tx_sizes(port) : checker_.rx_sizes(port);
         std::vector<std::pair<uint64_t, uint32_t>> frames;
@@ -689,6 +691,23 @@ void Testbench::check_goals() {
         if (share < 1.0 - goal.low * 1e-6) missing += " port " + std::to_string(port) + " (" + std::to_string(share) + ")";
       }
       if (!missing.empty()) missing += " below line rate less " + std::to_string(static_cast<long>(goal.low)) + " ppm";
+    } else if (goal.kind == "rx_drops") {
+      // Count the frames missing at the host, as the scoreboard settled them against the drop counters
+      for (int port = 0; port < scenario_.ports; port++) {
+        if (!scenario_.carries(port)) continue;
+        int dropped = checker_.rx_skipped(port);
+        const std::array<uint64_t, 8> &counters = checker_.counters_read(port);
+        const std::vector<uint64_t> &starts = phys_[port]->start_times;
+        double offered = starts.size() >= 2 && starts.back() > starts.front()
+                             ? (starts.size() - 1) / ((starts.back() - starts.front()) * 1e-12)
+                             : 0;
+        std::snprintf(line, sizeof line,
+                      "rx port %d: %llu frames sent at %.0f frames/s, %zu delivered, %d dropped, RX_DROP_NO_BUFFER %llu, RX_DROP_QUEUE %llu",
+                      port, static_cast<unsigned long long>(checker_.rx_whole(port)), offered, checker_.rx_times(port).size(),
+                      dropped, static_cast<unsigned long long>(counters[5]), static_cast<unsigned long long>(counters[6]));
+        progress(line);
+        if (dropped > goal.high) missing += " port " + std::to_string(port) + " (" + std::to_string(dropped) + ")";
+      }
     } else if (goal.kind == "bridge_release") {
       name = "eth_tx bridge access after the reset ended";
       int64_t closest = monitor_.bridge_closest_after_release();
@@ -717,6 +736,9 @@ void Testbench::check_goals() {
     }
     if (missing.empty()) {
       checker_.pass("coverage goal");
+    } else if (goal.kind == "rx_drops") {
+      checker_.fail("received frames dropped on" + missing + ", at most " + std::to_string(static_cast<int>(goal.high)) +
+                    " allowed a port");
     } else {
       checker_.fail((goal.kind == "limit" ? "count of " : "coverage of ") + name + (goal.kind == "limit" ? " exceeded" : " misses") + missing);
     }

@@ -94,6 +94,25 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       }
     } else if (key == "ports") {
       good = integer(scenario.ports) && scenario.ports >= 1 && scenario.ports <= 6;
+    } else if (key == "traffic_ports") {
+      good = !rest.empty();
+      for (size_t i = 0; good && i < rest.size(); i++) {
+        double port = -1;
+        good = number_at(i, port) && port >= 0 && port < 6;
+        if (good) scenario.traffic_ports.push_back(static_cast<int>(port));
+      }
+    } else if (key == "rx_descriptors") {
+      good = integer(scenario.rx_descriptors) && scenario.rx_descriptors >= 1;
+    } else if (key == "rx_headers") {
+      // rx_headers tcp|udp: received frames carry random addresses and ports
+      good = rest.size() == 1 && (rest[0] == "tcp" || rest[0] == "udp");
+      if (good) scenario.rx_protocol = rest[0] == "tcp" ? 6 : 17;
+    } else if (key == "limit_rx_drops") {
+      // limit_rx_drops MAX: at most MAX received frames missing at the host on every port that carries frames
+      CoverageGoal goal;
+      goal.kind = "rx_drops";
+      good = rest.size() == 1 && number_at(0, goal.high) && goal.high >= 0;
+      if (good) scenario.goals.push_back(goal);
     } else if (key == "tx_queues_per_port") {
       good = integer(scenario.tx_queues_per_port);
     } else if (key == "tx_ring_log") {
@@ -293,6 +312,10 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
     for (auto &skew : scenario.lane_skew_ps) skew = spread(random);
   }
   if (scenario.name.empty()) return path + ": no name";
+  if (scenario.rx_descriptors > (1 << scenario.rx_ring_log))
+    return path + ": rx_descriptors " + std::to_string(scenario.rx_descriptors) + " exceeds the smallest receive ring";
+  for (int port : scenario.traffic_ports)
+    if (port >= scenario.ports) return path + ": traffic port " + std::to_string(port) + " is not in use";
   return "";
 }
 

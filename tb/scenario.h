@@ -38,6 +38,7 @@ struct Scenario {
 
   // Workload
   int ports = 6;
+  std::vector<int> traffic_ports;  // ports in use that carry frames, all of them when empty
   int tx_queues_per_port = 1;
   int tx_queue_stride = 1;      // distance between transmit queue numbers, 64 puts each in its own group
   double traffic_delay_us = 0;  // quiet time after configuration in which register steps can land
@@ -56,6 +57,8 @@ struct Scenario {
   int rx_ring_log = 4;
   int rx_ring_log_max = 4;
   int rx_buffer = 2048;
+  int rx_descriptors = 0;  // descriptors posted on each receive ring at the start, 0 for a full ring
+  int rx_protocol = 0;     // 6 or 17 gives TCP or UDP frames with random addresses and ports
   int rx_ifg_bytes = 12;  // idle bytes the PHYs leave between received frames
   int cq_ring_log = 6;
   int cq_ring_log_max = 6;
@@ -93,6 +96,14 @@ struct Scenario {
 
   std::vector<FaultStep> faults;
   std::vector<CoverageGoal> goals;
+
+  bool carries(int port) const {
+    if (port >= ports) return false;
+    if (traffic_ports.empty()) return true;
+    for (int used : traffic_ports)
+      if (used == port) return true;
+    return false;
+  }
 };
 
 // log2 size of the ring of queue number index, spread over the case's range

@@ -24,6 +24,7 @@ constexpr uint64_t kDrainCycles = 1400;
 constexpr uint64_t kRxQuietCycles = 2800;
 constexpr uint64_t kGuardBytes = 64;
 constexpr int kPolledReads = 48;
+constexpr size_t kReadWindow = 192;
 
 uint8_t guard_byte(uint64_t address) { return static_cast<uint8_t>(0xA5 ^ (address * 29)); }
 
@@ -73,6 +74,44 @@ Bytes Driver::make_frame(int length, int flow, uint32_t tag) {
                               static_cast<uint8_t>((length - 34) >> 8), static_cast<uint8_t>(length - 34), 0, 0};
   std::copy(header, header + 42, frame.begin());
   for (int i = 0; i < 4; i++) frame[42 + i] = static_cast<uint8_t>(tag >> (8 * i));
+  return frame;
+}
+
+Bytes Driver::make_flow_frame(int length, uint32_t tag) {
+  Bytes frame(static_cast<size_t>(length));
+  for (auto &value : frame) value = static_cast<uint8_t>(random_());
+  int protocol = scenario_.rx_protocol;
+  int transport = protocol == 6 ? 20 : 8;
+  if (length < 34 + transport) return frame;
+
+  // Write Ethernet and IPv4 headers around the random addresses at bytes 26 to 33
+  const uint8_t ethernet[14] = {0x02, 0, 0, 0, 0, 0x01, 0x02, 0, 0, 0, 0, 0x02, 0x08, 0x00};
+  std::copy(ethernet, ethernet + 14, frame.begin());
+  frame[14] = 0x45;
+  frame[15] = 0;
+  frame[16] = static_cast<uint8_t>((length - 14) >> 8);
+  frame[17] = static_cast<uint8_t>(length - 14);
+  frame[20] = 0x40;
+  frame[21] = 0;
+  frame[22] = 64;
+  frame[23] = static_cast<uint8_t>(protocol);
+  frame[24] = 0;
+  frame[25] = 0;
+
+  // Fill in the TCP or UDP header after the random ports
+  if (protocol == 6) {
+    frame[46] = 0x50;
+    frame[47] = 0x18;
+    frame[52] = 0;
+    frame[53] = 0;
+  } else {
+    frame[38] = static_cast<uint8_t>((length - 34) >> 8);
+    frame[39] = static_cast<uint8_t>(length - 34);
+    frame[40] = 0;
+    frame[41] = 0;
+  }
+  if (length >= 34 + transport + 4)
+    for (int i = 0; i < 4; i++) frame[34 + transport + i] = static_cast<uint8_t>(tag >> (8 * i));
   return frame;
 }
 
@@ -138,7 +177,8 @@ void Driver::configure() {
       rx.log_size = ring_log_of(scenario_.rx_ring_log, scenario_.rx_ring_log_max, rx.queue);
       configure_ring(1, rx.queue, kRxRingBase + rx.queue * kQueueSpan, rx.log_size, p);
       place_guards(kRxRingBase + rx.queue * kQueueSpan, 16u << rx.log_size);
-      for (int k = 0; k < (1 << rx.log_size); k++) post_rx_descriptor(rx);
+      int posted = scenario_.rx_descriptors > 0 ? std::min(scenario_.rx_descriptors, 1 << rx.log_size) : 1 << rx.log_size;
+      for (int k = 0; k < posted; k++) post_rx_descriptor(rx);
 
       // Fence every receive buffer, so that a write past its end shows
       if (scenario_.rx_buffer_guards && scenario_.rx_buffer + 2 * static_cast<int>(kGuardBytes) <= static_cast<int>(kSlotSpan))
@@ -234,8 +274,13 @@ void Driver::post_tx(TxQueue &tx) {
 void Driver::inject_rx(int port) {
   int span = scenario_.rx_length_max - scenario_.rx_length_min + 1;
   int length = scenario_.rx_length_min + static_cast<int>(random_() % static_cast<uint32_t>(span));
-  int flow = static_cast<int>(random_() % 64);
-  Bytes frame = make_frame(length, flow, 0x80000000u | next_tag_++);
+  Bytes frame;
+  if (scenario_.rx_protocol != 0) {
+    frame = make_flow_frame(length, 0x80000000u | next_tag_++);
+  } else {
+    int flow = static_cast<int>(random_() % 64);
+    frame = make_frame(length, flow, 0x80000000u | next_tag_++);
+  }
 
   // A frame whose queue lies above 1,023 needs no descriptor, the front end drops and counts it
   RxSelection selection = checker_.select_rx(port, frame);
@@ -462,7 +507,7 @@ int Driver::completions_owed(int qm, int queue) const {
 
 void Driver::post_work() {
   for (auto &tx : tx_queues_) {
-    if (tx.held) continue;
+    if (tx.held || !scenario_.carries(tx.port)) continue;
     int size = 1 << tx.log_size;
     CompletionQueue *cq = completion_queue(2, tx.cq);
     int cq_room = cq && !tx.cq_stalled ? (1 << cq->log_size) - completions_owed(2, tx.cq) : size;
@@ -868,6 +913,8 @@ void Driver::restart(bool allow_stale_frames) {
   for (auto &step : quiesces_) step.read_pending = false;
   poll_reads_pending_ = 0;
   poll_pending_ = 0;
+  final_reads_left_ -= static_cast<int>(final_queue_.size());
+  final_queue_.clear();
   rx_sent_.fill(0);
   read_pending_ = false;
   phase_ = Phase::WaitLink;
@@ -910,9 +957,9 @@ bool Driver::traffic_done() {
   for (const auto &step : quiesces_)
     if (step.stage != Quiesce::Stage::Done) return false;
   for (const auto &tx : tx_queues_)
-    if (tx.posted < scenario_.tx_frames) return false;
+    if (tx.posted < scenario_.tx_frames && scenario_.carries(tx.port)) return false;
   for (int p = 0; p < scenario_.ports; p++)
-    if (rx_sent_[p] < scenario_.rx_frames || !phys_[p]->receive_idle()) return false;
+    if ((rx_sent_[p] < scenario_.rx_frames && scenario_.carries(p)) || !phys_[p]->receive_idle()) return false;
   if (!checker_.tx_done()) return false;
 
   // Frames still missing after a quiet time were dropped, which the final counter reads check
@@ -984,7 +1031,7 @@ void Driver::final_reads() {
     for (uint32_t offset : {QREG_PRODUCER, QREG_CONSUMER, QREG_STATUS}) {
       uint32_t address = queue_address(qm, queue, offset);
       final_reads_left_++;
-      read(address, [this, address, qm, queue, offset](int status, uint32_t data) {
+      final_queue_.emplace_back(address, [this, address, qm, queue, offset](int status, uint32_t data) {
         final_reads_left_--;
         bool known = false;
         uint32_t expected = checker_.expected_register(address, known);
@@ -999,6 +1046,15 @@ void Driver::final_reads() {
         }
       });
     }
+  }
+  issue_final_reads();
+}
+
+void Driver::issue_final_reads() {
+  // Keep the reads in flight within the 256 register read tags
+  while (!final_queue_.empty() && bridge_.reads_outstanding() < kReadWindow) {
+    read(final_queue_.front().first, std::move(final_queue_.front().second));
+    final_queue_.pop_front();
   }
 }
 
@@ -1117,7 +1173,7 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
       if (cycle_ % 64 == 0) {
         // Feed the PHYs a few frames ahead while the link is up
         for (int p = 0; p < scenario_.ports && link_active; p++)
-          if (rx_sent_[p] < scenario_.rx_frames && phys_[p]->receive_backlog() < 2) inject_rx(p);
+          if (scenario_.carries(p) && rx_sent_[p] < scenario_.rx_frames && phys_[p]->receive_backlog() < 2) inject_rx(p);
 
         for (auto &queue : completion_queues_) reap(queue);
         checker_.settle_full_queues();
@@ -1154,6 +1210,7 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
     // Judge owed interrupts only after the final reads are answered, because an arm sent
     // during the drain executes only when the register backlog ahead of it has been served
     case Phase::Final:
+      issue_final_reads();
       if (final_reads_left_ == 0 && bridge_.registers_idle()) {
         if (next_poll_ == 0) next_poll_ = cycle_ + kDrainCycles;
         if (cycle_ >= next_poll_) {

@@ -3,6 +3,7 @@
 
 #include <array>
 #include <cstdint>
+#include <deque>
 #include <functional>
 #include <map>
 #include <random>
@@ -130,7 +131,9 @@ class Driver {
   void inject_rx(int port);
   void reap(CompletionQueue &queue);
   void final_reads();
+  void issue_final_reads();
   Bytes make_frame(int length, int flow, uint32_t tag);
+  Bytes make_flow_frame(int length, uint32_t tag);
   uint32_t queue_address(int qm, int queue, uint32_t offset) const { return kQueueWindow[qm] + 32 * queue + offset; }
 
   const Scenario &scenario_;
@@ -145,6 +148,7 @@ class Driver {
   bool read_pending_ = false;
   bool hold_ = false;
   int final_reads_left_ = 0;
+  std::deque<std::pair<uint32_t, HostBridge::ReadDone>> final_queue_;  // register reads waiting for a free tag
 
   std::set<std::pair<int, int>> used_queues_;
   std::vector<TxQueue> tx_queues_;

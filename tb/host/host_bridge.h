@@ -43,6 +43,7 @@ class HostBridge {
   void reg_write(uint32_t address, uint32_t data);
   void reg_read(uint32_t address, ReadDone done);
   bool registers_idle() const;
+  size_t reads_outstanding() const { return register_reads_.size(); }
   bool link_stalled() const { return link_.stalled(); }
 
   std::function<void(uint64_t address, const std::vector<uint8_t> &data, bool is_short)> on_memory_write;

@@ -759,6 +759,7 @@ void Checker::check_counters(int port, const std::array<uint64_t, 8> &values) {
   static const char *names[8] = {"TX_FRAMES", "TX_BYTES", "RX_FRAMES", "RX_BYTES", "RX_DROP_FCS", "RX_DROP_NO_BUFFER",
                                  "RX_DROP_QUEUE", "TX_ERRORS"};
   const PortCounts &model = counts_[port];
+  counters_read_[port] = values;
   char text[200];
   auto within = [&](int index, uint64_t low, uint64_t high) {
     if (values[index] >= low && values[index] <= high) {

@@ -86,6 +86,9 @@ class Checker {
 
   // Statistics counters of one port, in register order, against the model
   void check_counters(int port, const std::array<uint64_t, 8> &values);
+  // Counters as the final reads found them, and the frames each PHY sent whole
+  const std::array<uint64_t, 8> &counters_read(int port) const { return counters_read_[port]; }
+  uint64_t rx_whole(int port) const { return counts_[port].rx_whole; }
 
   // Events and interrupts
   void event_seen(int eq, uint16_t position, uint64_t raw);
@@ -222,6 +225,7 @@ class Checker {
   std::array<uint64_t, 6> closed_from_ps_{};
   std::array<uint64_t, 6> closed_until_ps_{};
   std::array<PortCounts, 6> counts_{};
+  std::array<std::array<uint64_t, 8>, 6> counters_read_{};
   std::array<std::vector<std::pair<uint64_t, uint8_t>>, 6> gate_history_;
   uint64_t latest_closed_start_ps_ = 0;
   int gate_closes_ = 0;

@@ -51,8 +51,9 @@ Open: see the known issues.
 | Grade 8 of the frozen RTL not shown | The four grade-8 routes of `f271710` had not finished when the work landed (seed 1 73,583 overused arcs after 7,385 s; seed 2 68,269 overused arcs after 7,316 s; seed 3 126,332 overused arcs after 7,234 s; seed 4 48,378 overused arcs after 7,324 s). The last grade-8 closure is of `ab69ff0`, whose RTL lacks the later fixes, so `make pnr` and the release's four seeds have not been shown on the landed commit. |
 | Routing time of the 79 % netlist | `f271710` packs into 66,509 of 83,640 LUT sites (79 %, against 76 % for `ab69ff0`), and router1 needed more than 5,000 s on most seeds without finishing, where `ab69ff0` finished within 3,900 s. 929 of the added LUT sites are hold buffers. |
 | 64-byte receive rate just below 1 M frames/s | full_64 receives 0.997 to 0.999 M frames/s per port on `f271710` with the PHYs at line rate, and drops frames for want of buffer space; the link toward the host is busy 96.1 % of flit times. Two descriptor fetches per engine raised transmit to 1.025 M but lowered the slowest receive port to 0.972 M, and a 32-entry receive frame table with them passed full_64 but reached only 86.2 MHz out of context at grade 7, so neither was taken (`doc/transmit.rst`, Sharing the link toward the host). |
+| 64-byte and 512-byte rates fail when frames change queue | A receive engine has one descriptor request and a transmit engine one fetch outstanding, and a request or grant covers one queue, so frames of different queues each wait a round trip. With one 64-byte frame per transmit queue and doorbell every port sends 0.60 to 0.61 M frames/s (dr2_tx64_frame_per_queue). Over four receive queues a port, 95 of 200 frames arrive at 1 M frames/s (dr2_rx64_four_queues), and 11 of 180 512-byte frames are dropped at line rate (dr2_rx512_four_queues). |
 | dr8_stalled_consumers fails on one empty ring | The stalled completion and event queues overflow as specified, CPL_DROPS and EVENT_DROPS match the model and every other queue moves, but port 4 loses 1 to 5 frames of its other receive queue while the last descriptors of the empty queue are being fetched, before its first empty answer, because the engine has one descriptor request outstanding (5 on `f271710`). |
-| The coverage stage fails on its failing cases | The top-level cases cover 96.1 % of the RTL's line points on `f271710`, merged, above the 90 % target, but the stage also requires every case to pass, and full_64 and dr8_stalled_consumers fail. |
+| The coverage stage fails on its failing cases | The top-level cases cover 96.1 % of the RTL's line points on `f271710`, merged, above the 90 % target, but the stage also requires every case to pass, and full_64 and dr8_stalled_consumers fail, as do the three dr2 cases added since. |
 | Ports that still reach a flop through more than two LUT levels | The queue managers' request-ready outputs pass 3 to 7 LUT levels (a registered grant broke the exact-cycle presentation of the DR1 sweep and was reverted), the DMA's `tx_read_valid` and `desc_read_valid` more than two, and the host link's `sw_valid` and `irq_valid` 5, `rd_req_valid` and `wr_valid` 4 and `reg_rsp_valid` 8 (registering it lowered full_64 by 0.2 to 0.7 %). |
 | Deep paths left inside units | The host link's state logic is 7 LUT levels deep against the 2 or 3 aimed at, and the completion writer has 9 levels into `hold_queue`. The counter bank's counter RAM still feeds its 32-bit adder without an output register. |
 | The MAC's eth_tx side misses its out-of-context target at grade 7 | 162.3 to 164.5 MHz against 166.7 on seeds 1 to 3 of `f271710`: the transmit data FIFO is an asynchronous 36-bit block RAM, whose read costs 5.03 ns at grade 7. The output-register pass takes only 36-bit RAMs whose two ports share one clock, so this read keeps its fabric register. |
