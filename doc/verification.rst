@@ -236,6 +236,8 @@ Two further checks are turned on per case. With ``check_event_order`` every even
 
 Transmit descriptors with a length outside 14 to 1,518 bytes are expected to complete with ``ST_BAD_LENGTH`` and send nothing. After a link-down fault a transmit completion with ``ST_LINK_DOWN`` is accepted in place of ``ST_OK`` for a frame that had not yet left, and that frame must then never appear. Such a completion can reach the host after a later frame of the same queue has left, so up to eight frames ahead of a frame on the wire are passed over and must then complete with ``ST_LINK_DOWN``. A receive completion with ``ST_LINK_DOWN`` and length zero is accepted for the frame at the head of its queue, as the receive chapter specifies for a descriptor read that failed at link down, and it counts as a drop. After an Ethernet PLL lock loss a transmit completion with ``ST_TX_ERROR`` is accepted for a frame sent or not, and transmit timestamps are measured afresh from the first frame after the lock returns, because the PTP clock counts again from zero. After a host-bridge reset or a board reset the driver rewrites every entry with the whole-entry rewrite and starts again. After a host-bridge reset a frame of the cancelled work may still leave the MAC once. After a board reset it may not.
 
+With ``cold_watch_us`` the host bridge marks the moment the link is active again after a cold restart. From then on, while the driver watches, every memory write, every record write and every interrupt other than the error interrupt fails the run, because the driver has posted nothing new and every queue was disabled. The failure names the ring slot that the write hit and decodes its entry. The driver rewrites its queues with the whole-entry rewrite only after the watch. After the watch a completion with ``ST_CANCELLED`` still fails, wherever it lands. The error interrupt is allowed, because the link-down pulse of the restart sets ERROR_STATUS bit4, and cancelled completions that meet a disabled queue set bit2. A watch of 65 us is longer than the slowest cold-restart sweep (58.5 us). A case with the key fails if no cold restart with queues in use was watched.
+
 Stalled consumers
 ~~~~~~~~~~~~~~~~~
 
@@ -282,6 +284,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - the ports in use that send and receive frames, every port in use when not given. The others are set up and stay idle, and the rate and drop goals leave them out.
    * - ``tx_queue_stride``
      - distance between transmit queue numbers (after ``tx_queues_per_port``), 64 puts each queue in its own group
+   * - ``tx_queue_base``
+     - number of the first transmit queue, added to every transmit queue number
    * - ``tx_frames``, ``tx_length MIN MAX``, ``tx_batch``, ``tx_gap_cycles``, ``tx_bad_length_every``
      - transmit workload per queue
    * - ``tx_doorbell_pace MIN MAX``
@@ -292,6 +296,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - descriptors posted on each receive ring at the start, at most the smallest ring, a full ring when not given. The driver posts a new one for every completion.
    * - ``rx_headers tcp|udp``
      - received frames carry TCP or UDP headers with random addresses and ports, so the flow hash spreads them over the port's queues
+   * - ``rx_feed_cycles``
+     - host cycles (1 to 64, default 64) between the driver's looks at each PHY's receive backlog, which it tops up to two frames. At 64 a port receives at most one frame per 0.91 us (1.09 M frames/s). At 8 the PHYs send back to back, at line rate.
    * - ``tx_ring_log``, ``rx_ring_log``, ``cq_ring_log``, ``eq_ring_log`` (one or two values), ``use_events``
      - log2 ring sizes, spread from the first to the second value over the queues, and whether the driver arms its queues
    * - ``update_every``
@@ -324,6 +330,10 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - 1 checks every event against the completions in host memory
    * - ``check_rx_timestamps FLAG [SKEW]``
      - 1 compares every receive stamp with the PTP time at the pins (below); SKEW in ns moves the expected time, to plant a latency fault
+   * - ``check_every_rx_timestamp``
+     - 1 fails the run if the stamp of any delivered frame could not be judged
+   * - ``cold_watch_us US``
+     - after a cold restart of the host bridge, the driver enables its old completion and event queues with their pointers kept as soon as the link is active, and for US microseconds fails every host write and every interrupt other than the error interrupt (below)
    * - ``tx_special_lengths``
      - descriptor lengths (0 to 65,535) taken in turn by every ``tx_bad_length_every``-th descriptor in place of 13 and 1,519. A legal length gets a buffer of that length.
    * - ``tx_checksum_every``
@@ -484,6 +494,11 @@ The result column of the table below gives the run that added or last changed ea
      - link returns, queues disabled, nothing from before lands after
      - DR14
      - pass, 616 checks
+   * - ``cold_late_writes``
+     - port 0 alone, host reads answered after 43 us. Transmit queue 42 holds eight 1,000-byte descriptors and receive queue 0 four frames with their reads outstanding when the host bridge is reset 50 us into the traffic. As soon as the link is active the driver enables its old completion and event queues with their pointers kept, and watches them for 65 us before it sets up again
+     - nothing from before the reset reaches the host once the link is active: no memory or record write, no interrupt other than the error interrupt, and no ``ST_CANCELLED`` completion at any later time
+     - DR14
+     - fails, 127 checks and 10 failures: 15.2 to 16.0 us after the link became active, transmit ring indices 1 to 7 and receive ring indices 2 to 4 land with ``ST_CANCELLED``, with two events and interrupt vector 16. Transmit index 0 and receive index 1 reach their completion queues ahead of the enables and are dropped
    * - ``phy_drift``
      - PHYs at +200 and -200 ppm, long frames
      - no frame lost or damaged across the clock offsets
@@ -679,6 +694,11 @@ The result column of the table below gives the run that added or last changed ea
      - the timestamp check fails
      -
      - pass, the check reported the first stamp of port 0 at -8.00 ns
+   * - ``rx_stamps_overload``
+     - 64-byte frames both ways on all six ports, the PHYs receiving at line rate (``rx_feed_cycles`` 8) into one queue of 1,024 buffers per port, 240 received and 240 sent frames per port
+     - every delivered frame stamped within 4 ns of its own delimiter time, every delivered stamp judged, frames missing at the host counted in RX_DROP_NO_BUFFER or RX_DROP_QUEUE
+     - DR21
+     - fails, 6,858 checks and 38 failures: 5 to 7 delivered frames per port complete with ``ST_OK`` and a stamp of 0, from frame 195 or 196 of each port on (about 130 us after the first frame), 28 of them right after a dropped frame. The other 1,153 stamps pass, and the drop counters account for the 249 frames missing at the host
    * - ``dr23_lock_loss_gates``
      - Ethernet PLL lock loss for 5 us while port 0 runs two 20 us slots, port 1 without a schedule, the time set again 50 us later
      - PTP time invalid and ERROR_STATUS bit5 after the loss, the error interrupt, no frame of port 0 started at the pins before the new time is sent, time valid and port 0 sending again after it

@@ -115,7 +115,9 @@ class Testbench {
       driver_->restart();
     };
     bridge_.on_interrupt = [this](int vector) { driver_->interrupt(vector); };
-    bridge_.on_memory_write = [this](uint64_t address, const std::vector<uint8_t> &data, bool) {
+    bridge_.on_active_after_cold = [this]() { driver_->cold_link_active(time_ps_); };
+    bridge_.on_memory_write = [this](uint64_t address, const std::vector<uint8_t> &data, bool is_short) {
+      driver_->check_late_write(address, data, is_short);
       if (trace_length_ > 0 && address < trace_address_ + trace_length_ && address + data.size() > trace_address_) {
         char text[120];
         std::snprintf(text, sizeof text, "host write of %zu bytes at 0x%012llx", data.size(),
@@ -133,6 +135,7 @@ class Testbench {
     };
     checker_.check_rx_timestamps = scenario.check_rx_timestamps;
     checker_.rx_timestamp_skew_ns = scenario.rx_timestamp_skew_ns;
+    checker_.check_every_rx_timestamp = scenario.check_every_rx_timestamp;
     checker_.rx_delimiter_time = [this](int port, int sequence) -> uint64_t {
       // The first delimiter nibble is sampled on the RXC edge of the eighth wire byte
       const std::vector<uint64_t> &times = phys_[port]->start_times;

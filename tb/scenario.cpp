@@ -120,6 +120,8 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
     } else if (key == "tx_queue_stride") {
       good = integer(scenario.tx_queue_stride) && scenario.tx_queue_stride >= 1 &&
              scenario.tx_queue_stride * scenario.tx_queues_per_port * 6 <= 4096;
+    } else if (key == "tx_queue_base") {
+      good = integer(scenario.tx_queue_base) && scenario.tx_queue_base >= 0 && scenario.tx_queue_base < 4096;
     } else if (key == "traffic_delay_us") {
       good = real(scenario.traffic_delay_us);
     } else if (key == "tx_frames") {
@@ -197,6 +199,8 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       good = integer(scenario.update_every) && scenario.update_every >= 1;
     } else if (key == "rx_ifg_bytes") {
       good = integer(scenario.rx_ifg_bytes) && scenario.rx_ifg_bytes >= 12;
+    } else if (key == "rx_feed_cycles") {
+      good = integer(scenario.rx_feed_cycles) && scenario.rx_feed_cycles >= 1 && scenario.rx_feed_cycles <= 64;
     } else if (key == "require_rate") {
       // require_rate tx|rx FRAMES_PER_SECOND, each port in use
       CoverageGoal goal;
@@ -280,6 +284,12 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       good = (rest.size() == 1 || rest.size() == 2) && number_at(0, flag) &&
              (rest.size() == 1 || number_at(1, scenario.rx_timestamp_skew_ns));
       scenario.check_rx_timestamps = flag != 0;
+    } else if (key == "check_every_rx_timestamp") {
+      int flag = 0;
+      good = integer(flag);
+      scenario.check_every_rx_timestamp = flag != 0;
+    } else if (key == "cold_watch_us") {
+      good = real(scenario.cold_watch_us) && scenario.cold_watch_us >= 0;
     } else if (key == "repair_bound_cycles") {
       good = integer(scenario.repair_bound_cycles) && scenario.repair_bound_cycles > 0;
     } else if (key == "read_latency") {
@@ -311,6 +321,8 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
     std::uniform_real_distribution<double> spread(0, skew_range);
     for (auto &skew : scenario.lane_skew_ps) skew = spread(random);
   }
+  if (scenario.tx_queue_base + scenario.tx_queue_stride * (scenario.tx_queues_per_port * 6 - 1) >= 4096)
+    return path + ": transmit queues run past 4,095";
   if (scenario.name.empty()) return path + ": no name";
   if (scenario.rx_descriptors > (1 << scenario.rx_ring_log))
     return path + ": rx_descriptors " + std::to_string(scenario.rx_descriptors) + " exceeds the smallest receive ring";

@@ -41,6 +41,7 @@ struct Scenario {
   std::vector<int> traffic_ports;  // ports in use that carry frames, all of them when empty
   int tx_queues_per_port = 1;
   int tx_queue_stride = 1;      // distance between transmit queue numbers, 64 puts each in its own group
+  int tx_queue_base = 0;        // number of the first transmit queue
   double traffic_delay_us = 0;  // quiet time after configuration in which register steps can land
   int tx_ring_log = 4;  // ring sizes run from the first log2 size to the second across the queues
   int tx_ring_log_max = 4;
@@ -60,6 +61,7 @@ struct Scenario {
   int rx_descriptors = 0;  // descriptors posted on each receive ring at the start, 0 for a full ring
   int rx_protocol = 0;     // 6 or 17 gives TCP or UDP frames with random addresses and ports
   int rx_ifg_bytes = 12;  // idle bytes the PHYs leave between received frames
+  int rx_feed_cycles = 64;  // host cycles between looks at the PHYs' receive backlog
   int cq_ring_log = 6;
   int cq_ring_log_max = 6;
   int eq_ring_log = 6;
@@ -75,6 +77,7 @@ struct Scenario {
   int rx_offset = 0;
   bool check_rx_timestamps = false;     // receive stamps against the PTP time at the pins
   double rx_timestamp_skew_ns = 0;      // added to the expected receive stamp
+  bool check_every_rx_timestamp = false;  // a delivered frame whose stamp cannot be judged fails
 
   int tx_pace_min = 0;  // host cycles from one doorbell of a queue to its next, swept
   int tx_pace_max = 0;
@@ -87,6 +90,10 @@ struct Scenario {
   int read_latency_spread = 20;
 
   bool check_event_order = false;  // every event must find its completions in host memory
+
+  // After a cold restart the driver enables its old completion and event queues with pointers
+  // kept as soon as the link is active, and no write may land for this long before it sets up again
+  double cold_watch_us = 0;
 
   // After the first stall step every queue it leaves alone must take this many entries in the window
   double progress_window_us = 0;

@@ -42,6 +42,7 @@ Driver::Driver(const Scenario &scenario, HostBridge &bridge, HostMemory &memory,
 const char *Driver::phase_name() const {
   switch (phase_) {
     case Phase::WaitLink: return "waiting for the link";
+    case Phase::Watch: return "watching for writes after the cold restart";
     case Phase::WaitInit: return "waiting for the queue-state sweep";
     case Phase::Identify: return "identifying";
     case Phase::Configure: return "configuring";
@@ -195,7 +196,7 @@ void Driver::configure() {
   for (int p = 0; p < ports; p++) {
     for (int i = 0; i < scenario_.tx_queues_per_port; i++) {
       TxQueue tx;
-      tx.queue = (p * scenario_.tx_queues_per_port + i) * scenario_.tx_queue_stride;
+      tx.queue = scenario_.tx_queue_base + (p * scenario_.tx_queues_per_port + i) * scenario_.tx_queue_stride;
       tx.port = p;
       tx.cq = p;
       tx.log_size = ring_log_of(scenario_.tx_ring_log, scenario_.tx_ring_log_max, tx.queue);
@@ -430,6 +431,8 @@ void Driver::script_read(uint32_t address, bool against_model, uint32_t expected
 }
 
 bool Driver::write_allowed(uint64_t address, size_t length) const {
+  // The late-write check has judged every write of the watch
+  if (cold_watch_ != ColdWatch::Off && cold_watch_ != ColdWatch::Done) return true;
   uint64_t end = address + length;
   for (const auto &queue : completion_queues_) {
     uint64_t ring_end = queue.base + (static_cast<uint64_t>(queue.qm == 3 ? 16 : 8) << queue.log_size);
@@ -903,9 +906,19 @@ void Driver::poll_read() {
 }
 
 void Driver::restart(bool allow_stale_frames) {
+  // Keep the queues in use for the watch, which rewrites the entries only once it is over
+  if (scenario_.cold_watch_us > 0 && !completion_queues_.empty()) {
+    old_completion_queues_ = completion_queues_;
+    old_rx_queues_ = rx_queues_;
+    late_writes_ = 0;
+    cold_watch_ = ColdWatch::Armed;
+  }
+  if (cold_watch_ == ColdWatch::Active || cold_watch_ == ColdWatch::Watching) cold_watch_ = ColdWatch::Armed;
+
   // A cold restart disables every queue but keeps its pointers, so rewrite every entry ever used
   checker_.forget_outstanding(allow_stale_frames);
-  for (auto [qm, queue] : used_queues_) write(queue_address(qm, queue, QREG_CONTROL), 0x80000000u);
+  if (cold_watch_ != ColdWatch::Armed)
+    for (auto [qm, queue] : used_queues_) write(queue_address(qm, queue, QREG_CONTROL), 0x80000000u);
   tx_queues_.clear();
   rx_queues_.clear();
   completion_queues_.clear();
@@ -928,6 +941,16 @@ void Driver::frame_aborted(int port, int sequence) {
 }
 
 void Driver::interrupt(int vector) {
+  // Only the error interrupt may follow a cold restart before the queues are set up again
+  if (vector != kErrorVector && cold_watch_ != ColdWatch::Off && cold_watch_ != ColdWatch::Done) {
+    late_writes_++;
+    char text[160];
+    std::snprintf(text, sizeof text, "interrupt vector %d %.3f us after the link became active on a cold restart", vector,
+                  (now_ps_ - std::min(now_ps_, cold_active_ps_)) / 1e6);
+    checker_.fail(text);
+    return;
+  }
+
   // Confirm an overflow behind the error interrupt, and clear bit2 so that the next one shows
   if (vector == kErrorVector && stalls_) {
     read(0x0010, [this](int status, uint32_t data) {
@@ -1059,11 +1082,36 @@ void Driver::issue_final_reads() {
 }
 
 void Driver::tick(bool link_active, uint64_t time_ps) {
-  (void)time_ps;
+  now_ps_ = time_ps;
   cycle_++;
   switch (phase_) {
     case Phase::WaitLink:
-      if (link_active) phase_ = Phase::WaitInit;
+      if (link_active && cold_watch_ == ColdWatch::Armed) cold_link_active(time_ps);
+      if (link_active && cold_watch_ == ColdWatch::Active) {
+        // Enable the old completion queues, receive first, then the event queues, pointers kept
+        for (int qm : {3, 2, 4})
+          for (const auto &queue : old_completion_queues_)
+            if (queue.qm == qm) write(queue_address(queue.qm, queue.queue, QREG_CONTROL), 1);
+        watch_end_ = cycle_ + static_cast<uint64_t>(scenario_.cold_watch_us * 70.0);
+        cold_watch_ = ColdWatch::Watching;
+        phase_ = Phase::Watch;
+        if (log) log("old completion and event queues enabled with their pointers kept, watching for " +
+                     std::to_string(static_cast<int>(scenario_.cold_watch_us)) + " us");
+      } else if (link_active) {
+        phase_ = Phase::WaitInit;
+      }
+      break;
+
+    case Phase::Watch:
+      if (cycle_ >= watch_end_ && bridge_.registers_idle()) {
+        if (late_writes_ == 0) checker_.pass("nothing old written after the cold restart");
+        if (log) log("watch over with " + std::to_string(late_writes_) + " late writes, setting up again");
+
+        // Rewrite every entry ever used, as after any cold restart
+        for (auto [qm, queue] : used_queues_) write(queue_address(qm, queue, QREG_CONTROL), 0x80000000u);
+        cold_watch_ = ColdWatch::Done;
+        phase_ = Phase::WaitInit;
+      }
       break;
 
     case Phase::WaitInit:
@@ -1170,11 +1218,12 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
         }
       }
 
-      if (cycle_ % 64 == 0) {
-        // Feed the PHYs a few frames ahead while the link is up
+      // Feed the PHYs a few frames ahead while the link is up
+      if (cycle_ % scenario_.rx_feed_cycles == 0)
         for (int p = 0; p < scenario_.ports && link_active; p++)
           if (scenario_.carries(p) && rx_sent_[p] < scenario_.rx_frames && phys_[p]->receive_backlog() < 2) inject_rx(p);
 
+      if (cycle_ % 64 == 0) {
         for (auto &queue : completion_queues_) reap(queue);
         checker_.settle_full_queues();
         poll_stalled_tx();
@@ -1215,6 +1264,8 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
         if (next_poll_ == 0) next_poll_ = cycle_ + kDrainCycles;
         if (cycle_ >= next_poll_) {
           checker_.check_events_owed();
+          if (scenario_.cold_watch_us > 0 && cold_watch_ != ColdWatch::Done)
+            checker_.fail("no cold restart with queues in use was watched");
           if (stalls_) checker_.report_overflow();
           phase_ = Phase::Done;
         }
@@ -1351,6 +1402,78 @@ void Driver::judge_progress() {
                   " us after the first stall:" + behind + ", at least " + std::to_string(scenario_.progress_min) + " each");
   } else {
     checker_.pass("progress during the stalls");
+  }
+}
+
+void Driver::cold_link_active(uint64_t time_ps) {
+  if (cold_watch_ != ColdWatch::Armed) return;
+  cold_watch_ = ColdWatch::Active;
+  cold_active_ps_ = time_ps;
+  if (log) log("host link active after a cold restart, no write of the old set-up may land from now on");
+}
+
+std::string Driver::late_target(uint64_t address, const std::vector<uint8_t> &data, bool &cancelled) const {
+  static const char *names[5] = {"txq", "rxq", "txcq", "rxcq", "eq"};
+  cancelled = false;
+  uint64_t end = address + data.size();
+  char text[200];
+
+  // Decode every whole entry in a ring of the old set-up
+  for (const auto &queue : old_completion_queues_) {
+    uint64_t entry = queue.qm == 3 ? 16 : 8;
+    uint64_t ring_end = queue.base + (entry << queue.log_size);
+    if (address >= ring_end || end <= queue.base) continue;
+    std::string found;
+    uint64_t first = address <= queue.base ? queue.base : queue.base + (address - queue.base + entry - 1) / entry * entry;
+    for (uint64_t at = first; at + entry <= std::min(end, ring_end); at += entry) {
+      const uint8_t *bytes = data.data() + (at - address);
+      int slot = static_cast<int>((at - queue.base) / entry);
+      if (queue.qm == 2) {
+        TxCompletion cpl = unpack_tx_completion(load_le(bytes, 8));
+        cancelled = cancelled || cpl.status == ST_CANCELLED;
+        std::snprintf(text, sizeof text, "txcq %d slot %d: txq %u ring index %u status %u", queue.queue, slot, cpl.queue,
+                      cpl.ring_index, cpl.status);
+      } else if (queue.qm == 3) {
+        RxCompletion cpl = unpack_rx_completion(make_u128(load_le(bytes + 8, 8), load_le(bytes, 8)));
+        cancelled = cancelled || cpl.status == ST_CANCELLED;
+        std::snprintf(text, sizeof text, "rxcq %d slot %d: rxq %u ring index %u length %u status %u", queue.queue, slot,
+                      cpl.queue, cpl.ring_index, cpl.length, cpl.status);
+      } else {
+        Event event = unpack_event(load_le(bytes, 8));
+        std::snprintf(text, sizeof text, "eq %d slot %d: event kind %u source %u pointer %u", queue.queue, slot, event.kind,
+                      event.source, event.pointer);
+      }
+      found += (found.empty() ? "" : ", ") + std::string(text);
+    }
+    if (found.empty()) found = std::string("part of an entry of ") + names[queue.qm] + " " + std::to_string(queue.queue);
+    return found;
+  }
+  for (const auto &entry : old_rx_queues_) {
+    uint64_t base = kRxBufferBase + entry.first * kQueueSpan;
+    if (address >= base && address < base + (kSlotSpan << entry.second.log_size)) {
+      std::snprintf(text, sizeof text, "receive buffer %llu of rxq %d",
+                    static_cast<unsigned long long>((address - base) / kSlotSpan), entry.first);
+      return text;
+    }
+  }
+  return "outside the old rings and buffers";
+}
+
+void Driver::check_late_write(uint64_t address, const std::vector<uint8_t> &data, bool is_short) {
+  if (cold_watch_ == ColdWatch::Off) return;
+  bool cancelled = false;
+  std::string target = late_target(address, data, cancelled);
+  char text[400];
+  std::snprintf(text, sizeof text, "%s of %zu bytes at 0x%012llx (%s) %.3f us after the link became active on a cold restart",
+                is_short ? "record write" : "memory write", data.size(), static_cast<unsigned long long>(address),
+                target.c_str(), (now_ps_ - std::min(now_ps_, cold_active_ps_)) / 1e6);
+
+  // Before the set-up starts again every write is old work, and later a cancelled completion is
+  if (cold_watch_ != ColdWatch::Done) {
+    late_writes_++;
+    checker_.fail(text);
+  } else if (cancelled) {
+    checker_.fail(std::string("cancelled completion in a ") + text);
   }
 }
 

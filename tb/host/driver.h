@@ -66,10 +66,14 @@ class Driver {
   // An event written to host memory must find every completion it reports already there
   void memory_written(uint64_t address, const std::vector<uint8_t> &data);
 
+  // The link is active again after a cold restart, and host writes from then on are judged
+  void cold_link_active(uint64_t time_ps);
+  void check_late_write(uint64_t address, const std::vector<uint8_t> &data, bool is_short);
+
   std::function<void(const std::string &)> log;
 
  private:
-  enum class Phase { WaitLink, WaitInit, Identify, Configure, Settle, Run, Drain, Final, Done };
+  enum class Phase { WaitLink, Watch, WaitInit, Identify, Configure, Settle, Run, Drain, Final, Done };
 
   struct TxQueue {
     int queue;
@@ -207,6 +211,17 @@ class Driver {
   uint64_t stall_cycle_ = 0;
   bool progress_judged_ = false;
   std::vector<std::pair<std::string, uint16_t>> progress_start_;
+
+  // Queues of the set-up before the last cold restart, watched once the link is active again
+  enum class ColdWatch { Off, Armed, Active, Watching, Done };
+  ColdWatch cold_watch_ = ColdWatch::Off;
+  std::vector<CompletionQueue> old_completion_queues_;
+  std::map<int, RxQueue> old_rx_queues_;
+  uint64_t cold_active_ps_ = 0;
+  uint64_t now_ps_ = 0;
+  uint64_t watch_end_ = 0;
+  int late_writes_ = 0;
+  std::string late_target(uint64_t address, const std::vector<uint8_t> &data, bool &cancelled) const;
 };
 
 }  // namespace lnic

@@ -16,7 +16,14 @@ void HostBridge::error(const std::string &text) {
   if (on_error) on_error(text);
 }
 
+void HostBridge::mark_active() {
+  if (!cold_pending_ || !link_.active()) return;
+  cold_pending_ = false;
+  if (on_active_after_cold) on_active_after_cold();
+}
+
 void HostBridge::cold_reset() {
+  cold_pending_ = true;
   posted_records_.clear();
   nonposted_records_.clear();
   nonposted_after_.clear();
@@ -48,6 +55,8 @@ bool HostBridge::registers_idle() const {
 }
 
 void HostBridge::deliver(const Packet &packet) {
+  mark_active();
+
   // Free the receive buffer once consumed
   link_.free_credit(class_of(packet.type), packet.flits());
 
@@ -165,6 +174,7 @@ void HostBridge::answer_read(const PendingRead &read) {
 
 void HostBridge::tick() {
   cycle_++;
+  mark_active();
 
   // Answer reads whose latency has passed
   if (link_.active()) {

@@ -50,6 +50,8 @@ class HostBridge {
   std::function<void(uint64_t address, int length)> on_memory_read;
   std::function<void(int vector)> on_interrupt;
   std::function<void(const std::string &)> on_error;
+  // The link is active for the first time since a cold reset
+  std::function<void()> on_active_after_cold;
 
   // One host-bridge cycle
   void tick();
@@ -78,12 +80,14 @@ class HostBridge {
   void handle_records(const Packet &packet);
   void answer_read(const PendingRead &read);
   void error(const std::string &text);
+  void mark_active();
 
   LinkEnd &link_;
   HostMemory &memory_;
   BridgeConfig config_;
   std::mt19937 random_;
   uint64_t cycle_ = 0;
+  bool cold_pending_ = false;
 
   std::vector<uint64_t> posted_records_;
   std::vector<uint64_t> nonposted_records_;

@@ -601,6 +601,8 @@ void Checker::report_rx_timestamps() {
                 rx_stamps_skipped_);
   note(text);
   if (rx_stamps_checked_ == 0) fail("no receive stamp was judged at the pins");
+  if (check_every_rx_timestamp && rx_stamps_skipped_ > 0)
+    fail(std::to_string(rx_stamps_skipped_) + " delivered frames whose receive stamp could not be judged");
 }
 
 void Checker::event_seen(int eq, uint16_t position, uint64_t raw) {

@@ -144,6 +144,7 @@ class Checker {
   // PTP time at every eth_tx edge, kept only when receive stamps are judged at the pins
   bool check_rx_timestamps = false;
   double rx_timestamp_skew_ns = 0;
+  bool check_every_rx_timestamp = false;  // a delivered frame left out of the stamp check fails
   void ptp_sample(uint64_t time_ps, uint64_t time_ns, bool valid);
   void report_rx_timestamps();
 
