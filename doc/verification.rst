@@ -85,7 +85,7 @@ The link layer follows the link-layer chapter: sequence numbers, cumulative ackn
    * - retrain timeout
      - 32,768 cycles
 
-The transaction layer packs register writes into posted record packets and register reads into non-posted record packets, up to 16 records each. A read is packed only when every write queued before it has its sequence number, because the link lets a non-posted packet pass a posted one that still waits for credit, and the driver relies on a read seeing the writes it sent first. It answers host reads of 16 bytes or less with a short-completion record and longer ones with a read-completion packet. It writes memory-write packets and write-address records into host memory and hands interrupt records to the driver. Every write is checked against the rings and receive buffers the driver has set up, so a write past a ring end or past a buffer fails the test. Every read request is checked too: it must lie inside a descriptor ring or inside the slot of one transmit buffer. A register read tag is never reused while its read is outstanding.
+The transaction layer packs register writes into posted record packets and register reads into non-posted record packets, up to 16 records each. A read is packed only when every write queued before it has its sequence number, because the link lets a non-posted packet pass a posted one that still waits for credit, and the driver relies on a read seeing the writes it sent first. It answers host reads of 16 bytes or less with a short-completion record and longer ones with a read-completion packet. With ``short_completions`` it answers reads of up to 32 bytes with short completions and holds each for 32 host cycles, so that those due together share one record packet and their headers and data records fall on both halves of a flit. It writes memory-write packets and write-address records into host memory and hands interrupt records to the driver. Every write is checked against the rings and receive buffers the driver has set up, so a write past a ring end or past a buffer fails the test. Every read request is checked too: it must lie inside a descriptor ring or inside the slot of one transmit buffer. A register read tag is never reused while its read is outstanding.
 
 Driver
 ~~~~~~
@@ -200,7 +200,7 @@ The order between queues, between ports and between completion batches is free, 
    * - error interrupt
      - ``ERROR_VECTOR`` only after something that sets an ``ERROR_STATUS`` bit: a refused doorbell, a link down, a cold restart (bit4, and bit2 when cancelled completions meet disabled queues), or a drop on a stalled queue (bit2, read back by the driver)
    * - receive drops
-     - a frame missing at the host is accepted only when the next completion of its queue matches a later frame, or nothing arrives for 40 us at the end, and ``RX_DROP_NO_BUFFER`` plus ``RX_DROP_QUEUE`` of its port must then equal the frames missing
+     - a frame missing at the host is accepted only when the next completion of its queue matches a later frame, or nothing arrives and nothing is sent for 40 us at the end, and ``RX_DROP_NO_BUFFER`` plus ``RX_DROP_QUEUE`` of its port must then equal the frames missing
    * - host writes
      - inside a ring or a posted receive buffer, and bytes of a receive buffer past the frame unchanged
    * - host reads
@@ -217,6 +217,8 @@ The order between queues, between ports and between completion batches is free, 
      - ``PRODUCER``, ``CONSUMER`` and ``STATUS`` of every queue in use equal to the model
    * - link protocol
      - no breach seen by the host bridge
+   * - flit format
+     - in every packet from the front end the bytes of the last flit past the payload are zero, and so are the header fields that its type does not use (the tag outside read completions, the address outside memory writes). In every ack, nak, credit update and status flit the bits that its type does not use are zero. The first eight breaches are reported one by one and the rest as one count at the end.
    * - statistics counters
      - at the end, all eight counters of every port read as 64-bit values (low word first) and compared with the model: TX_FRAMES and TX_BYTES (descriptor length) count the good frames seen at the pins, TX_ERRORS the ``ST_TX_ERROR`` completions, RX_FRAMES and RX_BYTES (whole frame length) the receive completions with ``ST_OK`` or ``ST_TRUNCATED``, RX_DROP_FCS at most the frames cut by a clock stop, and RX_FRAMES plus the three drop counters equal to the frames the PHY sent whole, plus at most the cut ones
    * - RAM collisions
@@ -298,6 +300,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - received frames carry TCP or UDP headers with random addresses and ports, so the flow hash spreads them over the port's queues
    * - ``rx_feed_cycles``
      - host cycles (1 to 64, default 64) between the driver's looks at each PHY's receive backlog, which it tops up to two frames. At 64 a port receives at most one frame per 0.91 us (1.09 M frames/s). At 8 the PHYs send back to back, at line rate.
+   * - ``tx_lengths``, ``rx_lengths``
+     - frame lengths (14 to 1,518) taken in turn in place of the random length, over all queues or all ports of that direction
    * - ``tx_ring_log``, ``rx_ring_log``, ``cq_ring_log``, ``eq_ring_log`` (one or two values), ``use_events``
      - log2 ring sizes, spread from the first to the second value over the queues, and whether the driver arms its queues
    * - ``update_every``
@@ -310,6 +314,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - longest time from posting a descriptor to its frame on the wire
    * - ``read_latency CYCLES SPREAD``
      - host read latency
+   * - ``short_completions MAX``
+     - the host answers reads of up to MAX bytes (1 to 32) with short completions, and those due within 32 host cycles share a record packet
    * - ``require_pairs MANAGER FIRST SECOND LOW HIGH``
      - operation pairs (by name, or ``any``) at every gap from LOW to HIGH
    * - ``require_drain_doorbell LOW HIGH``
@@ -319,7 +325,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
    * - ``require_bridge_after_release CYCLES``
      - an eth_tx bridge access answered normally at most CYCLES after an eth_tx reset ended, and one answered ST_TIMEOUT during it
    * - ``require_count CHECK MIN``
-     - at least MIN passes of the named check (spaces written as underscores), or of the host link counters ``host_duplicates``, ``host_naks``, ``host_replay_timeouts``, ``host_link_downs``
+     - at least MIN passes of the named check (spaces written as underscores), or of the host link counters ``host_duplicates``, ``host_naks``, ``host_replay_timeouts``, ``host_link_downs``, ``host_short_completions`` and ``host_shared_short_completions`` (short completions sent, and those sent in one record packet with another)
    * - ``require_rate tx|rx FRAMES_PER_SECOND``
      - frames per second on every port that carries frames, from the first tenth of its frames to the last. A transmit frame counts at its start on the wire. A received frame counts at the time its PHY started it, and only if it completed at the host, so frames the front end dropped lower the figure.
    * - ``limit_count CHECK MAX``
@@ -421,6 +427,9 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
    * - ``drop_fpga_packets``
      - count
      - the next packets from the front end are lost whole on their way to the host
+   * - ``lose_fpga_packets``
+     - none
+     - every packet from the front end from the host's next expected number on is lost whole until a status flit of the front end shows its epoch flipped, so the host sends no nak and acknowledges none of them. From then on, every warm status exchange in which the front end owes packets must be followed by the packet that the host expects, before the front end sends training again.
    * - ``poll_register``
      - address, microseconds
      - 48 reads of the register are kept queued, enough to cover a read's round trip of up to 470 core cycles, each answered ST_OK or ST_TIMEOUT
@@ -739,6 +748,21 @@ The result column of the table below gives the run that added or last changed ea
      - the collision check fires
      -
      - pass, caught at core cycle 23,215 (word 32)
+   * - ``link_short_completion``
+     - transmit queues 3 and 4 of port 0, first one descriptor of a 30-byte frame on queue 3, then frames of 14 to 32 bytes and of 257 to 288 bytes, read latency without spread, every read of 32 bytes or less answered with a short completion
+     - every frame byte for byte with its completion, at least 25 short completions and two sharing a record packet
+     -
+     - fails: frames whose last read is 17 to 32 bytes long leave with the bytes past the 16th of that read wrong and complete with ST_OK (the 30-byte frame with bytes 16 to 29 zero), one with a 32-byte last read completes with ST_BAD_LENGTH, and two frames never complete, so the run reaches its time limit. With ``short_completions 16`` the same frames pass (199 checks).
+   * - ``link_write_padding``
+     - receive queue 5 on port 0 with 2,048-byte buffers, five frames of 1,024 bytes that fill the port's region of the receive buffer once, then frames of 60 and 77 bytes
+     - flit format of every packet, every frame and completion
+     -
+     - fails: the memory writes of the 60-byte and 77-byte frames carry 4 and 3 non-zero bytes past their payload
+   * - ``link_down_after_retrains``
+     - 8 frames of 60 to 700 bytes on each of six transmit queues, every packet from the front end lost 3 us into the traffic (``lose_fpga_packets``) until the front end goes down at its third retrain
+     - the front end resends from the host's next expected number after each warm restart, its epoch flips, every frame and completion reaches its end
+     -
+     - fails: the front end resends after the two warm restarts before its link down. After the link down its status is warm and flips the epoch, but it sends none of the 32 packets it owes and trains again 0.8 us after its status, at every later exchange too, so no frame completes before the time limit
 
 The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. On ``f271710`` the figures were 96.1 and 83.5 % in ``full_64``, 87.0 and 86.0 % in ``full_512``, 84.1 and 84.0 % in ``full_mixed`` and 82.5 and 83.2 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
 

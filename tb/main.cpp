@@ -190,6 +190,8 @@ class Testbench {
     BridgeConfig config;
     config.read_latency = scenario.read_latency;
     config.read_latency_spread = scenario.read_latency_spread;
+    config.short_completion_max = scenario.short_completion_max;
+    config.pack_short_completions = scenario.pack_short_completions;
     return config;
   }
 
@@ -208,6 +210,7 @@ class Testbench {
   void apply(const Event &event);
   void fault(const FaultStep &step);
   void monitor();
+  bool watch_front_end(Flit flit);
   void report_progress();
   void check_goals();
 
@@ -256,6 +259,18 @@ class Testbench {
   uint64_t trace_address_ = 0;
   uint64_t trace_length_ = 0;
   int fpga_flits_dropping_ = 0;
+  // Packets from the front end lost from one number on until its epoch flips, and the watch
+  // on its resend after every later warm restart
+  bool losing_ = false;
+  int lose_from_ = 0;
+  int lose_epoch_ = -1;
+  int front_end_epoch_ = -1;
+  bool watch_resend_ = false;
+  bool resend_owed_ = false;
+  int resend_from_ = 0;
+  int resend_to_ = 0;
+  uint64_t resend_status_ps_ = 0;
+  int front_end_payload_left_ = 0;  // payload flits of the packet passing the watch
   double stall_until_ = 0;
   uint8_t last_tx_clk_ = 0;
   uint8_t last_txc_ = 0;
@@ -498,6 +513,18 @@ void Testbench::fault(const FaultStep &step) {
     schedule(time_ps_ + arg(0, 5) * 1e6, EV_RELEASE, RELEASE_ACKS);
   } else if (step.kind == "drop_fpga_packets") {
     fpga_packets_to_drop_ = static_cast<int>(arg(0, 1));
+  } else if (step.kind == "lose_fpga_packets") {
+    // The front end replays and retrains until its third retrain takes it down
+    losing_ = true;
+    watch_resend_ = true;
+    lose_from_ = host_link_.next_expected();
+    lose_epoch_ = front_end_epoch_;
+    checker_.allow_link_down();
+    checker_.allow_error_interrupt();
+    char text[120];
+    std::snprintf(text, sizeof text, "every packet from the front end from number %d on is lost until its epoch %d flips",
+                  lose_from_, lose_epoch_);
+    progress(text);
   } else if (step.kind == "poll_register" && step.args.size() == 2) {
     driver_->script_poll(static_cast<uint32_t>(step.args[0]), step.args[1]);
   } else if (step.kind == "time_pairs" && step.args.size() == 1) {
@@ -544,9 +571,11 @@ void Testbench::monitor() {
         fpga_flits_dropping_--;
         continue;
       }
+      if (watch_front_end(flit)) continue;
       if (fpga_packets_to_drop_ > 0 && is_packet_type(flit_type(flit)) && header_crc_ok(flit)) {
         fpga_packets_to_drop_--;
         fpga_flits_dropping_ = (parse_header(flit).length + 15) / 16;
+        front_end_payload_left_ = 0;
         progress("packet toward the host dropped");
         continue;
       }
@@ -565,6 +594,61 @@ void Testbench::monitor() {
       phys_[p]->transmit_edge((txc >> p) & 1, (top_->rgmii_tx_ctl >> p) & 1, (top_->rgmii_txd >> (4 * p)) & 0xF, time_ps_);
     }
   }
+}
+
+// Watch the front end's status flits for its epoch, lose its packets while lose_fpga_packets
+// asks for it, and check that every warm restart after that step resends from the number the
+// host expects before the front end trains again. Returns true for a flit that is lost.
+bool Testbench::watch_front_end(Flit flit) {
+  if (front_end_payload_left_ > 0) {
+    front_end_payload_left_--;
+    return false;
+  }
+  int type = flit_type(flit);
+  char text[220];
+  if (type == FT_STATUS && control_crc_ok(flit)) {
+    StatusFlit status = parse_status(flit);
+    if (losing_ && lose_epoch_ >= 0 && status.epoch != lose_epoch_) {
+      losing_ = false;
+      std::snprintf(text, sizeof text, "front end status after its epoch flipped: cold %d, next transmit %d, next expected %d; "
+                    "the host receives again", status.cold, status.next_transmit, status.next_expected);
+      progress(text);
+      checker_.pass("front end link down after retrains");
+    }
+    front_end_epoch_ = status.epoch;
+    if (watch_resend_ && !status.cold && !resend_owed_ && host_link_.state() != LinkState::Active &&
+        status.next_transmit != host_link_.next_expected()) {
+      resend_owed_ = true;
+      resend_from_ = host_link_.next_expected();
+      resend_to_ = (status.next_transmit + 2047) & 0x7FF;
+      resend_status_ps_ = time_ps_;
+    }
+  }
+  if (resend_owed_ && flit == kTrainFlit) {
+    resend_owed_ = false;
+    std::snprintf(text, sizeof text, "front end went back to training %.3f us after a warm status without resending packets %d to %d",
+                  (time_ps_ - resend_status_ps_) / 1e6, resend_from_, resend_to_);
+    checker_.fail(text);
+  }
+  if (!is_packet_type(type) || !header_crc_ok(flit)) return false;
+
+  HeaderFields header = parse_header(flit);
+  int sequence = header.sequence;
+  front_end_payload_left_ = (header.length + 15) / 16;
+  if (resend_owed_) {
+    resend_owed_ = false;
+    if (sequence == resend_from_) {
+      checker_.pass("resend from the far next expected number");
+    } else {
+      std::snprintf(text, sizeof text, "front end sent packet %d first after a warm status, the host expects %d", sequence,
+                    resend_from_);
+      checker_.fail(text);
+    }
+  }
+  if (!losing_ || ((sequence - lose_from_) & 0x7FF) >= 1024) return false;
+  fpga_flits_dropping_ = front_end_payload_left_;
+  front_end_payload_left_ = 0;
+  return true;
 }
 
 void Testbench::report_progress() {
@@ -729,6 +813,9 @@ void Testbench::check_goals() {
       if (goal.name == "host naks") count = static_cast<int>(link.naks_sent);
       if (goal.name == "host link downs") count = static_cast<int>(link.link_downs);
       if (goal.name == "host stale answers") count = static_cast<int>(bridge_.stale_answers());
+      if (goal.name == "host short completions") count = static_cast<int>(bridge_.counters().short_completions);
+      if (goal.name == "host shared short completions")
+        count = static_cast<int>(bridge_.counters().shared_short_completions);
       if (count < goal.low) missing = " (" + std::to_string(count) + " of at least " + std::to_string(static_cast<int>(goal.low)) + ")";
     }
     if (goal.kind == "limit") {
@@ -893,6 +980,15 @@ int Testbench::run() {
     checker_.final_checks(true);
   }
   checker_.report_rx_timestamps();
+
+  // Format breaches past the first few were only counted
+  const LinkCounters &counters = host_link_.counters();
+  if (counters.format_errors > LinkEnd::kFormatReports) {
+    checker_.fail("host link: " + std::to_string(counters.format_errors - LinkEnd::kFormatReports) +
+                  " more packets or control flits from the front end with unused bits set");
+  } else if (counters.format_errors == 0 && counters.format_checked > 0) {
+    checker_.pass("flit format");
+  }
   check_goals();
   for (const auto &entry : checker_.pass_counts()) std::printf("  %-24s %d\n", entry.first.c_str(), entry.second);
   std::printf("link: %llu duplicates dropped, %llu naks sent, %llu reads answered two link losses after their request\n",
@@ -906,6 +1002,11 @@ int Testbench::run() {
               static_cast<unsigned long long>(host_link_.counters().crc_errors),
               static_cast<unsigned long long>(host_link_.counters().retrains),
               static_cast<unsigned long long>(host_link_.counters().replay_timeouts));
+  std::printf("link: %llu packets and control flits from the front end checked for unused bits, %llu with bits set\n",
+              static_cast<unsigned long long>(counters.format_checked), static_cast<unsigned long long>(counters.format_errors));
+  std::printf("link: %llu short completions sent, %llu of them sharing a record packet\n",
+              static_cast<unsigned long long>(bridge_.counters().short_completions),
+              static_cast<unsigned long long>(bridge_.counters().shared_short_completions));
   std::printf("link use while traffic ran: toward the host %llu of %llu flits (%.1f %%), from the host %llu of %llu (%.1f %%)\n",
               static_cast<unsigned long long>(up_busy_), static_cast<unsigned long long>(up_flits_),
               up_flits_ ? 100.0 * up_busy_ / up_flits_ : 0.0, static_cast<unsigned long long>(down_busy_),

@@ -122,6 +122,21 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
              scenario.tx_queue_stride * scenario.tx_queues_per_port * 6 <= 4096;
     } else if (key == "tx_queue_base") {
       good = integer(scenario.tx_queue_base) && scenario.tx_queue_base >= 0 && scenario.tx_queue_base < 4096;
+    } else if (key == "tx_lengths" || key == "rx_lengths") {
+      // Lengths taken in turn, in place of the random range
+      std::vector<int> &lengths = key == "tx_lengths" ? scenario.tx_lengths : scenario.rx_lengths;
+      good = !rest.empty();
+      for (size_t i = 0; good && i < rest.size(); i++) {
+        double value;
+        good = number_at(i, value) && value >= 14 && value <= 1518;
+        if (good) lengths.push_back(static_cast<int>(value));
+      }
+    } else if (key == "short_completions") {
+      // short_completions MAX: reads of up to MAX bytes are answered with short completions,
+      // and those due within 32 host cycles share a record packet
+      good = integer(scenario.short_completion_max) && scenario.short_completion_max >= 1 &&
+             scenario.short_completion_max <= 32;
+      scenario.pack_short_completions = true;
     } else if (key == "traffic_delay_us") {
       good = real(scenario.traffic_delay_us);
     } else if (key == "tx_frames") {
@@ -316,6 +331,8 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
     if (!good) return path + ":" + std::to_string(number) + ": cannot parse '" + line + "'";
   }
 
+  if (scenario.tx_queue_base + scenario.tx_queue_stride * scenario.tx_queues_per_port * scenario.ports > 4096)
+    return path + ": transmit queues run past 4,095";
   if (random_skew) {
     std::mt19937 random(scenario.seed * 7919u + 1);
     std::uniform_real_distribution<double> spread(0, skew_range);

@@ -54,6 +54,8 @@ struct Scenario {
   int rx_frames = 4;
   int rx_length_min = 60;
   int rx_length_max = 128;
+  std::vector<int> tx_lengths;  // frame lengths taken in turn in place of the range, per direction
+  std::vector<int> rx_lengths;
   int rx_queues_per_port = 1;
   int rx_ring_log = 4;
   int rx_ring_log_max = 4;
@@ -88,6 +90,8 @@ struct Scenario {
   // Host bridge
   int read_latency = 140;
   int read_latency_spread = 20;
+  int short_completion_max = 16;  // longest read answered with a short completion
+  bool pack_short_completions = false;
 
   bool check_event_order = false;  // every event must find its completions in host memory
 

@@ -228,7 +228,9 @@ void Driver::post_tx(TxQueue &tx) {
   int size = 1 << tx.log_size;
   int slot = tx.producer & (size - 1);
   int span = scenario_.tx_length_max - scenario_.tx_length_min + 1;
-  int length = scenario_.tx_length_min + static_cast<int>(random_() % static_cast<uint32_t>(span));
+  int length = scenario_.tx_lengths.empty()
+                   ? scenario_.tx_length_min + static_cast<int>(random_() % static_cast<uint32_t>(span))
+                   : scenario_.tx_lengths[tx_length_next_++ % scenario_.tx_lengths.size()];
   bool bad = scenario_.tx_bad_length_every > 0 && (tx_posted_total_ + 1) % scenario_.tx_bad_length_every == 0;
 
   // Take the next boundary length, and keep a buffer behind it when the length is legal
@@ -274,7 +276,9 @@ void Driver::post_tx(TxQueue &tx) {
 
 void Driver::inject_rx(int port) {
   int span = scenario_.rx_length_max - scenario_.rx_length_min + 1;
-  int length = scenario_.rx_length_min + static_cast<int>(random_() % static_cast<uint32_t>(span));
+  int length = scenario_.rx_lengths.empty()
+                   ? scenario_.rx_length_min + static_cast<int>(random_() % static_cast<uint32_t>(span))
+                   : scenario_.rx_lengths[rx_length_next_ % scenario_.rx_lengths.size()];
   Bytes frame;
   if (scenario_.rx_protocol != 0) {
     frame = make_flow_frame(length, 0x80000000u | next_tag_++);
@@ -287,6 +291,7 @@ void Driver::inject_rx(int port) {
   RxSelection selection = checker_.select_rx(port, frame);
   if (selection.queue < 0) {
     phys_[port]->send(frame);
+    rx_length_next_++;
     checker_.frame_in(port, frame, 0, true);
     rx_sent_[port]++;
     rx_injected_total_++;
@@ -303,6 +308,7 @@ void Driver::inject_rx(int port) {
   if (free <= 0 && rx.starved) {
     last_inject_cycle_ = cycle_;
     phys_[port]->send(frame);
+    rx_length_next_++;
     checker_.frame_in(port, frame, 0, true, true);
     rx_sent_[port]++;
     rx_injected_total_++;
@@ -314,6 +320,7 @@ void Driver::inject_rx(int port) {
   rx.in_flight++;
   last_inject_cycle_ = cycle_;
   phys_[port]->send(frame);
+  rx_length_next_++;
   checker_.frame_in(port, frame, 0, true);
   rx_sent_[port]++;
   rx_injected_total_++;
@@ -986,7 +993,7 @@ bool Driver::traffic_done() {
   if (!checker_.tx_done()) return false;
 
   // Frames still missing after a quiet time were dropped, which the final counter reads check
-  if (!checker_.rx_done() && cycle_ - last_rx_cycle_ > kRxQuietCycles) {
+  if (!checker_.rx_done() && cycle_ - std::max(last_rx_cycle_, last_inject_cycle_) > kRxQuietCycles) {
     if (log) log("receive frames still missing after a quiet time, counted as dropped");
     checker_.drop_remaining_rx();
   }

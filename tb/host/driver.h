@@ -169,6 +169,8 @@ class Driver {
   std::array<uint32_t, 6> drop_baseline_{};
   int pace_step_ = 0;
   size_t special_length_next_ = 0;
+  size_t tx_length_next_ = 0;
+  size_t rx_length_next_ = 0;
   int checksum_next_ = 0;
   uint64_t traffic_start_ = 0;
 

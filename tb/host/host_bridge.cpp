@@ -30,6 +30,7 @@ void HostBridge::cold_reset() {
   posted_queued_ = posted_submitted_ = posted_numbered_ = 0;
   posted_packet_records_.clear();
   reads_.clear();
+  short_answers_.clear();
   for (auto &entry : register_reads_) entry.second(-1, 0);
   register_reads_.clear();
 }
@@ -151,12 +152,18 @@ void HostBridge::answer_read(const PendingRead &read) {
   counters_.read_bytes += read.length;
 
   // Short completions travel as records
-  if (read.length <= 16) {
+  if (read.length <= config_.short_completion_max) {
     std::vector<uint64_t> records;
     records.push_back(rec_short_cpl(read.tag, read.length, 0));
     std::vector<uint8_t> padded = data;
     padded.resize((read.length + 7) / 8 * 8, 0);
     for (size_t k = 0; k < padded.size(); k += 8) records.push_back(load_le(&padded[k], 8));
+    counters_.short_completions++;
+    if (config_.pack_short_completions) {
+      if (short_answers_.empty()) short_gather_end_ = cycle_ + config_.short_gather_cycles;
+      short_answers_.push_back(records);
+      return;
+    }
     Packet packet;
     packet.type = FT_REC_CPL;
     packet.payload = records_to_payload(records);
@@ -170,6 +177,28 @@ void HostBridge::answer_read(const PendingRead &read) {
   packet.address = read.address;
   packet.payload = data;
   link_.submit(std::move(packet));
+}
+
+// Hold short completions for a few cycles and pack them into as few record packets as the
+// 16-record limit allows, so their headers and data records fall on either half of a flit
+void HostBridge::send_short_completions() {
+  if (short_answers_.empty() || cycle_ < short_gather_end_) return;
+  size_t next = 0;
+  while (next < short_answers_.size()) {
+    std::vector<uint64_t> records;
+    size_t first = next;
+    while (next < short_answers_.size() &&
+           records.size() + short_answers_[next].size() <= static_cast<size_t>(config_.records_per_packet)) {
+      records.insert(records.end(), short_answers_[next].begin(), short_answers_[next].end());
+      next++;
+    }
+    if (next - first > 1) counters_.shared_short_completions += next - first;
+    Packet packet;
+    packet.type = FT_REC_CPL;
+    packet.payload = records_to_payload(records);
+    link_.submit(std::move(packet));
+  }
+  short_answers_.clear();
 }
 
 void HostBridge::tick() {
@@ -193,6 +222,7 @@ void HostBridge::tick() {
         reads_.pop_front();
       }
     }
+    send_short_completions();
   }
 
   // Pack waiting register records, one packet per class at a time

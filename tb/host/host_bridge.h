@@ -20,6 +20,9 @@ struct BridgeConfig {
   bool reorder_reads = true;
   int records_per_packet = 16;
   int read_completion_split = 256; // bytes per completion packet
+  int short_completion_max = 16;   // longest read answered with a short completion, at most 32
+  bool pack_short_completions = false;  // short completions due within a gather window share one record packet
+  int short_gather_cycles = 32;
 };
 
 struct BridgeCounters {
@@ -31,6 +34,8 @@ struct BridgeCounters {
   uint64_t read_bytes = 0;
   uint64_t register_writes = 0;
   uint64_t register_reads = 0;
+  uint64_t short_completions = 0;
+  uint64_t shared_short_completions = 0;  // sent in a record packet with another short completion
 };
 
 class HostBridge {
@@ -79,6 +84,7 @@ class HostBridge {
   void deliver(const Packet &packet);
   void handle_records(const Packet &packet);
   void answer_read(const PendingRead &read);
+  void send_short_completions();
   void error(const std::string &text);
   void mark_active();
 
@@ -99,6 +105,8 @@ class HostBridge {
   std::map<int, ReadDone> register_reads_;
   int next_read_tag_ = 0;
   std::deque<PendingRead> reads_;
+  std::vector<std::vector<uint64_t>> short_answers_;  // records of each short completion gathered
+  uint64_t short_gather_end_ = 0;
 
   BridgeCounters counters_;
   uint64_t stale_answers_ = 0;

@@ -27,6 +27,56 @@ void LinkEnd::report(const std::string &text) {
   if (on_error) on_error(text);
 }
 
+void LinkEnd::format_error(const std::string &text) {
+  if (++counters_.format_errors <= kFormatReports) report(text);
+}
+
+// The unused bytes of a packet's last flit are zero. The host end also checks that the header
+// fields a packet type does not use are zero, which the mirror end of the unit tests skips
+// because the host bridge puts the read address into its completion headers.
+void LinkEnd::check_packet_format() {
+  counters_.format_checked++;
+  const HeaderFields &header = header_fields_;
+  char text[160];
+  int used = header.length % 16;
+  if (used != 0 && !payload_.empty()) {
+    int stale = 0;
+    for (int index = used; index < 16; index++) stale += byte_of(payload_.back(), index) != 0;
+    if (stale > 0) {
+      std::snprintf(text, sizeof text, "packet %d (type 0x%x, %d bytes): %d non-zero bytes of %d past the payload in its last flit",
+                    header.sequence, header.type, header.length, stale, 16 - used);
+      format_error(text);
+    }
+  }
+  if (config_.fpga_side) return;
+  bool tag_unused = header.type != FT_READ_CPL;
+  bool address_unused = header.type != FT_MEM_WRITE;
+  if ((tag_unused && header.tag != 0) || (address_unused && header.address != 0)) {
+    std::snprintf(text, sizeof text, "packet %d (type 0x%x): unused header field not zero (tag 0x%x, address 0x%llx)",
+                  header.sequence, header.type, header.tag, static_cast<unsigned long long>(header.address));
+    format_error(text);
+  }
+}
+
+// Bits of a control flit that its type does not use are zero
+void LinkEnd::check_control_format(Flit flit) {
+  int type = flit_type(flit);
+  int lowest_used = 0;
+  switch (type) {
+    case FT_ACK:
+    case FT_NAK: lowest_used = 113; break;
+    case FT_CREDIT: lowest_used = 87; break;
+    case FT_STATUS: lowest_used = 76; break;
+    default: return;
+  }
+  counters_.format_checked++;
+  if ((flit & (mask128(lowest_used) & ~mask128(16))) != 0) {
+    char text[120];
+    std::snprintf(text, sizeof text, "control flit of type 0x%x with unused bits set: %s", type, hex128(flit).c_str());
+    format_error(text);
+  }
+}
+
 void LinkEnd::enter(LinkState state) {
   if (state == state_) return;
   state_ = state;
@@ -253,6 +303,8 @@ void LinkEnd::receive(Flit flit) {
       return;
     }
 
+    check_control_format(flit);
+
     // Leave training once the far end has trained too and sends anything but training
     if ((state_ == LinkState::Training || state_ == LinkState::Retrain) && trained_ && !config_.fpga_side &&
         type != FT_TRAIN && far_training_seen_)
@@ -293,6 +345,7 @@ void LinkEnd::finish_packet() {
     receive_error();
     return;
   }
+  check_packet_format();
 
   int sequence = header_fields_.sequence;
   if (sequence == expected_) {

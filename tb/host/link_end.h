@@ -49,6 +49,8 @@ struct LinkCounters {
   uint64_t cold_starts = 0;
   uint64_t credit_stalls = 0;
   uint64_t protocol_errors = 0;
+  uint64_t format_checked = 0;  // packets and control flits whose unused bits were checked
+  uint64_t format_errors = 0;
 };
 
 class LinkEnd {
@@ -99,6 +101,9 @@ class LinkEnd {
   const LinkCounters &counters() const { return counters_; }
   uint64_t cycle() const { return cycle_; }
 
+  // Format breaches reported one by one before the rest are only counted
+  static constexpr uint64_t kFormatReports = 8;
+
   // Fault hooks applied to outgoing flits and to flits before this end receives them
   std::function<bool(Flit &)> mangle_outgoing;
   std::function<bool(Flit &)> mangle_incoming;
@@ -131,6 +136,9 @@ class LinkEnd {
   CreditLimits local_limits() const;
   void report(const std::string &text);
   void count_replay();
+  void check_packet_format();
+  void check_control_format(Flit flit);
+  void format_error(const std::string &text);
 
   LinkConfig config_;
   LinkState state_ = LinkState::Down;

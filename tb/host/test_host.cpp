@@ -311,6 +311,115 @@ void test_link(Tally &tally) {
   }
 }
 
+// Seal a packet after its flits were changed by hand
+std::vector<Flit> reseal(std::vector<Flit> flits) {
+  std::vector<Flit> payload(flits.begin() + 1, flits.end());
+  set_field(flits[0], 47, 16, crc32_packet(flits[0], payload));
+  set_field(flits[0], 15, 0, crc16_flit(flits[0]));
+  return flits;
+}
+
+void test_format(Tally &tally) {
+  tally.section("unused bits of flits from the front end");
+  LinkPair pair(16);
+  pair.run(1000);
+  tally.check(pair.host.active(), "link active");
+
+  // Send copies of the last packet, so the host drops them as duplicates after the check
+  Packet packet;
+  packet.type = FT_MEM_WRITE;
+  packet.sequence = (pair.host.next_expected() + 2047) & 0x7FF;
+  packet.address = 0x1000;
+  packet.payload.assign(60, 0x5A);
+  auto send = [&](const std::vector<Flit> &flits) {
+    for (Flit flit : flits) pair.host.receive(flit);
+  };
+  std::printf("  (the five breach reports below are expected)\n");
+  send(encode_packet(packet));
+  tally.check(pair.host.counters().format_errors == 0 && pair.host.counters().format_checked > 0, "zero padding passes");
+
+  std::vector<Flit> stale = encode_packet(packet);
+  set_byte(stale.back(), 13, 0x77);
+  send(reseal(stale));
+  tally.check(pair.host.counters().format_errors == 1, "a stale byte past the payload is reported");
+
+  packet.tag = 0x40;
+  send(encode_packet(packet));
+  tally.check(pair.host.counters().format_errors == 2, "a tag in a memory-write header is reported");
+
+  Flit status = make_status(StatusFlit{});
+  status ^= static_cast<u128>(1) << 40;
+  set_field(status, 15, 0, crc16_flit(status));
+  pair.host.receive(status);
+  tally.check(pair.host.counters().format_errors == 3, "an unused status bit is reported");
+
+  // Only the first few breaches are reported one by one
+  for (uint64_t i = 0; i < LinkEnd::kFormatReports; i++) pair.host.receive(status);
+  tally.check(pair.host.counters().format_errors == 3 + LinkEnd::kFormatReports &&
+                  pair.host.counters().protocol_errors == LinkEnd::kFormatReports,
+              "later breaches counted without a report");
+}
+
+void test_short_completions(Tally &tally) {
+  tally.section("short completions of up to 32 bytes");
+  LinkPair pair(22);
+  HostMemory memory;
+  BridgeConfig config;
+  config.read_latency_spread = 0;
+  config.short_completion_max = 32;
+  config.pack_short_completions = true;
+  HostBridge bridge(pair.host, memory, config, 6);
+  std::vector<uint8_t> data(64);
+  for (size_t i = 0; i < data.size(); i++) data[i] = static_cast<uint8_t>(0x80 + i);
+  memory.write(0x7000, data);
+
+  std::vector<Packet> completions;
+  pair.fpga.on_deliver = [&](const Packet &received) {
+    pair.fpga.free_credit(class_of(received.type), received.flits());
+    completions.push_back(received);
+  };
+  pair.run(1000);
+
+  // Three reads in one packet: 30 and 17 bytes as records, 33 bytes as a completion packet
+  Packet reads;
+  reads.type = FT_REC_NONPOSTED;
+  reads.payload = records_to_payload({rec_read_request(1, 30, 0x7000), rec_read_request(2, 17, 0x7020),
+                                      rec_read_request(3, 33, 0x7000)});
+  pair.fpga.submit(reads);
+  for (int i = 0; i < 1500; i++) {
+    bridge.tick();
+    pair.cycle++;
+    pair.fpga.tick();
+    pair.to_fpga.emplace_back(pair.cycle + 5, pair.host.transmit());
+    pair.to_host.emplace_back(pair.cycle + 5, pair.fpga.transmit());
+    while (!pair.to_fpga.empty() && pair.to_fpga.front().first <= pair.cycle) {
+      pair.fpga.receive(pair.to_fpga.front().second);
+      pair.to_fpga.pop_front();
+    }
+    while (!pair.to_host.empty() && pair.to_host.front().first <= pair.cycle) {
+      pair.host.receive(pair.to_host.front().second);
+      pair.to_host.pop_front();
+    }
+  }
+  std::vector<uint64_t> records;
+  int record_packets = 0;
+  bool long_ok = false;
+  for (const Packet &received : completions) {
+    if (received.type == FT_REC_CPL) {
+      record_packets++;
+      records = payload_to_records(received.payload);
+    }
+    if (received.type == FT_READ_CPL) long_ok = received.tag == 3 && received.payload.size() == 33;
+  }
+  tally.check(record_packets == 1 && records.size() == 9, "two short completions share one record packet");
+  bool first_ok = records.size() == 9 && records[0] == rec_short_cpl(1, 30, 0) && records[1] == load_le(&data[0], 8) &&
+                  records[4] == load_le(&data[24], 6);
+  bool second_ok = records.size() == 9 && records[5] == rec_short_cpl(2, 17, 0) && records[6] == load_le(&data[32], 8) &&
+                   records[7] == load_le(&data[40], 8) && records[8] == data[48];
+  tally.check(first_ok && second_ok, "headers and data records across the flit boundary");
+  tally.check(long_ok, "33 bytes answered with a completion packet");
+}
+
 void test_bridge(Tally &tally) {
   tally.section("host bridge records");
   LinkPair pair(21);
@@ -433,6 +542,8 @@ int main() {
   test_records(tally);
   test_link(tally);
   test_bridge(tally);
+  test_format(tally);
+  test_short_completions(tally);
   test_lanes(tally);
   return tally.finish();
 }
