@@ -162,7 +162,7 @@ The unit testbench requires that every tag is in use at some point, so that tag 
 
 A valid request is cut into host reads. The first read runs from the host address up to the next 64-byte boundary that is at most 256 bytes away, or to the end of the request if that comes first. Every later read starts on a 64-byte boundary and is 256 bytes or the rest of the request. For example, 600 bytes from host address ``0x1_0000_0013`` become reads of 237 bytes at ``0x1_0000_0013``, 256 bytes at ``0x1_0000_0100`` and 107 bytes at ``0x1_0000_0200``, placed at buffer offsets 0, 237 and 493. A request of 1,522 bytes needs at most seven reads. One read is issued per cycle while a tag is free and ``rd_req_ready`` allows.
 
-Each read takes one of 64 tags (``rd_req_tag``). A tag table in one DP16KD, 36 bits wide, holds the buffer address of the read, its destination, its length and a flag for a request of one read. The remaining 11 bits hold the slot, or for a request of one read its client and requester. It is addressed by ``cpl_tag`` straight from the port, and its output is registered once more before the checks, so a beat sees its entry at the same stage as before. A completion beat is placed at the read's buffer address plus the bytes already received for that read, so ``lnic_pkt_buffer`` does the byte steering. Descriptor-store beats go out on ``desc_wr_*`` as 16-byte entries (entry index = buffer address / 16). The beats of one completion must arrive in order from ``cpl_first`` to ``cpl_last`` with no beat of another tag between them, which the transaction layer guarantees because it passes up whole packets.
+Each read takes one of 64 tags (``rd_req_tag``). A tag table in one DP16KD, 36 bits wide, holds the buffer address of the read, its destination, its length and a flag for a request of one read. The remaining 11 bits hold the slot, or for a request of one read its client and requester. It is addressed by ``cpl_tag`` straight from the port, and its output is registered once more before the checks, so a beat sees its entry at the same stage as before. A completion beat is placed at the read's buffer address plus the bytes already received for that read, so ``lnic_pkt_buffer`` does the byte steering. Descriptor-store beats go out on ``desc_wr_*`` as 16-byte entries (entry index = buffer address / 16). The beats of one completion must arrive in order from ``cpl_first`` to ``cpl_last`` with no beat of another tag between them, which the transaction layer guarantees because it passes up whole packets. A beat carries 1 to 16 bytes, and each beat continues at the byte after the one before. Beats other than the last carry 16 bytes, except that a short completion of three data records can start with an 8-byte beat. A descriptor read asks for whole entries, so its short completions have two or four data records and every beat is a whole entry. Every beat of a completion with an error status carries that status.
 
 A completion with a status other than ``ST_OK`` writes nothing, and the request reports that status. A completion that carries more or fewer bytes than its read asked for reports ``ST_BAD_LENGTH``, and bytes beyond the read's length are never written. The first error of a request is kept. A request reports done with its status once all its reads have completed. The done of a request of one read is taken from the tag table and passes two registers, so it keeps the same latency as a done from the request table. When both have a done in the same cycle, the request of one read goes first and the request table waits. Requests are accepted at most one every third cycle, so after a burst of at most 64 dones of one read the request table gets at least two cycles in three.
 
@@ -182,7 +182,7 @@ Requests accepted after the pulse are served as usual. The transaction layer hol
 Write channel
 -------------
 
-The six write clients are served round-robin, one request at a time, with the same length and range checks as the read channel (``ST_BAD_LENGTH``). A valid request is cut into write packets with the same rule as reads: the first ends at a 64-byte host boundary at most 256 bytes away or at the end of the request, and later packets start on 64-byte boundaries and carry at most 256 bytes. Each packet is sent as ``ceil(length / 16)`` beats with the payload packed from byte 0, and ``wr_address`` and ``wr_length`` are valid on the first beat.
+The six write clients are served round-robin, one request at a time, with the same length and range checks as the read channel (``ST_BAD_LENGTH``). A valid request is cut into write packets with the same rule as reads: the first ends at a 64-byte host boundary at most 256 bytes away or at the end of the request, and later packets start on 64-byte boundaries and carry at most 256 bytes. Each packet is sent as ``ceil(length / 16)`` beats with the payload packed from byte 0, and ``wr_address`` and ``wr_length`` are valid on the first beat. The bytes after the payload in the last beat are zero, as the transaction layer requires.
 
 The write channel keeps its own round-robin grant. The grant is a register that names the first waiting client after the one last accepted, and it stays on that client while its request waits. An accept closes the channel for at least two cycles (accept and check), so the grant picked in the accept cycle, which still sees the old turn, is never taken. The shared arbiter of the buffer ports is not used here, because its grant moves to another waiting client in every cycle in which nothing is taken. With accepts an even number of cycles apart it passed over clients 1 and 4 for as long as the others kept requesting. In ``full_64`` with a trial of two descriptor fetches per engine, which is not part of the design, receive port 1 then carried 0.70 M frames/s and dropped 803 of its 2,400 frames while ports 0 and 5 took every frame. With one fetch per engine the ports are evenly served either way (0.997 to 0.999 M frames/s before the change and after it).
 
@@ -603,4 +603,4 @@ Both testbenches are SystemVerilog and run under Verilator 5 with ``--timing``. 
 
 The buffer testbench offers a random write of 0 to 16 bytes and a random 16-byte read in three cycles out of four, across the whole buffer, in a 96-byte corner and across the wrap at the top, and compares every byte against a byte-array model exactly five cycles later. Bytes written in the same cycle as the read or the one before are not compared. It resets the buffer in mid-traffic three times and accesses it in the first cycle after each reset.
 
-The DMA testbench drives all thirteen clients, both engine-side ports and a model of the transaction layer. The model accepts reads with random stalls, answers them out of order with gaps between beats, returns about 2 % of them with an error status, stalls the host now and then until all 64 tags are in use, and pulses ``link_down`` about 40 times in mid-traffic. The testbench predicts every host read from the splitting rule and checks its address, length and tag. After each good read done the transmit engines read back their range and 16 guard bytes on each side through the transmit-buffer port, and descriptor entries are compared when their done arrives. Every transmit-buffer and descriptor-store write is checked to fall inside a request in flight, which shows that dropped and orphan completions write nothing. Every write packet is checked byte by byte against the receive-buffer contents, with its header, length, boundary and beat marks. Rejected requests of every kind, a reset in mid-traffic and requests in the first cycle after the reset are included. The testbench fails if a transmit request is accepted while a descriptor request waits, and it requires at least ten cycles in which both wait. It builds the engine with a window of 16,384 bytes of frame data, fails if the frame data of the host reads in flight ever exceeds the window by more than one read of 256 bytes, and prints the most it saw. The throughput figures above are derived from the design and were not measured.
+The DMA testbench drives all thirteen clients, both engine-side ports and a model of the transaction layer. The model accepts reads with random stalls, answers them out of order with gaps between beats, starts half of the answers of 17 to 24 bytes with an 8-byte beat, returns about 2 % of them with an error status in one or two beats, stalls the host now and then until all 64 tags are in use, and pulses ``link_down`` about 40 times in mid-traffic. The testbench predicts every host read from the splitting rule and checks its address, length and tag. After each good read done the transmit engines read back their range and 16 guard bytes on each side through the transmit-buffer port, and descriptor entries are compared when their done arrives. Every transmit-buffer and descriptor-store write is checked to fall inside a request in flight, which shows that dropped and orphan completions write nothing. Every write packet is checked byte by byte against the receive-buffer contents, with its header, length, boundary and beat marks, and the bytes after the payload in its last beat must be zero. Rejected requests of every kind, a reset in mid-traffic and requests in the first cycle after the reset are included. The testbench fails if a transmit request is accepted while a descriptor request waits, and it requires at least ten cycles in which both wait. It builds the engine with a window of 16,384 bytes of frame data, fails if the frame data of the host reads in flight ever exceeds the window by more than one read of 256 bytes, and prints the most it saw. The throughput figures above are derived from the design and were not measured.

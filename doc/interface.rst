@@ -332,7 +332,7 @@ Port p (0 to 5) has a 4 KB window at 0x010000 + 0x1000 * p.
      - 0xFF
      - [7:0] sets that group g (transmit queues 64g to 64g+63) belongs to
 
-The counters c are 0 TX_FRAMES, 1 TX_BYTES, 2 RX_FRAMES, 3 RX_BYTES, 4 RX_DROP_FCS, 5 RX_DROP_NO_BUFFER, 6 RX_DROP_QUEUE and 7 TX_ERRORS. They are 64 bits wide, wrap, and are cleared only by a core reset, never by a read or a domain reset. Read the low word and then the high word of the same counter, with no other low-word read of the same port in between. A write to a counter changes no count, but it is handled as a read, so a write to a low word also reloads the port's latch. A counter shows an event at most 192 core cycles after it. For 128 core cycles after a core reset every counter reads zero.
+The counters c are 0 TX_FRAMES, 1 TX_BYTES, 2 RX_FRAMES, 3 RX_BYTES, 4 RX_DROP_FCS, 5 RX_DROP_NO_BUFFER, 6 RX_DROP_QUEUE and 7 TX_ERRORS. RX_DROP_NO_BUFFER counts every frame dropped for want of room in the MAC's receive FIFO or stamp FIFO or in the receive engine's packet buffer or frame table. The counters are 64 bits wide, wrap, and are cleared only by a core reset, never by a read or a domain reset. Read the low word and then the high word of the same counter, with no other low-word read of the same port in between. A write to a counter changes no count, but it is handled as a read, so a write to a low word also reloads the port's latch. A counter shows an event at most 192 core cycles after it. For 128 core cycles after a core reset every counter reads zero.
 
 The port setting registers keep only their defined bits (MAC_CONTROL [1:0], RX_HASH_MASK and RX_QUEUE_OFFSET [9:0], RX_DELAY [6:0]), so other bits read zero. The slot registers (0x200 to 0x24C) are in the eth_tx domain. They keep their values over an eth_tx reset and are cleared only by a core reset. Offset 0x244 lies in that range but holds no register, and an access to it is answered with ST_TIMEOUT and zero data after 64 core cycles. Write the slot registers while SLOT_CONTROL bit0 is clear. GROUP_SET is kept over a cold restart of the link.
 

@@ -214,10 +214,12 @@ wait for nothing at light load. A null record pads a packet to a whole record co
      -
 
 A write address record and its data records, and a short read completion and its data
-records, always travel in the same packet.
-A short read completion always carries the data records that its length gives. With a
-status other than ST_OK its bytes are ignored, and any length (1, with one data record, is
-enough) completes the read.
+records, always travel in the same packet. A short read completion carries 1 to 32 bytes in one
+to four data records, and several completions can follow each other in one packet.
+
+A short read completion always carries the data records that its length gives. With a status
+other than ST_OK its bytes are ignored, and any length (1, with one data record, is enough)
+completes the read.
 
 Sequence numbers, acks and naks
 -------------------------------
@@ -717,10 +719,32 @@ next state is written out bit by bit from its own tag compare. The tag of a comp
 also registered as two one-hot groups of eight (bits 2 to 0 and bits 5 to 3). A tag finishes or
 leaves quarantine from its own state bits and the AND of its two group bits, and the beat is
 delivered when any tag hits, so no 64-way select sits between the beat register and the tag
-state or ``cpl_valid``. Short completions are unpacked
-by cases rather than by two chained record steps. A flit completes at most one short completion,
-so the low half of a beat comes from the low record, the high record or the first data record
-held from an earlier flit, and the high half from either record or zero.
+state or ``cpl_valid``.
+
+Short completions are unpacked two records a cycle and go to the DMA engine in beats of one or
+two data records, every beat with the status of its completion. A beat normally holds the data
+records of one flit. When the header sits in the low record and the completion has two or four
+data records, each beat pairs the high record of one flit with the low record of the next, so
+that the beats of a descriptor read stay whole 16-byte entries. The high record of every flit is
+kept for that case. A flit ends at most one beat and at most one completion, and the low half
+of a beat comes from the low record, the high record or the kept record, and the high half from
+either record or zero.
+
+.. list-table:: Beats of a short completion
+   :header-rows: 1
+
+   * - Header record
+     - Data records
+     - Beats
+   * - high
+     - 1 to 4
+     - 16 bytes each, the last one the rest (30 bytes as 16 and 14)
+   * - low
+     - 2 or 4
+     - 16 bytes each, the last one the rest
+   * - low
+     - 1 or 3
+     - the first data record alone, then the rest (20 bytes as 8 and 12)
 
 Memories
 ~~~~~~~~
@@ -872,7 +896,8 @@ A read accepted into the intake is outstanding for the DMA engine. If the link g
 it is pushed, it is dropped without a sequence number, so it is not quarantined, and the DMA
 engine errors it together with every other read accepted up to the pulse. A read whose tag is
 still quarantined waits at the head of the intake. A memory write's first beat and a record
-taken in the same cycle go to the link in that order.
+taken in the same cycle go to the link in that order. Memory write beats go into the packet as
+they arrive, so the bytes of ``wr_data`` after the payload in the last beat must be zero.
 
 ``cpl_valid`` is a register. A beat delivered in the cycle before a link down is still presented
 in the cycle of the ``link_down`` pulse, and the DMA engine drops every beat presented with
@@ -939,8 +964,12 @@ two Verilator testbenches:
 * ``tb_host_link`` runs ``lnic_host_link`` against a link layer with a host-bridge model that
   answers reads, checks every posted write in acceptance order, and sends register writes and
   reads. A register file answers the register bus and a DMA model checks every completion byte.
-  Its tests are traffic, random errors, header bit flips toward the front end, and two link
-  downs with reads in flight. A drained link must hold no quarantined tag. Every register read
+  The host-bridge model answers most reads of up to 32 bytes with short completions, packing
+  those that are due together into one packet. Its tests are traffic, random errors, header bit
+  flips toward the front end, two link downs with reads in flight, and short completions, in
+  which most reads are short and a tenth of the completions carry an error status with the
+  read's length or another. The bytes after the payload in the last flit of every packet toward
+  the host must be zero. A drained link must hold no quarantined tag. Every register read
   answer must reach the host after every posted write that the unit had accepted when the
   answer was formed. It also replays the five ``link_cex_*`` event files.
 

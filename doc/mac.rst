@@ -169,9 +169,9 @@ The receive FIFO (512 x 36) carries data words and one end word per frame:
      - [31:0] data
    * - 10
      - end word
-     - [3:0] status, [5:4] bytes in the last data word minus one, [6] data words written, [13:8] sequence number, [26:16] data bytes without FCS
+     - [3:0] status, [5:4] bytes in the last data word minus one, [6] data words written, [7] no stamp, [13:8] sequence number, [26:16] data bytes without FCS
 
-The FIFO is reset by the core reset, released in eth_rx, and not by the eth_rx reset. Every frame whose end word was written before the receive clock stopped is therefore delivered. The receiver cannot stall the PHY, so it keeps four words free for end words. The room flag is a register taken from the FIFO's write-side level, which itself lags the writes by two cycles, so three words cover the lag and one the end word. A frame that finds less room stops writing data and ends with the overflow bit. If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
+The FIFO is reset by the core reset, released in eth_rx, and not by the eth_rx reset. Every frame whose end word was written before the receive clock stopped is therefore delivered. The receiver cannot stall the PHY, so it keeps four words free for end words. The room flag is a register taken from the FIFO's write-side level, which itself lags the writes by two cycles, so three words cover the lag and one the end word. A frame that finds less room stops writing data and ends with the overflow bit. A frame whose stamp finds no room writes its end word alone (see Receive timestamps). If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
 
 Core side
 ~~~~~~~~~
@@ -190,14 +190,18 @@ The core side holds each data word until the next FIFO word shows whether it was
    * - 2
      - aborted, the frame was cut by an eth_rx reset or its end word was lost
    * - 3
-     - receive FIFO overflow, the data is incomplete
+     - overflow, the frame found no room in the receive FIFO or the stamp FIFO, and its data is incomplete or missing
 
 A frame is never joined to the next one. The core side closes an open frame with the abort bit when it sees a first data word, an end word that says no data was written, or an eth_rx reset with the FIFO empty. An eth_rx reset alone comes only from a lost receive clock, about 400 ns after the last word was written, so by then the core side sees every word that the FIFO holds. If the core side is still reading earlier frames when the reset ends, the cut frame is closed when the next frame starts.
 
 Receive timestamps
 ~~~~~~~~~~~~~~~~~~
 
-At each delimiter the receiver counts a 6-bit sequence number and sends it to eth_tx through ``lnic_handshake``. In eth_tx the PTP time minus ``RX_STAMP_LATENCY`` (60 ns) is paired with the number and goes to the core through a 32-entry stamp FIFO. The end word carries the same number. The core side pairs them by number. It drops stamps older than the frame, gives a timestamp of 0 when the stamp is newer than the frame, and waits at most 16 cycles for a stamp that has not arrived yet. A dropped frame or a reset therefore never moves a stamp onto the wrong frame. The sequence number is reset only by the core reset, so numbers already in flight never match a frame after an eth_rx reset.
+At each delimiter the receiver counts a 6-bit sequence number and sends it to eth_tx through ``lnic_handshake``. In eth_tx the PTP time minus ``RX_STAMP_LATENCY`` (60 ns) is paired with the number and goes to the core through a 32-entry stamp FIFO. The end word carries the same number. The core side pairs them by number. It drops stamps older than the frame, gives a timestamp of 0 when the stamp is newer than the frame, and waits at most 16 cycles for a stamp that has not arrived yet. The sequence number is reset only by the core reset, so numbers already in flight never match a frame after an eth_rx reset.
+
+Every frame in the receive FIFO must have its stamp in the stamp FIFO, although a runt or an overflowed frame takes only one or two words of the receive FIFO. eth_tx sets a flag while the stamp FIFO holds 28 entries or more, and the receiver takes the flag through two flops. A frame whose delimiter arrives while the flag is set is dropped whole. It sends no start event and takes no sequence number. The receiver writes only its end word, with the overflow bit and the no-stamp bit set and the last number given with its top bit inverted, which matches no waiting stamp. The core side passes the frame on at once as one word with a timestamp of 0 and leaves the stamp FIFO alone. The receive engine counts it in RX_DROP_NO_BUFFER like any other overflow. The flag reaches the receiver up to five cycles late, when up to two earlier starts can still be on their way, so the stamp FIFO holds at most 30 entries and never refuses a stamp. The handshake is free again five to six cycles after a start, and the receiver finds the next delimiter seven cycles after one at the earliest, which means the handshake never refuses a start either.
+
+Because only stamped frames take numbers, the stamps that wait for the core lie within 30 numbers of each other. A dropped frame or a reset therefore never moves a stamp onto the wrong frame. A frame without the overflow bit gets a timestamp of 0 only when an eth_tx reset has lost its stamp.
 
 The stamp is the PTP time at which the first nibble of the delimiter is sampled by the IDDRX1F, to within -4 ns and +4 ns of the PTP time interpolated between its 8 ns steps (the time to which the transmit stamps belong). The spread of one eth_tx period comes from the synchronizer. The latency of 60 ns is measured in simulation with the cell models in ``sim/ecp5``, and it does not include the PHY or the board.
 
@@ -465,6 +469,10 @@ Every crossing of these units is listed below, for each port where it applies. T
      - eth_rx
      - toggle, two flops
      - 8.0 ns
+   * - ``stamp_full`` (eth_tx)
+     - eth_rx
+     - level, two flops
+     - 8.0 ns
    * - ``activity[2]`` (eth_rx)
      - core
      - level, two flops
@@ -519,7 +527,7 @@ The worst routed delays between clocks in the placed run of one MAC with its rea
 Verification
 ------------
 
-The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them with Verilator (the FIFO testbench also with Icarus) into ``build/mac/tests``, and every run must print its PASS line. ``make -C tests/mac mutants`` plants nine faults in copies of the RTL, and each must make its testbench report a failure. A fault whose testbench does not build counts as missed.
+The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them with Verilator (the FIFO testbench also with Icarus) into ``build/mac/tests``, and every run must print its PASS line. ``make -C tests/mac mutants`` plants ten faults in copies of the RTL, and each must make its testbench report a failure. A fault whose testbench does not build counts as missed.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +539,8 @@ The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them
      - Every ``READ_REGISTERS`` value (0 to 4) with every pair of write and read look-ahead forms (0 to 2) on a 16 x 36 FIFO, 45 instances, and the six parameter sets that the design uses at their own sizes. Each instance runs four phases with the write clock faster in two and the read clock faster in two, random valid and ready on both sides and 40 resets of one side alone in mid-traffic. Checks every word shown on ``rd_valid`` against the words written, order, loss and repeats, that nothing is written, shown or read while either side is in reset and that both ports close with either reset, that ``wr_ready`` returns on the fourth write edge after the resets, the full flag against the pointer it compared (form 2 may hold it one edge longer), that a fill with the reader stopped takes exactly the depth plus the read registers, the level bounds, and that ``rd_valid`` rises within ``READ_REGISTERS`` + 3 cycles of a visible word. Verilator runs 1,200 cycles a phase (294,541 words, 6,548,535 checks), Icarus 200.
      - pass
    * - ``tb_rgmii_mac``
-     - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. The loop passes on to the receive pins only what carries a delimiter, because a reset that cuts the preamble leaves a fragment that no receiver starts on. A resend frame of a closed set must hold back the frame behind it and start within 200 ns of the opening, and one whose set stays closed must return gated, with the frame behind it starting 12.3 us to 14 us after the offer. Both resend checks fail against the transmitter that gated a resend frame at once. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, receive stamps to 4.5 ns.
-     - pass, receive stamp error -3.99 ns to +3.87 ns, resend frame started 52 ns after the opening, frame behind an expired resend started 13.2 us after the offer
+     - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, 40 frames of 0 to 64 bytes behind a one-byte preamble at the closest spacing the receiver takes (a delimiter every seven cycles), two rounds of 48 short frames with the core side held, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. The loop passes on to the receive pins only what carries a delimiter, because a reset that cuts the preamble leaves a fragment that no receiver starts on. A resend frame of a closed set must hold back the frame behind it and start within 200 ns of the opening, and one whose set stays closed must return gated, with the frame behind it starting 12.3 us to 14 us after the offer. Both resend checks fail against the transmitter that gated a resend frame at once. The held rounds (sizes of 1 to 68 bytes, then empty frames at the closest spacing) fill the stamp FIFO while the receive FIFO stays below 400 words, and every frame beyond the stamp room must come back as one word with the overflow bit and a timestamp of 0. A stamp written into a full stamp FIFO and a start that the handshake refuses outside a reset are errors. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, and the receive stamp of every frame without the overflow bit, runts and bad frames included, to 4.5 ns.
+     - pass, receive stamp error -3.99 ns to +3.99 ns over 248 frames, closest starts seven cycles apart, stamp FIFO level at most 28 and 29 in the two held rounds with the receive FIFO at most 226 and 43 words, 17 and 16 frames dropped for want of stamp room, resend frame started 48 to 52 ns after the opening, frame behind an expired resend started 13.2 us after the offer
    * - ``tb_reg_bridge``
      - 316 plain accesses, accesses while the far side is in reset, in the first cycle after it, with the far clock stopped, after a clock restart, and with answers slower than the time-out followed by later accesses.
      - pass, 372 accesses with one answer each, time-out after 65 cycles
@@ -556,6 +564,8 @@ The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them
      - ``tb_rgmii_mac``: cut frame ends only when the next frame starts
    * - receive stamp latency 8 ns short
      - ``tb_rgmii_mac``: timestamp off by 7.3 ns
+   * - the stamp room flag is never set
+     - ``tb_rgmii_mac``: stamp written into a full stamp FIFO
    * - stale bridge answers are accepted
      - ``tb_reg_bridge``: stale answer taken
    * - the PTP carry into the high word is lost
@@ -771,6 +781,28 @@ Every unit was placed and routed alone at grade 7 with ``OOC_BUILD=<folder> bash
 eth_tx misses 166.7 MHz in every run of ``lnic_rgmii_mac`` and ``lnic_time_slots``, before and after. In five of the six runs the worst eth_tx path starts at a block RAM read port. A DP16KD without its output register has a clock-to-output time of 5.05 ns at grade 7, so only 0.95 ns of the 6.0 ns period is left for the route to the first fabric register, and the routes found were 0.94 to 1.37 ns. A fabric register beside the RAM (``READ_REGISTERS`` 3) was tried on the transmit data FIFO and gave 162.7, 165.0 and 155.8 MHz, because 36 flip-flops cannot all sit next to the RAM. The fix is the RAM's own output register (REGMODE OUTREG, 0.86 ns clock-to-output in a test placement), which the Yosys ECP5 memory mapping does not set and which the simulation model of the DP16KD does not honour. The worst eth_tx path of ``lnic_rgmii_mac`` on seed 1 runs from the stamp FIFO's write pointer through its carry chain (6.04 ns).
 
 eth_rx now holds 166.7 MHz on all three seeds (153.0 to 171.4 MHz before). The receiver takes the byte of the chosen nibble order, the room in the receive FIFO, the CRC check and the runt check from registers, and steps its two-bit counts without carry chains. LUT levels counted in the Yosys netlist fell from 8 to 7 on eth_rx, where the remaining long path runs from the synchronized receive enable through the delimiter match into the state register, and from 6 to 5 on the transmitter's line stage.
+
+The stamp room flag (see Receive timestamps) takes 10 LUT4, 3 CCU2C and 15 flip-flops of each MAC, or 16 LUT sites. The sequence number steps on the registered start event, which keeps the flag out of the delimiter match. With the flag, ``lnic_rgmii_mac`` places at grade 7 as below. The longest core path runs from the stamp FIFO's LUT RAM through the sequence compare into the enable or the synchronous reset of ``word_timestamp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - core
+     - eth_tx
+     - eth_rx
+   * - 1
+     - 97.4 MHz
+     - 161.3 MHz
+     - 178.9 MHz
+   * - 2
+     - 97.7 MHz
+     - 165.2 MHz
+     - 180.9 MHz
+   * - 3
+     - 98.5 MHz
+     - 162.7 MHz
+     - 180.0 MHz
 
 Known issues
 ------------

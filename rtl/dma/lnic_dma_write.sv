@@ -274,10 +274,19 @@ module lnic_dma_write
         out_valid <= head_beat;
     end
 
+  // Zero the bytes past the packet in its last beat. The clear of each byte maps onto the
+  // flip-flops' own reset, so the 128 data bits need no gate.
+  logic [15:0] head_keep;
+
+  always_comb
+    for (int b = 0; b < 16; b++)
+      head_keep[b] = !head_meta.last || head_meta.length[3:0] == 4'd0 || 4'(b) < head_meta.length[3:0];
+
   always_ff @(posedge clk)
     if (out_move) begin
       out_meta <= head_meta;
-      wr_data  <= fifo_data[read_ptr[PTR_BITS-1:0]];
+      for (int b = 0; b < 16; b++)
+        wr_data[8*b +: 8] <= head_keep[b] ? fifo_data[read_ptr[PTR_BITS-1:0]][8*b +: 8] : 8'h00;
     end
 
   assign wr_valid   = out_valid;

@@ -586,80 +586,94 @@ module lnic_transaction_layer
   assign arrival_epoch = link_lost && !cold_read ? !epoch : epoch;
 
   // Short completions arrive as records, two to a flit. A completion is a header record and one
-  // or two data records, so at most one completes in a flit.
+  // to four data records and may span three flits. Its data goes up in beats of one or two
+  // records from one flit, except that a header in a low slot with an even record count pairs
+  // records across flits (straddle), so descriptor reads keep whole 16-byte beats. No flit ends
+  // more than one beat.
   typedef struct packed {
-    logic [1:0]          need;
+    logic [2:0]          need;
+    logic                straddle;
+    logic                begun;
     logic [TAG_BITS-1:0] tag;
-    logic [4:0]          length_m1;
+    logic [2:0]          tail_m1;
     logic [3:0]          status;
-  } short_header_t;
+  } short_state_t;
 
-  short_header_t parse;
-  logic [63:0]   parse_first;
-  short_header_t parse_start;
-  short_header_t parse_middle;
-  short_header_t parse_end;
-  short_header_t low_header;
-  short_header_t high_header;
-  logic [63:0]   record_low;
-  logic [63:0]   record_high;
-  logic          short_payload;
-  logic          low_is_header;
-  logic          high_is_header;
-  logic          emit_low;
-  logic          emit_high;
-  logic          short_emit;
-  logic          low_long;
+  short_state_t parse;
+  short_state_t parse_start;
+  short_state_t parse_middle;
+  short_state_t parse_end;
+  short_state_t low_header;
+  short_state_t high_header;
+  logic [63:0]  held_record;
+  logic [63:0]  record_low;
+  logic [63:0]  record_high;
+  logic         short_payload;
+  logic         low_data;
+  logic         high_data;
+  logic         low_last;
+  logic         high_last;
+  logic         low_is_header;
+  logic         high_is_header;
+  logic         emit_low;
+  logic         emit_high;
+  logic         short_emit;
 
   assign record_low  = up_flit[63:0];
   assign record_high = up_flit[127:64];
 
-  assign low_header  = '{need: record_low[48:44] >= 5'd8 ? 2'd2 : 2'd1, tag: record_low[55:49],
-                         length_m1: record_low[48:44], status: record_low[43:40]};
-  assign high_header = '{need: record_high[48:44] >= 5'd8 ? 2'd2 : 2'd1, tag: record_high[55:49],
-                         length_m1: record_high[48:44], status: record_high[43:40]};
+  assign low_header  = '{need: 3'(record_low[48:47]) + 3'd1, straddle: record_low[47], begun: 1'b0,
+                         tag: record_low[55:49], tail_m1: record_low[46:44], status: record_low[43:40]};
+  assign high_header = '{need: 3'(record_high[48:47]) + 3'd1, straddle: 1'b0, begun: 1'b0,
+                         tag: record_high[55:49], tail_m1: record_high[46:44], status: record_high[43:40]};
 
-  // Walk the low record, then the high one
-  assign short_payload  = rx_payload && rx_kind == FLIT_REC_CPL;
-  assign parse_start    = up_first ? '0 : parse;
-  assign low_is_header  = parse_start.need == 2'd0 && record_low[63:60] == REC_SHORT_CPL;
-  assign emit_low       = short_payload && parse_start.need == 2'd1;
-  assign low_long       = parse_start.length_m1 >= 5'd8;
+  // Walk the low record, then the high one. A beat ends at the last record, and otherwise at a
+  // high slot, or at a low slot when straddling.
+  assign short_payload = rx_payload && rx_kind == FLIT_REC_CPL;
+  assign parse_start   = up_first ? '0 : parse;
+  assign low_data      = parse_start.need != 3'd0;
+  assign low_last      = parse_start.need == 3'd1;
+  assign low_is_header = !low_data && record_low[63:60] == REC_SHORT_CPL;
+  assign emit_low      = short_payload && low_data && (low_last || parse_start.straddle);
 
   always_comb begin
     parse_middle = parse_start;
-    if (low_is_header)
+    if (low_is_header) begin
       parse_middle = low_header;
-    else if (parse_start.need != 2'd0)
-      parse_middle.need = parse_start.need - 1'b1;
+    end else if (low_data) begin
+      parse_middle.need  = parse_start.need - 1'b1;
+      parse_middle.begun = parse_start.begun || parse_start.straddle;
+    end
   end
 
-  assign high_is_header = parse_middle.need == 2'd0 && record_high[63:60] == REC_SHORT_CPL;
-  assign emit_high      = short_payload && parse_middle.need == 2'd1;
+  assign high_data      = parse_middle.need != 3'd0;
+  assign high_last      = parse_middle.need == 3'd1;
+  assign high_is_header = !high_data && record_high[63:60] == REC_SHORT_CPL;
+  assign emit_high      = short_payload && high_data && (high_last || !parse_middle.straddle);
   assign short_emit     = emit_low || emit_high;
 
   always_comb begin
     parse_end = parse_middle;
-    if (high_is_header)
+    if (high_is_header) begin
       parse_end = high_header;
-    else if (parse_middle.need != 2'd0)
-      parse_end.need = parse_middle.need - 1'b1;
+    end else if (high_data) begin
+      parse_end.need  = parse_middle.need - 1'b1;
+      parse_end.begun = parse_middle.begun || !parse_middle.straddle;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      parse       <= '0;
-      parse_first <= '0;
-    end else if (up_valid) begin
+    if (!rst_n)
+      parse <= '0;
+    else if (up_valid)
       parse <= short_payload ? parse_end : parse_start;
-      if (short_payload && parse_middle.need == 2'd2)
-        parse_first <= record_high;
-      else if (short_payload && parse_start.need == 2'd2)
-        parse_first <= record_low;
-    end
 
-  // Register each completion beat, then judge its tag. Data bytes past the length of a short
-  // completion are zero.
+  // Keep every high record, because a straddling beat takes it with the next low record
+  always_ff @(posedge clk)
+    if (up_valid)
+      held_record <= record_high;
+
+  // Register each completion beat, then judge its tag
   logic                beat_valid;
   logic [TAG_BITS-1:0] beat_tag;
   logic [TAG_BITS-1:0] next_tag;
@@ -671,21 +685,25 @@ module lnic_transaction_layer
   logic                beat_last;
   logic [4:0]          beat_bytes;
   logic                long_beat;
-  // Only the tag, length and status of the finished completion are used
+  // Only the tag, tail, status and begun flag of the emitting state are used
   /* verilator lint_off UNUSEDSIGNAL */
-  short_header_t       short_fields;
+  short_state_t        short_fields;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                take_first;
+  logic                short_last;
+  logic                short_pair;
+  logic                take_held;
   logic                take_high;
   logic                upper_low;
   logic                upper_high;
 
   assign long_beat    = rx_payload && rx_kind == FLIT_READ_CPL;
   assign short_fields = emit_low ? parse_start : parse_middle;
-  assign take_first   = emit_low && low_long;
-  assign take_high    = !long_beat && !emit_low && parse_start.need != 2'd2;
-  assign upper_low    = !long_beat && emit_low && low_long;
-  assign upper_high   = long_beat || (!emit_low && parse_start.need == 2'd2);
+  assign short_last   = emit_low ? low_last : high_last;
+  assign short_pair   = emit_low ? parse_start.straddle : low_data;
+  assign take_held    = emit_low && parse_start.straddle;
+  assign take_high    = !long_beat && !emit_low && !low_data;
+  assign upper_low    = emit_low && parse_start.straddle;
+  assign upper_high   = long_beat || (!emit_low && low_data);
   assign next_tag     = long_beat ? rx_tag : short_fields.tag;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -693,7 +711,7 @@ module lnic_transaction_layer
     else        beat_valid <= (long_beat || short_emit) && !cold_read;
 
   always_ff @(posedge clk) begin
-    beat_data[63:0]   <= take_first ? parse_first : take_high ? record_high : record_low;
+    beat_data[63:0]   <= take_held ? held_record : take_high ? record_high : record_low;
     beat_data[127:64] <= upper_low ? record_low : upper_high ? record_high : 64'h0;
     beat_tag      <= next_tag;
     beat_tag_low  <= 8'b1 << next_tag[2:0];
@@ -705,9 +723,9 @@ module lnic_transaction_layer
       beat_bytes  <= rx_left >= 10'd16 ? 5'd16 : 5'(rx_left);
     end else begin
       beat_status <= short_fields.status;
-      beat_first  <= 1'b1;
-      beat_last   <= 1'b1;
-      beat_bytes  <= short_fields.length_m1 + 1'b1;
+      beat_first  <= !short_fields.begun;
+      beat_last   <= short_last;
+      beat_bytes  <= (short_pair ? 5'd8 : 5'd0) + (short_last ? 5'(short_fields.tail_m1) + 5'd1 : 5'd8);
     end
   end
 

@@ -19,6 +19,7 @@ module lnic_mac_rx #(
   input  logic [FIFO_DEPTH_LOG2:0] fifo_level,
 
   // Start-of-frame event for the timestamp
+  input  logic        stamp_full,
   output logic        start_valid,
   output logic [5:0]  start_sequence
 );
@@ -111,18 +112,21 @@ module lnic_mac_rx #(
   logic [31:0] crc_next;
   logic        bad_symbol;
   logic        overflow;
+  logic        no_stamp;
   logic        too_long;
   logic [5:0]  sequence_number;
 
   lnic_mac_crc32 crc_step (.crc_in(crc), .data(rx_byte), .crc_out(crc_next));
 
-  assign start_sequence = sequence_number;
+  // Number stamped frame starts on a reset that an eth_rx reset leaves alone, so stamps
+  // already on their way never match a later frame. A frame without a stamp takes no number,
+  // so the stamps that wait for the core stay within 30 numbers of each other. The number
+  // steps with the start event, which therefore carries the number after the step.
+  assign start_sequence = sequence_number + 1'b1;
 
-  // Number frame starts on a reset that an eth_rx reset leaves alone, so stamps
-  // already on their way never match a later frame
   always_ff @(posedge clk or negedge sequence_rst_n) begin
-    if (!sequence_rst_n)                                       sequence_number <= '0;
-    else if (state == HUNT && (start_aligned || start_shifted)) sequence_number <= sequence_number + 1'b1;
+    if (!sequence_rst_n)  sequence_number <= '0;
+    else if (start_valid) sequence_number <= start_sequence;
   end
 
   // Keep room for the end word of the frame in progress. The flag is registered from the
@@ -182,9 +186,12 @@ module lnic_mac_rx #(
       write_valid = pack_count != '0 && !overflow && room && fifo_ready;
       write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, pack & partial_mask};
     end else if (state == FINISH) begin
+      // Flip the top bit of the number for a frame without a stamp. Every stamp that waits
+      // lies within 30 numbers of the last one given, so none of them can match.
       write_valid = 1'b1;
-      write_word  = {KIND_END, 2'b00, 5'd0, data_length, 2'b00, sequence_number,
-                     1'b0, wrote_data, end_bytes, end_status};
+      write_word  = {KIND_END, 2'b00, 5'd0, data_length, 2'b00,
+                     sequence_number[5] ^ no_stamp, sequence_number[4:0],
+                     no_stamp, wrote_data, end_bytes, end_status};
     end else if (push_word) begin
       write_valid = 1'b1;
       write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, leaving, pack[23:0]};
@@ -221,6 +228,7 @@ module lnic_mac_rx #(
       crc             <= '1;
       bad_symbol      <= 1'b0;
       overflow        <= 1'b0;
+      no_stamp        <= 1'b0;
       too_long        <= 1'b0;
       start_valid     <= 1'b0;
     end else begin
@@ -241,13 +249,19 @@ module lnic_mac_rx #(
           data_full   <= 1'b0;
           crc         <= '1;
           bad_symbol  <= 1'b0;
-          overflow    <= 1'b0;
           too_long    <= 1'b0;
+
+          // Drop the whole frame when its stamp would find no room, so that every frame
+          // written to the FIFO has its own stamp. The flags keep their value from the
+          // delimiter cycle.
+          overflow    <= stamp_full;
+          no_stamp    <= stamp_full;
+
           if (!enable) begin
             state <= WAIT_IDLE;
           end else if (start_aligned || start_shifted) begin
             shifted         <= !start_aligned;
-            start_valid     <= 1'b1;
+            start_valid     <= !stamp_full;
             state           <= START;
           end
         end

@@ -56,6 +56,7 @@ module lnic_mac_rx_core (
   logic [1:0]  kind;
   logic [10:0] end_length;
   logic [5:0]  end_sequence;
+  logic        end_no_stamp;
   logic        end_has_data;
   logic [1:0]  end_bytes;
   logic [3:0]  end_status;
@@ -63,6 +64,7 @@ module lnic_mac_rx_core (
   assign kind         = fifo_word[35:34];
   assign end_length   = fifo_word[26:16];
   assign end_sequence = fifo_word[13:8];
+  assign end_no_stamp = fifo_word[7];
   assign end_has_data = fifo_word[6];
   assign end_bytes    = fifo_word[5:4];
   assign end_status   = fifo_word[3:0];
@@ -113,11 +115,11 @@ module lnic_mac_rx_core (
   assign take_first = !abort && !frame_open && fifo_valid && kind == KIND_FIRST;
   assign take_data  = !abort && fifo_valid && kind == KIND_DATA && out_free;
   assign take_end   = !abort && fifo_valid && kind == KIND_END && out_free
-                      && (stamp_match || stamp_given_up);
+                      && (stamp_match || stamp_given_up || end_no_stamp);
 
   assign fifo_ready  = (take_first || take_data || take_end
                        || (fifo_valid && kind == 2'b11));
-  assign stamp_ready = !abort && fifo_valid && kind == KIND_END
+  assign stamp_ready = !abort && fifo_valid && kind == KIND_END && !end_no_stamp
                        && (stamp_match || stamp_stale) && (!stamp_match || out_free);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -178,6 +178,7 @@ module lnic_rgmii_mac #(
   logic [9:0]  rx_fifo_level;
   logic        start_valid;
   logic [5:0]  start_sequence;
+  logic        stamp_full, stamp_full_rx;
 
   lnic_reset_sync monitor_reset (.clk(eth_rx_clk), .arst_n(rst_n), .rst_n(monitor_rst_n));
   lnic_sync_bit rx_enable_sync (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(rx_enable), .q(rx_enable_eth));
@@ -187,7 +188,7 @@ module lnic_rgmii_mac #(
     .rise(rx_rise), .fall(rx_fall),
     .fifo_valid(rx_fifo_in_valid), .fifo_ready(rx_fifo_in_ready), .fifo_word(rx_fifo_in_word),
     .fifo_level(rx_fifo_level),
-    .start_valid, .start_sequence
+    .stamp_full(stamp_full_rx), .start_valid, .start_sequence
   );
 
   // Reset the receive FIFO from the core reset only. An eth_rx reset then leaves the frames
@@ -204,7 +205,9 @@ module lnic_rgmii_mac #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Start-of-frame events into eth_tx, stamped and sent to the core
+  // Start-of-frame events into eth_tx, stamped and sent to the core. The crossing is free
+  // again five to six cycles after a start, and the receiver finds the next delimiter seven
+  // cycles after one at the earliest, so it never refuses a start outside a reset.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        start_ready_unused;
   logic        stamp_in_ready;
@@ -213,6 +216,7 @@ module lnic_rgmii_mac #(
   logic [5:0]  start_arrived_sequence;
   logic        stamp_in_valid, stamp_out_valid, stamp_out_ready;
   logic [37:0] stamp_in_word, stamp_out_word;
+  logic [5:0]  stamp_level;
 
   lnic_handshake #(.WIDTH(6)) start_crossing (
     .src_clk(eth_rx_clk), .src_rst_n(eth_rx_rst_n),
@@ -234,9 +238,20 @@ module lnic_rgmii_mac #(
     .wr_valid(stamp_in_valid), .wr_ready(stamp_in_ready), .wr_data(stamp_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
     .rd_valid(stamp_out_valid), .rd_ready(stamp_out_ready), .rd_data(stamp_out_word),
-    .wr_level(), .rd_level()
+    .wr_level(stamp_level), .rd_level()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Refuse stamps four entries short of full. The flag reaches the receiver up to five
+  // cycles late, and up to two earlier starts can still be on their way to the FIFO then.
+  localparam logic [5:0] STAMP_LIMIT = 6'd28;
+
+  always_ff @(posedge eth_tx_clk or negedge eth_tx_rst_n) begin
+    if (!eth_tx_rst_n) stamp_full <= 1'b0;
+    else               stamp_full <= stamp_level >= STAMP_LIMIT;
+  end
+
+  lnic_sync_bit stamp_full_sync (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(stamp_full), .q(stamp_full_rx));
 
   lnic_mac_rx_core rx_core (
     .clk, .rst_n, .eth_rx_rst_n,

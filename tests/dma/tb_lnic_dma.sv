@@ -124,6 +124,12 @@ module tb_lnic_dma;
   bit         answering = 1'b0;
   host_read_t answer;
   int         answer_beat;
+  int         answer_sent;
+  int         answer_first_bytes;
+  int         answer_error_beats;
+  int         answers_started = 0;
+  int         eight_byte_starts = 0;
+  int         two_beat_errors = 0;
   bit         answer_error;
 
   // Readback of the transmit buffer
@@ -665,6 +671,9 @@ module tb_lnic_dma;
                              item.client, wr_data[8*j +: 8],
                              rx_shadow[item.buffer + write_offset + j]));
           end
+          for (int j = beat_bytes; j < 16; j++)
+            if (wr_data[8*j +: 8] !== 8'h00)
+              fail($sformatf("write beat of %0d bytes carries %02h in byte %0d", beat_bytes, wr_data[8*j +: 8], j));
           write_offset += beat_bytes;
           packet_left  -= beat_bytes;
           packet_beat++;
@@ -835,36 +844,47 @@ module tb_lnic_dma;
       open_reads.delete(index);
       answering = 1'b1;
       answer_beat = 0;
+      answer_sent = 0;
       answer_error = $urandom_range(0, 99) < 2;
+      // Take the beat forms of a short completion too: three data records may start with an
+      // 8-byte beat, and an error may come in two beats. Choose by count, so the random stream
+      // of the other traffic stays as it was.
+      answers_started++;
+      answer_first_bytes = answer.length > 16 && answer.length <= 24 && answers_started % 2 == 1 ? 8 : 16;
+      answer_error_beats = answers_started % 4 >= 2 ? 2 : 1;
+      if (answer_error && answer_error_beats == 2) two_beat_errors++;
+      else if (!answer_error && answer_first_bytes == 8) eight_byte_starts++;
     end
     if (!in_reset && answering && $urandom_range(0, 3) != 0) begin
       int bytes;
-      bytes = answer.length - 16 * answer_beat;
-      if (bytes > 16) bytes = 16;
+      bytes = answer.length - answer_sent;
+      if (bytes > (answer_beat == 0 ? answer_first_bytes : 16)) bytes = answer_beat == 0 ? answer_first_bytes : 16;
       drove_cpl = 1'b1;
       cpl_tag    <= answer.tag;
       cpl_first  <= answer_beat == 0;
       if (answer_error) begin
         cpl_status <= ST_TIMEOUT;
-        cpl_last   <= 1'b1;
+        cpl_last   <= answer_beat + 1 == answer_error_beats;
         cpl_bytes  <= 5'd16;
         cpl_data   <= {$urandom, $urandom, $urandom, $urandom};
         if (!answer.orphan && read_jobs[answer.client][answer.area].active && !drove_link_down)
           read_jobs[answer.client][answer.area].injected = ST_TIMEOUT;
-        answering = 1'b0;
+        answer_beat++;
+        if (answer_beat == answer_error_beats) answering = 1'b0;
       end else begin
         logic [127:0] data;
         data = {$urandom, $urandom, $urandom, $urandom};
         for (int j = 0; j < bytes; j++)
-          data[8*j +: 8] = host_byte(answer.host + longint'(16 * answer_beat + j));
+          data[8*j +: 8] = host_byte(answer.host + longint'(answer_sent + j));
         cpl_status <= ST_OK;
-        cpl_last   <= 16 * answer_beat + bytes == answer.length;
+        cpl_last   <= answer_sent + bytes == answer.length;
         cpl_bytes  <= 5'(bytes);
         cpl_data   <= data;
         if (!answer.orphan && read_jobs[answer.client][answer.area].active)
           read_jobs[answer.client][answer.area].last_beat_at = cycle;
         answer_beat++;
-        if (16 * answer_beat >= answer.length) answering = 1'b0;
+        answer_sent += bytes;
+        if (answer_sent >= answer.length) answering = 1'b0;
       end
     end
     cpl_valid <= drove_cpl;
@@ -892,12 +912,15 @@ module tb_lnic_dma;
         $display("tb_lnic_dma: %0d link downs, %0d orphan reads (%0d answered), %0d reads taken with link_down, %0d resets, at most %0d reads outstanding",
                  link_downs, orphans, orphans_answered, taken_at_down, resets, most_open);
         $display("tb_lnic_dma: %0d cycles with a descriptor read and a frame read both waiting", desc_contended);
+        $display("tb_lnic_dma: %0d answers started with an 8-byte beat, %0d errors in two beats",
+                 eight_byte_starts, two_beat_errors);
         $display("tb_lnic_dma: at most %0d bytes of frame data in flight, window %0d", most_data, DATA_WINDOW);
         $display("tb_lnic_dma: shortest latencies: request to first read %0d, last beat to done %0d, request to first write beat %0d",
                  first_read_latency, done_latency, first_beat_latency);
         if (read_ok < 1000 || write_ok < 1000 || read_link < 10 || read_error < 10
             || read_rejected < 10 || write_rejected < 10 || orphans < 1 || orphans_answered < 1
-            || taken_at_down < 1 || most_open != 1 << TAG_INDEX_BITS || desc_contended < 10)
+            || taken_at_down < 1 || most_open != 1 << TAG_INDEX_BITS || desc_contended < 10
+            || eight_byte_starts < 10 || two_beat_errors < 10)
           fail("too little of some traffic kind to judge");
         if (first_read_latency != 3 || done_latency != 5 || first_beat_latency != 11)
           fail("shortest latencies differ from the specified ones");

@@ -89,7 +89,7 @@ for test in errors retrain down cold; do
   done
 done
 
-for test in traffic errors header_flips down; do
+for test in traffic errors header_flips down short; do
   for seed in 1 2; do
     echo "link: host link $test seed $seed"
     simulate "$host" "host_${test}_$seed" +test=$test +seed=$seed

@@ -354,7 +354,10 @@ module tb_host_link;
   int          tag_received [TAGS];
   int          reads_done = 0;
   int          reads_errored = 0;
+  int          reads_failed = 0;
   int          read_budget = 0;
+  int          small_reads = 2;
+  logic [3:0]  tag_expect  [TAGS];
   int          forced_tag = -1;
   bit          read_offered;
   int          read_offer_tag;
@@ -364,7 +367,10 @@ module tb_host_link;
   always @(posedge clk) begin
     if (!dut_rst_n) begin
       read_offered <= 1'b0;
-      for (int t = 0; t < TAGS; t++) tag_state[t] = TAG_FREE;
+      for (int t = 0; t < TAGS; t++) begin
+        tag_state[t]  = TAG_FREE;
+        tag_expect[t] = ST_OK;
+      end
     end else begin
       if (read_offered && rd_req_ready) begin
         tag_state[read_offer_tag] = TAG_BUSY;
@@ -375,7 +381,8 @@ module tb_host_link;
       if (link_down)
         for (int t = 0; t < TAGS; t++)
           if (tag_state[t] == TAG_BUSY) begin
-            tag_state[t] = TAG_FREE;
+            tag_state[t]  = TAG_FREE;
+            tag_expect[t] = ST_OK;
             reads_errored++;
           end
 
@@ -384,7 +391,7 @@ module tb_host_link;
         t = forced_tag >= 0 ? forced_tag : int'($urandom % TAGS);
         if (tag_state[t] == TAG_FREE) begin
           int length;
-          length = ($urandom % 3 == 0) ? 1 + $urandom % 16 : 1 + $urandom % 256;
+          length = ($urandom % 6 < small_reads) ? 1 + $urandom % 32 : 1 + $urandom % 256;
           tag_state[t]    = TAG_WAITING;
           tag_address[t]  = {$urandom, $urandom} & 48'hFFFF_FFFF_FFFF;
           tag_length[t]   = length;
@@ -407,15 +414,19 @@ module tb_host_link;
           fail($sformatf("completion beat for tag %0d with no read", t));
         end else begin
           if (cpl_first != (tag_received[t] == 0)) fail($sformatf("tag %0d first flag wrong", t));
-          if (cpl_status != ST_OK) fail($sformatf("tag %0d status %0d", t, cpl_status));
+          if (cpl_status != tag_expect[t]) fail($sformatf("tag %0d status %0d, expected %0d", t, cpl_status, tag_expect[t]));
+          if (cpl_bytes == 0 || cpl_bytes > 16) fail($sformatf("tag %0d beat of %0d bytes", t, cpl_bytes));
           for (int b = 0; b < 16; b++)
-            if (b < int'(cpl_bytes) && cpl_data[8*b +: 8] != memory_byte(tag_address[t] + 48'(tag_received[t] + b)))
+            if (b < int'(cpl_bytes) && tag_expect[t] == ST_OK
+                && cpl_data[8*b +: 8] != memory_byte(tag_address[t] + 48'(tag_received[t] + b)))
               fail($sformatf("tag %0d byte %0d wrong", t, tag_received[t] + b));
           tag_received[t] += int'(cpl_bytes);
           if (cpl_last) begin
-            if (tag_received[t] != tag_length[t])
+            if (tag_expect[t] != ST_OK) reads_failed++;
+            else if (tag_received[t] != tag_length[t])
               fail($sformatf("tag %0d got %0d of %0d bytes", t, tag_received[t], tag_length[t]));
-            tag_state[t] = TAG_FREE;
+            tag_state[t]  = TAG_FREE;
+            tag_expect[t] = ST_OK;
             reads_done++;
           end
         end
@@ -633,6 +644,9 @@ module tb_host_link;
         records.delete();
         for (int i = 0; i < length; i++) bytes.push_back(rx_payload[i / 16][8 * (i % 16) +: 8]);
         for (int i = 0; i < length / 8; i++) records.push_back(rx_payload[i / 2][64 * (i % 2) +: 64]);
+        for (int i = length; i < 16 * rx_payload.size(); i++)
+          if (rx_payload[i / 16][8 * (i % 16) +: 8] != 8'h00)
+            fail($sformatf("host: packet type %h of %0d bytes has byte %0d set in its last flit", kind, length, i));
         case (kind)
           FLIT_MEM_WRITE: begin
             check_posted(0, rx_header[95:48], bytes);
@@ -730,7 +744,36 @@ module tb_host_link;
     end
   end
 
-  // Answer reads: long completions as packets, short ones as records
+  // Answer reads: long completions as packets, reads of up to 32 bytes mostly as short
+  // completions, several to a record packet. Some short completions carry an error status, of
+  // the read's length or of any other.
+  int error_answers = 0;
+  int short_sent    = 0;
+  int short_packed  = 0;
+  int short_errors  = 0;
+
+  function automatic void add_short_completion(ref logic [63:0] records [$], input host_read_t read);
+    int         length;
+    logic [3:0] status;
+    status = ST_OK;
+    length = read.length;
+    if (int'($urandom % 100) < error_answers) begin
+      status = 4'(1 + $urandom % 15);
+      length = ($urandom % 2) ? 1 : 1 + $urandom % 32;
+      tag_expect[read.tag[5:0]] = status;
+      short_errors++;
+    end
+    records.push_back({4'hC, 4'h0, read.tag, 5'(length - 1), status, 40'h0});
+    for (int r = 0; r < (length + 7) / 8; r++) begin
+      logic [63:0] data;
+      for (int b = 0; b < 8; b++)
+        data[8 * b +: 8] = 8 * r + b < length ? memory_byte(read.address + 48'(8 * r + b)) : 8'h00;
+      records.push_back(data);
+    end
+    short_sent++;
+    host_completions_sent++;
+  endfunction
+
   always @(posedge clk) begin
     if (!host_rst_n) begin
       host_reads.delete();
@@ -742,7 +785,9 @@ module tb_host_link;
       packet_c    packet;
       read   = host_reads.pop_front();
       packet = new();
-      if (read.length > 16) begin
+      packet.tag     = '0;
+      packet.address = '0;
+      if (read.length > 32 || $urandom % 4 == 0) begin
         packet.kind    = FLIT_READ_CPL;
         packet.length  = read.length;
         packet.tag     = read.tag;
@@ -753,24 +798,27 @@ module tb_host_link;
             flit[8*b +: 8] = 16 * f + b < read.length ? memory_byte(read.address + 48'(16 * f + b)) : 8'h00;
           packet.flits.push_back(flit);
         end
+        host_completions_sent++;
       end else begin
-        logic [63:0] data [2];
-        packet.kind    = FLIT_REC_CPL;
-        packet.tag     = '0;
-        packet.address = '0;
-        for (int b = 0; b < 16; b++)
-          data[b / 8][8 * (b % 8) +: 8] = b < read.length ? memory_byte(read.address + 48'(b)) : 8'h00;
-        if (read.length > 8) begin
-          packet.flits.push_back({data[0], {4'hC, 4'h0, read.tag, 5'(read.length - 1), 4'h0, 40'h0}});
-          packet.flits.push_back({{4'hF, 60'h0}, data[1]});
-          packet.length = 32;
-        end else begin
-          packet.flits.push_back({data[0], {4'hC, 4'h0, read.tag, 5'(read.length - 1), 4'h0, 40'h0}});
-          packet.length = 16;
+        logic [63:0] records [$];
+        records.delete();
+        add_short_completion(records, read);
+
+        // Pack the short reads that are also due behind it, up to 16 records
+        while (host_reads.size() > 0 && host_reads[0].due <= cycle && host_reads[0].length <= 32
+               && records.size() + 5 <= 16 && $urandom % 4 != 0) begin
+          read = host_reads.pop_front();
+          add_short_completion(records, read);
+          short_packed++;
         end
+
+        if (records.size() % 2 == 1) records.push_back({4'hF, 60'h0});
+        packet.kind   = FLIT_REC_CPL;
+        packet.length = 8 * records.size();
+        for (int f = 0; f < records.size() / 2; f++)
+          packet.flits.push_back({records[2 * f + 1], records[2 * f]});
       end
       host_completion_queue.push_back(packet);
-      host_completions_sent++;
     end
   end
 
@@ -1179,6 +1227,23 @@ module tb_host_link;
           if (reads_errored != 0) fail($sformatf("%0d reads errored during header flips", reads_errored));
         end
 
+        "short": begin
+          // Mostly reads of up to 32 bytes, answered with packed short completions, some of
+          // them with an error status
+          small_reads   = 5;
+          error_answers = 10;
+          read_budget   = 600;
+          write_budget  = 50;
+          short_budget  = 100;
+          irq_budget    = 20;
+          register_traffic(30);
+          drain("short", 200000);
+          if (short_packed == 0 || short_errors == 0)
+            fail($sformatf("%0d packed and %0d error completions, expected some of each", short_packed, short_errors));
+          if (reads_failed != short_errors)
+            fail($sformatf("%0d reads failed, %0d answered with an error", reads_failed, short_errors));
+        end
+
         "down": begin
           read_budget  = 300;
           write_budget = 150;
@@ -1204,6 +1269,8 @@ module tb_host_link;
       endcase
     end
 
+    $display("tb: short completions %0d, %0d packed behind another, %0d with an error status",
+             short_sent, short_packed, short_errors);
     $display("tb: reads %0d done, %0d errored; posted %0d; register writes %0d; crc errors %0d, replays %0d, retrains %0d",
              reads_done, reads_errored, posted_received, reg_writes_done.size(), crc_errors, replays, retrains);
     if (failures == 0) $display("tb: PASS %s", test_name);

@@ -14,6 +14,7 @@ faults=(
   "tx_hold_ignored|mac/lnic_mac_tx.sv|(held\[frame_set\] \&\& !frame_resend)|(1'b0 \&\& !frame_resend)|mac"
   "rx_abort_on_reset_lost|mac/lnic_mac_rx_core.sv|&& (reset_pending$|\&\& (1'b0|mac"
   "rx_stamp_latency|mac/lnic_rgmii_mac.sv|RX_STAMP_LATENCY = 60|RX_STAMP_LATENCY = 52|mac"
+  "rx_stamp_room_ignored|mac/lnic_rgmii_mac.sv|stamp_level >= STAMP_LIMIT|1'b0|mac"
   "bridge_stale_answer|common/lnic_reg_bridge.sv|response_sequence == current_sequence|1'b1|bridge"
   "slot_drift|ptp/lnic_time_slots.sv|read_start + read_duration;|read_start + read_duration + 32'd64;|ptp"
   "ptp_carry_lost|ptp/lnic_ptp_clock.sv|high + 32'(carry)|high|ptp"

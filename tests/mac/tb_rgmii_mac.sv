@@ -250,17 +250,22 @@ module tb_rgmii_mac;
   int         phy_corrupt_at [MAX_FRAMES];
   real        phy_sfd_time [MAX_FRAMES];
   bit         phy_stamp_known [MAX_FRAMES];
+  int         phy_head [MAX_FRAMES];
+  bit         phy_may_overflow [MAX_FRAMES];
   int         phy_made = 0;
   int         phy_next = 0;
   int         corrupt_next = -1;
   int         stop_next = -1;
+  bit         overflow_allowed = 0;
 
-  function automatic int phy_new(input int length);
+  function automatic int phy_new(input int length, input int head = 8);
     int p = phy_made++;
     phy_length[p]     = length;
     phy_stop_at[p]    = stop_next;
     phy_corrupt_at[p] = corrupt_next;
     phy_stamp_known[p] = 1;
+    phy_head[p]       = head;
+    phy_may_overflow[p] = overflow_allowed;
     stop_next    = -1;
     corrupt_next = -1;
     return p;
@@ -274,19 +279,20 @@ module tb_rgmii_mac;
   endtask
 
   // Inject a frame of the given length with FCS from the PHY side
-  task automatic phy_inject(input int total, input bit good_fcs);
-    int p = phy_new(8 + total);
+  task automatic phy_inject(input int total, input bit good_fcs, input int preamble = 7);
+    int head = preamble + 1;
+    int p = phy_new(head + total, head);
     logic [31:0] crc = '1;
-    for (int i = 0; i < 7; i++) phy_data[p][i] = 8'h55;
-    phy_data[p][7] = 8'hD5;
+    for (int i = 0; i < preamble; i++) phy_data[p][i] = 8'h55;
+    phy_data[p][preamble] = 8'hD5;
     for (int i = 0; i < total - 4; i++) begin
-      phy_data[p][8 + i] = 8'($urandom);
-      crc = crc_update(crc, phy_data[p][8 + i]);
+      phy_data[p][head + i] = 8'($urandom);
+      crc = crc_update(crc, phy_data[p][head + i]);
     end
     crc = ~crc;
     if (!good_fcs) crc ^= 32'h0000_0100;
-    for (int i = 0; i < 4 && total >= 4; i++) phy_data[p][8 + total - 4 + i] = crc[8*i +: 8];
-    if (total < 4) for (int i = 0; i < total; i++) phy_data[p][8 + i] = 8'($urandom);
+    for (int i = 0; i < 4 && total >= 4; i++) phy_data[p][head + total - 4 + i] = crc[8*i +: 8];
+    if (total < 4) for (int i = 0; i < total; i++) phy_data[p][head + i] = 8'($urandom);
   endtask
 
   // Drive the receive pins, centre-aligned, one byte per receive clock
@@ -294,6 +300,7 @@ module tb_rgmii_mac;
   logic       rx_dv = 0;
   int         phy_position = 0;
   int         phy_gap = 12;
+  int         phy_gap_limit = 12;
   bit         phy_busy = 0;
   int         phy_current = 0;
 
@@ -307,13 +314,13 @@ module tb_rgmii_mac;
       end else if (phy_position < phy_length[phy_current]) begin
         rx_byte = phy_data[phy_current][phy_position];
         rx_dv   = 1;
-        if (phy_position == 7) phy_sfd_time[phy_current] = $realtime + rx_half;
+        if (phy_position == phy_head[phy_current] - 1) phy_sfd_time[phy_current] = $realtime + rx_half;
         phy_position++;
       end else begin
         phy_busy = 0;
         phy_gap  = 0;
       end
-    end else if (phy_gap < 12) begin
+    end else if (phy_gap < phy_gap_limit) begin
       phy_gap++;
     end else if (phy_next < phy_made) begin
       phy_current  = phy_next++;
@@ -337,15 +344,18 @@ module tb_rgmii_mac;
   // Collect received frames and check them against the PHY's frames
   logic [7:0] got [MAX_BYTES];
   int         got_length = 0;
+  int         got_words = 0;
+  bit         rx_hold = 0;
+  int         rx_refused = 0;
   int         rx_checked = 0;
   int         rx_aborted = 0;
   real        stamp_error_min = 1.0e9, stamp_error_max = -1.0e9;
   int         stamps_checked = 0;
 
   function automatic int expected_status(input int p, output int data_length);
-    int total = phy_length[p] - 8;
+    int total = phy_length[p] - phy_head[p];
     logic [31:0] crc = '1;
-    for (int i = 8; i < phy_length[p]; i++) crc = crc_update(crc, phy_data[p][i]);
+    for (int i = phy_head[p]; i < phy_length[p]; i++) crc = crc_update(crc, phy_data[p][i]);
     data_length = (total < 4) ? 0 : ((total - 4 > 1518) ? 1518 : total - 4);
     return ((total < 64 || total > 1522) ? 2 : 0) | ((crc != 32'hDEBB20E3) ? 1 : 0);
   endfunction
@@ -353,11 +363,15 @@ module tb_rgmii_mac;
   int rx_expect = 0;
 
   always @(negedge clk) begin
-    rx_ready = (gap_percent > 0) ? $urandom_range(99) >= gap_percent : 1'b1;
+    rx_ready = !rx_hold && ((gap_percent > 0) ? $urandom_range(99) >= gap_percent : 1'b1);
     #1;
     if (rx_valid && rx_ready) begin
       automatic int count = rx_last ? int'(rx_bytes) + 1 : 4;
-      if (rx_first) got_length = 0;
+      if (rx_first) begin
+        got_length = 0;
+        got_words  = 0;
+      end
+      got_words++;
       for (int b = 0; b < count; b++) if (got_length < MAX_BYTES) got[got_length++] = rx_data[8*b +: 8];
       if (rx_last) check_received();
     end
@@ -386,18 +400,31 @@ module tb_rgmii_mac;
       return;
     end
     want_status = expected_status(p, want_length);
+
+    // A frame refused for want of stamp room comes back as one word with the overflow bit
+    if (rx_status[3]) begin
+      if (!phy_may_overflow[p]) fail($sformatf("phy frame %0d overflowed", p));
+      if (got_words != 1) fail($sformatf("phy frame %0d overflowed with %0d words", p, got_words));
+      if (int'(rx_status[1:0]) != want_status) fail($sformatf("phy frame %0d status %b, expected overflow and %b",
+                                                              p, rx_status, 2'(want_status)));
+      if (rx_timestamp != 0) fail($sformatf("phy frame %0d overflowed with timestamp %0d", p, rx_timestamp));
+      rx_refused++;
+      rx_checked++;
+      return;
+    end
+
     if (int'(rx_status) != want_status)
       fail($sformatf("phy frame %0d status %b, expected %b", p, rx_status, 4'(want_status)));
     if (want_length > 0) begin
       if (got_length != want_length)
         fail($sformatf("phy frame %0d length %0d, expected %0d", p, got_length, want_length));
       for (int i = 0; i < want_length && i < got_length; i++)
-        if (got[i] != phy_data[p][8 + i]) begin
-          fail($sformatf("phy frame %0d byte %0d is %h, expected %h", p, i, got[i], phy_data[p][8 + i]));
+        if (got[i] != phy_data[p][phy_head[p] + i]) begin
+          fail($sformatf("phy frame %0d byte %0d is %h, expected %h", p, i, got[i], phy_data[p][phy_head[p] + i]));
           break;
         end
     end
-    if (phy_stamp_known[p] && want_status == 0) begin
+    if (phy_stamp_known[p]) begin
       real error = real'(rx_timestamp) - ptp_at(phy_sfd_time[p]);
       if (error < stamp_error_min) stamp_error_min = error;
       if (error > stamp_error_max) stamp_error_max = error;
@@ -407,6 +434,28 @@ module tb_rgmii_mac;
     end
     rx_checked++;
   endtask
+
+  // Watch for stamps that could be lost between the receiver and the core
+  int stamp_level_peak = 0;
+  int rx_level_peak = 0;
+  int start_distance = 1000;
+  int start_spacing_least = 1000;
+
+  always @(negedge eth_tx_clk) begin
+    if (dut.stamp_in_valid && !dut.stamp_in_ready) fail("stamp written into a full stamp FIFO");
+    if (int'(dut.stamp_fifo.wr_level) > stamp_level_peak) stamp_level_peak = int'(dut.stamp_fifo.wr_level);
+  end
+
+  always @(negedge eth_rx_clk) begin
+    if (dut.start_valid && !dut.start_ready_unused && dut.start_crossing.src_side_rst_n)
+      fail("start refused by the crossing");
+    if (int'(dut.rx_fifo_level) > rx_level_peak) rx_level_peak = int'(dut.rx_fifo_level);
+    if (start_distance < 1000) start_distance++;
+    if (dut.start_valid) begin
+      if (start_distance < start_spacing_least) start_spacing_least = start_distance;
+      start_distance = 0;
+    end
+  end
 
   // Transmit timestamps are exact, so check a constant offset to the wire
   always @(negedge eth_tx_clk) begin
@@ -452,6 +501,43 @@ module tb_rgmii_mac;
     if (frame_expect[f] == 0) wire_queue.push_back(f);
   endtask
 
+  // Hold the core side while short frames fill the stamp FIFO and leave the receive FIFO
+  // half empty, then check that the frames beyond the stamp room were dropped whole
+  task automatic fill_stamps(input bit closest);
+    int sizes[] = '{1, 3, 8, 24, 64, 68};
+    int refused_before = rx_refused;
+    int checked_before = rx_checked;
+    int kept;
+    rx_hold = 1;
+    overflow_allowed = 1;
+    stamp_level_peak = 0;
+    rx_level_peak = 0;
+    if (closest) phy_gap_limit = 4;
+    for (int i = 0; i < 48; i++) begin
+      if (closest) phy_inject(0, 1, 1);
+      else         phy_inject(sizes[i % 6], i % 5 != 2);
+    end
+    overflow_allowed = 0;
+    settle(100);
+    phy_gap_limit = 12;
+    $display("tb_rgmii_mac: stamp FIFO level up to %0d, receive FIFO level up to %0d",
+             stamp_level_peak, rx_level_peak);
+    if (rx_level_peak > 400) fail($sformatf("receive FIFO level reached %0d", rx_level_peak));
+
+    // Release the core side and wait for every frame
+    rx_hold = 0;
+    fork
+      wait (rx_expect == phy_made);
+      #100us;
+    join_any
+    disable fork;
+    kept = rx_checked - checked_before - (rx_refused - refused_before);
+    $display("tb_rgmii_mac: %0d frames delivered with a stamp, %0d dropped for want of stamp room",
+             kept, rx_refused - refused_before);
+    if (rx_refused == refused_before) fail("no frame was dropped for want of stamp room");
+    if (kept < 26) fail($sformatf("only %0d frames kept their stamps", kept));
+  endtask
+
   int runt_sizes[] = '{1, 3, 4, 5, 20, 63, 64, 65, 1522, 1523, 1600};
   int stop_positions[] = '{2, 7, 9, 12, 13, 60, 301, 700, 1007};
 
@@ -485,6 +571,25 @@ module tb_rgmii_mac;
     $display("tb_rgmii_mac: runts and long frames");
     foreach (runt_sizes[i]) phy_inject(runt_sizes[i], 1);
     phy_inject(100, 0);
+    settle(100);
+    $display("tb_rgmii_mac: %0d frames checked", rx_checked);
+
+    // Start frames as close together as the receiver allows
+    $display("tb_rgmii_mac: closest starts");
+    phy_gap_limit = 4;
+    start_spacing_least = 1000;
+    for (int i = 0; i < 40; i++) phy_inject(i % 4 == 3 ? 64 : i % 4, 1, 1);
+    settle(100);
+    phy_gap_limit = 12;
+    $display("tb_rgmii_mac: starts at least %0d cycles apart", start_spacing_least);
+    if (start_spacing_least != 7) fail($sformatf("closest starts %0d cycles apart, expected 7", start_spacing_least));
+
+    // Fill the stamp FIFO with mixed short frames, then with empty frames at the closest spacing
+    $display("tb_rgmii_mac: stamp FIFO full");
+    fill_stamps(0);
+    $display("tb_rgmii_mac: stamp FIFO full, closest starts");
+    fill_stamps(1);
+    for (int i = 0; i < 12; i++) phy_inject(i % 2 ? 64 : 5, 1);
     settle(100);
     $display("tb_rgmii_mac: %0d frames checked", rx_checked);
 
