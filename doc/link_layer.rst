@@ -385,7 +385,8 @@ Link states
      - DOWN
    * - STATUS
      - status flits are exchanged
-     - far status received, then an ack, nak, credit update or packet from the far end
+     - far status received and, after a cold status, the cold restart finished, then an ack,
+       nak, credit update or packet from the far end
      - ACTIVE
    * -
      -
@@ -413,8 +414,9 @@ Link states
      - DOWN
 
 Entering RETRAIN while the replay buffer holds packets counts a retrain. The third retrain
-without an ack that frees a packet goes to DOWN instead. The retrain timeout is about three
-times the 146 us training time of the physical layer.
+without an ack that frees a packet goes to DOWN instead. DOWN clears the count of retrains and
+the run of replays, so the warm restart that follows starts both afresh. The retrain timeout is
+about three times the 146 us training time of the physical layer.
 
 Status exchange
 ~~~~~~~~~~~~~~~
@@ -476,6 +478,38 @@ register writes not yet executed, disables every queue, ends every outstanding r
 every DMA job with ST_CANCELLED and clears the tag quarantine, all before it enters ACTIVE. No
 write from before a host-bridge reset can land after it. The credit and sequence values in the
 status flits are ignored on a cold restart.
+
+After a cold status the FPGA therefore stays in STATUS until this work has finished. It sends
+its status flits and acks as usual, so the host bridge enters ACTIVE, but it sends no credit
+update, so no register access can arrive meanwhile. Its own STATUS timeout starts only when the
+work has finished. The work has finished when the five queue managers have swept every entry,
+the transmit engines have flushed, the receive engines have cancelled their held frames and the
+completion and event writers are empty, and all of them have stayed so for 15 cycles. The
+FPGA then enters ACTIVE on the next ack or credit update of the far end. The time from the cold
+status to ACTIVE is bounded as follows:
+
+.. list-table:: Time from a cold status to ACTIVE (core cycles of 14.3 ns)
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - sweep of the transmit queue manager, the longest of the five
+     - 4,096
+   * - completions, events and writes held behind the sweep, and the 15 quiet cycles
+     - up to 1,024
+   * - next ack or credit update of the far end
+     - up to 256
+   * - total
+     - 5,376 (76.8 us)
+
+In the top-level ``cold_restart`` case the FPGA enters ACTIVE 59.2 us after the cold status.
+
+No work from before the restart reaches the host. Its completions meet their disabled
+completion queues and are dropped there, as the interface chapter describes under Requests
+that meet. Everything offered to the posted path from the cold restart until the
+work has finished is discarded: memory writes of received frames, completion and event entries
+that had already been given a slot, and interrupts, the error interrupts that the restart
+raises included.
 
 ST_CANCELLED is the one status of work lost to a cold restart, because a driver must tell it
 apart from ST_LINK_DOWN, after which the queues keep running and the work can be posted again,
@@ -570,8 +604,8 @@ Run figures
 
    State Space Explored:
 
-           2280308 states, 10528517 rules fired in 177s.
-   PASS link: 2280308 states, 10528517 rules fired in 177s. (wall 177 s)
+           2044723 states, 9775572 rules fired in 114s.
+   PASS link: 2044723 states, 9775572 rules fired in 114s. (wall 114 s)
 
 ``bash model/run.sh tests/cases/model_bad_link.m`` checks a copy of the model in which a warm
 restart renumbers the unacknowledged packets from the far end's next expected number, as the
@@ -609,6 +643,9 @@ What the model leaves out
   bounds is not checked by the model.
 * The physical layer, which the model reduces to a training step that needs both ends and
   that empties both channels.
+* The time that the FPGA's cold-restart work takes. The model completes it in the step that
+  applies the cold status. The credit updates that the FPGA holds back meanwhile behave like
+  lost ones, which the model covers.
 * A reset of the FPGA alone, and more than one tag index.
 
 Decisions
@@ -624,6 +661,8 @@ Writing the model fixed these rules, which the plan left open:
   cold flag is cleared only on entering ACTIVE.
 * That a credit limit of zero is assumed after a cold restart until the first credit update,
   and that credits are charged once per packet, not per transmission.
+* That DOWN clears the count of retrains without progress. The model keeps no run of replays,
+  because it starts a retrain as a fault.
 * That a corrupted flit of any type is answered with a nak while active, since its type
   cannot be trusted.
 
@@ -904,11 +943,12 @@ in the cycle of the ``link_down`` pulse, and the DMA engine drops every beat pre
 ``link_down``. ``cold_restart`` has its own register at the boundary and follows ``link_down``
 by one cycle.
 
-The link layer keeps two copies of its ``link_down`` register and five of its cold-restart
+The link layer keeps two copies of its ``link_down`` register and four of its cold-restart
 register, each marked ``keep``. ``link_down`` at the port leaves from its own copy, and the
-transaction layer uses the other. The cold-restart copies go to the posted intake, the read path,
-the tag state, the register engine and the boundary register. In the register engine and the
-posted intake the copies only clear or gate registers. A record taken, a register record popped
+transaction layer uses the other. The cold-restart copies go to the read path, the tag state,
+the register engine and the boundary register. The posted intake has its own register, which
+stays high until the cold restart has finished. In the register engine and the posted intake
+these registers only clear or gate registers. A record taken, a register record popped
 or an answer pushed in the cycle of the cold restart is dropped by the clear of its ring in that
 same cycle, and the credit of a popped record is not returned, so no packet or credit from
 before the cold restart reaches the link. ``link_state``, ``link_epoch``,
@@ -944,6 +984,14 @@ Choices not fixed by the specification
   ST_CANCELLED, as described under Warm and cold restart. The epoch flips only on a real link
   down.
 * ``link_active`` is high in ACTIVE while ``sweep_done`` is high.
+* ``restart_done`` comes from the top level, which registers the OR of the units' busy
+  outputs (``sweep_busy`` of the queue managers, ``restart_busy`` of each transmit and receive
+  engine, ``busy`` of the completion and event writers, and the error and arm requests of the
+  register decoder) and raises ``restart_done`` after 15 quiet cycles. The link layer ignores
+  it for the first 31 cycles after a cold start, because it is still high from before.
+* The transaction layer's ``cold_posted`` is a level that stays high from the cold start until
+  the work has finished, and every posted input taken meanwhile is dropped. A memory write
+  still open at the port when it falls is swallowed to its last beat.
 * ``posted_idle`` is high when no record is waiting, no DMA write is being sent, both posted
   intakes are empty and none of the three posted inputs is valid. It is registered.
 * A read completes in exactly one completion (a packet, or a short completion of records).
@@ -960,7 +1008,12 @@ two Verilator testbenches:
   exactly once, whole and in order within its class. Its tests are clean traffic, random
   errors, a lost tail of packets (replay timer), credit stalls (a non-posted packet waiting for
   credit must not hold back posted packets), retrains, link down and a reset of one end alone
-  (cold restart).
+  (cold restart). The ``limit`` test loses every packet toward the host until the front end
+  goes DOWN, which must come after exactly 12 replays and 2 retrains, and then lets the warm
+  restart resend them. The link must not go down again, and clean traffic after it must count
+  no replay. The ``cold_hold`` test holds ``restart_done`` low for 6,000 cycles after a reset of
+  the host end. The front end must stay out of ACTIVE with its posted flush high, the host end
+  must go active but deliver no packet, and no retrain may start.
 * ``tb_host_link`` runs ``lnic_host_link`` against a link layer with a host-bridge model that
   answers reads, checks every posted write in acceptance order, and sends register writes and
   reads. A register file answers the register bus and a DMA model checks every completion byte.

@@ -450,7 +450,7 @@ Every client keeps its own order, and the order between clients of one manager i
 
 An enqueue that does not fit is answered with ST_OK, the short count and the overflowed bit set, as the operation table states. No separate overflow code is used. The completion writer finds the overflow from the short count, and the event writer from a count of zero with ST_OK. The queue index is reduced to the memory depth (12, 10 or 9 bits), so index bits above it are ignored.
 
-Every port opens in the same cycle, two cycles after the transmit manager's sweep ends, when the registered ``sweep_done`` rises. After a ``cold_restart`` pulse each manager issues one internal operation per memory entry through its own pipeline, one a cycle, and takes no request meanwhile (4,096 cycles for the transmit manager, 512 for the event manager). The internal operation clears enable and outstanding, keeps the pointers and ring fields, leaves a poisoned entry alone and sends a scheduler update like any other transmit operation. ``sweep_done`` stays high during this sweep.
+Every port opens in the same cycle, two cycles after the transmit manager's sweep ends, when the registered ``sweep_done`` rises. After a ``cold_restart`` pulse each manager issues one internal operation per memory entry through its own pipeline, one a cycle, and takes no request meanwhile (4,096 cycles for the transmit manager, 512 for the event manager). The internal operation clears enable and outstanding, keeps the pointers and ring fields, leaves a poisoned entry alone and sends a scheduler update like any other transmit operation. ``sweep_done`` stays high during this sweep. ``sweep_busy`` is high, from a flip-flop, while any manager takes no request, which is during either sweep, so the link can stay out of ACTIVE until the cold-restart sweep has ended.
 
 State memory
 ~~~~~~~~~~~~

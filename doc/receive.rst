@@ -140,7 +140,7 @@ At 1,518 bytes the margin is negative, and ``phy_drift`` dropped 3 of its 120 re
 Cold restart and reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A ``cold_restart`` pulse cancels every frame already held. A held frame that has not yet got a descriptor is dropped without a request. A frame whose descriptor was dequeued gets a completion with ST_CANCELLED and length zero, so its receive queue's outstanding count still returns to zero. A DMA write already issued finishes first. The frame being received at the pulse is not affected. Every cancelled frame is counted in RX_DROP_QUEUE.
+A ``cold_restart`` pulse cancels every frame already held. A held frame that has not yet got a descriptor is dropped without a request. A frame whose descriptor was dequeued gets a completion with ST_CANCELLED and length zero, so its receive queue's outstanding count still returns to zero. A DMA write already issued finishes first, and the transaction layer discards its data. The frame being received at the pulse is not affected. Every cancelled frame is counted in RX_DROP_QUEUE. ``restart_busy`` stays high until the last cancelled completion has been taken, and the link stays out of ACTIVE until then.
 
 While ``rst_n`` is low the engine drives every ready and valid low. Its frame table and line counters restart empty.
 
@@ -192,6 +192,9 @@ Ports
    * - count_frame, count_bytes[10:0], count_drop_fcs, count_drop_no_buffer, count_drop_queue
      - out
      - one-cycle increments for RX_FRAMES, RX_BYTES, RX_DROP_FCS, RX_DROP_NO_BUFFER and RX_DROP_QUEUE
+   * - restart_busy
+     - out
+     - high from a ``cold_restart`` pulse until every held frame has been cancelled and its completion taken, from a flip-flop
 
 Completion writer
 -----------------
@@ -293,6 +296,9 @@ The case still misses the specification's 1,000,000 frames/s on every port in bo
    * - overflow, dropped[2:0]
      - out
      - completions dropped on a full, disabled or poisoned queue
+   * - busy
+     - out
+     - a completion is held, streamed, batched, enqueued, written or waiting for its COMPLETE, from a flip-flop
 
 Event writer
 ------------
@@ -333,6 +339,9 @@ The event writer also owns the transaction layer's short-write port. The complet
    * - overflow
      - out
      - an event was dropped on a full event queue
+   * - busy
+     - out
+     - a request, event write or interrupt is held, from a flip-flop
 
 Register decoder
 ----------------

@@ -393,7 +393,7 @@ A grant whose queue still has frames under another set is taken and dropped with
 Link down and cold restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No frame starts its DMA read while ``link_active`` is low. Reads that were in flight end with ST_LINK_DOWN from the DMA engine, and those frames complete with ST_LINK_DOWN without being sent. Descriptors answered with ST_LINK_DOWN by the fetch unit complete the same way. A ``cold_restart`` pulse cancels every frame held, parked ones included. Frames not yet given to the MAC are dropped, frames in the MAC complete when the MAC reports them, and every completion carries ST_CANCELLED. Parked lists are moved back whatever the gates, once none of their set's frames is in the order ring. No grant is taken until every entry is free again, and every frame that arrives before that is cancelled too.
+No frame starts its DMA read while ``link_active`` is low. Reads that were in flight end with ST_LINK_DOWN from the DMA engine, and those frames complete with ST_LINK_DOWN without being sent. Descriptors answered with ST_LINK_DOWN by the fetch unit complete the same way. A ``cold_restart`` pulse cancels every frame held, parked ones included. Frames not yet given to the MAC are dropped, frames in the MAC complete when the MAC reports them, and every completion carries ST_CANCELLED. Parked lists are moved back whatever the gates, once none of their set's frames is in the order ring. No grant is taken until every entry is free again, and every frame that arrives before that is cancelled too. ``restart_busy`` stays high until then and until the last completion has been taken, and the link stays out of ACTIVE meanwhile.
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -478,6 +478,9 @@ Transmit engine ports
    * - ``cpl_valid``, ``cpl_ready``, ``cpl_queue[11:0]``, ``cpl_target[11:0]``, ``cpl_ring_index[14:0]``, ``cpl_status[3:0]``, ``cpl_timestamp[31:0]``
      - out, in, out, ...
      - transmit completion to the completion writer, in ring order per queue, from flip-flops
+   * - ``restart_busy``
+     - out
+     - high from a ``cold_restart`` pulse until every entry is free again and the last completion has been taken, from a flip-flop
 
 The parameter ``PORT`` places the engine's buffer region. A completion's status is ST_OK for a sent frame, ST_TX_ERROR for ``txd_status`` 2, or the status of the check or read that failed. Its timestamp is the MAC's, or zero for a frame that was not sent.
 

@@ -90,7 +90,7 @@ The transaction layer packs register writes into posted record packets and regis
 Driver
 ~~~~~~
 
-The driver waits for the link, polls ``STATUS`` until the queue-state sweep is finished, reads ``ID`` and ``VERSION``, reads ``ERROR_STATUS`` and writes the value back to clear it, and then programs the queues below. The cold restart at the first status exchange pulses ``link_down``, so bit4 is set at this point on every start. Each manager then runs its cold-restart sweep and takes no request until it ends, so the first access to the transmit manager waits up to 58.5 us. After the last write the driver reads ``MAC_CONTROL`` of the last port back and waits 4 us more before it sends the first receive frame, because a frame that starts while receive enable is still clear in eth_rx is discarded. Each port p gets its own set.
+The driver waits for the link, polls ``STATUS`` until the queue-state sweep is finished, reads ``ID`` and ``VERSION``, reads ``CPL_DROPS`` and ``ERROR_STATUS`` and writes the value back to clear it, and then programs the queues below. The cold restart at the first status exchange pulses ``link_down``, so bit4 must be set at this point on every start, and bit2 must be set whenever ``CPL_DROPS`` has changed since the last start (runs without stalled queues). The link stays out of ACTIVE until every manager has ended its cold-restart sweep and the work behind it has drained, so the first register access waits at least 58.5 us. After the last write the driver reads ``MAC_CONTROL`` of the last port back and waits 4 us more before it sends the first receive frame, because a frame that starts while receive enable is still clear in eth_rx is discarded. Each port p gets its own set.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The order between queues, between ports and between completion batches is free, 
    * - interrupt
      - only for an armed event queue, once per arm, with its vector
    * - error interrupt
-     - ``ERROR_VECTOR`` only after something that sets an ``ERROR_STATUS`` bit: a refused doorbell, a link down, a cold restart (bit4, and bit2 when cancelled completions meet disabled queues), or a drop on a stalled queue (bit2, read back by the driver)
+     - ``ERROR_VECTOR`` only after something that sets an ``ERROR_STATUS`` bit: a refused doorbell, a link down or a drop on a stalled queue (bit2, read back by the driver). A cold restart sends none, because the error interrupts that it raises are discarded.
    * - receive drops
      - a frame missing at the host is accepted only when the next completion of its queue matches a later frame, or nothing arrives and nothing is sent for 40 us at the end, and ``RX_DROP_NO_BUFFER`` plus ``RX_DROP_QUEUE`` of its port must then equal the frames missing
    * - host writes

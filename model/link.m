@@ -355,6 +355,7 @@ end;
 procedure linkDown(s: Side);
 begin
   enterTraining(s, DOWN);
+  node[s].retrains := 0;
   if s = FPGA then
     errorReads();
     era := (era + 1) % ID_MOD;

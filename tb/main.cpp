@@ -105,11 +105,9 @@ class Testbench {
     };
 
     // Every cold restart pulses link_down in the front end and sends the driver back to its set-up.
+    // The error interrupts that it raises are discarded before the link is active, so none is
+    // allowed here.
     host_link_.on_cold_restart = [this]() {
-      // ERROR_STATUS bit4 from the link-down pulse, and bit2 when cancelled completions find
-      // their queues disabled
-      checker_.allow_error_interrupt();
-      checker_.allow_error_interrupt();
       progress("cold restart of the link");
       bridge_.cold_reset();
       driver_->restart();

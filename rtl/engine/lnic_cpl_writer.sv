@@ -80,7 +80,8 @@ module lnic_cpl_writer
   output logic [15:0]                         ev_pointer,
 
   output logic                                overflow,
-  output logic [2:0]                          dropped
+  output logic [2:0]                          dropped,
+  output logic                                busy
 );
 
   localparam int SOURCES       = 2 * PORTS;
@@ -944,5 +945,12 @@ module lnic_cpl_writer
       end
     end
   end
+
+  // Report any completion still on its way through the unit
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) busy <= 1'b0;
+    else        busy <= |held || next_valid || in_valid || stream_busy || |slot_collect || |slot_issued
+                     || record_count != '0 || out_event || sw_valid || ev_valid
+                     || txcq_req_valid || rxcq_req_valid || txq_req_valid || rxq_req_valid;
 
 endmodule

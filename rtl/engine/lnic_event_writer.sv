@@ -61,7 +61,8 @@ module lnic_event_writer
   input  logic                irq_ready,
   output logic [15:0]         irq_vector,
 
-  output logic                overflow
+  output logic                overflow,
+  output logic                busy
 );
 
 
@@ -394,5 +395,11 @@ module lnic_event_writer
       endcase
     end
   end
+
+  // Report any event, interrupt or write still held
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) busy <= 1'b0;
+    else        busy <= state != EV_IDLE || error_held || arm_held || event_held || own_valid
+                     || cpl_held_valid || skid_valid || sw_valid || irq_valid;
 
 endmodule

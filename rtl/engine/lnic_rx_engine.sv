@@ -78,7 +78,9 @@ module lnic_rx_engine
   output logic [10:0]              count_bytes,
   output logic                     count_drop_fcs,
   output logic                     count_drop_no_buffer,
-  output logic                     count_drop_queue
+  output logic                     count_drop_queue,
+
+  output logic                     restart_busy
 );
 
   localparam int REGION_LINES = 320;
@@ -478,6 +480,11 @@ module lnic_rx_engine
       if (retire_ptr == cancel_end) retire_cancelling <= 1'b0;
     end
   end
+
+  // Report the cancellation busy until its last completion has been taken
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) restart_busy <= 1'b0;
+    else        restart_busy <= cold_restart || ask_cancelling || retire_cancelling || cpl_valid;
 
   // Take the answer beats straight into flip-flops or the descriptor store,
   // because the fetch unit is far away. Keep logic out of the way of these

@@ -63,7 +63,9 @@ module lnic_tx_engine
   output logic [11:0]              cpl_target,
   output logic [14:0]              cpl_ring_index,
   output logic [3:0]               cpl_status,
-  output logic [31:0]              cpl_timestamp
+  output logic [31:0]              cpl_timestamp,
+
+  output logic                     restart_busy
 );
 
   localparam int ENTRIES       = 16;
@@ -898,5 +900,10 @@ module lnic_tx_engine
         flushing <= 1'b0;
     end
   end
+
+  // Report the flush busy until its last completion has been taken
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) restart_busy <= 1'b0;
+    else        restart_busy <= cold_restart_q || flushing || cpl_valid;
 
 endmodule

@@ -8,6 +8,7 @@ module lnic_host_link
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       sweep_done,
+  input  logic                       restart_done,
 
   // Physical layer
   input  logic                       rx_flit_valid,
@@ -90,7 +91,8 @@ module lnic_host_link
   logic [4:0]                free_flits;
   logic                      link_up;
   logic [1:0]                link_lost;
-  logic [4:0]                link_cold;
+  logic [3:0]                link_cold;
+  logic                      link_flush;
   logic                      cold_pulse;
   logic [2:0]                state_now;
   logic                      epoch_now;
@@ -98,10 +100,11 @@ module lnic_host_link
   logic [31:0]               replays_now;
   logic [31:0]               retrains_now;
 
-  lnic_link_layer #(.TRAIN_HOLD(TRAIN_HOLD), .DOWN_COPIES(2), .COLD_COPIES(5)) link (
+  lnic_link_layer #(.TRAIN_HOLD(TRAIN_HOLD), .DOWN_COPIES(2), .COLD_COPIES(4)) link (
     .clk            (clk),
     .rst_n          (rst_n),
     .sweep_done     (sweep_done),
+    .restart_done   (restart_done),
     .rx_flit_valid  (rx_flit_valid),
     .rx_flit        (rx_flit),
     .tx_flit_valid  (tx_flit_valid),
@@ -132,6 +135,7 @@ module lnic_host_link
     .active         (link_up),
     .link_down      (link_lost),
     .cold_restart   (link_cold),
+    .restart_flush  (link_flush),
     .link_state     (state_now),
     .link_epoch     (epoch_now),
     .crc_errors     (crc_errors_now),
@@ -147,11 +151,11 @@ module lnic_host_link
     .sweep_done       (sweep_done),
     .link_up          (link_up),
     .link_lost        (link_lost[0]),
-    .cold_posted      (link_cold[0]),
-    .cold_read        (link_cold[1]),
-    .cold_tags        (link_cold[2]),
-    .cold_register    (link_cold[3]),
-    .cold_state       (link_cold[4]),
+    .cold_posted      (link_flush),
+    .cold_read        (link_cold[0]),
+    .cold_tags        (link_cold[1]),
+    .cold_register    (link_cold[2]),
+    .cold_state       (link_cold[3]),
     .epoch            (epoch_now),
     .tx_request       (tx_request),
     .tx_kind          (tx_kind),

@@ -22,6 +22,7 @@ module lnic_link_layer
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       sweep_done,
+  input  logic                       restart_done,
 
   // Physical layer
   input  logic                       rx_flit_valid,
@@ -60,6 +61,7 @@ module lnic_link_layer
   output logic                       active,
   output logic [DOWN_COPIES-1:0]     link_down,
   output logic [COLD_COPIES-1:0]     cold_restart,
+  output logic                       restart_flush,
   output logic [2:0]                 link_state,
   output logic                       link_epoch,
   output logic [31:0]                crc_errors,
@@ -124,6 +126,7 @@ module lnic_link_layer
   logic                nak_due;
   logic                nak_sent;
   logic                cold_start;
+  logic                restarting;
 
   lnic_link_rx #(.WINDOW(WINDOW)) receiver (
     .clk           (clk),
@@ -225,6 +228,7 @@ module lnic_link_layer
     .active              (active),
     .status_phase        (in_status),
     .got_status          (got_status && receiving),
+    .credit_hold         (restarting),
     .announce            (announce),
     .cold_start          (cold_start),
     .warm_start          (warm_start),
@@ -313,7 +317,7 @@ module lnic_link_layer
   logic unacknowledged;
 
   assign unacknowledged    = oldest != next_seq;
-  assign far_proves_status = in_status && got_status
+  assign far_proves_status = in_status && got_status && !restarting
                           && (is_ack || is_nak || is_credit || header_valid);
   assign lost              = receiving && !clock_alive;
   assign protocol_error    = status_failed
@@ -438,10 +442,13 @@ module lnic_link_layer
       if (cold_start)
         retrain_run <= '0;
 
+      // A DOWN ends the run of replays and retrains, so the warm restart after it starts afresh
       if (in_down) begin
         state_timer <= '0;
         hold_timer  <= '0;
         train_start <= 1'b1;
+        replay_run  <= '0;
+        retrain_run <= '0;
       end
 
       if (in_training) begin
@@ -454,6 +461,10 @@ module lnic_link_layer
           state_timer <= '0;
         end
       end
+
+      // Start the status timeout only once the cold restart has finished
+      if (in_status && restarting)
+        state_timer <= '0;
 
       if (receiving) begin
         if (announce)
@@ -498,6 +509,30 @@ module lnic_link_layer
       if (!rst_n) cold_restart[i] <= 1'b0;
       else        cold_restart[i] <= cold_start;
   end
+
+  // Hold ACTIVE and the posted path after a cold start until every unit reports its restart
+  // work done. restart_done is not looked at for the first 31 cycles, because the units see
+  // the cold restart several registers later and restart_done is still high from before.
+  logic [4:0] restart_wait;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      restarting   <= 1'b0;
+      restart_wait <= '0;
+    end else if (cold_start) begin
+      restarting   <= 1'b1;
+      restart_wait <= '0;
+    end else if (restarting) begin
+      if (restart_wait != '1)
+        restart_wait <= restart_wait + 1'b1;
+      else if (restart_done)
+        restarting <= 1'b0;
+    end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) restart_flush <= 1'b0;
+    else        restart_flush <= cold_start || restarting;
 
   // Let the last flits out before sending training
   always_ff @(posedge clk or negedge rst_n)

@@ -22,6 +22,7 @@ module lnic_link_tx
   input  logic                         active,
   input  logic                         status_phase,
   input  logic                         got_status,
+  input  logic                         credit_hold,
   input  logic                         announce,
   input  logic                         cold_start,
   input  logic                         warm_start,
@@ -374,7 +375,7 @@ module lnic_link_tx
   assign status_due   = status_phase && status_wait == '0;
   assign ack_due      = got_status && ((ack_pending && ack_age >= 6'(ACK_DELAY))
                                     || ack_quiet >= 9'(REPEAT_INTERVAL));
-  assign credit_due   = got_status && ((credit_pending && credit_age >= 6'(ACK_DELAY))
+  assign credit_due   = got_status && !credit_hold && ((credit_pending && credit_age >= 6'(ACK_DELAY))
                                     || credit_quiet >= 9'(REPEAT_INTERVAL));
   assign packet_ready = active && send_slot_sealed && send_slot_seq == send_seq[SLOT_BITS-1:0];
 

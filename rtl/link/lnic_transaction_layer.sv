@@ -307,14 +307,15 @@ module lnic_transaction_layer
     tx_address[CLASS_POSTED] = posted_request ? '0 : write_head.address;
   end
 
-  // A cold restart in mid-packet swallows the rest of the DMA write
+  // cold_posted stays high until the cold restart has finished. Every beat seen meanwhile is
+  // dropped, and a write still open at the port when it falls is swallowed to its end.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_streaming <= 1'b0;
       write_discard   <= 1'b0;
     end else if (cold_posted) begin
       write_streaming <= 1'b0;
-      write_discard   <= write_streaming && !(write_pop && write_head.last);
+      write_discard   <= !write_boundary_next;
     end else if (write_grant) begin
       write_streaming <= 1'b1;
     end else if (write_streaming && write_pop && write_head.last) begin
@@ -492,10 +493,13 @@ module lnic_transaction_layer
       fence          <= '0;
       fence_clear    <= 1'b1;
     end else begin
-      write_accepted <= write_accept && wr_first;
+      write_accepted <= write_accept && wr_first && !cold_posted;
       write_granted  <= write_grant;
       ring_granted   <= posted_grant && !cold_posted ? ring_items : '0;
-      writes_owed    <= writes_owed + 6'(write_accepted) - 6'(write_granted);
+      if (cold_posted)
+        writes_owed <= '0;
+      else
+        writes_owed <= writes_owed + 6'(write_accepted) - 6'(write_granted);
 
       // Records taken with a cold restart are dropped by the abort of the ring
       if (cold_posted)
@@ -530,7 +534,7 @@ module lnic_transaction_layer
   assign posted_take = posted_sending && tx_data_ready;
   assign np_take     = np_sending && tx_data_ready;
   assign cpl_take    = cpl_sending && tx_data_ready;
-  assign write_pop   = write_valid && ((write_streaming && tx_data_ready) || write_discard);
+  assign write_pop   = write_valid && ((write_streaming && tx_data_ready) || write_discard || cold_posted);
 
   always_comb begin
     tx_data_valid = 1'b1;

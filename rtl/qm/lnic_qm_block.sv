@@ -7,6 +7,7 @@ module lnic_qm_block
   input  logic                          rst_n,
   input  logic                          cold_restart,
   output logic                          sweep_done,
+  output logic                          sweep_busy,
 
   // Register decoder
   input  logic [4:0]                    reg_req_valid,
@@ -74,14 +75,17 @@ module lnic_qm_block
   logic [4:0] manager_valid;
   logic [4:0] manager_ready;
 
-  // Open every port together once all five memories are cleared. Both
-  // levels are registered, so that every output leaves from a flop.
+  // Open every port together once all five memories are cleared. The
+  // levels are registered, so that every output leaves from a flop. A
+  // manager refuses requests only while it sweeps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_done      <= 1'b0;
+      sweep_busy      <= 1'b1;
       ecc_inject_done <= 1'b0;
     end else begin
       sweep_done      <= &done;
+      sweep_busy      <= !(&manager_ready);
       ecc_inject_done <= |inject_done;
     end
   end

@@ -174,11 +174,18 @@ module lnic_top
   logic [31:0]               link_replays;
   logic [31:0]               link_retrains;
   logic                      sweep_done;
+  logic                      restart_done;
+  logic                      qm_sweep_busy;
+  logic                      cpl_writer_busy;
+  logic                      event_writer_busy;
+  logic [PORTS-1:0]          tx_restart_busy;
+  logic [PORTS-1:0]          rx_restart_busy;
 
   lnic_host_link host_link (
     .clk              (clk),
     .rst_n            (host_link_rst_n),
     .sweep_done       (sweep_done),
+    .restart_done     (restart_done),
     .rx_flit_valid    (rx_flit_valid),
     .rx_flit          (rx_flit),
     .tx_flit_valid    (tx_flit_valid),
@@ -410,6 +417,7 @@ module lnic_top
     .rst_n               (qm_rst_n),
     .cold_restart        (qm_cold_restart),
     .sweep_done          (sweep_done),
+    .sweep_busy          (qm_sweep_busy),
     .reg_req_valid       (qm_reg_req_valid),
     .reg_req_ready       (qm_reg_req_ready),
     .reg_req             (qm_reg_req),
@@ -860,7 +868,8 @@ module lnic_top
     .ev_source         (cev_source),
     .ev_pointer        (cev_pointer),
     .overflow          (cpl_overflow),
-    .dropped           (cpl_dropped)
+    .dropped           (cpl_dropped),
+    .busy              (cpl_writer_busy)
   );
 
   // Event writer
@@ -903,7 +912,8 @@ module lnic_top
     .irq_valid     (irq_valid),
     .irq_ready     (irq_ready),
     .irq_vector    (irq_vector),
-    .overflow      (event_overflow)
+    .overflow      (event_overflow),
+    .busy          (event_writer_busy)
   );
 
   // Ports
@@ -1057,7 +1067,8 @@ module lnic_top
       .cpl_target           (tx_cpl_target[p]),
       .cpl_ring_index       (tx_cpl_ring_index[p]),
       .cpl_status           (tx_cpl_status[p]),
-      .cpl_timestamp        (tx_cpl_timestamp[p])
+      .cpl_timestamp        (tx_cpl_timestamp[p]),
+      .restart_busy         (tx_restart_busy[p])
     );
 
     // Receive engine
@@ -1123,7 +1134,8 @@ module lnic_top
       .count_bytes          (count_bytes[p]),
       .count_drop_fcs       (count_drop_fcs[p]),
       .count_drop_no_buffer (count_drop_no_buffer[p]),
-      .count_drop_queue     (count_drop_queue[p])
+      .count_drop_queue     (count_drop_queue[p]),
+      .restart_busy         (rx_restart_busy[p])
     );
 
     // Receive clock domain reset, asserted when the PHY clock stops
@@ -1192,6 +1204,24 @@ module lnic_top
 
     assign mac_status[p] = {rx_in_reset, rx_clock_present};
 
+  end
+
+  // Cold restart work. The link stays out of ACTIVE until every unit that the cold restart
+  // starts has been idle for 15 cycles, which covers the hand-overs between them.
+  logic       restart_busy;
+  logic [3:0] restart_quiet;
+
+  always_ff @(posedge clk or negedge glue_rst_n) begin
+    if (!glue_rst_n) begin
+      restart_busy  <= 1'b1;
+      restart_quiet <= '0;
+      restart_done  <= 1'b0;
+    end else begin
+      restart_busy  <= qm_sweep_busy || cpl_writer_busy || event_writer_busy || err_valid || aev_valid
+                    || |tx_restart_busy || |rx_restart_busy;
+      restart_quiet <= restart_busy ? 4'd0 : restart_quiet + 4'(restart_quiet != '1);
+      restart_done  <= restart_quiet == '1;
+    end
   end
 
 endmodule

@@ -924,6 +924,9 @@ void Driver::restart(bool allow_stale_frames) {
 
   // A cold restart disables every queue but keeps its pointers, so rewrite every entry ever used
   checker_.forget_outstanding(allow_stale_frames);
+
+  // A reset of the front end, which comes without stale frames, also clears its counters
+  if (!allow_stale_frames) cpl_drops_start_ = 0;
   if (cold_watch_ != ColdWatch::Armed)
     for (auto [qm, queue] : used_queues_) write(queue_address(qm, queue, QREG_CONTROL), 0x80000000u);
   tx_queues_.clear();
@@ -1159,14 +1162,30 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
             read(kPortBase + kPortStride * p + offset, [this, p](int, uint32_t data) { drop_baseline_[p] += data; });
         }
 
+        // Every start follows a cold restart, which pulses link_down. Completions cancelled by
+        // it are dropped on their disabled queues, counted in CPL_DROPS and shown in bit2.
+        auto cpl_drops = std::make_shared<uint32_t>(0);
+        read(0x0030, [cpl_drops](int, uint32_t data) { *cpl_drops = data; });
+
         // Clear what the link start left in ERROR_STATUS before the error vector is set
-        read(0x0010, [this](int status, uint32_t data) {
+        read(0x0010, [this, cpl_drops](int status, uint32_t data) {
           read_pending_ = false;
           if (log) {
-            char text[80];
-            std::snprintf(text, sizeof text, "ERROR_STATUS 0x%08x status %d at start", data, status);
+            char text[100];
+            std::snprintf(text, sizeof text, "ERROR_STATUS 0x%08x status %d at start, CPL_DROPS %u", data, status,
+                          *cpl_drops);
             log(text);
           }
+          bool dropped = *cpl_drops > cpl_drops_start_;
+          if (status != 0 || !(data & 0x10) || (dropped && !stalls_ && !(data & 0x4))) {
+            char text[120];
+            std::snprintf(text, sizeof text, "ERROR_STATUS 0x%08x status %d at start, CPL_DROPS %u before %u", data,
+                          status, *cpl_drops, cpl_drops_start_);
+            checker_.fail(text);
+          } else {
+            checker_.pass("error status after a cold restart");
+          }
+          cpl_drops_start_ = *cpl_drops;
           write(0x0010, data);
           phase_ = Phase::Configure;
         });

@@ -167,6 +167,7 @@ class Driver {
   uint64_t last_inactive_cycle_ = 0;
   uint64_t last_inject_cycle_ = 0;
   std::array<uint32_t, 6> drop_baseline_{};
+  uint32_t cpl_drops_start_ = 0;
   int pace_step_ = 0;
   size_t special_length_next_ = 0;
   size_t tx_length_next_ = 0;

@@ -104,6 +104,9 @@ void LinkEnd::enter(LinkState state) {
 
 void LinkEnd::cold_start() {
   counters_.cold_starts++;
+
+  // Packets not yet numbered belong to the transaction layer, which discards them too
+  for (auto &queue : queues_) queue.clear();
   replay_.clear();
   replay_position_ = 0;
   oldest_ = next_ = expected_ = 0;
@@ -122,7 +125,6 @@ void LinkEnd::cold_start() {
 }
 
 void LinkEnd::cold_reset() {
-  for (auto &queue : queues_) queue.clear();
   cold_ = true;
   cold_start();
   enter(LinkState::Down);
@@ -147,6 +149,7 @@ void LinkEnd::link_down() {
   counters_.link_downs++;
   if (config_.fpga_side) epoch_ ^= 1;
   retrains_without_progress_ = 0;
+  replays_without_progress_ = 0;
   enter(LinkState::Down);
   enter(LinkState::Training);
 }

@@ -81,7 +81,7 @@ for test in clean tail credit; do
   report $? "pair $test"
 done
 
-for test in errors retrain down cold; do
+for test in errors retrain down cold limit cold_hold; do
   for seed in 1 2 3; do
     echo "link: pair $test seed $seed"
     simulate "$pair" "pair_${test}_$seed" +test=$test +seed=$seed

@@ -67,7 +67,7 @@ module tb_host_link;
   logic [31:0]               retrains;
 
   lnic_host_link #(.TRAIN_HOLD(64)) dut (
-    .clk(clk), .rst_n(dut_rst_n), .sweep_done(1'b1),
+    .clk(clk), .rst_n(dut_rst_n), .sweep_done(1'b1), .restart_done(1'b1),
     .rx_flit_valid(dut_rx_valid), .rx_flit(dut_rx_flit),
     .tx_flit_valid(dut_tx_valid), .tx_flit_ready(dut_tx_ready), .tx_flit(dut_tx_flit),
     .tx_training(dut_training), .train_start(dut_train_start),
@@ -116,7 +116,7 @@ module tb_host_link;
     .TRAIN_HOLD(64), .POSTED_CAPACITY(64), .NONPOSTED_CAPACITY(24),
     .COMPLETION_CAPACITY(40), .UNLIMITED_COMPLETION(1'b0)
   ) host (
-    .clk(clk), .rst_n(host_rst_n), .sweep_done(1'b1),
+    .clk(clk), .rst_n(host_rst_n), .sweep_done(1'b1), .restart_done(1'b1),
     .rx_flit_valid(host_rx_valid), .rx_flit(host_rx_flit),
     .tx_flit_valid(host_tx_valid), .tx_flit_ready(host_tx_ready), .tx_flit(host_tx_flit),
     .tx_training(host_training), .train_start(host_train_start),
@@ -126,7 +126,7 @@ module tb_host_link;
     .tx_data_valid(host_data_valid), .tx_data_ready(host_data_ready), .tx_data(host_data),
     .up_valid(host_up_valid), .up_first(host_up_first), .up_last(host_up_last), .up_flit(host_up_flit),
     .free_valid(host_free_valid), .free_class(host_free_class), .free_flits(host_free_flits),
-    .active(host_active), .link_down(), .cold_restart(host_cold), .link_state(host_state),
+    .active(host_active), .link_down(), .cold_restart(host_cold), .restart_flush(), .link_state(host_state),
     .link_epoch(), .crc_errors(), .replays(), .retrains()
   );
 

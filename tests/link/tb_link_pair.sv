@@ -52,8 +52,11 @@ module tb_link_pair;
   logic [31:0]               replays        [ENDS];
   logic [31:0]               retrains       [ENDS];
 
+  logic                      restart_done = 1'b1;
+  logic                      restart_flush;
+
   lnic_link_layer #(.TRAIN_HOLD(64)) fpga_end (
-    .clk(clk), .rst_n(rst_n[FPGA]), .sweep_done(1'b1),
+    .clk(clk), .rst_n(rst_n[FPGA]), .sweep_done(1'b1), .restart_done(restart_done),
     .rx_flit_valid(rx_flit_valid[FPGA]), .rx_flit(rx_flit[FPGA]),
     .tx_flit_valid(tx_flit_valid[FPGA]), .tx_flit_ready(tx_flit_ready[FPGA]), .tx_flit(tx_flit[FPGA]),
     .tx_training(tx_training[FPGA]), .train_start(train_start[FPGA]),
@@ -63,7 +66,7 @@ module tb_link_pair;
     .tx_data_valid(tx_data_valid[FPGA]), .tx_data_ready(tx_data_ready[FPGA]), .tx_data(tx_data[FPGA]),
     .up_valid(up_valid[FPGA]), .up_first(up_first[FPGA]), .up_last(up_last[FPGA]), .up_flit(up_flit[FPGA]),
     .free_valid(free_valid[FPGA]), .free_class(free_class[FPGA]), .free_flits(free_flits[FPGA]),
-    .active(active[FPGA]), .link_down(link_down[FPGA]), .cold_restart(cold_restart[FPGA]),
+    .active(active[FPGA]), .link_down(link_down[FPGA]), .cold_restart(cold_restart[FPGA]), .restart_flush(restart_flush),
     .link_state(link_state[FPGA]), .link_epoch(link_epoch[FPGA]),
     .crc_errors(crc_errors[FPGA]), .replays(replays[FPGA]), .retrains(retrains[FPGA])
   );
@@ -72,7 +75,7 @@ module tb_link_pair;
     .TRAIN_HOLD(64), .POSTED_CAPACITY(64), .NONPOSTED_CAPACITY(24),
     .COMPLETION_CAPACITY(40), .UNLIMITED_COMPLETION(1'b0)
   ) host_end (
-    .clk(clk), .rst_n(rst_n[HOST]), .sweep_done(1'b1),
+    .clk(clk), .rst_n(rst_n[HOST]), .sweep_done(1'b1), .restart_done(1'b1),
     .rx_flit_valid(rx_flit_valid[HOST]), .rx_flit(rx_flit[HOST]),
     .tx_flit_valid(tx_flit_valid[HOST]), .tx_flit_ready(tx_flit_ready[HOST]), .tx_flit(tx_flit[HOST]),
     .tx_training(tx_training[HOST]), .train_start(train_start[HOST]),
@@ -82,7 +85,7 @@ module tb_link_pair;
     .tx_data_valid(tx_data_valid[HOST]), .tx_data_ready(tx_data_ready[HOST]), .tx_data(tx_data[HOST]),
     .up_valid(up_valid[HOST]), .up_first(up_first[HOST]), .up_last(up_last[HOST]), .up_flit(up_flit[HOST]),
     .free_valid(free_valid[HOST]), .free_class(free_class[HOST]), .free_flits(free_flits[HOST]),
-    .active(active[HOST]), .link_down(link_down[HOST]), .cold_restart(cold_restart[HOST]),
+    .active(active[HOST]), .link_down(link_down[HOST]), .cold_restart(cold_restart[HOST]), .restart_flush(),
     .link_state(link_state[HOST]), .link_epoch(link_epoch[HOST]),
     .crc_errors(crc_errors[HOST]), .replays(replays[HOST]), .retrains(retrains[HOST])
   );
@@ -268,6 +271,8 @@ module tb_link_pair;
   int    train_count [ENDS];
   int    dropped = 0;
   int    flipped = 0;
+  bit    lose_packets [ENDS];
+  int    losing_flits [ENDS];
 
   for (genvar e = 0; e < ENDS; e++) begin : g_channel
     // line[e] carries flits from end e to end 1 - e
@@ -287,6 +292,16 @@ module tb_link_pair;
       if (entry.valid && !entry.train && flip_rate != 0 && ($urandom % flip_rate) == 0) begin
         entry.flit[$urandom % 128] ^= 1'b1;
         flipped++;
+      end
+
+      // Lose whole packets, header and payload, and let control flits through
+      if (entry.valid && !entry.train && losing_flits[e] > 0) begin
+        entry.valid = 1'b0;
+        losing_flits[e] <= losing_flits[e] - 1;
+      end else if (entry.valid && !entry.train && lose_packets[e] && entry.flit[127:124] >= 4'h8) begin
+        entry.valid = 1'b0;
+        losing_flits[e] <= (int'(entry.flit[112:103]) + 15) / 16;
+        dropped++;
       end
       line[e][0] <= entry;
       for (int i = 1; i < LATENCY; i++) line[e][i] <= line[e][i-1];
@@ -446,6 +461,8 @@ module tb_link_pair;
       phy_lost[e]       = 1'b0;
       offer_enable[e]   = 1'b1;
       streaming[e]      = 1'b0;
+      lose_packets[e]   = 1'b0;
+      losing_flits[e]   = 0;
       for (int c = 0; c < 3; c++) begin
         next_offer[e][c]  = 0;
         issued[e][c]      = 0;
@@ -569,6 +586,78 @@ module tb_link_pair;
         wait_active("cold", 60000);
         traffic("after cold", 500, 4);
         drain("cold", 60000);
+      end
+
+      "limit": begin
+        // Lose every packet toward the host until the third retrain without progress takes the
+        // link down, then let the warm restart resend them
+        int replays_before;
+        int retrains_before;
+        int waited;
+        replays_before  = replays[FPGA];
+        retrains_before = retrains[FPGA];
+        lose_packets[FPGA] = 1'b1;
+        issued[FPGA][CLASS_POSTED] += 20;
+        waited = 0;
+        while (link_epoch[FPGA] == 1'b0 && waited < 100000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (link_epoch[FPGA] == 1'b0) fail("no link down after three retrains without progress");
+        cycles(4);
+        $display("tb: link down after %0d cycles, %0d replays and %0d retrains counted", waited,
+                 replays[FPGA] - replays_before, retrains[FPGA] - retrains_before);
+
+        // Keep losing the last flits sent before training, so the host gains nothing
+        while (link_state[FPGA] != 3'd2) @(posedge clk);
+        lose_packets[FPGA] = 1'b0;
+        if (replays[FPGA] - replays_before != 12) fail("replays at the link down not 12");
+        if (retrains[FPGA] - retrains_before != 2) fail("retrains at the link down not 2");
+        wait_active("limit", 20000);
+        replays_before = replays[FPGA];
+        traffic("after limit", 500, 4);
+        drain("limit", 60000);
+        if (link_epoch[FPGA] != 1'b1) fail("link went down again after the warm restart");
+        if (replays[FPGA] != replays_before) fail("warm restart or clean traffic counted as a replay");
+      end
+
+      "cold_hold": begin
+        // Hold the front end's cold-restart work for 6,000 cycles after a host reset. The host
+        // end must go active on the front end's acks but get no credit meanwhile.
+        int  retrains_before;
+        int  mark;
+        bit  early;
+        fork
+          traffic("cold hold", 1000, 4);
+          begin
+            cycles(1500);
+            restart_done = 1'b0;
+            rst_n[HOST] = 1'b0;
+            cycles(3);
+            rst_n[HOST] = 1'b1;
+          end
+        join
+        while (!cold_restart[FPGA]) @(posedge clk);
+        retrains_before = retrains[FPGA];
+        mark  = -1;
+        early = 1'b0;
+        repeat (6000) begin
+          @(posedge clk);
+          if (active[FPGA] || !restart_flush) early = 1'b1;
+          if (active[HOST] && mark < 0) begin
+            mark = expect_id[HOST][CLASS_POSTED];
+            issued[HOST][CLASS_POSTED] += 10;
+          end
+          if (mark >= 0 && expect_id[HOST][CLASS_POSTED] != mark)
+            fail("host packet delivered before the front end gave credit");
+        end
+        if (early) fail("front end active or posted flush low while its cold restart runs");
+        if (mark < 0) fail("host end never went active during the hold");
+        if (retrains[FPGA] != retrains_before) fail("status timeout during the cold restart");
+        restart_done = 1'b1;
+        wait_active("cold hold", 2000);
+        traffic("after cold hold", 500, 4);
+        drain("cold hold", 60000);
       end
 
       default: fail($sformatf("unknown test %s", test_name));

@@ -23,6 +23,7 @@ module tb_qm_block;
   // Device under test
   logic                    cold_restart = 1'b0;
   logic                    sweep_done;
+  logic                    sweep_busy;
   logic [4:0]              reg_req_valid;
   logic [4:0]              reg_req_ready;
   qm_request_t             reg_req;

@@ -103,7 +103,7 @@ module tb_cpl_writer;
     .sw_valid(cpl_sw_valid), .sw_ready(cpl_sw_ready), .sw(cpl_sw), .sw_sent(cpl_sw_sent),
     .fence_valid, .fence_receive, .fence_queue, .fence_done,
     .ev_valid, .ev_ready, .ev_queue, .ev_kind, .ev_source, .ev_pointer,
-    .overflow(cpl_overflow), .dropped(cpl_dropped)
+    .overflow(cpl_overflow), .dropped(cpl_dropped), .busy()
   );
 
   lnic_event_writer events (
@@ -117,7 +117,7 @@ module tb_cpl_writer;
     .fence_valid, .fence_receive, .fence_queue, .fence_done,
     .eq_req_valid, .eq_req_ready, .eq_req, .eq_rsp_valid, .eq_rsp,
     .sw_valid, .sw_ready, .sw, .irq_valid, .irq_ready, .irq_vector,
-    .overflow(event_overflow)
+    .overflow(event_overflow), .busy()
   );
 
   // Queue-manager stand-ins: kind 0 TX completion, 1 RX completion, 2 event

@@ -79,6 +79,7 @@ module tb_rx_engine;
   logic              count_drop_fcs;
   logic              count_drop_no_buffer;
   logic              count_drop_queue;
+  logic              restart_busy;
 
   lnic_rx_engine #(.PORT(PORT)) dut (.*);
 

@@ -76,6 +76,7 @@ module tb_tx_engine;
   logic [14:0]   cpl_ring_index;
   logic [3:0]    cpl_status;
   logic [31:0]   cpl_timestamp;
+  logic          restart_busy;
 
   lnic_tx_engine #(.PORT(PORT)) dut (.*);
 
