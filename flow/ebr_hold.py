@@ -84,7 +84,7 @@ def insert(module, groups):
                 "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
                 "connections": {"A": [bits[0]], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [next_bit]},
             }
-            module["netnames"][buffer] = {"hide_name": 0, "bits": [next_bit], "attributes": {}}
+            module["netnames"][buffer + "_z"] = {"hide_name": 0, "bits": [next_bit], "attributes": {}}
             ram["connections"][port] = [next_bit]
             next_bit += 1
             added[group] += 1

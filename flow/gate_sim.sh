@@ -67,16 +67,7 @@ python3 flow/gate_cells.py "$netlist" --models "${models[@]}" --table "$out/cell
 
 # write the Verilog netlist
 echo "gate: writing $out/lnic_top_gate.v"
-# rename nets that share a cell's name, which Yosys refuses on reading
-python3 - "$netlist" "$out/gate_view.json" <<'PYTHON' || fail "cannot prepare the netlist copy"
-import json, sys
-design = json.load(open(sys.argv[1]))
-module = design["modules"]["lnic_top"]
-for name in [n for n in module["netnames"] if n in module["cells"]]:
-    module["netnames"][name + "_net"] = module["netnames"].pop(name)
-json.dump(design, open(sys.argv[2], "w"))
-PYTHON
-yosys -q -l "$out/write.log" -p "read_json $out/gate_view.json; select -module lnic_top; write_verilog -noattr -selected $out/lnic_top_gate.v" \
+yosys -q -l "$out/write.log" -p "read_json $netlist; select -module lnic_top; write_verilog -noattr -selected $out/lnic_top_gate.v" \
   > /dev/null 2>&1 || fail "cannot write the Verilog netlist, see $out/write.log"
 
 # build the testbench against the netlist

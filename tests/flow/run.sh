@@ -208,7 +208,8 @@ if yosys -q -l "$build/hold.yosys.log" -p "read_slang tests/cases/ebr_hold_demo.
   if python3 flow/ebr_hold.py "$build/hold.json" --top ebr_hold_demo --output "$build/hold_buffered.json" \
       > "$build/hold_demo.out" 2>&1 \
       && grep -q "18 buffers added" "$build/hold_demo.out" \
-      && [ "$(grep -o '"INIT": "1010101010101010"' "$build/hold_buffered.json" | wc -l)" -ge 18 ]; then
+      && [ "$(grep -o '"INIT": "1010101010101010"' "$build/hold_buffered.json" | wc -l)" -ge 18 ] \
+      && yosys -q -p "read_json $build/hold_buffered.json" > "$build/hold_read.log" 2>&1; then
     echo "signoff: hold_demo: expected pass, got it"
     passed=$((passed + 1))
   else
