@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each reading worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. A second reading later added cases R2-1 to R2-4. This table keeps the result. A row stays open until the test or run named in it exists and passes on the design as it stands. Status is given for the commit named in the README. A unit test is a testbench of the unit alone. A top-level case drives the real top level at its pins.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each reading worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. A second reading later added cases R2-1 to R2-4, and a reading of the wait for cancellation after a cold restart added R3-1 to R3-4. This table keeps the result. A row stays open until the test or run named in it exists and passes on the design as it stands. Status is given for the commit named in the README. A unit test is a testbench of the unit alone. A top-level case drives the real top level at its pins.
 
 Severity is serious (data loss, corruption, a hang or a missed rate), medium (a fault that needs an unusual sequence or a second fault) or low (cost or convenience).
 
@@ -195,3 +195,27 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - After returning a frame of a set, the MAC returns every later frame of that set until the engine's marked resend arrives, and the engine parks them in order.
      - close and reopen a set with frames of one queue from two grants queued
      - unit tests and parked_order pass
+   * - R3-1
+     - The Ethernet PLL loses lock while port 0 transmits, and the host bridge then restarts cold. The frame that the engine offered after the lock loss waits for a MAC report that comes only after the PLL locks again, so the transmit engine never finishes its flush, and the link stays in STATUS, without credit, for as long as the PLL stays unlocked. A retrain in that time makes the next exchange warm, and its status flits give credit during the wait.
+     - serious
+     - Proposed: while eth_tx is in reset the MAC's core side reports offered frames at once with status 2 and the schedulers grant nothing to that port, or the flush cancels a frame that the MAC has not started. A limit on the wait and zero credit in the status flits while it lasts.
+     - lock loss followed by a cold restart with frames offered to the MAC
+     - open, listed in the README
+   * - R3-2
+     - A batch of completions is given its ring slots just before a cold status, its writes are discarded with the posted path, and the driver re-enables the queue with its pointers kept and waits for a slot that is never written.
+     - medium
+     - The interface chapter tells the driver to INIT every queue after a cold restart, because a producer pointer can count entries that were never written.
+     - document only
+     - fixed in the interface chapter
+   * - R3-3
+     - A host bridge keeps register writes that it had queued but not yet numbered across a cold restart and sends them once the front end gives credit, so an old CONTROL write re-enables a queue on its old pointers.
+     - medium
+     - Both ends discard queued packets that have no sequence number at a cold start.
+     - host-bridge model clears them, reset_link_pll and cold_late_writes
+     - fixed, both cases pass
+   * - R3-4
+     - The 1,024-cycle term of the wait after a cold status rests on an estimate. 96 cancelled transmit completions on 96 completion queues take about 960 cycles at about 10 cycles a batch.
+     - low
+     - Derive the term from the writer's rate and test it with 96 cancellations on distinct completion queues.
+     - not yet written
+     - open, listed in the README

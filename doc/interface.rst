@@ -632,4 +632,4 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - Register access across a link retrain or warm restart
      - Register writes and reads sent before it take effect exactly once, and their answers are only delayed.
    * - Register access across a cold restart of the link
-     - Register writes received but not yet executed are discarded, and a read in flight is executed but its answer is dropped. Every queue is disabled and its outstanding count cleared, its pointers kept. The front end takes no register access until all work from before the restart has ended, as Warm and cold restart in the link-layer chapter describes. Each descriptor dequeued before the restart completes with ST_CANCELLED into its disabled completion queue, where it is dropped, counted in CPL_DROPS and sets ERROR_STATUS bit2. Your first access after the restart therefore already sees these counts, and no completion, event or interrupt of earlier work follows it. An error interrupt that is still waiting when a cold restart comes is discarded, and its bit stays set. Read ERROR_STATUS after every cold restart.
+     - Register writes received but not yet executed are discarded, and a read in flight is executed but its answer is dropped. Every queue is disabled and its outstanding count cleared, its pointers kept. The front end takes no register access until all work from before the restart has ended, as Warm and cold restart in the link-layer chapter describes. Each descriptor dequeued before the restart completes with ST_CANCELLED into its disabled completion queue, where it is dropped, counted in CPL_DROPS and sets ERROR_STATUS bit2. Your first access after the restart therefore already sees these counts, and no completion, event or interrupt of earlier work follows it. The producer pointer of a completion or event queue can count entries that were discarded and never written, so INIT every queue before you enable it again.

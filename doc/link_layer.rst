@@ -414,8 +414,9 @@ Link states
      - DOWN
 
 Entering RETRAIN while the replay buffer holds packets counts a retrain. The third retrain
-without an ack that frees a packet goes to DOWN instead. DOWN clears the count of retrains and
-the run of replays, so the warm restart that follows starts both afresh. The retrain timeout is
+without an ack that frees a packet goes to DOWN instead. A retrain clears the run of replays,
+so each retrain follows its own four replays. DOWN clears the count of retrains and the run of
+replays, so the warm restart that follows starts both afresh. The retrain timeout is
 about three times the 146 us training time of the physical layer.
 
 Status exchange
@@ -473,7 +474,9 @@ because the receiver drops the duplicates.
 
 An end reports cold after its own reset until it enters ACTIVE. If either status flit says
 cold, both ends start from zero: sequence numbers 0, replay buffers discarded, consumed
-credits 0 and limits 0 until the first credit update. The FPGA also discards received
+credits 0 and limits 0 until the first credit update. Both ends discard the packets that
+they had queued but not yet numbered, because those belong to the old configuration. The
+FPGA also discards received
 register writes not yet executed, disables every queue, ends every outstanding read, completes
 every DMA job with ST_CANCELLED and clears the tag quarantine, all before it enters ACTIVE. No
 write from before a host-bridge reset can land after it. The credit and sequence values in the
@@ -485,8 +488,13 @@ update, so no register access can arrive meanwhile. Its own STATUS timeout start
 work has finished. The work has finished when the five queue managers have swept every entry,
 the transmit engines have flushed, the receive engines have cancelled their held frames and the
 completion and event writers are empty, and all of them have stayed so for 15 cycles. The
-FPGA then enters ACTIVE on the next ack or credit update of the far end. The time from the cold
-status to ACTIVE is bounded as follows:
+FPGA then enters ACTIVE on the next ack or credit update of the far end. Packets that the far
+end sends during this time are accepted and executed in the usual way. The host bridge cannot
+tell the wait from a hang by the flits alone, so it must allow the bound below before it gives
+up on the first credit update, and its register-read time-out must cover the bound plus the
+decoder's own time-out. The wait outlasts a retrain or DOWN in the middle of it, and the status
+flits keep their usual contents meanwhile. The time from the cold status to ACTIVE is bounded
+as follows:
 
 .. list-table:: Time from a cold status to ACTIVE (core cycles of 14.3 ns)
    :header-rows: 1
