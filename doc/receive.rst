@@ -72,6 +72,9 @@ The receive queue is (hash & RX_HASH_MASK) + RX_QUEUE_OFFSET, computed when the 
    * - descriptor fetch answers with no descriptor (queue empty, disabled or poisoned)
      - dropped, with every other frame of the same request
      - RX_DROP_QUEUE
+   * - descriptor fetch answers with fewer descriptors than asked (ring ran out)
+     - the frames of the request past the grant are dropped
+     - RX_DROP_QUEUE
    * - descriptor fetch answers with a descriptor and an error status (ST_LINK_DOWN)
      - completion with that status and length zero, no data written
      - RX_DROP_QUEUE
@@ -90,7 +93,11 @@ RX_BYTES counts the frame length without FCS, including the bytes that truncatio
 Descriptors, writes and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known, and expects the answers in request order. The fetch unit takes one request per requester at a time, so the engine gathers the frames that wait for the same queue into one request. Starting at the oldest frame without a descriptor, it counts the following frames that have ended and selected the same queue, and asks for that many descriptors. A flag per frame slot, set when a frame selects the same queue as the frame before it, is enough for this count. The count is at most four and never more than the room left for descriptors. The engine holds up to eight descriptors, so a request of four can go out while the four of the previous answer still wait for their frames to be written. A short grant (at a ring end, or when the ring holds fewer) leaves the remaining frames without a descriptor, and they are asked for again in the next request. A grant of zero drops every frame of the request, because the queue had no descriptor for any of them.
+The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known. It gathers the frames that wait for the same queue into one request. Starting at the oldest frame not yet asked for, it counts the following frames that have ended and selected the same queue, up to four. A flag per frame slot, set when a frame selects the same queue as the frame before it, is enough for this count. Up to four requests can be in flight, for any mix of queues, and the answers come back in request order. A request covers consecutive frame slots. Its first slot, its frame count, its queue and, once answered, its granted count are kept in a ring of 16 requests in distributed RAM, which is enough because every request holds at least one frame of the table. The answer beats are stored at the request's slots in turn.
+
+While no request is in flight, a batch goes out as soon as gathering stops. While others are in flight, a batch goes out only once it cannot grow: at four frames, at a cold restart, or when a frame of another queue has ended behind it. Frames of different queues therefore never wait for each other's answers, and a queue at line rate still asks for four descriptors at a time, as it did with one request in flight, so the link toward the host carries no more descriptor reads than before.
+
+The fetch unit joins the two parts of a request that meets the ring end, so a grant falls short of the count only when the ring holds fewer descriptors. A short grant drops the frames of the request past the grant, and a grant of zero drops every frame of the request, because the queue had no descriptor for them. Both are counted in RX_DROP_QUEUE. Asking again would place those frames behind the later requests of the same queue that are already in flight, and the queue's descriptors would no longer follow its frame order.
 
 Empty queues
 ~~~~~~~~~~~~
@@ -99,9 +106,32 @@ A queue that answers with a grant of zero is marked empty. The engine keeps one 
 
 The mark keeps the frames of an empty queue out of the frame table, so the frames of other queues follow each other in the table and gather into full requests. Without it, a starved queue whose frames alternate with those of another queue cuts every request of that queue to one or two frames, and the table fills while each request waits out a host read. Note that a frame dropped under the mark could have found a descriptor if the host refilled the ring after the empty answer. It would only have been asked for behind the probe, so such drops end with the probe's answer. If an ingest drop and a freed frame are counted in the same cycle, the ingest drop reaches RX_DROP_QUEUE one cycle later.
 
-Descriptors are kept in distributed RAM, one entry per frame slot of the frame table, so the entry of a frame is found at its own slot and nothing moves between entries. The address, the low 11 bits of the buffer length, the ring index and the target go into the RAM in the cycle the fetch unit sends the beat. The count, the status and the upper address and length bits are registered first, and the drop flag, the final status and bit 11 of the buffer length are written one cycle later. No logic lies between the answer bus and these RAM inputs or registers. A descriptor becomes usable after the same delay as in a chain of eight registers in which each answer drops one stage a cycle to the lowest free stage. The engine keeps the eight occupancy flags of such a chain for this purpose. The RAM could serve a descriptor sooner, but the delay keeps the timing at the ports, and with it the rates below, as they were measured with a register chain. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion, its target and ring index included, is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
+Descriptors are kept in distributed RAM, one entry per frame slot of the frame table, so the entry of a frame is found at its own slot and nothing moves between entries. The address, the low 11 bits of the buffer length, the ring index and the target go into the RAM in the cycle the fetch unit sends the beat. The count, the status and the upper address and length bits are registered first, and the final status and bit 11 of the buffer length are written one cycle later. No logic lies between the answer bus and these RAM inputs or registers. A flag per frame slot in distributed RAM notes whether the frame was asked for. A frame that was asked for belongs to the oldest request with frames left, and it may be written once that request has been answered and its place in the request is below the granted count. A frame's DMA write is issued only after its descriptor has arrived and all earlier frames of the port have been written or dropped. The length written is min(frame length, buffer length). The receive completion is posted once the DMA engine reports the write done. Its length field holds the bytes written, and its timestamp is the one the MAC gave with the frame's last word. The completion, its target and ring index included, is held in flip-flops until the writer takes it, and the frame is freed in the cycle after, so ``cpl_ready`` reaches only the completion's valid flip-flop.
 
-A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. The rate is also bounded by the descriptor round trip, because one request is outstanding at a time. Frames of one queue share it, up to four at a time, so a port can take at most four frames per round trip. In the ``full_64`` case (one receive queue per port, host read latency of 140 to 160 host cycles) a round trip takes about 240 core cycles (3.4 us), which gives at most 1.16 M frames/s. With room for four descriptors, a request found two still held and asked for two, which limited every port to 0.57 M frames/s. With room for eight a request carries 3.6 descriptors on average. The host read of a descriptor now takes 247 cycles from the DMA read port to its last beat, because it waits behind the reads sent before it, so a round trip is close to 280 cycles and four frames per round trip allow 1.0 M frames/s. With the PHYs of ``full_64`` sending at line rate (1.49 M frames/s), every port carries 0.996 to 0.998 M frames/s and drops 203 to 209 of its 2,400 frames, all for want of buffer space. Cycle counters in the top-level testbench over core cycles 35,000 to 175,000 of that run show every request carrying four descriptors (11,973 in 2,994 fetches) and the fetch unit holding a receive request for 272 cycles on average, busy in 97 % of the cycles of each requester. A second request outstanding per engine would lift this bound, and it has not been done. Consecutive frames of different queues each need their own round trip, so a port whose frames alternate between queues cannot reach the specification's 64-byte rate. In the ``dr2_rx64_four_queues`` case one port receives 64-byte frames at 1,000,000 frames/s spread over four queues, and only 95 of its 200 frames reach the host. The other 105 are dropped for want of buffer space. At 512 bytes with four queues a port (``dr2_rx512_four_queues``) 11 of 180 frames are dropped, where one queue a port drops none.
+A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. A frame's descriptor must also arrive before the frame can be written, and in the worst pattern, where consecutive frames select different queues, every frame needs its own request. A request takes the assumed host read latency of 2 us, about 10 cycles in the queue manager and about 12 in the registers of the fetch unit and the engine, so 2.3 us. At 1 M frames/s a port then needs 2.3 requests in flight. Under load in ``full_64`` a descriptor read took 3.5 us, which needs 3.8. The engine and the fetch unit keep four, which covers round trips of up to 4 us at one frame per request. A frame then waits about 5 us from its end to its write done, which is five frames at that rate and well inside the 16 of the frame table. The same four requests let a queue at line rate ask for four descriptors while earlier answers are still on their way, which lifts the bound of four frames per round trip that one request in flight set.
+
+The figures below come from the top-level testbench with the host read latency of 140 to 160 host cycles. The two four-queue runs were made for this measurement (RX_HASH_MASK 3, random addresses and ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - One request in flight
+     - Four requests in flight
+   * - ``full_64``, PHYs at line rate, one queue per port, received frames/s per port
+     - 0.997 to 0.999 M
+     - 1.059 to 1.072 M
+   * - ``full_64``, frames dropped for want of buffer space, per port of 2,400
+     - 203 to 209
+     - 44 to 68
+   * - one port, four queues of 512 buffers, 200 frames of 64 bytes at 1 M frames/s
+     - 88 received, 0.42 M frames/s
+     - 200 received, 1.00 M frames/s
+   * - six ports both ways at line rate, four queues of 64 buffers a port, 30 frames of 512 bytes a port
+     - 11 of 180 dropped
+     - none dropped
+
+In ``full_64`` the link toward the host is busy in 96.5 % of its flit times, against 96.1 % with one request in flight, and the requests still carry four descriptors (14,110 descriptors in 3,534 requests over the six ports).
 
 Buffer occupancy at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,7 +209,7 @@ Ports
      - descriptor request for 1 to 4 descriptors
    * - desc_rsp_valid, desc_rsp_desc (rx_desc_t), desc_rsp_ring_index[14:0], desc_rsp_target[11:0], desc_rsp_status[3:0], desc_rsp_count[2:0]
      - in
-     - answer in request order, always taken and registered on entry; count 0 means nothing was dequeued
+     - answer in request order with up to four requests in flight, always taken and registered on entry; count 0 means nothing was dequeued
    * - dma_req_valid, dma_req_ready, dma_req (dma_write_req_t)
      - out, in
      - DMA write request
@@ -535,6 +565,8 @@ Requests that meet
      - Its entries are dropped and counted, the error interrupt is raised, and other queues carry on.
    * - Two ports selecting one receive queue
      - Each gets its own descriptor from the queue manager. The order between ports is free.
+   * - Frames of one queue in several requests in flight from one port
+     - The requests are dequeued and answered in their order, and one that meets the ring end is completed from the ring start before the next, so the port's frames of the queue take its descriptors in frame order.
    * - Cold restart with frames held
      - As described under cold restart: no frame is written after the pulse unless its DMA write had started.
    * - Register access during a reset of the core
@@ -555,8 +587,8 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
      - recomputes the published Toeplitz values in ``tests/fixtures/rss_toeplitz_vectors.txt`` bit by bit
      - 5 vectors, both input lengths
    * - tb_rx_engine
-     - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty and link-down queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a reset in mid-frame and 200 back-to-back 64-byte frames with every port ready
-     - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, ports quiet during reset, at most 70 cycles a 64-byte frame, four descriptor requests waiting at the peak and never more
+     - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty, link-down and nearly empty queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a ring that runs out under a batch, a reset in mid-frame, 200 back-to-back 64-byte frames with every port ready, and 200 64-byte frames over four queues at 70 cycles a frame with descriptor answers 140 to 170 cycles after the request. The fetch stand-in answers in request order, a cycle apart, and takes a fifth request if offered.
+     - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, the frames past a short grant dropped, ports quiet during reset, at most 70 cycles a 64-byte frame, waiting frames of one queue sharing a request, never more than four requests in flight, and with the slow answers three or more in flight and every frame delivered
    * - tb_cpl_writer
      - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles, then 720 more at that pace with each engine on its own completion queue (twelve in all, unarmed) and every far port ready, then 40 arm results placed 0 to 39 cycles after a batch's ENQUEUE with the host side stalling 40 cycles after every third, then six completions held by a 300-cycle host stall
      - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the host side took its write, no COMPLETE during the stall, every completion write passed on by the event writer unchanged and in order, every event written after the completions below its pointer (arm results included), one event per arm, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
@@ -572,13 +604,13 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - check_toeplitz_vectors.py
      - 5 passed, 0 failed
    * - tb_rx_engine
-     - 6,449 passed, 0 failed
+     - 8,569 passed, 0 failed
    * - tb_cpl_writer
      - 34,577 passed, 0 failed
    * - tb_regs
      - 122 passed, 0 failed
 
-Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). The COMPLETE-after-write check is made where the host side takes the write from the event writer, and it fails on any COMPLETE that arrives earlier. Against a copy of the writer that completes a record without waiting for ``sw_sent`` it failed 1,499 times, and 4 COMPLETE operations arrived during the host stall. The arm check failed 9 times against a copy of the event writer that ignores the fence, and 2 times against a copy in which an event write can pass a held completion write. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
+Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). Its four-queue phase fails against the engine with one request in flight, which delivered 123 of the 200 frames and dropped the rest for want of buffer space. The COMPLETE-after-write check is made where the host side takes the write from the event writer, and it fails on any COMPLETE that arrives earlier. Against a copy of the writer that completes a record without waiting for ``sw_sent`` it failed 1,499 times, and 4 COMPLETE operations arrived during the host stall. The arm check failed 9 times against a copy of the event writer that ignores the fence, and 2 times against a copy in which an event write can pass a held completion write. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
 
 Timing and size
 ---------------
@@ -733,6 +765,36 @@ The figures come from the same commands:
      - 1,058
 
 The LUT sites rise by 124 because every DPR16X4 counts as six, but the slices that the engine needs fall from about 790, set by its flip-flops, to about 530, set by its LUTs. The worst path now runs from the retire pointer through the descriptor RAM read, the truncation compare and the split-length subtraction into ``dma_req`` (8.73 ns of the 10.75 ns period at seed 1, 9.01 ns at seed 2). The output of ``tb_rx_engine`` and of the top-level case ``ci_short`` is the same line for line as before the change, check counts included. The whole design has not been placed and routed with this change.
+
+Four requests in flight replaced the chain of eight and its occupancy flags by the ring of 16 requests and the asked flags, both in distributed RAM. The figures below come from ``flow/ooc.sh`` at grade 7 against the 93.4 MHz target, with the same Yosys and nextpnr for both columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One request in flight
+     - Four requests in flight
+   * - Fmax, clk, after routing, seeds 1 and 2
+     - 99.39 and 99.34 MHz
+     - 101.75 and 102.70 MHz
+   * - LUT4 (Yosys)
+     - 650
+     - 657
+   * - CCU2C
+     - 87
+     - 99
+   * - distributed RAM (DPR16X4)
+     - 36
+     - 44
+   * - flip-flops
+     - 773
+     - 779
+   * - EBR (DP16KD)
+     - 1
+     - 1
+   * - TRELLIS_COMB (nextpnr)
+     - 1,098
+     - 1,193
 
 The unit estimates allow about 500 LUTs for one receive engine, and the targets for one engine are 700 LUT sites and 900 flip-flops. The engine meets the flip-flop target and misses the other two (1,004 LUT sites). Its LUTs go to the parts below, which every frame needs:
 

@@ -126,20 +126,22 @@ The parameter ``REQUESTER`` sets the requester code carried in ``qm_req``.
 Descriptor fetch
 ----------------
 
-The descriptor fetch unit (``lnic_desc_fetch``) serves twelve requesters: the six transmit engines (0 to 5) use transmit rings and the six receive engines (6 to 11) use receive rings. A requester has at most one request outstanding. A request names the queue and a count of 1 to 4.
+The descriptor fetch unit (``lnic_desc_fetch``) serves twelve requesters: the six transmit engines (0 to 5) use transmit rings and the six receive engines (6 to 11) use receive rings. A request names the queue and a count of 1 to 4. Each requester can have four requests in flight, for the same queue or for different ones, and its answers come in the order of its requests.
 
-The unit sends a queue-manager dequeue (``QOP_DEQUEUE`` with the count, the requester index in ``requester``) to the transmit or receive queue manager. Each port is arbitrated round-robin among its six requesters. The queue manager answers with the consumer pointer before the dequeue, the granted count (never across the ring end, never past the producer), the ring base and size, and the target completion queue, or with a status (disabled, poisoned) and a count of zero. An empty ring gives a count of zero with ST_OK.
+A request first passes the front of the unit, where it is dequeued and its read is issued. The front holds one request per requester. It sends a queue-manager dequeue (``QOP_DEQUEUE`` with the count) to the transmit or receive queue manager, and each port is arbitrated round-robin among its six requesters. The queue manager answers with the consumer pointer before the dequeue, the granted count (never across the ring end, never past the producer), the ring base and size, and the target completion queue, or with a status (disabled, poisoned) and a count of zero. An empty ring gives a count of zero with ST_OK. With a non-zero count, the unit issues one DMA read of 16 bytes per descriptor from base + 16 x (pointer mod ring size) into the request's entries of the descriptor store (``DMA_DEST_DESC``). The request then leaves the front and waits in one of its requester's four job slots until its read is done, so the front is free for the next request after about 12 cycles instead of a whole host read.
 
-With a non-zero count, the unit issues one DMA read of 16 bytes per descriptor from base + 16 x (pointer mod ring size) into the requester's slot of the descriptor store (``DMA_DEST_DESC``, buffer byte address 64 x requester). The DMA engine writes the store through ``desc_wr_*``, one 16-byte entry per beat with the entry index (buffer address / 16), and reports done for the requester. The unit then reads the entries out and answers the requester.
+For a receive request, a dequeue that stops at the ring end with fewer descriptors than asked is followed by a second dequeue of the rest, once the first read has been issued. The second part is read into the entries after the first, and the answer carries both parts as one, so a receive request is granted its full count unless the ring holds fewer. The receive engine relies on this, because it drops the frames that a short grant leaves without a descriptor. The second part's ring index is kept per requester, so a requester splits one job at a time and waits with its next split until the earlier one has been answered. A transmit request takes the short grant, because the transmit engine then sends fewer frames and the scheduler grants the queue again.
 
-The store is four EBRs wide (128 bits) and 64 entries deep. Four entries belong to each requester. An entry is read only after its requester's DMA done, so a read never meets a write to the same entry, and the store carries the Yosys attribute ``no_rw_check``. Without it Yosys builds a 128-bit bypass around the EBR for that collision, which costs about 130 LUTs and 260 flip-flops.
+The requester code in ``requester`` carries the requester in bits [3:0], the job slot in bits [5:4] and the second part of a split in bit 7. The queue managers and the DMA engine return it unchanged. The DMA engine writes the store through ``desc_wr_*``, one 16-byte entry per beat with the entry index (buffer address / 16), and reports done for the job. Jobs are answered oldest first per requester, once their reads are done, and a job with two reads waits for both. The second read of a split is issued only after the first is done. Requesters with a job ready are answered round-robin.
 
-Each requester's context (host address, ring index, target, granted count and the queue manager's status) is kept in distributed RAM. There is one copy per queue manager, so both answers of one cycle are stored through their own write ports. The host address is kept without its bits [3:0], which are always zero because ring bases are stored 16-byte aligned. The status of each descriptor read is kept in a small RAM written by ``dma_done``.
+The store is four EBRs wide (128 bits) and 256 entries deep, with four entries for each job slot at entry 16 x requester + 4 x slot. An entry is read only after its job's reads are done, so a read never meets a write to the same entry, and the store carries the Yosys attribute ``no_rw_check``. Without it Yosys builds a 128-bit bypass around the EBR for that collision, which costs about 130 LUTs and 260 flip-flops.
+
+The read context of the request in the front (host address, granted count, job slot and store offset) is kept per requester in distributed RAM, one copy per queue manager, so both answers of one cycle are stored through their own write ports. The answer context of each job (ring index, target, granted count and the queue manager's status) is kept in one block RAM per queue manager, because it is read only when the job is answered. The host address is kept without its bits [3:0], which are always zero because ring bases are stored 16-byte aligned. The status of each job's reads is kept in a small RAM written by ``dma_done``, which keeps the first failure of a split job.
 
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-The requesters, the queue managers and the DMA engine are placed far from the unit, so every output is driven by a flip-flop and every input passes at most two LUT levels before it reaches a flip-flop or a RAM port. This costs four cycles on each request's round trip.
+The requesters, the queue managers and the DMA engine are placed far from the unit, so every output is driven by a flip-flop and every input passes at most two LUT levels before it reaches a flip-flop or a RAM port. This costs about seven cycles on each request's round trip.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +150,8 @@ The requesters, the queue managers and the DMA engine are placed far from the un
      - Register
      - Added latency
    * - ``req_*``
-     - Each requester's queue and count are taken into its own register. ``req_ready`` is a flip-flop, high while the requester has nothing held or in progress, the link is active and no cold restart is seen.
-     - one cycle to the dequeue, and one cycle before ``req_ready`` returns after the last beat
+     - Each requester's queue and count are taken into its own register. ``req_ready`` is a flip-flop, high while the requester has no request in the front, one of its job slots is free, the link is active and no cold restart is seen.
+     - one cycle to the dequeue, and one cycle before ``req_ready`` returns after the front or a job slot frees
    * - ``link_active``, ``cold_restart``
      - sampled into flip-flops, so the unit reacts to both one cycle late
      - one cycle
@@ -159,6 +161,12 @@ The requesters, the queue managers and the DMA engine are placed far from the un
    * - ``txq_req_ready``, ``rxq_req_ready``, ``dma_req_ready``
      - reach only the last gate of each take, which loads the request register and a sent flag. The requester's state follows the flag one cycle later, and the requester is masked from arbitration in that cycle.
      - none
+   * - read issue
+     - the requester to read for is picked a cycle ahead, and the pick is used only if it still waits
+     - one cycle
+   * - answer context
+     - read from block RAM in two load cycles after the job is picked, the second in the RAM's output register
+     - two cycles
    * - ``ans_*``
      - the store output and the beat fields are registered once more
      - one cycle
@@ -166,7 +174,7 @@ The requesters, the queue managers and the DMA engine are placed far from the un
 Answers
 ~~~~~~~
 
-An answer is one beat per dequeued descriptor, or one beat when nothing was dequeued. Beats come on consecutive cycles with a one-hot ``ans_valid`` and shared data, and the requester must take them (there is no ready).
+An answer is one beat per dequeued descriptor, or one beat when nothing was dequeued. Beats come on consecutive cycles with a one-hot ``ans_valid`` and shared data, and the requester must take them (there is no ready). Answers to one requester come in the order of its requests, and at least three cycles lie between the last beat of one answer and the first beat of the next, so a requester can retire its request with the beat after the last one.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +204,9 @@ An answer is one beat per dequeued descriptor, or one beat when nothing was dequ
      - ST_CANCELLED
      - dequeued count
 
-``ans_index`` is the ring index (pointer mod ring size) of that beat's descriptor, ``ans_target`` the queue's completion queue, and ``ans_last`` marks the last beat. When descriptors were dequeued but not read, the requester must complete each of them by ring index with the given status, so the queue's outstanding count returns to zero.
+``ans_index`` is the ring index (pointer mod ring size) of that beat's descriptor, so it starts again after the ring end within a split answer. ``ans_target`` is the queue's completion queue, and ``ans_last`` marks the last beat. When descriptors were dequeued but not read, the requester must complete each of them by ring index with the given status, so the queue's outstanding count returns to zero.
 
-No request is accepted, and no dequeue or DMA read starts, once ``link_active`` has been low for more than one cycle. A dequeued request whose read has not started waits for the link. A ``cold_restart`` pulse answers every such request at once with ST_CANCELLED, and marks requests still waiting for the queue manager or the DMA engine so they are answered with ST_CANCELLED too. Because the unit sees the pulse one cycle late, a dequeue or DMA read sent in the cycle of the pulse counts as one sent before it and is answered with ST_CANCELLED. Apart from such a read, no descriptor dequeued before a cold restart is fetched after it. A request that is held but not yet sent to the queue manager is not affected and is dequeued after the pulse.
+No request is accepted, and no dequeue or DMA read starts, once ``link_active`` has been low for more than one cycle. A dequeued request whose read has not started waits for the link. A ``cold_restart`` pulse cancels every job that has been dequeued and whose answer has not started, the one in the front included. A cancelled job whose read has not started gets no read, a second part that has not been dequeued is dropped, and a job whose read is in flight waits for its done. Each is answered with ST_CANCELLED and the count dequeued so far. Because the unit sees the pulse one cycle late, a dequeue sent in the cycle of the pulse counts as one sent before it. No dequeue or read starts in the two cycles after the pulse is seen, so apart from a read sent in the cycle of the pulse, no descriptor dequeued before a cold restart is fetched after it. A request that is held but not yet sent to the queue manager is not affected and is dequeued after the pulse.
 
 Descriptor fetch ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +219,7 @@ Descriptor fetch ports
      - Meaning
    * - ``req_valid[11:0]``, ``req_ready[11:0]``, ``req_queue[11:0][11:0]``, ``req_count[11:0][2:0]``
      - in, out, in, in
-     - requests, index 0 to 5 transmit engines, 6 to 11 receive engines (receive queues use bits 9:0), ``req_ready`` from flip-flops
+     - requests, index 0 to 5 transmit engines, 6 to 11 receive engines (receive queues use bits 9:0), four in flight per requester, ``req_ready`` from flip-flops
    * - ``ans_valid[11:0]``, ``ans_status[3:0]``, ``ans_count[2:0]``, ``ans_index[14:0]``, ``ans_target[11:0]``, ``ans_descriptor[127:0]``, ``ans_last``
      - out
      - answers, one-hot valid and shared data, all from flip-flops
@@ -224,7 +232,7 @@ Descriptor fetch ports
    * - ``dma_req_valid``, ``dma_req_ready``, ``dma_req`` (``dma_read_req_t``), ``dma_done_valid``, ``dma_done`` (``dma_done_t``)
      - out, in, out, in, in
      - DMA read client
-   * - ``desc_wr_valid``, ``desc_wr_address[5:0]``, ``desc_wr_data[127:0]``
+   * - ``desc_wr_valid``, ``desc_wr_address[7:0]``, ``desc_wr_data[127:0]``
      - in
      - descriptor-store write from the DMA engine
    * - ``link_active``, ``cold_restart``
@@ -244,7 +252,7 @@ The engine (``lnic_tx_engine``) holds up to 16 frames. An entry is taken when a 
 3. Stream. Once its data has arrived, the frame is handed to the streamer, in order. The frame's buffer space is released when the streamer has read its last line, or when it is skipped.
 4. Head. The oldest frame waits for the MAC's report (``txd_*``) and then either posts its completion or is parked.
 
-The engine holds one grant from the scheduler in a register and takes it only when at least four entries are free, no fetch is in progress, no parked list is due or ready to move and the link is active. Frames of several grants can be in flight, but only one fetch is outstanding at a time.
+The engine holds one grant from the scheduler in a register and takes it only when at least four entries are neither in use nor promised to a fetch in flight, fewer than four fetches are in flight, no parked list is due or ready to move and the link is active. Taking a grant sends its fetch request and promises the grant's four entries, because answers cannot be held back. The answer gives back the entries it did not fill once its last beat is in. The fetches in flight are kept in order with their queue and set, and each answer takes the oldest one's queue and set. A held grant is dropped when its queue has a fetch in flight under another set, as for frames of the queue under another set in the table. The scan compares the grant with the fetches in flight in its first four cycles, and with every fetch that is answered while the grant is held. A parked list is moved back only while no fetch is in flight, because both append to the order ring.
 
 The wide per-frame fields are kept in block RAM and the narrow ones in distributed RAM (DPR16X4). Each array has one write port and is written from one place. A distributed RAM that is read at two stages is read twice (Yosys builds one copy per read port). A block RAM has a single registered read, so each block-RAM array is read at one stage only.
 
@@ -323,7 +331,7 @@ The MAC reports frames in the order they were streamed, and the head visits the 
 Frames in flight
 ~~~~~~~~~~~~~~~~
 
-A 64-byte frame stays in the engine for about 3.2 us: 2 us of host read latency (an assumed figure of the host bridge), 0.1 us for the transfer, 0.3 us in the streamer, 0.7 us for the MAC to send the frame and report it, and 0.14 us (ten cycles) in the registers at the engine's interfaces and between its stages. At 1 M frames/s a port therefore holds about three frames, and a grant needs four free entries before it is taken. With grants of four frames and one fetch outstanding, 8 entries give about 1.4 M frames/s. The engine keeps 16 entries because a DPR16X4 is 16 deep, so the extra entries cost only their flags. They let a set that closes park the frames it had in flight (about eight at full rate) while the next set's grants still find four free entries.
+A 64-byte frame stays in the engine for about 3.2 us: 2 us of host read latency (an assumed figure of the host bridge), 0.1 us for the transfer, 0.3 us in the streamer, 0.7 us for the MAC to send the frame and report it, and 0.14 us (ten cycles) in the registers at the engine's interfaces and between its stages. At 1 M frames/s a port therefore holds about three frames. Its descriptors must be fetched before that, which takes about 2.3 us per fetch at the same latency (2 us for the host read, about 10 cycles for the dequeue and 12 in the registers of the fetch unit and the engine). With one frame per grant and per queue, which is the worst pattern, a port needs 2.3 fetches in flight to reach 1 M frames/s, so the engine keeps up to four. Each fetch in flight holds four promised entries, so the 16 entries cover three fetches in flight beside the three frames being read and sent, which allows 3 / 2.3 us = 1.3 M frames/s. With grants of four frames, one fetch in flight already covers 1.7 M frames/s. The engine keeps 16 entries because a DPR16X4 is 16 deep. They also let a set that closes park the frames it had in flight (about eight at full rate) while the next set's grants still find four entries.
 
 Descriptor checks
 ~~~~~~~~~~~~~~~~~
@@ -518,6 +526,10 @@ Requests that meet
      - Every held frame completes with ST_CANCELLED. No descriptor dequeued before the restart is read after it.
    * - Both queue managers answer the fetch unit in one cycle
      - Both are taken. Transmit and receive requesters use different contexts.
+   * - Two fetches of one queue in flight from one engine
+     - The fetch unit dequeues a requester's requests one at a time in their order and answers them in that order, so the frames enter the order ring in ring order.
+   * - Grant for a queue that has a fetch in flight under another set
+     - Dropped without a dequeue, as for frames of the queue under another set in the table.
 
 Operation rates
 ---------------
@@ -545,8 +557,8 @@ The figures are per second at 1 M frames/s on every port in both directions, wit
    * - Fetch unit DMA reads (12 requesters)
      - 12 M
      - 70 M
-   * - Fetch unit answer cycles (one beat and one gap per answer)
-     - 24 M
+   * - Fetch unit answer cycles (a pick, two load cycles and one beat per answer)
+     - 48 M
      - 70 M
    * - Transmit engine DMA reads, 6 ports
      - 6 M
@@ -568,7 +580,7 @@ At line rate with 1,518-byte frames (81,274 frames/s per port), every frame need
 
 A DMA read request of one host read holds no request slot while its read is in flight, so at 64 bytes only the 64 tags bound the reads in flight. The completion writer used to limit the ``full_64`` case to 0.82 and 0.74 M frames/s, because a full coalescing table let only one batch be enqueued at a time.
 
-At 64 bytes the transmit rate of a port is set by its descriptor fetch. The engine has one fetch outstanding and a grant carries at most four frames, so a port sends four frames per fetch round trip. Cycle counters in the top-level testbench (``+rate_probe``) over core cycles 35,000 to 175,000 of ``full_64`` show every engine holding its next grant while its fetch is busy in 99.3 % of the cycles, with all grants of four frames. The MAC port, the DMA port and ``cpl_ready`` each wait in under 4 % of the cycles. A fetch then takes about 280 cycles, which is 70 cycles a frame, exactly the budget of 1 M frames/s. It splits as follows (cycles per fetch, six ports, after the register decoder change below):
+At 64 bytes a fetch takes about 280 cycles from the request to the last answer beat under the load of ``full_64``, because the host read alone takes 3.5 us against the assumed host-bridge latency of 140 to 160 host cycles. The read also crosses the link both ways and waits behind the reads sent before it, which the host answers in order. The parts were measured with cycle counters in the top-level testbench (``+rate_probe``) over core cycles 35,000 to 175,000 of ``full_64``, with one fetch in flight per engine (cycles per fetch, six ports):
 
 .. list-table::
    :header-rows: 1
@@ -590,13 +602,11 @@ At 64 bytes the transmit rate of a port is set by its descriptor fetch. The engi
    * - Engine registers (grant take, request, beat, busy flag)
      - about 4
 
-The host read takes 3.5 us against the assumed host-bridge latency of 140 to 160 host cycles, because it also crosses the link both ways and waits behind the reads sent before it, which the host answers in order. Every cycle added to a fetch costs 0.36 % of the 64-byte rate, which is why each register that was added to the engine lowered ``full_64``. Two fetches outstanding per engine would double the bound, but that needs a second request context per engine in the fetch unit and answers matched to their grants, and it has not been done.
-
-Before the register decoder took posted writes at one per two cycles, a fetch took 283 cycles and every port sent 0.991 to 0.993 M frames/s. With the decoder change the fetch took about four cycles less and the same case gave 0.995 to 0.997 M frames/s, although the fetch path itself did not change. Why the register traffic lengthened the host reads was not traced. With the PHYs offering line rate in ``full_64`` every port sends 1.012 to 1.013 M frames/s, and that difference was not traced either.
+The answer now takes two more cycles for the load of its context, and the read issue one more. With one fetch in flight and grants of four frames, this round trip held every port to four frames per 280 cycles, exactly the 70 cycles a frame of 1 M frames/s. With up to four fetches in flight the round trip no longer sets the rate, but more reads wait ahead of each one, and in ``full_64`` a descriptor read now takes 419 cycles on average from the DMA read port to its last beat and a frame read 411. A transmit port then holds about six frames being read and sent, which leaves room in the 16 entries for one or two fetches of four frames in flight. In ``full_64``, with the PHYs offering line rate, every port sends 1.006 to 1.008 M frames/s and receives 1.059 to 1.072 M frames/s, and the link toward the host is busy in 96.5 % of its flit times. Before the change the same case sent 1.012 to 1.013 M and received 0.997 to 0.999 M frames/s per port with the link 96.1 % busy. The transmit rate is lower while the link toward the host carries more receive frames, and this was not traced further.
 
 At 512 bytes and above every port sends one byte time per frame short of line rate (4,264 ns between frame starts at 512 bytes instead of 4,256, and 12,312 ns at 1,518 bytes instead of 12,304). The MAC transmitter keeps 13 idle bytes between frames: its GAP state runs 11 cycles (``count`` 4 to 14) and the REPORT and IDLE states take one cycle each. Ending GAP at ``count == 13`` in ``lnic_mac_tx`` gives the 12-byte gap. On a copy of the design with that one change added, ``full_512`` sent 234,962 frames/s on every port and passed. The MAC itself is not changed here.
 
-With one frame per grant, the rate of a port is set by its descriptor fetch, because the engine has one fetch outstanding. Each grant costs the queue-manager dequeue (about 10 cycles), the host read round trip, the answer, the four cycles of the fetch unit's registered interfaces and the two of the engine's. With the assumed host read latency of 2 us this is about 2.3 us per grant, so one frame per grant gives about 0.43 M frames/s per port, below the 1 M frames/s that the requirements ask for. Grants of four frames give about 1.7 M frames/s. In the ``dr2_tx64_frame_per_queue`` case each of 24 queues a port gets one frame with its own doorbell, and then a second one, and every port sends 0.60 to 0.61 M frames/s.
+With one frame per grant and per queue, every frame needs its own fetch, and the fetches in flight set the rate, as derived under frames in flight. A case with 24 transmit queues per port in rings of 4, each queue posting one 64-byte frame with its own doorbell in two rounds and no receive load, sent 1.07 to 1.12 M frames/s per port. With one fetch in flight per engine the same run gave 0.59 to 0.60 M frames/s.
 
 Verification
 ------------
@@ -613,11 +623,11 @@ Three self-checking Verilator testbenches are in ``tests/tx``. Run them with ``t
      - queue manager with an ordered channel and a status read that repeats the state
      - Sweep length and no grant before it. Round-robin order over 24 queues in many groups, and the gap between grants against the derived 28 cycles. The slowest decision (one active queue, the last of its group) reaching exactly that bound. GROUP_SET masking and read-back. Every grant naming the lowest open set of its group. Every raised grant held unchanged until taken. No enable taken while an update is in flight. A doorbell 0 to 12 cycles after the draining dequeue. Disable. No new grant while the link is down. 20,000 cycles of random updates and enables, then every active bit against the model. The map cleared by a cold restart.
    * - ``tb_desc_fetch``
-     - two queue managers with rings, DMA engine writing the store, twelve requesters
-     - Dequeues on the right queue manager. DMA length, host address and store slot, never across the ring end. Every beat's status, count, ring index, target, descriptor and last mark, and no beat for a requester without a request outstanding. Failed reads answered by ring index. No request accepted, and no dequeue or read started, once the link has been down for more than one cycle.
+     - two queue managers with rings, DMA engine writing the store and finishing reads out of order now and then, twelve requesters that ask whenever they have fewer than five requests out, the link down for 400 cycles and a cold restart in mid-traffic
+     - Dequeues on the right queue manager. DMA length, host address and store entries, never across the ring end. A second dequeue only for a receive request whose first part ended at the ring end, for the rest of its count. Every beat's status, count, ring index, target, descriptor and last mark, across the ring end for split answers, in request order per requester, and no beat for a requester without a request outstanding. Failed reads answered by ring index. Four requests in flight per requester (five as the requester sees it, because a job is freed two cycles before its last beat arrives), never more, and every requester answered at least a quarter of its share. No request accepted, and no dequeue or read started, once the link has been down for more than one cycle. After the cold restart, jobs cancelled only if they were dequeued before the unit saw it, with their dequeued count, and no read or second part of such a job offered after that.
    * - ``tb_tx_engine``
-     - scheduler offering random grants (5 % with another set), fetch unit with ring ends and failed fetches, DMA engine with random delay and failed reads, buffer read port with a 3-cycle latency, MAC with the sticky gate rule, gates seen 6 cycles late, a resend frame of a closed set kept at the head for up to 860 cycles, and a completion writer that stops for 8 to 40 cycles now and then, with 48 descriptors on each of 8 queues
-     - Every frame byte, the inserted checksum included, with checksum fields at offsets 252 to 255, in the last two bytes of a frame, and after odd and even starts. Tag and set held over each frame. Each descriptor sent at most once, under its grant's set, in ring order per queue. Every descriptor completed once, in ring order, with the expected status, target and timestamp (the MAC's for a sent frame, zero otherwise). Exactly one buffer read per 16-byte line handed to the MAC. Bad lengths and offsets never sent. DMA only inside the port's region, and none started while the link is down. Frames gated and resent during the run. Never two resend frames of one set in the MAC. Parked frames read again and handed to the MAC while their set has stayed closed since they were returned. Every fetch request, DMA request, buffer read and completion held unchanged until it is taken.
+     - scheduler offering random grants (5 % with another set), fetch unit answering in request order with ring ends and failed fetches, one fetch in ten as slow as a host read, and a fifth request taken if offered, DMA engine with random delay and failed reads, buffer read port with a 3-cycle latency, MAC with the sticky gate rule, gates seen 6 cycles late, a resend frame of a closed set kept at the head for up to 860 cycles, and a completion writer that stops for 8 to 40 cycles now and then, with 48 descriptors on each of 8 queues
+     - Every frame byte, the inserted checksum included, with checksum fields at offsets 252 to 255, in the last two bytes of a frame, and after odd and even starts. Tag and set held over each frame. Each descriptor sent at most once, under its grant's set, in ring order per queue. Every descriptor completed once, in ring order, with the expected status, target and timestamp (the MAC's for a sent frame, zero otherwise). Exactly one buffer read per 16-byte line handed to the MAC. Bad lengths and offsets never sent. DMA only inside the port's region, and none started while the link is down. Frames gated and resent during the run. Never two resend frames of one set in the MAC. Parked frames read again and handed to the MAC while their set has stayed closed since they were returned. Every fetch request, DMA request, buffer read and completion held unchanged until it is taken. Never more than four fetches in flight, and three or more reached. No queue fetched under one set while a fetch of it under another set is in flight.
 
 Results with seed 1, and the seeds run without failure:
 
@@ -631,21 +641,21 @@ Results with seed 1, and the seeds run without failure:
      - 27,223
      - 1 to 8
    * - ``tb_desc_fetch``
-     - 107,441
-     - 1 to 3
+     - 132,541
+     - 1 to 8
    * - ``tb_tx_engine``
-     - 87,889
+     - 93,013
      - 1 to 24
 
-The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (76,548 to 116,460 over seeds 1 to 12, 1,143,504 in all, and 2,309,381 over seeds 1 to 24). With 40 descriptors per queue, before the engine's interfaces were registered, it was 68,090 to 114,497 (960,268 in all).
+The count of ``tb_tx_engine`` depends on how many frames are gated and resent, so it varies from seed to seed (83,099 to 120,049 over seeds 1 to 24, 2,367,793 in all).
 
 The check on parked frames read again while their set stayed closed fails against the engine that moved a list only when its set was open and the order ring was empty (seeds 1 to 3). Each new engine check was run once against a unit that breaks it. The check that requests are held until taken fails against four copies of the engine, each broken at one port (a completion loaded while the register is full, a DMA request reloaded before it was taken, the fetch request and the buffer read dropped without their ready). The completion case failed only once the stand-in was given its stalls. The buffer-read check fails against the earlier two-pass streamer (10,180 reads for 7,208 lines with seed 1), and the frame data check fails when the byte swap for an odd ``csum_start`` is removed. Earlier, each testbench was run once against a copy of its unit with one planted fault (the port enable ignored in the map update, the ring index not advanced per beat, the checksum not complemented), and each failed.
 
-The fetch unit's registered interfaces add a few cycles to every request, so fewer answers fit in the same run (9,636 against 10,447 with seed 1). The two checks added with them were run once against a copy of the unit that breaks each (``req_ready`` raised while the link is down, every beat sent to the neighbouring requester), and both failed.
+The checks on ``req_ready`` while the link is down and on the requester of every beat were run once against a copy of the unit that breaks each, and both failed. The check on fetches of one queue under two sets fails in five of six seeds against a copy of the engine that does not compare the held grant with the fetches in flight. The cold-restart checks fail in seeds 1 to 3 against a copy of the unit that never cancels the job in the front, and in seeds 2 and 3 (not 1) against a copy that issues the reads of cancelled jobs. The check on each requester's share fails against a copy of the unit that picks answers at a fixed priority, in which requesters 6 to 11 got 4 to 6 answers each with seed 1.
 
 The scheduler checks added with the current design were each run once against a copy of the scheduler that breaks them (enable writes not held off, the highest open set granted, a raised grant dropped when the link goes down, one extra address cycle per group), and each failed.
 
-The following are not tested here: a cold restart in the engine and the fetch unit, a reset in mid-traffic and a request in the first cycle after it, the queue-manager status read against the real queue manager, and the rates above. They are left to the top-level testbench.
+The following are not tested here: a cold restart in the engine, a reset in mid-traffic and a request in the first cycle after it, the queue-manager status read against the real queue manager, and the rates above. They are left to the top-level testbench.
 
 Implementation
 --------------
@@ -795,3 +805,51 @@ Parking the frames that an eth_tx reset returns behind a parked list raised the 
 The first scheduler came to 2,035 LUT4, 1,289 flip-flops, 80 DPR16X4 and 141 CCU2C (2,827 LUT sites, 105.65 and 105.85 MHz). Most of that was in the search and the set masking: two 64-bit lowest-bit searches on the carry chain with 64-bit encoders, 64-bit masks of the bits above the last group and the last queue, eight 64-bit search registers, the group-to-set table in 512 flip-flops, and an open-group mask of 64 eight-input terms recomputed every cycle. The current design searches 16 bits per step with one shared find-first, keeps the table and the open-group mask in distributed RAM and refreshes the mask by a walk, holds the summary in distributed RAM, and replaces the enable forwarding by holding off enable writes. Its decisions take up to 28 cycles instead of three to five.
 
 The scheduler is still above its share of the estimate (700 LUTs). The read-modify-write of the 64-bit group word needs about 300 LUT4 on its own, because a 64-bit read from 64-deep distributed RAM costs three LUT4 per bit for the depth multiplexer and the bit change adds one more. Synthesized alone, the group-to-set table with its walk comes to about 140 LUT4, the summary to 40, and the enable lookup with the sweep to 75. The rest is the search. ABC also decomposes some wide functions into LUT4 with constant inputs, so the count moves by about 30 LUT4 with small changes to the RTL. The critical path runs from the search group through the table read address and the lane multiplexer to the lowest open set and the grant.
+
+Four fetches in flight per requester changed the fetch unit and the engine as follows. The figures come from ``flow/ooc.sh`` at grade 7 against the 93.4 MHz target, with the same Yosys and nextpnr for both columns. Flip-flops are the Yosys count, before the block-RAM output registers take some of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fetch unit, one request
+     - Fetch unit, four jobs
+     - Engine, one fetch
+     - Engine, four fetches
+   * - Fmax, seeds 1 and 2
+     - 103.28 and 96.82 MHz
+     - 103.04 and 103.86 MHz
+     - 115.15 and 108.05 MHz
+     - 117.88 and 107.00 MHz
+   * - LUT4
+     - 744
+     - 1,457
+     - 1,016
+     - 1,088
+   * - CCU2C
+     - 68
+     - 84
+     - 135
+     - 138
+   * - DPR16X4
+     - 43
+     - 35
+     - 22
+     - 29
+   * - flip-flops
+     - 818
+     - 1,195
+     - 875
+     - 896
+   * - DP16KD
+     - 4
+     - 6
+     - 7
+     - 7
+   * - TRELLIS_COMB (nextpnr)
+     - 1,160
+     - 1,867
+     - 1,563
+     - 1,672
+
+In the fetch unit about 180 LUT4 go to splitting receive requests at the ring end and about 120 to cancelling the jobs of a cold restart. The rest is the job state of twelve requesters: read flags per job, head, tail and cancel pointers, and the in-order delivery. The answer contexts are kept in two DP16KD, because in distributed RAM they would take about 50 DPR16X4 and 32-deep read multiplexers. In the engine the added logic is the list of fetches in flight in distributed RAM, its compare with the held grant and the count of promised entries. The held grant is compared with one fetch in flight per cycle during the scan of the table, because comparing all four at once took about 70 LUT4 more. The dequeue pick, the read pick and the answer pick each take their cancel and split conditions from registers, so no dequeue or read starts in the two cycles after a restart is seen, and the next answer is picked only after the last beat of the one before. The fetch unit's worst path now runs from the answering job through its answer context and beat count into the front state (9.70 ns of the 10.71 ns period on seed 1, 9.63 ns on seed 2). Seed 3 gave 97.06 MHz. The whole design has not been placed and routed with this change.

@@ -90,7 +90,8 @@ module lnic_rx_engine
   localparam int MAX_LENGTH   = 1518;
   localparam int SLOT_BITS    = 4;
   localparam int FRAME_SLOTS  = 1 << SLOT_BITS;
-  localparam int AHEAD        = 8;
+  localparam int REQUESTS     = 4;
+  localparam int REQUEST_BITS = 4;
   localparam int BATCH        = 4;
   localparam int LINE_BITS    = BUF_ADDR_BITS - 4;
 
@@ -104,7 +105,6 @@ module lnic_rx_engine
 
   // Buffer length bit 11 stands for 2,048 bytes or more
   typedef struct packed {
-    logic                 drop;
     logic [3:0]           status;
     host_addr_t           host_address;
     logic [11:0]          buffer_length;
@@ -510,52 +510,67 @@ module lnic_rx_engine
     end
   end
 
-  // Descriptor requests, up to eight descriptors held or asked for
+  // Descriptor requests, up to four in flight
 
-  // Ask for the waiting frames of one queue in a single request. The fetch unit takes one
-  // request per requester at a time, so one descriptor per round trip falls behind the
-  // frame rate once the host read path is busy. The store below holds two requests, so the
-  // next request goes out while the frames of the last answer are still being written.
+  // Ask for the waiting frames of one queue in a single request. While other requests are in
+  // flight, a batch goes out only once it cannot grow, at four frames or when a frame of another
+  // queue has ended behind it. Frames of different queues therefore never wait for each other's
+  // answers, and a queue at line rate still asks for four descriptors at a time.
   typedef enum logic [1:0] {
     ASK_IDLE,
     ASK_GATHER,
-    ASK_WAIT
+    ASK_SEND
   } ask_e;
 
-  ask_e                 ask_state;
-  logic                 retire_read;
-  logic [3:0]           desc_held;
-  logic                 ask_pending;
-  logic                 ask_skip;
-  logic                 ask_start;
-  logic                 gather_more;
-  logic                 desc_pop;
-  logic                 frame_requested;
-  logic                 same_queue_mem [FRAME_SLOTS];
-  logic [10:0]          last_queue;
-  logic [SLOT_BITS:0]   scan_ptr;
-  logic [RXQ_BITS-1:0]  batch_queue;
-  logic [2:0]           batch_count;
-  logic                 first_beat;
-  logic [2:0]           beats_left;
-  logic [2:0]           beats_total;
-  logic [2:0]           drop_left;
+  ask_e                   ask_state;
+  logic                   retire_read;
+  logic                   ask_pending;
+  logic                   ask_skip;
+  logic                   ask_start;
+  logic                   gather_more;
+  logic                   batch_closed;
+  logic                   batch_send;
+  logic                   frame_requested;
+  logic                   same_queue_mem [FRAME_SLOTS];
+  logic                   asked_mem [FRAME_SLOTS];
+  logic                   asked_read;
+  logic [SLOT_BITS-1:0]   asked_slot;
+  logic [10:0]            last_queue;
+  logic [SLOT_BITS:0]     scan_ptr;
+  logic [RXQ_BITS-1:0]    batch_queue;
+  logic [2:0]             batch_count;
+
+  // Requests from their issue until their last frame is freed, in a ring of 16, which is enough
+  // because every request holds at least one frame of the table. A request covers consecutive
+  // frame slots. The ring has three pointers: the next request, the oldest one in flight and the
+  // oldest one with frames left.
+  logic [SLOT_BITS-1:0]    request_start   [1 << REQUEST_BITS];
+  logic [2:0]              request_count   [1 << REQUEST_BITS];
+  logic [RXQ_BITS-1:0]     request_queue   [1 << REQUEST_BITS];
+  logic [2:0]              request_granted [1 << REQUEST_BITS];
+  logic [REQUEST_BITS:0]   request_tail;
+  logic [REQUEST_BITS:0]   pending_head;
+  logic [REQUEST_BITS:0]   retire_request;
+  logic                    pending_full;
+  logic                    pending_none;
+
+  assign pending_full = request_tail - pending_head == 5'(REQUESTS);
+  assign pending_none = request_tail == pending_head;
 
   assign ask_pending = ask_state == ASK_IDLE && !retire_read && ask_ptr != fill_ptr;
-  assign ask_skip    = ask_pending && (ask_cancelled || frame_read.receive_queue[10] || drop_left != '0);
-  assign ask_start   = ask_pending && !ask_skip && desc_held < 4'(AHEAD);
+  assign ask_skip    = ask_pending && (ask_cancelled || frame_read.receive_queue[10]);
+  assign ask_start   = ask_pending && !ask_skip;
   assign read_slot   = retire_read ? retire_ptr[SLOT_BITS-1:0] : ask_ptr[SLOT_BITS-1:0];
 
-  // Stop gathering at a frame of another queue, at four frames, at the room left, or at a cold
-  // restart. Every frame of a batch follows one of the same queue, so a flag per frame that
-  // says its queue equals that of the frame before stands in for a compare with the batch.
-  assign gather_more = scan_ptr != fill_ptr && !frame_cancelled && batch_count != 3'(BATCH)
-                    && 4'(batch_count) + desc_held < 4'(AHEAD)
-                    && same_queue_mem[scan_ptr[SLOT_BITS-1:0]];
+  // Stop gathering at a frame of another queue, at four frames or at a cold restart. Every
+  // frame of a batch follows one of the same queue, so a flag per frame that says its queue
+  // equals that of the frame before stands in for a compare with the batch.
+  assign gather_more  = ask_state == ASK_GATHER && scan_ptr != fill_ptr && !frame_cancelled
+                     && batch_count != 3'(BATCH) && same_queue_mem[scan_ptr[SLOT_BITS-1:0]];
+  assign batch_closed = batch_count == 3'(BATCH) || frame_cancelled || scan_ptr != fill_ptr || pending_none;
+  assign batch_send   = ask_state == ASK_GATHER && !gather_more && batch_closed && !pending_full;
 
-  assign beats_total = (beat_count == 3'd0) ? 3'd1 : beat_count;
-
-  // The batch registers hold still from the end of gathering until the answer,
+  // The batch registers hold still from the end of gathering until the request is taken,
   // so they drive the request directly
   assign desc_req_queue = batch_queue;
   assign desc_req_count = batch_count;
@@ -570,6 +585,22 @@ module lnic_rx_engine
     else if (push) last_queue <= queue_sum;
   end
 
+  // Note whether each frame was asked for, as the ask pointer or the scan passes it
+  assign asked_slot = (ask_state == ASK_GATHER) ? scan_ptr[SLOT_BITS-1:0] : ask_ptr[SLOT_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (ask_skip || ask_start || gather_more)
+      asked_mem[asked_slot] <= !ask_skip;
+  end
+
+  always_ff @(posedge clk) begin
+    if (batch_send) begin
+      request_start[request_tail[REQUEST_BITS-1:0]] <= ask_ptr[SLOT_BITS-1:0];
+      request_count[request_tail[REQUEST_BITS-1:0]] <= batch_count;
+      request_queue[request_tail[REQUEST_BITS-1:0]] <= batch_queue;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ask_state      <= ASK_IDLE;
@@ -578,10 +609,7 @@ module lnic_rx_engine
       scan_ptr       <= '0;
       batch_queue    <= '0;
       batch_count    <= '0;
-      first_beat     <= 1'b0;
-      beats_left     <= '0;
-      desc_held      <= '0;
-      drop_left      <= '0;
+      request_tail   <= '0;
     end else begin
       if (desc_req_valid && desc_req_ready)
         desc_req_valid <= 1'b0;
@@ -600,35 +628,71 @@ module lnic_rx_engine
           if (gather_more) begin
             batch_count <= batch_count + 1'b1;
             scan_ptr    <= scan_ptr + 1'b1;
-          end else begin
+          end else if (batch_send) begin
             desc_req_valid <= 1'b1;
-            first_beat     <= 1'b1;
-            ask_state      <= ASK_WAIT;
+            request_tail   <= request_tail + 1'b1;
+            ask_ptr        <= scan_ptr;
+            ask_state      <= ASK_SEND;
           end
         end
 
-        // Frames left over by a short grant are asked for again, but a grant of
-        // zero drops the whole batch, because the queue had nothing for any of them
-        ASK_WAIT: begin
-          if (beat_valid && first_beat && beat_count == 3'd0)
-            drop_left <= batch_count - 1'b1;
-          if (beat_valid) begin
-            first_beat <= 1'b0;
-            beats_left <= (first_beat ? beats_total : beats_left) - 1'b1;
-            if ((first_beat ? beats_total : beats_left) == 3'd1)
-              ask_state <= ASK_IDLE;
-          end
+        ASK_SEND: begin
+          if (desc_req_ready)
+            ask_state <= ASK_IDLE;
         end
 
         default: ask_state <= ASK_IDLE;
       endcase
 
-      if (ask_skip || beat_valid)
+      if (ask_skip)
         ask_ptr <= ask_ptr + 1'b1;
-      if (ask_skip && drop_left != '0)
-        drop_left <= drop_left - 1'b1;
+    end
+  end
 
-      desc_held <= desc_held + 4'(beat_valid) - 4'(desc_pop);
+  // Answers come in request order, one beat per descriptor or one beat for none. Answers
+  // are at least one cycle apart, so the request leaves with the beat after its last one and
+  // the next answer already finds its own request at the head.
+  logic [2:0]             rsp_offset;
+  logic [2:0]             beats_seen;
+  logic [2:0]             beats_total;
+  logic                   answer_first;
+  logic                   answer_last;
+  logic                   answer_empty;
+  logic [SLOT_BITS-1:0]   answer_slot;
+  logic [SLOT_BITS-1:0]   beat_slot;
+  logic [RXQ_BITS-1:0]    answer_queue;
+
+  assign answer_slot  = request_start[pending_head[REQUEST_BITS-1:0]] + SLOT_BITS'(rsp_offset);
+  assign answer_queue = request_queue[pending_head[REQUEST_BITS-1:0]];
+  assign beats_total  = (beat_count == 3'd0) ? 3'd1 : beat_count;
+  assign answer_first = beat_valid && beats_seen == 3'd0;
+  assign answer_last  = beat_valid && beats_seen + 3'd1 == beats_total;
+  assign answer_empty = beat_count == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (desc_rsp_valid)
+      beat_slot <= answer_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_last)
+      request_granted[pending_head[REQUEST_BITS-1:0]] <= beat_count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_offset   <= '0;
+      beats_seen   <= '0;
+      pending_head <= '0;
+    end else begin
+      if (answer_last)         rsp_offset <= '0;
+      else if (desc_rsp_valid) rsp_offset <= rsp_offset + 1'b1;
+
+      if (answer_last)     beats_seen <= '0;
+      else if (beat_valid) beats_seen <= beats_seen + 1'b1;
+
+      if (answer_last)
+        pending_head <= pending_head + 1'b1;
     end
   end
 
@@ -637,12 +701,6 @@ module lnic_rx_engine
   // behind the waiting one, and keeping them out of the table lets the frames of
   // other queues gather into full requests. The first frame after an answer is
   // always kept, so a refilled ring is found by its next frame.
-  logic answer_first;
-  logic answer_empty;
-
-  assign answer_first = ask_state == ASK_WAIT && beat_valid && first_beat;
-  assign answer_empty = beat_count == 3'd0;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       empty_known <= 1'b0;
@@ -654,14 +712,14 @@ module lnic_rx_engine
     end else begin
       if (answer_first && answer_empty) begin
         empty_known <= 1'b1;
-        empty_queue <= batch_queue;
-      end else if (answer_first && batch_queue == empty_queue) begin
+        empty_queue <= answer_queue;
+      end else if (answer_first && answer_queue == empty_queue) begin
         empty_known <= 1'b0;
       end
 
       // Take the next frame of the queue as its probe, but none in an answer
       // cycle, so that a mark moving to another queue never keeps a stale probe
-      if (answer_first && (answer_empty || batch_queue == empty_queue))
+      if (answer_first && (answer_empty || answer_queue == empty_queue))
         empty_probe <= 1'b0;
       else if (push && empty_known && queue_sum == {1'b0, empty_queue})
         empty_probe <= 1'b1;
@@ -669,10 +727,9 @@ module lnic_rx_engine
   end
 
   // Descriptors are stored by frame slot. A frame's slot is written once, when
-  // its answer arrives or it is skipped, and the retire side reads it only after
-  // the ask pointer has passed it, so the two sides never meet on one slot.
-  // The wide fields are written from the answer bus a cycle ahead of the rest,
-  // so their slot is the one the ask pointer moves to in this cycle.
+  // its answer arrives, and the retire side reads it only after the whole answer
+  // is in, so the two sides never meet on one slot. The wide fields are written
+  // from the answer bus a cycle ahead of the rest.
   typedef struct packed {
     host_addr_t         host_address;
     logic [10:0]        buffer_length;
@@ -681,8 +738,6 @@ module lnic_rx_engine
   } desc_fields_t;
 
   typedef struct packed {
-    logic       requested;
-    logic       drop;
     logic [3:0] status;
     logic       long_buffer;
   } desc_flags_t;
@@ -692,10 +747,7 @@ module lnic_rx_engine
   desc_fields_t         fields_read;
   desc_flags_t          flags_read;
   desc_flags_t          flags_answer;
-  logic [SLOT_BITS-1:0] answer_slot;
   desc_entry_t          desc_head;
-
-  assign answer_slot = ask_ptr[SLOT_BITS-1:0] + SLOT_BITS'(ask_skip || beat_valid);
 
   always_ff @(posedge clk) begin
     if (desc_rsp_valid)
@@ -707,10 +759,7 @@ module lnic_rx_engine
       };
   end
 
-  // Mark a frame when its answer arrives, or clear the mark when it is skipped
   always_comb begin
-    flags_answer.requested   = beat_valid;
-    flags_answer.drop        = beat_count == 3'd0;
     flags_answer.status      = beat_status;
     flags_answer.long_buffer = beat_length_high != '0;
     if (beat_status == ST_OK && beat_address_high != '0)
@@ -718,47 +767,30 @@ module lnic_rx_engine
   end
 
   always_ff @(posedge clk) begin
-    if (ask_skip || beat_valid)
-      flags_mem[ask_ptr[SLOT_BITS-1:0]] <= flags_answer;
+    if (beat_valid && beat_count != 3'd0)
+      flags_mem[beat_slot] <= flags_answer;
   end
 
   assign fields_read     = fields_mem[retire_ptr[SLOT_BITS-1:0]];
   assign flags_read      = flags_mem[retire_ptr[SLOT_BITS-1:0]];
-  assign frame_requested = flags_read.requested;
+  assign asked_read      = asked_mem[retire_ptr[SLOT_BITS-1:0]];
+  // The oldest frame that was asked for belongs to the oldest request with frames left. Frames of
+  // a request past its grant are dropped, because the ring had no more descriptors.
+  logic [1:0] retire_offset;
+  logic       retire_answered;
+  logic       retire_last;
+
+  assign retire_offset   = 2'(retire_ptr[SLOT_BITS-1:0] - request_start[retire_request[REQUEST_BITS-1:0]]);
+  assign retire_answered = retire_request != pending_head;
+  assign retire_last     = {1'b0, retire_offset} + 3'd1 == request_count[retire_request[REQUEST_BITS-1:0]];
+  assign frame_requested = asked_read && {1'b0, retire_offset} < request_granted[retire_request[REQUEST_BITS-1:0]];
 
   always_comb begin
-    desc_head.drop          = flags_read.drop;
     desc_head.status        = flags_read.status;
     desc_head.host_address  = fields_read.host_address;
     desc_head.buffer_length = {flags_read.long_buffer, fields_read.buffer_length};
     desc_head.ring_index    = fields_read.ring_index;
     desc_head.target        = fields_read.target;
-  end
-
-  // Model the occupancy of an eight-stage answer chain, without its data. An
-  // answer enters at the top and drops one stage a cycle to the lowest free one,
-  // and the oldest frame waits until its answer reaches the bottom. The store
-  // alone would allow the write sooner. Keep the delay anyway, so that the
-  // engine's timing at the ports, and with it the measured rates, stay as taken.
-  logic [AHEAD-1:0] stage_full;
-  logic [AHEAD-1:0] stage_leave;
-  logic [AHEAD-1:0] stage_enter;
-
-  always_comb begin
-    logic leaving;
-    leaving = desc_pop;
-    for (int stage = 0; stage < AHEAD - 1; stage++) begin
-      stage_leave[stage] = leaving;
-      stage_enter[stage] = stage_full[stage + 1] && (!stage_full[stage] || leaving);
-      leaving            = stage_enter[stage];
-    end
-    stage_leave[AHEAD-1] = leaving;
-    stage_enter[AHEAD-1] = beat_valid;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stage_full <= '0;
-    else        stage_full <= (stage_full & ~stage_leave) | stage_enter;
   end
 
   // Write to the host and complete, one frame at a time
@@ -786,11 +818,10 @@ module lnic_rx_engine
     words_read <= frame_words[{retire_ptr, write_state == WR_DECIDE}];
 
   assign retire_read = write_state == WR_IDLE && retire_ptr != ask_ptr
-                    && (!frame_requested || stage_full[0]);
+                    && (!asked_read || retire_answered);
   // Free the frame once its completion has left the output register, so the
   // writer's ready reaches only that register
   assign retire_free = write_state == WR_FREE && !cpl_valid;
-  assign desc_pop    = retire_free && frame_requested;
   assign retire_drop = write_state == WR_FREE && retire_free && !delivered;
 
   assign launch_second = write_state == WR_WAIT && dma_done_valid && second_piece;
@@ -831,6 +862,7 @@ module lnic_rx_engine
     if (!rst_n) begin
       write_state      <= WR_IDLE;
       retire_ptr       <= '0;
+      retire_request   <= '0;
       tail_line        <= LINE_BITS'(FIRST_LINE);
       frame_length     <= '0;
       frame_next_line  <= '0;
@@ -879,7 +911,7 @@ module lnic_rx_engine
           cpl_hash          <= words_read[31:0];
           cpl_checksum[3:0] <= words_read[35:32];
           cpl_length        <= '0;
-          if (!frame_requested || desc_head.drop) begin
+          if (!frame_requested) begin
             write_state <= WR_FREE;
           end else if (frame_cancelled || desc_head.status != ST_OK) begin
             write_status <= desc_head.status;
@@ -927,6 +959,8 @@ module lnic_rx_engine
         WR_FREE: begin
           if (retire_free) begin
             retire_ptr       <= retire_ptr + 1'b1;
+            if (asked_read && retire_last)
+              retire_request <= retire_request + 1'b1;
             tail_line        <= frame_next_line;
             count_frame      <= delivered;
             count_drop_queue <= !delivered;

@@ -69,6 +69,7 @@ module lnic_tx_engine
 );
 
   localparam int ENTRIES       = 16;
+  localparam int FETCHES       = 4;
   localparam int REGION_BYTES  = 5120;
   localparam int REGION_UNITS  = REGION_BYTES / 16;
   localparam logic [BUF_ADDR_BITS-1:0] REGION_BASE = BUF_ADDR_BITS'(PORT * REGION_BYTES);
@@ -206,9 +207,25 @@ module lnic_tx_engine
   assign resend_due  = park_waiting & (gate_open_q | {SETS{flushing}});
   assign drain_ready = park_waiting & ~set_live & (gate_open_q | ~fetched_early | {SETS{flushing}});
 
+  // Fetches in flight, answered in the order they were asked
+  logic [TXQ_BITS-1:0] pending_queue [FETCHES];
+  logic [2:0]          pending_set   [FETCHES];
+  logic [2:0]          pending_count [FETCHES];
+  logic [2:0]          pending_head;
+  logic [2:0]          pending_tail;
+  logic                fetch_busy;
+  logic                fetch_full;
+  logic [TXQ_BITS-1:0] fetch_queue;
+  logic [2:0]          fetch_set;
+  logic [4:0]          room;
+  logic                head_retire;
+
+  assign fetch_busy  = pending_head != pending_tail;
+  assign fetch_full  = pending_tail - pending_head == 3'(FETCHES);
+  assign fetch_queue = pending_queue[pending_head[1:0]];
+  assign fetch_set   = pending_set[pending_head[1:0]];
+
   // Grant intake
-  logic        fetch_busy;
-  logic [2:0]  fetch_set;
   logic        draining;
   logic        intake_ready;
   logic        grant_done;
@@ -236,22 +253,26 @@ module lnic_tx_engine
     end
   end
 
-  // Scan the table for frames of the granted queue under another set, one entry per cycle. A fetch that
-  // overlaps the scan can fill entries already passed, so its own queue and set are compared as well.
+  // Scan the table for frames of the granted queue under another set, one entry per cycle, and the
+  // fetches in flight in the first four cycles. No fetch is added while a grant is held, and a fetch
+  // answered during the scan can fill entries already passed, so every fetch is compared as it leaves.
   entry_t      scan_index;
   logic        scan_done;
   logic        scan_conflict;
-  logic        scan_overlap;
   owner_t      scan_entry;
+  logic        scan_pending;
+  logic        fetch_leaves;
 
-  assign scan_entry = owner[scan_index];
+  assign scan_entry   = owner[scan_index];
+  assign scan_pending = scan_index < entry_t'(FETCHES)
+                     && 3'(2'(scan_index[1:0] - pending_head[1:0])) < pending_tail - pending_head;
 
-  assign same_queue_other_set = scan_conflict
-                             || (scan_overlap && fetch_req_queue == held.queue && fetch_set != held.set);
+  assign same_queue_other_set = scan_conflict;
 
-  // Take the held grant, or drop it when its queue has frames under another set
-  assign intake_ready = link_active_q && !cold_restart_q && !flushing && !fetch_busy && !draining
-                     && !(|(resend_due | drain_ready)) && free_count >= 5'd4 && scan_done;
+  // Take the held grant, or drop it when its queue has frames under another set. Entries are promised
+  // to every fetch in flight for the whole count it asked for, because answers cannot be held back.
+  assign intake_ready = link_active_q && !cold_restart_q && !flushing && !fetch_full && !fetch_req_valid
+                     && !draining && !(|(resend_due | drain_ready)) && room >= 5'd4 && scan_done;
   assign grant_done   = held_valid && intake_ready;
   assign grant_take   = grant_done && !same_queue_other_set;
 
@@ -260,22 +281,22 @@ module lnic_tx_engine
       scan_index    <= '0;
       scan_done     <= 1'b0;
       scan_conflict <= 1'b0;
-      scan_overlap  <= 1'b0;
     end else if (grant_done) begin
       scan_index    <= '0;
       scan_done     <= 1'b0;
       scan_conflict <= 1'b0;
-      scan_overlap  <= 1'b0;
-    end else if (held_valid && !scan_done) begin
-      scan_index <= scan_index + 1'b1;
+    end else if (held_valid) begin
+      if (!scan_done)
+        scan_index <= scan_index + 1'b1;
       if (scan_index == entry_t'(ENTRIES - 1))
         scan_done <= 1'b1;
-      if (used[scan_index] && scan_entry.queue_id == held.queue && scan_entry.set != held.set)
+      if (!scan_done && used[scan_index] && scan_entry.queue_id == held.queue && scan_entry.set != held.set)
         scan_conflict <= 1'b1;
-      if (fetch_busy)
-        scan_overlap <= 1'b1;
-    end else if (held_valid && fetch_busy) begin
-      scan_overlap <= 1'b1;
+      if (!scan_done && scan_pending && pending_queue[scan_index[1:0]] == held.queue
+          && pending_set[scan_index[1:0]] != held.set)
+        scan_conflict <= 1'b1;
+      if (fetch_leaves && fetch_queue == held.queue && fetch_set != held.set)
+        scan_conflict <= 1'b1;
     end
   end
 
@@ -286,6 +307,7 @@ module lnic_tx_engine
   logic [2:0]  beat_count;
   logic        beat_last;
   entry_t      beat_slot;
+  logic [2:0]  beat_set;
 
   logic                 beat_address_high;
   logic [10:0]          beat_length;
@@ -320,6 +342,7 @@ module lnic_tx_engine
       beat_count        <= fetch_ans_count;
       beat_last         <= fetch_ans_last;
       beat_slot         <= answer_slot;
+      beat_set          <= fetch_set;
       beat_address_high <= answer.buffer_address[63:ADDR_BITS] != '0;
       beat_length       <= answer.length[10:0];
       beat_length_high  <= answer.length[15:11] != '0;
@@ -329,13 +352,26 @@ module lnic_tx_engine
     end
   end
 
+  // A fetch leaves with the beat after its last answer beat. Answers to one requester are at least
+  // one cycle apart, so the next answer already finds the next fetch at the head.
+  assign fetch_leaves = beat_valid && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (grant_take) begin
+      pending_queue[pending_tail[1:0]] <= held.queue;
+      pending_set[pending_tail[1:0]]   <= held.set;
+      pending_count[pending_tail[1:0]] <= held.frames;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_req_valid <= 1'b0;
       fetch_req_queue <= '0;
       fetch_req_count <= '0;
-      fetch_set       <= '0;
-      fetch_busy      <= 1'b0;
+      pending_head    <= '0;
+      pending_tail    <= '0;
+      room            <= 5'(ENTRIES);
     end else begin
       if (fetch_req_valid && fetch_req_ready)
         fetch_req_valid <= 1'b0;
@@ -343,11 +379,16 @@ module lnic_tx_engine
         fetch_req_valid <= 1'b1;
         fetch_req_queue <= held.queue;
         fetch_req_count <= held.frames;
-        fetch_set       <= held.set;
-        fetch_busy      <= 1'b1;
-      end else if (beat_valid && beat_last) begin
-        fetch_busy <= 1'b0;
+        pending_tail    <= pending_tail + 1'b1;
       end
+      if (fetch_leaves)
+        pending_head <= pending_head + 1'b1;
+
+      // Promise entries to a fetch when it is asked for, give back what its answer did not use
+      // once it leaves, and the entry of every retired frame
+      room <= room - (grant_take ? 5'(held.frames) : 5'd0)
+                   + (fetch_leaves ? 5'(pending_count[pending_head[1:0]]) - 5'(beat_count) : 5'd0)
+                   + 5'(head_retire);
     end
   end
 
@@ -394,11 +435,11 @@ module lnic_tx_engine
                                     csum_enable: answer.csum_enable,
                                     csum_start:  answer.csum_start,
                                     csum_offset: answer.csum_offset};
-      head_info[answer_slot]   <= '{queue_id:   fetch_req_queue,
+      head_info[answer_slot]   <= '{queue_id:   fetch_queue,
                                     set:        fetch_set,
                                     ring_index: fetch_ans_index,
                                     target:     fetch_ans_target};
-      owner[answer_slot]       <= '{queue_id: fetch_req_queue, set: fetch_set};
+      owner[answer_slot]       <= '{queue_id: fetch_queue, set: fetch_set};
     end
 
     if (new_entry)
@@ -624,7 +665,6 @@ module lnic_tx_engine
   logic       head_ready;
   logic       head_park;
   logic       head_lose;
-  logic       head_retire;
   logic       head_moves;
   logic [3:0] head_status;
 
@@ -734,7 +774,7 @@ module lnic_tx_engine
 
   assign arrive      = new_entry || draining;
   assign arrive_slot = new_entry ? new_slot : drain_entry;
-  assign arrive_set  = new_entry ? fetch_set : drain_set;
+  assign arrive_set  = new_entry ? beat_set : drain_set;
 
   // Note the newest ring position of each set, so the head can tell when a set's last frame leaves
   assign head_leaves_set = head_moves && set_last[decide_set] == head;

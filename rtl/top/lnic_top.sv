@@ -521,7 +521,7 @@ module lnic_top
     .dma_done_valid (desc_dma_done_valid),
     .dma_done       (desc_dma_done),
     .desc_wr_valid  (desc_wr_valid),
-    .desc_wr_address(desc_wr_address[5:0]),
+    .desc_wr_address(desc_wr_address[7:0]),
     .desc_wr_data   (desc_wr_data)
   );
 

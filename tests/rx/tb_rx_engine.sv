@@ -124,6 +124,7 @@ module tb_rx_engine;
     bit        enabled;
     bit        poisoned;
     bit        link_down;
+    bit        scarce;
     int        available;
     int        buffer_length;
     int        next_index;
@@ -137,7 +138,10 @@ module tb_rx_engine;
   int  dma_ready_percent  = 70;
   int  cpl_ready_percent  = 70;
   int  buffer_ready_percent = 80;
+  int  desc_latency_min = 2;
   int  desc_latency_max = 30;
+  int  requests_out = 0;
+  int  most_requests = 0;
   int  gap_percent = 20;
   int  peak_count = 0;
   int  short_grants = 0;
@@ -146,6 +150,7 @@ module tb_rx_engine;
 
   typedef struct {
     longint    due;
+    bit        last;
     int        queue;
     int        count;
     int        status;
@@ -170,8 +175,8 @@ module tb_rx_engine;
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(negedge clk) begin
-    // The fetch unit takes one request per requester until its answer is out
-    desc_req_ready <= rst_n && desc_answers.size() == 0 && ($urandom_range(99) < desc_ready_percent);
+    // Take a fifth request if offered, so that the engine's own limit of four is tried
+    desc_req_ready <= rst_n && requests_out <= 4 && ($urandom_range(99) < desc_ready_percent);
     dma_req_ready  <= rst_n && ($urandom_range(99) < dma_ready_percent);
     cpl_ready      <= rst_n && ($urandom_range(99) < cpl_ready_percent);
     rxb_wr_ready   <= rst_n && ($urandom_range(99) < buffer_ready_percent);
@@ -201,10 +206,15 @@ module tb_rx_engine;
     end
   end
 
-  // Descriptor fetch
+  // Descriptor fetch: answers in request order, a cycle apart, granting what the ring holds
+  int answer_gap = 0;
+
   always @(posedge clk) begin
     desc_rsp_valid <= 1'b0;
-    if (models_reset) desc_answers.delete();
+    if (models_reset) begin
+      desc_answers.delete();
+      requests_out = 0;
+    end
     if (rst_n && desc_req_valid && desc_req_ready) begin
       desc_answer_t answer;
       int queue;
@@ -215,13 +225,16 @@ module tb_rx_engine;
         failed++;
         $display("FAIL %0t: descriptor request count %0d", $time, desc_req_count);
       end
-      if (desc_answers.size() != 0) begin
+      requests_out++;
+      if (requests_out > 4) begin
         failed++;
-        $display("FAIL %0t: descriptor request while another is outstanding", $time);
+        $display("FAIL %0t: %0d descriptor requests outstanding", $time, requests_out);
       end
+      if (requests_out > most_requests) most_requests = requests_out;
       if (int'(desc_req_count) > peak_count) peak_count = desc_req_count;
-      due = cycle + $urandom_range(desc_latency_max, 2);
+      due = cycle + $urandom_range(desc_latency_max, desc_latency_min);
       answer.due = due;
+      answer.last = 1'b0;
       answer.queue = queue;
       answer.count = 0;
       answer.status = ST_OK;
@@ -231,19 +244,21 @@ module tb_rx_engine;
       if (queues[queue].poisoned) answer.status = ST_POISONED;
       else if (!queues[queue].enabled) answer.status = ST_DISABLED;
 
-      // Grant what the ring holds, and now and then less, as at a ring end
+      // Grant what the ring holds. The fetch unit joins the two parts of a request that meets
+      // the ring end, so a short grant means that the ring ran out.
       granted = 0;
       if (answer.status == ST_OK) begin
         granted = desc_req_count < queues[queue].available ? desc_req_count : queues[queue].available;
-        if (granted > 1 && $urandom_range(3) == 0) begin
-          granted = $urandom_range(granted - 1, 1);
-          short_grants++;
-        end
+        if (granted > 0 && granted < desc_req_count) short_grants++;
       end
-      if (granted == 0) desc_answers.push_back(answer);
+      if (granted == 0) begin
+        answer.last = 1'b1;
+        desc_answers.push_back(answer);
+      end
       for (int beat = 0; beat < granted; beat++) begin
         queues[queue].available--;
         answer.count = granted;
+        answer.last = beat == granted - 1;
         answer.ring_index = queues[queue].next_index;
         answer.address = buffer_address_of(queue, queues[queue].next_index);
         answer.buffer_length = queues[queue].buffer_length;
@@ -252,9 +267,15 @@ module tb_rx_engine;
         desc_answers.push_back(answer);
       end
     end
-    if (rst_n && desc_answers.size() > 0 && desc_answers[0].due <= cycle) begin
+    if (answer_gap > 0) begin
+      answer_gap--;
+    end else if (rst_n && desc_answers.size() > 0 && desc_answers[0].due <= cycle) begin
       desc_answer_t answer;
       answer = desc_answers.pop_front();
+      if (answer.last) begin
+        answer_gap = 1;
+        requests_out--;
+      end
       desc_rsp_valid               <= 1'b1;
       desc_rsp_count               <= 3'(answer.count);
       desc_rsp_status              <= 4'(answer.status);
@@ -486,7 +507,7 @@ module tb_rx_engine;
       else if (queue_sum > 1023 || !queues[queue_sum].enabled || queues[queue_sum].poisoned
                || queues[queue_sum].available == 0)
         expected[id] = OUT_QUEUE;
-      else if (queues[queue_sum].link_down)
+      else if (queues[queue_sum].link_down || queues[queue_sum].scarce)
         expected[id] = OUT_ANY;
     end
     if (status[2:0] != 0) expected_fcs++;
@@ -528,6 +549,7 @@ module tb_rx_engine;
       queues[queue].enabled = 1'b1;
       queues[queue].poisoned = 1'b0;
       queues[queue].link_down = 1'b0;
+      queues[queue].scarce = 1'b0;
       queues[queue].available = 1 << 20;
       queues[queue].buffer_length = 2048;
       queues[queue].next_index = 0;
@@ -611,6 +633,10 @@ module tb_rx_engine;
     for (int queue = 5; queue < 1024; queue += 11) queues[queue].buffer_length = $urandom_range(900, 0);
     for (int queue = 2; queue < 1024; queue += 31) queues[queue].link_down = 1'b1;
     for (int queue = 4; queue < 1024; queue += 37) queues[queue].available = 0;
+    for (int queue = 6; queue < 1024; queue += 13) begin
+      queues[queue].scarce = 1'b1;
+      queues[queue].available = 3;
+    end
     for (int count = 0; count < 400; count++) begin
       int kind;
       int length;
@@ -697,6 +723,34 @@ module tb_rx_engine;
     hash_mask = 10'h3ff;
     check_accounting("phase 4b");
 
+    // A ring that runs out under a batch: the frames past the grant are dropped
+    $display("phase 4c: ring runs out under a batch");
+    begin
+      int delivered_before;
+      int drops_before;
+      delivered_before = completions;
+      drops_before = sum_drop_queue;
+      configure_queues();
+      hash_mask = 10'h000;
+      queue_offset = 10'd78;
+      queues[78].available = 6;
+      queues[78].scarce = 1'b1;
+      desc_latency_min = 200;
+      desc_latency_max = 250;
+      for (int count = 0; count < 12; count++) begin
+        build_frame(frame, id, 64, 1, $urandom, $urandom, 16'($urandom), 16'($urandom), 5, 16'h0);
+        offer(frame, 4'h0, id++, OUT_ANY);
+      end
+      wait_idle(400000);
+      desc_latency_min = 2;
+      desc_latency_max = 30;
+      hash_mask = 10'h3ff;
+      check_accounting("phase 4c");
+      check(completions - delivered_before == 6, $sformatf("phase 4c: %0d frames delivered with 6 descriptors",
+                                                           completions - delivered_before));
+      check(sum_drop_queue - drops_before == 6, "phase 4c: the other six frames counted as queue drops");
+    end
+
     // Reset in mid-frame, then traffic from the first cycle after it
     $display("phase 5: reset in mid-traffic");
     fork
@@ -755,10 +809,44 @@ module tb_rx_engine;
     wait_idle(400000);
     check_accounting("phase 6");
 
+    // Frames spread over four queues with a host read of about 2 us. Each request then mostly
+    // carries one frame, and the requests in flight must keep up with 1,000,000 frames/s.
+    $display("phase 7: four queues, 64-byte frames, slow descriptor fetch");
+    begin
+      longint first_cycle;
+      longint last_cycle;
+      int frames_timed;
+      int delivered_before;
+      frames_timed = 200;
+      delivered_before = completions;
+      configure_queues();
+      hash_mask = 10'h003;
+      queue_offset = 10'd300;
+      desc_latency_min = 140;
+      desc_latency_max = 170;
+      most_requests = 0;
+      first_cycle = cycle;
+      for (int count = 0; count < frames_timed; count++) begin
+        build_frame(frame, id, 64, 2, $urandom, $urandom, 16'($urandom), 16'($urandom), 5, 16'h0);
+        offer(frame, 4'h0, id++, OUT_DELIVER);
+        while (cycle < first_cycle + 70 * (count + 1)) @(posedge clk);
+      end
+      last_cycle = cycle;
+      wait_idle(400000);
+      $display("phase 7: %0d frames in %0d cycles, %0d delivered, up to %0d requests in flight", frames_timed,
+               last_cycle - first_cycle, completions - delivered_before, most_requests);
+      check(completions - delivered_before == frames_timed, "phase 7: every frame delivered");
+      check(sum_drop_no_buffer == 0, "phase 7: no frame dropped for want of buffer space");
+      check(most_requests >= 3, "phase 7: three or more requests in flight");
+      desc_latency_min = 2;
+      desc_latency_max = 30;
+    end
+    check_accounting("phase 7");
+
     // Waiting frames of one queue share a request of up to four
     $display("largest descriptor request: %0d, short grants: %0d", peak_count, short_grants);
     check(peak_count >= 2, "waiting frames of one queue share a request");
-    check(short_grants > 0, "short grants asked for again");
+    check(short_grants > 0, "short grants drop the frames left over");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "receive engine test failed");

@@ -206,13 +206,24 @@ module tb_tx_engine;
     end
   end
 
-  // Descriptor fetch stand-in: dequeue up to the count, never across the ring end
-  int fetch_queue = -1;
-  int fetch_count = 0;
-  int fetch_first = 0;
+  // Descriptor fetch stand-in: dequeue up to the count at the request, across the ring end as the fetch
+  // unit does, and answer in request order after a random delay with a cycle between answers. One fetch
+  // in ten waits as long as a host read. The stand-in takes a fifth request if offered, so that the
+  // engine's own limit of four is tried.
+  localparam int FETCHES = 4;
+  typedef struct {
+    int         queue;
+    int         set;
+    int         count;
+    int         first;
+    int         due;
+    logic [3:0] status;
+  } fetch_job_t;
+  fetch_job_t fetch_jobs[$];
   int fetch_beat  = 0;
-  int fetch_due   = 0;
-  logic [3:0] fetch_status = ST_OK;
+  int fetch_gap   = 0;
+  int most_fetches = 0;
+  int set_conflicts_seen = 0;
   int link_down_descriptors = 0;
   int request_set = 0;
   logic fetch_req_seen = 1'b0;
@@ -222,41 +233,57 @@ module tb_tx_engine;
     fetch_req_seen  <= fetch_req_valid;
     if (fetch_req_valid && !fetch_req_seen)
       request_set = held_set;
-    fetch_req_ready <= rst_n && fetch_queue < 0 && $urandom_range(99) < 60;
+    fetch_req_ready <= rst_n && fetch_jobs.size() <= FETCHES && $urandom_range(99) < 60;
     if (fetch_req_valid && fetch_req_ready) begin
+      automatic fetch_job_t job;
       automatic int q = fetch_req_queue;
       automatic int available = PER_QUEUE - consumer[q];
-      automatic int to_end = RING_SIZE - consumer[q] % RING_SIZE;
-      fetch_queue  = q;
-      fetch_count  = fetch_req_count;
-      if (fetch_count > available) fetch_count = available;
-      if (fetch_count > to_end) fetch_count = to_end;
-      fetch_first  = consumer[q];
-      consumer[q] += fetch_count;
+      // A queue is fetched under one set at a time while an earlier fetch of it is in flight
+      foreach (fetch_jobs[j])
+        if (fetch_jobs[j].queue == q && fetch_jobs[j].set != request_set) begin
+          check(0, $sformatf("queue %0d fetched under set %0d while a fetch under set %0d is in flight", q, request_set,
+                             fetch_jobs[j].set));
+          set_conflicts_seen++;
+        end
+      job.queue = q;
+      job.set   = request_set;
+      job.count = fetch_req_count;
+      if (job.count > available) job.count = available;
+      job.first = consumer[q];
+      consumer[q] += job.count;
       grants_taken++;
-      for (int k = 0; k < fetch_count; k++)
-        frames[q][fetch_first + k].set = request_set;
-      fetch_beat   = 0;
-      fetch_due    = int'(cycle) + $urandom_range(40, 5);
-      fetch_status = ST_OK;
-      if (fetch_count > 0 && $urandom_range(99) < 3) begin
-        fetch_status = ST_LINK_DOWN;
-        for (int k = 0; k < fetch_count; k++)
-          frames[q][fetch_first + k].expect_status = ST_LINK_DOWN;
-        link_down_descriptors += fetch_count;
+      for (int k = 0; k < job.count; k++)
+        frames[q][job.first + k].set = request_set;
+      job.due    = int'(cycle) + ($urandom_range(9) == 0 ? $urandom_range(250, 150) : $urandom_range(40, 5));
+      job.status = ST_OK;
+      if (job.count > 0 && $urandom_range(99) < 3) begin
+        job.status = ST_LINK_DOWN;
+        for (int k = 0; k < job.count; k++)
+          frames[q][job.first + k].expect_status = ST_LINK_DOWN;
+        link_down_descriptors += job.count;
       end
+      fetch_jobs.push_back(job);
+      check(fetch_jobs.size() <= FETCHES, $sformatf("%0d fetches in flight", fetch_jobs.size()));
+      if (fetch_jobs.size() > most_fetches) most_fetches = fetch_jobs.size();
       fetch_req_ready <= 1'b0;
-    end else if (fetch_queue >= 0 && cycle >= fetch_due) begin
-      automatic int beats = fetch_count == 0 ? 1 : fetch_count;
+    end else if (fetch_gap > 0) begin
+      fetch_gap--;
+    end else if (fetch_jobs.size() > 0 && cycle >= fetch_jobs[0].due) begin
+      automatic fetch_job_t job = fetch_jobs[0];
+      automatic int beats = job.count == 0 ? 1 : job.count;
       fetch_ans_valid      <= 1'b1;
-      fetch_ans_status     <= fetch_status;
-      fetch_ans_count      <= 3'(fetch_count);
-      fetch_ans_index      <= 15'((fetch_first + fetch_beat) % RING_SIZE);
-      fetch_ans_target     <= 12'(100 + fetch_queue);
-      fetch_ans_descriptor <= fetch_count == 0 ? '0 : descriptor_of(fetch_queue, fetch_first + fetch_beat);
+      fetch_ans_status     <= job.status;
+      fetch_ans_count      <= 3'(job.count);
+      fetch_ans_index      <= 15'((job.first + fetch_beat) % RING_SIZE);
+      fetch_ans_target     <= 12'(100 + job.queue);
+      fetch_ans_descriptor <= job.count == 0 ? '0 : descriptor_of(job.queue, job.first + fetch_beat);
       fetch_ans_last       <= fetch_beat == beats - 1;
       fetch_beat++;
-      if (fetch_beat == beats) fetch_queue = -1;
+      if (fetch_beat == beats) begin
+        void'(fetch_jobs.pop_front());
+        fetch_beat = 0;
+        fetch_gap  = 1;
+      end
     end
   end
 
@@ -578,7 +605,9 @@ module tb_tx_engine;
              frames_sent, gated_returns, resends, gate_changes, grants_offered, grants_taken);
     $display("tb_tx_engine: %0d resends reached the MAC before their set opened, %0d waited at the head, %0d waits ran out",
              early_resends, resend_waits, wait_expired);
-    $display("tb_tx_engine: %0d descriptors failed at fetch, %0d frame reads failed", link_down_descriptors, dma_link_down);
+    check(most_fetches >= 3, $sformatf("at most %0d fetches in flight", most_fetches));
+    $display("tb_tx_engine: %0d descriptors failed at fetch, %0d frame reads failed, up to %0d fetches in flight",
+             link_down_descriptors, dma_link_down, most_fetches);
     $display("tb_tx_engine: %0d buffer reads for %0d lines sent to the MAC", buffer_reads, lines_expected);
     $display("tb_tx_engine: %0d cycles of requests held until taken", held_cycles);
     $display("%0d passed, %0d failed", passed, failed);
