@@ -184,7 +184,7 @@ Write channel
 
 The six write clients are served round-robin, one request at a time, with the same length and range checks as the read channel (``ST_BAD_LENGTH``). A valid request is cut into write packets with the same rule as reads: the first ends at a 64-byte host boundary at most 256 bytes away or at the end of the request, and later packets start on 64-byte boundaries and carry at most 256 bytes. Each packet is sent as ``ceil(length / 16)`` beats with the payload packed from byte 0, and ``wr_address`` and ``wr_length`` are valid on the first beat. The bytes after the payload in the last beat are zero, as the transaction layer requires.
 
-The write channel keeps its own round-robin grant. The grant is a register that names the first waiting client after the one last accepted, and it stays on that client while its request waits. An accept closes the channel for at least two cycles (accept and check), so the grant picked in the accept cycle, which still sees the old turn, is never taken. The shared arbiter of the buffer ports is not used here, because its grant moves to another waiting client in every cycle in which nothing is taken. With accepts an even number of cycles apart it passed over clients 1 and 4 for as long as the others kept requesting. In ``full_64`` with a trial of two descriptor fetches per engine, which is not part of the design, receive port 1 then carried 0.70 M frames/s and dropped 803 of its 2,400 frames while ports 0 and 5 took every frame. With one fetch per engine the ports are evenly served either way (0.997 to 0.999 M frames/s before the change and after it).
+The write channel keeps its own round-robin grant. The grant is a register that names the first waiting client after the one last accepted, and it stays on that client while its request waits. An accept closes the channel for at least two cycles (accept and check), so the grant picked in the accept cycle, which still sees the old turn, is never taken. The shared arbiter of the buffer ports is not used here, because its grant moves to another waiting client in every cycle in which nothing is taken. With accepts an even number of cycles apart it passed over clients 1 and 4 for as long as the others kept requesting. In ``full_64``, with four descriptor fetches in flight per engine, that grant left receive port 1 at 0.70 M frames/s while ports 0 and 5 took every frame. The register grant serves the six ports evenly (1.073 to 1.075 M frames/s each on ``94730cc``).
 
 The channel reads the receive buffer 16 bytes at a time at any offset and keeps up to 16 beats in a FIFO in LUT RAM, counting the beats still in the buffer pipeline against its depth, so ``wr_ready`` may stall for any time. The FIFO feeds the ``wr_*`` port register directly. The FIFO itself holds a beat that ``wr_ready`` refuses, so no skid entry is needed. The read pointer and the credit count select between values computed a cycle ahead, so ``wr_ready`` passes through at most two LUTs before a register. A packet is sent one beat per cycle. Each packet costs one extra cycle to size, and each request two more (accept and check).
 

@@ -110,28 +110,28 @@ Descriptors are kept in distributed RAM, one entry per frame slot of the frame t
 
 A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. A frame's descriptor must also arrive before the frame can be written, and in the worst pattern, where consecutive frames select different queues, every frame needs its own request. A request takes the assumed host read latency of 2 us, about 10 cycles in the queue manager and about 12 in the registers of the fetch unit and the engine, so 2.3 us. At 1 M frames/s a port then needs 2.3 requests in flight. Under load in ``full_64`` a descriptor read took 3.5 us, which needs 3.8. The engine and the fetch unit keep four, which covers round trips of up to 4 us at one frame per request. A frame then waits about 5 us from its end to its write done, which is five frames at that rate and well inside the 16 of the frame table. The same four requests let a queue at line rate ask for four descriptors while earlier answers are still on their way, which lifts the bound of four frames per round trip that one request in flight set.
 
-The figures below come from the top-level testbench with the host read latency of 140 to 160 host cycles. The two four-queue runs were made for this measurement (RX_HASH_MASK 3, random addresses and ports).
+The figures below come from the top-level cases on ``94730cc``, with the host read latency of 140 to 160 host cycles.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - One request in flight
-     - Four requests in flight
-   * - ``full_64``, PHYs at line rate, one queue per port, received frames/s per port
-     - 0.997 to 0.999 M
-     - 1.059 to 1.072 M
-   * - ``full_64``, frames dropped for want of buffer space, per port of 2,400
-     - 203 to 209
-     - 44 to 68
-   * - one port, four queues of 512 buffers, 200 frames of 64 bytes at 1 M frames/s
-     - 88 received, 0.42 M frames/s
-     - 200 received, 1.00 M frames/s
-   * - six ports both ways at line rate, four queues of 64 buffers a port, 30 frames of 512 bytes a port
-     - 11 of 180 dropped
-     - none dropped
+   * - Case
+     - Offered per port
+     - Received per port
+   * - ``full_64``, one queue per port, both directions loaded
+     - 1.09 M frames/s of 64 bytes
+     - 1.073 to 1.075 M frames/s, the rest dropped for want of buffer space
+   * - ``full_64_line_rate``, as ``full_64`` with the PHYs sending back to back
+     - 1.49 M frames/s of 64 bytes
+     - 0.84 M frames/s, below the specification's rate (listed in the README)
+   * - ``dr2_rx64_four_queues``, port 2 alone, four queues
+     - 200 frames of 64 bytes at 1 M frames/s
+     - all 200
+   * - ``dr2_rx512_four_queues``, four queues a port, both directions loaded
+     - 30 frames of 512 bytes at line rate
+     - all 30
 
-In ``full_64`` the link toward the host is busy in 96.5 % of its flit times, against 96.1 % with one request in flight, and the requests still carry four descriptors (14,110 descriptors in 3,534 requests over the six ports).
+In ``full_64`` the link toward the host is busy in 94.0 % of its flit times and the requests still carry four descriptors on average.
 
 Buffer occupancy at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -602,11 +602,11 @@ At 64 bytes a fetch takes about 280 cycles from the request to the last answer b
    * - Engine registers (grant take, request, beat, busy flag)
      - about 4
 
-The answer now takes two more cycles for the load of its context, and the read issue one more. With one fetch in flight and grants of four frames, this round trip held every port to four frames per 280 cycles, exactly the 70 cycles a frame of 1 M frames/s. With up to four fetches in flight the round trip no longer sets the rate, but more reads wait ahead of each one, and in ``full_64`` a descriptor read now takes 419 cycles on average from the DMA read port to its last beat and a frame read 411. A transmit port then holds about six frames being read and sent, which leaves room in the 16 entries for one or two fetches of four frames in flight. In ``full_64``, with the PHYs offering line rate, every port sends 1.006 to 1.008 M frames/s and receives 1.059 to 1.072 M frames/s, and the link toward the host is busy in 96.5 % of its flit times. Before the change the same case sent 1.012 to 1.013 M and received 0.997 to 0.999 M frames/s per port with the link 96.1 % busy. The transmit rate is lower while the link toward the host carries more receive frames, and this was not traced further.
+With up to four fetches in flight the round trip does not set the rate, but more reads wait ahead of each one, and in ``full_64`` a descriptor read takes 419 cycles on average from the DMA read port to its last beat and a frame read 411. A transmit port then holds about six frames being read and sent, which leaves room in the 16 entries for one or two fetches of four frames in flight. In ``full_64`` on ``94730cc`` every port sends 1.003 to 1.004 M frames/s and receives 1.073 to 1.075 M frames/s, and the link toward the host is busy in 94.0 % of its flit times.
 
-At 512 bytes and above every port sends one byte time per frame short of line rate (4,264 ns between frame starts at 512 bytes instead of 4,256, and 12,312 ns at 1,518 bytes instead of 12,304). The MAC transmitter keeps 13 idle bytes between frames: its GAP state runs 11 cycles (``count`` 4 to 14) and the REPORT and IDLE states take one cycle each. Ending GAP at ``count == 13`` in ``lnic_mac_tx`` gives the 12-byte gap. On a copy of the design with that one change added, ``full_512`` sent 234,962 frames/s on every port and passed. The MAC itself is not changed here.
+At 512 bytes and above every port sends at line rate. The MAC transmitter keeps 12 idle bytes between frames, and ``full_512`` and ``full_1518`` send 234,962 and 81,274 frames/s on every port.
 
-With one frame per grant and per queue, every frame needs its own fetch, and the fetches in flight set the rate, as derived under frames in flight. A case with 24 transmit queues per port in rings of 4, each queue posting one 64-byte frame with its own doorbell in two rounds and no receive load, sent 1.07 to 1.12 M frames/s per port. With one fetch in flight per engine the same run gave 0.59 to 0.60 M frames/s.
+With one frame per grant and per queue, every frame needs its own fetch, and the fetches in flight set the rate, as derived under frames in flight. In ``dr2_tx64_frame_per_queue`` (24 transmit queues per port in rings of 4, one 64-byte frame per queue and doorbell, two rounds, no receive load) every port sends 1.09 to 1.14 M frames/s on ``94730cc``.
 
 Verification
 ------------
