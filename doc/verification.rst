@@ -458,7 +458,7 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
 Cases
 ~~~~~
 
-The result column of the table below gives the run that added or last changed each case. The table after it gives every case run on commit ``f271710``, the commit whose netlist was routed for both grades, each with its own seed, three at a time with ``tb/run.sh``'s build.
+The result column of the table below gives the run that added or last changed each case. The table after it gives every case run on commit ``94730cc``, the commit whose netlist was routed for both grades, each with its own seed, ten at a time from one build of ``tb/Makefile``. A result in the first table that says a case fails is its run on the RTL before the mend that the case was written for.
 
 .. list-table::
    :header-rows: 1
@@ -609,10 +609,15 @@ The result column of the table below gives the run that added or last changed ea
      - DR20, DR22
      - pass, 720 checks
    * - ``full_64``
-     - 64-byte frames both ways on all six ports, the PHYs sending at line rate (1,488,095 frames/s per port)
+     - 64-byte frames both ways on all six ports, each PHY topped up every 64 host cycles (about 1.09 M frames/s offered per port)
      - at least 1,000,000 frames/s per port each way
      - DR2
-     - fails on receive: transmit 1,011,654 to 1,013,040 frames/s per port, receive 996,203 to 998,311 frames/s carried, 203 to 209 of 2,400 received frames per port dropped for want of buffer space
+     - pass on ``94730cc``: transmit 1,003,197 to 1,004,115 frames/s per port, receive 1,072,523 to 1,075,040 frames/s
+   * - ``full_64_line_rate``
+     - as ``full_64`` with ``rx_feed_cycles 8``, so the PHYs send back to back at line rate (1,488,095 frames/s per port)
+     - at least 1,000,000 frames/s per port each way
+     - DR2
+     - fails on ``94730cc``, listed miss: transmit 1.35 M frames/s per port, receive 0.84 M, link toward the host busy 94.0 %
    * - ``full_512``
      - 512-byte frames both ways at line rate on all six ports
      - 234,962 frames/s per port each way (line rate, clocks without offset)
@@ -764,9 +769,9 @@ The result column of the table below gives the run that added or last changed ea
      -
      - fails: the front end resends after the two warm restarts before its link down. After the link down its status is warm and flips the epoch, but it sends none of the 32 packets it owes and trains again 0.8 us after its status, at every later exchange too, so no frame completes before the time limit
 
-The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. On ``f271710`` the figures were 96.1 and 83.5 % in ``full_64``, 87.0 and 86.0 % in ``full_512``, 84.1 and 84.0 % in ``full_mixed`` and 82.5 and 83.2 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
+The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. On ``94730cc`` the figures were 94.0 and 96.8 % in ``full_64``, 86.7 and 85.8 % in ``full_512``, 83.4 and 83.6 % in ``full_mixed`` and 82.3 and 83.0 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
 
-.. list-table:: Top-level cases on f271710
+.. list-table:: Top-level cases on 94730cc
    :header-rows: 1
 
    * - Case
@@ -774,207 +779,243 @@ The run prints the link use toward and from the host while traffic runs, counted
      - Checks failed
      - Result
    * - ``arm_order``
-     - 11,950
+     - 11,432
      - 0
      - pass
    * - ``cex_epoch_wrap``
-     - 457
+     - 486
      - 0
      - pass
    * - ``cex_held_acks``
-     - 1,168
+     - 1,147
      - 0
      - pass
    * - ``cex_unsent_read``
-     - 1,106
+     - 1,183
      - 0
      - pass
    * - ``cex_warm_renumber``
-     - 1,086
+     - 1,019
      - 0
      - pass
    * - ``ci_short``
-     - 1,194
+     - 1,199
+     - 0
+     - pass
+   * - ``cold_late_writes``
+     - 126
      - 0
      - pass
    * - ``cold_restart``
-     - 740
+     - 725
      - 0
      - pass
    * - ``dr11_reset_mid_traffic``
-     - 712
+     - 726
      - 0
      - pass
    * - ``dr16_header_flips``
-     - 856
+     - 863
      - 0
      - pass
    * - ``dr16_repair_bound_planted``
-     - 20
+     - 5
      - 0
      - pass
    * - ``dr17_outage_under_load``
-     - 4,076
+     - 4,078
      - 0
      - pass
    * - ``dr19_both_clocks``
-     - 574
+     - 583
      - 0
      - pass
    * - ``dr1_qm_pairs``
-     - 37,816
+     - 38,605
      - 0
      - pass
    * - ``dr21_rx_timestamps``
-     - 1,129
-     - 0
-     - pass
-   * - ``dr21_timestamp_planted``
-     - 10
-     - 0
-     - pass (run after f271710 with the testbench change that adds the skew)
-   * - ``dr23_gates_planted``
-     - 208
-     - 0
-     - pass
-   * - ``dr23_lock_loss_gates``
-     - 882
-     - 0
-     - pass
-   * - ``dr24_out_of_range``
-     - 658
-     - 0
-     - pass
-   * - ``dr25_counters_across_resets``
-     - 674
-     - 0
-     - pass
-   * - ``dr3_doorbell_after_drain``
-     - 4,064
-     - 0
-     - pass
-   * - ``dr4_arm_race``
-     - 8,304
-     - 0
-     - pass
-   * - ``dr6_ring_end``
-     - 2,659
-     - 0
-     - pass
-   * - ``dr7_ring_full``
-     - 654
-     - 0
-     - pass
-   * - ``dr8_progress_planted``
-     - 1,330
-     - 0
-     - pass
-   * - ``dr8_stalled_consumers``
-     - 5,603
-     - 3
-     - fails, listed miss
-   * - ``dr9_reconfigure``
-     - 923
-     - 0
-     - pass
-   * - ``event_order_faults``
-     - 1,374
-     - 0
-     - pass
-   * - ``full_1518``
-     - 9,760
-     - 0
-     - pass
-   * - ``full_512``
-     - 14,560
-     - 0
-     - pass
-   * - ``full_64``
-     - 56,581
-     - 1
-     - fails, listed miss
-   * - ``full_mixed``
-     - 7,360
-     - 0
-     - pass
-   * - ``link_down``
-     - 578
-     - 0
-     - pass
-   * - ``link_errors``
-     - 825
-     - 0
-     - pass
-   * - ``parked_order``
-     - 1,266
-     - 0
-     - pass
-   * - ``phy_drift``
-     - 1,122
-     - 0
-     - pass
-   * - ``quiesce_order``
-     - 939
-     - 0
-     - pass
-   * - ``quiesce_parked``
      - 1,125
      - 0
      - pass
+   * - ``dr21_timestamp_planted``
+     - 9
+     - 0
+     - pass
+   * - ``dr23_gates_planted``
+     - 207
+     - 0
+     - pass
+   * - ``dr23_lock_loss_gates``
+     - 884
+     - 0
+     - pass
+   * - ``dr24_out_of_range``
+     - 648
+     - 0
+     - pass
+   * - ``dr25_counters_across_resets``
+     - 678
+     - 0
+     - pass
+   * - ``dr2_rx512_four_queues``
+     - 934
+     - 0
+     - pass
+   * - ``dr2_rx64_four_queues``
+     - 541
+     - 0
+     - pass
+   * - ``dr2_tx64_frame_per_queue``
+     - 1,420
+     - 0
+     - pass
+   * - ``dr3_doorbell_after_drain``
+     - 3,815
+     - 0
+     - pass
+   * - ``dr4_arm_race``
+     - 8,000
+     - 0
+     - pass
+   * - ``dr6_ring_end``
+     - 2,613
+     - 0
+     - pass
+   * - ``dr7_ring_full``
+     - 649
+     - 0
+     - pass
+   * - ``dr8_progress_planted``
+     - 1,253
+     - 0
+     - pass
+   * - ``dr8_stalled_consumers``
+     - 5,053
+     - 0
+     - pass
+   * - ``dr9_reconfigure``
+     - 963
+     - 0
+     - pass
+   * - ``event_order_faults``
+     - 1,378
+     - 0
+     - pass
+   * - ``full_1518``
+     - 9,761
+     - 0
+     - pass
+   * - ``full_512``
+     - 14,561
+     - 0
+     - pass
+   * - ``full_64``
+     - 57,567
+     - 0
+     - pass
+   * - ``full_64_line_rate``
+     - 51,862
+     - 1
+     - fails, listed miss
+   * - ``full_mixed``
+     - 7,361
+     - 0
+     - pass
+   * - ``link_down``
+     - 588
+     - 0
+     - pass
+   * - ``link_down_after_retrains``
+     - 362
+     - 0
+     - pass
+   * - ``link_errors``
+     - 824
+     - 0
+     - pass
+   * - ``link_short_completion``
+     - 199
+     - 0
+     - pass
+   * - ``link_write_padding``
+     - 84
+     - 0
+     - pass
+   * - ``parked_order``
+     - 1,267
+     - 0
+     - pass
+   * - ``phy_drift``
+     - 1,120
+     - 0
+     - pass
+   * - ``quiesce_order``
+     - 1,249
+     - 0
+     - pass
+   * - ``quiesce_parked``
+     - 1,128
+     - 0
+     - pass
    * - ``ram_collision_planted``
-     - 21
+     - 3
      - 0
      - pass
    * - ``ram_collision_planted_cpl``
-     - 28
+     - 33
      - 0
      - pass
    * - ``reset_eth_rx``
-     - 786
+     - 776
      - 0
      - pass
    * - ``reset_eth_tx``
-     - 2,995
+     - 3,030
      - 0
      - pass
    * - ``reset_eth_tx_5us``
-     - 2,900
+     - 2,933
      - 0
      - pass
    * - ``reset_link_pll``
-     - 706
+     - 698
      - 0
      - pass
    * - ``reset_link_tx``
-     - 1,129
+     - 1,116
      - 0
      - pass
    * - ``retrain``
-     - 548
+     - 540
      - 0
      - pass
    * - ``rx_clock_stop``
-     - 551
+     - 550
+     - 0
+     - pass
+   * - ``rx_stamps_overload``
+     - 6,985
      - 0
      - pass
    * - ``slot_close_pins``
-     - 433
+     - 434
      - 0
      - pass
    * - ``slot_close_planted``
-     - 32
+     - 40
      - 0
      - pass
    * - ``smoke``
-     - 310
+     - 308
      - 0
      - pass
    * - ``stalls``
-     - 1,040
+     - 1,046
      - 0
      - pass
    * - ``warm_replay_once``
-     - 989
+     - 917
      - 0
      - pass
 
