@@ -26,7 +26,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - Small transactions travel as 8-byte records several to a packet, transmit completions are 8 bytes, completions are coalesced per queue with an idle-link flush.
      - full-length Verilator runs at 64 bytes, batched and worst pattern, counting flits and frames, and the cases dr2_tx64_frame_per_queue, dr2_rx64_four_queues and dr2_rx512_four_queues with frames that change queue
-     - full_64 fails (listed): 0.991 to 0.993 M frames/s transmit and 0.985 to 0.989 M receive per port. The three dr2 cases fail (listed): 0.60 to 0.61 M frames/s transmit with one frame per queue, 95 of 200 received 64-byte frames and 169 of 180 received 512-byte frames delivered over four queues
+     - on 94730cc full_64 and the three dr2 cases pass (1.09 to 1.14 M frames/s transmit with one frame per queue, every frame delivered over four queues). full_64_line_rate fails (listed): with the PHYs at line rate receive carries 0.84 M frames/s per port
    * - DR3
      - The clear of a draining dequeue reaches the scheduler after the set of a doorbell issued two cycles later, and the queue is never served.
      - serious
@@ -62,7 +62,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - A full completion or event queue is marked overflowed and its entry dropped and counted. Frames for an empty, disabled or poisoned receive queue are dropped and counted.
      - one stalled consumer while every other queue is checked for progress (dr8_stalled_consumers)
-     - unit tests pass, dr8_stalled_consumers fails
+     - unit tests and dr8_stalled_consumers pass on 94730cc
    * - DR9
      - A transmit queue is reconfigured while a port holds its old descriptors, whose commits move the new consumer.
      - serious
@@ -140,7 +140,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - The start-of-frame event and the frame's status share a sequence number. The 8 ns uncertainty is specified.
      - runts plus a reset; a PHY at 200 ppm with timestamps against exact arrival times (dr21_rx_timestamps)
-     - unit test and dr21_rx_timestamps pass
+     - unit test, dr21_rx_timestamps and rx_stamps_overload pass
    * - DR22
      - A stale bridge answer completes the next access with the wrong value, and timeouts hold up doorbells.
      - medium
