@@ -1084,20 +1084,18 @@ Unit tests
 Release checks
 --------------
 
-Three stages of the release flow judge the testbench itself: line coverage of the RTL, the ``smoke`` case on the synthesized netlist, and a four-state run in Icarus. The chapter Release flow describes how each runs. Each was run alone on the whole design, on a shared machine with at most three build jobs and three simulations at a time, with the commands below.
+Three stages of the release flow judge the testbench itself: line coverage of the RTL, the ``smoke`` case on the synthesized netlist, and a four-state run in Icarus. The chapter Release flow describes how each runs. On the RTL of ``94730cc`` each was run through the release script on a machine that was also routing twelve layouts, with the commands below.
 
 .. code-block:: sh
 
-   JOBS=1 SIMS=2 bash flow/coverage.sh full_64 full_512 full_mixed full_1518 arm_order ...
+   JOBS=3 bash flow/release.sh --only coverage,four_state
    bash flow/synth.sh
-   JOBS=3 GATE_TIMEOUT=3600 bash flow/gate_sim.sh
-   GATE_BUILD=build/gate_split JOBS=2 GATE_TIMEOUT=3600 bash flow/gate_sim.sh
-   bash flow/four_state.sh
+   JOBS=2 bash flow/release.sh --only gate
 
 Coverage
 ~~~~~~~~
 
-The coverage run took every one of the 50 cases in ``tests/cases`` that has a ``name`` line, the four ``full_*`` cases included. The build took 131 s on one job and the runs 821 s, two at a time. The merged data covers 5,741 of 5,973 line points (96.1 %), so the 90 % target is met. The 46 cases without the ``full_*`` ones give the same 5,741 points, so the full-length runs reach no line of their own.
+The coverage run on ``de380cd`` (the RTL of ``94730cc``) took the 55 cases in ``tests/cases`` that have a ``name`` line and are not ``full_*`` runs, three at a time, through ``flow/release.sh --only coverage``. Every case passed, and the runs took 646 s. The merged data covers 6,014 of 6,227 line points (96.6 %), so the 90 % target is met and the stage passes.
 
 .. list-table::
    :header-rows: 1
@@ -1108,48 +1106,46 @@ The coverage run took every one of the 50 cases in ``tests/cases`` that has a ``
      - Percent
    * - ``rtl/common``
      - 215
-     - 207
-     - 96.3
+     - 210
+     - 97.7
    * - ``rtl/dma``
-     - 476
-     - 469
-     - 98.5
-   * - ``rtl/engine``
-     - 1,665
-     - 1,641
+     - 495
+     - 488
      - 98.6
+   * - ``rtl/engine``
+     - 1,858
+     - 1,839
+     - 99.0
    * - ``rtl/link``
-     - 1,540
-     - 1,480
-     - 96.1
+     - 1,563
+     - 1,509
+     - 96.5
    * - ``rtl/mac``
-     - 625
-     - 575
-     - 92.0
+     - 632
+     - 585
+     - 92.6
    * - ``rtl/ptp``
      - 314
      - 310
      - 98.7
    * - ``rtl/qm``
-     - 475
-     - 437
-     - 92.0
+     - 477
+     - 441
+     - 92.5
    * - ``rtl/sched``
      - 199
      - 199
      - 100.0
    * - ``rtl/top``
-     - 464
-     - 423
-     - 91.2
+     - 474
+     - 433
+     - 91.4
    * - total
-     - 5,973
-     - 5,741
-     - 96.1
+     - 6,227
+     - 6,014
+     - 96.6
 
-The stage still fails, because two cases fail and the script counts the lines of a failing run as no evidence. ``full_64`` misses its receive rate (997,347 to 999,321 frames/s against 1,000,000) and ``dr8_stalled_consumers`` loses 10 frames of port 4, both as in the case table above. Their lines are in the merged figure, but the 48 passing cases alone also reach 5,741 points (96.1 %).
-
-The largest blocks that no case reaches are listed below, from ``build/coverage/summary.txt``.
+The largest blocks that no case reached in the earlier run on ``f271710`` are listed below, from its ``build/coverage/summary.txt``. They were not read again on this run.
 
 .. list-table::
    :header-rows: 1
@@ -1223,7 +1219,7 @@ Without the split one group held functions of up to 24,403 lines and alone kept 
 Four-state run
 ~~~~~~~~~~~~~~
 
-``flow/four_state.sh`` passes with 48 checks: the 47 signals (every top-level output and the listed resets, locks, link state and handshakes) hold no x or z at any sample from 6 to 10 us, and the core reset, link PLL lock and Ethernet PLL lock are as required when the window opens. Yosys wrote 210,495 lines of plain Verilog in about 5 s, Icarus compiled them in 132 s, and the run took 6 s. A second run gave the same result. With ``FORCE_UNKNOWN_OUTPUT`` defined the same run fails on ``phy_reset_n`` (47 passed, 1 failed), as the self-test expects.
+``flow/four_state.sh`` passes with 48 checks: the 47 signals (every top-level output and the listed resets, locks, link state and handshakes) hold no x or z at any sample from 6 to 10 us, and the core reset, link PLL lock and Ethernet PLL lock are as required when the window opens. On ``94730cc`` Yosys wrote 221,415 lines of plain Verilog, Icarus compiled them in 139 s, and the run took 8 s. With ``FORCE_UNKNOWN_OUTPUT`` defined the same run fails on ``phy_reset_n`` (47 passed, 1 failed), as the self-test expects.
 
 What was not run
 ~~~~~~~~~~~~~~~~
