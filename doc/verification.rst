@@ -1186,9 +1186,9 @@ No case issues an MDIO command, so ``lnic_mdio.sv`` hits only 27 of its 57 point
 Gate-level smoke test
 ~~~~~~~~~~~~~~~~~~~~~
 
-``flow/synth.sh`` took 378 s and gave 191 ``DP16KD``, 47,477 ``LUT4``, 46,415 ``TRELLIS_FF`` and 3,945 ``CCU2C``. ``flow/ebr_outreg.py`` then moved 627 flip-flops into the output registers of 32 read ports, which leaves 45,788 flip-flops in the netlist. The block RAMs use widths 1, 9, 18 and 36 and one 9-to-18 mixed width, all with ``RESETMODE`` ``ASYNC``, and 25 of the 36-bit RAMs and 7 narrower read ports use ``OUTREG``. ``sim/ecp5/DP16KD.v`` models them, and the ``ebr`` unit suite compares it with small RTL RAMs (chapter Release flow, Block RAM model).
+On ``94730cc`` ``flow/synth.sh`` took 483 s and gave 193 ``DP16KD``, 48,761 ``LUT4``, 47,235 ``TRELLIS_FF`` and 4,069 ``CCU2C``. ``flow/ebr_outreg.py`` then moved 703 flip-flops into the output registers of 35 read ports, and ``flow/ebr_hold.py`` added 841 buffers, whose nets Yosys reads back as they are. ``sim/ecp5/DP16KD.v`` models the block RAMs, and the ``ebr`` unit suite compares it with small RTL RAMs (chapter Release flow, Block RAM model).
 
-``smoke`` passes on the netlist with 310 checks and no failure, the same count as on the RTL. It ran 408 us of simulated time in 43 to 45 s, about 9 us per wall second, a third of the RTL's speed. The script builds in about 14 minutes, as below.
+``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. The build methods that were tried on an earlier netlist are below.
 
 .. list-table::
    :header-rows: 1
