@@ -1224,7 +1224,7 @@ Four-state run
 What was not run
 ~~~~~~~~~~~~~~~~
 
-The runs above were made in a working tree, not from a clean checkout, and by the stage scripts alone, not through ``flow/release.sh``. The self-tests of the release checks, ``tests/release/run.sh`` without ``--quick``, passed all 16. No netlist with a planted fault was simulated at gate level. The planted output register of the ``ebr`` suite is the check that the comparison catches a wrong block RAM netlist.
+The runs above were made through ``flow/release.sh --only`` in a working tree, not from a fresh checkout, so they are not a release. The self-tests of the release checks, ``tests/release/run.sh`` without ``--quick``, were not run again on ``94730cc``. No netlist with a planted fault was simulated at gate level. The planted output register of the ``ebr`` suite is the check that the comparison catches a wrong block RAM netlist.
 
 Limits
 ------
