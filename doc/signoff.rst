@@ -261,6 +261,137 @@ Each unit is placed and routed alone with ``flow/ooc.sh UNIT GRADE SEED`` at a t
      - 396.04
      - 316.36
 
+The same sweep on seed 1 only, ``flow/ooc_sweep.sh 7 1`` on the RTL of ``94730cc``, gives the figures below. Every core unit reaches 93.4 MHz, the receive engine with the least in hand, and the MAC's eth_tx side again misses.
+
+.. list-table:: Out of context at grade 7 on 94730cc, seed 1, MHz
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Reached
+     - Target
+     - Verdict
+   * - ``lnic_host_link``
+     - clk
+     - 96.79
+     - 93.41
+     - met
+   * - ``lnic_link_phy``
+     - clk
+     - 175.56
+     - 93.41
+     - met
+   * - ``lnic_link_phy``
+     - link_rx_clk
+     - 224.92
+     - 186.71
+     - met
+   * - ``lnic_link_phy``
+     - link_tx_clk
+     - 288.10
+     - 186.71
+     - met
+   * - ``lnic_regs``
+     - clk
+     - 111.69
+     - 93.41
+     - met
+   * - ``lnic_qm_block``
+     - clk
+     - 96.36
+     - 93.41
+     - met
+   * - ``lnic_desc_fetch``
+     - clk
+     - 103.04
+     - 93.41
+     - met
+   * - ``lnic_dma``
+     - clk
+     - 96.04
+     - 93.41
+     - met
+   * - ``lnic_cpl_writer``
+     - clk
+     - 105.94
+     - 93.41
+     - met
+   * - ``lnic_event_writer``
+     - clk
+     - 138.85
+     - 93.41
+     - met
+   * - ``lnic_scheduler``
+     - clk
+     - 109.91
+     - 93.41
+     - met
+   * - ``lnic_tx_engine``
+     - clk
+     - 108.20
+     - 93.41
+     - met
+   * - ``lnic_rx_engine``
+     - clk
+     - 95.87
+     - 93.41
+     - met
+   * - ``lnic_rgmii_mac``
+     - clk
+     - 97.43
+     - 93.41
+     - met
+   * - ``lnic_rgmii_mac``
+     - eth_rx_clk
+     - 178.92
+     - 166.72
+     - met
+   * - ``lnic_rgmii_mac``
+     - eth_tx_clk
+     - 161.29
+     - 166.72
+     - missed
+   * - ``lnic_mac_counter_bank``
+     - clk
+     - 109.77
+     - 93.41
+     - met
+   * - ``lnic_group_regs``
+     - clk
+     - 308.83
+     - 93.41
+     - met
+   * - ``lnic_mdio``
+     - clk
+     - 243.55
+     - 93.41
+     - met
+   * - ``lnic_ptp_clock``
+     - clk
+     - 200.28
+     - 166.72
+     - met
+   * - ``lnic_time_slots``
+     - clk
+     - 205.00
+     - 166.72
+     - met
+   * - ``lnic_time_slots``
+     - core_clk
+     - 904.98
+     - 93.41
+     - met
+   * - ``lnic_reg_bridge``
+     - clk
+     - 196.43
+     - 93.41
+     - met
+   * - ``lnic_reg_bridge``
+     - far_clk
+     - 354.86
+     - 166.72
+     - met
+
 Block RAM output registers
 --------------------------
 
