@@ -116,7 +116,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - medium
      - Schedulers and descriptor fetch issue nothing while the link is down. Errored descriptors complete by ring index.
      - 1 ms outage under load
-     - open
+     - dr17_outage_under_load passes
    * - DR18
      - After a clock loss the two transmit banks restart their gearboxes 2 UI apart.
      - medium
@@ -128,7 +128,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - medium
      - The link_tx reset is a pulse. The transmitter and its clock run and send training whenever the link is not active.
      - both clocks stopped at once
-     - open
+     - dr19_both_clocks passes
    * - DR20
      - A receive clock stop mid-frame joins the partial frame to the next one, which goes to the host with good status.
      - serious
@@ -158,13 +158,13 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - Each is checked and completes or drops with an error status.
      - boundary values of each (dr24_out_of_range)
-     - unit tests pass, top-level case open
+     - unit tests and dr24_out_of_range pass
    * - DR25
      - Counters are cleared with their clock domain, and 64-bit values tear between 32-bit reads.
      - low
      - Counters live in the core. Wide values are latched when the low word is read.
      - counter reads across a domain reset
-     - open
+     - dr25_counters_across_resets passes
    * - DR26
      - One shared PHY reset pin resets all six PHYs.
      - low
@@ -188,7 +188,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - Every Gray-coded bus also has its spread of routed delays held below one source period, with margin, checked from the routed design.
      - routed crossing check on every Gray bus: all 64 buses within their bounds on the four grade-7 routes of 8742164 and the three routes of ab69ff0 (grade 7 seeds 1 and 3, grade 8 seed 3)
-     - check written, not yet run on the routed design
+     - every Gray bus within its bound on the routes named in the test column
    * - R2-4
      - A later grant's frame of the same queue passed a parked frame when the set reopened before it reached the gate.
      - serious
