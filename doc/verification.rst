@@ -240,6 +240,10 @@ Transmit descriptors with a length outside 14 to 1,518 bytes are expected to com
 
 With ``cold_watch_us`` the host bridge marks the moment the link is active again after a cold restart. From then on, while the driver watches, every memory write, every record write and every interrupt other than the error interrupt fails the run, because the driver has posted nothing new and every queue was disabled. The failure names the ring slot that the write hit and decodes its entry. The driver rewrites its queues with the whole-entry rewrite only after the watch. After the watch a completion with ``ST_CANCELLED`` still fails, wherever it lands. The error interrupt is allowed, because the link-down pulse of the restart sets ERROR_STATUS bit4, and cancelled completions that meet a disabled queue set bit2. A watch of 65 us is longer than the slowest cold-restart sweep (58.5 us). A case with the key fails if no cold restart with queues in use was watched.
 
+Every cold restart is also timed through a tap in ``tb_top``. It reports the cycle in which the link layer takes a cold status (``cold_start``), the end of the queue-manager sweep that follows, the fall of ``restarting`` and the entry into ACTIVE, and every completion that a transmit or receive engine hands to the completion writer with ``ST_CANCELLED``. The run prints one line per cold status with the core cycles to ACTIVE, the same time in microseconds, the cycles to the end of the sweep and to the end of the restart work, the cancelled completions of each kind with the number of completion queues they target, and the completion entries that the managers refused meanwhile. A refused entry is counted from the answers of the transmit and receive completion managers as the ENQUEUE count asked less the count granted, so it covers disabled, poisoned and full queues alike. A completion with ``ST_CANCELLED`` handed over after ACTIVE fails the run in every case.
+
+With ``cold_active_limit_cycles`` each of these times is compared with the limit, the first start of the link included. With ``require_cancelled`` every cold restart after the traffic has started is judged at ACTIVE. With ``check_cold_drops`` the driver's reading of ``CPL_DROPS`` at each start that follows a restart with cancelled completions must equal the entries refused since the last core reset, and its rise across the restart must be at least the number cancelled. A case with any of the three keys fails if a cold status never reaches ACTIVE, if no cold restart during the traffic reaches ACTIVE, or, with ``check_cold_drops``, if no such start was judged.
+
 Stalled consumers
 ~~~~~~~~~~~~~~~~~
 
@@ -340,6 +344,14 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - 1 fails the run if the stamp of any delivered frame could not be judged
    * - ``cold_watch_us US``
      - after a cold restart of the host bridge, the driver enables its old completion and event queues with their pointers kept as soon as the link is active, and for US microseconds fails every host write and every interrupt other than the error interrupt (below)
+   * - ``own_completion_queues``
+     - 1 gives every transmit and receive queue a completion queue of its own. Queue i of port p completes into completion queue p * count + i of its kind, where count is the queues per port, and every completion queue of port p raises its events in event queue p.
+   * - ``cold_active_limit_cycles CYCLES``
+     - every cold status must reach ACTIVE within CYCLES core cycles (below)
+   * - ``require_cancelled COUNT``
+     - a cold restart during the traffic must hand at least COUNT completions with ``ST_CANCELLED`` to the completion writer before ACTIVE
+   * - ``check_cold_drops FLAG [SKEW]``
+     - 1 compares ``CPL_DROPS`` at every start that follows a cold restart with cancelled work against the completions that the completion managers refused (below). SKEW moves the expected count, to plant a fault.
    * - ``tx_special_lengths``
      - descriptor lengths (0 to 65,535) taken in turn by every ``tx_bad_length_every``-th descriptor in place of 13 and 1,519. A legal length gets a buffer of that length.
    * - ``tx_checksum_every``
@@ -508,6 +520,26 @@ The result column of the table below gives the run that added or last changed ea
      - nothing from before the reset reaches the host once the link is active: no memory or record write, no interrupt other than the error interrupt, and no ``ST_CANCELLED`` completion at any later time
      - DR14
      - fails, 127 checks and 10 failures: 15.2 to 16.0 us after the link became active, transmit ring indices 1 to 7 and receive ring indices 2 to 4 land with ``ST_CANCELLED``, with two events and interrupt vector 16. Transmit index 0 and receive index 1 reach their completion queues ahead of the enables and are dropped
+   * - ``cold_cancel_96_queues``
+     - 16 transmit queues a port (96 in all) and 8 receive queues a port (48), each completing into its own completion queue, one 1,518-byte frame on every transmit queue, host reads answered after about 20 us. The host bridge is reset 60 us into the traffic, reads are fast again 1 us later, and the driver watches the old queues for 150 us once the link is active before it sets up again
+     - the cold status reaches ACTIVE within 5,376 core cycles (76.8 us, the bound of Warm and cold restart in the link-layer chapter) with at least 96 cancelled completions handed to the completion writer, ``CPL_DROPS`` and ``ERROR_STATUS`` after the restart as the interface chapter states, nothing from before the reset reaches the host, and the traffic completes after the new set-up
+     - R3-4
+     - fails, 127 checks and 4 failures: the front end never leaves STATUS after the cold status, so the run reaches its time limit while the driver still watches. The sweep ends 4,101 cycles after the cold status, but every transmit and receive engine stays busy with its restart work. By the time limit 5 transmit and 26 receive completions (on 26 completion queues) had reached the writer with ``ST_CANCELLED``. Probes in a copy of the testbench showed the following during the wait. The transaction layer's two-entry read queue is full and sends nothing before the link is active. The DMA read port holds a third read behind it and takes no new request, so the transmit engine of port 0 waits with a frame read raised at the DMA engine, and its in-order flush stops there with 6 of its 16 entries in use. The receive engine of port 0 waits to send a descriptor request, which the fetch unit takes only on an active link. The link waits for both. No frame completed with ``ST_LINK_DOWN`` in the 254 us in which the link trained again after the reset
+   * - ``cold_active_limit_planted``
+     - as ``cold_late_writes`` with ``cold_active_limit_cycles`` 4,096
+     - the limit check fails
+     -
+     - pass, the check reported the first start of the link at 4,142 cycles
+   * - ``cold_cancel_count_planted``
+     - as ``cold_late_writes`` with ``require_cancelled`` 96
+     - the cancellation count fails
+     -
+     - pass, the check reported 11 cancelled completions on 2 completion queues
+   * - ``cold_drops_planted``
+     - as ``cold_late_writes`` with the expected ``CPL_DROPS`` moved by one
+     - the drop check fails
+     -
+     - pass, the check reported ``CPL_DROPS`` 11 against 12 expected
    * - ``phy_drift``
      - PHYs at +200 and -200 ppm, long frames
      - no frame lost or damaged across the clock offsets

@@ -112,6 +112,8 @@ class Testbench {
       bridge_.cold_reset();
       driver_->restart();
     };
+    monitor_.on_cold_active = [this](const ColdRestart &restart) { cold_active(restart); };
+    driver_->on_start_counts = [this](uint32_t drops, uint32_t before) { start_counts(drops, before); };
     bridge_.on_interrupt = [this](int vector) { driver_->interrupt(vector); };
     bridge_.on_active_after_cold = [this]() { driver_->cold_link_active(time_ps_); };
     bridge_.on_memory_write = [this](uint64_t address, const std::vector<uint8_t> &data, bool is_short) {
@@ -211,6 +213,9 @@ class Testbench {
   bool watch_front_end(Flit flit);
   void report_progress();
   void check_goals();
+  void cold_active(const ColdRestart &restart);
+  void start_counts(uint32_t drops, uint32_t before);
+  void check_cold_restarts();
 
   const Scenario &scenario_;
   VerilatedContext *context_;
@@ -275,6 +280,9 @@ class Testbench {
   uint32_t lane_state_ = 0;
   // Flits each way while traffic runs, and those that were neither idle nor skip
   uint64_t up_flits_ = 0, up_busy_ = 0, down_flits_ = 0, down_busy_ = 0, up_fillers_ = 0;
+  // Cold restarts during traffic that were timed and counted, and starts whose drops were judged
+  int restarts_timed_ = 0;
+  int cold_drops_judged_ = 0;
   double next_report_ = 50e6;
   std::chrono::steady_clock::time_point wall_start_ = std::chrono::steady_clock::now();
 #ifdef LNIC_TRACE
@@ -661,8 +669,97 @@ void Testbench::report_progress() {
   progress(text);
 }
 
+void Testbench::cold_active(const ColdRestart &restart) {
+  auto after = [&restart](uint64_t cycle) {
+    return cycle > restart.start ? static_cast<long long>(cycle - restart.start) : -1ll;
+  };
+  uint64_t cycles = restart.active - restart.start;
+  char text[400];
+  std::snprintf(text, sizeof text,
+                "cold status to ACTIVE in %llu core cycles (%.2f us): sweep over after %lld, restart work finished "
+                "after %lld, %d transmit and %d receive completions cancelled on %d completion queues, %d completion "
+                "entries refused",
+                static_cast<unsigned long long>(cycles), cycles * monitor_.core_period_ps / 1e6, after(restart.sweep_end),
+                after(restart.work_done), restart.tx_cancelled, restart.rx_cancelled, restart.distinct_queues(),
+                restart.refused);
+  progress(text);
+
+  if (scenario_.cold_active_limit_cycles > 0) {
+    if (cycles > static_cast<uint64_t>(scenario_.cold_active_limit_cycles)) {
+      std::snprintf(text, sizeof text, "cold status to ACTIVE took %llu core cycles, above the limit of %d",
+                    static_cast<unsigned long long>(cycles), scenario_.cold_active_limit_cycles);
+      checker_.fail(text);
+    } else {
+      checker_.pass("cold status to ACTIVE within the limit");
+    }
+  }
+
+  // Only a restart in the middle of the traffic has work to cancel
+  if (!faults_armed_) return;
+  restarts_timed_++;
+  if (scenario_.require_cancelled > 0) {
+    int cancelled = restart.tx_cancelled + restart.rx_cancelled;
+    if (cancelled < scenario_.require_cancelled) {
+      std::snprintf(text, sizeof text,
+                    "only %d cancelled completions on %d completion queues reached the writer at the cold restart, %d asked",
+                    cancelled, restart.distinct_queues(), scenario_.require_cancelled);
+      checker_.fail(text);
+    } else {
+      checker_.pass("cancelled completions at the cold restart");
+    }
+  }
+}
+
+void Testbench::start_counts(uint32_t drops, uint32_t before) {
+  if (!scenario_.check_cold_drops || monitor_.cold_restarts().empty()) return;
+  const ColdRestart &restart = monitor_.cold_restarts().back();
+  int cancelled = restart.tx_cancelled + restart.rx_cancelled;
+  long long expected = monitor_.completions_refused() + scenario_.cold_drops_skew;
+  char text[240];
+  std::snprintf(text, sizeof text,
+                "CPL_DROPS %u at the start, %u at the start before, %d completions cancelled by the last cold restart",
+                drops, before, cancelled);
+  progress(text);
+
+  // A start with nothing cancelled before it shows nothing about the restart
+  if (cancelled == 0) return;
+  cold_drops_judged_++;
+  if (static_cast<long long>(drops) != expected) {
+    std::snprintf(text, sizeof text, "CPL_DROPS %u at the start, %lld expected from the completions the managers refused",
+                  drops, expected);
+    checker_.fail(text);
+  } else if (drops < before || static_cast<int64_t>(drops - before) < cancelled) {
+    std::snprintf(text, sizeof text, "CPL_DROPS rose by %lld across the cold restart, below its %d cancelled completions",
+                  static_cast<long long>(drops) - before, cancelled);
+    checker_.fail(text);
+  } else {
+    checker_.pass("completion drops after a cold restart");
+  }
+}
+
+void Testbench::check_cold_restarts() {
+  bool asked = scenario_.cold_active_limit_cycles > 0 || scenario_.require_cancelled > 0 || scenario_.check_cold_drops;
+  if (!asked) return;
+  for (const ColdRestart &restart : monitor_.cold_restarts()) {
+    if (restart.reached_active) continue;
+    char text[300];
+    long long sweep = restart.sweep_end > restart.start ? static_cast<long long>(restart.sweep_end - restart.start) : -1;
+    std::snprintf(text, sizeof text,
+                  "cold status at core cycle %llu never reached ACTIVE (sweep over after %lld cycles, %d transmit and "
+                  "%d receive completions cancelled on %d completion queues by then)",
+                  static_cast<unsigned long long>(restart.start), sweep, restart.tx_cancelled, restart.rx_cancelled,
+                  restart.distinct_queues());
+    checker_.fail(text);
+  }
+  if (!monitor_.taps_seen()) checker_.fail("cold restart checks need the taps of the RTL build");
+  if (restarts_timed_ == 0) checker_.fail("no cold restart in the middle of the traffic reached ACTIVE");
+  if (scenario_.check_cold_drops && cold_drops_judged_ == 0)
+    checker_.fail("no start after a cold restart with cancelled completions read CPL_DROPS");
+}
+
 void Testbench::check_goals() {
   static const char *managers[5] = {"txq", "rxq", "txcq", "rxcq", "eq"};
+  check_cold_restarts();
 
   // Pairs on one queue by idle cycles between them, whatever the case demands
   for (int m = 0; m < 5; m++) {
@@ -1021,7 +1118,7 @@ int Testbench::run() {
 
 // Taps of tb_top, declared here because the gate-level build imports none of them
 extern "C" {
-void tb_qm_issue(int manager, int queue, int op, int value, long long cycle);
+void tb_qm_issue(int manager, int queue, int op, int value, int count, long long cycle);
 void tb_qm_answer(int manager, int queue, int op, int status, int count, int pointer, int raise_event, int producer,
                   int consumer, long long cycle);
 void tb_bridge(int answer, int status, long long cycle);
@@ -1029,6 +1126,11 @@ void tb_domain_reset(int domain, int level, long long cycle);
 void tb_ram_collision(int ram, int address, long long cycle);
 void tb_gates(long long open_sets);
 void tb_ptp_time(long long time_ns, int valid);
+void tb_restart(int kind, int value, long long cycle);
+}
+
+void tb_restart(int kind, int value, long long cycle) {
+  if (active_monitor) active_monitor->restart_step(kind, value, static_cast<uint64_t>(cycle));
 }
 
 void tb_ptp_time(long long time_ns, int valid) {
@@ -1047,8 +1149,9 @@ void tb_gates(long long open_sets) {
   if (active_checker) active_checker->gates_changed(static_cast<uint64_t>(open_sets));
 }
 
-void tb_qm_issue(int manager, int queue, int op, int value, long long cycle) {
-  if (active_monitor) active_monitor->issue(manager, queue, op, static_cast<uint32_t>(value), static_cast<uint64_t>(cycle));
+void tb_qm_issue(int manager, int queue, int op, int value, int count, long long cycle) {
+  if (active_monitor)
+    active_monitor->issue(manager, queue, op, static_cast<uint32_t>(value), count, static_cast<uint64_t>(cycle));
 }
 
 void tb_qm_answer(int manager, int queue, int op, int status, int count, int pointer, int raise_event, int producer,

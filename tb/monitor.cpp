@@ -32,7 +32,7 @@ std::string domain_name(int domain) {
   return "eth_rx" + std::to_string(domain - DOMAIN_ETH_RX);
 }
 
-void QmMonitor::issue(int manager, int queue, int op, uint32_t value, uint64_t cycle) {
+void QmMonitor::issue(int manager, int queue, int op, uint32_t value, int count, uint64_t cycle) {
   if (core_in_reset_) {
     requests_in_reset_++;
     if (on_error) on_error(std::string("queue manager took a request during the core reset"));
@@ -56,7 +56,7 @@ void QmMonitor::issue(int manager, int queue, int op, uint32_t value, uint64_t c
   entry.have_last = true;
   entry.last_op = op;
   entry.last_cycle = cycle;
-  entry.in_flight.push_back(Taken{op, value, cycle});
+  entry.in_flight.push_back(Taken{op, value, count, cycle});
 
 }
 
@@ -104,6 +104,56 @@ void QmMonitor::answer(int manager, int queue, int op, int status, int count, in
     entry.have_commit = true;
     entry.commit_cycle = taken.cycle;
   }
+
+  // Count the completion entries that CPL_DROPS must show
+  if ((manager == 2 || manager == 3) && op == QOP_ENQUEUE && taken.count > count) {
+    completions_refused_ += taken.count - count;
+    if (!cold_restarts_.empty() && !cold_restarts_.back().reached_active)
+      cold_restarts_.back().refused += taken.count - count;
+  }
+}
+
+void QmMonitor::restart_step(int kind, int value, uint64_t cycle) {
+  if (kind == 0) {
+    ColdRestart restart;
+    restart.start = cycle;
+    cold_restarts_.push_back(restart);
+    return;
+  }
+  if (cold_restarts_.empty()) {
+    if (kind >= 4 && on_error) on_error("completion with ST_CANCELLED before any cold restart");
+    return;
+  }
+  ColdRestart &restart = cold_restarts_.back();
+  switch (kind) {
+    case 1: restart.sweep_end = cycle; break;
+    case 2: restart.work_done = cycle; break;
+    case 3:
+      if (restart.reached_active) break;
+      restart.reached_active = true;
+      restart.active = cycle;
+      if (on_cold_active) on_cold_active(restart);
+      break;
+    case 4:
+    case 5: {
+      if (restart.reached_active) {
+        char text[160];
+        std::snprintf(text, sizeof text, "%s completion for queue %d with ST_CANCELLED %llu core cycles after ACTIVE",
+                      kind == 4 ? "transmit" : "receive", value,
+                      static_cast<unsigned long long>(cycle - restart.active));
+        if (on_error) on_error(text);
+        break;
+      }
+      if (kind == 4) {
+        restart.tx_cancelled++;
+        restart.tx_targets.insert(value);
+      } else {
+        restart.rx_cancelled++;
+        restart.rx_targets.insert(value);
+      }
+      break;
+    }
+  }
 }
 
 void QmMonitor::domain_reset(int domain, bool level, uint64_t time_ps, uint64_t cycle) {
@@ -125,6 +175,7 @@ void QmMonitor::domain_reset(int domain, bool level, uint64_t time_ps, uint64_t 
     core_in_reset_ = !level;
     if (!level) {
       for (auto &manager : queues_) manager.clear();
+      completions_refused_ = 0;
     } else {
       waiting_first_ = true;
       reset_release_cycle_ = cycle;

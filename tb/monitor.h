@@ -6,6 +6,7 @@
 #include <deque>
 #include <functional>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -34,6 +35,22 @@ int qm_op_from_name(const std::string &name);  // -1 for "any", -2 when unknown
 enum ResetDomain : int { DOMAIN_CORE = 0, DOMAIN_LINK_RX = 1, DOMAIN_LINK_TX = 2, DOMAIN_ETH_TX = 3, DOMAIN_ETH_RX = 8 };
 std::string domain_name(int domain);
 
+// One cold restart as the link layer and the engines saw it, in core cycles
+struct ColdRestart {
+  uint64_t start = 0;
+  uint64_t sweep_end = 0;
+  uint64_t work_done = 0;
+  uint64_t active = 0;
+  bool reached_active = false;
+  int tx_cancelled = 0;
+  int rx_cancelled = 0;
+  std::set<int> tx_targets;
+  std::set<int> rx_targets;
+  int refused = 0;  // completion entries refused by the managers from the cold status to ACTIVE
+
+  int distinct_queues() const { return static_cast<int>(tx_targets.size() + rx_targets.size()); }
+};
+
 struct ResetWindow {
   int domain;
   uint64_t asserted_ps;
@@ -45,11 +62,18 @@ class QmMonitor {
   static constexpr int kMaxGap = 12;
 
   // Calls from the taps in tb_top
-  void issue(int manager, int queue, int op, uint32_t value, uint64_t cycle);
+  void issue(int manager, int queue, int op, uint32_t value, int count, uint64_t cycle);
   void answer(int manager, int queue, int op, int status, int count, int pointer, bool raise_event, int producer,
               int consumer, uint64_t cycle);
   void domain_reset(int domain, bool level, uint64_t time_ps, uint64_t cycle);
   void bridge(bool answer, int status, uint64_t cycle);
+  void restart_step(int kind, int value, uint64_t cycle);
+
+  // Cold restarts in order, and the completion entries refused by the transmit and receive
+  // completion managers since the last core reset
+  const std::vector<ColdRestart> &cold_restarts() const { return cold_restarts_; }
+  int completions_refused() const { return completions_refused_; }
+  std::function<void(const ColdRestart &)> on_cold_active;
 
   // eth_tx bridge accesses: the closest one taken after a release of the eth_tx reset
   int64_t bridge_closest_after_release() const { return bridge_closest_; }
@@ -80,6 +104,7 @@ class QmMonitor {
   struct Taken {
     int op;
     uint32_t value;
+    int count;
     uint64_t cycle;
   };
   struct QueueTrack {
@@ -111,6 +136,8 @@ class QmMonitor {
   std::deque<uint64_t> bridge_taken_;
   int64_t bridge_closest_ = -1;
   int bridge_timeouts_ = 0;
+  std::vector<ColdRestart> cold_restarts_;
+  int completions_refused_ = 0;
 };
 
 }  // namespace lnic

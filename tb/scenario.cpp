@@ -305,6 +305,20 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       scenario.check_every_rx_timestamp = flag != 0;
     } else if (key == "cold_watch_us") {
       good = real(scenario.cold_watch_us) && scenario.cold_watch_us >= 0;
+    } else if (key == "own_completion_queues") {
+      int flag = 0;
+      good = integer(flag);
+      scenario.own_completion_queues = flag != 0;
+    } else if (key == "cold_active_limit_cycles") {
+      good = integer(scenario.cold_active_limit_cycles) && scenario.cold_active_limit_cycles > 0;
+    } else if (key == "require_cancelled") {
+      good = integer(scenario.require_cancelled) && scenario.require_cancelled > 0;
+    } else if (key == "check_cold_drops") {
+      // check_cold_drops FLAG [SKEW]: a skew moves the expected count, to plant a fault
+      double flag = 0, skew = 0;
+      good = (rest.size() == 1 || rest.size() == 2) && number_at(0, flag) && (rest.size() == 1 || number_at(1, skew));
+      scenario.check_cold_drops = flag != 0;
+      scenario.cold_drops_skew = static_cast<int>(skew);
     } else if (key == "repair_bound_cycles") {
       good = integer(scenario.repair_bound_cycles) && scenario.repair_bound_cycles > 0;
     } else if (key == "read_latency") {
@@ -341,6 +355,9 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
   if (scenario.tx_queue_base + scenario.tx_queue_stride * (scenario.tx_queues_per_port * 6 - 1) >= 4096)
     return path + ": transmit queues run past 4,095";
   if (scenario.name.empty()) return path + ": no name";
+  if (scenario.own_completion_queues &&
+      (scenario.ports * scenario.tx_queues_per_port > 1024 || scenario.ports * scenario.rx_queues_per_port > 1024))
+    return path + ": more than 1,024 completion queues of one kind";
   if (scenario.rx_descriptors > (1 << scenario.rx_ring_log))
     return path + ": rx_descriptors " + std::to_string(scenario.rx_descriptors) + " exceeds the smallest receive ring";
   for (int port : scenario.traffic_ports)

@@ -70,6 +70,7 @@ struct Scenario {
   int eq_ring_log_max = 6;
   bool use_events = true;
   int event_queues = 6;  // completion queue p raises its events in event queue p modulo this
+  bool own_completion_queues = false;  // each transmit and receive queue completes into a queue of its own
   int update_every = 1;  // receive doorbells and consumer returns wait for this many entries
   std::vector<int> tx_special_lengths;  // descriptor lengths used in turn for every tx_bad_length_every-th frame
   int tx_checksum_every = 0;            // every n-th descriptor asks for a checksum, in turn inside or past the frame
@@ -98,6 +99,14 @@ struct Scenario {
   // After a cold restart the driver enables its old completion and event queues with pointers
   // kept as soon as the link is active, and no write may land for this long before it sets up again
   double cold_watch_us = 0;
+
+  // Cold restarts timed by the taps: the longest time from a cold status to ACTIVE, the least
+  // number of cancelled completions that a restart in the traffic must hand to the completion
+  // writer, and CPL_DROPS at every start against the completions that the managers refused
+  int cold_active_limit_cycles = 0;
+  int require_cancelled = 0;
+  bool check_cold_drops = false;
+  int cold_drops_skew = 0;  // added to the expected CPL_DROPS, to plant a fault
 
   // After the first stall step every queue it leaves alone must take this many entries in the window
   double progress_window_us = 0;

@@ -59,7 +59,7 @@ module tb_top (
   // Queue-manager and reset taps for the harness. They read the design through hierarchical
   // names, so the gate-level build, which alone defines NO_INCLUDES, leaves them out.
   import "DPI-C" function void tb_qm_issue(input int manager, input int queue_index, input int op, input int value,
-                                           input longint cycle);
+                                           input int count, input longint cycle);
   import "DPI-C" function void tb_qm_answer(input int manager, input int queue_index, input int op, input int status,
                                             input int count, input int pointer, input int raise_event,
                                             input int producer, input int consumer, input longint cycle);
@@ -74,7 +74,8 @@ module tb_top (
   `define TB_QM_TAP(M, PATH) \
     always @(posedge dut.clk) begin \
       if (PATH.req_valid && PATH.req_ready) \
-        tb_qm_issue(M, int'(PATH.req.queue), int'(PATH.req.op), int'(PATH.req.value), core_cycle); \
+        tb_qm_issue(M, int'(PATH.req.queue), int'(PATH.req.op), int'(PATH.req.value), int'(PATH.req.count), \
+                    core_cycle); \
       if (|PATH.rsp_valid) \
         tb_qm_answer(M, int'(PATH.rsp.queue), int'(PATH.rsp.op), int'(PATH.rsp.status), int'(PATH.rsp.count), \
                      int'(PATH.rsp.pointer), int'(PATH.rsp.raise_event), int'(PATH.s5_entry.producer), \
@@ -267,6 +268,33 @@ module tb_top (
   `TB_RESET_TAP(11, dut.port[3].eth_rx_rst_n)
   `TB_RESET_TAP(12, dut.port[4].eth_rx_rst_n)
   `TB_RESET_TAP(13, dut.port[5].eth_rx_rst_n)
+
+  // Report the steps of every cold restart: 0 cold status taken, 1 queue-manager sweep over,
+  // 2 restart work finished, 3 ACTIVE entered, and each completion that an engine hands to the
+  // completion writer with ST_CANCELLED (4 transmit, 5 receive, with its completion queue)
+  import "DPI-C" function void tb_restart(input int kind, input int value, input longint cycle);
+
+  `define TB_LINK_LAYER dut.host_link.link
+  bit sweep_busy_before, restarting_before, active_before;
+
+  always @(posedge dut.clk) begin
+    sweep_busy_before <= dut.qm_sweep_busy;
+    restarting_before <= `TB_LINK_LAYER.restarting;
+    active_before     <= `TB_LINK_LAYER.in_active;
+    if (`TB_LINK_LAYER.cold_start) tb_restart(0, 0, core_cycle);
+    if (sweep_busy_before && !dut.qm_sweep_busy) tb_restart(1, 0, core_cycle);
+    if (restarting_before && !`TB_LINK_LAYER.restarting) tb_restart(2, 0, core_cycle);
+    if (!active_before && `TB_LINK_LAYER.in_active) tb_restart(3, 0, core_cycle);
+  end
+
+  for (genvar p = 0; p < 6; p++) begin : cancel_tap
+    always @(posedge dut.clk) begin
+      if (dut.port[p].tx_engine.cpl_valid && dut.port[p].tx_engine.cpl_ready && dut.port[p].tx_engine.cpl_status == 4'h8)
+        tb_restart(4, int'(dut.port[p].tx_engine.cpl_target), core_cycle);
+      if (dut.port[p].rx_engine.cpl_valid && dut.port[p].rx_engine.cpl_ready && dut.port[p].rx_engine.cpl_status == 4'h8)
+        tb_restart(5, int'(dut.port[p].rx_engine.cpl_target), core_cycle);
+    end
+  end
 
   // Report a used read that meets a write of the same word. The descriptor store and the
   // completion RAM are built without a collision bypass, so such a read would return stale data

@@ -143,19 +143,25 @@ void Driver::configure() {
     completion_queues_.push_back(eq);
   }
 
-  // Completion queues, one of each kind per port
+  // Completion queues, one of each kind per port, or one for every transmit and receive queue
+  bool own = scenario_.own_completion_queues;
   for (int p = 0; p < ports; p++) {
     for (int qm = 2; qm <= 3; qm++) {
-      uint64_t base = kCqRingBase + (qm - 2) * 0x1000'0000ull + p * kQueueSpan;
-      CompletionQueue cq{qm, p, p % event_queues, base, ring_log_of(scenario_.cq_ring_log, scenario_.cq_ring_log_max, 2 * p + qm)};
-      memory_.write(base, Bytes((qm == 2 ? 8u : 16u) << cq.log_size, 0));
-      place_guards(base, (qm == 2 ? 8u : 16u) << cq.log_size);
-      configure_ring(qm, p, base, cq.log_size, p % event_queues);
-      if (scenario_.use_events) {
-        write(queue_address(qm, p, QREG_CONSUMER), 0x80000000u);
-        cq.armed = true;
+      int count = !own ? 1 : qm == 2 ? scenario_.tx_queues_per_port : scenario_.rx_queues_per_port;
+      for (int i = 0; i < count; i++) {
+        int index = p * count + i;
+        uint64_t base = kCqRingBase + (qm - 2) * 0x1000'0000ull + index * kQueueSpan;
+        CompletionQueue cq{qm, index, p % event_queues, base,
+                           ring_log_of(scenario_.cq_ring_log, scenario_.cq_ring_log_max, 2 * index + qm)};
+        memory_.write(base, Bytes((qm == 2 ? 8u : 16u) << cq.log_size, 0));
+        place_guards(base, (qm == 2 ? 8u : 16u) << cq.log_size);
+        configure_ring(qm, index, base, cq.log_size, p % event_queues);
+        if (scenario_.use_events) {
+          write(queue_address(qm, index, QREG_CONSUMER), 0x80000000u);
+          cq.armed = true;
+        }
+        completion_queues_.push_back(cq);
       }
-      completion_queues_.push_back(cq);
     }
   }
 
@@ -174,9 +180,9 @@ void Driver::configure() {
     for (int i = 0; i < count && offset + i <= 1023; i++) {
       RxQueue rx;
       rx.queue = offset + i;
-      rx.cq = p;
+      rx.cq = own ? p * count + i : p;
       rx.log_size = ring_log_of(scenario_.rx_ring_log, scenario_.rx_ring_log_max, rx.queue);
-      configure_ring(1, rx.queue, kRxRingBase + rx.queue * kQueueSpan, rx.log_size, p);
+      configure_ring(1, rx.queue, kRxRingBase + rx.queue * kQueueSpan, rx.log_size, rx.cq);
       place_guards(kRxRingBase + rx.queue * kQueueSpan, 16u << rx.log_size);
       int posted = scenario_.rx_descriptors > 0 ? std::min(scenario_.rx_descriptors, 1 << rx.log_size) : 1 << rx.log_size;
       for (int k = 0; k < posted; k++) post_rx_descriptor(rx);
@@ -198,10 +204,10 @@ void Driver::configure() {
       TxQueue tx;
       tx.queue = scenario_.tx_queue_base + (p * scenario_.tx_queues_per_port + i) * scenario_.tx_queue_stride;
       tx.port = p;
-      tx.cq = p;
+      tx.cq = own ? p * scenario_.tx_queues_per_port + i : p;
       tx.log_size = ring_log_of(scenario_.tx_ring_log, scenario_.tx_ring_log_max, tx.queue);
       tx.ring_base = kTxRingBase + tx.queue * kQueueSpan;
-      configure_ring(0, tx.queue, tx.ring_base, tx.log_size, p);
+      configure_ring(0, tx.queue, tx.ring_base, tx.log_size, tx.cq);
       place_guards(kTxRingBase + tx.queue * kQueueSpan, 16u << tx.log_size);
       write(kPortBase + kPortStride * p + 0x010, 0x80000000u | static_cast<uint32_t>(tx.queue));
       tx_queues_.push_back(tx);
@@ -1176,6 +1182,7 @@ void Driver::tick(bool link_active, uint64_t time_ps) {
                           *cpl_drops);
             log(text);
           }
+          if (on_start_counts) on_start_counts(*cpl_drops, cpl_drops_start_);
           bool dropped = *cpl_drops > cpl_drops_start_;
           if (status != 0 || !(data & 0x10) || (dropped && !stalls_ && !(data & 0x4))) {
             char text[120];

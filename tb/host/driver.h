@@ -71,6 +71,8 @@ class Driver {
   void check_late_write(uint64_t address, const std::vector<uint8_t> &data, bool is_short);
 
   std::function<void(const std::string &)> log;
+  // CPL_DROPS as read at a start, and as read at the start before
+  std::function<void(uint32_t cpl_drops, uint32_t before)> on_start_counts;
 
  private:
   enum class Phase { WaitLink, Watch, WaitInit, Identify, Configure, Settle, Run, Drain, Final, Done };
