@@ -63,6 +63,7 @@ module lnic_dma
   input  logic [4:0]                           cpl_bytes,
 
   input  logic                                 link_down,
+  input  logic                                 restart_drain,
 
   output logic                                 wr_valid,
   input  logic                                 wr_ready,
@@ -130,6 +131,7 @@ module lnic_dma
     .cpl_last         (cpl_last),
     .cpl_bytes        (cpl_bytes),
     .link_down        (link_down),
+    .restart_drain    (restart_drain),
     .data_open        (data_open),
     .buf_wr_valid     (txb_wr_valid),
     .buf_wr_address   (txb_wr_address),

@@ -31,6 +31,7 @@ module lnic_dma_read
   input  logic [4:0]                   cpl_bytes,
 
   input  logic                         link_down,
+  input  logic                         restart_drain,
   output logic                         data_open,
 
   output logic                         buf_wr_valid,
@@ -121,6 +122,14 @@ module lnic_dma_read
     if (!rst_n) down <= 1'b0;
     else        down <= link_down;
 
+  // End every request at its check while a cold restart drains, because no read can be sent
+  // before the link is active and the requesters' flush must finish first
+  logic draining;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) draining <= 1'b0;
+    else        draining <= restart_drain;
+
   // Client arbitration
   logic [CLIENTS-1:0]     grant;
   logic [CLIENT_BITS-1:0] grant_index;
@@ -177,8 +186,8 @@ module lnic_dma_read
   assign length_bad    = split_remaining == '0 || split_remaining > MAX_LENGTH;
   assign range_bad     = {1'b0, split_buffer} + 16'(split_remaining) > 16'h8000;
   assign align_bad     = split_desc && (split_host[3:0] | split_buffer[3:0] | split_remaining[3:0]) != '0;
-  assign reject        = split_state == SPLIT_CHECK && !down && (length_bad || range_bad || align_bad);
-  assign reject_status = (length_bad || range_bad) ? ST_BAD_LENGTH : ST_BAD_OFFSET;
+  assign reject        = split_state == SPLIT_CHECK && !down && (length_bad || range_bad || align_bad || draining);
+  assign reject_status = draining ? ST_LINK_DOWN : (length_bad || range_bad) ? ST_BAD_LENGTH : ST_BAD_OFFSET;
 
   assign room        = 9'd256 - 9'(split_host[5:0]);
   assign after_chunk = split_remaining - chunk;

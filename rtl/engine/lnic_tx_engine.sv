@@ -882,9 +882,10 @@ module lnic_tx_engine
 
       // Issue the DMA read of the frame into its own space. The request waits in its register and is raised
       // only after a cycle with link_active high, because the sampled copy would let one read start late.
+      // A flush raises it at once, and the DMA engine ends it while the cold restart drains.
       if (dma_req_valid && dma_req_ready)
         dma_req_valid <= 1'b0;
-      if (dma_waiting && link_active) begin
+      if (dma_waiting && (link_active || flushing)) begin
         dma_waiting   <= 1'b0;
         dma_req_valid <= 1'b1;
       end

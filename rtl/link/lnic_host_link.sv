@@ -64,6 +64,7 @@ module lnic_host_link
   output logic                       link_active,
   output logic                       link_down,
   output logic                       cold_restart,
+  output logic                       restart_drain,
   output logic                       posted_idle,
   output logic [2:0]                 link_state,
   output logic                       link_epoch,
@@ -215,6 +216,12 @@ module lnic_host_link
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) cold_restart <= 1'b0;
     else        cold_restart <= cold_pulse;
+
+  // Give the DMA engine and descriptor fetch their own copy of the drain after a cold restart
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) restart_drain <= 1'b0;
+    else        restart_drain <= link_flush;
 
   // Status toward the register decoder leaves from its own flops, a cycle behind the link layer,
   // so the decoder does not share the state flops of the link layer

@@ -167,6 +167,7 @@ module lnic_top
   logic                      link_active;
   logic                      link_down;
   logic                      cold_restart;
+  logic                      restart_drain;
   logic                      posted_idle;
   logic [2:0]                link_state;
   logic                      link_epoch;
@@ -229,6 +230,7 @@ module lnic_top
     .link_active      (link_active),
     .link_down        (link_down),
     .cold_restart     (cold_restart),
+    .restart_drain    (restart_drain),
     .posted_idle      (posted_idle),
     .link_state       (link_state),
     .link_epoch       (link_epoch),
@@ -258,13 +260,15 @@ module lnic_top
     else           qm_cold_restart <= cold_restart;
   end
 
+  // Let descriptor fetch run while a cold restart drains, so that the jobs which the engines'
+  // flush waits for are answered. The sweep has disabled every queue before a dequeue is taken.
   (* keep *)
   always_ff @(posedge clk or negedge desc_fetch_rst_n) begin
     if (!desc_fetch_rst_n) begin
       fetch_link_active  <= 1'b0;
       fetch_cold_restart <= 1'b0;
     end else begin
-      fetch_link_active  <= link_active;
+      fetch_link_active  <= link_active || restart_drain;
       fetch_cold_restart <= cold_restart;
     end
   end
@@ -591,6 +595,7 @@ module lnic_top
     .cpl_last             (cpl_last),
     .cpl_bytes            (cpl_bytes),
     .link_down            (link_down),
+    .restart_drain        (restart_drain),
     .wr_valid             (wr_valid),
     .wr_ready             (wr_ready),
     .wr_address           (wr_address),

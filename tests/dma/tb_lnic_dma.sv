@@ -60,6 +60,7 @@ module tb_lnic_dma;
   logic                                cpl_last = 1'b0;
   logic [4:0]                          cpl_bytes = '0;
   logic                                link_down = 1'b0;
+  logic                                restart_drain = 1'b0;
   logic                                wr_valid;
   logic                                wr_ready = 1'b0;
   logic [ADDR_BITS-1:0]                wr_address;

@@ -77,7 +77,7 @@ module tb_host_link;
     .cpl_valid, .cpl_tag, .cpl_status, .cpl_data, .cpl_first, .cpl_last, .cpl_bytes,
     .wr_valid, .wr_ready, .wr_address, .wr_length, .wr_data, .wr_first, .wr_last,
     .sw_valid, .sw_ready, .sw, .irq_valid, .irq_ready, .irq_vector,
-    .link_active, .link_down, .cold_restart, .posted_idle, .link_state, .link_epoch,
+    .link_active, .link_down, .cold_restart, .restart_drain(), .posted_idle, .link_state, .link_epoch,
     .crc_errors, .replays, .retrains
   );
 
