@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each reading worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. A second reading later added cases R2-1 to R2-4, and a reading of the wait for cancellation after a cold restart added R3-1 to R3-4. This table keeps the result. A row stays open until the test or run named in it exists and passes on the design as it stands. Status is given for the commit named in the README. A unit test is a testbench of the unit alone. A top-level case drives the real top level at its pins.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each reading worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. A second reading later added cases R2-1 to R2-4, and a reading of the wait for cancellation after a cold restart added R3-1 to R3-4, and the test written for R3-4 found R3-5. This table keeps the result. A row stays open until the test or run named in it exists and passes on the design as it stands. Status is given for the commit named in the README. A unit test is a testbench of the unit alone. A top-level case drives the real top level at its pins.
 
 Severity is serious (data loss, corruption, a hang or a missed rate), medium (a fault that needs an unusual sequence or a second fault) or low (cost or convenience).
 
@@ -217,5 +217,11 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - The 1,024-cycle term of the wait after a cold status rests on an estimate. 96 cancelled transmit completions on 96 completion queues take about 960 cycles at about 10 cycles a batch.
      - low
      - Derive the term from the writer's rate and test it with 96 cancellations on distinct completion queues.
-     - not yet written
-     - open, listed in the README
+     - cold_cancel_96_queues: 103 cancellations on 66 completion queues drain 699 cycles after the sweep
+     - open, listed in the README: 96 distinct completion queues were not reached by the traffic, and the term is not derived
+   * - R3-5
+     - A host-bridge reset while frame and descriptor reads are in flight. Reads issued after the cold status wait in the transaction layer for an active link, the transmit engines' flush waits for those reads, descriptor fetch takes no request before ACTIVE, and ACTIVE waits for the flush, so the link stays in STATUS for ever.
+     - serious
+     - While the cold restart drains, the DMA engine ends every read request at once with ST_LINK_DOWN, descriptor fetch runs as on an active link, and a flushing transmit engine raises its waiting read.
+     - host-bridge reset 90 us into traffic on 96 transmit and 48 receive queues
+     - cold_cancel_96_queues passes

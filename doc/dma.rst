@@ -175,6 +175,8 @@ A ``link_down`` pulse ends every host read outstanding at the transaction layer 
 
 Requests of one read that are already issued are found by a sweep of the tag table. It starts in the cycle after the registered pulse and reads one tag a cycle, 64 cycles in all, through the table's read port, and every tag that was in use at the pulse and holds a request of one read reports done with ``ST_LINK_DOWN``. A read whose completion was cut short by the pulse keeps an error that its earlier beats carried. The orphan of the previous pulse is skipped, because its request has had its done already. No read is issued while the sweep runs, so no tag is reused before it is swept and no beat is owned while the sweep holds the read port. A second pulse during the sweep finds no new read to sweep and does not restart it. The sweep dones start seven cycles after the pulse and take turns with the request-table dones as described above.
 
+While a cold restart drains (``restart_drain`` high, from the cold status until every unit has finished its restart work) the channel still accepts requests, but ends each one at its check with ST_LINK_DOWN and sends no host read for it, whatever its length or offset. The level is registered once in the channel. No read can be sent before the link is active, and the requesters' flush must finish before the link layer enters ACTIVE, so a read issued in this time would hold the restart for ever. The write channel is not affected, because the transaction layer discards posted work during the drain.
+
 Host reads leave through a slice of two registers, the ``rd_req_*`` port register and one skid entry, so ``rd_req_ready`` only loads registers. A read that is offered on ``rd_req_*`` but not accepted in the cycle of the pulse stays offered, because a valid may not be withdrawn. Its tag stays in use, and its completion, when it arrives, is dropped and frees the tag. If the transaction layer never answers it, the tag is freed by the next ``link_down``, and 63 tags remain in the meantime. The skid entry and a read issued in the cycle of the pulse never reach the port and are dropped. A read accepted in the cycle of the pulse counts as outstanding at the pulse.
 
 Requests accepted after the pulse are served as usual. The transaction layer holds their reads until the link is up, and adds the new epoch bit.

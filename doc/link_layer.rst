@@ -488,7 +488,10 @@ update, so no register access can arrive meanwhile. Its own STATUS timeout start
 work has finished. The work has finished when the five queue managers have swept every entry,
 the transmit engines have flushed, the receive engines have cancelled their held frames and the
 completion and event writers are empty, and all of them have stayed so for 15 cycles. The
-FPGA then enters ACTIVE on the next ack or credit update of the far end. Packets that the far
+FPGA then enters ACTIVE on the next ack or credit update of the far end. While the work drains,
+the host link raises ``restart_drain``. The DMA engine then ends every read request at once with
+ST_LINK_DOWN instead of sending it, and descriptor fetch runs as on an active link, so no unit
+waits for the link to finish its restart work. Packets that the far
 end sends during this time are accepted and executed in the usual way. The host bridge cannot
 tell the wait from a hang by the flits alone, so it must allow the bound below before it gives
 up on the first credit update, and its register-read time-out must cover the bound plus the
@@ -510,7 +513,7 @@ as follows:
    * - total
      - 5,376 (76.8 us)
 
-In the top-level ``cold_restart`` case the FPGA enters ACTIVE 59.2 us after the cold status.
+In the top-level ``cold_restart`` case the FPGA enters ACTIVE 59.2 us after the cold status. In ``cold_cancel_96_queues``, with 103 completions cancelled on 66 completion queues, it enters ACTIVE after 4,801 cycles (68.6 us), 699 cycles after the sweep ended.
 
 No work from before the restart reaches the host. Its completions meet their disabled
 completion queues and are dropped there, as the interface chapter describes under Requests
@@ -998,7 +1001,8 @@ Choices not fixed by the specification
   register decoder) and raises ``restart_done`` after 15 quiet cycles. The link layer ignores
   it for the first 31 cycles after a cold start, because it is still high from before.
 * The transaction layer's ``cold_posted`` is a level that stays high from the cold start until
-  the work has finished, and every posted input taken meanwhile is dropped. A memory write
+  the work has finished, and every posted input taken meanwhile is dropped. ``restart_drain``
+  is the same level a cycle later from its own flop, toward the DMA engine and descriptor fetch. A memory write
   still open at the port when it falls is swallowed to its last beat.
 * ``posted_idle`` is high when no record is waiting, no DMA write is being sent, both posted
   intakes are empty and none of the three posted inputs is valid. It is registered.

@@ -206,7 +206,7 @@ An answer is one beat per dequeued descriptor, or one beat when nothing was dequ
 
 ``ans_index`` is the ring index (pointer mod ring size) of that beat's descriptor, so it starts again after the ring end within a split answer. ``ans_target`` is the queue's completion queue, and ``ans_last`` marks the last beat. When descriptors were dequeued but not read, the requester must complete each of them by ring index with the given status, so the queue's outstanding count returns to zero.
 
-No request is accepted, and no dequeue or DMA read starts, once ``link_active`` has been low for more than one cycle. A dequeued request whose read has not started waits for the link. A ``cold_restart`` pulse cancels every job that has been dequeued and whose answer has not started, the one in the front included. A cancelled job whose read has not started gets no read, a second part that has not been dequeued is dropped, and a job whose read is in flight waits for its done. Each is answered with ST_CANCELLED and the count dequeued so far. Because the unit sees the pulse one cycle late, a dequeue sent in the cycle of the pulse counts as one sent before it. No dequeue or read starts in the two cycles after the pulse is seen, so apart from a read sent in the cycle of the pulse, no descriptor dequeued before a cold restart is fetched after it. A request that is held but not yet sent to the queue manager is not affected and is dequeued after the pulse.
+No request is accepted, and no dequeue or DMA read starts, once ``link_active`` has been low for more than one cycle. A dequeued request whose read has not started waits for the link. The drain after a cold restart counts as an active link here (the top level gives the unit ``link_active`` or the host link's ``restart_drain``), so the requests that the engines' restart work waits for are taken and answered. By the time a dequeue is taken the sweep has disabled every queue, so it returns nothing, and the DMA engine ends any read at once. A ``cold_restart`` pulse cancels every job that has been dequeued and whose answer has not started, the one in the front included. A cancelled job whose read has not started gets no read, a second part that has not been dequeued is dropped, and a job whose read is in flight waits for its done. Each is answered with ST_CANCELLED and the count dequeued so far. Because the unit sees the pulse one cycle late, a dequeue sent in the cycle of the pulse counts as one sent before it. No dequeue or read starts in the two cycles after the pulse is seen, so apart from a read sent in the cycle of the pulse, no descriptor dequeued before a cold restart is fetched after it. A request that is held but not yet sent to the queue manager is not affected and is dequeued after the pulse.
 
 Descriptor fetch ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -401,7 +401,7 @@ A grant whose queue still has frames under another set is taken and dropped with
 Link down and cold restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No frame starts its DMA read while ``link_active`` is low. Reads that were in flight end with ST_LINK_DOWN from the DMA engine, and those frames complete with ST_LINK_DOWN without being sent. Descriptors answered with ST_LINK_DOWN by the fetch unit complete the same way. A ``cold_restart`` pulse cancels every frame held, parked ones included. Frames not yet given to the MAC are dropped, frames in the MAC complete when the MAC reports them, and every completion carries ST_CANCELLED. Parked lists are moved back whatever the gates, once none of their set's frames is in the order ring. No grant is taken until every entry is free again, and every frame that arrives before that is cancelled too. ``restart_busy`` stays high until then and until the last completion has been taken, and the link stays out of ACTIVE meanwhile.
+No frame starts its DMA read while ``link_active`` is low. Reads that were in flight end with ST_LINK_DOWN from the DMA engine, and those frames complete with ST_LINK_DOWN without being sent. Descriptors answered with ST_LINK_DOWN by the fetch unit complete the same way. A ``cold_restart`` pulse cancels every frame held, parked ones included. Frames not yet given to the MAC are dropped, frames in the MAC complete when the MAC reports them, and every completion carries ST_CANCELLED. Parked lists are moved back whatever the gates, once none of their set's frames is in the order ring. No grant is taken until every entry is free again, and every frame that arrives before that is cancelled too. ``restart_busy`` stays high until then and until the last completion has been taken, and the link stays out of ACTIVE meanwhile. A frame whose read was issued but not yet raised when the link went down has its ``dma_req_valid`` raised at once by the flush, and the DMA engine ends it with ST_LINK_DOWN while the restart drains.
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -427,7 +427,7 @@ The scheduler, the descriptor fetch unit, the DMA engine, the transmit buffer, t
      - The frame fields go from the port straight into the three frame-field block RAMs and the owner array, whose writes are the register stage. The fields that the checks need (length, checksum start and offset, and one flag each for nonzero high bits of the length and the address) are registered with the status, count and last mark, the data loaded by this port's own valid bit. The checks run on these registers, and their result is written to the check-status RAM and the failed flag. The fetch counts as finished when its last beat leaves the register.
      - one cycle
    * - ``dma_req_*``
-     - The issue stage loads ``dma_req`` and marks it waiting. ``dma_req_valid`` rises only after a cycle in which ``link_active`` itself was high, so no read starts while the link is down. ``dma_req_ready`` reaches only ``dma_req_valid``, and the next frame is issued once the request has been taken.
+     - The issue stage loads ``dma_req`` and marks it waiting. ``dma_req_valid`` rises only after a cycle in which ``link_active`` itself was high, or during the flush of a cold restart, so no read starts while the link is down. ``dma_req_ready`` reaches only ``dma_req_valid``, and the next frame is issued once the request has been taken.
      - one cycle per read
    * - ``dma_done_*``
      - registered as it arrives

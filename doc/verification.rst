@@ -521,10 +521,10 @@ The result column of the table below gives the run that added or last changed ea
      - DR14
      - fails, 127 checks and 10 failures: 15.2 to 16.0 us after the link became active, transmit ring indices 1 to 7 and receive ring indices 2 to 4 land with ``ST_CANCELLED``, with two events and interrupt vector 16. Transmit index 0 and receive index 1 reach their completion queues ahead of the enables and are dropped
    * - ``cold_cancel_96_queues``
-     - 16 transmit queues a port (96 in all) and 8 receive queues a port (48), each completing into its own completion queue, one 1,518-byte frame on every transmit queue, host reads answered after about 20 us. The host bridge is reset 60 us into the traffic, reads are fast again 1 us later, and the driver watches the old queues for 150 us once the link is active before it sets up again
+     - 16 transmit queues a port (96 in all) and 8 receive queues a port (48), each completing into its own completion queue, two 1,518-byte frames on every transmit queue, PHYs receiving back to back, host reads answered after about 20 us. The host bridge is reset 90 us into the traffic, reads are fast again 1 us later, and the driver watches the old queues for 150 us once the link is active before it sets up again
      - the cold status reaches ACTIVE within 5,376 core cycles (76.8 us, the bound of Warm and cold restart in the link-layer chapter) with at least 96 cancelled completions handed to the completion writer, ``CPL_DROPS`` and ``ERROR_STATUS`` after the restart as the interface chapter states, nothing from before the reset reaches the host, and the traffic completes after the new set-up
      - R3-4
-     - fails, 127 checks and 4 failures: the front end never leaves STATUS after the cold status, so the run reaches its time limit while the driver still watches. The sweep ends 4,101 cycles after the cold status, but every transmit and receive engine stays busy with its restart work. By the time limit 5 transmit and 26 receive completions (on 26 completion queues) had reached the writer with ``ST_CANCELLED``. Probes in a copy of the testbench showed the following during the wait. The transaction layer's two-entry read queue is full and sends nothing before the link is active. The DMA read port holds a third read behind it and takes no new request, so the transmit engine of port 0 waits with a frame read raised at the DMA engine, and its in-order flush stops there with 6 of its 16 entries in use. The receive engine of port 0 waits to send a descriptor request, which the fetch unit takes only on an active link. The link waits for both. No frame completed with ``ST_LINK_DOWN`` in the 254 us in which the link trained again after the reset
+     - pass on ``db5adab``, 2,972 checks: 74 transmit and 29 receive completions cancelled on 66 completion queues, ACTIVE 4,801 cycles (68.6 us) after the cold status, 699 cycles after the sweep. On ``94730cc`` the front end never left STATUS: the reads issued after the cold status waited for an active link, the transmit engines' flush waited for those reads and descriptor fetch took no request, so the run reached its time limit
    * - ``cold_active_limit_planted``
      - as ``cold_late_writes`` with ``cold_active_limit_cycles`` 4,096
      - the limit check fails
