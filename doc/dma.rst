@@ -166,7 +166,7 @@ Each read takes one of 64 tags (``rd_req_tag``). A tag table in one DP16KD, 36 b
 
 A completion with a status other than ``ST_OK`` writes nothing, and the request reports that status. A completion that carries more or fewer bytes than its read asked for reports ``ST_BAD_LENGTH``, and bytes beyond the read's length are never written. The first error of a request is kept. A request reports done with its status once all its reads have completed. The done of a request of one read is taken from the tag table and passes two registers, so it keeps the same latency as a done from the request table. When both have a done in the same cycle, the request of one read goes first and the request table waits. Requests are accepted at most one every third cycle, so after a burst of at most 64 dones of one read the request table gets at least two cycles in three.
 
-Reads are issued in the order in which requests are accepted, and the host may answer them in any order. Dones come out in the order in which requests finish, one per cycle, so dones of different requests of one client can arrive in a different order from their requests. You match them by the requester id. A completion for a tag that is not in use is dropped.
+Reads are issued in the order in which requests are accepted, and the host may answer them in any order. Dones come out in the order in which requests finish, one per cycle, so dones of different requests of one client can arrive in a different order from their requests. Requests that finish in the same cycle, as after a ``link_down`` pulse or during a drain, report lowest request slot first. You match them by the requester id. A completion for a tag that is not in use is dropped.
 
 Link down
 ---------
@@ -313,6 +313,10 @@ Arrays indexed by port are packed, port 0 in the lowest element. ``dma_read_req_
      - in
      - 1
      - pulse, every outstanding read has ended
+   * - restart_drain
+     - in
+     - 1
+     - level, high while a cold restart drains, every read request ends at its check
    * - wr_valid, wr_ready, wr_address, wr_length, wr_data, wr_first, wr_last
      - out, in, out, out, out, out, out
      - 1, 1, 48, 10, 128, 1, 1
@@ -601,8 +605,8 @@ The critical path of both runs before the change, and of seed 2 after it, still 
 Verification
 ------------
 
-Both testbenches are SystemVerilog and run under Verilator 5 with ``--timing``. ``tests/dma/run.sh`` lints the unit with Verilator ``-Wall`` and runs both testbenches on two seeds. ``tests/dma/run.sh mutants`` also plants nine bugs, one at a time, in copies of the RTL and fails unless the testbenches catch every one.
+Both testbenches are SystemVerilog and run under Verilator 5 with ``--timing``. ``tests/dma/run.sh`` lints the unit with Verilator ``-Wall`` and runs both testbenches on two seeds. ``tests/dma/run.sh mutants`` also plants sixteen bugs, one at a time, in copies of the RTL and fails unless the testbenches catch every one. The seven bugs in the handling of ``restart_drain`` must each be counted by the drain check they aim at.
 
 The buffer testbench offers a random write of 0 to 16 bytes and a random 16-byte read in three cycles out of four, across the whole buffer, in a 96-byte corner and across the wrap at the top, and compares every byte against a byte-array model exactly five cycles later. Bytes written in the same cycle as the read or the one before are not compared. It resets the buffer in mid-traffic three times and accesses it in the first cycle after each reset.
 
-The DMA testbench drives all thirteen clients, both engine-side ports and a model of the transaction layer. The model accepts reads with random stalls, answers them out of order with gaps between beats, starts half of the answers of 17 to 24 bytes with an 8-byte beat, returns about 2 % of them with an error status in one or two beats, stalls the host now and then until all 64 tags are in use, and pulses ``link_down`` about 40 times in mid-traffic. The testbench predicts every host read from the splitting rule and checks its address, length and tag. After each good read done the transmit engines read back their range and 16 guard bytes on each side through the transmit-buffer port, and descriptor entries are compared when their done arrives. Every transmit-buffer and descriptor-store write is checked to fall inside a request in flight, which shows that dropped and orphan completions write nothing. Every write packet is checked byte by byte against the receive-buffer contents, with its header, length, boundary and beat marks, and the bytes after the payload in its last beat must be zero. Rejected requests of every kind, a reset in mid-traffic and requests in the first cycle after the reset are included. The testbench fails if a transmit request is accepted while a descriptor request waits, and it requires at least ten cycles in which both wait. It builds the engine with a window of 16,384 bytes of frame data, fails if the frame data of the host reads in flight ever exceeds the window by more than one read of 256 bytes, and prints the most it saw. The throughput figures above are derived from the design and were not measured.
+The DMA testbench drives all thirteen clients, both engine-side ports and a model of the transaction layer. The model accepts reads with random stalls, answers them out of order with gaps between beats, starts half of the answers of 17 to 24 bytes with an 8-byte beat, returns about 2 % of them with an error status in one or two beats, stalls the host now and then until all 64 tags are in use, and pulses ``link_down`` about 40 times in mid-traffic. The testbench predicts every host read from the splitting rule and checks its address, length and tag. After each good read done the transmit engines read back their range and 16 guard bytes on each side through the transmit-buffer port, and descriptor entries are compared when their done arrives. Every transmit-buffer and descriptor-store write is checked to fall inside a request in flight, which shows that dropped and orphan completions write nothing. Every write packet is checked byte by byte against the receive-buffer contents, with its header, length, boundary and beat marks, and the bytes after the payload in its last beat must be zero. Rejected requests of every kind, a reset in mid-traffic and requests in the first cycle after the reset are included. Every second ``link_down`` is a cold restart, with ``restart_drain`` raised in the same cycle and held for 1 to 24 or 100 to 400 cycles while all clients keep offering reads. Each request accepted while the drain is high, other than in the cycle of the pulse, must report ``ST_LINK_DOWN`` exactly once within 200 cycles even when it is illegal, no host read other than the orphan may be offered until three cycles after the drain falls, and after the fall a frame read must be accepted within 300 cycles and all 64 tags must come into use again in a host stall. The testbench fails if a transmit request is accepted while a descriptor request waits, and it requires at least ten cycles in which both wait. It builds the engine with a window of 16,384 bytes of frame data, fails if the frame data of the host reads in flight ever exceeds the window by more than one read of 256 bytes, and prints the most it saw. The throughput figures above are derived from the design and were not measured.

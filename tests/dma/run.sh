@@ -48,7 +48,8 @@ done
 
 [ "${1:-}" = mutants ] || { echo "dma: all tests passed"; exit 0; }
 
-# Plant one bug at a time in a copy; each copy must fail its testbench
+# Plant one bug at a time in a copy; each copy must fail its testbench. A fifth field names the
+# drain check that must count the failure.
 mutants=(
   "lnic_pkt_buffer.sv|row_t'(read_wrap\[s\])|row_t'(1'b0)|pkt_buffer"
   "lnic_pkt_buffer.sv|(5'(i) < wr_bytes)|(5'(i) <= wr_bytes)|pkt_buffer"
@@ -59,9 +60,16 @@ mutants=(
   "lnic_dma_write.sv|split_remaining > MAX_LENGTH|split_remaining > 11'd2047|dma"
   "lnic_dma.sv|txb_owner\[READ_LATENCY+1\]|txb_owner[READ_LATENCY]|dma"
   "lnic_dma.sv|desc_read_valid ? '0 : '1|'1|dma"
+  "lnic_dma_read.sv|= draining ? ST_LINK_DOWN|= 1'b0 ? ST_LINK_DOWN|dma|status"
+  "lnic_dma_read.sv|draining ? ST_LINK_DOWN|draining \&\& !length_bad \&\& !range_bad \&\& !align_bad ? ST_LINK_DOWN|dma|illegal"
+  "lnic_dma_read.sv|finished\[s\] = slot_busy\[s\]|finished[s] = !draining \&\& slot_busy[s]|dma|missing"
+  "lnic_dma_read.sv|(single_done_valid ? '0 : finish_pick)|(single_done_valid ? '0 : draining ? '0 : finish_pick)|dma|second"
+  "lnic_dma_read.sv|draining <= restart_drain|draining <= 1'b0|dma|reads"
+  "lnic_dma_read.sv|!split_desc ? split_remaining|!split_desc \&\& !draining ? split_remaining|dma|reopen"
+  "lnic_dma_read.sv|alloc_mask   = issue ?|alloc_mask   = issue ^ (reject \&\& draining) ?|dma|tags"
 )
 for entry in "${mutants[@]}"; do
-  IFS='|' read -r file pattern replacement bench <<< "$entry"
+  IFS='|' read -r file pattern replacement bench check <<< "$entry"
   rm -rf mutant && mkdir -p mutant
   cp "$root"/rtl/dma/*.sv mutant/
   sed -i "s|$pattern|$replacement|" "mutant/$file"
@@ -78,6 +86,14 @@ for entry in "${mutants[@]}"; do
   fi
   if run mutant $top 1 > /dev/null; then
     echo "dma: mutant '$pattern' in $file was not caught"; exit 1
+  fi
+  if [ -n "$check" ]; then
+    tally=$(grep "drain check failures" run_mutant_1.log || true)
+    if ! grep -Eq " $check [1-9]" <<< "$tally"; then
+      echo "dma: mutant '$pattern' in $file failed, but not the $check check: $tally"; exit 1
+    fi
+    echo "dma: mutant '$pattern' in $file caught by the $check check, ${tally#tb_lnic_dma: }"
+    continue
   fi
   echo "dma: mutant '$pattern' in $file caught"
 done

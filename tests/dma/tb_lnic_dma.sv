@@ -15,6 +15,9 @@ module tb_lnic_dma;
   localparam int TRAFFIC_STOP  = 320000;
   localparam int DRAIN_LIMIT   = 30000;
   localparam int JOB_LIMIT     = 20000;
+  localparam int DRAINED_LIMIT = 200;
+  localparam int REOPEN_LIMIT  = 300;
+  localparam int PROBE_LIMIT   = 3000;
 
   // Ports
   logic                                clk = 1'b0;
@@ -100,6 +103,7 @@ module tb_lnic_dma;
     logic [3:0]      injected;
     bit              read_seen;
     int              last_beat_at;
+    bit              drained;
   } read_job_t;
 
   typedef struct {
@@ -188,7 +192,22 @@ module tb_lnic_dma;
   bit            drove_wr_ready = 1'b0;
   bit            drove_link_down = 1'b0;
   bit            drove_cpl = 1'b0;
+  bit            drove_restart_drain = 1'b0;
   bit [1:0]      last_beat_history = '0;
+
+  // Cold restarts
+  int                        restart_left = 0;
+  int                        restart_pulse_at = -1;
+  int                        restart_watch_until = -1;
+  bit                        restart_orphan_valid = 1'b0;
+  logic [TAG_INDEX_BITS-1:0] restart_orphan_tag = '0;
+  bit                        offer_held = 1'b0;
+  int                        reopen_from = -1;
+  bit                        probe_armed = 1'b0;
+  int                        probe_hold_from = -1;
+  int                        probe_most = 0;
+  bit                        drained_known [READ_CLIENTS][2];
+  logic [7:0]                drained_requester [READ_CLIENTS][2];
 
   // Statistics
   int errors = 0;
@@ -200,6 +219,12 @@ module tb_lnic_dma;
   int link_downs = 0, orphans = 0, orphans_answered = 0, resets = 0, taken_at_down = 0;
   int host_reads = 0, packets = 0, most_open = 0;
   int first_read_latency = 1000, done_latency = 1000, first_beat_latency = 1000;
+  int cold_restarts = 0, short_restarts = 0, long_restarts = 0, probes = 0, slowest_probe = 0;
+  int drained = 0, drained_done = 0, drained_illegal = 0, drained_desc = 0;
+  int drained_single = 0, drained_multi = 0, drained_overtaken = 0;
+  int reads_in_drain = 0, orphans_in_drain = 0, writes_in_drain = 0, slowest_reopen = 0;
+  int wrong_drained = 0, wrong_illegal = 0, missing_drained = 0, second_drained = 0;
+  int late_reopen = 0, short_probe = 0, taken_last_high = 0, taken_first_low = 0;
   int reset_until = -1;
   int next_link_down = LINK_START + 3000;
   int drain_start = -1;
@@ -260,6 +285,7 @@ module tb_lnic_dma;
     job.injected  = ST_OK;
     job.read_seen = 1'b0;
     job.last_beat_at = 0;
+    job.drained   = 1'b0;
     job.host      = random_host();
     pick = $urandom_range(0, 99);
     if (job.desc) begin
@@ -274,8 +300,10 @@ module tb_lnic_dma;
         job.reject = ST_BAD_LENGTH;
       end
     end else begin
-      // Long frames lead into each host stall, so the stall runs out of tags
-      if (cycle % 20000 >= 17000) job.length = $urandom_range(1400, 1522);
+      // Long frames lead into each host stall, so the stall runs out of tags. The stall after a
+      // cold restart needs them in every area, so they start late in the drain.
+      if (cycle % 20000 >= 17000 || (probe_armed && (restart_left < 64 || !drove_restart_drain)))
+        job.length = $urandom_range(1400, 1522);
       else if (pick < 30) job.length = $urandom_range(1, 64);
       else if (pick < 60) job.length = $urandom_range(1400, 1522);
       else                job.length = $urandom_range(1, 1522);
@@ -308,7 +336,7 @@ module tb_lnic_dma;
   function automatic bit inside_active(int client_first, int client_last, int address, int bytes);
     for (int c = client_first; c <= client_last; c++)
       for (int a = 0; a < 2; a++)
-        if (read_jobs[c][a].active && read_jobs[c][a].reject == ST_OK
+        if (read_jobs[c][a].active && read_jobs[c][a].reject == ST_OK && !read_jobs[c][a].drained
             && address >= read_jobs[c][a].buffer
             && address + bytes <= read_jobs[c][a].buffer + read_jobs[c][a].length)
           return 1'b1;
@@ -325,20 +353,40 @@ module tb_lnic_dma;
     end
   endfunction
 
+  // Sort a request taken while a cold restart drains
+  function automatic void note_drained(read_job_t job);
+    drained++;
+    if (job.reject != ST_OK)
+      drained_illegal++;
+    else if (job.desc)
+      drained_desc++;
+    else if (job.length > 256 - int'(job.host % 64))
+      drained_multi++;
+    else
+      drained_single++;
+  endfunction
+
   // Check a read done and start the readback
   function automatic void read_done(int client, dma_done_t done);
     int area;
     bit allowed;
     area = int'(done.requester[4]);
     if (!read_jobs[client][area].active || read_jobs[client][area].requester != done.requester) begin
-      fail($sformatf("read done for client %0d requester %02h matches no job", client,
-                     done.requester));
+      if (drained_known[client][area] && drained_requester[client][area] == done.requester) begin
+        second_drained++;
+        fail($sformatf("second done for client %0d requester %02h, taken while draining", client,
+                       done.requester));
+      end else
+        fail($sformatf("read done for client %0d requester %02h matches no job", client,
+                       done.requester));
       return;
     end
     begin
       read_job_t job;
       job = read_jobs[client][area];
-      if (job.reject != ST_OK)
+      if (job.drained)
+        allowed = done.status == ST_LINK_DOWN;
+      else if (job.reject != ST_OK)
         allowed = done.status == job.reject || (job.link_hit && done.status == ST_LINK_DOWN);
       else if (job.injected != ST_OK)
         allowed = done.status == job.injected || (job.link_hit && done.status == ST_LINK_DOWN);
@@ -346,12 +394,31 @@ module tb_lnic_dma;
         allowed = done.status == ST_OK || done.status == ST_LINK_DOWN;
       else
         allowed = done.status == ST_OK;
-      if (!allowed)
+      if (!allowed && job.drained && job.reject != ST_OK) begin
+        wrong_illegal++;
+        fail($sformatf("illegal request of client %0d requester %02h taken while draining reported status %0h, not link down",
+                       client, done.requester, done.status));
+      end else if (!allowed && job.drained) begin
+        wrong_drained++;
+        fail($sformatf("request of client %0d requester %02h taken while draining reported status %0h, not link down",
+                       client, done.requester, done.status));
+      end else if (!allowed)
         fail($sformatf("client %0d requester %02h status %0h, reject %0h injected %0h link %0d",
                        client, done.requester, done.status, job.reject, job.injected,
                        job.link_hit));
+
+      // The request table reports its lowest finished slot first, so a later request of the
+      // client can overtake while the dones of the pulse are still going out
+      if (job.drained && read_jobs[client][1 - area].active && read_jobs[client][1 - area].drained
+          && read_jobs[client][1 - area].accepted_at < job.accepted_at)
+        drained_overtaken++;
+
       read_jobs[client][area].active = 1'b0;
-      if (job.reject != ST_OK) begin
+      if (job.drained) begin
+        drained_done++;
+        drained_known[client][area]     = 1'b1;
+        drained_requester[client][area] = done.requester;
+      end else if (job.reject != ST_OK) begin
         read_rejected++;
       end else if (done.status == ST_OK) begin
         read_ok++;
@@ -401,6 +468,7 @@ module tb_lnic_dma;
         read_jobs[c][a].active   = 1'b0;
         read_jobs[c][a].pending  = 1'b0;
         read_jobs[c][a].readback = 0;
+        drained_known[c][a]      = 1'b0;
       end
     readback_queue.delete();
     readback_expect.delete();
@@ -427,6 +495,7 @@ module tb_lnic_dma;
         read_jobs[c][a].active   = 1'b0;
         read_jobs[c][a].pending  = 1'b0;
         read_jobs[c][a].readback = 0;
+        drained_known[c][a]      = 1'b0;
       end
     end
     for (int p = 0; p < PORTS; p++)
@@ -486,9 +555,24 @@ module tb_lnic_dma;
               read_jobs[c][a].pending = 1'b0;
               read_jobs[c][a].active  = 1'b1;
               read_jobs[c][a].accepted_at = cycle;
-              if (read_jobs[c][a].reject == ST_OK) begin
+              drained_known[c][a] = 1'b0;
+
+              // Expect no read and no write for a request taken while draining
+              if (drove_restart_drain && !drove_link_down) begin
+                read_jobs[c][a].drained = 1'b1;
+                note_drained(read_jobs[c][a]);
+                if (restart_left == 0) taken_last_high++;
+              end else if (read_jobs[c][a].reject == ST_OK) begin
                 forget_range(read_jobs[c][a]);
                 queue_host_reads(c, a);
+              end
+
+              if (cycle == reopen_from) taken_first_low++;
+
+              // Time the first frame read taken after a drain
+              if (c < PORTS && reopen_from >= 0 && !read_jobs[c][a].drained) begin
+                if (cycle - reopen_from > slowest_reopen) slowest_reopen = cycle - reopen_from;
+                reopen_from = -1;
               end
             end
       end
@@ -537,9 +621,27 @@ module tb_lnic_dma;
           end
           if (open_reads.size() + int'(answering) > most_open)
             most_open = open_reads.size() + int'(answering);
+          if (probe_armed && open_reads.size() + int'(answering) > probe_most)
+            probe_most = open_reads.size() + int'(answering);
           if (item.orphan) orphans_answered++;
         end
       end
+
+      // Only the read left offered at the pulse may leave while a cold restart drains
+      if (cycle <= restart_watch_until && rd_req_valid) begin
+        if (restart_orphan_valid && rd_req_tag == restart_orphan_tag) begin
+          if (drove_rd_ready) begin
+            restart_orphan_valid = 1'b0;
+            orphans_in_drain++;
+          end
+        end else if (!offer_held) begin
+          reads_in_drain++;
+          fail($sformatf("host read %h+%0d tag %0d offered %0d cycles after a cold restart",
+                         rd_req_address, int'(rd_req_length_m1) + 1, rd_req_tag,
+                         cycle - restart_pulse_at));
+        end
+      end
+      offer_held = rd_req_valid && !drove_rd_ready;
 
       // Link down: outstanding reads end, one offered read stays as an orphan
       if (drove_link_down) begin
@@ -547,6 +649,14 @@ module tb_lnic_dma;
         offered = rd_req_valid && !drove_rd_ready;
         if (rd_req_valid && drove_rd_ready) taken_at_down++;
         link_downs++;
+        if (drove_restart_drain) begin
+          cold_restarts++;
+          restart_pulse_at     = cycle;
+          restart_watch_until  = LINK_STOP;
+          restart_orphan_valid = offered;
+          restart_orphan_tag   = rd_req_tag;
+          probe_most           = 0;
+        end
         open_reads.delete();
         answering = 1'b0;
         for (int c = 0; c < READ_CLIENTS; c++)
@@ -690,6 +800,7 @@ module tb_lnic_dma;
       // Write dones follow the final beat
       for (int p = 0; p < PORTS; p++)
         if (rx_write_done_valid[p]) begin
+          if (drove_restart_drain) writes_in_drain++;
           if (write_jobs[p].state != RX_WAIT || rx_write_done[p].requester != write_jobs[p].requester)
             fail($sformatf("write done for port %0d matches no request", p));
           else if (write_jobs[p].bad) begin
@@ -710,7 +821,32 @@ module tb_lnic_dma;
           if (read_jobs[c][a].active && cycle - read_jobs[c][a].accepted_at > JOB_LIMIT) begin
             fail($sformatf("read job of client %0d area %0d never finished", c, a));
             read_jobs[c][a].active = 1'b0;
+          end else if (read_jobs[c][a].active && read_jobs[c][a].drained
+                       && cycle - read_jobs[c][a].accepted_at > DRAINED_LIMIT) begin
+            missing_drained++;
+            fail($sformatf("client %0d requester %02h taken while draining has no done after %0d cycles",
+                           c, read_jobs[c][a].requester, DRAINED_LIMIT));
+            read_jobs[c][a].active = 1'b0;
           end
+
+      // Check that the window reopens and every tag comes back after a drain
+      if (reopen_from >= 0 && cycle - reopen_from > REOPEN_LIMIT) begin
+        late_reopen++;
+        fail($sformatf("no frame read taken in %0d cycles after a cold restart drained", REOPEN_LIMIT));
+        reopen_from = -1;
+      end
+      if (probe_armed && probe_hold_from >= 0 && probe_most == 1 << TAG_INDEX_BITS) begin
+        if (cycle - probe_hold_from > slowest_probe) slowest_probe = cycle - probe_hold_from;
+        probes++;
+        probe_armed     = 1'b0;
+        probe_hold_from = -1;
+      end else if (probe_armed && probe_hold_from >= 0 && cycle - probe_hold_from > PROBE_LIMIT) begin
+        short_probe++;
+        fail($sformatf("only %0d reads outstanding %0d cycles into the host stall after a cold restart",
+                       probe_most, PROBE_LIMIT));
+        probe_armed     = 1'b0;
+        probe_hold_from = -1;
+      end
       for (int p = 0; p < PORTS; p++)
         if (write_jobs[p].state == RX_WAIT && cycle - write_jobs[p].accepted_at > JOB_LIMIT) begin
           fail($sformatf("write job of port %0d never finished", p));
@@ -824,21 +960,54 @@ module tb_lnic_dma;
     drove_link_down = 1'b0;
     // Aim link_down at a read still offered, or at a final beat one or two cycles old
     last_beat_history = {last_beat_history[0], drove_cpl && cpl_last};
-    if (!in_reset && link_phase && cycle >= next_link_down
+    if (!in_reset && link_phase && cycle >= next_link_down && !probe_armed
         && ((link_downs % 3 == 0 ? rd_req_valid : last_beat_history[link_downs % 3 - 1])
             || cycle > next_link_down + 200)) begin
       drove_link_down = 1'b1;
       drove_rd_ready  = $urandom_range(0, 2) == 0;
       next_link_down  = cycle + $urandom_range(1500, 6000);
     end
-    rd_req_ready <= drove_rd_ready;
-    wr_ready     <= drove_wr_ready;
-    link_down    <= drove_link_down;
+
+    // Make every second pulse a cold restart, with the drain raised in the same cycle. The host
+    // then stalls from the fall until every tag is in use, and no pulse comes meanwhile.
+    begin
+      bit drain_before;
+      bit cold;
+      drain_before = drove_restart_drain;
+      cold = drove_link_down && link_downs % 2 == 1 && cycle + 2 * PROBE_LIMIT < RESET_AT;
+      if (cold) begin
+        drove_restart_drain = 1'b1;
+        if (cold_restarts % 2 == 0) begin
+          restart_left = $urandom_range(100, 400) - 1;
+          long_restarts++;
+        end else begin
+          restart_left = $urandom_range(1, 24) - 1;
+          short_restarts++;
+        end
+        probe_armed = 1'b1;
+      end else if (restart_left > 0) begin
+        restart_left--;
+      end else begin
+        drove_restart_drain = 1'b0;
+      end
+
+      // Watch the port until a request taken as the drain falls could first reach it
+      if (drain_before && !drove_restart_drain) begin
+        restart_watch_until = cycle + 3;
+        reopen_from         = cycle + 1;
+        probe_hold_from     = cycle + 1;
+      end
+    end
+
+    rd_req_ready  <= drove_rd_ready;
+    wr_ready      <= drove_wr_ready;
+    link_down     <= drove_link_down;
+    restart_drain <= drove_restart_drain;
 
     drove_cpl = 1'b0;
     // The host stalls now and then, so every tag gets used
     if (!in_reset && !answering && open_reads.size() > 0 && $urandom_range(0, 1) == 0
-        && cycle % 20000 >= 1500) begin
+        && cycle % 20000 >= 1500 && probe_hold_from < 0) begin
       int index;
       index = $urandom_range(0, open_reads.size() - 1);
       answer = open_reads[index];
@@ -892,9 +1061,9 @@ module tb_lnic_dma;
 
     // Progress and the end
     if (cycle % 40000 == 0)
-      $display("tb_lnic_dma: cycle %0d, reads %0d ok %0d link down %0d error %0d rejected, writes %0d ok %0d rejected, %0d link downs, %0d errors",
+      $display("tb_lnic_dma: cycle %0d, reads %0d ok %0d link down %0d error %0d rejected, writes %0d ok %0d rejected, %0d link downs (%0d cold), %0d errors",
                cycle, read_ok, read_link, read_error, read_rejected, write_ok, write_rejected,
-               link_downs, errors);
+               link_downs, cold_restarts, errors);
 
     if (cycle >= TRAFFIC_STOP) begin
       bit idle;
@@ -918,6 +1087,16 @@ module tb_lnic_dma;
         $display("tb_lnic_dma: at most %0d bytes of frame data in flight, window %0d", most_data, DATA_WINDOW);
         $display("tb_lnic_dma: shortest latencies: request to first read %0d, last beat to done %0d, request to first write beat %0d",
                  first_read_latency, done_latency, first_beat_latency);
+        $display("tb_lnic_dma: %0d cold restarts (%0d short, %0d long), %0d requests taken while draining (%0d illegal, %0d descriptor, %0d frame of one read, %0d frame of several), %0d dones, %0d ahead of an earlier request",
+                 cold_restarts, short_restarts, long_restarts, drained, drained_illegal, drained_desc,
+                 drained_single, drained_multi, drained_done, drained_overtaken);
+        $display("tb_lnic_dma: %0d requests taken in the last cycle of a drain, %0d in the first cycle after it",
+                 taken_last_high, taken_first_low);
+        $display("tb_lnic_dma: while draining %0d host reads, %0d orphans taken, %0d write dones; frame reads taken again within %0d cycles, all tags used again after %0d restarts, within %0d cycles",
+                 reads_in_drain, orphans_in_drain, writes_in_drain, slowest_reopen, probes, slowest_probe);
+        $display("tb_lnic_dma: drain check failures: status %0d, illegal %0d, missing %0d, second %0d, reads %0d, reopen %0d, tags %0d",
+                 wrong_drained, wrong_illegal, missing_drained, second_drained, reads_in_drain,
+                 late_reopen, short_probe);
         if (read_ok < 1000 || write_ok < 1000 || read_link < 10 || read_error < 10
             || read_rejected < 10 || write_rejected < 10 || orphans < 1 || orphans_answered < 1
             || taken_at_down < 1 || most_open != 1 << TAG_INDEX_BITS || desc_contended < 10
@@ -925,6 +1104,13 @@ module tb_lnic_dma;
           fail("too little of some traffic kind to judge");
         if (first_read_latency != 3 || done_latency != 5 || first_beat_latency != 11)
           fail("shortest latencies differ from the specified ones");
+        if (cold_restarts < 8 || short_restarts < 3 || long_restarts < 3 || probes != cold_restarts
+            || drained < 200 || drained_illegal < 5 || drained_desc < 20 || drained_single < 20
+            || drained_multi < 20 || writes_in_drain < 10 || taken_last_high < 1 || taken_first_low < 1)
+          fail("too few cold restarts or requests while draining to judge");
+        if (drained_done != drained || reads_in_drain != 0)
+          fail($sformatf("%0d of %0d requests taken while draining reported, %0d host reads while draining",
+                         drained_done, drained, reads_in_drain));
         if (errors != 0) begin
           $display("tb_lnic_dma: FAIL, %0d errors", errors);
           $fatal(1);
