@@ -131,7 +131,7 @@ The figures below come from the top-level cases on ``94730cc``, with the host re
      - 30 frames of 512 bytes at line rate
      - all 30
 
-In ``full_64`` the link toward the host is busy in 94.0 % of its flit times and the requests still carry four descriptors on average.
+In ``full_64`` the link toward the host is busy in 96.3 % of its flit times and the requests still carry four descriptors on average.
 
 Buffer occupancy at line rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -602,7 +602,7 @@ At 64 bytes a fetch takes about 280 cycles from the request to the last answer b
    * - Engine registers (grant take, request, beat, busy flag)
      - about 4
 
-With up to four fetches in flight the round trip does not set the rate, but more reads wait ahead of each one, and in ``full_64`` a descriptor read takes 419 cycles on average from the DMA read port to its last beat and a frame read 411. A transmit port then holds about six frames being read and sent, which leaves room in the 16 entries for one or two fetches of four frames in flight. In ``full_64`` on ``94730cc`` every port sends 1.003 to 1.004 M frames/s and receives 1.073 to 1.075 M frames/s, and the link toward the host is busy in 94.0 % of its flit times.
+With up to four fetches in flight the round trip does not set the rate, but more reads wait ahead of each one, and in ``full_64`` a descriptor read takes 419 cycles on average from the DMA read port to its last beat and a frame read 411. A transmit port then holds about six frames being read and sent, which leaves room in the 16 entries for one or two fetches of four frames in flight. In ``full_64`` on ``94730cc`` every port sends 1.003 to 1.004 M frames/s and receives 1.073 to 1.075 M frames/s, and the link toward the host is busy in 96.3 % of its flit times.
 
 At 512 bytes and above every port sends at line rate. The MAC transmitter keeps 12 idle bytes between frames, and ``full_512`` and ``full_1518`` send 234,962 and 81,274 frames/s on every port.
 

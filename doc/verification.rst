@@ -801,7 +801,7 @@ The result column of the table below gives the run that added or last changed ea
      -
      - fails: the front end resends after the two warm restarts before its link down. After the link down its status is warm and flips the epoch, but it sends none of the 32 packets it owes and trains again 0.8 us after its status, at every later exchange too, so no frame completes before the time limit
 
-The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. On ``94730cc`` the figures were 94.0 and 96.8 % in ``full_64``, 86.7 and 85.8 % in ``full_512``, 83.4 and 83.6 % in ``full_mixed`` and 82.3 and 83.0 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
+The run prints the link use toward and from the host while traffic runs, counted in flits that are neither idle nor skip against all flit times. On ``94730cc`` the figures were 96.3 and 83.3 % in ``full_64`` (the same on ``db5adab``), 86.7 and 85.8 % in ``full_512``, 83.4 and 83.6 % in ``full_mixed`` and 82.3 and 83.0 % in ``full_1518``. They include the acknowledge and credit flits and the start and end of each run.
 
 .. list-table:: Top-level cases on 94730cc
    :header-rows: 1
@@ -1050,6 +1050,8 @@ The run prints the link use toward and from the host while traffic runs, counted
      - 917
      - 0
      - pass
+
+On ``db5adab``, which changes only the drain after a cold restart, the 59 cases that are not ``full_*`` runs were run again from one build of ``tb/Makefile``, three at a time, and all pass, ``cold_cancel_96_queues`` and the three planted ``cold_*`` cases included. ``full_64`` passes with the same frame rates as on ``94730cc``, port for port, and the same link use. The other ``full_*`` cases were not run on ``db5adab``.
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
