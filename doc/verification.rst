@@ -1051,7 +1051,7 @@ The run prints the link use toward and from the host while traffic runs, counted
      - 0
      - pass
 
-On ``db5adab``, which changes only the drain after a cold restart, the 59 cases that are not ``full_*`` runs were run again from one build of ``tb/Makefile``, three at a time, and all pass, ``cold_cancel_96_queues`` and the three planted ``cold_*`` cases included. ``full_64`` passes with the same frame rates as on ``94730cc``, port for port, and the same link use. The other ``full_*`` cases were not run on ``db5adab``.
+On ``db5adab``, which changes only the drain after a cold restart, the 59 cases that are not ``full_*`` runs were run again from one build of ``tb/Makefile``, three at a time, and all pass, ``cold_cancel_96_queues`` and the three planted ``cold_*`` cases included. ``full_64``, ``full_512``, ``full_mixed`` and ``full_1518`` pass with the same frame rates as on ``94730cc``, port for port, and the same link use, and ``full_64_line_rate`` fails as it does there (receive 841,992 to 843,320 frames/s per port, transmit 1,345,460 to 1,348,883).
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
