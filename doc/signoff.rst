@@ -392,6 +392,8 @@ The same sweep on seed 1 only, ``flow/ooc_sweep.sh 7 1`` on the RTL of ``94730cc
      - 166.72
      - met
 
+The drain after a cold restart (``db5adab``) changes two of these units. Run again with ``flow/ooc.sh UNIT 7 1``, ``lnic_dma`` reaches 99.98 MHz and ``lnic_tx_engine`` 114.89 MHz. The host link gains one flop and was not run again.
+
 Block RAM output registers
 --------------------------
 
