@@ -1222,7 +1222,7 @@ Gate-level smoke test
 
 On ``94730cc`` ``flow/synth.sh`` took 483 s and gave 193 ``DP16KD``, 48,761 ``LUT4``, 47,235 ``TRELLIS_FF`` and 4,069 ``CCU2C``. ``flow/ebr_outreg.py`` then moved 703 flip-flops into the output registers of 35 read ports, and ``flow/ebr_hold.py`` added 841 buffers, whose nets Yosys reads back as they are. ``sim/ecp5/DP16KD.v`` models the block RAMs, and the ``ebr`` unit suite compares it with small RTL RAMs (chapter Release flow, Block RAM model).
 
-``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. The build methods that were tried on an earlier netlist are below.
+``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. On the netlist of ``db5adab`` (``flow/release.sh --only four_state,gate`` on ``a8852a8``, beside twelve routes) it passes with the same 308 checks, after a build of 1,918 s and a run of 206 s. The build methods that were tried on an earlier netlist are below.
 
 .. list-table::
    :header-rows: 1
@@ -1253,7 +1253,7 @@ Without the split one group held functions of up to 24,403 lines and alone kept 
 Four-state run
 ~~~~~~~~~~~~~~
 
-``flow/four_state.sh`` passes with 48 checks: the 47 signals (every top-level output and the listed resets, locks, link state and handshakes) hold no x or z at any sample from 6 to 10 us, and the core reset, link PLL lock and Ethernet PLL lock are as required when the window opens. On ``94730cc`` Yosys wrote 221,415 lines of plain Verilog, Icarus compiled them in 139 s, and the run took 8 s. With ``FORCE_UNKNOWN_OUTPUT`` defined the same run fails on ``phy_reset_n`` (47 passed, 1 failed), as the self-test expects.
+``flow/four_state.sh`` passes with 48 checks: the 47 signals (every top-level output and the listed resets, locks, link state and handshakes) hold no x or z at any sample from 6 to 10 us, and the core reset, link PLL lock and Ethernet PLL lock are as required when the window opens. On ``94730cc`` Yosys wrote 221,415 lines of plain Verilog, Icarus compiled them in 139 s, and the run took 8 s. On ``db5adab`` it passes with the same 48 checks, from 221,455 lines compiled in 1,443 s beside twelve routes, and a run of 20 s. With ``FORCE_UNKNOWN_OUTPUT`` defined the same run fails on ``phy_reset_n`` (47 passed, 1 failed), as the self-test expects.
 
 What was not run
 ~~~~~~~~~~~~~~~~
