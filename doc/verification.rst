@@ -1129,7 +1129,7 @@ Three stages of the release flow judge the testbench itself: line coverage of th
 Coverage
 ~~~~~~~~
 
-The coverage run on ``de380cd`` (the RTL of ``94730cc``) took the 55 cases in ``tests/cases`` that have a ``name`` line and are not ``full_*`` runs, three at a time, through ``flow/release.sh --only coverage``. Every case passed, and the runs took 646 s. The merged data covers 6,014 of 6,227 line points (96.6 %), so the 90 % target is met and the stage passes.
+The coverage run on ``de380cd`` (the RTL of ``94730cc``) took the 55 cases in ``tests/cases`` that have a ``name`` line and are not ``full_*`` runs, three at a time, through ``flow/release.sh --only coverage``. Every case passed, and the runs took 646 s. The merged data covers 6,014 of 6,227 line points (96.6 %), so the 90 % target is met and the stage passes. On ``db5adab`` ``JOBS=2 SIMS=2 flow/coverage.sh`` ran the 59 such cases, and all passed. They cover 6,022 of 6,233 line points (96.6 %), and the runs took 1,636 s.
 
 .. list-table::
    :header-rows: 1
