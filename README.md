@@ -10,7 +10,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`. The registe
 make ci
 ```
 
-This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `c0126ae` with an empty HOME, `.ci/run` took 20 min 55 s on a machine that was also routing twelve layouts, synthesis alone 1,214 s; on an idle machine it took 380 s (`cb0d4f7`). One early netlist took 57 minutes in ABC9.
+This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `36dec00` with an empty HOME, `.ci/run` passed in 16 min 52 s, synthesis alone 974 s; with twelve routes beside it, `c0126ae` took 20 min 55 s. One early netlist took 57 minutes in ABC9.
 
 Other targets:
 
@@ -34,7 +34,7 @@ Met:
 - On both `94730cc` and `db5adab`: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.7, 83.4 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.003 to 1.004 M and receives 1.073 to 1.075 M frames/s. With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
 - After a cold restart the link stays in STATUS until every cancellation is written or dropped (bound 5,376 core cycles, 76.8 us), so nothing from before the restart reaches host memory once the link is active (`doc/link_layer.rst`, Warm and cold restart). While it drains, reads end at once with ST_LINK_DOWN and descriptor fetch runs without the link, so the drain never waits for the link. On `db5adab` `cold_restart` reaches ACTIVE 59.2 us after the cold status and `cold_cancel_96_queues` (a host-bridge reset with 103 completions cancelled on 66 completion queues) 68.6 us after it.
 - Doorbells and arms are taken at one per two core cycles, and reset_eth_tx_5us passes with a 5 us lock loss.
-- Every unit suite passes (`tests/run_unit.sh`, 11 suites), and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`); `.ci/run` passed on a clean clone of `c0126ae` with an empty HOME in 20 min 55 s, on a machine that was also routing twelve layouts.
+- Every unit suite passes (`tests/run_unit.sh`, 11 suites), and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`); `.ci/run` passed on a clean clone of `36dec00` with an empty HOME in 16 min 52 s.
 - The release checks that judge the testbench, on `db5adab`: the 59 top-level cases that are not `full_*` runs all pass under coverage and cover 6,022 of 6,233 RTL line points (96.6 %), merged, above the 90 % target; `smoke` passes on the synthesized netlist with the same 308 checks as on the RTL, with the project's block-RAM model (`sim/ecp5/DP16KD.v`); and the four-state run in Icarus shows no unknown output or handshake after reset (48 checks). Each was run in a working tree, not from a fresh checkout, as `doc/verification.rst` and `runs/2026-12-23-drain-db5adab.rst` say.
 - Both Murphi models pass under `make model`: the link protocol, with DOWN clearing the retrain counts (2,044,723 states in 156 s), and the queue-manager pipeline (1,323,384 states in 46 s).
 - Out of context at grade 7 on seed 1 every core unit of `94730cc` reaches 93.4 MHz (the receive engine is the thinnest at 95.87 MHz) and every eth_rx side 166.7 MHz, and on `db5adab` the DMA engine reaches 99.98 and the transmit engine 114.89 MHz (`doc/signoff.rst`, Out-of-context timing); the MAC's eth_tx side misses, see the known issues.
@@ -70,4 +70,4 @@ Open: see the known issues.
 | 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 15 block RAMs are spare. |
 | Link training takes about 180 us | The trainer centres one lane at a time; the retrain timeout is 468 us. |
 | Murphi models are cut down | The link model has one flit in flight each way and at most two faults; the queue-manager model tracks one queue in full. Each chapter says what is left out. |
-| CI time at its aim | `.ci/run` took 20 min 55 s on `c0126ae` with twelve routes beside it, synthesis alone 1,214 s; synthesis took 483 s on an idle machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
+| CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s) and 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
