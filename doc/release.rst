@@ -114,6 +114,11 @@ A read and a write of one word through different ports at the same edge return t
 
 Some behaviour of the model is not tested, because Yosys never produces it. No netlist sets ``CSDECODE`` other than ``0b000`` or uses a control-pin mux, and none combines a narrow width of 1 to 4 with another width, so the place of those bits in a word is checked only against itself. ``flow/ebr_outreg.py`` leaves every RAM whose RST is used alone, so what RST does to the output register is never exercised either.
 
+Carry-chain pass
+----------------
+
+``tests/carry/run.sh`` (the ``carry`` unit suite) synthesizes ``tests/carry/carry_ops.sv`` with ``synth_ecp5 -nowidelut``: sums and differences of 5 to 32 bits, with and without a carry out, a carry-in from a pin, and compares of 6 to 30 bits whose result is the carry out. It runs ``flow/carry_chains.py`` and simulates the RTL, the netlist and the repacked netlist side by side in Verilator on 50,000 vectors, a quarter of them random and the rest equal, adjacent or complementary operands. The outputs must agree on every vector. Both netlists are then packed by nextpnr out of context: the repacked one must take fewer logic cells, and the packer may add no feed cell for a constant carry-in outside a tapped chain, and none for an unused carry out. The suite finally sets the generating half of one repacked subtraction to a carry of zero and fails unless the comparison catches that.
+
 Four-state run
 --------------
 

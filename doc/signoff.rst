@@ -399,6 +399,13 @@ Block RAM output registers
 
 A DP16KD read without its output register takes 5.03 ns from clock to data at grade 7 and 4.25 ns at grade 8, and 0.81 and 0.70 ns with it (Trellis database). Yosys never sets the output register, so ``flow/ebr_outreg.py`` runs after synthesis, in ``flow/synth.sh`` and in the out-of-context flow. Where every used output of a read port feeds exactly one plain flop on the port's clock, with one common enable and no reset, the flops become the RAM's output register (REGMODE OUTREG, the enable on OCE). The read latency does not change. In the 36-bit mode, where port B reads through both output buses, both registers are set together and only where both ports share one clock, so the asynchronous FIFOs keep their fabric registers. A read that feeds logic directly, or a register with a reset, is left alone; those reads need a register in the RTL.
 
+Carry chains
+------------
+
+nextpnr's ECP5 packer starts every carry chain whose CIN is connected with a feed-in CCU2C, and ends every chain whose last COUT is connected with a feed-out CCU2C, even where that carry out has no load. Yosys ties CIN of each chain to a constant and leaves the last COUT on a net, so each of the 769 chains of ``db5adab`` cost two extra cells, 3,076 LUT sites or 3.7 % of the device. ``flow/carry_chains.py`` runs after synthesis, in ``flow/synth.sh`` and in the out-of-context flow, and rewrites each chain that starts from a constant. It adds one half-cell in front of the chain whose LUT4 is zero for its tied inputs, so the half's carry out is its LUT2 (INIT ``0x0008`` gives one, ``0x0000`` zero) and the neighbouring slice's carry cannot reach the chain. It drops top halves whose sum output has no load, passes a used carry out through one more half to its sum output, and packs the halves two to a cell again. CIN of the new first cell and COUT of the last are left unconnected, so the packer adds nothing. A chain is rewritten only where that leaves fewer cells than the packer would make. A chain tapped between its cells keeps its halves where they are, and a chain with a CIN from logic keeps its feed-in. Both only lose an unused carry out.
+
+On the netlist of ``db5adab`` the pass rewrites 749 chains and drops 20 unused carry outs, 1,121 cells in all. nextpnr then packs 66,435 LUT sites instead of 68,677 (79.4 % against 82.1 % of the device). Verilog does not allow a constant on an output port, so ``flow/gate_sim.sh`` gives the unconnected outputs no net (``--simulation``) before writing the netlist to simulate.
+
 Hold
 ----
 

@@ -32,7 +32,7 @@ done
 
 out=${GATE_BUILD:-build/gate}
 mkdir -p "$out"
-rm -f "$out/$case_name.log" "$out/cells.txt" "$out/lnic_top_gate.v" "$out/cells_sim.v"
+rm -f "$out/$case_name.log" "$out/cells.txt" "$out/lnic_top_gate.v" "$out/lnic_top_open.json" "$out/cells_sim.v"
 
 # find or build the netlist
 if [ -n "$netlist" ]; then
@@ -42,7 +42,7 @@ else
   netlist=build/synth/lnic_top.json
   stale=
   if [ -s "$netlist" ]; then
-    stale=$(find flow/synth.sh flow/rtl.f rtl -newer "$netlist" \( -name '*.sv' -o -name '*.sh' -o -name '*.f' \) | head -1)
+    stale=$(find flow/synth.sh flow/carry_chains.py flow/rtl.f rtl -newer "$netlist" \( -name '*.sv' -o -name '*.sh' -o -name '*.f' \) | head -1)
   fi
   if [ ! -s "$netlist" ] || [ -n "$stale" ]; then
     echo "gate: synthesizing with flow/synth.sh"
@@ -65,9 +65,10 @@ models=("$library/common_sim.vh" "$library/ccu2c_sim.vh" "$out/cells_sim.v" sim/
 echo "gate: cell types in the netlist"
 python3 flow/gate_cells.py "$netlist" --models "${models[@]}" --table "$out/cells.txt" || fail "netlist has cells without a model"
 
-# write the Verilog netlist
+# write the Verilog netlist, with the carry outputs that nextpnr sees unconnected left open
 echo "gate: writing $out/lnic_top_gate.v"
-yosys -q -l "$out/write.log" -p "read_json $netlist; select -module lnic_top; write_verilog -noattr -selected $out/lnic_top_gate.v" \
+python3 flow/carry_chains.py "$netlist" --simulation --output "$out/lnic_top_open.json" || fail "cannot open the unconnected carry outputs"
+yosys -q -l "$out/write.log" -p "read_json $out/lnic_top_open.json; select -module lnic_top; write_verilog -noattr -selected $out/lnic_top_gate.v" \
   > /dev/null 2>&1 || fail "cannot write the Verilog netlist, see $out/write.log"
 
 # build the testbench against the netlist

@@ -19,7 +19,7 @@ mkdir -p "$run"
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # synthesize once per RTL content
-digest=$( (cat flow/rtl.f rtl/*/*.sv flow/ebr_outreg.py flow/ebr_hold.py; echo "$unit") | sha256sum | cut -c1-16)
+digest=$( (cat flow/rtl.f rtl/*/*.sv flow/ebr_outreg.py flow/ebr_hold.py flow/carry_chains.py; echo "$unit") | sha256sum | cut -c1-16)
 if [ "$(cat "$out/rtl.sha256" 2>/dev/null)" != "$digest" ]; then
   echo "ooc: synthesizing $unit"
   rm -f "$out/rtl.sha256"
@@ -40,6 +40,7 @@ if [ "$(cat "$out/rtl.sha256" 2>/dev/null)" != "$digest" ]; then
   " > /dev/null
   python3 flow/ebr_outreg.py "$out/netlist.json" --top "$unit" --allow-empty | tail -1
   python3 flow/ebr_hold.py "$out/netlist.json" --top "$unit" | tail -1
+  python3 flow/carry_chains.py "$out/netlist.json" --top "$unit" | tail -1
   echo "$digest" > "$out/rtl.sha256"
 fi
 

@@ -21,4 +21,7 @@ python3 flow/ebr_outreg.py build/synth/lnic_top.json | tee build/synth/outreg.tx
 
 # buffer the flop-driven block RAM inputs whose hold a neighbouring flop can miss
 python3 flow/ebr_hold.py build/synth/lnic_top.json | tee build/synth/hold.txt | tail -1
+
+# start and end each carry chain inside its own cells, not in packer feed cells
+python3 flow/carry_chains.py build/synth/lnic_top.json | tee build/synth/carry.txt | tail -1
 grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|MULT18" build/synth/stat.txt | tail -8

@@ -17,6 +17,7 @@ suites=(
   "rx:bash tests/rx/run.sh"
   "flow:bash tests/flow/run.sh"
   "ebr:bash tests/ebr/run.sh"
+  "carry:bash tests/carry/run.sh"
 )
 
 # start every suite
