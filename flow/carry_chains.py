@@ -6,6 +6,8 @@ import collections
 import json
 import sys
 
+from ebr_outreg import sinks_of
+
 # Half of a CCU2C whose LUT4 is zero for the tied inputs, so its carry out is
 # the LUT2 alone: INIT bit 3 (A = B = 1) gives a carry of one, and a zero INIT
 # gives zero. With INIT zero the sum output is the carry in.
@@ -29,24 +31,6 @@ def load(path):
         raise NetlistError("cannot read netlist %s: %s" % (path, error.strerror))
     except ValueError as error:
         raise NetlistError("netlist %s is not valid JSON: %s" % (path, error))
-
-
-def sinks_of(module):
-    sinks = collections.defaultdict(list)
-    for name, cell in module["cells"].items():
-        directions = cell.get("port_directions", {})
-        for port, bits in cell["connections"].items():
-            if directions.get(port, "input") == "output":
-                continue
-            for bit in bits:
-                if isinstance(bit, int):
-                    sinks[bit].append((name, port))
-    for name, port in module["ports"].items():
-        if port["direction"] != "input":
-            for bit in port["bits"]:
-                if isinstance(bit, int):
-                    sinks[bit].append(("$port", name))
-    return sinks
 
 
 def init_value(text):
