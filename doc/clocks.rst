@@ -29,6 +29,12 @@ The RXC of ports 0 to 3 enters on a primary clock pin and that of ports 4 and 5 
 bank 4 pin. Each reaches its own DCC and global clock. The routed delay of each RXC route is
 given in the interface timing budgets chapter.
 
+The ten fabric clocks (clk, eth_tx_clk, link_rx_clk, link_tx_clk and the six RXC) each take one
+of the 16 primary clock networks. Eight of them also clock block RAMs, which nextpnr can serve
+only from networks 0 to 7, so ``flow/clock_buffers.py`` puts their DCCs in the netlist in an
+order that gives those eight the low networks (chapter Sign-off, Global clocks). Every
+place-and-route run fails if a clock is left to general routing.
+
 PLL settings
 ------------
 

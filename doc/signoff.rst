@@ -406,6 +406,13 @@ nextpnr's ECP5 packer starts every carry chain whose CIN is connected with a fee
 
 On the netlist of ``db5adab`` the pass rewrites 749 chains and drops 20 unused carry outs, 1,121 cells in all. nextpnr then packs 66,435 LUT sites instead of 68,677 (79.4 % against 82.1 % of the device). Verilog does not allow a constant on an output port, so ``flow/gate_sim.sh`` gives the unconnected outputs no net (``--simulation``) before writing the netlist to simulate.
 
+Global clocks
+-------------
+
+nextpnr puts a DCC on every net with five or more clock loads and routes it on one of the 16 primary clock networks. It takes the DCCs in the reverse of the order in which it created them. A net that reaches any pin other than a flop, LUT-RAM or I/O-register clock must use one of networks 0 to 7, and nextpnr counts a block-RAM clock as such a pin. A net that finds no such network left is skipped without a warning and routed as an ordinary net. In every route up to ``db5adab`` the six RXC and the two link clocks took networks 0 to 7, so ``clk`` (41,575 loads) and ``eth_tx_clk`` (3,527) were routed through general routing. That net alone was an eighth of the arcs, and the router spent its last hours around it.
+
+``flow/clock_buffers.py`` runs last in ``flow/synth.sh``. It puts a DCCA on each net with five or more clock loads, moves the clock pins onto the DCCA output and names the buffers so that nextpnr meets the eight block-RAM clocks first. They take networks 0 to 7, and ``link_rx_clk`` and ``link_tx_clk`` take 8 and 9. The buffer outputs keep nextpnr's own names (``$glbnet$clk``), so the checks and reports name the clocks as before. ``flow/check_timing.py`` compares the DCCA count of the report with the "routing clock net" lines of the log and fails a run in which any DCCA is left off a global. ``tests/flow/run.sh`` routes ``tests/cases/clock_globals_demo.sv``, with ten clocks of which eight write a block RAM: as nextpnr promotes them, two miss a global and the check fails; with the pass, all ten are on globals and it passes.
+
 Hold
 ----
 

@@ -6,7 +6,7 @@ import collections
 import json
 import sys
 
-from ebr_outreg import sinks_of
+from ebr_outreg import free_bit, sinks_of
 
 # Half of a CCU2C whose LUT4 is zero for the tied inputs, so its carry out is
 # the LUT2 alone: INIT bit 3 (A = B = 1) gives a carry of one, and a zero INIT
@@ -114,8 +114,7 @@ def rewrite(cells, chain, halves):
 def number_links(module):
     """Give the new chain links fresh net numbers."""
     cells = module["cells"]
-    next_bit = 1 + max([bit for cell in cells.values() for bits in cell["connections"].values()
-                        for bit in bits if isinstance(bit, int)], default=0)
+    next_bit = free_bit(module)
     links = {}
     for cell in cells.values():
         for port in ("CIN", "COUT"):

@@ -3,7 +3,28 @@
 
 import json
 import os
+import re
 import sys
+
+
+def check_globals(folder, report):
+    """Every DCCA must drive a global network; nextpnr leaves one to general routing when it runs out."""
+    path = os.path.join(folder, "nextpnr.log")
+    if not os.path.exists(path):
+        print(f"timing: {path} is missing, so global routing cannot be checked")
+        return False
+    with open(path) as handle:
+        routed = re.findall(r"routing clock net (\S+) using global (\d+)", handle.read())
+    buffers = report.get("utilization", {}).get("DCCA", {}).get("used")
+    if buffers is None:
+        print("timing: the report has no DCCA count")
+        return False
+    for net, number in routed:
+        print(f"timing: global {int(number):2d} carries {net}")
+    if len(routed) != buffers:
+        print(f"timing: {buffers} DCCA but {len(routed)} nets on globals, so a clock is routed as a plain net")
+        return False
+    return True
 
 
 def main():
@@ -21,8 +42,14 @@ def main():
         print("timing: the report has no fmax section")
         return 1
 
-    # judge each clock alone
+    # every clock buffer on a global
     passed = failed = 0
+    if check_globals(folder, report):
+        passed += 1
+    else:
+        failed += 1
+
+    # judge each clock alone
     for clock, figures in sorted(fmax.items()):
         achieved = figures.get("achieved")
         constraint = figures.get("constraint")

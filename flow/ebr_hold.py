@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from ebr_outreg import free_bit
+
 DATABASE = "/usr/local/share/trellis/database/ECP5/timing"
 
 # Assumed clock skew between two flops of one global clock, as in flow/check_hold.py
@@ -59,8 +61,7 @@ def insert(module, groups):
                 for bit in bits:
                     if isinstance(bit, int):
                         drivers[bit] = (name, cell["type"])
-    next_bit = 1 + max([bit for cell in cells.values() for bits in cell["connections"].values()
-                        for bit in bits if isinstance(bit, int)], default=0)
+    next_bit = free_bit(module)
 
     # Put one LUT between each flop and each risky RAM input it drives directly
     added = collections.Counter()

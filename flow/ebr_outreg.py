@@ -29,6 +29,14 @@ def sinks_of(module):
     return sinks
 
 
+def free_bit(module):
+    """First net number that no cell, port or net name uses."""
+    used = [bit for cell in module["cells"].values() for bits in cell["connections"].values() for bit in bits]
+    used += [bit for port in module["ports"].values() for bit in port["bits"]]
+    used += [bit for net in module["netnames"].values() for bit in net["bits"]]
+    return 1 + max([bit for bit in used if isinstance(bit, int)], default=0)
+
+
 def register_controls(cell, clock):
     """Return the clock enable of a plain register on clock, or None if it is not one."""
     parameters = cell["parameters"]

@@ -24,4 +24,7 @@ python3 flow/ebr_hold.py build/synth/lnic_top.json | tee build/synth/hold.txt | 
 
 # start and end each carry chain inside its own cells, not in packer feed cells
 python3 flow/carry_chains.py build/synth/lnic_top.json | tee build/synth/carry.txt | tail -1
+
+# give every clock a global buffer, named so that nextpnr routes each on a global
+python3 flow/clock_buffers.py build/synth/lnic_top.json | tee build/synth/clocks.txt | tail -1
 grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|MULT18" build/synth/stat.txt | tail -8

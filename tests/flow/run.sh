@@ -224,5 +224,43 @@ fi
 expect fail hold_buffer_truncated "not valid JSON" python3 flow/ebr_hold.py "$build/truncated.routed.json"
 expect fail hold_buffer_database "cannot read timing database" python3 flow/ebr_hold.py "$build/hold.json" --top ebr_hold_demo --database "$build/no_database"
 
+# Route ten clocks, eight with block RAMs, as nextpnr promotes them and then with the global buffers
+echo "signoff: synthesizing, placing and routing the clock globals demo"
+for name in globals_plain globals_buffered; do
+  mkdir -p "$build/$name"
+done
+if yosys -q -l "$build/globals.yosys.log" -p "read_slang tests/cases/clock_globals_demo.sv --top clock_globals_demo; synth_ecp5 -nowidelut -top clock_globals_demo -json $build/globals_plain.json" > /dev/null 2>&1 \
+    && python3 flow/clock_buffers.py "$build/globals_plain.json" --top clock_globals_demo --output "$build/globals_buffered.json" > "$build/globals_buffers.out" 2>&1; then
+  for name in globals_plain globals_buffered; do
+    # The demo has no pin plan, so its pins are left to nextpnr.
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --json "$build/$name.json" --lpf-allow-unconstrained \
+      --report "$build/$name/report.json" --log "$build/$name/nextpnr.log" > /dev/null 2>&1 || echo "signoff: $name did not route"
+  done
+else
+  echo "signoff: the clock globals demo did not build, see $build/globals.yosys.log and $build/globals_buffers.out"
+fi
+expect fail globals_plain "10 DCCA but 8 nets on globals" python3 flow/check_timing.py "$build/globals_plain"
+expect pass globals_buffered "" python3 flow/check_timing.py "$build/globals_buffered"
+python3 - "$build/globals_plain.json" "$build/globals_crowded.json" <<'CROWD'
+import json
+import sys
+design = json.load(open(sys.argv[1]))
+module = design["modules"]["clock_globals_demo"]
+clock = next(cell for cell in module["cells"].values() if cell["type"] == "DP16KD")
+for index in range(9):
+    copy = json.loads(json.dumps(clock))
+    copy["connections"]["CLKA"] = copy["connections"]["CLKB"] = [1000000 + index]
+    module["cells"]["crowd_%d" % index] = copy
+    for flop in range(5):
+        module["cells"]["crowd_%d_%d" % (index, flop)] = {
+            "type": "TRELLIS_FF", "parameters": {}, "attributes": {},
+            "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+            "connections": {"CLK": [1000000 + index], "DI": ["0"], "Q": [2000000 + 10 * index + flop]}}
+json.dump(design, open(sys.argv[2], "w"))
+CROWD
+expect fail globals_crowded "clocks, 17 of them with block RAM loads" \
+  python3 flow/clock_buffers.py "$build/globals_crowded.json" --top clock_globals_demo --output "$build/globals_crowded_out.json"
+expect fail globals_truncated "not valid JSON" python3 flow/clock_buffers.py "$build/truncated.routed.json"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
