@@ -26,6 +26,7 @@ echo "checks: timing report checker"
 expect pass timing_met python3 flow/check_timing.py tests/cases/timing_met
 expect fail timing_missed python3 flow/check_timing.py tests/cases/timing_missed
 expect fail timing_absent python3 flow/check_timing.py tests/cases/no_such_run
+expect fail timing_global_missing python3 flow/check_timing.py tests/cases/timing_global_missing
 
 echo "checks: planted-fault runner"
 expect fail faults_uncaught env LNIC_FAULT_TABLE=tests/cases/faults_uncaught.tsv python3 flow/faults.py run
