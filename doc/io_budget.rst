@@ -53,7 +53,10 @@ spread of the dedicated paths into assumed terms.
 
 The figures in this chapter come from netlist commit 8742164 at seed 3 (the committed seed),
 routed once at grade 8 and once at grade 7. Every later netlist needs the script run again on
-its routes of both grades, and the margins worked again from that output. The netlist routed
+its routes of both grades, and the margins worked again from that output. nextpnr most likely left the
+clk and eth_tx_clk nets of 8742164 without any route, because both missed the global networks
+that can reach a block RAM (chapter Sign-off, Global clocks). The eth_tx_clk terms of the RGMII
+transmit budgets therefore rest on a layout that would not have run. The netlist routed
 last (f271710) was not budgeted, because none of its routes had finished when this chapter was
 updated.
 

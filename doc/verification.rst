@@ -1222,7 +1222,7 @@ Gate-level smoke test
 
 On ``94730cc`` ``flow/synth.sh`` took 483 s and gave 193 ``DP16KD``, 48,761 ``LUT4``, 47,235 ``TRELLIS_FF`` and 4,069 ``CCU2C``. ``flow/ebr_outreg.py`` then moved 703 flip-flops into the output registers of 35 read ports, and ``flow/ebr_hold.py`` added 841 buffers, whose nets Yosys reads back as they are. ``sim/ecp5/DP16KD.v`` models the block RAMs, and the ``ebr`` unit suite compares it with small RTL RAMs (chapter Release flow, Block RAM model).
 
-``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. On the netlist of ``db5adab`` (``flow/release.sh --only four_state,gate`` on ``a8852a8``, beside twelve routes) it passes with the same 308 checks, after a build of 1,918 s and a run of 206 s. The build methods that were tried on an earlier netlist are below.
+``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. On the netlist of ``db5adab`` (``flow/release.sh --only four_state,gate`` on ``a8852a8``, beside twelve routes) it passes with the same 308 checks, after a build of 1,918 s and a run of 206 s. On the netlist of ``6869609``, which adds the carry-chain repacking and the ten DCCA buffers to that of ``db5adab``, it passes with the same 308 checks after a build of 1,389 s on three jobs and a run of 124 s, with ``sim/ecp5/DCCA.v`` as the buffer model. The build methods that were tried on an earlier netlist are below.
 
 .. list-table::
    :header-rows: 1

@@ -90,3 +90,68 @@ The nextpnr log of every route showed only eight "routing clock net" lines for t
 ``clk`` and ``eth_tx_clk`` were missing. nextpnr serves a clock that also reaches a block-RAM clock pin only from networks 0 to 7, hands the networks out in the reverse of the order in which it created the DCCs, and skips a clock without a warning when none of 0 to 7 is left. The six RXC and the two link clocks came first and took all eight, so the core clock, with 40,157 flop, 4,220 LUT-RAM and 363 block-RAM clock pins, was routed by router1 as an ordinary net, as was ``eth_tx_clk``. The same eight lines stand in the logs of all routes of ``94730cc``, ``db5adab`` and ``d513192`` that were read. The logs of the earlier routes that closed timing (``8742164``, ``ab69ff0``, ``f271710``) were not kept, so whether their clocks were on globals is not known, and their timing and hold figures rest on it.
 
 ``flow/clock_buffers.py`` (``6869609``) puts the ten DCCs in the netlist, named so that nextpnr meets the eight block-RAM clocks first, and ``flow/check_timing.py`` now fails any run that leaves a DCC off a global (``doc/signoff.rst``, Global clocks). A pack of the new netlist with a script run before placement listed the DCCs in the intended order, and twelve routes of it were started at 09:44 on seeds 1 to 6 of each grade. The fifteen routes of the carry netlist were stopped then.
+
+Routes of the netlist with the clocks on globals
+------------------------------------------------
+
+The netlist of the committed flow at ``6869609`` (49,894 LUT4, 4,466 CCU2C, 1,261 DPR16X4, 46,534 flip-flops, 193 DP16KD and 10 DCCA, the same counts as ``flow/synth.sh`` gave in the CI run of ``1075d2b``) was routed on seeds 1 to 6 of each grade. Every log shows ten "routing clock net" lines, with ``clk`` and ``eth_tx_clk`` now on globals. router1 was given 309,190 to 309,488 arcs, as many as before the change: router1 does not route a net marked global, so the 45,000 clock loads of ``clk`` and ``eth_tx_clk`` had been counted in neither run. Before the change those two nets had no route at all.
+
+The three routes with the most arcs left at about 6,200 s were stopped to make room for a CI run. None of the twelve had finished at the landing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Seed
+     - Arcs left
+     - After (s)
+   * - 8
+     - 4
+     - 41,383
+     - 9,400
+   * - 7
+     - 1
+     - 55,556
+     - 9,551
+   * - 8
+     - 1
+     - 60,351
+     - 9,651
+   * - 7
+     - 4
+     - 61,995
+     - 9,444
+   * - 8
+     - 3
+     - 78,485
+     - 9,361
+   * - 7
+     - 5
+     - 85,119
+     - 9,375
+   * - 8
+     - 6
+     - 98,319
+     - 9,209
+   * - 7
+     - 3
+     - 98,842
+     - 9,242
+   * - 7
+     - 6
+     - 121,386
+     - 9,459
+   * - 8
+     - 5
+     - 168,807
+     - 6,273, stopped
+   * - 8
+     - 2
+     - 182,996
+     - 6,223, stopped
+   * - 7
+     - 2
+     - 203,567
+     - 6,200, stopped
+
+The best route is ahead of the best of ``94730cc`` (63,698 arcs at 8,989 s) by about a third, but at router1's late rate of a few arcs a second it still needed more time than the landing left. ``2026-12-23-placement-6869609-g8-s4-placed.png`` is the placement of grade 8 seed 4 from a run without routing. What remains is the fill: 79.4 % of the LUT sites against the 76 % at which every seed of ``ab69ff0`` routed within 3,900 s, which only RTL changes can lower further.
