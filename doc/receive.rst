@@ -587,8 +587,8 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
      - recomputes the published Toeplitz values in ``tests/fixtures/rss_toeplitz_vectors.txt`` bit by bit
      - 5 vectors, both input lengths
    * - tb_rx_engine
-     - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty, link-down and nearly empty queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a ring that runs out under a batch, a reset in mid-frame, 200 back-to-back 64-byte frames with every port ready, and 200 64-byte frames over four queues at 70 cycles a frame with descriptor answers 140 to 170 cycles after the request. The fetch stand-in answers in request order, a cycle apart, and takes a fifth request if offered.
-     - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, the frames past a short grant dropped, ports quiet during reset, at most 70 cycles a 64-byte frame, waiting frames of one queue sharing a request, never more than four requests in flight, and with the slow answers three or more in flight and every frame delivered
+     - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty, link-down and nearly empty queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a ring that runs out under a batch, a cold restart while a batch of two frames gathers behind a request whose empty answer arrives after the pulse followed by two frames of the refilled queue sent back to back with answers 300 cycles after the request, a reset in mid-frame, 200 back-to-back 64-byte frames with every port ready, and 200 64-byte frames over four queues at 70 cycles a frame with descriptor answers 140 to 170 cycles after the request. The fetch stand-in answers in request order, a cycle apart, and takes a fifth request if offered.
+     - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, the frames past a short grant dropped, no descriptor request after a cold restart for the frames held at it and no frame of the refilled queue dropped, ports quiet during reset, at most 70 cycles a 64-byte frame, waiting frames of one queue sharing a request, never more than four requests in flight, and with the slow answers three or more in flight and every frame delivered
    * - tb_cpl_writer
      - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles, then 720 more at that pace with each engine on its own completion queue (twelve in all, unarmed) and every far port ready, then 40 arm results placed 0 to 39 cycles after a batch's ENQUEUE with the host side stalling 40 cycles after every third, then six completions held by a 300-cycle host stall
      - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the host side took its write, no COMPLETE during the stall, every completion write passed on by the event writer unchanged and in order, every event written after the completions below its pointer (arm results included), one event per arm, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
@@ -604,7 +604,7 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - check_toeplitz_vectors.py
      - 5 passed, 0 failed
    * - tb_rx_engine
-     - 8,569 passed, 0 failed
+     - 8,590 passed, 4 failed on the engine of ``2ad0993``, all four in the cold-restart phase with a gathering batch. 8,603 passed, 0 failed on the engine of ``79af1f9``
    * - tb_cpl_writer
      - 34,577 passed, 0 failed
    * - tb_regs

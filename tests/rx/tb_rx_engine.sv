@@ -141,6 +141,7 @@ module tb_rx_engine;
   int  desc_latency_min = 2;
   int  desc_latency_max = 30;
   int  requests_out = 0;
+  int  requests_taken = 0;
   int  most_requests = 0;
   int  gap_percent = 20;
   int  peak_count = 0;
@@ -226,6 +227,7 @@ module tb_rx_engine;
         $display("FAIL %0t: descriptor request count %0d", $time, desc_req_count);
       end
       requests_out++;
+      requests_taken++;
       if (requests_out > 4) begin
         failed++;
         $display("FAIL %0t: %0d descriptor requests outstanding", $time, requests_out);
@@ -495,6 +497,13 @@ module tb_rx_engine;
     end
   endfunction
 
+  // Build a 64-byte TCP frame whose hash selects the given queue
+  function automatic void build_for_queue(output byte unsigned frame[$], input int id, input int queue);
+    do
+      build_frame(frame, id, 64, 1, $urandom, $urandom, 16'($urandom), 16'($urandom), 5, 16'h0);
+    while (int'(frame_hash(frame) & hash_mask) + queue_offset != queue);
+  endfunction
+
   // Record the expected outcome and send
   task automatic offer(input byte unsigned frame[$], input logic [3:0] status, input int id,
                        input outcome_e outcome);
@@ -749,6 +758,69 @@ module tb_rx_engine;
       check(completions - delivered_before == 6, $sformatf("phase 4c: %0d frames delivered with 6 descriptors",
                                                            completions - delivered_before));
       check(sum_drop_queue - drops_before == 6, "phase 4c: the other six frames counted as queue drops");
+    end
+
+    // Cold restart with a batch gathering behind a request whose empty answer is still on its
+    // way. Queue 624 is disabled, as the restart sweep leaves it, so every answer carries nothing.
+    $display("phase 4d: cold restart while a batch gathers, then the queue refilled");
+    begin
+      int requests_before;
+      int requests_at_pulse;
+      int requests_after;
+      int delivered_before;
+      int drops_before;
+      configure_queues();
+      hash_mask = 10'h001;
+      queue_offset = 10'd624;
+      queues[624].enabled = 1'b0;
+      desc_latency_min = 600;
+      desc_latency_max = 600;
+      requests_before = requests_taken;
+
+      // Send one frame that asks at once, then two that gather behind its request
+      for (int count = 0; count < 3; count++) begin
+        build_for_queue(frame, id, 624);
+        offer(frame, 4'h0, id++, OUT_QUEUE);
+      end
+      repeat (100) @(posedge clk);
+      $display("phase 4d: %0d request taken, %0d in flight before the pulse", requests_taken - requests_before,
+               requests_out);
+      check(requests_taken - requests_before == 1 && requests_out == 1 && !desc_req_valid,
+            "phase 4d: two ended frames held without a request at the pulse");
+
+      // Pulse cold_restart with the first answer still due
+      cold_restart <= 1'b1;
+      @(posedge clk);
+      cold_restart <= 1'b0;
+      requests_at_pulse = requests_taken;
+      wait_idle(400000);
+      requests_after = requests_taken - requests_at_pulse;
+      $display("phase 4d: %0d descriptor requests after the pulse, restart_busy %0d", requests_after, restart_busy);
+      check(requests_after == 0, "phase 4d: no descriptor request after the pulse for the frames held at it");
+      check(!restart_busy, "phase 4d: restart_busy clear after the cancellation");
+      check_accounting("phase 4d restart");
+
+      // Refill the queue, then end a second frame while the first one's answer is outstanding
+      queues[624].enabled = 1'b1;
+      desc_latency_min = 300;
+      desc_latency_max = 300;
+      delivered_before = completions;
+      drops_before = sum_drop_queue;
+      for (int count = 0; count < 2; count++) begin
+        build_for_queue(frame, id, 624);
+        offer(frame, 4'h0, id++, OUT_DELIVER);
+      end
+      repeat (60) @(posedge clk);
+      check(requests_out == 1, "phase 4d: second frame ended while the first answer was outstanding");
+      wait_idle(400000);
+      $display("phase 4d: %0d of 2 frames of the refilled queue delivered, %0d dropped", completions - delivered_before,
+               sum_drop_queue - drops_before);
+      check(completions - delivered_before == 2, "phase 4d: both frames of the refilled queue delivered");
+      check(sum_drop_queue == drops_before, "phase 4d: no frame of the refilled queue dropped");
+      desc_latency_min = 2;
+      desc_latency_max = 30;
+      hash_mask = 10'h3ff;
+      check_accounting("phase 4d");
     end
 
     // Reset in mid-frame, then traffic from the first cycle after it
