@@ -294,6 +294,8 @@ A case file holds one setting per line and ``#`` starts a comment. A line that d
      - number of the first transmit queue, added to every transmit queue number
    * - ``tx_frames``, ``tx_length MIN MAX``, ``tx_batch``, ``tx_gap_cycles``, ``tx_bad_length_every``
      - transmit workload per queue
+   * - ``tx_post_all``
+     - 1 posts every transmit frame in the first posting round, a batch of ``tx_batch`` with one doorbell at a time in turn over the queues, as far as the rings and completion queues have room
    * - ``tx_doorbell_pace MIN MAX``
      - one descriptor per doorbell, in pairs whose second doorbell follows the first after MIN to MAX host cycles in turn, then a rest of 4 MAX + 200 cycles
    * - ``rx_frames``, ``rx_length MIN MAX``, ``rx_buffer``, ``rx_ifg_bytes``
@@ -650,6 +652,11 @@ The result column of the table below gives the run that added or last changed ea
      - at least 1,000,000 frames/s per port each way
      - DR2
      - fails on ``94730cc``, listed miss: transmit 1.35 M frames/s per port, receive 0.84 M, link toward the host busy 94.0 %
+   * - ``full_64_both_line_rate``
+     - 64-byte frames both ways at line rate on all six ports. Each PHY sends 700 frames back to back into one receive queue with 1,000 posted 128-byte buffers on a 1,024-entry ring, four transmit queues a port with 256-entry rings get 175 frames each, all posted at the start (``tx_post_all``), and every completion queue holds 8,192 entries. Host reads take 140 to 160 cycles
+     - at least 1,000,000 frames/s per port each way, the receive rate over the time the PHYs send
+     - DR2
+     - fails on ``2ad0993``, listed miss, 15,681 checks and 1 failure: transmit 1,222,841 to 1,228,669 frames/s per port, receive 987,492 to 990,535 frames/s, 479 to 482 of the 700 frames of each port delivered and 218 to 221 counted in RX_DROP_NO_BUFFER, link toward the host busy 92.6 % of its flit times. The run covers 1,016 us and takes 28 s of wall time
    * - ``full_512``
      - 512-byte frames both ways at line rate on all six ports
      - 234,962 frames/s per port each way (line rate, clocks without offset)

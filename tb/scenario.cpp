@@ -147,6 +147,10 @@ std::string load_scenario(const std::string &path, Scenario &scenario) {
       good = integer(scenario.tx_bad_length_every);
     } else if (key == "tx_batch") {
       good = integer(scenario.tx_batch) && scenario.tx_batch >= 1;
+    } else if (key == "tx_post_all") {
+      int flag = 0;
+      good = integer(flag);
+      scenario.tx_post_all = flag != 0;
     } else if (key == "tx_gap_cycles") {
       good = integer(scenario.tx_gap_cycles);
     } else if (key == "rx_frames") {

@@ -50,6 +50,7 @@ struct Scenario {
   int tx_length_max = 128;
   int tx_bad_length_every = 0;
   int tx_batch = 1000;
+  bool tx_post_all = false;  // every transmit frame posted in the first round, a batch at a time
   int tx_gap_cycles = 0;
   int rx_frames = 4;
   int rx_length_min = 60;

@@ -522,6 +522,15 @@ int Driver::completions_owed(int qm, int queue) const {
 }
 
 void Driver::post_work() {
+  // Repeat the round within the cycle until every frame is posted, when the case asks for that
+  while (post_round() && scenario_.tx_post_all) {
+  }
+  if (scenario_.tx_pace_max == 0 && cycle_ % 64 == 0 && cycle_ >= next_post_)
+    next_post_ = cycle_ + (scenario_.tx_gap_cycles > 0 ? random_() % scenario_.tx_gap_cycles : 0);
+}
+
+bool Driver::post_round() {
+  bool posted = false;
   for (auto &tx : tx_queues_) {
     if (tx.held || !scenario_.carries(tx.port)) continue;
     int size = 1 << tx.log_size;
@@ -558,10 +567,12 @@ void Driver::post_work() {
       batch++;
       cq_room--;
     }
-    if (batch > 0) write(queue_address(0, tx.queue, QREG_PRODUCER), tx.producer);
+    if (batch > 0) {
+      write(queue_address(0, tx.queue, QREG_PRODUCER), tx.producer);
+      posted = true;
+    }
   }
-  if (scenario_.tx_pace_max == 0 && cycle_ % 64 == 0 && cycle_ >= next_post_)
-    next_post_ = cycle_ + (scenario_.tx_gap_cycles > 0 ? random_() % scenario_.tx_gap_cycles : 0);
+  return posted;
 }
 
 Driver::TxQueue *Driver::tx_queue(int queue) {

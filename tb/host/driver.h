@@ -123,6 +123,7 @@ class Driver {
   void configure_ring(int qm, int queue, uint64_t base, int log_size, int target);
   void post_tx(TxQueue &tx);
   void post_work();
+  bool post_round();
   void run_quiesce();
   void run_overrange();
   TxQueue *tx_queue(int queue);
