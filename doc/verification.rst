@@ -527,6 +527,11 @@ The result column of the table below gives the run that added or last changed ea
      - the cold status reaches ACTIVE within 5,376 core cycles (76.8 us, the bound of Warm and cold restart in the link-layer chapter) with at least 96 cancelled completions handed to the completion writer, ``CPL_DROPS`` and ``ERROR_STATUS`` after the restart as the interface chapter states, nothing from before the reset reaches the host, and the traffic completes after the new set-up
      - R3-4
      - pass on ``db5adab``, 2,972 checks: 74 transmit and 29 receive completions cancelled on 66 completion queues, ACTIVE 4,801 cycles (68.6 us) after the cold status, 699 cycles after the sweep. On ``94730cc`` the front end never left STATUS: the reads issued after the cold status waited for an active link, the transmit engines' flush waited for those reads and descriptor fetch took no request, so the run reached its time limit
+   * - ``cold_rx_empty_mark``
+     - port 3 alone receives 64-byte UDP frames at 0.73 M frames/s, spread by the hash over receive queues 624 and 625, with host reads answered after about 43 us. The host bridge is reset 20 us into the traffic, reads are answered after about 6 us from 1 us later, and the port receives 40 frames after the new set-up
+     - no received frame dropped after the new set-up (``limit_rx_drops 0``), so no empty mark from before the reset holds a frame of a refilled queue
+     -
+     - fails on ``2ad0993``, 216 checks and 1 failure: after the new set-up 2 frames of queue 624 are dropped into RX_DROP_QUEUE behind the first one, which went out as the probe of an empty mark. A build with the port-3 engine's requests and answers printed showed a batch of two frames of queue 624 gathering at the ``cold_restart`` pulse with four requests in flight, its request sent 17 cycles after the pulse and answered with count 0 and ST_DISABLED about 1,000 cycles later. Passes with the receive engine of ``79af1f9`` (225 checks). Seeds 22, 23 and 24 give the same outcome on both engines, with 1 to 4 frames dropped on ``2ad0993``
    * - ``cold_active_limit_planted``
      - as ``cold_late_writes`` with ``cold_active_limit_cycles`` 4,096
      - the limit check fails
