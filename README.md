@@ -51,7 +51,7 @@ Open: see the known issues.
 | Earlier layouts had two clocks without a route | Up to `db5adab`, nextpnr gave the six RXC and the two link clocks global networks 0 to 7, the only ones that can reach a block-RAM clock, and then skipped `clk` and `eth_tx_clk` without a warning; router1 does not route a net marked global, so those two nets had no route (`runs/2026-12-23-carry-chains.rst`, Clocks on general routing). This is read from the logs of `94730cc`, `db5adab` and `d513192`. The logs of `8742164`, `ab69ff0` and `f271710` were not kept, but they had the same clocks and flow, so their timing, hold and crossing results and the interface budgets worked from `8742164` most likely rest on layouts whose core and eth_tx clocks were not connected, and their bitstreams would not have run. `flow/clock_buffers.py` and the globals check of `flow/check_timing.py` prevent it from `6869609` on. |
 | Grade 7 not closed on the committed seed and one other | No commit has closed every clock, hold and crossing at grade 7 on two seeds. Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures, on layouts that most likely lacked the clk and eth_tx_clk routes (see above): `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers have removed since; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter. The last grade-8 closure is of `ab69ff0` (every clock met, 10.4 % in hand on the core), whose RTL lacks the later fixes. |
 | 64-byte receive rate below 1 M frames/s with the PHYs at line rate | full_64_line_rate (listed in `tests/known_misses.txt`): with every PHY offering 1.488 M frames/s each way, every port transmits 1.35 M frames/s but receives only 0.84 M, and the link toward the host is busy in 94 % of its flit times. Transmit takes link time that receive then lacks; how the link toward the host is shared between them was not traced further. With the driver's offered load (full_64) both directions pass. full_64_both_line_rate (also listed) sends 700 frames a port at line rate into 1,000 posted buffers and posts 175 frames on each of four transmit queues a port at the start: every port transmits 1.223 to 1.229 M frames/s but receives only 0.987 to 0.991 M, and 218 to 221 of each port's 700 frames are counted in RX_DROP_NO_BUFFER. |
-| A cold restart leaves a stale empty mark in the receive engine | A batch that gathers at the `cold_restart` pulse is still sent as a descriptor request, and the empty answer to it, or to a request in flight at the pulse, marks its queue after the pulse. After the new set-up the frames of that queue that end behind its first one are dropped into RX_DROP_QUEUE although the ring holds buffers. Phase 4d of `tb_rx_engine` and the top-level case cold_rx_empty_mark (listed in `tests/known_misses.txt`) fail on the landed engine and pass with the engine of `79af1f9`. |
+| A cold restart leaves a stale empty mark in the receive engine | A batch that gathers at the `cold_restart` pulse is still sent as a descriptor request, and the empty answer to it, or to a request in flight at the pulse, marks its queue after the pulse. After the new set-up the frames of that queue that end behind its first one are dropped into RX_DROP_QUEUE although the ring holds buffers. Phase 4d of `tb_rx_engine` and the top-level case cold_rx_empty_mark (listed in `tests/known_misses.txt`) fail on the landed engine and pass with the engine of `79af1f9`. Until that engine lands, `tests/rx/run.sh` fails without a planted fault, so the rows of `tests/cases/faults.tsv` that it checks are counted as caught whether or not the planted fault is found. |
 | An Ethernet PLL outage can hold the cold-restart wait without bound | A frame offered to a MAC after the Ethernet PLL lost lock waits for a MAC report that comes only after the PLL locks again, so after a cold restart in that time the link stays in STATUS, without credit, until the PLL locks (`doc/design_review.rst`, R3-1). |
 | The bound of the cold-restart wait rests on an estimate | The 1,024-cycle term for the completion writer's drain is estimated, not derived (R3-4). `cold_cancel_96_queues` measured 699 cycles after the sweep for 103 cancellations on 66 completion queues; 96 cancellations on 96 distinct completion queues were not reached, because a transmit engine held at most about eight 1,518-byte frames of distinct queues at the reset. The Murphi link model does not model the wait. |
 | A short completion cut off by the end of its packet keeps its read | The parser starts afresh at each packet, so a short completion whose data records do not all arrive in its packet, which the link-layer chapter forbids, leaves its read outstanding until the next link down. |
