@@ -558,7 +558,7 @@ module lnic_rx_engine
   assign pending_none = request_tail == pending_head;
 
   assign ask_pending = ask_state == ASK_IDLE && !retire_read && ask_ptr != fill_ptr;
-  assign ask_skip    = ask_pending && (ask_cancelled || frame_read.receive_queue[10]);
+  assign ask_skip    = ask_pending && (cold_restart || ask_cancelled || frame_read.receive_queue[10]);
   assign ask_start   = ask_pending && !ask_skip;
   assign read_slot   = retire_read ? retire_ptr[SLOT_BITS-1:0] : ask_ptr[SLOT_BITS-1:0];
 
@@ -568,7 +568,8 @@ module lnic_rx_engine
   assign gather_more  = ask_state == ASK_GATHER && scan_ptr != fill_ptr && !frame_cancelled
                      && batch_count != 3'(BATCH) && same_queue_mem[scan_ptr[SLOT_BITS-1:0]];
   assign batch_closed = batch_count == 3'(BATCH) || frame_cancelled || scan_ptr != fill_ptr || pending_none;
-  assign batch_send   = ask_state == ASK_GATHER && !gather_more && batch_closed && !pending_full;
+  assign batch_send   = ask_state == ASK_GATHER && !gather_more && batch_closed && !pending_full
+                     && !cold_restart;
 
   // The batch registers hold still from the end of gathering until the request is taken,
   // so they drive the request directly
@@ -624,8 +625,13 @@ module lnic_rx_engine
           end
         end
 
+        // Abandon a batch still gathering at a cold restart, because its frames are
+        // dropped without a request. The ask pointer has not moved past them, so it
+        // skips them next.
         ASK_GATHER: begin
-          if (gather_more) begin
+          if (cold_restart) begin
+            ask_state <= ASK_IDLE;
+          end else if (gather_more) begin
             batch_count <= batch_count + 1'b1;
             scan_ptr    <= scan_ptr + 1'b1;
           end else if (batch_send) begin
@@ -696,6 +702,26 @@ module lnic_rx_engine
     end
   end
 
+  // Note the requests in flight at a cold restart. Their answers are for cancelled
+  // frames and say nothing of the rings that the driver sets up again.
+  logic                  stale_answers;
+  logic [REQUEST_BITS:0] stale_end;
+  logic                  answer_fresh;
+
+  assign answer_fresh = answer_first && !(stale_answers && pending_head != stale_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_answers <= 1'b0;
+      stale_end     <= '0;
+    end else if (cold_restart) begin
+      stale_answers <= 1'b1;
+      stale_end     <= request_tail;
+    end else if (pending_head == stale_end) begin
+      stale_answers <= 1'b0;
+    end
+  end
+
   // Drop a frame of an empty queue when it ends, while an earlier frame of that
   // queue still waits for its answer. Such frames would only have been asked for
   // behind the waiting one, and keeping them out of the table lets the frames of
@@ -710,16 +736,16 @@ module lnic_rx_engine
       empty_known <= 1'b0;
       empty_probe <= 1'b0;
     end else begin
-      if (answer_first && answer_empty) begin
+      if (answer_fresh && answer_empty) begin
         empty_known <= 1'b1;
         empty_queue <= answer_queue;
-      end else if (answer_first && answer_queue == empty_queue) begin
+      end else if (answer_fresh && answer_queue == empty_queue) begin
         empty_known <= 1'b0;
       end
 
       // Take the next frame of the queue as its probe, but none in an answer
       // cycle, so that a mark moving to another queue never keeps a stale probe
-      if (answer_first && (answer_empty || answer_queue == empty_queue))
+      if (answer_fresh && (answer_empty || answer_queue == empty_queue))
         empty_probe <= 1'b0;
       else if (push && empty_known && queue_sum == {1'b0, empty_queue})
         empty_probe <= 1'b1;
