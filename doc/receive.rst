@@ -95,14 +95,14 @@ Descriptors, writes and completions
 
 The engine asks the descriptor fetch unit for descriptors once a frame has ended and its queue is known. It gathers the frames that wait for the same queue into one request. Starting at the oldest frame not yet asked for, it counts the following frames that have ended and selected the same queue, up to four. A flag per frame slot, set when a frame selects the same queue as the frame before it, is enough for this count. Up to four requests can be in flight, for any mix of queues, and the answers come back in request order. A request covers consecutive frame slots. Its first slot, its frame count, its queue and, once answered, its granted count are kept in a ring of 16 requests in distributed RAM, which is enough because every request holds at least one frame of the table. The answer beats are stored at the request's slots in turn.
 
-While no request is in flight, a batch goes out as soon as gathering stops. While others are in flight, a batch goes out only once it cannot grow: at four frames, at a cold restart, or when a frame of another queue has ended behind it. Frames of different queues therefore never wait for each other's answers, and a queue at line rate still asks for four descriptors at a time, as it did with one request in flight, so the link toward the host carries no more descriptor reads than before.
+While no request is in flight, a batch goes out as soon as gathering stops. While others are in flight, a batch goes out only once it cannot grow: at four frames, or when a frame of another queue has ended behind it. A batch still gathering at a cold restart is not sent. Frames of different queues therefore never wait for each other's answers, and a queue at line rate still asks for four descriptors at a time, as it did with one request in flight, so the link toward the host carries no more descriptor reads than before.
 
 The fetch unit joins the two parts of a request that meets the ring end, so a grant falls short of the count only when the ring holds fewer descriptors. A short grant drops the frames of the request past the grant, and a grant of zero drops every frame of the request, because the queue had no descriptor for them. Both are counted in RX_DROP_QUEUE. Asking again would place those frames behind the later requests of the same queue that are already in flight, and the queue's descriptors would no longer follow its frame order.
 
 Empty queues
 ~~~~~~~~~~~~
 
-A queue that answers with a grant of zero is marked empty. The engine keeps one mark, for the queue of the latest such answer, and clears it when that queue next answers with a descriptor. While the mark is set, the first frame of the queue that ends is kept and asked for as usual, and it serves as a probe. Every later frame of the queue that ends while the probe still waits for its answer is dropped at its end and counted in RX_DROP_QUEUE. It takes no frame slot and no line, and it needs no request. A frame ending in the cycle of an answer is not taken as a probe. When the probe's answer is zero, the next frame of the queue becomes the new probe, and when it carries a descriptor, the mark is cleared.
+A queue that answers with a grant of zero is marked empty. The engine keeps one mark, for the queue of the latest such answer, and clears it when that queue next answers with a descriptor. While the mark is set, the first frame of the queue that ends is kept and asked for as usual, and it serves as a probe. Every later frame of the queue that ends while the probe still waits for its answer is dropped at its end and counted in RX_DROP_QUEUE. It takes no frame slot and no line, and it needs no request. A frame ending in the cycle of an answer is not taken as a probe. When the probe's answer is zero, the next frame of the queue becomes the new probe, and when it carries a descriptor, the mark is cleared. A cold restart clears the mark, and the answers to requests that were in flight at the restart neither set nor clear it.
 
 The mark keeps the frames of an empty queue out of the frame table, so the frames of other queues follow each other in the table and gather into full requests. Without it, a starved queue whose frames alternate with those of another queue cuts every request of that queue to one or two frames, and the table fills while each request waits out a host read. Note that a frame dropped under the mark could have found a descriptor if the host refilled the ring after the empty answer. It would only have been asked for behind the probe, so such drops end with the probe's answer. If an ingest drop and a freed frame are counted in the same cycle, the ingest drop reaches RX_DROP_QUEUE one cycle later.
 
