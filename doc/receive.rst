@@ -604,7 +604,7 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - check_toeplitz_vectors.py
      - 5 passed, 0 failed
    * - tb_rx_engine
-     - 8,590 passed, 4 failed on the engine of ``2ad0993``, all four in the cold-restart phase with a gathering batch. 8,603 passed, 0 failed on the engine of ``79af1f9``
+     - 8,603 passed, 0 failed
    * - tb_cpl_writer
      - 34,577 passed, 0 failed
    * - tb_regs
