@@ -380,9 +380,12 @@ module lnic_rx_engine
                         ? 5'd16 : {1'b0, line_bytes};
         end
 
+        // Skip the hash of a frame that the MAC marked bad, because it is dropped anyway. Under
+        // overload the MAC passes each frame it had no room for as a lone end word, and a hash
+        // for each of those would keep its FIFO full and cost the next frames their place.
         if (rx_last) begin
           in_frame     <= 1'b0;
-          ingest_state <= IN_HASH_START;
+          ingest_state <= rx_status != 4'd0 ? IN_FINISH : IN_HASH_START;
         end
       end
 

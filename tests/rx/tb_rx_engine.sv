@@ -843,6 +843,26 @@ module tb_rx_engine;
     end
     check_accounting("phase 7");
 
+    // A frame that the MAC had no room for comes as a lone end word marked as an overflow. It
+    // must not wait out the hash, or under overload the next frames overflow in turn.
+    $display("phase 8: lone end words marked as overflow");
+    begin
+      longint first_cycle;
+      longint last_cycle;
+      int ends_timed = 100;
+      first_cycle = cycle;
+      for (int count = 0; count < ends_timed; count++) begin
+        frame = {8'h00};
+        offer(frame, 4'h8, id++, OUT_DELIVER);
+      end
+      last_cycle = cycle;
+      $display("phase 8: %0d end words in %0d cycles", ends_timed, last_cycle - first_cycle);
+      check((last_cycle - first_cycle) <= 4 * ends_timed,
+            "a frame marked bad by the MAC is passed within four cycles");
+    end
+    wait_idle(400000);
+    check_accounting("phase 8");
+
     // Waiting frames of one queue share a request of up to four
     $display("largest descriptor request: %0d, short grants: %0d", peak_count, short_grants);
     check(peak_count >= 2, "waiting frames of one queue share a request");
