@@ -254,6 +254,51 @@ module tb_top (
                held_space, issue_wait, dma_stall, mac_words, mac_stall, mac_idle, cpl_stall);
   end
 
+  // Receive ingest and drain per port, and the posted intake of the link
+  `define TB_LINK_TX dut.host_link.link.transmitter
+  longint rx_pushed [6], rx_mac_drops [6], rx_full_drops [6], rx_hash_cycles [6];
+  longint rx_wait_answer [6], rx_wait_done [6], rx_held_sum [6];
+  longint write_waiting, write_unseen, write_behind_records, class_grants [3], class_flits [3], write_grants;
+
+  for (genvar p = 0; p < 6; p++) begin : rx_drain_probe
+    `define TB_RX dut.port[p].rx_engine
+    always @(posedge dut.clk) if (probing) begin
+      if (`TB_RX.push) rx_pushed[p]++;
+      if (`TB_RX.finish_drop_buffer && `TB_RX.end_overflow) rx_mac_drops[p]++;
+      if (`TB_RX.finish_drop_buffer && !`TB_RX.end_overflow) rx_full_drops[p]++;
+      if (`TB_RX.ingest_state == `TB_RX.IN_HASH_START || `TB_RX.ingest_state == `TB_RX.IN_HASH_WAIT)
+        rx_hash_cycles[p]++;
+      if (`TB_RX.write_state == `TB_RX.WR_IDLE && !`TB_RX.table_empty && !`TB_RX.retire_read) rx_wait_answer[p]++;
+      if (`TB_RX.write_state == `TB_RX.WR_WAIT) rx_wait_done[p]++;
+      rx_held_sum[p] += longint'(5'(`TB_RX.fill_ptr - `TB_RX.retire_ptr));
+    end
+  end
+
+  always @(posedge dut.clk) if (probing) begin
+    if (`TB_LINK.write_waiting) begin
+      write_waiting++;
+      if (!`TB_LINK.write_seen) write_unseen++;
+      else if (!`TB_LINK.posted_empty) write_behind_records++;
+    end
+    for (int c = 0; c < 3; c++)
+      if (`TB_LINK_TX.tx_grant[c]) begin
+        class_grants[c]++;
+        class_flits[c] += longint'(`TB_LINK_TX.tx_flits[c]);
+      end
+    if (`TB_LINK.write_grant) write_grants++;
+  end
+
+  final if (rate_probe) begin
+    for (int p = 0; p < 6; p++)
+      $display("probe: rx port %0d: %0d frames kept, dropped %0d from the MAC and %0d for space, hash %0d cycles, waiting for an answer %0d, for a write %0d, mean %.2f frames held",
+               p, rx_pushed[p], rx_mac_drops[p], rx_full_drops[p], rx_hash_cycles[p], rx_wait_answer[p],
+               rx_wait_done[p], real'(rx_held_sum[p]) / probe_cycles);
+    $display("probe: memory write waiting %0d cycles, %0d of them in its first cycle and %0d behind records",
+             write_waiting, write_unseen, write_behind_records);
+    $display("probe: link grants: posted %0d (%0d flits, %0d memory writes), non-posted %0d (%0d flits), completion %0d (%0d flits)",
+             class_grants[0], class_flits[0], write_grants, class_grants[1], class_flits[1], class_grants[2], class_flits[2]);
+  end
+
   // Report every edge of the domain resets: 0 core, 1 link_rx, 2 link_tx, 3 eth_tx, 8 + p eth_rx p
   `define TB_RESET_TAP(D, SIGNAL) \
     always @(SIGNAL) tb_domain_reset(D, int'(SIGNAL), core_cycle);
