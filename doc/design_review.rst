@@ -26,7 +26,7 @@ Severity is serious (data loss, corruption, a hang or a missed rate), medium (a 
      - serious
      - Small transactions travel as 8-byte records several to a packet, transmit completions are 8 bytes, completions are coalesced per queue with an idle-link flush.
      - full-length Verilator runs at 64 bytes, batched and worst pattern, counting flits and frames, and the cases dr2_tx64_frame_per_queue, dr2_rx64_four_queues and dr2_rx512_four_queues with frames that change queue
-     - on 94730cc full_64 and the three dr2 cases pass (1.09 to 1.14 M frames/s transmit with one frame per queue, every frame delivered over four queues). full_64_line_rate fails (listed): with the PHYs at line rate receive carries 0.84 M frames/s per port
+     - on 94730cc full_64 and the three dr2 cases pass (1.09 to 1.14 M frames/s transmit with one frame per queue, every frame delivered over four queues). On f5681c9 full_64_line_rate passes: with the PHYs at line rate every port receives 1.058 to 1.081 M and transmits 1.107 to 1.109 M frames/s
    * - DR3
      - The clear of a draining dequeue reaches the scheduler after the set of a doorbell issued two cycles later, and the queue is never served.
      - serious

@@ -110,7 +110,9 @@ Descriptors are kept in distributed RAM, one entry per frame slot of the frame t
 
 A frame rate of 1,000,000 frames/s per port leaves 70 core cycles a frame. Taking a 64-byte frame costs the engine 16 word cycles, up to 4 line-write stalls, 33 hash cycles and 1 more, so about 54 cycles. Writing it costs one DMA request and one completion. A frame's descriptor must also arrive before the frame can be written, and in the worst pattern, where consecutive frames select different queues, every frame needs its own request. A request takes the assumed host read latency of 2 us, about 10 cycles in the queue manager and about 12 in the registers of the fetch unit and the engine, so 2.3 us. At 1 M frames/s a port then needs 2.3 requests in flight. Under load in ``full_64`` a descriptor read took 3.5 us, which needs 3.8. The engine and the fetch unit keep four, which covers round trips of up to 4 us at one frame per request. A frame then waits about 5 us from its end to its write done, which is five frames at that rate and well inside the 16 of the frame table. The same four requests let a queue at line rate ask for four descriptors while earlier answers are still on their way, which lifts the bound of four frames per round trip that one request in flight set.
 
-The figures below come from the top-level cases on ``94730cc``, with the host read latency of 140 to 160 host cycles.
+A frame whose last word carries a nonzero ``rx_status`` is dropped without the hash, so it costs the engine its words and two cycles. This matters when a PHY sends 64-byte frames back to back, one every 47 core cycles. The engine then keeps one frame every 56 cycles (1.25 M frames/s), the MAC receive FIFO fills, and the MAC hands over most of the frames it has no room for as a lone end word with the overflow bit. Those end words pass in two cycles each, so the engine's time goes to the frames it keeps. With transmit idle a port then receives 1.28 M frames/s.
+
+The figures below come from the top-level cases on ``94730cc``, and those of ``full_64_line_rate`` from ``f5681c9``, with the host read latency of 140 to 160 host cycles.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +125,7 @@ The figures below come from the top-level cases on ``94730cc``, with the host re
      - 1.073 to 1.075 M frames/s, the rest dropped for want of buffer space
    * - ``full_64_line_rate``, as ``full_64`` with the PHYs sending back to back
      - 1.49 M frames/s of 64 bytes
-     - 0.84 M frames/s, below the specification's rate (listed in the README)
+     - 1.058 to 1.081 M frames/s, the rest dropped at the MAC FIFO or for want of frame slots, while every port transmits 1.107 to 1.109 M frames/s
    * - ``dr2_rx64_four_queues``, port 2 alone, four queues
      - 200 frames of 64 bytes at 1 M frames/s
      - all 200
@@ -587,8 +589,8 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
      - recomputes the published Toeplitz values in ``tests/fixtures/rss_toeplitz_vectors.txt`` bit by bit
      - 5 vectors, both input lengths
    * - tb_rx_engine
-     - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty, link-down and nearly empty queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a ring that runs out under a batch, a reset in mid-frame, 200 back-to-back 64-byte frames with every port ready, and 200 64-byte frames over four queues at 70 cycles a frame with descriptor answers 140 to 170 cycles after the request. The fetch stand-in answers in request order, a cycle apart, and takes a fifth request if offered.
-     - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, the frames past a short grant dropped, ports quiet during reset, at most 70 cycles a 64-byte frame, waiting frames of one queue sharing a request, never more than four requests in flight, and with the slow answers three or more in flight and every frame delivered
+     - the published vectors as TCP and ICMP frames, 400 random frames of 14 to 1,518 bytes with bad FCS, runts, aborts, fragments, IHL 5 to 8, disabled, poisoned, empty, link-down and nearly empty queues, queue sums above 1,023 and short buffers, then a host stall, a cold restart, a ring that runs out under a batch, a reset in mid-frame, 200 back-to-back 64-byte frames with every port ready, 200 64-byte frames over four queues at 70 cycles a frame with descriptor answers 140 to 170 cycles after the request, and 100 lone end words with the overflow bit. The fetch stand-in answers in request order, a cycle apart, and takes a fifth request if offered.
+     - every byte written to the host, length, status, checksum, hash (also against the published values), timestamp, target, no write past a host buffer or outside the port's region, every frame completed once or counted, the frames past a short grant dropped, ports quiet during reset, at most 70 cycles a 64-byte frame, waiting frames of one queue sharing a request, never more than four requests in flight, with the slow answers three or more in flight and every frame delivered, and at most four cycles a lone end word
    * - tb_cpl_writer
      - 1,440 completions from twelve engines into four transmit and four receive completion queues of 4 to 64 entries starting near the pointer wrap, one queue never consumed, events and interrupts with re-arming, an error interrupt, then a lone completion on a busy link, then 720 more with every engine offering one completion each 70 cycles, then 720 more at that pace with each engine on its own completion queue (twelve in all, unarmed) and every far port ready, then 40 arm results placed 0 to 39 cycles after a batch's ENQUEUE with the host side stalling 40 cycles after every third, then six completions held by a 300-cycle host stall
      - every completion written once in slot order with the right phase and fields or dropped on a full queue, no write past a ring end, one COMPLETE per completion and only after the host side took its write, no COMPLETE during the stall, every completion write passed on by the event writer unchanged and in order, every event written after the completions below its pointer (arm results included), one event per arm, interrupts after events, the flush time, no engine waiting 70 cycles or more for ready
@@ -604,13 +606,13 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - check_toeplitz_vectors.py
      - 5 passed, 0 failed
    * - tb_rx_engine
-     - 8,569 passed, 0 failed
+     - 8,717 passed, 0 failed
    * - tb_cpl_writer
      - 34,577 passed, 0 failed
    * - tb_regs
-     - 122 passed, 0 failed
+     - 685 passed, 0 failed
 
-Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). Its four-queue phase fails against the engine with one request in flight, which delivered 123 of the 200 frames and dropped the rest for want of buffer space. The COMPLETE-after-write check is made where the host side takes the write from the event writer, and it fails on any COMPLETE that arrives earlier. Against a copy of the writer that completes a record without waiting for ``sw_sent`` it failed 1,499 times, and 4 COMPLETE operations arrived during the host stall. The arm check failed 9 times against a copy of the event writer that ignores the fence, and 2 times against a copy in which an event write can pass a held completion write. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
+Each testbench was also run once against a copy of its unit with one fault put in (no wrap split in the receive engine, transmit pairs allowed across the ring end, the receive queue window moved), and each failed. The receive engine testbench also failed against a copy limited to three descriptors, and its 64-byte rate check failed with the bound lowered to 50 cycles (the engine takes 53). Its four-queue phase fails against the engine with one request in flight, which delivered 123 of the 200 frames and dropped the rest for want of buffer space. Its end-word phase fails against the engine that ran the hash for every frame, which took 3,566 cycles for the 100 end words. The COMPLETE-after-write check is made where the host side takes the write from the event writer, and it fails on any COMPLETE that arrives earlier. Against a copy of the writer that completes a record without waiting for ``sw_sent`` it failed 1,499 times, and 4 COMPLETE operations arrived during the host stall. The arm check failed 9 times against a copy of the event writer that ignores the fence, and 2 times against a copy in which an event write can pass a held completion write. The check that the event writer passes every completion write on unchanged and in order failed 5,217 times against a copy of the event writer that inverts bit 0 of each such write. The rate check with twelve completion queues failed against the writer that enqueued one slot at a time from a full table (an engine waited 146 cycles). With the same testbench, the receive engine before its registered interfaces gave 6,252 checks. Not tested here: the real descriptor fetch, DMA engine, queue managers and transaction layer, which meet these units only in the top-level testbench.
 
 Timing and size
 ---------------

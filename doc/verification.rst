@@ -649,7 +649,7 @@ The result column of the table below gives the run that added or last changed ea
      - as ``full_64`` with ``rx_feed_cycles 8``, so the PHYs send back to back at line rate (1,488,095 frames/s per port)
      - at least 1,000,000 frames/s per port each way
      - DR2
-     - fails on ``94730cc``, listed miss: transmit 1.35 M frames/s per port, receive 0.84 M, link toward the host busy 94.0 %
+     - pass on ``f5681c9``: transmit 1,107,370 to 1,109,031 frames/s per port, receive 1,057,900 to 1,081,141 frames/s, link toward the host busy 89.9 %
    * - ``full_512``
      - 512-byte frames both ways at line rate on all six ports
      - 234,962 frames/s per port each way (line rate, clocks without offset)
@@ -1052,6 +1052,8 @@ The run prints the link use toward and from the host while traffic runs, counted
      - pass
 
 On ``db5adab``, which changes only the drain after a cold restart, the 59 cases that are not ``full_*`` runs were run again from one build of ``tb/Makefile``, three at a time, and all pass, ``cold_cancel_96_queues`` and the three planted ``cold_*`` cases included. ``full_64``, ``full_512``, ``full_mixed`` and ``full_1518`` pass with the same frame rates as on ``94730cc``, port for port, and the same link use, and ``full_64_line_rate`` fails as it does there (receive 841,992 to 843,320 frames/s per port, transmit 1,345,460 to 1,348,883).
+
+On ``f5681c9``, where the receive engine skips the hash of frames that the MAC marked bad, the same 59 cases were run again from one build of ``tb/Makefile``, three at a time, and all pass. ``full_64``, ``full_512`` and ``full_mixed`` pass with the same frame rates as on ``94730cc``, port for port, and the same link use. ``full_64_line_rate`` now passes (53,902 checks), with the rates in the case table above. ``full_1518`` was not run on ``f5681c9``.
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 

@@ -24,20 +24,20 @@ Other targets:
 
 ## Status
 
-The RTL and constraints are those of commit `db5adab`, which differs from `94730cc` only in the drain after a cold restart. The flow changed after it: `d513192` repacks the carry chains after synthesis, and `6869609` puts every clock on a global network, which no earlier route had done for `clk` and `eth_tx_clk` (see the known issues). The later commits change documents, records and tests only. Every top-level case, the coverage and four-state checks and the out-of-context runs of the two changed units were run on `db5adab`, and the gate-level check on the netlist of `6869609`; figures that name `94730cc` (the Murphi models and the other out-of-context runs) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`.
+The RTL is that of commit `f5681c9`, which differs from `db5adab` only in the receive engine, which no longer runs the flow hash for frames that the MAC marked bad. The constraints are those of `db5adab`, which differs from `94730cc` only in the drain after a cold restart. The flow changed after `db5adab`: `d513192` repacks the carry chains after synthesis, and `6869609` puts every clock on a global network, which no earlier route had done for `clk` and `eth_tx_clk` (see the known issues). The later commits change documents, records and tests only. Every top-level case, the coverage and four-state checks and the out-of-context runs of the two changed units were run on `db5adab`, and the gate-level check on the netlist of `6869609`. On `f5681c9` every top-level case except full_1518, the receive unit suite and the out-of-context run of the receive engine were run again; its whole design was not synthesized, routed, covered or run at gate level or in four states (`runs/2026-12-23-rx-ingest.rst`); figures that name `94730cc` (the Murphi models and the other out-of-context runs) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`.
 
 Met:
 
 - Every unit of the plan is built at full size: link physical layer with training, link and transaction layers with replay and credits, DMA with unaligned steering and 32 KB buffers per direction, the five queue managers with SECDED and the six-deep bypass, descriptor fetch with four requests in flight per engine, completion and event writers, six schedulers, six transmit and six receive engines with checksum and Toeplitz hash, six RGMII MACs, PTP clock, time-slot gates, register bridges, MDIO, one counter bank and the register decoder.
 - The netlist of the committed flow (`6869609`) has 49,894 LUT4, 4,466 CCU2C, 1,261 DPR16X4, 46,534 flops, 193 of 208 block RAMs and 10 DCCA; nextpnr packs it into 66,435 of 83,640 LUT sites (79.4 %, against 68,677 or 82.1 % before the carry pass). 35 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), 841 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`), the carry chains start and end inside their own cells instead of 1,538 packer feed cells (`flow/carry_chains.py`), and each of the ten clocks has its DCCA placed so that nextpnr routes it on a global (`flow/clock_buffers.py`; `doc/signoff.rst`, `runs/2026-12-23-carry-chains.rst`).
-- 63 of the 64 top-level cases pass at the pins on `db5adab` (`doc/verification.rst`, table "Top-level cases on 94730cc" and the runs on `db5adab` after it), among them a host-bridge reset with 103 completions cancelled, a case for every reset of the clock and reset plan with an access after it, every review case of `doc/design_review.rst` that names a top-level case, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), short read completions of 1 to 32 bytes, zero padding in every memory-write packet, late register writes after a cold restart, receive stamps under overload, the link coming back after a DOWN at the retrain limit, and the statistics counters of every port compared with the model in every case. Every packet from the front end is checked for zero padding and zero unused fields in every case.
-- On both `94730cc` and `db5adab`: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.7, 83.4 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.003 to 1.004 M and receives 1.073 to 1.075 M frames/s. With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
+- 63 of the 64 top-level cases pass at the pins on `db5adab`, and on `f5681c9` the 63 that were run all pass, full_64_line_rate included (`doc/verification.rst`, table "Top-level cases on 94730cc" and the runs on `db5adab` and `f5681c9` after it), among them a host-bridge reset with 103 completions cancelled, a case for every reset of the clock and reset plan with an access after it, every review case of `doc/design_review.rst` that names a top-level case, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), short read completions of 1 to 32 bytes, zero padding in every memory-write packet, late register writes after a cold restart, receive stamps under overload, the link coming back after a DOWN at the retrain limit, and the statistics counters of every port compared with the model in every case. Every packet from the front end is checked for zero padding and zero unused fields in every case.
+- On both `94730cc` and `db5adab`: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.7, 83.4 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.003 to 1.004 M and receives 1.073 to 1.075 M frames/s. With every PHY sending 64-byte frames back to back (full_64_line_rate, on `f5681c9`) every port receives 1.058 to 1.081 M and transmits 1.107 to 1.109 M frames/s. With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
 - After a cold restart the link stays in STATUS until every cancellation is written or dropped (bound 5,376 core cycles, 76.8 us), so nothing from before the restart reaches host memory once the link is active (`doc/link_layer.rst`, Warm and cold restart). While it drains, reads end at once with ST_LINK_DOWN and descriptor fetch runs without the link, so the drain never waits for the link. On `db5adab` `cold_restart` reaches ACTIVE 59.2 us after the cold status and `cold_cancel_96_queues` (a host-bridge reset with 103 completions cancelled on 66 completion queues) 68.6 us after it.
 - Doorbells and arms are taken at one per two core cycles, and reset_eth_tx_5us passes with a 5 us lock loss.
 - Every unit suite passes (`tests/run_unit.sh`, 12 suites, among them the carry-chain pass compared with its RTL on 50,000 vectors and the flow suite routing a ten-clock demo), and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`).
 - The release checks that judge the testbench, on `db5adab`: the 59 top-level cases that are not `full_*` runs all pass under coverage and cover 6,022 of 6,233 RTL line points (96.6 %), merged, above the 90 % target; `smoke` passes on the netlist of the committed flow (`6869609`, with the carry and clock passes) with the same 308 checks as on the RTL, with the project's block-RAM model (`sim/ecp5/DP16KD.v`); and the four-state run in Icarus shows no unknown output or handshake after reset (48 checks). Each was run in a working tree, not from a fresh checkout, as `doc/verification.rst` and `runs/2026-12-23-drain-db5adab.rst` say.
 - Both Murphi models pass under `make model`: the link protocol, with DOWN clearing the retrain counts (2,044,723 states in 156 s), and the queue-manager pipeline (1,323,384 states in 46 s).
-- Out of context at grade 7 on seed 1 every core unit of `94730cc` reaches 93.4 MHz (the receive engine is the thinnest at 95.87 MHz) and every eth_rx side 166.7 MHz, and on `db5adab` the DMA engine reaches 99.98 and the transmit engine 114.89 MHz (`doc/signoff.rst`, Out-of-context timing); the MAC's eth_tx side misses, see the known issues.
+- Out of context at grade 7 on seed 1 every core unit of `94730cc` reaches 93.4 MHz (the receive engine is the thinnest at 95.87 MHz) and every eth_rx side 166.7 MHz, on `db5adab` the DMA engine reaches 99.98 and the transmit engine 114.89 MHz (`doc/signoff.rst`, Out-of-context timing), and on `f5681c9` the receive engine reaches 107.72 MHz (`runs/2026-12-23-rx-ingest.rst`); the MAC's eth_tx side misses, see the known issues.
 - The interface timing budgets (`doc/io_budget.rst`), the floorplan (`doc/floorplan.rst`), the pin and bank plan (`doc/pins.rst`), the clock and reset plan (`doc/clocks.rst`) and the interface chapter (`doc/interface.rst`) are written for hand-off.
 
 Open: see the known issues.
@@ -50,7 +50,6 @@ Open: see the known issues.
 | Routing time at 79 % of the LUT sites | router1 slows to a few arcs a second in its last tens of thousands of arcs. The carry pass lowered the fill from 82.1 to 79.4 %, and the routes gained about a third on those of `94730cc` at the same time, but did not finish in 9,600 s. `ab69ff0` (76 %) finished on every seed within 3,900 s. Mapping for area in ABC saves only 0.4 % of the LUTs, so the fill has to come down in the RTL: the 1,261 LUT RAMs take 7,566 LUT sites and the engines and MACs are well above their estimates. router2, the heap placer with a lower density and a netlist without hold buffers did not finish either (`runs/2026-12-23-layout-94730cc.rst`). |
 | Earlier layouts had two clocks without a route | Up to `db5adab`, nextpnr gave the six RXC and the two link clocks global networks 0 to 7, the only ones that can reach a block-RAM clock, and then skipped `clk` and `eth_tx_clk` without a warning; router1 does not route a net marked global, so those two nets had no route (`runs/2026-12-23-carry-chains.rst`, Clocks on general routing). This is read from the logs of `94730cc`, `db5adab` and `d513192`. The logs of `8742164`, `ab69ff0` and `f271710` were not kept, but they had the same clocks and flow, so their timing, hold and crossing results and the interface budgets worked from `8742164` most likely rest on layouts whose core and eth_tx clocks were not connected, and their bitstreams would not have run. `flow/clock_buffers.py` and the globals check of `flow/check_timing.py` prevent it from `6869609` on. |
 | Grade 7 not closed on the committed seed and one other | No commit has closed every clock, hold and crossing at grade 7 on two seeds. Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures, on layouts that most likely lacked the clk and eth_tx_clk routes (see above): `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers have removed since; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter. The last grade-8 closure is of `ab69ff0` (every clock met, 10.4 % in hand on the core), whose RTL lacks the later fixes. |
-| 64-byte receive rate below 1 M frames/s with the PHYs at line rate | full_64_line_rate (listed in `tests/known_misses.txt`): with every PHY offering 1.488 M frames/s each way, every port transmits 1.35 M frames/s but receives only 0.84 M, and the link toward the host is busy in 94 % of its flit times. Transmit takes link time that receive then lacks; how the link toward the host is shared between them was not traced further. With the driver's offered load (full_64) both directions pass. |
 | An Ethernet PLL outage can hold the cold-restart wait without bound | A frame offered to a MAC after the Ethernet PLL lost lock waits for a MAC report that comes only after the PLL locks again, so after a cold restart in that time the link stays in STATUS, without credit, until the PLL locks (`doc/design_review.rst`, R3-1). |
 | The bound of the cold-restart wait rests on an estimate | The 1,024-cycle term for the completion writer's drain is estimated, not derived (R3-4). `cold_cancel_96_queues` measured 699 cycles after the sweep for 103 cancellations on 66 completion queues; 96 cancellations on 96 distinct completion queues were not reached, because a transmit engine held at most about eight 1,518-byte frames of distinct queues at the reset. The Murphi link model does not model the wait. |
 | A short completion cut off by the end of its packet keeps its read | The parser starts afresh at each packet, so a short completion whose data records do not all arrive in its packet, which the link-layer chapter forbids, leaves its read outstanding until the next link down. |
