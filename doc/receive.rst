@@ -606,7 +606,7 @@ The unit testbenches are in ``tests/rx/`` and run with ``bash tests/rx/run.sh``,
    * - check_toeplitz_vectors.py
      - 5 passed, 0 failed
    * - tb_rx_engine
-     - RESULT_RX_ENGINE
+     - 8,749 passed, 0 failed
    * - tb_cpl_writer
      - 34,577 passed, 0 failed
    * - tb_regs

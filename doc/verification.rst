@@ -661,7 +661,7 @@ The result column of the table below gives the run that added or last changed ea
      - 64-byte frames both ways at line rate on all six ports. Each PHY sends 700 frames back to back into one receive queue with 1,000 posted 128-byte buffers on a 1,024-entry ring, four transmit queues a port with 256-entry rings get 175 frames each, all posted at the start (``tx_post_all``), and every completion queue holds 8,192 entries. Host reads take 140 to 160 cycles
      - at least 1,000,000 frames/s per port each way, the receive rate over the time the PHYs send
      - DR2
-     - fails on ``2ad0993``, 15,681 checks and 1 failure: transmit 1,222,841 to 1,228,669 frames/s per port, receive 987,492 to 990,535 frames/s, 479 to 482 of the 700 frames of each port delivered and 218 to 221 counted in RX_DROP_NO_BUFFER, link toward the host busy 92.6 % of its flit times. The run covers 1,016 us and takes 28 s of wall time
+     - fails on ``2ad0993``, 15,681 checks and 1 failure: transmit 1,222,841 to 1,228,669 frames/s per port, receive 987,492 to 990,535 frames/s, 479 to 482 of the 700 frames of each port delivered and 218 to 221 counted in RX_DROP_NO_BUFFER, link toward the host busy 92.6 % of its flit times. The run covers 1,016 us and takes 28 s of wall time. Passes on ``529a54e``, 16,010 checks: transmit 1,092,499 to 1,094,020 frames/s per port, receive 1,110,313 to 1,112,034 frames/s, 534 to 536 of the 700 frames of each port delivered, link toward the host busy 90.0 %
    * - ``full_512``
      - 512-byte frames both ways at line rate on all six ports
      - 234,962 frames/s per port each way (line rate, clocks without offset)
