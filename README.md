@@ -24,20 +24,20 @@ Other targets:
 
 ## Status
 
-The RTL is that of commit `f5681c9`, which differs from `db5adab` only in the receive engine, which no longer runs the flow hash for frames that the MAC marked bad. The constraints are those of `db5adab`, which differs from `94730cc` only in the drain after a cold restart. The flow changed after `db5adab`: `d513192` repacks the carry chains after synthesis, and `6869609` puts every clock on a global network, which no earlier route had done for `clk` and `eth_tx_clk` (see the known issues). The later commits change documents, records and tests only. Every top-level case, the coverage and four-state checks and the out-of-context runs of the two changed units were run on `db5adab`, and the gate-level check on the netlist of `6869609`. On `f5681c9` every top-level case except full_1518, the receive unit suite and the out-of-context run of the receive engine were run again; its whole design was not synthesized, routed, covered or run at gate level or in four states (`runs/2026-12-23-rx-ingest.rst`); figures that name `94730cc` (the Murphi models and the other out-of-context runs) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`.
+The RTL is that of commit `529a54e`. It differs from `db5adab` only in the receive engine, which no longer runs the flow hash for frames that the MAC marked bad (`runs/2026-12-23-rx-ingest.rst`), sends no descriptor request for frames cancelled by a cold restart and takes no empty mark from the answers to requests in flight at it (`runs/2026-12-23-rx-cold-mark.rst`). The constraints are those of `db5adab`, and the flow is that of `6869609`, which puts every clock on a global network, a thing no earlier route had done for `clk` and `eth_tx_clk` (see the known issues). On `529a54e` every top-level case (60 short cases under coverage and the six `full_*` runs), every unit suite, the gate-level smoke case on its netlist, the four-state run and the out-of-context run of the receive engine were run. Its routes were still running at the landing. Figures that name `94730cc` (the Murphi models and the other out-of-context runs) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`.
 
 Met:
 
 - Every unit of the plan is built at full size: link physical layer with training, link and transaction layers with replay and credits, DMA with unaligned steering and 32 KB buffers per direction, the five queue managers with SECDED and the six-deep bypass, descriptor fetch with four requests in flight per engine, completion and event writers, six schedulers, six transmit and six receive engines with checksum and Toeplitz hash, six RGMII MACs, PTP clock, time-slot gates, register bridges, MDIO, one counter bank and the register decoder.
-- The netlist of the committed flow (`6869609`) has 49,894 LUT4, 4,466 CCU2C, 1,261 DPR16X4, 46,534 flops, 193 of 208 block RAMs and 10 DCCA; nextpnr packs it into 66,435 of 83,640 LUT sites (79.4 %, against 68,677 or 82.1 % before the carry pass). 35 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), 841 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`), the carry chains start and end inside their own cells instead of 1,538 packer feed cells (`flow/carry_chains.py`), and each of the ten clocks has its DCCA placed so that nextpnr routes it on a global (`flow/clock_buffers.py`; `doc/signoff.rst`, `runs/2026-12-23-carry-chains.rst`).
-- 63 of the 64 top-level cases pass at the pins on `db5adab`, and on `f5681c9` the 63 that were run all pass, full_64_line_rate included (`doc/verification.rst`, table "Top-level cases on 94730cc" and the runs on `db5adab` and `f5681c9` after it), among them a host-bridge reset with 103 completions cancelled, a case for every reset of the clock and reset plan with an access after it, every review case of `doc/design_review.rst` that names a top-level case, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), short read completions of 1 to 32 bytes, zero padding in every memory-write packet, late register writes after a cold restart, receive stamps under overload, the link coming back after a DOWN at the retrain limit, and the statistics counters of every port compared with the model in every case. Every packet from the front end is checked for zero padding and zero unused fields in every case.
-- On both `94730cc` and `db5adab`: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.7, 83.4 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.003 to 1.004 M and receives 1.073 to 1.075 M frames/s. With every PHY sending 64-byte frames back to back (full_64_line_rate, on `f5681c9`) every port receives 1.058 to 1.081 M and transmits 1.107 to 1.109 M frames/s. With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
+- The netlist of `529a54e` (`flow/synth.sh`, 610 s with routes and tests beside it) has 49,905 LUT4, 4,464 CCU2C, 1,261 DPR16X4, 46,570 flops, 193 of 208 block RAMs and 10 DCCA, and nextpnr packs it into 66,442 of 83,640 LUT sites (79.4 %). 35 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), 841 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`), the carry chains start and end inside their own cells instead of packer feed cells (`flow/carry_chains.py`, 1,121 CCU2C saved, 82.1 to 79.4 % on `6869609`), and each of the ten clocks has its DCCA placed so that nextpnr routes it on a global (`flow/clock_buffers.py`; `doc/signoff.rst`, `runs/2026-12-23-carry-chains.rst`).
+- All 66 top-level cases pass at the pins on `529a54e`, the 60 short ones under coverage and the six `full_*` runs (`doc/verification.rst`), among them a host-bridge reset with 103 completions cancelled, a case for every reset of the clock and reset plan with an access after it, every review case of `doc/design_review.rst` that names a top-level case, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), short read completions of 1 to 32 bytes, zero padding in every memory-write packet, late register writes after a cold restart, a receive queue set up again after a cold restart (cold_rx_empty_mark), receive stamps under overload, the link coming back after a DOWN at the retrain limit, and the statistics counters of every port compared with the model in every case. Every packet from the front end is checked for zero padding and zero unused fields in every case.
+- On `529a54e`: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.7, 83.4 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.003 to 1.004 M and receives 1.073 to 1.075 M frames/s. With every PHY sending 64-byte frames back to back, every port receives 1.058 to 1.081 M and transmits 1.107 to 1.109 M frames/s (full_64_line_rate), and with 700 such frames a port and 175 frames posted at once on each of four transmit queues a port it receives 1.110 to 1.112 M and transmits 1.092 to 1.094 M frames/s (full_64_both_line_rate). With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue, figure of `94730cc`), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
 - After a cold restart the link stays in STATUS until every cancellation is written or dropped (bound 5,376 core cycles, 76.8 us), so nothing from before the restart reaches host memory once the link is active (`doc/link_layer.rst`, Warm and cold restart). While it drains, reads end at once with ST_LINK_DOWN and descriptor fetch runs without the link, so the drain never waits for the link. On `db5adab` `cold_restart` reaches ACTIVE 59.2 us after the cold status and `cold_cancel_96_queues` (a host-bridge reset with 103 completions cancelled on 66 completion queues) 68.6 us after it.
 - Doorbells and arms are taken at one per two core cycles, and reset_eth_tx_5us passes with a 5 us lock loss.
-- Every unit suite passes (`tests/run_unit.sh`, 12 suites, among them the carry-chain pass compared with its RTL on 50,000 vectors and the flow suite routing a ten-clock demo) and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`).
-- The release checks that judge the testbench, on `db5adab`: the 59 top-level cases that are not `full_*` runs all pass under coverage and cover 6,022 of 6,233 RTL line points (96.6 %), merged, above the 90 % target; `smoke` passes on the netlist of the committed flow (`6869609`, with the carry and clock passes) with the same 308 checks as on the RTL, with the project's block-RAM model (`sim/ecp5/DP16KD.v`); and the four-state run in Icarus shows no unknown output or handshake after reset (48 checks). Each was run in a working tree, not from a fresh checkout, as `doc/verification.rst` and `runs/2026-12-23-drain-db5adab.rst` say.
+- Every unit suite passes on `529a54e` (`tests/run_unit.sh`, 12 suites, among them the carry-chain pass compared with its RTL on 50,000 vectors and the flow suite routing a ten-clock demo) and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`).
+- The release checks that judge the testbench, on `529a54e`: the 60 top-level cases that are not `full_*` runs all pass under coverage and cover 6,028 of 6,244 RTL line points (96.5 %), merged, above the 90 % target; `smoke` passes on the synthesized netlist with the same 308 checks as on the RTL, with the project's block-RAM model (`sim/ecp5/DP16KD.v`) and DCCA model; and the four-state run in Icarus shows no unknown output or handshake after reset (48 checks). Each was run in a working tree, not from a fresh checkout.
 - Both Murphi models pass under `make model`: the link protocol, with DOWN clearing the retrain counts (2,044,723 states in 156 s), and the queue-manager pipeline (1,323,384 states in 46 s).
-- Out of context at grade 7 on seed 1 every core unit of `94730cc` reaches 93.4 MHz (the receive engine is the thinnest at 95.87 MHz) and every eth_rx side 166.7 MHz, on `db5adab` the DMA engine reaches 99.98 and the transmit engine 114.89 MHz (`doc/signoff.rst`, Out-of-context timing), and on `f5681c9` the receive engine reaches 107.72 MHz (`runs/2026-12-23-rx-ingest.rst`); the MAC's eth_tx side misses, see the known issues.
+- Out of context at grade 7 on seed 1 every core unit of `94730cc` reaches 93.4 MHz (the receive engine is the thinnest at 95.87 MHz) and every eth_rx side 166.7 MHz, on `db5adab` the DMA engine reaches 99.98 and the transmit engine 114.89 MHz (`doc/signoff.rst`, Out-of-context timing), and on `529a54e` the receive engine reaches 103.63 MHz against 93.41; the MAC's eth_tx side misses, see the known issues.
 - The interface timing budgets (`doc/io_budget.rst`), the floorplan (`doc/floorplan.rst`), the pin and bank plan (`doc/pins.rst`), the clock and reset plan (`doc/clocks.rst`) and the interface chapter (`doc/interface.rst`) are written for hand-off.
 
 Open: see the known issues.
