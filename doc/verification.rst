@@ -531,7 +531,7 @@ The result column of the table below gives the run that added or last changed ea
      - port 3 alone receives 64-byte UDP frames at 0.73 M frames/s, spread by the hash over receive queues 624 and 625, with host reads answered after about 43 us. The host bridge is reset 20 us into the traffic, reads are answered after about 6 us from 1 us later, and the port receives 40 frames after the new set-up
      - no received frame dropped after the new set-up (``limit_rx_drops 0``), so no empty mark from before the reset holds a frame of a refilled queue
      -
-     - fails on ``2ad0993``, 216 checks and 1 failure: after the new set-up 2 frames of queue 624 are dropped into RX_DROP_QUEUE behind the first one, which went out as the probe of an empty mark. A build with the port-3 engine's requests and answers printed showed a batch of two frames of queue 624 gathering at the ``cold_restart`` pulse with four requests in flight, its request sent 17 cycles after the pulse and answered with count 0 and ST_DISABLED about 1,000 cycles later. Passes with the receive engine of ``79af1f9`` (225 checks). Seeds 22, 23 and 24 give the same outcome on both engines, with 1 to 4 frames dropped on ``2ad0993``
+     - fails on ``2ad0993``, 216 checks and 1 failure: after the new set-up 2 frames of queue 624 are dropped into RX_DROP_QUEUE behind the first one, which went out as the probe of an empty mark. A build with the port-3 engine's requests and answers printed showed a batch of two frames of queue 624 gathering at the ``cold_restart`` pulse with four requests in flight, its request sent 17 cycles after the pulse and answered with count 0 and ST_DISABLED about 1,000 cycles later. Passes with the receive engine of ``79af1f9`` (225 checks). Seeds 22, 23 and 24 give the same outcome on both engines, with 1 to 4 frames dropped on ``2ad0993`` Passes on ``529a54e`` with 225 checks, 40 frames delivered and none dropped.
    * - ``cold_active_limit_planted``
      - as ``cold_late_writes`` with ``cold_active_limit_cycles`` 4,096
      - the limit check fails
@@ -1067,6 +1067,8 @@ On ``db5adab``, which changes only the drain after a cold restart, the 59 cases 
 
 On ``f5681c9``, where the receive engine skips the hash of frames that the MAC marked bad, the same 59 cases were run again from one build of ``tb/Makefile``, three at a time, and all pass. ``full_64``, ``full_512`` and ``full_mixed`` pass with the same frame rates as on ``94730cc``, port for port, and the same link use. ``full_64_line_rate`` now passes (53,902 checks), with the rates in the case table above. ``full_1518`` was not run on ``f5681c9``.
 
+On ``529a54e``, which joins that change with the receive engine's handling of a cold restart (no request for cancelled frames, no empty mark from the answers to requests in flight at it), the 60 cases that are not ``full_*`` runs pass under coverage (``JOBS=3 SIMS=3 flow/coverage.sh``, 733 s of runs), ``cold_rx_empty_mark`` included with 225 checks. ``full_64``, ``full_512``, ``full_mixed``, ``full_1518`` and ``full_64_line_rate`` pass with the same frame rates as on ``f5681c9`` and ``94730cc``, port for port, and the same link use, and ``full_64_both_line_rate`` passes with the rates in the case table above.
+
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
 Domain resets
@@ -1143,7 +1145,7 @@ Three stages of the release flow judge the testbench itself: line coverage of th
 Coverage
 ~~~~~~~~
 
-The coverage run on ``de380cd`` (the RTL of ``94730cc``) took the 55 cases in ``tests/cases`` that have a ``name`` line and are not ``full_*`` runs, three at a time, through ``flow/release.sh --only coverage``. Every case passed, and the runs took 646 s. The merged data covers 6,014 of 6,227 line points (96.6 %), so the 90 % target is met and the stage passes. On ``db5adab`` ``JOBS=2 SIMS=2 flow/coverage.sh`` ran the 59 such cases, and all passed. They cover 6,022 of 6,233 line points (96.6 %), and the runs took 1,636 s.
+The coverage run on ``de380cd`` (the RTL of ``94730cc``) took the 55 cases in ``tests/cases`` that have a ``name`` line and are not ``full_*`` runs, three at a time, through ``flow/release.sh --only coverage``. Every case passed, and the runs took 646 s. The merged data covers 6,014 of 6,227 line points (96.6 %), so the 90 % target is met and the stage passes. On ``db5adab`` ``JOBS=2 SIMS=2 flow/coverage.sh`` ran the 59 such cases, and all passed. They cover 6,022 of 6,233 line points (96.6 %), and the runs took 1,636 s. On ``529a54e`` ``JOBS=3 SIMS=3 flow/coverage.sh`` ran the 60 cases, every one passed, and the merged data covers 6,028 of 6,244 line points (96.5 %).
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1238,7 @@ Gate-level smoke test
 
 On ``94730cc`` ``flow/synth.sh`` took 483 s and gave 193 ``DP16KD``, 48,761 ``LUT4``, 47,235 ``TRELLIS_FF`` and 4,069 ``CCU2C``. ``flow/ebr_outreg.py`` then moved 703 flip-flops into the output registers of 35 read ports, and ``flow/ebr_hold.py`` added 841 buffers, whose nets Yosys reads back as they are. ``sim/ecp5/DP16KD.v`` models the block RAMs, and the ``ebr`` unit suite compares it with small RTL RAMs (chapter Release flow, Block RAM model).
 
-``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. On the netlist of ``db5adab`` (``flow/release.sh --only four_state,gate`` on ``a8852a8``, beside twelve routes) it passes with the same 308 checks, after a build of 1,918 s and a run of 206 s. On the netlist of ``6869609``, which adds the carry-chain repacking and the ten DCCA buffers to that of ``db5adab``, it passes with the same 308 checks after a build of 1,389 s on three jobs and a run of 124 s, with ``sim/ecp5/DCCA.v`` as the buffer model. The build methods that were tried on an earlier netlist are below.
+``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. On the netlist of ``db5adab`` (``flow/release.sh --only four_state,gate`` on ``a8852a8``, beside twelve routes) it passes with the same 308 checks, after a build of 1,918 s and a run of 206 s. On the netlist of ``6869609``, which adds the carry-chain repacking and the ten DCCA buffers to that of ``db5adab``, it passes with the same 308 checks after a build of 1,389 s on three jobs and a run of 124 s, with ``sim/ecp5/DCCA.v`` as the buffer model. The build methods that were tried on an earlier netlist are below. On the netlist of ``529a54e`` (``GATE_BUILD=dir JOBS=3 flow/gate_sim.sh --netlist build/synth/lnic_top.json``, beside eight routes) it passes with the same 308 checks, after a build of 806 s and a run of 59 s.
 
 .. list-table::
    :header-rows: 1
@@ -1267,7 +1269,7 @@ Without the split one group held functions of up to 24,403 lines and alone kept 
 Four-state run
 ~~~~~~~~~~~~~~
 
-``flow/four_state.sh`` passes with 48 checks: the 47 signals (every top-level output and the listed resets, locks, link state and handshakes) hold no x or z at any sample from 6 to 10 us, and the core reset, link PLL lock and Ethernet PLL lock are as required when the window opens. On ``94730cc`` Yosys wrote 221,415 lines of plain Verilog, Icarus compiled them in 139 s, and the run took 8 s. On ``db5adab`` it passes with the same 48 checks, from 221,455 lines compiled in 1,443 s beside twelve routes, and a run of 20 s. With ``FORCE_UNKNOWN_OUTPUT`` defined the same run fails on ``phy_reset_n`` (47 passed, 1 failed), as the self-test expects.
+``flow/four_state.sh`` passes with 48 checks: the 47 signals (every top-level output and the listed resets, locks, link state and handshakes) hold no x or z at any sample from 6 to 10 us, and the core reset, link PLL lock and Ethernet PLL lock are as required when the window opens. On ``94730cc`` Yosys wrote 221,415 lines of plain Verilog, Icarus compiled them in 139 s, and the run took 8 s. On ``db5adab`` it passes with the same 48 checks, from 221,455 lines compiled in 1,443 s beside twelve routes, and a run of 20 s. With ``FORCE_UNKNOWN_OUTPUT`` defined the same run fails on ``phy_reset_n`` (47 passed, 1 failed), as the self-test expects. On ``529a54e`` it passes with the same 48 checks.
 
 What was not run
 ~~~~~~~~~~~~~~~~
