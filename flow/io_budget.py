@@ -120,6 +120,16 @@ def main():
             fail(f"cell {name} not found in the routed netlist")
         return cells[name]
 
+    # Find the global buffer of an RXC, named by nextpnr ($gbuf$) or by flow/clock_buffers.py ($global_NN$)
+    def rxc_buffer(port):
+        ending = f"$rgmii_rxc[{port}]$TRELLIS_IO_IN"
+        found = [name for name, data in cells.items()
+                 if data.get("type") == "DCCA" and name.endswith(ending)
+                 and (name.startswith("$gbuf") or name.startswith("$global_"))]
+        if len(found) != 1:
+            fail(f"{len(found)} global buffers of rgmii_rxc[{port}] in the routed netlist, one expected")
+        return found[0]
+
     def bank(pin):
         bel = cell(f"{pin}$tr_io")["attributes"].get("NEXTPNR_BEL", "")
         match = re.fullmatch(r"X(\d+)/Y(\d+)/PIO([A-D])", bel)
@@ -149,7 +159,7 @@ def main():
     # Trace the clock input routes with nextpnr's delay model
     requests = [("link_phy.link_rx_sync", "ECLKI"), ("clock_gen.link_tx_bridge", "CLK0"),
                 ("clock_gen.link_tx_clock_sync", "ECLKI")]
-    requests += [(f"$gbuf$rgmii_rxc[{port}]$TRELLIS_IO_IN", "CLKI") for port in range(RGMII_PORTS)]
+    requests += [(rxc_buffer(port), "CLKI") for port in range(RGMII_PORTS)]
     for name, _ in requests:
         cell(name)
     if shutil.which("nextpnr-ecp5") is None:
@@ -212,7 +222,7 @@ def main():
     # RGMII receive
     print("\nRGMII receive, IDDRX1F")
     for port in range(RGMII_PORTS):
-        net, hops, general, delay = traces[(f"$gbuf$rgmii_rxc[{port}]$TRELLIS_IO_IN", "CLKI")]
+        net, hops, general, delay = traces[(rxc_buffer(port), "CLKI")]
         pins = [f"rgmii_rxd[{4 * port + bit}]" for bit in range(4)] + [f"rgmii_rx_ctl[{port}]"]
         pin_delays = [report.delay(f"{pin}$TRELLIS_IO_IN", f"{pin}$tr_io$IOL", "DI") for pin in pins]
         route = "general routing" if general else "dedicated clock pin"

@@ -181,6 +181,19 @@ expect fail budget_no_section "no detailed_net_timings section" \
   python3 flow/io_budget.py "$build/budget_no_section" --speed 8
 expect fail budget_truncated "not valid JSON" python3 flow/io_budget.py "$build/budget_truncated" --speed 8
 
+# Refuse a routed netlist whose RXC has no global buffer
+mkdir -p "$build/budget_no_buffer"
+python3 - "$build/budget_no_buffer" <<'PYTHON'
+import json, sys
+pins = [f"link_rx_data[{lane}]" for lane in range(16)] + ["link_rx_frame"]
+pins += [f"rgmii_rxd[{bit}]" for bit in range(24)] + [f"rgmii_rx_ctl[{port}]" for port in range(6)]
+nets = [{"net": f"{pin}$TRELLIS_IO_IN", "endpoints": [{"cell": f"{pin}$tr_io$IOL", "port": "DI", "delay": [0.6, 0.6]}]}
+        for pin in pins]
+json.dump({"detailed_net_timings": nets}, open(f"{sys.argv[1]}/report.json", "w"))
+json.dump({"modules": {"top": {"cells": {}}}}, open(f"{sys.argv[1]}/routed.json", "w"))
+PYTHON
+expect fail budget_no_buffer 'global buffers of rgmii_rxc\[0\]' python3 flow/io_budget.py "$build/budget_no_buffer" --speed 8
+
 # Move a registered RAM read into the output register, leave a read into logic alone
 echo "signoff: synthesizing the output-register demo"
 if yosys -q -l "$build/outreg.yosys.log" -p "read_slang tests/cases/ebr_outreg_demo.sv --top ebr_outreg_demo; synth_ecp5 -nowidelut -top ebr_outreg_demo -json $build/outreg.json" > /dev/null 2>&1; then
