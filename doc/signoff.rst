@@ -411,7 +411,7 @@ Global clocks
 
 nextpnr puts a DCC on every net with five or more clock loads and routes it on one of the 16 primary clock networks. It takes the DCCs in the reverse of the order in which it created them. A net that reaches any pin other than a flop, LUT-RAM or I/O-register clock must use one of networks 0 to 7, and nextpnr counts a block-RAM clock as such a pin. A net that finds no such network left is skipped without a warning and routed as an ordinary net. In every route up to ``db5adab`` the six RXC and the two link clocks took networks 0 to 7, so ``clk`` (41,575 loads) and ``eth_tx_clk`` (3,527) were routed through general routing. That net alone was an eighth of the arcs, and the router spent its last hours around it.
 
-``flow/clock_buffers.py`` runs last in ``flow/synth.sh``. It puts a DCCA on each net with five or more clock loads, moves the clock pins onto the DCCA output and names the buffers so that nextpnr meets the eight block-RAM clocks first. They take networks 0 to 7, and ``link_rx_clk`` and ``link_tx_clk`` take 8 and 9. The buffer outputs keep nextpnr's own names (``$glbnet$clk``), so the checks and reports name the clocks as before. ``flow/check_timing.py`` compares the DCCA count of the report with the "routing clock net" lines of the log and fails a run in which any DCCA is left off a global. ``tests/flow/run.sh`` routes ``tests/cases/clock_globals_demo.sv``, with ten clocks of which eight write a block RAM: as nextpnr promotes them, two miss a global and the check fails; with the pass, all ten are on globals and it passes.
+``flow/clock_buffers.py`` runs last in ``flow/synth.sh``. It puts a DCCA on each net with five or more clock loads, moves the clock pins onto the DCCA output and names the buffers so that nextpnr meets the eight block-RAM clocks first. They take networks 0 to 7, and ``link_rx_clk`` and ``link_tx_clk`` take 8 and 9. On grade 7, seed 2 of ``529a54e``, the first finished route with the pass, the six RXC took networks 0 to 5, ``eth_tx_clk`` 6 and ``clk`` 7, and the log shows ten "routing clock net" lines. The buffer outputs keep nextpnr's own names (``$glbnet$clk``), so the checks and reports name the clocks as before. ``flow/check_timing.py`` compares the DCCA count of the report with the "routing clock net" lines of the log and fails a run in which any DCCA is left off a global. ``tests/flow/run.sh`` routes ``tests/cases/clock_globals_demo.sv``, with ten clocks of which eight write a block RAM: as nextpnr promotes them, two miss a global and the check fails; with the pass, all ten are on globals and it passes.
 
 Hold
 ----
