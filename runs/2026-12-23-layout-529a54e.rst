@@ -43,31 +43,31 @@ The other seven routes
    :header-rows: 1
 
    * - Grade, seed
-     - Arcs left
+     - Arcs left at the landing
      - After (s of routing)
    * - 7, 1
-     - 102,815
-     - 7,671
+     - 94,140
+     - 9,680
    * - 7, 3
-     - 78,441
-     - 7,556
+     - 63,124
+     - 9,664
    * - 7, 4
-     - 64,392
-     - 7,782
+     - 55,750
+     - 9,875
    * - 8, 1
-     - 87,820
-     - 7,690
+     - 78,129
+     - 9,772
    * - 8, 2
-     - 73,171
-     - 7,734
+     - 62,691
+     - 9,693
    * - 8, 3
-     - 57,484
-     - 7,759
+     - 46,798
+     - 9,838
    * - 8, 4
-     - 109,912
-     - 7,770
+     - 97,676
+     - 9,785
 
 Outcome
 -------
 
-Grade 7 on seed 2 misses the core clock by 2.6 % on a path that the placer stretched across the die, and passes every other clock, hold and crossing check. No grade-8 route and no route of the committed seed had finished, so neither grade is closed. The routes took about twice as long as those of ``ab69ff0`` at 76 %, which supports cutting the fill before the next layout (``2026-12-23-area-mac-fifos.rst``).
+Grade 7 on seed 2 misses the core clock by 2.6 % on a path that the placer stretched across the die, and passes every other clock, hold and crossing check. No grade-8 route and no route of the committed seed had finished at the landing, and in their last 900 s the best of them (grade 8, seed 3) cleared only about one arc a second, so neither grade is closed. The routes took about twice as long as those of ``ab69ff0`` at 76 %, which supports cutting the fill before the next layout (``2026-12-23-area-mac-fifos.rst``).

@@ -10,7 +10,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`. The registe
 make ci
 ```
 
-This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `98b18c4` (the RTL of `529a54e`) with an empty HOME and eight routes beside it, `.ci/run` passed in 11 min 49 s, synthesis alone 658 s; the commits after it change documents, records, `flow/io_budget.py` and its flow-suite case only. `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
+This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `fd2b2c6` (the RTL of `529a54e`) with an empty HOME and seven routes beside it, `.ci/run` passed in 9 min 59 s, synthesis alone 551 s; the commits after it change documents and records only. `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
 
 Other targets:
 
@@ -24,7 +24,7 @@ Other targets:
 
 ## Status
 
-The RTL is that of commit `529a54e`. It differs from `db5adab` only in the receive engine, which no longer runs the flow hash for frames that the MAC marked bad (`runs/2026-12-23-rx-ingest.rst`), sends no descriptor request for frames cancelled by a cold restart and takes no empty mark from the answers to requests in flight at it (`runs/2026-12-23-rx-cold-mark.rst`). The constraints are those of `db5adab`, and the flow is that of `6869609`, which puts every clock on a global network, a thing no earlier route had done for `clk` and `eth_tx_clk` (see the known issues). On `529a54e` every top-level case (60 short cases under coverage and the six `full_*` runs), every unit suite, the gate-level smoke case on its netlist, the four-state run and the out-of-context run of the receive engine were run. Its routes were still running at the landing. Figures that name `94730cc` (the Murphi models and the other out-of-context runs) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`.
+The RTL is that of commit `529a54e`. It differs from `db5adab` only in the receive engine, which no longer runs the flow hash for frames that the MAC marked bad (`runs/2026-12-23-rx-ingest.rst`), sends no descriptor request for frames cancelled by a cold restart and takes no empty mark from the answers to requests in flight at it (`runs/2026-12-23-rx-cold-mark.rst`). The constraints are those of `db5adab`, and the flow is that of `6869609`, which puts every clock on a global network, a thing no earlier route had done for `clk` and `eth_tx_clk` (see the known issues). On `529a54e` every top-level case (60 short cases under coverage and the six `full_*` runs), every unit suite, the gate-level smoke case on its netlist, the four-state run and the out-of-context run of the receive engine were run. Of its eight routes, grade 7 on seed 2 finished (`runs/2026-12-23-layout-529a54e.rst`) and the other seven were still running at the landing. Figures that name `94730cc` (the Murphi models and the other out-of-context runs) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`.
 
 Met:
 
@@ -47,7 +47,7 @@ Open: see the known issues.
 | Issue | Reason |
 |---|---|
 | Neither grade closed on the landed RTL | Eight routes of `529a54e` (seeds 1 to 4 at each grade, committed flow) ran side by side (`runs/2026-12-23-layout-529a54e.rst`). Grade 7, seed 2 finished after 7,301 s of routing, the first route with all ten clocks on globals: the core reaches 68.19 MHz against 70 (2.6 % short, on one path from the link layer's `down_next` through `np_push` to the transaction layer's tag flags, 12.96 of its 14.66 ns in two hops across the die), eth_tx 129.84 MHz, every RXC and link clock meets, hold passes on 129,268 paths and all 1,360 crossings and 64 Gray buses pass, and its configuration packs with ecppack. The other seven, the committed seed 3 at both grades among them, had not finished at the landing, so no grade-8 result exists for this RTL and `make pnr` and the release's four seeds have not been shown on it. |
-| Routing time at 79 % of the LUT sites | router1 needed 7,301 s on the one route of `529a54e` that finished (grade 7, seed 2); the others had 57,000 to 103,000 arcs left after 7,500 to 7,800 s. `ab69ff0` (76 %) finished on every seed within 3,900 s. The carry pass lowered the fill from 82.1 to 79.4 %. Mapping for area in ABC saves only 0.4 % of the LUTs. router2 still turns back up after six or seven iterations with every clock on a global, its overuse spread across the middle of the die (`runs/2026-12-23-router2-globals.rst`), and the heap placer with a lower density and a netlist without hold buffers did not finish either (`runs/2026-12-23-layout-94730cc.rst`). A trial that moved the MAC stamp and result FIFOs into block RAM saved 1,038 LUT sites with 12 of the 15 free blocks and was not merged, because one reset case failed on it (`runs/2026-12-23-area-mac-fifos.rst`). The rest of the cut has to come from the engines, the transaction layer and the completion writer. |
+| Routing time at 79 % of the LUT sites | router1 needed 7,301 s on the one route of `529a54e` that finished (grade 7, seed 2); the others had 46,798 to 97,676 arcs left after 9,660 to 9,880 s at the landing. `ab69ff0` (76 %) finished on every seed within 3,900 s. The carry pass lowered the fill from 82.1 to 79.4 %. Mapping for area in ABC saves only 0.4 % of the LUTs. router2 still turns back up after six or seven iterations with every clock on a global, its overuse spread across the middle of the die (`runs/2026-12-23-router2-globals.rst`), and the heap placer with a lower density and a netlist without hold buffers did not finish either (`runs/2026-12-23-layout-94730cc.rst`). A trial that moved the MAC stamp and result FIFOs into block RAM saved 1,038 LUT sites with 12 of the 15 free blocks and was not merged, because one reset case failed on it (`runs/2026-12-23-area-mac-fifos.rst`). The rest of the cut has to come from the engines, the transaction layer and the completion writer. |
 | Earlier layouts had two clocks without a route | Up to `db5adab`, nextpnr gave the six RXC and the two link clocks global networks 0 to 7, the only ones that can reach a block-RAM clock, and then skipped `clk` and `eth_tx_clk` without a warning; router1 does not route a net marked global, so those two nets had no route (`runs/2026-12-23-carry-chains.rst`, Clocks on general routing). This is read from the logs of `94730cc`, `db5adab` and `d513192`. The logs of `8742164`, `ab69ff0` and `f271710` were not kept, but they had the same clocks and flow, so their timing, hold and crossing results and the interface budgets worked from `8742164` most likely rest on layouts whose core and eth_tx clocks were not connected, and their bitstreams would not have run. `flow/clock_buffers.py` and the globals check of `flow/check_timing.py` prevent it from `6869609` on. |
 | Grade 7 not closed on the committed seed and one other | No commit has closed every clock, hold and crossing at grade 7 on two seeds. Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures, on layouts that most likely lacked the clk and eth_tx_clk routes (see above): `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers have removed since; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter. The last grade-8 closure is of `ab69ff0` (every clock met, 10.4 % in hand on the core), whose RTL lacks the later fixes. The first grade-7 route with every clock on a global, seed 2 of `529a54e`, misses the core by 2.6 % (68.19 MHz) and meets everything else (see above). |
 | An Ethernet PLL outage can hold the cold-restart wait without bound | A frame offered to a MAC after the Ethernet PLL lost lock waits for a MAC report that comes only after the PLL locks again, so after a cold restart in that time the link stays in STATUS, without credit, until the PLL locks (`doc/design_review.rst`, R3-1). |
@@ -70,4 +70,4 @@ Open: see the known issues.
 | 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 15 block RAMs are spare. |
 | Link training takes about 180 us | The trainer centres one lane at a time; the retrain timeout is 468 us. |
 | Murphi models are cut down | The link model has one flit in flight each way and at most two faults; the queue-manager model tracks one queue in full. Each chapter says what is left out. |
-| CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s), 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s), 19 min 38 s on `147e8f1` with nine (synthesis 1,083 s) and 11 min 49 s on `98b18c4` with eight (synthesis 658 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
+| CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s), 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s), 19 min 38 s on `147e8f1` with nine (synthesis 1,083 s) 11 min 49 s on `98b18c4` with eight (synthesis 658 s) and 9 min 59 s on `fd2b2c6` with seven (synthesis 551 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
