@@ -398,7 +398,12 @@ module lnic_transaction_layer
       offer_checked <= read_valid && !np_push && !read_flush;
     end
 
-  assign np_push = read_valid && offer_checked && !tag_blocked && link_active && !link_lost && np_free != '0;
+  // The tag flags take the push without link_lost, which clears them anyway, to keep the
+  // link layer's down register off the path into the 64 flags
+  logic np_offer;
+
+  assign np_offer = read_valid && offer_checked && !tag_blocked && link_active && np_free != '0;
+  assign np_push  = np_offer && !link_lost;
 
   lnic_transaction_records np_records (
     .clk         (clk),
@@ -778,7 +783,7 @@ module lnic_transaction_layer
   // Finish and retire each tag from its own state bits, so no tag waits on the others
   always_comb
     for (int i = 0; i < TAGS; i++) begin
-      accept_mask[i] = np_push && read_head.tag == TAG_INDEX_BITS'(i);
+      accept_mask[i] = np_offer && read_head.tag == TAG_INDEX_BITS'(i);
       finish_mask[i] = beat_closing && beat_epoch && beat_hits[i];
       stale_mask[i]  = beat_closing && beat_select[i] && !(beat_epoch && owned[i])
                     && quarantine[beat_tag[6]][i];
