@@ -12,6 +12,16 @@ import tempfile
 
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 RGMII_PORTS = 6
+
+# RGMII receive window at the IDDRX1F, as worked in the I/O chapter. The PHY's
+# window, the fast-silicon factor, the tap and its error are assumed figures.
+RX_VALID = 1.2
+RX_TREE = 0.100
+RX_FAST = 0.7
+RX_TAP = 0.025
+RX_TAP_ERROR = 0.2
+RX_TAPS = 127
+RX_REGISTER = {8: (0.305, 0.197, 0.050), 7: (0.353, 0.215, 0.083)}
 LINK_LANES = 16
 
 # Runs inside nextpnr on the routed netlist. The report has no clock nets, so the delay of a
@@ -228,6 +238,19 @@ def main():
         route = "general routing" if general else "dedicated clock pin"
         print(f"  port {port} bank {bank(f'rgmii_rxc[{port}]')}: RXC pin to DCC {delay:.3f} ns over {hops} pips "
               f"({route}, {general} general), pin to DI {min(pin_delays):.3f} to {max(pin_delays):.3f} ns")
+        if arguments.speed in RX_REGISTER:
+            setup_time, hold_time, spread = RX_REGISTER[arguments.speed]
+            setup = RX_FAST * delay + RX_TREE + RX_VALID - max(pin_delays) - setup_time - spread
+            hold = RX_VALID + min(pin_delays) - delay - RX_TREE - hold_time - spread
+
+            # Balance the two slacks with the tap taken 20 % long for setup and short for hold
+            def slacks(taps):
+                return (setup - taps * RX_TAP * (1 + RX_TAP_ERROR), hold + taps * RX_TAP * (1 - RX_TAP_ERROR))
+            best = max(range(RX_TAPS + 1), key=lambda taps: (min(slacks(taps)), -taps))
+            print(f"    slack at RX_DELAY 0: setup {setup:.2f} hold {hold:.2f} ns; RX_DELAY {best}: "
+                  f"setup {slacks(best)[0]:.2f} hold {slacks(best)[1]:.2f} ns")
+        else:
+            print(f"    no IDDRX1F figures for grade {arguments.speed}, receive slack not worked")
 
     # RGMII transmit
     print("\nRGMII transmit, ODDRX1F on eth_tx_clk")
