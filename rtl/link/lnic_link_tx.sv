@@ -99,11 +99,28 @@ module lnic_link_tx
   slot_t           packet_table [WINDOW];
   buffer_address_t start_table  [WINDOW];
 
-  // Credits: consumed by us, limits from the far end, freed by our own receiver
-  credit_t consumed [3];
-  credit_t limit    [3];
+  // Credits: consumed by us, limits from the far end, limits we grant the far end
+  credit_t consumed    [3];
+  credit_t limit       [3];
   logic    far_unlimited;
-  credit_t freed    [3];
+  credit_t local_limit [3];
+
+  function automatic credit_t capacity(input int class_index);
+    case (class_index)
+      int'(CLASS_POSTED):    return credit_t'(POSTED_CAPACITY);
+      int'(CLASS_NONPOSTED): return credit_t'(NONPOSTED_CAPACITY);
+      default:               return credit_t'(COMPLETION_CAPACITY);
+    endcase
+  endfunction
+
+  // Compare with a constant bound bit by bit, so no carry chain is spent on it
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] bound);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 16; i++)
+      result = bound[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
 
   // Replay buffer space
   buffer_address_t             write_address;
@@ -139,8 +156,8 @@ module lnic_link_tx
       for (int c = 0; c < 3; c++) begin
         credit_t left;
         left          = limit[c] - consumed[c];
-        room_any[c]   <= left >= credit_t'(MAX_FLITS) && left <= credit_t'(2048);
-        room_some[c]  <= left < credit_t'(MAX_FLITS);
+        room_any[c]   <= at_least(16'(left), 16'(MAX_FLITS)) && !at_least(16'(left), 16'd2049);
+        room_some[c]  <= !at_least(16'(left), 16'(MAX_FLITS));
         room_flits[c] <= 5'(left);
       end
     end
@@ -157,8 +174,8 @@ module lnic_link_tx
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) room_ok <= 1'b0;
-    else        room_ok <= used <= (BUFFER_BITS+1)'((1 << BUFFER_BITS) - MAX_FLITS)
-                        && (next_seq - oldest) < seq_t'(WINDOW) && !cold_start;
+    else        room_ok <= !at_least(16'(used), 16'((1 << BUFFER_BITS) - MAX_FLITS + 1))
+                        && !at_least(16'(seq_t'(next_seq - oldest)), 16'(WINDOW)) && !cold_start;
 
   assign can_start = active && !intake_busy && room_ok;
   assign eligible  = can_start ? tx_request & credit_ok : 3'b000;
@@ -266,20 +283,19 @@ module lnic_link_tx
   logic        term_header;
   logic        term_last;
   seq_t        term_seq;
-  logic [31:0] term_high;
-  logic [31:0] term_low;
+  logic [31:0] term_data;
   logic [15:0] header_crc16;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) term_valid <= 1'b0;
     else        term_valid <= crc_in_valid && !cold_start;
 
+  // A header's CRC fields are still zero here, so one data term serves headers and payload
   always_ff @(posedge clk) begin
     term_header <= crc_in_header;
     term_last   <= crc_in_last;
     term_seq    <= crc_in_seq;
-    term_high   <= crc32_high(crc_in_flit[127:48]);
-    term_low    <= crc32_low(crc_in_flit[47:0]);
+    term_data   <= crc32_data(crc_in_flit);
     if (crc_in_valid && crc_in_header)
       header_crc16 <= crc16_header_fields(crc_in_flit[127:48]);
   end
@@ -293,8 +309,8 @@ module lnic_link_tx
 
   always_ff @(posedge clk)
     if (term_valid)
-      crc_state <= term_header ? CRC32_START ^ term_high
-                               : crc32_state(crc_state) ^ term_high ^ term_low;
+      crc_state <= term_header ? CRC32_START ^ term_data
+                               : crc32_state(crc_state) ^ term_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) seal_valid <= 1'b0;
@@ -411,10 +427,9 @@ module lnic_link_tx
   credit_t     nonposted_limit_local;
   credit_t     completion_limit_local;
 
-  assign posted_limit_local     = freed[CLASS_POSTED] + credit_t'(POSTED_CAPACITY);
-  assign nonposted_limit_local  = freed[CLASS_NONPOSTED] + credit_t'(NONPOSTED_CAPACITY);
-  assign completion_limit_local = UNLIMITED_COMPLETION ? '0
-                                : freed[CLASS_COMPLETION] + credit_t'(COMPLETION_CAPACITY);
+  assign posted_limit_local     = local_limit[CLASS_POSTED];
+  assign nonposted_limit_local  = local_limit[CLASS_NONPOSTED];
+  assign completion_limit_local = UNLIMITED_COMPLETION ? '0 : local_limit[CLASS_COMPLETION];
 
   always_comb begin
     issue_valid  = pick != PICK_NONE;
@@ -619,16 +634,16 @@ module lnic_link_tx
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int c = 0; c < 3; c++) begin
-        consumed[c] <= '0;
-        limit[c]    <= '0;
-        freed[c]    <= '0;
+        consumed[c]    <= '0;
+        limit[c]       <= '0;
+        local_limit[c] <= capacity(c);
       end
       far_unlimited <= 1'b0;
     end else if (cold_start) begin
       for (int c = 0; c < 3; c++) begin
-        consumed[c] <= '0;
-        limit[c]    <= '0;
-        freed[c]    <= '0;
+        consumed[c]    <= '0;
+        limit[c]       <= '0;
+        local_limit[c] <= capacity(c);
       end
       far_unlimited <= 1'b0;
     end else begin
@@ -636,7 +651,7 @@ module lnic_link_tx
         if (tx_grant[c])
           consumed[c] <= consumed[c] + credit_t'(request_flits[c]);
         if (free_valid && free_class == traffic_class_e'(c))
-          freed[c] <= freed[c] + credit_t'(free_flits);
+          local_limit[c] <= local_limit[c] + credit_t'(free_flits);
       end
       if (warm_start) begin
         limit[CLASS_POSTED]    <= far_posted_limit;
