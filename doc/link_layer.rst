@@ -901,9 +901,10 @@ completion ring requests only while the fence is zero. Accepts and grants are co
 late, so the answer's request rises two cycles after the grant that clears the fence, which is
 no later than the intake could take it.
 
-A record assembler computes the next count, pair count, flit count and free count for each
-combination of a push and a last take from its registers, and the push and the take only select
-among the four results. Whether the pair being sent is the last one is kept in a register that
+A record assembler computes the next count, pair count and flit count from its registers for
+both values of the push, and the push only selects between the two results. The last take, which
+comes from registers, chooses beforehand between the count and the records left behind the
+packet. Two registered room flags (one free slot, three free slots) stand in for a free count. Whether the pair being sent is the last one is kept in a register that
 is updated at the grant and at each take. Acks, naks and a warm restart all release the replay
 buffer to the number held in ``release_seq``. The link layer loads the far expected number into
 it when a status arrives, so in the cycle of a warm start it already holds the release point,

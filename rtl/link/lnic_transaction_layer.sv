@@ -94,7 +94,8 @@ module lnic_transaction_layer
   logic        posted_push;
   logic        posted_group;
   logic [63:0] posted_record;
-  logic [4:0]  posted_free;
+  logic        posted_room_one;
+  logic        posted_room_three;
   logic        posted_request;
   logic [9:0]  posted_length;
   logic [4:0]  posted_flits;
@@ -211,8 +212,8 @@ module lnic_transaction_layer
   // Leave the cold restart out of the take. A record taken with cold_posted is dropped by the
   // ring's abort in the same cycle, and the short sequencer is stopped, so nothing reaches the link.
   assign records_allowed     = !write_first_pending && !write_discard;
-  assign take_short = held_valid && !held_irq && !short_busy && records_allowed && posted_free >= 5'd3;
-  assign take_irq   = held_valid && held_irq && !short_busy && records_allowed && posted_free >= 5'd1;
+  assign take_short = held_valid && !held_irq && !short_busy && records_allowed && posted_room_three;
+  assign take_irq   = held_valid && held_irq && !short_busy && records_allowed && posted_room_one;
   assign held_take  = take_short || take_irq;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -269,7 +270,8 @@ module lnic_transaction_layer
     .push_valid  (posted_push),
     .push_group  (posted_group),
     .push_record (posted_record),
-    .free_slots  (posted_free),
+    .room_one    (posted_room_one),
+    .room_three  (posted_room_three),
     .request     (posted_request),
     .length      (posted_length),
     .flits       (posted_flits),
@@ -328,7 +330,7 @@ module lnic_transaction_layer
   // Transmit: read requests
 
   logic            np_push;
-  logic [4:0]      np_free;
+  logic            np_room;
   logic            np_request;
   logic [9:0]      np_length;
   logic [4:0]      np_flits;
@@ -402,7 +404,7 @@ module lnic_transaction_layer
   // link layer's down register off the path into the 64 flags
   logic np_offer;
 
-  assign np_offer = read_valid && offer_checked && !tag_blocked && link_active && np_free != '0;
+  assign np_offer = read_valid && offer_checked && !tag_blocked && link_active && np_room;
   assign np_push  = np_offer && !link_lost;
 
   lnic_transaction_records np_records (
@@ -413,7 +415,8 @@ module lnic_transaction_layer
     .push_valid  (np_push),
     .push_group  (1'b0),
     .push_record ({1'b0, epoch, read_head.tag, read_head.length_m1, read_head.address}),
-    .free_slots  (np_free),
+    .room_one    (np_room),
+    .room_three  (),
     .request     (np_request),
     .length      (np_length),
     .flits       (np_flits),
@@ -438,7 +441,7 @@ module lnic_transaction_layer
 
   logic            cpl_push;
   logic [63:0]     cpl_record;
-  logic [4:0]      cpl_free;
+  logic            cpl_room;
   logic            cpl_request;
   logic [9:0]      cpl_length;
   logic [4:0]      cpl_flits;
@@ -457,7 +460,8 @@ module lnic_transaction_layer
     .push_valid  (cpl_push),
     .push_group  (1'b0),
     .push_record (cpl_record),
-    .free_slots  (cpl_free),
+    .room_one    (cpl_room),
+    .room_three  (),
     .request     (cpl_request),
     .length      (cpl_length),
     .flits       (cpl_flits),
@@ -930,7 +934,7 @@ module lnic_transaction_layer
   assign record       = half ? fifo_front.flit[127:64] : fifo_front.flit[63:0];
   assign record_write = !fifo_front.skip && !fifo_front.nonposted && record[63:60] == REC_REG_WRITE;
   assign record_read  = !fifo_front.skip && fifo_front.nonposted && record[63:60] == REC_REG_READ;
-  assign answer_done  = stale || cpl_free != '0;
+  assign answer_done  = stale || cpl_room;
 
   // Pick the front record once the request register is empty or being taken. A record without
   // an access is passed over in the same way.
@@ -1008,7 +1012,7 @@ module lnic_transaction_layer
     end
 
   // An answer pushed with a cold restart is dropped by the ring's abort (cold_read, same cycle)
-  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_free != '0;
+  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_room;
   assign cpl_record = {REC_REG_CPL, 4'h0, read_tag, 8'h0, 4'h0, answer_status, answer_data};
 
   // Return credit once both records of a flit have been picked

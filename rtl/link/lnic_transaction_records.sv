@@ -12,7 +12,8 @@ module lnic_transaction_records #(
   input  logic                     push_valid,
   input  logic                     push_group,
   input  logic [63:0]              push_record,
-  output logic [$clog2(SLOTS):0]   free_slots,
+  output logic                     room_one,
+  output logic                     room_three,
 
   // Packet toward the link layer
   output logic                     request,
@@ -37,38 +38,29 @@ module lnic_transaction_records #(
   // keep arriving while it is sent
   logic [63:0] slots [SLOTS];
 
-  typedef struct packed {
-    count_t                count;
-    logic [COUNT_BITS-2:0] pairs;
-    logic [4:0]            flits;
-    count_t                free;
-  } outcome_t;
+  typedef logic [COUNT_BITS-2:0] pairs_t;
 
-  // Derive the count and everything registered from it for one record count
-  function automatic outcome_t outcome(count_t value);
-    outcome_t result;
-    result.count = value;
-    result.pairs = value[COUNT_BITS-1:1] + (COUNT_BITS-1)'(value[0]);
-    result.flits = 5'(result.pairs) + 5'd1;
-    result.free  = count_t'(SLOTS) - value;
-    return result;
-  endfunction
-
-  index_t   head;
-  index_t   tail;
-  count_t   count;
-  count_t   sent_count;
-  index_t   pair_index;
-  logic     final_pair;
-  logic     in_group;
-  logic     drop_after;
-  logic     last_take;
-  logic     push;
-  logic     zero_next;
-  count_t   rest;
-  outcome_t outcome_next;
-  index_t   tail_plus;
-  index_t   tail_next;
+  index_t     head;
+  index_t     tail;
+  count_t     count;
+  count_t     sent_count;
+  index_t     pair_index;
+  logic       final_pair;
+  logic       in_group;
+  logic       drop_after;
+  logic       last_take;
+  logic       push;
+  logic       zero_next;
+  count_t     rest;
+  count_t     count_plus;
+  count_t     rest_plus;
+  count_t     base;
+  count_t     base_plus;
+  count_t     count_next;
+  pairs_t     pairs_next;
+  logic [4:0] flits_next;
+  index_t     tail_plus;
+  index_t     tail_next;
 
   // Let a push through under abort, because the abort clears the count and pointers anyway
   assign push       = push_valid;
@@ -79,24 +71,32 @@ module lnic_transaction_records #(
     if (push)
       slots[tail] <= push_record;
 
-  // Work out all four outcomes of a push and a last take from registers, so both arrive late and
-  // only select. Arithmetic on the push itself put the record intake in series with three carry
-  // chains.
-  assign zero_next = abort || (clear && (!sending || last_take)) || (last_take && drop_after);
-  assign rest      = count - sent_count;
-  assign tail_plus = tail + 1'b1;
-  assign tail_next = push ? tail_plus : tail;
+  // Work out the outcomes with and without a push from registers, so the late push only
+  // selects. Arithmetic on the push itself put the record intake in series with three carry
+  // chains. A count of n records makes (n + 1) / 2 pairs.
+  assign zero_next  = abort || (clear && (!sending || last_take)) || (last_take && drop_after);
+  assign rest       = count - sent_count;
+  assign count_plus = count + 1'b1;
+  assign rest_plus  = rest + 1'b1;
+  assign base       = last_take ? rest : count;
+  assign base_plus  = last_take ? rest_plus : count_plus;
+  assign tail_plus  = tail + 1'b1;
+  assign tail_next  = push ? tail_plus : tail;
 
   always_comb
-    if (zero_next)
-      outcome_next = outcome('0);
-    else
-      case ({last_take, push})
-        2'b00:   outcome_next = outcome(count);
-        2'b01:   outcome_next = outcome(count + 1'b1);
-        2'b10:   outcome_next = outcome(rest);
-        default: outcome_next = outcome(rest + 1'b1);
-      endcase
+    if (zero_next) begin
+      count_next = '0;
+      pairs_next = '0;
+      flits_next = 5'd1;
+    end else if (push) begin
+      count_next = base_plus;
+      pairs_next = base[COUNT_BITS-1:1] + 1'b1;
+      flits_next = 5'(base[COUNT_BITS-1:1]) + 5'd2;
+    end else begin
+      count_next = base;
+      pairs_next = base_plus[COUNT_BITS-1:1];
+      flits_next = 5'(base_plus[COUNT_BITS-1:1]) + 5'd1;
+    end
 
   // final_pair tells whether pair_index is the last pair of the packet, and is kept a cycle
   // ahead so the take does not wait for a compare
@@ -112,7 +112,7 @@ module lnic_transaction_records #(
       in_group   <= 1'b0;
       drop_after <= 1'b0;
     end else begin
-      count <= outcome_next.count;
+      count <= count_next;
       if (push) begin
         tail     <= tail_plus;
         in_group <= push_group;
@@ -152,7 +152,7 @@ module lnic_transaction_records #(
       end
     end
 
-  // Keep the request, the packet size and the free count in registers, off the paths into the
+  // Keep the request, the packet size and the room flags in registers, off the paths into the
   // credit check, the grant and the record intake
   logic any_next;
   logic sending_next;
@@ -167,12 +167,14 @@ module lnic_transaction_records #(
       request    <= 1'b0;
       length     <= '0;
       flits      <= 5'd1;
-      free_slots <= count_t'(SLOTS);
+      room_one   <= 1'b1;
+      room_three <= 1'b1;
     end else begin
       request    <= any_next && !sending_next && !group_next;
-      length     <= 10'({outcome_next.pairs, 4'h0});
-      flits      <= outcome_next.flits;
-      free_slots <= outcome_next.free;
+      length     <= 10'({pairs_next, 4'h0});
+      flits      <= flits_next;
+      room_one   <= count_next <= count_t'(SLOTS - 1);
+      room_three <= count_next <= count_t'(SLOTS - 3);
     end
 
   // Pad an odd count with a null record
