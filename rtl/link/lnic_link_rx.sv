@@ -160,8 +160,10 @@ module lnic_link_rx
     else if (take_payload)
       crc_state <= crc32_state(crc_state) ^ data_high ^ data_low;
 
-  // Store every header and payload flit; only accepted packets are read out
-  (* ram_style = "block" *)
+  // Store every header and payload flit; only accepted packets are read out. The reader trails
+  // the writer by a few packets, so a read meets a write of its own address only while no packet
+  // is read out and its data is dropped. The read-during-write check is left out for that reason.
+  (* ram_style = "block", no_rw_check *)
   flit_t buffer [1 << BUFFER_BITS];
 
   always_ff @(posedge clk)
