@@ -45,6 +45,7 @@ module lnic_transaction_records #(
   count_t     count;
   count_t     sent_count;
   index_t     pair_index;
+  count_t     pair_left;
   logic       final_pair;
   logic       in_group;
   logic       drop_after;
@@ -99,7 +100,8 @@ module lnic_transaction_records #(
     end
 
   // final_pair tells whether pair_index is the last pair of the packet, and is kept a cycle
-  // ahead so the take does not wait for a compare
+  // ahead so the take does not wait for a compare. pair_left counts the records from that pair
+  // to the end of the packet.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head       <= '0;
@@ -108,6 +110,7 @@ module lnic_transaction_records #(
       sent_count <= '0;
       sending    <= 1'b0;
       pair_index <= '0;
+      pair_left  <= '0;
       final_pair <= 1'b1;
       in_group   <= 1'b0;
       drop_after <= 1'b0;
@@ -128,6 +131,7 @@ module lnic_transaction_records #(
         sending    <= 1'b1;
         sent_count <= count;
         pair_index <= '0;
+        pair_left  <= count;
         final_pair <= count <= count_t'(2);
       end else if (last_take) begin
         sending    <= 1'b0;
@@ -137,7 +141,8 @@ module lnic_transaction_records #(
           tail <= tail_next;
       end else if (sending && data_take) begin
         pair_index <= pair_index + 1'b1;
-        final_pair <= count_t'({pair_index, 1'b0}) + count_t'(4) >= sent_count;
+        pair_left  <= pair_left - count_t'(2);
+        final_pair <= pair_left <= count_t'(4);
       end
 
       // A clear drops every record not yet granted; those arriving behind a packet in flight
@@ -180,11 +185,9 @@ module lnic_transaction_records #(
   // Pad an odd count with a null record
   index_t first_slot;
   index_t second_slot;
-  count_t second_index;
 
   assign first_slot   = head + index_t'({pair_index, 1'b0});
   assign second_slot  = first_slot + 1'b1;
-  assign second_index = count_t'({pair_index, 1'b1});
-  assign data         = {second_index < sent_count ? slots[second_slot] : NULL_RECORD, slots[first_slot]};
+  assign data         = {pair_left >= count_t'(2) ? slots[second_slot] : NULL_RECORD, slots[first_slot]};
 
 endmodule
