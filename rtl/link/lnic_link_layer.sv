@@ -122,6 +122,7 @@ module lnic_link_layer
   logic                header_valid;
   logic                crc_error;
   logic [SEQ_BITS-1:0] expected;
+  logic [SEQ_BITS-1:0] last_accepted;
   logic                accepted;
   logic                nak_due;
   logic                nak_sent;
@@ -141,6 +142,7 @@ module lnic_link_layer
     .header_valid  (header_valid),
     .crc_error     (crc_error),
     .expected      (expected),
+    .last_accepted (last_accepted),
     .accepted      (accepted),
     .nak_due       (nak_due),
     .nak_sent      (nak_sent),
@@ -252,6 +254,7 @@ module lnic_link_layer
     .oldest              (oldest),
     .next_seq            (next_seq),
     .expected            (expected),
+    .last_accepted       (last_accepted),
     .accepted            (accepted),
     .nak_due             (nak_due),
     .nak_sent            (nak_sent),

@@ -22,6 +22,7 @@ module lnic_link_rx
   output logic                crc_error,
 
   output logic [SEQ_BITS-1:0] expected,
+  output logic [SEQ_BITS-1:0] last_accepted,
   output logic                accepted,
   output logic                nak_due,
   input  logic                nak_sent,
@@ -209,9 +210,14 @@ module lnic_link_rx
   logic                duplicate;
   logic [SEQ_BITS-1:0] behind;
 
+  // Test a distance against the window, a power of two, without a carry chain
+  function automatic logic within_window(input logic [SEQ_BITS-1:0] distance);
+    return distance >> $clog2(WINDOW) == '0 || distance == SEQ_BITS'(WINDOW);
+  endfunction
+
   assign behind    = expected - judged_seq;
   assign in_order  = judged_crc_ok && behind == '0;
-  assign duplicate = judged_crc_ok && behind != '0 && behind <= SEQ_BITS'(WINDOW);
+  assign duplicate = judged_crc_ok && behind != '0 && within_window(behind);
   assign commit    = judged && receiving;
 
   typedef enum logic [1:0] {
@@ -229,17 +235,22 @@ module lnic_link_rx
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      expected  <= '0;
-      accepted  <= 1'b0;
-      crc_error <= 1'b0;
-      nak_state <= NAK_IDLE;
+      expected      <= '0;
+      last_accepted <= '1;
+      accepted      <= 1'b0;
+      crc_error     <= 1'b0;
+      nak_state     <= NAK_IDLE;
     end else begin
-      accepted  <= commit && in_order;
-      crc_error <= flit_error || (commit && !judged_crc_ok);
-      if (cold_start)
-        expected <= '0;
-      else if (commit && in_order)
-        expected <= expected + 1'b1;
+      accepted      <= commit && in_order;
+      crc_error     <= flit_error || (commit && !judged_crc_ok);
+      // Keep expected - 1 as well, for the acks
+      if (cold_start) begin
+        expected      <= '0;
+        last_accepted <= '1;
+      end else if (commit && in_order) begin
+        expected      <= expected + 1'b1;
+        last_accepted <= expected;
+      end
 
       if (!receiving || (commit && in_order))
         nak_state <= NAK_IDLE;

@@ -50,6 +50,7 @@ module lnic_link_tx
 
   // Receiver state to report
   input  logic [SEQ_BITS-1:0]          expected,
+  input  logic [SEQ_BITS-1:0]          last_accepted,
   input  logic                         accepted,
   input  logic                         nak_due,
   output logic                         nak_sent,
@@ -453,7 +454,7 @@ module lnic_link_tx
       end
       PICK_ACK: begin
         issue_body[127:124] = FLIT_ACK;
-        issue_body[123:113] = expected - 1'b1;
+        issue_body[123:113] = last_accepted;
       end
       PICK_CREDIT: begin
         issue_body[127:124] = FLIT_CREDIT;
