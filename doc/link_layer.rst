@@ -904,11 +904,18 @@ no later than the intake could take it.
 A record assembler computes the next count, pair count and flit count from its registers for
 both values of the push, and the push only selects between the two results. The last take, which
 comes from registers, chooses beforehand between the count and the records left behind the
-packet. Two registered room flags (one free slot, three free slots) stand in for a free count. Whether the pair being sent is the last one is kept in a register that
-is updated at the grant and at each take. Acks, naks and a warm restart all release the replay
-buffer to the number held in ``release_seq``. The link layer loads the far expected number into
-it when a status arrives, so in the cycle of a warm start it already holds the release point,
-and the window check, the packet table read and the sequence compares start from registers.
+packet. Two registered room flags (one free slot, three free slots) stand in for a free count.
+Whether the pair being sent is the last one, and how many records are left from it to the end
+of the packet, are kept in registers that are updated at the grant and at each take.
+
+The payload reaches the intake as an AND-OR of the write beat and the three rings, with every
+select taking in ``tx_data_ready`` and the null padding, and the intake merges it with the
+header by another AND-OR.
+
+Acks, naks and a warm restart all release the replay buffer to the number held in
+``release_seq``. The link layer loads the far expected number into it when a status arrives, so
+in the cycle of a warm start it already holds the release point, and the window check, the
+packet table read and the sequence compares start from registers.
 
 Ports toward other units
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -200,7 +200,7 @@ module lnic_link_tx
 
   always_comb begin
     header          = '0;
-    header[123:113] = next_seq;
+    header[123:113] = grant_any ? next_seq : '0;
     for (int c = 0; c < 3; c++)
       if (tx_grant[c]) begin
         header[127:124] = header[127:124] | tx_kind[c];
@@ -215,10 +215,9 @@ module lnic_link_tx
   logic  write_enable;
   flit_t write_flit;
 
-  // The header is written only while no payload is due, so the data select is a register and
-  // the grant does not fan out across the whole flit
+  // A header is formed only while no payload is due, so an AND-OR merges the two
   assign write_enable = grant_any || (intake_busy && tx_data_valid);
-  assign write_flit   = intake_busy ? tx_data : header;
+  assign write_flit   = ({FLIT_BITS{intake_busy}} & tx_data) | header;
 
 
   always_ff @(posedge clk or negedge rst_n)

@@ -101,6 +101,7 @@ module lnic_transaction_layer
   logic [4:0]  posted_flits;
   logic        posted_sending;
   logic [127:0] posted_data;
+  logic        posted_pair;
   logic        posted_empty;
   logic        posted_grant;
   logic        posted_take;
@@ -279,6 +280,7 @@ module lnic_transaction_layer
     .sending     (posted_sending),
     .data_take   (posted_take),
     .data        (posted_data),
+    .data_pair   (posted_pair),
     .empty       (posted_empty)
   );
 
@@ -336,6 +338,7 @@ module lnic_transaction_layer
   logic [4:0]      np_flits;
   logic            np_sending;
   logic [127:0]    np_data;
+  logic            np_pair;
   logic            np_take;
   logic            np_grant;
 
@@ -424,6 +427,7 @@ module lnic_transaction_layer
     .sending     (np_sending),
     .data_take   (np_take),
     .data        (np_data),
+    .data_pair   (np_pair),
     .empty       ()
   );
 
@@ -447,6 +451,7 @@ module lnic_transaction_layer
   logic [4:0]      cpl_flits;
   logic            cpl_sending;
   logic [127:0]    cpl_data_out;
+  logic            cpl_pair;
   logic            cpl_take;
   logic            cpl_grant;
 
@@ -469,6 +474,7 @@ module lnic_transaction_layer
     .sending     (cpl_sending),
     .data_take   (cpl_take),
     .data        (cpl_data_out),
+    .data_pair   (cpl_pair),
     .empty       ()
   );
 
@@ -545,18 +551,38 @@ module lnic_transaction_layer
   assign cpl_take    = cpl_sending && tx_data_ready;
   assign write_pop   = write_valid && ((write_streaming && tx_data_ready) || write_discard || cold_posted);
 
-  always_comb begin
-    tx_data_valid = 1'b1;
-    tx_data       = posted_data;
-    if (write_streaming) begin
-      tx_data_valid = write_valid;
-      tx_data       = write_head.data;
-    end else if (np_sending) begin
-      tx_data = np_data;
-    end else if (cpl_sending) begin
-      tx_data = cpl_data_out;
-    end
-  end
+  // Select the payload with one-hot terms that take in the ready and the null padding, so every
+  // bit is a plain AND-OR of its sources. The link layer gates the payload with the same ready,
+  // and that gate folds into these terms.
+  logic from_write;
+  logic from_posted;
+  logic from_np;
+  logic from_cpl;
+  logic from_posted_pair;
+  logic from_np_pair;
+  logic from_cpl_pair;
+  logic pad_null;
+
+  assign from_write       = tx_data_ready && write_streaming;
+  assign from_np          = tx_data_ready && !write_streaming && np_sending;
+  assign from_cpl         = tx_data_ready && !write_streaming && !np_sending && cpl_sending;
+  assign from_posted      = tx_data_ready && !write_streaming && !np_sending && !cpl_sending;
+  assign from_posted_pair = from_posted && posted_pair;
+  assign from_np_pair     = from_np && np_pair;
+  assign from_cpl_pair    = from_cpl && cpl_pair;
+  assign pad_null         = (from_posted && !posted_pair) || (from_np && !np_pair)
+                         || (from_cpl && !cpl_pair);
+
+  assign tx_data_valid   = !write_streaming || write_valid;
+  assign tx_data[63:0]   = ({64{from_write}} & write_head.data[63:0])
+                         | ({64{from_posted}} & posted_data[63:0])
+                         | ({64{from_np}} & np_data[63:0])
+                         | ({64{from_cpl}} & cpl_data_out[63:0]);
+  assign tx_data[127:64] = ({64{from_write}} & write_head.data[127:64])
+                         | ({64{from_posted_pair}} & posted_data[127:64])
+                         | ({64{from_np_pair}} & np_data[127:64])
+                         | ({64{from_cpl_pair}} & cpl_data_out[127:64])
+                         | {{4{pad_null}}, 60'h0};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) posted_idle <= 1'b0;

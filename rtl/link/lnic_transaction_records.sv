@@ -23,13 +23,12 @@ module lnic_transaction_records #(
   output logic                     sending,
   input  logic                     data_take,
   output logic [127:0]             data,
+  output logic                     data_pair,
   output logic                     empty
 );
 
   localparam int INDEX_BITS = $clog2(SLOTS);
   localparam int COUNT_BITS = INDEX_BITS + 1;
-
-  localparam logic [63:0] NULL_RECORD = {4'hF, 60'h0};
 
   typedef logic [INDEX_BITS-1:0] index_t;
   typedef logic [COUNT_BITS-1:0] count_t;
@@ -182,12 +181,13 @@ module lnic_transaction_records #(
       room_three <= count_next <= count_t'(SLOTS - 3);
     end
 
-  // Pad an odd count with a null record
+  // Flag a pair without its second record, to be padded with a null record
   index_t first_slot;
   index_t second_slot;
 
   assign first_slot   = head + index_t'({pair_index, 1'b0});
   assign second_slot  = first_slot + 1'b1;
-  assign data         = {pair_left >= count_t'(2) ? slots[second_slot] : NULL_RECORD, slots[first_slot]};
+  assign data         = {slots[second_slot], slots[first_slot]};
+  assign data_pair    = pair_left >= count_t'(2);
 
 endmodule
