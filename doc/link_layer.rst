@@ -910,7 +910,8 @@ of the packet, are kept in registers that are updated at the grant and at each t
 
 The payload reaches the intake as an AND-OR of the write beat and the three rings, with every
 select taking in ``tx_data_ready`` and the null padding, and the intake merges it with the
-header by another AND-OR.
+header by another AND-OR. The two beats of the write intake stay in place and only the front
+moves, because that select folds into the payload terms.
 
 Acks, naks and a warm restart all release the replay buffer to the number held in
 ``release_seq``. The link layer loads the far expected number into it when a status arrives, so

@@ -136,6 +136,7 @@ module lnic_transaction_layer
 
   write_beat_t write_queue [2];
   write_beat_t write_head;
+  logic        write_front;
   logic [1:0]  write_count;
   logic [1:0]  write_count_next;
   logic        write_valid;
@@ -156,18 +157,17 @@ module lnic_transaction_layer
 
   assign write_accept        = wr_valid && wr_ready;
   assign write_valid         = write_count != '0;
-  assign write_head          = write_queue[0];
+  assign write_head          = write_queue[write_front];
   assign write_count_next    = write_count + 2'(write_accept) - 2'(write_pop);
   assign write_boundary_next = write_accept ? wr_last : write_boundary;
 
-  always_ff @(posedge clk) begin
-    if (write_pop)
-      write_queue[0] <= write_queue[1];
+  // Keep the two beats in place and move the front, because the head select folds into the
+  // payload select anyway. A beat is accepted only while at most one waits.
+  always_ff @(posedge clk)
     if (write_accept)
-      write_queue[1'(write_count - 2'(write_pop))] <= '{data: wr_data, address: wr_address,
-                                                         length: wr_length, first: wr_first,
-                                                         last: wr_last};
-  end
+      write_queue[write_front ^ write_count[0]] <= '{data: wr_data, address: wr_address,
+                                                     length: wr_length, first: wr_first,
+                                                     last: wr_last};
 
   assign short_accept = sw_valid && sw_ready;
   assign irq_accept   = irq_valid && irq_ready;
@@ -176,6 +176,7 @@ module lnic_transaction_layer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_count    <= '0;
+      write_front    <= 1'b0;
       write_boundary <= 1'b1;
       wr_ready       <= 1'b0;
       held_valid     <= 1'b0;
@@ -184,6 +185,7 @@ module lnic_transaction_layer
       irq_ready      <= 1'b0;
     end else begin
       write_count    <= write_count_next;
+      write_front    <= write_front ^ write_pop;
       write_boundary <= write_boundary_next;
       wr_ready       <= write_count_next != 2'd2
                      && !(write_boundary_next && (held_busy || short_accept || irq_accept));
@@ -209,7 +211,8 @@ module lnic_transaction_layer
   // A memory write waiting in the queue goes ahead of any record offered after it, so records
   // wait until it has been granted
   assign write_waiting       = write_valid && write_head.first && !write_streaming && !write_discard;
-  assign write_first_pending = write_waiting || (write_count == 2'd2 && write_queue[1].first);
+  assign write_first_pending = write_waiting
+                            || (write_count == 2'd2 && write_queue[!write_front].first);
   // Leave the cold restart out of the take. A record taken with cold_posted is dropped by the
   // ring's abort in the same cycle, and the short sequencer is stopped, so nothing reaches the link.
   assign records_allowed     = !write_first_pending && !write_discard;
