@@ -94,12 +94,14 @@ module lnic_transaction_layer
   logic        posted_push;
   logic        posted_group;
   logic [63:0] posted_record;
-  logic [4:0]  posted_free;
+  logic        posted_room_one;
+  logic        posted_room_three;
   logic        posted_request;
   logic [9:0]  posted_length;
   logic [4:0]  posted_flits;
   logic        posted_sending;
   logic [127:0] posted_data;
+  logic        posted_pair;
   logic        posted_empty;
   logic        posted_grant;
   logic        posted_take;
@@ -134,6 +136,7 @@ module lnic_transaction_layer
 
   write_beat_t write_queue [2];
   write_beat_t write_head;
+  logic        write_front;
   logic [1:0]  write_count;
   logic [1:0]  write_count_next;
   logic        write_valid;
@@ -154,18 +157,17 @@ module lnic_transaction_layer
 
   assign write_accept        = wr_valid && wr_ready;
   assign write_valid         = write_count != '0;
-  assign write_head          = write_queue[0];
+  assign write_head          = write_queue[write_front];
   assign write_count_next    = write_count + 2'(write_accept) - 2'(write_pop);
   assign write_boundary_next = write_accept ? wr_last : write_boundary;
 
-  always_ff @(posedge clk) begin
-    if (write_pop)
-      write_queue[0] <= write_queue[1];
+  // Keep the two beats in place and move the front, because the head select folds into the
+  // payload select anyway. A beat is accepted only while at most one waits.
+  always_ff @(posedge clk)
     if (write_accept)
-      write_queue[1'(write_count - 2'(write_pop))] <= '{data: wr_data, address: wr_address,
-                                                         length: wr_length, first: wr_first,
-                                                         last: wr_last};
-  end
+      write_queue[write_front ^ write_count[0]] <= '{data: wr_data, address: wr_address,
+                                                     length: wr_length, first: wr_first,
+                                                     last: wr_last};
 
   assign short_accept = sw_valid && sw_ready;
   assign irq_accept   = irq_valid && irq_ready;
@@ -174,6 +176,7 @@ module lnic_transaction_layer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_count    <= '0;
+      write_front    <= 1'b0;
       write_boundary <= 1'b1;
       wr_ready       <= 1'b0;
       held_valid     <= 1'b0;
@@ -182,6 +185,7 @@ module lnic_transaction_layer
       irq_ready      <= 1'b0;
     end else begin
       write_count    <= write_count_next;
+      write_front    <= write_front ^ write_pop;
       write_boundary <= write_boundary_next;
       wr_ready       <= write_count_next != 2'd2
                      && !(write_boundary_next && (held_busy || short_accept || irq_accept));
@@ -207,12 +211,13 @@ module lnic_transaction_layer
   // A memory write waiting in the queue goes ahead of any record offered after it, so records
   // wait until it has been granted
   assign write_waiting       = write_valid && write_head.first && !write_streaming && !write_discard;
-  assign write_first_pending = write_waiting || (write_count == 2'd2 && write_queue[1].first);
+  assign write_first_pending = write_waiting
+                            || (write_count == 2'd2 && write_queue[!write_front].first);
   // Leave the cold restart out of the take. A record taken with cold_posted is dropped by the
   // ring's abort in the same cycle, and the short sequencer is stopped, so nothing reaches the link.
   assign records_allowed     = !write_first_pending && !write_discard;
-  assign take_short = held_valid && !held_irq && !short_busy && records_allowed && posted_free >= 5'd3;
-  assign take_irq   = held_valid && held_irq && !short_busy && records_allowed && posted_free >= 5'd1;
+  assign take_short = held_valid && !held_irq && !short_busy && records_allowed && posted_room_three;
+  assign take_irq   = held_valid && held_irq && !short_busy && records_allowed && posted_room_one;
   assign held_take  = take_short || take_irq;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -269,7 +274,8 @@ module lnic_transaction_layer
     .push_valid  (posted_push),
     .push_group  (posted_group),
     .push_record (posted_record),
-    .free_slots  (posted_free),
+    .room_one    (posted_room_one),
+    .room_three  (posted_room_three),
     .request     (posted_request),
     .length      (posted_length),
     .flits       (posted_flits),
@@ -277,6 +283,7 @@ module lnic_transaction_layer
     .sending     (posted_sending),
     .data_take   (posted_take),
     .data        (posted_data),
+    .data_pair   (posted_pair),
     .empty       (posted_empty)
   );
 
@@ -328,12 +335,13 @@ module lnic_transaction_layer
   // Transmit: read requests
 
   logic            np_push;
-  logic [4:0]      np_free;
+  logic            np_room;
   logic            np_request;
   logic [9:0]      np_length;
   logic [4:0]      np_flits;
   logic            np_sending;
   logic [127:0]    np_data;
+  logic            np_pair;
   logic            np_take;
   logic            np_grant;
 
@@ -402,7 +410,7 @@ module lnic_transaction_layer
   // link layer's down register off the path into the 64 flags
   logic np_offer;
 
-  assign np_offer = read_valid && offer_checked && !tag_blocked && link_active && np_free != '0;
+  assign np_offer = read_valid && offer_checked && !tag_blocked && link_active && np_room;
   assign np_push  = np_offer && !link_lost;
 
   lnic_transaction_records np_records (
@@ -413,7 +421,8 @@ module lnic_transaction_layer
     .push_valid  (np_push),
     .push_group  (1'b0),
     .push_record ({1'b0, epoch, read_head.tag, read_head.length_m1, read_head.address}),
-    .free_slots  (np_free),
+    .room_one    (np_room),
+    .room_three  (),
     .request     (np_request),
     .length      (np_length),
     .flits       (np_flits),
@@ -421,6 +430,7 @@ module lnic_transaction_layer
     .sending     (np_sending),
     .data_take   (np_take),
     .data        (np_data),
+    .data_pair   (np_pair),
     .empty       ()
   );
 
@@ -438,12 +448,13 @@ module lnic_transaction_layer
 
   logic            cpl_push;
   logic [63:0]     cpl_record;
-  logic [4:0]      cpl_free;
+  logic            cpl_room;
   logic            cpl_request;
   logic [9:0]      cpl_length;
   logic [4:0]      cpl_flits;
   logic            cpl_sending;
   logic [127:0]    cpl_data_out;
+  logic            cpl_pair;
   logic            cpl_take;
   logic            cpl_grant;
 
@@ -457,7 +468,8 @@ module lnic_transaction_layer
     .push_valid  (cpl_push),
     .push_group  (1'b0),
     .push_record (cpl_record),
-    .free_slots  (cpl_free),
+    .room_one    (cpl_room),
+    .room_three  (),
     .request     (cpl_request),
     .length      (cpl_length),
     .flits       (cpl_flits),
@@ -465,6 +477,7 @@ module lnic_transaction_layer
     .sending     (cpl_sending),
     .data_take   (cpl_take),
     .data        (cpl_data_out),
+    .data_pair   (cpl_pair),
     .empty       ()
   );
 
@@ -541,18 +554,38 @@ module lnic_transaction_layer
   assign cpl_take    = cpl_sending && tx_data_ready;
   assign write_pop   = write_valid && ((write_streaming && tx_data_ready) || write_discard || cold_posted);
 
-  always_comb begin
-    tx_data_valid = 1'b1;
-    tx_data       = posted_data;
-    if (write_streaming) begin
-      tx_data_valid = write_valid;
-      tx_data       = write_head.data;
-    end else if (np_sending) begin
-      tx_data = np_data;
-    end else if (cpl_sending) begin
-      tx_data = cpl_data_out;
-    end
-  end
+  // Select the payload with one-hot terms that take in the ready and the null padding, so every
+  // bit is a plain AND-OR of its sources. The link layer gates the payload with the same ready,
+  // and that gate folds into these terms.
+  logic from_write;
+  logic from_posted;
+  logic from_np;
+  logic from_cpl;
+  logic from_posted_pair;
+  logic from_np_pair;
+  logic from_cpl_pair;
+  logic pad_null;
+
+  assign from_write       = tx_data_ready && write_streaming;
+  assign from_np          = tx_data_ready && !write_streaming && np_sending;
+  assign from_cpl         = tx_data_ready && !write_streaming && !np_sending && cpl_sending;
+  assign from_posted      = tx_data_ready && !write_streaming && !np_sending && !cpl_sending;
+  assign from_posted_pair = from_posted && posted_pair;
+  assign from_np_pair     = from_np && np_pair;
+  assign from_cpl_pair    = from_cpl && cpl_pair;
+  assign pad_null         = (from_posted && !posted_pair) || (from_np && !np_pair)
+                         || (from_cpl && !cpl_pair);
+
+  assign tx_data_valid   = !write_streaming || write_valid;
+  assign tx_data[63:0]   = ({64{from_write}} & write_head.data[63:0])
+                         | ({64{from_posted}} & posted_data[63:0])
+                         | ({64{from_np}} & np_data[63:0])
+                         | ({64{from_cpl}} & cpl_data_out[63:0]);
+  assign tx_data[127:64] = ({64{from_write}} & write_head.data[127:64])
+                         | ({64{from_posted_pair}} & posted_data[127:64])
+                         | ({64{from_np_pair}} & np_data[127:64])
+                         | ({64{from_cpl_pair}} & cpl_data_out[127:64])
+                         | {{4{pad_null}}, 60'h0};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) posted_idle <= 1'b0;
@@ -930,7 +963,7 @@ module lnic_transaction_layer
   assign record       = half ? fifo_front.flit[127:64] : fifo_front.flit[63:0];
   assign record_write = !fifo_front.skip && !fifo_front.nonposted && record[63:60] == REC_REG_WRITE;
   assign record_read  = !fifo_front.skip && fifo_front.nonposted && record[63:60] == REC_REG_READ;
-  assign answer_done  = stale || cpl_free != '0;
+  assign answer_done  = stale || cpl_room;
 
   // Pick the front record once the request register is empty or being taken. A record without
   // an access is passed over in the same way.
@@ -1008,7 +1041,7 @@ module lnic_transaction_layer
     end
 
   // An answer pushed with a cold restart is dropped by the ring's abort (cold_read, same cycle)
-  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_free != '0;
+  assign cpl_push   = engine == ENGINE_ANSWER && !stale && cpl_room;
   assign cpl_record = {REC_REG_CPL, 4'h0, read_tag, 8'h0, 4'h0, answer_status, answer_data};
 
   // Return credit once both records of a flit have been picked
