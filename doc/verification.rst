@@ -213,6 +213,8 @@ The order between queues, between ports and between completion batches is free, 
      - with ``tx_latency_limit_us``, every frame leaves within that time of being posted
    * - frames cut by a reset
      - a frame with a bad FCS is accepted only if it started before a board reset or an Ethernet PLL lock loss and ended within 20 us after it
+   * - frames whole at a full reset
+     - a good frame whose last byte started at the pins before a board reset or a link PLL lock loss is judged against the frames outstanding at that reset, as the next frame of a queue then enabled on its port, once, and it is not counted in TX_FRAMES or TX_BYTES. Every other good frame that ends after the reset must belong to work posted after it.
    * - final registers
      - ``PRODUCER``, ``CONSUMER`` and ``STATUS`` of every queue in use equal to the model
    * - link protocol
@@ -236,7 +238,7 @@ The collision check is a set of taps in ``tb_top``. A read of the descriptor sto
 
 Two further checks are turned on per case. With ``check_event_order`` every event written to host memory must find every completion from the driver's consumer up to its pointer already in host memory. An event whose pointer is behind the driver's consumer passes, because the driver has already reaped the completions it reports. This is normal for an event raised by an arm, which can be written after completions committed later than the arm. An event whose pointer is more than a ring past the consumer fails. The fourth argument of ``quiesce`` polls STATUS every 16 host cycles (at most 32 reads outstanding), counts the queue's completions in host memory when quiesced is first seen, holds the queue disabled for that many microseconds and fails if the count has grown.
 
-Transmit descriptors with a length outside 14 to 1,518 bytes are expected to complete with ``ST_BAD_LENGTH`` and send nothing. After a link-down fault a transmit completion with ``ST_LINK_DOWN`` is accepted in place of ``ST_OK`` for a frame that had not yet left, and that frame must then never appear. Such a completion can reach the host after a later frame of the same queue has left, so up to eight frames ahead of a frame on the wire are passed over and must then complete with ``ST_LINK_DOWN``. A receive completion with ``ST_LINK_DOWN`` and length zero is accepted for the frame at the head of its queue, as the receive chapter specifies for a descriptor read that failed at link down, and it counts as a drop. After an Ethernet PLL lock loss a transmit completion with ``ST_TX_ERROR`` is accepted for a frame sent or not, and transmit timestamps are measured afresh from the first frame after the lock returns, because the PTP clock counts again from zero. After a host-bridge reset or a board reset the driver rewrites every entry with the whole-entry rewrite and starts again. After a host-bridge reset a frame of the cancelled work may still leave the MAC once. After a board reset it may not.
+Transmit descriptors with a length outside 14 to 1,518 bytes are expected to complete with ``ST_BAD_LENGTH`` and send nothing. After a link-down fault a transmit completion with ``ST_LINK_DOWN`` is accepted in place of ``ST_OK`` for a frame that had not yet left, and that frame must then never appear. Such a completion can reach the host after a later frame of the same queue has left, so up to eight frames ahead of a frame on the wire are passed over and must then complete with ``ST_LINK_DOWN``. A receive completion with ``ST_LINK_DOWN`` and length zero is accepted for the frame at the head of its queue, as the receive chapter specifies for a descriptor read that failed at link down, and it counts as a drop. After an Ethernet PLL lock loss a transmit completion with ``ST_TX_ERROR`` is accepted for a frame sent or not, and transmit timestamps are measured afresh from the first frame after the lock returns, because the PTP clock counts again from zero. After a host-bridge reset or a board reset the driver rewrites every entry with the whole-entry rewrite and starts again. After a host-bridge reset a frame of the cancelled work may still leave the MAC once. After a board reset it may not, but a frame can end whole just after the reset, because the transmit ODDRX1F cells are not reset and still send the byte that they captured before it. The PHY model reports such a frame one TXC edge after its last byte, when the driver has already restarted.
 
 With ``cold_watch_us`` the host bridge marks the moment the link is active again after a cold restart. From then on, while the driver watches, every memory write, every record write and every interrupt other than the error interrupt fails the run, because the driver has posted nothing new and every queue was disabled. The failure names the ring slot that the write hit and decodes its entry. The driver rewrites its queues with the whole-entry rewrite only after the watch. After the watch a completion with ``ST_CANCELLED`` still fails, wherever it lands. The error interrupt is allowed, because the link-down pulse of the restart sets ERROR_STATUS bit4, and cancelled completions that meet a disabled queue set bit2. A watch of 65 us is longer than the slowest cold-restart sweep (58.5 us). A case with the key fails if no cold restart with queues in use was watched.
 
@@ -1125,7 +1127,7 @@ Unit tests
    * - Test
      - Content
    * - ``test_model``
-     - SECDED shape, every single error corrected and double errors detected on random words, entry layout, ring arithmetic (exact fill, over-range and backward doorbells, split at the ring end, overflow, arm), injection and poison, scheduler order and masking, host-memory formats, Ethernet CRC check value, Toeplitz values of the RSS verification suite, scoreboard catching a wrong frame and an unexpected completion
+     - SECDED shape, every single error corrected and double errors detected on random words, entry layout, ring arithmetic (exact fill, over-range and backward doorbells, split at the ring end, overflow, arm), injection and poison, scheduler order and masking, host-memory formats, Ethernet CRC check value, Toeplitz values of the RSS verification suite, scoreboard catching a wrong frame and an unexpected completion, and at a full reset accepting once a frame whose last byte started before it while failing a frame that was not outstanding or that ended later
    * - ``test_host``
      - CRC-16 and CRC-32 check values and a bitwise cross-check, record and packet formats, two link ends over a channel with latency (clean, bit errors and dropped flits, credit stall, retrain and link down, host-bridge cold reset), transaction layer records, lane serializer and deserializer lock and loss of lock
    * - ``test_phy``

@@ -158,7 +158,7 @@ class Testbench {
       RgmiiPhy *raw = phy.get();
       raw->on_frame = [this, raw](const CapturedFrame &frame) {
         checker_.frame_out(raw->port(), frame.data, frame.fcs_ok, frame.preamble_ok && !frame.error_seen,
-                           frame.gap_before, frame.sfd_time);
+                           frame.gap_before, frame.sfd_time, frame.last_byte_time);
       };
     }
 

@@ -156,7 +156,53 @@ void Checker::post_tx(int queue, uint16_t ring_index, const TxDescriptor &desc, 
   if (item.status == ST_OK) tx_frames_[queue].push_back(item);
 }
 
-void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_ok, int gap, uint64_t time_ps) {
+void Checker::board_reset(const std::array<int, 6> &receive_backlog) {
+  error_vector_ = 0;
+  allow_cut_frames(now_ps);
+  counts_ = {};
+  for (int p = 0; p < 6; p++) counts_[p].rx_extra = static_cast<uint64_t>(receive_backlog[p]) + 1;
+
+  // Keep the outstanding frames with the port of their queue
+  full_reset_ps_ = now_ps;
+  reset_frames_.clear();
+  reset_ports_.clear();
+  for (auto &entry : tx_frames_) {
+    int port = port_of_queue(entry.first);
+    if (entry.second.empty() || port < 0) continue;
+    reset_frames_[entry.first] = entry.second;
+    reset_ports_[entry.first] = port;
+  }
+}
+
+// Find the frame among the next ones of the queues enabled on the port and take it off its
+// queue. After a link down the frames ahead of it may instead complete with ST_LINK_DOWN, and
+// that completion can reach the host after this frame has left, so they are passed over.
+bool Checker::take_next_frame(std::map<int, std::deque<TxExpect>> &frames, int port, const Bytes &data,
+                              const std::map<int, int> *ports, int &queue, TxExpect &taken) {
+  for (auto &entry : frames) {
+    if (entry.second.empty()) continue;
+    if (ports ? ports->at(entry.first) != port : !schedulers_[port].enabled(entry.first)) continue;
+    size_t ahead = 0;
+    size_t reach = (link_down_allowed_ || tx_error_allowed_) ? std::min<size_t>(entry.second.size(), 8) : 1;
+    while (ahead < reach && entry.second[ahead].wire != data) ahead++;
+    if (ahead == reach) continue;
+    for (size_t k = 0; k < ahead; k++) {
+      char text[160];
+      std::snprintf(text, sizeof text, "txq %d ring index %u: passed over by a later frame, must complete unsent",
+                    entry.first, entry.second.front().ring_index);
+      note(text);
+      entry.second.pop_front();
+    }
+    queue = entry.first;
+    taken = entry.second.front();
+    entry.second.pop_front();
+    return true;
+  }
+  return false;
+}
+
+void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_ok, int gap, uint64_t time_ps,
+                        uint64_t last_byte_ps) {
   char text[200];
 
   // Judge a port held closed while its PTP time is invalid
@@ -188,23 +234,29 @@ void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_
     fail(text);
   }
 
-  // The frame must be the next one of a queue enabled on this port. After a link down the
-  // frames ahead of it may instead complete with ST_LINK_DOWN, and that completion can reach
-  // the host after this frame has left, so they are passed over and must complete that way.
-  for (auto &entry : tx_frames_) {
-    if (entry.second.empty() || !schedulers_[port].enabled(entry.first)) continue;
-    size_t ahead = 0;
-    size_t reach = (link_down_allowed_ || tx_error_allowed_) ? std::min<size_t>(entry.second.size(), 8) : 1;
-    while (ahead < reach && entry.second[ahead].wire != data) ahead++;
-    if (ahead == reach) continue;
-    for (size_t k = 0; k < ahead; k++) {
-      std::snprintf(text, sizeof text, "txq %d ring index %u: passed over by a later frame, must complete unsent",
-                    entry.first, entry.second.front().ring_index);
+  // The I/O cells are not reset, so a frame whose last byte they held at a full reset leaves
+  // whole. It belongs to the frames outstanding at the reset, and the counters that the
+  // reset cleared never see it.
+  int queue = -1;
+  TxExpect head;
+  if (full_reset_ps_ > 0 && last_byte_ps < full_reset_ps_) {
+    if (take_next_frame(reset_frames_, port, data, &reset_ports_, queue, head)) {
+      std::snprintf(text, sizeof text, "port %d: txq %d ring index %u left whole, its last byte %.3f ns before the full reset",
+                    port, queue, head.ring_index, (full_reset_ps_ - last_byte_ps) / 1e3);
       note(text);
-      entry.second.pop_front();
+      check_gate(port, queue, time_ps);
+      pass("transmit frame whole at a full reset");
+      return;
     }
-    TxExpect &head = entry.second.front();
-    for (auto &item : tx_completions_[entry.first]) {
+    std::snprintf(text, sizeof text, "port %d: frame of %zu bytes %s ended before the full reset at %.3f us and was not due then",
+                  port, data.size(), hex_prefix(data).c_str(), full_reset_ps_ / 1e6);
+    fail(text);
+    return;
+  }
+
+  // The frame must be the next one of a queue enabled on this port
+  if (take_next_frame(tx_frames_, port, data, nullptr, queue, head)) {
+    for (auto &item : tx_completions_[queue]) {
       if (item.ring_index == head.ring_index && !item.sent) {
         item.sent = true;
         item.port = port;
@@ -213,14 +265,13 @@ void Checker::frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_
       }
     }
     if (tx_latency_limit_ps > 0 && now_ps - head.posted_ps > tx_latency_limit_ps) {
-      std::snprintf(text, sizeof text, "txq %d ring index %u: sent %.1f us after it was posted", entry.first, head.ring_index,
+      std::snprintf(text, sizeof text, "txq %d ring index %u: sent %.1f us after it was posted", queue, head.ring_index,
                     (now_ps - head.posted_ps) / 1e6);
       fail(text);
     }
     counts_[port].tx_frames++;
     counts_[port].tx_bytes += static_cast<uint64_t>(head.length);
-    check_gate(port, entry.first, time_ps);
-    entry.second.pop_front();
+    check_gate(port, queue, time_ps);
     tx_times_[port].push_back(time_ps);
     tx_sizes_[port].push_back(static_cast<uint32_t>(data.size()));
     pass("transmit frame");

@@ -39,7 +39,9 @@ class Checker {
 
   // Transmit side
   void post_tx(int queue, uint16_t ring_index, const TxDescriptor &desc, const Bytes &frame);
-  void frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_ok, int gap, uint64_t time_ps);
+  // time_ps is the delimiter, last_byte_ps the rising TXC edge that starts the last byte
+  void frame_out(int port, const Bytes &data, bool fcs_ok, bool preamble_ok, int gap, uint64_t time_ps,
+                 uint64_t last_byte_ps);
   void tx_completion(int cq, uint16_t position, uint64_t raw);
 
   // Receive side
@@ -60,13 +62,9 @@ class Checker {
   void allow_cut_frames(uint64_t cut_ps) { cut_times_.push_back(cut_ps); }
   void allow_error_interrupt() { error_interrupts_allowed_++; }
   // A full reset clears the statistics counters. Frames the PHYs hold at that moment may
-  // arrive while receive is disabled and be discarded uncounted.
-  void board_reset(const std::array<int, 6> &receive_backlog) {
-    error_vector_ = 0;
-    allow_cut_frames(now_ps);
-    counts_ = {};
-    for (int p = 0; p < 6; p++) counts_[p].rx_extra = static_cast<uint64_t>(receive_backlog[p]) + 1;
-  }
+  // arrive while receive is disabled and be discarded uncounted. The transmit frames
+  // outstanding are kept apart for a frame whose last byte was already in the I/O cells.
+  void board_reset(const std::array<int, 6> &receive_backlog);
   void frame_aborted(int port, int sequence);
   // Drop every expectation at a restart. Work cancelled by a host-bridge reset may still
   // leave the MAC once, and after a board reset it may not.
@@ -195,6 +193,11 @@ class Checker {
   std::map<int, uint32_t> last_tx_timestamp_;
   std::map<int, int> rx_sequence_;
   std::vector<TxExpect> stale_frames_;
+  uint64_t full_reset_ps_ = 0;
+  std::map<int, std::deque<TxExpect>> reset_frames_;  // by queue, outstanding at the last full reset
+  std::map<int, int> reset_ports_;                     // port of each of those queues
+  bool take_next_frame(std::map<int, std::deque<TxExpect>> &frames, int port, const Bytes &data,
+                       const std::map<int, int> *ports, int &queue, TxExpect &taken);
 
   // Counter model per port since the last full reset
   struct PortCounts {

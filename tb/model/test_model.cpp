@@ -268,7 +268,7 @@ void test_packet(Tally &tally) {
 void test_checker(Tally &tally) {
   tally.section("scoreboard");
   Checker checker;
-  std::printf("  (two FAIL lines below are expected)\n");
+  std::printf("  (five FAIL lines below are expected)\n");
 
   // Transmit queue 3 on port 1, completing into transmit completion queue 1
   checker.register_write(0x280000 + 32 * 1 + 0x04, 0x00020000);
@@ -287,9 +287,9 @@ void test_checker(Tally &tally) {
   // A wrong frame is caught, the right one passes
   Bytes wrong = frame;
   wrong[20] ^= 1;
-  checker.frame_out(1, wrong, true, true, 12, 1000);
+  checker.frame_out(1, wrong, true, true, 12, 1000, 517000);
   tally.check(checker.failures() == 1, "unexpected frame fails");
-  checker.frame_out(1, frame, true, true, 12, 1000);
+  checker.frame_out(1, frame, true, true, 12, 1000, 517000);
   tally.check(checker.failures() == 1 && checker.passes() == 1, "expected frame passes");
 
   // Completion with the wrong ring index, then the final registers
@@ -305,6 +305,31 @@ void test_checker(Tally &tally) {
   cpl.ring_index = 1;
   checker.tx_completion(1, 1, pack_tx_completion(cpl));
   tally.check(checker.failures() == 2, "completion nobody expected fails");
+
+  // Two more frames out at a full reset at 5 us
+  Bytes second = frame;
+  second[0] = 0x40;
+  Bytes third = frame;
+  third[0] = 0x80;
+  checker.post_tx(3, 1, desc, second);
+  checker.post_tx(3, 2, desc, third);
+  checker.now_ps = 5000000;
+  checker.board_reset({});
+  checker.forget_outstanding(false);
+  checker.now_ps = 5008000;
+
+  // A frame whose last byte the I/O cells held passes once, nothing else of the old work does
+  checker.frame_out(1, second, true, true, 12, 4480000, 4999000);
+  tally.check(checker.failures() == 2 && checker.pass_counts().count("transmit frame whole at a full reset") == 1,
+              "frame whole at a full reset passes");
+  checker.frame_out(1, second, true, true, 12, 4480000, 4999000);
+  tally.check(checker.failures() == 3, "frame whole at a full reset passes only once");
+  checker.frame_out(1, wrong, true, true, 12, 4480000, 4999000);
+  tally.check(checker.failures() == 4, "frame not outstanding at a full reset fails");
+  checker.frame_out(1, third, true, true, 12, 4490000, 5001000);
+  tally.check(checker.failures() == 5, "old frame ending after a full reset fails");
+  checker.check_counters(1, {});
+  tally.check(checker.failures() == 5, "frame whole at a full reset not counted");
 }
 
 }  // namespace

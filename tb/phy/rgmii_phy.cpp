@@ -66,6 +66,7 @@ void RgmiiPhy::transmit_edge(bool rising, bool ctl, uint8_t nibble, uint64_t tim
   if (rising) {
     rise_ctl_ = ctl;
     rise_nibble_ = nibble & 0xF;
+    rise_time_ = time_ps;
     have_rise_ = true;
     return;
   }
@@ -87,6 +88,7 @@ void RgmiiPhy::transmit_edge(bool rising, bool ctl, uint8_t nibble, uint64_t tim
     }
     capture_.push_back(value);
     byte_times_.push_back(time_ps);
+    last_rise_time_ = rise_time_;
     if (error) error_seen_ = true;
   } else {
     if (in_frame_) end_of_capture();
@@ -101,6 +103,7 @@ void RgmiiPhy::end_of_capture() {
   frame.port = port_;
   frame.gap_before = gap_of_frame_;
   frame.error_seen = error_seen_;
+  frame.last_byte_time = last_rise_time_;
 
   // Find the start delimiter after the preamble
   size_t sfd = 0;

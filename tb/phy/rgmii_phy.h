@@ -27,6 +27,7 @@ struct CapturedFrame {
   bool error_seen = false;
   int gap_before = 0;     // idle byte times before the preamble
   uint64_t sfd_time = 0;  // ps
+  uint64_t last_byte_time = 0;  // ps, rising TXC edge that starts the last byte
 };
 
 struct PhyCounters {
@@ -82,6 +83,7 @@ class RgmiiPhy {
   bool rise_ctl_ = false;
   uint8_t rise_nibble_ = 0;
   bool have_rise_ = false;
+  uint64_t rise_time_ = 0;
   bool in_frame_ = false;
   bool error_seen_ = false;
   Bytes capture_;
@@ -89,6 +91,7 @@ class RgmiiPhy {
   int gap_of_frame_ = 0;
   uint64_t first_byte_time_ = 0;
   std::vector<uint64_t> byte_times_;
+  uint64_t last_rise_time_ = 0;
 
   PhyCounters counters_;
 };
