@@ -157,10 +157,10 @@ Source register                                          Destination       Synch
 =======================================================  ================  =========================  ==========  ============
 ``tx_fifo.wr_pointer_gray`` (core)                       link_tx           Gray, two flops            7.14        13.29
 ``tx_fifo.rd_pointer_gray`` (link_tx)                    core              Gray, two flops            14.29       6.14
-``tx_fifo.memory`` (core)                                link_tx           held by the Gray pointers  7.14
+``tx_fifo.g_memory.memory`` (core)                       link_tx           held by the Gray pointers  7.14
 ``rx_fifo.wr_pointer_gray`` (link_rx)                    core              Gray, two flops            14.29       6.14
 ``rx_fifo.rd_pointer_gray`` (core)                       link_rx           Gray, two flops            7.14        13.29
-``rx_fifo.memory`` (link_rx)                             core              held by the Gray pointers  14.29
+``rx_fifo.g_memory.memory`` (link_rx)                    core              held by the Gray pointers  14.29
 ``measure_crossing`` request and acknowledge             link_rx and core  handshake bits, two flops  7.14
 ``result_crossing.held_data`` (link_rx, 2 bits)          core              handshake                  14.29
 ``receiver.captured`` (link_rx, 136 bits)                core              held, read after handshake 14.29

@@ -24,7 +24,7 @@ All clock crossings use the library in ``rtl/common``:
 Asynchronous FIFO
 -----------------
 
-The memory is a plain array, so Yosys maps it to block RAM or LUT RAM as the size suggests. A 512 x 36 FIFO takes one DP16KD. The pointers cross as Gray code through two flops, and the full and empty flags compare Gray codes directly. In every form the write or the fetch enters its flag only at the last gate. ``WRITE_LOOK_AHEAD`` and ``READ_LOOK_AHEAD`` choose, for each side, how much of the compare is prepared in registers.
+The memory is a plain array, so Yosys maps it to block RAM or LUT RAM as the size suggests. A 512 x 36 FIFO takes one DP16KD. A non-zero ``BLOCK_BITS`` places that many low bits of the word in block RAM whatever the depth, and any bits above them in LUT RAM. Both parts are then read into the same read registers, so a word slightly wider than 36 bits still takes one DP16KD. ``BLOCK_BITS`` needs ``READ_REGISTERS`` of 1 or more. The pointers cross as Gray code through two flops, and the full and empty flags compare Gray codes directly. In every form the write or the fetch enters its flag only at the last gate. ``WRITE_LOOK_AHEAD`` and ``READ_LOOK_AHEAD`` choose, for each side, how much of the compare is prepared in registers.
 
 .. list-table::
    :header-rows: 1
@@ -54,13 +54,13 @@ Form 2 can hold a flag set for one cycle longer than needed. Forms 1 and 0 see t
      - Used by
    * - 0
      - none, ``rd_data`` is read from the array through logic (LUT RAM only)
-     - result and stamp FIFOs
+     -
    * - 1
      - the array is read straight into ``rd_data``
      - frame record FIFO, host link
    * - 2
      - RAM output register and ``rd_data``
-     - transmit data and receive FIFOs
+     - transmit data, receive, result and stamp FIFOs
    * - 3 (default)
      - RAM output register, a fabric register with a single load, and ``rd_data``
      -
@@ -96,7 +96,7 @@ The transmit engine offers a frame as 32-bit words with byte 0 in bits 7:0. ``tx
      - [31:0] timestamp, [33:32] status
      - one per frame, eth_tx to core
 
-The frame record and result FIFOs sit in LUT RAM. The frame record FIFO is read into an output register, and the result FIFO is read without one, because the core side registers the result on ``txd_*``. The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is in LUT RAM and is read at the head pointer itself, so a removal reaches no RAM address. An entry is never read in the cycle in which it is written, because a result or a flush needs a listed frame.
+The frame record FIFO sits in LUT RAM and is read into an output register. The result FIFO takes one DP16KD (``BLOCK_BITS`` 34) and is read through two registers, so a result reaches the core side three core cycles after its write pointer has crossed, two more than when the FIFO was in LUT RAM. The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is in LUT RAM and is read at the head pointer itself, so a removal reaches no RAM address. An entry is never read in the cycle in which it is written, because a result or a flush needs a listed frame.
 
 The engine port has a register slice of two entries in front of this logic. ``tx_ready`` is a flip-flop, and a word that arrives while the first entry is held waits in the second, so the port still takes one word per cycle. The slice is in the core domain and keeps running through an eth_tx reset. It holds at most two words while the eth_tx side refuses them, and those words meet the reset flush in the usual way. The receive port ends in the same kind of slice, so every ``rx_*`` output is a flip-flop and ``rx_ready`` only loads registers. Each slice adds one core cycle to the port's latency.
 
@@ -197,11 +197,11 @@ A frame is never joined to the next one. The core side closes an open frame with
 Receive timestamps
 ~~~~~~~~~~~~~~~~~~
 
-At each delimiter the receiver counts a 6-bit sequence number and sends it to eth_tx through ``lnic_handshake``. In eth_tx the PTP time minus ``RX_STAMP_LATENCY`` (60 ns) is paired with the number and goes to the core through a 32-entry stamp FIFO. The end word carries the same number. The core side pairs them by number. It drops stamps older than the frame, gives a timestamp of 0 when the stamp is newer than the frame, and waits at most 16 cycles for a stamp that has not arrived yet. The sequence number is reset only by the core reset, so numbers already in flight never match a frame after an eth_rx reset.
+At each delimiter the receiver counts a 6-bit sequence number and sends it to eth_tx through ``lnic_handshake``. In eth_tx the PTP time minus ``RX_STAMP_LATENCY`` (60 ns) is paired with the number and goes to the core through a 32-entry stamp FIFO. The FIFO keeps the time and the four low bits of the number in one DP16KD and the two top bits in LUT RAM (``BLOCK_BITS`` 36), and it is read through two registers. The low bits sit at the bottom of the block RAM word, so that no flop drives a DIB input directly and the flow adds no hold buffer to it. The end word carries the same number. The core side pairs them by number. It drops stamps older than the frame, gives a timestamp of 0 when the stamp is newer than the frame, and waits at most 16 cycles for a stamp that has not arrived yet. The sequence number is reset only by the core reset, so numbers already in flight never match a frame after an eth_rx reset.
 
-Every frame in the receive FIFO must have its stamp in the stamp FIFO, although a runt or an overflowed frame takes only one or two words of the receive FIFO. eth_tx sets a flag while the stamp FIFO holds 28 entries or more, and the receiver takes the flag through two flops. A frame whose delimiter arrives while the flag is set is dropped whole. It sends no start event and takes no sequence number. The receiver writes only its end word, with the overflow bit and the no-stamp bit set and the last number given with its top bit inverted, which matches no waiting stamp. The core side passes the frame on at once as one word with a timestamp of 0 and leaves the stamp FIFO alone. The receive engine counts it in RX_DROP_NO_BUFFER like any other overflow. The flag reaches the receiver up to five cycles late, when up to two earlier starts can still be on their way, so the stamp FIFO holds at most 30 entries and never refuses a stamp. The handshake is free again five to six cycles after a start, and the receiver finds the next delimiter seven cycles after one at the earliest, which means the handshake never refuses a start either.
+Every frame in the receive FIFO must have its stamp in the stamp FIFO, although a runt or an overflowed frame takes only one or two words of the receive FIFO. eth_tx sets a flag while the stamp FIFO holds 28 entries or more, and the receiver takes the flag through two flops. A frame whose delimiter arrives while the flag is set is dropped whole. It sends no start event and takes no sequence number. The receiver writes only its end word, with the overflow bit and the no-stamp bit set and the last number given with its top bit inverted, which matches no waiting stamp. The core side passes the frame on at once as one word with a timestamp of 0 and leaves the stamp FIFO alone. The receive engine counts it in RX_DROP_NO_BUFFER like any other overflow. The flag reaches the receiver up to five cycles late, when up to two earlier starts can still be on their way, so the stamp FIFO holds at most 30 entries and never refuses a stamp. The two read registers hold up to two more stamps, which the level no longer counts. The handshake is free again five to six cycles after a start, and the receiver finds the next delimiter seven cycles after one at the earliest, which means the handshake never refuses a start either.
 
-Because only stamped frames take numbers, the stamps that wait for the core lie within 30 numbers of each other. A dropped frame or a reset therefore never moves a stamp onto the wrong frame. A frame without the overflow bit gets a timestamp of 0 only when an eth_tx reset has lost its stamp.
+Because only stamped frames take numbers, the at most 32 stamps that wait for the core lie within 32 numbers of each other, so the 6-bit distance still tells an older stamp from a newer one. A dropped frame or a reset therefore never moves a stamp onto the wrong frame. A frame without the overflow bit gets a timestamp of 0 only when an eth_tx reset has lost its stamp.
 
 The stamp is the PTP time at which the first nibble of the delimiter is sampled by the IDDRX1F, to within -4 ns and +4 ns of the PTP time interpolated between its 8 ns steps (the time to which the transmit stamps belong). The spread of one eth_tx period comes from the synchronizer. The latency of 60 ns is measured in simulation with the cell models in ``sim/ecp5``, and it does not include the PHY or the board.
 
@@ -536,11 +536,11 @@ The testbenches are in ``tests/mac``. ``make -C tests/mac`` builds and runs them
      - What it does
      - Result
    * - ``tb_async_fifo``
-     - Every ``READ_REGISTERS`` value (0 to 4) with every pair of write and read look-ahead forms (0 to 2) on a 16 x 36 FIFO, 45 instances, and the six parameter sets that the design uses at their own sizes. Each instance runs four phases with the write clock faster in two and the read clock faster in two, random valid and ready on both sides and 40 resets of one side alone in mid-traffic. Checks every word shown on ``rd_valid`` against the words written, order, loss and repeats, that nothing is written, shown or read while either side is in reset and that both ports close with either reset, that ``wr_ready`` returns on the fourth write edge after the resets, the full flag against the pointer it compared (form 2 may hold it one edge longer), that a fill with the reader stopped takes exactly the depth plus the read registers, the level bounds, and that ``rd_valid`` rises within ``READ_REGISTERS`` + 3 cycles of a visible word. Verilator runs 1,200 cycles a phase (294,541 words, 6,548,535 checks), Icarus 200.
+     - Every ``READ_REGISTERS`` value (0 to 4) with every pair of write and read look-ahead forms (0 to 2) on a 16 x 36 FIFO, 45 instances, and the six parameter sets that the design uses at their own sizes, among them the result and stamp FIFOs with ``BLOCK_BITS`` 34 and 36. Each instance runs four phases with the write clock faster in two and the read clock faster in two, random valid and ready on both sides and 40 resets of one side alone in mid-traffic. Checks every word shown on ``rd_valid`` against the words written, order, loss and repeats, that nothing is written, shown or read while either side is in reset and that both ports close with either reset, that ``wr_ready`` returns on the fourth write edge after the resets, the full flag against the pointer it compared (form 2 may hold it one edge longer), that a fill with the reader stopped takes exactly the depth plus the read registers, the level bounds, and that ``rd_valid`` rises within ``READ_REGISTERS`` + 3 cycles of a visible word. Verilator runs 1,200 cycles a phase (294,541 words, 6,548,535 checks), Icarus 200.
      - pass
    * - ``tb_rgmii_mac``
      - One MAC with its transmit pins looped through a PHY model to its receive pins, at +200 ppm and at -200 ppm. 62 frames of 14 to 1,518 bytes, 12 frames with one byte flipped on the way back, 11 injected frames of 1 to 1,600 bytes with FCS, 40 frames of 0 to 64 bytes behind a one-byte preamble at the closest spacing the receiver takes (a delimiter every seven cycles), two rounds of 48 short frames with the core side held, the gate and hold-until-resend sequence, receive clock stops at bytes 2, 7, 9, 12, 13, 60, 301, 700 and 1,007 of a frame, and an eth_tx reset with eight frames in flight. The loop passes on to the receive pins only what carries a delimiter, because a reset that cuts the preamble leaves a fragment that no receiver starts on. A resend frame of a closed set must hold back the frame behind it and start within 200 ns of the opening, and one whose set stays closed must return gated, with the frame behind it starting 12.3 us to 14 us after the offer. Both resend checks fail against the transmitter that gated a resend frame at once. The held rounds (sizes of 1 to 68 bytes, then empty frames at the closest spacing) fill the stamp FIFO while the receive FIFO stays below 400 words, and every frame beyond the stamp room must come back as one word with the overflow bit and a timestamp of 0. A stamp written into a full stamp FIFO and a start that the handshake refuses outside a reset are errors. Every byte, status and result is compared. Transmit stamps must match the delimiter at the pins to 0.5 ns, and the receive stamp of every frame without the overflow bit, runts and bad frames included, to 4.5 ns.
-     - pass, receive stamp error -3.99 ns to +3.99 ns over 248 frames, closest starts seven cycles apart, stamp FIFO level at most 28 and 29 in the two held rounds with the receive FIFO at most 226 and 43 words, 17 and 16 frames dropped for want of stamp room, resend frame started 48 to 52 ns after the opening, frame behind an expired resend started 13.2 us after the offer
+     - pass, receive stamp error -3.99 ns to +3.99 ns over 252 frames, closest starts seven cycles apart, stamp FIFO level at most 28 and 29 in the two held rounds with the receive FIFO at most 227 and 43 words, 15 and 14 frames dropped for want of stamp room (17 and 16 before the stamp FIFO had read registers), resend frame started 46.7 ns after the opening, frame behind an expired resend started 13.2 us after the offer
    * - ``tb_reg_bridge``
      - 316 plain accesses, accesses while the far side is in reset, in the first cycle after it, with the far clock stopped, after a clock restart, and with answers slower than the time-out followed by later accesses.
      - pass, 372 accesses with one answer each, time-out after 65 cycles
@@ -804,6 +804,61 @@ The stamp room flag (see Receive timestamps) takes 10 LUT4, 3 CCU2C and 15 flip-
      - 162.7 MHz
      - 180.0 MHz
 
+Stamp and result FIFOs in block RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stamp and result FIFOs moved from LUT RAM into one DP16KD each, which takes 12 of the 15 EBRs that were spare in the whole design. The stamp FIFO keeps the two top sequence bits in LUT RAM (``BLOCK_BITS`` 36), and both FIFOs are read through two registers (``READ_REGISTERS`` 2). The core side now takes the stamp and the result from registers instead of a LUT RAM read, so the core clock gained about 15 MHz out of context. The write side puts the four low sequence bits on the DIA side of the stamp EBR, so the hold pass buffers only the 16 DIB inputs of the result FIFO, which are all driven by flops.
+
+Both FIFOs take two more core cycles from write to output. A transmit result reaches ``txd_*`` two core cycles later, and a receive stamp waits two core cycles longer for its end word, well inside the 16-cycle wait of the core side. The MAC testbench passes with the figures given under Verification. In reset_link_pll the later result moves a frame of port 4 so that its last byte starts 4.3 ns before the link PLL's lock loss. The frame leaves whole, because the transmitter is already in its gap and the ODDRX1F cells are not reset, and the testbench accepts it as a frame of the work outstanding at the reset.
+
+The counts below are for ``lnic_rgmii_mac`` alone, synthesized as in the table above, and the LUT sites after the flow passes (``TRELLIS_COMB`` of the grade-7 runs below, with the hold buffers and the carry pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lnic_rgmii_mac``
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - EBR
+     - LUT sites
+     - TRELLIS_COMB
+   * - before
+     - 1,025
+     - 128
+     - 41
+     - 1,353
+     - 2
+     - 1,527
+     - 1,601
+   * - after
+     - 1,005
+     - 128
+     - 14
+     - 1,433
+     - 4
+     - 1,345
+     - 1,435
+
+``flow/ooc.sh lnic_rgmii_mac 7 SEED`` gives the figures below in MHz, as core / eth_tx / eth_rx, before and after the change on the same flow. eth_tx misses 166.7 MHz on every run, before and after, on the known path from the transmit data FIFO's block RAM output to its fabric read register (5.05 ns clock-to-output and a route of 0.99 to 1.20 ns before, 1.10 to 1.42 ns after). Neither FIFO that moved is on that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before
+     - After
+   * - 1
+     - 100.06 / 160.21 / 178.38
+     - 120.90 / 162.60 / 193.20
+   * - 2
+     - 103.82 / 163.77 / 193.50
+     - 110.42 / 154.70 / 187.76
+   * - 3
+     - 96.18 / 165.59 / 189.21
+     - 121.49 / 156.01 / 190.37
+
 Known issues
 ------------
 
@@ -812,7 +867,7 @@ Known issues
 
    * - Issue
      - Reason
-   * - Each MAC uses 1,313 LUT sites and 1,060 flip-flops, above the 1,250 and 1,000 set for it to make the whole design routable
-     - The stamp FIFO alone takes 120 LUT sites of LUT RAM and its read multiplexer, and the pointers and synchronizers of the five FIFOs take about 270 flip-flops. The registered next Gray codes and the transmitter's enable flop (27 flip-flops) were added to keep eth_tx and eth_rx above 166.7 MHz out of context.
-   * - Each MAC still holds 31 DPR16X4
-     - The stamp FIFO (32 x 38) and the result FIFO (16 x 34) stay in LUT RAM, because ``lnic_async_fifo`` picks its memory by size and a 38-bit word needs two EBRs. A ``lnic_async_fifo`` parameter that asks for block RAM at a small depth would move the result FIFO into one EBR, but the EBRs given to these units are all used. The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count.
+   * - Each MAC uses 1,345 LUT sites and 1,433 flip-flops when synthesized alone, above the 1,250 and 1,000 set for it to make the whole design routable
+     - The pointers, synchronizers and read registers of the five FIFOs take most of the flip-flops, and the read registers of the stamp and result FIFOs added 80 of them when those FIFOs moved into block RAM. The registered next Gray codes and the transmitter's enable flop (27 flip-flops) were added to keep eth_tx and eth_rx above 166.7 MHz out of context.
+   * - Each MAC still holds 10 DPR16X4
+     - The frame record FIFO (two DPR16X4, only the set and resend bits are read), the list of frames in flight (six) and the two top bits of the stamp FIFO (two) stay in LUT RAM. Three EBRs are spare in the whole design, too few for one per port. The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count, but the data word has only one free bit and a header word costs a core cycle per frame.

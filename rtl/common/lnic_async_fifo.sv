@@ -5,7 +5,8 @@ module lnic_async_fifo #(
   parameter int DEPTH_LOG2     = 9,
   parameter int READ_REGISTERS   = 3,
   parameter int WRITE_LOOK_AHEAD = 2,
-  parameter int READ_LOOK_AHEAD  = 2
+  parameter int READ_LOOK_AHEAD  = 2,
+  parameter int BLOCK_BITS       = 0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -49,8 +50,6 @@ module lnic_async_fifo #(
   lnic_reset_sync wr_reset (.clk(wr_clk), .arst_n(both_out_of_reset), .rst_n(wr_side_rst_n));
   lnic_reset_sync rd_reset (.clk(rd_clk), .arst_n(both_out_of_reset), .rst_n(rd_side_rst_n));
 
-  logic [WIDTH-1:0] memory [DEPTH];
-
   pointer_t rd_pointer;
   (* lnic_gray_crossing *) pointer_t rd_pointer_gray;
 
@@ -73,8 +72,49 @@ module lnic_async_fifo #(
   assign wr_ready  = !full;
   assign write     = wr_valid && !full;
 
-  always_ff @(posedge wr_clk) begin
-    if (write) memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+  // Store the words. A non-zero BLOCK_BITS puts that many low bits into block RAM at any depth
+  // and the bits above them into LUT RAM, so a word a little wider than one EBR takes one EBR.
+  // Both parts then need a read register.
+  logic [WIDTH-1:0] stored_word;
+
+  if (BLOCK_BITS == 0) begin : g_memory
+
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (write) memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    assign stored_word = memory[rd_pointer[DEPTH_LOG2-1:0]];
+
+  end else if (BLOCK_BITS >= WIDTH) begin : g_block_memory
+
+    (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (write) memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    assign stored_word = memory[rd_pointer[DEPTH_LOG2-1:0]];
+
+  end else begin : g_split_memory
+
+    (* ram_style = "block" *) logic [BLOCK_BITS-1:0] low_memory [DEPTH];
+    (* ram_style = "distributed" *) logic [WIDTH-1:BLOCK_BITS] high_memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (write) begin
+        low_memory[wr_pointer[DEPTH_LOG2-1:0]]  <= wr_data[BLOCK_BITS-1:0];
+        high_memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data[WIDTH-1:BLOCK_BITS];
+      end
+    end
+
+    assign stored_word = {high_memory[rd_pointer[DEPTH_LOG2-1:0]], low_memory[rd_pointer[DEPTH_LOG2-1:0]]};
+
+  end
+
+  if (BLOCK_BITS != 0 && READ_REGISTERS == 0) begin : g_block_needs_register
+    $error("lnic_async_fifo: BLOCK_BITS needs READ_REGISTERS of 1 or more");
   end
 
   if (WRITE_LOOK_AHEAD == 2) begin : g_write_look_ahead
@@ -254,7 +294,7 @@ module lnic_async_fifo #(
     // reset as well, because a two-state simulation starts with empty low.
     assign rd_valid = !empty && rd_side_rst_n;
     assign fetch    = !empty && rd_ready;
-    assign rd_data  = memory[rd_pointer[DEPTH_LOG2-1:0]];
+    assign rd_data  = stored_word;
 
   end else if (READ_REGISTERS == 1) begin : g_output_register
 
@@ -262,7 +302,7 @@ module lnic_async_fifo #(
     assign fetch = !empty && (!rd_valid || rd_ready);
 
     always_ff @(posedge rd_clk) begin
-      if (fetch) rd_data <= memory[rd_pointer[DEPTH_LOG2-1:0]];
+      if (fetch) rd_data <= stored_word;
     end
 
     always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
@@ -287,7 +327,7 @@ module lnic_async_fifo #(
     assign rd_valid_next  = advance_ram || (rd_valid && !rd_ready);
 
     always_ff @(posedge rd_clk) begin
-      if (fetch)       ram_data <= memory[rd_pointer[DEPTH_LOG2-1:0]];
+      if (fetch)       ram_data <= stored_word;
       if (advance_ram) rd_data  <= ram_data;
     end
 
@@ -327,7 +367,7 @@ module lnic_async_fifo #(
     assign load_spare   = advance_near && !load_output;
 
     always_ff @(posedge rd_clk) begin
-      if (fetch)       ram_data   <= memory[rd_pointer[DEPTH_LOG2-1:0]];
+      if (fetch)       ram_data   <= stored_word;
       if (advance_ram) near_data  <= ram_data;
       if (load_spare)  spare_data <= near_data;
       if (load_output) rd_data    <= spare_valid ? spare_data : near_data;
@@ -374,7 +414,7 @@ module lnic_async_fifo #(
     assign rd_valid_next   = advance_near || (rd_valid && !rd_ready);
 
     always_ff @(posedge rd_clk) begin
-      if (fetch)        ram_data  <= memory[rd_pointer[DEPTH_LOG2-1:0]];
+      if (fetch)        ram_data  <= stored_word;
       if (advance_ram)  near_data <= ram_data;
       if (advance_near) rd_data   <= near_data;
     end

@@ -120,7 +120,7 @@ module lnic_mac_rx #(
 
   // Number stamped frame starts on a reset that an eth_rx reset leaves alone, so stamps
   // already on their way never match a later frame. A frame without a stamp takes no number,
-  // so the stamps that wait for the core stay within 30 numbers of each other. The number
+  // so the at most 32 stamps that wait for the core stay within 32 numbers of each other. The number
   // steps with the start event, which therefore carries the number after the step.
   assign start_sequence = sequence_number + 1'b1;
 
@@ -187,7 +187,7 @@ module lnic_mac_rx #(
       write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, pack & partial_mask};
     end else if (state == FINISH) begin
       // Flip the top bit of the number for a frame without a stamp. Every stamp that waits
-      // lies within 30 numbers of the last one given, so none of them can match.
+      // lies within 31 numbers below the last one given, so none of them can match.
       write_valid = 1'b1;
       write_word  = {KIND_END, 2'b00, 5'd0, data_length, 2'b00,
                      sequence_number[5] ^ no_stamp, sequence_number[4:0],

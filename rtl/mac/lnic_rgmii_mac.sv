@@ -99,8 +99,8 @@ module lnic_rgmii_mac #(
     .wr_level(), .rd_level()
   );
 
-  lnic_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4), .READ_REGISTERS(0),
-                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0)) tx_done_fifo (
+  lnic_async_fifo #(.WIDTH(34), .DEPTH_LOG2(4), .READ_REGISTERS(2),
+                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0), .BLOCK_BITS(34)) tx_done_fifo (
     .wr_clk(eth_tx_clk), .wr_rst_n(eth_tx_rst_n),
     .wr_valid(done_in_valid), .wr_ready(done_in_ready), .wr_data(done_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
@@ -227,13 +227,18 @@ module lnic_rgmii_mac #(
 
   // Subtract the fixed path delay from pins to the arrival of the event, less the age of the
   // local time. The stamp is written straight from the crossing's output register.
+  // Keep the low sequence bits in the low bits of the EBR word. The flow puts a hold buffer on
+  // every flop that drives a DIB input directly, and the adder that drives the upper bits
+  // needs none.
+  logic [31:0] stamp_time;
+
   assign stamp_in_valid = start_arrived;
-  assign stamp_in_word  = {start_arrived_sequence,
-                           time_local - (32'(RX_STAMP_LATENCY) - NOMINAL_INCREMENT_NS)};
+  assign stamp_time     = time_local - (32'(RX_STAMP_LATENCY) - NOMINAL_INCREMENT_NS);
+  assign stamp_in_word  = {start_arrived_sequence[5:4], stamp_time, start_arrived_sequence[3:0]};
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lnic_async_fifo #(.WIDTH(38), .DEPTH_LOG2(5), .READ_REGISTERS(0),
-                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0)) stamp_fifo (
+  lnic_async_fifo #(.WIDTH(38), .DEPTH_LOG2(5), .READ_REGISTERS(2),
+                    .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0), .BLOCK_BITS(36)) stamp_fifo (
     .wr_clk(eth_tx_clk), .wr_rst_n(eth_tx_rst_n),
     .wr_valid(stamp_in_valid), .wr_ready(stamp_in_ready), .wr_data(stamp_in_word),
     .rd_clk(clk), .rd_rst_n(rst_n),
@@ -256,7 +261,8 @@ module lnic_rgmii_mac #(
   lnic_mac_rx_core rx_core (
     .clk, .rst_n, .eth_rx_rst_n,
     .fifo_valid(rx_fifo_out_valid), .fifo_ready(rx_fifo_out_ready), .fifo_word(rx_fifo_out_word),
-    .stamp_valid(stamp_out_valid), .stamp_ready(stamp_out_ready), .stamp_word(stamp_out_word),
+    .stamp_valid(stamp_out_valid), .stamp_ready(stamp_out_ready),
+    .stamp_word({stamp_out_word[37:36], stamp_out_word[3:0], stamp_out_word[35:4]}),
     .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_bytes, .rx_status, .rx_timestamp,
     .stat_rx_frame, .stat_rx_bytes, .stat_rx_fcs_error
   );

@@ -8,6 +8,7 @@ module fifo_check #(
   parameter int READ_REGISTERS   = 3,
   parameter int WRITE_LOOK_AHEAD = 2,
   parameter int READ_LOOK_AHEAD  = 2,
+  parameter int BLOCK_BITS       = 0,
   parameter int SEED             = 1
 ) (
   output bit done,
@@ -33,7 +34,8 @@ module fifo_check #(
 
   lnic_async_fifo #(
     .WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .READ_REGISTERS(READ_REGISTERS),
-    .WRITE_LOOK_AHEAD(WRITE_LOOK_AHEAD), .READ_LOOK_AHEAD(READ_LOOK_AHEAD)
+    .WRITE_LOOK_AHEAD(WRITE_LOOK_AHEAD), .READ_LOOK_AHEAD(READ_LOOK_AHEAD),
+    .BLOCK_BITS(BLOCK_BITS)
   ) dut (.*);
 
   always #(wr_half) wr_clk = ~wr_clk;
@@ -237,8 +239,8 @@ module fifo_check #(
     int unsigned seed;
     int phase_cycles;
 
-    name = $sformatf("RR%0d WLA%0d RLA%0d %0dx%0d", READ_REGISTERS, WRITE_LOOK_AHEAD,
-                     READ_LOOK_AHEAD, DEPTH, WIDTH);
+    name = $sformatf("RR%0d WLA%0d RLA%0d %0dx%0d block %0d", READ_REGISTERS, WRITE_LOOK_AHEAD,
+                     READ_LOOK_AHEAD, DEPTH, WIDTH, BLOCK_BITS);
     seed = SEED;
     void'($urandom(seed));
     if (!$value$plusargs("cycles=%d", phase_cycles)) phase_cycles = 1200;
@@ -347,8 +349,8 @@ module tb_async_fifo;
   );
 
   fifo_check #(
-    .WIDTH(34), .DEPTH_LOG2(4), .READ_REGISTERS(0), .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0),
-    .SEED(103)
+    .WIDTH(34), .DEPTH_LOG2(4), .READ_REGISTERS(2), .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0),
+    .BLOCK_BITS(34), .SEED(103)
   ) tx_done_form (
     .done(done[SWEEP + 2]), .error_count(errors[SWEEP + 2]), .word_count(words[SWEEP + 2]),
     .reset_count(resets[SWEEP + 2]), .check_count(checks[SWEEP + 2])
@@ -363,8 +365,8 @@ module tb_async_fifo;
   );
 
   fifo_check #(
-    .WIDTH(38), .DEPTH_LOG2(5), .READ_REGISTERS(0), .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0),
-    .SEED(105)
+    .WIDTH(38), .DEPTH_LOG2(5), .READ_REGISTERS(2), .WRITE_LOOK_AHEAD(0), .READ_LOOK_AHEAD(0),
+    .BLOCK_BITS(36), .SEED(105)
   ) stamp_form (
     .done(done[SWEEP + 4]), .error_count(errors[SWEEP + 4]), .word_count(words[SWEEP + 4]),
     .reset_count(resets[SWEEP + 4]), .check_count(checks[SWEEP + 4])

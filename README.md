@@ -47,7 +47,7 @@ Open: see the known issues.
 | Issue | Reason |
 |---|---|
 | Neither grade closed on the landed RTL | Eight routes of `529a54e` (seeds 1 to 4 at each grade, committed flow) ran side by side (`runs/2026-12-23-layout-529a54e.rst`). Grade 7, seed 2 finished after 7,301 s of routing, the first route with all ten clocks on globals: the core reaches 68.19 MHz against 70 (2.6 % short, on one path from the link layer's `down_next` through `np_push` to the transaction layer's tag flags, 12.96 of its 14.66 ns in two hops across the die), eth_tx 129.84 MHz, every RXC and link clock meets, hold passes on 129,268 paths and all 1,360 crossings and 64 Gray buses pass, and its configuration packs with ecppack. The other seven, the committed seed 3 at both grades among them, had not finished at the landing, so no grade-8 result exists for this RTL and `make pnr` and the release's four seeds have not been shown on it. |
-| Routing time at 79 % of the LUT sites | router1 needed 7,301 s on the one route of `529a54e` that finished (grade 7, seed 2); the others had 46,798 to 97,676 arcs left after 9,660 to 9,880 s at the landing. `ab69ff0` (76 %) finished on every seed within 3,900 s. The carry pass lowered the fill from 82.1 to 79.4 %. Mapping for area in ABC saves only 0.4 % of the LUTs. router2 still turns back up after six or seven iterations with every clock on a global, its overuse spread across the middle of the die (`runs/2026-12-23-router2-globals.rst`), and the heap placer with a lower density and a netlist without hold buffers did not finish either (`runs/2026-12-23-layout-94730cc.rst`). A trial that moved the MAC stamp and result FIFOs into block RAM saved 1,038 LUT sites with 12 of the 15 free blocks and was not merged, because one reset case failed on it (`runs/2026-12-23-area-mac-fifos.rst`). The rest of the cut has to come from the engines, the transaction layer and the completion writer. |
+| Routing time at 79 % of the LUT sites | router1 needed 7,301 s on the one route of `529a54e` that finished (grade 7, seed 2); the others had 46,798 to 97,676 arcs left after 9,660 to 9,880 s at the landing. `ab69ff0` (76 %) finished on every seed within 3,900 s. The carry pass lowered the fill from 82.1 to 79.4 %. Mapping for area in ABC saves only 0.4 % of the LUTs. router2 still turns back up after six or seven iterations with every clock on a global, its overuse spread across the middle of the die (`runs/2026-12-23-router2-globals.rst`), and the heap placer with a lower density and a netlist without hold buffers did not finish either (`runs/2026-12-23-layout-94730cc.rst`). The MAC stamp and result FIFOs now sit in block RAM, which saves 1,038 LUT sites with 12 of the 15 free blocks (`runs/2026-12-23-area-mac-fifos.rst`). The reset case that failed on that change had found a testbench fault, not a design fault (`runs/2026-12-24-frame-end-at-reset.rst`). The rest of the cut has to come from the engines, the transaction layer and the completion writer. |
 | Earlier layouts had two clocks without a route | Up to `db5adab`, nextpnr gave the six RXC and the two link clocks global networks 0 to 7, the only ones that can reach a block-RAM clock, and then skipped `clk` and `eth_tx_clk` without a warning; router1 does not route a net marked global, so those two nets had no route (`runs/2026-12-23-carry-chains.rst`, Clocks on general routing). This is read from the logs of `94730cc`, `db5adab` and `d513192`. The logs of `8742164`, `ab69ff0` and `f271710` were not kept, but they had the same clocks and flow, so their timing, hold and crossing results and the interface budgets worked from `8742164` most likely rest on layouts whose core and eth_tx clocks were not connected, and their bitstreams would not have run. `flow/clock_buffers.py` and the globals check of `flow/check_timing.py` prevent it from `6869609` on. |
 | Grade 7 not closed on the committed seed and one other | No commit has closed every clock, hold and crossing at grade 7 on two seeds. Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures, on layouts that most likely lacked the clk and eth_tx_clk routes (see above): `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers have removed since; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter. The last grade-8 closure is of `ab69ff0` (every clock met, 10.4 % in hand on the core), whose RTL lacks the later fixes. The first grade-7 route with every clock on a global, seed 2 of `529a54e`, misses the core by 2.6 % (68.19 MHz) and meets everything else (see above). |
 | An Ethernet PLL outage can hold the cold-restart wait without bound | A frame offered to a MAC after the Ethernet PLL lost lock waits for a MAC report that comes only after the PLL locks again, so after a cold restart in that time the link stays in STATUS, without credit, until the PLL locks (`doc/design_review.rst`, R3-1). |
@@ -67,7 +67,7 @@ Open: see the known issues.
 | Behaviours of the register map that may surprise | Port offset 0x244 is routed to the eth_tx bridge and answered only by its time-out; a completion queue TARGET of 256 to 511 names event-queue entries without a register window, so their events are dropped; a write to a counter word acts as a read (`doc/interface.rst`). |
 | PHY reset pulse of 936 us | The PHYs' own minimum is an assumed figure; a PHY that needs longer is not reset properly at power-up. |
 | Parts of the DP16KD model untested | CSDECODE other than 0b000, narrow widths mixed with another width and RST with the output register are not produced by Yosys and were not exercised. The model takes the 36-bit mode's output registers as clocked by port B's clock, which no silicon result confirms. |
-| 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 15 block RAMs are spare. |
+| 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 3 block RAMs are spare. |
 | Link training takes about 180 us | The trainer centres one lane at a time; the retrain timeout is 468 us. |
 | Murphi models are cut down | The link model has one flit in flight each way and at most two faults; the queue-manager model tracks one queue in full. Each chapter says what is left out. |
 | CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s), 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s), 19 min 38 s on `147e8f1` with nine (synthesis 1,083 s) 11 min 49 s on `98b18c4` with eight (synthesis 658 s) and 9 min 59 s on `fd2b2c6` with seven (synthesis 551 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
