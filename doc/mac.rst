@@ -98,7 +98,7 @@ The transmit engine offers a frame as 32-bit words with byte 0 in bits 7:0. ``tx
 
 The frame record FIFO sits in LUT RAM and is read into an output register. The result FIFO takes one DP16KD (``BLOCK_BITS`` 34) and is read through two registers, so a result reaches the core side three core cycles after its write pointer has crossed, two more than when the FIFO was in LUT RAM. The core side keeps the tag and byte count of every frame it has accepted and not yet reported, up to 31 frames, so a result needs no tag of its own. It takes no new frame while that list is full. Each result from eth_tx removes the oldest entry and appears on ``txd_*`` one cycle later, in frame order. The list is in LUT RAM and is read at the head pointer itself, so a removal reaches no RAM address. An entry is never read in the cycle in which it is written, because a result or a flush needs a listed frame.
 
-The engine port has a register slice of two entries in front of this logic. ``tx_ready`` is a flip-flop, and a word that arrives while the first entry is held waits in the second, so the port still takes one word per cycle. The slice is in the core domain and keeps running through an eth_tx reset. It holds at most two words while the eth_tx side refuses them, and those words meet the reset flush in the usual way. The receive port ends in the same kind of slice, so every ``rx_*`` output is a flip-flop and ``rx_ready`` only loads registers. Each slice adds one core cycle to the port's latency.
+The engine port has a register slice of two entries in front of this logic. ``tx_ready`` is a flip-flop, and a word that arrives while the first entry is held waits in the second, so the port still takes one word per cycle. The two entries are equal slots loaded straight from the port, and a flop marks the one that is at the head. The transmit data FIFO therefore takes its write data from the slot select, a LUT, and the flow adds no hold buffers to its block RAM. The slice is in the core domain and keeps running through an eth_tx reset. It holds at most two words while the eth_tx side refuses them, and those words meet the reset flush in the usual way. The receive port ends in the same kind of slice, so every ``rx_*`` output is a flip-flop and ``rx_ready`` only loads registers. Each slice adds one core cycle to the port's latency.
 
 Transmitter
 ~~~~~~~~~~~
@@ -859,6 +859,29 @@ The counts below are for ``lnic_rgmii_mac`` alone, synthesized as in the table a
      - 96.18 / 165.59 / 189.21
      - 121.49 / 156.01 / 190.37
 
+Transmit slice with two equal slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine port's slice used to load its head register from a choice between the port and the skid register, and the head register drove the transmit data FIFO's write data. The 18 flops on the DIB inputs of that block RAM each took a hold buffer. The slice now loads both slots straight from the port and chooses the head behind them, so the same 48 LUTs of the choice drive the block RAM and the buffers go. Every word, ``tx_ready`` and every later signal are the same in every cycle. A testbench that ran the old and the new ``lnic_mac_tx_core`` side by side for 2,000,000 cycles, with random valid, ready, results and resets of both domains, found no difference in any output, and it found differences in almost every cycle when the head flop was kept from toggling.
+
+``flow/ooc.sh lnic_rgmii_mac 7 SEED`` gives 1,416 TRELLIS_COMB and 32 hold buffers, against 1,435 and 50 with the skid register. The clocks in MHz, as core / eth_tx / eth_rx, are below. eth_tx meets 166.7 MHz on seeds 2 and 3 and misses it by less than 0.01 MHz on seed 1. No eth_tx logic changed, so this comes from a different placement and may not carry over to the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Skid register
+     - Two slots
+   * - 1
+     - 120.90 / 162.60 / 193.20
+     - 121.76 / 166.72 / 186.32
+   * - 2
+     - 110.42 / 154.70 / 187.76
+     - 113.39 / 167.08 / 171.32
+   * - 3
+     - 121.49 / 156.01 / 190.37
+     - 114.76 / 166.89 / 196.62
+
 Known issues
 ------------
 
@@ -867,7 +890,7 @@ Known issues
 
    * - Issue
      - Reason
-   * - Each MAC uses 1,345 LUT sites and 1,433 flip-flops when synthesized alone, above the 1,250 and 1,000 set for it to make the whole design routable
+   * - Each MAC uses 1,344 LUT sites and 1,434 flip-flops when synthesized alone, and 1,416 after the flow's hold buffers and carry pass, above the 1,250 and 1,000 set for it to make the whole design routable
      - The pointers, synchronizers and read registers of the five FIFOs take most of the flip-flops, and the read registers of the stamp and result FIFOs added 80 of them when those FIFOs moved into block RAM. The registered next Gray codes and the transmitter's enable flop (27 flip-flops) were added to keep eth_tx and eth_rx above 166.7 MHz out of context.
    * - Each MAC still holds 10 DPR16X4
      - The frame record FIFO (two DPR16X4, only the set and resend bits are read), the list of frames in flight (six) and the two top bits of the stamp FIFO (two) stay in LUT RAM. Three EBRs are spare in the whole design, too few for one per port. The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count, but the data word has only one free bit and a header word costs a core cycle per frame.

@@ -72,8 +72,9 @@ module lnic_mac_tx_core (
   assign inflight_count      = inflight_tail - inflight_head;
   assign inflight_head_next  = inflight_head + (INFLIGHT_LOG2+1)'(inflight_pop);
 
-  // Input register slice. tx_ready is a register, and a word that arrives while the main
-  // register is held waits in the skid register.
+  // Input register slice of two slots. tx_ready is a register, and a word that arrives while
+  // the head slot is held waits in the other one. Choose the head behind the slots, so the
+  // data FIFO's block RAM inputs come from a LUT and need no hold buffers.
   logic        word_valid;
   logic [31:0] word_data;
   logic        word_first;
@@ -83,21 +84,27 @@ module lnic_mac_tx_core (
   logic [7:0]  word_tag;
   logic        word_resend;
   logic        skid_valid;
-  logic [47:0] skid_word;
+  logic        head;
+  logic [47:0] port_word;
+  logic [47:0] slot_zero;
+  logic [47:0] slot_one;
   logic        word_free;
   logic        arrive;
 
-  assign arrive = tx_valid && tx_ready;
+  assign arrive    = tx_valid && tx_ready;
+  assign port_word = {tx_resend, tx_tag, tx_set, tx_bytes, tx_last, tx_first, tx_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       skid_valid <= 1'b0;
+      head       <= 1'b0;
       tx_ready   <= 1'b0;
     end else begin
       if (word_free) begin
         word_valid <= skid_valid || arrive;
         skid_valid <= 1'b0;
+        head       <= head ^ skid_valid;
       end else if (arrive) begin
         skid_valid <= 1'b1;
       end
@@ -105,13 +112,14 @@ module lnic_mac_tx_core (
     end
   end
 
+  // Load the spare slot while it is free, and the head slot as well when it is taken
   always_ff @(posedge clk) begin
-    if (!skid_valid)
-      skid_word <= {tx_resend, tx_tag, tx_set, tx_bytes, tx_last, tx_first, tx_data};
-    if (word_free)
-      {word_resend, word_tag, word_set, word_bytes, word_last, word_first, word_data}
-        <= skid_valid ? skid_word : {tx_resend, tx_tag, tx_set, tx_bytes, tx_last, tx_first, tx_data};
+    if (!skid_valid && (head || word_free))  slot_zero <= port_word;
+    if (!skid_valid && (!head || word_free)) slot_one  <= port_word;
   end
+
+  assign {word_resend, word_tag, word_set, word_bytes, word_last, word_first, word_data}
+    = head ? slot_one : slot_zero;
 
   // Accept words into the FIFOs or drop the tail of a flushed frame
   logic        in_frame;
