@@ -173,6 +173,8 @@ The receive FIFO (512 x 36) carries data words and one end word per frame:
 
 The FIFO is reset by the core reset, released in eth_rx, and not by the eth_rx reset. Every frame whose end word was written before the receive clock stopped is therefore delivered. The receiver cannot stall the PHY, so it keeps four words free for end words. The room flag is a register taken from the FIFO's write-side level, which itself lags the writes by two cycles, so three words cover the lag and one the end word. A frame that finds less room stops writing data and ends with the overflow bit. A frame whose stamp finds no room writes its end word alone (see Receive timestamps). If the core does not read for so long that the FIFO fills completely, a frame's end word is lost as well. The core side then ends the open frame with the abort bit when the next frame starts.
 
+The receiver registers each FIFO write. Bits 31:18 and 34 reach DIB inputs of the block RAM, so the receiver registers their sources instead (the byte leaving the FCS delay, the top six bits of the packing register, the data length and the state) and chooses those bits behind the register. A LUT then drives those inputs, and the flow adds a hold buffer only to bit 35, which is the registered FINISH state. The word written is the same in every cycle.
+
 Core side
 ~~~~~~~~~
 
@@ -882,6 +884,31 @@ The engine port's slice used to load its head register from a choice between the
      - 121.49 / 156.01 / 190.37
      - 114.76 / 166.89 / 196.62
 
+Receive FIFO write chosen behind its register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver's write register drove the receive FIFO's block RAM directly, so its 16 flops on DIB inputs took hold buffers. It now registers the sources of those bits and chooses them behind the register (see Receive FIFO). The choice costs 4 more LUT4 than before and 10 more flip-flops, and 15 of the 16 buffers go. A testbench ran the old and the new ``lnic_mac_rx`` side by side for 3,000,000 cycles on frames with one to eight preamble bytes in both nibble orders, damaged delimiters and symbols, lengths up to 1,530 bytes, random FIFO room, stamp room, enable and resets. No output differed in any cycle, and a copy that cleared the wrong bytes of a partial word differed in 9,742 cycles.
+
+``flow/ooc.sh lnic_rgmii_mac 7 SEED`` then gives 1,405 TRELLIS_COMB and 17 hold buffers, against 1,416 and 32. The clocks in MHz, as core / eth_tx / eth_rx:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Register in front
+     - Choice behind
+   * - 1
+     - 121.76 / 166.72 / 186.32
+     - 125.25 / 166.67 / 198.02
+   * - 2
+     - 113.39 / 167.08 / 171.32
+     - 121.23 / 166.83 / 198.61
+   * - 3
+     - 114.76 / 166.89 / 196.62
+     - 119.23 / 160.05 / 188.22
+
+eth_tx on seed 3 falls back into the range it had with the skid register (154.7 to 162.6 MHz), on the known path from the transmit data FIFO's block RAM.
+
 Known issues
 ------------
 
@@ -890,7 +917,7 @@ Known issues
 
    * - Issue
      - Reason
-   * - Each MAC uses 1,344 LUT sites and 1,434 flip-flops when synthesized alone, and 1,416 after the flow's hold buffers and carry pass, above the 1,250 and 1,000 set for it to make the whole design routable
+   * - Each MAC uses 1,348 LUT sites and 1,444 flip-flops when synthesized alone, and 1,405 after the flow's hold buffers and carry pass, above the 1,250 and 1,000 set for it to make the whole design routable
      - The pointers, synchronizers and read registers of the five FIFOs take most of the flip-flops, and the read registers of the stamp and result FIFOs added 80 of them when those FIFOs moved into block RAM. The registered next Gray codes and the transmitter's enable flop (27 flip-flops) were added to keep eth_tx and eth_rx above 166.7 MHz out of context.
    * - Each MAC still holds 10 DPR16X4
      - The frame record FIFO (two DPR16X4, only the set and resend bits are read), the list of frames in flight (six) and the two top bits of the stamp FIFO (two) stay in LUT RAM. Three EBRs are spare in the whole design, too few for one per port. The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count, but the data word has only one free bit and a header word costs a core cycle per frame.

@@ -198,16 +198,49 @@ module lnic_mac_rx #(
     end
   end
 
-  // Register the FIFO write
+  // Register the FIFO write. Bits 31:18 and 35:34 reach the DIB inputs of the receive FIFO's
+  // block RAM, so register their sources and choose behind the register. A LUT then drives
+  // those inputs and the flow adds no hold buffer to them.
+  logic [17:0] write_low;
+  logic [7:0]  leaving_held;
+  logic [5:0]  pack_held;
+  logic [8:0]  length_held;
+  logic        finish_held;
+  logic        flush_held;
+  logic        third_held;
+  logic        first_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_valid <= 1'b0;
-      fifo_word  <= '0;
+      fifo_valid   <= 1'b0;
+      write_low    <= '0;
+      leaving_held <= '0;
+      pack_held    <= '0;
+      length_held  <= '0;
+      finish_held  <= 1'b0;
+      flush_held   <= 1'b0;
+      third_held   <= 1'b0;
+      first_held   <= 1'b0;
     end else begin
-      fifo_valid <= write_valid;
-      fifo_word  <= write_word;
+      fifo_valid   <= write_valid;
+      write_low    <= write_word[17:0];
+      leaving_held <= leaving;
+      pack_held    <= pack[23:18];
+      length_held  <= data_length[10:2];
+      finish_held  <= state == FINISH;
+      flush_held   <= state == FLUSH;
+      third_held   <= pack_count == 2'd3;
+      first_held   <= pack_first && (state == FLUSH || push_word);
     end
   end
+
+  assign fifo_word[35:34] = finish_held ? KIND_END : (first_held ? KIND_FIRST : KIND_DATA);
+  assign fifo_word[33:32] = 2'b00;
+  assign fifo_word[31:27] = (finish_held || flush_held) ? 5'd0 : leaving_held[7:3];
+  assign fifo_word[26:24] = finish_held ? length_held[8:6] : (flush_held ? 3'd0 : leaving_held[2:0]);
+  assign fifo_word[23:18] = finish_held ? length_held[5:0]
+                                        : ((flush_held && !third_held) ? 6'd0 : pack_held);
+  assign fifo_word[17:0]  = write_low;
 
   assign push_word = state == FRAME && rx_dv && delay_full && pack_full
                      && !overflow && !data_full && room && fifo_ready;
