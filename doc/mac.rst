@@ -887,9 +887,9 @@ The engine port's slice used to load its head register from a choice between the
 Receive FIFO write chosen behind its register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receiver's write register drove the receive FIFO's block RAM directly, so its 16 flops on DIB inputs took hold buffers. It now registers the sources of those bits and chooses them behind the register (see Receive FIFO). The choice costs 4 more LUT4 than before and 10 more flip-flops, and 15 of the 16 buffers go. A testbench ran the old and the new ``lnic_mac_rx`` side by side for 3,000,000 cycles on frames with one to eight preamble bytes in both nibble orders, damaged delimiters and symbols, lengths up to 1,530 bytes, random FIFO room, stamp room, enable and resets. No output differed in any cycle, and a copy that cleared the wrong bytes of a partial word differed in 9,742 cycles.
+The receiver's write register drove the receive FIFO's block RAM directly, so its 16 flops on DIB inputs took hold buffers. It now registers the sources of those bits and chooses them behind the register (see Receive FIFO). The choice costs 2 more LUT4 than before and 10 more flip-flops, and 15 of the 16 buffers go. A testbench ran the old and the new ``lnic_mac_rx`` side by side for 3,000,000 cycles on frames with one to eight preamble bytes in both nibble orders, damaged delimiters and symbols, lengths up to 1,530 bytes, random FIFO room, stamp room, enable and resets. No output differed in any cycle, and a copy that cleared the wrong bytes of a partial word differed in 9,742 cycles.
 
-``flow/ooc.sh lnic_rgmii_mac 7 SEED`` then gives 1,405 TRELLIS_COMB and 17 hold buffers, against 1,416 and 32. The clocks in MHz, as core / eth_tx / eth_rx:
+``flow/ooc.sh lnic_rgmii_mac 7 SEED`` then gives 1,403 TRELLIS_COMB and 17 hold buffers, against 1,416 and 32. The clocks in MHz, as core / eth_tx / eth_rx:
 
 .. list-table::
    :header-rows: 1
@@ -899,15 +899,15 @@ The receiver's write register drove the receive FIFO's block RAM directly, so it
      - Choice behind
    * - 1
      - 121.76 / 166.72 / 186.32
-     - 125.25 / 166.67 / 198.02
+     - 112.16 / 167.20 / 203.13
    * - 2
      - 113.39 / 167.08 / 171.32
-     - 121.23 / 166.83 / 198.61
+     - 103.52 / 166.25 / 183.28
    * - 3
      - 114.76 / 166.89 / 196.62
-     - 119.23 / 160.05 / 188.22
+     - 112.12 / 163.37 / 188.68
 
-eth_tx on seed 3 falls back into the range it had with the skid register (154.7 to 162.6 MHz), on the known path from the transmit data FIFO's block RAM.
+The longest core path on seed 2 runs from the receive FIFO's read register through the stamp sequence compare into ``word_timestamp``, on the read side that this change leaves alone. eth_tx misses on seeds 2 and 3 on the known path from the transmit data FIFO's block RAM, but stays above its figures before the two-slot slice (162.60, 154.70 and 156.01 MHz).
 
 Known issues
 ------------
@@ -917,7 +917,7 @@ Known issues
 
    * - Issue
      - Reason
-   * - Each MAC uses 1,348 LUT sites and 1,444 flip-flops when synthesized alone, and 1,405 after the flow's hold buffers and carry pass, above the 1,250 and 1,000 set for it to make the whole design routable
+   * - Each MAC uses 1,346 LUT sites and 1,444 flip-flops when synthesized alone, and 1,403 after the flow's hold buffers and carry pass, above the 1,250 and 1,000 set for it to make the whole design routable
      - The pointers, synchronizers and read registers of the five FIFOs take most of the flip-flops, and the read registers of the stamp and result FIFOs added 80 of them when those FIFOs moved into block RAM. The registered next Gray codes and the transmitter's enable flop (27 flip-flops) were added to keep eth_tx and eth_rx above 166.7 MHz out of context.
    * - Each MAC still holds 10 DPR16X4
      - The frame record FIFO (two DPR16X4, only the set and resend bits are read), the list of frames in flight (six) and the two top bits of the stamp FIFO (two) stay in LUT RAM. Three EBRs are spare in the whole design, too few for one per port. The frame record FIFO could become a header word in the transmit data FIFO with a Gray-coded frame count, but the data word has only one free bit and a header word costs a core cycle per frame.

@@ -102,7 +102,11 @@ module lnic_mac_rx #(
   logic [31:0] delay_line;
   logic [1:0]  delay_count;
   logic        delay_full;
+  // Byte 3 of pack is written but never read, because a full word takes the leaving byte
+  // and a partial one clears that byte
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] pack;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  pack_count;
   logic        pack_first;
   logic        wrote_data;
@@ -170,37 +174,36 @@ module lnic_mac_rx #(
   assign pack_count_next = {pack_count[1] ^ pack_count[0], !pack_count[0]};
   assign end_bytes       = {pack_count[1] ~^ pack_count[0], !pack_count[0]};
 
-  // Clear the bytes of a partial last word that are left from the word before
-  logic [31:0] partial_mask;
+  // Clear the bytes of a partial last word that are left from the word before. Bits 23:18
+  // are cleared behind the write register.
+  logic [17:0] partial_mask;
 
-  assign partial_mask = {8'h00, {8{pack_count == 2'd3}}, {8{pack_count[1]}}, 8'hFF};
+  assign partial_mask = {{2{pack_count == 2'd3}}, {8{pack_count[1]}}, 8'hFF};
 
-  // Choose the word to write this cycle
+  // Choose bits 17:0 of the word to write this cycle
   logic        write_valid;
-  logic [35:0] write_word;
+  logic [17:0] write_word;
 
   always_comb begin
     write_valid = 1'b0;
-    write_word  = {KIND_DATA, 2'b00, leaving, pack[23:0]};
+    write_word  = pack[17:0];
     if (state == FLUSH) begin
       write_valid = pack_count != '0 && !overflow && room && fifo_ready;
-      write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, pack & partial_mask};
+      write_word  = pack[17:0] & partial_mask;
     end else if (state == FINISH) begin
       // Flip the top bit of the number for a frame without a stamp. Every stamp that waits
       // lies within 31 numbers below the last one given, so none of them can match.
       write_valid = 1'b1;
-      write_word  = {KIND_END, 2'b00, 5'd0, data_length, 2'b00,
-                     sequence_number[5] ^ no_stamp, sequence_number[4:0],
+      write_word  = {data_length[1:0], 2'b00, sequence_number[5] ^ no_stamp, sequence_number[4:0],
                      no_stamp, wrote_data, end_bytes, end_status};
     end else if (push_word) begin
       write_valid = 1'b1;
-      write_word  = {pack_first ? KIND_FIRST : KIND_DATA, 2'b00, leaving, pack[23:0]};
     end
   end
 
-  // Register the FIFO write. Bits 31:18 and 35:34 reach the DIB inputs of the receive FIFO's
-  // block RAM, so register their sources and choose behind the register. A LUT then drives
-  // those inputs and the flow adds no hold buffer to them.
+  // Register the FIFO write. Bits 35:34 and 31:18 reach the DIB inputs of the receive FIFO's
+  // block RAM, so register their sources and choose them behind the register. A LUT then
+  // drives those inputs and the flow adds no hold buffer to them.
   logic [17:0] write_low;
   logic [7:0]  leaving_held;
   logic [5:0]  pack_held;
@@ -223,7 +226,7 @@ module lnic_mac_rx #(
       first_held   <= 1'b0;
     end else begin
       fifo_valid   <= write_valid;
-      write_low    <= write_word[17:0];
+      write_low    <= write_word;
       leaving_held <= leaving;
       pack_held    <= pack[23:18];
       length_held  <= data_length[10:2];

@@ -56,7 +56,7 @@ Open: see the known issues.
 | Limits of the testbench | The host-bridge model puts the read address into the unused address field of its completion headers, so the front end meets only that value there, and the mirror end of the link unit tests does not check the unused header fields of packets toward the front end. dr16_header_flips hits the tag and length fields at set flit counts, so a change in packet timing can move the flips to other fields without the case failing. |
 | Ports that still reach a flop through more than two LUT levels | Counted on `f271710`: the queue managers' request-ready outputs pass 3 to 7 LUT levels (a registered grant broke the exact-cycle presentation of the DR1 sweep and was reverted), the DMA's `tx_read_valid` and `desc_read_valid` more than two, and the host link's `sw_valid` and `irq_valid` 5, `rd_req_valid` and `wr_valid` 4 and `reg_rsp_valid` 8 (registering it lowered full_64 by 0.2 to 0.7 %). |
 | Deep paths left inside units | The host link's state logic was 7 LUT levels deep against the 2 or 3 aimed at, counted on `f271710` and not counted again since, and the completion writer has 9 levels into `hold_queue`. The counter bank's counter RAM still feeds its 32-bit adder without an output register. |
-| The MAC's eth_tx side misses its out-of-context target at grade 7 | 166.67 MHz against 166.72 on seed 1 and 160.05 on seed 3, while seed 2 meets it at 166.83 (`doc/mac.rst`, Receive FIFO write chosen behind its register). The transmit data FIFO is an asynchronous 36-bit block RAM, whose read costs 5.03 ns at grade 7. The output-register pass takes only 36-bit RAMs whose two ports share one clock, so this read keeps its fabric register. |
+| The MAC's eth_tx side misses its out-of-context target at grade 7 | 166.25 MHz against 166.72 on seed 2 and 163.37 on seed 3, while seed 1 meets it at 167.20 (`doc/mac.rst`, Receive FIFO write chosen behind its register). The transmit data FIFO is an asynchronous 36-bit block RAM, whose read costs 5.03 ns at grade 7. The output-register pass takes only 36-bit RAMs whose two ports share one clock, so this read keeps its fabric register. |
 | Floorplan regions not used | The static placer honours a region but never finished strict legalisation with the whole floorplan, and the heap placer found no legal placement with it (`doc/floorplan.rst`), so both grades place without regions. |
 | Units above the plan's estimates | By `flow/unit_usage.py` on the netlist of `94730cc`: transmit and receive engines 16,760 LUT sites against 6,000, host link and physical layer 9,535 against 4,000, descriptor fetch and the writers 5,316 against 2,500, queue managers 10,320 against 8,000. The script counts 65,306 LUT sites for the whole design, and nextpnr packs it into 68,385 (81.8 %), against the plan's 47,500 LUTs. |
 | Hold sign-off rests on an assumed skew | `flow/check_hold.py` allows an assumed 0.3 ns of clock skew, and the hold buffers are placed by the same figure; no data-sheet skew figure was found. |
