@@ -173,7 +173,6 @@ module lnic_tx_engine
   entry_mask_t used;
   entry_mask_t finished;
   entry_mask_t failed;
-  logic [4:0]  free_count;
   logic        flushing;
 
   // Frame order: head waits for the MAC, stream feeds the MAC, issue starts DMA reads, tail takes new frames
@@ -188,6 +187,13 @@ module lnic_tx_engine
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign order_empty = head == tail;
+
+  // Count the free entries for the same trace
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       [4:0]  free_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign free_count = 5'(ENTRIES) - 5'($countones(used));
 
   // Parking lists, one per set, linked through next
   entry_t            park_first [SETS];
@@ -785,16 +791,16 @@ module lnic_tx_engine
   end
 
   // Decode each event to an entry mask, so that every flag bit is one small function
-  entry_mask_t arrive_mask;
   entry_mask_t done_mask;
   entry_mask_t retire_mask;
+  entry_mask_t move_mask;
   entry_mask_t lose_mask;
   logic        new_bad;
   logic        done_bad;
 
-  assign arrive_mask = arrive       ? entry_mask_t'(1) << arrive_slot : '0;
   assign done_mask   = done_valid   ? entry_mask_t'(1) << done_entry  : '0;
   assign retire_mask = head_retire  ? entry_mask_t'(1) << head_entry  : '0;
+  assign move_mask   = head_moves   ? entry_mask_t'(1) << head_entry  : '0;
   assign lose_mask   = head_lose    ? entry_mask_t'(1) << head_entry  : '0;
   assign new_bad     = descriptor_status != ST_OK;
   assign done_bad    = done_status != ST_OK;
@@ -804,7 +810,6 @@ module lnic_tx_engine
       used         <= '0;
       finished     <= '0;
       failed       <= '0;
-      free_count   <= 5'(ENTRIES);
       set_live     <= '0;
       report_write <= '0;
       report_read  <= '0;
@@ -818,16 +823,16 @@ module lnic_tx_engine
       stream_moved      <= stream_step;
       head_moved        <= head_moves;
 
+      // Clear finished as the head moves on. A read always ends before the stream stage passes its frame,
+      // and a parked frame is read again only after it rejoins the order.
       used     <= (used | beat_mask) & ~retire_mask;
-      finished <= (finished & ~arrive_mask) | done_mask;
+      finished <= (finished & ~move_mask) | done_mask;
       failed   <= (failed & ~beat_mask) | (new_bad ? beat_mask : '0) | (done_bad ? done_mask : '0) | lose_mask;
 
       if (head_leaves_set)
         set_live[decide_set] <= 1'b0;
       if (arrive)
         set_live[arrive_set] <= 1'b1;
-
-      free_count <= free_count - 5'(new_entry) + 5'(head_retire);
 
       if (txd_valid)
         report_write <= report_write + 1'b1;
@@ -937,7 +942,7 @@ module lnic_tx_engine
       // Cancel everything held when the host restarts cold, parked frames included
       if (cold_restart_q)
         flushing <= 1'b1;
-      else if (flushing && free_count == 5'(ENTRIES) && !fetch_busy)
+      else if (flushing && used == '0 && !fetch_busy)
         flushing <= 1'b0;
     end
   end

@@ -123,6 +123,7 @@ module lnic_tx_stream
   logic [25:0] accumulator;
   logic [16:0] fold;
   logic [15:0] folded;
+  logic [15:0] checksum;
 
   always_comb begin
     for (int i = 0; i < 4; i++)
@@ -144,9 +145,12 @@ module lnic_tx_stream
   assign fold     = 17'(accumulator[15:0]) + 17'(accumulator[25:16]);
   assign folded   = fold[15:0] + 16'(fold[16]);
 
+  // A sum taken from an odd start is the byte swap of the even-aligned sum
+  assign checksum = start_lane[0] ? ~{folded[7:0], folded[15:8]} : ~folded;
+
   // Sender state
   frame_info_t send;
-  logic [15:0] send_checksum;
+  logic [31:0] send_lanes;
   logic        send_full;
   logic        out_valid;
   logic        out_move;
@@ -304,7 +308,7 @@ module lnic_tx_stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send          <= '0;
-      send_checksum <= '0;
+      send_lanes    <= '0;
       send_full     <= 1'b0;
       ready_limit   <= '0;
       fifo_read     <= '0;
@@ -312,10 +316,11 @@ module lnic_tx_stream
       out_word      <= '0;
       after_high    <= 1'b0;
     end else begin
-      // A sum taken from an odd start is the byte swap of the even-aligned sum
+      // Lay the checksum out by lane, the high byte in lane high_at[1:0] and the low byte in the next lane
       if (record_move) begin
-        send          <= info_in;
-        send_checksum <= start_lane[0] ? ~{folded[7:0], folded[15:8]} : ~folded;
+        send <= info_in;
+        for (int i = 0; i < 4; i++)
+          send_lanes[8*i +: 8] <= info_in.high_at[1:0] == 2'(i) ? checksum[15:8] : checksum[7:0];
       end
 
       if (record_move)
@@ -351,12 +356,9 @@ module lnic_tx_stream
 
   always_comb begin
     out_data = fifo_out[31:0];
-    for (int i = 0; i < 4; i++) begin
-      if (high_word && send.high_at[1:0] == 2'(i))
-        out_data[8*i +: 8] = send_checksum[15:8];
-      if (low_word && low_lane == 2'(i))
-        out_data[8*i +: 8] = send_checksum[7:0];
-    end
+    for (int i = 0; i < 4; i++)
+      if ((high_word && send.high_at[1:0] == 2'(i)) || (low_word && low_lane == 2'(i)))
+        out_data[8*i +: 8] = send_lanes[8*i +: 8];
   end
 
   // Output registers, so that no block RAM read or checksum lane reaches the MAC
