@@ -215,8 +215,12 @@ module lnic_tx_engine
 
   // Fetches in flight, answered in the order they were asked
   logic [TXQ_BITS-1:0] pending_queue [FETCHES];
-  logic [2:0]          pending_set   [FETCHES];
   logic [2:0]          pending_count [FETCHES];
+
+  // Keep the sets in distributed RAM too. Yosys would otherwise build them from flops, and the scan's read
+  // port then costs more than a second RAM.
+  (* ram_style = "distributed" *)
+  logic [2:0]          pending_set   [FETCHES];
   logic [2:0]          pending_head;
   logic [2:0]          pending_tail;
   logic                fetch_busy;
