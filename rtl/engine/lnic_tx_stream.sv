@@ -113,6 +113,32 @@ module lnic_tx_stream
   assign word_last  = last_line && line_lane == last_lane;
   assign word_data  = line[31:0];
 
+  // Next state of the line. The word is left as the shifted one when nothing moves, because it is not
+  // written then, so it shares the LUT of the line's own input.
+  logic         line_active_next;
+  logic [1:0]   line_lane_next;
+  logic         last_line_next;
+  logic [31:0]  word_data_next;
+  logic [8:0]   fifo_write_next;
+
+  always_comb begin
+    line_active_next = line_active;
+    line_lane_next   = line_lane;
+    last_line_next   = last_line;
+    word_data_next   = txb_rd_data_valid ? txb_rd_data[31:0] : line[63:32];
+    if (txb_rd_data_valid) begin
+      line_active_next = 1'b1;
+      line_lane_next   = '0;
+      last_line_next   = lines_to_write == '0;
+    end else if (word_write) begin
+      line_lane_next = line_lane + 1'b1;
+      if (line_lane == 2'd3 || word_last)
+        line_active_next = 1'b0;
+    end
+  end
+
+  assign fifo_write_next = fifo_write + 9'(word_write);
+
   // Checksum of one word: bytes before the start or past the end count as zero
   logic [5:0]  start_left;
   logic [1:0]  start_lane;
@@ -223,19 +249,14 @@ module lnic_tx_stream
 
       // Land a line, then write it out one word per cycle while summing. The previous line may write its
       // last word in the landing cycle.
-      if (txb_rd_data_valid) begin
-        line_active    <= 1'b1;
-        line_lane      <= '0;
-        last_line      <= lines_to_write == '0;
+      line_active <= line_active_next;
+      line_lane   <= line_lane_next;
+      last_line   <= last_line_next;
+      if (txb_rd_data_valid)
         lines_to_write <= lines_to_write - 1'b1;
-      end else if (word_write) begin
-        line_lane <= line_lane + 1'b1;
-        if (line_lane == 2'd3 || word_last)
-          line_active <= 1'b0;
-      end
 
+      fifo_write <= fifo_write_next;
       if (word_write) begin
-        fifo_write <= fifo_write + 1'b1;
         if (start_left != '0)
           start_left <= start_left - 1'b1;
         else
@@ -275,15 +296,18 @@ module lnic_tx_stream
       accumulator <= accumulator + 26'(word_sum);
   end
 
-  // Word FIFO in one EBR: data, last mark, bytes in the last word minus one
+  // Word FIFO in one EBR: last mark, data, bytes in the last word minus one
   (* no_rw_check *) logic [34:0] fifo_memory [FIFO_WORDS];
   logic [8:0] fifo_read;
   logic [8:0] ready_limit;
   logic       record_move;
 
+  // Write each word a cycle early, from the next state of the line, so that LUTs drive the RAM data inputs
+  // and no hold buffer is needed. Only words of frames whose record has moved are read, so the early
+  // write is never seen. The bytes field sits in the low bits, on the port A inputs.
   always_ff @(posedge clk) begin
-    if (word_write)
-      fifo_memory[fifo_write] <= {word_last, last_bytes, word_data};
+    if (line_active_next)
+      fifo_memory[fifo_write_next] <= {last_line_next && line_lane_next == last_lane, word_data_next, last_bytes};
   end
 
   always_ff @(posedge clk) begin
@@ -355,7 +379,7 @@ module lnic_tx_stream
   logic [31:0] out_data;
 
   always_comb begin
-    out_data = fifo_out[31:0];
+    out_data = fifo_out[33:2];
     for (int i = 0; i < 4; i++)
       if ((high_word && send.high_at[1:0] == 2'(i)) || (low_word && low_lane == 2'(i)))
         out_data[8*i +: 8] = send_lanes[8*i +: 8];
@@ -379,7 +403,7 @@ module lnic_tx_stream
       tx_valid  <= out_valid;
       tx_first  <= out_word == '0;
       tx_last   <= out_valid && fifo_out[34];
-      tx_bytes  <= out_valid ? fifo_out[33:32] : 2'd0;
+      tx_bytes  <= out_valid ? fifo_out[1:0] : 2'd0;
       tx_set    <= send.set;
       tx_tag    <= send.tag;
       tx_resend <= send.resend && out_word == '0;
