@@ -221,6 +221,7 @@ module lnic_tx_engine
   // port then costs more than a second RAM.
   (* ram_style = "distributed" *)
   logic [2:0]          pending_set   [FETCHES];
+
   logic [2:0]          pending_head;
   logic [2:0]          pending_tail;
   logic                fetch_busy;
@@ -597,6 +598,12 @@ module lnic_tx_engine
   assign stream_release = (stream_skip && stream_issued) || stream_done;
   assign stream_step    = stream_skip || (feed_state == FEED_RUN && stream_done);
 
+  // Give space back a cycle late, so that the wide stream conditions stay out of the adder. The register
+  // has no reset, so the zero uses the flop's own synchronous reset. Nothing is released while the engine
+  // is held in reset, and the clock edge that ends the reset clears it.
+  always_ff @(posedge clk)
+    release_span <= stream_release ? stream_space.span : 9'd0;
+
   lnic_tx_stream streamer (
     .clk,
     .rst_n,
@@ -852,7 +859,6 @@ module lnic_tx_engine
       stream_point  <= '0;
       issue_point   <= '0;
       free_units    <= 10'(REGION_UNITS);
-      release_span  <= '0;
       tail          <= '0;
       alloc_unit    <= '0;
       feed_state    <= FEED_PICK;
@@ -912,8 +918,6 @@ module lnic_tx_engine
         issue_point            <= issue_point + 1'b1;
       end
 
-      // Give space back a cycle late, so that the wide stream conditions stay out of the adder
-      release_span <= stream_release ? stream_space.span : 9'd0;
       free_units   <= free_units - (issue_go ? 10'(plan_span) : 10'd0) + 10'(release_span);
 
       // Feed the streamer in order, skipping frames that will not be sent
