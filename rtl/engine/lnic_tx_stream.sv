@@ -99,26 +99,25 @@ module lnic_tx_stream
   assign txb_rd_address = {line_unit, 4'd0};
   assign job_ready      = running && read_state == READ_IDLE;
 
-  // Line register for words 1 to 3, shifted down one word per write. A word is taken from bits 63:32, or
-  // from the read data for word 0, in the cycle before its write slot, because the FIFO write and the
-  // checksum mask both work from the next state of the line.
-  logic [127:32] line;
-  logic          line_active;
-  logic [1:0]    line_lane;
-  logic          last_line;
-  logic          word_write;
-  logic          word_last;
-  logic [8:0]    fifo_write;
+  // Line register, shifted down one word per write so that the word always leaves from bits 31:0
+  logic [127:0] line;
+  logic         line_active;
+  logic [1:0]   line_lane;
+  logic         last_line;
+  logic         word_write;
+  logic         word_last;
+  logic [31:0]  word_data;
+  logic [8:0]   fifo_write;
 
   assign word_write = line_active;
   assign word_last  = last_line && line_lane == last_lane;
+  assign word_data  = line[31:0];
 
   // Next state of the line. The word is left as the shifted one when nothing moves, because it is not
-  // written then.
+  // written then, so it shares the LUT of the line's own input.
   logic         line_active_next;
   logic [1:0]   line_lane_next;
   logic         last_line_next;
-  logic         word_last_next;
   logic [31:0]  word_data_next;
   logic [8:0]   fifo_write_next;
 
@@ -138,15 +137,12 @@ module lnic_tx_stream
     end
   end
 
-  assign word_last_next  = last_line_next && line_lane_next == last_lane;
   assign fifo_write_next = fifo_write + 9'(word_write);
 
   // Checksum of one word: bytes before the start or past the end count as zero
   logic [5:0]  start_left;
   logic [1:0]  start_lane;
   logic        summing;
-  logic        start_reached;
-  logic        summing_next;
   logic [3:0]  byte_keep;
   logic [31:0] word_kept;
   logic [16:0] word_sum;
@@ -155,25 +151,18 @@ module lnic_tx_stream
   logic [15:0] folded;
   logic [15:0] checksum;
 
-  // Mask the next word a cycle ahead, so that the masked word is a register whose zero bytes use the
-  // flops' own synchronous reset. No job is taken while a word waits, so the job fields hold, and the start
-  // count and summing flag are taken as they will be after this cycle's write.
-  assign start_reached = word_write ? start_left <= 6'd1 : start_left == '0;
-  assign summing_next  = summing || (word_write && start_left == '0);
-
   always_comb begin
     for (int i = 0; i < 4; i++)
-      byte_keep[i] = line_active_next && info_in.csum_enable
-                  && (summing_next || (start_reached && 2'(i) >= start_lane))
-                  && !(word_last_next && 2'(i) > last_bytes);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++)
-      word_kept[8*i +: 8] <= byte_keep[i] ? word_data_next[8*i +: 8] : 8'd0;
+      byte_keep[i] = word_write && info_in.csum_enable
+                  && (summing || (start_left == '0 && 2'(i) >= start_lane))
+                  && !(word_last && 2'(i) > last_bytes);
   end
 
   // Sum the masked word in pairs and add the pair sum straight into the accumulator
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      word_kept[8*i +: 8] = byte_keep[i] ? word_data[8*i +: 8] : 8'd0;
+  end
 
   // Pairs are summed first byte high, as seen from byte 0 of the frame
   assign word_sum = 17'({word_kept[7:0], word_kept[15:8]}) + 17'({word_kept[23:16], word_kept[31:24]});
@@ -297,9 +286,9 @@ module lnic_tx_stream
   // synchronous reset instead of a LUT per bit
   always_ff @(posedge clk) begin
     if (txb_rd_data_valid)
-      line <= txb_rd_data[127:32];
+      line <= txb_rd_data;
     else if (word_write)
-      line[95:32] <= line[127:64];
+      line[95:0] <= line[127:32];
 
     if (job_valid && job_ready)
       accumulator <= '0;
@@ -318,7 +307,7 @@ module lnic_tx_stream
   // write is never seen. The bytes field sits in the low bits, on the port A inputs.
   always_ff @(posedge clk) begin
     if (line_active_next)
-      fifo_memory[fifo_write_next] <= {word_last_next, word_data_next, last_bytes};
+      fifo_memory[fifo_write_next] <= {last_line_next && line_lane_next == last_lane, word_data_next, last_bytes};
   end
 
   always_ff @(posedge clk) begin
