@@ -190,7 +190,7 @@ module lnic_tx_engine
 
   // Count the free entries for the same trace
   /* verilator lint_off UNUSEDSIGNAL */
-  logic       [4:0]  free_count;
+  logic [4:0] free_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign free_count = 5'(ENTRIES) - 5'($countones(used));
