@@ -173,7 +173,6 @@ module lnic_tx_engine
   entry_mask_t used;
   entry_mask_t finished;
   entry_mask_t failed;
-  logic [4:0]  free_count;
   logic        flushing;
 
   // Frame order: head waits for the MAC, stream feeds the MAC, issue starts DMA reads, tail takes new frames
@@ -188,6 +187,13 @@ module lnic_tx_engine
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign order_empty = head == tail;
+
+  // Count the free entries for the same trace
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] free_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign free_count = 5'(ENTRIES) - 5'($countones(used));
 
   // Parking lists, one per set, linked through next
   entry_t            park_first [SETS];
@@ -209,8 +215,13 @@ module lnic_tx_engine
 
   // Fetches in flight, answered in the order they were asked
   logic [TXQ_BITS-1:0] pending_queue [FETCHES];
-  logic [2:0]          pending_set   [FETCHES];
   logic [2:0]          pending_count [FETCHES];
+
+  // Keep the sets in distributed RAM too. Yosys would otherwise build them from flops, and the scan's read
+  // port then costs more than a second RAM.
+  (* ram_style = "distributed" *)
+  logic [2:0]          pending_set   [FETCHES];
+
   logic [2:0]          pending_head;
   logic [2:0]          pending_tail;
   logic                fetch_busy;
@@ -587,6 +598,12 @@ module lnic_tx_engine
   assign stream_release = (stream_skip && stream_issued) || stream_done;
   assign stream_step    = stream_skip || (feed_state == FEED_RUN && stream_done);
 
+  // Give space back a cycle late, so that the wide stream conditions stay out of the adder. The register
+  // has no reset, so the zero uses the flop's own synchronous reset. Nothing is released while the engine
+  // is held in reset, and the clock edge that ends the reset clears it.
+  always_ff @(posedge clk)
+    release_span <= stream_release ? stream_space.span : 9'd0;
+
   lnic_tx_stream streamer (
     .clk,
     .rst_n,
@@ -785,16 +802,16 @@ module lnic_tx_engine
   end
 
   // Decode each event to an entry mask, so that every flag bit is one small function
-  entry_mask_t arrive_mask;
   entry_mask_t done_mask;
   entry_mask_t retire_mask;
+  entry_mask_t move_mask;
   entry_mask_t lose_mask;
   logic        new_bad;
   logic        done_bad;
 
-  assign arrive_mask = arrive       ? entry_mask_t'(1) << arrive_slot : '0;
   assign done_mask   = done_valid   ? entry_mask_t'(1) << done_entry  : '0;
   assign retire_mask = head_retire  ? entry_mask_t'(1) << head_entry  : '0;
+  assign move_mask   = head_moves   ? entry_mask_t'(1) << head_entry  : '0;
   assign lose_mask   = head_lose    ? entry_mask_t'(1) << head_entry  : '0;
   assign new_bad     = descriptor_status != ST_OK;
   assign done_bad    = done_status != ST_OK;
@@ -804,7 +821,6 @@ module lnic_tx_engine
       used         <= '0;
       finished     <= '0;
       failed       <= '0;
-      free_count   <= 5'(ENTRIES);
       set_live     <= '0;
       report_write <= '0;
       report_read  <= '0;
@@ -818,16 +834,16 @@ module lnic_tx_engine
       stream_moved      <= stream_step;
       head_moved        <= head_moves;
 
+      // Clear finished as the head moves on. A read always ends before the stream stage passes its frame,
+      // and a parked frame is read again only after it rejoins the order.
       used     <= (used | beat_mask) & ~retire_mask;
-      finished <= (finished & ~arrive_mask) | done_mask;
+      finished <= (finished & ~move_mask) | done_mask;
       failed   <= (failed & ~beat_mask) | (new_bad ? beat_mask : '0) | (done_bad ? done_mask : '0) | lose_mask;
 
       if (head_leaves_set)
         set_live[decide_set] <= 1'b0;
       if (arrive)
         set_live[arrive_set] <= 1'b1;
-
-      free_count <= free_count - 5'(new_entry) + 5'(head_retire);
 
       if (txd_valid)
         report_write <= report_write + 1'b1;
@@ -843,7 +859,6 @@ module lnic_tx_engine
       stream_point  <= '0;
       issue_point   <= '0;
       free_units    <= 10'(REGION_UNITS);
-      release_span  <= '0;
       tail          <= '0;
       alloc_unit    <= '0;
       feed_state    <= FEED_PICK;
@@ -903,8 +918,6 @@ module lnic_tx_engine
         issue_point            <= issue_point + 1'b1;
       end
 
-      // Give space back a cycle late, so that the wide stream conditions stay out of the adder
-      release_span <= stream_release ? stream_space.span : 9'd0;
       free_units   <= free_units - (issue_go ? 10'(plan_span) : 10'd0) + 10'(release_span);
 
       // Feed the streamer in order, skipping frames that will not be sent
@@ -937,7 +950,7 @@ module lnic_tx_engine
       // Cancel everything held when the host restarts cold, parked frames included
       if (cold_restart_q)
         flushing <= 1'b1;
-      else if (flushing && free_count == 5'(ENTRIES) && !fetch_busy)
+      else if (flushing && used == '0 && !fetch_busy)
         flushing <= 1'b0;
     end
   end
