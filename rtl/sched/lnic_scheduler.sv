@@ -260,17 +260,17 @@ module lnic_scheduler
   end
 
   // Group-to-set table
-  // Lanes hold groups by index bits [1:0], so one read gives four neighbouring groups. A second copy serves the
-  // register read.
+  // Lanes hold groups by index bits [1:0], so one read gives four neighbouring groups. The register read is a second
+  // read port of the same lanes, which Yosys builds as a copy that shares the write logic.
   logic            table_sweep;
   logic            table_write;
   logic [5:0]      table_index;
   logic [SETS-1:0] table_data;
-  logic [SETS-1:0] table_copy [GROUPS];
   logic            table_busy;
   logic [3:0]      walk_word;
   logic [3:0]      table_read_word;
   logic [SETS-1:0] lane_sets [4];
+  logic [SETS-1:0] lane_register_sets [4];
   logic [3:0]      lane_open;
 
   assign table_sweep     = sweep_busy && !map_only_sweep && sweep_count[11:6] == '0;
@@ -287,16 +287,12 @@ module lnic_scheduler
         sets[table_index[5:2]] <= table_data;
     end
 
-    assign lane_sets[lane] = sets[table_read_word];
-    assign lane_open[lane] = |(lane_sets[lane] & gate_open);
+    assign lane_sets[lane]          = sets[table_read_word];
+    assign lane_register_sets[lane] = sets[group_set_read_index[5:2]];
+    assign lane_open[lane]          = |(lane_sets[lane] & gate_open);
   end
 
-  always_ff @(posedge clk) begin
-    if (table_write)
-      table_copy[table_index] <= table_data;
-  end
-
-  assign group_set_read_data = table_copy[group_set_read_index];
+  assign group_set_read_data = lane_register_sets[group_set_read_index[1:0]];
 
   // Open-group mask, refreshed by a walk over the table
   // The walk never stops, so a gate or table change reaches the mask within one pass of 16 table reads. It gives way
