@@ -216,16 +216,20 @@ module lnic_scheduler
 
   // Update stage 3: chunk flags and group summary
   // Each group keeps one non-zero flag per chunk in LUT RAM, and the summary bit of the group is their OR. Both are
-  // rewritten in the cycle after the chunk.
+  // rewritten in the cycle after the chunk. The summary RAM holds 16 words of four groups with one read port per
+  // word of a summary chunk, so the search still reads 16 groups at once while a write changes only one word.
   logic        flag_write;
   logic [7:0]  flag_chunk;
   logic        flag_value;
   logic [3:0]  chunk_flags [GROUPS];
   logic [3:0]  flags_next;
+  logic [3:0]  summary_ram [16];
+  logic [3:0]  summary_words [4];
+`ifndef SYNTHESIS
   logic [15:0] summary [4];
-  logic [1:0]  summary_read_chunk;
+`endif
   logic [15:0] summary_read;
-  logic [15:0] summary_next;
+  logic [3:0]  summary_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,20 +248,32 @@ module lnic_scheduler
     flags_next[flag_chunk[1:0]] = flag_value;
   end
 
-  assign summary_read_chunk = flag_write ? flag_chunk[7:6] : search_chunk;
-  assign summary_read       = summary[summary_read_chunk];
+  // Read the written word on every port while writing, else the search chunk
+  for (genvar word = 0; word < 4; word++) begin : summary_port
+    assign summary_words[word]       = summary_ram[flag_write ? flag_chunk[7:4] : {search_chunk, 2'(word)}];
+    assign summary_read[word*4 +: 4] = summary_words[word];
+  end
 
   always_comb begin
-    summary_next = summary_read;
-    summary_next[flag_chunk[5:2]] = |flags_next;
+    summary_next = summary_words[0];
+    summary_next[flag_chunk[3:2]] = |flags_next;
   end
 
   always_ff @(posedge clk) begin
     if (flag_write) begin
       chunk_flags[flag_chunk[7:2]] <= flags_next;
-      summary[flag_chunk[7:6]]     <= summary_next;
+      summary_ram[flag_chunk[7:4]] <= summary_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // Show the summary by chunk for the testbench
+  for (genvar chunk = 0; chunk < 4; chunk++) begin : summary_view
+    for (genvar word = 0; word < 4; word++) begin : view_word
+      assign summary[chunk][word*4 +: 4] = summary_ram[chunk*4 + word];
+    end
+  end
+`endif
 
   // Group-to-set table
   // Lanes hold groups by index bits [1:0], so one read gives four neighbouring groups. The register read is a second
