@@ -63,7 +63,7 @@ module lnic_scheduler
       sweep_done     <= 1'b0;
     end else if (sweep_busy) begin
       sweep_count <= sweep_count + 1'b1;
-      if (sweep_count == TXQ_BITS'(TXQ_COUNT - 1) || (map_only_sweep && sweep_count == 12'd255)) begin
+      if (sweep_count[7:0] == 8'hFF && (map_only_sweep || sweep_count[11:8] == 4'hF)) begin
         sweep_busy <= 1'b0;
         sweep_done <= 1'b1;
       end
@@ -375,8 +375,10 @@ module lnic_scheduler
   assign grant = '{queue: grant_queue, set: grant_set, frames: GRANT_FRAMES};
 
   // Start one queue after the last served, and one group after its group at the group level
-  assign start_queue  = grant_queue + 1'b1;
-  assign start_group  = search_group + 1'b1;
+  // The search group holds start_queue[11:6] through the start level, so adding one more group there gives the
+  // group-level start from the same adder.
+  assign start_queue  = grant_queue + {5'b0, search_busy && search_level == LEVEL_START, 6'd1};
+  assign start_group  = start_queue[11:6];
   assign search_start = !search_busy && sweep_done && !sweep_busy && link_active && (!grant_valid || grant_ready);
 
   assign word_level = search_busy && search_level != LEVEL_GROUPS;
