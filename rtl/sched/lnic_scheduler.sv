@@ -226,7 +226,9 @@ module lnic_scheduler
   logic [3:0]  summary_ram [16];
   logic [3:0]  summary_words [4];
 `ifndef SYNTHESIS
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] summary [4];
+  /* verilator lint_on UNUSEDSIGNAL */
 `endif
   logic [15:0] summary_read;
   logic [3:0]  summary_next;
