@@ -63,7 +63,7 @@ module lnic_scheduler
       sweep_done     <= 1'b0;
     end else if (sweep_busy) begin
       sweep_count <= sweep_count + 1'b1;
-      if (sweep_count == TXQ_BITS'(TXQ_COUNT - 1) || (map_only_sweep && sweep_count == 12'd255)) begin
+      if (sweep_count[7:0] == 8'hFF && (map_only_sweep || sweep_count[11:8] == 4'hF)) begin
         sweep_busy <= 1'b0;
         sweep_done <= 1'b1;
       end
@@ -216,16 +216,22 @@ module lnic_scheduler
 
   // Update stage 3: chunk flags and group summary
   // Each group keeps one non-zero flag per chunk in LUT RAM, and the summary bit of the group is their OR. Both are
-  // rewritten in the cycle after the chunk.
+  // rewritten in the cycle after the chunk. The summary RAM holds 16 words of four groups with one read port per
+  // word of a summary chunk, so the search still reads 16 groups at once while a write changes only one word.
   logic        flag_write;
   logic [7:0]  flag_chunk;
   logic        flag_value;
   logic [3:0]  chunk_flags [GROUPS];
   logic [3:0]  flags_next;
+  logic [3:0]  summary_ram [16];
+  logic [3:0]  summary_words [4];
+`ifndef SYNTHESIS
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] summary [4];
-  logic [1:0]  summary_read_chunk;
+  /* verilator lint_on UNUSEDSIGNAL */
+`endif
   logic [15:0] summary_read;
-  logic [15:0] summary_next;
+  logic [3:0]  summary_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,33 +250,45 @@ module lnic_scheduler
     flags_next[flag_chunk[1:0]] = flag_value;
   end
 
-  assign summary_read_chunk = flag_write ? flag_chunk[7:6] : search_chunk;
-  assign summary_read       = summary[summary_read_chunk];
+  // Read the written word on every port while writing, else the search chunk
+  for (genvar word = 0; word < 4; word++) begin : summary_port
+    assign summary_words[word]       = summary_ram[flag_write ? flag_chunk[7:4] : {search_chunk, 2'(word)}];
+    assign summary_read[word*4 +: 4] = summary_words[word];
+  end
 
   always_comb begin
-    summary_next = summary_read;
-    summary_next[flag_chunk[5:2]] = |flags_next;
+    summary_next = summary_words[0];
+    summary_next[flag_chunk[3:2]] = |flags_next;
   end
 
   always_ff @(posedge clk) begin
     if (flag_write) begin
       chunk_flags[flag_chunk[7:2]] <= flags_next;
-      summary[flag_chunk[7:6]]     <= summary_next;
+      summary_ram[flag_chunk[7:4]] <= summary_next;
     end
   end
 
+`ifndef SYNTHESIS
+  // Show the summary by chunk for the testbench
+  for (genvar chunk = 0; chunk < 4; chunk++) begin : summary_view
+    for (genvar word = 0; word < 4; word++) begin : view_word
+      assign summary[chunk][word*4 +: 4] = summary_ram[chunk*4 + word];
+    end
+  end
+`endif
+
   // Group-to-set table
-  // Lanes hold groups by index bits [1:0], so one read gives four neighbouring groups. A second copy serves the
-  // register read.
+  // Lanes hold groups by index bits [1:0], so one read gives four neighbouring groups. The register read is a second
+  // read port of the same lanes, which Yosys builds as a copy that shares the write logic.
   logic            table_sweep;
   logic            table_write;
   logic [5:0]      table_index;
   logic [SETS-1:0] table_data;
-  logic [SETS-1:0] table_copy [GROUPS];
   logic            table_busy;
   logic [3:0]      walk_word;
   logic [3:0]      table_read_word;
   logic [SETS-1:0] lane_sets [4];
+  logic [SETS-1:0] lane_register_sets [4];
   logic [3:0]      lane_open;
 
   assign table_sweep     = sweep_busy && !map_only_sweep && sweep_count[11:6] == '0;
@@ -287,16 +305,12 @@ module lnic_scheduler
         sets[table_index[5:2]] <= table_data;
     end
 
-    assign lane_sets[lane] = sets[table_read_word];
-    assign lane_open[lane] = |(lane_sets[lane] & gate_open);
+    assign lane_sets[lane]          = sets[table_read_word];
+    assign lane_register_sets[lane] = sets[group_set_read_index[5:2]];
+    assign lane_open[lane]          = |(lane_sets[lane] & gate_open);
   end
 
-  always_ff @(posedge clk) begin
-    if (table_write)
-      table_copy[table_index] <= table_data;
-  end
-
-  assign group_set_read_data = table_copy[group_set_read_index];
+  assign group_set_read_data = lane_register_sets[group_set_read_index[1:0]];
 
   // Open-group mask, refreshed by a walk over the table
   // The walk never stops, so a gate or table change reaches the mask within one pass of 16 table reads. It gives way
@@ -363,8 +377,10 @@ module lnic_scheduler
   assign grant = '{queue: grant_queue, set: grant_set, frames: GRANT_FRAMES};
 
   // Start one queue after the last served, and one group after its group at the group level
-  assign start_queue  = grant_queue + 1'b1;
-  assign start_group  = search_group + 1'b1;
+  // The search group holds start_queue[11:6] through the start level, so adding one more group there gives the
+  // group-level start from the same adder.
+  assign start_queue  = grant_queue + {5'b0, search_busy && search_level == LEVEL_START, 6'd1};
+  assign start_group  = start_queue[11:6];
   assign search_start = !search_busy && sweep_done && !sweep_busy && link_active && (!grant_valid || grant_ready);
 
   assign word_level = search_busy && search_level != LEVEL_GROUPS;
