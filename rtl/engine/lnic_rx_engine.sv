@@ -804,12 +804,13 @@ module lnic_rx_engine
   assign flags_read      = flags_mem[retire_ptr[SLOT_BITS-1:0]];
   assign asked_read      = asked_mem[retire_ptr[SLOT_BITS-1:0]];
   // The oldest frame that was asked for belongs to the oldest request with frames left. Frames of
-  // a request past its grant are dropped, because the ring had no more descriptors.
+  // a request past its grant are dropped, because the ring had no more descriptors. A request's
+  // frames lie in consecutive slots, so the place of a frame in its request is counted as the
+  // asked frames are freed.
   logic [1:0] retire_offset;
   logic       retire_answered;
   logic       retire_last;
 
-  assign retire_offset   = 2'(retire_ptr[SLOT_BITS-1:0] - request_start[retire_request[REQUEST_BITS-1:0]]);
   assign retire_answered = retire_request != pending_head;
   assign retire_last     = {1'b0, retire_offset} + 3'd1 == request_count[retire_request[REQUEST_BITS-1:0]];
   assign frame_requested = asked_read && {1'b0, retire_offset} < request_granted[retire_request[REQUEST_BITS-1:0]];
@@ -892,6 +893,7 @@ module lnic_rx_engine
       write_state      <= WR_IDLE;
       retire_ptr       <= '0;
       retire_request   <= '0;
+      retire_offset    <= '0;
       tail_line        <= LINE_BITS'(FIRST_LINE);
       frame_length     <= '0;
       frame_next_line  <= '0;
@@ -988,8 +990,11 @@ module lnic_rx_engine
         WR_FREE: begin
           if (retire_free) begin
             retire_ptr       <= retire_ptr + 1'b1;
-            if (asked_read && retire_last)
-              retire_request <= retire_request + 1'b1;
+            if (asked_read) begin
+              retire_offset <= retire_last ? 2'd0 : retire_offset + 2'd1;
+              if (retire_last)
+                retire_request <= retire_request + 1'b1;
+            end
             tail_line        <= frame_next_line;
             count_frame      <= delivered;
             count_drop_queue <= !delivered;
