@@ -85,7 +85,6 @@ module lnic_rx_engine
 
   localparam int REGION_LINES = 320;
   localparam int FIRST_LINE   = PORT * REGION_LINES;
-  localparam int LAST_LINE    = FIRST_LINE + REGION_LINES - 1;
   localparam int MAX_LINES    = 95;
   localparam int MAX_LENGTH   = 1518;
   localparam int SLOT_BITS    = 4;
@@ -95,10 +94,20 @@ module lnic_rx_engine
   localparam int BATCH        = 4;
   localparam int LINE_BITS    = BUF_ADDR_BITS - 4;
 
+  // Add the region base, a multiple of 64 lines, to a line counted within the region. A table
+  // on the top three bits maps to one LUT a bit, where an adder would take a carry chain.
+  function automatic logic [LINE_BITS-1:0] buffer_line(input logic [8:0] line);
+    logic [4:0] high;
+    high = '0;
+    for (int value = 0; value < 8; value++)
+      if (line[8:6] == 3'(value)) high = 5'(FIRST_LINE / 64 + value);
+    return {high, line[5:0]};
+  endfunction
+
   // The hash, the timestamp and checksum bits [3:0] are kept in block RAM
   typedef struct packed {
     logic [10:0]          length;
-    logic [LINE_BITS-1:0] next_line;
+    logic [8:0]           next_line;
     logic [15:4]          checksum_high;
     logic [10:0]          receive_queue;
   } frame_entry_t;
@@ -136,10 +145,10 @@ module lnic_rx_engine
   logic                 no_buffer;
   logic                 too_long;
   logic [8:0]           word_index;
-  logic [LINE_BITS-1:0] fill_line;
-  logic [LINE_BITS-1:0] frame_start_line;
+  logic [8:0]           fill_line;
+  logic [8:0]           frame_start_line;
   logic [LINE_BITS-1:0] line_index;
-  logic [LINE_BITS-1:0] tail_line;
+  logic [8:0]           tail_line;
   logic [127:0]         line_data;
   logic [31:0]          csum_sum;
   logic                 csum_carry;
@@ -346,7 +355,7 @@ module lnic_rx_engine
       for (int lane = 0; lane < 4; lane++)
         if (write_word && word_index[1:0] == 2'(lane)) line_data[32 * lane +: 32] <= rx_data;
       if (starting) frame_start_line <= fill_line;
-      if (new_line && write_word) line_index <= fill_line;
+      if (new_line && write_word) line_index <= buffer_line(fill_line);
       if (rx_last) begin
         end_length    <= {rx_bytes == 2'd3 ? word_next : word_index, rx_bytes + 2'd1};
         end_overflow  <= rx_status[3];
@@ -359,7 +368,7 @@ module lnic_rx_engine
     if (!rst_n) begin
       ingest_state <= IN_RECEIVE;
       in_frame     <= 1'b0;
-      fill_line    <= LINE_BITS'(FIRST_LINE);
+      fill_line    <= '0;
       out_valid    <= 1'b0;
       rxb_wr_bytes <= '0;
     end else begin
@@ -370,8 +379,7 @@ module lnic_rx_engine
         if (starting) in_frame <= 1'b1;
 
         if (new_line && write_word)
-          fill_line <= (fill_line == LINE_BITS'(LAST_LINE)) ? LINE_BITS'(FIRST_LINE)
-                                                             : fill_line + 1'b1;
+          fill_line <= (fill_line == 9'(REGION_LINES - 1)) ? '0 : fill_line + 1'b1;
 
         // Hand a finished line to the buffer
         if (write_word && (word_index[1:0] == 2'd3 || rx_last)) begin
@@ -835,7 +843,7 @@ module lnic_rx_engine
 
   write_e               write_state;
   logic [10:0]          frame_length;
-  logic [LINE_BITS-1:0] frame_next_line;
+  logic [8:0]           frame_next_line;
   logic                 second_piece;
   logic                 delivered;
   logic [3:0]           write_status;
@@ -865,7 +873,7 @@ module lnic_rx_engine
 
   assign truncate     = desc_head.buffer_length < {1'b0, frame_length};
   assign write_length = truncate ? desc_head.buffer_length[10:0] : frame_length;
-  assign bytes_to_end = {9'(LINE_BITS'(LAST_LINE + 1) - tail_line), 4'd0};
+  assign bytes_to_end = {9'(REGION_LINES) - tail_line, 4'd0};
   assign past_end     = {3'd0, write_length} - {1'b0, bytes_to_end};
   assign wraps        = !past_end[13] && past_end != '0;
 
@@ -881,7 +889,7 @@ module lnic_rx_engine
                                  + {37'd0, launch_second ? dma_req.length[10:4] : 7'd0},
                                  desc_head.host_address[3:0]};
       dma_req.buffer_address <= launch_second ? BUF_ADDR_BITS'(FIRST_LINE * 16)
-                                              : {tail_line, 4'd0};
+                                              : {buffer_line(tail_line), 4'd0};
       dma_req.length         <= launch_second ? past_end[10:0]
                               : wraps ? bytes_to_end[10:0] : write_length;
       dma_req.requester      <= REQUESTER;
@@ -894,7 +902,7 @@ module lnic_rx_engine
       retire_ptr       <= '0;
       retire_request   <= '0;
       retire_offset    <= '0;
-      tail_line        <= LINE_BITS'(FIRST_LINE);
+      tail_line        <= '0;
       frame_length     <= '0;
       frame_next_line  <= '0;
       second_piece     <= 1'b0;
