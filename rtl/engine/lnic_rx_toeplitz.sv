@@ -18,7 +18,7 @@ module lnic_rx_toeplitz (
   logic [95:0]  window_low;
   logic [126:96] window_high;
   logic [126:0] window;
-  logic [4:0]   step;
+  logic [15:0]  step;
   logic         parity;
 
   assign window = {window_high, window_low};
@@ -75,19 +75,23 @@ module lnic_rx_toeplitz (
 
   assign parity = ^key_groups;
 
+  // Count the 32 steps in a twisted ring, which needs no adder. The last step
+  // is the only state with bit 15 set and bit 14 clear.
+  always_ff @(posedge clk) begin
+    if (start)     step <= '0;
+    else if (busy) step <= {step[14:0], !step[15]};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      step <= '0;
       hash <= '0;
     end else begin
       if (start) begin
         busy <= 1'b1;
-        step <= '0;
       end else if (busy) begin
         hash <= {hash[30:0], parity};
-        step <= step + 5'd1;
-        if (step == 5'd31) busy <= 1'b0;
+        if (step[15] && !step[14]) busy <= 1'b0;
       end
     end
   end
