@@ -150,7 +150,7 @@ module lnic_rx_engine
   logic [LINE_BITS-1:0] line_index;
   logic [8:0]           tail_line;
   logic [127:0]         line_data;
-  logic [31:0]          csum_sum;
+  logic [15:0]          csum_sum;
   logic                 csum_carry;
   logic                 ipv4_header;
   logic                 layer4_header;
@@ -200,26 +200,46 @@ module lnic_rx_engine
   assign line_available = (fill_line != tail_line || table_empty) && lines_now != 7'(MAX_LINES);
   assign write_word     = keep_writing && (!new_line || line_available);
 
-  // Checksum operand: the word's bytes from byte 14 on, or the sum rotated by 16
-  // bits for the fold, which leaves the 16-bit ones' complement sum in both halves
+  // Checksum words hold the bytes from byte 14 on. They are registered so that the
+  // synchronous reset of the flip-flops clears the unused lanes, which saves a LUT a bit.
   logic [3:0]  lane_used;
   logic [31:0] csum_word;
+  logic [15:0] csum_upper;
+  logic        csum_upper_carry;
+  logic [2:0]  csum_fold_wait;
+  logic [15:0] csum_operand;
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 4; index++)
       lane_used[index] = take_word && (!rx_last || 2'(index) <= rx_bytes)
                       && (word_index[8:2] != 7'd0 || (word_index == 9'd3 && index >= 2));
-      csum_word[31 - 8 * index -: 8] = lane_used[index] ? rx_data[8 * index +: 8] : 8'h00;
-    end
-    if (ingest_state == IN_HASH_START)
-      csum_word = {csum_sum[15:0], csum_sum[31:16]};
   end
 
   always_ff @(posedge clk) begin
-    if (frame_clear)
-      {csum_carry, csum_sum} <= '0;
-    else
-      {csum_carry, csum_sum} <= {1'b0, csum_sum} + {1'b0, csum_word} + 33'(csum_carry);
+    for (int index = 0; index < 4; index++)
+      csum_word[31 - 8 * index -: 8] <= lane_used[index] ? rx_data[8 * index +: 8] : 8'h00;
+  end
+
+  // Sum the upper and lower halves of the words apart, each with its end-around carry.
+  // The upper sum is folded into the lower one three cycles after the last word, once
+  // its own carry has settled, which leaves the 16-bit ones' complement sum in csum_sum
+  // well before the hash ends.
+  assign csum_operand = csum_fold_wait[2] ? csum_upper : csum_word[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) csum_fold_wait <= '0;
+    else        csum_fold_wait <= {csum_fold_wait[1:0], ingest_state == IN_HASH_START};
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      {csum_upper_carry, csum_upper} <= '0;
+      {csum_carry, csum_sum}         <= '0;
+    end else begin
+      {csum_upper_carry, csum_upper} <= {1'b0, csum_upper} + {1'b0, csum_word[31:16]}
+                                      + 17'(csum_upper_carry);
+      {csum_carry, csum_sum}         <= {1'b0, csum_sum} + {1'b0, csum_operand} + 17'(csum_carry);
+    end
   end
 
   // Flow-hash input fields by word. The port word is taken from a table
