@@ -868,6 +868,7 @@ module lnic_rx_engine
   logic                 delivered;
   logic [3:0]           write_status;
   logic                 launch_second;
+  logic [6:0]           second_offset;
   logic                 retire_drop;
   logic                 drop_owed;
 
@@ -899,6 +900,13 @@ module lnic_rx_engine
 
   assign count_bytes    = frame_length;
 
+  // Hold the first piece's length in lines for the second piece's address, and
+  // zero while idle, so that the address adder needs no operand select
+  always_ff @(posedge clk) begin
+    if (write_state == WR_IDLE)        second_offset <= '0;
+    else if (write_state == WR_DECIDE) second_offset <= bytes_to_end[10:4];
+  end
+
   always_ff @(posedge clk) begin
     // Both pieces take the address from the held descriptor. The first piece
     // of a split ends on a line, so the low four address bits never change.
@@ -906,7 +914,7 @@ module lnic_rx_engine
     // still valid when the first piece is done.
     if (write_state == WR_DECIDE || launch_second) begin
       dma_req.host_address   <= {desc_head.host_address[ADDR_BITS-1:4]
-                                 + {37'd0, launch_second ? dma_req.length[10:4] : 7'd0},
+                                 + {37'd0, second_offset},
                                  desc_head.host_address[3:0]};
       dma_req.buffer_address <= launch_second ? BUF_ADDR_BITS'(FIRST_LINE * 16)
                                               : {buffer_line(tail_line), 4'd0};
