@@ -688,9 +688,9 @@ module lnic_rx_engine
 
   // Answers come in request order, one beat per descriptor or one beat for none. Answers
   // are at least one cycle apart, so the request leaves with the beat after its last one and
-  // the next answer already finds its own request at the head.
+  // the next answer already finds its own request at the head. The offset counts a beat as it
+  // arrives, so it is already one past a registered beat's place.
   logic [2:0]             rsp_offset;
-  logic [2:0]             beats_seen;
   logic [2:0]             beats_total;
   logic                   answer_first;
   logic                   answer_last;
@@ -702,8 +702,8 @@ module lnic_rx_engine
   assign answer_slot  = request_start[pending_head[REQUEST_BITS-1:0]] + SLOT_BITS'(rsp_offset);
   assign answer_queue = request_queue[pending_head[REQUEST_BITS-1:0]];
   assign beats_total  = (beat_count == 3'd0) ? 3'd1 : beat_count;
-  assign answer_first = beat_valid && beats_seen == 3'd0;
-  assign answer_last  = beat_valid && beats_seen + 3'd1 == beats_total;
+  assign answer_first = beat_valid && rsp_offset == 3'd1;
+  assign answer_last  = beat_valid && rsp_offset == beats_total;
   assign answer_empty = beat_count == 3'd0;
 
   always_ff @(posedge clk) begin
@@ -719,14 +719,10 @@ module lnic_rx_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_offset   <= '0;
-      beats_seen   <= '0;
       pending_head <= '0;
     end else begin
       if (answer_last)         rsp_offset <= '0;
       else if (desc_rsp_valid) rsp_offset <= rsp_offset + 1'b1;
-
-      if (answer_last)     beats_seen <= '0;
-      else if (beat_valid) beats_seen <= beats_seen + 1'b1;
 
       if (answer_last)
         pending_head <= pending_head + 1'b1;
