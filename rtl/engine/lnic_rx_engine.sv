@@ -585,8 +585,11 @@ module lnic_rx_engine
   logic                    pending_full;
   logic                    pending_none;
 
-  assign pending_full = request_tail - pending_head == 5'(REQUESTS);
+  // At most REQUESTS requests are in flight, so the ring is full when the two pointers
+  // differ only above the bits that count them
   assign pending_none = request_tail == pending_head;
+  assign pending_full = request_tail[$clog2(REQUESTS)-1:0] == pending_head[$clog2(REQUESTS)-1:0]
+                     && !pending_none;
 
   assign ask_pending = ask_state == ASK_IDLE && !retire_read && ask_ptr != fill_ptr;
   assign ask_skip    = ask_pending && (cold_restart || ask_cancelled || frame_read.receive_queue[10]);
