@@ -179,7 +179,8 @@ module lnic_rx_engine
   logic        write_word;
   logic        two_bytes;
   logic [8:0]  word_next;
-  logic [3:0]  line_bytes;
+  logic [1:0]  last_bytes;
+  logic [4:0]  line_bytes;
   logic        table_empty;
 
   assign accept      = rx_valid && rx_ready;
@@ -404,8 +405,7 @@ module lnic_rx_engine
         // Hand a finished line to the buffer
         if (write_word && (word_index[1:0] == 2'd3 || rx_last)) begin
           out_valid    <= 1'b1;
-          rxb_wr_bytes <= (word_index[1:0] == 2'd3 && (!rx_last || rx_bytes == 2'd3))
-                        ? 5'd16 : {1'b0, line_bytes};
+          rxb_wr_bytes <= line_bytes;
         end
 
         // Skip the hash of a frame that the MAC marked bad, because it is dropped anyway. Under
@@ -429,12 +429,14 @@ module lnic_rx_engine
     end
   end
 
-  // Count the bytes of a short last line
+  // Count the bytes of a finished line, of which only the last word can be short
   always_comb begin
-    line_bytes[0] = !rx_bytes[0];
-    line_bytes[1] = rx_bytes[1] ^ rx_bytes[0];
-    line_bytes[2] = word_index[0] ^ (rx_bytes[1] & rx_bytes[0]);
-    line_bytes[3] = word_index[1] ^ (word_index[0] & rx_bytes[1] & rx_bytes[0]);
+    last_bytes    = rx_last ? rx_bytes : 2'd3;
+    line_bytes[0] = !last_bytes[0];
+    line_bytes[1] = last_bytes[1] ^ last_bytes[0];
+    line_bytes[2] = word_index[0] ^ (last_bytes[1] & last_bytes[0]);
+    line_bytes[3] = word_index[1] ^ (word_index[0] & last_bytes[1] & last_bytes[0]);
+    line_bytes[4] = word_index[1] & word_index[0] & last_bytes[1] & last_bytes[0];
   end
 
   assign rxb_wr_valid   = out_valid;
