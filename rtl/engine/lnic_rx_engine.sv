@@ -137,6 +137,9 @@ module lnic_rx_engine
     IN_FINISH
   } ingest_e;
 
+  // Keep the binary state codes of this machine and the ask machine, which map to
+  // fewer LUTs than the one-hot codes that Yosys would choose
+  (* fsm_encoding = "none" *)
   ingest_e              ingest_state;
   logic                 in_frame;
   logic                 out_valid;
@@ -555,6 +558,7 @@ module lnic_rx_engine
     ASK_SEND
   } ask_e;
 
+  (* fsm_encoding = "none" *)
   ask_e                   ask_state;
   logic                   retire_read;
   logic                   ask_pending;
