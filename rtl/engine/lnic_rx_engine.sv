@@ -85,7 +85,6 @@ module lnic_rx_engine
 
   localparam int REGION_LINES = 320;
   localparam int FIRST_LINE   = PORT * REGION_LINES;
-  localparam int LAST_LINE    = FIRST_LINE + REGION_LINES - 1;
   localparam int MAX_LINES    = 95;
   localparam int MAX_LENGTH   = 1518;
   localparam int SLOT_BITS    = 4;
@@ -95,10 +94,20 @@ module lnic_rx_engine
   localparam int BATCH        = 4;
   localparam int LINE_BITS    = BUF_ADDR_BITS - 4;
 
+  // Add the region base, a multiple of 64 lines, to a line counted within the region. A table
+  // on the top three bits maps to one LUT a bit, where an adder would take a carry chain.
+  function automatic logic [LINE_BITS-1:0] buffer_line(input logic [8:0] line);
+    logic [4:0] high;
+    high = '0;
+    for (int value = 0; value < 8; value++)
+      if (line[8:6] == 3'(value)) high = 5'(FIRST_LINE / 64 + value);
+    return {high, line[5:0]};
+  endfunction
+
   // The hash, the timestamp and checksum bits [3:0] are kept in block RAM
   typedef struct packed {
     logic [10:0]          length;
-    logic [LINE_BITS-1:0] next_line;
+    logic [8:0]           next_line;
     logic [15:4]          checksum_high;
     logic [10:0]          receive_queue;
   } frame_entry_t;
@@ -128,6 +137,9 @@ module lnic_rx_engine
     IN_FINISH
   } ingest_e;
 
+  // Keep the binary state codes of this machine and the ask machine, which map to
+  // fewer LUTs than the one-hot codes that Yosys would choose
+  (* fsm_encoding = "none" *)
   ingest_e              ingest_state;
   logic                 in_frame;
   logic                 out_valid;
@@ -136,12 +148,12 @@ module lnic_rx_engine
   logic                 no_buffer;
   logic                 too_long;
   logic [8:0]           word_index;
-  logic [LINE_BITS-1:0] fill_line;
-  logic [LINE_BITS-1:0] frame_start_line;
+  logic [8:0]           fill_line;
+  logic [8:0]           frame_start_line;
   logic [LINE_BITS-1:0] line_index;
-  logic [LINE_BITS-1:0] tail_line;
+  logic [8:0]           tail_line;
   logic [127:0]         line_data;
-  logic [31:0]          csum_sum;
+  logic [15:0]          csum_sum;
   logic                 csum_carry;
   logic                 ipv4_header;
   logic                 layer4_header;
@@ -170,7 +182,8 @@ module lnic_rx_engine
   logic        write_word;
   logic        two_bytes;
   logic [8:0]  word_next;
-  logic [3:0]  line_bytes;
+  logic [1:0]  last_bytes;
+  logic [4:0]  line_bytes;
   logic        table_empty;
 
   assign accept      = rx_valid && rx_ready;
@@ -191,26 +204,46 @@ module lnic_rx_engine
   assign line_available = (fill_line != tail_line || table_empty) && lines_now != 7'(MAX_LINES);
   assign write_word     = keep_writing && (!new_line || line_available);
 
-  // Checksum operand: the word's bytes from byte 14 on, or the sum rotated by 16
-  // bits for the fold, which leaves the 16-bit ones' complement sum in both halves
+  // Checksum words hold the bytes from byte 14 on. They are registered so that the
+  // synchronous reset of the flip-flops clears the unused lanes, which saves a LUT a bit.
   logic [3:0]  lane_used;
   logic [31:0] csum_word;
+  logic [15:0] csum_upper;
+  logic        csum_upper_carry;
+  logic [2:0]  csum_fold_wait;
+  logic [15:0] csum_operand;
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 4; index++)
       lane_used[index] = take_word && (!rx_last || 2'(index) <= rx_bytes)
                       && (word_index[8:2] != 7'd0 || (word_index == 9'd3 && index >= 2));
-      csum_word[31 - 8 * index -: 8] = lane_used[index] ? rx_data[8 * index +: 8] : 8'h00;
-    end
-    if (ingest_state == IN_HASH_START)
-      csum_word = {csum_sum[15:0], csum_sum[31:16]};
   end
 
   always_ff @(posedge clk) begin
-    if (frame_clear)
-      {csum_carry, csum_sum} <= '0;
-    else
-      {csum_carry, csum_sum} <= {1'b0, csum_sum} + {1'b0, csum_word} + 33'(csum_carry);
+    for (int index = 0; index < 4; index++)
+      csum_word[31 - 8 * index -: 8] <= lane_used[index] ? rx_data[8 * index +: 8] : 8'h00;
+  end
+
+  // Sum the upper and lower halves of the words apart, each with its end-around carry.
+  // The upper sum is folded into the lower one three cycles after the last word, once
+  // its own carry has settled, which leaves the 16-bit ones' complement sum in csum_sum
+  // well before the hash ends.
+  assign csum_operand = csum_fold_wait[2] ? csum_upper : csum_word[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) csum_fold_wait <= '0;
+    else        csum_fold_wait <= {csum_fold_wait[1:0], ingest_state == IN_HASH_START};
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      {csum_upper_carry, csum_upper} <= '0;
+      {csum_carry, csum_sum}         <= '0;
+    end else begin
+      {csum_upper_carry, csum_upper} <= {1'b0, csum_upper} + {1'b0, csum_word[31:16]}
+                                      + 17'(csum_upper_carry);
+      {csum_carry, csum_sum}         <= {1'b0, csum_sum} + {1'b0, csum_operand} + 17'(csum_carry);
+    end
   end
 
   // Flow-hash input fields by word. The port word is taken from a table
@@ -346,7 +379,7 @@ module lnic_rx_engine
       for (int lane = 0; lane < 4; lane++)
         if (write_word && word_index[1:0] == 2'(lane)) line_data[32 * lane +: 32] <= rx_data;
       if (starting) frame_start_line <= fill_line;
-      if (new_line && write_word) line_index <= fill_line;
+      if (new_line && write_word) line_index <= buffer_line(fill_line);
       if (rx_last) begin
         end_length    <= {rx_bytes == 2'd3 ? word_next : word_index, rx_bytes + 2'd1};
         end_overflow  <= rx_status[3];
@@ -359,7 +392,7 @@ module lnic_rx_engine
     if (!rst_n) begin
       ingest_state <= IN_RECEIVE;
       in_frame     <= 1'b0;
-      fill_line    <= LINE_BITS'(FIRST_LINE);
+      fill_line    <= '0;
       out_valid    <= 1'b0;
       rxb_wr_bytes <= '0;
     end else begin
@@ -370,14 +403,12 @@ module lnic_rx_engine
         if (starting) in_frame <= 1'b1;
 
         if (new_line && write_word)
-          fill_line <= (fill_line == LINE_BITS'(LAST_LINE)) ? LINE_BITS'(FIRST_LINE)
-                                                             : fill_line + 1'b1;
+          fill_line <= (fill_line == 9'(REGION_LINES - 1)) ? '0 : fill_line + 1'b1;
 
         // Hand a finished line to the buffer
         if (write_word && (word_index[1:0] == 2'd3 || rx_last)) begin
           out_valid    <= 1'b1;
-          rxb_wr_bytes <= (word_index[1:0] == 2'd3 && (!rx_last || rx_bytes == 2'd3))
-                        ? 5'd16 : {1'b0, line_bytes};
+          rxb_wr_bytes <= line_bytes;
         end
 
         // Skip the hash of a frame that the MAC marked bad, because it is dropped anyway. Under
@@ -401,12 +432,14 @@ module lnic_rx_engine
     end
   end
 
-  // Count the bytes of a short last line
+  // Count the bytes of a finished line, of which only the last word can be short
   always_comb begin
-    line_bytes[0] = !rx_bytes[0];
-    line_bytes[1] = rx_bytes[1] ^ rx_bytes[0];
-    line_bytes[2] = word_index[0] ^ (rx_bytes[1] & rx_bytes[0]);
-    line_bytes[3] = word_index[1] ^ (word_index[0] & rx_bytes[1] & rx_bytes[0]);
+    last_bytes    = rx_last ? rx_bytes : 2'd3;
+    line_bytes[0] = !last_bytes[0];
+    line_bytes[1] = last_bytes[1] ^ last_bytes[0];
+    line_bytes[2] = word_index[0] ^ (last_bytes[1] & last_bytes[0]);
+    line_bytes[3] = word_index[1] ^ (word_index[0] & last_bytes[1] & last_bytes[0]);
+    line_bytes[4] = word_index[1] & word_index[0] & last_bytes[1] & last_bytes[0];
   end
 
   assign rxb_wr_valid   = out_valid;
@@ -525,6 +558,7 @@ module lnic_rx_engine
     ASK_SEND
   } ask_e;
 
+  (* fsm_encoding = "none" *)
   ask_e                   ask_state;
   logic                   retire_read;
   logic                   ask_pending;
@@ -557,8 +591,11 @@ module lnic_rx_engine
   logic                    pending_full;
   logic                    pending_none;
 
-  assign pending_full = request_tail - pending_head == 5'(REQUESTS);
+  // At most REQUESTS requests are in flight, so the ring is full when the two pointers
+  // differ only above the bits that count them
   assign pending_none = request_tail == pending_head;
+  assign pending_full = request_tail[$clog2(REQUESTS)-1:0] == pending_head[$clog2(REQUESTS)-1:0]
+                     && !pending_none;
 
   assign ask_pending = ask_state == ASK_IDLE && !retire_read && ask_ptr != fill_ptr;
   assign ask_skip    = ask_pending && (cold_restart || ask_cancelled || frame_read.receive_queue[10]);
@@ -660,9 +697,9 @@ module lnic_rx_engine
 
   // Answers come in request order, one beat per descriptor or one beat for none. Answers
   // are at least one cycle apart, so the request leaves with the beat after its last one and
-  // the next answer already finds its own request at the head.
+  // the next answer already finds its own request at the head. The offset counts a beat as it
+  // arrives, so it is already one past a registered beat's place.
   logic [2:0]             rsp_offset;
-  logic [2:0]             beats_seen;
   logic [2:0]             beats_total;
   logic                   answer_first;
   logic                   answer_last;
@@ -674,8 +711,8 @@ module lnic_rx_engine
   assign answer_slot  = request_start[pending_head[REQUEST_BITS-1:0]] + SLOT_BITS'(rsp_offset);
   assign answer_queue = request_queue[pending_head[REQUEST_BITS-1:0]];
   assign beats_total  = (beat_count == 3'd0) ? 3'd1 : beat_count;
-  assign answer_first = beat_valid && beats_seen == 3'd0;
-  assign answer_last  = beat_valid && beats_seen + 3'd1 == beats_total;
+  assign answer_first = beat_valid && rsp_offset == 3'd1;
+  assign answer_last  = beat_valid && rsp_offset == beats_total;
   assign answer_empty = beat_count == 3'd0;
 
   always_ff @(posedge clk) begin
@@ -691,14 +728,10 @@ module lnic_rx_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_offset   <= '0;
-      beats_seen   <= '0;
       pending_head <= '0;
     end else begin
       if (answer_last)         rsp_offset <= '0;
       else if (desc_rsp_valid) rsp_offset <= rsp_offset + 1'b1;
-
-      if (answer_last)     beats_seen <= '0;
-      else if (beat_valid) beats_seen <= beats_seen + 1'b1;
 
       if (answer_last)
         pending_head <= pending_head + 1'b1;
@@ -804,12 +837,13 @@ module lnic_rx_engine
   assign flags_read      = flags_mem[retire_ptr[SLOT_BITS-1:0]];
   assign asked_read      = asked_mem[retire_ptr[SLOT_BITS-1:0]];
   // The oldest frame that was asked for belongs to the oldest request with frames left. Frames of
-  // a request past its grant are dropped, because the ring had no more descriptors.
+  // a request past its grant are dropped, because the ring had no more descriptors. A request's
+  // frames lie in consecutive slots, so the place of a frame in its request is counted as the
+  // asked frames are freed.
   logic [1:0] retire_offset;
   logic       retire_answered;
   logic       retire_last;
 
-  assign retire_offset   = 2'(retire_ptr[SLOT_BITS-1:0] - request_start[retire_request[REQUEST_BITS-1:0]]);
   assign retire_answered = retire_request != pending_head;
   assign retire_last     = {1'b0, retire_offset} + 3'd1 == request_count[retire_request[REQUEST_BITS-1:0]];
   assign frame_requested = asked_read && {1'b0, retire_offset} < request_granted[retire_request[REQUEST_BITS-1:0]];
@@ -834,11 +868,12 @@ module lnic_rx_engine
 
   write_e               write_state;
   logic [10:0]          frame_length;
-  logic [LINE_BITS-1:0] frame_next_line;
+  logic [8:0]           frame_next_line;
   logic                 second_piece;
   logic                 delivered;
   logic [3:0]           write_status;
   logic                 launch_second;
+  logic [6:0]           second_offset;
   logic                 retire_drop;
   logic                 drop_owed;
 
@@ -864,11 +899,18 @@ module lnic_rx_engine
 
   assign truncate     = desc_head.buffer_length < {1'b0, frame_length};
   assign write_length = truncate ? desc_head.buffer_length[10:0] : frame_length;
-  assign bytes_to_end = {9'(LINE_BITS'(LAST_LINE + 1) - tail_line), 4'd0};
+  assign bytes_to_end = {9'(REGION_LINES) - tail_line, 4'd0};
   assign past_end     = {3'd0, write_length} - {1'b0, bytes_to_end};
   assign wraps        = !past_end[13] && past_end != '0;
 
   assign count_bytes    = frame_length;
+
+  // Hold the first piece's length in lines for the second piece's address, and
+  // zero while idle, so that the address adder needs no operand select
+  always_ff @(posedge clk) begin
+    if (write_state == WR_IDLE)        second_offset <= '0;
+    else if (write_state == WR_DECIDE) second_offset <= bytes_to_end[10:4];
+  end
 
   always_ff @(posedge clk) begin
     // Both pieces take the address from the held descriptor. The first piece
@@ -877,10 +919,10 @@ module lnic_rx_engine
     // still valid when the first piece is done.
     if (write_state == WR_DECIDE || launch_second) begin
       dma_req.host_address   <= {desc_head.host_address[ADDR_BITS-1:4]
-                                 + {37'd0, launch_second ? dma_req.length[10:4] : 7'd0},
+                                 + {37'd0, second_offset},
                                  desc_head.host_address[3:0]};
       dma_req.buffer_address <= launch_second ? BUF_ADDR_BITS'(FIRST_LINE * 16)
-                                              : {tail_line, 4'd0};
+                                              : {buffer_line(tail_line), 4'd0};
       dma_req.length         <= launch_second ? past_end[10:0]
                               : wraps ? bytes_to_end[10:0] : write_length;
       dma_req.requester      <= REQUESTER;
@@ -892,7 +934,8 @@ module lnic_rx_engine
       write_state      <= WR_IDLE;
       retire_ptr       <= '0;
       retire_request   <= '0;
-      tail_line        <= LINE_BITS'(FIRST_LINE);
+      retire_offset    <= '0;
+      tail_line        <= '0;
       frame_length     <= '0;
       frame_next_line  <= '0;
       second_piece     <= 1'b0;
@@ -988,8 +1031,11 @@ module lnic_rx_engine
         WR_FREE: begin
           if (retire_free) begin
             retire_ptr       <= retire_ptr + 1'b1;
-            if (asked_read && retire_last)
-              retire_request <= retire_request + 1'b1;
+            if (asked_read) begin
+              retire_offset <= retire_last ? 2'd0 : retire_offset + 2'd1;
+              if (retire_last)
+                retire_request <= retire_request + 1'b1;
+            end
             tail_line        <= frame_next_line;
             count_frame      <= delivered;
             count_drop_queue <= !delivered;
