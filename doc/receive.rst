@@ -813,12 +813,14 @@ The unit estimates allow about 500 LUTs for one receive engine, and the targets 
      - 32
    * - flow hash (96-bit input shifter and a 127-term parity tree)
      - about 220
-   * - checksum (33-bit accumulator and its operand select)
-     - about 66
+   * - checksum (two 16-bit half sums, folded three cycles after the last word)
+     - about 55
    * - writes split at the region end (44-bit host address adder, piece lengths)
      - about 115
    * - ingest, line pointers, descriptor requests, cancellation and completion
      - the rest
+
+The engine of ``324135e`` (port 0, ``flow/ooc.sh`` at grade 7) packs into 1,086 TRELLIS_COMB with 824 flip-flops and reaches 107.45 MHz on seed 1 and 99.40 MHz on seed 2. Over the six ports of that commit it packs into 6,551 LUT sites.
 
 Allocating frames so that none wraps past the region end would remove the split and save about 115 LUTs, at the cost of up to 94 unused lines at the region end. That changes the buffering described above and has not been done. The completion writer alone was run the same way, before and after its interfaces were registered:
 

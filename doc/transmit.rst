@@ -9,7 +9,7 @@ Scheduler
 Active map
 ~~~~~~~~~~
 
-The scheduler (``lnic_scheduler``) keeps one active bit per transmit queue. The 4,096 bits are held in one EBR (``active_map``) as 256 chunks of 16 bits, and queue q is bit q[3:0] of chunk q[11:4] (group x 4 + chunk). Port A of the EBR only writes and port B only reads, because updates can arrive in every cycle and each needs a read and a write. Each group keeps one flag per chunk that is set while the chunk is non-zero (``chunk_flags``), and a summary holds one bit per group, the OR of its four flags. Both are kept in distributed RAM, the summary as four chunks of 16 groups, so the search reads 16 groups at a time. A second EBR holds the port-enable bit of every queue.
+The scheduler (``lnic_scheduler``) keeps one active bit per transmit queue. The 4,096 bits are held in one EBR (``active_map``) as 256 chunks of 16 bits, and queue q is bit q[3:0] of chunk q[11:4] (group x 4 + chunk). Port A of the EBR only writes and port B only reads, because updates can arrive in every cycle and each needs a read and a write. Each group keeps one flag per chunk that is set while the chunk is non-zero (``chunk_flags``), and a summary holds one bit per group, the OR of its four flags. Both are kept in distributed RAM, the summary as 16 words of four groups with one read port per word of a chunk, so a summary write rewrites four bits and the search still reads 16 groups at a time. A second EBR holds the port-enable bit of every queue.
 
 The transmit queue manager is the only source of active-bit changes. After every operation on a transmit queue (doorbell, dequeue, read, field write, INIT and the others), it sends the queue index and whether the ring is now empty on one channel (``active_valid``, ``active_update``) to all six schedulers, in pipeline order, at up to one update per cycle. The channel has no back-pressure. Each scheduler sets the bit when the queue is enabled on its port and not empty, and clears it otherwise. Because the last update for a queue always carries its latest state, a doorbell can never be overtaken by the clear of an earlier dequeue.
 

@@ -225,11 +225,6 @@ module lnic_scheduler
   logic [3:0]  flags_next;
   logic [3:0]  summary_ram [16];
   logic [3:0]  summary_words [4];
-`ifndef SYNTHESIS
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] summary [4];
-  /* verilator lint_on UNUSEDSIGNAL */
-`endif
   logic [15:0] summary_read;
   logic [3:0]  summary_next;
 
@@ -267,15 +262,6 @@ module lnic_scheduler
       summary_ram[flag_chunk[7:4]] <= summary_next;
     end
   end
-
-`ifndef SYNTHESIS
-  // Show the summary by chunk for the testbench
-  for (genvar chunk = 0; chunk < 4; chunk++) begin : summary_view
-    for (genvar word = 0; word < 4; word++) begin : view_word
-      assign summary[chunk][word*4 +: 4] = summary_ram[chunk*4 + word];
-    end
-  end
-`endif
 
   // Group-to-set table
   // Lanes hold groups by index bits [1:0], so one read gives four neighbouring groups. The register read is a second

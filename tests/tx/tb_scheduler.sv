@@ -144,7 +144,7 @@ module tb_scheduler;
 
   // Group summary bit and chunk flag as held in LUT RAM
   function automatic bit summary_bit(int group);
-    return dut.summary[group / 16][group % 16];
+    return dut.summary_ram[group / 4][group % 4];
   endfunction
 
   function automatic bit chunk_flag(int chunk);
