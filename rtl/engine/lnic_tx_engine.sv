@@ -784,11 +784,13 @@ module lnic_tx_engine
   end
 
   // Entry flags
+  entry_t     arrive_slot;
   logic [2:0] arrive_set;
   logic       arrive;
   logic       head_leaves_set;
 
   assign arrive      = new_entry || draining;
+  assign arrive_slot = new_entry ? new_slot : drain_entry;
   assign arrive_set  = new_entry ? beat_set : drain_set;
 
   // Note the newest ring position of each set, so the head can tell when a set's last frame leaves
