@@ -44,7 +44,9 @@ Trellis I/O database. The report holds no clock nets, so the script loads the ro
 into nextpnr-ecp5 once (about 40 s and 3.2 GB) and sums nextpnr's pip delays along each clock
 input route, from the sink pin back to the pad or PLL. It stops with ``FAIL`` on a missing
 file, a report without ``detailed_net_timings``, or a pin net, cell or clock route that it
-cannot find. ``tests/flow/run.sh`` shows it failing on such inputs.
+cannot find. ``tests/flow/run.sh`` shows it failing on such inputs. For each RGMII port it also
+prints the receive slack at RX_DELAY 0 and the balanced RX_DELAY with its slack, worked as
+under RGMII receive below with the figures of that section.
 
 nextpnr gives every pip of a dedicated clock or pin path a fixed 50 ps and every pin-to-DI
 path 0.600 ns. Only general routing carries a modelled, placement-dependent delay. The

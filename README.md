@@ -10,7 +10,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`. The registe
 make ci
 ```
 
-This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `fd2b2c6` (the RTL of `529a54e`) with an empty HOME and seven routes beside it, `.ci/run` passed in 9 min 59 s, synthesis alone 551 s; the commits after it change documents and records only. `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
+This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `7527288` (the RTL of `21d66f2` less one unused wire) with an empty HOME and ten routes beside it, `.ci/run` passed in 8 min 30 s, synthesis alone 476 s; the commits after it put the wire back and change documents and records only. `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
 
 Other targets:
 
@@ -24,20 +24,20 @@ Other targets:
 
 ## Status
 
-The RTL is that of commit `529a54e`. It differs from `db5adab` only in the receive engine, which no longer runs the flow hash for frames that the MAC marked bad (`runs/2026-12-23-rx-ingest.rst`), sends no descriptor request for frames cancelled by a cold restart and takes no empty mark from the answers to requests in flight at it (`runs/2026-12-23-rx-cold-mark.rst`). The constraints are those of `db5adab`, and the flow is that of `6869609`, which puts every clock on a global network, a thing no earlier route had done for `clk` and `eth_tx_clk` (see the known issues). On `529a54e` every top-level case (60 short cases under coverage and the six `full_*` runs), every unit suite, the gate-level smoke case on its netlist, the four-state run and the out-of-context run of the receive engine were run. Of its eight routes, grade 7 on seed 2 finished (`runs/2026-12-23-layout-529a54e.rst`) and the other seven were still running at the landing. Figures that name `94730cc` (the Murphi models and the other out-of-context runs) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`.
+The RTL is that of commit `21d66f2`. Since `529a54e` it has three changes. The transaction layer's tag flags take the read push without `link_lost`, which clears them anyway, so the link layer's down register no longer reaches them through the push logic. Five units were cut for area with their ports kept cycle-exact (host link, MACs, transmit and receive engines, schedulers), and each MAC's stamp and result FIFOs moved into block RAM, which delays a transmit result and a receive stamp by two core cycles (`runs/2026-12-24-area-cuts.rst`). The testbench's checker now judges a transmit frame that ends at a full reset by the time its last byte entered the pins (`runs/2026-12-24-frame-end-at-reset.rst`). The constraints are those of `db5adab` and the flow that of `6869609`. Figures that name `94730cc` (the Murphi models and the out-of-context runs of units not changed since) were not run again. Each figure names its run record in `runs/` or its chapter in `doc/`. None of its routes had finished at the landing (see the known issues).
 
 Met:
 
 - Every unit of the plan is built at full size: link physical layer with training, link and transaction layers with replay and credits, DMA with unaligned steering and 32 KB buffers per direction, the five queue managers with SECDED and the six-deep bypass, descriptor fetch with four requests in flight per engine, completion and event writers, six schedulers, six transmit and six receive engines with checksum and Toeplitz hash, six RGMII MACs, PTP clock, time-slot gates, register bridges, MDIO, one counter bank and the register decoder.
-- The netlist of `529a54e` (`flow/synth.sh`, 610 s with routes and tests beside it) has 49,905 LUT4, 4,464 CCU2C, 1,261 DPR16X4, 46,570 flops, 193 of 208 block RAMs and 10 DCCA, and nextpnr packs it into 66,442 of 83,640 LUT sites (79.4 %). 35 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), 841 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`), the carry chains start and end inside their own cells instead of packer feed cells (`flow/carry_chains.py`, 1,121 CCU2C saved, 82.1 to 79.4 % on `6869609`), and each of the ten clocks has its DCCA placed so that nextpnr routes it on a global (`flow/clock_buffers.py`; `doc/signoff.rst`, `runs/2026-12-23-carry-chains.rst`).
-- All 66 top-level cases pass at the pins on `529a54e`, the 60 short ones under coverage and the six `full_*` runs (`doc/verification.rst`), among them a host-bridge reset with 103 completions cancelled, a case for every reset of the clock and reset plan with an access after it, every review case of `doc/design_review.rst` that names a top-level case, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), short read completions of 1 to 32 bytes, zero padding in every memory-write packet, late register writes after a cold restart, a receive queue set up again after a cold restart (cold_rx_empty_mark), receive stamps under overload, the link coming back after a DOWN at the retrain limit, and the statistics counters of every port compared with the model in every case. Every packet from the front end is checked for zero padding and zero unused fields in every case.
-- On `529a54e`: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.7, 83.4 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.003 to 1.004 M and receives 1.073 to 1.075 M frames/s. With every PHY sending 64-byte frames back to back, every port receives 1.058 to 1.081 M and transmits 1.107 to 1.109 M frames/s (full_64_line_rate), and with 700 such frames a port and 175 frames posted at once on each of four transmit queues a port it receives 1.110 to 1.112 M and transmits 1.092 to 1.094 M frames/s (full_64_both_line_rate). With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue, figure of `94730cc`), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
+- The netlist of `21d66f2` (`flow/synth.sh`, 478 s with routes and tests beside it) has 48,463 LUT4, 4,268 CCU2C, 1,099 DPR16X4, 46,991 flops, 205 of 208 block RAMs and 10 DCCA, and nextpnr packs it into 63,648 of 83,640 LUT sites (76.1 %, against 79.3 % before the area cuts). 39 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), 583 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`), the carry chains start and end inside their own cells instead of packer feed cells (`flow/carry_chains.py`, 1,046 CCU2C saved), and each of the ten clocks has its DCCA placed so that nextpnr routes it on a global (`flow/clock_buffers.py`; `doc/signoff.rst`, `runs/2026-12-23-carry-chains.rst`).
+- All 66 top-level cases pass at the pins, the 60 short ones under coverage on `21d66f2` and the six `full_*` runs on `7527288` (`doc/verification.rst`), among them a host-bridge reset with 103 completions cancelled, a case for every reset of the clock and reset plan with an access after it, every review case of `doc/design_review.rst` that names a top-level case, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), short read completions of 1 to 32 bytes, zero padding in every memory-write packet, late register writes after a cold restart, a receive queue set up again after a cold restart (cold_rx_empty_mark), receive stamps under overload, the link coming back after a DOWN at the retrain limit, a transmit frame that leaves whole just before a link PLL lock loss (reset_link_pll), and the statistics counters of every port compared with the model in every case. Every packet from the front end is checked for zero padding and zero unused fields in every case.
+- On `7527288`, whose RTL is that of `21d66f2` less one unused wire: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.9, 83.8 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.001 to 1.004 M and receives 1.063 to 1.077 M frames/s. With every PHY sending 64-byte frames back to back, every port receives 1.063 to 1.078 M and transmits 1.105 to 1.107 M frames/s (full_64_line_rate), and with 700 such frames a port and 175 frames posted at once on each of four transmit queues a port it receives 1.117 to 1.119 M and transmits 1.088 to 1.092 M frames/s (full_64_both_line_rate). With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue, figure of `94730cc`), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
 - After a cold restart the link stays in STATUS until every cancellation is written or dropped (bound 5,376 core cycles, 76.8 us), so nothing from before the restart reaches host memory once the link is active (`doc/link_layer.rst`, Warm and cold restart). While it drains, reads end at once with ST_LINK_DOWN and descriptor fetch runs without the link, so the drain never waits for the link. On `db5adab` `cold_restart` reaches ACTIVE 59.2 us after the cold status and `cold_cancel_96_queues` (a host-bridge reset with 103 completions cancelled on 66 completion queues) 68.6 us after it.
 - Doorbells and arms are taken at one per two core cycles, and reset_eth_tx_5us passes with a 5 us lock loss.
-- Every unit suite passes on `529a54e` (`tests/run_unit.sh`, 12 suites, among them the carry-chain pass compared with its RTL on 50,000 vectors and the flow suite routing a ten-clock demo) and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`).
-- The release checks that judge the testbench, on `529a54e`: the 60 top-level cases that are not `full_*` runs all pass under coverage and cover 6,028 of 6,244 RTL line points (96.5 %), merged, above the 90 % target; `smoke` passes on the synthesized netlist with the same 308 checks as on the RTL, with the project's block-RAM model (`sim/ecp5/DP16KD.v`) and DCCA model; and the four-state run in Icarus shows no unknown output or handshake after reset (48 checks). Each was run in a working tree, not from a fresh checkout.
+- Every unit suite passes on `324135e` (`tests/run_unit.sh`, 12 suites, among them the carry-chain pass compared with its RTL on 50,000 vectors and the flow suite routing a ten-clock demo), the scheduler and transmit-engine benches again on `7527288`, and the planted faults of `tests/cases/faults.tsv` are caught (`make faults`, in CI).
+- The release checks that judge the testbench, on `21d66f2`: the 60 top-level cases that are not `full_*` runs all pass under coverage and cover 6,078 of 6,295 RTL line points (96.6 %), merged, above the 90 % target; `smoke` passes on the synthesized netlist with the same 311 checks as on the RTL, with the project's block-RAM model (`sim/ecp5/DP16KD.v`) and DCCA model; and the four-state run in Icarus shows no unknown output or handshake after reset (48 checks). Each was run in a working tree, not from a fresh checkout.
 - Both Murphi models pass under `make model`: the link protocol, with DOWN clearing the retrain counts (2,044,723 states in 156 s), and the queue-manager pipeline (1,323,384 states in 46 s).
-- Out of context at grade 7 on seed 1 every core unit of `94730cc` reaches 93.4 MHz (the receive engine is the thinnest at 95.87 MHz) and every eth_rx side 166.7 MHz, on `db5adab` the DMA engine reaches 99.98 and the transmit engine 114.89 MHz (`doc/signoff.rst`, Out-of-context timing), and on `529a54e` the receive engine reaches 103.63 MHz against 93.41; the MAC's eth_tx side misses, see the known issues.
+- Out of context at grade 7 every core unit of `94730cc` reaches 93.4 MHz and every eth_rx side 166.7 MHz, on `db5adab` the DMA engine reaches 99.98 MHz (`doc/signoff.rst`, Out-of-context timing), and the five units cut for area reach on seeds 1 and 2: host link 98.85 and 101.51, MAC core side 112.16 and 103.52, transmit engine 110.85 and 107.87, receive engine 107.45 and 99.40, scheduler 102.99 and 107.98 MHz (`runs/2026-12-24-area-cuts.rst`). The MAC's eth_tx side meets on seed 1 only, see the known issues.
 - The interface timing budgets (`doc/io_budget.rst`), the floorplan (`doc/floorplan.rst`), the pin and bank plan (`doc/pins.rst`), the clock and reset plan (`doc/clocks.rst`) and the interface chapter (`doc/interface.rst`) are written for hand-off.
 
 Open: see the known issues.
@@ -46,8 +46,9 @@ Open: see the known issues.
 
 | Issue | Reason |
 |---|---|
-| Neither grade closed on the landed RTL | Eight routes of `529a54e` (seeds 1 to 4 at each grade, committed flow) ran side by side (`runs/2026-12-23-layout-529a54e.rst`). Grade 7, seed 2 finished after 7,301 s of routing, the first route with all ten clocks on globals: the core reaches 68.19 MHz against 70 (2.6 % short, on one path from the link layer's `down_next` through `np_push` to the transaction layer's tag flags, 12.96 of its 14.66 ns in two hops across the die), eth_tx 129.84 MHz, every RXC and link clock meets, hold passes on 129,268 paths and all 1,360 crossings and 64 Gray buses pass, and its configuration packs with ecppack. The other seven, the committed seed 3 at both grades among them, had not finished at the landing, so no grade-8 result exists for this RTL and `make pnr` and the release's four seeds have not been shown on it. |
-| Routing time at 79 % of the LUT sites | router1 needed 7,301 s on the one route of `529a54e` that finished (grade 7, seed 2); the others had 46,798 to 97,676 arcs left after 9,660 to 9,880 s at the landing. `ab69ff0` (76 %) finished on every seed within 3,900 s. The carry pass lowered the fill from 82.1 to 79.4 %. Mapping for area in ABC saves only 0.4 % of the LUTs. router2 still turns back up after six or seven iterations with every clock on a global, its overuse spread across the middle of the die (`runs/2026-12-23-router2-globals.rst`), and the heap placer with a lower density and a netlist without hold buffers did not finish either (`runs/2026-12-23-layout-94730cc.rst`). The MAC stamp and result FIFOs now sit in block RAM, which saves 1,038 LUT sites with 12 of the 15 free blocks (`runs/2026-12-23-area-mac-fifos.rst`). The reset case that failed on that change had found a testbench fault, not a design fault (`runs/2026-12-24-frame-end-at-reset.rst`). The rest of the cut has to come from the engines, the transaction layer and the completion writer. |
+| Neither grade closed on the landed RTL | Ten routes of `21d66f2` were started side by side with the committed flow (`runs/2026-12-24-layout-21d66f2.rst`): seeds 1 to 5 of the static placer at each grade and seed 1 of the heap placer at each grade. Both heap-placer runs stopped with no legal placement for a MAC flop, and seeds 1 and 5 at both grades were stopped to give the others the machine. At the landing the six routes kept had 59,223 to 105,016 arcs left after about 7,300 s of routing, about as many as the seven slower routes of `529a54e` at the same time, so no route of either grade exists for this RTL, and `make pnr` and the release's four seeds have not been shown on it. The last finished route is grade 7 seed 2 of `529a54e` (`runs/2026-12-23-layout-529a54e.rst`): core 68.19 MHz against 70 (2.6 % short, on the path from the link layer's down register through `np_push` to the transaction layer's tag flags, which `21d66f2` cuts), every other clock met, hold passed on 129,268 paths and all 1,360 crossings and 64 Gray buses passed. |
+| Routing time of the whole design | The area cuts took the fill from 79.3 to 76.1 % and the arcs by 2.7 % (`runs/2026-12-24-area-cuts.rst`), but router1 did not get faster. Near 4,390 s of routing the eight static-placer routes of `21d66f2` had 84,912 to 202,163 arcs left, and the seven routes of `529a54e` that did not finish had 82,490 to 134,059; only the one finished route of `529a54e` was well ahead, with 37,858 (`runs/2026-12-24-layout-21d66f2.rst`). `ab69ff0` at 76 % routed every seed within 3,900 s, but on a flow that left `clk` and `eth_tx_clk` without a route (see below). The fill that nextpnr reports is therefore not what sets the routing time, and the reset nets are the next suspect (see the next row). router2 still turns back up after six or seven iterations with every clock on a global (`runs/2026-12-23-router2-globals.rst`), the heap placer with a lower density and a netlist without hold buffers did not finish (`runs/2026-12-23-layout-94730cc.rst`), and the heap placer found no legal placement for `21d66f2`. |
+| Core resets on general routing | 25,054 of the 46,991 flops of `21d66f2` use their LSR pin, 20,089 of them as an asynchronous reset. The core reset reaches them through LUT-driven nets of up to 2,266 loads (18 nets above 300 loads, 69 above 100 with 19,090 loads in all), which router1 routes across the die on general routing. nextpnr's global router gives a net that reaches any pin other than a clock pin only one of globals 0 to 7, and the eight block-RAM clocks hold all of those, so a reset cannot go on a global (read from the ECP5 global router of nextpnr, `route_globals`). Taking the reset off flops that need none is the next step toward shorter routing. |
 | Earlier layouts had two clocks without a route | Up to `db5adab`, nextpnr gave the six RXC and the two link clocks global networks 0 to 7, the only ones that can reach a block-RAM clock, and then skipped `clk` and `eth_tx_clk` without a warning; router1 does not route a net marked global, so those two nets had no route (`runs/2026-12-23-carry-chains.rst`, Clocks on general routing). This is read from the logs of `94730cc`, `db5adab` and `d513192`. The logs of `8742164`, `ab69ff0` and `f271710` were not kept, but they had the same clocks and flow, so their timing, hold and crossing results and the interface budgets worked from `8742164` most likely rest on layouts whose core and eth_tx clocks were not connected, and their bitstreams would not have run. `flow/clock_buffers.py` and the globals check of `flow/check_timing.py` prevent it from `6869609` on. |
 | Grade 7 not closed on the committed seed and one other | No commit has closed every clock, hold and crossing at grade 7 on two seeds. Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures, on layouts that most likely lacked the clk and eth_tx_clk routes (see above): `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers have removed since; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter. The last grade-8 closure is of `ab69ff0` (every clock met, 10.4 % in hand on the core), whose RTL lacks the later fixes. The first grade-7 route with every clock on a global, seed 2 of `529a54e`, misses the core by 2.6 % (68.19 MHz) and meets everything else (see above). |
 | An Ethernet PLL outage can hold the cold-restart wait without bound | A frame offered to a MAC after the Ethernet PLL lost lock waits for a MAC report that comes only after the PLL locks again, so after a cold restart in that time the link stays in STATUS, without credit, until the PLL locks (`doc/design_review.rst`, R3-1). |
@@ -58,7 +59,9 @@ Open: see the known issues.
 | Deep paths left inside units | The host link's state logic was 7 LUT levels deep against the 2 or 3 aimed at, counted on `f271710` and not counted again since, and the completion writer has 9 levels into `hold_queue`. The counter bank's counter RAM still feeds its 32-bit adder without an output register. |
 | The MAC's eth_tx side misses its out-of-context target at grade 7 | 166.25 MHz against 166.72 on seed 2 and 163.37 on seed 3, while seed 1 meets it at 167.20 (`doc/mac.rst`, Receive FIFO write chosen behind its register). The transmit data FIFO is an asynchronous 36-bit block RAM, whose read costs 5.03 ns at grade 7. The output-register pass takes only 36-bit RAMs whose two ports share one clock, so this read keeps its fabric register. |
 | Floorplan regions not used | The static placer honours a region but never finished strict legalisation with the whole floorplan, and the heap placer found no legal placement with it (`doc/floorplan.rst`), so both grades place without regions. |
-| Units above the plan's estimates | By `flow/unit_usage.py` on the netlist of `94730cc`: transmit and receive engines 16,760 LUT sites against 6,000, host link and physical layer 9,535 against 4,000, descriptor fetch and the writers 5,316 against 2,500, queue managers 10,320 against 8,000. The script counts 65,306 LUT sites for the whole design, and nextpnr packs it into 68,385 (81.8 %), against the plan's 47,500 LUTs. |
+| Units above the plan's estimates | By `flow/unit_usage.py` on the netlist of `21d66f2`: transmit and receive engines 16,043 LUT sites against 6,000, host link and physical layer 9,221 against 4,000, descriptor fetch and the writers 5,291 against 2,500, queue managers 10,384 against 8,000. The script counts 63,593 LUT sites for the whole design, and nextpnr packs it into 63,648 (76.1 %), against the plan's 47,500 LUTs. |
+| One unused wire in the transmit engine | `arrive_slot` in `lnic_tx_engine.sv` has no load, and lint reports it. Its removal moved ABC's mapping by 98 LUT4, so it stays until the next layout, to keep the landed RTL that of the layout. |
+| The transmit engine clears an entry's read-finished flag when the entry leaves the head | A DMA done that arrived for an entry after it had left the head would now mark the next frame of that entry finished early. The engine, the DMA engine and descriptor fetch share one core reset, so no such done can reach it, but an engine reset alone would allow it (`runs/2026-12-24-area-cuts.rst`). |
 | Hold sign-off rests on an assumed skew | `flow/check_hold.py` allows an assumed 0.3 ns of clock skew, and the hold buffers are placed by the same figure; no data-sheet skew figure was found. |
 | The interface budgets use assumed device figures and an old route | The data sheet's DDR switching characteristics and DELAYF step were not found in the material searched, so they and every host-bridge, PHY and board figure are marked assumed (`doc/io_budget.rst`). The budgets are worked from `8742164`, seed 3, at both grades, a layout that most likely lacked the clk and eth_tx_clk routes; `flow/io_budget.py` traced grade 7, seed 2 of `529a54e`, where the RXC of ports 3 to 5 reach their DCC 0.06 to 0.32 ns later than on `8742164`, but the budgets were not worked again from it. RX_DELAY differs between the grades (port 5: 49 at grade 8, 60 at grade 7), so the driver must write the setting of the loaded bitstream's grade. |
 | A resend-marked frame can hold other sets' frames | The MAC keeps a resend-marked frame of a closed set at the head of its FIFO for up to 12.3 us, and frames of other sets behind it wait with it, once per closed period. |
@@ -70,4 +73,4 @@ Open: see the known issues.
 | 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 3 block RAMs are spare. |
 | Link training takes about 180 us | The trainer centres one lane at a time; the retrain timeout is 468 us. |
 | Murphi models are cut down | The link model has one flit in flight each way and at most two faults; the queue-manager model tracks one queue in full. Each chapter says what is left out. |
-| CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s), 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s), 19 min 38 s on `147e8f1` with nine (synthesis 1,083 s) 11 min 49 s on `98b18c4` with eight (synthesis 658 s) and 9 min 59 s on `fd2b2c6` with seven (synthesis 551 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
+| CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s), 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s), 19 min 38 s on `147e8f1` with nine (synthesis 1,083 s), 11 min 49 s on `98b18c4` with eight (synthesis 658 s), 9 min 59 s on `fd2b2c6` with seven (synthesis 551 s) and 8 min 30 s on `7527288` with ten (synthesis 476 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
