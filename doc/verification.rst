@@ -1071,6 +1071,8 @@ On ``f5681c9``, where the receive engine skips the hash of frames that the MAC m
 
 On ``529a54e``, which joins that change with the receive engine's handling of a cold restart (no request for cancelled frames, no empty mark from the answers to requests in flight at it), the 60 cases that are not ``full_*`` runs pass under coverage (``JOBS=3 SIMS=3 flow/coverage.sh``, 733 s of runs), ``cold_rx_empty_mark`` included with 225 checks. ``full_64``, ``full_512``, ``full_mixed``, ``full_1518`` and ``full_64_line_rate`` pass with the same frame rates as on ``f5681c9`` and ``94730cc``, port for port, and the same link use, and ``full_64_both_line_rate`` passes with the rates in the case table above.
 
+On ``21d66f2``, which adds the area cuts of five units, the MAC stamp and result FIFOs in block RAM and the checker's rule for a frame that ends at a full reset, the 60 cases that are not ``full_*`` runs pass under coverage (663 s of runs), ``reset_link_pll`` with 708 checks. The six ``full_*`` runs pass on ``7527288``, the same RTL less one unused wire, with the rates given in the README.
+
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
 Domain resets
@@ -1240,7 +1242,7 @@ Gate-level smoke test
 
 On ``94730cc`` ``flow/synth.sh`` took 483 s and gave 193 ``DP16KD``, 48,761 ``LUT4``, 47,235 ``TRELLIS_FF`` and 4,069 ``CCU2C``. ``flow/ebr_outreg.py`` then moved 703 flip-flops into the output registers of 35 read ports, and ``flow/ebr_hold.py`` added 841 buffers, whose nets Yosys reads back as they are. ``sim/ecp5/DP16KD.v`` models the block RAMs, and the ``ebr`` unit suite compares it with small RTL RAMs (chapter Release flow, Block RAM model).
 
-``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. On the netlist of ``db5adab`` (``flow/release.sh --only four_state,gate`` on ``a8852a8``, beside twelve routes) it passes with the same 308 checks, after a build of 1,918 s and a run of 206 s. On the netlist of ``6869609``, which adds the carry-chain repacking and the ten DCCA buffers to that of ``db5adab``, it passes with the same 308 checks after a build of 1,389 s on three jobs and a run of 124 s, with ``sim/ecp5/DCCA.v`` as the buffer model. The build methods that were tried on an earlier netlist are below. On the netlist of ``529a54e`` (``GATE_BUILD=dir JOBS=3 flow/gate_sim.sh --netlist build/synth/lnic_top.json``, beside eight routes) it passes with the same 308 checks, after a build of 806 s and a run of 59 s.
+``smoke`` passes on the netlist with 308 checks and no failure, the same count as on the RTL in the coverage run. The build took 900 s on two jobs and the run 47 s. On the netlist of ``db5adab`` (``flow/release.sh --only four_state,gate`` on ``a8852a8``, beside twelve routes) it passes with the same 308 checks, after a build of 1,918 s and a run of 206 s. On the netlist of ``6869609``, which adds the carry-chain repacking and the ten DCCA buffers to that of ``db5adab``, it passes with the same 308 checks after a build of 1,389 s on three jobs and a run of 124 s, with ``sim/ecp5/DCCA.v`` as the buffer model. The build methods that were tried on an earlier netlist are below. On the netlist of ``529a54e`` (``GATE_BUILD=dir JOBS=3 flow/gate_sim.sh --netlist build/synth/lnic_top.json``, beside eight routes) it passes with the same 308 checks, after a build of 806 s and a run of 59 s. On the netlist of ``21d66f2`` (same command, beside ten routes) it passes with 311 checks, the count of the RTL in the coverage run, after a build of 1,027 s on two jobs and a run of 63 s.
 
 .. list-table::
    :header-rows: 1
