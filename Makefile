@@ -27,7 +27,7 @@ smoke:
 
 synth:
 	@mkdir -p build/synth
-	$(STAGE) --name synth --inputs $(RTL) flow/synth.sh flow/ebr_outreg.py flow/ebr_hold.py flow/carry_chains.py flow/clock_buffers.py flow/reset_fanout.py --outputs build/synth/lnic_top.json --tools yosys -- \
+	$(STAGE) --name synth --inputs $(RTL) flow/synth.sh flow/ebr_outreg.py flow/ebr_hold.py flow/carry_chains.py flow/clock_buffers.py --outputs build/synth/lnic_top.json --tools yosys -- \
 	  bash flow/synth.sh
 
 pack: synth

@@ -42,7 +42,7 @@ else
   netlist=build/synth/lnic_top.json
   stale=
   if [ -s "$netlist" ]; then
-    stale=$(find flow/synth.sh flow/carry_chains.py flow/clock_buffers.py flow/reset_fanout.py flow/rtl.f rtl -newer "$netlist" \( -name '*.sv' -o -name '*.sh' -o -name '*.f' -o -name '*.py' \) | head -1)
+    stale=$(find flow/synth.sh flow/carry_chains.py flow/clock_buffers.py flow/rtl.f rtl -newer "$netlist" \( -name '*.sv' -o -name '*.sh' -o -name '*.f' -o -name '*.py' \) | head -1)
   fi
   if [ ! -s "$netlist" ] || [ -n "$stale" ]; then
     echo "gate: synthesizing with flow/synth.sh"

@@ -27,7 +27,4 @@ python3 flow/carry_chains.py build/synth/lnic_top.json | tee build/synth/carry.t
 
 # give every clock a global buffer, named so that nextpnr routes each on a global
 python3 flow/clock_buffers.py build/synth/lnic_top.json | tee build/synth/clocks.txt | tail -1
-
-# copy the LUT driver of every reset net with many LSR loads, so router1 reroutes small nets
-python3 flow/reset_fanout.py build/synth/lnic_top.json | tee build/synth/resets.txt | tail -1
 grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|MULT18" build/synth/stat.txt | tail -8

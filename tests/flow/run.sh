@@ -275,13 +275,5 @@ expect fail globals_crowded "clocks, 17 of them with block RAM loads" \
   python3 flow/clock_buffers.py "$build/globals_crowded.json" --top clock_globals_demo --output "$build/globals_crowded_out.json"
 expect fail globals_truncated "not valid JSON" python3 flow/clock_buffers.py "$build/truncated.routed.json"
 
-# Split the reset net of the demo, and see the check fail on the net left whole
-echo "signoff: splitting the reset fan-out demo"
-python3 tests/flow/reset_split.py demo "$build/reset_demo.json"
-python3 flow/reset_fanout.py "$build/reset_demo.json" --top reset_demo --output "$build/reset_split.json" > "$build/reset_split.out" 2>&1
-expect pass reset_split "" python3 tests/flow/reset_split.py check "$build/reset_split.json"
-expect fail reset_whole "more than 64 loads" python3 tests/flow/reset_split.py check "$build/reset_demo.json"
-expect fail reset_truncated "not valid JSON" python3 flow/reset_fanout.py "$build/truncated.routed.json"
-
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
