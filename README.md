@@ -10,7 +10,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`. The registe
 make ci
 ```
 
-This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `7527288` (the RTL of `21d66f2` less one unused wire) with an empty HOME and ten routes beside it, `.ci/run` passed in 8 min 30 s, synthesis alone 476 s; the commits after it put the wire back and change documents and records only. `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
+This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `7527288` (the RTL of `21d66f2` less one unused wire) with an empty HOME and ten routes beside it, `.ci/run` passed in 8 min 30 s, synthesis alone 476 s. CI_FINAL `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
 
 Other targets:
 
@@ -29,7 +29,7 @@ The RTL is that of commit `21d66f2`. Since `529a54e` it has three changes. The t
 Met:
 
 - Every unit of the plan is built at full size: link physical layer with training, link and transaction layers with replay and credits, DMA with unaligned steering and 32 KB buffers per direction, the five queue managers with SECDED and the six-deep bypass, descriptor fetch with four requests in flight per engine, completion and event writers, six schedulers, six transmit and six receive engines with checksum and Toeplitz hash, six RGMII MACs, PTP clock, time-slot gates, register bridges, MDIO, one counter bank and the register decoder.
-- The netlist of `21d66f2` (`flow/synth.sh`, 478 s with routes and tests beside it) has 48,463 LUT4, 4,268 CCU2C, 1,099 DPR16X4, 46,991 flops, 205 of 208 block RAMs and 10 DCCA, and nextpnr packs it into 63,648 of 83,640 LUT sites (76.1 %, against 79.3 % before the area cuts). 39 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), 583 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`), the carry chains start and end inside their own cells instead of packer feed cells (`flow/carry_chains.py`, 1,046 CCU2C saved), and each of the ten clocks has its DCCA placed so that nextpnr routes it on a global (`flow/clock_buffers.py`; `doc/signoff.rst`, `runs/2026-12-23-carry-chains.rst`).
+- The netlist of `21d66f2` (`flow/synth.sh`, 478 s with routes and tests beside it) has 48,463 LUT4, 4,268 CCU2C, 1,099 DPR16X4, 46,991 flops, 205 of 208 block RAMs and 10 DCCA, and nextpnr packs it into 63,648 of 83,640 LUT sites (76.1 %, against 79.3 % before the area cuts). 39 block-RAM read ports take their read register into the RAM's output register (`flow/ebr_outreg.py`), 583 LUTs buffer flop-driven block-RAM data inputs against hold (`flow/ebr_hold.py`), the carry chains start and end inside their own cells instead of packer feed cells (`flow/carry_chains.py`, 1,046 CCU2C saved), each of the ten clocks has its DCCA placed so that nextpnr routes it on a global (`flow/clock_buffers.py`; `doc/signoff.rst`, `runs/2026-12-23-carry-chains.rst`).
 - All 66 top-level cases pass at the pins, the 60 short ones under coverage on `21d66f2` and the six `full_*` runs on `7527288` (`doc/verification.rst`), among them a host-bridge reset with 103 completions cancelled, a case for every reset of the clock and reset plan with an access after it, every review case of `doc/design_review.rst` that names a top-level case, the slot-close bound at the pins, quiesce and event ordering, read/write collisions in the completion RAMs (with planted collisions caught), short read completions of 1 to 32 bytes, zero padding in every memory-write packet, late register writes after a cold restart, a receive queue set up again after a cold restart (cold_rx_empty_mark), receive stamps under overload, the link coming back after a DOWN at the retrain limit, a transmit frame that leaves whole just before a link PLL lock loss (reset_link_pll), and the statistics counters of every port compared with the model in every case. Every packet from the front end is checked for zero padding and zero unused fields in every case.
 - On `7527288`, whose RTL is that of `21d66f2` less one unused wire: line rate with no drop in both directions at 512 bytes (full_512), over 512 to 1,518 bytes (full_mixed) and at 1,518 bytes (full_1518), with the link toward the host busy 86.9, 83.8 and 82.3 % of flit times. At 64 bytes with the driver's offered load (full_64) every port transmits 1.001 to 1.004 M and receives 1.063 to 1.077 M frames/s. With every PHY sending 64-byte frames back to back, every port receives 1.063 to 1.078 M and transmits 1.105 to 1.107 M frames/s (full_64_line_rate), and with 700 such frames a port and 175 frames posted at once on each of four transmit queues a port it receives 1.117 to 1.119 M and transmits 1.088 to 1.092 M frames/s (full_64_both_line_rate). With one frame per transmit queue and doorbell every port sends 1.09 to 1.14 M frames/s (dr2_tx64_frame_per_queue, figure of `94730cc`), and frames spread over four receive queues a port all arrive at 64 and 512 bytes (dr2_rx64_four_queues, dr2_rx512_four_queues).
 - After a cold restart the link stays in STATUS until every cancellation is written or dropped (bound 5,376 core cycles, 76.8 us), so nothing from before the restart reaches host memory once the link is active (`doc/link_layer.rst`, Warm and cold restart). While it drains, reads end at once with ST_LINK_DOWN and descriptor fetch runs without the link, so the drain never waits for the link. On `db5adab` `cold_restart` reaches ACTIVE 59.2 us after the cold status and `cold_cancel_96_queues` (a host-bridge reset with 103 completions cancelled on 66 completion queues) 68.6 us after it.
@@ -46,9 +46,9 @@ Open: see the known issues.
 
 | Issue | Reason |
 |---|---|
-| Neither grade closed on the landed RTL | Ten routes of `21d66f2` were started side by side with the committed flow (`runs/2026-12-24-layout-21d66f2.rst`): seeds 1 to 5 of the static placer at each grade and seed 1 of the heap placer at each grade. Both heap-placer runs stopped with no legal placement for a MAC flop, and seeds 1 and 5 at both grades were stopped to give the others the machine. At the landing the six routes kept had 59,223 to 105,016 arcs left after about 7,300 s of routing, about as many as the seven slower routes of `529a54e` at the same time, so no route of either grade exists for this RTL, and `make pnr` and the release's four seeds have not been shown on it. The last finished route is grade 7 seed 2 of `529a54e` (`runs/2026-12-23-layout-529a54e.rst`): core 68.19 MHz against 70 (2.6 % short, on the path from the link layer's down register through `np_push` to the transaction layer's tag flags, which `21d66f2` cuts), every other clock met, hold passed on 129,268 paths and all 1,360 crossings and 64 Gray buses passed. |
-| Routing time of the whole design | The area cuts took the fill from 79.3 to 76.1 % and the arcs by 2.7 % (`runs/2026-12-24-area-cuts.rst`), but router1 did not get faster. Near 4,390 s of routing the eight static-placer routes of `21d66f2` had 84,912 to 202,163 arcs left, and the seven routes of `529a54e` that did not finish had 82,490 to 134,059; only the one finished route of `529a54e` was well ahead, with 37,858 (`runs/2026-12-24-layout-21d66f2.rst`). `ab69ff0` at 76 % routed every seed within 3,900 s, but on a flow that left `clk` and `eth_tx_clk` without a route (see below). The fill that nextpnr reports is therefore not what sets the routing time, and the reset nets are the next suspect (see the next row). router2 still turns back up after six or seven iterations with every clock on a global (`runs/2026-12-23-router2-globals.rst`), the heap placer with a lower density and a netlist without hold buffers did not finish (`runs/2026-12-23-layout-94730cc.rst`), and the heap placer found no legal placement for `21d66f2`. |
-| Core resets on general routing | 25,054 of the 46,991 flops of `21d66f2` use their LSR pin, 20,089 of them as an asynchronous reset. The core reset reaches them through LUT-driven nets of up to 2,266 loads (18 nets above 300 loads, 69 above 100 with 19,090 loads in all), which router1 routes across the die on general routing. nextpnr's global router gives a net that reaches any pin other than a clock pin only one of globals 0 to 7, and the eight block-RAM clocks hold all of those, so a reset cannot go on a global (read from the ECP5 global router of nextpnr, `route_globals`). Taking the reset off flops that need none is the next step toward shorter routing. |
+| Neither grade closed on the landed RTL | No route of `21d66f2` has finished (`runs/2026-12-24-layout-21d66f2.rst`). Eight static-placer routes of its netlist without the reset pass had 42,193 to 202,163 arcs left after 4,400 to 9,600 s of routing and were stopped, and both heap-placer runs found no legal placement. Four routes of a netlist with the reset nets split (see the next row) were stopped as worse, so `make pnr` and the release's four seeds have not been shown on this RTL. The last finished route is grade 7 seed 2 of `529a54e` (`runs/2026-12-23-layout-529a54e.rst`): core 68.19 MHz against 70 (2.6 % short, on the path from the link layer's down register through `np_push` to the transaction layer's tag flags, which `21d66f2` cuts), every other clock met, hold passed on 129,268 paths and all 1,360 crossings and 64 Gray buses passed. |
+| Routing time of the whole design | The area cuts took the fill from 79.3 to 76.1 % and the arcs by 2.7 % (`runs/2026-12-24-area-cuts.rst`), but router1 did not get faster: near 4,390 s the eight routes of `21d66f2` had 84,912 to 202,163 arcs left, and the seven routes of `529a54e` that never finished 82,490 to 134,059. The reset nets were the cause. 25,054 of the 46,991 flops use their LSR pin, and the core reset reached them through LUT-driven nets of up to 2,266 loads (69 nets above 100 loads, 19,090 loads in all). With those loads tied off in a trial netlist, grade 8 seed 3 reached 50,000 arcs left after 1,508 s of routing instead of about 8,500 s, and finished routing after 3,416 s (grade 7 seed 4 after 3,176 s). nextpnr's global router gives a net that reaches any pin other than a clock pin only one of globals 0 to 7, which the eight block-RAM clocks hold, so the resets cannot go on globals. A netlist pass that copied the LUT driver of each such net, giving each copy up to 64 loads in name order, made things worse: the placed wirelength at grade 7 seed 4 rose from 764,721 to 1,108,658, and the pass was taken out again. The reset has to come off the flops that need none, in the RTL. router2 still turns back up after six or seven iterations (`runs/2026-12-23-router2-globals.rst`). |
+| Resets on flops that need none | 20,089 flops take an asynchronous reset and 4,965 a synchronous one, in every unit (MACs 5,873, receive engines 4,389, queue managers 3,414, transmit engines 3,002). Taking the reset off the flops that need none is the fix that the trial above points to, and it needs a change of the RTL in every unit and its verification again. |
 | Earlier layouts had two clocks without a route | Up to `db5adab`, nextpnr gave the six RXC and the two link clocks global networks 0 to 7, the only ones that can reach a block-RAM clock, and then skipped `clk` and `eth_tx_clk` without a warning; router1 does not route a net marked global, so those two nets had no route (`runs/2026-12-23-carry-chains.rst`, Clocks on general routing). This is read from the logs of `94730cc`, `db5adab` and `d513192`. The logs of `8742164`, `ab69ff0` and `f271710` were not kept, but they had the same clocks and flow, so their timing, hold and crossing results and the interface budgets worked from `8742164` most likely rest on layouts whose core and eth_tx clocks were not connected, and their bitstreams would not have run. `flow/clock_buffers.py` and the globals check of `flow/check_timing.py` prevent it from `6869609` on. |
 | Grade 7 not closed on the committed seed and one other | No commit has closed every clock, hold and crossing at grade 7 on two seeds. Three different attempts were made (`runs/2026-12-22-grade7-8742164.rst`, `runs/2026-12-22-grade7-closure.rst`): register and pipeline fixes in every unit named by the routes, the block-RAM output-register and hold-buffer passes in the flow, and placement (regions with both placers, then the heap placer without regions). Best figures, on layouts that most likely lacked the clk and eth_tx_clk routes (see above): `ab69ff0` seed 1 met every clock (core 71.75, eth_tx 133.48 MHz) but missed hold on two flop-to-block-RAM inputs by 0.063 ns, which the hold buffers have removed since; `f271710` seed 4 met the core (70.89 MHz) and missed eth_tx by 1.0 % (123.81 MHz) on one path in port 1's MAC transmitter. The last grade-8 closure is of `ab69ff0` (every clock met, 10.4 % in hand on the core), whose RTL lacks the later fixes. The first grade-7 route with every clock on a global, seed 2 of `529a54e`, misses the core by 2.6 % (68.19 MHz) and meets everything else (see above). |
 | An Ethernet PLL outage can hold the cold-restart wait without bound | A frame offered to a MAC after the Ethernet PLL lost lock waits for a MAC report that comes only after the PLL locks again, so after a cold restart in that time the link stays in STATUS, without credit, until the PLL locks (`doc/design_review.rst`, R3-1). |
