@@ -10,7 +10,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`. The registe
 make ci
 ```
 
-This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `7527288` (the RTL of `21d66f2` less one unused wire) with an empty HOME and ten routes beside it, `.ci/run` passed in 8 min 30 s, synthesis alone 476 s. CI_FINAL `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
+This checks the flow settings and clock constraints, lints the whole design with Verilator and Yosys, runs every unit test suite, runs the short self-checking top-level case (`tests/cases/ci_short.txt`: short frames both ways on all six ports over the real LVDS and RGMII pins, with a credit stall, slow reads, link bit errors, a receive-clock reset and PHY clocks drifting apart), synthesizes the whole design with Yosys, checks the pin plan against the synthesized ports, packs the design with nextpnr-ecp5 for the LFE5U-85F CABGA756, and plants the faults of `tests/cases/faults.tsv` in copies of the tree to show that the checks catch each one. `.ci/run` installs what is missing and calls it. Stages run four at a time. On a clean clone of `01015bc` (the RTL and flow of `21d66f2`) with an empty HOME, `.ci/run` passed in 10 min 10 s, synthesis alone 566 s, and its netlist was that of `21d66f2` cell for cell; the commit after it changes this README only. `36dec00` took 16 min 52 s on an idle machine. One early netlist took 57 minutes in ABC9.
 
 Other targets:
 
@@ -73,4 +73,4 @@ Open: see the known issues.
 | 512 event queues not done | Later change; the event-queue memory already holds 512 entries. 3 block RAMs are spare. |
 | Link training takes about 180 us | The trainer centres one lane at a time; the retrain timeout is 468 us. |
 | Murphi models are cut down | The link model has one flit in flight each way and at most two faults; the queue-manager model tracks one queue in full. Each chapter says what is left out. |
-| CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s), 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s), 19 min 38 s on `147e8f1` with nine (synthesis 1,083 s), 11 min 49 s on `98b18c4` with eight (synthesis 658 s), 9 min 59 s on `fd2b2c6` with seven (synthesis 551 s) and 8 min 30 s on `7527288` with ten (synthesis 476 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
+| CI time near its aim | `.ci/run` took 16 min 52 s on `36dec00` (synthesis 974 s), 20 min 55 s on `c0126ae` with twelve routes beside it (synthesis 1,214 s), 19 min 38 s on `147e8f1` with nine (synthesis 1,083 s), 11 min 49 s on `98b18c4` with eight (synthesis 658 s), 9 min 59 s on `fd2b2c6` with seven (synthesis 551 s), 8 min 30 s on `7527288` with ten (synthesis 476 s) and 10 min 10 s on `01015bc` (synthesis 566 s); synthesis of the same RTL took 483 s on an earlier machine. ABC9 once took 57 minutes on an early netlist, which would put CI well above its 20-minute aim. |
