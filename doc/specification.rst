@@ -136,7 +136,7 @@ A 128-bit flit a core cycle is 8.96 Gb/s, which matches 16 lanes at 560 Mb/s. Th
 Rates
 -----
 
-Line rate on one port is 1 Gb/s. With preamble, start delimiter and the 12-byte gap a frame of L bytes (FCS included) takes L + 20 byte times, so a port carries 1,488,095 frames/s at 64 bytes, 234,962 at 512 bytes and 81,274 at 1,518 bytes. The specification's rate for 64-byte frames is at least 1,000,000 frames/s per port each way. Frames of 512 bytes and more run at line rate on all six ports in both directions. The first frames of a burst wait for their descriptor and data reads, so line rate holds from the 16th frame of each port.
+Line rate on one port is 1 Gb/s. With preamble, start delimiter and the 12-byte gap a frame of L bytes (FCS included) takes L + 20 byte times, so a port carries 1,488,095 frames/s at 64 bytes, 234,962 at 512 bytes and 81,274 at 1,518 bytes. The specification's rate for 64-byte frames is at least 1,000,000 frames/s per port each way. Frames of 512 bytes and more run at line rate on all six ports in both directions. The first frames of a burst wait for their descriptor and data reads, so line rate holds from the 32nd frame of each port.
 
 The link budget, the packet-buffer and FIFO depths, the replay-buffer depth, the tag count and the operation rates of the queue managers and schedulers are derived in the sections below from the final formats.
 
