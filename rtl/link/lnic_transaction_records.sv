@@ -98,19 +98,13 @@ module lnic_transaction_records #(
       flits_next = 5'(base_plus[COUNT_BITS-1:1]) + 5'd1;
     end
 
-  // final_pair tells whether pair_index is the last pair of the packet, and is kept a cycle
-  // ahead so the take does not wait for a compare. pair_left counts the records from that pair
-  // to the end of the packet.
+  // Move the ring pointers
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head       <= '0;
       tail       <= '0;
       count      <= '0;
-      sent_count <= '0;
       sending    <= 1'b0;
-      pair_index <= '0;
-      pair_left  <= '0;
-      final_pair <= 1'b1;
       in_group   <= 1'b0;
       drop_after <= 1'b0;
     end else begin
@@ -128,20 +122,12 @@ module lnic_transaction_records #(
         drop_after <= 1'b0;
       end else if (grant) begin
         sending    <= 1'b1;
-        sent_count <= count;
-        pair_index <= '0;
-        pair_left  <= count;
-        final_pair <= count <= count_t'(2);
       end else if (last_take) begin
         sending    <= 1'b0;
         drop_after <= 1'b0;
         head       <= drop_after ? tail_next : head + index_t'(sent_count);
         if (drop_after)
           tail <= tail_next;
-      end else if (sending && data_take) begin
-        pair_index <= pair_index + 1'b1;
-        pair_left  <= pair_left - count_t'(2);
-        final_pair <= pair_left <= count_t'(4);
       end
 
       // A clear drops every record not yet granted; those arriving behind a packet in flight
@@ -153,6 +139,23 @@ module lnic_transaction_records #(
           head     <= tail_next;
           in_group <= 1'b0;
         end
+      end
+    end
+
+  // final_pair tells whether pair_index is the last pair of the packet, and is kept a cycle
+  // ahead so the take does not wait for a compare. pair_left counts the records from that pair
+  // to the end of the packet. The grant loads all four before sending rises, so none has a reset.
+  always_ff @(posedge clk)
+    if (!abort) begin
+      if (grant) begin
+        sent_count <= count;
+        pair_index <= '0;
+        pair_left  <= count;
+        final_pair <= count <= count_t'(2);
+      end else if (sending && data_take && !last_take) begin
+        pair_index <= pair_index + 1'b1;
+        pair_left  <= pair_left - count_t'(2);
+        final_pair <= pair_left <= count_t'(4);
       end
     end
 
@@ -169,17 +172,18 @@ module lnic_transaction_records #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       request    <= 1'b0;
-      length     <= '0;
-      flits      <= 5'd1;
       room_one   <= 1'b1;
       room_three <= 1'b1;
     end else begin
       request    <= any_next && !sending_next && !group_next;
-      length     <= 10'({pairs_next, 4'h0});
-      flits      <= flits_next;
       room_one   <= count_next <= count_t'(SLOTS - 1);
       room_three <= count_next <= count_t'(SLOTS - 3);
     end
+
+  always_ff @(posedge clk) begin
+    length <= 10'({pairs_next, 4'h0});
+    flits  <= flits_next;
+  end
 
   // Flag a pair without its second record, to be padded with a null record
   index_t first_slot;
