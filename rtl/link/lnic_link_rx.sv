@@ -109,20 +109,25 @@ module lnic_link_rx
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_packet     <= 1'b0;
-      remaining     <= '0;
       write_address <= '0;
     end else if (!receiving) begin
       in_packet <= 1'b0;
     end else begin
-      if (take_header) begin
+      if (take_header)
         in_packet <= 1'b1;
-        remaining <= 5'((length + 10'd15) >> 4);
-      end else if (take_payload) begin
+      else if (take_payload)
         in_packet <= remaining != 5'd1;
-        remaining <= remaining - 1'b1;
-      end
       if (take_header || take_payload)
         write_address <= write_address + 1'b1;
+    end
+
+  // Count the payload flits still due
+  always_ff @(posedge clk)
+    if (receiving) begin
+      if (take_header)
+        remaining <= 5'((length + 10'd15) >> 4);
+      else if (take_payload)
+        remaining <= remaining - 1'b1;
     end
 
   // Report control flits, headers and framing errors
@@ -303,18 +308,19 @@ module lnic_link_rx
   assign queue_pop = (!reading || read_left == 5'd1) && queue_head != queue_tail;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      reading      <= 1'b0;
-      read_address <= '0;
-      read_left    <= '0;
-      read_first   <= 1'b0;
-    end else if (queue_pop) begin
-      reading      <= 1'b1;
+    if (!rst_n)
+      reading <= 1'b0;
+    else if (queue_pop)
+      reading <= 1'b1;
+    else if (reading)
+      reading <= read_left != 5'd1;
+
+  always_ff @(posedge clk)
+    if (queue_pop) begin
       read_address <= queue_front.start;
       read_left    <= queue_front.flits;
       read_first   <= 1'b1;
     end else if (reading) begin
-      reading      <= read_left != 5'd1;
       read_address <= read_address + 1'b1;
       read_left    <= read_left - 1'b1;
       read_first   <= 1'b0;
