@@ -221,17 +221,22 @@ module lnic_link_tx
 
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       intake_busy <= 1'b0;
-      intake_left <= '0;
-    end else if (cold_start) begin
+    else if (cold_start)
       intake_busy <= 1'b0;
-    end else if (grant_any) begin
+    else if (grant_any)
       intake_busy <= 1'b1;
-      intake_left <= request_flits[grant_class] - 1'b1;
-    end else if (intake_busy && tx_data_valid) begin
+    else if (intake_busy && tx_data_valid)
       intake_busy <= intake_left != 5'd1;
-      intake_left <= intake_left - 1'b1;
+
+  // Count the flits of the packet being taken
+  always_ff @(posedge clk)
+    if (!cold_start) begin
+      if (grant_any)
+        intake_left <= request_flits[grant_class] - 1'b1;
+      else if (intake_busy && tx_data_valid)
+        intake_left <= intake_left - 1'b1;
     end
 
   // CRC pipeline: data terms, then the running state, then the seal. Its input register also
@@ -468,20 +473,24 @@ module lnic_link_tx
 
   // Walk the packet being sent
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      in_packet    <= 1'b0;
-      packet_left  <= '0;
-      read_address <= '0;
-    end else if (cold_start) begin
+    if (!rst_n)
       in_packet <= 1'b0;
-    end else if (pick == PICK_PACKET) begin
-      in_packet    <= send_slot.flits != 5'd1;
-      packet_left  <= send_slot.flits - 1'b1;
-      read_address <= send_slot.start + 1'b1;
-    end else if (pick == PICK_FLIT) begin
-      in_packet    <= packet_left != 5'd1;
-      packet_left  <= packet_left - 1'b1;
-      read_address <= read_address + 1'b1;
+    else if (cold_start)
+      in_packet <= 1'b0;
+    else if (pick == PICK_PACKET)
+      in_packet <= send_slot.flits != 5'd1;
+    else if (pick == PICK_FLIT)
+      in_packet <= packet_left != 5'd1;
+
+  always_ff @(posedge clk)
+    if (!cold_start) begin
+      if (pick == PICK_PACKET) begin
+        packet_left  <= send_slot.flits - 1'b1;
+        read_address <= send_slot.start + 1'b1;
+      end else if (pick == PICK_FLIT) begin
+        packet_left  <= packet_left - 1'b1;
+        read_address <= read_address + 1'b1;
+      end
     end
 
   // Read the replay buffer; control flits wait a cycle beside the read
