@@ -293,13 +293,11 @@ module lnic_transaction_layer
   logic       write_seen;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      write_seen  <= 1'b0;
-      write_flits <= 5'd1;
-    end else begin
-      write_seen  <= write_waiting && !write_grant && !cold_posted;
-      write_flits <= 5'(write_head.length[9:4]) + 5'(|write_head.length[3:0]) + 5'd1;
-    end
+    if (!rst_n) write_seen <= 1'b0;
+    else        write_seen <= write_waiting && !write_grant && !cold_posted;
+
+  always_ff @(posedge clk)
+    write_flits <= 5'(write_head.length[9:4]) + 5'(|write_head.length[3:0]) + 5'd1;
 
   assign write_request = write_waiting && write_seen && posted_empty && !short_busy;
   assign posted_grant  = tx_grant[CLASS_POSTED] && posted_request;
@@ -601,13 +599,8 @@ module lnic_transaction_layer
   logic                 rx_payload;
   logic                 rx_cpl_first;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      rx_kind      <= FLIT_IDLE;
-      rx_left      <= '0;
-      rx_tag       <= '0;
-      rx_cpl_first <= 1'b0;
-    end else if (up_valid && up_first) begin
+  always_ff @(posedge clk)
+    if (up_valid && up_first) begin
       rx_kind      <= flit_type_e'(up_flit[127:124]);
       rx_left      <= up_flit[112:103];
       rx_tag       <= up_flit[102:96];
@@ -1046,14 +1039,12 @@ module lnic_transaction_layer
 
   // Return credit once both records of a flit have been picked
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_class <= CLASS_POSTED;
-      free_flits <= '0;
-    end else begin
-      free_valid <= fifo_pop && !cold_register;
-      free_class <= fifo_front.nonposted ? CLASS_NONPOSTED : CLASS_POSTED;
-      free_flits <= 5'(fifo_front.free);
-    end
+    if (!rst_n) free_valid <= 1'b0;
+    else        free_valid <= fifo_pop && !cold_register;
+
+  always_ff @(posedge clk) begin
+    free_class <= fifo_front.nonposted ? CLASS_NONPOSTED : CLASS_POSTED;
+    free_flits <= 5'(fifo_front.free);
+  end
 
 endmodule
