@@ -34,16 +34,23 @@ module lnic_mac_rx #(
   // Register the samples and keep the previous falling-edge nibble
   logic [4:0] rise_q, fall_q, fall_prev;
 
+  // Reset only the control bits, because the data nibbles count only while control is high
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rise_q    <= '0;
-      fall_q    <= '0;
-      fall_prev <= '0;
+      rise_q[4]    <= 1'b0;
+      fall_q[4]    <= 1'b0;
+      fall_prev[4] <= 1'b0;
     end else begin
-      rise_q    <= rise;
-      fall_q    <= fall;
-      fall_prev <= fall_q;
+      rise_q[4]    <= rise[4];
+      fall_q[4]    <= fall[4];
+      fall_prev[4] <= fall_q[4];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rise_q[3:0]    <= rise[3:0];
+    fall_q[3:0]    <= fall[3:0];
+    fall_prev[3:0] <= fall_q[3:0];
   end
 
   // Form bytes in both nibble alignments
@@ -88,14 +95,16 @@ module lnic_mac_rx #(
   // START cycle after the delimiter lets the first data byte through this stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_byte <= '0;
-      rx_dv   <= 1'b0;
-      rx_er   <= 1'b0;
+      rx_dv <= 1'b0;
+      rx_er <= 1'b0;
     end else begin
-      rx_byte <= shifted ? byte_shifted  : byte_aligned;
-      rx_dv   <= shifted ? valid_shifted : valid_aligned;
-      rx_er   <= shifted ? error_shifted : error_aligned;
+      rx_dv <= shifted ? valid_shifted : valid_aligned;
+      rx_er <= shifted ? error_shifted : error_aligned;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_byte <= shifted ? byte_shifted : byte_aligned;
   end
 
   // Frame state
@@ -213,23 +222,22 @@ module lnic_mac_rx #(
   logic        third_held;
   logic        first_held;
 
+  always_ff @(posedge clk) begin
+    write_low    <= write_word;
+    leaving_held <= leaving;
+    pack_held    <= pack[23:18];
+    length_held  <= data_length[10:2];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_valid   <= 1'b0;
-      write_low    <= '0;
-      leaving_held <= '0;
-      pack_held    <= '0;
-      length_held  <= '0;
       finish_held  <= 1'b0;
       flush_held   <= 1'b0;
       third_held   <= 1'b0;
       first_held   <= 1'b0;
     end else begin
       fifo_valid   <= write_valid;
-      write_low    <= write_word;
-      leaving_held <= leaving;
-      pack_held    <= pack[23:18];
-      length_held  <= data_length[10:2];
       finish_held  <= state == FINISH;
       flush_held   <= state == FLUSH;
       third_held   <= pack_count == 2'd3;
@@ -252,16 +260,12 @@ module lnic_mac_rx #(
     if (!rst_n) begin
       state           <= WAIT_IDLE;
       shifted         <= 1'b0;
-      delay_line      <= '0;
       delay_count     <= '0;
       delay_full      <= 1'b0;
-      pack            <= '0;
       pack_count      <= '0;
       pack_first      <= 1'b0;
       wrote_data      <= 1'b0;
-      data_length     <= '0;
       data_full       <= 1'b0;
-      crc             <= '1;
       bad_symbol      <= 1'b0;
       overflow        <= 1'b0;
       no_stamp        <= 1'b0;
@@ -281,9 +285,7 @@ module lnic_mac_rx #(
           pack_count  <= '0;
           pack_first  <= 1'b1;
           wrote_data  <= 1'b0;
-          data_length <= '0;
           data_full   <= 1'b0;
-          crc         <= '1;
           bad_symbol  <= 1'b0;
           too_long    <= 1'b0;
 
@@ -309,17 +311,13 @@ module lnic_mac_rx #(
           if (!rx_dv) begin
             state <= FLUSH;
           end else begin
-            crc        <= crc_next;
             bad_symbol <= bad_symbol | rx_er;
             if (data_full) too_long <= 1'b1;
-            delay_line <= {rx_byte, delay_line[31:8]};
             if (!delay_full) begin
               delay_count <= {delay_count[1] ^ delay_count[0], !delay_count[0]};
               delay_full  <= delay_count == 2'd3;
             end else if (!data_full) begin
-              data_length <= data_length + 1'b1;
               data_full   <= data_length == 11'(MAX_DATA - 1);
-              pack[8*pack_count +: 8] <= leaving;
               pack_count  <= pack_count_next;
               if (pack_full) begin
                 if (push_word) begin
@@ -346,6 +344,24 @@ module lnic_mac_rx #(
 
         default: state <= WAIT_IDLE;
       endcase
+    end
+  end
+
+  // Frame data, length and CRC. HUNT starts the length and the CRC of every frame, and the
+  // delay line and pack are read only once a frame has filled them.
+  always_ff @(posedge clk) begin
+    if (state == HUNT) begin
+      data_length <= '0;
+      crc         <= '1;
+    end
+
+    if (state == FRAME && rx_dv) begin
+      crc        <= crc_next;
+      delay_line <= {rx_byte, delay_line[31:8]};
+      if (delay_full && !data_full) begin
+        data_length <= data_length + 1'b1;
+        pack[8*pack_count +: 8] <= leaving;
+      end
     end
   end
 
