@@ -153,7 +153,6 @@ module lnic_mac_tx (
   // Output stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc       <= '1;
       stamp_due <= 1'b0;
       gmii_en   <= 1'b0;
       gmii_er   <= 1'b0;
@@ -163,12 +162,15 @@ module lnic_mac_tx (
       gmii_er   <= line_er;
       stamp_due <= line_sfd;
       if (line_load) gmii_data <= line_fcs ? ~crc[7:0] : line_data;
-
-      // Fold data and pad bytes, shift the FCS out a byte at a time and start again otherwise
-      if (line_fold)     crc <= crc_next;
-      else if (line_fcs) crc <= {8'h00, crc[31:8]};
-      else               crc <= '1;
     end
+  end
+
+  // Fold data and pad bytes, shift the FCS out a byte at a time and start again otherwise.
+  // Every idle cycle sets the CRC, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (line_fold)     crc <= crc_next;
+    else if (line_fcs) crc <= {8'h00, crc[31:8]};
+    else               crc <= '1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -182,7 +184,6 @@ module lnic_mac_tx (
       length      <= '0;
       long_enough <= 1'b0;
       stamp_late  <= 1'b0;
-      line_data   <= '0;
       line_load   <= 1'b0;
       line_en     <= 1'b0;
       line_er     <= 1'b0;
@@ -233,9 +234,7 @@ module lnic_mac_tx (
         PREAMBLE: begin
           line_en   <= 1'b1;
           line_load <= 1'b1;
-          line_data <= 8'h55;
           if (count == 4'd7) begin
-            line_data  <= 8'hD5;
             line_sfd   <= 1'b1;
             byte_index <= '0;
             length      <= '0;
@@ -251,7 +250,6 @@ module lnic_mac_tx (
             status  <= ERROR;
             state   <= DISCARD;
           end else begin
-            line_data  <= next_byte;
             line_load  <= 1'b1;
             line_fold  <= 1'b1;
             length     <= length + 1'b1;
@@ -265,7 +263,6 @@ module lnic_mac_tx (
 
         // Pad short frames to 60 bytes
         PAD: begin
-          line_data <= 8'h00;
           line_load <= 1'b1;
           line_fold <= 1'b1;
           length    <= length + 1'b1;
@@ -297,6 +294,16 @@ module lnic_mac_tx (
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // Choose the next line byte, which line_load qualifies
+  always_ff @(posedge clk) begin
+    case (state)
+      PREAMBLE: line_data <= (count == 4'd7) ? 8'hD5 : 8'h55;
+      DATA:     if (data_valid) line_data <= next_byte;
+      PAD:      line_data <= 8'h00;
+      default: ;
+    endcase
   end
 
 endmodule
