@@ -125,7 +125,6 @@ module lnic_mac_rx_core (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid        <= 1'b0;
-      held_data         <= '0;
       held_first        <= 1'b0;
       frame_open        <= 1'b0;
       stamp_wait        <= '0;
@@ -135,7 +134,6 @@ module lnic_mac_rx_core (
       word_bytes        <= '0;
       word_status       <= '0;
       stat_rx_frame     <= 1'b0;
-      stat_rx_bytes     <= '0;
       stat_rx_fcs_error <= 1'b0;
     end else begin
       stat_rx_frame     <= 1'b0;
@@ -156,7 +154,6 @@ module lnic_mac_rx_core (
       // Hold each data word until the next one shows whether it is the last
       if (take_first) begin
         held_valid <= 1'b1;
-        held_data  <= fifo_word[31:0];
         held_first <= 1'b1;
         frame_open <= 1'b1;
       end
@@ -168,7 +165,6 @@ module lnic_mac_rx_core (
         word_bytes  <= 2'd3;
         word_status <= '0;
         held_valid  <= 1'b1;
-        held_data   <= fifo_word[31:0];
         held_first  <= 1'b0;
       end
 
@@ -187,10 +183,15 @@ module lnic_mac_rx_core (
         held_valid        <= 1'b0;
         frame_open        <= 1'b0;
         stat_rx_frame     <= end_status == '0;
-        stat_rx_bytes     <= end_length;
         stat_rx_fcs_error <= end_status[0];
       end
     end
+  end
+
+  // Hold the word data and the frame length, which their flags qualify
+  always_ff @(posedge clk) begin
+    if (take_first || (take_data && frame_open)) held_data <= fifo_word[31:0];
+    if (take_end) stat_rx_bytes <= end_length;
   end
 
   // Load the word data on its own, without the domain reset, so the zero values map onto

@@ -177,27 +177,17 @@ module lnic_mac_tx_core (
     if (!rst_n) begin
       in_frame        <= 1'b0;
       drop_mode       <= 1'b0;
-      frame_tag       <= '0;
       frame_bytes     <= '0;
-      held_set        <= '0;
-      held_resend     <= 1'b0;
       inflight_head   <= '0;
       inflight_tail   <= '0;
       flush_end       <= '0;
       txd_valid       <= 1'b0;
-      txd_tag         <= '0;
       txd_status      <= '0;
       stat_tx_frame   <= 1'b0;
-      stat_tx_bytes   <= '0;
       stat_tx_error   <= 1'b0;
     end else begin
       // Count bytes and frames as words are taken
       if (accept) begin
-        if (word_first) begin
-          frame_tag   <= word_tag;
-          held_set    <= word_set;
-          held_resend <= word_resend;
-        end
         frame_bytes <= word_last ? 11'd0 : frame_bytes + 11'd4;
         in_frame    <= !word_last;
         if (word_last) drop_mode <= 1'b0;
@@ -217,12 +207,25 @@ module lnic_mac_tx_core (
 
       // Send one result per cycle
       txd_valid     <= inflight_pop;
-      txd_tag       <= inflight_head_entry[18:11];
       txd_status    <= flushing ? 2'd2 : done_word[33:32];
       stat_tx_frame <= inflight_pop && !flushing && done_word[33:32] == 2'd0;
       stat_tx_error <= inflight_pop && (flushing || done_word[33:32] == 2'd2);
-      stat_tx_bytes <= inflight_head_entry[10:0];
     end
+  end
+
+  // Keep the frame fields of the first word, which every later word of the frame uses
+  always_ff @(posedge clk) begin
+    if (accept && word_first) begin
+      frame_tag   <= word_tag;
+      held_set    <= word_set;
+      held_resend <= word_resend;
+    end
+  end
+
+  // Pass the tag and length of each result, which txd_valid and the frame strobes qualify
+  always_ff @(posedge clk) begin
+    txd_tag       <= inflight_head_entry[18:11];
+    stat_tx_bytes <= inflight_head_entry[10:0];
   end
 
   // Keep the time apart from the domain reset, so its zero value maps onto the flip-flops'
