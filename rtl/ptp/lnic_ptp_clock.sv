@@ -35,13 +35,12 @@ module lnic_ptp_clock
   reg_request_t request;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-      request       <= '0;
-    end else begin
-      request_valid <= reg_valid;
-      request       <= reg_req;
-    end
+    if (!rst_n) request_valid <= 1'b0;
+    else        request_valid <= reg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    request <= reg_req;
   end
 
   // Decode into one strobe per register and access
@@ -65,7 +64,6 @@ module lnic_ptp_clock
       read_time_high  <= 1'b0;
       read_set_low    <= 1'b0;
       read_increment  <= 1'b0;
-      write_data      <= '0;
     end else begin
       hit             <= 1'b0;
       load            <= 1'b0;
@@ -75,7 +73,6 @@ module lnic_ptp_clock
       read_time_high  <= 1'b0;
       read_set_low    <= 1'b0;
       read_increment  <= 1'b0;
-      write_data      <= request.data;
       if (request_valid) begin
         case (request.address)
           TIME_LOW: begin
@@ -104,6 +101,11 @@ module lnic_ptp_clock
         endcase
       end
     end
+  end
+
+  // Keep the write data apart, because only the write strobes use it
+  always_ff @(posedge clk) begin
+    write_data <= request.data;
   end
 
   // Split the count so the long carry is taken one cycle later

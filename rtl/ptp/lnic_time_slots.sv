@@ -39,13 +39,12 @@ module lnic_time_slots
   reg_request_t request;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-      request       <= '0;
-    end else begin
-      request_valid <= reg_valid;
-      request       <= reg_req;
-    end
+    if (!rst_n) request_valid <= 1'b0;
+    else        request_valid <= reg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    request <= reg_req;
   end
 
   // Decode the port and the register within the port window
@@ -92,13 +91,6 @@ module lnic_time_slots
       write_control   <= 1'b0;
       write_base_low  <= 1'b0;
       write_base_high <= 1'b0;
-      request_data    <= '0;
-      port            <= '0;
-      slot_field      <= '0;
-      is_duration     <= 1'b0;
-      is_sets         <= 1'b0;
-      is_base_low     <= 1'b0;
-      is_base_high    <= 1'b0;
     end else begin
       hit             <= window_in && (table_in || control_in);
       read_now        <= window_in && !request.write && table_in;
@@ -108,14 +100,18 @@ module lnic_time_slots
       write_control   <= window_in && request.write && control_in;
       write_base_low  <= window_in && request.write && base_low_in;
       write_base_high <= window_in && request.write && base_high_in;
-      request_data    <= request.data;
-      port            <= port_t'(port_field);
-      slot_field      <= request.address[5:3];
-      is_duration     <= slot_region_in && !request.address[2];
-      is_sets         <= slot_region_in && request.address[2];
-      is_base_low     <= base_low_in;
-      is_base_high    <= base_high_in;
     end
+  end
+
+  // Register the fields of the request, which the strobes above qualify
+  always_ff @(posedge clk) begin
+    request_data <= request.data;
+    port         <= port_t'(port_field);
+    slot_field   <= request.address[5:3];
+    is_duration  <= slot_region_in && !request.address[2];
+    is_sets      <= slot_region_in && request.address[2];
+    is_base_low  <= base_low_in;
+    is_base_high <= base_high_in;
   end
 
   // Slot durations and sets in block RAM, cleared after a full reset
@@ -207,10 +203,8 @@ module lnic_time_slots
       visit_following <= visit_t'(1);
       visit_slot      <= '0;
       lookup_valid    <= 1'b0;
-      lookup_port     <= '0;
     end else begin
       lookup_valid <= advance && !visit_empty;
-      lookup_port  <= lookup_port_next;
       if (advance) begin
         visit           <= visit_following;
         visit_following <= (visit_following == visit_t'(PORT_COUNT)) ? '0 : visit_following + 1'b1;
@@ -219,6 +213,10 @@ module lnic_time_slots
         visit_slot      <= visit_empty ? '0 : slot[port_t'(visit)];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_port <= lookup_port_next;
   end
 
   // Read every table at the address stage's edge. A commit or a register write in that same
