@@ -90,9 +90,6 @@ module lnic_reg_bridge
     if (!rst_n) begin
       state            <= IDLE;
       current_sequence <= '0;
-      request_sequence <= '0;
-      request_hold     <= '0;
-      pending_request  <= '0;
       timer            <= '0;
       rsp_valid        <= 1'b0;
       rsp              <= '0;
@@ -104,7 +101,6 @@ module lnic_reg_bridge
         // Answer at once while the far side is in reset
         IDLE: if (req_valid && req_ready) begin
           current_sequence <= current_sequence + 1'b1;
-          pending_request  <= req;
           timer            <= '0;
           if (far_up) begin
             state <= ISSUE;
@@ -117,8 +113,6 @@ module lnic_reg_bridge
         // Change the held request only once the far side has taken the previous one
         ISSUE: begin
           if (issue) begin
-            request_hold     <= pending_request;
-            request_sequence <= current_sequence;
             state            <= WAIT;
           end else if (timed_out || !far_up) begin
             rsp_valid <= 1'b1;
@@ -145,6 +139,15 @@ module lnic_reg_bridge
     end
   end
 
+  // Hold the request payload, which the state and the toggle qualify
+  always_ff @(posedge clk) begin
+    if (state == IDLE && req_valid && req_ready) pending_request <= req;
+    if (issue) begin
+      request_hold     <= pending_request;
+      request_sequence <= current_sequence;
+    end
+  end
+
   // Far side: take a request when its toggle arrives
   logic      request_at_far;
   sequence_t far_sequence;
@@ -157,17 +160,19 @@ module lnic_reg_bridge
     if (!far_link_rst_n) begin
       acknowledge_toggle <= 1'b0;
       far_req_valid      <= 1'b0;
-      far_req            <= '0;
       far_sequence       <= '0;
     end else begin
       far_req_valid <= 1'b0;
       if (request_at_far != acknowledge_toggle) begin
         acknowledge_toggle <= request_at_far;
         far_req_valid      <= 1'b1;
-        far_req            <= request_hold;
         far_sequence       <= request_sequence;
       end
     end
+  end
+
+  always_ff @(posedge far_clk) begin
+    if (request_at_far != acknowledge_toggle) far_req <= request_hold;
   end
 
   // Far side: return the answer with the sequence number of its request
@@ -178,15 +183,13 @@ module lnic_reg_bridge
   // A newer answer replaces one still waiting for the crossing, because the core
   // has already given up on the older one
   always_ff @(posedge far_clk or negedge far_link_rst_n) begin
-    if (!far_link_rst_n) begin
-      answer_valid <= 1'b0;
-      answer_word  <= '0;
-    end else if (far_rsp_valid) begin
-      answer_valid <= 1'b1;
-      answer_word  <= {far_sequence, far_rsp};
-    end else if (answer_ready) begin
-      answer_valid <= 1'b0;
-    end
+    if (!far_link_rst_n)    answer_valid <= 1'b0;
+    else if (far_rsp_valid) answer_valid <= 1'b1;
+    else if (answer_ready)  answer_valid <= 1'b0;
+  end
+
+  always_ff @(posedge far_clk) begin
+    if (far_rsp_valid) answer_word <= {far_sequence, far_rsp};
   end
 
   lnic_handshake #(.WIDTH(SEQUENCE_BITS + $bits(reg_response_t))) response_crossing (
