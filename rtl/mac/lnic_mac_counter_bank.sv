@@ -243,14 +243,10 @@ module lnic_mac_counter_bank
       answer_low      <= 1'b0;
       copy_high       <= 1'b0;
       copy_even       <= 1'b0;
-      data_address    <= '0;
-      take            <= '0;
       take_bytes      <= 1'b0;
       carry           <= 1'b0;
       request_waiting <= 1'b0;
       request_started <= 1'b0;
-      request_port    <= '0;
-      request_index   <= '0;
       read_done       <= 1'b0;
       read_data       <= '0;
     end else begin
@@ -259,12 +255,8 @@ module lnic_mac_counter_bank
       answer_low   <= !clearing && slot == 2'd2 && request_waiting;
       copy_high    <= !clearing && slot == 2'd3 && request_started;
       copy_even    <= !request_index[0];
-      data_address <= read_address;
       if (add_low) carry <= sum[32];
-      if (take_now) begin
-        take       <= port_bytes[visit_port];
-        take_bytes <= visit_counter == 3'd1 || visit_counter == 3'd3;
-      end
+      if (take_now) take_bytes <= visit_counter == 3'd1 || visit_counter == 3'd3;
 
       // Take a request, or answer zero while the bank is cleared
       read_done <= 1'b0;
@@ -274,8 +266,6 @@ module lnic_mac_counter_bank
           read_data <= '0;
         end else begin
           request_waiting <= 1'b1;
-          request_port    <= read_port[2:0];
-          request_index   <= read_index;
         end
       end
 
@@ -287,6 +277,17 @@ module lnic_mac_counter_bank
         request_started <= 1'b0;
         read_done       <= 1'b1;
       end
+    end
+  end
+
+  // Register the address, the byte count and the request fields, which the slot flags and
+  // request_waiting qualify
+  always_ff @(posedge clk) begin
+    data_address <= read_address;
+    if (take_now) take <= port_bytes[visit_port];
+    if (read_valid && read_port < 4'(PORT_COUNT) && !clearing) begin
+      request_port  <= read_port[2:0];
+      request_index <= read_index;
     end
   end
 

@@ -74,7 +74,6 @@ module lnic_mdio #(
       register_address <= '0;
       write_data       <= '0;
       read_data        <= '0;
-      frame            <= '0;
       bit_index        <= '0;
       phase_count      <= '0;
       mdc              <= 1'b0;
@@ -90,8 +89,6 @@ module lnic_mdio #(
         phy_address      <= command[25:21];
         register_address <= command[20:16];
         write_data       <= command[15:0];
-        frame            <= {32'hFFFF_FFFF, 2'b01, command[30] ? 2'b10 : 2'b01,
-                             command[25:21], command[20:16], 2'b10, command[15:0]};
         bit_index        <= '0;
         phase_count      <= '0;
       end else if (command_valid) begin
@@ -118,7 +115,6 @@ module lnic_mdio #(
         phase_count <= '0;
         mdc         <= !mdc;
         if (mdc) begin
-          frame     <= frame << 1;
           bit_index <= bit_index + 1'b1;
           if (bit_index == 6'd63) begin
             busy    <= 1'b0;
@@ -127,6 +123,16 @@ module lnic_mdio #(
         end
       end
     end
+  end
+
+  // Load the frame at the start and shift it after every rising edge of MDC. Only a busy
+  // master drives it onto the line.
+  always_ff @(posedge clk) begin
+    if (!busy && command_valid && command[31])
+      frame <= {32'hFFFF_FFFF, 2'b01, command[30] ? 2'b10 : 2'b01,
+                command[25:21], command[20:16], 2'b10, command[15:0]};
+    else if (busy && mdc && phase_count == ($bits(phase_count))'(HALF - 1))
+      frame <= frame << 1;
   end
 
 endmodule
