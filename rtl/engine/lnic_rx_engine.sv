@@ -394,7 +394,6 @@ module lnic_rx_engine
       in_frame     <= 1'b0;
       fill_line    <= '0;
       out_valid    <= 1'b0;
-      rxb_wr_bytes <= '0;
     end else begin
       if (out_valid && rxb_wr_ready)
         out_valid <= 1'b0;
@@ -406,10 +405,8 @@ module lnic_rx_engine
           fill_line <= (fill_line == 9'(REGION_LINES - 1)) ? '0 : fill_line + 1'b1;
 
         // Hand a finished line to the buffer
-        if (write_word && (word_index[1:0] == 2'd3 || rx_last)) begin
-          out_valid    <= 1'b1;
-          rxb_wr_bytes <= line_bytes;
-        end
+        if (write_word && (word_index[1:0] == 2'd3 || rx_last))
+          out_valid <= 1'b1;
 
         // Skip the hash of a frame that the MAC marked bad, because it is dropped anyway. Under
         // overload the MAC passes each frame it had no room for as a lone end word, and a hash
@@ -430,6 +427,11 @@ module lnic_rx_engine
         default: ;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_word && write_word && (word_index[1:0] == 2'd3 || rx_last))
+      rxb_wr_bytes <= line_bytes;
   end
 
   // Count the bytes of a finished line, of which only the last word can be short
@@ -502,13 +504,16 @@ module lnic_rx_engine
   assign ask_cancelled   = ask_cancelling && ask_ptr != cancel_end;
   assign frame_cancelled = (retire_cancelling && retire_ptr != cancel_end) || cold_restart;
 
+  always_ff @(posedge clk) begin
+    if (cold_restart)
+      cancel_end <= fill_ptr;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cancel_end        <= '0;
       ask_cancelling    <= 1'b0;
       retire_cancelling <= 1'b0;
     end else if (cold_restart) begin
-      cancel_end        <= fill_ptr;
       ask_cancelling    <= 1'b1;
       retire_cancelling <= 1'b1;
     end else begin
@@ -642,14 +647,23 @@ module lnic_rx_engine
     end
   end
 
+  // Open a batch at its first frame and grow it while gathering
+  always_ff @(posedge clk) begin
+    if (ask_state == ASK_IDLE && ask_start) begin
+      batch_queue <= frame_read.receive_queue[RXQ_BITS-1:0];
+      batch_count <= 3'd1;
+      scan_ptr    <= ask_ptr + 1'b1;
+    end else if (ask_state == ASK_GATHER && !cold_restart && gather_more) begin
+      batch_count <= batch_count + 1'b1;
+      scan_ptr    <= scan_ptr + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ask_state      <= ASK_IDLE;
       desc_req_valid <= 1'b0;
       ask_ptr        <= '0;
-      scan_ptr       <= '0;
-      batch_queue    <= '0;
-      batch_count    <= '0;
       request_tail   <= '0;
     end else begin
       if (desc_req_valid && desc_req_ready)
@@ -657,12 +671,8 @@ module lnic_rx_engine
 
       case (ask_state)
         ASK_IDLE: begin
-          if (ask_start) begin
-            batch_queue <= frame_read.receive_queue[RXQ_BITS-1:0];
-            batch_count <= 3'd1;
-            scan_ptr    <= ask_ptr + 1'b1;
-            ask_state   <= ASK_GATHER;
-          end
+          if (ask_start)
+            ask_state <= ASK_GATHER;
         end
 
         // Abandon a batch still gathering at a cold restart, because its frames are
@@ -671,9 +681,6 @@ module lnic_rx_engine
         ASK_GATHER: begin
           if (cold_restart) begin
             ask_state <= ASK_IDLE;
-          end else if (gather_more) begin
-            batch_count <= batch_count + 1'b1;
-            scan_ptr    <= scan_ptr + 1'b1;
           end else if (batch_send) begin
             desc_req_valid <= 1'b1;
             request_tail   <= request_tail + 1'b1;
@@ -746,13 +753,16 @@ module lnic_rx_engine
 
   assign answer_fresh = answer_first && !(stale_answers && pending_head != stale_end);
 
+  always_ff @(posedge clk) begin
+    if (cold_restart)
+      stale_end <= request_tail;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stale_answers <= 1'b0;
-      stale_end     <= '0;
     end else if (cold_restart) begin
       stale_answers <= 1'b1;
-      stale_end     <= request_tail;
     end else if (pending_head == stale_end) begin
       stale_answers <= 1'b0;
     end
@@ -763,21 +773,23 @@ module lnic_rx_engine
   // behind the waiting one, and keeping them out of the table lets the frames of
   // other queues gather into full requests. The first frame after an answer is
   // always kept, so a refilled ring is found by its next frame.
+  always_ff @(posedge clk) begin
+    if (!cold_restart && answer_fresh && answer_empty)
+      empty_queue <= answer_queue;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       empty_known <= 1'b0;
-      empty_queue <= '0;
       empty_probe <= 1'b0;
     end else if (cold_restart) begin
       empty_known <= 1'b0;
       empty_probe <= 1'b0;
     end else begin
-      if (answer_fresh && answer_empty) begin
+      if (answer_fresh && answer_empty)
         empty_known <= 1'b1;
-        empty_queue <= answer_queue;
-      end else if (answer_fresh && answer_queue == empty_queue) begin
+      else if (answer_fresh && answer_queue == empty_queue)
         empty_known <= 1'b0;
-      end
 
       // Take the next frame of the queue as its probe, but none in an answer
       // cycle, so that a mark moving to another queue never keeps a stale probe
@@ -929,6 +941,41 @@ module lnic_rx_engine
     end
   end
 
+  // Load the frame and completion fields
+  always_ff @(posedge clk) begin
+    if (timestamp_load)
+      cpl_timestamp <= words_read[31:0];
+
+    case (write_state)
+      WR_IDLE: begin
+        if (retire_read) begin
+          frame_length       <= frame_read.length;
+          frame_next_line    <= frame_read.next_line;
+          cpl_checksum[15:4] <= frame_read.checksum_high;
+          cpl_queue          <= frame_read.receive_queue[RXQ_BITS-1:0];
+        end
+      end
+
+      WR_DECIDE: begin
+        cpl_hash          <= words_read[31:0];
+        cpl_checksum[3:0] <= words_read[35:32];
+        if (frame_requested && !frame_cancelled && desc_head.status == ST_OK)
+          cpl_length <= write_length;
+        else
+          cpl_length <= '0;
+      end
+
+      WR_COMPLETE: begin
+        cpl_target     <= desc_head.target;
+        cpl_ring_index <= desc_head.ring_index;
+        if (frame_cancelled)
+          cpl_length <= '0;
+      end
+
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state      <= WR_IDLE;
@@ -936,20 +983,11 @@ module lnic_rx_engine
       retire_request   <= '0;
       retire_offset    <= '0;
       tail_line        <= '0;
-      frame_length     <= '0;
-      frame_next_line  <= '0;
       second_piece     <= 1'b0;
       delivered        <= 1'b0;
       write_status     <= ST_OK;
       dma_req_valid    <= 1'b0;
       cpl_valid        <= 1'b0;
-      cpl_queue        <= '0;
-      cpl_target       <= '0;
-      cpl_ring_index   <= '0;
-      cpl_length       <= '0;
-      cpl_checksum     <= '0;
-      cpl_hash         <= '0;
-      cpl_timestamp    <= '0;
       cpl_status       <= '0;
       timestamp_load   <= 1'b0;
       count_frame      <= 1'b0;
@@ -964,25 +1002,16 @@ module lnic_rx_engine
 
       // Take the timestamp word in the cycle after the decision
       timestamp_load <= write_state == WR_DECIDE;
-      if (timestamp_load)
-        cpl_timestamp <= words_read[31:0];
 
       case (write_state)
         WR_IDLE: begin
           if (retire_read) begin
-            frame_length    <= frame_read.length;
-            frame_next_line <= frame_read.next_line;
-            cpl_checksum[15:4] <= frame_read.checksum_high;
-            cpl_queue       <= frame_read.receive_queue[RXQ_BITS-1:0];
-            delivered       <= 1'b0;
-            write_state     <= WR_DECIDE;
+            delivered   <= 1'b0;
+            write_state <= WR_DECIDE;
           end
         end
 
         WR_DECIDE: begin
-          cpl_hash          <= words_read[31:0];
-          cpl_checksum[3:0] <= words_read[35:32];
-          cpl_length        <= '0;
           if (!frame_requested) begin
             write_state <= WR_FREE;
           end else if (frame_cancelled || desc_head.status != ST_OK) begin
@@ -990,7 +1019,6 @@ module lnic_rx_engine
             write_state  <= WR_COMPLETE;
           end else begin
             write_status <= truncate ? ST_TRUNCATED : ST_OK;
-            cpl_length   <= write_length;
             delivered    <= 1'b1;
             if (write_length == 11'd0) begin
               write_state <= WR_COMPLETE;
@@ -1017,14 +1045,10 @@ module lnic_rx_engine
 
         // Report a cancelled frame so that its descriptor is still completed
         WR_COMPLETE: begin
-          cpl_valid      <= 1'b1;
-          cpl_status     <= frame_cancelled ? ST_CANCELLED : write_status;
-          cpl_target     <= desc_head.target;
-          cpl_ring_index <= desc_head.ring_index;
-          if (frame_cancelled) begin
-            cpl_length <= '0;
-            delivered  <= 1'b0;
-          end
+          cpl_valid   <= 1'b1;
+          cpl_status  <= frame_cancelled ? ST_CANCELLED : write_status;
+          if (frame_cancelled)
+            delivered <= 1'b0;
           write_state <= WR_FREE;
         end
 

@@ -82,15 +82,18 @@ module lnic_rx_toeplitz (
     else if (busy) step <= {step[14:0], !step[15]};
   end
 
+  always_ff @(posedge clk) begin
+    if (!start && busy)
+      hash <= {hash[30:0], parity};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      hash <= '0;
     end else begin
       if (start) begin
         busy <= 1'b1;
       end else if (busy) begin
-        hash <= {hash[30:0], parity};
         if (step[15] && !step[14]) busy <= 1'b0;
       end
     end
