@@ -334,37 +334,30 @@ module lnic_regs
   logic                offset_select;
   logic                delay_select;
 
+  always_ff @(posedge clk) begin
+    if (state == RG_DECODE && drained) begin
+      access          <= decoded_access;
+      ext_index       <= decoded_ext;
+      response_source <= decoded_source;
+      qm_index        <= queue_manager;
+      queue_op        <= decoded_access == AC_QUEUE ? decoded_op : QOP_NONE;
+      queue_number    <= queue_index;
+      control_select  <= word == PW_MAC_CONTROL;
+      mask_select     <= word == PW_HASH_MASK;
+      offset_select   <= word == PW_QUEUE_OFFSET;
+      delay_select    <= word == PW_RX_DELAY;
+      key_any         <= word[4];
+      for (int index = 0; index < 10; index++)
+        key_select[index] <= word == PW_HASH_KEY0 + 5'(index);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access          <= AC_NONE;
-      ext_index       <= '0;
-      response_source <= SRC_ZERO;
-      qm_index        <= QM_TXQ;
-      queue_op        <= QOP_NONE;
-      queue_number    <= '0;
-      port_write      <= '0;
-      key_select      <= '0;
-      key_any         <= 1'b0;
-      control_select  <= 1'b0;
-      mask_select     <= 1'b0;
-      offset_select   <= 1'b0;
-      delay_select    <= 1'b0;
+      port_write <= '0;
     end else begin
       port_write <= '0;
       if (state == RG_DECODE && drained) begin
-        access          <= decoded_access;
-        ext_index       <= decoded_ext;
-        response_source <= decoded_source;
-        qm_index        <= queue_manager;
-        queue_op        <= decoded_access == AC_QUEUE ? decoded_op : QOP_NONE;
-        queue_number    <= queue_index;
-        control_select  <= word == PW_MAC_CONTROL;
-        mask_select     <= word == PW_HASH_MASK;
-        offset_select   <= word == PW_QUEUE_OFFSET;
-        delay_select    <= word == PW_RX_DELAY;
-        key_any         <= word[4];
-        for (int index = 0; index < 10; index++)
-          key_select[index] <= word == PW_HASH_KEY0 + 5'(index);
         for (int index = 0; index < PORTS; index++)
           port_write[index] <= decoded_access == AC_SETTING && request.write
                                && port == 3'(index);
@@ -474,10 +467,8 @@ module lnic_regs
   reg_request_t outside_request;
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      outside_request <= '0;
-    else if (reg_req_ready && reg_req_valid)
+  always_ff @(posedge clk)
+    if (reg_req_ready && reg_req_valid)
       outside_request <= reg_req;
 
   assign ext_req            = outside_request;
@@ -623,28 +614,71 @@ module lnic_regs
       response_data <= source_data;
   end
 
+  // Load the request, the queue operation, the answer and the arm event
+  always_ff @(posedge clk) begin
+    if (arm_pop) begin
+      aev_queue   <= arm_events[arm_head].target[EQ_BITS-1:0];
+      aev_kind    <= arm_events[arm_head].manager == 2'(QM_RXCQ - QM_TXCQ) ? EV_RX_CPL : EV_TX_CPL;
+      aev_source  <= arm_events[arm_head].source;
+      aev_pointer <= arm_events[arm_head].pointer;
+      aev_vector  <= 16'(arm_events[arm_head].target);
+    end
+
+    case (state)
+      RG_IDLE: begin
+        if (reg_req_valid) begin
+          request <= reg_req;
+          if (offered_post)
+            reg_rsp <= {32'd0, ST_OK};
+        end
+      end
+
+      RG_POST: begin
+        if (post_issue)
+          issue <= '{op: held_queue.op, queue: held_queue.index, field: address[4:2],
+                     value: request.data, count: 3'd0, requester: REQUESTER};
+      end
+
+      RG_DECODE: begin
+        response_status <= ST_OK;
+        wait_cycles     <= '0;
+      end
+
+      RG_EXECUTE: begin
+        if (access == AC_QUEUE)
+          issue <= '{op: queue_op, queue: queue_number, field: address[4:2],
+                     value: request.data, count: 3'd0, requester: REQUESTER};
+        else if (access == AC_REFUSED)
+          response_status <= ST_REFUSED;
+      end
+
+      RG_WAIT: begin
+        wait_cycles <= wait_cycles + 13'd1;
+        if (answer_valid)
+          response_status <= answer_status;
+        else if (wait_cycles == 13'(TIMEOUT_CYCLES))
+          response_status <= ST_TIMEOUT;
+      end
+
+      RG_RESPOND:
+        reg_rsp <= {response_data, response_status};
+
+      default: ;
+    endcase
+  end
+
   // Run the access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= RG_CLEAR;
       clear_index        <= '0;
-      request            <= '0;
       reg_req_ready      <= 1'b0;
-      wait_cycles        <= '0;
-      response_status    <= ST_OK;
       reg_rsp_valid      <= 1'b0;
-      reg_rsp            <= '0;
       qm_req_valid       <= '0;
-      issue              <= '0;
       ext_req_valid      <= '0;
       sched_enable_valid <= '0;
       aev_valid          <= 1'b0;
       aev_interrupt      <= 1'b0;
-      aev_queue          <= '0;
-      aev_kind           <= EV_TX_CPL;
-      aev_source         <= '0;
-      aev_pointer        <= '0;
-      aev_vector         <= '0;
       ecc_inject         <= '0;
       error_vector       <= '0;
     end else begin
@@ -662,11 +696,6 @@ module lnic_regs
       if (arm_pop) begin
         aev_valid     <= 1'b1;
         aev_interrupt <= arm_events[arm_head].manager == 2'(QM_EQ - QM_TXCQ);
-        aev_queue     <= arm_events[arm_head].target[EQ_BITS-1:0];
-        aev_kind      <= arm_events[arm_head].manager == 2'(QM_RXCQ - QM_TXCQ) ? EV_RX_CPL : EV_TX_CPL;
-        aev_source    <= arm_events[arm_head].source;
-        aev_pointer   <= arm_events[arm_head].pointer;
-        aev_vector    <= 16'(arm_events[arm_head].target);
       end
 
       case (state)
@@ -680,14 +709,12 @@ module lnic_regs
 
         RG_IDLE: begin
           if (reg_req_valid) begin
-            request       <= reg_req;
             reg_req_ready <= 1'b0;
             state         <= RG_DECODE;
 
             // Answer a posted queue write at once, since nothing in its answer reaches the host
             if (offered_post) begin
               reg_rsp_valid <= 1'b1;
-              reg_rsp       <= {32'd0, ST_OK};
               state         <= RG_POST;
             end
           end
@@ -695,8 +722,6 @@ module lnic_regs
 
         RG_POST: begin
           if (post_issue) begin
-            issue         <= '{op: held_queue.op, queue: held_queue.index, field: address[4:2],
-                               value: request.data, count: 3'd0, requester: REQUESTER};
             reg_req_ready <= 1'b1;
             state         <= RG_IDLE;
             qm_req_valid[held_queue.manager] <= 1'b1;
@@ -706,8 +731,6 @@ module lnic_regs
         // Let every posted operation finish before any other access, so that a read sees
         // their effects, their error bits and their arm events
         RG_DECODE: begin
-          response_status <= ST_OK;
-          wait_cycles     <= '0;
           if (drained)
             state <= RG_EXECUTE;
         end
@@ -729,13 +752,9 @@ module lnic_regs
               state                    <= RG_SEND;
             end
             AC_QUEUE: begin
-              issue                  <= '{op: queue_op, queue: queue_number, field: address[4:2],
-                                          value: request.data, count: 3'd0, requester: REQUESTER};
               qm_req_valid[qm_index] <= 1'b1;
               state                  <= RG_SEND;
             end
-            AC_REFUSED:
-              response_status <= ST_REFUSED;
             default: ;
           endcase
         end
@@ -749,14 +768,8 @@ module lnic_regs
         end
 
         RG_WAIT: begin
-          wait_cycles <= wait_cycles + 13'd1;
-          if (answer_valid) begin
-            response_status <= answer_status;
-            state           <= RG_RESPOND;
-          end else if (wait_cycles == 13'(TIMEOUT_CYCLES)) begin
-            response_status <= ST_TIMEOUT;
-            state           <= RG_RESPOND;
-          end
+          if (answer_valid || wait_cycles == 13'(TIMEOUT_CYCLES))
+            state <= RG_RESPOND;
         end
 
         RG_SCHED: begin
@@ -768,7 +781,6 @@ module lnic_regs
 
         RG_RESPOND: begin
           reg_rsp_valid <= 1'b1;
-          reg_rsp       <= {response_data, response_status};
           reg_req_ready <= 1'b1;
           state         <= RG_IDLE;
         end
