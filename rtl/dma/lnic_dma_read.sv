@@ -158,13 +158,11 @@ module lnic_dma_read
   // Pick it from the registered busy set alone. The slot taken by an accept still looks free
   // for one cycle, but the splitter is in CHECK then, so that stale pick is never used.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      free_slot    <= '0;
-      free_slot_ok <= 1'b1;
-    end else begin
-      free_slot    <= slot_index(lowest_slot(~slot_busy));
-      free_slot_ok <= slot_busy != '1;
-    end
+    if (!rst_n) free_slot_ok <= 1'b1;
+    else        free_slot_ok <= slot_busy != '1;
+
+  always_ff @(posedge clk)
+    free_slot <= slot_index(lowest_slot(~slot_busy));
 
   // Validate, then cut into host reads
   logic        length_bad;
@@ -421,20 +419,22 @@ module lnic_dma_read
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sweeping    <= 1'b0;
-      sweep_tag   <= '0;
       beat_sweep  <= 1'b0;
       place_sweep <= 1'b0;
     end else begin
-      if (down && !sweeping) begin
-        sweeping  <= 1'b1;
-        sweep_tag <= '0;
-      end else if (sweeping) begin
-        sweeping  <= sweep_tag != '1;
-        sweep_tag <= sweep_tag + 1'b1;
-      end
+      if (down && !sweeping)
+        sweeping <= 1'b1;
+      else if (sweeping)
+        sweeping <= sweep_tag != '1;
       beat_sweep  <= sweeping && !sweep_free[sweep_tag] && !(skip_valid && skip_tag == sweep_tag);
       place_sweep <= beat_sweep;
     end
+
+  always_ff @(posedge clk)
+    if (down && !sweeping)
+      sweep_tag <= '0;
+    else if (sweeping)
+      sweep_tag <= sweep_tag + 1'b1;
 
   always_ff @(posedge clk)
     if (down && !sweeping) begin
@@ -564,31 +564,34 @@ module lnic_dma_read
     if (!rst_n) begin
       candidate     <= '0;
       alloc_one_hot <= '0;
-      alloc_tag     <= '0;
       tag_ok        <= 1'b0;
     end else begin
       candidate     <= tag_open & (~tag_open + 1'b1);
       alloc_one_hot <= candidate;
-      alloc_tag     <= tag_index(candidate);
       tag_ok        <= candidate != '0;
     end
+
+  always_ff @(posedge clk)
+    alloc_tag <= tag_index(candidate);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       tag_free     <= '1;
       orphan_valid <= 1'b0;
-      orphan_tag   <= '0;
     end else begin
       if (down) begin
         tag_free     <= down_free;
         orphan_valid <= keep_offered;
-        orphan_tag   <= rd_req_tag;
       end else begin
         tag_free <= (tag_free & ~alloc_mask) | release_mask;
         if (release_tag && place_orphan)
           orphan_valid <= 1'b0;
       end
     end
+
+  always_ff @(posedge clk)
+    if (down)
+      orphan_tag <= rd_req_tag;
 
   // Finished requests, one done a cycle; the finished set is registered and the pick masked from
   // it. A done of a request of one read goes first, and the pick waits.
