@@ -760,13 +760,10 @@ module lnic_cpl_writer
     if (!rst_n) begin
       after_last     <= '1;
       next_valid     <= 1'b0;
-      next_source    <= '0;
       in_valid       <= 1'b0;
-      in_source      <= '0;
       claimed        <= '0;
       stream_busy    <= 1'b0;
       streaming      <= '0;
-      stream_word    <= '0;
       tx_lane        <= '0;
       rx_lane        <= '0;
       slot_collect   <= '0;
@@ -777,24 +774,13 @@ module lnic_cpl_writer
       answered       <= '0;
       read_state     <= READ_IDLE;
       prefer_receive <= 1'b0;
-      entry_index    <= '0;
-      lane           <= '0;
       out_event      <= 1'b0;
       txcq_req_valid <= 1'b0;
-      txcq_req       <= '0;
       rxcq_req_valid <= 1'b0;
-      rxcq_req       <= '0;
       txq_req_valid  <= 1'b0;
-      txq_req        <= '0;
       rxq_req_valid  <= 1'b0;
-      rxq_req        <= '0;
       sw_valid       <= 1'b0;
-      sw             <= '0;
       ev_valid       <= 1'b0;
-      ev_queue       <= '0;
-      ev_kind        <= EV_TX_CPL;
-      ev_source      <= '0;
-      ev_pointer     <= '0;
       overflow       <= 1'b0;
       dropped        <= '0;
     end else begin
@@ -812,11 +798,9 @@ module lnic_cpl_writer
       if (move_input) begin
         next_valid <= 1'b0;
         in_valid   <= 1'b1;
-        in_source  <= next_source;
       end
       if (take_input) begin
         next_valid  <= 1'b1;
-        next_source <= chosen;
         after_last  <= after_chosen;
       end
       claimed <= (claimed & ~(stream_done ? streaming : '0)) | (take_input ? pick : '0);
@@ -825,7 +809,6 @@ module lnic_cpl_writer
       // Mark the last word one cycle ahead, so the take decision starts
       // from flip-flops
       if (stream_busy) begin
-        stream_word <= stream_word + 2'd1;
         stream_last <= !stream_last && stream_word == (stream_receive ? 2'd2 : 2'd0);
         for (int engine = 0; engine < PORTS; engine++) begin
           tx_lane[engine] <= {tx_lane[engine][0], 1'b0};
@@ -840,7 +823,6 @@ module lnic_cpl_writer
       if (insert || allocate) begin
         in_valid    <= 1'b0;
         stream_busy <= 1'b1;
-        stream_word <= '0;
         stream_last <= 1'b0;
         streaming   <= SOURCES'(1) << in_source;
         stream_into <= insert ? hit : first_free;
@@ -858,13 +840,9 @@ module lnic_cpl_writer
       if (issue) begin
         if (issue_receive) begin
           rxcq_req_valid <= 1'b1;
-          rxcq_req       <= '{op: QOP_ENQUEUE, queue: 12'(issue_queue), count: issue_count,
-                              requester: REQUESTER, default: '0};
           waiting[1]     <= 1'b1;
         end else begin
           txcq_req_valid <= 1'b1;
-          txcq_req       <= '{op: QOP_ENQUEUE, queue: 12'(issue_queue), count: issue_count,
-                              requester: REQUESTER, default: '0};
           waiting[0]     <= 1'b1;
         end
       end
@@ -879,10 +857,7 @@ module lnic_cpl_writer
       case (read_state)
         READ_IDLE: ;
 
-        READ_LANES: begin
-          lane <= lane + 2'd1;
-          if (lane == last_lane_seen) read_state <= READ_SETTLE;
-        end
+        READ_LANES: if (lane == last_lane_seen) read_state <= READ_SETTLE;
 
         READ_SETTLE: read_state <= READ_HAND;
 
@@ -893,20 +868,9 @@ module lnic_cpl_writer
 
       // Hand the step to the output stage, from the RAM output or staging
       if (hand_over) begin
-        sw_valid        <= step_write_seen;
-        sw.host_address <= entry_address_seen;
-        sw.length       <= (batch_receive || step_pair_seen) ? 5'd16 : 5'd8;
-        sw.data         <= formatted;
-        out_event       <= step_event_seen;
-        if (step_event_seen) begin
-          ev_queue   <= batch_target;
-          ev_kind    <= batch_receive ? EV_RX_CPL : EV_TX_CPL;
-          ev_source  <= 12'(batch_queue);
-          ev_pointer <= batch_pointer + 16'(batch_granted);
-        end
-        entry_index <= step_next_seen;
-        lane        <= '0;
-        read_state  <= READ_LANES;
+        sw_valid   <= step_write_seen;
+        out_event  <= step_event_seen;
+        read_state <= READ_LANES;
         if (step_final_seen) begin
           if (batch_granted != batch_total) begin
             overflow <= 1'b1;
@@ -921,22 +885,12 @@ module lnic_cpl_writer
         answered[pick_receive] <= 1'b0;
         waiting[pick_receive]  <= 1'b0;
         prefer_receive         <= !pick_receive;
-        entry_index            <= '0;
-        lane                   <= '0;
         read_state             <= READ_LANES;
       end
 
       // Complete the source queues of the oldest record
-      if (complete_rx) begin
-        rxq_req_valid <= 1'b1;
-        rxq_req       <= '{op: QOP_COMPLETE, queue: head.first, count: 3'd1,
-                           requester: REQUESTER, default: '0};
-      end
-      if (complete_tx) begin
-        txq_req_valid <= 1'b1;
-        txq_req       <= '{op: QOP_COMPLETE, queue: record_second ? head.second : head.first,
-                           count: 3'd1, requester: REQUESTER, default: '0};
-      end
+      if (complete_rx) rxq_req_valid <= 1'b1;
+      if (complete_tx) txq_req_valid <= 1'b1;
 
       // Raise the event only once the last write of its batch is accepted
       if (out_event && !sw_valid) begin
@@ -944,6 +898,52 @@ module lnic_cpl_writer
         out_event <= 1'b0;
       end
     end
+  end
+
+  // Payloads and reader indices. Each is written before the valid or state that reads it is
+  // set, so none of them takes the reset.
+  always_ff @(posedge clk) begin
+    if (take_input) next_source <= chosen;
+    if (move_input) in_source <= next_source;
+
+    if (stream_busy) stream_word <= stream_word + 2'd1;
+    if (insert || allocate) stream_word <= '0;
+
+    if (issue) begin
+      if (issue_receive)
+        rxcq_req <= '{op: QOP_ENQUEUE, queue: 12'(issue_queue), count: issue_count,
+                      requester: REQUESTER, default: '0};
+      else
+        txcq_req <= '{op: QOP_ENQUEUE, queue: 12'(issue_queue), count: issue_count,
+                      requester: REQUESTER, default: '0};
+    end
+
+    // Step the reader's lane and entry
+    if (read_state == READ_LANES) lane <= lane + 2'd1;
+    if (hand_over) begin
+      sw.host_address <= entry_address_seen;
+      sw.length       <= (batch_receive || step_pair_seen) ? 5'd16 : 5'd8;
+      sw.data         <= formatted;
+      if (step_event_seen) begin
+        ev_queue   <= batch_target;
+        ev_kind    <= batch_receive ? EV_RX_CPL : EV_TX_CPL;
+        ev_source  <= 12'(batch_queue);
+        ev_pointer <= batch_pointer + 16'(batch_granted);
+      end
+      entry_index <= step_next_seen;
+      lane        <= '0;
+    end
+    if (start_batch) begin
+      entry_index <= '0;
+      lane        <= '0;
+    end
+
+    if (complete_rx)
+      rxq_req <= '{op: QOP_COMPLETE, queue: head.first, count: 3'd1,
+                   requester: REQUESTER, default: '0};
+    if (complete_tx)
+      txq_req <= '{op: QOP_COMPLETE, queue: record_second ? head.second : head.first,
+                   count: 3'd1, requester: REQUESTER, default: '0};
   end
 
   // Report any completion still on its way through the unit
