@@ -157,24 +157,29 @@ module lnic_event_writer
 
   // Ask the completion writer for a fence with a four-phase handshake. A new
   // fence starts only after fence_done of the last one has dropped.
+  logic fence_start;
+
+  assign fence_start = arm_held && !arm_interrupt && !fence_valid && !fence_passed && !fence_done;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fence_valid   <= 1'b0;
-      fence_receive <= 1'b0;
-      fence_queue   <= '0;
       fence_passed  <= 1'b0;
     end else begin
-      if (arm_held && !arm_interrupt && !fence_valid && !fence_passed && !fence_done) begin
-        fence_valid   <= 1'b1;
-        fence_receive <= arm_kind == EV_RX_CPL;
-        fence_queue   <= CQ_BITS'(arm_source);
-      end
+      if (fence_start)
+        fence_valid <= 1'b1;
       if (fence_valid && fence_done) begin
         fence_valid  <= 1'b0;
         fence_passed <= 1'b1;
       end
       if (take_arm)
         fence_passed <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (fence_start) begin
+      fence_receive <= arm_kind == EV_RX_CPL;
+      fence_queue   <= CQ_BITS'(arm_source);
     end
 
   // Hold one short write of the completion writer. Its ready is a register, so the slice takes
@@ -305,17 +310,11 @@ module lnic_event_writer
     if (!rst_n) begin
       running      <= 1'b0;
       state        <= EV_IDLE;
-      kind         <= EV_TX_CPL;
-      source       <= '0;
-      pointer      <= '0;
       eq_req_valid <= 1'b0;
-      eq_req       <= '0;
       own_valid    <= 1'b0;
-      own_sw       <= '0;
       cpl_first    <= 1'b0;
       prefer_own   <= 1'b0;
       irq_valid    <= 1'b0;
-      irq_vector   <= '0;
       overflow     <= 1'b0;
     end else begin
       running  <= 1'b1;
@@ -331,19 +330,12 @@ module lnic_event_writer
       case (state)
         EV_IDLE: begin
           if (take_error) begin
-            irq_valid  <= 1'b1;
-            irq_vector <= error_vector_held;
-            state      <= EV_INTERRUPT;
+            irq_valid <= 1'b1;
+            state     <= EV_INTERRUPT;
           end else if (take_arm && arm_interrupt) begin
-            irq_vector <= arm_vector;
-            state      <= EV_DRAIN;
+            state <= EV_DRAIN;
           end else if (take_arm || take_event) begin
-            kind         <= take_arm ? arm_kind : event_kind;
-            source       <= take_arm ? arm_source : event_source;
-            pointer      <= take_arm ? arm_pointer : event_pointer;
             eq_req_valid <= 1'b1;
-            eq_req       <= '{op: QOP_ENQUEUE, queue: 12'(take_arm ? arm_queue : event_queue),
-                              count: 3'd1, requester: REQUESTER, default: '0};
             state        <= EV_ENQUEUE;
           end
         end
@@ -359,13 +351,9 @@ module lnic_event_writer
         EV_WAIT: begin
           if (answered) begin
             if (answer.status == ST_OK && answer.count != 3'd0) begin
-              own_valid           <= 1'b1;
-              own_sw.host_address <= answer.base + {29'd0, ring_slot, 3'd0};
-              own_sw.length       <= 5'd8;
-              own_sw.data         <= {64'd0, entry};
-              cpl_first           <= cpl_held_next;
-              irq_vector          <= 16'(answer.target);
-              state               <= answer.raise_event ? EV_DRAIN : EV_IDLE;
+              own_valid <= 1'b1;
+              cpl_first <= cpl_held_next;
+              state     <= answer.raise_event ? EV_DRAIN : EV_IDLE;
             end else begin
               overflow <= answer.status == ST_OK;
               state    <= EV_IDLE;
@@ -393,6 +381,31 @@ module lnic_event_writer
 
         default: state <= EV_IDLE;
       endcase
+    end
+  end
+
+  // Load the request, write and vector that go with the valids above
+  logic own_load;
+
+  assign own_load = state == EV_WAIT && answered && answer.status == ST_OK && answer.count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (take_error) begin
+      irq_vector <= error_vector_held;
+    end else if (take_arm && arm_interrupt) begin
+      irq_vector <= arm_vector;
+    end else if (take_arm || take_event) begin
+      kind    <= take_arm ? arm_kind : event_kind;
+      source  <= take_arm ? arm_source : event_source;
+      pointer <= take_arm ? arm_pointer : event_pointer;
+      eq_req  <= '{op: QOP_ENQUEUE, queue: 12'(take_arm ? arm_queue : event_queue),
+                   count: 3'd1, requester: REQUESTER, default: '0};
+    end
+    if (own_load) begin
+      own_sw.host_address <= answer.base + {29'd0, ring_slot, 3'd0};
+      own_sw.length       <= 5'd8;
+      own_sw.data         <= {64'd0, entry};
+      irq_vector          <= 16'(answer.target);
     end
   end
 
