@@ -250,11 +250,9 @@ module lnic_tx_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid  <= 1'b0;
-      held        <= '0;
       grant_ready <= 1'b0;
     end else if (grant_valid && grant_ready) begin
       held_valid  <= 1'b1;
-      held        <= grant;
       grant_ready <= 1'b0;
     end else if (grant_done) begin
       held_valid  <= 1'b0;
@@ -262,6 +260,11 @@ module lnic_tx_engine
     end else begin
       grant_ready <= !held_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid && grant_ready)
+      held <= grant;
   end
 
   // Scan the table for frames of the granted queue under another set, one entry per cycle, and the
@@ -378,8 +381,6 @@ module lnic_tx_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_req_valid <= 1'b0;
-      fetch_req_queue <= '0;
-      fetch_req_count <= '0;
       pending_head    <= '0;
       pending_tail    <= '0;
       room            <= 5'(ENTRIES);
@@ -388,8 +389,6 @@ module lnic_tx_engine
         fetch_req_valid <= 1'b0;
       if (grant_take) begin
         fetch_req_valid <= 1'b1;
-        fetch_req_queue <= held.queue;
-        fetch_req_count <= held.frames;
         pending_tail    <= pending_tail + 1'b1;
       end
       if (fetch_leaves)
@@ -400,6 +399,13 @@ module lnic_tx_engine
       room <= room - (grant_take ? 5'(held.frames) : 5'd0)
                    + (fetch_leaves ? 5'(pending_count[pending_head[1:0]]) - 5'(beat_count) : 5'd0)
                    + 5'(head_retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_take) begin
+      fetch_req_queue <= held.queue;
+      fetch_req_count <= held.frames;
     end
   end
 
@@ -520,34 +526,33 @@ module lnic_tx_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_step  <= ISSUE_PICK;
-      issue_entry <= '0;
-      issue_units <= '0;
-      plan_start  <= '0;
-      plan_span   <= '0;
+      issue_step <= ISSUE_PICK;
     end else begin
       case (issue_step)
         ISSUE_PICK: begin
-          if (issue_point != tail) begin
-            issue_entry <= order[issue_point[3:0]];
-            issue_step  <= ISSUE_SIZE;
-          end
+          if (issue_point != tail)
+            issue_step <= ISSUE_SIZE;
         end
-        ISSUE_SIZE: begin
-          issue_units <= 7'((issue_frame.length + 11'd15) >> 4);
-          issue_step  <= issue_skip ? ISSUE_PICK : ISSUE_PLAN;
-        end
-        ISSUE_PLAN: begin
-          plan_start <= issue_wraps ? 9'd0 : alloc_unit;
-          plan_span  <= issue_wraps ? 9'(issue_units) + 9'(REGION_UNITS) - alloc_unit : 9'(issue_units);
-          issue_step <= issue_skip ? ISSUE_PICK : ISSUE_START;
-        end
+        ISSUE_SIZE: issue_step <= issue_skip ? ISSUE_PICK : ISSUE_PLAN;
+        ISSUE_PLAN: issue_step <= issue_skip ? ISSUE_PICK : ISSUE_START;
         ISSUE_START: begin
           if (issue_skip || issue_go)
             issue_step <= ISSUE_PICK;
         end
         default: issue_step <= ISSUE_PICK;
       endcase
+    end
+  end
+
+  // Entry and plan of the frame being issued
+  always_ff @(posedge clk) begin
+    if (issue_step == ISSUE_PICK && issue_point != tail)
+      issue_entry <= order[issue_point[3:0]];
+    if (issue_step == ISSUE_SIZE)
+      issue_units <= 7'((issue_frame.length + 11'd15) >> 4);
+    if (issue_step == ISSUE_PLAN) begin
+      plan_start <= issue_wraps ? 9'd0 : alloc_unit;
+      plan_span  <= issue_wraps ? 9'(issue_units) + 9'(REGION_UNITS) - alloc_unit : 9'(issue_units);
     end
   end
 
@@ -704,19 +709,15 @@ module lnic_tx_engine
   logic [2:0] decide_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decide       <= 1'b0;
-      decide_sent  <= 1'b0;
-      decide_good  <= 1'b0;
-      decide_gated <= 1'b0;
-      decide_set   <= '0;
-    end else begin
-      decide       <= head_ready && !head_moves;
-      decide_sent  <= head_sent;
-      decide_good  <= head_report.status == TXD_SENT;
-      decide_gated <= head_report.status == TXD_GATED;
-      decide_set   <= head_frame.set;
-    end
+    if (!rst_n) decide <= 1'b0;
+    else        decide <= head_ready && !head_moves;
+  end
+
+  always_ff @(posedge clk) begin
+    decide_sent  <= head_sent;
+    decide_good  <= head_report.status == TXD_SENT;
+    decide_gated <= head_report.status == TXD_GATED;
+    decide_set   <= head_frame.set;
   end
 
   // A frame that did not go out waits behind parked frames of its set, so completions keep ring order.
@@ -865,14 +866,10 @@ module lnic_tx_engine
       park_waiting  <= '0;
       resend_mark   <= '0;
       draining      <= 1'b0;
-      drain_entry   <= '0;
-      drain_final   <= '0;
-      drain_set     <= '0;
       fetched_early <= '0;
       flushing      <= 1'b0;
       dma_waiting   <= 1'b0;
       dma_req_valid <= 1'b0;
-      dma_req       <= '0;
     end else begin
       if (arrive)
         tail <= tail + 1'b1;
@@ -882,15 +879,11 @@ module lnic_tx_engine
       fetched_early <= fetched_early & ~gate_open_q;
       if (drain_start) begin
         draining                 <= 1'b1;
-        drain_entry              <= park_first[drain_pick];
-        drain_final              <= park_last[drain_pick];
-        drain_set                <= drain_pick;
         park_waiting[drain_pick] <= 1'b0;
         resend_mark[drain_pick]  <= 1'b1;
         if (!gate_open_q[drain_pick])
           fetched_early[drain_pick] <= 1'b1;
       end else if (draining) begin
-        drain_entry <= next[drain_entry];
         if (drain_entry == drain_final)
           draining <= 1'b0;
       end
@@ -908,14 +901,9 @@ module lnic_tx_engine
       if (issue_skip) begin
         issue_point <= issue_point + 1'b1;
       end else if (issue_go) begin
-        dma_waiting            <= 1'b1;
-        dma_req.host_address   <= issue_fields.address;
-        dma_req.length         <= issue_fields.length;
-        dma_req.dest           <= DMA_DEST_TX_BUFFER;
-        dma_req.buffer_address <= REGION_BASE + BUF_ADDR_BITS'({plan_start, 4'd0});
-        dma_req.requester      <= 8'(issue_entry);
-        alloc_unit             <= (plan_end == 9'(REGION_UNITS)) ? 9'd0 : plan_end;
-        issue_point            <= issue_point + 1'b1;
+        dma_waiting <= 1'b1;
+        alloc_unit  <= (plan_end == 9'(REGION_UNITS)) ? 9'd0 : plan_end;
+        issue_point <= issue_point + 1'b1;
       end
 
       free_units   <= free_units - (issue_go ? 10'(plan_span) : 10'd0) + 10'(release_span);
@@ -952,6 +940,28 @@ module lnic_tx_engine
         flushing <= 1'b1;
       else if (flushing && used == '0 && !fetch_busy)
         flushing <= 1'b0;
+    end
+  end
+
+  // Follow the parking list being drained
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      drain_entry <= park_first[drain_pick];
+      drain_final <= park_last[drain_pick];
+      drain_set   <= drain_pick;
+    end else if (draining) begin
+      drain_entry <= next[drain_entry];
+    end
+  end
+
+  // Load the DMA read of the frame being issued
+  always_ff @(posedge clk) begin
+    if (issue_go) begin
+      dma_req.host_address   <= issue_fields.address;
+      dma_req.length         <= issue_fields.length;
+      dma_req.dest           <= DMA_DEST_TX_BUFFER;
+      dma_req.buffer_address <= REGION_BASE + BUF_ADDR_BITS'({plan_start, 4'd0});
+      dma_req.requester      <= 8'(issue_entry);
     end
   end
 
