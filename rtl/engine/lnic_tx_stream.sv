@@ -189,13 +189,7 @@ module lnic_tx_stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state     <= READ_IDLE;
-      info_in        <= '0;
-      line_unit      <= '0;
-      last_bytes     <= '0;
-      last_lane      <= '0;
       reading        <= 1'b0;
-      lines_to_read  <= '0;
-      lines_to_write <= '0;
       read_wait      <= '0;
       txb_rd_valid   <= 1'b0;
       fifo_credit    <= 10'(FIFO_WORDS);
@@ -204,8 +198,6 @@ module lnic_tx_stream
       line_lane      <= '0;
       last_line      <= 1'b0;
       fifo_write     <= '0;
-      start_left     <= '0;
-      start_lane     <= '0;
       summing        <= 1'b0;
       job_done       <= 1'b0;
     end else begin
@@ -213,35 +205,21 @@ module lnic_tx_stream
 
       // Take a job
       if (job_valid && job_ready) begin
-        line_unit           <= job_address[BUF_ADDR_BITS-1:4];
-        last_bytes          <= length_less[1:0];
-        last_lane           <= length_less[3:2];
-        reading             <= 1'b1;
-        lines_to_read       <= length_less[10:4];
-        lines_to_write      <= length_less[10:4];
-        start_left          <= job_csum_start[7:2];
-        start_lane          <= job_csum_start[1:0];
-        summing             <= 1'b0;
-        info_in.set         <= job_set;
-        info_in.tag         <= job_tag;
-        info_in.resend      <= job_resend;
-        info_in.csum_enable <= job_csum_enable;
-        info_in.high_at     <= job_csum_offset;
-        read_state          <= READ_RUN;
+        reading    <= 1'b1;
+        summing    <= 1'b0;
+        read_state <= READ_RUN;
       end
 
       // Raise one line read and take its words from the credit, then count the gap from the cycle it is taken
       if (read_wait != '0)
         read_wait <= read_wait - 1'b1;
       if (read_raise) begin
-        txb_rd_valid  <= 1'b1;
-        lines_to_read <= lines_to_read - 1'b1;
+        txb_rd_valid <= 1'b1;
         if (lines_to_read == '0)
           reading <= 1'b0;
       end
       if (txb_rd_valid && txb_rd_ready) begin
         txb_rd_valid <= 1'b0;
-        line_unit    <= line_unit + 1'b1;
         read_wait    <= 3'(READ_GAP - 2);
       end
       credit_return <= fifo_fetch;
@@ -252,16 +230,10 @@ module lnic_tx_stream
       line_active <= line_active_next;
       line_lane   <= line_lane_next;
       last_line   <= last_line_next;
-      if (txb_rd_data_valid)
-        lines_to_write <= lines_to_write - 1'b1;
 
       fifo_write <= fifo_write_next;
-      if (word_write) begin
-        if (start_left != '0)
-          start_left <= start_left - 1'b1;
-        else
-          summing <= 1'b1;
-      end
+      if (word_write && start_left == '0)
+        summing <= 1'b1;
 
       case (read_state)
         READ_RUN: begin
@@ -280,6 +252,33 @@ module lnic_tx_stream
         default: ;
       endcase
     end
+  end
+
+  // Frame fields and line counts, loaded with each job
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      line_unit           <= job_address[BUF_ADDR_BITS-1:4];
+      last_bytes          <= length_less[1:0];
+      last_lane           <= length_less[3:2];
+      lines_to_read       <= length_less[10:4];
+      lines_to_write      <= length_less[10:4];
+      start_left          <= job_csum_start[7:2];
+      start_lane          <= job_csum_start[1:0];
+      info_in.set         <= job_set;
+      info_in.tag         <= job_tag;
+      info_in.resend      <= job_resend;
+      info_in.csum_enable <= job_csum_enable;
+      info_in.high_at     <= job_csum_offset;
+    end
+
+    if (read_raise)
+      lines_to_read <= lines_to_read - 1'b1;
+    if (txb_rd_valid && txb_rd_ready)
+      line_unit <= line_unit + 1'b1;
+    if (txb_rd_data_valid)
+      lines_to_write <= lines_to_write - 1'b1;
+    if (word_write && start_left != '0)
+      start_left <= start_left - 1'b1;
   end
 
   // Shift the line and sum without a reset, so that the clear of the accumulator can use the flop's own
@@ -331,8 +330,6 @@ module lnic_tx_stream
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      send          <= '0;
-      send_lanes    <= '0;
       send_full     <= 1'b0;
       ready_limit   <= '0;
       fifo_read     <= '0;
@@ -340,13 +337,6 @@ module lnic_tx_stream
       out_word      <= '0;
       after_high    <= 1'b0;
     end else begin
-      // Lay the checksum out by lane, the high byte in lane high_at[1:0] and the low byte in the next lane
-      if (record_move) begin
-        send <= info_in;
-        for (int i = 0; i < 4; i++)
-          send_lanes[8*i +: 8] <= info_in.high_at[1:0] == 2'(i) ? checksum[15:8] : checksum[7:0];
-      end
-
       if (record_move)
         send_full <= 1'b1;
       else if (out_move && fifo_out[34])
@@ -367,6 +357,15 @@ module lnic_tx_stream
         out_word   <= fifo_out[34] ? 9'd0 : out_word + 1'b1;
         after_high <= high_word && !fifo_out[34];
       end
+    end
+  end
+
+  // Lay the checksum out by lane, the high byte in lane high_at[1:0] and the low byte in the next lane
+  always_ff @(posedge clk) begin
+    if (record_move) begin
+      send <= info_in;
+      for (int i = 0; i < 4; i++)
+        send_lanes[8*i +: 8] <= info_in.high_at[1:0] == 2'(i) ? checksum[15:8] : checksum[7:0];
     end
   end
 
@@ -392,26 +391,24 @@ module lnic_tx_stream
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_valid  <= 1'b0;
-      tx_first  <= 1'b0;
-      tx_last   <= 1'b0;
-      tx_bytes  <= '0;
-      tx_set    <= '0;
-      tx_tag    <= '0;
-      tx_resend <= 1'b0;
+      tx_valid <= 1'b0;
+      tx_first <= 1'b0;
+      tx_last  <= 1'b0;
     end else if (output_free) begin
-      tx_valid  <= out_valid;
-      tx_first  <= out_word == '0;
-      tx_last   <= out_valid && fifo_out[34];
+      tx_valid <= out_valid;
+      tx_first <= out_word == '0;
+      tx_last  <= out_valid && fifo_out[34];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      tx_data   <= out_data;
       tx_bytes  <= out_valid ? fifo_out[1:0] : 2'd0;
       tx_set    <= send.set;
       tx_tag    <= send.tag;
       tx_resend <= send.resend && out_word == '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (output_free) tx_data <= out_data;
   end
 
 endmodule
