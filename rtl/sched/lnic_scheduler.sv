@@ -114,13 +114,16 @@ module lnic_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       qm_req_valid <= 1'b0;
-      status_queue <= '0;
     end else if (enable_valid && enable_ready) begin
       qm_req_valid <= 1'b1;
-      status_queue <= enable_queue;
     end else if (qm_req_ready) begin
       qm_req_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable_valid && enable_ready)
+      status_queue <= enable_queue;
   end
 
   always_comb begin
@@ -144,6 +147,8 @@ module lnic_scheduler
     enable_read_q <= enable_read;
   end
 
+  // The queue and empty copies keep the port's own reset. Without it the six schedulers' copies of the shared
+  // channel are identical, and Yosys merges them into one set that is far from most ports.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
@@ -197,14 +202,12 @@ module lnic_scheduler
   // cycle earlier is already in the array, so only the write beside the read needs a bypass. The match is found in
   // stage 1 to keep the compare out of the EBR output path.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chunk_bypass    <= 1'b0;
-      last_write_bits <= '0;
-    end else begin
-      chunk_bypass    <= map_write && map_write_chunk == lookup_queue[11:4];
-      last_write_bits <= map_write_bits;
-    end
+    if (!rst_n) chunk_bypass <= 1'b0;
+    else        chunk_bypass <= map_write && map_write_chunk == lookup_queue[11:4];
   end
+
+  always_ff @(posedge clk)
+    last_write_bits <= map_write_bits;
 
   assign update_chunk_bits = chunk_bypass ? last_write_bits : map_read_bits;
 
@@ -229,15 +232,13 @@ module lnic_scheduler
   logic [3:0]  summary_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flag_write <= 1'b0;
-      flag_chunk <= '0;
-      flag_value <= 1'b0;
-    end else begin
-      flag_write <= map_write;
-      flag_chunk <= map_write_chunk;
-      flag_value <= |map_write_bits;
-    end
+    if (!rst_n) flag_write <= 1'b0;
+    else        flag_write <= map_write;
+  end
+
+  always_ff @(posedge clk) begin
+    flag_chunk <= map_write_chunk;
+    flag_value <= |map_write_bits;
   end
 
   always_comb begin
@@ -306,13 +307,13 @@ module lnic_scheduler
   logic [15:0] open_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_word <= '0;
-      walk_bits <= '0;
-    end else if (!table_busy) begin
-      walk_word <= walk_word + 1'b1;
+    if (!rst_n)           walk_word <= '0;
+    else if (!table_busy) walk_word <= walk_word + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!table_busy)
       walk_bits <= {lane_open, walk_bits[15:8]};
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -400,7 +401,6 @@ module lnic_scheduler
       search_group <= '0;
       search_chunk <= '0;
       search_from  <= '0;
-      search_bits  <= '0;
       group_steps  <= '0;
       grant_valid  <= 1'b0;
       grant_queue  <= '1;
@@ -418,13 +418,10 @@ module lnic_scheduler
         search_from  <= start_queue[3:0];
       end else if (search_busy && search_step == STEP_READ) begin
         // Read a chunk once its port is free
-        if (read_ready) begin
+        if (read_ready)
           search_step <= search_level == LEVEL_GROUPS ? STEP_PICK : STEP_WAIT;
-          search_bits <= summary_read & open_read;
-        end
       end else if (search_busy && search_step == STEP_WAIT) begin
         search_step <= STEP_PICK;
-        search_bits <= map_read_bits;
       end else if (search_busy) begin
         search_step <= STEP_READ;
         search_from <= '0;
@@ -468,6 +465,14 @@ module lnic_scheduler
         endcase
       end
     end
+  end
+
+  // Load the chunk to pick from, out of the summary or the map
+  always_ff @(posedge clk) begin
+    if (search_busy && search_step == STEP_READ && read_ready)
+      search_bits <= summary_read & open_read;
+    else if (search_busy && search_step == STEP_WAIT)
+      search_bits <= map_read_bits;
   end
 
 endmodule
