@@ -141,18 +141,21 @@ module lnic_qm
   carried_t s0;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       s0_valid <= 1'b0;
-      s0       <= '0;
-    end else if (cold_active) begin
+    else if (cold_active)
       s0_valid <= 1'b1;
-      s0       <= '{flags: '{cold: 1'b1, default: 1'b0}, op: QOP_NONE, queue_index: 12'(sweep_index), default: '0};
-    end else begin
+    else
       s0_valid <= req_valid && req_ready;
-      s0       <= '{flags: (req_valid && req_ready) ? decode(req.op, req.field, req.value[31]) : '0,
-                    op: req.op, queue_index: req.queue, field: req.field, value: req.value,
-                    count: req.count, requester: req.requester, client: req_client};
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cold_active)
+      s0 <= '{flags: '{cold: 1'b1, default: 1'b0}, op: QOP_NONE, queue_index: 12'(sweep_index), default: '0};
+    else
+      s0 <= '{flags: (req_valid && req_ready) ? decode(req.op, req.field, req.value[31]) : '0,
+              op: req.op, queue_index: req.queue, field: req.field, value: req.value,
+              count: req.count, requester: req.requester, client: req_client};
   end
 
   // State memory, one or two rows of EBRs
@@ -193,15 +196,15 @@ module lnic_qm
   logic [ROW_SELECT-1:0] s1_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       s1_valid <= 1'b0;
-      s1       <= '0;
-      s1_row   <= '0;
-    end else begin
+    else
       s1_valid <= s0_valid;
-      s1       <= s0;
-      s1_row   <= (ROWS > 1) ? ROW_SELECT'(s0_index >> ROW_BITS) : '0;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1     <= s0;
+    s1_row <= (ROWS > 1) ? ROW_SELECT'(s0_index >> ROW_BITS) : '0;
   end
 
   // S2: output register, syndrome formed from it
@@ -212,16 +215,14 @@ module lnic_qm
   logic         odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       s2_valid <= 1'b0;
-      s2       <= '0;
-    end else begin
+    else
       s2_valid <= s1_valid;
-      s2       <= s1;
-    end
   end
 
   always_ff @(posedge clk) begin
+    s2      <= s1;
     s2_word <= bank_data[s1_row][136:0];
   end
 
@@ -311,21 +312,20 @@ module lnic_qm
   assign s4_index = s4.queue_index[INDEX_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       s3_valid <= 1'b0;
-      s3       <= '0;
-      s3_same  <= '0;
-      s3_older <= '0;
-    end else begin
-      s3_valid    <= s2_valid;
-      s3          <= s2;
-      s3_same[1]  <= s2_index == s3_index;
-      s3_same[2]  <= s2_index == s4_index;
-      s3_older[3] <= s2_index == s5_index && s5_write;
-      s3_older[4] <= s2_index == s6_index && s6_write;
-      s3_older[5] <= s2_index == history_index[1] && history_write[1];
-      s3_older[6] <= s2_index == history_index[2] && history_write[2];
-    end
+    else
+      s3_valid <= s2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s3          <= s2;
+    s3_same[1]  <= s2_index == s3_index;
+    s3_same[2]  <= s2_index == s4_index;
+    s3_older[3] <= s2_index == s5_index && s5_write;
+    s3_older[4] <= s2_index == s6_index && s6_write;
+    s3_older[5] <= s2_index == history_index[1] && history_write[1];
+    s3_older[6] <= s2_index == history_index[2] && history_write[2];
   end
 
   // Address the youngest match older than S5 in the count fields
@@ -428,24 +428,18 @@ module lnic_qm
   assign early_fill = early_entry.producer - early_entry.consumer;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s4_valid         <= 1'b0;
-      s4               <= '0;
-      s4_from_ram      <= 1'b0;
-      s4_take_previous <= 1'b0;
-      s4_single        <= 1'b0;
-      s4_poison        <= 1'b0;
-    end else begin
-      s4_valid         <= s3_valid;
-      s4               <= s3;
-      s4_from_ram      <= !early_previous && s3_older == '0;
-      s4_take_previous <= s3_same[1] && s4_valid && write;
-      s4_single        <= word_single;
-      s4_poison        <= word_double && !early_previous && s3_older == '0 && uses(s3.flags);
-    end
+    if (!rst_n)
+      s4_valid <= 1'b0;
+    else
+      s4_valid <= s3_valid;
   end
 
   always_ff @(posedge clk) begin
+    s4                 <= s3;
+    s4_from_ram        <= !early_previous && s3_older == '0;
+    s4_take_previous   <= s3_same[1] && s4_valid && write;
+    s4_single          <= word_single;
+    s4_poison          <= word_double && !early_previous && s3_older == '0 && uses(s3.flags);
     s4_base            <= early_entry;
     s4_base_fill       <= early_fill;
     s4_base_fill_small <= early_fill[15:3] == '0;
