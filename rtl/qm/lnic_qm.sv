@@ -831,28 +831,25 @@ module lnic_qm
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s5_write      <= 1'b0;
-      s5_index      <= '0;
-      s5_client     <= '0;
-      active_valid  <= 1'b0;
-      active_update <= '0;
-      ecc_single    <= 1'b0;
-      ecc_double    <= 1'b0;
-      ecc_queue     <= '0;
+      s5_write     <= 1'b0;
+      s5_client    <= '0;
+      active_valid <= 1'b0;
+      ecc_single   <= 1'b0;
+      ecc_double   <= 1'b0;
     end else begin
-      s5_write      <= clear_active || (s4_valid && write);
-      s5_index      <= clear_active ? sweep_index : s4_index;
-      s5_client     <= s4_valid ? s4.client : '0;
-      active_valid  <= KIND == QM_TXQ && s4_valid;
-      active_update <= '{queue: s4.queue_index,
-                         empty: poisoned || !next.enable || empty_after};
-      ecc_single    <= s4_valid && from_ram && uses_word && s4_single;
-      ecc_double    <= s4_valid && poisoned;
-      ecc_queue     <= s4.queue_index;
+      s5_write     <= clear_active || (s4_valid && write);
+      s5_client    <= s4_valid ? s4.client : '0;
+      active_valid <= KIND == QM_TXQ && s4_valid;
+      ecc_single   <= s4_valid && from_ram && uses_word && s4_single;
+      ecc_double   <= s4_valid && poisoned;
     end
   end
 
   always_ff @(posedge clk) begin
+    s5_index        <= clear_active ? sweep_index : s4_index;
+    active_update   <= '{queue: s4.queue_index,
+                         empty: poisoned || !next.enable || empty_after};
+    ecc_queue       <= s4.queue_index;
     s5_entry        <= clear_active ? '0 : tidy(next);
     s5_fill         <= clear_active ? '0 : next_fill;
     s5_fill_small   <= clear_active || next_fill_small;
@@ -893,33 +890,32 @@ module lnic_qm
                    && ecc_inject[27:16] == 12'(s5_index) && s5_write && sweep_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       inject_taken <= 1'b0;
-      inject_mask  <= '0;
-    end else begin
-      if (inject_hit)
-        inject_taken <= 1'b1;
-      else if (!ecc_inject[31])
-        inject_taken <= 1'b0;
-      for (int i = 0; i < 137; i++)
-        inject_mask[i] <= ecc_inject[15:8] == 8'(i) || ecc_inject[7:0] == 8'(i);
-    end
+    else if (inject_hit)
+      inject_taken <= 1'b1;
+    else if (!ecc_inject[31])
+      inject_taken <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 137; i++)
+      inject_mask[i] <= ecc_inject[15:8] == 8'(i) || ecc_inject[7:0] == 8'(i);
   end
 
   // S6: register the word for the RAM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_write  <= 1'b0;
-      s6_index  <= '0;
       s6_inject <= 1'b0;
     end else begin
       s6_write  <= s5_write;
-      s6_index  <= s5_index;
       s6_inject <= inject_hit;
     end
   end
 
   always_ff @(posedge clk) begin
+    s6_index <= s5_index;
     s6_entry <= s5_entry;
     s6_check <= {parity, check};
   end
@@ -934,13 +930,15 @@ module lnic_qm
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_write <= '0;
-      history_index <= '0;
       past_pointer  <= '0;
     end else begin
       history_write <= {history_write[1], s6_write};
-      history_index <= {history_index[1], s6_index};
       past_pointer  <= past_pointer + 3'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    history_index <= {history_index[1], s6_index};
   end
 
   // Write both every cycle. The sweep leaves garbage in the configuration
