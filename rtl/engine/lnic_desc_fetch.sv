@@ -338,8 +338,6 @@ module lnic_desc_fetch
     if (!rst_n) begin
       txq_req_valid <= 1'b0;
       rxq_req_valid <= 1'b0;
-      txq_req       <= '0;
-      rxq_req       <= '0;
       tx_start      <= '0;
       rx_start      <= '0;
       taken         <= '0;
@@ -352,17 +350,23 @@ module lnic_desc_fetch
 
       if (tx_take) begin
         txq_req_valid <= 1'b1;
-        txq_req       <= dequeue(tx_queue, tx_count, tx_code);
         tx_start      <= (tx_local == SIDE_BITS'(TX_REQUESTERS - 1)) ? '0 : tx_local + 1'b1;
       end
 
-      // Receive rings have at most 1,024 queues, so the upper index bits are dropped
       if (rx_take) begin
         rxq_req_valid <= 1'b1;
-        rxq_req       <= dequeue(TXQ_BITS'(rx_queue), rx_count, rx_code);
         rx_start      <= (rx_local == SIDE_BITS'(RX_REQUESTERS - 1)) ? '0 : rx_local + 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_take)
+      txq_req <= dequeue(tx_queue, tx_count, tx_code);
+
+    // Receive rings have at most 1,024 queues, so the upper index bits are dropped
+    if (rx_take)
+      rxq_req <= dequeue(TXQ_BITS'(rx_queue), rx_count, rx_code);
   end
 
   // DMA read issue. As for the dequeues, the DMA ready meets only the final
@@ -405,7 +409,6 @@ module lnic_desc_fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dma_req_valid <= 1'b0;
-      dma_req       <= '0;
       issue_start   <= '0;
       issued        <= '0;
     end else begin
@@ -415,14 +418,19 @@ module lnic_desc_fetch
         issued[i] <= issue_take && issue_next == id_t'(i);
 
       if (issue_take) begin
-        dma_req_valid          <= 1'b1;
-        dma_req.host_address   <= {issue_context.host_line, 4'd0};
-        dma_req.length         <= 11'({issue_context.granted, 4'd0});
-        dma_req.dest           <= DMA_DEST_DESC;
-        dma_req.buffer_address <= BUF_ADDR_BITS'({issue_next, issue_context.slot, issue_context.offset, 4'd0});
-        dma_req.requester      <= job_code(issue_next, issue_context.slot, issue_context.second);
-        issue_start            <= (issue_next == id_t'(REQUESTERS - 1)) ? '0 : issue_next + 1'b1;
+        dma_req_valid <= 1'b1;
+        issue_start   <= (issue_next == id_t'(REQUESTERS - 1)) ? '0 : issue_next + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_take) begin
+      dma_req.host_address   <= {issue_context.host_line, 4'd0};
+      dma_req.length         <= 11'({issue_context.granted, 4'd0});
+      dma_req.dest           <= DMA_DEST_DESC;
+      dma_req.buffer_address <= BUF_ADDR_BITS'({issue_next, issue_context.slot, issue_context.offset, 4'd0});
+      dma_req.requester      <= job_code(issue_next, issue_context.slot, issue_context.second);
     end
   end
 
