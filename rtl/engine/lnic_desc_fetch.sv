@@ -546,11 +546,8 @@ module lnic_desc_fetch
       rest_due   <= '0;
       rest_wait  <= '0;
       rest_held  <= '0;
-      rest_slot  <= '0;
       resting    <= '0;
       rest_start <= '0;
-      rest_count <= '0;
-      first_part <= '0;
       tail       <= '0;
     end else begin
       rest_start <= '0;
@@ -584,9 +581,7 @@ module lnic_desc_fetch
         // given up at its answer has no read waiting.
         if (i >= TX_REQUESTERS && split_check && split_id == 4'(i) && split_at_end && wait_issue[i]
             && split_granted < held_count[i]) begin
-          rest_due[i]   <= 1'b1;
-          rest_count[i] <= held_count[i] - split_granted;
-          first_part[i] <= 2'(split_granted);
+          rest_due[i] <= 1'b1;
         end
 
         if (issued[i]) begin
@@ -607,7 +602,6 @@ module lnic_desc_fetch
         end else if (rest_wait[i] && !rest_held[i]) begin
           rest_wait[i]  <= 1'b0;
           resting[i]    <= 1'b1;
-          rest_slot[i]  <= slot_t'(tail[i]);
           rest_start[i] <= 1'b1;
         end
 
@@ -628,6 +622,20 @@ module lnic_desc_fetch
           tail[i]       <= tail[i] + 1'b1;
         end
       end
+    end
+  end
+
+  // Keep the split of a job beside its flags. These are read only after rest_due or
+  // rest_held has been set for the job, so they need no reset.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REQUESTERS; i++) begin
+      if (i >= TX_REQUESTERS && split_check && split_id == 4'(i) && split_at_end && wait_issue[i]
+          && split_granted < held_count[i]) begin
+        rest_count[i] <= held_count[i] - split_granted;
+        first_part[i] <= 2'(split_granted);
+      end
+      if (rest_wait[i] && !front_cancel[i] && !rest_held[i])
+        rest_slot[i] <= slot_t'(tail[i]);
     end
   end
 
