@@ -85,6 +85,14 @@ eth_tx config   PTP clock, time-slot gates
 Inside a unit a stage may add further stages, but every path from a domain's root to a flop
 must pass the same number of them.
 
+Only flops that need a known value after reset take the reset: states, valid, request and
+grant bits, counters, pointers and credits, configuration, and every value that a register
+read returns. Registers that carry data, addresses, lengths or pipeline payload have no reset,
+because a valid bit that is reset qualifies them. They are unknown after a reset until first
+written. Keeping them off the reset trees holds the largest core reset net of the netlist of
+``5841e87`` to 1,144 LSR loads (17,564 flops with an LSR pin in all, against 25,054 when every
+register was reset), which router1 needs in order to finish the route.
+
 ================  ============================================  ==============================================
 Reset             Asserted by                                   Effect of this reset alone
 ================  ============================================  ==============================================
