@@ -1071,7 +1071,9 @@ On ``f5681c9``, where the receive engine skips the hash of frames that the MAC m
 
 On ``529a54e``, which joins that change with the receive engine's handling of a cold restart (no request for cancelled frames, no empty mark from the answers to requests in flight at it), the 60 cases that are not ``full_*`` runs pass under coverage (``JOBS=3 SIMS=3 flow/coverage.sh``, 733 s of runs), ``cold_rx_empty_mark`` included with 225 checks. ``full_64``, ``full_512``, ``full_mixed``, ``full_1518`` and ``full_64_line_rate`` pass with the same frame rates as on ``f5681c9`` and ``94730cc``, port for port, and the same link use, and ``full_64_both_line_rate`` passes with the rates in the case table above.
 
-On ``21d66f2``, which adds the area cuts of five units, the MAC stamp and result FIFOs in block RAM and the checker's rule for a frame that ends at a full reset, the 60 cases that are not ``full_*`` runs pass under coverage (663 s of runs), ``reset_link_pll`` with 708 checks. The six ``full_*`` runs pass on ``7527288``, the same RTL less one unused wire, with the rates given in the README.
+On ``5841e87``, which takes the reset off the data registers of every unit (clock and reset plan, Resets), the 60 cases that are not ``full_*`` runs pass under coverage (``JOBS=3 SIMS=3 flow/coverage.sh``), and the log of every case, the six ``full_*`` runs included, is identical line for line to that of ``2df5912``, whose RTL is that of ``21d66f2``, once the wall-clock figures are left out. The rates in the README are therefore those of both commits.
+
+Registers without a reset start at 0 in these runs, the value that their reset gave them before, so the same 60 cases were also run from a build with ``--x-initial unique`` and ``+verilator+rand+reset+2 +verilator+seed+7``, which starts every variable at a random value. The logs of ``5841e87`` and of ``2df5912`` built the same way are identical for all 60 cases. Both builds fail in every case before the first reset, because the random MAC state sends frames with a bad preamble, so these runs are compared with each other and never judged alone. With the transmit engine's ``scan_index``, whose reset value the first grant uses, planted without its reset, ``ci_short``, ``stalls`` and ``dr2_tx64_frame_per_queue`` differ from the reference.
 
 The CI subset is ``ci_short``. The other cases are run by hand or at a release.
 
