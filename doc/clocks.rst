@@ -91,7 +91,7 @@ read returns. Registers that carry data, addresses, lengths or pipeline payload 
 because a valid bit that is reset qualifies them. They are unknown after a reset until first
 written. Keeping them off the reset trees holds the largest core reset net of the netlist of
 ``5841e87`` to 1,144 LSR loads (17,564 flops with an LSR pin in all, against 25,054 when every
-register was reset), which router1 needs in order to finish the route.
+register was reset), because router1 slows down on reset nets of many hundred loads.
 
 ================  ============================================  ==============================================
 Reset             Asserted by                                   Effect of this reset alone
@@ -171,8 +171,8 @@ Source register                                          Destination       Synch
 ``rx_fifo.g_memory.memory`` (link_rx)                    core              held by the Gray pointers  14.29
 ``measure_crossing`` request and acknowledge             link_rx and core  handshake bits, two flops  7.14
 ``result_crossing.held_data`` (link_rx, 2 bits)          core              handshake                  14.29
-``receiver.captured`` (link_rx, 136 bits)                core              held, read after handshake 14.29
-``receiver.unstable`` (link_rx, 17 bits)                 core              held, read after handshake 14.29
+``receiver.captured`` (link_rx, 136 bits)                core              held, read on handshake    14.29
+``receiver.unstable`` (link_rx, 17 bits)                 core              held, read on handshake    14.29
 ``trainer.slip_setting`` (core, 68 bits)                 link_rx           held, loaded on slip req.  7.14
 ``receiver.locked`` (link_rx)                            core              two flops                  14.29
 ``rx_activity_count[2]`` (link_rx monitor)               core              two flops                  14.29

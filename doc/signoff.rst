@@ -420,6 +420,8 @@ Moving the MAC's stamp and result FIFOs into block RAM (chapter MAC, Stamp and r
      - 163.77 / 154.70
      - 165.59 / 156.01
 
+Taking the reset off the data registers (``5841e87``) changes most core units and the MAC. Run again with ``flow/ooc.sh UNIT 7 1``, every changed unit reaches its target, except the MAC, whose eth_rx side reaches 166.06 MHz and eth_tx side 163.37 MHz against 166.72 on seed 1, and 180.73 and 165.48 on seed 2, 191.17 and 166.83 on seed 3. The figures of every unit are in ``runs/2026-12-26-reset-removal.rst``.
+
 Block RAM output registers
 --------------------------
 

@@ -171,5 +171,110 @@ Out of context at grade 7, seed 1, against 93.4 MHz on the core clock and 166.7 
    * - ``lnic_reg_bridge``
      - 196.43
      - 214.27
+   * - ``lnic_mdio``
+     - 222.92
+     - 242.42
 
-The ``Before`` figures of the queue managers, descriptor fetch, DMA and register decoder and the MAC's eth_rx_clk were run on ``2df5912`` with the same tools. The others are the figures of ``21d66f2`` and ``94730cc`` given in the README and the sign-off chapter, whose units did not change up to ``2df5912``. The MAC's eth_rx path on seed 1 runs from the receive FIFO's write and level logic into ``room`` with 4.31 ns of its 6.02 ns in routing, and eth_tx is the block-RAM read that misses at every commit, so neither path contains a register that changed.
+The ``Before`` figures of the queue managers, descriptor fetch, DMA, register decoder, MDIO and the MAC's eth_rx_clk were run on ``2df5912`` with the same tools. The others are the figures of ``21d66f2`` and ``94730cc`` given in the README and the sign-off chapter, whose units did not change up to ``2df5912``. The MAC's eth_rx path on seed 1 runs from the receive FIFO's write and level logic into ``room`` with 4.31 ns of its 6.02 ns in routing, and eth_tx is the block-RAM read that misses at every commit, so neither path contains a register that changed.
+
+Routes
+------
+
+The netlist of ``5841e87`` was placed and routed with ``flow/pnr.sh`` (static placer, router1) on grade 8 seeds 1 to 4 and grade 7 seeds 3 and 4, beside the verification runs above. Two variants of the same netlist ran beside them: one with the LSR pins of the 46 nets above 100 loads tied to 0 (9,205 loads), which is not a working design, and one whose reset nets above 100 loads were split by a netlist pass into copies of their LUT driver, each copy taking whole registers in name order up to 100 loads (40 nets, 74 copies). A pass of that kind had given up to 64 loads a copy in name order before and placed far worse (``2026-12-24-layout-21d66f2.rst``).
+
+Arcs left against routing time, from the router's lines. The last lines of grade 8 seed 3 show each batch of 1,000 arcs taking a minute or more, about half of them with a rip-up:
+
+.. code-block:: none
+
+   Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+   Info:     730000 |   254020     474636 |  476   524 |    109038|      38.64   10331.74|
+   Info:     731000 |   254544     475112 |  524   476 |    109013|      94.30   10426.03|
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Arcs at the first line
+     - Near 1,000 s
+     - Near 3,000 s
+     - Near 6,000 s
+     - Last line
+   * - grade 8 seed 1
+     - 294,161
+     - 209,585 at 982 s
+     - 192,962 at 2,995 s
+     - (stopped before)
+     - 191,062 at 3,398 s
+   * - grade 8 seed 2
+     - 294,179
+     - 197,927 at 991 s
+     - 147,905 at 2,993 s
+     - 122,405 at 5,975 s
+     - 105,625 at 10,534 s
+   * - grade 8 seed 3
+     - 294,118
+     - 176,644 at 996 s
+     - 141,977 at 2,993 s
+     - 119,803 at 5,990 s
+     - 109,013 at 10,426 s
+   * - grade 8 seed 4
+     - 294,159
+     - 225,209 at 999 s
+     - 200,114 at 2,997 s
+     - (stopped before)
+     - 196,610 at 3,413 s
+   * - grade 7 seed 3
+     - 294,171
+     - 183,621 at 996 s
+     - 148,174 at 2,992 s
+     - 126,359 at 5,979 s
+     - 102,103 at 10,438 s
+   * - grade 7 seed 4
+     - 294,153
+     - 193,709 at 997 s
+     - 157,135 at 2,983 s
+     - (stopped before)
+     - 145,077 at 5,481 s
+   * - grade 8 seed 3, 9,205 loads tied off
+     - 288,137
+     - 108,687 at 999 s
+     - 64,777 at 2,980 s
+     - 36,419 at 5,993 s
+     - 25,584 at 8,338 s
+   * - grade 8 seed 1, split
+     - 294,501
+     - 176,310 at 994 s
+     - (stopped before)
+     - (stopped before)
+     - 169,597 at 1,321 s
+   * - grade 8 seed 2, split
+     - 294,181
+     - 204,527 at 994 s
+     - (stopped before)
+     - (stopped before)
+     - 192,973 at 1,464 s
+   * - grade 8 seed 3, split
+     - 294,376
+     - 157,291 at 983 s
+     - 107,062 at 2,990 s
+     - 73,591 at 5,976 s
+     - 65,056 at 8,417 s
+   * - grade 7 seed 3, split
+     - 294,313
+     - 199,399 at 984 s
+     - (stopped before)
+     - (stopped before)
+     - 189,945 at 1,330 s
+   * - grade 7 seed 4, split
+     - 294,336
+     - 199,998 at 989 s
+     - 177,439 at 2,990 s
+     - (stopped before)
+     - 175,315 at 3,435 s
+
+None of the routes of the working netlist finished. The three furthest on (grade 8 seeds 2 and 3, grade 7 seed 3), the split route of grade 8 seed 3 and the tied trial ran until the landing, and the others were stopped earlier to leave the machine to them. The heap placer found no legal placement at grade 8 seed 3 and grade 7 seed 4 (a flop of the counter bank and the eth_tx configuration reset stage). With ``--placer-heap-cell-placement-timeout 0`` it placed both, at a wirelength of 785,570 at grade 8 seed 3 against 762,134 for the static placer, and the routes were stopped with 224,057 and 210,389 arcs left after 1,205 s and 823 s.
+
+The removal halved the reset loads on large nets but did not make router1 visibly faster. At grade 8 seed 3 the route had 141,977 arcs left after 2,993 s, where the route of ``21d66f2`` had had 111,076 after about 2,660 s with fewer jobs beside it. On the same machine at the same time, tying the remaining 9,205 loads off left 64,777 arcs after 2,980 s, and the split left 107,062. The split gained at grade 8 seeds 1 and 3 and lost at grade 8 seed 2 and grade 7 seeds 3 and 4, so it was not taken into the flow. Even the tied trial, whose counterpart on ``21d66f2`` finished in 3,416 s with fewer jobs beside it, still had 25,584 arcs left after 8,339 s of routing under this load. The remaining reset nets still slow the router, but they are not the whole cause. The routes are most likely also held by the congested band across the middle of the die that the router2 heat maps showed (``2026-12-23-router2-globals.rst``), and eight to twelve routes side by side slow each other.
+
+The largest nets left are state, so taking their reset off would change behaviour. What remains is to give the register decoder's per-port configuration (hash keys, masks, offsets and receive delays, about 900 loads on one net that spans all six receive engines) a reset stage per port at the same depth as the others, to split the other large nets along the units that their loads belong to, and to route with fewer jobs beside the routes.
